@@ -1,0 +1,442 @@
+====================
+Esensa-BTS interface
+====================
+
+The host sees the block through four valid/ready streams. The command stream carries
+configuration packets and step starts in, and the status stream carries one packet back for every
+step or refused packet, both on ``fab_clk``. The assembly link on ``core_clk`` carries the step's
+records in and the state updates out. This page gives everything a testbench needs to check the
+block from its ports. The arithmetic, the order of operations and the issue policy that fix the
+values and order of the results are in the `Specification <plan.rst>`_.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 1,000 ps, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``fab_rst_n``
+     - in
+     - 1
+     -
+     - fabric reset, active low, asserted asynchronously
+   * - ``cmd_in_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - command beat valid
+   * - ``cmd_in_ready``
+     - out
+     - 1
+     - ``fab_clk``
+     - block takes a command beat
+   * - ``cmd_in_data``
+     - in
+     - 64
+     - ``fab_clk``
+     - command beat
+   * - ``sts_out_valid``
+     - out
+     - 1
+     - ``fab_clk``
+     - status beat valid
+   * - ``sts_out_ready``
+     - in
+     - 1
+     - ``fab_clk``
+     - host takes a status beat
+   * - ``sts_out_data``
+     - out
+     - 64
+     - ``fab_clk``
+     - status beat
+   * - ``asm_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - record beat valid
+   * - ``asm_in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - block takes a record beat
+   * - ``asm_in_data``
+     - in
+     - 256
+     - ``core_clk``
+     - record beat
+   * - ``asm_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - result beat valid
+   * - ``asm_out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - host takes a result beat
+   * - ``asm_out_data``
+     - out
+     - 96
+     - ``core_clk``
+     - result beat
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, low in functional use
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     -
+     - scan chain outputs (tied low in the RTL, stitched in the layout)
+
+The parameters are ``LANES`` (2, accepted 1 to 3) and ``SCAN_CHAINS`` (20). With ``LANES`` lanes
+the block has ``4*LANES`` pipes.
+
+Handshake
+=========
+
+A beat transfers on a rising clock edge where valid and ready are both high. A source never drops
+valid or changes its data while valid is high and ready is low, and the block keeps this rule on
+``sts_out`` and ``asm_out``. The only exception is a reset: the reset of the port's own domain
+takes valid low at once (see Resets). Ready may rise and fall in any cycle, and valid may be low
+for any number of cycles between beats. Neither gaps nor back-pressure change any result or the
+order of the beats.
+
+Command packets
+===============
+
+A command beat with bit 63 set is a header, and a beat with bit 63 clear is a payload beat. A
+header opens a packet, and the packet's payload beats follow it.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - marker, 4'hD
+   * - [59:56]
+     - opcode
+   * - [55:48]
+     - number of payload beats
+   * - [47:0]
+     - opcode fields
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 10 20 15 55
+
+   * - Opcode
+     - Name
+     - Payload beats
+     - Fields
+   * - 1
+     - PIPE_TABLE
+     - 2
+     - cell count of each pipe
+   * - 2
+     - LANE_MAP
+     - 1
+     - lane of each pipe
+   * - 3
+     - JUNCTION_MAP
+     - 2
+     - inlet and outlet code of each pipe
+   * - 4
+     - STEP_START
+     - 0
+     - header [15:0] step tag
+
+.. list-table:: Payload fields
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Packet
+     - Beat
+     - Bits
+   * - PIPE_TABLE
+     - 0
+     - [8k+7:8k] cell count of pipe k, k = 0 to 6 (0 = unused)
+   * - PIPE_TABLE
+     - 1
+     - [8k+7:8k] cell count of pipe 7+k, k = 0 to 4
+   * - LANE_MAP
+     - 0
+     - [2p+1:2p] lane of pipe p, p = 0 to 11
+   * - JUNCTION_MAP
+     - 0
+     - [6k+2:6k] inlet code, [6k+5:6k+3] outlet code of pipe k, k = 0 to 5
+   * - JUNCTION_MAP
+     - 1
+     - the same for pipe 6+k
+
+Bits not listed are ignored. Fields of pipes at or above ``4*LANES`` are ignored. A cell count of
+0 marks an unused pipe, and any other count marks a used one. End codes 0 to 5 name a junction,
+7 a boundary, and 6 is an error.
+
+Example: eight pipes of 32 cells at two lanes, pipes 0 to 3 in lane 0 and pipes 4 to 7 in lane 1,
+with every end left at its default (a boundary after a core reset), then a step with tag 1::
+
+    D102000000000000  PIPE_TABLE header, 2 payload beats
+    0020202020202020  pipes 0 to 6: 32 cells
+    0000000000000020  pipe 7: 32 cells, pipes 8 to 11 unused
+    D201000000000000  LANE_MAP header, 1 payload beat
+    0000000000005500  pipes 4 to 7 in lane 1
+    D400000000000001  STEP_START, tag 0x0001
+
+Parser rules
+------------
+
+The parser applies these rules in the core domain, in the order the beats arrive:
+
+1. A header is well formed when its marker is 4'hD, its opcode is 1 to 4 and its payload count
+   matches the opcode table. A well-formed packet takes effect when its last beat arrives, never
+   earlier.
+2. PIPE_TABLE, LANE_MAP and JUNCTION_MAP write their fields into the shadow configuration. A
+   later packet of the same opcode replaces every field of the earlier one.
+3. A header that arrives before the previous packet's last payload beat ends that packet. The
+   partial packet is discarded and counted as a dropped partial packet, and the new header is
+   taken as usual.
+4. A payload beat outside any packet is discarded and counted as a dropped partial packet.
+5. A malformed header (any other marker, an unknown opcode, or a wrong payload count) is
+   discarded together with every payload beat up to the next header, and a PACKET_ERROR status
+   packet is sent. Those payload beats are not counted.
+
+Step start
+----------
+
+A step is running from the STEP_START that started it until its STEP_DONE packet is produced. A
+STEP_START that arrives while a step is running is refused with a STEP_REFUSED packet that carries
+only the BUSY bit. Otherwise the shadow configuration is checked. If any check fails the step is
+refused with every failing bit set, and if none fails the shadow is copied to the active
+configuration and the step starts. The checks look at used pipes below ``4*LANES`` only.
+
+.. list-table:: Error bits (status beat 0, [45:40])
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Condition
+   * - 0
+     - a lane with more than 4 used pipes
+   * - 1
+     - a lane with more than 128 cells (a pipe of more than 128 cells always sets it)
+   * - 2
+     - a used pipe mapped to a lane at or above ``LANES``
+   * - 3
+     - a used pipe with end code 6
+   * - 4
+     - no used pipe
+   * - 5
+     - BUSY, a step is running
+
+Status packets
+==============
+
+Every status packet has two beats.
+
+.. list-table:: Status beat 0
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - 4'hD
+   * - [59:56]
+     - kind: 1 STEP_DONE, 2 STEP_REFUSED, 3 PACKET_ERROR
+   * - [55:48]
+     - 1 (payload beats)
+   * - [47]
+     - a core reset happened since the previous status packet
+   * - [46]
+     - a fabric reset happened since the previous status packet
+   * - [45:40]
+     - error bits (STEP_REFUSED only)
+   * - [39]
+     - PIVOT (STEP_DONE only)
+   * - [38]
+     - NONFINITE (STEP_DONE only)
+   * - [15:0]
+     - tag of the STEP_START concerned, 0 for PACKET_ERROR
+
+.. list-table:: Status beat 1
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [63]
+     - 0
+   * - [47:32]
+     - solve cycles of the step, saturating at 0xFFFF, 0 if not STEP_DONE
+   * - [31:16]
+     - dropped status packets, saturating
+   * - [15:0]
+     - dropped partial command packets, saturating
+
+All other bits are zero. The two counters and the two reset flags are reported in the next status
+packet of any kind and then cleared. The first status packet after power-up has [47] and [46]
+set. The solve cycles are counted from the cycle after the last ``asm_in`` beat to the cycle of
+the last ``asm_out`` beat. If those beats transfer on edges t_in and t_out, the field is
+t_out - t_in, including any cycles lost to back-pressure.
+
+For example, the first STEP_DONE after power-up for tag 1, without bad pivots or non-finite
+values, has beat 0 = 0xD101C00000000001.
+
+Assembly link input
+===================
+
+Once a STEP_START is accepted, the block opens its load window and takes exactly the step's
+records, in this order:
+
+1. Cell records, for each used pipe in increasing pipe number, cells 0 to n-1, four beats a cell.
+   Beat q (0 to 3) carries record values 8q to 8q+7, value v in ``[32v+31:32v]``. Record values
+   are A (0 to 8, row-major), B (9 to 17), C (18 to 26) and d (27 to 29). Values 30 and 31 are
+   ignored.
+2. Junction records, for j = 0 to 5, two beats each. Beat 0 carries K_j values 0 to 7
+   (row-major). Beat 1 carries K_j22 in [31:0] and r_j0, r_j1, r_j2 in [63:32], [95:64] and
+   [127:96], and bits [255:128] are ignored. Every junction is sent, used or not, and an unused
+   one should carry K = I and r = 0.
+3. G records, for each used pipe whose outlet is a junction, in increasing pipe number, two beats
+   each. Beat 0 carries G values 0 to 7 (row-major), beat 1 carries G22 in [31:0], and bits
+   [255:32] are ignored.
+
+A step therefore takes ``4 x (sum of n) + 12 + 2 x (pipes with an outlet junction)`` beats. Cell
+beats are taken at up to one a cycle. Junction and G beats are taken at most one in four cycles,
+and the first junction beat waits until the junction store has been cleared, so on a small
+network ready stays low for a while after the last cell beat. ``asm_in_ready`` is low outside
+this window, so the host may offer the next step's beats early and they wait.
+
+Assembly link output
+====================
+
+Each back row gives one 96-bit beat with x_0 in [31:0], x_1 in [63:32] and x_2 in [95:64] of the
+cell's state update.
+
+The beats follow one total order. Each lane retires its back rows in the issue order of the
+`Specification <plan.rst>`_ (Row schedule and issue policy), numbered 0, 1, 2 and so on. The
+block sends lane 0 row 0, lane 1 row 0, lane 0 row 1, lane 1 row 1, and so on, and a lane that has
+no row of that number is skipped. Back-pressure and gaps never change the order.
+
+Example: at two lanes with pipes 0 to 3 (32 cells each) in lane 0 and pipes 4 to 7 in lane 1, all
+pipes are equal, so each lane walks its pipes round-robin from the outlet. The beats are pipe 0
+cell 31, pipe 4 cell 31, pipe 1 cell 31, pipe 5 cell 31, pipe 2 cell 31, and so on. With 3 rows
+in lane 0 and 5 in lane 1 the order is L0R0, L1R0, L0R1, L1R1, L0R2, L1R2, L1R3, L1R4. The
+reference model prints the order of every case.
+
+Resets
+======
+
+Each reset pin asserts its domain reset at once and is released through two flops of its own
+domain. Each port's handshake output is gated by the synchronized reset of its own domain, so no
+port takes a transfer while its domain is in reset. A reset of the other domain reaches ``cmd_in``
+and ``sts_out`` through the FIFO clear, 2 to 3 of the port's own cycles later. The exact cycle on
+which each port first takes a transfer after a reset ends is measured and listed in `Control
+<control.rst>`_ (Resets). The table below gives the conditions that decide it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - Core reset alone
+     - Fabric reset alone
+   * - ``cmd_in``
+     - ready falls 2 to 3 fabric cycles after the pin, and beats taken in between are discarded.
+       Ready rises when the command FIFO clear has completed.
+     - ready is low while the fabric reset lasts and rises when the command FIFO clear has
+       completed.
+   * - ``sts_out``
+     - a beat being offered is completed, then valid stays low until the status FIFO clear has
+       completed. A packet can be cut after beat 0.
+     - valid falls at once and stays low until the status FIFO clear has completed.
+   * - ``asm_in``
+     - ready falls at once. After the reset it rises only when a new step's load window opens.
+     - no effect, a running step keeps loading.
+   * - ``asm_out``
+     - valid falls at once, and the rest of the aborted step's beats are lost.
+     - no effect, a running step finishes.
+
+A core reset alone aborts the running step (no STEP_DONE is sent for it), clears the shadow and
+active configurations (every pipe unused, in lane 0, with boundaries at both ends) and both
+counters, and empties both FIFOs. Packets waiting in the status
+FIFO are lost without being counted. The next status packet has [47] set.
+
+A fabric reset alone lets a running step finish. Beats waiting in the command FIFO are lost. The
+core parser discards a partial packet, counts it, and waits for the next header. A status packet
+that the core produces while the status FIFO is closed is dropped and counted in beat 1 [31:16],
+and packets already in the FIFO when it clears are lost without being counted. The next status
+packet has [46] set.
+
+With both resets the block starts as after power-up, and the next status packet has both flags
+set. In ``test_mode`` each synchronizer is bypassed and the reset pins act directly.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - configuration packet during a step
+     - only the shadow configuration changes. The running step uses the active copy, and the next
+       accepted STEP_START copies the shadow.
+   * - STEP_START during a step
+     - refused with BUSY and the new tag (see Step start). The running step and the shadow
+       configuration are unaffected.
+   * - STEP_DONE and a parser packet produced in the same cycle
+     - the order of the two packets is free. Each keeps its own fields, and the reset flags and
+       counters go with the first.
+   * - status FIFO full
+     - the core waits, and no packet is dropped for lack of room. This can hold the parser and so
+       keep ``cmd_in_ready`` low. Packets are dropped only while the FIFO is closed by a reset.
+   * - junction records and the store clear
+     - the first junction beat waits until the clear of words 0 to 173 has finished. G records go
+       to words 184 and above, which the clear never touches.
+   * - junction-store updates on one word
+     - at most one read-modify-write of an address is in flight. Pipes are accumulated in
+       increasing pipe number, so the result is exactly the chains of the specification.
+   * - bank conflicts inside a lane
+     - resolved by the fixed row schedule and never visible at a port.
+   * - ``asm_out`` back-pressure
+     - beats wait in order. A lane issues a back row only when its result has room in the lane's
+       output buffer, so values and order are unchanged and only the solve cycles grow.
+   * - ``asm_in`` gaps
+     - only the load takes longer. The solve cycles start after the last input beat.
