@@ -1,0 +1,445 @@
+=======
+Control
+=======
+
+The control units sit between the ports and the arithmetic. ``bts_cmd_port`` carries command
+beats from ``fab_clk`` into the core and status packets back. ``bts_config`` parses the command
+stream into a shadow configuration, checks it at STEP_START and builds the active tables that the
+lanes and the junction unit read. ``bts_step_ctrl`` walks a step through its phases and opens the
+clock gates. ``bts_asm_in`` and ``bts_asm_out`` terminate the assembly link. Everything but the
+fabric half of ``bts_cmd_port`` runs on ``core_clk``. Port formats and what the host sees are in
+`Interface <interface.rst>`_, and this page gives the implementation and its cycle counts.
+
+Command port
+============
+
+Each direction is an asynchronous FIFO of eight 64-bit words with a write half in one domain and
+a read half in the other (``bts_cmd_fifo_wr``, ``bts_cmd_fifo_rd``). The words are flops of the
+write half. The reader picks its word with its own binary pointer, behind the Gray write pointer
+that it sees through a two-flop ``bts_sync``, so the data is qualified by the synchronized pointer
+and never sampled while it changes. The writer sees the Gray read pointer the same way for its
+full test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - FIFO
+     - Writer
+     - Reader
+     - Reader output
+   * - command
+     - ``fab_clk``
+     - ``core_clk``
+     - a register in front of the parser. A word it holds is dropped when a fabric reset is seen.
+   * - status
+     - ``core_clk``
+     - ``fab_clk``
+     - ``sts_out_valid`` and ``sts_out_data`` straight from flops. A word it offers is held until
+       taken, also across a core reset.
+
+``cmd_in_ready`` is high when the command writer is open and not full. ``sts_out_valid`` is the
+status reader's output flop gated by the synchronized fabric reset, which asserts with the pin.
+
+Status packets are written whole. The status writer takes a packet only when two words are free,
+then writes beat 0 and beat 1 on consecutive core cycles. If the writer is closed by a reset when
+a packet is offered, or between its two beats, the packet is reported as dropped and counted.
+
+Clearing after a reset
+----------------------
+
+A reset of one domain must empty both FIFOs without any reset wire crossing to the other domain.
+Each half keeps its own pointer, and the two halves agree on zero through a four-phase handshake
+whose four signals all pass through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Signal
+     - Half
+     - Meaning
+   * - ``clear_request``
+     - writer
+     - set by the writer's own reset, cleared once it sees ``clearing_ready``
+   * - ``clearing``
+     - reader
+     - set by the reader's own reset or by a seen ``clear_request``. While it is high the read
+       pointer is zero and nothing is offered.
+   * - ``clearing_ready``
+     - reader
+     - ``clearing`` while the reader is out of its own reset
+   * - ``clear_ack``
+     - writer
+     - the writer's synchronized view of ``clearing``. While it is high the writer is closed and
+       holds its write pointer at zero.
+
+The writer is closed while its own reset, ``clear_request`` or ``clear_ack`` is high. The reader
+ends ``clearing`` only when its own reset is off, ``clear_request`` is seen low, ``clear_ack`` is
+seen high and the synchronized write pointer reads zero. The writer reopens when it sees
+``clearing`` fall.
+
+Two points go beyond a plain request and acknowledge. The writer never zeroes its pointer at its
+own reset, only while it sees the reader clearing, because a reader that is not in reset would
+otherwise compare its pointer with a write pointer that jumped back and take stale words. The
+reader also waits for ``clear_ack`` as well as a zero pointer, because a write pointer that was
+already zero (or had wrapped to zero) would let it end early while the writer still had to clear.
+``clear_request`` is held until the reader is out of its own reset, so a fabric reset that falls
+inside a longer core reset is still seen by the core after its reset ends, and the status flag
+[46] is not lost. The core uses the command reader's synchronized ``clear_request`` as its
+"fabric reset seen" signal.
+
+Configuration
+=============
+
+Parser
+------
+
+``bts_config`` takes one command beat a cycle when it is in one of its receiving states. The
+rules of the interface are applied in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Beats
+   * - IDLE
+     - a header starts a packet. A payload beat is dropped and counted as a partial packet.
+   * - PAYLOAD
+     - payload beats are collected, the first one in a holding register. On the last one the
+       whole packet is written into the shadow copy in one cycle. A header counts the packet as
+       partial and is taken as a new header in the same cycle.
+   * - SKIP
+     - after a malformed header, payload beats are dropped without counting until the next
+       header, which is taken as usual.
+   * - WALK
+     - STEP_START checks the shadow copy, one pipe a cycle. No beats are taken.
+   * - STATUS
+     - a refusal or packet error waits for the status sender. No beats are taken.
+
+A malformed header is any beat with bit 63 set that does not have the marker 4'hD, a known opcode
+and the payload count of the opcode table. When the fabric reset is seen, a packet in PAYLOAD is
+counted as partial and the parser returns to IDLE, and SKIP also returns to IDLE. After a core
+reset the parser starts in IDLE, so the tail of a packet cut by that reset arrives as stray
+payload beats and each one counts as a dropped partial packet.
+
+Note that a cell count above 128 marks a used pipe, and that pipe makes the step fail with error
+bit 1. Fields of pipes at or above ``4*LANES`` are not stored.
+
+Step start and the active tables
+--------------------------------
+
+A STEP_START while a step runs gives STEP_REFUSED with the BUSY bit only. Otherwise the parser
+walks pipes 0 to ``4*LANES-1`` in 4*``LANES`` cycles. In each cycle it checks the pipe and, if the
+pipe is used and fits, writes it into the active tables, so no separate copy stage is needed. The
+local index of a pipe is the count of used pipes already placed in its lane, and its base slot is
+the count of cells already placed there. For example, with pipes 0 (3 cells), 1 (2 cells) and 4
+(4 cells) in lane 0, pipe 4 gets local index 2 and base slot 5.
+
+If any error bit is set at the end of the walk, the step is refused with every failing bit. The
+active tables have then been partly rewritten, which is harmless because no step reads them until
+the next successful walk has rewritten them again. If no bit is set, ``step_start`` pulses in the
+cycle after the walk.
+
+.. list-table:: Active configuration outputs
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Signal
+     - Bits
+     - Content
+   * - ``lane_pipes``
+     - 3 a lane
+     - used pipes of the lane, 0 to 4
+   * - ``lane_cells``, ``lane_base``
+     - 8, 7 a local pipe
+     - cell count and first slot, local pipes 0 to 3
+   * - ``lane_inlet``, ``lane_outlet``
+     - 3 a local pipe
+     - end codes
+   * - ``lane_rows``
+     - 8 a lane
+     - cells of the lane, which is also its number of back rows
+   * - ``pipe_used``, ``pipe_lane``, ``pipe_local``
+     - 1, 2, 2 a pipe
+     - for the junction unit and ``bts_asm_in``
+   * - ``pipe_inlet``, ``pipe_outlet``, ``pipe_cells``
+     - 3, 3, 8 a pipe
+     - the same, 0 cells for an unused pipe
+   * - ``in_beats``
+     - 11
+     - input beats of the step, 4 a cell, 12 junction beats and 2 a pipe with an outlet junction
+   * - ``out_beats``
+     - 10
+     - output beats of the step, the sum of ``lane_rows``
+
+Status sender
+-------------
+
+One status packet is in flight at a time. When the sender is free it loads a snapshot of the
+packet's kind, error bits, tag, flags and solve cycles, with STEP_DONE ahead of a waiting parser
+packet. The STEP_DONE load ends the step (``done_ack``), so a STEP_START that arrives after it is
+accepted. Beat 1 carries the two counters as they are in the cycle it is written.
+
+.. list-table:: Flags and counters
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Behaviour
+   * - ``flag_core``
+     - set by the core reset, cleared when a packet that carried it is sent
+   * - ``flag_fab``
+     - set once for each fabric reset seen, cleared when a packet that carried it is sent
+   * - ``dropped_partial``
+     - 16 bits, saturating, counts partial packets and stray payload beats. Cleared when a packet
+       is sent (an increment in the same cycle is kept).
+   * - ``dropped_status``
+     - 16 bits, saturating, counts packets dropped while the status FIFO was closed. Cleared when
+       a packet is sent.
+
+A dropped packet clears nothing, so the next packet that gets through reports the flags and
+counters.
+
+Step phases
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Phase
+     - Entered
+     - Pulse on entry
+   * - IDLE
+     - after reset, and when the STEP_DONE packet is loaded
+     -
+   * - LOAD
+     - ``step_start``
+     - ``clear_start`` to the junction unit
+   * - FORWARD
+     - the junction unit has taken the last input beat (``in_done``)
+     - ``fwd_start`` to every lane
+   * - JUNCTION
+     - ``fwd_done`` has come from every lane that holds a pipe
+     - ``jn_start``
+   * - BACK
+     - ``jn_done``
+     - ``back_start`` to every lane
+   * - DONE
+     - the last ``asm_out`` beat has transferred
+     - STEP_DONE request to ``bts_config``
+
+The load window (``asm_in_ready`` may rise) is the LOAD phase. A lane without pipes is not waited
+for in FORWARD. A core reset returns every unit to IDLE and aborts the step without a STEP_DONE.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Gate
+     - Enable
+   * - lane 0
+     - core reset, or any phase but IDLE. Lane 0 also solves the junction system, so it runs in
+       every step.
+   * - lane 1, 2
+     - core reset, or any phase but IDLE when the lane holds a pipe
+   * - junction unit
+     - core reset, or LOAD, FORWARD and JUNCTION. It rests in BACK, where ``y_bus`` must stay
+       still.
+
+The enables are decoded from the phase register and the synchronized reset, which asserts with
+the pin, so the gates are open throughout a reset and the gated registers see their synchronous
+reset. The test enable of every gate is ``scan_en`` or ``test_mode``.
+
+Solve cycles
+------------
+
+The counter starts when the last input beat reaches the pin register and stops when the last
+output beat has left. Both events reach ``bts_step_ctrl`` one cycle after the pin transfer, so
+the counter starts at 1 and ends at t_out - t_in, where t_in and t_out are the edges of the last
+input and output transfers. It saturates at 0xFFFF.
+
+Assembly link
+=============
+
+Input
+-----
+
+``asm_in_valid`` and ``asm_in_data`` go straight into flops without reset or enable, so only a
+buffer can stand in front of them. ``asm_in_ready`` is a flop output, gated by the core reset.
+Because the block learns of a transfer one cycle after it, a three-word skid buffer behind the
+pin flops absorbs the beats that may still arrive. Ready for the next cycle is set when
+
+* the skid, after this cycle's write and read, plus a beat that may transfer at this edge leaves
+  at least one word free, and
+* the beats already in, plus the one in the pin register, plus the one that may transfer at this
+  edge, are fewer than ``in_beats``.
+
+So the block never takes a beat beyond the step's count, and with a steady source and no
+back-pressure it takes one beat a cycle. After the last beat ready may stay low for one cycle that
+a slower source did not need, which is harmless.
+
+Beats leave the skid in the step's order. A cell beat q of cell i of pipe p goes to lane
+``pipe_lane[p]`` with ``ld_addr = 2s + q/2`` and ``ld_upper = q % 2``, where s counts the cells
+already sent to that lane. Junction and G beats go to the junction unit's record port, whose
+ready sets the pace (one in four cycles, after the store clear). A cell beat that transfers at
+edge t is on the lane's ``ld_*`` port in the cycle after edge t+3: one cycle in the pin register,
+one in the skid, one in the common routing register and one in the register of its lane, which is
+placed near that lane's banks.
+
+Output
+------
+
+``bts_asm_out`` takes rows from the lanes in the interface's order. It keeps the lane in turn and
+the row number k. After each row it moves to the next lane above with more than k rows, or else
+to the first lane with more than k+1 rows. A merge register takes the chosen lane's row, and the
+pins are driven by an output register with a skid register behind it, so the merge sees a
+registered ready.
+
+``asm_out_ready`` drives the select of the output register's hold multiplexer, because the next
+beat must be loaded at the same edge that takes the current one. It is the only assembly link
+input that reaches logic before a flop. ``asm_out_valid`` is the output flop gated by the core
+reset.
+
+Both ports are gated by a core reset synchronizer of their own (``u_link_reset_sync``), which is
+placed beside the south pins. It releases within one cycle of the main synchronizer, and the
+registers behind both ports are held in reset by the main one, so either order is safe.
+
+Resets
+======
+
+Both reset synchronizers assert at once with their pin and release at the second edge of their
+own clock after the pin rises. A unit stays in reset for at least those two edges. In
+``test_mode`` the raw pin replaces the synchronizer output.
+
+The figures below were measured in the unit testbench with both clocks at their periods, a host
+that offers its next beat from the first edge after a release, and releases at several phases of
+the two clocks. Edges are rising edges of the named clock, counted from the pin's rising edge
+(the first edge after it is edge 1). "Ready at edge N" means that a beat offered at edge N is
+taken there. Figures that cross from one domain to the other move by one edge with the phase of
+the clocks, so they are given as ranges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port, event
+     - Both resets
+     - Core reset alone
+     - Fabric reset alone
+   * - ``cmd_in_ready`` after the pin falls
+     - low at once
+     - still high at the next 2 to 3 fabric edges
+     - low at once
+   * - ``cmd_in_ready`` rises after the pin rises
+     - fabric edge 8 to 10
+     - fabric edge 4 to 5 (after ``core_rst_n``)
+     - fabric edge 7 to 8
+   * - ``sts_out_valid`` after a command that makes a status packet
+     - 7 to 8 fabric edges after the beat is taken
+     - the same
+     - the same
+   * - first ``sts_out_valid``, with a malformed header offered from edge 1
+     - fabric edge 15 to 18
+     -
+     - fabric edge 14 to 16
+   * - ``asm_in_ready`` after STEP_START
+     - 13 to 14 core edges after the fabric edge that takes STEP_START
+     - the same
+     - no effect
+   * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls
+     - low at once
+     - low at once
+     - no effect
+
+The fabric reset alone shows where the time goes. The fabric synchronizer releases at edge 2.
+At edge 3 the command writer drops ``clear_request``, because the core reader, not in reset, has
+been showing ``clearing_ready`` all along. The core sees the request fall two core edges later
+and ends ``clearing`` one edge after that. The writer sees ``clearing`` fall two fabric edges
+later and opens, at edge 7 or 8.
+
+``asm_in_ready`` only rises in a step's load window, so after a reset it needs a STEP_START and,
+after a core reset, the configuration packets that the reset cleared. Within the core, from the
+edge at which the parser takes STEP_START, ready is high at core edge 4*``LANES`` + 3 (11 at two
+lanes): 4*``LANES`` edges of walk, then ``step_start``, the LOAD phase and the ready flop. The rest
+of the measured 13 to 14 edges is the command FIFO crossing (two synchronizer flops and the
+reader's output register).
+
+A core reset during a step loses the step. The status reader finishes the beat it offers, so a
+status packet can end after beat 0, and the status words still in the FIFO are lost. A fabric
+reset during a step lets the step finish. Its STEP_DONE is dropped and counted if it is produced
+while the status FIFO is closed.
+
+Verification
+============
+
+``tests/unit/ctrl_tb.sv`` wires the control units as ``bts`` does and plays the lanes and the
+junction unit itself. It checks every routed input beat (lane, address, half and data), the order
+and data of every output beat, every status packet bit for bit including the solve cycles, and
+the port rules around each reset. Its scenarios are:
+
+* the first steps after power-up, with gaps and back-pressure on all four streams, and a network
+  with lane 0 empty
+* a partial packet cut by a header, a stray payload beat, and malformed headers (wrong marker with
+  payload, unknown opcode, wrong count)
+* every configuration error alone and several together, STEP_START while busy, and configuration
+  sent during a step that takes effect at the next start
+* a fabric reset alone in mid-packet with a command word in flight and non-zero FIFO pointers,
+  held over the end of a running step, then a malformed header offered from the first edge after
+  the release
+* a core reset alone in mid-load with command beats streaming and a status beat held by the host,
+  then ``asm_in`` beats offered from the first cycle after the release, which must wait for a new
+  step
+* both resets together, three times at different clock phases
+
+``tests/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator for the
+given seeds and prints the measured latencies. The bench was also run on broken copies of the RTL
+kept outside the repository, and failed on each: a parser that keeps its partial packet across a
+fabric reset (dropped-partial count 2 instead of 1), an ``asm_in_ready`` not gated by the reset
+(beat taken in reset), and a status reader that loads a new word while a clear is requested
+(beat 1 of a cut packet delivered).
+
+Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, and clock
+gating (the bench has no gated clock). The top-level testbench covers the whole block.
+
+Size
+====
+
+Each control unit was synthesized alone at the SS corner, with the assembly link's 461 ps port
+budgets and 200 ps on the internal ports, and met 709 ps by the synthesis estimate with 0 to 14 ps
+to spare. The counts are estimates before placement, about 14,400 cells in all. The assembly link
+registers dominate, because every one of them is 256 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Cells
+     - Registers
+     - Mostly
+   * - ``bts_cmd_port``
+     - 4,328
+     - 1,241
+     - FIFO words and output registers
+   * - ``bts_config``
+     - 2,800
+     - 694
+     - shadow and active tables
+   * - ``bts_step_ctrl``
+     - 137
+     - 26
+     -
+   * - ``bts_asm_in``
+     - 6,039
+     - 1,890
+     - pin register, skid, routing and lane registers (256 bits each)
+   * - ``bts_asm_out``
+     - 1,122
+     - 322
+     - merge, output and skid registers

@@ -1,0 +1,116 @@
+// Write half of an asynchronous FIFO, eight words deep
+//
+// Words are held here and read by the other domain behind the synchronized
+// Gray write pointer. A reset of either domain empties the FIFO through a
+// four-phase handshake, so no reset crosses asynchronously. Our own reset
+// raises clear_request, the reader answers with clearing, and we zero the
+// write pointer while we see it. clear_request drops once the reader shows
+// clearing_ready, which it raises only when it is out of its own reset.
+
+module bts_cmd_fifo_wr #(
+  parameter WIDTH = 64
+) (
+  input  wire             clk,
+  input  wire             rst,
+
+  input  wire             in_valid,
+  output wire             in_ready,
+  input  wire [WIDTH-1:0] in_data,
+  output wire             room_two,
+  output wire             closed,
+
+  output reg  [3:0]       wr_gray,
+  output wire [8*WIDTH-1:0] words,
+  output reg              clear_request,
+  output wire             clear_ack,
+  input  wire [3:0]       rd_gray_async,
+  input  wire             clearing_async,
+  input  wire             clearing_ready_async
+);
+
+  reg  [3:0]       wr_bin;
+  reg  [WIDTH-1:0] mem [0:7];
+  wire [3:0]       rd_gray;
+  wire             clearing_seen;
+  wire             clearing_ready_seen;
+
+  // Crossings from the read side
+
+  bts_sync #(.WIDTH(4)) u_sync_rd_gray (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (rd_gray_async),
+    .q   (rd_gray)
+  );
+
+  bts_sync #(.WIDTH(1)) u_sync_clearing (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (clearing_async),
+    .q   (clearing_seen)
+  );
+
+  bts_sync #(.WIDTH(1)) u_sync_clearing_ready (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (clearing_ready_async),
+    .q   (clearing_ready_seen)
+  );
+
+  // Fill level
+
+  wire [3:0] rd_bin;
+  wire [3:0] used;
+  wire       full;
+
+  assign rd_bin[3] = rd_gray[3];
+  assign rd_bin[2] = rd_bin[3] ^ rd_gray[2];
+  assign rd_bin[1] = rd_bin[2] ^ rd_gray[1];
+  assign rd_bin[0] = rd_bin[1] ^ rd_gray[0];
+  assign used = wr_bin - rd_bin;
+  assign full = (wr_gray == {~rd_gray[3:2], rd_gray[1:0]});
+
+  assign closed = rst | clear_request | clearing_seen;
+  assign in_ready = !closed & !full;
+  assign room_two = !closed & (used <= 4'd6);
+  assign clear_ack = clearing_seen;
+
+  wire       push = in_valid & in_ready;
+  wire [3:0] wr_bin_next = wr_bin + 4'd1;
+
+  // Clear handshake
+
+  always @(posedge clk) begin
+    if (rst)
+      clear_request <= 1'b1;
+    else if (clearing_ready_seen)
+      clear_request <= 1'b0;
+  end
+
+  // Pointers are not reset here: the reader may still be comparing against
+  // them, so they only go to zero while the reader is seen clearing.
+  always @(posedge clk) begin
+    if (clearing_seen) begin
+      wr_bin <= 4'd0;
+      wr_gray <= 4'd0;
+    end else if (push) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ {1'b0, wr_bin_next[3:1]};
+    end
+  end
+
+  // Storage
+
+  always @(posedge clk) begin
+    if (push)
+      mem[wr_bin[2:0]] <= in_data;
+  end
+
+  genvar w;
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_words
+      assign words[w*WIDTH +: WIDTH] = mem[w];
+    end
+  endgenerate
+
+endmodule

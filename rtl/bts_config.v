@@ -1,0 +1,475 @@
+// Command parser, configuration and status packets
+//
+// Beats from the command FIFO are parsed into a shadow configuration, which a
+// packet changes only once its last beat is in. STEP_START walks the shadow
+// pipes one a cycle, checks them and builds the active per-lane and per-pipe
+// tables in the same pass, and the step starts if no error was found. Status
+// packets come from the parser (refusals, malformed headers) and from the end
+// of a step, one at a time through a snapshot register.
+
+module bts_config #(
+  parameter LANES = 2
+) (
+  input  wire                 clk,
+  input  wire                 rst,
+
+  input  wire                 cmd_valid,
+  output wire                 cmd_ready,
+  input  wire [63:0]          cmd_data,
+  input  wire                 fab_reset_seen,
+
+  output reg                  sts_valid,
+  output wire [63:0]          sts_beat0,
+  output wire [63:0]          sts_beat1,
+  input  wire                 sts_done,
+  input  wire                 sts_dropped,
+
+  input  wire                 step_busy,
+  output reg                  step_start,
+  input  wire                 done_request,
+  output wire                 done_ack,
+  input  wire [15:0]          solve_cycles,
+  input  wire                 flag_pivot,
+  input  wire                 flag_nonfinite,
+
+  output reg  [3*LANES-1:0]   lane_pipes,
+  output reg  [32*LANES-1:0]  lane_cells,
+  output reg  [28*LANES-1:0]  lane_base,
+  output reg  [12*LANES-1:0]  lane_inlet,
+  output reg  [12*LANES-1:0]  lane_outlet,
+  output wire [8*LANES-1:0]   lane_rows,
+
+  output reg  [4*LANES-1:0]   pipe_used,
+  output reg  [8*LANES-1:0]   pipe_lane,
+  output reg  [8*LANES-1:0]   pipe_local,
+  output reg  [12*LANES-1:0]  pipe_inlet,
+  output reg  [12*LANES-1:0]  pipe_outlet,
+  output reg  [32*LANES-1:0]  pipe_cells,
+  output reg  [10:0]          in_beats,
+  output reg  [9:0]           out_beats
+);
+
+  localparam PIPES = 4 * LANES;
+
+  localparam S_IDLE    = 3'd0;
+  localparam S_PAYLOAD = 3'd1;
+  localparam S_SKIP    = 3'd2;
+  localparam S_WALK    = 3'd3;
+  localparam S_STATUS  = 3'd4;
+
+  localparam KIND_DONE    = 2'd1;
+  localparam KIND_REFUSED = 2'd2;
+  localparam KIND_ERROR   = 2'd3;
+
+  localparam BOUNDARY = 3'd7;
+
+  reg [2:0]  state;
+  reg [3:0]  packet_op;
+  reg        second_payload;
+  reg [63:0] payload0;
+  reg [15:0] walk_tag;
+  reg [3:0]  walk_pipe;
+  reg [5:0]  walk_errors;
+  reg        walk_any_used;
+  reg [1:0]  request_kind;
+  reg [5:0]  request_errors;
+  reg [15:0] request_tag;
+
+  // Shadow configuration
+
+  reg [8*PIPES-1:0] shadow_cells;
+  reg [2*PIPES-1:0] shadow_lane;
+  reg [3*PIPES-1:0] shadow_inlet;
+  reg [3*PIPES-1:0] shadow_outlet;
+
+  // Reset flags and counters
+
+  reg        flag_core;
+  reg        flag_fab;
+  reg        fab_seen_before;
+  reg [15:0] dropped_partial;
+  reg [15:0] dropped_status;
+
+  wire fab_edge = fab_reset_seen & !fab_seen_before;
+
+  // Beat decode
+
+  wire       is_header = cmd_data[63];
+  wire [3:0] opcode = cmd_data[59:56];
+  wire [7:0] beat_count = cmd_data[55:48];
+  wire       marker_ok = (cmd_data[63:60] == 4'hD);
+
+  reg [7:0] expected_count;
+  always @* begin
+    case (opcode)
+      4'd1: expected_count = 8'd2;
+      4'd2: expected_count = 8'd1;
+      4'd3: expected_count = 8'd2;
+      default: expected_count = 8'd0;
+    endcase
+  end
+
+  wire known_op = (opcode >= 4'd1) & (opcode <= 4'd4);
+  wire well_formed = marker_ok & known_op & (beat_count == expected_count);
+  wire is_start = (opcode == 4'd4);
+
+  assign cmd_ready = (state == S_IDLE) | (state == S_PAYLOAD) | (state == S_SKIP);
+
+  wire take = cmd_valid & cmd_ready;
+  wire take_header = take & is_header;
+  wire take_payload = take & !is_header;
+  wire last_payload = (packet_op == 4'd2) | second_payload;
+  wire commit = (state == S_PAYLOAD) & take_payload & last_payload;
+
+  // Walk of the shadow pipes
+
+  reg [7:0] walk_cells;
+  reg [1:0] walk_lane;
+  reg [2:0] walk_inlet;
+  reg [2:0] walk_outlet;
+  integer   w;
+
+  always @* begin
+    walk_cells = 8'd0;
+    walk_lane = 2'd0;
+    walk_inlet = BOUNDARY;
+    walk_outlet = BOUNDARY;
+    for (w = 0; w < PIPES; w = w + 1) begin
+      if (walk_pipe == w) begin
+        walk_cells = shadow_cells[w*8 +: 8];
+        walk_lane = shadow_lane[w*2 +: 2];
+        walk_inlet = shadow_inlet[w*3 +: 3];
+        walk_outlet = shadow_outlet[w*3 +: 3];
+      end
+    end
+  end
+
+  wire       walk_used = (walk_cells != 8'd0);
+  wire       walk_lane_ok = (walk_lane < LANES);
+  wire       walk_last = (walk_pipe == PIPES - 1);
+
+  reg [10:0] lane_sum [0:LANES-1];
+  reg [2:0]  walk_local;
+  reg [10:0] walk_sum;
+  integer    l;
+
+  always @* begin
+    walk_local = 3'd0;
+    walk_sum = 11'd0;
+    for (l = 0; l < LANES; l = l + 1) begin
+      if (walk_lane == l) begin
+        walk_local = lane_pipes[l*3 +: 3];
+        walk_sum = lane_sum[l];
+      end
+    end
+  end
+
+  wire        walk_fits = walk_used & walk_lane_ok & (walk_local < 3'd4);
+  wire [10:0] walk_sum_next = walk_sum + {3'd0, walk_cells};
+  wire        walk_has_outlet = (walk_outlet < 3'd6);
+
+  reg [5:0] walk_errors_next;
+  always @* begin
+    walk_errors_next = walk_errors;
+    if (walk_used & walk_lane_ok & (walk_local == 3'd4))
+      walk_errors_next[0] = 1'b1;
+    if (walk_used & ((walk_lane_ok & (walk_sum_next > 11'd128)) | (walk_cells > 8'd128)))
+      walk_errors_next[1] = 1'b1;
+    if (walk_used & !walk_lane_ok)
+      walk_errors_next[2] = 1'b1;
+    if (walk_used & ((walk_inlet == 3'd6) | (walk_outlet == 3'd6)))
+      walk_errors_next[3] = 1'b1;
+    if (walk_last & !walk_any_used & !walk_used)
+      walk_errors_next[4] = 1'b1;
+  end
+
+  // Status requests
+
+  wire done_load = !sts_valid & done_request;
+  wire parser_load = !sts_valid & !done_request & (state == S_STATUS);
+  wire sent = sts_done & !sts_dropped;
+
+  assign done_ack = done_load;
+
+  // Parser
+
+  always @(posedge clk) begin
+    if (rst) begin
+      state <= S_IDLE;
+      packet_op <= 4'd0;
+      second_payload <= 1'b0;
+      walk_pipe <= 4'd0;
+      walk_errors <= 6'd0;
+      walk_any_used <= 1'b0;
+      walk_tag <= 16'd0;
+      step_start <= 1'b0;
+      request_kind <= KIND_ERROR;
+      request_errors <= 6'd0;
+      request_tag <= 16'd0;
+    end else begin
+      step_start <= 1'b0;
+
+      if (take_header) begin
+        if (!well_formed) begin
+          state <= S_STATUS;
+          request_kind <= KIND_ERROR;
+          request_errors <= 6'd0;
+          request_tag <= 16'd0;
+        end else if (is_start & step_busy) begin
+          state <= S_STATUS;
+          request_kind <= KIND_REFUSED;
+          request_errors <= 6'b100000;
+          request_tag <= cmd_data[15:0];
+        end else if (is_start) begin
+          state <= S_WALK;
+          walk_tag <= cmd_data[15:0];
+          walk_pipe <= 4'd0;
+          walk_errors <= 6'd0;
+          walk_any_used <= 1'b0;
+        end else begin
+          state <= S_PAYLOAD;
+          packet_op <= opcode;
+          second_payload <= 1'b0;
+        end
+      end else if (take_payload) begin
+        if (state == S_PAYLOAD) begin
+          second_payload <= 1'b1;
+          if (last_payload)
+            state <= S_IDLE;
+        end
+      end else if (state == S_WALK) begin
+        walk_pipe <= walk_pipe + 4'd1;
+        walk_errors <= walk_errors_next;
+        walk_any_used <= walk_any_used | walk_used;
+        if (walk_last) begin
+          if (walk_errors_next == 6'd0) begin
+            state <= S_IDLE;
+            step_start <= 1'b1;
+          end else begin
+            state <= S_STATUS;
+            request_kind <= KIND_REFUSED;
+            request_errors <= walk_errors_next;
+            request_tag <= walk_tag;
+          end
+        end
+      end else if (state == S_STATUS & parser_load) begin
+        if (request_kind == KIND_ERROR)
+          state <= S_SKIP;
+        else
+          state <= S_IDLE;
+      end
+
+      // A fabric reset drops what is left of the packet in progress
+      if (fab_edge) begin
+        if ((state == S_PAYLOAD) | (state == S_SKIP) | ((state == S_STATUS) & parser_load))
+          state <= S_IDLE;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_payload & (state == S_PAYLOAD) & !second_payload)
+      payload0 <= cmd_data;
+  end
+
+  // Shadow update on the last beat of a good packet
+
+  integer p;
+  always @(posedge clk) begin
+    if (rst) begin
+      shadow_cells <= {8*PIPES{1'b0}};
+      shadow_lane <= {2*PIPES{1'b0}};
+      shadow_inlet <= {PIPES{BOUNDARY}};
+      shadow_outlet <= {PIPES{BOUNDARY}};
+    end else if (commit) begin
+      for (p = 0; p < PIPES; p = p + 1) begin
+        if (packet_op == 4'd1) begin
+          if (p < 7)
+            shadow_cells[p*8 +: 8] <= payload0[p*8 +: 8];
+          else
+            shadow_cells[p*8 +: 8] <= cmd_data[(p-7)*8 +: 8];
+        end
+        if (packet_op == 4'd2)
+          shadow_lane[p*2 +: 2] <= cmd_data[p*2 +: 2];
+        if (packet_op == 4'd3) begin
+          if (p < 6) begin
+            shadow_inlet[p*3 +: 3] <= payload0[p*6 +: 3];
+            shadow_outlet[p*3 +: 3] <= payload0[p*6+3 +: 3];
+          end else begin
+            shadow_inlet[p*3 +: 3] <= cmd_data[(p-6)*6 +: 3];
+            shadow_outlet[p*3 +: 3] <= cmd_data[(p-6)*6+3 +: 3];
+          end
+        end
+      end
+    end
+  end
+
+  // Active configuration, built during the walk
+
+  wire walk_step = (state == S_WALK);
+  wire walk_begin = take_header & well_formed & is_start & !step_busy;
+
+  integer sum_lane;
+  always @(posedge clk) begin
+    if (rst | walk_begin) begin
+      lane_pipes <= {3*LANES{1'b0}};
+      for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1)
+        lane_sum[sum_lane] <= 11'd0;
+      in_beats <= 11'd12;
+    end else if (walk_step & walk_used) begin
+      in_beats <= in_beats + {1'b0, walk_cells, 2'b00} + {9'd0, walk_has_outlet, 1'b0};
+      for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
+        if (walk_lane_ok & (walk_lane == sum_lane)) begin
+          lane_sum[sum_lane] <= walk_sum_next;
+          if (walk_fits)
+            lane_pipes[sum_lane*3 +: 3] <= walk_local + 3'd1;
+        end
+      end
+    end
+  end
+
+  integer table_lane;
+  integer k;
+  always @(posedge clk) begin
+    if (rst) begin
+      lane_cells <= {32*LANES{1'b0}};
+      lane_base <= {28*LANES{1'b0}};
+      lane_inlet <= {4*LANES{BOUNDARY}};
+      lane_outlet <= {4*LANES{BOUNDARY}};
+    end else if (walk_step & walk_fits) begin
+      for (table_lane = 0; table_lane < LANES; table_lane = table_lane + 1) begin
+        for (k = 0; k < 4; k = k + 1) begin
+          if ((walk_lane == table_lane) & (walk_local == k)) begin
+            lane_cells[(table_lane*4+k)*8 +: 8] <= walk_cells;
+            lane_base[(table_lane*4+k)*7 +: 7] <= walk_sum[6:0];
+            lane_inlet[(table_lane*4+k)*3 +: 3] <= walk_inlet;
+            lane_outlet[(table_lane*4+k)*3 +: 3] <= walk_outlet;
+          end
+        end
+      end
+    end
+  end
+
+  integer j;
+  always @(posedge clk) begin
+    if (rst) begin
+      pipe_used <= {PIPES{1'b0}};
+      pipe_lane <= {2*PIPES{1'b0}};
+      pipe_local <= {2*PIPES{1'b0}};
+      pipe_inlet <= {PIPES{BOUNDARY}};
+      pipe_outlet <= {PIPES{BOUNDARY}};
+      pipe_cells <= {8*PIPES{1'b0}};
+    end else if (walk_step) begin
+      for (j = 0; j < PIPES; j = j + 1) begin
+        if (walk_pipe == j) begin
+          pipe_used[j] <= walk_fits;
+          pipe_lane[j*2 +: 2] <= walk_lane;
+          pipe_local[j*2 +: 2] <= walk_local[1:0];
+          pipe_inlet[j*3 +: 3] <= walk_inlet;
+          pipe_outlet[j*3 +: 3] <= walk_outlet;
+          pipe_cells[j*8 +: 8] <= walk_fits ? walk_cells : 8'd0;
+        end
+      end
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < LANES; g = g + 1) begin : g_rows
+      assign lane_rows[g*8 +: 8] = lane_sum[g][7:0];
+    end
+  endgenerate
+
+  integer r;
+  always @* begin
+    out_beats = 10'd0;
+    for (r = 0; r < LANES; r = r + 1)
+      out_beats = out_beats + {2'b00, lane_rows[r*8 +: 8]};
+  end
+
+  // Status sender
+
+  reg        snap_core;
+  reg        snap_fab;
+  reg [1:0]  snap_kind;
+  reg [5:0]  snap_errors;
+  reg [15:0] snap_tag;
+  reg [15:0] snap_cycles;
+  reg        snap_pivot;
+  reg        snap_nonfinite;
+  reg [15:0] active_tag;
+
+  always @(posedge clk) begin
+    if (rst)
+      active_tag <= 16'd0;
+    else if (step_start)
+      active_tag <= walk_tag;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sts_valid <= 1'b0;
+      snap_core <= 1'b0;
+      snap_fab <= 1'b0;
+      snap_kind <= KIND_ERROR;
+      snap_errors <= 6'd0;
+      snap_tag <= 16'd0;
+      snap_cycles <= 16'd0;
+      snap_pivot <= 1'b0;
+      snap_nonfinite <= 1'b0;
+    end else if (done_load | parser_load) begin
+      sts_valid <= 1'b1;
+      snap_core <= flag_core;
+      snap_fab <= flag_fab;
+      snap_kind <= done_load ? KIND_DONE : request_kind;
+      snap_errors <= done_load ? 6'd0 : request_errors;
+      snap_tag <= done_load ? active_tag : request_tag;
+      snap_cycles <= done_load ? solve_cycles : 16'd0;
+      snap_pivot <= done_load & flag_pivot;
+      snap_nonfinite <= done_load & flag_nonfinite;
+    end else if (sts_done) begin
+      sts_valid <= 1'b0;
+    end
+  end
+
+  assign sts_beat0 = {4'hD, 2'b00, snap_kind, 8'd1, snap_core, snap_fab, snap_errors,
+                      snap_pivot, snap_nonfinite, 22'd0, snap_tag};
+  assign sts_beat1 = {16'd0, snap_cycles, dropped_status, dropped_partial};
+
+  // Flags and counters, cleared once a packet carrying them is sent
+
+  wire partial_drop = (take_header & (state == S_PAYLOAD))
+                    | (take_payload & (state == S_IDLE))
+                    | (fab_edge & (state == S_PAYLOAD));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flag_core <= 1'b1;
+      flag_fab <= 1'b0;
+      fab_seen_before <= 1'b0;
+      dropped_partial <= 16'd0;
+      dropped_status <= 16'd0;
+    end else begin
+      fab_seen_before <= fab_reset_seen;
+
+      if (sent & snap_core)
+        flag_core <= 1'b0;
+
+      if (fab_edge)
+        flag_fab <= 1'b1;
+      else if (sent & snap_fab)
+        flag_fab <= 1'b0;
+
+      if (sent)
+        dropped_partial <= {15'd0, partial_drop};
+      else if (partial_drop & (dropped_partial != 16'hFFFF))
+        dropped_partial <= dropped_partial + 16'd1;
+
+      if (sent)
+        dropped_status <= 16'd0;
+      else if (sts_done & sts_dropped & (dropped_status != 16'hFFFF))
+        dropped_status <= dropped_status + 16'd1;
+    end
+  end
+
+endmodule

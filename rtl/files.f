@@ -1,0 +1,22 @@
+rtl/bts_sync.v
+rtl/bts_reset_sync.v
+rtl/bts_clock_gate.v
+rtl/bts_sram_256x128.v
+rtl/bts_sram_256x64.v
+rtl/bts_fma.v
+rtl/bts_rcp.v
+rtl/bts_lane_regs.v
+rtl/bts_lane_sched.v
+rtl/bts_lane.v
+rtl/bts_junction_load.v
+rtl/bts_junction_exchange.v
+rtl/bts_junction_copy.v
+rtl/bts_junction.v
+rtl/bts_cmd_fifo_wr.v
+rtl/bts_cmd_fifo_rd.v
+rtl/bts_cmd_port.v
+rtl/bts_config.v
+rtl/bts_step_ctrl.v
+rtl/bts_asm_in.v
+rtl/bts_asm_out.v
+rtl/bts.v

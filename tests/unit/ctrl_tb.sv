@@ -1,0 +1,1181 @@
+// Unit testbench of the control units: command port, configuration, step control and assembly link
+//
+// The bench wires the control units as the top does and plays the lanes and the junction unit
+// itself. It checks every routed input beat, the output order, every status packet, and the
+// behaviour of the ports around each reset, and prints the measured reset-to-access latencies.
+
+`timescale 1ns/1ps
+
+module ctrl_tb;
+
+  localparam int LANES = 2;
+  localparam int PIPES = 4 * LANES;
+  localparam int WATCHDOG_NS = 400000;
+
+  // Clocks, core 709 ps and fabric 1,000 ps, with an offset so that edges rarely meet
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+
+  initial begin
+    forever begin
+      #0.354 core_clk = 1'b1;
+      #0.355 core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.13;
+    forever begin
+      fab_clk = 1'b1;
+      #0.5 fab_clk = 1'b0;
+      #0.5;
+    end
+  end
+
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  // Units under test
+
+  logic         cmd_in_valid = 1'b0;
+  wire          cmd_in_ready;
+  logic [63:0]  cmd_in_data = '0;
+  wire          sts_out_valid;
+  logic         sts_out_ready = 1'b0;
+  wire  [63:0]  sts_out_data;
+  logic         asm_in_valid = 1'b0;
+  wire          asm_in_ready;
+  logic [255:0] asm_in_data = '0;
+  wire          asm_out_valid;
+  logic         asm_out_ready = 1'b0;
+  wire  [95:0]  asm_out_data;
+
+  wire core_rst_n_sync;
+  wire fab_rst_n_sync;
+  wire core_rst = !core_rst_n_sync;
+  wire fab_rst = !fab_rst_n_sync;
+
+  bts_reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  wire link_rst_n_sync;
+
+  bts_reset_sync u_link_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (link_rst_n_sync)
+  );
+
+  bts_reset_sync u_fab_reset_sync (
+    .clk       (fab_clk),
+    .rst_n_in  (fab_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (fab_rst_n_sync)
+  );
+
+  wire        cmd_valid;
+  wire        cmd_ready;
+  wire [63:0] cmd_data;
+  wire        fab_reset_seen;
+  wire        sts_valid;
+  wire [63:0] sts_beat0;
+  wire [63:0] sts_beat1;
+  wire        sts_done;
+  wire        sts_dropped;
+
+  bts_cmd_port u_cmd_port (
+    .fab_clk        (fab_clk),
+    .fab_rst        (fab_rst),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .cmd_in_valid   (cmd_in_valid),
+    .cmd_in_ready   (cmd_in_ready),
+    .cmd_in_data    (cmd_in_data),
+    .sts_out_valid  (sts_out_valid),
+    .sts_out_ready  (sts_out_ready),
+    .sts_out_data   (sts_out_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .fab_reset_seen (fab_reset_seen),
+    .sts_valid      (sts_valid),
+    .sts_beat0      (sts_beat0),
+    .sts_beat1      (sts_beat1),
+    .sts_done       (sts_done),
+    .sts_dropped    (sts_dropped)
+  );
+
+  wire                step_busy;
+  wire                step_start;
+  wire                done_request;
+  wire                done_ack;
+  wire [15:0]         solve_cycles;
+  logic [LANES-1:0]   lane_pivot = '0;
+  logic [LANES-1:0]   lane_nonfinite = '0;
+  wire [3*LANES-1:0]  lane_pipes;
+  wire [32*LANES-1:0] lane_cells;
+  wire [28*LANES-1:0] lane_base;
+  wire [12*LANES-1:0] lane_inlet;
+  wire [12*LANES-1:0] lane_outlet;
+  wire [8*LANES-1:0]  lane_rows;
+  wire [PIPES-1:0]    pipe_used;
+  wire [2*PIPES-1:0]  pipe_lane;
+  wire [2*PIPES-1:0]  pipe_local;
+  wire [3*PIPES-1:0]  pipe_inlet;
+  wire [3*PIPES-1:0]  pipe_outlet;
+  wire [8*PIPES-1:0]  pipe_cells;
+  wire [10:0]         in_beats;
+  wire [9:0]          out_beats;
+
+  bts_config #(.LANES(LANES)) u_config (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .fab_reset_seen (fab_reset_seen),
+    .sts_valid      (sts_valid),
+    .sts_beat0      (sts_beat0),
+    .sts_beat1      (sts_beat1),
+    .sts_done       (sts_done),
+    .sts_dropped    (sts_dropped),
+    .step_busy      (step_busy),
+    .step_start     (step_start),
+    .done_request   (done_request),
+    .done_ack       (done_ack),
+    .solve_cycles   (solve_cycles),
+    .flag_pivot     (|lane_pivot),
+    .flag_nonfinite (|lane_nonfinite),
+    .lane_pipes     (lane_pipes),
+    .lane_cells     (lane_cells),
+    .lane_base      (lane_base),
+    .lane_inlet     (lane_inlet),
+    .lane_outlet    (lane_outlet),
+    .lane_rows      (lane_rows),
+    .pipe_used      (pipe_used),
+    .pipe_lane      (pipe_lane),
+    .pipe_local     (pipe_local),
+    .pipe_inlet     (pipe_inlet),
+    .pipe_outlet    (pipe_outlet),
+    .pipe_cells     (pipe_cells),
+    .in_beats       (in_beats),
+    .out_beats      (out_beats)
+  );
+
+  wire              load_window;
+  wire              in_last_pin;
+  wire              in_done;
+  wire              clear_start;
+  wire              fwd_start;
+  logic [LANES-1:0] fwd_done = '0;
+  wire              jn_start;
+  logic             jn_done = 1'b0;
+  wire              back_start;
+  wire              out_last;
+  wire [LANES-1:0]  lane_clock_enable;
+  wire              junction_clock_enable;
+
+  bts_step_ctrl #(.LANES(LANES)) u_step_ctrl (
+    .clk                   (core_clk),
+    .rst                   (core_rst),
+    .step_start            (step_start),
+    .step_busy             (step_busy),
+    .lane_pipes            (lane_pipes),
+    .load_window           (load_window),
+    .in_last_pin           (in_last_pin),
+    .in_done               (in_done),
+    .clear_start           (clear_start),
+    .fwd_start             (fwd_start),
+    .fwd_done              (fwd_done),
+    .jn_start              (jn_start),
+    .jn_done               (jn_done),
+    .back_start            (back_start),
+    .out_last              (out_last),
+    .done_request          (done_request),
+    .done_ack              (done_ack),
+    .solve_cycles          (solve_cycles),
+    .lane_clock_enable     (lane_clock_enable),
+    .junction_clock_enable (junction_clock_enable)
+  );
+
+  wire [LANES-1:0]     ld_valid;
+  wire [8*LANES-1:0]   ld_addr;
+  wire [LANES-1:0]     ld_upper;
+  wire [256*LANES-1:0] ld_data;
+  wire                 rec_valid;
+  logic                rec_ready = 1'b0;
+  wire [255:0]         rec_data;
+  logic [LANES-1:0]    out_valid = '0;
+  wire [LANES-1:0]     out_ready;
+  logic [96*LANES-1:0] out_data = '0;
+
+  bts_asm_in #(.LANES(LANES)) u_asm_in (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .rst_n        (link_rst_n_sync),
+    .asm_in_valid (asm_in_valid),
+    .asm_in_ready (asm_in_ready),
+    .asm_in_data  (asm_in_data),
+    .step_start   (step_start),
+    .load_window  (load_window),
+    .pipe_used    (pipe_used),
+    .pipe_lane    (pipe_lane),
+    .pipe_outlet  (pipe_outlet),
+    .pipe_cells   (pipe_cells),
+    .in_beats     (in_beats),
+    .in_last_pin  (in_last_pin),
+    .in_done      (in_done),
+    .ld_valid     (ld_valid),
+    .ld_addr      (ld_addr),
+    .ld_upper     (ld_upper),
+    .ld_data      (ld_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data)
+  );
+
+  bts_asm_out #(.LANES(LANES)) u_asm_out (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .rst_n         (link_rst_n_sync),
+    .asm_out_valid (asm_out_valid),
+    .asm_out_ready (asm_out_ready),
+    .asm_out_data  (asm_out_data),
+    .step_start    (step_start),
+    .lane_rows     (lane_rows),
+    .out_beats     (out_beats),
+    .out_last      (out_last),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data)
+  );
+
+  // Bookkeeping
+
+  int errors = 0;
+  longint core_edge = 0;
+  longint fab_edge = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %0t ns: %s", $realtime, what);
+  endtask
+
+  always @(posedge core_clk) core_edge <= core_edge + 1;
+  always @(posedge fab_clk) fab_edge <= fab_edge + 1;
+
+  // Network description and the packets that carry it
+
+  typedef struct {
+    int cells [PIPES];
+    int lane [PIPES];
+    int inlet [PIPES];
+    int outlet [PIPES];
+  } net_t;
+
+  function automatic net_t empty_net();
+    net_t n;
+    for (int p = 0; p < PIPES; p++) begin
+      n.cells[p] = 0;
+      n.lane[p] = 0;
+      n.inlet[p] = 7;
+      n.outlet[p] = 7;
+    end
+    return n;
+  endfunction
+
+  function automatic logic [63:0] header(input int opcode, input int count, input logic [47:0] fields);
+    return {4'hD, opcode[3:0], count[7:0], fields};
+  endfunction
+
+  // Host command stream (fabric domain)
+
+  logic [63:0] cmd_queue [$];
+  logic [63:0] cmd_log [$];
+  longint      cmd_log_edge [$];
+  bit          cmd_gaps = 1'b0;
+  bit          host_fab_reset = 1'b0;
+
+  always @(posedge fab_clk) begin : host_cmd
+    bit took;
+    took = cmd_in_valid && cmd_in_ready;
+    if (took) begin
+      if (!fab_rst_n)
+        fail("cmd_in took a beat while fab_rst_n is low");
+      cmd_log.push_back(cmd_in_data);
+      cmd_log_edge.push_back(fab_edge);
+      void'(cmd_queue.pop_front());
+    end
+    if (host_fab_reset) begin
+      cmd_in_valid <= 1'b0;
+    end else if (!cmd_in_valid || took) begin
+      if (cmd_queue.size() > (took ? 0 : 0) && (!cmd_gaps || $urandom_range(0, 2) == 0)) begin
+        cmd_in_valid <= 1'b1;
+        cmd_in_data <= cmd_queue[0];
+      end else begin
+        cmd_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send(input logic [63:0] beat);
+    cmd_queue.push_back(beat);
+  endtask
+
+  task automatic send_config(input net_t n);
+    logic [63:0] beat;
+    send(header(1, 2, 48'd0));
+    beat = '0;
+    for (int k = 0; k < 7; k++)
+      beat[8*k +: 8] = n.cells[k];
+    send(beat);
+    beat = '0;
+    for (int k = 7; k < PIPES; k++)
+      beat[8*(k-7) +: 8] = n.cells[k];
+    send(beat);
+    send(header(2, 1, 48'd0));
+    beat = '0;
+    for (int p = 0; p < PIPES; p++)
+      beat[2*p +: 2] = n.lane[p];
+    send(beat);
+    send(header(3, 2, 48'd0));
+    beat = '0;
+    for (int k = 0; k < 6; k++) begin
+      beat[6*k +: 3] = n.inlet[k];
+      beat[6*k+3 +: 3] = n.outlet[k];
+    end
+    send(beat);
+    beat = '0;
+    for (int k = 6; k < PIPES; k++) begin
+      beat[6*(k-6) +: 3] = n.inlet[k];
+      beat[6*(k-6)+3 +: 3] = n.outlet[k];
+    end
+    send(beat);
+  endtask
+
+  task automatic wait_cmd_sent();
+    while (cmd_queue.size() != 0 || cmd_in_valid)
+      @(posedge fab_clk);
+  endtask
+
+  // Status stream monitor (fabric domain)
+
+  logic [63:0] sts_log [$];
+  longint      sts_first_valid_edge = -1;
+  bit          sts_stall = 1'b0;
+  bit          sts_hold = 1'b0;
+  logic        sts_prev_valid = 1'b0;
+  logic        sts_prev_ready = 1'b0;
+  logic [63:0] sts_prev_data = '0;
+  logic        sts_prev_rst_n = 1'b0;
+
+  always @(posedge fab_clk) begin : host_sts
+    if (sts_out_valid && sts_out_ready)
+      sts_log.push_back(sts_out_data);
+    if (sts_out_valid && sts_first_valid_edge < 0)
+      sts_first_valid_edge = fab_edge;
+    if (sts_prev_valid && !sts_prev_ready && fab_rst_n && sts_prev_rst_n) begin
+      if (!sts_out_valid || sts_out_data !== sts_prev_data)
+        fail("sts_out dropped valid or changed data while not ready");
+    end
+    if (!fab_rst_n && sts_out_valid)
+      fail("sts_out_valid high while fab_rst_n is low");
+    sts_prev_valid <= sts_out_valid;
+    sts_prev_ready <= sts_out_ready;
+    sts_prev_data <= sts_out_data;
+    sts_prev_rst_n <= fab_rst_n;
+    if (sts_hold)
+      sts_out_ready <= 1'b0;
+    else if (sts_stall)
+      sts_out_ready <= ($urandom_range(0, 2) == 0);
+    else
+      sts_out_ready <= 1'b1;
+  end
+
+  function automatic logic [63:0] status0(input int kind, input bit core_flag, input bit fab_flag,
+                                          input logic [5:0] error_bits, input bit pivot,
+                                          input bit nonfinite, input logic [15:0] tag);
+    return {4'hD, kind[3:0], 8'd1, core_flag, fab_flag, error_bits, pivot, nonfinite, 22'd0, tag};
+  endfunction
+
+  task automatic expect_status(input string what, input logic [63:0] beat0, input int cycles,
+                               input int dropped_status, input int dropped_partial);
+    logic [63:0] got0;
+    logic [63:0] got1;
+    logic [63:0] beat1;
+    int waited;
+    waited = 0;
+    while (sts_log.size() < 2 && waited < 20000) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (sts_log.size() < 2) begin
+      fail($sformatf("%s: no status packet", what));
+      return;
+    end
+    got0 = sts_log.pop_front();
+    got1 = sts_log.pop_front();
+    beat1 = {16'd0, cycles[15:0], dropped_status[15:0], dropped_partial[15:0]};
+    if (got0 !== beat0)
+      fail($sformatf("%s: status beat 0 %h, expected %h", what, got0, beat0));
+    if (got1 !== beat1)
+      fail($sformatf("%s: status beat 1 %h, expected %h", what, got1, beat1));
+    if (got0 === beat0 && got1 === beat1)
+      $display("ok %s: %h %h", what, got0, got1);
+  endtask
+
+  task automatic expect_no_status(input string what, input int fab_edges);
+    repeat (fab_edges) @(posedge fab_clk);
+    if (sts_log.size() != 0)
+      fail($sformatf("%s: unexpected status beat %h", what, sts_log[0]));
+  endtask
+
+  // Assembly link host (core domain)
+
+  logic [255:0] in_queue [$];
+  longint       in_last_edge = 0;
+  longint       in_first_ready_edge = -1;
+  int           in_taken = 0;
+  bit           in_gaps = 1'b0;
+  bit           host_core_reset = 1'b0;
+
+  always @(posedge core_clk) begin : host_in
+    bit took;
+    took = asm_in_valid && asm_in_ready;
+    if (asm_in_ready && in_first_ready_edge < 0)
+      in_first_ready_edge = core_edge;
+    if (took) begin
+      if (!core_rst_n)
+        fail("asm_in took a beat while core_rst_n is low");
+      in_last_edge = core_edge;
+      in_taken++;
+      void'(in_queue.pop_front());
+    end
+    if (!core_rst_n && asm_out_valid)
+      fail("asm_out_valid high while core_rst_n is low");
+    if (host_core_reset) begin
+      asm_in_valid <= 1'b0;
+    end else if (!asm_in_valid || took) begin
+      if (in_queue.size() != 0 && (!in_gaps || $urandom_range(0, 3) != 0)) begin
+        asm_in_valid <= 1'b1;
+        asm_in_data <= in_queue[0];
+      end else begin
+        asm_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic [95:0] out_log [$];
+  longint      out_last_edge = 0;
+  bit          out_stall = 1'b0;
+  logic        out_prev_valid = 1'b0;
+  logic        out_prev_ready = 1'b0;
+  logic [95:0] out_prev_data = '0;
+
+  always @(posedge core_clk) begin : host_out
+    if (asm_out_valid && asm_out_ready) begin
+      out_log.push_back(asm_out_data);
+      out_last_edge = core_edge;
+    end
+    if (out_prev_valid && !out_prev_ready && core_rst_n_sync) begin
+      if (!asm_out_valid || asm_out_data !== out_prev_data)
+        fail("asm_out dropped valid or changed data while not ready");
+    end
+    out_prev_valid <= asm_out_valid;
+    out_prev_ready <= asm_out_ready;
+    out_prev_data <= asm_out_data;
+    asm_out_ready <= out_stall ? ($urandom_range(0, 3) == 0) : 1'b1;
+  end
+
+  // Lane and junction stand-ins, with checks of what the control units send them
+
+  typedef struct packed {
+    logic [7:0]   addr;
+    logic         upper;
+    logic [255:0] data;
+  } load_t;
+
+  load_t        ld_expect [LANES][$];
+  logic [255:0] rec_expect [$];
+  int           rows [LANES];
+  int           step_id = 0;
+  int           clear_left = 0;
+  int           rec_phase = 0;
+  bit           cleared = 1'b0;
+  int           fwd_left [LANES];
+  int           jn_left = 0;
+  bit           backing [LANES];
+  int           row_next [LANES];
+
+  always @(posedge core_clk) begin : junction_model
+    if (core_rst) begin
+      cleared <= 1'b0;
+      clear_left <= 0;
+      rec_phase <= 0;
+      rec_ready <= 1'b0;
+      jn_left <= 0;
+      jn_done <= 1'b0;
+    end else begin
+      if (clear_start) begin
+        cleared <= 1'b0;
+        clear_left <= 60;
+      end else if (clear_left > 0) begin
+        clear_left <= clear_left - 1;
+        if (clear_left == 1)
+          cleared <= 1'b1;
+      end
+      rec_phase <= (rec_phase + 1) % 4;
+      rec_ready <= cleared && rec_phase == 0;
+      if (rec_valid && rec_ready) begin
+        if (rec_expect.size() == 0)
+          fail("record beat with none expected");
+        else if (rec_data !== rec_expect.pop_front())
+          fail("record beat out of order or wrong");
+      end
+      jn_done <= 1'b0;
+      if (jn_start)
+        jn_left <= 30 + $urandom_range(0, 20);
+      else if (jn_left > 0) begin
+        jn_left <= jn_left - 1;
+        if (jn_left == 1)
+          jn_done <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar gl = 0; gl < LANES; gl++) begin : g_lane_model
+    always @(posedge core_clk) begin
+      if (core_rst) begin
+        fwd_done[gl] <= 1'b0;
+        fwd_left[gl] <= 0;
+        backing[gl] <= 1'b0;
+        row_next[gl] <= 0;
+        out_valid[gl] <= 1'b0;
+      end else begin
+        if (ld_valid[gl]) begin
+          if (ld_expect[gl].size() == 0) begin
+            fail($sformatf("lane %0d load beat with none expected", gl));
+          end else begin
+            load_t want;
+            want = ld_expect[gl].pop_front();
+            if (ld_addr[gl*8 +: 8] !== want.addr || ld_upper[gl] !== want.upper ||
+                ld_data[gl*256 +: 256] !== want.data)
+              fail($sformatf("lane %0d load beat: addr %0d upper %0d, expected addr %0d upper %0d",
+                             gl, ld_addr[gl*8 +: 8], ld_upper[gl], want.addr, want.upper));
+          end
+        end
+        fwd_done[gl] <= 1'b0;
+        if (fwd_start)
+          fwd_left[gl] <= 20 + $urandom_range(0, 40);
+        else if (fwd_left[gl] > 0) begin
+          fwd_left[gl] <= fwd_left[gl] - 1;
+          if (fwd_left[gl] == 1)
+            fwd_done[gl] <= 1'b1;
+        end
+        if (back_start) begin
+          backing[gl] <= 1'b1;
+          row_next[gl] <= 0;
+        end
+        if (out_valid[gl] && out_ready[gl]) begin
+          row_next[gl] <= row_next[gl] + 1;
+          out_valid[gl] <= 1'b0;
+        end else if (!out_valid[gl] && backing[gl] && !back_start && row_next[gl] < rows[gl] &&
+                     $urandom_range(0, 2) != 0) begin
+          out_valid[gl] <= 1'b1;
+          out_data[gl*96 +: 96] <= {32'(step_id), 32'(gl), 32'(row_next[gl])};
+        end
+      end
+    end
+  end
+
+  // One step: records in, rows out
+
+  task automatic load_step(input net_t n);
+    int slot [LANES];
+    load_t entry;
+    logic [255:0] beat;
+    for (int l = 0; l < LANES; l++) begin
+      slot[l] = 0;
+      rows[l] = 0;
+      ld_expect[l].delete();
+    end
+    rec_expect.delete();
+    step_id++;
+    for (int p = 0; p < PIPES; p++) begin
+      if (n.cells[p] != 0) begin
+        int l;
+        l = n.lane[p];
+        rows[l] += n.cells[p];
+        for (int i = 0; i < n.cells[p]; i++) begin
+          for (int q = 0; q < 4; q++) begin
+            beat = {$urandom, $urandom, $urandom, $urandom, 32'(step_id), 32'(p), 32'(i), 32'(q)};
+            in_queue.push_back(beat);
+            entry.addr = 2 * slot[l] + q / 2;
+            entry.upper = q % 2;
+            entry.data = beat;
+            ld_expect[l].push_back(entry);
+          end
+          slot[l]++;
+        end
+      end
+    end
+    for (int j = 0; j < 12; j++) begin
+      beat = {$urandom, $urandom, $urandom, $urandom, 32'(step_id), 32'hA000_0000 + j, 64'd0};
+      in_queue.push_back(beat);
+      rec_expect.push_back(beat);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (n.cells[p] != 0 && n.outlet[p] < 6) begin
+        for (int b = 0; b < 2; b++) begin
+          beat = {$urandom, $urandom, $urandom, $urandom, 32'(step_id), 32'hB000_0000 + 2 * p + b, 64'd0};
+          in_queue.push_back(beat);
+          rec_expect.push_back(beat);
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++)
+      backing[l] = 1'b0;
+  endtask
+
+  function automatic int count_beats(input net_t n);
+    int beats;
+    beats = 12;
+    for (int p = 0; p < PIPES; p++) begin
+      if (n.cells[p] != 0) begin
+        beats += 4 * n.cells[p];
+        if (n.outlet[p] < 6)
+          beats += 2;
+      end
+    end
+    return beats;
+  endfunction
+
+  // Expected asm_out order: lane 0 row k, lane 1 row k, and so on, skipping empty lanes
+  task automatic check_outputs(input string what, input int expect_step);
+    int k;
+    int total;
+    int index;
+    total = 0;
+    for (int l = 0; l < LANES; l++)
+      total += rows[l];
+    index = 0;
+    k = 0;
+    while (index < total) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (k < rows[l]) begin
+          logic [95:0] want;
+          want = {32'(expect_step), 32'(l), 32'(k)};
+          if (out_log.size() == 0) begin
+            fail($sformatf("%s: output beat %0d missing", what, index));
+            return;
+          end
+          if (out_log[0] !== want)
+            fail($sformatf("%s: output beat %0d is %h, expected %h", what, index, out_log[0], want));
+          void'(out_log.pop_front());
+          index++;
+        end
+      end
+      k++;
+    end
+    if (out_log.size() != 0)
+      fail($sformatf("%s: %0d extra output beats", what, out_log.size()));
+  endtask
+
+  task automatic wait_outputs(input int total, input int limit);
+    int waited;
+    waited = 0;
+    while (out_log.size() < total && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic int total_rows();
+    int total;
+    total = 0;
+    for (int l = 0; l < LANES; l++)
+      total += rows[l];
+    return total;
+  endfunction
+
+  // Full step: start, records, rows, and the STEP_DONE packet
+  task automatic run_step(input string what, input net_t n, input logic [15:0] tag,
+                          input bit core_flag, input bit fab_flag, input int dropped_status,
+                          input int dropped_partial);
+    int this_step;
+    send(header(4, 0, {32'd0, tag}));
+    load_step(n);
+    this_step = step_id;
+    wait_outputs(total_rows(), 40000);
+    check_outputs(what, this_step);
+    expect_status(what, status0(1, core_flag, fab_flag, 6'd0, |lane_pivot, |lane_nonfinite, tag),
+                  int'(out_last_edge - in_last_edge), dropped_status, dropped_partial);
+  endtask
+
+  // Edges of clk from now up to and including the first edge at which ready is high
+  task automatic edges_to_ready(input bit core_side, output int edges);
+    edges = 0;
+    forever begin
+      if (core_side)
+        @(posedge core_clk);
+      else
+        @(posedge fab_clk);
+      edges++;
+      if (core_side ? asm_in_ready : cmd_in_ready)
+        break;
+      if (edges > 1000)
+        break;
+    end
+  endtask
+
+  // Latencies measured around the resets
+
+  int cmd_open_after_both [$];
+  int cmd_open_after_fab [$];
+  int cmd_open_after_core [$];
+  int cmd_close_after_core [$];
+  int sts_round_trip [$];
+  int sts_after_both [$];
+  int sts_after_fab [$];
+  int in_open_after_start [$];
+
+  function automatic string range_of(input int values [$]);
+    int low;
+    int high;
+    low = values[0];
+    high = values[0];
+    foreach (values[i]) begin
+      if (values[i] < low)
+        low = values[i];
+      if (values[i] > high)
+        high = values[i];
+    end
+    return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  // A malformed header, queued beforehand, then the edges until its status is offered
+  task automatic status_round_trip(input string what, input int index, input bit core_flag,
+                                   input bit fab_flag, input int dropped_status,
+                                   input int dropped_partial);
+    longint accepted;
+    while (cmd_log.size() <= index)
+      @(posedge fab_clk);
+    accepted = cmd_log_edge[index];
+    while (sts_first_valid_edge < 0)
+      @(posedge fab_clk);
+    sts_round_trip.push_back(int'(sts_first_valid_edge - accepted));
+    expect_status(what, status0(3, core_flag, fab_flag, 6'd0, 1'b0, 1'b0, 16'd0), 0,
+                  dropped_status, dropped_partial);
+  endtask
+
+  task automatic queue_probe(output int index);
+    index = cmd_log.size() + cmd_queue.size();
+    sts_first_valid_edge = -1;
+    send(header(5, 0, 48'd0));
+  endtask
+
+  // STEP_START accepted at a fabric edge, then core edges up to the first edge that can take a beat
+  task automatic start_latency(input net_t n, input logic [15:0] tag, input bit core_flag,
+                               input bit fab_flag);
+    int log_start;
+    int edges;
+    send_config(n);
+    wait_cmd_sent();
+    log_start = cmd_log.size();
+    send(header(4, 0, {32'd0, tag}));
+    load_step(n);
+    while (cmd_log.size() == log_start)
+      @(posedge fab_clk);
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      edges++;
+    end while (!asm_in_ready);
+    in_open_after_start.push_back(edges);
+    wait_outputs(total_rows(), 40000);
+    check_outputs("step after reset", step_id);
+    expect_status("step after reset", status0(1, core_flag, fab_flag, 6'd0, 1'b0, 1'b0, tag),
+                  int'(out_last_edge - in_last_edge), 0, 0);
+  endtask
+
+  // Networks
+
+  net_t net_a;
+  net_t net_b;
+  net_t net_c;
+
+  initial begin
+    net_a = empty_net();
+    net_a.cells[0] = 3;
+    net_a.cells[1] = 2;
+    net_a.cells[2] = 1;
+    net_a.cells[4] = 4;
+    net_a.cells[6] = 2;
+    net_a.lane[4] = 1;
+    net_a.lane[6] = 1;
+    net_a.outlet[0] = 1;
+    net_a.inlet[1] = 1;
+    net_a.outlet[4] = 2;
+    net_a.outlet[6] = 5;
+
+    net_b = empty_net();
+    net_b.cells[1] = 5;
+    net_b.cells[3] = 2;
+    net_b.cells[5] = 1;
+    net_b.lane[1] = 1;
+    net_b.lane[5] = 1;
+    net_b.outlet[3] = 0;
+
+    net_c = empty_net();
+    net_c.cells[2] = 6;
+    net_c.lane[2] = 1;
+  end
+
+  // Scenarios
+
+  longint release_edge;
+
+  task automatic power_up(input real offset_ns, output int probe);
+    int edges;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    host_fab_reset = 1'b1;
+    cmd_queue.delete();
+    repeat (4) @(posedge fab_clk);
+    queue_probe(probe);
+    #(offset_ns);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    host_fab_reset = 1'b0;
+    release_edge = fab_edge;
+    edges_to_ready(1'b0, edges);
+    cmd_open_after_both.push_back(edges);
+    while (sts_first_valid_edge < 0)
+      @(posedge fab_clk);
+    sts_after_both.push_back(int'(sts_first_valid_edge - release_edge) + 1);
+  endtask
+
+  task automatic scenario_first_steps();
+    send_config(net_a);
+    run_step("first step", net_a, 16'h0001, 1'b0, 1'b0, 0, 0);
+
+    // Back-pressure and gaps on every stream
+    cmd_gaps = 1'b1;
+    in_gaps = 1'b1;
+    out_stall = 1'b1;
+    sts_stall = 1'b1;
+    send_config(net_b);
+    run_step("net b with gaps", net_b, 16'h0002, 1'b0, 1'b0, 0, 0);
+    cmd_gaps = 1'b0;
+    in_gaps = 1'b0;
+    out_stall = 1'b0;
+    sts_stall = 1'b0;
+
+    // Lane 1 only
+    send_config(net_c);
+    run_step("lane 1 only", net_c, 16'h0003, 1'b0, 1'b0, 0, 0);
+  endtask
+
+  task automatic scenario_packets();
+    // Partial PIPE_TABLE cut by a header, so the shadow keeps net_a's cell counts
+    send_config(net_a);
+    send(header(1, 2, 48'd0));
+    send(64'h0000_0000_0000_0909);
+    send(header(2, 1, 48'd0));
+    send(64'h0000_0000_0000_5000);
+    // A stray payload beat
+    send(64'h0000_0000_0000_0001);
+    // Malformed headers: wrong marker with payload, unknown opcode, wrong count
+    send({4'hE, 4'd1, 8'd2, 48'd0});
+    send(64'h0000_0000_0000_0101);
+    send(64'h0000_0000_0000_0101);
+    expect_status("wrong marker", status0(3, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 2);
+    send(header(6, 0, 48'd0));
+    expect_status("unknown opcode", status0(3, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0);
+    send(header(1, 1, 48'd0));
+    send(64'h0000_0000_0000_0707);
+    expect_status("wrong count", status0(3, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0);
+    // The LANE_MAP above was complete: pipes 6 and 7 in lane 1, every other pipe in lane 0
+    net_a.lane[4] = 0;
+    run_step("after partial packets", net_a, 16'h0010, 1'b0, 1'b0, 0, 0);
+    net_a.lane[4] = 1;
+  endtask
+
+  task automatic refused(input string what, input net_t n, input logic [5:0] bits, input logic [15:0] tag);
+    send_config(n);
+    send(header(4, 0, {32'd0, tag}));
+    expect_status(what, status0(2, 1'b0, 1'b0, bits, 1'b0, 1'b0, tag), 0, 0, 0);
+  endtask
+
+  task automatic scenario_errors();
+    net_t n;
+    n = empty_net();
+    for (int p = 0; p < 5; p++)
+      n.cells[p] = 2;
+    refused("five pipes in lane 0", n, 6'b000001, 16'h0020);
+    n = empty_net();
+    n.cells[0] = 100;
+    n.cells[1] = 29;
+    refused("129 cells in lane 0", n, 6'b000010, 16'h0021);
+    n = empty_net();
+    n.cells[3] = 129;
+    n.lane[3] = 1;
+    refused("pipe of 129 cells", n, 6'b000010, 16'h0022);
+    n = empty_net();
+    n.cells[2] = 4;
+    n.lane[2] = 2;
+    refused("pipe in lane 2", n, 6'b000100, 16'h0023);
+    n = empty_net();
+    n.cells[2] = 4;
+    n.outlet[2] = 6;
+    refused("end code 6", n, 6'b001000, 16'h0024);
+    n = empty_net();
+    n.outlet[1] = 6;
+    refused("no used pipe", n, 6'b010000, 16'h0025);
+    n = empty_net();
+    for (int p = 0; p < 6; p++)
+      n.cells[p] = 30;
+    n.inlet[5] = 6;
+    n.lane[5] = 3;
+    refused("several errors", n, 6'b001111, 16'h0026);
+
+    // Busy, and configuration during a step reaching only the shadow copy
+    send_config(net_a);
+    send(header(4, 0, {32'd0, 16'h0030}));
+    load_step(net_a);
+    while (!step_busy)
+      @(posedge core_clk);
+    send_config(net_b);
+    send(header(4, 0, {32'd0, 16'h0031}));
+    expect_status("start while busy", status0(2, 1'b0, 1'b0, 6'b100000, 1'b0, 1'b0, 16'h0031), 0, 0, 0);
+    wait_outputs(total_rows(), 40000);
+    check_outputs("step with configuration sent during it", step_id);
+    expect_status("step with configuration sent during it",
+                  status0(1, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'h0030),
+                  int'(out_last_edge - in_last_edge), 0, 0);
+    lane_pivot[1] = 1'b1;
+    lane_nonfinite[0] = 1'b1;
+    run_step("shadow taken at the next start", net_b, 16'h0032, 1'b0, 1'b0, 0, 0);
+    lane_pivot[1] = 1'b0;
+    lane_nonfinite[0] = 1'b0;
+  endtask
+
+  // Fabric reset alone, in mid-packet with a beat in the FIFO, held over the end of a step
+  task automatic scenario_fab_reset(input real offset_ns);
+    int edges;
+    int this_step;
+    int log_start;
+    int probe;
+    send_config(net_a);
+    send(header(4, 0, {32'd0, 16'h0040}));
+    load_step(net_a);
+    this_step = step_id;
+    while (!step_busy)
+      @(posedge core_clk);
+    log_start = cmd_log.size();
+    send(header(1, 2, 48'd0));
+    send(64'h0000_0000_0000_0303);
+    while (cmd_log.size() < log_start + 2)
+      @(posedge fab_clk);
+    $display("info: command FIFO pointers at the fabric reset: write %0d, read %0d",
+             u_cmd_port.u_cmd_wr.wr_bin, u_cmd_port.u_cmd_rd.rd_bin);
+    #(offset_ns);
+    fab_rst_n = 1'b0;
+    host_fab_reset = 1'b1;
+    cmd_queue.delete();
+    #0.01;
+    if (cmd_in_ready || sts_out_valid)
+      fail("cmd_in_ready or sts_out_valid high with fab_rst_n low");
+    wait_outputs(total_rows(), 40000);
+    check_outputs("step across a fabric reset", this_step);
+    repeat (20) @(posedge core_clk);
+    // first-cycle access: a malformed header offered from the first edge after the release
+    queue_probe(probe);
+    @(posedge fab_clk);
+    #(offset_ns);
+    fab_rst_n = 1'b1;
+    host_fab_reset = 1'b0;
+    release_edge = fab_edge;
+    edges_to_ready(1'b0, edges);
+    cmd_open_after_fab.push_back(edges);
+    while (sts_first_valid_edge < 0)
+      @(posedge fab_clk);
+    sts_after_fab.push_back(int'(sts_first_valid_edge - release_edge) + 1);
+    // the STEP_DONE made while the FIFO was closed and the partial packet are counted
+    status_round_trip("first status after a fabric reset", probe, 1'b0, 1'b1, 1, 1);
+    run_step("step after a fabric reset", net_a, 16'h0041, 1'b0, 1'b0, 0, 0);
+  endtask
+
+  // Core reset alone, in mid-load, with command beats streaming and a status beat held
+  int     reopen_edge;
+  longint core_release_edge;
+
+  task automatic watch_core_reset();
+    int closing;
+    int edges;
+    closing = 0;
+    wait (!core_rst_n);
+    while (cmd_in_ready) begin
+      @(posedge fab_clk);
+      if (cmd_in_ready)
+        closing++;
+    end
+    cmd_close_after_core.push_back(closing);
+    wait (core_rst_n);
+    edges_to_ready(1'b0, edges);
+    reopen_edge = int'(fab_edge);
+    cmd_open_after_core.push_back(edges);
+  endtask
+
+  task automatic scenario_core_reset(input real offset_ns);
+    int stray;
+    int probe;
+    send_config(net_a);
+    send(header(4, 0, {32'd0, 16'h0050}));
+    load_step(net_a);
+    while (in_taken == 0 || !asm_in_ready)
+      @(posedge core_clk);
+    repeat (5) @(posedge core_clk);
+    // a status beat offered and held when the reset hits
+    sts_hold = 1'b1;
+    send(header(7, 0, 48'd0));
+    while (!sts_out_valid)
+      @(posedge fab_clk);
+    // command traffic in flight
+    for (int i = 0; i < 12; i++) begin
+      send(header(2, 1, 48'd0));
+      send(64'h0000_0000_0000_5500);
+    end
+    repeat (6) @(posedge fab_clk);
+    reopen_edge = -1;
+    fork
+      watch_core_reset();
+    join_none
+    @(posedge core_clk);
+    #(offset_ns);
+    core_rst_n = 1'b0;
+    host_core_reset = 1'b1;
+    #0.01;
+    if (asm_in_ready || asm_out_valid)
+      fail("asm_in_ready or asm_out_valid high with core_rst_n low");
+    repeat (4) @(posedge core_clk);
+    in_queue.delete();
+    for (int l = 0; l < LANES; l++)
+      ld_expect[l].delete();
+    rec_expect.delete();
+    // the assembly link host offers a beat from the first cycle after the release
+    in_queue.push_back({8{32'hDEAD_BEEF}});
+    in_first_ready_edge = -1;
+    #(offset_ns);
+    core_rst_n = 1'b1;
+    host_core_reset = 1'b0;
+    core_release_edge = core_edge;
+    repeat (10) @(posedge fab_clk);
+    if (!sts_out_valid)
+      fail("status beat offered log_start the core reset was withdrawn");
+    sts_hold = 1'b0;
+    repeat (30) @(posedge fab_clk);
+    if (sts_log.size() != 1 || sts_log[0][59:56] != 4'd3)
+      fail($sformatf("core reset: expected beat 0 of the held packet only, got %0d beats", sts_log.size()));
+    sts_log.delete();
+    while (reopen_edge < 0)
+      @(posedge fab_clk);
+    wait_cmd_sent();
+    // payload beats taken after the port reopened and log_start the next header are strays
+    stray = 0;
+    foreach (cmd_log[i]) begin
+      if (cmd_log_edge[i] >= reopen_edge) begin
+        if (cmd_log[i][63])
+          break;
+        stray++;
+      end
+    end
+    repeat (40) @(posedge core_clk);
+    if (in_first_ready_edge >= 0)
+      fail("asm_in_ready rose after a core reset with no step started");
+    host_core_reset = 1'b1;
+    in_queue.delete();
+    out_log.delete();
+    @(posedge core_clk);
+    host_core_reset = 1'b0;
+    // the aborted step sends no STEP_DONE, and the next packet reports the core reset
+    expect_no_status("aborted step", 50);
+    queue_probe(probe);
+    status_round_trip("first status after a core reset", probe, 1'b1, 1'b0, 0, stray);
+    start_latency(net_a, 16'h0051, 1'b0, 1'b0);
+  endtask
+
+  // Watchdog
+
+  initial begin
+    #(WATCHDOG_NS * 1.0);
+    $display("ERROR watchdog expired at %0t ns", $realtime);
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // Main sequence
+
+  initial begin : main
+    int seed;
+    int probe;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("ctrl_tb: seed %0d", seed);
+
+    power_up(0.21, probe);
+    status_round_trip("first status after power-up", probe, 1'b1, 1'b1, 0, 0);
+    scenario_first_steps();
+    scenario_packets();
+    scenario_errors();
+
+    for (int k = 0; k < 3; k++) begin
+      scenario_fab_reset(0.1 + 0.27 * k);
+      scenario_core_reset(0.05 + 0.22 * k);
+    end
+
+    // Both resets again, at other phases
+    for (int k = 0; k < 3; k++) begin
+      @(posedge core_clk);
+      power_up(0.07 + 0.31 * k, probe);
+      status_round_trip("first status after both resets", probe, 1'b1, 1'b1, 0, 0);
+      start_latency(net_c, 16'h0060 + k, 1'b0, 1'b0);
+    end
+
+    $display("MEASURE cmd_in_ready after both resets, fab edges from release: %s", range_of(cmd_open_after_both));
+    $display("MEASURE cmd_in_ready after fab reset, fab edges from release: %s", range_of(cmd_open_after_fab));
+    $display("MEASURE cmd_in_ready after core reset, fab edges from release: %s", range_of(cmd_open_after_core));
+    $display("MEASURE cmd_in_ready still high into a core reset, fab edges: %s", range_of(cmd_close_after_core));
+    $display("MEASURE sts_out_valid after a command beat, fab edges: %s", range_of(sts_round_trip));
+    $display("MEASURE sts_out_valid after both resets with a first-cycle command, fab edges: %s", range_of(sts_after_both));
+    $display("MEASURE sts_out_valid after fab reset with a first-cycle command, fab edges: %s", range_of(sts_after_fab));
+    $display("MEASURE asm_in_ready after STEP_START, core edges: %s", range_of(in_open_after_start));
+
+    foreach (cmd_close_after_core[i])
+      if (cmd_close_after_core[i] > 3)
+        fail("cmd_in_ready stayed high more than 3 fabric edges into a core reset");
+    foreach (cmd_open_after_fab[i])
+      if (cmd_open_after_fab[i] < 3 || cmd_open_after_fab[i] > 12)
+        fail("cmd_in_ready reopened outside 3 to 12 fabric edges after a fabric reset");
+    foreach (cmd_open_after_both[i])
+      if (cmd_open_after_both[i] < 3 || cmd_open_after_both[i] > 12)
+        fail("cmd_in_ready reopened outside 3 to 12 fabric edges after both resets");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $fatal(1, "failed");
+    end
+  end
+
+endmodule
