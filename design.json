@@ -51,6 +51,7 @@
   ],
   "bench": {
     "top": "bts_tb",
+    "timescale": "1ns/1ps",
     "files": [
       "tb/bts_tb.sv"
     ],

@@ -1,0 +1,1126 @@
+// Self-checking top-level testbench of bts (runs and cases in tb/README.rst)
+
+`timescale 1ns/1ps
+
+module bts_tb;
+
+  localparam int SCAN_CHAINS = 20;
+
+  localparam int INDEX_DEPTH = 1024;
+  localparam int CMD_DEPTH = 4096;
+  localparam int ASM_IN_DEPTH = 16384;
+  localparam int ASM_OUT_DEPTH = 8192;
+  localparam int STS_DEPTH = 1024;
+  localparam int MAX_STEPS = INDEX_DEPTH / 4;
+
+  localparam int CMD_QUEUE_DEPTH = 8192;
+  localparam int IN_QUEUE_DEPTH = 32768;
+  localparam int OUT_QUEUE_DEPTH = 16384;
+  localparam int STATUS_QUEUE_DEPTH = 1024;
+
+  localparam int SOLVE_LIMIT = 9000;
+  localparam real FAB_PERIOD_NS = 1.0;
+
+  // Port timing around resets and step starts, from the Resets section of the control chapter.
+  // Edges are counted from the event, the first edge after it being edge 1.
+  localparam int RESET_HOLD_EDGES = 2;
+  localparam int CLOSE_MAX_EDGES = 3;
+  localparam int CMD_OPEN_BOTH_MIN = 8;
+  localparam int CMD_OPEN_BOTH_MAX = 10;
+  localparam int CMD_OPEN_CORE_MIN = 4;
+  localparam int CMD_OPEN_CORE_MAX = 5;
+  localparam int CMD_OPEN_FAB_MIN = 7;
+  localparam int CMD_OPEN_FAB_MAX = 8;
+  localparam int STS_AFTER_FAB_MIN = 14;
+  localparam int STS_AFTER_FAB_MAX = 16;
+  localparam int STS_AFTER_CMD_MIN = 7;
+  localparam int STS_AFTER_CMD_MAX = 8;
+  localparam int LOAD_AFTER_START_MIN = 13;
+  localparam int LOAD_AFTER_START_MAX = 14;
+
+  // Command and status fields
+  localparam logic [3:0] MARKER = 4'hD;
+  localparam logic [3:0] OP_PIPE_TABLE = 4'd1;
+  localparam logic [3:0] OP_LANE_MAP = 4'd2;
+  localparam logic [3:0] OP_JUNCTION_MAP = 4'd3;
+  localparam logic [3:0] OP_STEP_START = 4'd4;
+  localparam logic [3:0] KIND_STEP_DONE = 4'd1;
+  localparam logic [3:0] KIND_STEP_REFUSED = 4'd2;
+  localparam logic [3:0] KIND_PACKET_ERROR = 4'd3;
+  localparam logic [5:0] ERROR_NO_PIPE = 6'b010000;
+  localparam logic [5:0] ERROR_BUSY = 6'b100000;
+
+  localparam logic [31:0] INDEX_FILL = 32'hDEADBEEF;
+  localparam logic [63:0] CMD_FILL = {2{32'hDEADBEEF}};
+  localparam logic [255:0] ASM_IN_FILL = {8{32'hDEADBEEF}};
+  localparam logic [95:0] ASM_OUT_FILL = {3{32'hDEADBEEF}};
+
+  // DUT
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
+
+  logic cmd_in_valid = 1'b0;
+  wire cmd_in_ready;
+  logic [63:0] cmd_in_data = '0;
+  wire sts_out_valid;
+  logic sts_out_ready = 1'b0;
+  wire [63:0] sts_out_data;
+
+  logic asm_in_valid = 1'b0;
+  wire asm_in_ready;
+  logic [255:0] asm_in_data = '0;
+  wire asm_out_valid;
+  logic asm_out_ready = 1'b0;
+  wire [95:0] asm_out_data;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  bts dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .cmd_in_valid  (cmd_in_valid),
+    .cmd_in_ready  (cmd_in_ready),
+    .cmd_in_data   (cmd_in_data),
+    .sts_out_valid (sts_out_valid),
+    .sts_out_ready (sts_out_ready),
+    .sts_out_data  (sts_out_data),
+    .asm_in_valid  (asm_in_valid),
+    .asm_in_ready  (asm_in_ready),
+    .asm_in_data   (asm_in_data),
+    .asm_out_valid (asm_out_valid),
+    .asm_out_ready (asm_out_ready),
+    .asm_out_data  (asm_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run options
+
+  string test_name = "workload";
+  string case_name = "workload";
+  string cases_root = "tests/cases";
+  int seed = 1;
+  real core_period_ns = 0.709;
+  real core_high_ns = 0.354;
+
+  // Verdict
+
+  int passed = 0;
+  int failed = 0;
+  int messages = 0;
+  bit finished = 1'b0;
+  bit abort_requested = 1'b0;
+  string abort_reason = "";
+  longint watchdog_edges = 200000;
+
+  task automatic check_failed(input string text);
+    if (!finished) begin
+      failed = failed + 1;
+      if (messages < 40)
+        $display("[%t] ERROR %s", $time, text);
+      messages = messages + 1;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      if (messages > 40)
+        $display("(%0d further errors not printed)", messages - 40);
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed == 0 && passed > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      finished = 1'b1;
+      $finish;
+    end
+  endtask
+
+  // The calling process stops here and the process below ends the run.
+  task automatic abort_run(input string text);
+    abort_reason = text;
+    abort_requested = 1'b1;
+    forever
+      @(posedge core_clk);
+  endtask
+
+  initial begin : run_ender
+    wait (abort_requested);
+    check_failed(abort_reason);
+    finish_run();
+  end
+
+  task automatic check_range(input string what, input longint value, input int low, input int high);
+    if (value < longint'(low) || value > longint'(high)) begin
+      check_failed($sformatf("%s at edge %0d, expected %0d to %0d", what, value, low, high));
+    end else begin
+      $display("[%t] %s at edge %0d", $time, what, value);
+      passed = passed + 1;
+    end
+  endtask
+
+  // Clocks
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      if (core_period_ns < 0.1)
+        core_period_ns = 0.709;
+    end
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - core_high_ns);
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts 0.3 ns late so that its edges do not line up with core_clk at the start.
+  initial begin
+    #0.3;
+    forever begin
+      fab_clk = 1'b1;
+      #(FAB_PERIOD_NS / 2.0);
+      fab_clk = 1'b0;
+      #(FAB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Case tables
+
+  logic [31:0] case_index [0:INDEX_DEPTH-1];
+  logic [63:0] case_cmd [0:CMD_DEPTH-1];
+  logic [255:0] case_asm_in [0:ASM_IN_DEPTH-1];
+  logic [95:0] case_asm_out [0:ASM_OUT_DEPTH-1];
+  logic [63:0] case_sts [0:STS_DEPTH-1];
+
+  int step_count = 0;
+  int cmd_first [0:MAX_STEPS-1];
+  int cmd_count [0:MAX_STEPS-1];
+  int in_first [0:MAX_STEPS-1];
+  int in_count [0:MAX_STEPS-1];
+  int out_first [0:MAX_STEPS-1];
+  int out_count [0:MAX_STEPS-1];
+  int sts_first [0:MAX_STEPS-1];
+  int sts_count [0:MAX_STEPS-1];
+  bit config_sent_early [0:MAX_STEPS-1];
+  bit inputs_sent_early [0:MAX_STEPS-1];
+  int in_queue_start [0:MAX_STEPS-1];
+  longint case_cycles = 0;
+
+  // Generous core-cycle limit of one step: its load, the worst forward sweep of three slots a row,
+  // and the fixed junction phase.
+  function automatic longint step_limit(input int step);
+    return 64'd4000 + 2 * in_count[step] + 150 * out_count[step];
+  endfunction
+
+  // index.hex must cover each file exactly: the last word it covers is loaded and the next is not.
+  function automatic string length_problem(input string file, input int total, input bit last_loaded,
+                                           input bit next_loaded);
+    if (total > 0 && !last_loaded)
+      return $sformatf("%s has fewer words than index.hex covers (%0d)", file, total);
+    if (next_loaded)
+      return $sformatf("%s has more words than index.hex covers (%0d)", file, total);
+    return "";
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    string problem;
+    int position;
+    int cmd_total;
+    int in_total;
+    int out_total;
+    int sts_total;
+
+    folder = {cases_root, "/", case_name};
+    for (int i = 0; i < INDEX_DEPTH; i++)
+      case_index[i] = INDEX_FILL;
+    for (int i = 0; i < CMD_DEPTH; i++)
+      case_cmd[i] = CMD_FILL;
+    for (int i = 0; i < ASM_IN_DEPTH; i++)
+      case_asm_in[i] = ASM_IN_FILL;
+    for (int i = 0; i < ASM_OUT_DEPTH; i++)
+      case_asm_out[i] = ASM_OUT_FILL;
+    for (int i = 0; i < STS_DEPTH; i++)
+      case_sts[i] = CMD_FILL;
+
+    $readmemh({folder, "/index.hex"}, case_index);
+    $readmemh({folder, "/cmd.hex"}, case_cmd);
+    $readmemh({folder, "/asm_in.hex"}, case_asm_in);
+    $readmemh({folder, "/asm_out.hex"}, case_asm_out);
+    $readmemh({folder, "/sts.hex"}, case_sts);
+    if (case_index[0] === INDEX_FILL)
+      abort_run($sformatf("%s/index.hex is missing or empty", folder));
+
+    // running offsets of every step
+    position = 0;
+    cmd_total = 0;
+    in_total = 0;
+    out_total = 0;
+    sts_total = 0;
+    step_count = 0;
+    while (position + 4 < INDEX_DEPTH && step_count < MAX_STEPS && case_index[position] !== 32'd0
+           && case_index[position] !== INDEX_FILL) begin
+      cmd_first[step_count] = cmd_total;
+      cmd_count[step_count] = case_index[position];
+      in_first[step_count] = in_total;
+      in_count[step_count] = case_index[position + 1];
+      out_first[step_count] = out_total;
+      out_count[step_count] = case_index[position + 2];
+      sts_first[step_count] = sts_total;
+      sts_count[step_count] = case_index[position + 3];
+      config_sent_early[step_count] = 1'b0;
+      inputs_sent_early[step_count] = 1'b0;
+      cmd_total += cmd_count[step_count];
+      in_total += in_count[step_count];
+      out_total += out_count[step_count];
+      sts_total += sts_count[step_count];
+      case_cycles += step_limit(step_count);
+      step_count++;
+      position += 4;
+    end
+    if (case_index[position] !== 32'd0)
+      abort_run($sformatf("%s/index.hex does not end with 00000000", folder));
+    if (cmd_total >= CMD_DEPTH || in_total >= ASM_IN_DEPTH || out_total >= ASM_OUT_DEPTH || sts_total >= STS_DEPTH)
+      abort_run($sformatf("case %s is larger than the bench's tables", case_name));
+
+    problem = {length_problem("cmd.hex", cmd_total, case_cmd[cmd_total - 1] !== CMD_FILL,
+                              case_cmd[cmd_total] !== CMD_FILL),
+               length_problem("asm_in.hex", in_total, in_total > 0 && case_asm_in[in_total - 1] !== ASM_IN_FILL,
+                              case_asm_in[in_total] !== ASM_IN_FILL),
+               length_problem("asm_out.hex", out_total, out_total > 0 && case_asm_out[out_total - 1] !== ASM_OUT_FILL,
+                              case_asm_out[out_total] !== ASM_OUT_FILL),
+               length_problem("sts.hex", sts_total, sts_total > 0 && case_sts[sts_total - 1] !== CMD_FILL,
+                              case_sts[sts_total] !== CMD_FILL)};
+    if (problem != "")
+      abort_run({"case ", case_name, ": ", problem});
+    passed = passed + 1;
+    $display("case %s: %0d steps, %0d cmd words, %0d asm_in beats, %0d asm_out beats, %0d status words",
+             case_name, step_count, cmd_total, in_total, out_total, sts_total);
+    watchdog_edges = core_edge + 2 * case_cycles + 20000;
+  endtask
+
+  // Send and expect queues
+  //
+  // The sequencer only appends to these queues and waits, and the clocked drivers and monitors
+  // below do the sending and checking. This keeps the verilated bench small, because every task
+  // call of a process is expanded into that process. The monitors are the only writers of the
+  // *_sent, *_taken and *_checked counters.
+
+  logic [63:0] cmd_queue [0:CMD_QUEUE_DEPTH-1];
+  int cmd_queued = 0;
+  int cmd_sent = 0;
+  int cmd_watch = -1;
+  longint cmd_watch_edge = 0;
+  longint cmd_watch_core_edges = 0;
+  longint cmd_first_edge = 0;
+
+  int in_queue [0:IN_QUEUE_DEPTH-1];
+  int in_queued = 0;
+  int in_sent = 0;
+  longint in_last_edge = 0;
+  int in_restart_request = 0;
+  int in_restart_done = 0;
+  int in_restart_position = 0;
+  int in_watch = -1;
+  longint in_watch_edge = 0;
+
+  int out_queue [0:OUT_QUEUE_DEPTH-1];
+  int out_queued = 0;
+  int out_taken = 0;
+  longint out_last_edge = 0;
+
+  logic [63:0] status_first [0:STATUS_QUEUE_DEPTH-1];
+  logic [63:0] status_second [0:STATUS_QUEUE_DEPTH-1];
+  string status_label [0:STATUS_QUEUE_DEPTH-1];
+  int status_queued = 0;
+  int status_checked = 0;
+  int status_beats = 0;
+  logic [63:0] status_beat0 = '0;
+  longint sts_watch_from = 0;
+  longint sts_valid_edge = 0;
+
+  // Stalls and gaps
+  //
+  // Each stream draws from its own xorshift generator, seeded from +seed, so that a run repeats
+  // in every simulator.
+
+  bit stalls = 1'b0;
+  logic [31:0] random_cmd = 32'h1;
+  logic [31:0] random_sts = 32'h2;
+  logic [31:0] random_in = 32'h3;
+  logic [31:0] random_out = 32'h4;
+  int gap_cmd = 0;
+  int gap_sts = 0;
+  int gap_in = 0;
+  int gap_out = 0;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Mostly short and frequent stalls, and now and then a long one that fills the DUT's buffers
+  function automatic int stall_length(input logic [31:0] value, input int percent);
+    if (value[31:26] == 6'd0)
+      return 12 + int'(value[4:0]);
+    if (int'(value[15:8]) % 100 < percent)
+      return 1 + int'(value[1:0]);
+    return 0;
+  endfunction
+
+  // Core domain: assembly link driver and result monitor
+
+  longint core_edge = 0;
+  int core_release_edges = 0;
+  int core_low_fab_edges = 0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin : core_side
+    int position;
+    int length;
+    bit in_fire;
+    bit out_fire;
+    logic [31:0] value;
+    logic [95:0] expected;
+
+    core_edge <= core_edge + 1;
+    if (!core_rst_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 1000)
+      core_release_edges <= core_release_edges + 1;
+
+    // assembly link in
+    in_fire = asm_in_valid === 1'b1 && asm_in_ready === 1'b1;
+    position = in_sent;
+    if (in_fire) begin
+      position = in_sent + 1;
+      in_last_edge <= core_edge + 1;
+      if (in_sent == in_watch)
+        in_watch_edge <= core_edge + 1;
+    end
+    if (in_restart_request != in_restart_done) begin
+      position = in_restart_position;
+      in_restart_done <= in_restart_request;
+      in_fire = 1'b1;
+    end
+    in_sent <= position;
+    value = next_random(random_in);
+    random_in <= value;
+    length = stall_length(value, 25);
+    if (asm_in_valid && !in_fire) begin
+      asm_in_valid <= 1'b1;
+    end else if (stalls && gap_in > 0) begin
+      gap_in <= gap_in - 1;
+      asm_in_valid <= 1'b0;
+    end else if (stalls && length > 0) begin
+      gap_in <= length - 1;
+      asm_in_valid <= 1'b0;
+    end else if (position < in_queued) begin
+      asm_in_valid <= 1'b1;
+      asm_in_data <= case_asm_in[in_queue[position]];
+    end else begin
+      asm_in_valid <= 1'b0;
+    end
+
+    // results out
+    out_fire = asm_out_valid === 1'b1 && asm_out_ready === 1'b1;
+    if (out_fire) begin
+      expected = case_asm_out[out_queue[out_taken]];
+      if (out_taken >= out_queued)
+        check_failed($sformatf("unexpected asm_out beat %h", asm_out_data));
+      else if (asm_out_data !== expected)
+        check_failed($sformatf("asm_out beat %0d: got %h, expected %h (case beat %0d)", out_taken, asm_out_data,
+                               expected, out_queue[out_taken]));
+      else
+        passed = passed + 1;
+      out_taken <= out_taken + 1;
+      out_last_edge <= core_edge + 1;
+    end
+    value = next_random(random_out);
+    random_out <= value;
+    length = stall_length(value, 40);
+    if (!stalls) begin
+      asm_out_ready <= 1'b1;
+    end else if (gap_out > 0) begin
+      gap_out <= gap_out - 1;
+      asm_out_ready <= 1'b0;
+    end else if (length > 0) begin
+      gap_out <= length - 1;
+      asm_out_ready <= 1'b0;
+    end else begin
+      asm_out_ready <= 1'b1;
+    end
+
+    // outputs must be known once the reset has acted
+    if (checks_armed && core_rst_n && core_release_edges >= RESET_HOLD_EDGES) begin
+      if ($isunknown(asm_in_ready) || $isunknown(asm_out_valid))
+        check_failed("asm_in_ready or asm_out_valid is unknown");
+      else if (asm_out_valid && $isunknown(asm_out_data))
+        check_failed("asm_out_data is unknown while asm_out_valid is high");
+    end
+  end
+
+  // Fabric domain: command driver and status checker
+
+  longint fab_edge = 0;
+  int fab_release_edges = 0;
+
+  function automatic string field_name(input int field);
+    case (field)
+      0: return "marker";
+      1: return "kind";
+      2: return "beat count";
+      3: return "core reset flag [47]";
+      4: return "fabric reset flag [46]";
+      5: return "error bits";
+      6: return "PIVOT";
+      7: return "NONFINITE";
+      8: return "beat 0 [37:16]";
+      9: return "step tag";
+      10: return "beat 1 [63:48]";
+      11: return "solve cycles";
+      12: return "dropped status packets";
+      default: return "dropped partial packets";
+    endcase
+  endfunction
+
+  // Field boundaries in {beat 1, beat 0}
+  function automatic logic [127:0] field_mask(input int field);
+    int high;
+    int low;
+    case (field)
+      0: begin high = 63; low = 60; end
+      1: begin high = 59; low = 56; end
+      2: begin high = 55; low = 48; end
+      3: begin high = 47; low = 47; end
+      4: begin high = 46; low = 46; end
+      5: begin high = 45; low = 40; end
+      6: begin high = 39; low = 39; end
+      7: begin high = 38; low = 38; end
+      8: begin high = 37; low = 16; end
+      9: begin high = 15; low = 0; end
+      10: begin high = 127; low = 112; end
+      11: begin high = 111; low = 96; end
+      12: begin high = 95; low = 80; end
+      default: begin high = 79; low = 64; end
+    endcase
+    return ((128'd1 << (high - low + 1)) - 128'd1) << low;
+  endfunction
+
+  always @(posedge fab_clk) begin : fab_side
+    int position;
+    int length;
+    bit cmd_fire;
+    bit ok;
+    logic [31:0] value;
+    logic [127:0] got;
+    logic [127:0] expected;
+    logic [127:0] mask;
+    longint solve_edges;
+
+    fab_edge <= fab_edge + 1;
+    if (!fab_rst_n)
+      fab_release_edges <= 0;
+    else if (fab_release_edges < 1000)
+      fab_release_edges <= fab_release_edges + 1;
+    if (core_rst_n)
+      core_low_fab_edges <= 0;
+    else if (core_low_fab_edges < 1000)
+      core_low_fab_edges <= core_low_fab_edges + 1;
+
+    // command stream
+    cmd_fire = cmd_in_valid === 1'b1 && cmd_in_ready === 1'b1;
+    position = cmd_sent;
+    if (cmd_fire) begin
+      position = cmd_sent + 1;
+      if (cmd_sent == cmd_watch) begin
+        cmd_watch_edge <= fab_edge + 1;
+        cmd_watch_core_edges <= core_edge;
+      end
+      if (cmd_sent == 0)
+        cmd_first_edge <= fab_edge + 1;
+    end
+    cmd_sent <= position;
+    value = next_random(random_cmd);
+    random_cmd <= value;
+    length = stall_length(value, 30);
+    if (cmd_in_valid && !cmd_fire) begin
+      cmd_in_valid <= 1'b1;
+    end else if (stalls && gap_cmd > 0) begin
+      gap_cmd <= gap_cmd - 1;
+      cmd_in_valid <= 1'b0;
+    end else if (stalls && length > 0) begin
+      gap_cmd <= length - 1;
+      cmd_in_valid <= 1'b0;
+    end else if (position < cmd_queued) begin
+      cmd_in_valid <= 1'b1;
+      cmd_in_data <= cmd_queue[position];
+    end else begin
+      cmd_in_valid <= 1'b0;
+    end
+
+    // status stream: every packet against the next expected one, field by field
+    if (sts_out_valid === 1'b1 && sts_valid_edge <= sts_watch_from)
+      sts_valid_edge <= fab_edge + 1;
+    if (sts_out_valid === 1'b1 && sts_out_ready === 1'b1) begin
+      if (status_beats % 2 == 0) begin
+        status_beat0 <= sts_out_data;
+      end else if (status_checked >= status_queued) begin
+        check_failed($sformatf("unexpected status packet %h %h", status_beat0, sts_out_data));
+      end else begin
+        got = {sts_out_data, status_beat0};
+        expected = {status_second[status_checked], status_first[status_checked]};
+        // the solve cycles of a STEP_DONE are the bench's own count, zero otherwise
+        solve_edges = 0;
+        if (expected[59:56] == KIND_STEP_DONE)
+          solve_edges = out_last_edge - in_last_edge > 64'hFFFF ? 64'hFFFF : out_last_edge - in_last_edge;
+        expected[111:96] = solve_edges[15:0];
+        ok = 1'b1;
+        for (int field = 0; field < 14; field++) begin
+          mask = field_mask(field);
+          if ((got & mask) !== (expected & mask)) begin
+            check_failed($sformatf("%s: status %s is %0h, expected %0h", status_label[status_checked],
+                                   field_name(field), (got & mask) >> $clog2(mask & -mask),
+                                   (expected & mask) >> $clog2(mask & -mask)));
+            ok = 1'b0;
+          end
+        end
+        if (ok)
+          passed = passed + 1;
+        $display("[%t] status %s: %h %h", $time, status_label[status_checked], status_beat0, sts_out_data);
+      end
+      if (status_beats % 2 == 1)
+        status_checked <= status_checked + 1;
+      status_beats <= status_beats + 1;
+    end
+    value = next_random(random_sts);
+    random_sts <= value;
+    length = stall_length(value, 50);
+    if (!stalls) begin
+      sts_out_ready <= 1'b1;
+    end else if (gap_sts > 0) begin
+      gap_sts <= gap_sts - 1;
+      sts_out_ready <= 1'b0;
+    end else if (length > 0) begin
+      gap_sts <= length - 1;
+      sts_out_ready <= 1'b0;
+    end else begin
+      sts_out_ready <= 1'b1;
+    end
+
+    if (checks_armed && fab_rst_n && fab_release_edges >= RESET_HOLD_EDGES) begin
+      if ($isunknown(cmd_in_ready) || $isunknown(sts_out_valid))
+        check_failed("cmd_in_ready or sts_out_valid is unknown");
+      else if (sts_out_valid && $isunknown(sts_out_data))
+        check_failed("sts_out_data is unknown while sts_out_valid is high");
+    end
+  end
+
+  // Output protocol
+  //
+  // A port is in reset while its pin is low and for RESET_HOLD_EDGES edges after it rises, the
+  // synchronizer's release. A core reset closes cmd_in CLOSE_MAX_EDGES fabric edges after the pin
+  // at the latest, and sts_out one edge later, since a status beat on offer is completed first.
+
+  wire core_in_reset = !core_rst_n || core_release_edges < RESET_HOLD_EDGES;
+  wire fab_in_reset = !fab_rst_n || fab_release_edges < RESET_HOLD_EDGES;
+
+  asm_out_held: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      asm_out_valid === 1'b1 && asm_out_ready !== 1'b1 |=> asm_out_valid === 1'b1 && $stable(asm_out_data))
+    else check_failed("asm_out dropped valid or changed data while not ready");
+
+  sts_out_held: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+      sts_out_valid === 1'b1 && sts_out_ready !== 1'b1 |=> sts_out_valid === 1'b1 && $stable(sts_out_data))
+    else check_failed("sts_out dropped valid or changed data while not ready");
+
+  core_quiet_in_reset: assert property (@(posedge core_clk)
+      checks_armed && core_in_reset |-> asm_out_valid === 1'b0 && asm_in_ready === 1'b0)
+    else check_failed("asm_out_valid or asm_in_ready high during core reset");
+
+  fab_quiet_in_reset: assert property (@(posedge fab_clk)
+      checks_armed && fab_in_reset |-> sts_out_valid === 1'b0 && cmd_in_ready === 1'b0)
+    else check_failed("sts_out_valid or cmd_in_ready high during fabric reset");
+
+  cmd_closed_in_core_reset: assert property (@(posedge fab_clk)
+      checks_armed && core_low_fab_edges >= CLOSE_MAX_EDGES |-> cmd_in_ready === 1'b0)
+    else check_failed("cmd_in_ready still high while the core is in reset");
+
+  sts_closed_in_core_reset: assert property (@(posedge fab_clk)
+      checks_armed && core_low_fab_edges >= CLOSE_MAX_EDGES + 1 |-> sts_out_valid === 1'b0)
+    else check_failed("sts_out_valid still high while the core is in reset");
+
+  // Watchdog
+
+  initial begin : watchdog
+    #1;
+    forever begin
+      @(posedge core_clk);
+      if (core_edge > watchdog_edges && !abort_requested) begin
+        abort_reason = $sformatf("watchdog: run still going after %0d core cycles", watchdog_edges);
+        abort_requested = 1'b1;
+      end
+    end
+  end
+
+  // Waits, each with a limit so that a hung DUT names what it was waiting for
+
+  localparam int UNTIL_STATUS = 0;
+  localparam int UNTIL_OUTPUTS = 1;
+  localparam int UNTIL_INPUTS = 2;
+  localparam int UNTIL_COMMANDS = 3;
+  localparam int UNTIL_STATUS_VALID = 4;
+
+  function automatic bit waiting(input int condition, input int target);
+    case (condition)
+      UNTIL_STATUS: return status_checked < target;
+      UNTIL_OUTPUTS: return out_taken < target;
+      UNTIL_INPUTS: return in_sent < target;
+      UNTIL_COMMANDS: return cmd_sent < target;
+      default: return sts_valid_edge <= sts_watch_from;
+    endcase
+  endfunction
+
+  task automatic wait_until(input int condition, input int target, input longint limit, input string what);
+    longint deadline;
+    deadline = core_edge + limit;
+    while (waiting(condition, target) && core_edge <= deadline)
+      @(posedge core_clk);
+    if (waiting(condition, target))
+      abort_run($sformatf("%s: still waiting after %0d core cycles (%0d of %0d status packets checked, %0d of %0d asm_out beats, %0d of %0d asm_in beats, %0d of %0d command words taken)",
+                          what, limit, status_checked, status_queued, out_taken, out_queued, in_sent, in_queued, cmd_sent,
+                          cmd_queued));
+  endtask
+
+  task automatic wait_core(input int edges);
+    repeat (edges) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fab(input int edges);
+    repeat (edges) @(posedge fab_clk);
+  endtask
+
+  // Queueing
+
+  task automatic push_command(input logic [63:0] word);
+    if (cmd_queued == CMD_QUEUE_DEPTH)
+      abort_run("bench command queue is full");
+    cmd_queue[cmd_queued] = word;
+    cmd_queued = cmd_queued + 1;
+  endtask
+
+  // A step's commands, or its configuration packets alone (all but the final STEP_START)
+  task automatic push_step_commands(input int step, input bit config_only);
+    int last;
+    last = cmd_first[step] + cmd_count[step] - (config_only ? 1 : 0);
+    for (int i = cmd_first[step]; i < last; i++)
+      push_command(case_cmd[i]);
+  endtask
+
+  task automatic push_step_inputs(input int step);
+    if (in_queued + in_count[step] > IN_QUEUE_DEPTH)
+      abort_run("bench asm_in queue is full");
+    in_queue_start[step] = in_queued;
+    for (int i = 0; i < in_count[step]; i++)
+      in_queue[in_queued + i] = in_first[step] + i;
+    in_queued = in_queued + in_count[step];
+  endtask
+
+  task automatic push_step_outputs(input int step);
+    if (out_queued + out_count[step] > OUT_QUEUE_DEPTH)
+      abort_run("bench asm_out queue is full");
+    for (int i = 0; i < out_count[step]; i++)
+      out_queue[out_queued + i] = out_first[step] + i;
+    out_queued = out_queued + out_count[step];
+  endtask
+
+  task automatic expect_status(input logic [63:0] first, input logic [63:0] second, input string what);
+    if (status_queued == STATUS_QUEUE_DEPTH)
+      abort_run("bench status queue is full");
+    status_first[status_queued] = first;
+    status_second[status_queued] = second;
+    status_label[status_queued] = what;
+    status_queued = status_queued + 1;
+  endtask
+
+  function automatic logic [63:0] header(input logic [3:0] opcode, input logic [7:0] payload, input logic [47:0] fields);
+    return {MARKER, opcode, payload, fields};
+  endfunction
+
+  function automatic logic [63:0] status_word(input logic [3:0] kind, input logic [5:0] errors, input logic [15:0] tag);
+    return {MARKER, kind, 8'd1, 2'b00, errors, 24'd0, tag};
+  endfunction
+
+  // The case's STEP_DONE of a step, with the reset flags and counters of a disturbed run
+  task automatic expect_done(input int step, input bit core_flag, input bit fab_flag, input int dropped_status,
+                             input int dropped_partial, input string what);
+    logic [63:0] first;
+    first = '0;
+    for (int i = 0; i < sts_count[step]; i += 2)
+      if (case_sts[sts_first[step] + i][59:56] == KIND_STEP_DONE)
+        first = case_sts[sts_first[step] + i];
+    if (first[59:56] != KIND_STEP_DONE)
+      abort_run($sformatf("%s: case step %0d has no STEP_DONE packet", what, step));
+    first[47] = core_flag;
+    first[46] = fab_flag;
+    expect_status(first, {32'd0, dropped_status[15:0], dropped_partial[15:0]}, what);
+  endtask
+
+  // A step's words are well formed when they are whole configuration packets followed by one
+  // STEP_START. Only such words are sent ahead, because a partial or malformed packet sent during
+  // the previous step would move that step's counters or add a PACKET_ERROR.
+  function automatic bit well_formed_step(input int step);
+    int i;
+    int last;
+    int payload;
+    logic [63:0] word;
+    i = cmd_first[step];
+    last = cmd_first[step] + cmd_count[step] - 1;
+    word = case_cmd[last];
+    if (cmd_count[step] < 2 || word[63:48] != {MARKER, OP_STEP_START, 8'd0})
+      return 1'b0;
+    while (i < last) begin
+      word = case_cmd[i];
+      if (word[63:60] != MARKER)
+        return 1'b0;
+      case (word[59:56])
+        OP_PIPE_TABLE: payload = 2;
+        OP_LANE_MAP: payload = 1;
+        OP_JUNCTION_MAP: payload = 2;
+        default: return 1'b0;
+      endcase
+      if (int'(word[55:48]) != payload || i + payload >= last)
+        return 1'b0;
+      for (int k = 1; k <= payload; k++)
+        if (case_cmd[i + k][63] != 1'b0)
+          return 1'b0;
+      i = i + payload + 1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Steps
+
+  longint last_solve_edges = 0;
+
+  // Play one step of the case and wait for it to end. With send_next, the next step's
+  // configuration packets follow this step's STEP_START, so they arrive while this step runs and
+  // must only take effect at the next start, and the next step's link beats are offered at once,
+  // so they must wait for its load window.
+  task automatic play_step(input int step, input bit send_next);
+    string what;
+    longint limit;
+    int inputs_end;
+    what = $sformatf("step %0d", step);
+    limit = step_limit(step);
+
+    if (!inputs_sent_early[step])
+      push_step_inputs(step);
+    in_watch = in_queue_start[step];
+    push_step_outputs(step);
+    for (int i = 0; i < sts_count[step]; i += 2)
+      expect_status(case_sts[sts_first[step] + i], case_sts[sts_first[step] + i + 1], what);
+    if (config_sent_early[step])
+      push_command(case_cmd[cmd_first[step] + cmd_count[step] - 1]);
+    else
+      push_step_commands(step, 1'b0);
+    cmd_watch = cmd_queued - 1;
+    inputs_end = in_queued;
+    if (send_next && step + 1 < step_count && in_count[step] > 0) begin
+      if (well_formed_step(step + 1)) begin
+        push_step_commands(step + 1, 1'b1);
+        config_sent_early[step + 1] = 1'b1;
+      end
+      push_step_inputs(step + 1);
+      inputs_sent_early[step + 1] = 1'b1;
+    end
+
+    // the link opens a fixed time after STEP_START crosses, and the beats are already on offer
+    wait_until(UNTIL_INPUTS, inputs_end, limit, what);
+    if (in_count[step] > 0 && !stalls)
+      check_range({what, ": first asm_in beat after STEP_START"}, in_watch_edge - cmd_watch_core_edges,
+                  LOAD_AFTER_START_MIN, LOAD_AFTER_START_MAX);
+    wait_until(UNTIL_STATUS, status_queued, limit, what);
+    wait_until(UNTIL_OUTPUTS, out_queued, limit, what);
+    if (in_count[step] > 0 && out_count[step] > 0) begin
+      last_solve_edges = out_last_edge - in_last_edge;
+      $display("[%t] %s: %0d asm_in beats, %0d asm_out beats, solve %0d cycles", $time, what, in_count[step],
+               out_count[step], last_solve_edges);
+    end
+  endtask
+
+  task automatic play_case(input bit send_next);
+    for (int step = 0; step < step_count; step++) begin
+      play_step(step, send_next);
+      if (test_name == "workload" || test_name == "uneven") begin
+        if (last_solve_edges < longint'(SOLVE_LIMIT))
+          passed = passed + 1;
+        else
+          check_failed($sformatf("step %0d: solve took %0d cycles, limit %0d", step, last_solve_edges, SOLVE_LIMIT));
+      end
+    end
+  endtask
+
+  // Resets
+
+  longint power_up_release = 0;
+
+  // Both resets are released together and the first command word is offered from the next edge,
+  // so the time to cmd_in's first transfer is the figure for both resets.
+  task automatic power_up();
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    wait_core(2);
+    checks_armed = 1'b1;
+    wait_core(8);
+    @(posedge fab_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    power_up_release = fab_edge;
+  endtask
+
+  initial begin : power_up_check
+    wait (power_up_release > 0 && cmd_sent > 0);
+    @(posedge fab_clk);
+    check_range("cmd_in first taken after power-up", cmd_first_edge - power_up_release, CMD_OPEN_BOTH_MIN,
+                CMD_OPEN_BOTH_MAX);
+  end
+
+  // Offer a command word from the first fab edge after a reset release, the earliest a host can,
+  // and count the edges condition cmd_in takes it.
+  task automatic first_command(input logic [63:0] word, input longint release_edge, input int low, input int high,
+                               input string what);
+    cmd_watch = cmd_queued;
+    push_command(word);
+    wait_until(UNTIL_COMMANDS, cmd_queued, 2000, what);
+    wait_fab(1);
+    check_range(what, cmd_watch_edge - release_edge, low, high);
+  endtask
+
+  // Runs
+
+  // Packets injected after the errors case: a stray payload beat and a cut pipe table, malformed
+  // headers whose payloads would break the next step if taken, then a step on the kept
+  // configuration during which a second STEP_START and an empty configuration arrive.
+  task automatic run_errors();
+    int good;
+    play_case(1'b1);
+    good = -1;
+    for (int step = 0; step < step_count; step++)
+      if (out_count[step] > 0)
+        good = step;
+    if (good < 0)
+      abort_run("errors case has no good step");
+
+    expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0), 64'd2, "unknown opcode after a partial packet");
+    push_command(64'd0);
+    push_command(header(OP_PIPE_TABLE, 8'd2, 48'd0));
+    push_command(64'd0);
+    push_command(header(4'd9, 8'd0, 48'd0));
+    expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0), 64'd0, "lane map with two payload beats");
+    push_command(header(OP_LANE_MAP, 8'd2, 48'd0));
+    push_command(64'h0000_0000_00FF_FFFF);
+    push_command(64'h0000_0000_00FF_FFFF);
+    wait_until(UNTIL_STATUS, status_queued, 2000, "malformed packets");
+
+    // a bad marker is a malformed header too, and the time to its status packet is fixed
+    wait_fab(4);
+    sts_watch_from = fab_edge;
+    cmd_watch = cmd_queued;
+    expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0), 64'd0, "header marker E");
+    push_command({4'hE, OP_STEP_START, 8'd0, 48'h0000_0000_0E00});
+    wait_until(UNTIL_STATUS, status_queued, 2000, "header marker E");
+    check_range("sts_out_valid after the header that makes a status packet", sts_valid_edge - cmd_watch_edge,
+                STS_AFTER_CMD_MIN, STS_AFTER_CMD_MAX);
+
+    // STEP_START alone: the configuration of the last good step must still be in place
+    expect_status(status_word(KIND_STEP_REFUSED, ERROR_BUSY, 16'h0E02), 64'd0, "STEP_START during a step");
+    expect_done(good, 1'b0, 1'b0, 0, 0, "repeated step");
+    status_first[status_queued - 1][15:0] = 16'h0E01;
+    push_step_inputs(good);
+    push_step_outputs(good);
+    push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E01));
+    wait_until(UNTIL_INPUTS, in_queued, step_limit(good), "repeated step");
+    push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E02));
+    push_command(header(OP_PIPE_TABLE, 8'd2, 48'd0));
+    push_command(64'd0);
+    push_command(64'd0);
+    push_command(header(OP_LANE_MAP, 8'd1, 48'd0));
+    push_command(64'd0);
+    wait_until(UNTIL_STATUS, status_queued, step_limit(good), "repeated step");
+
+    // the empty configuration sent during that step applies now
+    expect_status(status_word(KIND_STEP_REFUSED, ERROR_NO_PIPE, 16'h0E03), 64'd0, "empty configuration");
+    push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E03));
+    wait_until(UNTIL_STATUS, status_queued, 2000, "empty configuration");
+  endtask
+
+  // core_rst_n alone while step 1 loads, with command words in flight. Step 1 is then sent again
+  // from the start, since the reset clears the configuration, and step 2 follows as in the case.
+  task automatic run_core_reset();
+    longint release_edge;
+    int taken_before;
+    if (step_count < 3 || in_count[1] == 0)
+      abort_run("resets case needs three good steps");
+    play_step(0, 1'b0);
+
+    push_step_inputs(1);
+    push_step_commands(1, 1'b0);
+    wait_until(UNTIL_INPUTS, in_queue_start[1] + in_count[1] / 2, step_limit(1), "step 1 before the core reset");
+
+    // two words of a pipe table, still in the command FIFO when the reset hits
+    push_command(header(OP_PIPE_TABLE, 8'd2, 48'd0));
+    push_command(64'd0);
+    wait_until(UNTIL_COMMANDS, cmd_queued, 2000, "words before the core reset");
+    #0.13;
+    core_rst_n = 1'b0;
+    $display("[%t] core reset asserted with %0d asm_in beats taken", $time, in_sent);
+
+    // the link keeps offering step 1's next beat through the reset, then starts over
+    wait_core(3);
+    taken_before = in_sent;
+    wait_core(20);
+    if (in_sent != taken_before)
+      check_failed("asm_in beats taken during the core reset");
+    else
+      passed = passed + 1;
+    in_restart_position = in_queued;
+    in_restart_request = in_restart_request + 1;
+    push_step_inputs(1);
+    push_step_outputs(1);
+    expect_done(1, 1'b1, 1'b0, 0, 0, "step 1 after the core reset");
+    wait_core(2);
+
+    @(posedge fab_clk);
+    #0.21;
+    core_rst_n = 1'b1;
+    release_edge = fab_edge;
+    in_watch = in_restart_position;
+    first_command(case_cmd[cmd_first[1]], release_edge, CMD_OPEN_CORE_MIN, CMD_OPEN_CORE_MAX,
+                  "cmd_in first taken after the core reset");
+    for (int i = cmd_first[1] + 1; i < cmd_first[1] + cmd_count[1]; i++)
+      push_command(case_cmd[i]);
+    cmd_watch = cmd_queued - 1;
+    wait_until(UNTIL_STATUS, status_queued, step_limit(1), "step 1 after the core reset");
+    check_range("step 1 after the core reset: first asm_in beat after STEP_START", in_watch_edge - cmd_watch_core_edges,
+                LOAD_AFTER_START_MIN, LOAD_AFTER_START_MAX);
+
+    play_step(2, 1'b0);
+  endtask
+
+  // fab_rst_n alone in mid-packet while step 1 runs, held condition step 1 has ended so that its status
+  // packet is dropped. After the release a malformed header is offered at once, then a lone header
+  // that step 2's first packet cuts short.
+  task automatic run_fab_reset();
+    longint release_edge;
+    if (step_count < 3 || in_count[1] == 0)
+      abort_run("resets case needs three good steps");
+    play_step(0, 1'b0);
+
+    push_step_inputs(1);
+    push_step_outputs(1);
+    push_step_commands(1, 1'b0);
+    wait_until(UNTIL_INPUTS, in_queued, step_limit(1), "step 1 load");
+
+    // header and first payload beat of a pipe table that clears every pipe
+    push_command(header(OP_PIPE_TABLE, 8'd2, 48'd0));
+    push_command(64'd0);
+    wait_until(UNTIL_COMMANDS, cmd_queued, 2000, "words before the fabric reset");
+    wait_fab(10);
+    #0.17;
+    fab_rst_n = 1'b0;
+    $display("[%t] fabric reset asserted in mid-packet", $time);
+
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(1), "step 1 during the fabric reset");
+    $display("[%t] step 1 during the fabric reset: solve %0d cycles", $time, out_last_edge - in_last_edge);
+    wait_core(300);
+
+    // the PACKET_ERROR of the malformed header carries the reset flag and both counters
+    expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0) | 64'h0000_4000_0000_0000, 64'h0000_0000_0001_0001,
+                  "malformed header after the fabric reset");
+    @(posedge core_clk);
+    #0.23;
+    fab_rst_n = 1'b1;
+    release_edge = fab_edge;
+    sts_watch_from = fab_edge;
+    first_command(header(4'd0, 8'd0, 48'd0), release_edge, CMD_OPEN_FAB_MIN, CMD_OPEN_FAB_MAX,
+                  "cmd_in first taken after the fabric reset");
+    wait_until(UNTIL_STATUS_VALID, 0, 2000, "PACKET_ERROR after the fabric reset");
+    check_range("sts_out_valid after the fabric reset", sts_valid_edge - release_edge, STS_AFTER_FAB_MIN,
+                STS_AFTER_FAB_MAX);
+
+    push_command(header(OP_LANE_MAP, 8'd1, 48'd0));
+    push_step_inputs(2);
+    push_step_outputs(2);
+    expect_done(2, 1'b0, 1'b0, 0, 1, "step 2 after a partial packet");
+    push_step_commands(2, 1'b0);
+    wait_until(UNTIL_STATUS, status_queued, step_limit(2), "step 2 after a partial packet");
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(2), "step 2 after a partial packet");
+  endtask
+
+  // Sequencer
+
+  initial begin : sequencer
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_root));
+    random_cmd = 32'h9E3779B9 ^ seed;
+    random_sts = 32'h7F4A7C15 ^ (seed * 3);
+    random_in = 32'h94D049BB ^ (seed * 5);
+    random_out = 32'hBF58476D ^ (seed * 7);
+    stalls = test_name == "stalls";
+    case (test_name)
+      "stalls": case_name = "junctions";
+      "core_reset", "fab_reset": case_name = "resets";
+      default: case_name = test_name;
+    endcase
+    $display("bts_tb: test %s, case %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, case_name, seed,
+             core_period_ns, FAB_PERIOD_NS);
+
+    power_up();
+    case (test_name)
+      "workload", "uneven", "junctions", "errors": load_case();
+      "special", "small", "irregular", "stalls", "core_reset", "fab_reset": load_case();
+      default: abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    case (test_name)
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "fab_reset": run_fab_reset();
+      "workload", "uneven", "junctions": play_case(1'b1);
+      default: play_case(1'b0);
+    endcase
+
+    if (test_name == "workload")
+      $display("FIGURE solve_cycles %0d", last_solve_edges);
+
+    // nothing may follow the last expected beat or packet
+    wait_fab(200);
+    if (status_beats != 2 * status_checked || status_checked != status_queued)
+      check_failed($sformatf("%0d status beats seen, %0d packets expected", status_beats, status_queued));
+    if (in_sent != in_queued)
+      check_failed($sformatf("DUT left %0d asm_in beats untaken", in_queued - in_sent));
+    finish_run();
+  end
+
+endmodule
