@@ -5,7 +5,16 @@ rtl/bts_sram_256x128.v
 rtl/bts_sram_256x64.v
 rtl/bts_fma.v
 rtl/bts_rcp.v
+rtl/bts_lane_rom_fwd.v
+rtl/bts_lane_rom_back.v
+rtl/bts_lane_rom_schur0.v
+rtl/bts_lane_rom_schur1.v
+rtl/bts_lane_rom_schur2.v
 rtl/bts_lane_regs.v
+rtl/bts_lane_operand.v
+rtl/bts_lane_mem.v
+rtl/bts_lane_out.v
+rtl/bts_lane_schur.v
 rtl/bts_lane_sched.v
 rtl/bts_lane.v
 rtl/bts_junction_load.v

@@ -1,0 +1,407 @@
+// One sweep lane: three FMAs and a reciprocal under the kernel words of the lane sequencer.
+// The sequencer issues one row a slot (48 cycles forward, 8 back) and drives every operand
+// select, register file port, SRAM access and staging lane from the decoded control word.
+// Forward rows hand C', g and E to the pipe's next row through the banks; back rows hand x
+// through the pipe's x registers, which start as y of the pipe's outlet.
+
+module bts_lane #(
+  parameter LANE_INDEX = 0,
+  parameter LANES = 2
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire [2:0]   cfg_pipes,
+  input  wire [31:0]  cfg_cells,
+  input  wire [27:0]  cfg_base,
+  input  wire [11:0]  cfg_inlet,
+  input  wire [11:0]  cfg_outlet,
+  input  wire         ld_valid,
+  input  wire [7:0]   ld_addr,
+  input  wire         ld_upper,
+  input  wire [255:0] ld_data,
+  input  wire         jw_valid,
+  input  wire [1:0]   jw_bank,
+  input  wire [7:0]   jw_addr,
+  input  wire [127:0] jw_data,
+  input  wire         fwd_start,
+  output wire         fwd_done,
+  input  wire         schur_start,
+  input  wire [1:0]   schur_pipe,
+  input  wire [1:0]   schur_inlet_kind,
+  input  wire         schur_in_valid,
+  output wire         schur_in_ready,
+  input  wire [63:0]  schur_in_data,
+  output wire         schur_out_valid,
+  input  wire         schur_out_ready,
+  output wire [63:0]  schur_out_data,
+  input  wire         dense_start,
+  output wire         dense_done,
+  output wire         y_out_valid,
+  output wire [4:0]   y_out_index,
+  output wire [31:0]  y_out_data,
+  input  wire [575:0] y_in,
+  input  wire         back_start,
+  output wire         back_done,
+  output wire         out_valid,
+  input  wire         out_ready,
+  output wire [95:0]  out_data,
+  output reg          flag_pivot,
+  output reg          flag_nonfinite
+);
+
+  // register file sizes of the row templates (reported by model/lane_compiler.py)
+  localparam F0_REGS = 18;
+  localparam F1_REGS = 8;
+  localparam F2_REGS = 7;
+  localparam RC_REGS = 4;
+  localparam FWD_DONE = 131;
+  localparam BACK_DONE = 47;
+  localparam SCHUR0_DONE = 31;
+  localparam SCHUR1_DONE = 37;
+  localparam SCHUR2_DONE = 47;
+  localparam OUTPUT_READ = 0;
+
+  // sequencer
+  wire [119:0] fma_ctrl;
+  wire [5:0]   rc_ctrl;
+  wire [5:0]   rc_sel_c1;
+  wire [39:0]  x_regs_c0;
+  wire [39:0]  x_regs_c1;
+  wire [39:0]  x_regs_c2;
+  wire [39:0]  x_regs_c3;
+  wire [59:0]  bank_ctrl;
+  wire         e0_staging;
+  wire [8:0]   latch_load_c0;
+  wire [8:0]   latch_load_c1;
+  wire [83:0]  lane_ctrl;
+  wire         pivot_check;
+  wire         active;
+  wire         back_run_done;
+  wire         back_room;
+  wire         back_issued;
+  wire [2:0]   yl_next;
+  wire [1:0]   xn_pipe;
+  wire [2:0]   xw_load;
+  wire [5:0]   xw_pipe;
+  wire         retire;
+  wire [6:0]   retire_cell;
+  wire         read_slot;
+  wire         schur_go;
+  wire [1:0]   schur_kind;
+  wire [1:0]   schur_local;
+  wire [1:0]   schur_local_c1;
+  wire         schur_run_done;
+
+  bts_lane_sched #(
+    .F0_REGS     (F0_REGS),
+    .F1_REGS     (F1_REGS),
+    .F2_REGS     (F2_REGS),
+    .RC_REGS     (RC_REGS),
+    .FWD_DONE    (FWD_DONE),
+    .BACK_DONE   (BACK_DONE),
+    .SCHUR0_DONE (SCHUR0_DONE),
+    .SCHUR1_DONE (SCHUR1_DONE),
+    .SCHUR2_DONE (SCHUR2_DONE),
+    .OUTPUT_READ (OUTPUT_READ)
+  ) u_sched (
+    .clk           (clk),
+    .rst           (rst),
+    .cfg_pipes     (cfg_pipes),
+    .cfg_cells     (cfg_cells),
+    .cfg_base      (cfg_base),
+    .cfg_inlet     (cfg_inlet),
+    .fwd_start     (fwd_start),
+    .fwd_done      (fwd_done),
+    .back_start    (back_start),
+    .back_run_done (back_run_done),
+    .back_room     (back_room),
+    .back_issued   (back_issued),
+    .schur_go       (schur_go),
+    .schur_kind     (schur_kind),
+    .schur_pipe     (schur_local),
+    .schur_pipe_c1  (schur_local_c1),
+    .schur_run_done (schur_run_done),
+    .active        (active),
+    .back_mode     (),
+    .fma_ctrl      (fma_ctrl),
+    .rc_ctrl       (rc_ctrl),
+    .rc_sel_c1     (rc_sel_c1),
+    .x_regs_c0     (x_regs_c0),
+    .x_regs_c1     (x_regs_c1),
+    .x_regs_c2     (x_regs_c2),
+    .x_regs_c3     (x_regs_c3),
+    .bank_ctrl     (bank_ctrl),
+    .e0_staging    (e0_staging),
+    .latch_load_c0 (latch_load_c0),
+    .latch_load_c1 (latch_load_c1),
+    .lane_ctrl     (lane_ctrl),
+    .pivot_check   (pivot_check),
+    .yl_next       (yl_next),
+    .xn_pipe       (xn_pipe),
+    .xw_load       (xw_load),
+    .xw_pipe       (xw_pipe),
+    .retire        (retire),
+    .retire_cell   (retire_cell),
+    .read_slot     (read_slot)
+  );
+
+  // unit results: F0, F1, F2, RC
+  wire [31:0]  result [0:3];
+  wire [127:0] byp = {result[3], result[2], result[1], result[0]};
+
+  // register files
+  wire [31:0] rf_a [0:3];
+  wire [31:0] rf_c [0:3];
+  wire [31:0] xp   [0:7];
+
+  // FMA control group: {wb_reg, wb, c_reg, c, b_const, b, negate, a_reg, a}
+  wire [39:0] f_ctrl [0:2];
+  assign f_ctrl[0] = fma_ctrl[39:0];
+  assign f_ctrl[1] = fma_ctrl[79:40];
+  assign f_ctrl[2] = fma_ctrl[119:80];
+
+  bts_lane_regs #(.SIZE(F0_REGS)) u_regs_f0 (
+    .clk (clk), .we (f_ctrl[0][28]), .waddr (f_ctrl[0][33:29]), .wdata (result[0]),
+    .raddr_a (f_ctrl[0][9:5]), .raddr_c (f_ctrl[0][27:23]), .raddr_x0 ({x_regs_c3[4:0], x_regs_c2[4:0], x_regs_c1[4:0], x_regs_c0[4:0]}),
+    .raddr_x1 ({x_regs_c3[9:5], x_regs_c2[9:5], x_regs_c1[9:5], x_regs_c0[9:5]}),
+    .rdata_a (rf_a[0]), .rdata_c (rf_c[0]), .rdata_x0 (xp[0]), .rdata_x1 (xp[1])
+  );
+
+  bts_lane_regs #(.SIZE(F1_REGS)) u_regs_f1 (
+    .clk (clk), .we (f_ctrl[1][28]), .waddr (f_ctrl[1][33:29]), .wdata (result[1]),
+    .raddr_a (f_ctrl[1][9:5]), .raddr_c (f_ctrl[1][27:23]), .raddr_x0 ({x_regs_c3[14:10], x_regs_c2[14:10], x_regs_c1[14:10], x_regs_c0[14:10]}),
+    .raddr_x1 ({x_regs_c3[19:15], x_regs_c2[19:15], x_regs_c1[19:15], x_regs_c0[19:15]}),
+    .rdata_a (rf_a[1]), .rdata_c (rf_c[1]), .rdata_x0 (xp[2]), .rdata_x1 (xp[3])
+  );
+
+  bts_lane_regs #(.SIZE(F2_REGS)) u_regs_f2 (
+    .clk (clk), .we (f_ctrl[2][28]), .waddr (f_ctrl[2][33:29]), .wdata (result[2]),
+    .raddr_a (f_ctrl[2][9:5]), .raddr_c (f_ctrl[2][27:23]), .raddr_x0 ({x_regs_c3[24:20], x_regs_c2[24:20], x_regs_c1[24:20], x_regs_c0[24:20]}),
+    .raddr_x1 ({x_regs_c3[29:25], x_regs_c2[29:25], x_regs_c1[29:25], x_regs_c0[29:25]}),
+    .rdata_a (rf_a[2]), .rdata_c (rf_c[2]), .rdata_x0 (xp[4]), .rdata_x1 (xp[5])
+  );
+
+  bts_lane_regs #(.SIZE(RC_REGS)) u_regs_rc (
+    .clk (clk), .we (rc_ctrl[2]), .waddr ({2'd0, rc_ctrl[5:3]}), .wdata (result[3]),
+    .raddr_a (5'd0), .raddr_c (5'd0), .raddr_x0 ({x_regs_c3[34:30], x_regs_c2[34:30], x_regs_c1[34:30], x_regs_c0[34:30]}),
+    .raddr_x1 ({x_regs_c3[39:35], x_regs_c2[39:35], x_regs_c1[39:35], x_regs_c0[39:35]}),
+    .rdata_a (rf_a[3]), .rdata_c (rf_c[3]), .rdata_x0 (xp[6]), .rdata_x1 (xp[7])
+  );
+
+  wire [255:0] xp_bus = {xp[7], xp[6], xp[5], xp[4], xp[3], xp[2], xp[1], xp[0]};
+
+  // Junction values: y of the row that the inlet selector names (its code comes in the fetch
+  // cycle, so the values are registered), and at the back start y of each pipe's outlet.
+  reg         preload_q;
+  reg  [2:0]  preload_count_q;
+  reg  [1:0]  preload_pipe_q;
+  wire [2:0]  y_code = preload_q ? cfg_outlet[3 * preload_count_q[1:0] +: 3] : yl_next;
+  reg  [95:0] y_sel;
+
+  always @(posedge clk) begin
+    y_sel <= (y_code < 3'd6) ? y_in[96 * y_code +: 96] : 96'd0;
+  end
+
+  // x registers of the four pipes, loaded from a copy of the FMA results taken a cycle later
+  reg  [95:0] xreg [0:3];
+  reg  [95:0] res_x_q;
+  wire [95:0] xn = xreg[xn_pipe];
+
+  integer k;
+
+  always @(posedge clk) begin
+    res_x_q <= {result[2], result[1], result[0]};
+    if (rst) begin
+      preload_q <= 1'b0;
+      preload_count_q <= 3'd0;
+      preload_pipe_q <= 2'd0;
+    end else if (back_start) begin
+      preload_q <= 1'b1;
+      preload_count_q <= 3'd0;
+    end else if (preload_q) begin
+      preload_count_q <= preload_count_q + 3'd1;
+      preload_pipe_q <= preload_count_q[1:0];
+      if (preload_count_q == 3'd4)
+        preload_q <= 1'b0;
+      if (preload_count_q != 3'd0)
+        xreg[preload_pipe_q] <= y_sel;
+    end
+    for (k = 0; k < 3; k = k + 1) begin
+      if (xw_load[k])
+        xreg[xw_pipe[2 * k +: 2]][32 * k +: 32] <= res_x_q[32 * k +: 32];
+    end
+  end
+
+  // banks
+  wire [767:0] rq;
+  wire         back_read;
+  wire [7:0]   back_read_addr;
+  wire         schur_read;
+  wire [2:0]   schur_read_bank;
+  wire [7:0]   schur_read_addr;
+  wire         schur_busy;
+  wire         stream_load;
+  wire [1:0]   stream_bank;
+  wire         stream_half;
+  wire [63:0]  stream_data;
+  wire         stream_write;
+  wire [7:0]   stream_addr;
+
+  bts_lane_mem u_mem (
+    .clk        (clk),
+    .rst        (rst),
+    .active     (active),
+    .clear      (fwd_start | back_start),
+    .bank_ctrl  (bank_ctrl),
+    .e0_staging (e0_staging),
+    .lane_ctrl  (lane_ctrl),
+    .results    ({result[2], result[1], result[0]}),
+    .ld_valid   (ld_valid),
+    .ld_addr    (ld_addr),
+    .ld_upper   (ld_upper),
+    .ld_data    (ld_data),
+    .jw_valid   (jw_valid),
+    .jw_bank    (jw_bank),
+    .jw_addr    (jw_addr),
+    .jw_data      (jw_data),
+    .stream_load  (stream_load),
+    .stream_bank  (stream_bank),
+    .stream_half  (stream_half),
+    .stream_data  (stream_data),
+    .stream_write (stream_write),
+    .stream_addr  (stream_addr),
+    .read_req     (back_read | schur_read),
+    .read_bank    (schur_read ? schur_read_bank : 3'd5),
+    .read_addr    (schur_read ? schur_read_addr : back_read_addr),
+    .hold         (schur_busy),
+    .rq           (rq)
+  );
+
+  // Schur exchange
+  bts_lane_schur u_schur (
+    .clk              (clk),
+    .rst              (rst),
+    .schur_start      (schur_start),
+    .schur_pipe       (schur_pipe),
+    .schur_inlet_kind (schur_inlet_kind),
+    .schur_in_valid   (schur_in_valid),
+    .schur_in_ready   (schur_in_ready),
+    .schur_in_data    (schur_in_data),
+    .schur_out_valid  (schur_out_valid),
+    .schur_out_ready  (schur_out_ready),
+    .schur_out_data   (schur_out_data),
+    .go               (schur_go),
+    .kind             (schur_kind),
+    .pipe             (schur_local),
+    .pipe_c1          (schur_local_c1),
+    .run_done         (schur_run_done),
+    .busy             (schur_busy),
+    .stream_load      (stream_load),
+    .stream_bank      (stream_bank),
+    .stream_half      (stream_half),
+    .stream_data      (stream_data),
+    .stream_write     (stream_write),
+    .stream_addr      (stream_addr),
+    .read_req         (schur_read),
+    .read_bank        (schur_read_bank),
+    .read_addr        (schur_read_addr),
+    .rq               (rq)
+  );
+
+  // output of retired back rows
+  wire out_nonfinite;
+
+  bts_lane_out u_out (
+    .clk           (clk),
+    .rst           (rst),
+    .back_start    (back_start),
+    .back_run_done (back_run_done),
+    .issued        (back_issued),
+    .retire        (retire),
+    .retire_cell   (retire_cell),
+    .read_slot     (read_slot),
+    .rq_e1         (rq[767:640]),
+    .read_req      (back_read),
+    .read_addr     (back_read_addr),
+    .room          (back_room),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .back_done     (back_done),
+    .nonfinite     (out_nonfinite)
+  );
+
+  // FMAs with their operand selects
+  genvar g;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : g_fma
+      wire [31:0] a;
+      wire [31:0] b;
+      wire [31:0] c;
+
+      bts_lane_operand #(.ROW(g)) u_operand (
+        .clk        (clk),
+        .byp        (byp),
+        .rf_a       (rf_a[g]),
+        .rf_c       (rf_c[g]),
+        .xp         (xp_bus),
+        .rq         (rq),
+        .yl         (y_sel),
+        .xn         (xn),
+        .a_sel      ({4{f_ctrl[g][4:0]}}),
+        .b_sel      ({4{f_ctrl[g][15:11]}}),
+        .c_sel      ({4{f_ctrl[g][22:18]}}),
+        .b_const    (f_ctrl[g][17:16]),
+        .negate     (f_ctrl[g][10]),
+        .latch_load_lo (latch_load_c0[3 * g +: 3]),
+        .latch_load_hi (latch_load_c1[3 * g +: 3]),
+        .a          (a),
+        .b          (b),
+        .c          (c)
+      );
+
+      bts_fma u_fma (
+        .clk    (clk),
+        .a      (a),
+        .b      (b),
+        .c      (c),
+        .result (result[g])
+      );
+    end
+  endgenerate
+
+  // reciprocal, with one copy of its operand select a byte
+  wire [31:0] rcp_0 = byp[32 * rc_ctrl[1:0] +: 32];
+  wire [31:0] rcp_1 = byp[32 * rc_sel_c1[1:0] +: 32];
+  wire [31:0] rcp_2 = byp[32 * rc_sel_c1[3:2] +: 32];
+  wire [31:0] rcp_3 = byp[32 * rc_sel_c1[5:4] +: 32];
+  wire [31:0] rcp_in = {rcp_3[31:24], rcp_2[23:16], rcp_1[15:8], rcp_0[7:0]};
+
+  bts_rcp u_rcp (
+    .clk    (clk),
+    .a      (rcp_in),
+    .result (result[3])
+  );
+
+  // status flags, sticky from the forward start
+  wire bad_pivot = (rcp_in[30:23] == 8'd0) || (rcp_in[30:23] == 8'hff);
+
+  always @(posedge clk) begin
+    if (rst || fwd_start) begin
+      flag_pivot <= 1'b0;
+      flag_nonfinite <= 1'b0;
+    end else begin
+      if (pivot_check && bad_pivot)
+        flag_pivot <= 1'b1;
+      if (out_valid && out_nonfinite)
+        flag_nonfinite <= 1'b1;
+    end
+  end
+
+  // dense solve of the junction system, not yet in this lane
+  assign dense_done = 1'b0;
+  assign y_out_valid = 1'b0;
+  assign y_out_index = 5'd0;
+  assign y_out_data = 32'd0;
+
+endmodule

@@ -1,0 +1,170 @@
+// Jacobian and elimination banks of one lane: address registers, read data registers and the
+// staging registers that assemble each word before it is written.
+// The SRAMs stay enabled while the lane works and keep reading the last address, so a read
+// register keeps its word until the next access of its bank. A bank access decoded in cycle t
+// reaches the macro in t+1, and its word is in the read register from t+3.
+
+module bts_lane_mem (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         active,
+  input  wire         clear,
+  input  wire [59:0]  bank_ctrl,
+  input  wire         e0_staging,
+  input  wire [83:0]  lane_ctrl,
+  input  wire [95:0]  results,
+  input  wire         ld_valid,
+  input  wire [7:0]   ld_addr,
+  input  wire         ld_upper,
+  input  wire [255:0] ld_data,
+  input  wire         jw_valid,
+  input  wire [1:0]   jw_bank,
+  input  wire [7:0]   jw_addr,
+  input  wire [127:0] jw_data,
+  input  wire         stream_load,
+  input  wire [1:0]   stream_bank,
+  input  wire         stream_half,
+  input  wire [63:0]  stream_data,
+  input  wire         stream_write,
+  input  wire [7:0]   stream_addr,
+  input  wire         read_req,
+  input  wire [2:0]   read_bank,
+  input  wire [7:0]   read_addr,
+  input  wire         hold,
+  output reg  [767:0] rq
+);
+
+  localparam J0 = 0;
+  localparam J1 = 1;
+  localparam J2 = 2;
+  localparam J3 = 3;
+  localparam E0 = 4;
+  localparam E1 = 5;
+
+  integer k;
+  integer p;
+
+  // Staging lanes load a copy of the FMA results taken one cycle later. The Jacobian and the
+  // elimination banks each have their own copy to keep the loads of every copy register low.
+  reg [95:0] res_j_q;
+  reg [95:0] res_e_q;
+
+  always @(posedge clk) begin
+    res_j_q <= results;
+    res_e_q <= results;
+  end
+
+  // staging registers, in lane order J0, J1, J2, J3, E0, E0B, E1
+  reg [127:0] wd [0:6];
+
+  function [31:0] lane_source;
+    input [1:0]  src;
+    input [95:0] copy;
+    begin
+      lane_source = copy[32 * src +: 32];
+    end
+  endfunction
+
+  // Cleared at every program start: lanes that a program never loads (positions 1 to 3 of the
+  // word that holds E22) must write zeros.
+  always @(posedge clk) begin
+    if (rst || clear) begin
+      for (k = 0; k < 7; k = k + 1)
+        wd[k] <= 128'd0;
+    end else begin
+      for (k = 0; k < 7; k = k + 1) begin
+        for (p = 0; p < 4; p = p + 1) begin
+          if (lane_ctrl[3 * (4 * k + p)])
+            wd[k][32 * p +: 32] <= lane_source(lane_ctrl[3 * (4 * k + p) + 1 +: 2], (k < 4) ? res_j_q : res_e_q);
+        end
+      end
+
+      // link beats and the junction copy write through the Jacobian staging registers
+      if (ld_valid && !ld_upper) begin
+        wd[J0] <= ld_data[127:0];
+        wd[J1] <= ld_data[255:128];
+      end
+      if (ld_valid && ld_upper) begin
+        wd[J2] <= ld_data[127:0];
+        wd[J3] <= ld_data[255:128];
+      end
+      if (jw_valid)
+        wd[jw_bank] <= jw_data;
+      if (stream_load)
+        wd[stream_bank][64 * stream_half +: 64] <= stream_data;
+    end
+  end
+
+  // address registers
+  reg       ce_q;
+  reg [7:0] addr_q [0:5];
+  reg       we_q   [0:5];
+  // one copy of the E0 staging select for each 16 bits of the write data
+  reg [7:0] e0_wsel_c;
+
+  wire ld_low = ld_valid && !ld_upper;
+  wire ld_high = ld_valid && ld_upper;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+      e0_wsel_c <= 8'd0;
+      for (k = 0; k < 6; k = k + 1) begin
+        addr_q[k] <= 8'd0;
+        we_q[k] <= 1'b0;
+      end
+    end else begin
+      ce_q <= active | hold | ld_valid | jw_valid | read_req | stream_write;
+      for (k = 0; k < 6; k = k + 1) begin
+        we_q[k] <= 1'b0;
+        if (bank_ctrl[10 * k]) begin
+          addr_q[k] <= bank_ctrl[10 * k + 2 +: 8];
+          we_q[k] <= bank_ctrl[10 * k + 1];
+        end
+      end
+      if (bank_ctrl[10 * E0])
+        e0_wsel_c <= {8{e0_staging}};
+      // result readers: the back output in the cycle the back template leaves free on E1,
+      // and the Schur results while no program runs
+      if (read_req) begin
+        addr_q[read_bank] <= read_addr;
+        we_q[read_bank] <= 1'b0;
+      end
+      for (k = 0; k < 4; k = k + 1) begin
+        if ((k < 2 && ld_low) || (k >= 2 && ld_high) || (jw_valid && jw_bank == k)) begin
+          addr_q[k] <= ld_valid ? ld_addr : jw_addr;
+          we_q[k] <= 1'b1;
+        end
+        if (stream_write && stream_bank == k) begin
+          addr_q[k] <= stream_addr;
+          we_q[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // macros
+  wire [127:0] rd [0:5];
+
+  bts_sram_256x128 u_j0 (.clk(clk), .ce(ce_q), .we(we_q[J0]), .addr(addr_q[J0]), .wdata(wd[0]), .rdata(rd[J0]));
+  bts_sram_256x128 u_j1 (.clk(clk), .ce(ce_q), .we(we_q[J1]), .addr(addr_q[J1]), .wdata(wd[1]), .rdata(rd[J1]));
+  bts_sram_256x128 u_j2 (.clk(clk), .ce(ce_q), .we(we_q[J2]), .addr(addr_q[J2]), .wdata(wd[2]), .rdata(rd[J2]));
+  bts_sram_256x128 u_j3 (.clk(clk), .ce(ce_q), .we(we_q[J3]), .addr(addr_q[J3]), .wdata(wd[3]), .rdata(rd[J3]));
+  wire [127:0] e0_wdata;
+
+  genvar n;
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : g_e0_data
+      assign e0_wdata[16 * n +: 16] = e0_wsel_c[n] ? wd[5][16 * n +: 16] : wd[4][16 * n +: 16];
+    end
+  endgenerate
+
+  bts_sram_256x128 u_e0 (.clk(clk), .ce(ce_q), .we(we_q[E0]), .addr(addr_q[E0]), .wdata(e0_wdata), .rdata(rd[E0]));
+  bts_sram_256x128 u_e1 (.clk(clk), .ce(ce_q), .we(we_q[E1]), .addr(addr_q[E1]), .wdata(wd[6]), .rdata(rd[E1]));
+
+  // read data registers, right at the macros
+  always @(posedge clk) begin
+    rq <= {rd[E1], rd[E0], rd[J3], rd[J2], rd[J1], rd[J0]};
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+#!/bin/sh
+# Unit testbench of the sweep lane, in the four-state simulator and in Verilator.
+# Usage: tests/unit/run_lane.sh [BUILD_DIR] [CASE...]   (run from the repository root)
+# Each case is a network of model/gen_cases.py; the lane model writes its vectors into BUILD_DIR.
+set -e
+
+build=${1:-build/unit/lane}
+shift || true
+cases=${*:-workload uneven special irregular}
+case $build in
+  /*) ;;
+  *) build=$(pwd)/$build ;;
+esac
+
+rtl="rtl/bts_lane.v rtl/bts_lane_sched.v rtl/bts_lane_rom_fwd.v rtl/bts_lane_rom_back.v rtl/bts_lane_rom_schur0.v
+     rtl/bts_lane_rom_schur1.v rtl/bts_lane_rom_schur2.v rtl/bts_lane_regs.v rtl/bts_lane_operand.v
+     rtl/bts_lane_mem.v rtl/bts_lane_out.v rtl/bts_lane_schur.v rtl/bts_fma.v rtl/bts_rcp.v
+     rtl/bts_sram_256x128.v tb/models/fakeram_256x128.v"
+bench=tests/unit/lane_tb.sv
+
+for file in $rtl $bench model/lane_sim.py; do
+  if [ ! -f "$file" ]; then
+    echo "lane bench: FAIL ($file not found)"
+    exit 1
+  fi
+done
+
+mkdir -p "$build"
+status=0
+
+# the generated ROMs and the RTL's sizes must match the schedule compiler
+if ! python3 model/lane_compiler.py --out "$build/roms" > "$build/compiler.log" 2>&1; then
+  echo "schedule compiler: FAIL (see $build/compiler.log)"
+  exit 1
+fi
+for rom in "$build"/roms/*.v; do
+  if ! cmp -s "$rom" "rtl/$(basename "$rom")"; then
+    echo "rtl/$(basename "$rom"): FAIL (differs from the compiler's output)"
+    status=1
+  fi
+done
+python3 model/lane_compiler.py --parameters | while read -r name value; do
+  if ! grep -q "localparam $name = $value;" rtl/bts_lane.v; then
+    echo "rtl/bts_lane.v: FAIL ($name is not $value)"
+    exit 1
+  fi
+done || status=1
+
+passed() {
+  tail -n 5 "$1" | grep -q "^BENCH PASS" && ! grep -q "^BENCH FAIL\|^BENCH ERROR" "$1"
+}
+
+# vectors from the lane model
+for name in $cases; do
+  if ! python3 model/lane_sim.py "$name" --vectors "$build/$name" > "$build/vectors_$name.log" 2>&1; then
+    echo "vectors $name: FAIL (see $build/vectors_$name.log)"
+    exit 1
+  fi
+done
+
+# four-state simulator, as tools/tools.mk names it
+simulate=${SIMULATE:-$(make -s -f tools/tools.mk --eval 'print-simulate: ; @echo $(SIMULATE)' print-simulate)}
+if [ -z "$simulate" ]; then
+  echo "simulator: FAIL (no SIMULATE command in tools/tools.mk)"
+  exit 1
+fi
+for name in $cases; do
+  log="$build/sim_$name.log"
+  if $simulate $rtl $bench --top lane_tb +vectors="$build/$name" > "$log" 2>&1 && passed "$log"; then
+    echo "simulator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^Schur' "$log"); $(grep '^back sweep' "$log"))"
+  else
+    echo "simulator $name: FAIL (see $log)"
+    status=1
+  fi
+done
+
+# Verilator, two-state
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lane_tb \
+     -Mdir "$build/obj" -o lane_tb $rtl $bench > "$build/verilator_build.log" 2>&1; then
+  echo "verilator build: FAIL (see $build/verilator_build.log)"
+  exit 1
+fi
+for name in $cases; do
+  log="$build/verilator_$name.log"
+  if "$build/obj/lane_tb" +vectors="$build/$name" > "$log" 2>&1 && passed "$log"; then
+    echo "verilator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^Schur' "$log"); $(grep '^back sweep' "$log"))"
+  else
+    echo "verilator $name: FAIL (see $log)"
+    status=1
+  fi
+done
+
+exit $status
