@@ -1,7 +1,7 @@
 // Esensa-BTS top level
 
 module bts #(
-  parameter LANES = 2,
+  parameter LANES = 1,
   parameter SCAN_CHAINS = 20
 ) (
   input  wire                   core_clk,
