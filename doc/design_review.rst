@@ -85,13 +85,16 @@ Review findings
        has at most 43 cells, and the limit is stated for such lanes.
      - ``uneven`` (43, 29, 28, 28 cells a lane, under 9,000 cycles)
    * - DR-9
-     - Twelve 16.72 um macros in columns of their own plus the junction column take 217 um of a
-       272 um core, leaving channels of about 9 um, where rows get no taps.
+     - At two lanes, twelve 16.72 um macros in columns of their own plus the junction column take
+       217 um of a 272 um core, leaving channels of about 9 um, where rows get no taps. Stacking
+       the elimination pairs under Jacobian pairs fixes the width but needs a core at least 170 um
+       tall, and at one lane the core is about 139 um tall.
      - high
-     - Each lane's elimination pair stands under one of its Jacobian pairs, facing the same
-       channel. Columns take 206.5 um with 14 um channels. The core must then be at least 170 um
-       tall, and the floorplan is redesigned if the cell area is too small for that.
-     - floorplan check script, and sign-off's placement check (taps)
+     - At one lane the width failure does not arise. The seven macros stand in one row along the
+       north edge, each pair facing across a channel of at least 14 um, and take 173 um of the
+       222 um width. The logic lies under and east of the row.
+     - floorplan check script (channel widths, macro orientation, pin sides), and sign-off's
+       placement check (taps)
    * - DR-10
      - A Booth multiplicand bit on 26 loads is cloned in two. Synthesis joins registers that are
        equal from reset on, so the pair becomes one register on 26 loads and the clone list no
@@ -162,3 +165,49 @@ written down, and the last column names what covers them.
      - fixed
      - The first junction beat waits for the end of the clear.
      - ``small``
+
+Change to one lane
+==================
+
+Trial synthesis set ``LANES`` to 1, which changes the architecture. The cases below were worked
+through when the plan was changed, and the findings above were checked against one lane. The
+changed plan has not yet been reviewed by reviewers outside the design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 28 22
+
+   * - Id
+     - Case
+     - Verdict
+     - Reason
+     - Test or run
+   * - L1-1
+     - Every Schur exchange now runs on lane 0, one pipe at a time. With a lane latency of 48
+       cycles, four pipes with S_jk take 342 cycles to accumulate, against 329 for the two-lane
+       benchmark network.
+     - no change
+     - The budget re-derived for one lane is about 8,800 cycles, which leaves the dense solve at
+       most about 1,140 cycles in the RTL against its list schedule of 945.
+     - solve cycles of ``workload``
+   * - L1-2
+     - The requirements plan 13 SRAM macros and about 80,000 placed cells. One lane has 7
+       macros.
+     - no change
+     - The requirements accept 1 to 3 lanes after trial synthesis, and the 13 macros belong to
+       the planned two. The specification states the size as built: one lane, 7 macros, four
+       pipes and 128 cells, and the same limit of 8,999 cycles for the benchmark network.
+     - none
+   * - L1-3
+     - At one lane error bit 0 cannot be set, and bit 2 is set by every used pipe mapped to lane
+       1, 2 or 3. Cases written for two lanes expect other status packets.
+     - fixed
+     - The interface states both. The ``errors`` case, generated at one lane, refuses pipes
+       mapped to lanes 1 and 2 and leaves out bit 0.
+     - ``errors``
+   * - L1-4
+     - DR-8 and DR-2 at one lane: the uneven lane and the junction at pipe 0's inlet now cover the
+       whole network.
+     - unchanged
+     - Both findings are per lane and hold as they are.
+     - ``uneven``, ``junctions``

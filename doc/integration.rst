@@ -2,11 +2,11 @@
 Integration notes
 =================
 
-``bts`` is delivered as one flat hard macro, hardened at ``LANES = 2`` and ``SCAN_CHAINS = 20``.
-It contains 12 ``fakeram_256x128`` and one ``fakeram_256x64`` macro. The core is planned at
-about 276 x 173 um (estimate) and is fixed when the outline is frozen from the placed cell area,
-as derived in the `Specification <plan.rst>`_ (Floorplan). The LEF gives the final size. Port
-behaviour is specified in `Interface <interface.rst>`_.
+``bts`` is delivered as one flat hard macro, hardened at ``LANES = 1`` and ``SCAN_CHAINS = 20``.
+It contains six ``fakeram_256x128`` macros and one ``fakeram_256x64``, all in one row along the
+north edge. The core is planned at about 222 x 139 um (estimate) and is fixed when the outline is
+frozen from the placed cell area, as derived in the `Specification <plan.rst>`_ (Floorplan). The
+LEF gives the final size. Port behaviour is specified in `Interface <interface.rst>`_.
 
 Pins
 ====
@@ -48,15 +48,20 @@ Pins
      - M7 straps
      - whole core
 
-That is 356 signal pins on the south edge and 178 on the north edge. The south edge gives about
-0.78 um of edge per pin, many routing tracks, so pin density sets no limit. Exact pin positions
-and layers are in the LEF.
+That is 356 signal pins on the south edge and 178 on the north edge. The south edge is free of
+macros and gives about 0.62 um of edge per pin, many routing tracks, so pin density sets no limit
+there. Along the north edge the macro row takes 173 um, so the north pins use the strip east of
+it, the channels between the macros, and the space over the macros on M5 and M7. Exact pin
+positions and layers are in the LEF.
 
 Port budgets
 ============
 
 Every port is registered inside the block. On the assembly link nothing but a buffer stands
-between a pin and its first flop.
+between an input pin and its first flop, with one exception: ``asm_out_ready`` selects the hold
+multiplexer of the 96-bit output register, because the next beat must be loaded at the same edge
+that takes the current one. Its 227 ps on chip therefore include that multiplexer and the buffers
+that drive it.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +127,7 @@ own net that it crosses. The IR check feeds each net at exactly those crossings.
 straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's positions.
 
 The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for the 256x64 macro to the macro
-Liberty's own power, 37.8 mW in all, on the workload's activity. The kit's SRAM views are
+Liberty's own power, 19.8 mW in all, on the workload's activity. The kit's SRAM views are
 abstract, so every figure that rests on them is an estimate. The measured drop and power are
 given in the README.
 

@@ -122,8 +122,8 @@ Ports
      -
      - scan chain outputs (tied low in the RTL, stitched in the layout)
 
-The parameters are ``LANES`` (2, accepted 1 to 3) and ``SCAN_CHAINS`` (20). With ``LANES`` lanes
-the block has ``4*LANES`` pipes.
+The parameters are ``LANES`` (1, accepted 1 to 3) and ``SCAN_CHAINS`` (20). With ``LANES`` lanes
+the block has ``4*LANES`` pipes, so the block as built has pipes 0 to 3 in lane 0.
 
 Handshake
 =========
@@ -204,18 +204,22 @@ header opens a packet, and the packet's payload beats follow it.
      - 1
      - the same for pipe 6+k
 
-Bits not listed are ignored. Fields of pipes at or above ``4*LANES`` are ignored. A cell count of
-0 marks an unused pipe, and any other count marks a used one. End codes 0 to 5 name a junction,
-7 a boundary, and 6 is an error.
+Bits not listed are ignored. Fields of pipes at or above ``4*LANES`` (pipes 4 to 11 at one lane)
+are ignored. A cell count of 0 marks an unused pipe, and any other count marks a used one, so a
+count above 128 marks a used pipe that fails the check of error bit 1. End codes 0 to 5 name a
+junction, 7 a boundary, and 6 is an error.
 
-Example: eight pipes of 32 cells at two lanes, pipes 0 to 3 in lane 0 and pipes 4 to 7 in lane 1,
-with every end left at its default (a boundary after a core reset), then a step with tag 1::
+Example: four pipes of 32 cells in lane 0, pipe k running from junction k to junction k+1, then a
+step with tag 1::
 
     D102000000000000  PIPE_TABLE header, 2 payload beats
-    0020202020202020  pipes 0 to 6: 32 cells
-    0000000000000020  pipe 7: 32 cells, pipes 8 to 11 unused
+    0000000020202020  pipes 0 to 3: 32 cells, pipes 4 to 6 ignored
+    0000000000000000  pipes 7 to 11 ignored
     D201000000000000  LANE_MAP header, 1 payload beat
-    0000000000005500  pipes 4 to 7 in lane 1
+    0000000000000000  pipes 0 to 3 in lane 0
+    D302000000000000  JUNCTION_MAP header, 2 payload beats
+    00000000008DA448  pipe k from junction k to junction k+1, k = 0 to 3
+    0000000000000000  pipes 6 to 11 ignored
     D400000000000001  STEP_START, tag 0x0001
 
 Parser rules
@@ -235,6 +239,11 @@ The parser applies these rules in the core domain, in the order the beats arrive
 5. A malformed header (any other marker, an unknown opcode, or a wrong payload count) is
    discarded together with every payload beat up to the next header, and a PACKET_ERROR status
    packet is sent. Those payload beats are not counted.
+
+For example, a PIPE_TABLE header, one of its payload beats and then a LANE_MAP header: the
+PIPE_TABLE is discarded and counted once, and the LANE_MAP packet is taken as usual.
+After a core reset the parser waits for a header, so the rest of a packet that the reset cut short
+arrives as payload beats outside a packet, and each of them counts under rule 4.
 
 Step start
 ----------
@@ -263,6 +272,9 @@ configuration and the step starts. The checks look at used pipes below ``4*LANES
      - no used pipe
    * - 5
      - BUSY, a step is running
+
+At one lane bit 0 cannot be set, since only pipes 0 to 3 exist, and bit 2 is set by any used pipe
+mapped to lane 1, 2 or 3.
 
 Status packets
 ==============
@@ -353,11 +365,11 @@ The beats follow one total order. Each lane retires its back rows in the issue o
 block sends lane 0 row 0, lane 1 row 0, lane 0 row 1, lane 1 row 1, and so on, and a lane that has
 no row of that number is skipped. Back-pressure and gaps never change the order.
 
-Example: at two lanes with pipes 0 to 3 (32 cells each) in lane 0 and pipes 4 to 7 in lane 1, all
-pipes are equal, so each lane walks its pipes round-robin from the outlet. The beats are pipe 0
-cell 31, pipe 4 cell 31, pipe 1 cell 31, pipe 5 cell 31, pipe 2 cell 31, and so on. With 3 rows
-in lane 0 and 5 in lane 1 the order is L0R0, L1R0, L0R1, L1R1, L0R2, L1R2, L1R3, L1R4. The
-reference model prints the order of every case.
+At one lane the beats are simply lane 0's rows in retirement order. For example, with pipes 0 to
+3 of 32 cells each, all pipes are equal and the lane walks them round-robin from the outlet: pipe
+0 cell 31, pipe 1 cell 31, pipe 2 cell 31, pipe 3 cell 31, pipe 0 cell 30, and so on. In a build
+with two lanes, 3 rows in lane 0 and 5 in lane 1 leave as L0R0, L1R0, L0R1, L1R1, L0R2, L1R2,
+L1R3, L1R4. The reference model prints the order of every case.
 
 Resets
 ======
@@ -365,9 +377,9 @@ Resets
 Each reset pin asserts its domain reset at once and is released through two flops of its own
 domain. Each port's handshake output is gated by the synchronized reset of its own domain, so no
 port takes a transfer while its domain is in reset. A reset of the other domain reaches ``cmd_in``
-and ``sts_out`` through the FIFO clear, 2 to 3 of the port's own cycles later. The exact cycle on
-which each port first takes a transfer after a reset ends is measured and listed in `Control
-<control.rst>`_ (Resets). The table below gives the conditions that decide it.
+and ``sts_out`` through the FIFO clear, 2 to 3 of the port's own cycles later. The first table
+below gives the conditions that decide when each port takes a transfer again, and the second the
+measured cycles.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +403,43 @@ which each port first takes a transfer after a reset ends is measured and listed
    * - ``asm_out``
      - valid falls at once, and the rest of the aborted step's beats are lost.
      - no effect, a running step finishes.
+
+Edges in the next table are rising edges of the named clock, counted from the rising edge of the
+reset pin, whose first following edge is edge 1. "Ready at edge N" means that a beat offered at
+edge N is taken there. A figure that crosses from one domain to the other moves by one edge with
+the phase of the two clocks, so it is given as a range. The figures were measured in the control
+units' testbench with a host that offers its next beat from the first edge after a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port, event
+     - Both resets
+     - Core reset alone
+     - Fabric reset alone
+   * - ``cmd_in_ready`` after the pin falls
+     - low at once
+     - still high at the next 2 to 3 fabric edges
+     - low at once
+   * - ``cmd_in_ready`` high again after the pin rises
+     - fabric edge 8 to 10
+     - fabric edge 4 to 5
+     - fabric edge 7 to 8
+   * - first ``sts_out_valid``, with a malformed header offered from edge 1
+     - fabric edge 15 to 18
+     -
+     - fabric edge 14 to 16
+   * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls
+     - low at once
+     - low at once
+     - no effect
+
+Outside resets, ``sts_out_valid`` rises 7 to 8 fabric edges after the command beat that causes the
+status packet is taken. ``asm_in_ready`` rises ``4*LANES + 3`` core edges after the parser takes
+STEP_START (``4*LANES`` edges of configuration walk, then the step start, the LOAD phase and the
+ready flop), plus the command FIFO crossing. Measured from the fabric edge that takes STEP_START,
+that was 13 to 14 core edges at two lanes, so it is 9 to 10 at one lane.
 
 A core reset alone aborts the running step (no STEP_DONE is sent for it), clears the shadow and
 active configurations (every pipe unused, in lane 0, with boundaries at both ends) and both

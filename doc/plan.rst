@@ -10,24 +10,29 @@ linearization engine next to the block writes the blocks of every cell on the as
 and the block returns each cell's state update on the same link.
 
 The block is one flat ASAP7 hard macro, top module ``bts``, timed at 709 ps at the slow corner.
-Its size is set by the parameter ``LANES`` (planned 2, accepted 1 to 3). A lane holds up to four
-pipes and 128 cells, and sweeps them with three FP32 fused multiply-add (FMA) units, one
-reciprocal unit and six single-port SRAMs. We hide the long recurrence of a pipe by interleaving
-rows of different pipes on a fixed 48-cycle row schedule. After the forward sweeps, the junction
-unit gathers the pipe-end terms of the junction system in its own SRAM, lane 0 solves that
-18x18 system densely, and the lanes run the back sweep at one row per 8 cycles.
+Its size is set by the parameter ``LANES``, which the RTL accepts from 1 to 3, and the block is
+built at ``LANES = 1``. The lane holds up to four pipes and 128 cells, and sweeps them with three
+FP32 fused multiply-add (FMA) units, one reciprocal unit and six single-port SRAMs. We hide the
+long recurrence of a pipe by interleaving rows of different pipes on a fixed 48-cycle row
+schedule. After the forward sweep, the junction unit gathers the pipe-end terms of the junction
+system in its own SRAM, lane 0 solves that 18x18 system densely, and the lane runs the back
+sweep at one row per 8 cycles.
 
-The second parameter, ``SCAN_CHAINS`` (20), sets the number of scan chains. At 2 lanes the
-block holds 13 SRAM macros and about 80,000 placed cells (estimate).
+The requirements planned two lanes, 13 SRAM macros and about 80,000 placed cells. Trial
+synthesis gave 113,331 cells at two lanes and 62,314 at one (see Size), so the block has one
+lane, 7 SRAM macros, four pipes of up to 128 cells in all, and six junctions. The cycle limit of
+8,999 stands, and it applies to the benchmark network in the one lane: four pipes of 32 cells
+and six junctions. The second parameter, ``SCAN_CHAINS`` (20), sets the number of scan chains.
 
 Related documents:
 
 * `Interface <interface.rst>`_: ports, packets, beat formats and reset behaviour as seen from
   outside, written to be verified from.
-* `Lane <lane.rst>`_: the row schedule table, register file and FP32 units.
-* `Junction unit <junction.rst>`_: store sequencing, Schur exchange, copy and y broadcast.
+* `Lane <lane.rst>`_: the row schedule table, register files and FP32 units.
+* `Junction unit <junction.rst>`_: store sequencing, Schur exchange, copy and y.
 * `Control <control.rst>`_: command port, configuration, step phases and reset cycle counts.
 * `Integration notes <integration.rst>`_ and `Design review <design_review.rst>`_.
+* `Trial synthesis <../runs/trial_synthesis.rst>`_: the run that set ``LANES``.
 
 Units
 =====
@@ -41,20 +46,24 @@ Units
    * - ``bts``
      - top, wiring and clock gates
    * - ``bts_cmd_port``
-     - command and status streams on ``fab_clk``, two asynchronous FIFOs (depth 8, Gray pointers)
+     - command and status streams on ``fab_clk``, two asynchronous FIFOs of eight words with
+       Gray pointers (``bts_cmd_fifo_wr``, ``bts_cmd_fifo_rd``)
    * - ``bts_config``
      - packet parser, shadow and active configuration, checks, status packets
    * - ``bts_step_ctrl``
      - step phases IDLE, LOAD, FORWARD, JUNCTION, BACK, DONE, clock-gate enables, cycle count
    * - ``bts_asm_in``
-     - assembly link pin flops, skid buffer, routing of beats to lanes and the junction unit
+     - assembly link pin flops, skid buffer, routing of beats to the lane and the junction unit
    * - ``bts_asm_out``
      - merge of the lanes' results in output order, pin flops, skid buffer
    * - ``bts_lane``
-     - one lane with ``bts_lane_sched``, ``bts_lane_regs``, three ``bts_fma``, one ``bts_rcp``
-       and six SRAMs
+     - one lane: sequencer and schedule ROMs (``bts_lane_sched``, ``bts_lane_rom_*``), register
+       files, operand selects, bank access, Schur exchange and output reader (``bts_lane_regs``,
+       ``bts_lane_operand``, ``bts_lane_mem``, ``bts_lane_schur``, ``bts_lane_out``), three
+       ``bts_fma``, one ``bts_rcp`` and six SRAMs
    * - ``bts_junction``
-     - junction store, clear, records, Schur exchange, copy to lane 0, y
+     - junction store and its port, with the clear and records (``bts_junction_load``), the
+       Schur exchange (``bts_junction_exchange``) and the copy to lane 0 (``bts_junction_copy``)
    * - wrappers
      - ``bts_sram_256x128``, ``bts_sram_256x64``, ``bts_clock_gate``, ``bts_sync``,
        ``bts_reset_sync``
@@ -62,12 +71,12 @@ Units
 Network and equations
 =====================
 
-There are up to ``4*LANES`` pipes, numbered 0 to ``4*LANES-1``. A pipe with a cell count n of 1
-to 128 is used. Cells are numbered from the inlet (cell 0) to the outlet (cell n-1). Each used
-pipe lies in one lane, and a lane holds at most four pipes and at most 128 cells. Inside a lane
-the pipes take local indices 0 to 3 in increasing pipe number, and get consecutive cell slots in
-that order: the pipe with local index k uses slots ``base_k`` to ``base_k + n_k - 1``, with
-``base_0 = 0``.
+There are up to ``4*LANES`` pipes, numbered 0 to ``4*LANES-1``, so pipes 0 to 3 at one lane. A
+pipe with a cell count n of 1 to 128 is used. Cells are numbered from the inlet (cell 0) to the
+outlet (cell n-1). Each used pipe lies in one lane, and a lane holds at most four pipes and at
+most 128 cells. Inside a lane the pipes take local indices 0 to 3 in increasing pipe number, and
+get consecutive cell slots in that order: the pipe with local index k uses slots ``base_k`` to
+``base_k + n_k - 1``, with ``base_0 = 0``.
 
 Each pipe end is a junction (code 0 to 5) or a boundary (code 7). Code 6 is a configuration
 error. The equations are::
@@ -111,9 +120,9 @@ follows them bit for bit.
 * The ``-a`` in ``fma(-a, b, c)`` flips the sign bit of a before the FMA, also for zeros and NaNs.
 
 An FMA issued in cycle t reads its operands in cycle t, and an operation issued in cycle t+6 can
-read its result. For the reciprocal the result is readable at t+10. These are the planned depths,
-operand registers included, and the requirement is at most 6 and 10. If trial synthesis shortens
-either unit, the row schedule is rebuilt on the depth that is chosen.
+read its result. For the reciprocal the result is readable at t+10. Both units are built at these
+depths, operand registers included, which are the requirement's maximum, and every schedule of
+the lane is built on them.
 
 Order of operations
 ===================
@@ -258,8 +267,12 @@ Word  Location  Values 0 to 3
 0     E0[2s]    C'00, C'01, C'02, C'10
 1     E1[2s]    C'11, C'12, C'20, C'21
 2     E0[2s+1]  C'22, g0, g1, g2
-3     E1[2s+1]  free for the lane's own use for that slot
+3     E1[2s+1]  the lane's own use (x of the back row)
 ====  ========  ==========================================
+
+The lane also uses words that are dead after the forward sweep as scratch for the Schur
+exchange (words 4 to 7 of slots 0 to 2, and E1 addresses 1 and 5). `Lane <lane.rst>`_ lists
+every such use.
 
 Example
 -------
@@ -337,22 +350,26 @@ never has two read-modify-writes of one address in flight.
 Row schedule and issue policy
 =============================
 
-A lane works in row slots of 48 cycles in the forward sweep. In each slot it issues one row of the
-eligible pipe with the most rows left, ties going to the lowest local pipe index. A pipe is
+The lane works in row slots of 48 cycles in the forward sweep. In each slot it issues one row of
+the eligible pipe with the most rows left, ties going to the lowest local pipe index. A pipe is
 eligible when it has rows left and its previous row was issued at least 3 slots earlier. If rows
-are left but no pipe is eligible, the slot stays empty. All lanes start their first slot in the
-same cycle.
+are left but no pipe is eligible, the slot stays empty. In a build with more than one lane, all
+lanes start their first slot in the same cycle.
 
-The three-slot gap comes from the row's dependency chain. From the bank read of the previous row's
-results, the products (18 cycles), three reciprocals with their factor updates (54) and the last
-solves (30) take about 110 cycles (estimate), more than two slots and less than three. A row's
-operations are spread over up to four overlapping slots by the lane's fixed schedule table (see
-`Lane <lane.rst>`_).
+The three-slot gap comes from the row's dependency chain. The lane's forward template takes 131
+cycles from a row's issue to its last bank write, so up to three rows are in flight. The pipe's
+next row is issued three slots (144 cycles) later and reads C', g and E back from the banks with
+at least 17 cycles to spare (C' word 0). Two slots would not do, since the chain's critical path
+alone is 102 cycles before any bank access. The template, its register files and its slack figures
+are in `Lane <lane.rst>`_.
 
 The back sweep uses the same rule with 8-cycle slots, walking each pipe from cell n-1 down to
-cell 0 and counting rows left in the back sweep. Its chain after x_next arrives is three FMAs (18
-cycles), within three slots. A back row is issued only when its result has guaranteed room in the
-lane's output buffer, and otherwise the slot stays empty, so the lane pipeline never stalls.
+cell 0 and counting rows left in the back sweep. The back template takes 47 cycles, and at three
+slots the recurrence through the pipe's x registers has at least 4 cycles to spare (x2). A back
+row is issued only while fewer than eight of the lane's rows are issued and not yet taken from
+its output, and otherwise the slot stays empty. Such a held slot does not count towards the
+three-slot gap, so back-pressure never changes the order of the rows, and the lane pipeline
+never stalls.
 
 Example: pipes A to D of one lane with 35, 31, 31 and 31 cells.
 
@@ -385,68 +402,175 @@ cells whose longest pipe has at most 43 cells.
 Output order
 ------------
 
-Each lane retires its back rows in issue order. The block sends them as lane 0 row 0, lane 1 row
-0, lane 0 row 1, lane 1 row 1 and so on, by retirement index, skipping a lane that has no row of
-that index. Back-pressure never changes this order. `Interface <interface.rst>`_ gives the beat
-format and an example, and the reference model prints the order of every case.
+The lane retires its back rows in issue order, and at one lane the output beats follow that order
+exactly. For the benchmark network all four pipes are equal, so the beats are pipe 0 cell 31,
+pipe 1 cell 31, pipe 2 cell 31, pipe 3 cell 31, pipe 0 cell 30 and so on. In a build with more
+lanes the block sends lane 0 row 0, lane 1 row 0, lane 0 row 1, lane 1 row 1 and so on, by
+retirement index, skipping a lane that has no row of that index. Back-pressure never changes the
+order. `Interface <interface.rst>`_ gives the beat format, and the reference model prints the
+order of every case.
+
+Junction phase
+==============
+
+The junction unit clears S and s (words 0 to 173 of its store) while the cell records load, and
+takes each junction or G beat in four store writes. After the forward sweep it runs one Schur
+exchange for each pipe that ends in a junction. At one lane every exchange goes to lane 0, one
+pipe at a time: the unit streams G, S_jj, S_jk (only when the inlet is another junction) and s_j
+to the lane, the lane runs the Schur program of the pipe's inlet kind, and the unit writes the
+results back. The programs take 31 cycles for a boundary inlet, 37 for an inlet at another
+junction and 47 for a loop pipe. Pipes into one junction are exchanged in increasing pipe
+number, so the result is exactly the chains given above. The unit then copies S and s into words
+3 to 7 of lane 0's slots 0 to 17, starts the dense solve and writes the 18 y values back to its
+store. The lane reads y from ``y_in`` during the back sweep.
+
+The dense solve of lane 0 is being built. Until it is in the RTL, its length in the budget below
+is the list schedule of the model's chains, and the RTL can only be slower, because the list
+schedule ignores register-file and bank ports.
 
 Cycle budget
 ============
 
 The solve time runs from the cycle after the last input beat to the cycle of the last output beat.
-For the benchmark network (two lanes, four pipes of 32 cells each, six junctions, every pipe with
-junctions at both ends as the worst case) we get:
+For the benchmark network (one lane, four pipes of 32 cells, six junctions) every pipe has
+junctions at both ends, which is the worst case for the junction phase, since every exchange
+carries S_jk as well:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 24 58 18
 
    * - Phase
      - Derivation
      - Cycles
+   * - end of load
+     - last beat through the pin register, skid and routing register, the junction unit's last
+       record slots, the change to FORWARD
+     - about 15 (estimate)
    * - forward sweep
-     - 128 slots of 48 cycles
-     - 6,144
-   * - forward drain
-     - last row's schedule past its slot, and its bank writes
-     - about 150 (estimate)
+     - ``fwd_start`` to ``fwd_done``: first slot after 3 cycles, last of 128 rows issued 127 x 48
+       cycles later, 131-cycle template
+     - 6,230
    * - junction accumulation
-     - 8 pipes, each 19 store reads (G 5, S_jj 6, S_jk 6, s_j 2) and 14 writes on one port,
-       plus the Schur latency of the last pipe
-     - about 300 (estimate)
+     - ``jn_start`` to the start of the copy, four exchanges on lane 0 (see below)
+     - about 342 (estimate)
    * - copy to lane 0
-     - 162 words of S and 12 of s, one a cycle
-     - 174
+     - copy start to ``dense_start``, 174 store reads and 90 bank writes
+     - 179
    * - dense solve
-     - list schedule of the chains above on 3 FMAs and one reciprocal (issue bound 754,
-       critical path 594)
+     - list schedule of the chains on 3 FMAs and one reciprocal (issue bound 754, critical path
+       594), RTL not yet built
      - 945
    * - y
-     - 9 store writes, broadcast to the lanes
-     - about 10
+     - ``dense_done`` to ``jn_done``
+     - 11
+   * - phase changes
+     - ``fwd_done`` to ``jn_start`` and ``jn_done`` to ``back_start``
+     - about 4 (estimate)
    * - back sweep
      - 128 slots of 8 cycles
      - 1,024
    * - back drain
-     - last row's chain, output buffer, merge and pin flops
+     - 3 cycles to the first slot, the last row's template 39 cycles past its slot, output read,
+       merge and pin registers
      - about 50 (estimate)
    * - total
      -
      - about 8,800 against 8,999
 
-The margin is about 200 cycles (2%). The junction phase is the part most likely to grow.
-``model/junction_schedule.py`` list-schedules the model's own chains and prints the dense-solve
-row. It ignores register-file and bank ports, so the RTL can only be slower. With the lowest index
-innermost the same schedule takes 1,761 cycles, which is why every chain puts the newest unknown
-last. Counting values two to a word gives 204 cycles for the accumulation and 171 for the copy,
-but block rows straddle word boundaries and s is padded per junction, so the store map above
-needs the 264 and 174 accesses used here. The workload bench run measures the real total
-(``FIGURE solve_cycles``), which replaces these estimates.
+The margin is about 200 cycles (2%), so the dense solve in the RTL may take at most about 1,140
+cycles. It is the figure to watch, since the rest of the budget comes from templates and units
+that are built. ``model/junction_schedule.py`` list-schedules the model's own chains and prints the
+dense-solve row. With the lowest index innermost the same schedule takes 1,761 cycles, which is
+why every chain puts the newest unknown last.
 
-Loading is not counted. Cell beats arrive at up to one a cycle (4 per cell, 1,024 at two lanes)
-and junction and G beats at one in four cycles (12 junction beats and 16 G beats, 112 cycles), so
-a full load takes about 1,140 cycles. The store clear of 174 words runs while the cell records
-load.
+The accumulation was measured on the junction unit alone, with stand-ins in place of the lane. A
+copy of the unit's testbench set to one lane, with stand-ins that answer 48 cycles after a pipe's
+last input beat, gives 342 cycles for four pipes with S_jk (341 with the benchmark's map, where
+two pipes end in one junction). The 48 cycles are the kind-1 program (37) plus the lane's settle
+cycles before it and the bank reads of the results after it. Each cycle of lane latency adds 4 to
+the total (246 cycles at 24), and a boundary inlet in place of one S_jk exchange saves 13 cycles.
+The workload bench run measures the real total (``FIGURE solve_cycles``), which replaces these
+estimates.
+
+Loading is not counted. Cell beats arrive at up to one a cycle (4 per cell, 512 at 128 cells), and
+junction and G beats at one in four cycles (12 junction beats and up to 8 G beats, 80 cycles), so
+a full load takes about 600 cycles. For the benchmark network the store clear of 175 cycles ends
+long before the first junction beat arrives.
+
+Size
+====
+
+Trial synthesis of the whole block at the slow corner, with registers kept and before the dense
+solve was built, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 34
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Area (um2)
+     - SRAM macros (footprint, um2)
+   * - 2
+     - 113,331
+     - 22,637
+     - 33,473
+     - 13 (17,556)
+   * - 1
+     - 62,314
+     - 13,342
+     - 18,103
+     - 7 (9,129)
+
+The cell counts include the macros, and the area counts them at their Liberty area (8,944 um2 at
+one lane), so the standard cells of one lane take 9,160 um2. These are synthesized cells. Placement
+adds buffers and taps, and the dense solve adds a few thousand cells to the lane. One lane is
+therefore the nearest to the planned 80,000 placed cells, while two lanes would start at 113,331
+before placement and exceed the roughly 110,000 cells that the sign-off run can handle on the
+project's build machine. The run record gives the details.
+
+Each unit had been synthesized alone before, with assumed delays on its internal ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Cells
+     - Note
+   * - ``bts_fma``
+     - about 4,300
+     - each of three
+   * - ``bts_rcp``
+     - about 4,400
+     -
+   * - ``bts_lane``
+     - 42,780
+     - the three FMAs and the reciprocal included, no dense solve
+   * - ``bts_junction``
+     - 14,293
+     -
+   * - ``bts_cmd_port``
+     - 4,328
+     -
+   * - ``bts_config``
+     - 2,800
+     -
+   * - ``bts_step_ctrl``
+     - 137
+     -
+   * - ``bts_asm_in``
+     - 6,039
+     -
+   * - ``bts_asm_out``
+     - 1,122
+     -
+
+The lane and the other units add up to 71,499 cells, about 9,000 more than the flat run at one
+lane. The flat run has no assumed delays between units, and it removes 348 registers that drive
+nothing at one lane.
 
 Clocks, resets and test
 =======================
@@ -473,7 +597,7 @@ Clocks
 
 The clocks are asynchronous. Setup is timed at SS (0.63 V, 100 C) with 5% OCV and hold also at
 FF. The only crossings are the two asynchronous FIFOs (Gray pointers through two-flop
-synchronizers, data qualified by them) and the reset handshakes between the FIFO halves.
+synchronizers, data qualified by them) and the clear handshakes between the FIFO halves.
 
 Modes
 -----
@@ -486,48 +610,63 @@ Resets
 ------
 
 Each domain has a reset synchronizer (``bts_reset_sync``) that asserts asynchronously with its pin
-and releases through two flops, so the domain reset is held for at least two edges of its clock
-after the pin rises. Every other register takes the synchronized reset synchronously, because
-ASAP7 has no scan flop with an asynchronous reset. In ``test_mode`` the synchronizer output is
-replaced by the raw reset pin.
+and releases at the second edge of its own clock after the pin rises. Every other register takes
+the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+The assembly link ports have a second core synchronizer of their own, placed by the south pins,
+which gates ``asm_in_ready`` and ``asm_out_valid``. It releases within one cycle of the main one,
+and the registers behind the ports are held by the main one, so either order is safe. In
+``test_mode`` every synchronizer output is replaced by its raw reset pin.
 
 Each asynchronous FIFO has a writer half and a reader half in different domains (command: fabric
-writes, core reads; status: core writes, fabric reads). A reset in either domain clears both
-pointers through a four-phase handshake over two-flop synchronizers, so no reset reaches the
-other domain's logic asynchronously:
+writes, core reads; status: core writes, fabric reads). A reset of either domain empties both
+halves through a four-phase handshake, and every signal of it crosses through a two-flop
+synchronizer, so no reset reaches the other domain's logic:
 
-1. The writer half sets ``pending`` at its own reset. It is closed (takes no writes) while its
-   own reset, ``pending`` or the synchronized reader ``clearing`` is high.
-2. The reader half sets ``clearing`` at its own reset, or when it sees the writer's request (own
-   reset or ``pending``) through its synchronizer. While clearing, its read pointer is zero and it
-   offers nothing.
-3. The writer, on seeing ``clearing``, drops ``pending`` and holds its write pointer at zero.
-4. The reader keeps ``clearing`` until its own reset is off, the writer's request is seen low and
-   the synchronized write pointer reads zero. The writer opens once it sees ``clearing`` fall.
+1. The writer sets ``clear_request`` at its own reset. It takes no writes while its own reset,
+   ``clear_request`` or ``clear_ack`` is high, where ``clear_ack`` is its synchronized view of the
+   reader's ``clearing``.
+2. The reader sets ``clearing`` at its own reset or when it sees ``clear_request``. While
+   ``clearing`` is high its read pointer is zero and it offers nothing. ``clearing_ready`` is
+   ``clearing`` while the reader is out of its own reset.
+3. The writer drops ``clear_request`` when it sees ``clearing_ready``, and holds its write pointer
+   at zero while ``clear_ack`` is high.
+4. The reader ends ``clearing`` when its own reset is off, ``clear_request`` is seen low,
+   ``clear_ack`` is seen high and the synchronized write pointer reads zero. The writer opens again
+   when ``clear_ack`` falls.
+
+The writer zeroes its pointer only while it sees the reader clearing, never at its own reset,
+because a reader that is not in reset would otherwise see the write pointer jump back and take
+stale words. The reader waits for ``clear_ack`` as well as a zero pointer, because a write pointer
+that was already zero would otherwise let it finish before the writer has cleared. Holding
+``clear_request`` until the reader is out of reset means that a fabric reset inside a longer core
+reset is still reported in status bit [46].
 
 The fabric reader of the status FIFO completes a beat it is already offering before it starts
 clearing. A reset in one domain closes the other side's port 2 to 3 of that side's cycles later,
-and command beats accepted in that window are discarded. What each reset does at the ports is
-specified in `Interface <interface.rst>`_, and the cycle counts are in `Control <control.rst>`_.
+and command beats accepted in that window are discarded. What each reset does at the ports, and
+the measured cycle on which each port first takes a transfer again, are specified in
+`Interface <interface.rst>`_.
 
 Clock gates
 -----------
 
-Each lane and the junction unit sit behind their own clock gate (``bts_clock_gate``, the ASAP7
-integrated clock gate), three gates at two lanes. The step controller enables a gate only while
-its unit has work. The test enable is ``scan_en`` or ``test_mode``. Every gate is also forced
-open while the core reset is asserted, because the gated registers take their reset
-synchronously and would miss it behind a closed gate. The core reset lasts at least two core
-edges after release, so each gated register sees it.
+The lane and the junction unit sit behind their own clock gate (``bts_clock_gate``, the ASAP7
+integrated clock gate), two gates at one lane. Lane 0 runs in every phase but IDLE, since it also
+solves the junction system. The junction unit runs in LOAD, FORWARD and JUNCTION and rests in
+BACK, where ``y_bus`` must stay still. The test enable is ``scan_en`` or ``test_mode``. Every gate
+is also forced open while the core reset is asserted, because the gated registers take their
+reset synchronously and would miss it behind a closed gate. The core reset lasts at least two
+core edges after release, so each gated register sees it.
 
 Scan
 ----
 
 Scan replaces every flop except those of the synchronizers (``bts_sync`` and
 ``bts_reset_sync``), which stay out of the chains. A chain holds at most 1,200 flops, and core
-and fabric flops are on separate chains. With ``SCAN_CHAINS = 20`` we plan one fabric chain
-(about 700 flops by estimate, mostly the command FIFO storage) and 19 core chains with room for
-22,800 flops. Trial synthesis gives the real count. Chains are stitched by placement after the
+and fabric flops are on separate chains. Trial synthesis at one lane has 13,342 registers: 54 in
+synchronizers, about 600 on the fabric side (the command FIFO words and the status reader) and
+about 12,700 in the core. With ``SCAN_CHAINS = 20`` we use one fabric chain and 19 core chains of
+about 670 flops, which leaves room for the dense solve. Chains are stitched by placement after the
 first global placement.
 
 ASAP7's scan flop has only an inverted output, so each stage of a chain inverts. The scan shift
@@ -542,50 +681,67 @@ Outline
 -------
 
 The core is a 1.6:1 rectangle, wider than tall, at 62% utilization (cells, taps and macros over
-the core area). With the placed cell area ``A_cells``::
+the core area). The macros' footprint and the placed cell area ``A_cells`` give::
 
-    A_macros = 12 x (16.72 x 84) + 1 x (16.72 x 42) = 16,853.8 + 702.2 = 17,556 um2
+    A_macros = 6 x (16.72 x 84) + 1 x (16.72 x 42) = 8,426.9 + 702.2 = 9,129 um2
     A_core   = (A_cells + A_macros) / 0.62
     height   = sqrt(A_core / 1.6),  width = 1.6 x height
 
-The planning estimate of ``A_cells`` is about 12,000 um2, which gives 47,670 um2 and a core of about
-276 x 173 um. That figure is an estimate and is replaced by the placed area of trial synthesis
-when the outline is frozen.
+We estimate ``A_cells`` from the trial synthesis at one lane: 9,160 um2 of standard cells, 5% for
+placement repair and port buffers, and about 450 um2 for the dense solve (3,000 cells at the
+block's average of 0.15 um2), about 10,100 um2 in all. Taking 10,000 um2::
+
+    A_core = (10,000 + 9,129) / 0.62 = 30,850 um2,  core about 222 x 139 um
+
+These sizes are estimates until placement, and the outline is frozen from the netlist's own
+area.
 
 Macros
 ------
 
 Every macro is 16.72 um wide and 84 um tall (the 256x64 store 42 um), with all signal pins on its
 left edge on M4. Macros block M1 to M4, and M5 to M7 route over them. A channel that holds cells
-must be at least 14 um wide, because narrower rows beside a macro get no taps. Twelve tall macros
-in columns of their own would leave channels of about 9 um, so the lanes share columns:
+must be at least 14 um wide, because narrower rows beside a macro get no taps.
 
-* Each lane has two Jacobian pairs along the north edge, lane 0 in the west half and lane 1 in
-  the east half. The two banks of a pair face each other across a channel of at least 14 um that
-  holds both banks' read and write registers. The west bank of the pair is mirrored (MY) so that
-  both pin edges face the channel.
-* Each lane's elimination pair stands in the south half, in the same two columns as one of its
-  Jacobian pairs and facing the same channel. The gap between the two stacked macros carries a
-  placement blockage.
-* The junction store stands at the north centre in a column of its own, with the junction unit
-  and the command port below it and the clock and command pins above.
-* Each lane's FMAs, reciprocal and register file fill the south half under its other Jacobian pair
-  and the free width beside it.
+The two-lane plan stacked each elimination pair under a Jacobian pair, which needs a core at least
+170 um tall (two macro heights of 84 um and a gap). At one lane that height would take
+``0.62 x 1.6 x 170^2 - 9,129``, about 19,500 um2 of cells, twice what we have. Instead all seven
+macros stand in one row along the north edge, west to east:
 
-The columns take ``4 x (2 x 16.72 + 14) + 16.72 = 206.5 um``, which leaves about 70 um of the
-276 um width for the datapaths (estimate). Stacking needs ``84 + 84`` um plus at least 2 um of
-gap, so the core must be at least 170 um tall. By the formula above that holds while
-``A_cells >= 0.62 x 1.6 x 170^2 - 17,556``, about 11,100 um2. If trial synthesis gives less, the
-floorplan is redesigned before the outline is frozen.
+==========  ===========  ============================================
+Macro       Orientation  West of it
+==========  ===========  ============================================
+J0          MY           core edge
+J1          R0           14 um channel, pins facing J0
+J2          MY           J1, abutting
+J3          R0           14 um channel, pins facing J2
+store       R0           14 um channel, pins facing the back of J3
+E0          MY           store, abutting
+E1          R0           14 um channel, pins facing E0
+==========  ===========  ============================================
+
+A mirrored (MY) macro has its pins on its east edge, so every pin edge faces a channel: J0 and J1
+face each other, J2 and J3 face each other, E0 and E1 face each other, and the store's pins face
+the channel east of J3. Each channel holds the read and write registers of the macros that face
+it. The row takes ``7 x 16.72 + 4 x 14 = 173`` um of the 222 um width, and puts the store between
+108.9 and 125.6 um from the west edge, near the north centre (111 um). A single row fits while the
+core is at least 173 um wide, which holds from about 2,500 um2 of cells up, so unlike the stacked
+plan it does not hinge on the cell area.
+
+The logic fills the strip of about 55 um under the row, the strip of about 49 um east of E1, and
+the space under the store. The lane's FMAs, reciprocal and register files sit under its banks,
+the junction unit under the store, and the command port and configuration near the north pins.
 
 Pins
 ----
 
-The assembly link (``asm_in``, ``asm_out``) is on the south edge, with the input flops and the
-registered-ready skid buffer next to the pins. Nothing but a buffer may stand between a link pin
-and its first flop, because the link leaves about 230 ps on chip (709 - 461 - 21 ps). The data
-then travels one registered stage at a time to the banks of each lane. The command and status
-streams, clocks, resets and scan ports are on the north edge. Pin counts and budgets are in
+The assembly link (``asm_in``, ``asm_out``) is on the south edge, with the input flops, the
+registered-ready skid buffer and the link's own reset synchronizer next to the pins. Nothing but a
+buffer may stand between a link input pin and its first flop, because the link leaves about
+230 ps on chip (709 - 461 - 21 ps). The data then travels one registered stage at a time to the
+lane's banks, about 60 to 140 um north. The command and status streams, clocks, resets and scan
+ports are on the north edge. They go where the pin placer finds room: the strip east of E1, the
+channels, and over the macros on the vertical pin layers M5 and M7. Pin counts and budgets are in
 `Integration notes <integration.rst>`_.
 
 Power grid
@@ -594,18 +750,21 @@ Power grid
 The grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The supply pins (VDD, VSS) are
 the M7 straps, where the chip's M8 straps land. Signals route on M1 to M7 only, and M8 and M9
 belong to the chip. The static IR drop must stay within 3% per rail, measured at the block's
-supply pins, with 3.0 mW added for each 256x128 macro and 1.8 mW for the 256x64 (37.8 mW at two
-lanes) on top of the macro Liberty's own power, which is on the safe side. The chip budgets its
+supply pins, with 3.0 mW added for each 256x128 macro and 1.8 mW for the 256x64 (19.8 mW at one
+lane) on top of the macro Liberty's own power, which is on the safe side. The chip budgets its
 own grid above the pins, and the assumed strap positions are given in the integration notes.
 
 Open items
 ==========
 
+* The dense solve is not yet in the lane, and its ports are tied low. Its RTL must stay within
+  about 1,140 cycles to keep the benchmark network under 8,999.
 * The junction equation cannot couple to the first cell of an outgoing pipe. Carrying the inlet
   cell's response would cost about 63 more operations a row (197 against 144 issue slots), which
   the 48-cycle row cannot hold. The block solves the system as defined above, and the
   linearization engine must write its junction balance in that form.
-* The cell area, flop count and FMA and reciprocal depths come from trial synthesis and replace
-  the estimates above, which also fixes the outline and the chain lengths.
-* The forward drain and the junction accumulation are estimates until the workload run measures
-  the total.
+* The placed cell area, and with it the outline, comes from the first placement of the full
+  netlist. The end of load, the accumulation and the back drain are estimates until the workload
+  run measures the total.
+* The trial synthesis missed 709 ps by 242 ps by its estimate of the layout, on a path from the
+  link reset synchronizer to ``asm_out_valid``. Timing closure was not part of that run.
