@@ -1,0 +1,185 @@
+# Build of bts: synthesis, layout, hand-off views and sign-off
+#
+# build/ is a link to a scratch disk, made by hand. A stage is redone when the
+# content of its inputs changes: each stage keeps a sha256 stamp of its input
+# files and settings, and make compares stamps, not dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+RTL_LIST ?= rtl/files.f
+SIGNOFF_CONFIG := signoff/bts.toml
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+SDC := constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+COMMON_SETTINGS := DESIGN THREADS LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS LAYER_RC TRACKS LIBS_SS \
+    LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+
+export DESIGN BUILD THREADS SDC NETLIST
+export TECH_LEF CELL_LEFS MACRO_LEFS LAYER_RC TRACKS RCX_RULES LIBS_SS LIBS_TT LIBS_FF
+export DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT SYNTH_LEAK_PRICE
+export CORE_UTILIZATION REPAIR_GROWTH DIE_ASPECT CORE_MARGIN SITE MIN_ROW_WIDTH MACRO_HALO PAIR_CHANNEL STACK_KEEPOUT
+export LANE_PATTERN JACOBIAN_PATTERN ELIMINATION_PATTERN TAP_CELL TAP_DISTANCE
+export NORTH_PINS SOUTH_PINS PIN_LAYERS_H PIN_LAYERS_V SIGNAL_LAYERS CLOCK_LAYERS
+export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
+export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
+export FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
+
+.PHONY: all synth floorplan place cts route eco final views signoff early check ci clean FORCE
+all: route
+
+# content stamps
+# $(call stamp_rule,NAME,FILES,SETTINGS) writes $(BUILD)/NAME.sha256, whose
+# date moves only when the hash of the files and settings changes.
+define stamp_rule
+$(BUILD)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $$(foreach setting,$(3),'$$(setting)=$$($$(setting))'); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+SYNTH_SETTINGS := DESIGN LIBS_SS DONT_USE SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTHESIZE THREADS TECH_LEF CELL_LEFS MACRO_LEFS
+$(eval $(call stamp_rule,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC) scripts/check_slvt.py scripts/check_fanout.py,$(SYNTH_SETTINGS)))
+
+$(NETLIST): $(BUILD)/synth.sha256
+	@test -s $(RTL_LIST) || { echo "$(RTL_LIST) is missing or empty"; exit 1; }
+	mkdir -p $(@D)
+	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(@D) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -A8 '^cells' $(@D)/synth.log || true
+	python3 scripts/check_slvt.py $@ | tee $(@D)/slvt.rpt
+
+synth: $(NETLIST)
+
+# floorplan, pins and power grid
+FLOORPLAN_SETTINGS := CORE_UTILIZATION REPAIR_GROWTH DIE_ASPECT CORE_MARGIN SITE MIN_ROW_WIDTH MACRO_HALO PAIR_CHANNEL \
+    STACK_KEEPOUT LANE_PATTERN JACOBIAN_PATTERN ELIMINATION_PATTERN TAP_CELL TAP_DISTANCE NORTH_PINS \
+    SOUTH_PINS PIN_LAYERS_H PIN_LAYERS_V RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP \
+    M6_M7_CUT_PITCH SCAN $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON),$(FLOORPLAN_SETTINGS)))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	grep '^Floorplan:' $(@D)/floorplan.log
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+# placement
+PLACE_SETTINGS := PLACE_DENSITY PLACE_PAD SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER \
+    $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,place,$(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(PLACE_SETTINGS)))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	cat $(@D)/slack.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(DESIGN).def IMAGE=$(@D)/$(DESIGN).png \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+# clock tree
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN LIBS_FF $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(FLOW_COMMON),$(CTS_SETTINGS)))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	cat $(@D)/slack.txt
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# routing
+ROUTE_SETTINGS := SETUP_MARGIN HOLD_MARGIN LIBS_FF $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,route,$(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS)))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	cat $(@D)/slack.txt
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+# one ECO round on the routed database, outside the main line
+$(eval $(call stamp_rule,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS)))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	cat $(@D)/slack.txt
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# fill, final database and GDS
+FINAL_SETTINGS := CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl $(FLOW_COMMON),$(FINAL_SETTINGS)))
+
+# The kit's layer file finds its LEFs relative to the DEF, so the GDS merge
+# reads a copy that names them in full.
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	    -rm $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(DESIGN).def IMAGE=$(@D)/$(DESIGN).png \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+
+final: $(BUILD)/final/$(DESIGN).gds
+
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+$(eval $(call stamp_rule,views,$(BUILD)/final/$(DESIGN).gds flow/views.tcl constraints/shift.sdc $(FLOW_COMMON),LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sha256
+	mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).gds $(@D)/$(DESIGN).gds
+	cp constraints/func.sdc $(@D)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(@D)/$(DESIGN)_shift.sdc
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(BUILD)/views/$(DESIGN).lef
+
+# sign-off
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+
+check: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --config flow/config.mk \
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# CI: sources and bench, then the flow as far as it goes. A layout stage that
+# fails is tolerated only while signoff/pending lists it under its own name.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+	$(MAKE) check
+	for stage in cts route; do \
+	    if ! $(MAKE) $$stage; then \
+	        grep -q "^$$stage[[:space:]]" signoff/pending || exit 1; \
+	        echo "$$stage failed, listed in signoff/pending"; break; \
+	    fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/*.sha256
+
+FORCE:

@@ -1,0 +1,34 @@
+# Power grid of bts: M1 and M2 rails, M5 to M7 straps, supply pins on M7
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc strap {grid layer settings} {
+    lassign $settings width spacing pitch offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M2 -width $::env(RAIL_WIDTH) -followpins
+strap core M5 $::env(M5_STRAP)
+strap core M6 $::env(M6_STRAP)
+strap core M7 $::env(M7_STRAP)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
+
+# SRAMs
+# Their supply pins are M4 rails across the whole macro. Denser M5 straps over
+# each macro pick them up and join the core grid's M6.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
+    -halo $::env(MACRO_HALO) -voltage_domains CORE
+strap sram M5 $::env(MACRO_M5_STRAP)
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,427 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of bts and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+MIN_CHANNEL_UM = 14.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_TOLERANCE = 0.01
+TOP_LAYER = 7
+
+
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r"^([A-Z_0-9]+)\s*:?=\s*(.*)$")
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    for line in lines:
+        match = pattern.match(line.strip())
+        if match:
+            settings[match.group(1)] = match.group(2).strip().replace("$$", "$")
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    return sizes
+
+
+def def_statements(path):
+    """Yield (section, words) for each statement of the DEF."""
+    section = None
+    ending = False
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            for word in line.split():
+                if ending:
+                    section = None
+                    ending = False
+                    continue
+                if word == "END" and not words:
+                    ending = True
+                    continue
+                if section is None and not words and word in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                    section = word
+                    continue
+                words.append(word)
+                if word == ";":
+                    yield section, words[:-1]
+                    words = []
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Layout:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.wire_layers = set()
+        self.special_layers = set()
+        for section, words in def_statements(path):
+            if section is None:
+                self.header(words)
+            elif section == "COMPONENTS":
+                self.component(words)
+            elif section == "PINS":
+                self.pin(words)
+            elif section == "BLOCKAGES":
+                self.blockage(words)
+            elif section == "NETS":
+                self.net(words)
+            elif section == "SPECIALNETS":
+                self.special_layers.update(self.layers_of(words))
+
+    def um(self, value):
+        return float(value) / self.units
+
+    def header(self, words):
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            self.units = float(words[3])
+        elif words and words[0] == "DIEAREA":
+            numbers = [self.um(word) for word in words if re.match(r"^-?\d+$", word)]
+            self.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words and words[0] == "ROW":
+            x, y = self.um(words[3]), self.um(words[4])
+            count, step = int(words[7]), self.um(words[11])
+            self.rows.append((x, y, x + count * step))
+
+    def component(self, words):
+        if not words or words[0] != "-":
+            return
+        name, master = unescape(words[1]), words[2]
+        placed = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                placed = (self.um(words[index + 2]), self.um(words[index + 3]), words[index + 5])
+        self.components[name] = (master, placed)
+
+    def pin(self, words):
+        if not words or words[0] != "-":
+            return
+        name = unescape(words[1])
+        layers = [words[index + 1] for index, word in enumerate(words) if word == "LAYER"]
+        places = [(self.um(words[index + 2]), self.um(words[index + 3]))
+                  for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        self.pins[name] = (layers, places, use)
+
+    def blockage(self, words):
+        if words and words[0] == "-" and "PLACEMENT" in words and "RECT" in words:
+            at = words.index("RECT")
+            numbers = [self.um(word) for word in words[at:] if re.match(r"^-?\d+$", word)]
+            self.blockages.append(tuple(numbers[:4]))
+
+    def net(self, words):
+        if not words or words[0] != "-":
+            return
+        name = unescape(words[1])
+        terms = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            terms.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        self.nets[name] = terms
+        self.wire_layers.update(self.layers_of(words[index:]))
+
+    @staticmethod
+    def layers_of(words):
+        found = set()
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+                found.add(words[index + 1])
+        return {layer for layer in found if re.match(r"^M\d+$", layer)}
+
+    def core(self, margin):
+        return (self.die[0] + margin, self.die[1] + margin, self.die[2] - margin, self.die[3] - margin)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, what):
+        print(("PASS  " if passed else "FAIL  ") + what)
+        if not passed:
+            self.failures += 1
+
+
+def box_of(layout, sizes, name):
+    master, placed = layout.components[name]
+    width, height = sizes[master]
+    x, y, orient = placed
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height, orient)
+
+
+def layer_number(layer):
+    match = re.match(r"^M(\d+)$", layer)
+    return int(match.group(1)) if match else 0
+
+
+def check_utilization(layout, sizes, settings, report):
+    core = layout.core(float(settings["CORE_MARGIN"]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for master, placed in layout.components.values():
+        if master.startswith(("FILLER", "DECAP")) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        used += width * height
+    utilization = 100.0 * used / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization {utilization:.1f}% (cells, taps and macros over a core of "
+                 f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), target {target:.0f}%")
+
+
+def check_aspect(layout, settings, report):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    aspect = width / height
+    target = float(settings["DIE_ASPECT"])
+    report.check(abs(aspect - target) <= ASPECT_TOLERANCE * target,
+                 f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, target {target}")
+
+
+def check_pins(layout, settings, report):
+    edges = {"north": set(), "south": set(), "east": set(), "west": set()}
+    llx, lly, urx, ury = layout.die
+    for name, (layers, places, use) in layout.pins.items():
+        if use in ("POWER", "GROUND") or not places:
+            continue
+        x, y = places[0]
+        distances = {"south": y - lly, "north": ury - y, "west": x - llx, "east": urx - x}
+        edges[min(distances, key=distances.get)].add(name)
+    signal_pins = [name for name, (layers, places, use) in layout.pins.items() if use not in ("POWER", "GROUND")]
+    for side, key in (("south", "SOUTH_PINS"), ("north", "NORTH_PINS")):
+        patterns = [re.compile("^" + re.escape(word).replace(r"\*", ".*") + "$") for word in settings[key].split()]
+        wanted = [name for name in signal_pins if any(pattern.match(name) for pattern in patterns)]
+        wrong = [name for name in wanted if name not in edges[side]]
+        report.check(wanted and not wrong,
+                     f"{len(wanted)} pins of {settings[key]} on the {side} edge"
+                     + (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
+    unplaced = [name for name in signal_pins if not layout.pins[name][1]]
+    report.check(not unplaced, f"every signal pin placed ({len(unplaced)} not)")
+
+
+def find_banks(layout, settings):
+    lane_pattern = re.compile(settings["LANE_PATTERN"], re.IGNORECASE)
+    jacobian = re.compile(settings["JACOBIAN_PATTERN"], re.IGNORECASE)
+    elimination = re.compile(settings["ELIMINATION_PATTERN"], re.IGNORECASE)
+    banks = {}
+    store = []
+    for name, (master, placed) in layout.components.items():
+        if master == "fakeram_256x64":
+            store.append(name)
+        elif master == "fakeram_256x128":
+            lane = lane_pattern.search(name)
+            if not lane:
+                continue
+            tail = name[lane.start(1):]
+            match = jacobian.search(tail)
+            kind = "j"
+            if not match:
+                match = elimination.search(tail)
+                kind = "e"
+            if match:
+                banks[(kind, int(lane.group(1)), int(match.group(1)))] = name
+    return banks, store
+
+
+def check_macros(layout, sizes, settings, report):
+    banks, store = find_banks(layout, settings)
+    macros = [name for name, (master, placed) in layout.components.items() if master.startswith("fakeram")]
+    report.check(len(macros) == 13 and len(banks) == 12 and len(store) == 1,
+                 f"{len(macros)} SRAMs, {len(banks)} lane banks found by name, {len(store)} junction store")
+    if len(banks) != 12 or len(store) != 1:
+        return
+    unplaced = [name for name in macros if layout.components[name][1] is None]
+    report.check(not unplaced, "every SRAM placed")
+    if unplaced:
+        return
+    boxes = {name: box_of(layout, sizes, name) for name in macros}
+    centre = (layout.die[0] + layout.die[2]) / 2.0
+    core = layout.core(float(settings["CORE_MARGIN"]))
+
+    for lane in (0, 1):
+        side = [boxes[banks[("j", lane, bank)]] for bank in range(4)]
+        west = all(box[2] <= centre for box in side)
+        east = all(box[0] >= centre for box in side)
+        report.check(west if lane == 0 else east, f"lane {lane} Jacobian banks in the {'west' if lane == 0 else 'east'} half")
+        for first, second in ((0, 1), (2, 3)):
+            left, right = sorted((boxes[banks[("j", lane, first)]], boxes[banks[("j", lane, second)]]))
+            channel = right[0] - left[2]
+            # The kit's SRAM pins sit on the left edge, so a facing pair is a
+            # mirrored bank (FN) west of an unmirrored one (N).
+            report.check(left[4] == "FN" and right[4] == "N" and abs(left[1] - right[1]) < 0.01,
+                         f"lane {lane} pair J{first}/J{second} faces its channel ({left[4]}, {right[4]})")
+            report.check(channel >= MIN_CHANNEL_UM, f"lane {lane} pair J{first}/J{second} channel {channel:.2f} um")
+            report.check(left[3] >= core[3] - 2.2 and right[3] >= core[3] - 2.2,
+                         f"lane {lane} pair J{first}/J{second} along the north edge")
+        lower = sorted((boxes[banks[("e", lane, 0)]], boxes[banks[("e", lane, 1)]]))
+        uppers = {}
+        for first, second in ((0, 1), (2, 3)):
+            uppers[(first, second)] = sorted((boxes[banks[("j", lane, first)]], boxes[banks[("j", lane, second)]]))
+        under = [pair for pair, upper in uppers.items()
+                 if all(abs(lower[k][0] - upper[k][0]) < 0.06 and lower[k][4] == upper[k][4] for k in (0, 1))]
+        report.check(len(under) == 1 and lower[0][3] <= (core[1] + core[3]) / 2.0,
+                     f"lane {lane} elimination pair in the south half under Jacobian pair {under[0] if under else 'none'}")
+        if under:
+            for column in (0, 1):
+                bottom, top = lower[column], uppers[under[0]][column]
+                gap = (bottom[0], bottom[3], bottom[2], top[1])
+                covered = any(block[0] <= gap[0] + 0.01 and block[1] <= gap[1] + 0.01 and
+                              block[2] >= gap[2] - 0.01 and block[3] >= gap[3] - 0.01 for block in layout.blockages)
+                report.check(covered and gap[3] > gap[1],
+                             f"lane {lane} keep-out over the stack in column {column} "
+                             f"({gap[3] - gap[1]:.2f} um between banks)")
+
+    box = boxes[store[0]]
+    middle = (box[0] + box[2]) / 2.0
+    report.check(abs(middle - centre) <= 1.0 and box[3] >= core[3] - 2.2,
+                 f"junction store at the north centre (centre {middle:.2f}, die centre {centre:.2f})")
+
+    # Every horizontal space between macros that share rows holds cells, so
+    # it needs rows of at least 14 um.
+    ordered = sorted(boxes.values())
+    narrow = []
+    for index, left in enumerate(ordered):
+        for right in ordered[index + 1:]:
+            overlap = min(left[3], right[3]) - max(left[1], right[1])
+            if overlap > 0 and right[0] >= left[2]:
+                between = [other for other in ordered if other[0] >= left[2] and other[2] <= right[0]
+                           and min(other[3], left[3]) - max(other[1], left[1]) > 0]
+                if not between and right[0] - left[2] < MIN_CHANNEL_UM:
+                    narrow.append(round(right[0] - left[2], 2))
+    report.check(not narrow, f"no channel between macros under {MIN_CHANNEL_UM} um {narrow if narrow else ''}")
+
+    inside = []
+    for name, (master, placed) in layout.components.items():
+        if placed is None or master.startswith("fakeram") or master not in sizes:
+            continue
+        x, y = placed[0], placed[1]
+        for block in layout.blockages:
+            if block[0] <= x < block[2] and block[1] <= y < block[3]:
+                inside.append(name)
+    report.check(not inside, f"no cell inside a placement keep-out ({len(inside)})")
+
+
+def check_layers(layout, settings, report):
+    for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        low, high = settings[key].split("-")
+        report.check(layer_number(low) >= 1 and layer_number(high) <= TOP_LAYER,
+                     f"{key} {settings[key]} within M1 to M{TOP_LAYER}")
+    pin_layers = {layer for layers, places, use in layout.pins.values() for layer in layers}
+    report.check(all(layer_number(layer) <= TOP_LAYER for layer in pin_layers),
+                 f"pins on {sorted(pin_layers)}")
+    supply = {layer for layers, places, use in layout.pins.values() if use in ("POWER", "GROUND") for layer in layers}
+    report.check(supply == {"M7"}, f"supply pins on {sorted(supply)}")
+    used = layout.wire_layers | layout.special_layers
+    report.check(all(layer_number(layer) <= TOP_LAYER for layer in used),
+                 f"wires on {sorted(used, key=layer_number) if used else 'no layer yet'}")
+
+
+def check_scan(layout, settings, report):
+    """Follow each chain from its scan_in port, through any buffers that placement added."""
+    limit = int(settings["SCAN_MAX_CHAIN"])
+    outputs = ("Y", "QN", "Q", "GCLK")
+    driver = {}
+    net_of = {}
+    for net, terms in layout.nets.items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if inst == "PIN" or pin in outputs:
+                driver[net] = (inst, pin)
+
+    def source_of(net):
+        for _ in range(64):
+            inst, pin = driver.get(net, (None, None))
+            if inst is None or inst == "PIN":
+                return pin
+            master = layout.components[inst][0]
+            if master.startswith(("BUF", "INV", "HB")):
+                net = net_of.get((inst, "A"))
+                continue
+            return inst if pin == "QN" and master.startswith("SDFH") else None
+        return None
+
+    scan_flops = [name for name, (master, placed) in layout.components.items() if master.startswith("SDFH")]
+    following = {}
+    heads = {}
+    for flop in scan_flops:
+        net = net_of.get((flop, "SI"))
+        source = source_of(net) if net else None
+        if source is None:
+            continue
+        if source.startswith("scan_in"):
+            heads[source] = flop
+        else:
+            following[source] = flop
+    if not heads:
+        wanted = settings.get("SCAN", "0") == "1"
+        report.check(not wanted, f"scan chains not stitched ({len(scan_flops)} scan flops), "
+                                 f"scan {'on' if wanted else 'off'} in the settings")
+        return
+    lengths = {}
+    for port, flop in sorted(heads.items()):
+        length = 0
+        seen = set()
+        while flop and flop not in seen:
+            seen.add(flop)
+            length += 1
+            flop = following.get(flop)
+        lengths[port] = length
+    longest = max(lengths.values())
+    report.check(longest <= limit, f"{len(lengths)} chains, longest {longest} flops, limit {limit}")
+    report.check(sum(lengths.values()) == len(scan_flops),
+                 f"chains hold {sum(lengths.values())} of {len(scan_flops)} scan flops")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    sizes = read_lef_sizes(args.lefs)
+    layout = Layout(args.def_path)
+    if layout.die is None or not layout.rows or not layout.components:
+        print(f"FAIL  {args.def_path} holds no die, rows or components")
+        return 1
+
+    report = Report()
+    check_utilization(layout, sizes, settings, report)
+    check_aspect(layout, settings, report)
+    check_pins(layout, settings, report)
+    check_macros(layout, sizes, settings, report)
+    check_layers(layout, settings, report)
+    check_scan(layout, settings, report)
+    print(f"floorplan check: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
