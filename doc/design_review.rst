@@ -169,45 +169,88 @@ written down, and the last column names what covers them.
 Change to one lane
 ==================
 
-Trial synthesis set ``LANES`` to 1, which changes the architecture. The cases below were worked
-through when the plan was changed, and the findings above were checked against one lane. The
-changed plan has not yet been reviewed by reviewers outside the design work.
+Trial synthesis set ``LANES`` to 1, which changes the architecture, so the changed plan was
+reviewed in the same way by reviewers who had no part in the change. They worked the cases below
+through the one-lane plan and interface, and built small trial layouts at SS (RVT cells, estimated
+parasitics, abstract SRAM views) where a figure was needed. Those figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 10 28 22
+   :widths: 7 35 8 28 22
 
    * - Id
-     - Case
-     - Verdict
-     - Reason
+     - Failing case
+     - Severity
+     - Fix
      - Test or run
    * - L1-1
-     - Every Schur exchange now runs on lane 0, one pipe at a time. With a lane latency of 48
-       cycles, four pipes with S_jk take 342 cycles to accumulate, against 329 for the two-lane
-       benchmark network.
-     - no change
-     - The budget re-derived for one lane is about 8,800 cycles, which leaves the dense solve at
-       most about 1,140 cycles in the RTL against its list schedule of 945.
-     - solve cycles of ``workload``
+     - The link's output flops stand at the south edge, and their clock comes from the
+       ``core_clk`` pin on the north edge. A trial tree from a pin at the north centre to 900
+       flops along the south edge gave 270 to 278 ps of insertion delay (377 to 392 ps for 13,000
+       flops spread over the core). The link delays are set against the clock at the pin, so
+       ``asm_out_valid`` (flop, reset AND gate and ``BUFx4`` into 10 fF, 151 ps) arrives at
+       1.05 x 278 + 151 = 443 ps against 227 ps, and a bare ``asm_out_data`` flop at 354 ps.
+       Every link input has a minimum delay of 0 and misses hold by about 320 ps (1.05 x 278 ps of
+       capture clock, 19 ps hold time, 10 ps uncertainty). The 242 ps miss of the trial synthesis
+       on the ``asm_out_valid`` path fits this.
+     - high
+     - Set the link budgets against the clock at the port registers, which the chip's tree
+       matches. The SDC gives the link's virtual clock the port registers' target insertion delay
+       as source latency, the clock tree holds the port registers within a stated skew of that
+       target, and the integration page gives the figure. The command streams have the same form
+       and take the same change.
+     - sign-off's port budget and port-register skew checks at SS and FF after the clock tree,
+       and setup and hold slack on ``asm_*`` in the CI flow
    * - L1-2
-     - The requirements plan 13 SRAM macros and about 80,000 placed cells. One lane has 7
-       macros.
-     - no change
-     - The requirements accept 1 to 3 lanes after trial synthesis, and the 13 macros belong to
-       the planned two. The specification states the size as built: one lane, 7 macros, four
-       pipes and 128 cells, and the same limit of 8,999 cycles for the benchmark network.
-     - none
+     - Fields of pipes 4 to 11 are ignored at one lane, so a used pipe there is never checked.
+       PIPE_TABLE beat 0 = 0x0000002020202020 (pipes 0 to 4 of 32 cells), every pipe in lane 0
+       with boundaries at both ends: a two-lane build refuses the step with bits 0 and 1, but the
+       one-lane build starts it. It takes 4 x 128 + 12 = 524 beats while the host sends
+       4 x 160 + 12 = 652. Beats 512 to 523 (pipe 4, cells 0 to 2) are taken as junction records,
+       a STEP_DONE follows, and the other 128 beats load into the next step.
+     - medium
+     - Refuse a step whose shadow table gives a non-zero cell count to a pipe at or above
+       ``4*LANES``, under error bit 2, and state it in the interface.
+     - ``errors`` (pipe 4 of 32 cells, STEP_REFUSED with [45:40] = 0x04, then a good step)
    * - L1-3
-     - At one lane error bit 0 cannot be set, and bit 2 is set by every used pipe mapped to lane
-       1, 2 or 3. Cases written for two lanes expect other status packets.
-     - fixed
-     - The interface states both. The ``errors`` case, generated at one lane, refuses pipes
-       mapped to lanes 1 and 2 and leaves out bit 0.
-     - ``errors``
+     - Error bit 1 counts cells per lane, but the interface does not say whether a lane number at
+       or above ``LANES`` counts. Pipes 0 and 1 of 100 cells, both mapped to lane 1, with tag 2:
+       bit 2 is set, and lane 1 holds 200 cells, so status beat 0 is 0xD201060000000002 if bit 1
+       counts every lane number of the map and 0xD201040000000002 if it counts built lanes only.
+       A testbench cannot tell which is right.
+     - low
+     - State that bit 1 sums the cells of each lane number 0 to 3 of LANE_MAP, whatever
+       ``LANES`` is, which also agrees with a single pipe of more than 128 cells always setting
+       it.
+     - ``errors`` (this case)
    * - L1-4
-     - DR-8 and DR-2 at one lane: the uneven lane and the junction at pipe 0's inlet now cover the
-       whole network.
-     - unchanged
-     - Both findings are per lane and hold as they are.
-     - ``uneven``, ``junctions``
+     - The channels are exactly 14 um, the plan's minimum, but rows are cut on the 0.054 um site.
+       A trial floorplan with J0 at the core edge and J1 14.0 um east of it gave row pieces of
+       13.932 um in the channel, and 9.936 um with the kit's default row halo of 2 um. Both are
+       below the 14 um under which the plan says rows get no taps. The trial's tap insertion
+       still placed end taps in these rows, so the failure rests on the plan's own rule.
+     - low
+     - Make each channel 14.5 um with no row halo (rows of 14.472 um, a row of 175.04 um of the
+       222 um width), and have the floorplan check measure row pieces rather than macro gaps.
+     - floorplan check script (row piece widths in every channel), sign-off's placement check
+
+No fault was found in these areas:
+
+* Cycle budget. The plan's rows add up to 15 + 6,230 + 342 + 179 + 945 + 11 + 4 + 1,024 + 50 =
+  8,800 cycles, which leaves the dense solve 1,144 cycles in the RTL. A benchmark network of four
+  pipes and six junctions can hold at most two loop pipes, and their 47-cycle program adds at most
+  20 cycles to the accumulation.
+* Outline and macros. We recomputed the core (30,853 um2, 222.2 x 138.9 um), the macro footprint
+  (9,129 um2), the row (7 x 16.72 + 4 x 14 = 173.04 um, store at 108.88 to 125.60 um, strips of
+  55 and 49 um) and the pin edge of every macro against its channel.
+* Pins. The 356 south pins get 0.62 um of edge each, about 13 tracks at the 0.048 um pitch of M5,
+  and the 178 north pins would fit in the 105 um of channels and east strip alone.
+* Paths to the banks. In a placed trial, a flop at the south-east corner drove the lowest
+  write-data pin of J0, about 294 um away, with slew buffering only and met setup with 252 ps of
+  slack, so one register stage reaches every bank from the link.
+* Clock gates, scan and supply. The two gates, the 19 core chains of about 670 flops and the
+  macro power of 19.8 mW were checked at one lane. The plan gives no strap widths or pitches, so
+  no IR-drop case could be worked, and that is left to the sign-off IR check.
+* Interface at one lane. The JUNCTION_MAP example (0x8DA448), the first STEP_DONE beat
+  (0xD101C00000000001), the beat count of a step and the ``asm_in_ready`` delay of 4 x 1 + 3 = 7
+  core edges after STEP_START agree with the stated rules.
