@@ -55,14 +55,13 @@ DIE_ASPECT := 1.6
 # die edge to core, a multiple of both the row (0.27) and the M4 pitch (0.048)
 CORE_MARGIN := 2.16
 SITE := asap7sc7p5t
-# Each Jacobian pair faces across a channel, and every channel and gap must
-# keep rows of at least 14 um after the halo, or the rows get no taps.
-MIN_ROW_WIDTH := 14.04
-MACRO_HALO := 0.54
-PAIR_CHANNEL := 15.12
-# least gap between a Jacobian bank and the elimination bank under it, which
-# a placement blockage covers
-STACK_KEEPOUT := 1
+# Each pair of banks faces across a channel whose rows must be at least 14 um
+# long, or they get no taps. With the 0.54 um row halo on both sides and rows
+# cut on the 0.054 um site, a 15.12 um channel keeps rows of 14.04 um.
+MIN_ROW_WIDTH := 14
+CHANNEL := 15.12
+ROW_HALO_X := 0.54
+ROW_HALO_Y := 0.54
 # hierarchical names of the SRAMs: lane index, Jacobian bank, elimination bank
 LANE_PATTERN := lane[^0-9/]*([0-9]+)
 JACOBIAN_PATTERN := (?:^|[^a-z0-9])j(?:ac|acobian)?_?(?:bank)?_?\[?([0-3])(?:[^0-9]|$$)

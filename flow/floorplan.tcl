@@ -16,6 +16,10 @@ proc snap {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
 # scan flops
 # The swap comes before sizing, so that the outline is measured with the scan
 # flops that the layout will hold.
@@ -55,26 +59,20 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspec
 set core_height [expr {$die_height - 2.0 * $margin}]
 set core_width [expr {$aspect * $die_height - 2.0 * $margin}]
 
-# SRAM columns
-set jac_width 16.72
-set jac_height 84.0
+# SRAM row
+# The seven macros stand in one row along the north edge, west to east: J0 J1,
+# J2 J3, the store, E0 E1. Each pair faces across a channel, J2 abuts J1 and
+# E0 abuts the store, and the store's pins face the channel east of J3.
+set bank_width 16.72
+set bank_height 84.0
 set store_height 42.0
-set halo $::env(MACRO_HALO)
-set min_gap [expr {$::env(MIN_ROW_WIDTH) + 2.0 * $halo}]
-set channel $::env(PAIR_CHANNEL)
-if {$channel < $min_gap} {
-    error "PAIR_CHANNEL $channel leaves rows under $::env(MIN_ROW_WIDTH) um"
-}
-set pair_width [expr {2.0 * $jac_width + $channel}]
-
-# The stack of a Jacobian and an elimination bank needs two macro heights and
-# the keep-out, and the width needs four pairs, the store and four gaps.
-set least_height [expr {2.0 * $jac_height + $::env(STACK_KEEPOUT)}]
-set least_width [expr {4.0 * $pair_width + $jac_width + 4.0 * $min_gap}]
-if {$core_height < $least_height || $core_width < $least_width} {
-    puts "Warning: ${cell_area} um2 of cells give a core of [format %.1f $core_width] x [format %.1f $core_height] um, under the SRAM columns' [format %.1f $least_width] x [format %.1f $least_height]; the outline is widened to fit them, below the target utilization"
+set channel $::env(CHANNEL)
+set row_width [expr {7.0 * $bank_width + 4.0 * $channel}]
+set least_height [expr {$bank_height + $::env(MIN_ROW_WIDTH)}]
+if {$core_height < $least_height || $core_width < $row_width} {
+    puts "Warning: [format %.1f $cell_area] um2 of cells give a core of [format %.1f $core_width] x [format %.1f $core_height] um, under the SRAM row's [format %.1f $row_width] x [format %.1f $least_height]; the outline is widened to fit it, below the target utilization"
     set core_height [expr {max($core_height, $least_height)}]
-    set core_width [expr {max($core_width, $least_width, $aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin)}]
+    set core_width [expr {max($core_width, $row_width, $aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin)}]
     set core_height [expr {max($core_height, ($core_width + 2.0 * $margin) / $aspect - 2.0 * $margin)}]
 }
 
@@ -117,143 +115,76 @@ proc find_banks {} {
         }
         set tail [string range $name [string first $lane $name] end]
         if {[regexp -nocase -- $::env(JACOBIAN_PATTERN) $tail -> bank]} {
-            dict lappend banks "j $lane $bank" $inst
+            dict lappend banks j$bank $inst
         } elseif {[regexp -nocase -- $::env(ELIMINATION_PATTERN) $tail -> bank]} {
-            dict lappend banks "e $lane $bank" $inst
+            dict lappend banks e$bank $inst
         } else {
             error "SRAM $name is neither a Jacobian nor an elimination bank"
         }
     }
-    dict for {key insts} $banks {
-        if {$key ne "store" && [llength $insts] != 1} {
-            error "[llength $insts] SRAMs match bank $key"
+    foreach key {j0 j1 j2 j3 e0 e1 store} {
+        if {![dict exists $banks $key] || [llength [dict get $banks $key]] != 1} {
+            error "this floorplan holds one lane and one junction store, and finds [expr {[dict exists $banks $key] ? [llength [dict get $banks $key]] : 0}] SRAMs for $key"
         }
     }
     return $banks
 }
 
-proc put_macro {inst x y orient} {
-    set x [expr {$::core_llx + [snap [expr {$x - $::core_llx}] $::site_width]}]
+proc put_macro {inst x y orient {abut 0}} {
+    if {!$abut} {
+        set x [expr {$::core_llx + [snap_up [expr {$x - $::core_llx}] $::site_width]}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "Macro %-40s %-4s at %.3f %.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
+    return [um [$box xMax]]
 }
 
+# A mirrored bank (MY) has its pins on its east edge. A macro after a channel
+# starts on a site, and an abutting one exactly on its neighbour's edge, since
+# a sliver between the two M4 obstructions breaks the spacing rule.
 set banks [find_banks]
-set lanes [lsort -unique [lmap key [dict keys $banks] { if {$key eq "store"} continue; lindex $key 1 }]]
-if {[llength [dict get $banks store]] != 1 || [llength $lanes] != 2} {
-    error "this floorplan holds two lanes and one junction store, the netlist has lanes {$lanes}"
-}
-
-# The free width goes equally to the four gaps: outer pair, inner pair,
-# store, inner pair, outer pair.
-set gap [expr {($core_width - 4.0 * $pair_width - $jac_width) / 4.0}]
-set gap [snap $gap $site_width]
-set north_y [expr {$core_lly + [snap [expr {$core_height - $jac_height}] $step]}]
-set south_y $core_lly
-set lane_x [dict create]
-dict set lane_x 0 outer $core_llx
-dict set lane_x 0 inner [expr {$core_llx + $pair_width + $gap}]
-dict set lane_x 1 outer [expr {$core_urx - $pair_width}]
-dict set lane_x 1 inner [expr {$core_urx - 2.0 * $pair_width - $gap}]
-set store_x [expr {$core_llx + [snap [expr {($core_width - $jac_width) / 2.0}] $site_width]}]
+set north_y [expr {$core_lly + [snap [expr {$core_height - $bank_height}] $step]}]
 set store_y [expr {$core_lly + [snap [expr {$core_height - $store_height}] $step]}]
-
-# Each pair faces its channel: the west bank is mirrored so that its pins,
-# on the left edge of the master, face east.
-set position 0
-foreach lane [lsort $lanes] {
-    set outer [dict get $lane_x $position outer]
-    set inner [dict get $lane_x $position inner]
-    set right [expr {$jac_width + $channel}]
-    put_macro [dict get $banks "j $lane 0"] $outer $north_y MY
-    put_macro [dict get $banks "j $lane 1"] [expr {$outer + $right}] $north_y R0
-    put_macro [dict get $banks "j $lane 2"] $inner $north_y MY
-    put_macro [dict get $banks "j $lane 3"] [expr {$inner + $right}] $north_y R0
-    put_macro [dict get $banks "e $lane 0"] $outer $south_y MY
-    put_macro [dict get $banks "e $lane 1"] [expr {$outer + $right}] $south_y R0
-    incr position
-}
-put_macro [dict get $banks store] $store_x $store_y R0
-
-# keep-out between stacked banks
-# The rows in the gap over an elimination bank are cut away and a placement
-# blockage covers it: its pieces would be too short for taps, and cells there
-# would only crowd the channel's mouth.
-proc cut_rows_in {xlo ylo xhi yhi} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] >= $yhi || [$box yMax] <= $ylo || [$box xMin] >= $xhi || [$box xMax] <= $xlo} {
-            continue
-        }
-        set name [$row getName]
-        set site [$row getSite]
-        set orient [$row getOrient]
-        set spacing [$row getSpacing]
-        set row_xlo [$box xMin]
-        set row_xhi [$box xMax]
-        set y [$box yMin]
-        odb::dbRow_destroy $row
-        if {$xlo > $row_xlo} {
-            set sites [expr {($xlo - $row_xlo) / $spacing}]
-            odb::dbRow_create $block ${name}_west $site $row_xlo $y $orient HORIZONTAL $sites $spacing
-        }
-        if {$xhi < $row_xhi} {
-            set start [expr {$row_xlo + (($xhi - $row_xlo + $spacing - 1) / $spacing) * $spacing}]
-            set sites [expr {($row_xhi - $start) / $spacing}]
-            odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $sites $spacing
-        }
-    }
-}
-
-foreach lane [lsort $lanes] {
-    foreach bank {0 1} {
-        set lower [[dict get $banks "e $lane $bank"] getBBox]
-        set upper [[dict get $banks "j $lane $bank"] getBBox]
-        set keepout [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
-        odb::dbBlockage_create $block {*}$keepout
-        cut_rows_in {*}$keepout
-    }
-}
+set x $core_llx
+set x [put_macro [dict get $banks j0] $x $north_y MY]
+set x [put_macro [dict get $banks j1] [expr {$x + $channel}] $north_y R0]
+set x [put_macro [dict get $banks j2] $x $north_y MY 1]
+set x [put_macro [dict get $banks j3] [expr {$x + $channel}] $north_y R0]
+set x [put_macro [dict get $banks store] [expr {$x + $channel}] $store_y R0]
+set x [put_macro [dict get $banks e0] $x $north_y MY 1]
+set x [put_macro [dict get $banks e1] [expr {$x + $channel}] $north_y R0]
 
 # rows and taps
-# Rows stop two rows short of a macro's upper and lower edge, since the last
-# rail there gets no via up where the SRAM grid ends the M5 straps.
+# Rows stop 0.54 um short of a macro's side, or their rails run into its
+# obstruction and the router finds shorts there. Under the macros they stop
+# two rows short, since the last rail there gets no via up where the SRAM grid
+# ends the M5 straps.
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $halo \
-    -halo_width_y [expr {2 * $halo}]
+    -halo_width_x $::env(ROW_HALO_X) \
+    -halo_width_y $::env(ROW_HALO_Y)
 
 # pins
-# The assembly link enters from the south between the elimination stacks, and
-# the clocks, resets, command streams and scan come in from the north over the
-# store and the gaps beside it.
-set north_start [expr {[dict get $lane_x 0 inner] + $pair_width}]
-set north_end [dict get $lane_x 1 inner]
-set south_start [expr {$core_llx + $pair_width}]
-set south_end [expr {$core_urx - $pair_width}]
-set north_ports {}
-foreach pattern $::env(NORTH_PINS) {
-    foreach port [$block getBTerms] {
-        if {[string match $pattern [$port getName]]} {
-            lappend north_ports [$port getName]
+# The assembly link enters from the south, and the clocks, resets, command
+# streams and scan come in from the north, over channels and macros alike on
+# the upper vertical layers.
+proc ports_matching {patterns} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$port getName]]} {
+                lappend names [$port getName]
+                break
+            }
         }
     }
+    return $names
 }
-set south_ports {}
-foreach pattern $::env(SOUTH_PINS) {
-    foreach port [$block getBTerms] {
-        if {[string match $pattern [$port getName]]} {
-            lappend south_ports [$port getName]
-        }
-    }
-}
-set north_ports [lsort -unique $north_ports]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_start-$north_end
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-$south_end
+set_io_pin_constraint -pin_names [ports_matching $::env(NORTH_PINS)] -region top:*
+set_io_pin_constraint -pin_names [ports_matching $::env(SOUTH_PINS)] -region bottom:*
 place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V)
 
 # power grid

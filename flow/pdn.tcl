@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
 # Their supply pins are M4 rails across the whole macro. Denser M5 straps over
 # each macro pick them up and join the core grid's M6.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
-    -halo $::env(MACRO_HALO) -voltage_domains CORE
+    -halo [list $::env(ROW_HALO_X) $::env(ROW_HALO_Y)] -voltage_domains CORE
 strap sram M5 $::env(MACRO_M5_STRAP)
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

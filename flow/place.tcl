@@ -22,7 +22,10 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 
 # legal placement
+# The padding keeps cells apart for pin access. Channel rows run up to the
+# SRAMs, so the macros and the end taps beside them get none.
 set_placement_padding -global -left $pad -right $pad
+set_placement_padding -masters [list fakeram_256x128 fakeram_256x64 $::env(TAP_CELL)] -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

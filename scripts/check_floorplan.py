@@ -6,8 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
-MIN_CHANNEL_UM = 14.0
 UTILIZATION_TOLERANCE = 2.0
+STORE_OFFCENTRE = 0.05
 ASPECT_TOLERANCE = 0.01
 TOP_LAYER = 7
 
@@ -230,99 +230,100 @@ def find_banks(layout, settings):
     jacobian = re.compile(settings["JACOBIAN_PATTERN"], re.IGNORECASE)
     elimination = re.compile(settings["ELIMINATION_PATTERN"], re.IGNORECASE)
     banks = {}
-    store = []
     for name, (master, placed) in layout.components.items():
         if master == "fakeram_256x64":
-            store.append(name)
+            banks.setdefault("store", []).append(name)
         elif master == "fakeram_256x128":
             lane = lane_pattern.search(name)
             if not lane:
                 continue
             tail = name[lane.start(1):]
             match = jacobian.search(tail)
-            kind = "j"
+            kind = "J"
             if not match:
                 match = elimination.search(tail)
-                kind = "e"
+                kind = "E"
             if match:
-                banks[(kind, int(lane.group(1)), int(match.group(1)))] = name
-    return banks, store
+                banks.setdefault(f"{kind}{match.group(1)}", []).append(name)
+    return banks
+
+
+def row_pieces(layout, xlo, xhi, ylo, yhi):
+    """Lengths of the rows that lie between two x positions, within a height."""
+    return [row[2] - row[0] for row in layout.rows
+            if row[0] >= xlo - 0.01 and row[2] <= xhi + 0.01 and ylo <= row[1] < yhi]
 
 
 def check_macros(layout, sizes, settings, report):
-    banks, store = find_banks(layout, settings)
+    banks = find_banks(layout, settings)
+    order = ["J0", "J1", "J2", "J3", "store", "E0", "E1"]
     macros = [name for name, (master, placed) in layout.components.items() if master.startswith("fakeram")]
-    report.check(len(macros) == 13 and len(banks) == 12 and len(store) == 1,
-                 f"{len(macros)} SRAMs, {len(banks)} lane banks found by name, {len(store)} junction store")
-    if len(banks) != 12 or len(store) != 1:
+    found = all(len(banks.get(key, [])) == 1 for key in order)
+    report.check(len(macros) == 7 and found,
+                 f"{len(macros)} SRAMs, banks found by name: "
+                 + ", ".join(f"{key} {len(banks.get(key, []))}" for key in order))
+    if not found:
         return
     unplaced = [name for name in macros if layout.components[name][1] is None]
     report.check(not unplaced, "every SRAM placed")
     if unplaced:
         return
-    boxes = {name: box_of(layout, sizes, name) for name in macros}
-    centre = (layout.die[0] + layout.die[2]) / 2.0
+    box = {key: box_of(layout, sizes, banks[key][0]) for key in order}
     core = layout.core(float(settings["CORE_MARGIN"]))
+    least = float(settings["MIN_ROW_WIDTH"])
 
-    for lane in (0, 1):
-        side = [boxes[banks[("j", lane, bank)]] for bank in range(4)]
-        west = all(box[2] <= centre for box in side)
-        east = all(box[0] >= centre for box in side)
-        report.check(west if lane == 0 else east, f"lane {lane} Jacobian banks in the {'west' if lane == 0 else 'east'} half")
-        for first, second in ((0, 1), (2, 3)):
-            left, right = sorted((boxes[banks[("j", lane, first)]], boxes[banks[("j", lane, second)]]))
-            channel = right[0] - left[2]
-            # The kit's SRAM pins sit on the left edge, so a facing pair is a
-            # mirrored bank (FN) west of an unmirrored one (N).
-            report.check(left[4] == "FN" and right[4] == "N" and abs(left[1] - right[1]) < 0.01,
-                         f"lane {lane} pair J{first}/J{second} faces its channel ({left[4]}, {right[4]})")
-            report.check(channel >= MIN_CHANNEL_UM, f"lane {lane} pair J{first}/J{second} channel {channel:.2f} um")
-            report.check(left[3] >= core[3] - 2.2 and right[3] >= core[3] - 2.2,
-                         f"lane {lane} pair J{first}/J{second} along the north edge")
-        lower = sorted((boxes[banks[("e", lane, 0)]], boxes[banks[("e", lane, 1)]]))
-        uppers = {}
-        for first, second in ((0, 1), (2, 3)):
-            uppers[(first, second)] = sorted((boxes[banks[("j", lane, first)]], boxes[banks[("j", lane, second)]]))
-        under = [pair for pair, upper in uppers.items()
-                 if all(abs(lower[k][0] - upper[k][0]) < 0.06 and lower[k][4] == upper[k][4] for k in (0, 1))]
-        report.check(len(under) == 1 and lower[0][3] <= (core[1] + core[3]) / 2.0,
-                     f"lane {lane} elimination pair in the south half under Jacobian pair {under[0] if under else 'none'}")
-        if under:
-            for column in (0, 1):
-                bottom, top = lower[column], uppers[under[0]][column]
-                gap = (bottom[0], bottom[3], bottom[2], top[1])
-                covered = any(block[0] <= gap[0] + 0.01 and block[1] <= gap[1] + 0.01 and
-                              block[2] >= gap[2] - 0.01 and block[3] >= gap[3] - 0.01 for block in layout.blockages)
-                report.check(covered and gap[3] > gap[1],
-                             f"lane {lane} keep-out over the stack in column {column} "
-                             f"({gap[3] - gap[1]:.2f} um between banks)")
+    report.check(all(box[a][2] <= box[b][0] + 0.01 for a, b in zip(order, order[1:])),
+                 "macros in one row, west to east: " + " ".join(order))
+    report.check(all(box[key][3] >= core[3] - 2.2 for key in order),
+                 "every macro along the north edge of the core")
 
-    box = boxes[store[0]]
-    middle = (box[0] + box[2]) / 2.0
-    report.check(abs(middle - centre) <= 1.0 and box[3] >= core[3] - 2.2,
-                 f"junction store at the north centre (centre {middle:.2f}, die centre {centre:.2f})")
+    # The kit's SRAM pins sit on the left edge, so a facing pair is a mirrored
+    # bank (FN) west of an unmirrored one (N), and the store (N) faces west.
+    for left, right in (("J0", "J1"), ("J2", "J3"), ("E0", "E1")):
+        report.check(box[left][4] == "FN" and box[right][4] == "N",
+                     f"{left} and {right} face each other ({box[left][4]}, {box[right][4]})")
+    report.check(box["store"][4] == "N", f"store pins face the channel east of J3 ({box['store'][4]})")
 
-    # Every horizontal space between macros that share rows holds cells, so
-    # it needs rows of at least 14 um.
-    ordered = sorted(boxes.values())
-    narrow = []
-    for index, left in enumerate(ordered):
-        for right in ordered[index + 1:]:
-            overlap = min(left[3], right[3]) - max(left[1], right[1])
-            if overlap > 0 and right[0] >= left[2]:
-                between = [other for other in ordered if other[0] >= left[2] and other[2] <= right[0]
-                           and min(other[3], left[3]) - max(other[1], left[1]) > 0]
-                if not between and right[0] - left[2] < MIN_CHANNEL_UM:
-                    narrow.append(round(right[0] - left[2], 2))
-    report.check(not narrow, f"no channel between macros under {MIN_CHANNEL_UM} um {narrow if narrow else ''}")
+    # Every space between neighbours in the row is either an abutment or a
+    # channel whose row pieces are long enough for taps.
+    for left, right in zip(order, order[1:]):
+        gap = box[right][0] - box[left][2]
+        if gap < 0.06:
+            report.check(True, f"{left} and {right} abut ({gap:.3f} um)")
+            continue
+        low = max(box[left][1], box[right][1])
+        pieces = row_pieces(layout, box[left][2], box[right][0], low, min(box[left][3], box[right][3]))
+        shortest = min(pieces) if pieces else 0.0
+        report.check(gap >= least and pieces and shortest >= least,
+                     f"channel {left} to {right}: {gap:.3f} um, {len(pieces)} rows, shortest {shortest:.3f} um")
+
+    centre = (layout.die[0] + layout.die[2]) / 2.0
+    middle = (box["store"][0] + box["store"][2]) / 2.0
+    width = layout.die[2] - layout.die[0]
+    report.check(abs(middle - centre) <= STORE_OFFCENTRE * width,
+                 f"junction store near the north centre (centre {middle:.2f}, die centre {centre:.2f})")
+
+    # Macros stacked in one column need a placement keep-out in the gap.
+    stacked = 0
+    for upper in order:
+        for lower in order:
+            a, b = box[upper], box[lower]
+            if upper == lower or b[3] > a[1] or min(a[2], b[2]) - max(a[0], b[0]) <= 0:
+                continue
+            stacked += 1
+            gap = (max(a[0], b[0]), b[3], min(a[2], b[2]), a[1])
+            covered = any(block[0] <= gap[0] + 0.01 and block[1] <= gap[1] + 0.01 and
+                          block[2] >= gap[2] - 0.01 and block[3] >= gap[3] - 0.01 for block in layout.blockages)
+            report.check(covered, f"keep-out between {upper} and {lower} stacked")
+    if not stacked:
+        print("NOTE  no macros stacked, so no keep-out between them is needed")
 
     inside = []
     for name, (master, placed) in layout.components.items():
         if placed is None or master.startswith("fakeram") or master not in sizes:
             continue
-        x, y = placed[0], placed[1]
         for block in layout.blockages:
-            if block[0] <= x < block[2] and block[1] <= y < block[3]:
+            if block[0] <= placed[0] < block[2] and block[1] <= placed[1] < block[3]:
                 inside.append(name)
     report.check(not inside, f"no cell inside a placement keep-out ({len(inside)})")
 
