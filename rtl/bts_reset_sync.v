@@ -9,6 +9,7 @@ module bts_reset_sync (
 
   reg meta;
   reg sync;
+  wire test_mode_n;
 
   always @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -20,7 +21,21 @@ module bts_reset_sync (
     end
   end
 
-  // The tester holds the pin inactive in test mode, so scan shift never resets
-  assign rst_n_out = test_mode ? rst_n_in : sync;
+  // test-mode bypass
+  // The tester holds the pin inactive in test mode, so scan shift never
+  // resets. The select is a kit cell so that synthesis can't fold the raw pin
+  // into the logic behind it, where it would reach flops in functional mode.
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(sync),
+    .Y(rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,10 @@
+// Simulation model of the PDK's inverter
+
+module INVx1_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
