@@ -40,10 +40,18 @@ full test.
 
 ``cmd_in_ready`` is high when the command writer is open and not full. ``sts_out_valid`` is the
 status reader's output flop gated by the synchronized fabric reset, which asserts with the pin.
+Both are on ``fab_clk``, where the 400 ps port budgets leave room for that gate.
+
+A writer stores a word whenever the word under its write pointer is free, whether or not the
+port takes the beat, and only the pointer waits for the handshake. The reader never sees that
+word before the pointer moves past it, so the reset and clear terms of the handshake stay off
+the 64-bit word enables. A one-hot copy of the write pointer selects the word.
 
 Status packets are written whole. The status writer takes a packet only when two words are free,
-then writes beat 0 and beat 1 on consecutive core cycles. If the writer is closed by a reset when
-a packet is offered, or between its two beats, the packet is reported as dropped and counted.
+then writes beat 0 and beat 1 on consecutive core cycles. The room for two words is a flop, and
+it counts a word written in the previous cycle as taken, which costs nothing because a packet is
+never offered in the cycle after a write. If the writer is closed by a reset when a packet is
+offered, or between its two beats, the packet is reported as dropped and counted.
 
 Clearing after a reset
 ----------------------
@@ -107,14 +115,15 @@ rules of the interface are applied in this order.
    * - IDLE
      - a header starts a packet. A payload beat is dropped and counted as a partial packet.
    * - PAYLOAD
-     - payload beats are collected, the first one in a holding register. On the last one the
-       whole packet is written into the shadow copy in one cycle. A header counts the packet as
-       partial and is taken as a new header in the same cycle.
+     - payload beats are collected in two holding registers, which follow ``cmd_data`` until
+       their beat is taken. In the cycle after the last beat the whole packet is written into
+       the shadow copy. A header counts the packet as partial and is taken as a new header in
+       the same cycle.
    * - SKIP
      - after a malformed header, payload beats are dropped without counting until the next
        header, which is taken as usual.
-   * - WALK
-     - STEP_START checks the shadow copy, one pipe a cycle. No beats are taken.
+   * - WALK, SUM, CHECK
+     - STEP_START checks the shadow copy (see below). No beats are taken.
    * - STATUS
      - a refusal or packet error waits for the status sender. No beats are taken.
 
@@ -125,22 +134,55 @@ reset the parser starts in IDLE, so the tail of a packet cut by that reset arriv
 payload beats and each one counts as a dropped partial packet.
 
 Note that a cell count above 128 marks a used pipe, and that pipe makes the step fail with error
-bit 1. Fields of pipes at or above ``4*LANES`` are not stored.
+bit 1. Fields of pipes at or above ``4*LANES`` are not stored. A PIPE_TABLE keeps one flag
+(``shadow_unbuilt``) that is set when any of their cell counts is not 0.
+
+The shadow write one cycle after the last beat is still ahead of any STEP_START behind the packet.
+That header is taken in the same cycle as the write at the earliest, and the walk reads the shadow
+from the next cycle on.
 
 Step start and the active tables
 --------------------------------
 
 A STEP_START while a step runs gives STEP_REFUSED with the BUSY bit only. Otherwise the parser
-walks pipes 0 to ``4*LANES-1`` in 4*``LANES`` cycles. In each cycle it checks the pipe and, if the
-pipe is used and fits, writes it into the active tables, so no separate copy stage is needed. The
-local index of a pipe is the count of used pipes already placed in its lane, and its base slot is
-the count of cells already placed there. For example, with pipes 0 (3 cells), 1 (2 cells) and 4
-(4 cells) in lane 0, pipe 4 gets local index 2 and base slot 5.
+walks pipes 0 to ``4*LANES-1``, one a cycle, through a fetch register. In the cycle after its
+fetch a pipe is checked and, if it is used and fits, written into the active tables, so no
+separate copy stage is needed. The local index of a pipe is the count of used pipes already placed
+in its lane, and its base slot is the count of cells already placed there. For example, at two
+lanes, with pipes 0 (3 cells), 1 (2 cells) and 4 (4 cells) in lane 0, pipe 4 gets local index 2
+and base slot 5.
 
-If any error bit is set at the end of the walk, the step is refused with every failing bit. The
-active tables have then been partly rewritten, which is harmless because no step reads them until
-the next successful walk has rewritten them again. If no bit is set, ``step_start`` pulses in the
-cycle after the walk.
+The cells of every used pipe are summed by its lane number, 0 to 3, built or not, in four 12-bit
+sums. Each fetch decodes the lane into four addends, so the sums are plain adders. After the last
+pipe a CHECK cycle sets error bit 1 for any sum over 128, bit 2 for ``shadow_unbuilt`` and bit 4
+when no pipe at all is used, and joins them to the bits found in the walk (0, 2 and 3).
+
+.. list-table:: Walk of a STEP_START taken at core edge 0
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - 1 to ``4*LANES``
+     - pipe k is fetched at edge k+1 and placed at edge k+2
+   * - ``4*LANES+1``
+     - the last pipe is placed (SUM)
+   * - ``4*LANES+2``
+     - CHECK, ``step_start`` or the refusal
+   * - ``4*LANES+3``
+     - the LOAD phase begins
+   * - ``4*LANES+4``
+     - the ``asm_in_ready`` flop is set, so a beat offered at edge ``4*LANES+5`` is taken
+
+At one lane a beat is first taken at core edge 9 after the parser's edge. Seen from the host, a
+beat is first taken at core edge 13, counting from the fabric edge that takes the STEP_START beat,
+whose first following core edge is edge 1. The 4 edges between are the command FIFO crossing: the
+two synchronizer flops of the write pointer, the reader's output register and the parser's edge.
+In general the figure is ``4*LANES+9`` (17 at two lanes).
+
+If any error bit is set at the check, the step is refused with every failing bit. The active
+tables have then been partly rewritten, which is harmless because no step reads them until the
+next successful walk has rewritten them again.
 
 .. list-table:: Active configuration outputs
    :header-rows: 1
@@ -172,7 +214,7 @@ cycle after the walk.
      - input beats of the step, 4 a cell, 12 junction beats and 2 a pipe with an outlet junction
    * - ``out_beats``
      - 10
-     - output beats of the step, the sum of ``lane_rows``
+     - output beats of the step, the cells of the placed pipes
 
 Status sender
 -------------
@@ -181,6 +223,10 @@ One status packet is in flight at a time. When the sender is free it loads a sna
 packet's kind, error bits, tag, flags and solve cycles, with STEP_DONE ahead of a waiting parser
 packet. The STEP_DONE load ends the step (``done_ack``), so a STEP_START that arrives after it is
 accepted. Beat 1 carries the two counters as they are in the cycle it is written.
+
+A drop is counted one cycle after it happens, from a flop, to keep the parser's decode off the
+counters, and each counter adds in two bytes, the upper one on the carry of the lower. A drop in
+the cycle before beat 1 is written therefore goes into the next packet.
 
 .. list-table:: Flags and counters
    :header-rows: 1
@@ -194,10 +240,10 @@ accepted. Beat 1 carries the two counters as they are in the cycle it is written
      - set once for each fabric reset seen, cleared when a packet that carried it is sent
    * - ``dropped_partial``
      - 16 bits, saturating, counts partial packets and stray payload beats. Cleared when a packet
-       is sent (an increment in the same cycle is kept).
+       is sent (a drop counted in the same cycle is kept).
    * - ``dropped_status``
      - 16 bits, saturating, counts packets dropped while the status FIFO was closed. Cleared when
-       a packet is sent.
+       a packet is sent (a drop counted in the same cycle is kept).
 
 A dropped packet clears nothing, so the next packet that gets through reports the flags and
 counters.
@@ -262,7 +308,8 @@ Solve cycles
 The counter starts when the last input beat reaches the pin register and stops when the last
 output beat has left. Both events reach ``bts_step_ctrl`` one cycle after the pin transfer, so
 the counter starts at 1 and ends at t_out - t_in, where t_in and t_out are the edges of the last
-input and output transfers. It saturates at 0xFFFF.
+input and output transfers. It saturates at 0xFFFF, and like the drop counters it adds in two
+bytes.
 
 Assembly link
 =============
@@ -271,14 +318,15 @@ Input
 -----
 
 ``asm_in_valid`` and ``asm_in_data`` go straight into flops without reset or enable, so only a
-buffer can stand in front of them. ``asm_in_ready`` is a flop output, gated by the core reset.
-Because the block learns of a transfer one cycle after it, a three-word skid buffer behind the
-pin flops absorbs the beats that may still arrive. Ready for the next cycle is set when
+buffer can stand in front of them. ``asm_in_ready`` comes straight from a flop (see Link flops
+and resets below). Because the block learns of a transfer one cycle after it, a three-word skid
+buffer behind the pin flops absorbs the beats that may still arrive. Ready for the next cycle is
+set when
 
 * the skid, after this cycle's write and read, plus a beat that may transfer at this edge leaves
   at least one word free, and
-* the beats already in, plus the one in the pin register, plus the one that may transfer at this
-  edge, are fewer than ``in_beats``.
+* the beats still to come, a down-count loaded with ``in_beats`` at ``step_start``, exceed the
+  one in the pin register plus the one that may transfer at this edge.
 
 So the block never takes a beat beyond the step's count, and with a steady source and no
 back-pressure it takes one beat a cycle. After the last beat ready may stay low for one cycle that
@@ -287,7 +335,10 @@ a slower source did not need, which is harmless.
 Beats leave the skid in the step's order. A cell beat q of cell i of pipe p goes to lane
 ``pipe_lane[p]`` with ``ld_addr = 2s + q/2`` and ``ld_upper = q % 2``, where s counts the cells
 already sent to that lane. Junction and G beats go to the junction unit's record port, whose
-ready sets the pace (one in four cycles, after the store clear). A cell beat that transfers at
+ready sets the pace (one in four cycles, after the store clear). The next pipe in each order and
+the last cell of the current pipe are looked up a cycle ahead into flops, which is early enough
+because the pipe changes at most once in four beats. The routing state restarts from a flop one
+cycle after ``step_start``, still well ahead of the first beat. A cell beat that transfers at
 edge t is on the lane's ``ld_*`` port in the cycle after edge t+3: one cycle in the pin register,
 one in the skid, one in the common routing register and one in the register of its lane, which is
 placed near that lane's banks.
@@ -298,17 +349,55 @@ Output
 ``bts_asm_out`` takes rows from the lanes in the interface's order. It keeps the lane in turn and
 the row number k. After each row it moves to the next lane above with more than k rows, or else
 to the first lane with more than k+1 rows. A merge register takes the chosen lane's row, and the
-pins are driven by an output register with a skid register behind it, so the merge sees a
-registered ready.
+pins are driven by an output register with a skid register behind it. The lanes' ready and the
+merge register's enable come from the merge and skid valid flops alone, so ``asm_out_ready``
+never reaches a lane.
 
-``asm_out_ready`` drives the select of the output register's hold multiplexer, because the next
-beat must be loaded at the same edge that takes the current one. It is the only assembly link
-input that reaches logic before a flop. ``asm_out_valid`` is the output flop gated by the core
-reset.
+``asm_out_ready`` only selects between two next states of each flop it reaches, both prepared
+from flops, because the next beat must be loaded at the same edge that takes the current one.
 
-Both ports are gated by a core reset synchronizer of their own (``u_link_reset_sync``), which is
-placed beside the south pins. It releases within one cycle of the main synchronizer, and the
-registers behind both ports are held in reset by the main one, so either order is safe.
+.. list-table:: Flops behind ``asm_out_ready``
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Flop
+     - ``asm_out_ready`` high
+     - ``asm_out_ready`` low
+   * - ``main_valid``
+     - skid or merge valid
+     - as before, or skid or merge valid
+   * - ``main_data``
+     - skid data if the skid is valid, else merge data
+     - held while ``main_valid``, else as if ready
+   * - ``skid_valid``, ``skid_open``
+     - empty
+     - filled when ``main_valid`` and the skid or the merge register is valid
+   * - ``beat_sent``
+     - ``main_valid``
+     - 0
+
+``skid_open`` is the inverse of ``skid_valid`` in a flop of its own, which enables the skid data, so
+that each of the two flops drives one 96-bit select. The skid data follows the merge register while
+the skid is empty. The beats sent are counted from ``beat_sent``, one cycle after the pins, and
+``out_last`` is ``beat_sent`` of the last one, so ``bts_step_ctrl`` sees it one cycle after the
+transfer, as the solve-cycle count assumes. The number of rows still to merge and to send are
+down-counts loaded with ``out_beats`` one cycle after ``step_start``.
+
+Link flops and resets
+---------------------
+
+``asm_in_ready`` and ``asm_out_valid`` come straight from flops, with nothing between the flop and
+the pin but the output buffer. Each flop is cleared asynchronously by the output of a core reset
+synchronizer of its own (``u_link_reset_sync``), which asserts with the ``core_rst_n`` pin and is
+placed beside the south pins. So both go low as the pin asserts, and no beat is taken at an edge
+inside a core reset. The synchronized core reset is also folded into their next state, so that
+they stay low while the main synchronizer holds the units in reset. The two synchronizers release
+within one cycle of each other, and the registers behind both ports are held in reset by the main
+one, so either order is safe.
+
+These two flops have an asynchronous clear, and the kit has no scan flop with one. Like the
+synchronizers, they stay out of the scan chains. In ``test_mode`` their clear is the raw pin,
+which the tester holds inactive.
 
 Resets
 ======
@@ -317,9 +406,9 @@ Both reset synchronizers assert at once with their pin and release at the second
 own clock after the pin rises. A unit stays in reset for at least those two edges. In
 ``test_mode`` the raw pin replaces the synchronizer output.
 
-The figures below were measured in the unit testbench with both clocks at their periods, a host
-that offers its next beat from the first edge after a release, and releases at several phases of
-the two clocks. Edges are rising edges of the named clock, counted from the pin's rising edge
+The figures below were measured at one lane in the unit testbench with both clocks at their
+periods, a host that offers its next beat from the first edge after a release, and releases at
+several phases of the two clocks. Edges are rising edges of the named clock, counted from the pin's rising edge
 (the first edge after it is edge 1). "Ready at edge N" means that a beat offered at edge N is
 taken there. Figures that cross from one domain to the other move by one edge with the phase of
 the clocks, so they are given as ranges.
@@ -345,11 +434,11 @@ the clocks, so they are given as ranges.
      - the same
      - the same
    * - first ``sts_out_valid``, with a malformed header offered from edge 1
-     - fabric edge 15 to 18
+     - fabric edge 16 to 18
      -
      - fabric edge 14 to 16
    * - ``asm_in_ready`` after STEP_START
-     - 13 to 14 core edges after the fabric edge that takes STEP_START
+     - ready at core edge 13 after the fabric edge that takes STEP_START
      - the same
      - no effect
    * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls
@@ -364,11 +453,9 @@ and ends ``clearing`` one edge after that. The writer sees ``clearing`` fall two
 later and opens, at edge 7 or 8.
 
 ``asm_in_ready`` only rises in a step's load window, so after a reset it needs a STEP_START and,
-after a core reset, the configuration packets that the reset cleared. Within the core, from the
-edge at which the parser takes STEP_START, ready is high at core edge 4*``LANES`` + 3 (11 at two
-lanes): 4*``LANES`` edges of walk, then ``step_start``, the LOAD phase and the ready flop. The rest
-of the measured 13 to 14 edges is the command FIFO crossing (two synchronizer flops and the
-reader's output register).
+after a core reset, the configuration packets that the reset cleared. The 13 core edges split
+into 4 for the command FIFO crossing and 9 (``4*LANES+5``) from the parser's edge, as Step start
+and the active tables shows.
 
 A core reset during a step loses the step. The status reader finishes the beat it offers, so a
 status packet can end after beat 0, and the status words still in the FIFO are lost. A fabric
@@ -381,14 +468,18 @@ Verification
 ``tests/unit/ctrl_tb.sv`` wires the control units as ``bts`` does and plays the lanes and the
 junction unit itself. It checks every routed input beat (lane, address, half and data), the order
 and data of every output beat, every status packet bit for bit including the solve cycles, and
-the port rules around each reset. Its scenarios are:
+the port rules around each reset. Its parameter ``LANES`` is 1, as built, and the networks and
+expected error bits follow it. Its scenarios are:
 
-* the first steps after power-up, with gaps and back-pressure on all four streams, and a network
-  with lane 0 empty
+* the first steps after power-up, with gaps and back-pressure on all four streams, and a single
+  pipe in the last lane (lane 0 empty at two lanes)
 * a partial packet cut by a header, a stray payload beat, and malformed headers (wrong marker with
   payload, unknown opcode, wrong count)
 * every configuration error alone and several together, STEP_START while busy, and configuration
-  sent during a step that takes effect at the next start
+  sent during a step that takes effect at the next start. At one lane these include pipes 0 to 4
+  of 32 cells (0xD201040000000020), pipes 0 and 1 of 100 cells in lane 1 (0xD201060000000002), a
+  pipe of 129 cells in lane 1 (bits 1 and 2), pipe 11 used alone, and pipe 11 of 200 cells with
+  end code 6 next to a good pipe (bit 2 alone in both)
 * a fabric reset alone in mid-packet with a command word in flight and non-zero FIFO pointers,
   held over the end of a running step, then a malformed header offered from the first edge after
   the release
@@ -397,49 +488,95 @@ the port rules around each reset. Its scenarios are:
   step
 * both resets together, three times at different clock phases
 
-``tests/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator for the
-given seeds and prints the measured latencies. The bench was also run on broken copies of the RTL
-kept outside the repository, and failed on each: a parser that keeps its partial packet across a
-fabric reset (dropped-partial count 2 instead of 1), an ``asm_in_ready`` not gated by the reset
-(beat taken in reset), and a status reader that loads a new word while a clear is requested
-(beat 1 of a cut packet delivered).
+``tools/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator, at
+``LANES`` 1 and 2 (``CTRL_LANES``) for the given seeds, and prints the measured latencies. It
+passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1. With ``CTRL_RTL`` it takes the units
+from another folder, and it failed on each of these broken copies at one lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Broken copy
+     - Failure
+   * - the check ignores cell counts of pipes 4 to 11
+     - pipes 0 to 4 of 32 cells: no status packet, the step started
+   * - the lane sums cover built lanes only
+     - bit 1 missing for the pipe of 129 cells in lane 1 and for pipes 0 and 1 of 100 cells in
+       lane 1 (0xD201040000000002 for 0xD201060000000002)
+   * - the ``asm_in_ready`` flop cleared synchronously only
+     - ready high with ``core_rst_n`` low, and a beat taken in reset
+
+Earlier broken copies, run on the units before the change to one lane, covered a parser that keeps
+its partial packet across a fabric reset, and a status reader that loads a new word while a clear
+is requested.
 
 Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, and clock
 gating (the bench has no gated clock). The top-level testbench covers the whole block.
 
-Size
-====
+Timing and size
+===============
 
-Each control unit was synthesized alone at the SS corner, with the assembly link's 461 ps port
-budgets and 200 ps on the internal ports, and met 709 ps by the synthesis estimate with 0 to 14 ps
-to spare. The counts are estimates before placement, about 14,400 cells in all. The assembly link
-registers dominate, because every one of them is 256 bits wide.
+The control paths are kept short enough that the synthesis estimate of the layout meets 709 ps at
+SS, counting the buffers that layout adds on wide nets. The main measures:
 
-.. list-table::
+* ``asm_in_ready`` and ``asm_out_valid`` come straight from flops, with the reset folded into the
+  flops as described under Link flops and resets.
+* ``asm_out_ready`` reaches one gate before each flop it feeds (see Output).
+* Wide enables come from flops or from one gate of flops: the payload registers, the merge and
+  skid data, and the FIFO words.
+* Compares against a step's counts are replaced by down-counts loaded at the step start, the walk
+  has a fetch register, the lane sums have decoded addends, and the 16-bit counters add in bytes.
+
+To see the control paths apart from the lanes, the block was also synthesized with the lane and
+the junction unit as black boxes, using the project's synthesis script, its SS settings and 2
+threads. While any path of the block misses 709 ps by far, synthesis relaxes the whole clock, so
+the whole-block run shows little about the control paths. Figures are the estimate of the layout,
+before placement.
+
+.. list-table:: Synthesis estimate at SS, 709 ps
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 28 36 36
+
+   * - Run
+     - Earlier RTL
+     - Present RTL
+   * - control units, lane and junction unit as black boxes
+     - missed by 34 ps, latest path ``asm_out_ready`` to ``u_asm_out.last_ahead``, then the link
+       reset synchronizer through the reset gate to ``asm_out_valid`` (-4 ps)
+     - met with 1 ps to spare. Worst paths: ``asm_out_data`` pins (4 ps), ``u_config.out_beats``
+       (9 ps), ``asm_out_ready`` to ``u_asm_out.skid_open`` (9 ps)
+   * - whole block, other units as committed
+     - missed by 317 ps, latest path the link reset synchronizer to ``asm_out_valid``
+     - missed by 190 ps, latest path ``u_asm_out.main_valid`` to ``asm_out_valid``
+   * - cells and registers of the control units
+     - 11,107 and 3,498
+     - 11,990 and 3,859
+
+In the whole block the latest path is now a flop, an inverter and the pin. The estimate places
+that flop behind a clock tree of about 160 ps, which the 461 ps output budget, set against the
+clock at the pin, cannot absorb. That is a matter of the link budgets and the clock tree, not of
+this logic.
+
+.. list-table:: Registers by unit, one lane
+   :header-rows: 1
+   :widths: 30 20 50
 
    * - Unit
-     - Cells
      - Registers
      - Mostly
    * - ``bts_cmd_port``
-     - 4,328
-     - 1,241
+     - 1,259
      - FIFO words and output registers
    * - ``bts_config``
-     - 2,800
-     - 694
-     - shadow and active tables
+     - 642
+     - shadow and active tables, payload and fetch registers, lane sums
    * - ``bts_step_ctrl``
-     - 137
      - 26
      -
    * - ``bts_asm_in``
-     - 6,039
-     - 1,890
+     - 1,643
      - pin register, skid, routing and lane registers (256 bits each)
    * - ``bts_asm_out``
-     - 1,122
-     - 322
+     - 325
      - merge, output and skid registers

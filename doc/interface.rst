@@ -204,10 +204,11 @@ header opens a packet, and the packet's payload beats follow it.
      - 1
      - the same for pipe 6+k
 
-Bits not listed are ignored. Fields of pipes at or above ``4*LANES`` (pipes 4 to 11 at one lane)
-are ignored. A cell count of 0 marks an unused pipe, and any other count marks a used one, so a
-count above 128 marks a used pipe that fails the check of error bit 1. End codes 0 to 5 name a
-junction, 7 a boundary, and 6 is an error.
+Bits not listed are ignored. Of a pipe at or above ``4*LANES`` (pipes 4 to 11 at one lane) only
+the cell count is read, and it must be 0 (see Step start). Its lane and end codes are ignored. A
+cell count of 0 marks an unused pipe, and any other count marks a used one, so a count above 128
+marks a used pipe that fails the check of error bit 1. End codes 0 to 5 name a junction, 7 a
+boundary, and 6 is an error.
 
 Example: four pipes of 32 cells in lane 0, pipe k running from junction k to junction k+1, then a
 step with tag 1::
@@ -252,7 +253,9 @@ A step is running from the STEP_START that started it until its STEP_DONE packet
 STEP_START that arrives while a step is running is refused with a STEP_REFUSED packet that carries
 only the BUSY bit. Otherwise the shadow configuration is checked. If any check fails the step is
 refused with every failing bit set, and if none fails the shadow is copied to the active
-configuration and the step starts. The checks look at used pipes below ``4*LANES`` only.
+configuration and the step starts. A used pipe at or above ``4*LANES`` is counted under bit 2
+alone, because the block has no lane for it. All other checks look at used pipes below
+``4*LANES``.
 
 .. list-table:: Error bits (status beat 0, [45:40])
    :header-rows: 1
@@ -261,20 +264,30 @@ configuration and the step starts. The checks look at used pipes below ``4*LANES
    * - Bit
      - Condition
    * - 0
-     - a lane with more than 4 used pipes
+     - a lane below ``LANES`` with more than 4 used pipes
    * - 1
-     - a lane with more than 128 cells (a pipe of more than 128 cells always sets it)
+     - a lane number (0 to 3 of LANE_MAP, whether the lane is built or not) whose used pipes
+       hold more than 128 cells together, so a pipe of more than 128 cells always sets it
    * - 2
-     - a used pipe mapped to a lane at or above ``LANES``
+     - a used pipe mapped to a lane at or above ``LANES``, or a used pipe at or above
+       ``4*LANES``
    * - 3
      - a used pipe with end code 6
    * - 4
-     - no used pipe
+     - no used pipe among pipes 0 to 11
    * - 5
      - BUSY, a step is running
 
-At one lane bit 0 cannot be set, since only pipes 0 to 3 exist, and bit 2 is set by any used pipe
-mapped to lane 1, 2 or 3.
+At one lane bit 0 cannot be set, since only pipes 0 to 3 are built. Bit 2 is set by any used
+pipe mapped to lane 1, 2 or 3 and by any cell count on pipes 4 to 11. A host that sent records
+for such a pipe would otherwise have its cell beats taken as junction records. Two examples at
+one lane:
+
+* PIPE_TABLE beat 0 = 0x0000002020202020 (pipes 0 to 4 of 32 cells), all in lane 0, and
+  STEP_START with tag 0x0020: the step is refused with beat 0 = 0xD201040000000020. Lane 0
+  holds 128 cells, because pipe 4 is not counted there.
+* Pipes 0 and 1 of 100 cells, both mapped to lane 1, and tag 2: beat 0 = 0xD201060000000002
+  (bit 1, since lane number 1 holds 200 cells, and bit 2).
 
 Status packets
 ==============

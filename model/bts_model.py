@@ -72,18 +72,24 @@ class Config:
         # fields of pipes beyond 4 * LANES are ignored
         return [p for p in range(PIPES_PER_LANE * lanes) if self.cells[p] != 0]
 
+    def unbuilt_pipes(self, lanes=LANES):
+        """Pipes beyond 4 * LANES with a cell count, which the host would send records for."""
+        return [p for p in range(PIPES_PER_LANE * lanes, MAX_PIPES) if self.cells[p] != 0]
+
     def errors(self, lanes=LANES):
         used = self.used_pipes(lanes)
+        unbuilt = self.unbuilt_pipes(lanes)
         bits = 0
-        if not used:
+        if not used and not unbuilt:
             bits |= ERROR_NO_PIPE
         for lane in range(lanes):
-            members = [p for p in used if self.lane[p] == lane]
-            if len(members) > PIPES_PER_LANE:
+            if len([p for p in used if self.lane[p] == lane]) > PIPES_PER_LANE:
                 bits |= ERROR_PIPES
-            if sum(self.cells[p] for p in members) > CELLS_PER_LANE:
+        # cells are summed for every lane number of the map, built or not
+        for lane in range(4):
+            if sum(self.cells[p] for p in used if self.lane[p] == lane) > CELLS_PER_LANE:
                 bits |= ERROR_CELLS
-        if any(self.lane[p] >= lanes for p in used):
+        if unbuilt or any(self.lane[p] >= lanes for p in used):
             bits |= ERROR_LANE
         if any(self.inlet[p] == BAD_END or self.outlet[p] == BAD_END for p in used):
             bits |= ERROR_END_CODE

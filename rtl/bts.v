@@ -53,8 +53,9 @@ module bts #(
     .rst_n_out (fab_rst_n_sync)
   );
 
-  // A second core synchronizer beside the assembly link pins gates asm_in_ready
-  // and asm_out_valid, so that this gate is not timed from the north edge.
+  // A second core synchronizer beside the assembly link pins clears the
+  // asm_in_ready and asm_out_valid flops as the pin asserts, so that this reset
+  // is not timed from the north edge.
   wire link_rst_n_sync;
 
   bts_reset_sync u_link_reset_sync (

@@ -56,13 +56,13 @@ module bts_asm_in #(
     pin_data <= asm_in_data;
   end
 
-  assign asm_in_ready = ready_q & rst_n;
+  assign asm_in_ready = ready_q;
 
   always @(posedge clk) begin
     if (rst)
       ready_seen <= 1'b0;
     else
-      ready_seen <= asm_in_ready;
+      ready_seen <= ready_q;
   end
 
   wire taken = pin_valid & ready_seen;
@@ -73,29 +73,37 @@ module bts_asm_in #(
   reg [1:0]   skid_head;
   reg [1:0]   skid_tail;
   reg [1:0]   skid_count;
-  reg [10:0]  entered;
+  reg [10:0]  in_left;
   wire        pop;
 
   wire [1:0] skid_head_next = (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
   wire [1:0] skid_tail_next = (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
   wire [2:0] skid_after = {1'b0, skid_count} + {2'b00, taken} - {2'b00, pop};
   wire       room = (skid_after + {2'b00, ready_q}) <= 3'd2;
-  wire       beats_left = (entered + {10'd0, taken} + {10'd0, ready_q}) < in_beats;
+  wire [1:0] pending = {1'b0, taken} + {1'b0, ready_q};
+  wire       beats_left = (in_left > {9'd0, pending});
+
+  // The link synchronizer clears the ready flop as soon as the pin asserts, so
+  // no beat is taken at an edge inside the reset.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= load_window & room & beats_left & !step_start & !rst;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
       skid_head <= 2'd0;
       skid_tail <= 2'd0;
       skid_count <= 2'd0;
-      entered <= 11'd0;
+      in_left <= 11'd0;
     end else begin
-      ready_q <= load_window & room & beats_left & !step_start;
       skid_count <= skid_after[1:0];
       if (step_start)
-        entered <= 11'd0;
+        in_left <= in_beats;
       else if (taken)
-        entered <= entered + 11'd1;
+        in_left <= in_left - 11'd1;
       if (taken)
         skid_tail <= skid_tail_next;
       if (pop)
@@ -108,7 +116,7 @@ module bts_asm_in #(
       skid[skid_tail] <= pin_data;
   end
 
-  assign in_last_pin = taken & (entered + 11'd1 == in_beats);
+  assign in_last_pin = taken & (in_left == 11'd1);
 
   // Routing state
 
@@ -146,9 +154,6 @@ module bts_asm_in #(
   endfunction
 
   wire [4:0] first_cell_pipe = next_pipe(pipe_used, 5'd0);
-  wire [4:0] next_cell_pipe = next_pipe(pipe_used, {1'b0, pipe} + 5'd1);
-  wire [4:0] first_g_pipe = next_pipe(g_mask, 5'd0);
-  wire [4:0] next_g_pipe = next_pipe(g_mask, {1'b0, pipe} + 5'd1);
 
   reg [7:0] pipe_n;
   reg [1:0] pipe_to;
@@ -164,7 +169,21 @@ module bts_asm_in #(
     end
   end
 
-  wire cell_last = ({1'b0, cell_index} + 8'd1 == pipe_n);
+  // Look-ahead from the current pipe, registered. The pipe changes at most once
+  // in four pops, and these are first read at the fourth pop after a change.
+  reg [4:0] next_cell_pipe;
+  reg [4:0] first_g_pipe;
+  reg [4:0] next_g_pipe;
+  reg [7:0] last_cell;
+
+  always @(posedge clk) begin
+    next_cell_pipe <= next_pipe(pipe_used, {1'b0, pipe} + 5'd1);
+    first_g_pipe <= next_pipe(g_mask, 5'd0);
+    next_g_pipe <= next_pipe(g_mask, {1'b0, pipe} + 5'd1);
+    last_cell <= pipe_n - 8'd1;
+  end
+
+  wire cell_last = ({1'b0, cell_index} == last_cell);
 
   reg [7:0] route_slot;
   integer l;
@@ -187,9 +206,17 @@ module bts_asm_in #(
   wire         rec_free = !rec_valid | rec_ready;
   assign pop = head_valid & (head_cell | rec_free) & (route != R_END);
 
+  // The routing state restarts a cycle after step_start, which is still ahead
+  // of the first beat.
+  reg restart;
+
+  always @(posedge clk) begin
+    restart <= rst | step_start;
+  end
+
   integer m;
   always @(posedge clk) begin
-    if (rst | step_start) begin
+    if (restart) begin
       route <= R_CELL;
       pipe <= first_cell_pipe[3:0];
       cell_index <= 7'd0;
@@ -267,19 +294,19 @@ module bts_asm_in #(
   assign rec_data = stage_data;
 
   // The last beat is in once the junction unit has taken it
-  reg [10:0] delivered;
+  reg [10:0] pop_left;
   always @(posedge clk) begin
-    if (rst | step_start)
-      delivered <= 11'd0;
+    if (restart)
+      pop_left <= in_beats;
     else if (pop)
-      delivered <= delivered + 11'd1;
+      pop_left <= pop_left - 11'd1;
   end
 
   reg last_popped;
   always @(posedge clk) begin
-    if (rst | step_start)
+    if (restart)
       last_popped <= 1'b0;
-    else if (pop & (delivered + 11'd1 == in_beats))
+    else if (pop & (pop_left == 11'd1))
       last_popped <= 1'b1;
     else if (rec_valid & rec_ready)
       last_popped <= 1'b0;

@@ -28,12 +28,21 @@ module bts_asm_out #(
 );
 
   // Lane turn
+  //
+  // The restart of the turn and the counters is registered to keep the reset
+  // and step_start off the longer paths. No row arrives within a cycle of
+  // either.
 
+  reg       restart;
   reg [1:0] turn;
   reg [7:0] row;
-  reg [9:0] merged;
+  reg [9:0] merge_left;
 
-  wire merge_done = (merged == out_beats);
+  always @(posedge clk) begin
+    restart <= rst | step_start;
+  end
+
+  reg merge_done;
 
   reg [1:0] after_turn;
   reg       after_found;
@@ -73,9 +82,9 @@ module bts_asm_out #(
   reg [95:0] turn_out_data;
   integer    s;
   always @* begin
-    turn_out_valid = 1'b0;
-    turn_out_data = 96'd0;
-    for (s = 0; s < LANES; s = s + 1) begin
+    turn_out_valid = out_valid[0];
+    turn_out_data = out_data[95:0];
+    for (s = 1; s < LANES; s = s + 1) begin
       if (turn == s) begin
         turn_out_valid = out_valid[s];
         turn_out_data = out_data[s*96 +: 96];
@@ -93,12 +102,14 @@ module bts_asm_out #(
   endgenerate
 
   always @(posedge clk) begin
-    if (rst | step_start) begin
+    if (restart) begin
       turn <= first_turn;
       row <= 8'd0;
-      merged <= 10'd0;
+      merge_left <= out_beats;
+      merge_done <= (out_beats == 10'd0);
     end else if (take) begin
-      merged <= merged + 10'd1;
+      merge_left <= merge_left - 10'd1;
+      merge_done <= (merge_left == 10'd1);
       if (after_found) begin
         turn <= after_turn;
       end else begin
@@ -117,75 +128,74 @@ module bts_asm_out #(
       merge_valid <= 1'b0;
   end
 
+  // The merge data follows the lane in turn while it is free, so that its
+  // enable comes from flops alone
   always @(posedge clk) begin
-    if (take)
+    if (merge_free)
       merge_data <= turn_out_data;
   end
 
   // Output register and skid at the pins
   //
-  // asm_out_ready only selects between holding and loading the output
-  // register, because the next beat must be in place on the edge that takes
-  // the current one. Everything else sees it through a flop.
+  // asm_out_ready only selects between the two next states of each output
+  // flop, both of them prepared from flops, because the next beat must be in
+  // place on the edge that takes the current one. The merge register sees the
+  // skid's valid flop as its ready.
 
   wire        fill_valid = skid_valid | merge_valid;
   wire [95:0] fill_data = skid_valid ? skid_data : merge_data;
-  wire        main_open = !main_valid | asm_out_ready;
+  wire        open_valid = fill_valid & !rst;
+  wire        hold_valid = (main_valid | fill_valid) & !rst;
+  wire        skid_fill = main_valid & fill_valid & !rst;
+
+  // The link synchronizer clears the valid flop as soon as the pin asserts, so
+  // no beat is offered at an edge inside the reset.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      main_valid <= 1'b0;
+    else
+      main_valid <= asm_out_ready ? open_valid : hold_valid;
+  end
+
+  // skid_open is the inverse of skid_valid, a flop of its own that enables the
+  // skid data, so that neither flop drives more than one 96-bit group
+  reg skid_open;
 
   always @(posedge clk) begin
-    if (rst) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (main_open)
-        main_valid <= fill_valid;
-      if (main_open)
-        skid_valid <= 1'b0;
-      else if (merge_move)
-        skid_valid <= 1'b1;
-    end
+    skid_valid <= asm_out_ready ? 1'b0 : skid_fill;
+    skid_open <= asm_out_ready ? 1'b1 : !skid_fill;
   end
 
   always @(posedge clk) begin
-    if (main_open)
+    if (asm_out_ready | !main_valid)
       main_data <= fill_data;
   end
 
+  // The skid data follows the merge register while the skid is empty
   always @(posedge clk) begin
-    if (!main_open & merge_move)
+    if (skid_open)
       skid_data <= merge_data;
   end
 
-  assign asm_out_valid = main_valid & rst_n;
+  assign asm_out_valid = main_valid;
   assign asm_out_data = main_data;
 
-  // Last beat at the pins, reported one cycle later to keep the ready pin's cone small
+  // Beats sent, counted one cycle after the pins
 
-  reg [9:0] sent;
-  reg       last_ahead;
-  reg       last_sent;
-  wire      sent_beat = asm_out_valid & asm_out_ready;
+  reg       beat_sent;
+  reg [9:0] send_left;
 
   always @(posedge clk) begin
-    if (rst | step_start) begin
-      sent <= 10'd0;
-      last_sent <= 1'b0;
-    end else begin
-      if (sent_beat)
-        sent <= sent + 10'd1;
-      last_sent <= sent_beat & last_ahead;
-    end
+    beat_sent <= main_valid & asm_out_ready & !rst;
   end
 
   always @(posedge clk) begin
-    if (rst | step_start)
-      last_ahead <= (out_beats == 10'd1);
-    else if (sent_beat)
-      last_ahead <= (sent + 10'd2 == out_beats);
-    else
-      last_ahead <= (sent + 10'd1 == out_beats);
+    if (restart)
+      send_left <= out_beats;
+    else if (beat_sent)
+      send_left <= send_left - 10'd1;
   end
 
-  assign out_last = last_sent;
+  assign out_last = beat_sent & (send_left == 10'd1);
 
 endmodule

@@ -72,11 +72,21 @@ module bts_cmd_fifo_wr #(
 
   assign closed = rst | clear_request | clearing_seen;
   assign in_ready = !closed & !full;
-  assign room_two = !closed & (used <= 4'd6);
   assign clear_ack = clearing_seen;
 
   wire       push = in_valid & in_ready;
   wire [3:0] wr_bin_next = wr_bin + 4'd1;
+
+  // Room for two words, registered. A push in this cycle counts as filling
+  // the FIFO, which costs the status writer nothing, because it never offers
+  // a packet in the cycle after a push.
+  reg room_two_q;
+
+  always @(posedge clk) begin
+    room_two_q <= !push & (used <= 4'd6);
+  end
+
+  assign room_two = room_two_q;
 
   // Clear handshake
 
@@ -100,10 +110,27 @@ module bts_cmd_fifo_wr #(
   end
 
   // Storage
+  //
+  // The word under the write pointer is not yet visible to the reader, so it
+  // is written whenever it is free, and the reset and clear terms of in_ready
+  // stay off the word enables. A one-hot copy of the pointer selects it.
+  reg [7:0] wr_word;
 
   always @(posedge clk) begin
-    if (push)
-      mem[wr_bin[2:0]] <= in_data;
+    if (clearing_seen)
+      wr_word <= 8'd1;
+    else if (push)
+      wr_word <= {wr_word[6:0], wr_word[7]};
+  end
+
+  wire [7:0] free_word = wr_word & {8{!full}};
+
+  integer i;
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (in_valid & free_word[i])
+        mem[i] <= in_data;
+    end
   end
 
   genvar w;

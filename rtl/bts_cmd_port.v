@@ -132,10 +132,12 @@ module bts_cmd_port (
 
   reg second_beat;
 
-  wire first_fits = sts_valid & !second_beat & sts_room_two;
+  // The writer offers a beat without the closed terms, which it applies
+  // itself, so the reset stays off the word enables.
+  wire first_fits = sts_valid & !second_beat & sts_room_two & !sts_closed;
   wire lost = sts_valid & sts_closed;
 
-  assign sts_write = first_fits | (second_beat & !sts_closed);
+  assign sts_write = sts_valid & (second_beat | sts_room_two);
   assign sts_write_data = second_beat ? sts_beat1 : sts_beat0;
   assign sts_done = (sts_valid & second_beat) | lost;
   assign sts_dropped = lost;

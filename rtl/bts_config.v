@@ -2,10 +2,11 @@
 //
 // Beats from the command FIFO are parsed into a shadow configuration, which a
 // packet changes only once its last beat is in. STEP_START walks the shadow
-// pipes one a cycle, checks them and builds the active per-lane and per-pipe
-// tables in the same pass, and the step starts if no error was found. Status
-// packets come from the parser (refusals, malformed headers) and from the end
-// of a step, one at a time through a snapshot register.
+// pipes one a cycle through a fetch register, checks them and builds the
+// active per-lane and per-pipe tables in the same pass, then checks the lane
+// sums, and the step starts if no error was found. Status packets come from
+// the parser (refusals, malformed headers) and from the end of a step, one at
+// a time through a snapshot register.
 
 module bts_config #(
   parameter LANES = 2
@@ -55,7 +56,9 @@ module bts_config #(
   localparam S_PAYLOAD = 3'd1;
   localparam S_SKIP    = 3'd2;
   localparam S_WALK    = 3'd3;
-  localparam S_STATUS  = 3'd4;
+  localparam S_SUM     = 3'd4;
+  localparam S_CHECK   = 3'd5;
+  localparam S_STATUS  = 3'd6;
 
   localparam KIND_DONE    = 2'd1;
   localparam KIND_REFUSED = 2'd2;
@@ -81,6 +84,7 @@ module bts_config #(
   reg [2*PIPES-1:0] shadow_lane;
   reg [3*PIPES-1:0] shadow_inlet;
   reg [3*PIPES-1:0] shadow_outlet;
+  reg               shadow_unbuilt;
 
   // Reset flags and counters
 
@@ -89,6 +93,8 @@ module bts_config #(
   reg        fab_seen_before;
   reg [15:0] dropped_partial;
   reg [15:0] dropped_status;
+  reg        partial_full;
+  reg        status_full;
 
   wire fab_edge = fab_reset_seen & !fab_seen_before;
 
@@ -119,69 +125,111 @@ module bts_config #(
   wire take_header = take & is_header;
   wire take_payload = take & !is_header;
   wire last_payload = (packet_op == 4'd2) | second_payload;
-  wire commit = (state == S_PAYLOAD) & take_payload & last_payload;
+  wire last_taken = (state == S_PAYLOAD) & take_payload & last_payload;
 
-  // Walk of the shadow pipes
+  // Fetch of one shadow pipe a cycle
 
-  reg [7:0] walk_cells;
-  reg [1:0] walk_lane;
-  reg [2:0] walk_inlet;
-  reg [2:0] walk_outlet;
+  reg [7:0] pick_cells;
+  reg [1:0] pick_lane;
+  reg [2:0] pick_inlet;
+  reg [2:0] pick_outlet;
   integer   w;
 
   always @* begin
-    walk_cells = 8'd0;
-    walk_lane = 2'd0;
-    walk_inlet = BOUNDARY;
-    walk_outlet = BOUNDARY;
+    pick_cells = 8'd0;
+    pick_lane = 2'd0;
+    pick_inlet = BOUNDARY;
+    pick_outlet = BOUNDARY;
     for (w = 0; w < PIPES; w = w + 1) begin
       if (walk_pipe == w) begin
-        walk_cells = shadow_cells[w*8 +: 8];
-        walk_lane = shadow_lane[w*2 +: 2];
-        walk_inlet = shadow_inlet[w*3 +: 3];
-        walk_outlet = shadow_outlet[w*3 +: 3];
+        pick_cells = shadow_cells[w*8 +: 8];
+        pick_lane = shadow_lane[w*2 +: 2];
+        pick_inlet = shadow_inlet[w*3 +: 3];
+        pick_outlet = shadow_outlet[w*3 +: 3];
       end
     end
   end
 
-  wire       walk_used = (walk_cells != 8'd0);
-  wire       walk_lane_ok = (walk_lane < LANES);
-  wire       walk_last = (walk_pipe == PIPES - 1);
+  wire walk_last = (walk_pipe == PIPES - 1);
 
-  reg [10:0] lane_sum [0:LANES-1];
-  reg [2:0]  walk_local;
-  reg [10:0] walk_sum;
+  reg       fetch_valid;
+  reg       fetch_used;
+  reg       fetch_lane_ok;
+  reg [3:0] fetch_pipe;
+  reg [7:0] fetch_cells;
+  reg [1:0] fetch_lane;
+  reg [2:0] fetch_inlet;
+  reg [2:0] fetch_outlet;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      fetch_used <= 1'b0;
+    end else begin
+      fetch_valid <= (state == S_WALK);
+      fetch_used <= (state == S_WALK) & (pick_cells != 8'd0);
+    end
+  end
+
+  // Cells to add to each lane number, decoded here so that the sums are
+  // plain adders
+  reg [31:0] fetch_add;
+  integer    a;
+
+  always @(posedge clk) begin
+    fetch_pipe <= walk_pipe;
+    fetch_cells <= pick_cells;
+    fetch_lane <= pick_lane;
+    fetch_lane_ok <= (pick_lane < LANES);
+    fetch_inlet <= pick_inlet;
+    fetch_outlet <= pick_outlet;
+    for (a = 0; a < 4; a = a + 1)
+      fetch_add[a*8 +: 8] <= ((state == S_WALK) & (pick_lane == a)) ? pick_cells : 8'd0;
+  end
+
+  // Placement of the fetched pipe
+  //
+  // Cells are summed for every lane number 0 to 3 of the lane map, built or
+  // not, so that a lane over 128 cells is refused whatever LANES is.
+
+  reg [11:0] lane_sum [0:3];
+  reg [2:0]  fetch_local;
   integer    l;
 
   always @* begin
-    walk_local = 3'd0;
-    walk_sum = 11'd0;
+    fetch_local = 3'd0;
     for (l = 0; l < LANES; l = l + 1) begin
-      if (walk_lane == l) begin
-        walk_local = lane_pipes[l*3 +: 3];
-        walk_sum = lane_sum[l];
-      end
+      if (fetch_lane == l)
+        fetch_local = lane_pipes[l*3 +: 3];
     end
   end
 
-  wire        walk_fits = walk_used & walk_lane_ok & (walk_local < 3'd4);
-  wire [10:0] walk_sum_next = walk_sum + {3'd0, walk_cells};
-  wire        walk_has_outlet = (walk_outlet < 3'd6);
+  wire [11:0] fetch_base = lane_sum[fetch_lane];
+  wire        fetch_fits = fetch_used & fetch_lane_ok & (fetch_local < 3'd4);
+  wire        fetch_has_outlet = (fetch_outlet < 3'd6);
 
-  reg [5:0] walk_errors_next;
+  reg [5:0] fetch_errors;
   always @* begin
-    walk_errors_next = walk_errors;
-    if (walk_used & walk_lane_ok & (walk_local == 3'd4))
-      walk_errors_next[0] = 1'b1;
-    if (walk_used & ((walk_lane_ok & (walk_sum_next > 11'd128)) | (walk_cells > 8'd128)))
-      walk_errors_next[1] = 1'b1;
-    if (walk_used & !walk_lane_ok)
-      walk_errors_next[2] = 1'b1;
-    if (walk_used & ((walk_inlet == 3'd6) | (walk_outlet == 3'd6)))
-      walk_errors_next[3] = 1'b1;
-    if (walk_last & !walk_any_used & !walk_used)
-      walk_errors_next[4] = 1'b1;
+    fetch_errors = 6'd0;
+    if (fetch_used & fetch_lane_ok & (fetch_local == 3'd4))
+      fetch_errors[0] = 1'b1;
+    if (fetch_used & !fetch_lane_ok)
+      fetch_errors[2] = 1'b1;
+    if (fetch_used & ((fetch_inlet == 3'd6) | (fetch_outlet == 3'd6)))
+      fetch_errors[3] = 1'b1;
   end
+
+  // Check at the end of the walk
+
+  reg [3:0] lane_over;
+  integer   o;
+  always @* begin
+    for (o = 0; o < 4; o = o + 1)
+      lane_over[o] = (lane_sum[o] > 12'd128);
+  end
+
+  wire       any_used = walk_any_used | shadow_unbuilt;
+  wire [5:0] check_errors = walk_errors | {1'b0, !any_used, 1'b0, shadow_unbuilt, |lane_over, 1'b0};
 
   // Status requests
 
@@ -199,8 +247,6 @@ module bts_config #(
       packet_op <= 4'd0;
       second_payload <= 1'b0;
       walk_pipe <= 4'd0;
-      walk_errors <= 6'd0;
-      walk_any_used <= 1'b0;
       walk_tag <= 16'd0;
       step_start <= 1'b0;
       request_kind <= KIND_ERROR;
@@ -224,8 +270,6 @@ module bts_config #(
           state <= S_WALK;
           walk_tag <= cmd_data[15:0];
           walk_pipe <= 4'd0;
-          walk_errors <= 6'd0;
-          walk_any_used <= 1'b0;
         end else begin
           state <= S_PAYLOAD;
           packet_op <= opcode;
@@ -239,18 +283,19 @@ module bts_config #(
         end
       end else if (state == S_WALK) begin
         walk_pipe <= walk_pipe + 4'd1;
-        walk_errors <= walk_errors_next;
-        walk_any_used <= walk_any_used | walk_used;
-        if (walk_last) begin
-          if (walk_errors_next == 6'd0) begin
-            state <= S_IDLE;
-            step_start <= 1'b1;
-          end else begin
-            state <= S_STATUS;
-            request_kind <= KIND_REFUSED;
-            request_errors <= walk_errors_next;
-            request_tag <= walk_tag;
-          end
+        if (walk_last)
+          state <= S_SUM;
+      end else if (state == S_SUM) begin
+        state <= S_CHECK;
+      end else if (state == S_CHECK) begin
+        if (check_errors == 6'd0) begin
+          state <= S_IDLE;
+          step_start <= 1'b1;
+        end else begin
+          state <= S_STATUS;
+          request_kind <= KIND_REFUSED;
+          request_errors <= check_errors;
+          request_tag <= walk_tag;
         end
       end else if (state == S_STATUS & parser_load) begin
         if (request_kind == KIND_ERROR)
@@ -267,9 +312,28 @@ module bts_config #(
     end
   end
 
+  // Both payload registers follow cmd_data until their beat is taken, so that
+  // their enables come from flops alone. The shadow is written in the cycle
+  // after the last beat, from these registers, which is still before a
+  // STEP_START behind the packet is walked.
+  reg [63:0] payload1;
+  reg        commit;
+
   always @(posedge clk) begin
-    if (take_payload & (state == S_PAYLOAD) & !second_payload)
+    if ((state == S_PAYLOAD) & !second_payload)
       payload0 <= cmd_data;
+  end
+
+  always @(posedge clk) begin
+    if (state == S_PAYLOAD)
+      payload1 <= cmd_data;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      commit <= 1'b0;
+    else
+      commit <= last_taken;
   end
 
   // Shadow update on the last beat of a good packet
@@ -287,43 +351,76 @@ module bts_config #(
           if (p < 7)
             shadow_cells[p*8 +: 8] <= payload0[p*8 +: 8];
           else
-            shadow_cells[p*8 +: 8] <= cmd_data[(p-7)*8 +: 8];
+            shadow_cells[p*8 +: 8] <= payload1[(p-7)*8 +: 8];
         end
         if (packet_op == 4'd2)
-          shadow_lane[p*2 +: 2] <= cmd_data[p*2 +: 2];
+          shadow_lane[p*2 +: 2] <= payload1[p*2 +: 2];
         if (packet_op == 4'd3) begin
           if (p < 6) begin
             shadow_inlet[p*3 +: 3] <= payload0[p*6 +: 3];
             shadow_outlet[p*3 +: 3] <= payload0[p*6+3 +: 3];
           end else begin
-            shadow_inlet[p*3 +: 3] <= cmd_data[(p-6)*6 +: 3];
-            shadow_outlet[p*3 +: 3] <= cmd_data[(p-6)*6+3 +: 3];
+            shadow_inlet[p*3 +: 3] <= payload1[(p-6)*6 +: 3];
+            shadow_outlet[p*3 +: 3] <= payload1[(p-6)*6+3 +: 3];
           end
         end
       end
     end
   end
 
-  // Active configuration, built during the walk
+  // Pipes at or above PIPES are not stored, but a cell count on any of them
+  // refuses the step, because the host would send their cell records.
+  localparam SECOND_BEAT_FROM = (PIPES > 7) ? PIPES : 7;
 
-  wire walk_step = (state == S_WALK);
-  wire walk_begin = take_header & well_formed & is_start & !step_busy;
+  reg     table_unbuilt;
+  integer u;
+  always @* begin
+    table_unbuilt = 1'b0;
+    for (u = PIPES; u < 7; u = u + 1)
+      table_unbuilt = table_unbuilt | (payload0[u*8 +: 8] != 8'd0);
+    for (u = SECOND_BEAT_FROM; u < 12; u = u + 1)
+      table_unbuilt = table_unbuilt | (payload1[(u-7)*8 +: 8] != 8'd0);
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      shadow_unbuilt <= 1'b0;
+    else if (commit & (packet_op == 4'd1))
+      shadow_unbuilt <= table_unbuilt;
+  end
+
+  // Active configuration, built one fetched pipe a cycle
+
+  // The tables restart in the first cycle of the walk, from a flop
+  reg walk_begin;
+
+  always @(posedge clk) begin
+    walk_begin <= take_header & well_formed & is_start & !step_busy;
+  end
+
+  always @(posedge clk) begin
+    if (rst | walk_begin) begin
+      walk_errors <= 6'd0;
+      walk_any_used <= 1'b0;
+    end else begin
+      walk_errors <= walk_errors | fetch_errors;
+      walk_any_used <= walk_any_used | fetch_used;
+    end
+  end
 
   integer sum_lane;
   always @(posedge clk) begin
     if (rst | walk_begin) begin
-      lane_pipes <= {3*LANES{1'b0}};
-      for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1)
-        lane_sum[sum_lane] <= 11'd0;
+      for (sum_lane = 0; sum_lane < 4; sum_lane = sum_lane + 1)
+        lane_sum[sum_lane] <= 12'd0;
       in_beats <= 11'd12;
-    end else if (walk_step & walk_used) begin
-      in_beats <= in_beats + {1'b0, walk_cells, 2'b00} + {9'd0, walk_has_outlet, 1'b0};
-      for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
-        if (walk_lane_ok & (walk_lane == sum_lane)) begin
-          lane_sum[sum_lane] <= walk_sum_next;
-          if (walk_fits)
-            lane_pipes[sum_lane*3 +: 3] <= walk_local + 3'd1;
-        end
+      out_beats <= 10'd0;
+    end else begin
+      for (sum_lane = 0; sum_lane < 4; sum_lane = sum_lane + 1)
+        lane_sum[sum_lane] <= lane_sum[sum_lane] + {4'd0, fetch_add[sum_lane*8 +: 8]};
+      if (fetch_fits) begin
+        in_beats <= in_beats + {1'b0, fetch_cells, 2'b00} + {9'd0, fetch_has_outlet, 1'b0};
+        out_beats <= out_beats + {2'b00, fetch_cells};
       end
     end
   end
@@ -331,19 +428,30 @@ module bts_config #(
   integer table_lane;
   integer k;
   always @(posedge clk) begin
+    if (rst | walk_begin) begin
+      lane_pipes <= {3*LANES{1'b0}};
+    end else if (fetch_fits) begin
+      for (table_lane = 0; table_lane < LANES; table_lane = table_lane + 1) begin
+        if (fetch_lane == table_lane)
+          lane_pipes[table_lane*3 +: 3] <= fetch_local + 3'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
     if (rst) begin
       lane_cells <= {32*LANES{1'b0}};
       lane_base <= {28*LANES{1'b0}};
       lane_inlet <= {4*LANES{BOUNDARY}};
       lane_outlet <= {4*LANES{BOUNDARY}};
-    end else if (walk_step & walk_fits) begin
+    end else if (fetch_fits) begin
       for (table_lane = 0; table_lane < LANES; table_lane = table_lane + 1) begin
         for (k = 0; k < 4; k = k + 1) begin
-          if ((walk_lane == table_lane) & (walk_local == k)) begin
-            lane_cells[(table_lane*4+k)*8 +: 8] <= walk_cells;
-            lane_base[(table_lane*4+k)*7 +: 7] <= walk_sum[6:0];
-            lane_inlet[(table_lane*4+k)*3 +: 3] <= walk_inlet;
-            lane_outlet[(table_lane*4+k)*3 +: 3] <= walk_outlet;
+          if ((fetch_lane == table_lane) & (fetch_local == k)) begin
+            lane_cells[(table_lane*4+k)*8 +: 8] <= fetch_cells;
+            lane_base[(table_lane*4+k)*7 +: 7] <= fetch_base[6:0];
+            lane_inlet[(table_lane*4+k)*3 +: 3] <= fetch_inlet;
+            lane_outlet[(table_lane*4+k)*3 +: 3] <= fetch_outlet;
           end
         end
       end
@@ -359,15 +467,15 @@ module bts_config #(
       pipe_inlet <= {PIPES{BOUNDARY}};
       pipe_outlet <= {PIPES{BOUNDARY}};
       pipe_cells <= {8*PIPES{1'b0}};
-    end else if (walk_step) begin
+    end else if (fetch_valid) begin
       for (j = 0; j < PIPES; j = j + 1) begin
-        if (walk_pipe == j) begin
-          pipe_used[j] <= walk_fits;
-          pipe_lane[j*2 +: 2] <= walk_lane;
-          pipe_local[j*2 +: 2] <= walk_local[1:0];
-          pipe_inlet[j*3 +: 3] <= walk_inlet;
-          pipe_outlet[j*3 +: 3] <= walk_outlet;
-          pipe_cells[j*8 +: 8] <= walk_fits ? walk_cells : 8'd0;
+        if (fetch_pipe == j) begin
+          pipe_used[j] <= fetch_fits;
+          pipe_lane[j*2 +: 2] <= fetch_lane;
+          pipe_local[j*2 +: 2] <= fetch_local[1:0];
+          pipe_inlet[j*3 +: 3] <= fetch_inlet;
+          pipe_outlet[j*3 +: 3] <= fetch_outlet;
+          pipe_cells[j*8 +: 8] <= fetch_fits ? fetch_cells : 8'd0;
         end
       end
     end
@@ -379,13 +487,6 @@ module bts_config #(
       assign lane_rows[g*8 +: 8] = lane_sum[g][7:0];
     end
   endgenerate
-
-  integer r;
-  always @* begin
-    out_beats = 10'd0;
-    for (r = 0; r < LANES; r = r + 1)
-      out_beats = out_beats + {2'b00, lane_rows[r*8 +: 8]};
-  end
 
   // Status sender
 
@@ -437,10 +538,29 @@ module bts_config #(
   assign sts_beat1 = {16'd0, snap_cycles, dropped_status, dropped_partial};
 
   // Flags and counters, cleared once a packet carrying them is sent
+  //
+  // The counters add in two bytes, the upper one on the carry of the lower,
+  // so that no carry runs through sixteen bits.
 
   wire partial_drop = (take_header & (state == S_PAYLOAD))
                     | (take_payload & (state == S_IDLE))
                     | (fab_edge & (state == S_PAYLOAD));
+  wire status_drop = sts_done & sts_dropped;
+
+  // Drops are counted a cycle late, to keep the parser's decode off the
+  // counters. A drop seen as a packet is sent counts into the next packet.
+  reg partial_drop_seen;
+  reg status_drop_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      partial_drop_seen <= 1'b0;
+      status_drop_seen <= 1'b0;
+    end else begin
+      partial_drop_seen <= partial_drop;
+      status_drop_seen <= status_drop;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -449,6 +569,8 @@ module bts_config #(
       fab_seen_before <= 1'b0;
       dropped_partial <= 16'd0;
       dropped_status <= 16'd0;
+      partial_full <= 1'b0;
+      status_full <= 1'b0;
     end else begin
       fab_seen_before <= fab_reset_seen;
 
@@ -460,15 +582,25 @@ module bts_config #(
       else if (sent & snap_fab)
         flag_fab <= 1'b0;
 
-      if (sent)
-        dropped_partial <= {15'd0, partial_drop};
-      else if (partial_drop & (dropped_partial != 16'hFFFF))
-        dropped_partial <= dropped_partial + 16'd1;
+      if (sent) begin
+        dropped_partial <= {15'd0, partial_drop_seen};
+        partial_full <= 1'b0;
+      end else if (partial_drop_seen & !partial_full) begin
+        dropped_partial[7:0] <= dropped_partial[7:0] + 8'd1;
+        if (&dropped_partial[7:0])
+          dropped_partial[15:8] <= dropped_partial[15:8] + 8'd1;
+        partial_full <= (dropped_partial == 16'hFFFE);
+      end
 
-      if (sent)
-        dropped_status <= 16'd0;
-      else if (sts_done & sts_dropped & (dropped_status != 16'hFFFF))
-        dropped_status <= dropped_status + 16'd1;
+      if (sent) begin
+        dropped_status <= {15'd0, status_drop_seen};
+        status_full <= 1'b0;
+      end else if (status_drop_seen & !status_full) begin
+        dropped_status[7:0] <= dropped_status[7:0] + 8'd1;
+        if (&dropped_status[7:0])
+          dropped_status[15:8] <= dropped_status[15:8] + 8'd1;
+        status_full <= (dropped_status == 16'hFFFE);
+      end
     end
   end
 

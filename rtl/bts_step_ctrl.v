@@ -126,17 +126,24 @@ module bts_step_ctrl #(
   // in_last_pin comes one cycle after the last input transfer and out_last one
   // cycle after the last output transfer, so starting at 1 gives the difference.
 
+  reg saturated;
+
   always @(posedge clk) begin
     if (rst) begin
       counting <= 1'b0;
+      saturated <= 1'b0;
       solve_cycles <= 16'd0;
     end else if (in_last_pin) begin
       counting <= 1'b1;
+      saturated <= 1'b0;
       solve_cycles <= 16'd1;
     end else if (out_last) begin
       counting <= 1'b0;
-    end else if (counting & (solve_cycles != 16'hFFFF)) begin
-      solve_cycles <= solve_cycles + 16'd1;
+    end else if (counting & !saturated) begin
+      saturated <= (solve_cycles == 16'hFFFE);
+      solve_cycles[7:0] <= solve_cycles[7:0] + 8'd1;
+      if (&solve_cycles[7:0])
+        solve_cycles[15:8] <= solve_cycles[15:8] + 8'd1;
     end
   end
 

@@ -6,10 +6,12 @@
 
 `timescale 1ns/1ps
 
-module ctrl_tb;
+module ctrl_tb #(
+  parameter int LANES = 1
+);
 
-  localparam int LANES = 2;
   localparam int PIPES = 4 * LANES;
+  localparam int MAX_PIPES = 12;
   localparam int WATCHDOG_NS = 400000;
 
   // Clocks, core 709 ps and fabric 1,000 ps, with an offset so that edges rarely meet
@@ -273,15 +275,15 @@ module ctrl_tb;
   // Network description and the packets that carry it
 
   typedef struct {
-    int cells [PIPES];
-    int lane [PIPES];
-    int inlet [PIPES];
-    int outlet [PIPES];
+    int cells [MAX_PIPES];
+    int lane [MAX_PIPES];
+    int inlet [MAX_PIPES];
+    int outlet [MAX_PIPES];
   } net_t;
 
   function automatic net_t empty_net();
     net_t n;
-    for (int p = 0; p < PIPES; p++) begin
+    for (int p = 0; p < MAX_PIPES; p++) begin
       n.cells[p] = 0;
       n.lane[p] = 0;
       n.inlet[p] = 7;
@@ -336,12 +338,12 @@ module ctrl_tb;
       beat[8*k +: 8] = n.cells[k];
     send(beat);
     beat = '0;
-    for (int k = 7; k < PIPES; k++)
+    for (int k = 7; k < MAX_PIPES; k++)
       beat[8*(k-7) +: 8] = n.cells[k];
     send(beat);
     send(header(2, 1, 48'd0));
     beat = '0;
-    for (int p = 0; p < PIPES; p++)
+    for (int p = 0; p < MAX_PIPES; p++)
       beat[2*p +: 2] = n.lane[p];
     send(beat);
     send(header(3, 2, 48'd0));
@@ -352,7 +354,7 @@ module ctrl_tb;
     end
     send(beat);
     beat = '0;
-    for (int k = 6; k < PIPES; k++) begin
+    for (int k = 6; k < MAX_PIPES; k++) begin
       beat[6*(k-6) +: 3] = n.inlet[k];
       beat[6*(k-6)+3 +: 3] = n.outlet[k];
     end
@@ -501,7 +503,8 @@ module ctrl_tb;
     logic [255:0] data;
   } load_t;
 
-  load_t        ld_expect [LANES][$];
+  // Four queues whatever LANES is, because Verilator mis-indexes an array of three
+  load_t        ld_expect [4][$];
   logic [255:0] rec_expect [$];
   int           rows [LANES];
   int           step_id = 0;
@@ -744,6 +747,33 @@ module ctrl_tb;
   int sts_after_both [$];
   int sts_after_fab [$];
   int in_open_after_start [$];
+  int in_open_after_parser [$];
+
+  // Edges around a STEP_START, numbered as core_edge counts them, sampled in the clocked blocks so
+  // that they see the values before each edge: the core edges before the fabric edge that takes
+  // it, the core edge at which the parser takes it, and the first core edge after that at which
+  // asm_in_ready is high
+  longint start_fab_core_edges = 0;
+  longint start_parsed_edge = 0;
+  longint start_ready_edge = 0;
+  int     start_ready_count = 0;
+  bit     start_watch = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (cmd_in_valid && cmd_in_ready && cmd_in_data[63:56] == 8'hD4)
+      start_fab_core_edges = core_edge;
+  end
+
+  always @(posedge core_clk) begin
+    if (cmd_valid && cmd_ready && cmd_data[63:56] == 8'hD4) begin
+      start_parsed_edge = core_edge + 1;
+      start_watch = 1'b1;
+    end else if (start_watch && asm_in_ready) begin
+      start_ready_edge = core_edge + 1;
+      start_watch = 1'b0;
+      start_ready_count++;
+    end
+  end
 
   function automatic string range_of(input int values [$]);
     int low;
@@ -783,21 +813,16 @@ module ctrl_tb;
   // STEP_START accepted at a fabric edge, then core edges up to the first edge that can take a beat
   task automatic start_latency(input net_t n, input logic [15:0] tag, input bit core_flag,
                                input bit fab_flag);
-    int log_start;
-    int edges;
+    int ready_count;
     send_config(n);
     wait_cmd_sent();
-    log_start = cmd_log.size();
+    ready_count = start_ready_count;
     send(header(4, 0, {32'd0, tag}));
     load_step(n);
-    while (cmd_log.size() == log_start)
-      @(posedge fab_clk);
-    edges = 0;
-    do begin
+    while (start_ready_count == ready_count)
       @(posedge core_clk);
-      edges++;
-    end while (!asm_in_ready);
-    in_open_after_start.push_back(edges);
+    in_open_after_start.push_back(int'(start_ready_edge - start_fab_core_edges));
+    in_open_after_parser.push_back(int'(start_ready_edge - start_parsed_edge));
     wait_outputs(total_rows(), 40000);
     check_outputs("step after reset", step_id);
     expect_status("step after reset", status0(1, core_flag, fab_flag, 6'd0, 1'b0, 1'b0, tag),
@@ -811,30 +836,42 @@ module ctrl_tb;
   net_t net_c;
 
   initial begin
+    // With one lane every network lies in pipes 0 to 3, and net_c is a single
+    // pipe that is not pipe 0. With more lanes, net_a and net_b spread over
+    // lanes 0 and 1, and net_c leaves lane 0 empty.
     net_a = empty_net();
     net_a.cells[0] = 3;
     net_a.cells[1] = 2;
     net_a.cells[2] = 1;
-    net_a.cells[4] = 4;
-    net_a.cells[6] = 2;
-    net_a.lane[4] = 1;
-    net_a.lane[6] = 1;
     net_a.outlet[0] = 1;
     net_a.inlet[1] = 1;
-    net_a.outlet[4] = 2;
-    net_a.outlet[6] = 5;
+    if (LANES == 1) begin
+      net_a.cells[3] = 4;
+      net_a.outlet[3] = 2;
+    end else begin
+      net_a.cells[4] = 4;
+      net_a.cells[6] = 2;
+      net_a.lane[4] = 1;
+      net_a.lane[6] = 1;
+      net_a.outlet[4] = 2;
+      net_a.outlet[6] = 5;
+    end
 
     net_b = empty_net();
     net_b.cells[1] = 5;
     net_b.cells[3] = 2;
-    net_b.cells[5] = 1;
-    net_b.lane[1] = 1;
-    net_b.lane[5] = 1;
     net_b.outlet[3] = 0;
+    if (LANES == 1) begin
+      net_b.cells[0] = 1;
+    end else begin
+      net_b.cells[5] = 1;
+      net_b.lane[1] = 1;
+      net_b.lane[5] = 1;
+    end
 
     net_c = empty_net();
     net_c.cells[2] = 6;
-    net_c.lane[2] = 1;
+    net_c.lane[2] = LANES - 1;
   end
 
   // Scenarios
@@ -877,9 +914,9 @@ module ctrl_tb;
     out_stall = 1'b0;
     sts_stall = 1'b0;
 
-    // Lane 1 only
+    // A single pipe, in the last lane
     send_config(net_c);
-    run_step("lane 1 only", net_c, 16'h0003, 1'b0, 1'b0, 0, 0);
+    run_step("single pipe in the last lane", net_c, 16'h0003, 1'b0, 1'b0, 0, 0);
   endtask
 
   task automatic scenario_packets();
@@ -902,9 +939,11 @@ module ctrl_tb;
     send(64'h0000_0000_0000_0707);
     expect_status("wrong count", status0(3, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0);
     // The LANE_MAP above was complete: pipes 6 and 7 in lane 1, every other pipe in lane 0
-    net_a.lane[4] = 0;
+    if (LANES > 1)
+      net_a.lane[4] = 0;
     run_step("after partial packets", net_a, 16'h0010, 1'b0, 1'b0, 0, 0);
-    net_a.lane[4] = 1;
+    if (LANES > 1)
+      net_a.lane[4] = 1;
   endtask
 
   task automatic refused(input string what, input net_t n, input logic [5:0] bits, input logic [15:0] tag);
@@ -915,10 +954,21 @@ module ctrl_tb;
 
   task automatic scenario_errors();
     net_t n;
+    logic [5:0] bits;
+
+    // Pipes 0 to 4 of 32 cells in lane 0. With one lane pipe 4 is not built,
+    // and its cell records would be taken as junction records.
     n = empty_net();
     for (int p = 0; p < 5; p++)
-      n.cells[p] = 2;
-    refused("five pipes in lane 0", n, 6'b000001, 16'h0020);
+      n.cells[p] = 32;
+    bits = (LANES == 1) ? 6'b000100 : 6'b000011;
+    refused("pipes 0 to 4 of 32 cells", n, bits, 16'h0020);
+    if (LANES > 1) begin
+      n = empty_net();
+      for (int p = 0; p < 5; p++)
+        n.cells[p] = 2;
+      refused("five pipes in lane 0", n, 6'b000001, 16'h0027);
+    end
     n = empty_net();
     n.cells[0] = 100;
     n.cells[1] = 29;
@@ -926,11 +976,32 @@ module ctrl_tb;
     n = empty_net();
     n.cells[3] = 129;
     n.lane[3] = 1;
-    refused("pipe of 129 cells", n, 6'b000010, 16'h0022);
+    bits = (LANES == 1) ? 6'b000110 : 6'b000010;
+    refused("pipe of 129 cells in lane 1", n, bits, 16'h0022);
+
+    // Cells count in every lane number of the map, built or not
+    n = empty_net();
+    n.cells[0] = 100;
+    n.cells[1] = 100;
+    n.lane[0] = 1;
+    n.lane[1] = 1;
+    bits = (LANES == 1) ? 6'b000110 : 6'b000010;
+    refused("pipes 0 and 1 of 100 cells in lane 1", n, bits, 16'h0002);
     n = empty_net();
     n.cells[2] = 4;
-    n.lane[2] = 2;
-    refused("pipe in lane 2", n, 6'b000100, 16'h0023);
+    n.lane[2] = 3;
+    refused("pipe in lane 3", n, 6'b000100, 16'h0023);
+    if (LANES < 3) begin
+      // A pipe that is not built counts as used, under bit 2 alone
+      n = empty_net();
+      n.cells[11] = 5;
+      refused("pipe 11 alone", n, 6'b000100, 16'h0028);
+      n = empty_net();
+      n.cells[0] = 3;
+      n.cells[11] = 200;
+      n.inlet[11] = 6;
+      refused("pipe 11 of 200 cells with end code 6", n, 6'b000100, 16'h0029);
+    end
     n = empty_net();
     n.cells[2] = 4;
     n.outlet[2] = 6;
@@ -939,11 +1010,22 @@ module ctrl_tb;
     n.outlet[1] = 6;
     refused("no used pipe", n, 6'b010000, 16'h0025);
     n = empty_net();
-    for (int p = 0; p < 6; p++)
-      n.cells[p] = 30;
-    n.inlet[5] = 6;
-    n.lane[5] = 3;
-    refused("several errors", n, 6'b001111, 16'h0026);
+    if (LANES == 1) begin
+      for (int p = 0; p < 3; p++)
+        n.cells[p] = 50;
+      n.cells[3] = 30;
+      n.inlet[3] = 6;
+      n.lane[3] = 3;
+      n.cells[5] = 30;
+      bits = 6'b001110;
+    end else begin
+      for (int p = 0; p < 6; p++)
+        n.cells[p] = 30;
+      n.inlet[5] = 6;
+      n.lane[5] = 3;
+      bits = 6'b001111;
+    end
+    refused("several errors", n, bits, 16'h0026);
 
     // Busy, and configuration during a step reaching only the shadow copy
     send_config(net_a);
@@ -959,10 +1041,10 @@ module ctrl_tb;
     expect_status("step with configuration sent during it",
                   status0(1, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'h0030),
                   int'(out_last_edge - in_last_edge), 0, 0);
-    lane_pivot[1] = 1'b1;
+    lane_pivot[LANES-1] = 1'b1;
     lane_nonfinite[0] = 1'b1;
     run_step("shadow taken at the next start", net_b, 16'h0032, 1'b0, 1'b0, 0, 0);
-    lane_pivot[1] = 1'b0;
+    lane_pivot[LANES-1] = 1'b0;
     lane_nonfinite[0] = 1'b0;
   endtask
 
@@ -1156,7 +1238,10 @@ module ctrl_tb;
     $display("MEASURE sts_out_valid after a command beat, fab edges: %s", range_of(sts_round_trip));
     $display("MEASURE sts_out_valid after both resets with a first-cycle command, fab edges: %s", range_of(sts_after_both));
     $display("MEASURE sts_out_valid after fab reset with a first-cycle command, fab edges: %s", range_of(sts_after_fab));
-    $display("MEASURE asm_in_ready after STEP_START, core edges: %s", range_of(in_open_after_start));
+    $display("MEASURE asm_in_ready after STEP_START, core edges from the fabric edge that takes it: %s",
+             range_of(in_open_after_start));
+    $display("MEASURE asm_in_ready after STEP_START, core edges from the parser's edge: %s",
+             range_of(in_open_after_parser));
 
     foreach (cmd_close_after_core[i])
       if (cmd_close_after_core[i] > 3)
