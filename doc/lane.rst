@@ -7,8 +7,11 @@ F2), the reciprocal (RC), four scratch register files, the six SRAM banks and th
 registers. The words come from fixed tables: one kernel of 48 words for the forward row, one of
 8 words for the back row, and one straight program for each kind of Schur exchange. The tables
 are written by the schedule compiler (``model/lane_compiler.py``), which also says how many
-registers each file needs. ``model/lane_sim.py`` runs the same tables cycle by cycle and is the
-lane's reference below the reference model.
+registers each file needs. Lane 0 also solves the dense junction system. That program is a
+small loop sequencer with a step table of 17 entries, because a flat table would need about
+1,100 words. ``model/lane_sim.py`` runs the same
+tables and the same sequencer cycle by cycle and is the lane's reference below the reference
+model.
 
 Rows overlap. A forward row takes 131 cycles from its issue to its last SRAM write, and a new row
 is issued every 48 cycles, so three rows are in flight. Each field of a control word carries the
@@ -34,7 +37,8 @@ cycle (bypass), or from the unit's register file from the next cycle on.
        RC.0, RC.1; latches 0 to 2; inlet y 0 to 2; pipe x 0 to 2
    * - B
      - bypass F0, F1, F2, RC; the eight export ports; read registers E0 0..3, E1 0..3, J0 0..3,
-       J1 0..3, J2 0; for cell 0, +0 or -1 in place of the previous row's value
+       J1 0..3, J2 0, J3 0 (dense solve only); for cell 0, +0 or -1 in place of the previous
+       row's value
    * - C
      - bypass F0, F1, F2; own register file; the eight export ports; read registers J0 to J3
        0..3, E0 1..3; -0
@@ -46,6 +50,13 @@ read register positions, so that F\ *j* can use them while the bank reads other 
 selector gives y of the junction at the inlet of the row that the control word names, and the
 pipe selector the pipe's x registers. Results enter the staging registers from a copy taken one
 cycle after the result, which keeps the load on each FMA result register at 14.
+
+Each operand select is built only with the inputs that the compiler's programs give that unit
+and port. ``model/lane_compiler.py --parameters`` prints the masks (``F0_A_USED`` and so on,
+one bit a code), and ``rtl/bts_lane.v`` passes them to ``bts_lane_operand``. A code outside the
+mask reads the port's default (+0, or -0 on C). With the masks the three operand selects take
+about 5,200 cells instead of 6,040. A schedule change that needs another source therefore needs
+the new masks, and the unit bench checks that the RTL has them.
 
 Register files
 --------------
@@ -80,8 +91,10 @@ cycle). The back and Schur programs are allocated into the same files.
 Control word
 ============
 
-A word has 381 bits in ten groups. The sequencer decodes every field in the cycle before its
-use: stage to row context, logical to physical register, address mode to SRAM address.
+A word has 381 bits in ten groups. The sequencer reads the ROM word of the next fetch cycle a
+cycle ahead into a register, so every decode starts at a flip-flop. It then decodes every field
+in the cycle before its use: stage to row context, logical to physical register, address mode
+to SRAM address.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +140,8 @@ Row slots and timing
 
 The sequencer picks the next slot's row two cycles before the slot ends: the eligible pipe with
 the most rows left, ties to the lowest local index, a pipe being eligible three slots after its
-previous row. The pick writes the row context (valid, cell slot, first and last, pipe, inlet
+previous row. The counts and the candidate cells of every pipe are prepared a cycle ahead of the
+pick, and the first pick of a program comes from the registered configuration. The pick writes the row context (valid, cell slot, first and last, pipe, inlet
 code, pipe base) into entry *k* mod 8. After the last row the picks go on empty until the last
 row has finished. A lane starts its first slot three cycles after ``fwd_start``, and
 ``fwd_done`` rises 131 cycles after the start of the last row's slot, when its last word has
@@ -165,7 +179,9 @@ The E terms of chain *j* issue at 4 + 6\ *m* (chain 2 one cycle earlier) with y 
 from the inlet selector on A and E on B; the C' terms issue at 25 + 6\ *k* with the next cell's
 x from the pipe selector on A and C' on B. The row loads its x into the pipe's x registers and
 writes it to the free elimination word of its slot (E1, odd address). At ``back_start`` the x
-registers are loaded with y of each pipe's outlet (+0 at a boundary).
+registers are loaded with y of each pipe's outlet (+0 at a boundary). The preload takes five
+cycles, and the inlet selector goes back to the row's own code in its last cycle, because chain
+2 issues its first E term one cycle earlier than the others.
 
 .. list-table:: Back template
    :header-rows: 1
@@ -214,6 +230,96 @@ beat; with 21 results the last beat's upper half is zero.
      - 47 cycles
      - 11 and 6
 
+Dense solve
+===========
+
+After the last Schur exchange the junction unit copies S | s into lane 0's Jacobian banks: row
+*r* in words 3 to 7 of slot *r*, which is J3 at address 2\ *r* and J0 to J3 at 2\ *r*\+1.
+``dense_start`` then runs the solve of S y = s with 18 unknowns. Every y value leaves once on
+``y_out_valid``, ``y_out_index`` and ``y_out_data``, from y17 down to y0, and ``dense_done``
+follows the last one.
+
+We solve in the order of the reference model, so the results are bit-exact. The LU has no
+pivoting and carries s as column 18, so the forward substitution is the trailing update of that
+column and sees its terms in the same order (*m* ascending). Step *k* (0 to 16) forms
+l\ :sub:`ik` = a\ :sub:`ik` r\ :sub:`k` for the rows below and updates their columns *k*\+1 to
+18. The back substitution runs by column: once y\ :sub:`m` is known, every t\ :sub:`i` with
+*i* < *m* takes its term, *m* descending, so each chain again takes its newest term last.
+
+Steps and slots
+---------------
+
+A step gives one row slot to each of the rows *k*\+1 to 17, and the next pivot row goes first,
+so its diagonal reaches the reciprocal early (look-ahead). A slot issues one triple of columns a
+cycle (columns 3\ *g*\+1 to 3\ *g*\+3, *g* from *k*/3 to 5), one column on each FMA: l on A from
+F0's file, the pivot row's value on B and the working value on C, both from read registers. The
+slot of the next pivot row also copies its triples into the pivot area. A slot lasts max(6 - *k*/3 + idle,
+4) cycles, where steps with *k* mod 3 = 0 start with an idle cycle and swap the positions of F0
+and F1, so that column *k*\+1 always falls to F1 or F2.
+
+FMA 0 multiplies the next l in the cycles a slot leaves it free, with r from the reciprocal's
+export port on A and the column value on B. The column values wait in a FIFO in F1's file (8
+registers) or F2's (7), except in step 0, which reads them from J3 position 0. Ten l values of
+step 0 are made before its first slot.
+
+The sequencer (``bts_lane_dense``) counts steps, slots and triples. It decides in cycle *t*
+what the FMAs issue in *t*\+3 and passes its decisions down a delay line to the read, issue,
+write-back, staging and write stages. Its controls take the execute registers of the scheduler
+while it runs. The only table is the step table (``rtl/bts_lane_dense_rom.v``, generated by
+the compiler), which holds for each step the gap ahead of its first slot and whether each of
+the five words is written a cycle late. The compiler finds the least gaps that keep every read
+and write of one cycle in different banks.
+
+.. list-table:: Step table
+   :header-rows: 1
+
+   * - Step
+     - 1
+     - 4
+     - 6
+     - 7
+     - 10
+     - others
+   * - Gap (cycles)
+     - 15
+     - 13
+     - 9
+     - 6
+     - 5
+     - 0
+
+Back substitution
+-----------------
+
+The t values are preloaded from column 18 (t\ :sub:`i` into register *i*/3 of F\ *i* mod 3),
+and y17 = t17 r17. Each further y takes a window of 12 cycles: t\ :sub:`m-1` takes its last term
+and is multiplied by r\ :sub:`m-1`, and the other t values take their terms with y\ :sub:`m`
+from register 6 of its FMA (directly or through an export port). The reciprocal's file still
+holds r14 to r17 from the LU. The other r values are made again a window ahead from the
+diagonal, because the file has only four registers.
+
+.. list-table:: Dense solve timing
+   :header-rows: 1
+
+   * - Event
+     - Cycle after ``dense_start``
+   * - first fetch of the sequencer
+     - 3
+   * - fetch of the last LU slot
+     - 879
+   * - ``dense_done``
+     - 1,111
+
+On the benchmark network the whole step at the top level takes 8,964 cycles.
+
+Flags
+-----
+
+``flag_pivot`` rises when an operand of the reciprocal marked as a pivot (forward rows, and
+every u\ :sub:`kk` of the dense solve) is zero, subnormal, infinite or NaN. ``flag_nonfinite``
+rises on a non-finite x of the back sweep or a non-finite y. Both are sticky from
+``fwd_start``.
+
 Memory use
 ==========
 
@@ -223,6 +329,9 @@ Besides the map of the specification, the lane uses these words as scratch:
 - Schur exchange: words 4 to 7 of slots 0 to 2 (input and results), and E1 odd addresses 1 and
   5 (results); all are dead after the forward sweep, and the junction copy into lane 0 comes
   after the last exchange
+- dense solve: odd addresses of slots 18 to 102 in J0 to J3 (rows 1 to 17 after step 0, five
+  words a row), and odd addresses of slots 64 to 117 in E1 (pivot rows of even steps) and J0 (odd
+  steps); these record words (B, C and d) are dead after the forward sweep
 - back: E1 at the odd address of every slot (x, for the next row of the pipe and the output)
 
 Every forward row reads its own slot's words 0 to 2 before it writes E over them.
@@ -230,8 +339,9 @@ Every forward row reads its own slot's words 0 to 2 before it writes E over them
 Clones
 ======
 
-In trial synthesis with registers kept, these copies bring every lane register outside the
-FMAs and the reciprocal to 24 loads or fewer, except the Schur kind copy ``kind_c1`` (26 loads):
+These copies keep the loads of every lane register outside the FMAs and the reciprocal low
+enough for the clock. ``doc/clones.csv`` lists them with their full instance paths, and
+``scripts/check_clones.py`` compares that list with a netlist.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +350,23 @@ FMAs and the reciprocal to 24 loads or fewer, except the Schur kind copy ``kind_
    * - Register
      - Copies
      - Loads of each copy
+   * - lane reset
+     - ``rst_q``, ``rst_c1`` to ``rst_c3``
+     - control; scheduler and dense solve; bank addresses and staging registers; output queue
+       and Schur unit
    * - run flag
      - ``running_q``, ``run_c0`` to ``run_c2``
      - control; FMA and reciprocal write enables; latch and lane loads; SRAM and x register enables
-   * - sequencer fetch phase
-     - ``phase_q``, ``phase_c0`` to ``phase_c3``
-     - control; forward and back ROMs; one Schur ROM each
+   * - next fetch phase
+     - ``phase_next``, ``phase_next_c1``, ``phase_next_c2``
+     - forward and back ROMs; Schur ROMs 0 and 1; Schur ROM 2
    * - sequencer slot, low bits
      - ``slot_c0``, ``slot_c1``, ``slot_c2``
      - FMA field decode; addresses of J0 to J2; addresses of J3, E0, E1
+   * - program mode and Schur kind
+     - ``schur_mode``, ``schur_mode_c1``, ``schur_mode_c2``; ``back_mode``, ``back_mode_c1``;
+       ``kind_q``, ``kind_c1``, ``kind_c2``
+     - control; low half of the kernel word select; its high half
    * - latch loads
      - ``latch_load_c0``, ``latch_load_c1``
      - low and high half of each latch
@@ -256,52 +374,131 @@ FMAs and the reciprocal to 24 loads or fewer, except the Schur kind copy ``kind_
      - ``x_regs_c0`` to ``x_regs_c3``
      - one byte of every export port
    * - reciprocal operand select
-     - ``rc_ctrl[1:0]``, ``rc_sel_c1[5:0]`` (three copies)
+     - ``rc_sel``, ``rc_sel_c1`` to ``rc_sel_c3``
      - one byte of the operand each
-   * - Schur program mode and kind
-     - ``schur_mode``, ``schur_mode_c1``; ``kind_q``, ``kind_c1``
-     - control; ROM word select
    * - Schur pipe
      - ``pipe``, ``pipe_c1``
      - first slot; cell count of the pipe
    * - E0 write data select
-     - ``e0_wsel_c[7:0]``
-     - 16 bits of the E0 write data each
+     - ``e0_wsel_q``, ``e0_wsel_c1`` (four bits each)
+     - 16 bits of the E0 write data a bit
    * - FMA result copies
      - ``res_j_q``, ``res_e_q``, ``res_x_q``
      - Jacobian staging lanes; elimination staging lanes; x registers
+   * - dense solve running
+     - ``active_q``, ``active_c1`` to ``active_c3``
+     - FMA controls; export port registers; SRAM controls; staging and latch controls
 
 The registers inside the FMAs and the reciprocal are not in this list.
+
+Trial synthesis
+===============
+
+We synthesize the lane alone at the slow corner with the project's settings (registers kept,
+SRAM macros as black boxes), a clock of 709 ps with 21 ps of uncertainty and 100 ps of delay on
+every input and output. The slack is that of the layout estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Cells
+     - Registers
+     - Slack
+   * - row programs only, before the timing work
+     - 42,780
+     - 7,453
+     - -88 ps
+   * - with the dense solve, before the timing work
+     - 46,371
+     - 7,870
+     - -240 ps
+   * - with the timing work
+     - 50,172
+     - 8,818
+     - 0 ps
+   * - with the operand masks
+     - 50,006
+     - 8,801
+     - +2 ps
+
+The cell count moves by about 1,000 cells between runs of almost the same RTL, as the timing
+repair changes. Kept as a hierarchy, the operand selects fell from 6,043 to 5,203 cells with
+the masks. The latest paths run from the dense sequencer's delay line into the scheduler's
+bank and FMA control registers, inside the reciprocal, and from the kernel word's phase into
+the word register, all within 5 ps of the clock. Before the timing work the latest paths came
+from the export ports into the operand selects, from the control word into the SRAM addresses
+and from ``ld_valid`` into the staging registers. We removed them by these changes:
+
+- the ROM word is read a cycle ahead into a register (``word``), addressed by the next phase
+- the row pick is prepared a cycle ahead (counts, candidate cells, one-row-left flags), and the
+  first pick of a program comes from registered configuration values
+- link beats are registered in the bank unit before they reach the staging registers, so a beat
+  is written one cycle later
+- the lane's reset is registered with three copies, so the lane leaves reset a cycle later
+- the dense sequencer registers its decisions a cycle before they are decoded and keeps
+  counters in place of population counts and divisions
+- data registers of the sequencers have no reset
+
+.. list-table:: Hierarchical trial synthesis, cells by module
+   :header-rows: 1
+
+   * - Module
+     - Cells
+   * - three FMAs
+     - 13,192
+   * - reciprocal
+     - 4,538
+   * - banks (staging, read and link registers)
+     - 7,559
+   * - register files
+     - 6,401
+   * - scheduler with its ROMs
+     - 6,174
+   * - operand selects
+     - 5,203
+   * - dense sequencer
+     - 3,725
+   * - lane top (x registers, junction values)
+     - 2,650
+   * - Schur unit and output queue
+     - 1,311
+
+About a fifth of all cells are inverters, most of them at the outputs of the flip-flops, since
+the kit's flip-flop has an inverted output only. Every register saved in the lane therefore
+saves about two cells.
 
 Verification
 ============
 
 ``python3 model/lane_sim.py CASE..`` runs every step of the named cases of
 ``model/gen_cases.py`` through the lane model: forward rows against the reference rows, one
-Schur exchange a pipe (inlet kinds 0, 1, 2, 1) against the reference chains, and the back sweep
-against the reference state in retirement order. ``--corrupt N`` flips one sign bit of the
-forward kernel and must fail.
+Schur exchange a pipe (inlet kinds 0, 1, 2, 1) against the reference chains, the dense solve
+against the reference LU and back substitution, and the back sweep against the reference state
+in retirement order. It then runs the dense solve on 40 made-up systems, with special values
+(zero, subnormal and infinite pivots, infinities and NaN in s) in the odd ones. ``--corrupt N``
+flips one sign bit of the forward kernel and must fail. ``--dense-vectors FOLDER --seed N``
+writes the vectors of one made-up system.
 
-``tests/unit/run_lane.sh [BUILD_DIR] [CASE..]`` first checks that the ROMs in ``rtl/`` and the
-sizes in ``rtl/bts_lane.v`` are what the compiler gives. It then writes the vectors of lane 0 of
-each case's first step with the lane model and runs ``tests/unit/lane_tb.sv`` in the four-state
-simulator and in Verilator. The bench loads the records over ``ld_*``, compares every bank word
-of the forward sweep, its done cycle and the pivot flag, runs the Schur exchanges with gaps on
-both streams, and compares every back-sweep beat and its order while ``out_ready`` drops in about
-one cycle of three.
+``tests/unit/run_lane.sh [BUILD_DIR] [CASE[:STEP]..]`` first checks that the ROMs in ``rtl/``
+and the sizes and operand masks in ``rtl/bts_lane.v`` are what the compiler gives. It then
+writes the vectors of lane 0 of each case with the lane model and runs
+``tests/unit/lane_tb.sv`` in the four-state simulator and in Verilator. The bench loads the
+records over ``ld_*``, compares every bank word of the forward sweep, its done cycle and the
+pivot flag, runs the Schur exchanges with gaps on both streams, preloads S | s over ``jw_*`` and
+compares every y value, its cycle and ``dense_done``, and compares every back-sweep beat and its
+order while ``out_ready`` drops in about one cycle of three. Four made-up systems run the dense
+solve alone: a clean one, one that sets only the pivot flag, one that sets only the non-finite
+flag, and one with a bad first pivot.
 
 Open items
 ==========
 
-- The dense solve of the junction system (``dense_start``, ``dense_done``, ``y_out_*``) is not in
-  the lane: those outputs are tied low. Its 2,262 FMAs and 18 reciprocals need a loop-structured
-  control store; a flat table would take about 950 words.
-- Trial synthesis of the lane at the slow corner gives 42,780 cells (7,453 registers), of which
-  the three FMAs and the reciprocal are about 19,600. The lane's own share (staging registers
-  with their load selects, operand selects and register file ports) is about twice its budget.
-- The synthesis estimate of the layout misses 709 ps by 44 to 98 ps from run to run; the latest
-  path is inside an FMA. Before layout, paths through the export ports into the operand selects
-  miss by about 75 ps, the SRAM address decode by up to 180 ps and the link-beat load of the
-  staging registers by about 160 ps (with 100 ps of input delay assumed). Registering the export
-  ports a cycle earlier (a compiler rule that export reads come two cycles after the result) and
-  reading the bank fields of the ROM a cycle ahead would remove the first two groups.
+- The lane takes about 50,000 cells alone, against 42,780 before the dense solve, so the block
+  is near its budget of 80,000 placed cells. The staging registers, the register file ports and
+  the operand selects are the largest parts of the lane's own logic.
+- The slack of the layout estimate is within a few picoseconds of zero on the lane alone, with
+  the latest paths in the dense sequencer's control decode and inside the reciprocal and the
+  FMAs. Placement has not been tried, so every row of ``doc/clones.csv`` is still pending.
+- The dense solve could lose a few tens of cycles with a bypass on the chain of the last steps,
+  where slots of four cycles leave the FMAs idle.

@@ -79,6 +79,8 @@ C_SOURCES = ([("byp", u) for u in FMAS] + [("rf",)] + EXPORT_SOURCES
              + [("rq", "E0", p) for p in (1, 2, 3)] + [("k", NEG_ZERO)])
 RC_SOURCES = [("byp", u) for u in FMAS]
 LANE_SOURCES = [("byp", u) for u in FMAS]
+# The dense solve also reads J3 position 0 on B. The row programs are scheduled without it.
+B_SOURCES_ALL = B_SOURCES + [("rq", "J3", 0)]
 
 
 class Machine:
@@ -1129,6 +1131,519 @@ def search_forward(seeds):
     return sorted(found)
 
 
+# Dense solve of the junction system (lane 0)
+#
+# Step k of the LU updates columns k+1..18 of rows k+1..17 (column 18 is s, so the forward
+# substitution is the trailing update of that column). A row slot takes one row through the
+# triples g = k//3 .. 5 of columns 3g+1..3g+3, one triple a cycle on the three FMAs, with
+# l_ik on A (from F0), u_kj of the pivot row on B and the running value on C. The first slot of
+# a step is the next pivot row: it also writes its triples into the pivot area and sends its
+# diagonal to the reciprocal. FMA 0 multiplies l = a r in the cycles a slot leaves it free.
+
+DENSE_STEPS = 17
+DENSE_SLOT_MIN = 4
+DENSE_PRE = 7
+PROLOGUE_MULS = 10
+TO_LANE = FMA_LATENCY + LANE_DELAY
+Y_REG = 6
+FIFO_SIZE = {1: 8, 2: 7}
+ORIGINAL_BANKS = ("J3", "J0", "J1", "J2", "J3")
+EARLY_BANKS = ("J3", "J2", "J1", "J3", "J1")
+LATE_BANKS = ("J3", "J3", "J2", "J1", "J3")
+SWITCH_STEP = 5
+WORK_BASE = 18
+PIVOT_BASE = 64
+
+
+def dense_shape(k):
+    """First triple, idle cycle ahead of it and slot length of step k."""
+    first = k // 3
+    idle = 1 if k % 3 == 0 else 0
+    return first, idle, max(idle + 6 - first, DENSE_SLOT_MIN)
+
+
+def work_banks(step):
+    if step == 0:
+        return ORIGINAL_BANKS
+    return EARLY_BANKS if step <= SWITCH_STEP else LATE_BANKS
+
+
+def work_place(row, word, step):
+    """Bank and address of word `word` (columns 4w..4w+3) of row `row` as step `step` reads it.
+
+    The junction copy leaves row r in words 3..7 of slot r. Step 0 moves rows 1..17 to odd
+    addresses of slots 18..102, five a row; the bank of each word follows one map up to step 5
+    and another after it, so that no step's reads and writes meet in a bank.
+    """
+    if step == 0 or row == 0:
+        return ORIGINAL_BANKS[word], 2 * row + (0 if word == 0 else 1)
+    return work_banks(step)[word], 2 * (WORK_BASE + 5 * (row - 1) + word) + 1
+
+
+def pivot_place(k, g):
+    """Triple g of pivot row k: E1 for even k, J0 for odd k, odd addresses of slots 64..117."""
+    return ("E1" if k % 2 == 0 else "J0"), 2 * (PIVOT_BASE + 6 * (k // 2) + g) + 1
+
+
+def position_unit(k, p):
+    """FMA of triple position p in step k. Steps k = 0 (mod 3) swap positions 0 and 1, so that
+    column k+1 always falls to FMA 1 or 2, into whose file it goes for the next l, while FMA 0
+    keeps the slot's first cycle free."""
+    if k % 3 == 0 and p < 2:
+        return 1 - p
+    return p
+
+
+def column_unit(k):
+    return position_unit(k, k % 3)
+
+
+def live_positions(k, g):
+    return [p for p in range(3) if 3 * g + 1 + p > k]
+
+
+def triple_words(k, g):
+    return sorted({(3 * g + 1 + p) // 4 for p in live_positions(k, g)})
+
+
+def kernel_free(k, read_banks, write_banks, delays):
+    """True when the slots of step k, repeated every slot length, never meet in a bank, never
+    disturb a read register that holds a word for two cycles, and never reload a staging lane
+    before its word is written."""
+    first, idle, length = dense_shape(k)
+    accesses = []
+    span = {}
+    for g in range(first, 6):
+        c = idle + g - first
+        for w in triple_words(k, g):
+            span.setdefault(w, [c, c])[1] = c
+        accesses.append((c, pivot_place(k, g)[0], "pivot"))
+    for w, (c0, c1) in span.items():
+        accesses.append((c0, read_banks[w], ("read", w)))
+        accesses.append((c1 + 10 + delays[w], write_banks[w], ("write", w)))
+    if k == 0:
+        accesses.append((0, "J3", "l"))
+    seen = {}
+    for offset, bank, what in accesses:
+        if (offset % length, bank) in seen:
+            return False
+        seen[(offset % length, bank)] = what
+    for w, (c0, c1) in span.items():
+        for x in range(c0 + 1, c1 + 1):
+            if seen.get((x % length, read_banks[w]), ("read", w)) != ("read", w):
+                return False
+    for w, (c0, c1) in span.items():
+        window = set(x % length for x in range(c0 + 10, c1 + 11 + delays[w]))
+        for other, (d0, d1) in span.items():
+            if other != w and write_banks[other] == write_banks[w]:
+                if any((c + 10) % length in window for c in range(d0, d1 + 1)):
+                    return False
+    return True
+
+
+def write_delays():
+    """Per step and word, 0 or 1 cycles that a word waits in its staging register."""
+    import itertools
+    table = []
+    for k in range(DENSE_STEPS):
+        reads, writes = work_banks(k), work_banks(k + 1)
+        for delays in sorted(itertools.product((0, 1), repeat=5), key=sum):
+            if kernel_free(k, reads, writes, delays):
+                table.append(delays)
+                break
+        else:
+            raise RuntimeError("no write delays for dense step %d" % k)
+    return table
+
+
+class DenseControl:
+    """Decoded control of one execute cycle, as the lane's execute registers hold it."""
+
+    def __init__(self):
+        self.fma = [None, None, None]
+        self.wb = {}
+        self.rc = None
+        self.rc_wb = None
+        self.x_regs = {}
+        self.banks = {}
+        self.lanes = {}
+        self.expect = []
+        self.y = None
+        self.held = {}
+
+    def issue(self, unit, op, why):
+        if self.fma[unit] is not None:
+            raise RuntimeError("F%d issued twice (%s, %s)" % (unit, self.fma[unit]["why"], why))
+        op["why"] = why
+        self.fma[unit] = op
+
+    def write_back(self, unit, reg):
+        if unit in self.wb:
+            raise RuntimeError("%s written back twice" % unit)
+        self.wb[unit] = reg
+
+    def hold(self, bank, why):
+        if bank in self.banks:
+            raise RuntimeError("bank %s accessed while %s is held" % (bank, why))
+        self.held[bank] = why
+
+    def access(self, bank, address, write, why):
+        if bank in self.held:
+            raise RuntimeError("bank %s accessed while %s is held (%s)" % (bank, self.held[bank], why))
+        if bank in self.banks:
+            raise RuntimeError("bank %s accessed twice (%s, %s)" % (bank, self.banks[bank][2], why))
+        self.banks[bank] = (address, write, why)
+
+    def port(self, name, reg):
+        if self.x_regs.get(name, reg) != reg:
+            raise RuntimeError("export port %s asked for two registers" % (name,))
+        self.x_regs[name] = reg
+
+    def lane(self, staging, position, unit):
+        if (staging, position) in self.lanes:
+            raise RuntimeError("staging lane %s.%d loaded twice" % (staging, position))
+        self.lanes[(staging, position)] = unit
+
+
+def fma_op(a, b, c, negate, a_reg=0, c_reg=0, b_const=0):
+    return {"a": a, "b": b, "c": c, "negate": negate, "a_reg": a_reg, "c_reg": c_reg, "b_const": b_const}
+
+
+A_CODE = {source: code for code, source in enumerate(A_SOURCES)}
+B_CODE = {source: code for code, source in enumerate(B_SOURCES_ALL)}
+C_CODE = {source: code for code, source in enumerate(C_SOURCES)}
+NEGATIVE_ZERO = C_CODE[("k", NEG_ZERO)]
+
+
+class StepConflict(RuntimeError):
+    def __init__(self, step, text):
+        RuntimeError.__init__(self, "step %d: %s" % (step, text))
+        self.step = step
+
+
+class DenseSchedule:
+    """Control words of the dense solve, by cycle from the sequencer's first fetch.
+
+    The fetch stage decides in cycle t what the execute stage does in t+3: the row slot and
+    its triple, and whether FMA 0, when the slot leaves it free, multiplies the next l. Reads are
+    decoded in t itself, staging loads and writes seven cycles after the issue. A slot starts
+    when its l is in F0 by its first triple; the first slot of a step also waits the step's gap
+    after the previous slot start. A multiply goes when its r is in the reciprocal's file and its
+    column value in the FIFO of F1 or F2.
+    """
+
+    def __init__(self, gaps, delays):
+        self.gaps = gaps
+        self.delays = delays
+        self.words = {}
+        self.r_ready = {}
+        self.mul_fetch = {}
+        self.fifo = {unit: {"head": 0, "tail": 0, "ready": []} for unit in (1, 2)}
+        self.peak = {1: 0, 2: 0}
+        self.log = []
+        self.last = None
+        self.done = None
+
+    def at(self, t):
+        return self.words.setdefault(t, DenseControl())
+
+    # column values wait in F1 or F2 for their multiply, first in first out
+    def fifo_push(self, unit, ready):
+        fifo = self.fifo[unit]
+        reg = fifo["tail"] % FIFO_SIZE[unit]
+        fifo["tail"] += 1
+        fifo["ready"].append(ready)
+        if fifo["tail"] - fifo["head"] > FIFO_SIZE[unit]:
+            raise RuntimeError("F%d holds more than %d column values" % (unit, FIFO_SIZE[unit]))
+        self.peak[unit] = max(self.peak[unit], fifo["tail"] - fifo["head"])
+        return reg
+
+    def fifo_ready(self, unit, t):
+        fifo = self.fifo[unit]
+        return fifo["head"] < fifo["tail"] and fifo["ready"][fifo["head"]] <= t
+
+    def fifo_pop(self, unit):
+        fifo = self.fifo[unit]
+        reg = fifo["head"] % FIFO_SIZE[unit]
+        fifo["head"] += 1
+        return reg
+
+    # l_ik = a_ik r_k on FMA 0
+    def mul(self, t, k, row):
+        u = t + READ_DELAY
+        word = self.at(u)
+        if k == 0:
+            self.at(t).access("J3", 2 * row, False, "S%d,0" % row)
+            word.expect.append(("J3", 2 * row))
+            b = B_CODE[("rq", "J3", 0)]
+        else:
+            unit = column_unit(k - 1)
+            reg = self.fifo_pop(unit)
+            word.port(("F%d" % unit, 0), reg)
+            b = B_CODE[("x", "F%d" % unit, 0)]
+        word.port(("RC", 0), k % 4)
+        word.issue(0, fma_op(A_CODE[("x", "RC", 0)], b, NEGATIVE_ZERO, False), "l%d,%d" % (row, k))
+        self.at(u + FMA_LATENCY).write_back("F0", row)
+        self.mul_fetch[(k, row)] = t
+
+    # one triple of a row slot
+    def triple(self, t, k, row, g, lookahead):
+        u = t + READ_DELAY
+        first, _, _ = dense_shape(k)
+        live = live_positions(k, g)
+        previous = set(triple_words(k, g - 1)) if g > first else set()
+        for w in triple_words(k, g):
+            if w not in previous:
+                bank, address = work_place(row, w, k)
+                self.at(t).access(bank, address, False, "row %d word %d" % (row, w))
+                if g < 5 and w in triple_words(k, g + 1):
+                    self.at(t + 1).hold(bank, "row %d word %d" % (row, w))
+        pivot_bank, pivot_address = pivot_place(k, g)
+        self.at(t).access(pivot_bank, pivot_address, False, "pivot %d triple %d" % (k, g))
+        word = self.at(u)
+        word.expect.append((pivot_bank, pivot_address))
+        a_source = [(A_CODE[("rf",)], None), (A_CODE[("x", "F0", 0)], ("F0", 0)), (A_CODE[("x", "F0", 1)], ("F0", 1))]
+        for p in live:
+            unit = position_unit(k, p)
+            column = 3 * g + 1 + p
+            bank, address = work_place(row, column // 4, k)
+            word.expect.append((bank, address))
+            code, port = a_source[unit]
+            if port:
+                word.port(port, row)
+            word.issue(unit, fma_op(code, B_CODE[("rq", pivot_bank, p)], C_CODE[("rq", bank, column % 4)], True,
+                                    a_reg=row), "a%d,%d step %d" % (row, column, k))
+
+        # column k+1: the reciprocal for the pivot row, the next column value for the others
+        if g == first:
+            unit = column_unit(k)
+            if lookahead:
+                self.at(u + FMA_LATENCY).rc = (unit, True)
+                self.at(u + FMA_LATENCY + RCP_LATENCY).rc_wb = (k + 1) % 4
+                self.r_ready[k + 1] = u + FMA_LATENCY + RCP_LATENCY + 1 - READ_DELAY
+            elif k < DENSE_STEPS - 1:
+                reg = self.fifo_push(unit, t + FMA_LATENCY + 1)
+                self.at(u + FMA_LATENCY).write_back("F%d" % unit, reg)
+
+        # staging loads and writes
+        late = self.at(u + TO_LANE)
+        for p in live:
+            column = 3 * g + 1 + p
+            bank, _ = work_place(row, column // 4, k + 1)
+            late.lane(bank, column % 4, position_unit(k, p))
+            if lookahead:
+                late.lane(pivot_place(k + 1, g)[0], p, position_unit(k, p))
+        following = set(triple_words(k, g + 1)) if g < 5 else set()
+        for w in triple_words(k, g):
+            if w not in following:
+                bank, address = work_place(row, w, k + 1)
+                self.at(u + TO_LANE + self.delays[k][w]).access(bank, address, True, "row %d word %d" % (row, w))
+        if lookahead:
+            # Step 0 still reads word 1 of its rows from J0, where the last pivot triple would meet
+            # the read of the third row, so that triple waits two cycles in its staging register.
+            delay = 2 if k == 0 and g == 5 else 0
+            bank, address = pivot_place(k + 1, g)
+            self.at(u + TO_LANE + delay).access(bank, address, True, "pivot %d triple %d" % (k + 1, g))
+
+    # row 0 into the pivot triples of step 0, S00 into the reciprocal
+    def prepass(self):
+        def through(column):
+            bank = ORIGINAL_BANKS[column // 4]
+            return fma_op(A_CODE[("yl", 0)], 0, C_CODE[("rq", bank, column % 4)], False, b_const=2)
+
+        for c in range(DENSE_PRE):
+            u = c + READ_DELAY
+            word = self.at(u)
+            if c == 0:
+                self.at(c).access("J3", 0, False, "row 0 word 0")
+                word.expect.append(("J3", 0))
+                word.issue(0, through(0), "S0,0")
+                self.at(u + FMA_LATENCY).rc = (0, True)
+                self.at(u + FMA_LATENCY + RCP_LATENCY).rc_wb = 0
+                self.r_ready[0] = u + FMA_LATENCY + RCP_LATENCY + 1 - READ_DELAY
+                continue
+            g = c - 1
+            previous = set(triple_words(0, g - 1)) if g > 0 else {0}
+            for w in triple_words(0, g):
+                if w not in previous:
+                    bank, address = work_place(0, w, 0)
+                    self.at(c).access(bank, address, False, "row 0 word %d" % w)
+            late = self.at(u + TO_LANE)
+            for p in range(3):
+                column = 3 * g + 1 + p
+                word.expect.append(work_place(0, column // 4, 0))
+                word.issue(p, through(column), "S0,%d" % column)
+                late.lane("E1", p, p)
+            late.access(*pivot_place(0, g), True, "pivot 0 triple %d" % g)
+
+    def build(self):
+        self.prepass()
+        mul_order = [(k, row) for k in range(DENSE_STEPS) for row in range(k + 1, 18)]
+        slot_order = [(k, row) for k, row in mul_order]
+        next_mul = 0
+        next_slot = 0
+        current = None
+        step_last = None
+        t = DENSE_PRE
+        while True:
+            # slot of this fetch cycle: slots of a step follow each other without a gap
+            if current is not None and current[2] < current[3] - 1:
+                current = current[:2] + (current[2] + 1, current[3])
+            else:
+                current = None
+                k, row = slot_order[next_slot]
+                _, idle, length = dense_shape(k)
+                decided = self.mul_fetch.get((k, row))
+                ready = decided is not None and t >= decided + 7 - idle
+                if k == 0 and next_mul < PROLOGUE_MULS:
+                    ready = False
+                if row == k + 1 and k > 0 and t < step_last + self.gaps[k]:
+                    ready = False
+                if ready:
+                    current = (k, row, 0, length)
+                    step_last = t
+                    next_slot += 1
+                    if k == DENSE_STEPS - 1:
+                        self.last = t
+                elif row != k + 1:
+                    raise RuntimeError("row %d of step %d not ready at its turn" % (row, k))
+
+            # FMA 0 is free when no slot runs, in a slot's first cycle and past its triples
+            free = True
+            if current is not None:
+                k, row, c, _ = current
+                first, idle, _ = dense_shape(k)
+                free = c == 0 or c >= idle + 6 - first
+            if free and next_mul < len(mul_order):
+                k, row = mul_order[next_mul]
+                column_ready = k == 0 or self.fifo_ready(column_unit(k - 1), t)
+                if self.r_ready.get(k, 1 << 30) <= t and column_ready:
+                    self.mul(t, k, row)
+                    next_mul += 1
+
+            if current is not None:
+                k, row, c, length = current
+                first, idle, _ = dense_shape(k)
+                self.log.append((t, k, row, c))
+                if idle <= c < idle + 6 - first:
+                    try:
+                        self.triple(t, k, row, first + c - idle, row == k + 1)
+                    except RuntimeError as error:
+                        raise StepConflict(k, str(error))
+                if k == DENSE_STEPS - 1 and c == length - 1:
+                    break
+            t += 1
+        self.back(self.last)
+        return self
+
+    # back substitution, by column from y17, at fixed offsets from the last slot's fetch
+    def back(self, start):
+        u = start + READ_DELAY
+
+        # y17 = z17 r17 on FMA 2
+        issue = u + 17
+        bank, address = pivot_place(17, 5)
+        self.at(issue - READ_DELAY).access(bank, address, False, "z17")
+        word = self.at(issue)
+        word.expect.append((bank, address))
+        word.port(("RC", 0), 17 % 4)
+        word.issue(2, fma_op(A_CODE[("x", "RC", 0)], B_CODE[("rq", bank, 2)], NEGATIVE_ZERO, False), "y17")
+        y17 = issue + FMA_LATENCY
+        self.at(y17).write_back("F2", Y_REG)
+        self.at(y17).y = (17, 2)
+
+        # t_i = z_i into register i/3 of FMA i%3; one cycle is skipped where the last slot writes J1
+        for i in range(16, -1, -1):
+            issue = u + 1 + (16 - i) + (1 if i <= 7 else 0)
+            bank, address = work_place(i, 4, i)
+            self.at(issue - READ_DELAY).access(bank, address, False, "z%d" % i)
+            word = self.at(issue)
+            word.expect.append((bank, address))
+            word.issue(i % 3, fma_op(A_CODE[("yl", 0)], 0, C_CODE[("rq", bank, 2)], False, b_const=2), "z%d" % i)
+            self.at(issue + FMA_LATENCY).write_back("F%d" % (i % 3), i // 3)
+
+        # window m: y_m is known at its start, t_{m-1} takes its last term and gives y_{m-1}
+        for m in range(17, 0, -1):
+            begin = y17 + 12 * (17 - m)
+            unit = (m - 1) % 3
+            column = m - 1
+            bank, address = pivot_place(m - 1, column // 3)
+            self.at(begin - READ_DELAY).access(bank, address, False, "u%d,%d" % (m - 1, m))
+            word = self.at(begin)
+            word.expect.append((bank, address))
+            word.issue(unit, fma_op(A_CODE[("byp", "F%d" % (m % 3))], B_CODE[("rq", bank, column % 3)],
+                                    C_CODE[("rf",)], True, c_reg=(m - 1) // 3), "t%d last" % (m - 1))
+            word = self.at(begin + FMA_LATENCY)
+            word.port(("RC", 0), (m - 1) % 4)
+            word.issue(unit, fma_op(A_CODE[("byp", "F%d" % unit)], B_CODE[("x", "RC", 0)], NEGATIVE_ZERO, False),
+                       "y%d" % (m - 1))
+            self.at(begin + 2 * FMA_LATENCY).write_back("F%d" % unit, Y_REG)
+            self.at(begin + 2 * FMA_LATENCY).y = (m - 1, unit)
+            for i in range(m - 2, -1, -1):
+                q = (m - 2 - i) // 2
+                issue = begin + 1 + q + (1 if q >= 5 else 0)
+                bank, address = pivot_place(i, column // 3)
+                self.at(issue - READ_DELAY).access(bank, address, False, "u%d,%d" % (i, m))
+                word = self.at(issue)
+                word.expect.append((bank, address))
+                owner = m % 3
+                if i % 3 == owner:
+                    code = A_CODE[("rf",)]
+                else:
+                    port = 0 if i % 3 == (owner + 1) % 3 else 1
+                    code = A_CODE[("x", "F%d" % owner, port)]
+                    word.port(("F%d" % owner, port), Y_REG)
+                word.issue(i % 3, fma_op(code, B_CODE[("rq", bank, column % 3)], C_CODE[("rf",)], True,
+                                         a_reg=Y_REG, c_reg=i // 3), "t%d,%d" % (i, m))
+                self.at(issue + FMA_LATENCY).write_back("F%d" % (i % 3), i // 3)
+
+            # r_{m-1} again, a window ahead (the file still holds r14..r17 from the LU)
+            if m <= 14:
+                issue = begin - 11
+                helper = m % 3
+                row = m - 1
+                bank, address = work_place(row, row // 4, row)
+                self.at(issue - READ_DELAY).access(bank, address, False, "u%d,%d" % (row, row))
+                word = self.at(issue)
+                word.expect.append((bank, address))
+                word.issue(helper, fma_op(A_CODE[("yl", 0)], 0, C_CODE[("rq", bank, row % 4)], False, b_const=2),
+                           "u%d,%d" % (row, row))
+                self.at(issue + FMA_LATENCY).rc = (helper, True)
+                self.at(issue + FMA_LATENCY + RCP_LATENCY).rc_wb = row % 4
+        self.done = y17 + 12 * 17 + 2
+
+
+def dense_schedule():
+    """The schedule with the least gap ahead of each step that keeps every bank access apart."""
+    delays = write_delays()
+    gaps = [0] * DENSE_STEPS
+    for _ in range(300):
+        try:
+            return DenseSchedule(gaps, delays).build()
+        except StepConflict as conflict:
+            gaps[conflict.step] += 1
+    raise RuntimeError("no conflict-free dense schedule")
+
+
+def dense_rom_verilog(schedule):
+    """Step table of the dense sequencer: gap ahead of the step's first slot, and write delays."""
+    lines = ["// generated by model/lane_compiler.py (dense solve step table), do not edit",
+             "",
+             "module bts_lane_dense_rom (",
+             "  input  wire [4:0] step,",
+             "  output reg  [3:0] gap,",
+             "  output reg  [4:0] delay",
+             ");",
+             "",
+             "  always @(*) begin",
+             "    case (step)"]
+    for k in range(DENSE_STEPS):
+        delay = sum(bit << w for w, bit in enumerate(schedule.delays[k]))
+        lines.append("      5'd%d: begin gap = 4'd%d; delay = 5'b%s; end" % (k, schedule.gaps[k], format(delay, "05b")))
+    lines += ["      default: begin gap = 4'd0; delay = 5'b00000; end", "    endcase", "  end", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
 # Control word layout (least significant field first)
 
 STAGE_BITS = 3
@@ -1309,6 +1824,31 @@ def report(schedule, name):
     return "\n".join(lines)
 
 
+def source_masks(kernels, dense):
+    """Select codes that each FMA port takes in any program, as one bit a code.
+
+    The operand muxes of the RTL build only these inputs; a code outside its mask reads the
+    port's default value.
+    """
+    masks = {}
+    for words in kernels:
+        for word in words:
+            values = encode_word(word)
+            for unit in FMAS:
+                for port in "abc":
+                    name = "%s_%s" % (unit, port)
+                    if name in values:
+                        masks[name] = masks.get(name, 0) | 1 << values[name]
+    for control in dense.words.values():
+        for index, op in enumerate(control.fma):
+            if op is not None:
+                for port in "abc":
+                    name = "F%d_%s" % (index, port)
+                    masks[name] = masks.get(name, 0) | 1 << op[port]
+    return {"%s_USED" % name.upper(): masks.get(name, 0) for name in
+            ["%s_%s" % (unit, port) for unit in FMAS for port in "abc"]}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--write", action="store_true", help="write the ROM files into rtl/")
@@ -1324,18 +1864,25 @@ def main():
     back = back_schedule(forward.rf_size)
     schur = [schur_schedule(kind, forward.rf_size) for kind in SCHUR_KINDS]
     if args.parameters:
-        values = {"F0_REGS": forward.rf_size["F0"], "F1_REGS": forward.rf_size["F1"],
+        values = {"PROLOGUE_MULS": PROLOGUE_MULS, "Y_REG": Y_REG}
+        values.update({"F0_REGS": forward.rf_size["F0"], "F1_REGS": forward.rf_size["F1"],
                   "F2_REGS": forward.rf_size["F2"], "RC_REGS": forward.rf_size["RC"],
-                  "FWD_DONE": done_cycle(forward), "BACK_DONE": done_cycle(back), "OUTPUT_READ": OUTPUT_READ}
+                  "FWD_DONE": done_cycle(forward), "BACK_DONE": done_cycle(back), "OUTPUT_READ": OUTPUT_READ})
         values.update({"SCHUR%d_DONE" % kind: done_cycle(s) for kind, s in zip(SCHUR_KINDS, schur)})
         for name, value in values.items():
             print("%s %d" % (name, value))
+        kernels = [forward.kernel(), back.kernel()] + [s.kernel() for s in schur]
+        for name, value in source_masks(kernels, dense_schedule()).items():
+            print("%s 32'h%08x" % (name, value))
         return 0
     print(report(forward, "forward"))
     print(report(back, "back"))
     print("  x register slack (cycles): " + ", ".join("x%d %d" % (j, s) for (_, j), s in sorted(back.x_recurrence(SLOT_GAP * BACK_II).items())))
     for kind, schedule in zip(SCHUR_KINDS, schur):
         print("Schur program, inlet kind %d: %d cycles, %d FMAs" % (kind, len(schedule.kernel()), len(schedule.ops) - len(writes_of(schedule.order))))
+    dense = dense_schedule()
+    print("dense solve: %d cycles from dense_start to dense_done (LU to the last slot %d), gaps %s"
+          % (dense.done + 3, dense.last, " ".join(str(g) for g in dense.gaps)))
     if args.write or args.out:
         root = args.out or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl")
         os.makedirs(root, exist_ok=True)
@@ -1348,6 +1895,10 @@ def main():
             with open(path, "w") as handle:
                 handle.write(rom_verilog(name, schedule.kernel(), comment))
             print("wrote %s" % os.path.relpath(path))
+        path = os.path.join(root, "bts_lane_dense_rom.v")
+        with open(path, "w") as handle:
+            handle.write(dense_rom_verilog(dense))
+        print("wrote %s" % os.path.relpath(path))
     return 0
 
 

@@ -14,6 +14,8 @@ import fp32
 import lane_compiler as lc
 
 WORDS = 256
+# lanes of the block (the bench cases are written for it)
+LANES = 1
 
 
 class Lane:
@@ -44,6 +46,9 @@ class Lane:
         self.back = False
         self.xreg = [[0] * 3 for _ in range(4)]
         self.retired = []
+        self.rd_addr = {b: None for b in lc.BANKS}
+        self.rq_addr = {b: None for b in lc.BANKS}
+        self.y_out = []
 
     # SRAM image
     def load_record(self, slot, record):
@@ -193,6 +198,92 @@ class Lane:
         self.time += 1
 
 
+    def dense_cycle(self, word):
+        """One clock of the lane under a decoded control word of the dense solve.
+
+        Every operand read of the read registers is checked against the address the schedule
+        meant, and every value read must have been computed.
+        """
+        t = self.time
+        results = {u: self.results[u].pop(t, None) for u in lc.UNITS}
+        late = self.late
+        self.late = results
+        for bank, address in word.expect:
+            if self.rq_addr[bank] != address:
+                raise RuntimeError("cycle %d: %s read register holds address %s, not %s"
+                                   % (t, bank, self.rq_addr[bank], address))
+        exports = {key: self.rf[key[0]][reg] for key, reg in word.x_regs.items()}
+
+        def source(table, code, unit, reg):
+            kind = table[code]
+            if kind[0] == "byp":
+                return results[kind[1]]
+            if kind[0] == "rf":
+                return self.rf[unit][reg]
+            if kind[0] == "x":
+                return exports[(kind[1], kind[2])]
+            if kind[0] == "rq":
+                return self.rq[kind[1]][kind[2]]
+            if kind[0] == "yl":
+                return 0
+            if kind[0] == "k":
+                return kind[1]
+            raise RuntimeError("source %s in the dense solve" % (kind,))
+
+        for index, op in enumerate(word.fma):
+            unit = "F%d" % index
+            if op is None:
+                self.results[unit][t + lc.FMA_LATENCY] = None
+                continue
+            a = source(lc.A_SOURCES, op["a"], unit, op["a_reg"])
+            b = source(lc.B_SOURCES_ALL, op["b"], unit, 0)
+            if op["b_const"]:
+                b = lc.MINUS_ONE if op["b_const"] == 2 else lc.POS_ZERO
+            c = source(lc.C_SOURCES, op["c"], unit, op["c_reg"])
+            if None in (a, b, c):
+                raise RuntimeError("cycle %d: %s (%s) reads a value nobody computed" % (t, unit, op["why"]))
+            if op["negate"]:
+                a = fp32.neg(a)
+            self.results[unit][t + lc.FMA_LATENCY] = fp32.fma(a, b, c)
+        if word.rc is not None:
+            index, check = word.rc
+            operand = results["F%d" % index]
+            self.results["RC"][t + lc.RCP_LATENCY] = fp32.rcp(operand)
+            if check:
+                self.pivots.append(operand)
+
+        # clock edge
+        for unit, reg in word.wb.items():
+            if results[unit] is None:
+                raise RuntimeError("cycle %d: write-back of %s without a result" % (t, unit))
+            self.rf[unit][reg] = results[unit]
+        if word.rc_wb is not None:
+            self.rf["RC"][word.rc_wb] = results["RC"]
+        if word.y is not None:
+            self.y_out.append((t + 1, word.y[0], results["F%d" % word.y[1]]))
+        staged = {key: late["F%d" % unit] for key, unit in word.lanes.items()}
+        new_rq = {b: list(self.rd_out[b]) for b in lc.BANKS}
+        new_addr = dict(self.rd_addr)
+        for b in lc.BANKS:
+            address = self.addr[b]
+            old = list(self.mem[b][address])
+            if self.write[b] is not None:
+                self.mem[b][address] = list(self.staging[self.write[b]])
+            self.rd_out[b] = old
+            self.rd_addr[b] = address
+        self.rq = new_rq
+        self.rq_addr = new_addr
+        for (staging, position), value in staged.items():
+            self.staging[staging][position] = value
+        for b in lc.BANKS:
+            self.write[b] = None
+        for b, (address, write, _) in word.banks.items():
+            self.addr[b] = address
+            if write:
+                self.write[b] = b
+        self.time += 1
+
+
 # Forward sweep of one lane
 
 def forward_program(seed=None):
@@ -296,7 +387,82 @@ def run_schur(lane, kind, local, base, cells, stream, program):
     return results, len(words)
 
 
-def check_forward(lane, config, data, lane_index, lanes=bts_model.LANES):
+# Dense solve of the junction system on lane 0
+
+def dense_image(big_s, small_s):
+    """Words 3..7 of slots 0..17 as the junction copy leaves them: (bank, address) -> values."""
+    image = {}
+    for r in range(bts_model.UNKNOWNS):
+        values = list(big_s[r]) + [small_s[r], 0]
+        for w in range(5):
+            image[lc.work_place(r, w, 0)] = values[4 * w:4 * w + 4]
+    return image
+
+
+def run_dense(big_s, small_s, schedule, lane=None):
+    """y by index, the reciprocal inputs, and (cycle, index, value) of every y output."""
+    lane = lane or Lane(lc.forward_schedule().rf_size)
+    lane.y_out = []
+    lane.pivots = []
+    start = lane.time
+    for (bank, address), values in dense_image(big_s, small_s).items():
+        lane.mem[bank][address] = list(values)
+    for t in range(schedule.done + 1):
+        lane.dense_cycle(schedule.words.get(t) or lc.DenseControl())
+    # the units go on computing, so nothing of the solve is left unknown for the next program
+    for unit in lc.UNITS:
+        lane.results[unit] = {t: 0 if v is None else v for t, v in lane.results[unit].items()}
+    lane.late = {unit: 0 if v is None else v for unit, v in lane.late.items()}
+    y = [None] * bts_model.UNKNOWNS
+    for _, index, value in lane.y_out:
+        if y[index] is not None:
+            raise RuntimeError("y%d leaves twice" % index)
+        y[index] = value
+    outputs = [(cycle - start, index, value) for cycle, index, value in lane.y_out]
+    return y, lane.pivots, outputs
+
+
+def dense_flags(pivots, y):
+    return any(fp32.is_bad_pivot(v) for v in pivots), any(fp32.is_nonfinite(v) for v in y)
+
+
+def check_dense(big_s, small_s, schedule, lane=None):
+    """Number of mismatches against the reference solve (values and both flags)."""
+    y_ref, pivots_ref = bts_model.dense_solve(big_s, small_s)
+    y, pivots, _ = run_dense(big_s, small_s, schedule, lane)
+    errors = sum(1 for got, want in zip(y, y_ref) if got != want)
+    errors += dense_flags(pivots, y) != dense_flags(pivots_ref, y_ref)
+    return errors
+
+
+SPECIAL_VALUES = (0x00000000, 0x80000000, 0x00000001, 0x80400000, 0x7F800000, 0xFF800000, 0x7FC00000, 0x7F812345,
+                  0x7F7FFFFF, 0x00800000)
+
+
+def dense_system(seed):
+    """A diagonally dominant system. Seeds 1 (mod 4) get a few special values anywhere, seeds 3 (mod 4)
+    an infinity in s alone (a non-finite y with good pivots), and every fifth seed a bad S00."""
+    rng = random.Random(seed)
+    big_s = [[fp32.from_float(rng.uniform(-0.5, 0.5)) for _ in range(18)] for _ in range(18)]
+    for i in range(18):
+        big_s[i][i] = fp32.from_float(rng.uniform(5.0, 8.0) * rng.choice((-1.0, 1.0)))
+    small_s = [fp32.from_float(rng.uniform(-10.0, 10.0)) for _ in range(18)]
+    if seed % 4 == 3:
+        small_s[rng.randrange(18)] = rng.choice((0x7F800000, 0xFF800000))
+    elif seed % 2:
+        for _ in range(rng.randint(1, 4)):
+            i, j = rng.randrange(18), rng.randrange(19)
+            value = rng.choice(SPECIAL_VALUES)
+            if j == 18:
+                small_s[i] = value
+            else:
+                big_s[i][j] = value
+    if seed % 5 == 0:
+        big_s[0][0] = rng.choice((0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x7F800000))
+    return big_s, small_s
+
+
+def check_forward(lane, config, data, lane_index, lanes=LANES):
     """Compare the lane's banks with the reference rows. Returns the number of mismatched values."""
     pipes, bases = config.lane_pipes(lane_index, lanes)
     errors = 0
@@ -333,14 +499,14 @@ BANK_NUMBER = {b: i for i, b in enumerate(lc.BANKS)}
 class LaneRun:
     """Forward and back sweep of one lane of a step, with the reference model's y."""
 
-    def __init__(self, config, data, lane_index, forward, back, schur_programs, result=None):
+    def __init__(self, config, data, lane_index, forward, back, schur_programs, result=None, dense=None):
         self.config = config
-        self.pipes, self.bases = config.lane_pipes(lane_index)
+        self.pipes, self.bases = config.lane_pipes(lane_index, LANES)
         self.counts = [config.cells[p] for p in self.pipes]
         self.inlets = [config.inlet[p] for p in self.pipes]
         self.outlets = [config.outlet[p] for p in self.pipes]
         self.lane_index = lane_index
-        self.result = result or bts_model.run_step(config, data)
+        self.result = result or bts_model.run_step(config, data, LANES)
         self.lane = Lane(forward[1])
         for p, base in zip(self.pipes, self.bases):
             for i, record in enumerate(data.cells[p]):
@@ -360,16 +526,39 @@ class LaneRun:
             results, _ = run_schur(self.lane, kind, local, self.bases[local], self.counts[local], stream,
                                    schur_programs[kind])
             self.exchanges.append((kind, local, stream, results + [0] * (len(results) % 2)))
+        self.forward_pivot = self.pivot
+        self.dense = None
+        if dense is not None and lane_index == 0:
+            self.dense = run_dense(self.result.big_s, self.result.small_s, dense, self.lane)
         self.back_cycles = run_back(self.lane, self.counts, self.bases, self.inlets, self.outlets,
                                     self.result.y, back)
         self.outputs = back_outputs(self.lane)
 
     def expected_outputs(self):
-        rows = [slot for slot in bts_model.lane_slots(self.config, self.lane_index, sweep="back") if slot]
+        rows = [slot for slot in bts_model.lane_slots(self.config, self.lane_index, LANES, sweep="back") if slot]
         return [self.result.x[pipe][cell] for pipe, cell in rows]
 
 
-def write_vectors(folder, run, forward_done, back_done):
+# the bench counts the cycles of the dense solve from its start pulse, three ahead of the model's
+DENSE_OFFSET = 3
+
+
+def write_dense_vectors(folder, big_s, small_s, dense, done, header):
+    """S|s words for jw_*, then every y output (cycle, index, value), the done cycle and the flags."""
+    y, pivots, outputs = dense
+    words = sorted(dense_image(big_s, small_s).items(), key=lambda item: (item[0][1], item[0][0]))
+    pivot, nonfinite = dense_flags(pivots, y)
+    with open(os.path.join(folder, "dense.hex"), "w") as handle:
+        handle.write(header)
+        handle.write("%036x\n" % ((len(words) << 32) | (len(outputs) << 16) | (done + DENSE_OFFSET)))
+        handle.write("%036x\n" % ((int(pivot) << 1) | int(nonfinite)))
+        for (bank, address), values in words:
+            handle.write("%036x\n" % ((int(bank[1]) << 136) | (address << 128) | bts_model.pack(values)))
+        for cycle, index, value in outputs:
+            handle.write("%036x\n" % (((cycle + DENSE_OFFSET) << 48) | (index << 32) | value))
+
+
+def write_vectors(folder, run, forward_done, back_done, dense_done=None):
     """Stimulus and expected results of one lane's forward and back sweep for the unit testbench."""
     beats = []
     for p, base in zip(run.pipes, run.bases):
@@ -396,6 +585,8 @@ def write_vectors(folder, run, forward_done, back_done):
     codes = sum(run.inlets[k] << (3 * k) for k in range(len(run.inlets)))
     codes |= sum(run.outlets[k] << (12 + 3 * k) for k in range(len(run.outlets)))
     nonfinite = any(fp32.is_nonfinite(v) for x in run.outputs for v in x)
+    if run.dense is not None:
+        nonfinite = nonfinite or dense_flags(run.dense[1], run.dense[0])[1]
     header = "// generated by model/lane_sim.py, lane %d of a step\n" % run.lane_index
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "config.hex"), "w") as handle:
@@ -415,6 +606,8 @@ def write_vectors(folder, run, forward_done, back_done):
     with open(os.path.join(folder, "out.hex"), "w") as handle:
         handle.write(header)
         handle.writelines("%024x\n" % word for word in outputs)
+    if run.dense is not None:
+        write_dense_vectors(folder, run.result.big_s, run.result.small_s, run.dense, dense_done, header)
     with open(os.path.join(folder, "schur.hex"), "w") as handle:
         handle.write(header)
         for kind, local, stream, results in run.exchanges:
@@ -436,40 +629,67 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=["workload"], help="cases of model/gen_cases.py")
     parser.add_argument("--corrupt", type=int, help="flip the product sign of F0 in this kernel cycle (the check must fail)")
-    parser.add_argument("--vectors", metavar="FOLDER", help="write testbench vectors of the first case's first step")
+    parser.add_argument("--vectors", metavar="FOLDER", help="write testbench vectors of one step of the first case")
+    parser.add_argument("--step", type=int, default=0, help="step of the vectors")
+    parser.add_argument("--dense-vectors", metavar="FOLDER", help="write dense solve vectors of one made-up system")
+    parser.add_argument("--seed", type=int, default=1, help="system of --dense-vectors (odd seeds carry special values)")
+    parser.add_argument("--systems", type=int, default=40, help="made-up systems the dense solve is checked on")
     parser.add_argument("--lane", type=int, default=0, help="lane of the vectors")
     args = parser.parse_args()
     forward = forward_program()
     back = back_program()
     schur = {kind: schur_program(kind) for kind in lc.SCHUR_KINDS}
+    dense = lc.dense_schedule()
     if args.corrupt is not None:
         low, _ = lc.field_positions()[0]["F0_negate"]
         forward[0][args.corrupt] ^= 1 << low
+    if args.dense_vectors:
+        big_s, small_s = dense_system(args.seed)
+        os.makedirs(args.dense_vectors, exist_ok=True)
+        header = "// generated by model/lane_sim.py, dense solve of system %d\n" % args.seed
+        write_dense_vectors(args.dense_vectors, big_s, small_s, run_dense(big_s, small_s, dense), dense.done, header)
+        print("wrote the dense solve of system %d into %s" % (args.seed, args.dense_vectors))
+        return 0
     if args.vectors:
-        config, data = case_steps(args.cases[0])[0]
-        run = LaneRun(config, data, args.lane, forward, back, schur)
-        counts = write_vectors(args.vectors, run, lc.done_cycle(lc.forward_schedule()), back[2])
+        config, data = case_steps(args.cases[0])[args.step]
+        run = LaneRun(config, data, args.lane, forward, back, schur, dense=dense)
+        counts = write_vectors(args.vectors, run, lc.done_cycle(lc.forward_schedule()), back[2], dense.done)
         print("wrote %d load beats, %d expected words and %d output rows into %s" % (counts + (args.vectors,)))
         return 0
     failures = 0
     for name in args.cases:
         for number, (config, data) in enumerate(case_steps(name)):
-            result = bts_model.run_step(config, data)
-            for lane_index in range(bts_model.LANES):
-                pipes, _ = config.lane_pipes(lane_index)
+            result = bts_model.run_step(config, data, LANES)
+            for lane_index in range(LANES):
+                pipes, _ = config.lane_pipes(lane_index, LANES)
                 if not pipes:
                     continue
-                run = LaneRun(config, data, lane_index, forward, back, schur, result)
+                run = LaneRun(config, data, lane_index, forward, back, schur, result, dense)
                 schur_errors = check_schur(run)
                 errors = check_forward(_forward_view(run), config, data, lane_index)
                 expected = run.expected_outputs()
                 back_errors = sum(1 for got, want in zip(run.outputs, expected) if got != want)
                 back_errors += abs(len(run.outputs) - len(expected))
+                dense_text = ""
+                if run.dense is not None:
+                    y, pivots, _ = run.dense
+                    dense_errors = sum(1 for got, want in zip(y, result.y) if got != want)
+                    y_ref, pivots_ref = bts_model.dense_solve(result.big_s, result.small_s)
+                    dense_errors += dense_flags(pivots, y) != dense_flags(pivots_ref, y_ref)
+                    dense_text = "; dense %d cycles, %d mismatches" % (dense.done, dense_errors)
+                    failures += dense_errors
                 print("%s step %d lane %d: %d rows, forward %d cycles, %d mismatched values; Schur %d mismatched "
-                      "exchanges; back %d cycles, %d mismatched rows"
+                      "exchanges%s; back %d cycles, %d mismatched rows"
                       % (name, number, lane_index, sum(run.counts), run.forward_cycles, errors, schur_errors,
-                         run.back_cycles, back_errors))
+                         dense_text, run.back_cycles, back_errors))
                 failures += errors + back_errors + schur_errors
+    dense_errors = 0
+    for seed in range(args.systems):
+        big_s, small_s = dense_system(seed)
+        dense_errors += check_dense(big_s, small_s, dense)
+    print("dense solve of %d made-up systems (special values in odd ones): %d mismatches, %d cycles"
+          % (args.systems, dense_errors, dense.done))
+    failures += dense_errors
     print("LANE MODEL %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 

@@ -61,10 +61,38 @@ module bts_lane #(
   localparam SCHUR2_DONE = 47;
   localparam OUTPUT_READ = 0;
 
+  // operand codes in use, by unit and port (model/lane_compiler.py --parameters)
+  localparam F0_A_USED = 32'h001ff5cf;
+  localparam F0_B_USED = 32'h3ffff5ff;
+  localparam F0_C_USED = 32'h9fffb3c9;
+  localparam F1_A_USED = 32'h001ff33f;
+  localparam F1_B_USED = 32'h1ffff57d;
+  localparam F1_C_USED = 32'hafffb13a;
+  localparam F2_A_USED = 32'h001ff4ff;
+  localparam F2_B_USED = 32'h1ffff5df;
+  localparam F2_C_USED = 32'hcfff707e;
+
+  // The lane takes the synchronized reset a cycle late, from its own register, so that the reset
+  // spreads over the lane from a flop next to it; one copy for each group of units.
+  reg rst_q;
+  reg rst_c1;
+  reg rst_c2;
+  reg rst_c3;
+
+  always @(posedge clk) begin
+    rst_q <= rst;
+    rst_c1 <= rst;
+    rst_c2 <= rst;
+    rst_c3 <= rst;
+  end
+
   // sequencer
   wire [119:0] fma_ctrl;
-  wire [5:0]   rc_ctrl;
-  wire [5:0]   rc_sel_c1;
+  wire [3:0]   rc_wb;
+  wire [1:0]   rc_sel;
+  wire [1:0]   rc_sel_c1;
+  wire [1:0]   rc_sel_c2;
+  wire [1:0]   rc_sel_c3;
   wire [39:0]  x_regs_c0;
   wire [39:0]  x_regs_c1;
   wire [39:0]  x_regs_c2;
@@ -91,6 +119,13 @@ module bts_lane #(
   wire [1:0]   schur_local;
   wire [1:0]   schur_local_c1;
   wire         schur_run_done;
+  wire [3:0]   dense_active;
+  wire [119:0] dense_fma;
+  wire [5:0]   dense_rc;
+  wire         dense_pivot;
+  wire [39:0]  dense_x;
+  wire [59:0]  dense_bank;
+  wire [83:0]  dense_lane;
 
   bts_lane_sched #(
     .F0_REGS     (F0_REGS),
@@ -105,7 +140,7 @@ module bts_lane #(
     .OUTPUT_READ (OUTPUT_READ)
   ) u_sched (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_q),
     .cfg_pipes     (cfg_pipes),
     .cfg_cells     (cfg_cells),
     .cfg_base      (cfg_base),
@@ -124,8 +159,11 @@ module bts_lane #(
     .active        (active),
     .back_mode     (),
     .fma_ctrl      (fma_ctrl),
-    .rc_ctrl       (rc_ctrl),
+    .rc_wb         (rc_wb),
+    .rc_sel        (rc_sel),
     .rc_sel_c1     (rc_sel_c1),
+    .rc_sel_c2     (rc_sel_c2),
+    .rc_sel_c3     (rc_sel_c3),
     .x_regs_c0     (x_regs_c0),
     .x_regs_c1     (x_regs_c1),
     .x_regs_c2     (x_regs_c2),
@@ -142,7 +180,14 @@ module bts_lane #(
     .xw_pipe       (xw_pipe),
     .retire        (retire),
     .retire_cell   (retire_cell),
-    .read_slot     (read_slot)
+    .read_slot     (read_slot),
+    .dense_active  (dense_active),
+    .dense_fma     (dense_fma),
+    .dense_rc      (dense_rc),
+    .dense_pivot   (dense_pivot),
+    .dense_x       (dense_x),
+    .dense_bank    (dense_bank),
+    .dense_lane    (dense_lane)
   );
 
   // unit results: F0, F1, F2, RC
@@ -182,7 +227,7 @@ module bts_lane #(
   );
 
   bts_lane_regs #(.SIZE(RC_REGS)) u_regs_rc (
-    .clk (clk), .we (rc_ctrl[2]), .waddr ({2'd0, rc_ctrl[5:3]}), .wdata (result[3]),
+    .clk (clk), .we (rc_wb[0]), .waddr ({2'd0, rc_wb[3:1]}), .wdata (result[3]),
     .raddr_a (5'd0), .raddr_c (5'd0), .raddr_x0 ({x_regs_c3[34:30], x_regs_c2[34:30], x_regs_c1[34:30], x_regs_c0[34:30]}),
     .raddr_x1 ({x_regs_c3[39:35], x_regs_c2[39:35], x_regs_c1[39:35], x_regs_c0[39:35]}),
     .rdata_a (rf_a[3]), .rdata_c (rf_c[3]), .rdata_x0 (xp[6]), .rdata_x1 (xp[7])
@@ -191,11 +236,14 @@ module bts_lane #(
   wire [255:0] xp_bus = {xp[7], xp[6], xp[5], xp[4], xp[3], xp[2], xp[1], xp[0]};
 
   // Junction values: y of the row that the inlet selector names (its code comes in the fetch
-  // cycle, so the values are registered), and at the back start y of each pipe's outlet.
+  // cycle, so the values are registered), and at the back start y of each pipe's outlet. The
+  // preload's fifth cycle only writes the last x register, and the first back row already needs
+  // the selector then (its chain 2 reads y of the inlet one cycle ahead of the others).
   reg         preload_q;
   reg  [2:0]  preload_count_q;
   reg  [1:0]  preload_pipe_q;
-  wire [2:0]  y_code = preload_q ? cfg_outlet[3 * preload_count_q[1:0] +: 3] : yl_next;
+  wire        preload_code = preload_q && !preload_count_q[2];
+  wire [2:0]  y_code = preload_code ? cfg_outlet[3 * preload_count_q[1:0] +: 3] : yl_next;
   reg  [95:0] y_sel;
 
   always @(posedge clk) begin
@@ -211,7 +259,7 @@ module bts_lane #(
 
   always @(posedge clk) begin
     res_x_q <= {result[2], result[1], result[0]};
-    if (rst) begin
+    if (rst_c3) begin
       preload_q <= 1'b0;
       preload_count_q <= 3'd0;
       preload_pipe_q <= 2'd0;
@@ -223,9 +271,13 @@ module bts_lane #(
       preload_pipe_q <= preload_count_q[1:0];
       if (preload_count_q == 3'd4)
         preload_q <= 1'b0;
-      if (preload_count_q != 3'd0)
-        xreg[preload_pipe_q] <= y_sel;
     end
+  end
+
+  // x registers: y of the outlets at the back start, then the rows' x
+  always @(posedge clk) begin
+    if (preload_q && preload_count_q != 3'd0)
+      xreg[preload_pipe_q] <= y_sel;
     for (k = 0; k < 3; k = k + 1) begin
       if (xw_load[k])
         xreg[xw_pipe[2 * k +: 2]][32 * k +: 32] <= res_x_q[32 * k +: 32];
@@ -249,8 +301,8 @@ module bts_lane #(
 
   bts_lane_mem u_mem (
     .clk        (clk),
-    .rst        (rst),
-    .active     (active),
+    .rst        (rst_c1),
+    .active     (active | dense_active[2]),
     .clear      (fwd_start | back_start),
     .bank_ctrl  (bank_ctrl),
     .e0_staging (e0_staging),
@@ -280,7 +332,7 @@ module bts_lane #(
   // Schur exchange
   bts_lane_schur u_schur (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_c2),
     .schur_start      (schur_start),
     .schur_pipe       (schur_pipe),
     .schur_inlet_kind (schur_inlet_kind),
@@ -313,7 +365,7 @@ module bts_lane #(
 
   bts_lane_out u_out (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_c1),
     .back_start    (back_start),
     .back_run_done (back_run_done),
     .issued        (back_issued),
@@ -339,7 +391,16 @@ module bts_lane #(
       wire [31:0] b;
       wire [31:0] c;
 
-      bts_lane_operand #(.ROW(g)) u_operand (
+      localparam [31:0] A_USED = (g == 0) ? F0_A_USED : (g == 1) ? F1_A_USED : F2_A_USED;
+      localparam [31:0] B_USED = (g == 0) ? F0_B_USED : (g == 1) ? F1_B_USED : F2_B_USED;
+      localparam [31:0] C_USED = (g == 0) ? F0_C_USED : (g == 1) ? F1_C_USED : F2_C_USED;
+
+      bts_lane_operand #(
+        .ROW    (g),
+        .A_USED (A_USED),
+        .B_USED (B_USED),
+        .C_USED (C_USED)
+      ) u_operand (
         .clk        (clk),
         .byp        (byp),
         .rf_a       (rf_a[g]),
@@ -371,10 +432,10 @@ module bts_lane #(
   endgenerate
 
   // reciprocal, with one copy of its operand select a byte
-  wire [31:0] rcp_0 = byp[32 * rc_ctrl[1:0] +: 32];
-  wire [31:0] rcp_1 = byp[32 * rc_sel_c1[1:0] +: 32];
-  wire [31:0] rcp_2 = byp[32 * rc_sel_c1[3:2] +: 32];
-  wire [31:0] rcp_3 = byp[32 * rc_sel_c1[5:4] +: 32];
+  wire [31:0] rcp_0 = byp[32 * rc_sel +: 32];
+  wire [31:0] rcp_1 = byp[32 * rc_sel_c1 +: 32];
+  wire [31:0] rcp_2 = byp[32 * rc_sel_c2 +: 32];
+  wire [31:0] rcp_3 = byp[32 * rc_sel_c3 +: 32];
   wire [31:0] rcp_in = {rcp_3[31:24], rcp_2[23:16], rcp_1[15:8], rcp_0[7:0]};
 
   bts_rcp u_rcp (
@@ -383,25 +444,45 @@ module bts_lane #(
     .result (result[3])
   );
 
+  // dense solve of the junction system
+  wire        y_valid;
+  wire [31:0] y_value;
+
+  bts_lane_dense u_dense (
+    .clk        (clk),
+    .rst        (rst_c2),
+    .start      (dense_start),
+    .results    ({result[2], result[1], result[0]}),
+    .active     (dense_active),
+    .fma_next   (dense_fma),
+    .rc_next    (dense_rc),
+    .pivot_next (dense_pivot),
+    .x_next     (dense_x),
+    .bank_next  (dense_bank),
+    .lane_next  (dense_lane),
+    .y_valid    (y_valid),
+    .y_index    (y_out_index),
+    .y_data     (y_value),
+    .done       (dense_done)
+  );
+
+  assign y_out_valid = y_valid;
+  assign y_out_data = y_value;
+
   // status flags, sticky from the forward start
   wire bad_pivot = (rcp_in[30:23] == 8'd0) || (rcp_in[30:23] == 8'hff);
+  wire bad_y = y_valid && y_value[30:23] == 8'hff;
 
   always @(posedge clk) begin
-    if (rst || fwd_start) begin
+    if (rst_c3 || fwd_start) begin
       flag_pivot <= 1'b0;
       flag_nonfinite <= 1'b0;
     end else begin
       if (pivot_check && bad_pivot)
         flag_pivot <= 1'b1;
-      if (out_valid && out_nonfinite)
+      if ((out_valid && out_nonfinite) || bad_y)
         flag_nonfinite <= 1'b1;
     end
   end
-
-  // dense solve of the junction system, not yet in this lane
-  assign dense_done = 1'b0;
-  assign y_out_valid = 1'b0;
-  assign y_out_index = 5'd0;
-  assign y_out_data = 32'd0;
 
 endmodule

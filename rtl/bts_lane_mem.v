@@ -54,6 +54,20 @@ module bts_lane_mem (
     res_e_q <= results;
   end
 
+  // Link beats are registered here first: they come from the link's pins across the block and
+  // fan out to four staging registers.
+  reg         ld_valid_q;
+  reg [7:0]   ld_addr_q;
+  reg         ld_upper_q;
+  reg [255:0] ld_data_q;
+
+  always @(posedge clk) begin
+    ld_valid_q <= ld_valid && !rst;
+    ld_addr_q <= ld_addr;
+    ld_upper_q <= ld_upper;
+    ld_data_q <= ld_data;
+  end
+
   // staging registers, in lane order J0, J1, J2, J3, E0, E0B, E1
   reg [127:0] wd [0:6];
 
@@ -65,10 +79,10 @@ module bts_lane_mem (
     end
   endfunction
 
-  // Cleared at every program start: lanes that a program never loads (positions 1 to 3 of the
-  // word that holds E22) must write zeros.
+  // Positions 1 to 3 of J2's staging register are cleared at every program start: the forward
+  // row writes the word that holds E22 without loading them, and they must be zero there.
   always @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst) begin
       for (k = 0; k < 7; k = k + 1)
         wd[k] <= 128'd0;
     end else begin
@@ -80,18 +94,20 @@ module bts_lane_mem (
       end
 
       // link beats and the junction copy write through the Jacobian staging registers
-      if (ld_valid && !ld_upper) begin
-        wd[J0] <= ld_data[127:0];
-        wd[J1] <= ld_data[255:128];
+      if (ld_valid_q && !ld_upper_q) begin
+        wd[J0] <= ld_data_q[127:0];
+        wd[J1] <= ld_data_q[255:128];
       end
-      if (ld_valid && ld_upper) begin
-        wd[J2] <= ld_data[127:0];
-        wd[J3] <= ld_data[255:128];
+      if (ld_valid_q && ld_upper_q) begin
+        wd[J2] <= ld_data_q[127:0];
+        wd[J3] <= ld_data_q[255:128];
       end
       if (jw_valid)
         wd[jw_bank] <= jw_data;
       if (stream_load)
         wd[stream_bank][64 * stream_half +: 64] <= stream_data;
+      if (clear)
+        wd[J2][127:32] <= 96'd0;
     end
   end
 
@@ -99,22 +115,24 @@ module bts_lane_mem (
   reg       ce_q;
   reg [7:0] addr_q [0:5];
   reg       we_q   [0:5];
-  // one copy of the E0 staging select for each 16 bits of the write data
-  reg [7:0] e0_wsel_c;
+  // E0 staging select, in two copies of four bits, one bit for each 16 bits of the write data
+  reg [3:0] e0_wsel_q;
+  reg [3:0] e0_wsel_c1;
 
-  wire ld_low = ld_valid && !ld_upper;
-  wire ld_high = ld_valid && ld_upper;
+  wire ld_low = ld_valid_q && !ld_upper_q;
+  wire ld_high = ld_valid_q && ld_upper_q;
 
   always @(posedge clk) begin
     if (rst) begin
       ce_q <= 1'b0;
-      e0_wsel_c <= 8'd0;
+      e0_wsel_q <= 4'd0;
+      e0_wsel_c1 <= 4'd0;
       for (k = 0; k < 6; k = k + 1) begin
         addr_q[k] <= 8'd0;
         we_q[k] <= 1'b0;
       end
     end else begin
-      ce_q <= active | hold | ld_valid | jw_valid | read_req | stream_write;
+      ce_q <= active | hold | ld_valid_q | jw_valid | read_req | stream_write;
       for (k = 0; k < 6; k = k + 1) begin
         we_q[k] <= 1'b0;
         if (bank_ctrl[10 * k]) begin
@@ -122,8 +140,10 @@ module bts_lane_mem (
           we_q[k] <= bank_ctrl[10 * k + 1];
         end
       end
-      if (bank_ctrl[10 * E0])
-        e0_wsel_c <= {8{e0_staging}};
+      if (bank_ctrl[10 * E0]) begin
+        e0_wsel_q <= {4{e0_staging}};
+        e0_wsel_c1 <= {4{e0_staging}};
+      end
       // result readers: the back output in the cycle the back template leaves free on E1,
       // and the Schur results while no program runs
       if (read_req) begin
@@ -132,7 +152,7 @@ module bts_lane_mem (
       end
       for (k = 0; k < 4; k = k + 1) begin
         if ((k < 2 && ld_low) || (k >= 2 && ld_high) || (jw_valid && jw_bank == k)) begin
-          addr_q[k] <= ld_valid ? ld_addr : jw_addr;
+          addr_q[k] <= ld_valid_q ? ld_addr_q : jw_addr;
           we_q[k] <= 1'b1;
         end
         if (stream_write && stream_bank == k) begin
@@ -151,11 +171,12 @@ module bts_lane_mem (
   bts_sram_256x128 u_j2 (.clk(clk), .ce(ce_q), .we(we_q[J2]), .addr(addr_q[J2]), .wdata(wd[2]), .rdata(rd[J2]));
   bts_sram_256x128 u_j3 (.clk(clk), .ce(ce_q), .we(we_q[J3]), .addr(addr_q[J3]), .wdata(wd[3]), .rdata(rd[J3]));
   wire [127:0] e0_wdata;
+  wire [7:0]   e0_wsel = {e0_wsel_c1, e0_wsel_q};
 
   genvar n;
   generate
     for (n = 0; n < 8; n = n + 1) begin : g_e0_data
-      assign e0_wdata[16 * n +: 16] = e0_wsel_c[n] ? wd[5][16 * n +: 16] : wd[4][16 * n +: 16];
+      assign e0_wdata[16 * n +: 16] = e0_wsel[n] ? wd[5][16 * n +: 16] : wd[4][16 * n +: 16];
     end
   endgenerate
 

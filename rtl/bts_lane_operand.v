@@ -1,10 +1,15 @@
 // Operand selection of one FMA of the lane, with the unit's three latches of the A row values.
 // The select codes follow the source lists of the schedule compiler (A_SOURCES, B_SOURCES,
-// C_SOURCES in model/lane_compiler.py). Each byte of an operand has its own copy of the select
-// register, so that no select register drives more than the muxes of one byte.
+// C_SOURCES in model/lane_compiler.py). Only the codes that the compiler's programs give this unit
+// get an input (A_USED, B_USED, C_USED), and any other code reads the port's default. Each byte of
+// an operand has its own copy of the select register, so that no select register drives more than
+// the muxes of one byte.
 
 module bts_lane_operand #(
-  parameter ROW = 0
+  parameter ROW = 0,
+  parameter [31:0] A_USED = 32'hffffffff,
+  parameter [31:0] B_USED = 32'hffffffff,
+  parameter [31:0] C_USED = 32'hffffffff
 ) (
   input  wire         clk,
   input  wire [127:0] byp,
@@ -81,27 +86,27 @@ module bts_lane_operand #(
     input [95:0]  x_v;
     begin
       case (sel)
-        5'd0:    pick_a = byp_v[31:0];
-        5'd1:    pick_a = byp_v[63:32];
-        5'd2:    pick_a = byp_v[95:64];
-        5'd3:    pick_a = rf_v;
-        5'd4:    pick_a = xp_v[31:0];
-        5'd5:    pick_a = xp_v[63:32];
-        5'd6:    pick_a = xp_v[95:64];
-        5'd7:    pick_a = xp_v[127:96];
-        5'd8:    pick_a = xp_v[159:128];
-        5'd9:    pick_a = xp_v[191:160];
-        5'd10:   pick_a = xp_v[223:192];
-        5'd11:   pick_a = xp_v[255:224];
-        5'd12:   pick_a = latch_v[31:0];
-        5'd13:   pick_a = latch_v[63:32];
-        5'd14:   pick_a = latch_v[95:64];
-        5'd15:   pick_a = y_v[31:0];
-        5'd16:   pick_a = y_v[63:32];
-        5'd17:   pick_a = y_v[95:64];
-        5'd18:   pick_a = x_v[31:0];
-        5'd19:   pick_a = x_v[63:32];
-        5'd20:   pick_a = x_v[95:64];
+        5'd0:    pick_a = A_USED[0] ? byp_v[31:0] : 32'd0;
+        5'd1:    pick_a = A_USED[1] ? byp_v[63:32] : 32'd0;
+        5'd2:    pick_a = A_USED[2] ? byp_v[95:64] : 32'd0;
+        5'd3:    pick_a = A_USED[3] ? rf_v : 32'd0;
+        5'd4:    pick_a = A_USED[4] ? xp_v[31:0] : 32'd0;
+        5'd5:    pick_a = A_USED[5] ? xp_v[63:32] : 32'd0;
+        5'd6:    pick_a = A_USED[6] ? xp_v[95:64] : 32'd0;
+        5'd7:    pick_a = A_USED[7] ? xp_v[127:96] : 32'd0;
+        5'd8:    pick_a = A_USED[8] ? xp_v[159:128] : 32'd0;
+        5'd9:    pick_a = A_USED[9] ? xp_v[191:160] : 32'd0;
+        5'd10:   pick_a = A_USED[10] ? xp_v[223:192] : 32'd0;
+        5'd11:   pick_a = A_USED[11] ? xp_v[255:224] : 32'd0;
+        5'd12:   pick_a = A_USED[12] ? latch_v[31:0] : 32'd0;
+        5'd13:   pick_a = A_USED[13] ? latch_v[63:32] : 32'd0;
+        5'd14:   pick_a = A_USED[14] ? latch_v[95:64] : 32'd0;
+        5'd15:   pick_a = A_USED[15] ? y_v[31:0] : 32'd0;
+        5'd16:   pick_a = A_USED[16] ? y_v[63:32] : 32'd0;
+        5'd17:   pick_a = A_USED[17] ? y_v[95:64] : 32'd0;
+        5'd18:   pick_a = A_USED[18] ? x_v[31:0] : 32'd0;
+        5'd19:   pick_a = A_USED[19] ? x_v[63:32] : 32'd0;
+        5'd20:   pick_a = A_USED[20] ? x_v[95:64] : 32'd0;
         default: pick_a = 32'd0;
       endcase
     end
@@ -116,35 +121,36 @@ module bts_lane_operand #(
     input [767:0] rq_v;
     begin
       case (sel)
-        5'd0:    pick_b = byp_v[31:0];
-        5'd1:    pick_b = byp_v[63:32];
-        5'd2:    pick_b = byp_v[95:64];
-        5'd3:    pick_b = byp_v[127:96];
-        5'd4:    pick_b = xp_v[31:0];
-        5'd5:    pick_b = xp_v[63:32];
-        5'd6:    pick_b = xp_v[95:64];
-        5'd7:    pick_b = xp_v[127:96];
-        5'd8:    pick_b = xp_v[159:128];
-        5'd9:    pick_b = xp_v[191:160];
-        5'd10:   pick_b = xp_v[223:192];
-        5'd11:   pick_b = xp_v[255:224];
-        5'd12:   pick_b = word(rq_v, E0, 0);
-        5'd13:   pick_b = word(rq_v, E0, 1);
-        5'd14:   pick_b = word(rq_v, E0, 2);
-        5'd15:   pick_b = word(rq_v, E0, 3);
-        5'd16:   pick_b = word(rq_v, E1, 0);
-        5'd17:   pick_b = word(rq_v, E1, 1);
-        5'd18:   pick_b = word(rq_v, E1, 2);
-        5'd19:   pick_b = word(rq_v, E1, 3);
-        5'd20:   pick_b = word(rq_v, J0, 0);
-        5'd21:   pick_b = word(rq_v, J0, 1);
-        5'd22:   pick_b = word(rq_v, J0, 2);
-        5'd23:   pick_b = word(rq_v, J0, 3);
-        5'd24:   pick_b = word(rq_v, J1, 0);
-        5'd25:   pick_b = word(rq_v, J1, 1);
-        5'd26:   pick_b = word(rq_v, J1, 2);
-        5'd27:   pick_b = word(rq_v, J1, 3);
-        5'd28:   pick_b = word(rq_v, J2, 0);
+        5'd0:    pick_b = B_USED[0] ? byp_v[31:0] : 32'd0;
+        5'd1:    pick_b = B_USED[1] ? byp_v[63:32] : 32'd0;
+        5'd2:    pick_b = B_USED[2] ? byp_v[95:64] : 32'd0;
+        5'd3:    pick_b = B_USED[3] ? byp_v[127:96] : 32'd0;
+        5'd4:    pick_b = B_USED[4] ? xp_v[31:0] : 32'd0;
+        5'd5:    pick_b = B_USED[5] ? xp_v[63:32] : 32'd0;
+        5'd6:    pick_b = B_USED[6] ? xp_v[95:64] : 32'd0;
+        5'd7:    pick_b = B_USED[7] ? xp_v[127:96] : 32'd0;
+        5'd8:    pick_b = B_USED[8] ? xp_v[159:128] : 32'd0;
+        5'd9:    pick_b = B_USED[9] ? xp_v[191:160] : 32'd0;
+        5'd10:   pick_b = B_USED[10] ? xp_v[223:192] : 32'd0;
+        5'd11:   pick_b = B_USED[11] ? xp_v[255:224] : 32'd0;
+        5'd12:   pick_b = B_USED[12] ? word(rq_v, E0, 0) : 32'd0;
+        5'd13:   pick_b = B_USED[13] ? word(rq_v, E0, 1) : 32'd0;
+        5'd14:   pick_b = B_USED[14] ? word(rq_v, E0, 2) : 32'd0;
+        5'd15:   pick_b = B_USED[15] ? word(rq_v, E0, 3) : 32'd0;
+        5'd16:   pick_b = B_USED[16] ? word(rq_v, E1, 0) : 32'd0;
+        5'd17:   pick_b = B_USED[17] ? word(rq_v, E1, 1) : 32'd0;
+        5'd18:   pick_b = B_USED[18] ? word(rq_v, E1, 2) : 32'd0;
+        5'd19:   pick_b = B_USED[19] ? word(rq_v, E1, 3) : 32'd0;
+        5'd20:   pick_b = B_USED[20] ? word(rq_v, J0, 0) : 32'd0;
+        5'd21:   pick_b = B_USED[21] ? word(rq_v, J0, 1) : 32'd0;
+        5'd22:   pick_b = B_USED[22] ? word(rq_v, J0, 2) : 32'd0;
+        5'd23:   pick_b = B_USED[23] ? word(rq_v, J0, 3) : 32'd0;
+        5'd24:   pick_b = B_USED[24] ? word(rq_v, J1, 0) : 32'd0;
+        5'd25:   pick_b = B_USED[25] ? word(rq_v, J1, 1) : 32'd0;
+        5'd26:   pick_b = B_USED[26] ? word(rq_v, J1, 2) : 32'd0;
+        5'd27:   pick_b = B_USED[27] ? word(rq_v, J1, 3) : 32'd0;
+        5'd28:   pick_b = B_USED[28] ? word(rq_v, J2, 0) : 32'd0;
+        5'd29:   pick_b = B_USED[29] ? word(rq_v, J3, 0) : 32'd0;
         default: pick_b = 32'd0;
       endcase
     end
@@ -159,37 +165,37 @@ module bts_lane_operand #(
     input [767:0] rq_v;
     begin
       case (sel)
-        5'd0:    pick_c = byp_v[31:0];
-        5'd1:    pick_c = byp_v[63:32];
-        5'd2:    pick_c = byp_v[95:64];
-        5'd3:    pick_c = rf_v;
-        5'd4:    pick_c = xp_v[31:0];
-        5'd5:    pick_c = xp_v[63:32];
-        5'd6:    pick_c = xp_v[95:64];
-        5'd7:    pick_c = xp_v[127:96];
-        5'd8:    pick_c = xp_v[159:128];
-        5'd9:    pick_c = xp_v[191:160];
-        5'd10:   pick_c = xp_v[223:192];
-        5'd11:   pick_c = xp_v[255:224];
-        5'd12:   pick_c = word(rq_v, J0, 0);
-        5'd13:   pick_c = word(rq_v, J0, 1);
-        5'd14:   pick_c = word(rq_v, J0, 2);
-        5'd15:   pick_c = word(rq_v, J0, 3);
-        5'd16:   pick_c = word(rq_v, J1, 0);
-        5'd17:   pick_c = word(rq_v, J1, 1);
-        5'd18:   pick_c = word(rq_v, J1, 2);
-        5'd19:   pick_c = word(rq_v, J1, 3);
-        5'd20:   pick_c = word(rq_v, J2, 0);
-        5'd21:   pick_c = word(rq_v, J2, 1);
-        5'd22:   pick_c = word(rq_v, J2, 2);
-        5'd23:   pick_c = word(rq_v, J2, 3);
-        5'd24:   pick_c = word(rq_v, J3, 0);
-        5'd25:   pick_c = word(rq_v, J3, 1);
-        5'd26:   pick_c = word(rq_v, J3, 2);
-        5'd27:   pick_c = word(rq_v, J3, 3);
-        5'd28:   pick_c = word(rq_v, E0, 1);
-        5'd29:   pick_c = word(rq_v, E0, 2);
-        5'd30:   pick_c = word(rq_v, E0, 3);
+        5'd0:    pick_c = C_USED[0] ? byp_v[31:0] : 32'h80000000;
+        5'd1:    pick_c = C_USED[1] ? byp_v[63:32] : 32'h80000000;
+        5'd2:    pick_c = C_USED[2] ? byp_v[95:64] : 32'h80000000;
+        5'd3:    pick_c = C_USED[3] ? rf_v : 32'h80000000;
+        5'd4:    pick_c = C_USED[4] ? xp_v[31:0] : 32'h80000000;
+        5'd5:    pick_c = C_USED[5] ? xp_v[63:32] : 32'h80000000;
+        5'd6:    pick_c = C_USED[6] ? xp_v[95:64] : 32'h80000000;
+        5'd7:    pick_c = C_USED[7] ? xp_v[127:96] : 32'h80000000;
+        5'd8:    pick_c = C_USED[8] ? xp_v[159:128] : 32'h80000000;
+        5'd9:    pick_c = C_USED[9] ? xp_v[191:160] : 32'h80000000;
+        5'd10:   pick_c = C_USED[10] ? xp_v[223:192] : 32'h80000000;
+        5'd11:   pick_c = C_USED[11] ? xp_v[255:224] : 32'h80000000;
+        5'd12:   pick_c = C_USED[12] ? word(rq_v, J0, 0) : 32'h80000000;
+        5'd13:   pick_c = C_USED[13] ? word(rq_v, J0, 1) : 32'h80000000;
+        5'd14:   pick_c = C_USED[14] ? word(rq_v, J0, 2) : 32'h80000000;
+        5'd15:   pick_c = C_USED[15] ? word(rq_v, J0, 3) : 32'h80000000;
+        5'd16:   pick_c = C_USED[16] ? word(rq_v, J1, 0) : 32'h80000000;
+        5'd17:   pick_c = C_USED[17] ? word(rq_v, J1, 1) : 32'h80000000;
+        5'd18:   pick_c = C_USED[18] ? word(rq_v, J1, 2) : 32'h80000000;
+        5'd19:   pick_c = C_USED[19] ? word(rq_v, J1, 3) : 32'h80000000;
+        5'd20:   pick_c = C_USED[20] ? word(rq_v, J2, 0) : 32'h80000000;
+        5'd21:   pick_c = C_USED[21] ? word(rq_v, J2, 1) : 32'h80000000;
+        5'd22:   pick_c = C_USED[22] ? word(rq_v, J2, 2) : 32'h80000000;
+        5'd23:   pick_c = C_USED[23] ? word(rq_v, J2, 3) : 32'h80000000;
+        5'd24:   pick_c = C_USED[24] ? word(rq_v, J3, 0) : 32'h80000000;
+        5'd25:   pick_c = C_USED[25] ? word(rq_v, J3, 1) : 32'h80000000;
+        5'd26:   pick_c = C_USED[26] ? word(rq_v, J3, 2) : 32'h80000000;
+        5'd27:   pick_c = C_USED[27] ? word(rq_v, J3, 3) : 32'h80000000;
+        5'd28:   pick_c = C_USED[28] ? word(rq_v, E0, 1) : 32'h80000000;
+        5'd29:   pick_c = C_USED[29] ? word(rq_v, E0, 2) : 32'h80000000;
+        5'd30:   pick_c = C_USED[30] ? word(rq_v, E0, 3) : 32'h80000000;
         default: pick_c = 32'h80000000;
       endcase
     end

@@ -38,8 +38,11 @@ module bts_lane_sched #(
   output reg          back_mode,
   // execute-stage control, one cycle after the fetch
   output reg  [119:0] fma_ctrl,
-  output reg  [5:0]   rc_ctrl,
-  output reg  [5:0]   rc_sel_c1,
+  output reg  [3:0]   rc_wb,
+  output reg  [1:0]   rc_sel,
+  output reg  [1:0]   rc_sel_c1,
+  output reg  [1:0]   rc_sel_c2,
+  output reg  [1:0]   rc_sel_c3,
   output reg  [39:0]  x_regs_c0,
   output reg  [39:0]  x_regs_c1,
   output reg  [39:0]  x_regs_c2,
@@ -57,7 +60,15 @@ module bts_lane_sched #(
   output reg  [5:0]   xw_pipe,
   output reg          retire,
   output reg  [6:0]   retire_cell,
-  output wire         read_slot
+  output wire         read_slot,
+  // the dense solve drives the execute stage while it runs
+  input  wire [3:0]   dense_active,
+  input  wire [119:0] dense_fma,
+  input  wire [5:0]   dense_rc,
+  input  wire         dense_pivot,
+  input  wire [39:0]  dense_x,
+  input  wire [59:0]  dense_bank,
+  input  wire [83:0]  dense_lane
 );
 
   localparam FWD_II = 48;
@@ -85,17 +96,16 @@ module bts_lane_sched #(
   reg        run_c2;
   reg        draining_q;
   reg [9:0]  done_slot_q;
-  reg [7:0]  issued_q [0:3];
-  reg [1:0]  since_q  [0:3];
-  reg        picked_q [0:3];
+  reg [7:0]  left_q      [0:3];
+  reg [6:0]  next_cell_q [0:3];
+  reg [6:0]  end_cell_q  [0:3];
+  reg [1:0]  since_q     [0:3];
+  reg        picked_q    [0:3];
+  reg        one_left_q  [0:3];
 
   // fetch counters: phase and slot of the cycle being fetched, with copies of the phase for the
   // two groups of ROMs and of the slot's low bits for the context decode
   reg [5:0]  phase_q;
-  reg [5:0]  phase_c0;
-  reg [5:0]  phase_c1;
-  reg [5:0]  phase_c2;
-  reg [5:0]  phase_c3;
   reg [9:0]  slot_q;
   reg [2:0]  slot_c0;
   reg [2:0]  slot_c1;
@@ -117,8 +127,11 @@ module bts_lane_sched #(
   // The Schur program runs once, as a single slot as long as the program.
   reg        schur_mode;
   reg        schur_mode_c1;
+  reg        schur_mode_c2;
+  reg        back_mode_c1;
   reg [1:0]  kind_q;
   reg [1:0]  kind_c1;
+  reg [1:0]  kind_c2;
   reg [1:0]  schur_pipe_q;
   reg [6:0]  schur_cell_q;
   reg [6:0]  schur_base_q;
@@ -138,48 +151,117 @@ module bts_lane_sched #(
   // empty and leaves the eligibility counts as they are, so back-pressure never changes the order.
   wire hold = back_mode && !back_room;
 
-  assign back_issued = back_mode && decide && pick_any;
   wire [9:0] target_slot = start_q ? 10'd0 : slot_q + 10'd1;
 
+  // The pick of the next slot's row is made a cycle ahead of its decision and registered. The
+  // state it reads only changes at decisions, which are at least eight cycles apart. The first
+  // pick of a sweep comes from the configuration, which holds still during a step and is picked
+  // over every cycle.
   reg       eligible [0:3];
-  reg [7:0] left     [0:3];
   reg       pick_any;
   reg [1:0] pick;
   reg [7:0] pick_left;
   reg       all_done;
+  reg       pick_any_q;
+  reg [1:0] pick_q;
+  reg       all_done_q;
+  reg       pick_first_q;
+  reg       pick_last_q;
+  reg [6:0] pick_cell_q;
+  reg [6:0] pick_base_q;
+  reg [2:0] pick_inlet_q;
+  reg       hold_q;
 
   always @(*) begin
-    for (k = 0; k < 4; k = k + 1) begin
-      left[k] = cells_q[k] - issued_q[k];
-      eligible[k] = (k < pipes_q) && (left[k] != 8'd0) && (!picked_q[k] || since_q[k] >= 2'd2);
-    end
+    for (k = 0; k < 4; k = k + 1)
+      eligible[k] = (k < pipes_q) && (left_q[k] != 8'd0) && (!picked_q[k] || since_q[k] >= 2'd2);
     pick_any = 1'b0;
     pick = 2'd0;
     pick_left = 8'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (eligible[k] && !hold && (!pick_any || left[k] > pick_left)) begin
+      if (eligible[k] && !hold && (!pick_any || left_q[k] > pick_left)) begin
         pick_any = 1'b1;
         pick = k;
-        pick_left = left[k];
+        pick_left = left_q[k];
       end
     end
     all_done = 1'b1;
     for (k = 0; k < 4; k = k + 1) begin
-      if ((k < pipes_q) && (left[k] != 8'd0) && !(pick_any && pick == k && left[k] == 8'd1))
+      if ((k < pipes_q) && (left_q[k] != 8'd0) && !(pick_any && pick == k && left_q[k] == 8'd1))
         all_done = 1'b0;
     end
   end
 
-  // cell of the picked row: forward from the inlet, back from the outlet
-  reg [6:0] pick_cell;
-
-  always @(*) begin
-    pick_cell = base_q[pick] + issued_q[pick][6:0];
-    if (back_mode)
-      pick_cell = base_q[pick] + cells_q[pick][6:0] - 7'd1 - issued_q[pick][6:0];
+  always @(posedge clk) begin
+    pick_any_q <= pick_any;
+    pick_q <= pick;
+    all_done_q <= all_done;
+    hold_q <= hold;
+    pick_last_q <= one_left_q[pick];
+    pick_first_q <= !picked_q[pick];
+    pick_base_q <= base_q[pick];
+    pick_inlet_q <= inlet_q[pick];
+    pick_cell_q <= next_cell_q[pick];
   end
 
+  // first pick of a sweep, and the first and last cells of every pipe, from the configuration
+  reg       first_any;
+  reg [1:0] first;
+  reg [7:0] first_left;
+  reg       first_done;
+  reg       first_any_q;
+  reg [1:0] first_q;
+  reg       first_done_q;
+  reg       first_last_q;
+  reg [6:0] cfg_last_q [0:3];
+  reg [6:0] cfg_end_q  [0:3];
+  reg [7:0] cfg_cells_q [0:3];
+  reg [2:0] cfg_pipes_q;
+
+  always @(*) begin
+    first_any = 1'b0;
+    first = 2'd0;
+    first_left = 8'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      if ((k < cfg_pipes_q) && cfg_cells_q[k] != 8'd0 && (!first_any || cfg_cells_q[k] > first_left)) begin
+        first_any = 1'b1;
+        first = k;
+        first_left = cfg_cells_q[k];
+      end
+    end
+    first_done = 1'b1;
+    for (k = 0; k < 4; k = k + 1) begin
+      if ((k < cfg_pipes_q) && cfg_cells_q[k] != 8'd0 && !(first_any && first == k && cfg_cells_q[k] == 8'd1))
+        first_done = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    first_any_q <= first_any;
+    first_q <= first;
+    first_done_q <= first_done;
+    first_last_q <= first_left == 8'd1;
+    cfg_pipes_q <= cfg_pipes;
+    for (k = 0; k < 4; k = k + 1) begin
+      cfg_cells_q[k] <= cfg_cells[8 * k +: 8];
+      cfg_last_q[k] <= cfg_base[7 * k +: 7] + cfg_cells[8 * k +: 7] - 7'd1;
+      cfg_end_q[k] <= cfg_base[7 * k +: 7] + cfg_cells[8 * k +: 7];
+    end
+  end
+
+  wire       take_any = start_q ? first_any_q : pick_any_q;
+  wire [1:0] take = start_q ? first_q : pick_q;
+  wire       take_done = start_q ? first_done_q : all_done_q;
+  wire       take_first = start_q || pick_first_q;
+  wire       take_last = start_q ? first_last_q : pick_last_q;
+  wire [6:0] take_cell = start_q ? next_cell_q[first_q] : pick_cell_q;
+  wire [6:0] take_base = start_q ? base_q[first_q] : pick_base_q;
+  wire [2:0] take_inlet = start_q ? inlet_q[first_q] : pick_inlet_q;
+  wire       take_hold = !start_q && hold_q;
+
   wire [2:0] target_ctx = target_slot[2:0];
+
+  assign back_issued = back_mode && decide && take_any;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -195,41 +277,21 @@ module bts_lane_sched #(
       back_mode <= 1'b0;
       schur_mode <= 1'b0;
       schur_mode_c1 <= 1'b0;
+      schur_mode_c2 <= 1'b0;
+      back_mode_c1 <= 1'b0;
       kind_q <= 2'd0;
       kind_c1 <= 2'd0;
-      schur_pipe_q <= 2'd0;
-      schur_cell_q <= 7'd0;
-      schur_base_q <= 7'd0;
+      kind_c2 <= 2'd0;
       phase_q <= 6'd0;
-      phase_c0 <= 6'd0;
-      phase_c1 <= 6'd0;
-      phase_c2 <= 6'd0;
-      phase_c3 <= 6'd0;
       slot_c0 <= 3'd0;
       slot_c1 <= 3'd0;
       slot_c2 <= 3'd0;
       slot_q <= 10'd0;
-      done_slot_q <= 10'd0;
       rot_f0_q <= 5'd0;
       rot_f1_q <= 5'd0;
       rot_f2_q <= 5'd0;
       rot_rc_q <= 5'd0;
-      pipes_q <= 3'd0;
-      for (k = 0; k < 4; k = k + 1) begin
-        cells_q[k] <= 8'd0;
-        base_q[k] <= 7'd0;
-        inlet_q[k] <= 3'd0;
-        issued_q[k] <= 8'd0;
-        since_q[k] <= 2'd0;
-        picked_q[k] <= 1'b0;
-      end
       ctx_valid <= 8'd0;
-      ctx_first <= 8'd0;
-      ctx_last <= 8'd0;
-      ctx_cell <= 56'd0;
-      ctx_base <= 56'd0;
-      ctx_pipe <= 16'd0;
-      ctx_inlet <= 24'd0;
     end else begin
       fwd_done <= 1'b0;
       back_run_done <= 1'b0;
@@ -242,57 +304,24 @@ module bts_lane_sched #(
         back_mode <= back_start;
         schur_mode <= schur_go;
         schur_mode_c1 <= schur_go;
+        schur_mode_c2 <= schur_go;
+        back_mode_c1 <= back_start;
         kind_q <= schur_kind;
         kind_c1 <= schur_kind;
-        schur_pipe_q <= schur_pipe;
-        schur_base_q <= base_q[schur_pipe];
-        schur_cell_q <= base_q[schur_pipe_c1] + cells_q[schur_pipe_c1][6:0];
-        pipes_q <= cfg_pipes;
-        for (k = 0; k < 4; k = k + 1) begin
-          cells_q[k] <= cfg_cells[8 * k +: 8];
-          base_q[k] <= cfg_base[7 * k +: 7];
-          inlet_q[k] <= cfg_inlet[3 * k +: 3];
-          issued_q[k] <= 8'd0;
-          since_q[k] <= 2'd0;
-          picked_q[k] <= 1'b0;
-        end
+        kind_c2 <= schur_kind;
         ctx_valid <= 8'd0;
       end
 
       // the Schur program's one row: the slot after the pipe's last cell, so that the previous
       // slot is that cell
-      if (start_q && schur_mode) begin
+      if (start_q && schur_mode)
         ctx_valid[0] <= 1'b1;
-        ctx_first[0] <= 1'b0;
-        ctx_last[0] <= 1'b0;
-        ctx_cell[6:0] <= schur_cell_q;
-        ctx_base[6:0] <= schur_base_q;
-        ctx_pipe[1:0] <= schur_pipe_q;
-        ctx_inlet[2:0] <= 3'd7;
-      end
 
       // issue decision for the next slot
       if (decide) begin
-        ctx_valid[target_ctx] <= pick_any;
-        ctx_first[target_ctx] <= issued_q[pick] == 8'd0;
-        ctx_last[target_ctx] <= left[pick] == 8'd1;
-        ctx_cell[7 * target_ctx +: 7] <= pick_cell;
-        ctx_base[7 * target_ctx +: 7] <= base_q[pick];
-        ctx_pipe[2 * target_ctx +: 2] <= pick;
-        ctx_inlet[3 * target_ctx +: 3] <= inlet_q[pick];
-        for (k = 0; k < 4; k = k + 1) begin
-          if (pick_any && pick == k) begin
-            issued_q[k] <= issued_q[k] + 8'd1;
-            since_q[k] <= 2'd0;
-            picked_q[k] <= 1'b1;
-          end else if (since_q[k] != 2'd3 && !hold) begin
-            since_q[k] <= since_q[k] + 2'd1;
-          end
-        end
-        if (all_done && !draining_q) begin
+        ctx_valid[target_ctx] <= take_any;
+        if (take_done && !draining_q)
           draining_q <= 1'b1;
-          done_slot_q <= target_slot + done_slots;
-        end
       end
 
       // fetch counters
@@ -301,23 +330,12 @@ module bts_lane_sched #(
         run_c0 <= 1'b1;
         run_c1 <= 1'b1;
         run_c2 <= 1'b1;
-        draining_q <= all_done || schur_mode;
-        if (schur_mode)
-          done_slot_q <= 10'd0;
+        draining_q <= first_done_q || schur_mode;
         phase_q <= 6'd0;
-        phase_c0 <= 6'd0;
-        phase_c1 <= 6'd0;
-        phase_c2 <= 6'd0;
-        phase_c3 <= 6'd0;
-      phase_c2 <= 6'd0;
-      phase_c3 <= 6'd0;
         slot_q <= 10'd0;
         slot_c0 <= 3'd0;
         slot_c1 <= 3'd0;
         slot_c2 <= 3'd0;
-      slot_c2 <= 3'd0;
-      slot_c1 <= 3'd0;
-      slot_c2 <= 3'd0;
         rot_f0_q <= 5'd0;
         rot_f1_q <= 5'd0;
         rot_f2_q <= 5'd0;
@@ -335,14 +353,6 @@ module bts_lane_sched #(
         end
         if (phase_q == last_phase) begin
           phase_q <= 6'd0;
-          phase_c0 <= 6'd0;
-          phase_c1 <= 6'd0;
-          phase_c2 <= 6'd0;
-          phase_c3 <= 6'd0;
-        phase_c2 <= 6'd0;
-        phase_c3 <= 6'd0;
-      phase_c2 <= 6'd0;
-      phase_c3 <= 6'd0;
           slot_q <= slot_q + 10'd1;
           slot_c0 <= slot_c0 + 3'd1;
           slot_c1 <= slot_c1 + 3'd1;
@@ -353,113 +363,166 @@ module bts_lane_sched #(
           rot_rc_q <= (rot_rc_q == RC_REGS - 1) ? 5'd0 : rot_rc_q + 5'd1;
         end else begin
           phase_q <= phase_q + 6'd1;
-          phase_c0 <= phase_c0 + 6'd1;
-          phase_c1 <= phase_c1 + 6'd1;
-          phase_c2 <= phase_c2 + 6'd1;
-          phase_c3 <= phase_c3 + 6'd1;
         end
       end
     end
   end
 
-  // kernel words of the fetched cycle
-  wire [39:0] fwd_f0;
-  wire [39:0] fwd_f1;
-  wire [39:0] fwd_f2;
-  wire [12:0] fwd_rc;
-  wire [63:0] fwd_x;
-  wire [71:0] fwd_bank;
-  wire        fwd_e0_staging;
-  wire [8:0]  fwd_latch;
-  wire [83:0] fwd_lane;
-  wire [17:0] fwd_pipe;
+  // Data of a sweep, taken at its start and at each decision; it needs no reset.
+  always @(posedge clk) begin
+    if (fwd_start || back_start || schur_go) begin
+      schur_pipe_q <= schur_pipe;
+      schur_base_q <= base_q[schur_pipe];
+      schur_cell_q <= end_cell_q[schur_pipe_c1];
+      pipes_q <= cfg_pipes;
+      for (k = 0; k < 4; k = k + 1) begin
+        cells_q[k] <= cfg_cells[8 * k +: 8];
+        base_q[k] <= cfg_base[7 * k +: 7];
+        inlet_q[k] <= cfg_inlet[3 * k +: 3];
+        left_q[k] <= cfg_cells[8 * k +: 8];
+        one_left_q[k] <= cfg_cells[8 * k +: 8] == 8'd1;
+        end_cell_q[k] <= cfg_end_q[k];
+        next_cell_q[k] <= back_start ? cfg_last_q[k] : cfg_base[7 * k +: 7];
+        since_q[k] <= 2'd0;
+        picked_q[k] <= 1'b0;
+      end
+    end
+
+    // the Schur program's one row: the slot after the pipe's last cell, so that the previous
+    // slot is that cell
+    if (start_q && schur_mode) begin
+      ctx_first[0] <= 1'b0;
+      ctx_last[0] <= 1'b0;
+      ctx_cell[6:0] <= schur_cell_q;
+      ctx_base[6:0] <= schur_base_q;
+      ctx_pipe[1:0] <= schur_pipe_q;
+      ctx_inlet[2:0] <= 3'd7;
+      done_slot_q <= 10'd0;
+    end
+
+    if (decide) begin
+      ctx_first[target_ctx] <= take_first;
+      ctx_last[target_ctx] <= take_last;
+      ctx_cell[7 * target_ctx +: 7] <= take_cell;
+      ctx_base[7 * target_ctx +: 7] <= take_base;
+      ctx_pipe[2 * target_ctx +: 2] <= take;
+      ctx_inlet[3 * target_ctx +: 3] <= take_inlet;
+      for (k = 0; k < 4; k = k + 1) begin
+        if (take_any && take == k) begin
+          left_q[k] <= left_q[k] - 8'd1;
+          one_left_q[k] <= left_q[k] == 8'd2;
+          next_cell_q[k] <= back_mode ? next_cell_q[k] - 7'd1 : next_cell_q[k] + 7'd1;
+          since_q[k] <= 2'd0;
+          picked_q[k] <= 1'b1;
+        end else if (since_q[k] != 2'd3 && !take_hold) begin
+          since_q[k] <= since_q[k] + 2'd1;
+        end
+      end
+      if (take_done && !draining_q)
+        done_slot_q <= target_slot + done_slots;
+    end
+  end
+
+  // Kernel word of the next fetch cycle, read from the ROMs a cycle ahead and registered, so that
+  // its decode into registers, addresses and enables starts at a register.
+  reg  [5:0]   phase_next;
+  reg  [5:0]   phase_next_c1;
+  reg  [5:0]   phase_next_c2;
+  wire [380:0] fwd_next;
+  wire [380:0] back_next;
+  wire [380:0] schur_next [0:2];
+  reg  [380:0] word;
+
+  // phase of the next fetch cycle, with a copy for each group of ROMs
+  wire [5:0] phase_after = (phase_next == last_phase) ? 6'd0 : phase_next + 6'd1;
+
+  always @(posedge clk) begin
+    if (rst || fwd_start || back_start || schur_go) begin
+      phase_next <= 6'd0;
+      phase_next_c1 <= 6'd0;
+      phase_next_c2 <= 6'd0;
+    end else if (start_q || running_q) begin
+      phase_next <= phase_after;
+      phase_next_c1 <= phase_after;
+      phase_next_c2 <= phase_after;
+    end
+  end
 
   bts_lane_rom_fwd u_rom_fwd (
-    .addr       (phase_c0),
-    .f0         (fwd_f0),
-    .f1         (fwd_f1),
-    .f2         (fwd_f2),
-    .rc         (fwd_rc),
-    .x          (fwd_x),
-    .bank       (fwd_bank),
-    .e0_staging (fwd_e0_staging),
-    .latch      (fwd_latch),
-    .lane       (fwd_lane),
-    .pipe       (fwd_pipe)
+    .addr       (phase_next),
+    .f0         (fwd_next[39:0]),
+    .f1         (fwd_next[79:40]),
+    .f2         (fwd_next[119:80]),
+    .rc         (fwd_next[132:120]),
+    .x          (fwd_next[196:133]),
+    .bank       (fwd_next[268:197]),
+    .e0_staging (fwd_next[269]),
+    .latch      (fwd_next[278:270]),
+    .lane       (fwd_next[362:279]),
+    .pipe       (fwd_next[380:363])
   );
-
-  wire [39:0] back_f0;
-  wire [39:0] back_f1;
-  wire [39:0] back_f2;
-  wire [12:0] back_rc;
-  wire [63:0] back_x;
-  wire [71:0] back_bank;
-  wire        back_e0_staging;
-  wire [8:0]  back_latch;
-  wire [83:0] back_lane;
-  wire [17:0] back_pipe;
 
   bts_lane_rom_back u_rom_back (
-    .addr       (phase_c0[2:0]),
-    .f0         (back_f0),
-    .f1         (back_f1),
-    .f2         (back_f2),
-    .rc         (back_rc),
-    .x          (back_x),
-    .bank       (back_bank),
-    .e0_staging (back_e0_staging),
-    .latch      (back_latch),
-    .lane       (back_lane),
-    .pipe       (back_pipe)
+    .addr       (phase_next[2:0]),
+    .f0         (back_next[39:0]),
+    .f1         (back_next[79:40]),
+    .f2         (back_next[119:80]),
+    .rc         (back_next[132:120]),
+    .x          (back_next[196:133]),
+    .bank       (back_next[268:197]),
+    .e0_staging (back_next[269]),
+    .latch      (back_next[278:270]),
+    .lane       (back_next[362:279]),
+    .pipe       (back_next[380:363])
   );
 
-  wire [380:0] schur_word [0:2];
-
   bts_lane_rom_schur0 u_rom_schur0 (
-    .addr       (phase_c1),
-    .f0         (schur_word[0][39:0]),
-    .f1         (schur_word[0][79:40]),
-    .f2         (schur_word[0][119:80]),
-    .rc         (schur_word[0][132:120]),
-    .x          (schur_word[0][196:133]),
-    .bank       (schur_word[0][268:197]),
-    .e0_staging (schur_word[0][269]),
-    .latch      (schur_word[0][278:270]),
-    .lane       (schur_word[0][362:279]),
-    .pipe       (schur_word[0][380:363])
+    .addr       (phase_next_c1),
+    .f0         (schur_next[0][39:0]),
+    .f1         (schur_next[0][79:40]),
+    .f2         (schur_next[0][119:80]),
+    .rc         (schur_next[0][132:120]),
+    .x          (schur_next[0][196:133]),
+    .bank       (schur_next[0][268:197]),
+    .e0_staging (schur_next[0][269]),
+    .latch      (schur_next[0][278:270]),
+    .lane       (schur_next[0][362:279]),
+    .pipe       (schur_next[0][380:363])
   );
 
   bts_lane_rom_schur1 u_rom_schur1 (
-    .addr       (phase_c2),
-    .f0         (schur_word[1][39:0]),
-    .f1         (schur_word[1][79:40]),
-    .f2         (schur_word[1][119:80]),
-    .rc         (schur_word[1][132:120]),
-    .x          (schur_word[1][196:133]),
-    .bank       (schur_word[1][268:197]),
-    .e0_staging (schur_word[1][269]),
-    .latch      (schur_word[1][278:270]),
-    .lane       (schur_word[1][362:279]),
-    .pipe       (schur_word[1][380:363])
+    .addr       (phase_next_c1),
+    .f0         (schur_next[1][39:0]),
+    .f1         (schur_next[1][79:40]),
+    .f2         (schur_next[1][119:80]),
+    .rc         (schur_next[1][132:120]),
+    .x          (schur_next[1][196:133]),
+    .bank       (schur_next[1][268:197]),
+    .e0_staging (schur_next[1][269]),
+    .latch      (schur_next[1][278:270]),
+    .lane       (schur_next[1][362:279]),
+    .pipe       (schur_next[1][380:363])
   );
 
   bts_lane_rom_schur2 u_rom_schur2 (
-    .addr       (phase_c3),
-    .f0         (schur_word[2][39:0]),
-    .f1         (schur_word[2][79:40]),
-    .f2         (schur_word[2][119:80]),
-    .rc         (schur_word[2][132:120]),
-    .x          (schur_word[2][196:133]),
-    .bank       (schur_word[2][268:197]),
-    .e0_staging (schur_word[2][269]),
-    .latch      (schur_word[2][278:270]),
-    .lane       (schur_word[2][362:279]),
-    .pipe       (schur_word[2][380:363])
+    .addr       (phase_next_c2),
+    .f0         (schur_next[2][39:0]),
+    .f1         (schur_next[2][79:40]),
+    .f2         (schur_next[2][119:80]),
+    .rc         (schur_next[2][132:120]),
+    .x          (schur_next[2][196:133]),
+    .bank       (schur_next[2][268:197]),
+    .e0_staging (schur_next[2][269]),
+    .latch      (schur_next[2][278:270]),
+    .lane       (schur_next[2][362:279]),
+    .pipe       (schur_next[2][380:363])
   );
 
-  wire [380:0] fwd_word = {fwd_pipe, fwd_lane, fwd_latch, fwd_e0_staging, fwd_bank, fwd_x, fwd_rc, fwd_f2, fwd_f1, fwd_f0};
-  wire [380:0] back_word = {back_pipe, back_lane, back_latch, back_e0_staging, back_bank, back_x, back_rc, back_f2, back_f1, back_f0};
-  wire [380:0] word = schur_mode_c1 ? schur_word[kind_c1] : back_mode ? back_word : fwd_word;
+  // each half of the word has its own copy of the program selects
+  always @(posedge clk) begin
+    word[190:0] <= schur_mode_c1 ? schur_next[kind_c1][190:0] : back_mode ? back_next[190:0] : fwd_next[190:0];
+    word[380:191] <= schur_mode_c2 ? schur_next[kind_c2][380:191] : back_mode_c1 ? back_next[380:191] : fwd_next[380:191];
+  end
 
   wire [39:0] w_f0 = word[39:0];
   wire [39:0] w_f1 = word[79:40];
@@ -487,20 +550,29 @@ module bts_lane_sched #(
     end
   endfunction
 
+  // (reg + rotation - stage) modulo size, with the candidates side by side
   function [4:0] physical;
     input [4:0] reg_index;
     input [4:0] rotation;
     input [2:0] stage;
     input [4:0] size;
     reg [6:0] value;
-    integer n;
+    reg [6:0] less1;
+    reg [6:0] less2;
+    reg [6:0] less3;
     begin
-      value = reg_index + rotation + 2 * size - stage;
-      for (n = 0; n < 3; n = n + 1) begin
-        if (value >= size)
-          value = value - size;
-      end
-      physical = value[4:0];
+      value = {2'd0, reg_index} + {2'd0, rotation} + {1'b0, size, 1'b0} - {4'd0, stage};
+      less1 = value - {2'd0, size};
+      less2 = value - {1'b0, size, 1'b0};
+      less3 = value - ({1'b0, size, 1'b0} + {2'd0, size});
+      if (value >= {1'b0, size, 1'b0} + {2'd0, size})
+        physical = less3[4:0];
+      else if (value >= {1'b0, size, 1'b0})
+        physical = less2[4:0];
+      else if (value >= {2'd0, size})
+        physical = less1[4:0];
+      else
+        physical = value[4:0];
     end
   endfunction
 
@@ -620,27 +692,52 @@ module bts_lane_sched #(
       lane_enables[3 * n] = w_lane[3 * n] && run_c1;
   end
 
+  // the dense solve's controls take the execute registers while it runs, each group under its
+  // own copy of the dense solve's running flag
   always @(posedge clk) begin
-    fma_ctrl <= {d_f2[39:29], d_f2[28] && run_c0, d_f2[27:0],
-                 d_f1[39:29], d_f1[28] && run_c0, d_f1[27:0],
-                 d_f0[39:29], d_f0[28] && run_c0, d_f0[27:0]};
-    rc_ctrl <= {d_rc[5:3], d_rc[2] && run_c0, d_rc[1:0]};
-    rc_sel_c1 <= {3{d_rc[1:0]}};
-    x_regs_c0 <= d_x;
-    x_regs_c1 <= d_x;
-    x_regs_c2 <= d_x;
-    x_regs_c3 <= d_x;
+    if (dense_active[0]) begin
+      fma_ctrl <= dense_fma;
+      rc_wb <= dense_rc[5:2];
+      rc_sel <= dense_rc[1:0];
+      rc_sel_c1 <= dense_rc[1:0];
+      rc_sel_c2 <= dense_rc[1:0];
+      rc_sel_c3 <= dense_rc[1:0];
+    end else begin
+      fma_ctrl <= {d_f2[39:29], d_f2[28] && run_c0, d_f2[27:0],
+                   d_f1[39:29], d_f1[28] && run_c0, d_f1[27:0],
+                   d_f0[39:29], d_f0[28] && run_c0, d_f0[27:0]};
+      rc_wb <= {d_rc[5:3], d_rc[2] && run_c0};
+      rc_sel <= d_rc[1:0];
+      rc_sel_c1 <= d_rc[1:0];
+      rc_sel_c2 <= d_rc[1:0];
+      rc_sel_c3 <= d_rc[1:0];
+    end
+    x_regs_c0 <= dense_active[1] ? dense_x : d_x;
+    x_regs_c1 <= dense_active[1] ? dense_x : d_x;
+    x_regs_c2 <= dense_active[1] ? dense_x : d_x;
+    x_regs_c3 <= dense_active[1] ? dense_x : d_x;
     for (n = 0; n < 6; n = n + 1)
-      bank_ctrl[10 * n +: 10] <= {d_bank[10 * n + 1 +: 9], d_bank[10 * n] && run_c2};
-    e0_staging <= w_e0_staging;
-    latch_load_c0 <= run_c1 ? w_latch : 9'd0;
-    latch_load_c1 <= run_c1 ? w_latch : 9'd0;
-    lane_ctrl <= lane_enables;
-    pivot_check <= d_pivot && run_c2;
+      bank_ctrl[10 * n +: 10] <= dense_active[2] ? dense_bank[10 * n +: 10]
+                                                 : {d_bank[10 * n + 1 +: 9], d_bank[10 * n] && run_c2};
+    if (dense_active[3]) begin
+      e0_staging <= 1'b0;
+      latch_load_c0 <= 9'd0;
+      latch_load_c1 <= 9'd0;
+      lane_ctrl <= dense_lane;
+      pivot_check <= dense_pivot;
+      xw_load <= 3'd0;
+      retire <= 1'b0;
+    end else begin
+      e0_staging <= w_e0_staging;
+      latch_load_c0 <= run_c1 ? w_latch : 9'd0;
+      latch_load_c1 <= run_c1 ? w_latch : 9'd0;
+      lane_ctrl <= lane_enables;
+      pivot_check <= d_pivot && run_c2;
+      xw_load <= run_c2 ? d_xw : 3'd0;
+      retire <= d_retire && run_c2;
+    end
     xn_pipe <= d_xn;
-    xw_load <= run_c2 ? d_xw : 3'd0;
     xw_pipe <= d_xw_pipe;
-    retire <= d_retire && run_c2;
     retire_cell <= d_retire_cell;
   end
 

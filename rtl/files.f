@@ -15,6 +15,8 @@ rtl/bts_lane_operand.v
 rtl/bts_lane_mem.v
 rtl/bts_lane_out.v
 rtl/bts_lane_schur.v
+rtl/bts_lane_dense_rom.v
+rtl/bts_lane_dense.v
 rtl/bts_lane_sched.v
 rtl/bts_lane.v
 rtl/bts_junction_load.v

@@ -1,8 +1,10 @@
 // Unit testbench of one sweep lane: loads the cell records over ld_*, runs the forward sweep and
 // compares every bank word it writes, its done cycle and the pivot flag. One Schur exchange a pipe
-// follows, with gaps on both streams, and then the back sweep with y of the reference model, whose
-// every output beat and its order are compared while out_ready drops at random. The expected
-// values come from model/lane_sim.py (plusarg +vectors=FOLDER).
+// follows, with gaps on both streams, then the dense solve of the step's junction system (S|s
+// preloaded over jw_*, every y with its cycle, the done cycle, both flags), and the back sweep with
+// y of the reference model, whose every output beat and its order are compared while out_ready
+// drops at random. The expected values come from model/lane_sim.py (plusarg +vectors=FOLDER);
+// with +dense_only the bench runs the dense solve of a vector folder alone.
 
 `timescale 1ns/1ps
 
@@ -39,6 +41,15 @@ module lane_tb;
   wire [63:0]  schur_out_data;
   wire         flag_pivot;
   wire         flag_nonfinite;
+  reg          jw_valid = 1'b0;
+  reg  [1:0]   jw_bank = 2'd0;
+  reg  [7:0]   jw_addr = 8'd0;
+  reg  [127:0] jw_data = 128'd0;
+  reg          dense_start = 1'b0;
+  wire         dense_done;
+  wire         y_out_valid;
+  wire [4:0]   y_out_index;
+  wire [31:0]  y_out_data;
 
   bts_lane #(.LANE_INDEX(0), .LANES(2)) dut (
     .clk              (clk),
@@ -52,10 +63,10 @@ module lane_tb;
     .ld_addr          (ld_addr),
     .ld_upper         (ld_upper),
     .ld_data          (ld_data),
-    .jw_valid         (1'b0),
-    .jw_bank          (2'd0),
-    .jw_addr          (8'd0),
-    .jw_data          (128'd0),
+    .jw_valid         (jw_valid),
+    .jw_bank          (jw_bank),
+    .jw_addr          (jw_addr),
+    .jw_data          (jw_data),
     .fwd_start        (fwd_start),
     .fwd_done         (fwd_done),
     .schur_start      (schur_start),
@@ -67,11 +78,11 @@ module lane_tb;
     .schur_out_valid  (schur_out_valid),
     .schur_out_ready  (schur_out_ready),
     .schur_out_data   (schur_out_data),
-    .dense_start      (1'b0),
-    .dense_done       (),
-    .y_out_valid      (),
-    .y_out_index      (),
-    .y_out_data       (),
+    .dense_start      (dense_start),
+    .dense_done       (dense_done),
+    .y_out_valid      (y_out_valid),
+    .y_out_index      (y_out_index),
+    .y_out_data       (y_out_data),
     .y_in             (y_in),
     .back_start       (back_start),
     .back_done        (),
@@ -101,6 +112,63 @@ module lane_tb;
   integer     errors = 0;
   integer     cycles;
   integer     n;
+  reg [143:0] dense [0:127];
+  integer     dense_words;
+  integer     dense_outputs;
+  integer     dense_expect_pivot;
+  integer     dense_expect_nonfinite;
+  bit         dense_only;
+
+  // S|s into lane 0's J banks, then the dense solve; y is compared with its cycle from the start
+  task automatic run_dense(input integer pivot_before);
+    integer got;
+    integer at;
+    integer count;
+    dense_words = dense[0][47:32];
+    dense_outputs = dense[0][31:16];
+    for (at = 0; at < dense_words; at = at + 1) begin
+      jw_valid = 1'b1;
+      jw_bank = dense[2 + at][137:136];
+      jw_addr = dense[2 + at][135:128];
+      jw_data = dense[2 + at][127:0];
+      @(negedge clk);
+    end
+    jw_valid = 1'b0;
+    repeat (2) @(negedge clk);
+    dense_start = 1'b1;
+    @(negedge clk);
+    dense_start = 1'b0;
+    count = 1;
+    got = 0;
+    while (!dense_done && count < 5000) begin
+      if (y_out_valid) begin
+        at = 2 + dense_words + got;
+        if (got >= dense_outputs || count != dense[at][63:48] || y_out_index !== dense[at][36:32]
+            || y_out_data !== dense[at][31:0]) begin
+          if (errors < 8)
+            $display("LANE FAIL: y output %0d in cycle %0d is y%0d = %h, expected y%0d = %h in cycle %0d", got, count,
+                     y_out_index, y_out_data, dense[at][36:32], dense[at][31:0], dense[at][63:48]);
+          errors = errors + 1;
+        end
+        got = got + 1;
+      end
+      @(negedge clk);
+      count = count + 1;
+    end
+    if (count != dense[0][15:0] || got != dense_outputs) begin
+      $display("LANE FAIL: dense_done after %0d cycles with %0d y outputs, expected %0d and %0d", count, got,
+               dense[0][15:0], dense_outputs);
+      errors = errors + 1;
+    end
+    dense_expect_pivot = pivot_before | dense[1][1];
+    dense_expect_nonfinite = dense[1][0];
+    if (flag_pivot !== dense_expect_pivot[0] || flag_nonfinite !== dense_expect_nonfinite[0]) begin
+      $display("LANE FAIL: after the dense solve flag_pivot %b, flag_nonfinite %b, expected %b and %b", flag_pivot,
+               flag_nonfinite, dense_expect_pivot[0], dense_expect_nonfinite[0]);
+      errors = errors + 1;
+    end
+    $display("dense solve: %0d cycles, %0d y values compared, %0d errors so far", count, got, errors);
+  endtask
 
   function automatic [127:0] bank_word(input integer bank, input integer address);
     case (bank)
@@ -116,6 +184,25 @@ module lane_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", folder))
       folder = "build/lane/workload";
+    dense_only = $test$plusargs("dense_only");
+    $readmemh({folder, "/dense.hex"}, dense);
+    if (dense_only) begin
+      repeat (4) @(negedge clk);
+      rst = 1'b0;
+      @(negedge clk);
+      run_dense(0);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    end else begin
+      run_step();
+    end
+  end
+
+  // forward sweep, Schur exchanges, dense solve and back sweep of one step
+  task automatic run_step;
     $readmemh({folder, "/config.hex"}, settings);
     $readmemh({folder, "/load.hex"}, beats);
     $readmemh({folder, "/expect.hex"}, expect_words);
@@ -219,6 +306,9 @@ module lane_tb;
     end
     $display("Schur exchanges: %0d, %0d errors so far", settings[10], errors);
 
+    // dense solve of the step's junction system
+    run_dense(settings[6][0]);
+
     // back sweep, with out_ready low in about one cycle of three
     cfg_inlet = settings[7][11:0];
     cfg_outlet = settings[7][23:12];
@@ -266,6 +356,6 @@ module lane_tb;
     else
       $display("BENCH FAIL");
     $finish;
-  end
+  endtask
 
 endmodule

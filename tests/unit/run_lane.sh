@@ -1,12 +1,15 @@
 #!/bin/sh
 # Unit testbench of the sweep lane, in the four-state simulator and in Verilator.
-# Usage: tests/unit/run_lane.sh [BUILD_DIR] [CASE...]   (run from the repository root)
-# Each case is a network of model/gen_cases.py; the lane model writes its vectors into BUILD_DIR.
+# Usage: tests/unit/run_lane.sh [BUILD_DIR] [CASE[:STEP]...]   (run from the repository root)
+# Each case is a network of model/gen_cases.py (its first step unless STEP is given); the lane
+# model writes its vectors into BUILD_DIR. small:1 has a pipe from one junction to another, so the
+# back sweep's first row reads y of both.
+# Two made-up junction systems run the dense solve alone, one of them with special values.
 set -e
 
 build=${1:-build/unit/lane}
 shift || true
-cases=${*:-workload uneven special irregular}
+cases=${*:-workload uneven special irregular small:1}
 case $build in
   /*) ;;
   *) build=$(pwd)/$build ;;
@@ -14,7 +17,8 @@ esac
 
 rtl="rtl/bts_lane.v rtl/bts_lane_sched.v rtl/bts_lane_rom_fwd.v rtl/bts_lane_rom_back.v rtl/bts_lane_rom_schur0.v
      rtl/bts_lane_rom_schur1.v rtl/bts_lane_rom_schur2.v rtl/bts_lane_regs.v rtl/bts_lane_operand.v
-     rtl/bts_lane_mem.v rtl/bts_lane_out.v rtl/bts_lane_schur.v rtl/bts_fma.v rtl/bts_rcp.v
+     rtl/bts_lane_mem.v rtl/bts_lane_out.v rtl/bts_lane_schur.v rtl/bts_lane_dense.v rtl/bts_lane_dense_rom.v
+     rtl/bts_fma.v rtl/bts_rcp.v
      rtl/bts_sram_256x128.v tb/models/fakeram_256x128.v"
 bench=tests/unit/lane_tb.sv
 
@@ -40,8 +44,8 @@ for rom in "$build"/roms/*.v; do
   fi
 done
 python3 model/lane_compiler.py --parameters | while read -r name value; do
-  if ! grep -q "localparam $name = $value;" rtl/bts_lane.v; then
-    echo "rtl/bts_lane.v: FAIL ($name is not $value)"
+  if ! grep -q "localparam $name = $value;" rtl/bts_lane.v rtl/bts_lane_dense.v; then
+    echo "rtl/bts_lane.v, rtl/bts_lane_dense.v: FAIL ($name is not $value)"
     exit 1
   fi
 done || status=1
@@ -52,8 +56,20 @@ passed() {
 
 # vectors from the lane model
 for name in $cases; do
-  if ! python3 model/lane_sim.py "$name" --vectors "$build/$name" > "$build/vectors_$name.log" 2>&1; then
+  case $name in
+    *:*) step=${name#*:} ;;
+    *) step=0 ;;
+  esac
+  if ! python3 model/lane_sim.py "${name%%:*}" --step "$step" --vectors "$build/$name" > "$build/vectors_$name.log" 2>&1; then
     echo "vectors $name: FAIL (see $build/vectors_$name.log)"
+    exit 1
+  fi
+done
+
+dense_systems="2 3 10 5"
+for seed in $dense_systems; do
+  if ! python3 model/lane_sim.py --dense-vectors "$build/dense$seed" --seed "$seed" > "$build/vectors_dense$seed.log" 2>&1; then
+    echo "vectors dense$seed: FAIL (see $build/vectors_dense$seed.log)"
     exit 1
   fi
 done
@@ -67,9 +83,19 @@ fi
 for name in $cases; do
   log="$build/sim_$name.log"
   if $simulate $rtl $bench --top lane_tb +vectors="$build/$name" > "$log" 2>&1 && passed "$log"; then
-    echo "simulator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^Schur' "$log"); $(grep '^back sweep' "$log"))"
+    echo "simulator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^dense solve' "$log"); $(grep '^back sweep' "$log"))"
   else
     echo "simulator $name: FAIL (see $log)"
+    status=1
+  fi
+done
+
+for seed in $dense_systems; do
+  log="$build/sim_dense$seed.log"
+  if $simulate $rtl $bench --top lane_tb +vectors="$build/dense$seed" +dense_only > "$log" 2>&1 && passed "$log"; then
+    echo "simulator dense$seed: pass ($(grep '^dense solve' "$log"))"
+  else
+    echo "simulator dense$seed: FAIL (see $log)"
     status=1
   fi
 done
@@ -83,9 +109,19 @@ fi
 for name in $cases; do
   log="$build/verilator_$name.log"
   if "$build/obj/lane_tb" +vectors="$build/$name" > "$log" 2>&1 && passed "$log"; then
-    echo "verilator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^Schur' "$log"); $(grep '^back sweep' "$log"))"
+    echo "verilator $name: pass ($(grep '^forward sweep' "$log"); $(grep '^dense solve' "$log"); $(grep '^back sweep' "$log"))"
   else
     echo "verilator $name: FAIL (see $log)"
+    status=1
+  fi
+done
+
+for seed in $dense_systems; do
+  log="$build/verilator_dense$seed.log"
+  if "$build/obj/lane_tb" +vectors="$build/dense$seed" +dense_only > "$log" 2>&1 && passed "$log"; then
+    echo "verilator dense$seed: pass ($(grep '^dense solve' "$log"))"
+  else
+    echo "verilator dense$seed: FAIL (see $log)"
     status=1
   fi
 done
