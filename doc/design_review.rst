@@ -252,5 +252,6 @@ No fault was found in these areas:
   macro power of 19.8 mW were checked at one lane. The plan gives no strap widths or pitches, so
   no IR-drop case could be worked, and that is left to the sign-off IR check.
 * Interface at one lane. The JUNCTION_MAP example (0x8DA448), the first STEP_DONE beat
-  (0xD101C00000000001), the beat count of a step and the ``asm_in_ready`` delay of 4 x 1 + 3 = 7
-  core edges after STEP_START agree with the stated rules.
+  (0xD101C00000000001), and the beat count of a step agree with the stated rules. The ``asm_in_ready`` delay was
+  worked as 4 x 1 + 3 = 7 core edges from the plan as it then stood; the control unit as built takes
+  the first beat 4 x 1 + 5 = 9 edges after the parser takes STEP_START (``control.rst``).

@@ -449,10 +449,11 @@ units' testbench with a host that offers its next beat from the first edge after
      - no effect
 
 Outside resets, ``sts_out_valid`` rises 7 to 8 fabric edges after the command beat that causes the
-status packet is taken. ``asm_in_ready`` rises ``4*LANES + 3`` core edges after the parser takes
-STEP_START (``4*LANES`` edges of configuration walk, then the step start, the LOAD phase and the
-ready flop), plus the command FIFO crossing. Measured from the fabric edge that takes STEP_START,
-that was 13 to 14 core edges at two lanes, so it is 9 to 10 at one lane.
+status packet is taken. A beat offered on ``asm_in`` is first taken ``4*LANES + 5`` core edges
+after the parser's edge that takes STEP_START (the configuration walk, its sum and check stages,
+the step start and the ready flop, as ``control.rst`` counts them). Measured from the fabric edge
+that takes STEP_START's last beat, with the command FIFO crossing, that is ``4*LANES + 9`` core
+edges: 13 at one lane.
 
 A core reset alone aborts the running step (no STEP_DONE is sent for it), clears the shadow and
 active configurations (every pipe unused, in lane 0, with boundaries at both ends) and both

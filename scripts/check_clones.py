@@ -23,7 +23,7 @@ def register_bits(netlist):
 def matching_bits(bits, register):
     """bit names of a register entry: the bit itself, or every bit of the vector"""
     if register in bits:
-        return {register: bits[register]}
+        return {"": bits[register]}
     prefix = register + "["
     return {name[len(register):]: instance for name, instance in bits.items()
             if name.startswith(prefix) and re.fullmatch(r"(\[\d+\])+", name[len(register):])}
