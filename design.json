@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=uneven",

@@ -19,6 +19,7 @@ from bts_model import BOUNDARY as B
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
 value = fp32.to_float
+LANES = gen_cases.LANES
 
 
 def script(name, *arguments):
@@ -44,7 +45,7 @@ def worst_residual(config, data, result):
         if scale:
             worst = max(worst, abs(sum(terms) - right) / scale)
 
-    for p in config.used_pipes():
+    for p in config.used_pipes(LANES):
         n = config.cells[p]
         x = [[value(v) for v in row] for row in result.x[p]]
         for i, record in enumerate(data.cells[p]):
@@ -58,7 +59,7 @@ def worst_residual(config, data, result):
         k_block = block(data.junctions[j][0])
         for row in range(3):
             terms = [k_block[row][k] * y[3 * j + k] for k in range(3)]
-            for p in model.g_pipes(config):
+            for p in model.g_pipes(config, LANES):
                 if config.outlet[p] == j:
                     g = block(data.g[p])
                     terms += [g[row][k] * value(result.x[p][-1][k]) for k in range(3)]
@@ -69,7 +70,7 @@ def worst_residual(config, data, result):
 class Solution(unittest.TestCase):
     def check_network(self, config, seed):
         data = gen_cases.step_data(config, seed)
-        result = model.run_step(config, data)
+        result = model.run_step(config, data, LANES)
         self.assertFalse(result.pivot)
         self.assertFalse(result.nonfinite)
         self.assertLess(worst_residual(config, data, result), 2e-6)
@@ -83,13 +84,14 @@ class Solution(unittest.TestCase):
 
     def test_irregular_networks(self):
         for step in gen_cases.irregular() + gen_cases.uneven():
-            self.check_network(step.config, 13)
+            if step.config is not None:
+                self.check_network(step.config, 13)
 
     def test_residual_sees_a_wrong_solution(self):
         config = gen_cases.BENCHMARK
         data = gen_cases.step_data(config, 14)
-        result = model.run_step(config, data)
-        result.x[5][7][1] = fp32.mul(result.x[5][7][1], fp32.from_float(1.001))
+        result = model.run_step(config, data, LANES)
+        result.x[1][7][1] = fp32.mul(result.x[1][7][1], fp32.from_float(1.001))
         self.assertGreater(worst_residual(config, data, result), 2e-6)
 
     def test_infinite_pivot_of_one_cell_pipe(self):
@@ -98,7 +100,7 @@ class Solution(unittest.TestCase):
         record[9:18] = [fp32.POS_INF, 0, 0, 0, fp32.ONE, 0, 0, 0, fp32.ONE]
         record[27:30] = [fp32.ONE] * 3
         identity = ([fp32.ONE, 0, 0, 0, fp32.ONE, 0, 0, 0, fp32.ONE], [0, 0, 0])
-        result = model.run_step(config, model.StepData({0: [record]}, [identity] * 6, {}))
+        result = model.run_step(config, model.StepData({0: [record]}, [identity] * 6, {}), LANES)
         self.assertTrue(result.pivot)
         self.assertFalse(result.nonfinite)
         self.assertEqual(result.beats, [0 | (fp32.ONE << 32) | (fp32.ONE << 64)])
@@ -144,13 +146,39 @@ class Packets(unittest.TestCase):
             (model.Config([100, 29], [0, 0]), model.ERROR_CELLS),
             (model.Config([10, 10], [0, 2]), model.ERROR_LANE),
             (model.Config([10], [0], [6]), model.ERROR_END_CODE),
-            (model.Config([0] * 8 + [5], [0] * 8 + [1]), model.ERROR_NO_PIPE),
+            (model.Config([0] * 12, [3] * 12), model.ERROR_NO_PIPE),
+            (model.Config([0] * 8 + [5], [0] * 8 + [1]), model.ERROR_LANE),
+            (model.Config([100, 100], [3, 3]), model.ERROR_CELLS | model.ERROR_LANE),
         ]
         for config, bits in cases:
             for beat in model.config_packets(config):
                 self.assertIsNone(block.command(beat))
             self.assertEqual(self.status_kind(block.command(model.step_start_packet(1)[0])),
                              (model.STEP_REFUSED, bits))
+
+    def test_one_lane_fields(self):
+        # lanes and end codes of unused pipes are ignored, a used pipe outside lane 0 or a cell
+        # count on pipe 4 is flagged
+        block = model.Block(1)
+        ignored = model.Config([0, 0, 0, 3], [2, 0, 0, 0, 3, 1], [6, B, B, B, 6], [6, B, B, B, 6])
+        for beat in model.config_packets(ignored):
+            block.command(beat)
+        self.assertEqual(block.command(model.step_start_packet(1)[0]), ("start", 1))
+        block = model.Block(1)
+        for beat in model.config_packets(model.Config([0, 0, 0, 3], [0, 0, 0, 1])):
+            block.command(beat)
+        self.assertEqual(self.status_kind(block.command(model.step_start_packet(2)[0])),
+                         (model.STEP_REFUSED, model.ERROR_LANE))
+        block = model.Block(1)
+        for beat in model.config_packets(model.Config([3] * 5, [0] * 5)):
+            block.command(beat)
+        self.assertEqual(self.status_kind(block.command(model.step_start_packet(3)[0])),
+                         (model.STEP_REFUSED, model.ERROR_LANE))
+        block = model.Block(1)
+        for beat in model.config_packets(model.Config([0] * 12, [3] * 12, [6] * 12)):
+            block.command(beat)
+        self.assertEqual(self.status_kind(block.command(model.step_start_packet(3)[0])),
+                         (model.STEP_REFUSED, model.ERROR_NO_PIPE))
 
     def test_busy(self):
         block = model.Block(2)
@@ -201,13 +229,13 @@ class Packets(unittest.TestCase):
     def test_step_io_round_trip(self):
         config = gen_cases.BENCHMARK
         data = gen_cases.step_data(config, 5)
-        link, outputs, status = model.step_io(config, data, tag=9)
-        self.assertEqual(len(link), model.asm_in_count(config))
+        link, outputs, status = model.step_io(config, data, LANES, tag=9)
+        self.assertEqual(len(link), model.asm_in_count(config, LANES))
         self.assertTrue(all(beat < 1 << 256 for beat in link))
         self.assertTrue(all(beat < 1 << 96 for beat in outputs))
-        self.assertEqual(len(outputs), 256)
+        self.assertEqual(len(outputs), 128)
         self.assertEqual(status[0] & 0xFFFF, 9)
-        decoded = model.read_asm_in(config, link)
+        decoded = model.read_asm_in(config, link, LANES)
         self.assertEqual(decoded.cells, data.cells)
         self.assertEqual(decoded.g, data.g)
 
@@ -228,7 +256,7 @@ class Cases(unittest.TestCase):
 
     def test_model_reproduces_each_case(self):
         for name in self.names():
-            run = script("bts_model.py", os.path.join(CASES, name), "--check")
+            run = script("bts_model.py", os.path.join(CASES, name), "--check", "--lanes", str(LANES))
             self.assertEqual(run.returncode, 0, name + "\n" + run.stdout)
 
     def test_check_fails_on_a_changed_beat(self):
@@ -241,7 +269,7 @@ class Cases(unittest.TestCase):
             lines[2] = "%024x\n" % (int(lines[2], 16) ^ 1)
             with open(path, "w") as handle:
                 handle.writelines(lines)
-            run = script("bts_model.py", case, "--check")
+            run = script("bts_model.py", case, "--check", "--lanes", str(LANES))
             self.assertNotEqual(run.returncode, 0)
             self.assertIn("MISMATCH", run.stdout)
 

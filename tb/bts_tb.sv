@@ -4,6 +4,8 @@
 
 module bts_tb;
 
+  // parameters of the top as it is played, its defaults
+  localparam int LANES = 1;
   localparam int SCAN_CHAINS = 20;
 
   localparam int INDEX_DEPTH = 1024;
@@ -35,8 +37,11 @@ module bts_tb;
   localparam int STS_AFTER_FAB_MAX = 16;
   localparam int STS_AFTER_CMD_MIN = 7;
   localparam int STS_AFTER_CMD_MAX = 8;
-  localparam int LOAD_AFTER_START_MIN = 13;
-  localparam int LOAD_AFTER_START_MAX = 14;
+  // A beat is taken 4*LANES+5 core edges after the parser takes STEP_START, and the word reaches
+  // the parser 4 or 5 core edges after the fabric edge that took it (two synchronizer flops, the
+  // reader's output register, the parser's own edge).
+  localparam int LOAD_AFTER_START_MIN = 4 * LANES + 9;
+  localparam int LOAD_AFTER_START_MAX = 4 * LANES + 10;
 
   // Command and status fields
   localparam logic [3:0] MARKER = 4'hD;
@@ -218,10 +223,10 @@ module bts_tb;
   int in_queue_start [0:MAX_STEPS-1];
   longint case_cycles = 0;
 
-  // Generous core-cycle limit of one step: its load, the worst forward sweep of three slots a row,
-  // and the fixed junction phase.
+  // Generous core-cycle limit of one step: its load, the worst sweeps of three slots a row (144
+  // cycles forward, 24 back), and the fixed junction phase.
   function automatic longint step_limit(input int step);
-    return 64'd4000 + 2 * in_count[step] + 150 * out_count[step];
+    return 64'd4000 + 2 * in_count[step] + 170 * out_count[step];
   endfunction
 
   // index.hex must cover each file exactly: the last word it covers is loaded and the next is not.
