@@ -440,7 +440,7 @@ units' testbench with a host that offers its next beat from the first edge after
      - fabric edge 4 to 5
      - fabric edge 7 to 8
    * - first ``sts_out_valid``, with a malformed header offered from edge 1
-     - fabric edge 15 to 18
+     - fabric edge 16 to 18
      -
      - fabric edge 14 to 16
    * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp32
 
-LANES = 2
+LANES = 1
 PIPES_PER_LANE = 4
 CELLS_PER_LANE = 128
 MAX_PIPES = 12

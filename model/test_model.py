@@ -130,7 +130,7 @@ class Schedule(unittest.TestCase):
 
     def test_merge_by_retirement_index(self):
         config = model.Config([2, 0, 0, 0, 1], [0, 0, 0, 0, 1])
-        order = [(lane, index) for lane, index, _, _ in model.output_order(config)]
+        order = [(lane, index) for lane, index, _, _ in model.output_order(config, lanes=2)]
         self.assertEqual(order, [(0, 0), (1, 0), (0, 1)])
 
 
