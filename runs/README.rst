@@ -1,0 +1,82 @@
+====
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at the SS corner with the
+``func`` constraints (5% derates, 21 ps setup uncertainty), from the flow's own timing: estimated
+wires before routing, the router's extraction after it. Hold is at the FF corner. Cells count
+standard cells without taps, fill or macros. Synthesis figures are the synthesis tool's layout
+estimate. Nothing here is a sign-off figure unless it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 12 9 9 8 8 6 11 10
+
+   * - run
+     - RTL at
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - trial, two lanes
+     - 87bd8c0
+     - synthesis
+     - -249
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 113,331
+     - 33,473
+   * - trial, one lane
+     - 87bd8c0
+     - synthesis
+     - -242
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,314
+     - 18,103
+   * - one lane, no dense solve
+     - 31dc9a0 (working tree)
+     - routing
+     - -22.7
+     - -632
+     - +6.5
+     - 0
+     - 0
+     - not kept
+     - 20,256
+   * - dense solve, lane timing open
+     - 286b029 (working tree)
+     - placement
+     - -75.8
+     - -1,965
+     - +7.2
+     - n/a
+     - n/a
+     - not kept
+     - 20,910
+   * - first full pass
+     - 5fa6230
+     - routing, fill, GDS
+     - +0.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 81,153
+     - 21,372
+
+The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
+records below give the cause and the fix of each step.
+
+* `Trial synthesis <trial_synthesis.rst>`_: the choice of one lane.
+* `First layouts <first_layouts.rst>`_: the one-lane floorplan through routing.
+
+The layout picture of the first full pass is ``bts_layout.png``.
