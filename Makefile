@@ -164,11 +164,11 @@ check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --config flow/config.mk \
 	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# CI: sources and bench, then the flow as far as it goes. A layout stage after
+# CI: sources, bench and mutants, then the flow as far as it goes. A layout stage after
 # placement that fails is tolerated only while signoff/pending lists it under
 # its own name (cts, route).
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 	$(MAKE) check
