@@ -40,7 +40,9 @@ Closed: the specification (`doc/`), the reference model and its cases, the full 
 lock,design,bench` passes), constraints for both modes, and a flow that takes the block through
 placement, clock tree, routing and GDS with no router violation.
 
-Open: a whole sign-off run (timing with its own extraction, clocks, electrical, power, IR drop,
+Open: the mutation check, which runs in CI but cannot draw mutants yet, because the bench fails
+on the RTL as Yosys reads it (every output NaN from the lane's first forward row) while it passes on
+the RTL in Verilator; a whole sign-off run (timing with its own extraction, clocks, electrical, power, IR drop,
 DRC, LVS, equivalence, gate-level simulation, coverage), the own checks on the final netlist
 (stage slack, fan-out, clone list, scan shift simulation), and the list of cloned registers with
 their placed paths (`doc/clones.csv` lists them, placed paths pending). The junction equation
@@ -55,7 +57,7 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design and bench checks, the flow through routing, the early sign-off on the placed DEF, and the floorplan check |
+| `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench and mutation checks, the flow through routing, the early sign-off on the placed DEF, and the floorplan check |
 | `make place`, `make route`, `make final` | the flow up to a stage; each stage is redone when its inputs' content changes |
 | `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off command on the final layout |
