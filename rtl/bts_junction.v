@@ -64,6 +64,7 @@ module bts_junction #(
   integer m;
   integer n;
   integer k;
+  integer y_slot;
   integer a;
   integer b;
   integer c;
@@ -487,8 +488,12 @@ module bts_junction #(
       y_index    <= y_out_index;
       y_data     <= y_out_data;
       dense_seen <= dense_done;
-      if (y_valid && y_index < 5'd18)
-        y_bus[32*y_index +: 32] <= y_data;
+      // One constant-base write a value: a variable-base part-select on the left
+      // comes out of some netlist writers as a read at a negative offset.
+      for (y_slot = 0; y_slot < 18; y_slot = y_slot + 1) begin
+        if (y_valid && y_index == y_slot)
+          y_bus[32 * y_slot +: 32] <= y_data;
+      end
     end
   end
 

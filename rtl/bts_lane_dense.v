@@ -202,14 +202,20 @@ module bts_lane_dense (
     end
   endfunction
 
-  // bank and address fields of one bank port: {addr, we, valid}
+  // Bank and address fields of one bank port: {addr, we, valid}. Here and in the control below,
+  // fields are written under a constant base. A variable base on the left becomes a negative
+  // shift in the netlist that Yosys writes, and Verilator gets that shift wrong.
   function [59:0] bank_field;
     input [2:0] bank;
     input [7:0] address;
     input       write;
+    integer n;
     begin
       bank_field = 60'd0;
-      bank_field[10 * bank +: 10] = {address, write, 1'b1};
+      for (n = 0; n < 6; n = n + 1) begin
+        if (bank == n)
+          bank_field[10 * n +: 10] = {address, write, 1'b1};
+      end
     end
   endfunction
 
@@ -643,6 +649,7 @@ module bts_lane_dense (
   integer    p;
   integer    w;
   integer    e;
+  integer    n;
 
   always @(*) begin
     for (e = 0; e < 3; e = e + 1) begin
@@ -746,9 +753,14 @@ module bts_lane_dense (
           column = 3 * w_g + 1 + p;
           unit = position_unit(w_k, p);
           bank = work_bank(w_k + 5'd1, column[4:2]);
-          lane_next[3 * (4 * bank + column[1:0]) +: 3] = {unit, 1'b1};
-          if (w_lookahead)
-            lane_next[3 * (4 * (w_k[0] ? STAGE_E1 : J0) + p) +: 3] = {unit, 1'b1};
+          for (n = 0; n < 28; n = n + 1) begin
+            if (4 * bank + column[1:0] == n)
+              lane_next[3 * n +: 3] = {unit, 1'b1};
+          end
+          if (w_lookahead && w_k[0])
+            lane_next[3 * (4 * STAGE_E1 + p) +: 3] = {unit, 1'b1};
+          if (w_lookahead && !w_k[0])
+            lane_next[3 * (4 * J0 + p) +: 3] = {unit, 1'b1};
         end
       end
       bank_next = bank_next | stage_writes(line[11], w_delay, 1'b0);
@@ -833,7 +845,10 @@ module bts_lane_dense (
               end else begin
                 op[unit] = fma_field(A_F0_X0 + {2'd0, owner, 1'b0} + {4'd0, unit != mod3(owner + 5'd1)}, Y_REG, 1'b1,
                                      (i[0] ? B_J0 : B_E1) + pos, 2'd0, C_OWN, i / 3);
-                x_next[10 * owner + 5 * (unit != mod3(owner + 5'd1)) +: 5] = Y_REG;
+                for (n = 0; n < 8; n = n + 1) begin
+                  if (2 * owner + (unit != mod3(owner + 5'd1)) == n)
+                    x_next[5 * n +: 5] = Y_REG;
+                end
               end
             end
           end

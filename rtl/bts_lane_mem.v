@@ -104,8 +104,10 @@ module bts_lane_mem (
       end
       if (jw_valid)
         wd[jw_bank] <= jw_data;
-      if (stream_load)
-        wd[stream_bank][64 * stream_half +: 64] <= stream_data;
+      if (stream_load && !stream_half)
+        wd[stream_bank][63:0] <= stream_data;
+      if (stream_load && stream_half)
+        wd[stream_bank][127:64] <= stream_data;
       if (clear)
         wd[J2][127:32] <= 96'd0;
     end

@@ -403,10 +403,16 @@ module bts_lane_sched #(
     if (decide) begin
       ctx_first[target_ctx] <= take_first;
       ctx_last[target_ctx] <= take_last;
-      ctx_cell[7 * target_ctx +: 7] <= take_cell;
-      ctx_base[7 * target_ctx +: 7] <= take_base;
-      ctx_pipe[2 * target_ctx +: 2] <= take;
-      ctx_inlet[3 * target_ctx +: 3] <= take_inlet;
+      // The fields are written under a constant base. A variable base on the left becomes a
+      // negative shift in the netlist that Yosys writes, and Verilator gets that shift wrong.
+      for (k = 0; k < 8; k = k + 1) begin
+        if (target_ctx == k) begin
+          ctx_cell[7 * k +: 7] <= take_cell;
+          ctx_base[7 * k +: 7] <= take_base;
+          ctx_pipe[2 * k +: 2] <= take;
+          ctx_inlet[3 * k +: 3] <= take_inlet;
+        end
+      end
       for (k = 0; k < 4; k = k + 1) begin
         if (take_any && take == k) begin
           left_q[k] <= left_q[k] - 8'd1;
