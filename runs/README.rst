@@ -78,5 +78,6 @@ records below give the cause and the fix of each step.
 
 * `Trial synthesis <trial_synthesis.rst>`_: the choice of one lane.
 * `First layouts <first_layouts.rst>`_: the one-lane floorplan through routing.
+* `First whole sign-off run <signoff_first.rst>`_: what passed, the slew miss, the mutation check.
 
 The layout picture of the first full pass is ``bts_layout.png``.

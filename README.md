@@ -11,14 +11,14 @@ lane of 4 pipes and 128 cells, 6 junctions and 7 SRAM macros.
 
 ![layout of the first full pass](runs/bts_layout.png)
 
-The figures below come from commit 5fa6230 (layout, first full pass in `runs/first_layouts.rst`)
-and commit 60b015a (bench). **The block is not signed off**: only the checks named below have
+The figures below come from commit 5fa6230 (layout, first full pass in `runs/first_layouts.rst`),
+commit 812624b (first whole sign-off run, same RTL) and commit 60b015a (bench). **The block is not signed off**: only the checks named below have
 passed `signoff`, and the rest stand open in `signoff/pending`.
 
 | target (specification) | measured | from |
 |---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty | WNS +0.7 ps, TNS 0 (flow's extraction, not sign-off) | routed, 5fa6230 |
-| hold at FF, 10 ps uncertainty | +6.0 ps (flow) | routed, 5fa6230 |
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty | sign-off slack passes in both modes at every corner; the flow read WNS +0.7 ps | `runs/signoff_first.rst`, 812624b |
+| hold at FF, 10 ps uncertainty | sign-off slack passes; the flow read +6.0 ps | `runs/signoff_first.rst`, 812624b |
 | fabric clock 1,000 ps | met within the WNS above | routed, 5fa6230 |
 | benchmark network solved in under 9,000 cycles | 8,964 (`FIGURE solve_cycles`) | bench `+test=workload` |
 | FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | RTL |
@@ -36,18 +36,21 @@ passed `signoff`, and the rest stand open in `signoff/pending`.
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its cases, the full RTL at
-`LANES = 1`, the self-checking bench (all ten runs pass; `signoff run signoff/bts.toml --only
-lock,design,bench` passes), constraints for both modes, and a flow that takes the block through
-placement, clock tree, routing and GDS with no router violation.
+`LANES = 1`, the self-checking bench (all ten runs pass in both simulators), constraints for both
+modes, and a flow that takes the block through placement, clock tree, routing and GDS with no
+router violation. In the first whole sign-off run (`runs/signoff_first.rst`, RTL of 812624b, the
+same as 5fa6230) these checks passed: lock, design, bench, size, structure, coverage, equivalence,
+gate-level simulation, crossings, placement, macros, grid, antenna, parasitics, corners, slack in
+both modes at every corner, power, DRC and LVS.
 
-Open: the mutation check, which runs in CI but cannot draw mutants yet, because the bench fails
-on the RTL as Yosys reads it (every output NaN from the lane's first forward row) while it passes on
-the RTL in Verilator; a whole sign-off run (timing with its own extraction, clocks, electrical, power, IR drop,
-DRC, LVS, equivalence, gate-level simulation, coverage), the own checks on the final netlist
-(stage slack, fan-out, clone list, scan shift simulation), and the list of cloned registers with
-their placed paths (`doc/clones.csv` lists them, placed paths pending). The junction equation
-couples only to the outlet cells of incoming pipes (review case R2-3 in `doc/design_review.rst`),
-which the linearization engine must respect. The benchmark's solve time leaves 35 cycles of margin.
+Open, each with its figure in `signoff/pending`: electrical (48 pins over the 0.32 ns slew limit at
+SS, on the scan-enable tree and one repair buffer); the mutation check, which runs in CI and catches
+23 of 30 mutants against a bar of 85%; the checks that the first whole run had not finished when
+its results were taken (IR drop, clocks, SDC, constraint coverage, exceptions, RTL match, routing,
+goals, record); the project's own checks on the final netlist (stage slack, fan-out, clone list
+with placed paths) and the scan shift simulation. The junction equation couples only to the outlet
+cells of incoming pipes (review case R2-3 in `doc/design_review.rst`), which the linearization
+engine must respect. The benchmark's solve time leaves 35 cycles of margin.
 
 ## Building and testing
 
