@@ -33,7 +33,19 @@ The scan-enable tree and one repair buffer drive too many pins. The fix belongs 
 repair under case analysis of ``scan_en`` and in a stronger repair buffer, followed by another
 layout pass.
 
-When these results were taken, the run had not finished ir, clocks, sdc, constrained, exceptions,
+Static IR drop came out just over the limit:
+
+::
+
+  OPEN  ir           0 of 2 items passed, 1986 s
+        fail drop/VDD: 3.0063 % (at most 3), 21 mV at g_lane[0].u_lane.u_mem.res_e_q[2]
+        fail drop/VSS: 3.4944 % (at most 3), 24.5 mV at clkbuf_leaf_108__015885_ (68.58, 143.64)
+
+The feed points in ``bts.toml`` were typed for an earlier outline and don't follow the present one.
+They must be regenerated from the chip's assumed strap landings before this figure can be judged,
+and the M7 straps may then still need widening.
+
+When these results were taken, the run had not finished clocks, sdc, constrained, exceptions,
 rtl, routing, goals and record. Those rows stay in ``signoff/pending`` with that reason.
 
 The mutation check on the fixed RTL (ed7e075) was run on its own afterwards:

@@ -31,7 +31,7 @@ passed `signoff`, and the rest stand open in `signoff/pending`.
 | scan chains of at most 1,200 flops | 20 chains, longest 759 | floorplan check |
 | worst slack of every FMA and reciprocal stage 0 to 140 ps | not measured yet | |
 | no lane register drives more than 24 loads | not measured on the final netlist yet | |
-| static IR drop at most 3% | not run | |
+| static IR drop at most 3% | 3.01% VDD, 3.49% VSS (feed points of an earlier outline) | `runs/signoff_first.rst` |
 
 ## Status
 
@@ -44,9 +44,10 @@ gate-level simulation, crossings, placement, macros, grid, antenna, parasitics, 
 both modes at every corner, power, DRC and LVS.
 
 Open, each with its figure in `signoff/pending`: electrical (48 pins over the 0.32 ns slew limit at
-SS, on the scan-enable tree and one repair buffer); the mutation check, which runs in CI and catches
+SS, on the scan-enable tree and one repair buffer); IR drop (3.01% on VDD and 3.49% on VSS against 3%,
+with feed points typed for an earlier outline); the mutation check, which runs in CI and catches
 23 of 30 mutants against a bar of 85%; the checks that the first whole run had not finished when
-its results were taken (IR drop, clocks, SDC, constraint coverage, exceptions, RTL match, routing,
+its results were taken (clocks, SDC, constraint coverage, exceptions, RTL match, routing,
 goals, record); the project's own checks on the final netlist (stage slack, fan-out, clone list
 with placed paths) and the scan shift simulation. The junction equation couples only to the outlet
 cells of incoming pipes (review case R2-3 in `doc/design_review.rst`), which the linearization
