@@ -18,7 +18,7 @@ Yosys reads it:
 Checks that passed on their items, and failed only because ``signoff/pending`` still listed them
 from before the run (the rows are now removed): size, structure, antenna, placement, grid,
 coverage, equiv, gatesim, parasitics, slack (setup, hold, recovery, removal, gating and pulse
-width, in both modes at every corner), corners, macros, crossings, lvs, drc and power. Lock,
+width, in both modes at every corner), corners, macros, crossings, lvs, drc, power and clocks. Lock,
 design and bench passed outright. The synthesized netlist held 70,603 cells.
 
 The one real miss among the finished checks is electrical:
@@ -45,8 +45,9 @@ The feed points in ``bts.toml`` were typed for an earlier outline and don't foll
 They must be regenerated from the chip's assumed strap landings before this figure can be judged,
 and the M7 straps may then still need widening.
 
-When these results were taken, the run had not finished clocks, sdc, constrained, exceptions,
-rtl, routing, goals and record. Those rows stay in ``signoff/pending`` with that reason.
+Clocks (a built tree, clock-pin slew, port registers near the mean arrival), sdc and constrained
+passed later in the run. When these results were taken, it had not finished exceptions, rtl,
+routing, goals and record. Those rows stay in ``signoff/pending`` with that reason.
 
 The mutation check on the fixed RTL (ed7e075) was run on its own afterwards:
 
