@@ -45,9 +45,9 @@ The feed points in ``bts.toml`` were typed for an earlier outline and don't foll
 They must be regenerated from the chip's assumed strap landings before this figure can be judged,
 and the M7 straps may then still need widening.
 
-Clocks (a built tree, clock-pin slew, port registers near the mean arrival), sdc and constrained
-passed later in the run. When these results were taken, it had not finished exceptions, rtl,
-routing, goals and record. Those rows stay in ``signoff/pending`` with that reason.
+Clocks (a built tree, clock-pin slew, port registers near the mean arrival), sdc, constrained,
+exceptions and routing (the router's checker afresh, opens, shorts) passed later in the run. When
+these results were taken, it had not finished rtl, goals and record. Those rows stay in ``signoff/pending`` with that reason.
 
 The mutation check on the fixed RTL (ed7e075) was run on its own afterwards:
 

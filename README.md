@@ -41,13 +41,14 @@ modes, and a flow that takes the block through placement, clock tree, routing an
 router violation. In the first whole sign-off run (`runs/signoff_first.rst`, RTL of 812624b, the
 same as 5fa6230) these checks passed: lock, design, bench, size, structure, coverage, equivalence,
 gate-level simulation, crossings, placement, macros, grid, antenna, parasitics, corners, slack in
-both modes at every corner, clocks, SDC, constraint coverage, power, DRC and LVS.
+both modes at every corner, clocks, SDC, constraint coverage, exceptions, routing, power, DRC and
+LVS.
 
 Open, each with its figure in `signoff/pending`: electrical (48 pins over the 0.32 ns slew limit at
 SS, on the scan-enable tree and one repair buffer); IR drop (3.01% on VDD and 3.49% on VSS against 3%,
 with feed points typed for an earlier outline); the mutation check, which runs in CI and catches
 23 of 30 mutants against a bar of 85%; the checks that the first whole run had not finished when
-its results were taken (exceptions, RTL match, routing, goals, record); the project's own checks on the final netlist (stage slack, fan-out, clone list
+its results were taken (RTL match, goals, record); the project's own checks on the final netlist (stage slack, fan-out, clone list
 with placed paths) and the scan shift simulation. The junction equation couples only to the outlet
 cells of incoming pipes (review case R2-3 in `doc/design_review.rst`), which the linearization
 engine must respect. The benchmark's solve time leaves 35 cycles of margin.
