@@ -72,6 +72,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 81,153
      - 21,372
+   * - CI, clean clone, part-select fix
+     - 92b0509
+     - routing
+     - +0.4
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - not kept
+     - 21,405
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
