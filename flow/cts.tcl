@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+repair_electrical
 
 # timing repair
 # Hold repair may use the kit's delay cells, which the placement bars.

@@ -16,10 +16,9 @@ if {$::env(SCAN)} {
 }
 
 # port buffers and electrical repair
-# scan_en is held by case analysis here, and still needs its buffer tree.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_electrical
 
 # legal placement
 # The padding keeps cells apart for pin access. Channel rows run up to the

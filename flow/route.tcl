@@ -5,10 +5,11 @@ source flow/setup.tcl
 open_step cts
 
 # global routing and repair on its wires
-# scan_en is held by case analysis, and its tree still needs repair for slew.
+# Slews are repaired with a margin, because detailed routes run longer than
+# the global ones.
 global_route -congestion_report_file [file join $build route congestion.rpt]
 estimate_parasitics -global_routing
-repair_design -case_ports
+repair_electrical -slew_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -48,6 +48,16 @@ proc read_constraints {} {
     run_hook constraints
 }
 
+# Electrical repair with the scan controls free
+# The functional constraints hold scan_en and test_mode constant, and a constant
+# net has no slew, so their trees would be buffered for fanout alone.
+proc repair_electrical {args} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis 0 $held
+}
+
 proc set_layers {} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
@@ -70,7 +80,10 @@ proc report_step {step} {
     file mkdir $folder
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file join $folder setup.rpt]
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > [file join $folder hold.rpt]
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
     report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $folder electrical.rpt]
+    set_case_analysis 0 $held
     report_design_area
     report_wns
     report_tns
