@@ -33,7 +33,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -109,6 +109,16 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route.sha256
 
 route: $(BUILD)/route/$(DESIGN).odb
 
+# checks of the routed layout (scripts/README.rst)
+layout_checks: $(BUILD)/route/$(DESIGN).odb
+	mkdir -p $(BUILD)/route/checks
+	$(LAYOUT) flow/checks.tcl > $(BUILD)/route/checks/checks.log 2>&1 || { tail -30 $(BUILD)/route/checks/checks.log; exit 1; }
+	python3 scripts/check_layout.py --build $(BUILD)
+
+# the same checks on bad inputs and on damaged copies of the routed database
+layout_checks_test: $(BUILD)/route/$(DESIGN).odb
+	LAYOUT="$(LAYOUT)" tests/layout_checks/run.sh $(BUILD)
+
 # one ECO round on the routed database, outside the main line
 $(eval $(call stamp_rule,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS)))
 
@@ -153,9 +163,18 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sha256
 
 views: $(BUILD)/views/$(DESIGN).lef
 
+# the project's own checks on the final layout (scripts/README.rst)
+checks: final
+	BUILD=$(BUILD) scripts/run_checks.sh
+
 # sign-off
+# The command runs even when an own check fails, and the target fails after it.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; BUILD=$(BUILD) scripts/run_checks.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
