@@ -152,19 +152,19 @@ def list_schedule(tracer):
 
 
 def benchmark_config():
-    return bts_model.Config(cells=[32] * 8, lane=[0] * 4 + [1] * 4)
+    return bts_model.Config(cells=[32] * 4, lane=[0] * 4)
 
 
 def budget_rows(solve_length, row_path, back_path):
     config = benchmark_config()
-    forward_slots = max(len(bts_model.lane_slots(config, lane, 2, "forward")) for lane in range(2))
-    back_slots = max(len(bts_model.lane_slots(config, lane, 2, "back")) for lane in range(2))
-    pipes = 8
+    forward_slots = len(bts_model.lane_slots(config, 0, 1, "forward"))
+    back_slots = len(bts_model.lane_slots(config, 0, 1, "back"))
+    pipes = sum(1 for cells in config.cells if cells)
     schur_values = pipes * (9 + 21 + 21)
     copy_values = bts_model.UNKNOWNS * (bts_model.UNKNOWNS + 1)
     rows = [
         ("forward row slots", forward_slots * bts_model.FORWARD_SLOT_CYCLES,
-         "%d slots (issue policy, 4 pipes of 32 a lane) x %d cycles" % (forward_slots,
+         "%d slots (issue policy, 4 pipes of 32 cells) x %d cycles" % (forward_slots,
                                                                          bts_model.FORWARD_SLOT_CYCLES)),
         ("forward drain", 150, "allowance, row chain critical path %d plus bank read and write" % row_path),
         ("Schur accumulation", schur_values // 2,

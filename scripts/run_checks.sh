@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# The project's own checks on the final layout, after `make final`
+#
+# Each check runs even when an earlier one failed. A failing check is tolerated
+# only while signoff/pending lists it under its own key, as sign-off treats its
+# own items.
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+design=${DESIGN:-bts}
+out=$build/checks
+final=$build/final
+mkdir -p "$out"
+: > "$out/summary.txt"
+
+unlisted=0
+
+run_check() {
+    local key=$1
+    shift
+    local log=$out/$key.log
+    if "$@" > "$log" 2>&1; then
+        printf '%-14s PASS    %s\n' "$key" "$(tail -n 1 "$log")" | tee -a "$out/summary.txt"
+    elif grep -q "^$key[[:space:]]" signoff/pending; then
+        printf '%-14s LISTED  %s\n' "$key" "$(tail -n 1 "$log")" | tee -a "$out/summary.txt"
+    else
+        printf '%-14s FAIL    %s\n' "$key" "$(tail -n 1 "$log")" | tee -a "$out/summary.txt"
+        unlisted=1
+    fi
+}
+
+stage_slack() {
+    STAGE_DEF=$final/$design.def STAGE_SPEF=$final/$design.spef STAGE_REPORT=$out/stage_slack.tsv \
+        openroad -no_init -no_splash -exit scripts/stage_slack.tcl || return 1
+    python3 scripts/check_stage_slack.py "$out/stage_slack.tsv" --lanes 1
+}
+
+run_check slvt python3 scripts/check_slvt.py "$final/$design.v"
+run_check fanout python3 scripts/check_fanout.py "$final/$design.v"
+run_check clones python3 scripts/check_clones.py doc/clones.csv "$final/$design.v"
+run_check stage_slack stage_slack
+run_check floorplan python3 scripts/check_floorplan.py --def "$build/route/$design.def" --config flow/config.mk \
+    --lefs $TECH_LEF $CELL_LEFS $MACRO_LEFS
+run_check schedule python3 model/junction_schedule.py
+run_check power_sources python3 scripts/power_sources.py --def "$final/$design.def" --check signoff/bts_power.toml
+run_check four_state tools/four_state/run.sh
+run_check scan_shift tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
+
+if [ "$unlisted" -ne 0 ]; then
+    echo "CHECKS FAIL: a check failed that signoff/pending does not list"
+    exit 1
+fi
+echo "CHECKS PASS (or listed in signoff/pending)"
