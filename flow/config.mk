@@ -81,9 +81,9 @@ CLOCK_LAYERS := M4-M7
 # M1 and M2 follow the rails, M5 and M6 carry the straps, and the supply pins
 # are the M7 straps, where the chip's M8 straps land.
 RAIL_WIDTH := 0.018
-M5_STRAP := 0.12 0.072 10.8 1.08
+M5_STRAP := 0.12 0.072 5.4 1.08
 M6_STRAP := 0.288 0.096 10.8 2.16
-M7_STRAP := 0.544 0.128 21.6 4.32
+M7_STRAP := 0.544 0.128 10.8 4.32
 MACRO_M5_STRAP := 0.12 0.072 4.32 1.08
 # V6 cuts at the pdngen default pitch break the kit's via spacing.
 M6_M7_CUT_PITCH := 0.078
@@ -109,6 +109,9 @@ CTS_MAX_SKEW := 30
 
 # fill, in every threshold flavour so that each implant gap closes
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# electrical repair: loads a net may drive
+MAX_FANOUT := 24
 
 # timing repair, in ps
 SETUP_MARGIN := 0

@@ -41,6 +41,9 @@ proc run_hook {name} {
 proc read_constraints {} {
     read_sdc $::env(SDC)
     set_dont_use $::env(LAYOUT_DONT_USE)
+    # No lane register may drive more than 24 loads, and the repair splits
+    # every net above that.
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
     source $::env(LAYER_RC)
     # The kit's clock wire estimate has nearly three times the resistance of
     # M5, on which most of the tree runs.
