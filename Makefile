@@ -20,7 +20,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := constraints/func.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-COMMON_SETTINGS := DESIGN THREADS LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS LAYER_RC TRACKS LIBS_SS \
+COMMON_SETTINGS := DESIGN THREADS MAX_FANOUT LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS LAYER_RC TRACKS LIBS_SS \
     LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 
 export DESIGN BUILD THREADS SDC NETLIST
@@ -31,9 +31,9 @@ export LANE_PATTERN JACOBIAN_PATTERN ELIMINATION_PATTERN TAP_CELL TAP_DISTANCE
 export NORTH_PINS SOUTH_PINS PIN_LAYERS_H PIN_LAYERS_V SIGNAL_LAYERS CLOCK_LAYERS
 export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
-export FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
+export MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -129,6 +129,10 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco.sha256
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
+# equivalence of the final layout's netlist with the RTL (tools/equiv/README.rst)
+equiv: final
+	tools/equiv/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/equiv
+
 # fill, final database and GDS
 FINAL_SETTINGS := CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
 $(eval $(call stamp_rule,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl $(FLOW_COMMON),$(FINAL_SETTINGS)))
@@ -183,23 +187,19 @@ check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --config flow/config.mk \
 	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# CI: sources, bench and mutants, then the flow as far as it goes. A layout stage after
-# placement that fails is tolerated only while signoff/pending lists it under
-# its own name (cts, route).
+# CI: sources, bench, coverage and mutants, the flow at full size to the final
+# layout, the checks of the routed database, equivalence of the final netlist,
+# the early sign-off on the placed DEF and the floorplan check
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) final
+	$(MAKE) layout_checks
+	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 	$(MAKE) check
-	for stage in cts route; do \
-	    if ! $(MAKE) $$stage; then \
-	        grep -q "^$$stage[[:space:]]" signoff/pending || exit 1; \
-	        echo "$$stage failed, listed in signoff/pending"; break; \
-	    fi; \
-	done
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/*.sha256
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/*.sha256
 
 FORCE:
