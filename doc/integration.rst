@@ -108,8 +108,10 @@ Test
 ``scan_en`` and ``test_mode`` must be held low in functional use. For scan, ``test_mode`` is held
 high, which makes the reset pins act directly, and the tester holds both resets inactive while
 shifting. Shift runs at 100 MHz on both clocks through 20 chains of at most 1,200 flops. Core and
-fabric flops are on separate chains, and every stage inverts, so the tester must expect a pattern
-inverted after an odd number of stages.
+fabric flops are on separate chains. Every scan flop inverts, and so may buffers between them, so
+each chain has its own polarity. The scan shift check (``tools/scan_shift/``) traces the routed
+netlist and prints each chain's length, clock and polarity, which the tester's patterns must
+follow.
 
 Supply and IR drop
 ==================
@@ -118,13 +120,43 @@ The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The M
 north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins. Signals use M1 to
 M7, so M8 and M9 are free for the chip's grid.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - one row
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+   * - M6
+     - east to west
+     - 0.288
+     - 10.8
+   * - M7 (pins)
+     - north to south
+     - 0.544
+     - 10.8
+
+The M5 and M7 pitches were halved from 10.8 and 21.6 um after the first whole sign-off run, in which
+the drop was 3.0% on ``VDD`` and 3.5% on ``VSS``. The drop there came mostly from the rails between
+M5 straps and from the spacing of the feed points (``runs/signoff_first.rst``).
+
 The static IR drop of the block is at most 3% per rail, measured at its M7 supply pins. The chip
 budgets the drop of its own grid above those pins. For the analysis we assume the chip's M8 straps
 run east to west across the block, alternating ``VDD`` and ``VSS`` every 10.8 um, with the first
 ``VDD`` strap 10.8 um above the block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at
 y = 21.6 + 21.6k um, from the LEF origin). Each strap is assumed to connect to every M7 pin of its
-own net that it crosses. The IR check feeds each net at exactly those crossings. If the chip's
-straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's positions.
+own net that it crosses. The IR check feeds each net at exactly those crossings, which
+``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
+chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
+positions.
 
 The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for the 256x64 macro to the macro
 Liberty's own power, 19.8 mW in all, on the workload's activity. The kit's SRAM views are
