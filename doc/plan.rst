@@ -661,17 +661,19 @@ core edges after release, so each gated register sees it.
 Scan
 ----
 
-Scan replaces every flop except those of the synchronizers (``bts_sync`` and
-``bts_reset_sync``), which stay out of the chains. A chain holds at most 1,200 flops, and core
-and fabric flops are on separate chains. Trial synthesis at one lane has 13,342 registers: 54 in
-synchronizers, about 600 on the fabric side (the command FIFO words and the status reader) and
-about 12,700 in the core. With ``SCAN_CHAINS = 20`` we use one fabric chain and 19 core chains of
-about 670 flops, which leaves room for the dense solve. Chains are stitched by placement after the
-first global placement.
+Scan replaces every flop except the first stage of each crossing synchronizer (``bts_sync``),
+the reset synchronizers (``bts_reset_sync``) and the two port flops with an asynchronous clear,
+32 flops in the routed netlist. The second stage of a crossing synchronizer is scanned, so that no
+chain ends on a first stage. A chain holds at most 1,200 flops, and core and fabric flops are on
+separate chains. Trial synthesis at one lane has 13,342 registers, about 600 of them on the fabric
+side (the command FIFO words and the status reader) and the rest in the core. With
+``SCAN_CHAINS = 20`` we use one fabric chain and 19 core chains. Chains are stitched by placement
+after the first global placement. The routed netlist has 15,020 scan flops, 759 in each of the
+first 18 core chains, 742 in the last and 616 in the fabric chain.
 
-ASAP7's scan flop has only an inverted output, so each stage of a chain inverts. The scan shift
-simulation runs through every chain on the routed netlist and expects a pattern to come out
-inverted after an odd number of stages. The scan ports exist in the RTL with ``scan_out`` tied
+ASAP7's scan flop has only an inverted output, so each stage of a chain inverts, and buffers or
+inverters between stages count too. The scan shift simulation (``tools/scan_shift/``) traces every
+chain on the routed netlist and expects a pattern to come out with the chain's own polarity. The scan ports exist in the RTL with ``scan_out`` tied
 low, so that the RTL, the netlist and the LEF agree.
 
 Floorplan
