@@ -499,6 +499,7 @@ Open items
   the operand selects are the largest parts of the lane's own logic.
 - The slack of the layout estimate is within a few picoseconds of zero on the lane alone, with
   the latest paths in the dense sequencer's control decode and inside the reciprocal and the
-  FMAs. Placement has not been tried, so every row of ``doc/clones.csv`` is still pending.
+  FMAs. ``doc/clones.csv`` gives, for every clone, the loads it takes and the worst path from it
+  in the block's placement, as ``scripts/clone_paths.py`` writes them.
 - The dense solve could lose a few tens of cycles with a bypass on the chain of the last steps,
   where slots of four cycles leave the FMAs idle.

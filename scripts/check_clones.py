@@ -8,6 +8,7 @@ import re
 from check_fanout import CheckError, Netlist, default_lefs, fail, read_lefs
 
 HEADER = ["register", "clone", "placed_path"]
+SLACK = re.compile(r"(^|[\s,;(])[+-]?\d+(\.\d+)?\s?ps\b")
 
 
 def register_bits(netlist):
@@ -72,6 +73,10 @@ def main():
             continue
         if not placed_path:
             faults.append(f"row {number}: {clone} has no placed path")
+        elif placed_path.lower().startswith("pending"):
+            faults.append(f"row {number}: {clone} has a placeholder for its placed path")
+        elif not SLACK.search(placed_path):
+            faults.append(f"row {number}: the placed path of {clone} gives no slack in ps")
         if clone == register:
             faults.append(f"row {number}: {clone} is listed as its own clone")
             continue
