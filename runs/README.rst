@@ -82,6 +82,26 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - not kept
      - 21,405
+   * - denser grid, scan-enable repair
+     - ed7e075
+     - routing, fill, GDS
+     - +0.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 83,261
+     - 21,515
+   * - fan-out limit of 24
+     - ed7e075
+     - routing, fill, GDS
+     - +1.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 83,236
+     - 21,520
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -89,5 +109,7 @@ records below give the cause and the fix of each step.
 * `Trial synthesis <trial_synthesis.rst>`_: the choice of one lane.
 * `First layouts <first_layouts.rst>`_: the one-lane floorplan through routing.
 * `First whole sign-off run <signoff_first.rst>`_: what passed, the slew miss, the mutation check.
+* `Supply grid and IR drop <ir_grid.rst>`_: the grid study and the halved strap pitches.
 
-The layout picture of the first full pass is ``bts_layout.png``.
+``bts_layout.png`` is the final layout of the fan-out-limit run (flow of commit 4adec42), with the
+supply grid, M1 and M2 left out.
