@@ -242,12 +242,40 @@ def irregular():
     third = network([0, 0, 128], [1, 3, 0, 2, 1, 1],
                     [B, B, 4, B, 6, 1],
                     [B, B, 4, B, 1, 6])
+    # pipes 2 and 3 into junction 4, where only pipe 2 ended in a junction in the step before: the
+    # junction phase must still take pipe 2 first. Pipe 3, the last of four in the lane, is the
+    # longest, so it leads both sweeps, and its count of 33 (bit 5 set, and 1 without it, less than
+    # pipe 2's 5) needs every bit of the compare.
+    fourth = network([2, 1, 5, 33], [0] * 4,
+                     [B, B, B, 0],
+                     [B, B, 4, 4])
     ignored = int("a5" * 32, 16)
     return [refused(in_lane_one, 0x0501),
             refused(unbuilt, 0x0502),
             full_step(first, step_data(first, 601), 0x0503),
             full_step(second, step_data(second, 602), 0x0504, ignored),
-            full_step(third, step_data(third, 603), 0x0505)]
+            full_step(third, step_data(third, 603), 0x0505),
+            full_step(fourth, junction_order_data(fourth, 604), 0x0506)]
+
+
+def junction_order_data(config, seed):
+    """Data in which the order of pipes 2 and 3 into junction 4 shows in the last x of both pipes.
+
+    The last cell of each pipe has A = 0, B = I, C = I/2 (pipe 2) or I/4 (pipe 3) and d = 0, so
+    its row gives C' = C exactly, E = 0 and g = 0. With K_4 = I, S_44[0][0] takes 2^-24 from pipe 2
+    and 2^-24 + 2^-30 from pipe 3. Pipe 2 first: 1 + 2^-24 ties to 1, and the sum rounds to
+    1 + 2^-23. Pipe 3 first: 1 + 2^-23, then a tie that rounds to even, 1 + 2^-22.
+    """
+    data = step_data(config, seed)
+    for pipe, scale in ((2, 0.5), (3, 0.25)):
+        record = [0] * 32
+        set_values(record, 9, IDENTITY)
+        set_values(record, 18, [fp32.from_float(scale) if v else 0 for v in IDENTITY])
+        data.cells[pipe][-1] = record
+    data.junctions[4] = (list(IDENTITY), [fp32.from_float(v) for v in (1.5, -2.25, 0.75)])
+    data.g[2][0] = fp32.from_float(-2.0 ** -23)
+    data.g[3][0] = fp32.from_float(-(2.0 ** -22 + 2.0 ** -28))
+    return data
 
 
 def errors():

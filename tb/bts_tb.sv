@@ -362,6 +362,7 @@ module bts_tb;
   // in every simulator.
 
   bit stalls = 1'b0;
+  bit sts_held = 1'b0;
   logic [31:0] random_cmd = 32'h1;
   logic [31:0] random_sts = 32'h2;
   logic [31:0] random_in = 32'h3;
@@ -618,7 +619,7 @@ module bts_tb;
     random_sts <= value;
     length = stall_length(value, 50);
     if (!stalls) begin
-      sts_out_ready <= 1'b1;
+      sts_out_ready <= !sts_held;
     end else if (gap_sts > 0) begin
       gap_sts <= gap_sts - 1;
       sts_out_ready <= 1'b0;
@@ -977,6 +978,40 @@ module bts_tb;
     expect_status(status_word(KIND_STEP_REFUSED, ERROR_NO_PIPE, 16'h0E03), 64'd0, "empty configuration");
     push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E03));
     wait_until(UNTIL_STATUS, status_queued, 2000, "empty configuration");
+
+    // Each burst is 24 words long, so the second fills the command FIFO half a pointer lap after
+    // the first and the full test meets both values of the Gray pointer's upper bits.
+    refused_burst(16'h0E10);
+    refused_burst(16'h0E30);
+  endtask
+
+  // STEP_STARTs on the empty configuration while the host holds sts_out low. Four refusals fill
+  // the status FIFO (a packet needs two free words, and the reader's output flop frees only one),
+  // the fifth waits in the status sender, the sixth in the parser, the seventh word in the command
+  // reader's output flop and eight more in the command FIFO, so cmd_in must stop after 15 words.
+  // Every refusal must then come out with its own tag and in order.
+  localparam int BURST_WORDS = 24;
+  localparam int BURST_TAKEN = 15;
+
+  task automatic refused_burst(input logic [15:0] first_tag);
+    int taken_before;
+    logic [15:0] tag;
+    taken_before = cmd_sent;
+    sts_held = 1'b1;
+    for (int i = 0; i < BURST_WORDS; i++) begin
+      tag = first_tag + 16'(i);
+      expect_status(status_word(KIND_STEP_REFUSED, ERROR_NO_PIPE, tag), 64'd0,
+                    $sformatf("STEP_START %h in a burst", tag));
+      push_command(header(OP_STEP_START, 8'd0, {32'd0, tag}));
+    end
+    wait_fab(100);
+    if (cmd_sent - taken_before != BURST_TAKEN)
+      check_failed($sformatf("burst from %h: cmd_in took %0d words while sts_out was held, expected %0d", first_tag,
+                             cmd_sent - taken_before, BURST_TAKEN));
+    else
+      passed = passed + 1;
+    sts_held = 1'b0;
+    wait_until(UNTIL_STATUS, status_queued, 4000, $sformatf("burst from %h", first_tag));
   endtask
 
   // core_rst_n alone while step 1 loads, with command words in flight. Step 1 is then sent again
