@@ -218,9 +218,39 @@ def special():
 def small():
     first = network([3], [0], [B], [B])
     second = network([3], [0], [0], [1])
+    # pipe 1's one cell fits in the slots that pipe 0 leaves empty, so step 2 must take exactly as
+    # many solve cycles as step 0 (the bench checks it)
+    third = network([3, 1], [0, 0], [B, B], [B, B])
     return [full_step(first, step_data(first, 501), 0x0401),
             Step(model.junction_map_packet(second) + model.step_start_packet(0x0402), second,
-                 step_data(second, 502))]
+                 step_data(second, 502)),
+            full_step(third, rounding_data(third, 503), 0x0403)]
+
+
+def rounding_data(config, seed):
+    """Pipe 0 data in which two products of cell 1's forward row sit on rounding edges of the FMA.
+
+    Cells 0 and 2 have A = 0 and B = I, so C' of cell 0 is C exactly and cell 2 passes d through as
+    x. In cell 1, c'_00 = 1.5 + 2^-23 and b'_10 = -(1.5 x c'_00). The exact product 2.25 + 3 x 2^-24
+    has its last set bit just below the round bit, and it rounds up to 2.25 + 2^-22 only because of
+    that bit. b'_20 = b_20 - a_20 c'_00 cancels down to -7 x 2^-46, so the leading one of the sum
+    lies in its lowest bits. Both values reach x of cell 1 unchanged through column 0 of C'_1.
+    """
+    data = step_data(config, seed)
+    first = [0] * 32
+    set_values(first, 9, IDENTITY)
+    first[18] = 0x3FC00001  # c_00 = 1.5 + 2^-23
+    middle = [0] * 32
+    middle[3] = 0x3FC00000  # a_10 = 1.5
+    middle[6] = 0x3FC00007  # a_20 = 1.5 + 7 x 2^-23
+    set_values(middle, 9, IDENTITY)
+    middle[15] = 0x40100006  # b_20 = 2.25 + 6 x 2^-22
+    middle[18] = fp32.ONE  # c_00
+    last = [0] * 32
+    set_values(last, 9, IDENTITY)
+    set_values(last, 27, [fp32.ONE] * 3)
+    data.cells[0] = [first, middle, last]
+    return data
 
 
 def irregular():

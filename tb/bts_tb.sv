@@ -871,13 +871,26 @@ module bts_tb;
   endtask
 
   task automatic play_case(input bit send_next);
+    longint first_solve_edges = 0;
     for (int step = 0; step < step_count; step++) begin
       play_step(step, send_next);
+      if (step == 0)
+        first_solve_edges = last_solve_edges;
       if (test_name == "workload" || test_name == "uneven") begin
         if (last_solve_edges < longint'(SOLVE_LIMIT))
           passed = passed + 1;
         else
           check_failed($sformatf("step %0d: solve took %0d cycles, limit %0d", step, last_solve_edges, SOLVE_LIMIT));
+      end
+
+      // Step 2 of small is step 0's pipe with a one-cell pipe beside it, which only fills slots
+      // that pipe 0 leaves empty. Both sweeps keep their length, so the solve time must not change.
+      if (test_name == "small" && step == 2) begin
+        if (last_solve_edges == first_solve_edges)
+          passed = passed + 1;
+        else
+          check_failed($sformatf("step 2: solve took %0d cycles, step 0 with the same slots took %0d",
+                                 last_solve_edges, first_solve_edges));
       end
     end
   endtask
