@@ -19,7 +19,9 @@ include tools/tools.mk
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 SDC := constraints/func.sdc
-FLOW_COMMON := flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+# A hook belongs to the stage that runs it, except the one that every reading of
+# the constraints runs.
+FLOW_COMMON := flow/setup.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/constraints.tcl)
 COMMON_SETTINGS := DESIGN THREADS MAX_FANOUT LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS LAYER_RC TRACKS LIBS_SS \
     LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 
@@ -31,7 +33,7 @@ export LANE_PATTERN JACOBIAN_PATTERN ELIMINATION_PATTERN TAP_CELL TAP_DISTANCE
 export NORTH_PINS SOUTH_PINS PIN_LAYERS_H PIN_LAYERS_V SIGNAL_LAYERS CLOCK_LAYERS
 export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
-export MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
+export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
 .PHONY: all synth floorplan place cts route eco final views equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
@@ -100,7 +102,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 
 # routing
 ROUTE_SETTINGS := SETUP_MARGIN HOLD_MARGIN LIBS_FF $(COMMON_SETTINGS)
-$(eval $(call stamp_rule,route,$(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,route,$(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(wildcard $(LAYOUT_HOOKS)/routed.tcl) $(FLOW_COMMON),$(ROUTE_SETTINGS)))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route.sha256
 	mkdir -p $(@D)
@@ -109,18 +111,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route.sha256
 
 route: $(BUILD)/route/$(DESIGN).odb
 
-# checks of the routed layout (scripts/README.rst)
-layout_checks: $(BUILD)/route/$(DESIGN).odb
-	mkdir -p $(BUILD)/route/checks
-	$(LAYOUT) flow/checks.tcl > $(BUILD)/route/checks/checks.log 2>&1 || { tail -30 $(BUILD)/route/checks/checks.log; exit 1; }
-	python3 scripts/check_layout.py --build $(BUILD)
+# checks of the routed layout after detailed routing and after the ECO round
+# (scripts/README.rst)
+layout_checks: $(BUILD)/eco/$(DESIGN).odb
+	for step in route eco; do \
+	    mkdir -p $(BUILD)/$$step/checks; \
+	    CHECKS_STEP=$$step $(LAYOUT) flow/checks.tcl > $(BUILD)/$$step/checks/checks.log 2>&1 || { tail -30 $(BUILD)/$$step/checks/checks.log; exit 1; }; \
+	    python3 scripts/check_layout.py --build $(BUILD) --step $$step || exit 1; \
+	done
 
 # the same checks on bad inputs and on damaged copies of the routed database
 layout_checks_test: $(BUILD)/route/$(DESIGN).odb
 	LAYOUT="$(LAYOUT)" tests/layout_checks/run.sh $(BUILD)
 
-# one ECO round on the routed database, outside the main line
-$(eval $(call stamp_rule,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS)))
+# one ECO round on the routed database, ahead of fill
+$(eval $(call stamp_rule,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(FLOW_COMMON),ECO_SETUP_MARGIN $(ROUTE_SETTINGS)))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco.sha256
 	mkdir -p $(@D)
@@ -135,7 +140,7 @@ equiv: final
 
 # fill, final database and GDS
 FINAL_SETTINGS := CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
-$(eval $(call stamp_rule,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl $(FLOW_COMMON),$(FINAL_SETTINGS)))
+$(eval $(call stamp_rule,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(FLOW_COMMON),$(FINAL_SETTINGS)))
 
 # The kit's layer file finds its LEFs relative to the DEF, so the GDS merge
 # reads a copy that names them in full.

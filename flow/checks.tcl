@@ -2,11 +2,12 @@
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
+set step [expr {[info exists ::env(CHECKS_STEP)] ? $::env(CHECKS_STEP) : "route"}]
 
 if {[info exists ::env(CHECKS_DIR)] && $::env(CHECKS_DIR) ne ""} {
     set checks $::env(CHECKS_DIR)
 } else {
-    set checks [file join $build route checks]
+    set checks [file join $build $step checks]
 }
 file mkdir $checks
 foreach old [glob -nocomplain -directory $checks *.rpt] {
@@ -51,7 +52,7 @@ proc um {value} {
 # opening and constraints
 # A name in the SDC that matches nothing is only a warning while the
 # constraints are read, so the messages of opening the step are kept.
-lassign [capture {open_step route}] status lines
+lassign [capture [list open_step $step]] status lines
 lappend lines "sdc $::env(SDC)"
 write_report sdc.rpt $lines $status
 if {$status ne "ok"} {
@@ -61,7 +62,7 @@ if {$status ne "ok"} {
 # parasitics
 # A SPEF from another run of the router leaves drivers without resistors to
 # their loads, which the annotation report shows before any slack is trusted.
-lassign [capture [list read_spef [file join $build route $design.spef]]] status lines
+lassign [capture [list read_spef [file join $build $step $design.spef]]] status lines
 if {$status eq "ok"} {
     lassign [capture {report_parasitic_annotation}] status annotation
     set lines [concat $lines $annotation]

@@ -116,3 +116,6 @@ MAX_FANOUT := 24
 # timing repair, in ps
 SETUP_MARGIN := 0
 HOLD_MARGIN := 5
+# The ECO round on the routed database aims higher: the whole sign-off run of
+# commit 577a72b read the link's input paths up to 4 ps worse than the flow.
+ECO_SETUP_MARGIN := 10

@@ -1,18 +1,18 @@
-# One ECO round on the routed database: repair, then incremental routing
+# Timing ECO on the routed database
+# Sign-off times one corner a session, and its port budgets then count from
+# another reference register than the flow's two-corner session does. The
+# round aims for ECO_SETUP_MARGIN of setup slack, which covers the difference.
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 open_step route
+read_spef [file join $build route $design.spef]
+
+run_hook eco
+
 file mkdir [file join $build eco]
-
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc [file join $build eco drc.rpt]
-run_hook routed
-
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $build eco $design.spef]
+read_spef [file join $build eco $design.spef]
 report_step eco
 save_step eco

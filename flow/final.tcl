@@ -1,7 +1,7 @@
 # Final database of bts: fill, extraction and reports
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_step route
+open_step eco
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

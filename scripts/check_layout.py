@@ -310,12 +310,13 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description="faults of the routed layout")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"), help="build folder")
-    parser.add_argument("--checks", help="reports of flow/checks.tcl (default CHECKS_DIR, or BUILD/route/checks)")
-    parser.add_argument("--drc", help="DRC report of the detailed router (default BUILD/route/drc.rpt)")
+    parser.add_argument("--step", default="route", help="routed step whose database was checked")
+    parser.add_argument("--checks", help="reports of flow/checks.tcl (default CHECKS_DIR, or BUILD/STEP/checks)")
+    parser.add_argument("--drc", help="DRC report of the detailed router (default BUILD/STEP/drc.rpt)")
     parser.add_argument("--pending", default="signoff/pending", help="faults waiting for a fix, by key")
     arguments = parser.parse_args()
-    folder = arguments.checks or os.environ.get("CHECKS_DIR") or os.path.join(arguments.build, "route", "checks")
-    drc = arguments.drc or os.path.join(arguments.build, "route", "drc.rpt")
+    folder = arguments.checks or os.environ.get("CHECKS_DIR") or os.path.join(arguments.build, arguments.step, "checks")
+    drc = arguments.drc or os.path.join(arguments.build, arguments.step, "drc.rpt")
     pending = read_pending(arguments.pending)
 
     def timing(kind):
