@@ -102,6 +102,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 83,236
      - 21,520
+   * - ECO round to 10 ps
+     - ed7e075
+     - ECO, fill, GDS
+     - +5.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 83,237
+     - 21,522
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -110,6 +120,9 @@ records below give the cause and the fix of each step.
 * `First layouts <first_layouts.rst>`_: the one-lane floorplan through routing.
 * `First whole sign-off run <signoff_first.rst>`_: what passed, the slew miss, the mutation check.
 * `Supply grid and IR drop <ir_grid.rst>`_: the grid study and the halved strap pitches.
+* `Second whole sign-off run <signoff_second.rst>`_: the link's input paths and the rtl check.
+* `Third whole sign-off run <signoff_third.rst>`_: after the ECO round.
+* `RTL freeze <rtl_freeze.rst>`_: the frozen commit and the runs that it rests on.
 
-``bts_layout.png`` is the final layout of the fan-out-limit run (flow of commit 4adec42), with the
-supply grid, M1 and M2 left out.
+``bts_layout.png`` is the final layout of the ECO run (flow of commit fce6f3c), with the supply grid,
+M1 and M2 left out.
