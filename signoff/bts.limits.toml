@@ -66,3 +66,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_solve_cycles"
 max = 8999
+
+# outline, added at RTL freeze: 1.6:1 at 62% utilization for the frozen
+# design's 20,900 um2 of standard cells, taps and SRAMs at legal placement,
+# which gives a core of 33,700 um2 and a die of 35,400 um2 with 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 35500
