@@ -92,6 +92,11 @@ own reset, only while it sees the reader clearing, because a reader that is not 
 otherwise compare its pointer with a write pointer that jumped back and take stale words. The
 reader also waits for ``clear_ack`` as well as a zero pointer, because a write pointer that was
 already zero (or had wrapped to zero) would let it end early while the writer still had to clear.
+The status writer can also close between the two beats of the first packet after a clear. Its
+pointer then reads 1 for one core cycle before it is zeroed, and a reader that samples the 1
+together with ``clear_ack`` waits one more fabric edge for the zero. The FIFO therefore reopens at
+the same edge as after any other write (see Status packets across a fabric reset in `Interface
+<interface.rst>`_).
 ``clear_request`` is held until the reader is out of its own reset, so a fabric reset that falls
 inside a longer core reset is still seen by the core after its reset ends, and the status flag
 [46] is not lost. The core uses the command reader's synchronized ``clear_request`` as its
@@ -457,10 +462,11 @@ after a core reset, the configuration packets that the reset cleared. The 13 cor
 into 4 for the command FIFO crossing and 9 (``4*LANES+5``) from the parser's edge, as Step start
 and the active tables shows.
 
-A core reset during a step loses the step. The status reader finishes the beat it offers, so a
-status packet can end after beat 0, and the status words still in the FIFO are lost. A fabric
-reset during a step lets the step finish. Its STEP_DONE is dropped and counted if it is produced
-while the status FIFO is closed.
+A core reset during a step loses the step, in whichever phase it lands. The status reader
+finishes the beat it offers, so a status packet can end after beat 0, and the status words still
+in the FIFO are lost. A fabric reset during a step lets the step finish. Its STEP_DONE is dropped
+and counted if it is produced while the status FIFO is closed, which `Interface <interface.rst>`_
+defines to the edge.
 
 Verification
 ============

@@ -460,14 +460,57 @@ active configurations (every pipe unused, in lane 0, with boundaries at both end
 counters, and empties both FIFOs. Packets waiting in the status
 FIFO are lost without being counted. The next status packet has [47] set.
 
+The core reset may land in any phase of the step, for example while the lanes' Schur results are
+being written back into the junction store. Nothing of the aborted step is kept. A step sent after
+the reset, with its configuration packets sent again, gives the same ``asm_out`` beats as on a
+block fresh from power-up, and its STEP_DONE differs only in the reset flags and counters.
+
 A fabric reset alone lets a running step finish. Beats waiting in the command FIFO are lost. The
 core parser discards a partial packet, counts it, and waits for the next header. A status packet
 that the core produces while the status FIFO is closed is dropped and counted in beat 1 [31:16],
 and packets already in the FIFO when it clears are lost without being counted. The next status
-packet has [46] set.
+packet has [46] set. The edges at which the FIFO closes and reopens are given below.
 
 With both resets the block starts as after power-up, and the next status packet has both flags
 set. In ``test_mode`` each synchronizer is bypassed and the reset pins act directly.
+
+Status packets across a fabric reset
+------------------------------------
+
+After a fabric reset alone, whether a status packet is sent or dropped depends only on the edges
+below, even for a reset pulse shorter than one ``fab_clk`` period. Edges are rising edges, counted
+as above from the event that names them, and F is the first ``fab_clk`` edge after ``fab_rst_n``
+falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Definition
+   * - C
+     - The status FIFO closes at the second ``core_clk`` edge after F.
+   * - E
+     - The later of the third ``fab_clk`` edge after C+1 and the third ``fab_clk`` edge after
+       ``fab_rst_n`` rises. C+1 is the core edge after C. It is replaced by C when the number of
+       status words written since the FIFO was last cleared, counting one written at C, is a
+       multiple of 16 (zero included), because the write pointer is then already zero.
+   * - R
+     - The status FIFO reopens at the second ``core_clk`` edge after E.
+
+The core produces a packet at a core edge P and writes its two beats at P+1 and P+2. When the
+parser and the status writer are idle, a PACKET_ERROR or a BUSY refusal is produced at the fifth
+core edge after the ``fab_clk`` edge at which ``cmd_in`` takes its header (the sixth when the first
+synchronizer flop misses the new write pointer). A STEP_DONE is produced at the second core edge
+after the last ``asm_out`` transfer of its step. When the FIFO has room, a packet is sent if P+2 is
+at or before C, or if P is at or after R. Any other packet is dropped and counted.
+
+A packet produced at C-1 has its beat 0 written at C and its beat 1 refused, so it is dropped.
+Its beat 0 still counts as a written word, so E is taken from C+1 even when that word is the first
+since the FIFO was cleared and the write pointer reads 1. For example, a BUSY refusal produced at
+C-1 followed by a STEP_DONE produced at R-1 loses both packets, and the next packet carries [46]
+and a count of 2 dropped status packets. If the STEP_DONE is produced at R instead, it is sent
+with [46] and a count of 1.
 
 Where requests meet
 ===================

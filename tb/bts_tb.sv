@@ -175,6 +175,31 @@ module bts_tb;
   endtask
 
   // Clocks
+  //
+  // The time of the latest rising edge of each clock is kept in picoseconds, so that runs can place
+  // an event between two given edges.
+
+  localparam longint FAB_STEP_PS = longint'(FAB_PERIOD_NS * 1000.0);
+
+  longint core_rise_ps = 0;
+  longint core_step_ps = 709;
+  longint fab_rise_ps = 0;
+
+  // $realtime goes through a variable, because Verilator multiplies it as a whole number
+  function automatic longint now_ps();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // first rising edge of each clock after a time, no earlier than its latest edge
+  function automatic longint core_after(input longint time_ps);
+    return core_rise_ps + ((time_ps - core_rise_ps) / core_step_ps + 1) * core_step_ps;
+  endfunction
+
+  function automatic longint fab_after(input longint time_ps);
+    return fab_rise_ps + ((time_ps - fab_rise_ps) / FAB_STEP_PS + 1) * FAB_STEP_PS;
+  endfunction
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
@@ -185,6 +210,9 @@ module bts_tb;
     forever begin
       #(core_period_ns - core_high_ns);
       core_clk = 1'b1;
+      if (core_rise_ps > 0)
+        core_step_ps = now_ps() - core_rise_ps;
+      core_rise_ps = now_ps();
       #(core_high_ns);
       core_clk = 1'b0;
     end
@@ -195,6 +223,7 @@ module bts_tb;
     #0.3;
     forever begin
       fab_clk = 1'b1;
+      fab_rise_ps = now_ps();
       #(FAB_PERIOD_NS / 2.0);
       fab_clk = 1'b0;
       #(FAB_PERIOD_NS / 2.0);
@@ -345,6 +374,8 @@ module bts_tb;
   int out_queued = 0;
   int out_taken = 0;
   longint out_last_edge = 0;
+  int out_hold_beat = -1;
+  longint out_release_ps = 0;
 
   logic [63:0] status_first [0:STATUS_QUEUE_DEPTH-1];
   logic [63:0] status_second [0:STATUS_QUEUE_DEPTH-1];
@@ -461,7 +492,9 @@ module bts_tb;
     value = next_random(random_out);
     random_out <= value;
     length = stall_length(value, 40);
-    if (!stalls) begin
+    if (out_taken + (out_fire ? 1 : 0) == out_hold_beat) begin
+      asm_out_ready <= now_ps() + core_step_ps >= out_release_ps;
+    end else if (!stalls) begin
       asm_out_ready <= 1'b1;
     end else if (gap_out > 0) begin
       gap_out <= gap_out - 1;
@@ -486,6 +519,11 @@ module bts_tb;
 
   longint fab_edge = 0;
   int fab_release_edges = 0;
+  int fab_falls = 0;
+  int fab_falls_seen = 0;
+
+  always @(negedge fab_rst_n)
+    fab_falls <= fab_falls + 1;
 
   function automatic string field_name(input int field);
     case (field)
@@ -541,10 +579,14 @@ module bts_tb;
     longint solve_edges;
 
     fab_edge <= fab_edge + 1;
+    // a pulse that ended before this edge makes it the first edge of the release
     if (!fab_rst_n)
       fab_release_edges <= 0;
+    else if (fab_falls != fab_falls_seen)
+      fab_release_edges <= 1;
     else if (fab_release_edges < 1000)
       fab_release_edges <= fab_release_edges + 1;
+    fab_falls_seen <= fab_falls;
     if (core_rst_n)
       core_low_fab_edges <= 0;
     else if (core_low_fab_edges < 1000)
@@ -645,7 +687,7 @@ module bts_tb;
   // at the latest, and sts_out one edge later, since a status beat on offer is completed first.
 
   wire core_in_reset = !core_rst_n || core_release_edges < RESET_HOLD_EDGES;
-  wire fab_in_reset = !fab_rst_n || fab_release_edges < RESET_HOLD_EDGES;
+  wire fab_in_reset = !fab_rst_n || fab_release_edges < RESET_HOLD_EDGES || fab_falls != fab_falls_seen;
 
   asm_out_held: assert property (@(posedge core_clk) disable iff (!core_rst_n)
       asm_out_valid === 1'b1 && asm_out_ready !== 1'b1 |=> asm_out_valid === 1'b1 && $stable(asm_out_data))
@@ -1078,11 +1120,41 @@ module bts_tb;
                 LOAD_AFTER_START_MIN, LOAD_AFTER_START_MAX);
 
     play_step(2, 1'b0);
+    junction_core_reset(2);
   endtask
 
-  // fab_rst_n alone in mid-packet while step 1 runs, held condition step 1 has ended so that its status
+  // The step again on its kept configuration, with core_rst_n alone while the lane's Schur results
+  // are written back into the junction store. The edge was found with the present RTL, in the
+  // middle of the second pipe's write-back. The step must leave nothing behind, and the step sent
+  // again from the start must give the case's results.
+  localparam int SCHUR_RESET_EDGES = 2555;
+
+  task automatic junction_core_reset(input int step);
+    string what;
+    what = $sformatf("step %0d after a core reset in its junction phase", step);
+    push_step_inputs(step);
+    push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0C01));
+    wait_until(UNTIL_INPUTS, in_queued, step_limit(step), what);
+    while (core_edge < in_last_edge + SCHUR_RESET_EDGES)
+      @(negedge core_clk);
+    core_rst_n = 1'b0;
+    $display("[%t] core reset asserted %0d core edges after the last asm_in beat", $time, core_edge - in_last_edge);
+    wait_core(6);
+    @(posedge fab_clk);
+    #0.37;
+    core_rst_n = 1'b1;
+
+    push_step_inputs(step);
+    push_step_outputs(step);
+    expect_done(step, 1'b1, 1'b0, 0, 0, what);
+    push_step_commands(step, 1'b0);
+    wait_until(UNTIL_STATUS, status_queued, step_limit(step), what);
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(step), what);
+  endtask
+
+  // fab_rst_n alone in mid-packet while step 1 runs, held until step 1 has ended so that its status
   // packet is dropped. After the release a malformed header is offered at once, then a lone header
-  // that step 2's first packet cuts short.
+  // that step 2's first packet cuts short. Two short pulses then test when the status FIFO reopens.
   task automatic run_fab_reset();
     longint release_edge;
     if (step_count < 3 || in_count[1] == 0)
@@ -1128,6 +1200,116 @@ module bts_tb;
     push_step_commands(2, 1'b0);
     wait_until(UNTIL_STATUS, status_queued, step_limit(2), "step 2 after a partial packet");
     wait_until(UNTIL_OUTPUTS, out_queued, step_limit(2), "step 2 after a partial packet");
+
+    short_fab_reset(2, 1'b0, 16'h0F10);
+    short_fab_reset(2, 1'b1, 16'h0F20);
+  endtask
+
+  // A fabric reset pulse between two fabric edges, while a step waits for its last asm_out beat.
+  // The pulse is placed so that the core writes beat 0 of a BUSY refusal at edge C, where it closes
+  // the status FIFO, and that word is the first since the FIFO was cleared. The FIFO must still wait
+  // for its write pointer to be cleared and reopen at edge R of the interface chapter. The last
+  // beat is let go so that the STEP_DONE is produced at R-1, and must be dropped, or at R, and must
+  // be sent. A malformed header afterwards reads the flag and the counters.
+  localparam longint EDGE_MARGIN_PS = 40;
+
+  function automatic bit apart_from_core(input longint time_ps);
+    longint next;
+    next = core_after(time_ps);
+    return next - time_ps > EDGE_MARGIN_PS && time_ps - (next - core_step_ps) > EDGE_MARGIN_PS;
+  endfunction
+
+  task automatic short_fab_reset(input int step, input bit at_reopen, input logic [15:0] tag);
+    string what;
+    longint take_ps;
+    longint first_core_ps;
+    longint pulse_ps;
+    longint close_ps;
+    longint clear_end_ps;
+    longint reopen_ps;
+    longint produce_ps;
+    longint take_edge;
+    int tries;
+    bit placed;
+
+    what = $sformatf("short fabric reset, STEP_DONE at %s", at_reopen ? "R" : "R-1");
+
+    // an ordinary fabric reset first, so that the status FIFO is cleared and nothing is written
+    @(posedge fab_clk);
+    #0.2;
+    fab_rst_n = 1'b0;
+    wait_fab(3);
+    #0.2;
+    fab_rst_n = 1'b1;
+    wait_fab(20);
+
+    // step again on the kept configuration, with its last beat held
+    push_step_inputs(step);
+    push_step_outputs(step);
+    if (at_reopen) begin
+      expect_done(step, 1'b0, 1'b1, 1, 0, what);
+      status_first[status_queued - 1][15:0] = tag;
+      expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0), 64'd0, {what, ", next packet"});
+    end else begin
+      expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0) | 64'h0000_4000_0000_0000, 64'h0000_0000_0002_0000,
+                    {what, ", next packet"});
+    end
+    out_hold_beat = out_queued - 1;
+    out_release_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    push_command(header(OP_STEP_START, 8'd0, {32'd0, tag}));
+    wait_until(UNTIL_OUTPUTS, out_queued - 1, step_limit(step), what);
+    wait_core(10);
+
+    // Fabric edge t takes the BUSY STEP_START, which the parser takes at core edge s4 (the fourth
+    // after t) and the core writes at s6. The pulse ends before fabric edge t+3, so C is s6 when t+3
+    // falls between s4 and s5. The reader samples the pointer that holds only that word when a
+    // fabric edge falls between s6 and s7, so only such phases test the wait for the cleared pointer.
+    placed = 1'b0;
+    tries = 0;
+    while (!placed) begin
+      if (tries == 1000)
+        abort_run({what, ": no clock phase places the pulse"});
+      tries++;
+      @(posedge fab_clk);
+      #0.1;
+      take_edge = fab_edge + 2;
+      take_ps = fab_rise_ps + 2 * FAB_STEP_PS;
+      first_core_ps = core_after(take_ps);
+      pulse_ps = take_ps + 2 * FAB_STEP_PS + 200;
+      close_ps = first_core_ps + 5 * core_step_ps;
+      clear_end_ps = fab_after(close_ps + core_step_ps) + 2 * FAB_STEP_PS;
+      placed = take_ps + 3 * FAB_STEP_PS > first_core_ps + 3 * core_step_ps
+               && take_ps + 3 * FAB_STEP_PS < first_core_ps + 4 * core_step_ps
+               && fab_after(close_ps) < close_ps + core_step_ps;
+      for (longint edge_ps = take_ps; edge_ps <= clear_end_ps; edge_ps += FAB_STEP_PS)
+        placed &= apart_from_core(edge_ps);
+    end
+    cmd_watch = cmd_queued;
+    push_command(header(OP_STEP_START, 8'd0, {32'd0, tag + 16'd1}));
+
+    // E is the later of the third fabric edge after C+1 and the third after the pulse, R the second
+    // core edge after E
+    if (clear_end_ps < fab_after(pulse_ps + 500) + 2 * FAB_STEP_PS)
+      clear_end_ps = fab_after(pulse_ps + 500) + 2 * FAB_STEP_PS;
+    reopen_ps = core_after(clear_end_ps) + core_step_ps;
+    produce_ps = at_reopen ? reopen_ps : reopen_ps - core_step_ps;
+    out_release_ps = produce_ps - 2 * core_step_ps;
+
+    #((pulse_ps - now_ps()) / 1000.0);
+    fab_rst_n = 1'b0;
+    #0.5;
+    fab_rst_n = 1'b1;
+    $display("[%t] %s: t at %0d ps, C at %0d ps, E at %0d ps, R at %0d ps", $time, what, take_ps, close_ps,
+             clear_end_ps, reopen_ps);
+
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(step), what);
+    out_hold_beat = -1;
+    if (cmd_watch_edge != take_edge)
+      check_failed($sformatf("%s: the BUSY STEP_START was taken at fabric edge %0d, not %0d", what, cmd_watch_edge,
+                             take_edge));
+    wait_fab(40);
+    push_command(header(4'd0, 8'd0, 48'd0));
+    wait_until(UNTIL_STATUS, status_queued, 2000, what);
   endtask
 
   // Sequencer
