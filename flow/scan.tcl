@@ -169,7 +169,8 @@ proc scan_driver {net} {
     return ""
 }
 
-# True where a net carries a tie cell's value, through buffers at most.
+# True where a net carries a tie cell's value, through buffers and inverters.
+# Timing-driven placement can put an inverter pair on a tie net.
 proc scan_is_constant {net} {
     set driver [scan_driver $net]
     if {$driver eq ""} {
@@ -180,7 +181,7 @@ proc scan_is_constant {net} {
     if {[string match TIE* $master]} {
         return 1
     }
-    if {[regexp {^BUF} $master]} {
+    if {[regexp {^(BUF|INV)} $master]} {
         return [scan_is_constant [[scan_pin $inst A] getNet]]
     }
     return 0
@@ -208,15 +209,15 @@ proc scan_connect_port {block port_name term} {
     [$buffer findITerm Y] connect $net
 }
 
-# Tie cells and buffers left without loads once the scan outputs have their
-# chains are removed.
+# Tie cells, buffers and inverters left without loads once the scan outputs
+# have their chains are removed.
 proc scan_sweep_constants {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {![regexp {^(TIE|BUF)} $master]} {
+            if {![regexp {^(TIE|BUF|INV)} $master]} {
                 continue
             }
             set output [scan_pin $inst [expr {[string match TIEHI* $master] ? "H" : ([string match TIELO* $master] ? "L" : "Y")}]]
