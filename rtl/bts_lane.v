@@ -73,17 +73,11 @@ module bts_lane #(
   localparam F2_C_USED = 32'hcfff707e;
 
   // The lane takes the synchronized reset a cycle late, from its own register, so that the reset
-  // spreads over the lane from a flop next to it; one copy for each group of units.
+  // spreads over the lane from a flop next to it.
   reg rst_q;
-  reg rst_c1;
-  reg rst_c2;
-  reg rst_c3;
 
   always @(posedge clk) begin
     rst_q <= rst;
-    rst_c1 <= rst;
-    rst_c2 <= rst;
-    rst_c3 <= rst;
   end
 
   // sequencer
@@ -99,8 +93,7 @@ module bts_lane #(
   wire [39:0]  x_regs_c3;
   wire [59:0]  bank_ctrl;
   wire         e0_staging;
-  wire [8:0]   latch_load_c0;
-  wire [8:0]   latch_load_c1;
+  wire [8:0]   latch_load;
   wire [83:0]  lane_ctrl;
   wire         pivot_check;
   wire         active;
@@ -117,9 +110,8 @@ module bts_lane #(
   wire         schur_go;
   wire [1:0]   schur_kind;
   wire [1:0]   schur_local;
-  wire [1:0]   schur_local_c1;
   wire         schur_run_done;
-  wire [3:0]   dense_active;
+  wire         dense_active;
   wire [119:0] dense_fma;
   wire [5:0]   dense_rc;
   wire         dense_pivot;
@@ -154,7 +146,6 @@ module bts_lane #(
     .schur_go       (schur_go),
     .schur_kind     (schur_kind),
     .schur_pipe     (schur_local),
-    .schur_pipe_c1  (schur_local_c1),
     .schur_run_done (schur_run_done),
     .active        (active),
     .back_mode     (),
@@ -170,8 +161,7 @@ module bts_lane #(
     .x_regs_c3     (x_regs_c3),
     .bank_ctrl     (bank_ctrl),
     .e0_staging    (e0_staging),
-    .latch_load_c0 (latch_load_c0),
-    .latch_load_c1 (latch_load_c1),
+    .latch_load    (latch_load),
     .lane_ctrl     (lane_ctrl),
     .pivot_check   (pivot_check),
     .yl_next       (yl_next),
@@ -205,31 +195,31 @@ module bts_lane #(
   assign f_ctrl[1] = fma_ctrl[79:40];
   assign f_ctrl[2] = fma_ctrl[119:80];
 
-  bts_lane_regs #(.SIZE(F0_REGS)) u_regs_f0 (
+  bts_lane_regs #(.SIZE(F0_REGS), .ADDR_BITS(5)) u_regs_f0 (
     .clk (clk), .we (f_ctrl[0][28]), .waddr (f_ctrl[0][33:29]), .wdata (result[0]),
     .raddr_a (f_ctrl[0][9:5]), .raddr_c (f_ctrl[0][27:23]), .raddr_x0 ({x_regs_c3[4:0], x_regs_c2[4:0], x_regs_c1[4:0], x_regs_c0[4:0]}),
     .raddr_x1 ({x_regs_c3[9:5], x_regs_c2[9:5], x_regs_c1[9:5], x_regs_c0[9:5]}),
     .rdata_a (rf_a[0]), .rdata_c (rf_c[0]), .rdata_x0 (xp[0]), .rdata_x1 (xp[1])
   );
 
-  bts_lane_regs #(.SIZE(F1_REGS)) u_regs_f1 (
-    .clk (clk), .we (f_ctrl[1][28]), .waddr (f_ctrl[1][33:29]), .wdata (result[1]),
-    .raddr_a (f_ctrl[1][9:5]), .raddr_c (f_ctrl[1][27:23]), .raddr_x0 ({x_regs_c3[14:10], x_regs_c2[14:10], x_regs_c1[14:10], x_regs_c0[14:10]}),
-    .raddr_x1 ({x_regs_c3[19:15], x_regs_c2[19:15], x_regs_c1[19:15], x_regs_c0[19:15]}),
+  bts_lane_regs #(.SIZE(F1_REGS), .ADDR_BITS(3)) u_regs_f1 (
+    .clk (clk), .we (f_ctrl[1][28]), .waddr (f_ctrl[1][31:29]), .wdata (result[1]),
+    .raddr_a (f_ctrl[1][7:5]), .raddr_c (f_ctrl[1][25:23]), .raddr_x0 ({x_regs_c3[12:10], x_regs_c2[12:10], x_regs_c1[12:10], x_regs_c0[12:10]}),
+    .raddr_x1 ({x_regs_c3[17:15], x_regs_c2[17:15], x_regs_c1[17:15], x_regs_c0[17:15]}),
     .rdata_a (rf_a[1]), .rdata_c (rf_c[1]), .rdata_x0 (xp[2]), .rdata_x1 (xp[3])
   );
 
-  bts_lane_regs #(.SIZE(F2_REGS)) u_regs_f2 (
-    .clk (clk), .we (f_ctrl[2][28]), .waddr (f_ctrl[2][33:29]), .wdata (result[2]),
-    .raddr_a (f_ctrl[2][9:5]), .raddr_c (f_ctrl[2][27:23]), .raddr_x0 ({x_regs_c3[24:20], x_regs_c2[24:20], x_regs_c1[24:20], x_regs_c0[24:20]}),
-    .raddr_x1 ({x_regs_c3[29:25], x_regs_c2[29:25], x_regs_c1[29:25], x_regs_c0[29:25]}),
+  bts_lane_regs #(.SIZE(F2_REGS), .ADDR_BITS(3)) u_regs_f2 (
+    .clk (clk), .we (f_ctrl[2][28]), .waddr (f_ctrl[2][31:29]), .wdata (result[2]),
+    .raddr_a (f_ctrl[2][7:5]), .raddr_c (f_ctrl[2][25:23]), .raddr_x0 ({x_regs_c3[22:20], x_regs_c2[22:20], x_regs_c1[22:20], x_regs_c0[22:20]}),
+    .raddr_x1 ({x_regs_c3[27:25], x_regs_c2[27:25], x_regs_c1[27:25], x_regs_c0[27:25]}),
     .rdata_a (rf_a[2]), .rdata_c (rf_c[2]), .rdata_x0 (xp[4]), .rdata_x1 (xp[5])
   );
 
-  bts_lane_regs #(.SIZE(RC_REGS)) u_regs_rc (
-    .clk (clk), .we (rc_wb[0]), .waddr ({2'd0, rc_wb[3:1]}), .wdata (result[3]),
-    .raddr_a (5'd0), .raddr_c (5'd0), .raddr_x0 ({x_regs_c3[34:30], x_regs_c2[34:30], x_regs_c1[34:30], x_regs_c0[34:30]}),
-    .raddr_x1 ({x_regs_c3[39:35], x_regs_c2[39:35], x_regs_c1[39:35], x_regs_c0[39:35]}),
+  bts_lane_regs #(.SIZE(RC_REGS), .ADDR_BITS(2)) u_regs_rc (
+    .clk (clk), .we (rc_wb[0]), .waddr (rc_wb[2:1]), .wdata (result[3]),
+    .raddr_a (2'd0), .raddr_c (2'd0), .raddr_x0 ({x_regs_c3[31:30], x_regs_c2[31:30], x_regs_c1[31:30], x_regs_c0[31:30]}),
+    .raddr_x1 ({x_regs_c3[36:35], x_regs_c2[36:35], x_regs_c1[36:35], x_regs_c0[36:35]}),
     .rdata_a (rf_a[3]), .rdata_c (rf_c[3]), .rdata_x0 (xp[6]), .rdata_x1 (xp[7])
   );
 
@@ -250,16 +240,16 @@ module bts_lane #(
     y_sel <= (y_code < 3'd6) ? y_in[96 * y_code +: 96] : 96'd0;
   end
 
-  // x registers of the four pipes, loaded from a copy of the FMA results taken a cycle later
+  // x registers of the four pipes and the staging lanes load the FMA results a cycle later
   reg  [95:0] xreg [0:3];
-  reg  [95:0] res_x_q;
+  reg  [95:0] res_q;
   wire [95:0] xn = xreg[xn_pipe];
 
   integer k;
 
   always @(posedge clk) begin
-    res_x_q <= {result[2], result[1], result[0]};
-    if (rst_c3) begin
+    res_q <= {result[2], result[1], result[0]};
+    if (rst_q) begin
       preload_q <= 1'b0;
       preload_count_q <= 3'd0;
       preload_pipe_q <= 2'd0;
@@ -280,7 +270,7 @@ module bts_lane #(
       xreg[preload_pipe_q] <= y_sel;
     for (k = 0; k < 3; k = k + 1) begin
       if (xw_load[k])
-        xreg[xw_pipe[2 * k +: 2]][32 * k +: 32] <= res_x_q[32 * k +: 32];
+        xreg[xw_pipe[2 * k +: 2]][32 * k +: 32] <= res_q[32 * k +: 32];
     end
   end
 
@@ -301,13 +291,13 @@ module bts_lane #(
 
   bts_lane_mem u_mem (
     .clk        (clk),
-    .rst        (rst_c1),
-    .active     (active | dense_active[2]),
+    .rst        (rst_q),
+    .active     (active | dense_active),
     .clear      (fwd_start | back_start),
     .bank_ctrl  (bank_ctrl),
     .e0_staging (e0_staging),
     .lane_ctrl  (lane_ctrl),
-    .results    ({result[2], result[1], result[0]}),
+    .results    (res_q),
     .ld_valid   (ld_valid),
     .ld_addr    (ld_addr),
     .ld_upper   (ld_upper),
@@ -332,7 +322,7 @@ module bts_lane #(
   // Schur exchange
   bts_lane_schur u_schur (
     .clk              (clk),
-    .rst              (rst_c2),
+    .rst              (rst_q),
     .schur_start      (schur_start),
     .schur_pipe       (schur_pipe),
     .schur_inlet_kind (schur_inlet_kind),
@@ -345,7 +335,6 @@ module bts_lane #(
     .go               (schur_go),
     .kind             (schur_kind),
     .pipe             (schur_local),
-    .pipe_c1          (schur_local_c1),
     .run_done         (schur_run_done),
     .busy             (schur_busy),
     .stream_load      (stream_load),
@@ -365,7 +354,7 @@ module bts_lane #(
 
   bts_lane_out u_out (
     .clk           (clk),
-    .rst           (rst_c1),
+    .rst           (rst_q),
     .back_start    (back_start),
     .back_run_done (back_run_done),
     .issued        (back_issued),
@@ -414,8 +403,7 @@ module bts_lane #(
         .c_sel      ({4{f_ctrl[g][22:18]}}),
         .b_const    (f_ctrl[g][17:16]),
         .negate     (f_ctrl[g][10]),
-        .latch_load_lo (latch_load_c0[3 * g +: 3]),
-        .latch_load_hi (latch_load_c1[3 * g +: 3]),
+        .latch_load    (latch_load[3 * g +: 3]),
         .a          (a),
         .b          (b),
         .c          (c)
@@ -450,7 +438,7 @@ module bts_lane #(
 
   bts_lane_dense u_dense (
     .clk        (clk),
-    .rst        (rst_c2),
+    .rst        (rst_q),
     .start      (dense_start),
     .results    ({result[2], result[1], result[0]}),
     .active     (dense_active),
@@ -474,7 +462,7 @@ module bts_lane #(
   wire bad_y = y_valid && y_value[30:23] == 8'hff;
 
   always @(posedge clk) begin
-    if (rst_c3 || fwd_start) begin
+    if (rst_q || fwd_start) begin
       flag_pivot <= 1'b0;
       flag_nonfinite <= 1'b0;
     end else begin

@@ -10,7 +10,7 @@ module bts_lane_dense (
   input  wire         rst,
   input  wire         start,
   input  wire [95:0]  results,
-  output wire [3:0]   active,
+  output wire         active,
   output reg  [119:0] fma_next,
   output reg  [5:0]   rc_next,
   output reg          pivot_next,
@@ -288,10 +288,13 @@ module bts_lane_dense (
   wire       push = run_column && !run_lookahead && run_k != 5'd16;
   wire [1:0] push_unit = column_unit(run_k);
 
-  // FMA 0 multiplies the next l when the slot leaves it free and r and the column value are there
+  // FMA 0 multiplies the next l when the slot leaves it free and r and the column value are there.
+  // The FIFO index is spelled out so that it stays in 1..2 for every value of mul_unit_q (0 after
+  // reset), because readers differ on an index outside the array.
+  wire [1:0] mul_fifo = (mul_unit_q == 2'd2) ? 2'd2 : 2'd1;
   wire       fma0_free = !run_slot || run_c == 3'd0 || run_c >= run_idle + 3'd6 - run_first;
   wire       go_mul = phase_q == LU && fma0_free && muls_q != 8'd153 && r_count_q > mul_k_q
-                      && (mul_k_q == 5'd0 || ready_q[mul_unit_q] != 4'd0);
+                      && (mul_k_q == 5'd0 || ready_q[mul_fifo] != 4'd0);
 
   integer f;
 
@@ -404,7 +407,7 @@ module bts_lane_dense (
   // Delay line of the fetch decisions: line[j] holds those of the fetch j cycles back
 
   // {pre, mul_head, mul_row, mul_k, mul, lookahead, g (pre: its cycle), row, k, triple}
-  wire [29:0] record = {phase_q == PRE, head_q[mul_unit_q], mul_row_q, mul_k_q, go_mul, run_lookahead,
+  wire [29:0] record = {phase_q == PRE, head_q[mul_fifo], mul_row_q, mul_k_q, go_mul, run_lookahead,
                         (phase_q == PRE) ? pre_q : run_g, run_row, run_k, run_triple || phase_q == PRE};
 
   reg [29:0] line [1:12];
@@ -467,11 +470,8 @@ module bts_lane_dense (
   // back substitution: d counts the decode cycles from the last slot's fetch; the window and
   // offset of the reads (three cycles ahead), of the issue and of the write-back (six behind)
   reg [7:0] back_d_q;
-  // one copy of the running flag for each group of execute registers it steers
+  // running flag of the dense solve, which steers the execute registers
   reg       active_q;
-  reg       active_c1;
-  reg       active_c2;
-  reg       active_c3;
   reg [4:0] read_m_q;
   reg [3:0] read_o_q;
   reg [4:0] issue_m_q;
@@ -483,9 +483,6 @@ module bts_lane_dense (
     if (rst || start) begin
       back_d_q <= 8'd0;
       active_q <= !rst;
-      active_c1 <= !rst;
-      active_c2 <= !rst;
-      active_c3 <= !rst;
       read_m_q <= 5'd31;
       read_o_q <= 4'd0;
       issue_m_q <= 5'd31;
@@ -496,9 +493,6 @@ module bts_lane_dense (
       back_d_q <= back_q;
       if (back_d_q == 8'd232) begin
         active_q <= 1'b0;
-        active_c1 <= 1'b0;
-        active_c2 <= 1'b0;
-        active_c3 <= 1'b0;
       end
       if (back_q == 8'd23) begin
         read_m_q <= 5'd17;
@@ -530,7 +524,7 @@ module bts_lane_dense (
     end
   end
 
-  assign active = {active_c3, active_c2, active_c1, active_q};
+  assign active = active_q;
 
   // the registers of F1 and F2 that take column values, counted again at the result stage
   reg [2:0] e_tail_q [1:2];

@@ -44,15 +44,6 @@ module bts_lane_mem (
   integer k;
   integer p;
 
-  // Staging lanes load a copy of the FMA results taken one cycle later. The Jacobian and the
-  // elimination banks each have their own copy to keep the loads of every copy register low.
-  reg [95:0] res_j_q;
-  reg [95:0] res_e_q;
-
-  always @(posedge clk) begin
-    res_j_q <= results;
-    res_e_q <= results;
-  end
 
   // Link beats are registered here first: they come from the link's pins across the block and
   // fan out to four staging registers.
@@ -89,7 +80,7 @@ module bts_lane_mem (
       for (k = 0; k < 7; k = k + 1) begin
         for (p = 0; p < 4; p = p + 1) begin
           if (lane_ctrl[3 * (4 * k + p)])
-            wd[k][32 * p +: 32] <= lane_source(lane_ctrl[3 * (4 * k + p) + 1 +: 2], (k < 4) ? res_j_q : res_e_q);
+            wd[k][32 * p +: 32] <= lane_source(lane_ctrl[3 * (4 * k + p) + 1 +: 2], results);
         end
       end
 

@@ -2,8 +2,7 @@
 // The select codes follow the source lists of the schedule compiler (A_SOURCES, B_SOURCES,
 // C_SOURCES in model/lane_compiler.py). Only the codes that the compiler's programs give this unit
 // get an input (A_USED, B_USED, C_USED), and any other code reads the port's default. Each byte of
-// an operand has its own copy of the select register, so that no select register drives more than
-// the muxes of one byte.
+// an operand has its own select input.
 
 module bts_lane_operand #(
   parameter ROW = 0,
@@ -24,8 +23,7 @@ module bts_lane_operand #(
   input  wire [19:0]  c_sel,
   input  wire [1:0]   b_const,
   input  wire         negate,
-  input  wire [2:0]   latch_load_lo,
-  input  wire [2:0]   latch_load_hi,
+  input  wire [2:0]   latch_load,
   output wire [31:0]  a,
   output wire [31:0]  b,
   output wire [31:0]  c
@@ -47,20 +45,13 @@ module bts_lane_operand #(
   reg [31:0] latch1;
   reg [31:0] latch2;
 
-  // the low and the high half of each latch have their own copy of the load enable
   always @(posedge clk) begin
-    if (latch_load_lo[0])
-      latch0[15:0] <= rq[128 * (V0 / 4) + 32 * (V0 % 4) +: 16];
-    if (latch_load_hi[0])
-      latch0[31:16] <= rq[128 * (V0 / 4) + 32 * (V0 % 4) + 16 +: 16];
-    if (latch_load_lo[1])
-      latch1[15:0] <= rq[128 * (V1 / 4) + 32 * (V1 % 4) +: 16];
-    if (latch_load_hi[1])
-      latch1[31:16] <= rq[128 * (V1 / 4) + 32 * (V1 % 4) + 16 +: 16];
-    if (latch_load_lo[2])
-      latch2[15:0] <= rq[128 * (V2 / 4) + 32 * (V2 % 4) +: 16];
-    if (latch_load_hi[2])
-      latch2[31:16] <= rq[128 * (V2 / 4) + 32 * (V2 % 4) + 16 +: 16];
+    if (latch_load[0])
+      latch0 <= rq[128 * (V0 / 4) + 32 * (V0 % 4) +: 32];
+    if (latch_load[1])
+      latch1 <= rq[128 * (V1 / 4) + 32 * (V1 % 4) +: 32];
+    if (latch_load[2])
+      latch2 <= rq[128 * (V2 / 4) + 32 * (V2 % 4) +: 32];
   end
 
   wire [95:0] latches = {latch2, latch1, latch0};
@@ -201,7 +192,7 @@ module bts_lane_operand #(
     end
   endfunction
 
-  // byte n of each operand takes select copy n
+  // byte n of each operand takes select input n
   wire [31:0] a_0 = pick_a(a_sel[4:0], byp, rf_a, xp, latches, yl, xn);
   wire [31:0] a_1 = pick_a(a_sel[9:5], byp, rf_a, xp, latches, yl, xn);
   wire [31:0] a_2 = pick_a(a_sel[14:10], byp, rf_a, xp, latches, yl, xn);

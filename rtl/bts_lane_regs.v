@@ -2,16 +2,17 @@
 // Each export port has one copy of its address for every byte of the word.
 
 module bts_lane_regs #(
-  parameter SIZE = 8
+  parameter SIZE = 8,
+  parameter ADDR_BITS = 3
 ) (
   input  wire        clk,
   input  wire        we,
-  input  wire [4:0]  waddr,
+  input  wire [ADDR_BITS-1:0] waddr,
   input  wire [31:0] wdata,
-  input  wire [4:0]  raddr_a,
-  input  wire [4:0]  raddr_c,
-  input  wire [19:0] raddr_x0,
-  input  wire [19:0] raddr_x1,
+  input  wire [ADDR_BITS-1:0] raddr_a,
+  input  wire [ADDR_BITS-1:0] raddr_c,
+  input  wire [4*ADDR_BITS-1:0] raddr_x0,
+  input  wire [4*ADDR_BITS-1:0] raddr_x1,
   output wire [31:0] rdata_a,
   output wire [31:0] rdata_c,
   output wire [31:0] rdata_x0,
@@ -31,8 +32,8 @@ module bts_lane_regs #(
   genvar n;
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_byte
-      wire [31:0] x0_word = regs[raddr_x0[5 * n +: 5]];
-      wire [31:0] x1_word = regs[raddr_x1[5 * n +: 5]];
+      wire [31:0] x0_word = regs[raddr_x0[ADDR_BITS * n +: ADDR_BITS]];
+      wire [31:0] x1_word = regs[raddr_x1[ADDR_BITS * n +: ADDR_BITS]];
       assign rdata_x0[8 * n +: 8] = x0_word[8 * n +: 8];
       assign rdata_x1[8 * n +: 8] = x1_word[8 * n +: 8];
     end

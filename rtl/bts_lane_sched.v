@@ -32,7 +32,6 @@ module bts_lane_sched #(
   input  wire         schur_go,
   input  wire [1:0]   schur_kind,
   input  wire [1:0]   schur_pipe,
-  input  wire [1:0]   schur_pipe_c1,
   output reg          schur_run_done,
   output wire         active,
   output reg          back_mode,
@@ -49,8 +48,7 @@ module bts_lane_sched #(
   output reg  [39:0]  x_regs_c3,
   output reg  [59:0]  bank_ctrl,
   output reg          e0_staging,
-  output reg  [8:0]   latch_load_c0,
-  output reg  [8:0]   latch_load_c1,
+  output reg  [8:0]   latch_load,
   output reg  [83:0]  lane_ctrl,
   output reg          pivot_check,
   // back sweep: inlet and pipe selectors, x register loads, retired rows
@@ -62,7 +60,7 @@ module bts_lane_sched #(
   output reg  [6:0]   retire_cell,
   output wire         read_slot,
   // the dense solve drives the execute stage while it runs
-  input  wire [3:0]   dense_active,
+  input  wire         dense_active,
   input  wire [119:0] dense_fma,
   input  wire [5:0]   dense_rc,
   input  wire         dense_pivot,
@@ -91,9 +89,6 @@ module bts_lane_sched #(
   // issue state
   reg        start_q;
   reg        running_q;
-  reg        run_c0;
-  reg        run_c1;
-  reg        run_c2;
   reg        draining_q;
   reg [9:0]  done_slot_q;
   reg [7:0]  left_q      [0:3];
@@ -128,10 +123,7 @@ module bts_lane_sched #(
   reg        schur_mode;
   reg        schur_mode_c1;
   reg        schur_mode_c2;
-  reg        back_mode_c1;
   reg [1:0]  kind_q;
-  reg [1:0]  kind_c1;
-  reg [1:0]  kind_c2;
   reg [1:0]  schur_pipe_q;
   reg [6:0]  schur_cell_q;
   reg [6:0]  schur_base_q;
@@ -267,9 +259,6 @@ module bts_lane_sched #(
     if (rst) begin
       start_q <= 1'b0;
       running_q <= 1'b0;
-      run_c0 <= 1'b0;
-      run_c1 <= 1'b0;
-      run_c2 <= 1'b0;
       draining_q <= 1'b0;
       fwd_done <= 1'b0;
       back_run_done <= 1'b0;
@@ -278,10 +267,7 @@ module bts_lane_sched #(
       schur_mode <= 1'b0;
       schur_mode_c1 <= 1'b0;
       schur_mode_c2 <= 1'b0;
-      back_mode_c1 <= 1'b0;
       kind_q <= 2'd0;
-      kind_c1 <= 2'd0;
-      kind_c2 <= 2'd0;
       phase_q <= 6'd0;
       slot_c0 <= 3'd0;
       slot_c1 <= 3'd0;
@@ -305,10 +291,7 @@ module bts_lane_sched #(
         schur_mode <= schur_go;
         schur_mode_c1 <= schur_go;
         schur_mode_c2 <= schur_go;
-        back_mode_c1 <= back_start;
         kind_q <= schur_kind;
-        kind_c1 <= schur_kind;
-        kind_c2 <= schur_kind;
         ctx_valid <= 8'd0;
       end
 
@@ -327,9 +310,6 @@ module bts_lane_sched #(
       // fetch counters
       if (start_q) begin
         running_q <= 1'b1;
-        run_c0 <= 1'b1;
-        run_c1 <= 1'b1;
-        run_c2 <= 1'b1;
         draining_q <= first_done_q || schur_mode;
         phase_q <= 6'd0;
         slot_q <= 10'd0;
@@ -343,9 +323,6 @@ module bts_lane_sched #(
       end else if (running_q) begin
         if (draining_q && slot_q == done_slot_q && phase_q == done_phase) begin
           running_q <= 1'b0;
-          run_c0 <= 1'b0;
-          run_c1 <= 1'b0;
-          run_c2 <= 1'b0;
           draining_q <= 1'b0;
           fwd_done <= !back_mode && !schur_mode;
           back_run_done <= back_mode;
@@ -373,7 +350,7 @@ module bts_lane_sched #(
     if (fwd_start || back_start || schur_go) begin
       schur_pipe_q <= schur_pipe;
       schur_base_q <= base_q[schur_pipe];
-      schur_cell_q <= end_cell_q[schur_pipe_c1];
+      schur_cell_q <= end_cell_q[schur_pipe];
       pipes_q <= cfg_pipes;
       for (k = 0; k < 4; k = k + 1) begin
         cells_q[k] <= cfg_cells[8 * k +: 8];
@@ -524,10 +501,10 @@ module bts_lane_sched #(
     .pipe       (schur_next[2][380:363])
   );
 
-  // each half of the word has its own copy of the program selects
+  // each half of the word has its own copy of the Schur mode flag
   always @(posedge clk) begin
-    word[190:0] <= schur_mode_c1 ? schur_next[kind_c1][190:0] : back_mode ? back_next[190:0] : fwd_next[190:0];
-    word[380:191] <= schur_mode_c2 ? schur_next[kind_c2][380:191] : back_mode_c1 ? back_next[380:191] : fwd_next[380:191];
+    word[190:0] <= schur_mode_c1 ? schur_next[kind_q][190:0] : back_mode ? back_next[190:0] : fwd_next[190:0];
+    word[380:191] <= schur_mode_c2 ? schur_next[kind_q][380:191] : back_mode ? back_next[380:191] : fwd_next[380:191];
   end
 
   wire [39:0] w_f0 = word[39:0];
@@ -688,20 +665,19 @@ module bts_lane_sched #(
   end
 
   // Execute-stage registers. Select and register fields load every cycle; only the enables are
-  // cleared while no program runs, each group from its own copy of the run flag.
+  // cleared while no program runs.
   reg [83:0] lane_enables;
   integer    n;
 
   always @(*) begin
     lane_enables = w_lane;
     for (n = 0; n < 28; n = n + 1)
-      lane_enables[3 * n] = w_lane[3 * n] && run_c1;
+      lane_enables[3 * n] = w_lane[3 * n] && running_q;
   end
 
-  // the dense solve's controls take the execute registers while it runs, each group under its
-  // own copy of the dense solve's running flag
+  // the dense solve's controls take the execute registers while it runs
   always @(posedge clk) begin
-    if (dense_active[0]) begin
+    if (dense_active) begin
       fma_ctrl <= dense_fma;
       rc_wb <= dense_rc[5:2];
       rc_sel <= dense_rc[1:0];
@@ -709,38 +685,36 @@ module bts_lane_sched #(
       rc_sel_c2 <= dense_rc[1:0];
       rc_sel_c3 <= dense_rc[1:0];
     end else begin
-      fma_ctrl <= {d_f2[39:29], d_f2[28] && run_c0, d_f2[27:0],
-                   d_f1[39:29], d_f1[28] && run_c0, d_f1[27:0],
-                   d_f0[39:29], d_f0[28] && run_c0, d_f0[27:0]};
-      rc_wb <= {d_rc[5:3], d_rc[2] && run_c0};
+      fma_ctrl <= {d_f2[39:29], d_f2[28] && running_q, d_f2[27:0],
+                   d_f1[39:29], d_f1[28] && running_q, d_f1[27:0],
+                   d_f0[39:29], d_f0[28] && running_q, d_f0[27:0]};
+      rc_wb <= {d_rc[5:3], d_rc[2] && running_q};
       rc_sel <= d_rc[1:0];
       rc_sel_c1 <= d_rc[1:0];
       rc_sel_c2 <= d_rc[1:0];
       rc_sel_c3 <= d_rc[1:0];
     end
-    x_regs_c0 <= dense_active[1] ? dense_x : d_x;
-    x_regs_c1 <= dense_active[1] ? dense_x : d_x;
-    x_regs_c2 <= dense_active[1] ? dense_x : d_x;
-    x_regs_c3 <= dense_active[1] ? dense_x : d_x;
+    x_regs_c0 <= dense_active ? dense_x : d_x;
+    x_regs_c1 <= dense_active ? dense_x : d_x;
+    x_regs_c2 <= dense_active ? dense_x : d_x;
+    x_regs_c3 <= dense_active ? dense_x : d_x;
     for (n = 0; n < 6; n = n + 1)
-      bank_ctrl[10 * n +: 10] <= dense_active[2] ? dense_bank[10 * n +: 10]
-                                                 : {d_bank[10 * n + 1 +: 9], d_bank[10 * n] && run_c2};
-    if (dense_active[3]) begin
+      bank_ctrl[10 * n +: 10] <= dense_active ? dense_bank[10 * n +: 10]
+                                                 : {d_bank[10 * n + 1 +: 9], d_bank[10 * n] && running_q};
+    if (dense_active) begin
       e0_staging <= 1'b0;
-      latch_load_c0 <= 9'd0;
-      latch_load_c1 <= 9'd0;
+      latch_load <= 9'd0;
       lane_ctrl <= dense_lane;
       pivot_check <= dense_pivot;
       xw_load <= 3'd0;
       retire <= 1'b0;
     end else begin
       e0_staging <= w_e0_staging;
-      latch_load_c0 <= run_c1 ? w_latch : 9'd0;
-      latch_load_c1 <= run_c1 ? w_latch : 9'd0;
+      latch_load <= running_q ? w_latch : 9'd0;
       lane_ctrl <= lane_enables;
-      pivot_check <= d_pivot && run_c2;
-      xw_load <= run_c2 ? d_xw : 3'd0;
-      retire <= d_retire && run_c2;
+      pivot_check <= d_pivot && running_q;
+      xw_load <= running_q ? d_xw : 3'd0;
+      retire <= d_retire && running_q;
     end
     xn_pipe <= d_xn;
     xw_pipe <= d_xw_pipe;

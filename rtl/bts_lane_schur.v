@@ -18,7 +18,6 @@ module bts_lane_schur (
   output reg          go,
   output reg  [1:0]   kind,
   output reg  [1:0]   pipe,
-  output reg  [1:0]   pipe_c1,
   input  wire         run_done,
   output wire         busy,
   output wire         stream_load,
@@ -112,7 +111,6 @@ module bts_lane_schur (
       go <= 1'b0;
       kind <= 2'd0;
       pipe <= 2'd0;
-      pipe_c1 <= 2'd0;
       reads_q <= 3'd0;
       out_q <= 4'd0;
       word5_read_q <= 1'b0;
@@ -135,7 +133,6 @@ module bts_lane_schur (
             state_q <= TAKE;
             kind <= schur_inlet_kind;
             pipe <= schur_pipe;
-            pipe_c1 <= schur_pipe;
             beat_q <= 4'd0;
           end
         end

@@ -84,15 +84,3 @@ reason = "four-phase clear handshake between the FIFO halves, one level signal a
 scheme = "qualified"
 from = ["u_cmd_port.*.mem"]
 reason = "FIFO words, read only under the synchronized Gray write pointer"
-
-# registers the rtl check could not pair by name
-# In the whole run of commit 577a72b the rtl check found 501 registers whose next
-# states it could not pair with the RTL's from arbitrary start states: the FMA
-# register files (their upper write-address bits are kept registers,
-# fma_ctrl[72], [73], [112] and [113], which the RTL reader folds to 0 since the
-# schedule never sets them) and 21 registers of the dense sequencer. The final
-# netlist is proved equal to the RTL at every output with registers free
-# (tools/equiv), and the check's random runs cover what these registers feed.
-[[retimed]]
-registers = ["*u_lane.u_dense.*", "*u_lane.u_regs_f1.*", "*u_lane.u_regs_f2.*", "*u_lane.rc_wb*"]
-reason = "upper write-address bits kept as registers that the RTL folds to 0, and dense-sequencer registers not paired from arbitrary states; the final netlist is proved equal to the RTL at every output with registers free"
