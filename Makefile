@@ -35,7 +35,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -136,7 +136,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 
 # equivalence of the final layout's netlist with the RTL (tools/equiv/README.rst)
 equiv: final
-	tools/equiv/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/equiv
+	EQUIV_STAGES=$(BUILD)/synth/stages tools/equiv/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/equiv
 
 # fill, final database and GDS
 FINAL_SETTINGS := CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
@@ -158,8 +158,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
 
 final: $(BUILD)/final/$(DESIGN).gds
 
-# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-$(eval $(call stamp_rule,views,$(BUILD)/final/$(DESIGN).gds flow/views.tcl constraints/shift.sdc $(FLOW_COMMON),LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC, and the
+# final layout's port timing at each corner that the Liberty is compared with
+$(eval $(call stamp_rule,views,$(BUILD)/final/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl $(FLOW_COMMON),LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sha256
 	mkdir -p $(@D)
@@ -169,8 +170,18 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sha256
 	for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner VIEW_REPORT=$(@D)/timing_$$corner.rpt sta -no_init -no_splash -threads $(THREADS) \
+	        -exit scripts/check_views.tcl > $(@D)/timing_$$corner.log 2>&1 || { tail -30 $(@D)/timing_$$corner.log; exit 1; }; \
+	done
 
+# each view against the final layout (scripts/README.rst)
 views: $(BUILD)/views/$(DESIGN).lef
+	python3 scripts/check_views.py --build $(BUILD) --prove tools/equiv/same_netlist.sh | tee $(BUILD)/views/check.rpt
+
+# the same comparison on damaged copies of the views
+views_test: $(BUILD)/views/$(DESIGN).lef
+	VIEWS_PROVE=tools/equiv/same_netlist.sh tests/views/run.sh $(BUILD)
 
 # the project's own checks on the final layout (scripts/README.rst)
 checks: final

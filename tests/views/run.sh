@@ -1,0 +1,162 @@
+#!/bin/bash
+# Damaged copies of the hand-off views for scripts/check_views.py: run.sh BUILD
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+build=${1:?usage: tests/views/run.sh BUILD}
+build=$(cd "$build" && pwd)
+design=${DESIGN:-bts}
+views=$build/views
+work=$views/test
+prove=${VIEWS_PROVE:-}
+rm -rf "$work"
+mkdir -p "$work"
+passed=0
+failed=0
+
+check() {
+    local folder=$1 output=$2
+    python3 scripts/check_views.py --views "$folder" --final "$build/final" --timing "$views" \
+        ${prove:+--prove "$prove"} > "$output" 2>&1
+}
+
+# copy NAME FILE...: a folder that links every view and holds copies of FILE...
+copy() {
+    local folder=$work/$1
+    shift
+    mkdir -p "$folder"
+    for view in "$views"/*; do
+        [ -f "$view" ] && ln -s "$view" "$folder/"
+    done
+    for file in "$@"; do
+        rm "$folder/$file"
+        cp "$views/$file" "$folder/$file"
+    done
+}
+
+# judge NAME "KEY..." [cannot]: the copy must fail these keys and no other,
+# each with a fault found or, given "cannot", because it could not run.
+judge() {
+    local name=$1 keys=$2 cannot=${3:-} output=$work/$1.out status=0 verdict=ok key
+    check "$work/$name" "$output" || status=$?
+    [ "$status" -ne 0 ] || verdict=wrong
+    for key in $keys; do
+        grep -qE "^FAIL +$key " "$output" || verdict=wrong
+        if [ -n "$cannot" ] && ! grep -qE "^FAIL +$key +cannot run" "$output"; then verdict=wrong; fi
+        if [ -z "$cannot" ] && grep -qE "^FAIL +$key +cannot run" "$output"; then verdict=wrong; fi
+    done
+    [ "$(grep -cE '^FAIL +[a-z_]+ ' "$output")" -eq "$(wc -w <<< "$keys")" ] || verdict=wrong
+    if [ "$verdict" = ok ]; then
+        for key in $keys; do
+            echo "ok      $name: $(grep -m1 -E "^FAIL +$key " "$output" | cut -c1-200)"
+        done
+        passed=$((passed + 1))
+    else
+        echo "WRONG   $name: expected FAIL $keys and no other, got exit $status"
+        sed 's/^/        /' "$output"
+        failed=$((failed + 1))
+    fi
+}
+
+# shift_figure LIB TIMING_TYPE PS: the first rise constraint of that type on
+# asm_in_valid, moved by PS
+shift_figure() {
+    python3 - "$@" <<'EOF'
+import re, sys
+path, kind, shift = sys.argv[1], sys.argv[2], float(sys.argv[3])
+text = open(path).read()
+pin = text.index('pin("asm_in_valid")')
+arc = text.index(f"timing_type : {kind};", pin)
+table = re.compile(r'rise_constraint\(\w+\) \{\s*values\("(-?[\d.]+)').search(text, arc)
+open(path, "w").write(text[:table.start(1)] + f"{float(table.group(1)) + shift:.2f}" + text[table.end(1):])
+EOF
+}
+
+# The views as built must pass every check, or a damaged copy shows nothing.
+if check "$views" "$work/views.out"; then
+    echo "ok      views as built: $(tail -n 1 "$work/views.out")"
+    passed=$((passed + 1))
+else
+    echo "WRONG   views as built fail"
+    sed 's/^/        /' "$work/views.out"
+    echo "views_test: the views as built do not pass"
+    exit 1
+fi
+
+# GDS cut short
+copy gds_cut
+head -c 1000000 "$views/$design.gds" > "$work/gds_cut/$design.gds.new"
+rm "$work/gds_cut/$design.gds"
+mv "$work/gds_cut/$design.gds.new" "$work/gds_cut/$design.gds"
+judge gds_cut gds
+
+# LEF: outline, a pin moved to the north edge, an open layer
+copy lef_size "$design.lef"
+sed -i 's/^\(  SIZE [0-9.]*\) BY /\1 BY 1/' "$work/lef_size/$design.lef"
+judge lef_size lef_size
+
+copy lef_pin_moved "$design.lef"
+python3 - "$work/lef_pin_moved/$design.lef" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+size = re.search(r"SIZE \S+ BY (\S+) ;", text).group(1)
+pin = re.search(r"(  PIN asm_in_data\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)", text, re.S)
+height = float(pin.group(5)) - float(pin.group(3))
+moved = f"{pin.group(1)}{pin.group(2)} {float(size) - height:g} {pin.group(4)} {size}"
+open(path, "w").write(text[:pin.start()] + moved + text[pin.end():])
+EOF
+judge lef_pin_moved lef_pins
+
+copy lef_layer_open "$design.lef"
+sed -i '/^  OBS/,/^  END/{/LAYER M3 ;/{n;d}}' "$work/lef_layer_open/$design.lef"
+judge lef_layer_open lef_obstructions
+
+# netlist: one AND2 becomes an OR2
+copy netlist_cell "$design.v"
+sed -i '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' "$work/netlist_cell/$design.v"
+judge netlist_cell netlist
+
+# SPEF: the first net loses its D_NET
+copy spef_net_dropped
+awk 'skip && /^\*END/ { skip = 0; dropped = 1; next } skip { next }
+     !dropped && /^\*D_NET / { skip = 1; next } { print }' "$views/$design.spef" > "$work/spef_net_dropped/$design.spef.new"
+rm "$work/spef_net_dropped/$design.spef"
+mv "$work/spef_net_dropped/$design.spef.new" "$work/spef_net_dropped/$design.spef"
+judge spef_net_dropped spef
+
+# Liberty: a hold arc removed, figures moved either way, a view missing
+copy liberty_arc_removed "${design}_typical.lib"
+python3 - "$work/liberty_arc_removed/${design}_typical.lib" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+pin = text.index('pin("asm_in_valid")')
+start = text.index("      timing() {", pin)
+end = text.index("\n      }\n", start) + len("\n      }\n")
+if "hold_rising" not in text[start:end]:
+    sys.exit("the first arc of asm_in_valid is no hold arc")
+open(path, "w").write(text[:start] + text[end:])
+EOF
+judge liberty_arc_removed "liberty_typical_arcs liberty_typical_timing"
+
+# An optimistic figure fails at the tolerance, a pessimistic one only past
+# the further allowance.
+copy liberty_setup_early "${design}_fast.lib"
+shift_figure "$work/liberty_setup_early/${design}_fast.lib" setup_rising -10
+judge liberty_setup_early liberty_fast_timing
+
+copy liberty_hold_late "${design}_slow.lib"
+shift_figure "$work/liberty_hold_late/${design}_slow.lib" hold_rising 30
+judge liberty_hold_late liberty_slow_timing
+
+copy liberty_missing
+rm "$work/liberty_missing/${design}_typical.lib"
+judge liberty_missing "liberty_typical_arcs liberty_typical_timing" cannot
+
+# SDC: one line of the shift mode changed
+copy sdc_line "${design}_shift.sdc"
+sed -i 's/-period 10000 \[get_ports core_clk\]/-period 9000 [get_ports core_clk]/' "$work/sdc_line/${design}_shift.sdc"
+judge sdc_line sdc_shift
+
+echo "views_test: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
