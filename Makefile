@@ -35,7 +35,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views views_test equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test clock_report equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -182,6 +182,10 @@ views: $(BUILD)/views/$(DESIGN).lef
 # the same comparison on damaged copies of the views
 views_test: $(BUILD)/views/$(DESIGN).lef
 	VIEWS_PROVE=tools/equiv/same_netlist.sh tests/views/run.sh $(BUILD)
+
+# clock insertion delay and port-register arrival at SS, TT and FF (scripts/README.rst)
+clock_report: final
+	BUILD=$(BUILD) scripts/clock_report.sh $(BUILD)/clock_report
 
 # the project's own checks on the final layout (scripts/README.rst)
 checks: final

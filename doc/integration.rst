@@ -3,75 +3,159 @@ Integration notes
 =================
 
 ``bts`` is delivered as one flat hard macro, hardened at ``LANES = 1`` and ``SCAN_CHAINS = 20``.
-It contains six ``fakeram_256x128`` macros and one ``fakeram_256x64``, all in one row along the
-north edge. The core is planned at about 222 x 139 um (estimate) and is fixed when the outline is
-frozen from the placed cell area, as derived in the `Specification <plan.rst>`_ (Floorplan). The
-LEF gives the final size. Port behaviour is specified in `Interface <interface.rst>`_.
+It holds one lane, the junction unit, the command port and seven SRAM macros (six
+``fakeram_256x128`` and one ``fakeram_256x64``) in one row along its north edge. The chip places
+four instances of it, each with its assembly link facing the linearization engine. Port
+behaviour is specified in `Interface <interface.rst>`_, and this page covers what the chip's
+floorplan, clock tree, supply grid, reset logic and tester must provide.
+
+Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
+the flow of commit fce6f3c builds from the RTL of ed7e075, and from these runs on that layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Source
+     - Run
+   * - third sign-off run
+     - the whole sign-off run recorded in ``runs/signoff_third.rst`` and ``runs/signoff.csv``
+   * - clock report
+     - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
+       session a corner (``scripts/README.rst``)
+   * - LEF and DEF
+     - ``build/views/bts.lef`` (``make views``) and ``build/final/bts.def`` of that layout
+   * - own checks
+     - ``scripts/run_checks.sh`` on that layout, run ahead of the third sign-off run
+
+A later layout replaces these figures, and the table above then names its commit.
+
+Outline and placement
+=====================
+
+The die is 238.086 x 148.770 um (35,420 um2), and the core lies 2.16 um inside it on every side
+(233.766 x 144.450 um). The LEF's origin is the die's south-west corner. Four instances take
+141,680 um2 of the chip without any channels.
+
+The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
+layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
+outside the outline. M8 and M9 carry nothing of the block and are free for the chip's grid and
+signals.
+
+The chip's rows must stop at least 0.54 um short of each instance's outline, the same halo that the
+block keeps around its own SRAMs, because rows that run into the M1 and M2 obstruction short their
+rails there. The east and west edges have no pins, so two instances can stand side by side with no
+channel between them. If the chip places cells in a channel between instances or beside one, the
+rows there must be at least 14 um long after the halos, because the kit's tap insertion leaves
+shorter rows beside a macro without taps. The north and south edges need routing room in front of
+them for the pins (see Pins).
+
+Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
+rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
+pin positions along the edges (x becomes 238.086 - x). MX and R180 move the link to the north edge
+and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
 ====
 
+Every signal pin sits on the north or south edge, on M5 or M7 (the vertical layers), with M5 pins
+0.024 x 0.084 um and M7 pins 0.032 x 0.069 um. Neighbouring pins of one layer are at least 0.096 um
+(M5) or 0.128 um (M7) apart, every second track. The table groups them as the LEF and the DEF give
+them. Positions are the pins' extent along the edge, from the origin.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 10 16
+   :widths: 22 38 8 10 12 10
 
    * - Interface
      - Ports
      - Pins
      - Edge
-   * - assembly link in
-     - ``asm_in_valid``, ``asm_in_ready``, ``asm_in_data[255:0]``
-     - 258
+     - Layers (M5, M7)
+     - x (um)
+   * - assembly link in, data
+     - ``asm_in_data[255:0]``
+     - 256
      - south
-   * - assembly link out
-     - ``asm_out_valid``, ``asm_out_ready``, ``asm_out_data[95:0]``
-     - 98
+     - 153, 103
+     - 23.3 to 63.1
+   * - assembly link out, data
+     - ``asm_out_data[95:0]``
+     - 96
      - south
+     - 66, 30
+     - 93.5 to 136.2
+   * - assembly link, handshakes
+     - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
+     - 4
+     - south
+     - 3, 1
+     - 157.3 to 163.6
+   * - clocks
+     - ``core_clk`` (x = 118.8), ``fab_clk`` (x = 208.9)
+     - 2
+     - north
+     - 2, 0
+     -
+   * - resets and test controls
+     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 128.0)
+     - 4
+     - north
+     - 3, 1
+     - 128.0 to 184.4
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
+     - 39, 27
+     - 188.2 to 228.4
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-   * - clocks and resets
-     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
-     - 4
+     - 40, 26
+     - 212.7 to 234.1
+   * - scan in
+     - ``scan_in[19:0]``
+     - 20
      - north
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 42
+     - 14, 6
+     - 0.8 to 237.2
+   * - scan out
+     - ``scan_out[19:0]``
+     - 20
      - north
+     - 12, 8
+     - 104.7 to 109.6
    * - supply
      - ``VDD``, ``VSS``
-     - M7 straps
+     - 22 straps each
      - whole core
+     - M7
+     - 6.2 to 234.2
 
-That is 356 signal pins on the south edge and 178 on the north edge. The south edge is free of
-macros and gives about 0.62 um of edge per pin, many routing tracks, so pin density sets no limit
-there. Along the north edge the macro row takes 173 um, so the north pins use the strip east of
-it, the channels between the macros, and the space over the macros on M5 and M7. Exact pin
-positions and layers are in the LEF.
+That is 356 pins on the south edge, all between x = 23.3 and 163.6 um, and 178 on the north edge.
+The command and status pins overlap between x = 212.7 and 228.4 um. The LEF gives each pin's exact
+shape.
 
 Port budgets
 ============
 
-Every port is registered inside the block. On the assembly link nothing but a buffer stands
-between an input pin and its first flop, with one exception: ``asm_out_ready`` selects the hold
+Every port is registered inside the block. On the assembly link nothing but a buffer stands between
+an input pin and its first flop. The one exception is ``asm_out_ready``, which selects the hold
 multiplexer of the 96-bit output register, because the next beat must be loaded at the same edge
-that takes the current one. Its 227 ps on chip therefore include that multiplexer and the buffers
-that drive it.
+that takes the current one. Its time inside the block therefore includes that multiplexer and the
+buffers that drive it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 15 20
+   :widths: 28 14 20 14 24
 
    * - Ports
      - Clock
-     - External delay (min, max)
-     - Uncertainty
-     - Left on chip
+     - Outside the block (min, max)
+     - Setup uncertainty
+     - Left inside the block
    * - ``asm_in_*``, ``asm_out_*``
      - ``core_clk``
      - 0, 461 ps
@@ -83,42 +167,340 @@ that drive it.
      - 30 ps
      - 570 ps
 
-The delays are input and output delays at the block's pins, against the clock at the block's clock
-pin. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. Hold uncertainty is
-10 ps on both clocks. The assembly link leaves no cycle for a retiming stage, so the chip's wire
-from the linearization engine must fit in the 461 ps.
+The delays are input and output delays at the block's pins. They count from the mean arrival of
+the clock at the block's own registers, which is how sign-off sets them, and not from the clock
+pin. Each input was timed with a ``BUFx4_ASAP7_75t_R`` driver and each output into 10 fF. Hold
+uncertainty is 10 ps on both clocks. The third sign-off run met these budgets, with the block's
+worst slacks at +3.1 ps (setup, SS) and +5.2 ps (hold, FF).
 
-Clocks and resets
-=================
+Outside the block the chip must meet:
+
+* on every link input, the path from the engine's launching flop (its clock-to-output delay, any
+  logic and the wire to the pin) within 461 ps, and on every link output, the path from the pin to
+  the engine's capturing flop, setup included, within 461 ps. Both count from the edge at the
+  block's registers. The link leaves no cycle for a retiming stage, so the engine must stand close
+  to the south edge.
+* the same on the command and status streams within 400 ps.
+* a minimum of 0 ps outside on every port, which holds as long as the chip's flops on these paths
+  are clocked no later than the block's registers (see Clocks). Any later clock at the chip's flops
+  must be covered by delay on the chip's side of the path.
+* a driver on each input at least as strong as ``BUFx4_ASAP7_75t_R``, and no more than 10 fF of
+  wire and pin on each output, or the ports must be timed again with the chip's own figures.
+
+Clocks
+======
 
 ``core_clk`` (709 ps) and ``fab_clk`` (1,000 ps) are asynchronous, and the chip needs no phase
-relation between them. No port uses a divided clock. The block builds its own clock trees from
-its clock pins, and the Liberty views give the insertion delay that the chip's tree must match at
-the ports.
+relation between them. No port uses a divided clock. The block was timed with 21 ps (``core_clk``)
+and 30 ps (``fab_clk``) of setup uncertainty and 10 ps of hold uncertainty, and the jitter of the
+chip's clocks at the block's pins must stay within these.
 
-``core_rst_n`` and ``fab_rst_n`` are active low. Each may be asserted at any time, asynchronously,
-and released in any cycle, since the block synchronizes the release in its own domain. A reset
-pulse must meet the minimum pulse width of the synchronizer flop in the Liberty view. Both resets
-must be asserted at power-up. Either domain can be reset alone while the other runs, and the
-`Interface <interface.rst>`_ (Resets) says what the host then sees.
+The block builds its own trees from its clock pins. The table gives the insertion delay from each
+clock pin, taken midway between the early and late arrival of each pin as sign-off takes it, and
+counted from the input of the tree's first buffer. The delay of the ``BUFx4`` driver that the
+constraints assume at the pin is left out (23 ps at SS, 16 ps at TT and 13 ps at FF on
+``core_clk``, 5, 4 and 3 ps on ``fab_clk``). Port registers are the registers that capture the
+inputs or launch the outputs of the named ports.
 
-Test
-====
+.. list-table:: Insertion delay from the clock pin, clock report (ps)
+   :header-rows: 1
+   :widths: 10 12 26 10 10 10 10 12
 
-``scan_en`` and ``test_mode`` must be held low in functional use. For scan, ``test_mode`` is held
-high, which makes the reset pins act directly, and the tester holds both resets inactive while
-shifting. Shift runs at 100 MHz on both clocks through 20 chains of at most 1,200 flops. Core and
-fabric flops are on separate chains. Every scan flop inverts, and so may buffers between them, so
-each chain has its own polarity. The scan shift check (``tools/scan_shift/``) traces the routed
-netlist and prints each chain's length, clock and polarity, which the tester's patterns must
-follow.
+   * - Corner
+     - Clock
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - SS
+     - ``core_clk``
+     - registers
+     - 14,422
+     - 334.3
+     - 339.8
+     - 349.3
+     - 15.0
+   * - SS
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 344.8
+     - 347.4
+     - 349.4
+     - 4.5
+   * - SS
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 336.0
+     - 342.9
+     - 348.4
+     - 12.4
+   * - SS
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 336.2
+     - 338.5
+     - 345.4
+     - 9.2
+   * - SS
+     - ``fab_clk``
+     - registers
+     - 630
+     - 120.8
+     - 122.1
+     - 123.8
+     - 3.0
+   * - SS
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 535
+     - 120.8
+     - 122.0
+     - 123.8
+     - 3.0
+   * - SS
+     - ``fab_clk``
+     - port registers, ``sts_out_*``
+     - 76
+     - 121.2
+     - 122.4
+     - 123.8
+     - 2.6
+   * - TT
+     - ``core_clk``
+     - registers
+     - 14,422
+     - 232.6
+     - 238.4
+     - 247.6
+     - 15.0
+   * - TT
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 239.5
+     - 242.6
+     - 244.7
+     - 5.2
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 233.5
+     - 239.8
+     - 243.8
+     - 10.4
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 233.6
+     - 236.3
+     - 244.4
+     - 10.9
+   * - TT
+     - ``fab_clk``
+     - registers
+     - 630
+     - 84.8
+     - 85.8
+     - 87.2
+     - 2.3
+   * - TT
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 535
+     - 84.8
+     - 85.8
+     - 87.1
+     - 2.3
+   * - TT
+     - ``fab_clk``
+     - port registers, ``sts_out_*``
+     - 76
+     - 85.0
+     - 86.0
+     - 87.1
+     - 2.2
+   * - FF
+     - ``core_clk``
+     - registers
+     - 14,422
+     - 173.3
+     - 180.4
+     - 189.7
+     - 16.3
+   * - FF
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 179.6
+     - 182.9
+     - 184.9
+     - 5.3
+   * - FF
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 174.4
+     - 180.3
+     - 183.5
+     - 9.1
+   * - FF
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 174.5
+     - 177.4
+     - 186.2
+     - 11.7
+   * - FF
+     - ``fab_clk``
+     - registers
+     - 630
+     - 63.9
+     - 64.9
+     - 66.0
+     - 2.1
+   * - FF
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 535
+     - 63.9
+     - 64.8
+     - 65.9
+     - 2.0
+   * - FF
+     - ``fab_clk``
+     - port registers, ``sts_out_*``
+     - 76
+     - 64.0
+     - 65.0
+     - 66.0
+     - 2.0
+
+The command port's input registers are the eight words of the command FIFO, which is why
+``cmd_in_*`` has 535 of them. Every port register stands within 8.6 ps of its clock's register mean
+at SS and within 6.0 ps at TT and FF. The SRAMs hang on the register tree, and their mean arrival
+is at most 8 ps after the register mean. With the 5% derates, the earliest early arrival of a
+``core_clk`` register at SS is 311.1 ps and the latest late arrival 373.5 ps (same report).
+
+Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
+driver included. In the third sign-off run, on its own extraction, that was 360.2 ps (SS), 253.1 ps
+(TT) and 192.7 ps (FF) on ``core_clk``, and 126.8, 89.0 and 67.5 ps on ``fab_clk``. When the chip is
+signed off, the block is a macro and its registers are not counted, so the chip's own sign-off does
+not see where the block's port registers are clocked. The chip's tree must therefore deliver the
+edge to each instance's clock pin earlier than to the engine's flops on the link, by the block's
+mean register insertion delay at that corner (339.8 ps at SS, 238.4 ps at TT and 180.4 ps at FF on
+``core_clk``). The spread of the port registers around that mean is already inside the block's
+budgets. Whatever the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at
+hold. The block's hold slack at FF is only 5.2 ps, so the balance must be checked at FF as well as
+at SS, and for each of the four instances. On ``fab_clk`` the same holds with 122.1, 85.8 and 64.9
+ps.
+
+The hand-off Liberty views are models of this layout, and no check compares them with it yet. For
+the final check we advise timing the chip flat, with the block's netlist and SPEF read under each
+instance, at every corner, since that shows where the port registers are really clocked.
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous. Each may be asserted at any
+time and released in any cycle, because the block synchronizes the release in its own domain. Every
+register other than the synchronizers takes the synchronized reset synchronously, so a domain's
+clock must run while its reset is asserted. A reset pulse must also meet the minimum pulse width of
+the synchronizer flop in the Liberty view. Inside the block each reset pin reaches only its
+synchronizers, within 709 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 32
+
+   * - Domain
+     - Pin
+     - Synchronizers
+     - Released
+   * - core
+     - ``core_rst_n``
+     - the main core synchronizer, and the link's own one beside the south pins, which clears
+       ``asm_in_ready`` and ``asm_out_valid`` as the pin falls
+     - at the second ``core_clk`` edge after the pin rises. The two release within one cycle of
+       each other, and either order is safe.
+   * - fabric
+     - ``fab_rst_n``
+     - one fabric synchronizer
+     - at the second ``fab_clk`` edge after the pin rises
+
+At power-up both resets must be asserted with both clocks running. The four-state reset check
+(``tools/four_state``, a simulation of the RTL in the own checks) asserts both for at least ten
+core edges, releases the core reset and then the fabric reset one fabric edge later, and resets the
+core alone for four core edges in the middle of a step. A chip that holds its resets at least this
+long stays within what was checked. After reset the host sends the configuration packets and a
+STEP_START on ``cmd_in``. A beat offered on ``asm_in`` is first taken at the 13th core edge after
+the fabric edge that takes the STEP_START beat.
+
+Either domain can be reset alone while the other runs. A core reset aborts a running step, and a
+fabric reset lets it finish. The block clears both FIFOs through a handshake, so no reset reaches
+the other domain's logic. `Interface <interface.rst>`_ (Resets) gives what each port does and the
+measured cycles until it takes a transfer again.
+
+Linearization engine
+====================
+
+For each backward-Euler step the engine configures the block on ``cmd_in`` and then writes the
+step's records on ``asm_in``. The block returns one 96-bit beat a cell on ``asm_out``.
+`Interface <interface.rst>`_ gives the packets and the bits of every beat, and the list below
+gives what the engine must write:
+
+* the configuration: PIPE_TABLE, LANE_MAP and JUNCTION_MAP, then STEP_START. The block has pipes 0
+  to 3, all in lane 0, of up to 128 cells together. A cell count on pipes 4 to 11, or a pipe mapped
+  to lanes 1 to 3, refuses the step with error bit 2.
+* the cell records of every used pipe in increasing pipe number, cells 0 to n-1, four beats a
+  cell with A, B, C and d.
+* the junction records of junctions 0 to 5, two beats each with K_j and r_j. Every junction is
+  sent, and an unused one carries K = I and r = 0.
+* one G record (G_jp, two beats) for each used pipe whose outlet is a junction, in increasing pipe
+  number.
+
+A step therefore takes ``4 x (sum of n) + 12 + 2 x (pipes with an outlet junction)`` beats. Cell
+beats are taken at up to one a cycle, and junction and G beats at most one in four cycles. The
+results leave in the lane's retirement order, not in cell order, and the reference model in
+``model/`` prints that order for every case.
+
+The block solves exactly this system::
+
+    cell i of a pipe:  A_i x_(i-1) + B_i x_i + C_i x_(i+1) = d_i
+    junction j:        K_j y_j + sum over pipes p with outlet j of G_jp x_(n-1)(p) = r_j
+
+The inlet cell of a pipe sees its inlet junction's state through A_0, and the outlet cell sees its
+outlet junction's state through C_(n-1). A boundary end is folded into B and d by the engine, and
+the block takes that end's state as +0.0.
+
+Note that a junction's balance can couple only to the outlet cells of the pipes that end at it
+(review case R2-3 in `Design review <design_review.rst>`_, still open). A term in the first cell of
+a pipe that starts at the junction has no place in the record, because carrying it would cost about
+63 more operations a row (197 against 144 issue slots), which the 48-cycle row can't hold. The
+engine must write its junction balance in this form and express any dependence on the outgoing
+pipes' inlet cells through y_j (in K_j) or move it into r_j. For example, with pipe 0 running from
+junction 0 to junction 1 and pipe 1 from junction 1 to junction 2, junction 1's record holds K_1
+and r_1, pipe 0's G record couples junction 1 to pipe 0's last cell, and pipe 1's first cell meets
+junction 1 only through its own A_0. What this form costs in the accuracy of the simulation has not
+been studied here.
+
+The solve time limit of 8,999 cycles applies to the benchmark network (four pipes of 32 cells and
+six junctions), which took 8,964 cycles in the third sign-off run, counted from the last input beat
+to the last output beat. A bad pivot is not trapped, and the PIVOT flag in STEP_DONE is then the
+only sign of it.
 
 Supply and IR drop
 ==================
 
-The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The M7 straps run
-north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins. Signals use M1 to
-M7, so M8 and M9 are free for the chip's grid.
+The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The M7 straps run north
+to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 22 of each.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +526,110 @@ M7, so M8 and M9 are free for the chip's grid.
      - 0.544
      - 10.8
 
-The M5 and M7 pitches were halved from 10.8 and 21.6 um after the first whole sign-off run, in which
-the drop was 3.0% on ``VDD`` and 3.5% on ``VSS``. The drop there came mostly from the rails between
-M5 straps and from the spacing of the feed points (``runs/signoff_first.rst``).
-
-The static IR drop of the block is at most 3% per rail, measured at its M7 supply pins. The chip
-budgets the drop of its own grid above those pins. For the analysis we assume the chip's M8 straps
-run east to west across the block, alternating ``VDD`` and ``VSS`` every 10.8 um, with the first
-``VDD`` strap 10.8 um above the block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at
-y = 21.6 + 21.6k um, from the LEF origin). Each strap is assumed to connect to every M7 pin of its
-own net that it crosses. The IR check feeds each net at exactly those crossings, which
+The static IR drop of the block is limited to 3% per rail, measured at its M7 supply pins. The
+chip's own grid drop, from its bumps down to those pins, adds to it, and the chip budgets that share
+itself. The analysis assumes that the chip's M8 straps run east to west across the block,
+alternating ``VDD`` and ``VSS`` every 10.8 um, with the first ``VDD`` strap 10.8 um above the
+block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at y = 21.6 + 21.6k um, from the LEF
+origin), and that each strap connects to every M7 pin of its own net that it crosses. The IR check
+feeds each net at exactly those crossings (154 for ``VDD``, 132 for ``VSS``), which
 ``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
 chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
 positions.
 
-The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for the 256x64 macro to the macro
-Liberty's own power, 19.8 mW in all, on the workload's activity. The kit's SRAM views are
-abstract, so every figure that rests on them is an estimate. The measured drop and power are
-given in the README.
+.. list-table:: Power and IR drop, third sign-off run
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - power on the workload at TT
+     - 100.7 mW, of it 46.6 mW in the SRAMs, 12.9 mW in the clock network and 1.0 mW leakage
+   * - workload
+     - the bench's ``workload`` run, three steps of the benchmark network back to back with
+       ``asm_out`` always ready, 20.6 us and 2,072 nJ
+   * - static IR drop, ``VDD``
+     - 1.15% (8.1 mV), worst at the junction store
+   * - static IR drop, ``VSS``
+     - 2.24% (15.6 mV), worst at x = 130.3, y = 103.1 um
+
+At 0.7 V the 100.7 mW is about 144 mA on each rail, and four instances running the workload at
+once draw about 403 mW. The activity comes from a simulation without cell delays, so glitch power
+is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for the 256x64 macro to the
+macro Liberty's own power, 19.8 mW in all. The M5 and M7 pitches were halved from 10.8 and 21.6 um
+after the first whole sign-off run, in which the drop was 3.0% on ``VDD`` and 3.5% on ``VSS``
+(``runs/signoff_first.rst``, ``runs/ir_grid.rst``).
+
+Test
+====
+
+``scan_en`` and ``test_mode`` must be held low in functional use, where the constraints hold them
+at 0. For scan shift the tester holds both high. ``test_mode`` makes each reset pin act directly on
+its domain in place of its synchronizer, so the tester holds both resets inactive (high) while
+shifting. Shift runs at 100 MHz on both clocks, with 4 ns of the 10 ns period given to the tester
+on each side of the scan ports. In functional mode the scan ports keep half a period outside
+(354 ps on the core chains, 500 ps on the fabric chain).
+
+There are 20 chains of at most 1,200 flops. Chains 0 to 18 hold the core flops and chain 19 the
+fabric flops, so each chain shifts on one clock. Every scan flop inverts, because the kit's scan
+flop has only an inverted output, and buffers or inverters between flops can add further
+inversions. Each chain therefore has its own polarity, which the tester's patterns must follow.
+The scan shift check (``tools/scan_shift/``) traces the routed netlist, prints each chain's
+length, clock and polarity, and shifts patterns through every chain in simulation. On this layout
+(own checks) it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Polarity, ``scan_out`` against ``scan_in``
+   * - 0 to 17
+     - ``core_clk``
+     - 759
+     - inverting
+   * - 18
+     - ``core_clk``
+     - 742
+     - true
+   * - 19
+     - ``fab_clk``
+     - 616
+     - true
+
+That is 15,020 scan flops. 32 flops are not scanned: the first stage of each crossing
+synchronizer, the reset synchronizers and the two link flops with an asynchronous clear. The check
+covers shift only. Capture with ``scan_en`` low and at-speed paths have not been simulated, and
+fault coverage is unknown, because the project has no ATPG. A new layout can change the
+polarities, which the tester must then take from that layout's report.
+
+Estimates
+=========
+
+The kit's SRAM views are abstract and have a typical corner only. The same typical view is read at
+SS and FF, with a 10% derate on its delays in place of the 5% of the cells, so every figure that
+rests on it is an estimate:
+
+* the timing of every path into and out of the SRAMs at every corner, and with it the block's
+  setup and hold slack where those paths are the worst
+* the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
+* the SRAMs' 46.6 mW of the block's power, which includes the 19.8 mW added on top of the view's
+  own figure, and the IR drop that follows from it
+* the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
+  block's DRC and LVS cover nothing inside the macros
+
+The clock table is measured on the flow's own extraction, while sign-off extracts afresh. With the
+driver added back, the clock report's mean arrivals agree with sign-off's within 3 ps at each corner
+(363.1 ps against 360.2 ps on ``core_clk`` at SS).
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from the final layout. Each Liberty view is written in a session
+of its own, with only that corner loaded, and from the constraints without the ``set_driving_cell``
+lines, so that no view counts the assumed driver into its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +642,16 @@ The Makefile builds every view from a clean checkout.
        referenced by name (``fakeram_256x128``, ``fakeram_256x64``) and filled in by the chip
        from its own SRAM views.
    * - LEF
-     - outline, signal pins, M7 supply pins and routing obstructions on M1 to M7
+     - outline, signal pins, M7 supply pins, and obstructions on M1 to M7 and the implant layers
+       over the whole outline
    * - Liberty
-     - timing views of the block at the slow and fast corners, mode ``func``
+     - timing views of the block at the slow, typical and fast corners, mode ``func``
    * - netlist
      - the routed Verilog netlist, with the scan chains stitched
    * - SPEF
-     - extracted parasitics at maximum and minimum RC
+     - the parasitics of the final layout, one extraction (the kit has one set of RC rules)
    * - SDC
      - the block's constraints for ``func`` and ``shift``
    * - clone list
-     - every cloned register with the placed path that required it, matched against the final
-       netlist
+     - ``doc/clones.csv``, every cloned register with the placed path that required it, matched
+       against the final netlist
