@@ -751,10 +751,14 @@ Power grid
 
 The grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The supply pins (VDD, VSS) are
 the M7 straps, where the chip's M8 straps land. Signals route on M1 to M7 only, and M8 and M9
-belong to the chip. The static IR drop must stay within 3% per rail, measured at the block's
-supply pins, with 3.0 mW added for each 256x128 macro and 1.8 mW for the 256x64 (19.8 mW at one
-lane) on top of the macro Liberty's own power, which is on the safe side. The chip budgets its
-own grid above the pins, and the assumed strap positions are given in the integration notes.
+belong to the chip. Over each SRAM a denser M5 grid picks up the macro's M4 supply rails, and its
+halo keeps the core's straps 0.54 um off the macro, as far as the rows stop. Below a macro the halo
+is one row (0.27 um) narrower, because the last rail under it, always VSS, lies 0.54 um below the
+macro and needs the core's straps to cross it for its vias. The static IR drop must stay within 3%
+per rail, measured at the block's supply pins, with 3.0 mW added for each 256x128 macro and 1.8 mW
+for the 256x64 (19.8 mW at one lane) on top of the macro Liberty's own power, which is on the safe
+side. The chip budgets its own grid above the pins, and the assumed strap positions are given in
+the integration notes.
 
 Open items
 ==========

@@ -158,9 +158,9 @@ set x [put_macro [dict get $banks e1] [expr {$x + $channel}] $north_y R0]
 
 # rows and taps
 # Rows stop 0.54 um short of a macro's side, or their rails run into its
-# obstruction and the router finds shorts there. Under the macros they stop
-# two rows short, since the last rail there gets no via up where the SRAM grid
-# ends the M5 straps.
+# obstruction and the router finds shorts there. The SRAM grid's halo is a row
+# narrower below the macros (flow/pdn.tcl), so that the core's M5 straps still
+# cross the last rail there and give it vias.
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(TAP_CELL) \
