@@ -114,7 +114,9 @@ FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 MAX_FANOUT := 24
 
 # timing repair, in ps
-SETUP_MARGIN := 0
+# Repair after the tree aims at the ECO's margin too: routing took up to 5 ps
+# from an FMA trailing-zero chain that the ECO round could no longer recover.
+SETUP_MARGIN := 10
 HOLD_MARGIN := 5
 # The ECO round on the routed database aims higher: the whole sign-off run of
 # commit 577a72b read the link's input paths up to 4 ps worse than the flow.
