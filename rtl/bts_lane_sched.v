@@ -98,13 +98,9 @@ module bts_lane_sched #(
   reg        picked_q    [0:3];
   reg        one_left_q  [0:3];
 
-  // fetch counters: phase and slot of the cycle being fetched, with copies of the phase for the
-  // two groups of ROMs and of the slot's low bits for the context decode
+  // fetch counters: phase and slot of the cycle being fetched
   reg [5:0]  phase_q;
   reg [9:0]  slot_q;
-  reg [2:0]  slot_c0;
-  reg [2:0]  slot_c1;
-  reg [2:0]  slot_c2;
   reg [4:0]  rot_f0_q;
   reg [4:0]  rot_f1_q;
   reg [4:0]  rot_f2_q;
@@ -121,8 +117,6 @@ module bts_lane_sched #(
 
   // The Schur program runs once, as a single slot as long as the program.
   reg        schur_mode;
-  reg        schur_mode_c1;
-  reg        schur_mode_c2;
   reg [1:0]  kind_q;
   reg [1:0]  schur_pipe_q;
   reg [6:0]  schur_cell_q;
@@ -265,13 +259,8 @@ module bts_lane_sched #(
       schur_run_done <= 1'b0;
       back_mode <= 1'b0;
       schur_mode <= 1'b0;
-      schur_mode_c1 <= 1'b0;
-      schur_mode_c2 <= 1'b0;
       kind_q <= 2'd0;
       phase_q <= 6'd0;
-      slot_c0 <= 3'd0;
-      slot_c1 <= 3'd0;
-      slot_c2 <= 3'd0;
       slot_q <= 10'd0;
       rot_f0_q <= 5'd0;
       rot_f1_q <= 5'd0;
@@ -289,8 +278,6 @@ module bts_lane_sched #(
         start_q <= 1'b1;
         back_mode <= back_start;
         schur_mode <= schur_go;
-        schur_mode_c1 <= schur_go;
-        schur_mode_c2 <= schur_go;
         kind_q <= schur_kind;
         ctx_valid <= 8'd0;
       end
@@ -313,9 +300,6 @@ module bts_lane_sched #(
         draining_q <= first_done_q || schur_mode;
         phase_q <= 6'd0;
         slot_q <= 10'd0;
-        slot_c0 <= 3'd0;
-        slot_c1 <= 3'd0;
-        slot_c2 <= 3'd0;
         rot_f0_q <= 5'd0;
         rot_f1_q <= 5'd0;
         rot_f2_q <= 5'd0;
@@ -331,9 +315,6 @@ module bts_lane_sched #(
         if (phase_q == last_phase) begin
           phase_q <= 6'd0;
           slot_q <= slot_q + 10'd1;
-          slot_c0 <= slot_c0 + 3'd1;
-          slot_c1 <= slot_c1 + 3'd1;
-          slot_c2 <= slot_c2 + 3'd1;
           rot_f0_q <= (rot_f0_q == F0_REGS - 1) ? 5'd0 : rot_f0_q + 5'd1;
           rot_f1_q <= (rot_f1_q == F1_REGS - 1) ? 5'd0 : rot_f1_q + 5'd1;
           rot_f2_q <= (rot_f2_q == F2_REGS - 1) ? 5'd0 : rot_f2_q + 5'd1;
@@ -501,10 +482,8 @@ module bts_lane_sched #(
     .pipe       (schur_next[2][380:363])
   );
 
-  // each half of the word has its own copy of the Schur mode flag
   always @(posedge clk) begin
-    word[190:0] <= schur_mode_c1 ? schur_next[kind_q][190:0] : back_mode ? back_next[190:0] : fwd_next[190:0];
-    word[380:191] <= schur_mode_c2 ? schur_next[kind_q][380:191] : back_mode ? back_next[380:191] : fwd_next[380:191];
+    word <= schur_mode ? schur_next[kind_q] : back_mode ? back_next : fwd_next;
   end
 
   wire [39:0] w_f0 = word[39:0];
@@ -607,9 +586,9 @@ module bts_lane_sched #(
     end
   endfunction
 
-  wire [39:0] d_f0 = decode_fma(w_f0, rot_f0_q, F0_REGS[4:0], slot_c0, ctx_valid, ctx_first);
-  wire [39:0] d_f1 = decode_fma(w_f1, rot_f1_q, F1_REGS[4:0], slot_c0, ctx_valid, ctx_first);
-  wire [39:0] d_f2 = decode_fma(w_f2, rot_f2_q, F2_REGS[4:0], slot_c0, ctx_valid, ctx_first);
+  wire [39:0] d_f0 = decode_fma(w_f0, rot_f0_q, F0_REGS[4:0], slot_q[2:0], ctx_valid, ctx_first);
+  wire [39:0] d_f1 = decode_fma(w_f1, rot_f1_q, F1_REGS[4:0], slot_q[2:0], ctx_valid, ctx_first);
+  wire [39:0] d_f2 = decode_fma(w_f2, rot_f2_q, F2_REGS[4:0], slot_q[2:0], ctx_valid, ctx_first);
 
   // export ports, in the order F0.0, F0.1, F1.0, F1.1, F2.0, F2.1, RC.0, RC.1
   wire [39:0] x_size = {{2{RC_REGS[4:0]}}, {2{F2_REGS[4:0]}}, {2{F1_REGS[4:0]}}, {2{F0_REGS[4:0]}}};
@@ -634,7 +613,7 @@ module bts_lane_sched #(
 
     // banks: {addr, we, valid} of J0, J1, J2, J3, E0, E1
     for (k = 0; k < 6; k = k + 1) begin
-      bank_row = ctx_of((k < 3) ? slot_c1 : slot_c2, w_bank[12 * k + 2 +: 3]);
+      bank_row = ctx_of(slot_q[2:0], w_bank[12 * k + 2 +: 3]);
       d_bank[10 * k] = (w_bank[12 * k +: 2] != 2'd0) && ctx_valid[bank_row];
       d_bank[10 * k + 1] = w_bank[12 * k +: 2] == 2'd2;
       d_bank[10 * k + 2 +: 8] = address(bank_row, w_bank[12 * k + 5 +: 3], w_bank[12 * k + 8 +: 4],
@@ -643,23 +622,23 @@ module bts_lane_sched #(
 
     // reciprocal: {wb_reg, wb, a}
     d_rc[1:0] = w_rc[5:4];
-    d_rc[2] = w_rc[6] && ctx_valid[ctx_of(slot_c0, w_rc[9:7])];
+    d_rc[2] = w_rc[6] && ctx_valid[ctx_of(slot_q[2:0], w_rc[9:7])];
     d_rc[5:3] = physical({2'd0, w_rc[12:10]}, rot_rc_q, w_rc[9:7], RC_REGS[4:0]);
-    d_pivot = w_rc[0] && ctx_valid[ctx_of(slot_c0, w_rc[3:1])];
+    d_pivot = w_rc[0] && ctx_valid[ctx_of(slot_q[2:0], w_rc[3:1])];
 
     // selectors and x registers: {XW_2_stage, XW_2, .., XW_0_stage, XW_0, XN_stage, YL_stage}
-    sel_row = ctx_of(slot_c0, w_pipe[2:0]);
+    sel_row = ctx_of(slot_q[2:0], w_pipe[2:0]);
     d_yl = ctx_valid[sel_row] ? ctx_inlet[3 * sel_row +: 3] : 3'd7;
-    sel_row = ctx_of(slot_c0, w_pipe[5:3]);
+    sel_row = ctx_of(slot_q[2:0], w_pipe[5:3]);
     d_xn = ctx_pipe[2 * sel_row +: 2];
     for (k = 0; k < 3; k = k + 1) begin
-      sel_row = ctx_of(slot_c0, w_pipe[6 + 4 * k + 1 +: 3]);
+      sel_row = ctx_of(slot_q[2:0], w_pipe[6 + 4 * k + 1 +: 3]);
       d_xw[k] = w_pipe[6 + 4 * k] && ctx_valid[sel_row];
       d_xw_pipe[2 * k +: 2] = ctx_pipe[2 * sel_row +: 2];
     end
 
     // a back row retires with its x write into the elimination bank
-    bank_row = ctx_of(slot_c2, w_bank[12 * 5 + 2 +: 3]);
+    bank_row = ctx_of(slot_q[2:0], w_bank[12 * 5 + 2 +: 3]);
     d_retire = back_mode && w_bank[12 * 5 +: 2] == 2'd2 && ctx_valid[bank_row];
     d_retire_cell = ctx_cell[7 * bank_row +: 7];
   end
