@@ -35,7 +35,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views views_test clock_report equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -183,6 +183,21 @@ views: $(BUILD)/views/$(DESIGN).lef
 views_test: $(BUILD)/views/$(DESIGN).lef
 	VIEWS_PROVE=tools/equiv/same_netlist.sh tests/views/run.sh $(BUILD)
 
+# clone list: the placed paths of the clones, and what each needs with the
+# clones merged, from a placement of a copy of the RTL without them
+# (scripts/README.rst)
+MERGED := $(BUILD)/merged
+clone_list: place
+	python3 scripts/merge_clones.py rtl $(MERGED)/rtl --originals $(MERGED)/originals.csv
+	sed 's|^rtl/|$(abspath $(MERGED))/rtl/|' $(RTL_LIST) > $(MERGED)/files.f
+	$(MAKE) place BUILD=$(MERGED)/build RTL_LIST=$(MERGED)/files.f
+	CLONE_DEF=$(BUILD)/place/$(DESIGN).def CLONE_REPORT=$(BUILD)/place/clone_paths.tsv \
+	    openroad -no_init -no_splash -exit scripts/clone_paths.tcl
+	CLONE_LIST=$(MERGED)/originals.csv CLONE_DEF=$(MERGED)/build/place/$(DESIGN).def \
+	    CLONE_REPORT=$(MERGED)/clone_paths.tsv openroad -no_init -no_splash -exit scripts/clone_paths.tcl
+	python3 scripts/clone_paths.py $(BUILD)/place/clone_paths.tsv $(MERGED)/clone_paths.tsv \
+	    --run "placement with the clones merged, make clone_list"
+
 # clock insertion delay and port-register arrival at SS, TT and FF (scripts/README.rst)
 clock_report: final
 	BUILD=$(BUILD) scripts/clock_report.sh $(BUILD)/clock_report
@@ -220,6 +235,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/*.sha256
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/merged $(BUILD)/*.sha256
 
 FORCE:

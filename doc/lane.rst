@@ -339,9 +339,12 @@ Every forward row reads its own slot's words 0 to 2 before it writes E over them
 Clones
 ======
 
-These copies keep the loads of every lane register outside the FMAs and the reciprocal low
-enough for the clock. ``doc/clones.csv`` lists them with their full instance paths, and
-``scripts/check_clones.py`` compares that list with a netlist.
+A few lane registers drive more loads than one flop can serve at 709 ps, or sit on paths that
+need every picosecond, so they have copies. ``doc/clones.csv`` lists every copy with its full
+instance path and what requires it: the merged load count over the flow's limit of 24, or the
+slack of the worst placed path when the copies are merged, which must then be under the flow's
+10 ps setup margin. ``scripts/README.rst`` describes the placement run that merges them, and
+``scripts/check_clones.py`` compares the list with the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -350,46 +353,28 @@ enough for the clock. ``doc/clones.csv`` lists them with their full instance pat
    * - Register
      - Copies
      - Loads of each copy
-   * - lane reset
-     - ``rst_q``, ``rst_c1`` to ``rst_c3``
-     - control; scheduler and dense solve; bank addresses and staging registers; output queue
-       and Schur unit
-   * - run flag
-     - ``running_q``, ``run_c0`` to ``run_c2``
-     - control; FMA and reciprocal write enables; latch and lane loads; SRAM and x register enables
    * - next fetch phase
      - ``phase_next``, ``phase_next_c1``, ``phase_next_c2``
      - forward and back ROMs; Schur ROMs 0 and 1; Schur ROM 2
-   * - sequencer slot, low bits
-     - ``slot_c0``, ``slot_c1``, ``slot_c2``
-     - FMA field decode; addresses of J0 to J2; addresses of J3, E0, E1
-   * - program mode and Schur kind
-     - ``schur_mode``, ``schur_mode_c1``, ``schur_mode_c2``; ``back_mode``, ``back_mode_c1``;
-       ``kind_q``, ``kind_c1``, ``kind_c2``
-     - control; low half of the kernel word select; its high half
-   * - latch loads
-     - ``latch_load_c0``, ``latch_load_c1``
-     - low and high half of each latch
    * - export port registers
      - ``x_regs_c0`` to ``x_regs_c3``
      - one byte of every export port
    * - reciprocal operand select
      - ``rc_sel``, ``rc_sel_c1`` to ``rc_sel_c3``
      - one byte of the operand each
-   * - Schur pipe
-     - ``pipe``, ``pipe_c1``
-     - first slot; cell count of the pipe
    * - E0 write data select
-     - ``e0_wsel_q``, ``e0_wsel_c1`` (four bits each)
+     - ``e0_wsel_q``, ``e0_wsel_c1`` (four bits each, all equal)
      - 16 bits of the E0 write data a bit
-   * - FMA result copies
-     - ``res_j_q``, ``res_e_q``, ``res_x_q``
-     - Jacobian staging lanes; elimination staging lanes; x registers
-   * - dense solve running
-     - ``active_q``, ``active_c1`` to ``active_c3``
-     - FMA controls; export port registers; SRAM controls; staging and latch controls
+   * - FMA sign of the total (each FMA)
+     - ``s2_negative[0]`` to ``s2_negative[3]``
+     - one 19-bit slice of the magnitude each
+   * - FMA normalization shift (each FMA)
+     - ``s3_shift[0]``, ``s3_shift[1]``
+     - high and low bits of the normalized magnitude
 
-The registers inside the FMAs and the reciprocal are not in this list.
+The lane reset, the run flag, the sequencer slot, the program mode and Schur kind, the latch
+loads, the Schur pipe, the registered FMA results and the dense solve's running flag have no
+copies, because none of them needs one by either measure.
 
 Trial synthesis
 ===============

@@ -22,9 +22,16 @@ def register_bits(netlist):
 
 
 def matching_bits(bits, register):
-    """bit names of a register entry: the bit itself, or every bit of the vector"""
+    """bit names of a register entry: the bit itself, a part of a vector ([2:0]), or every bit"""
     if register in bits:
         return {"": bits[register]}
+    part = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", register)
+    if part:
+        base, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+        names = {f"[{index}]": f"{base}[{index}]" for index in range(min(low, high), max(low, high) + 1)}
+        if not all(name in bits for name in names.values()):
+            return {}
+        return {index: bits[name] for index, name in names.items()}
     prefix = register + "["
     return {name[len(register):]: instance for name, instance in bits.items()
             if name.startswith(prefix) and re.fullmatch(r"(\[\d+\])+", name[len(register):])}

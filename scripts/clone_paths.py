@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the placed_path column of the clone list from the report of clone_paths.tcl."""
+"""Writes the placed_path column of the clone list from two reports of clone_paths.tcl: the
+placement with the clones, and a placement with the clones merged."""
 
 import argparse
 import csv
@@ -9,7 +10,9 @@ import sys
 
 HEADER = ["register", "clone", "placed_path"]
 REPORT_COLUMNS = ["original", "register", "bit", "cell", "loads", "merged_loads", "slack_ps", "endpoint"]
-GENERATED = "# placed_path is written by scripts/clone_paths.py from the placed DEF"
+GENERATED = "# placed_path is written by scripts/clone_paths.py from two placed DEFs"
+MAX_LOADS = 24
+MARGIN_PS = 10.0
 
 
 def fail(text):
@@ -48,28 +51,58 @@ def reason_of(placed_path):
     return match.group(1).strip() if match else ""
 
 
-def placed_path(clone, records, reason):
+def merged_figure(clone, original, records, merged_bits, run):
+    """what requires the clone: the loads of one register, or the merged run's worst path"""
+    merged = max(record["merged_loads"] for record in records)
+    if merged > MAX_LOADS:
+        return f"required by {merged} loads merged, over {MAX_LOADS}"
+    indices = {record["bit"] for record in records}
+    timed = [record for record in merged_bits.get(original, [])
+             if record["slack_ps"] is not None and (record["bit"] in indices or indices == {"-"})]
+    if not timed:
+        fail(f"no constrained path starts at {original} in the merged placement")
+    worst = min(timed, key=lambda record: record["slack_ps"])
+    if worst["slack_ps"] >= MARGIN_PS:
+        fail(f"{clone} is not required: {merged} loads merged, and with the clones merged ({run}) "
+             f"the worst path from {original} keeps {worst['slack_ps']:+.1f} ps")
+    bit = "" if worst["bit"] == "-" else f" from bit {worst['bit'].strip('[]')}"
+    return (f"required by timing: {merged} loads merged, and with the clones merged ({run}) the worst "
+            f"path{bit} to {worst['endpoint']} has {worst['slack_ps']:+.1f} ps, under the {MARGIN_PS:.0f} ps margin")
+
+
+def placed_path(clone, original, records, merged_bits, run, reason):
     timed = [record for record in records if record["slack_ps"] is not None]
     if not timed:
         fail(f"no constrained path starts at {clone}")
     worst = min(timed, key=lambda record: record["slack_ps"])
     here = max(record["loads"] for record in records)
-    merged = max(record["merged_loads"] for record in records)
+    required = merged_figure(clone, original, records, merged_bits, run)
     if len(records) > 1:
-        text = (f"up to {merged} loads merged, {here} here; "
-                f"worst placed path from bit {worst['bit'].strip('[]')} to {worst['endpoint']}")
+        text = (f"{required}; {here} loads here, worst placed path from bit "
+                f"{worst['bit'].strip('[]')} to {worst['endpoint']}")
     else:
-        text = f"{merged} loads merged, {here} here; worst placed path to {worst['endpoint']}"
+        text = f"{required}; {here} loads here, worst placed path to {worst['endpoint']}"
     return f"{text}, {worst['slack_ps']:+.1f} ps ({reason})"
 
 
 def main():
     parser = argparse.ArgumentParser(description="placed_path column of the clone list")
-    parser.add_argument("report", help="TSV written by scripts/clone_paths.tcl")
+    parser.add_argument("report", help="TSV written by scripts/clone_paths.tcl on the placement with the clones")
+    parser.add_argument("merged", help="TSV of clone_paths.tcl on a placement with the clones merged, "
+                        "listing each original alone")
+    parser.add_argument("--run", required=True, help="name of the merged placement run, as the column gives it")
+    parser.add_argument("--alias", action="append", default=[], metavar="ORIGINAL=NAME",
+                        help="name of an original in the merged design, where it differs")
     parser.add_argument("--list", default="doc/clones.csv", help="clone list to rewrite")
     arguments = parser.parse_args()
 
     bits = read_report(arguments.report)
+    merged_bits = read_report(arguments.merged)
+    for alias in arguments.alias:
+        original, _, name = alias.partition("=")
+        if name not in merged_bits:
+            fail(f"{name} is not in {arguments.merged}")
+        merged_bits[original] = merged_bits[name]
     try:
         lines = open(arguments.list, newline="", encoding="utf-8").read().splitlines()
     except OSError as error:
@@ -92,7 +125,7 @@ def main():
             fail(f"{arguments.list} row {number}: the placed path of {clone} ends in no reason in parentheses")
         if clone not in bits:
             fail(f"{clone} is not in {arguments.report}")
-        writer.writerow([register, clone, placed_path(clone, bits[clone], reason)])
+        writer.writerow([register, clone, placed_path(clone, register, bits[clone], merged_bits, arguments.run, reason)])
 
     with open(arguments.list, "w", encoding="utf-8") as handle:
         handle.write("\n".join([GENERATED] + comments) + "\n")

@@ -76,6 +76,16 @@ proc register_bits {register} {
     if {[info exists ::bit_cell($register)]} {
         lappend bits "" $::bit_cell($register)
     }
+    # a part of a vector, such as slot_q[2:0]
+    if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $register -> base high low]} {
+        for {set index $low} {$index <= $high} {incr index} {
+            if {![info exists ::bit_cell($base\[$index\])]} {
+                return {}
+            }
+            lappend bits "\[$index\]" $::bit_cell($base\[$index\])
+        }
+        return $bits
+    }
     set prefix "$register\["
     foreach bit_name $::register_names {
         if {![string equal -length [string length $prefix] $prefix $bit_name]} {
@@ -90,7 +100,38 @@ proc register_bits {register} {
 }
 
 # Loads are the input pins and output ports on the register's own output nets,
-# as the fan-out check counts them, so a scan-in pin is a load too.
+# as the fan-out check counts them, so a scan-in pin is a load too. Buffers that
+# placement put on a net are looked through, so that a register counts the
+# loads that it would drive alone.
+proc net_loads {net depth} {
+    set loads 0
+    foreach sink [get_pins -of_objects $net] {
+        if {[get_property $sink direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -of_objects $sink]
+        set master [get_property [get_property $cell liberty_cell] name]
+        if {$depth < 8 && [regexp {^BUF} $master]} {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin direction] eq "output"} {
+                    set next [get_nets -quiet -of_objects $pin]
+                    if {$next ne ""} {
+                        incr loads [net_loads $next [expr {$depth + 1}]]
+                    }
+                }
+            }
+        } else {
+            incr loads
+        }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc load_count {cell} {
     set loads 0
     foreach pin [get_pins -of_objects $cell] {
@@ -98,18 +139,8 @@ proc load_count {cell} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        foreach sink [get_pins -of_objects $net] {
-            if {[get_property $sink direction] eq "input"} {
-                incr loads
-            }
-        }
-        foreach port [get_ports -quiet -of_objects $net] {
-            if {[get_property $port direction] eq "output"} {
-                incr loads
-            }
+        if {$net ne ""} {
+            incr loads [net_loads $net 0]
         }
     }
     return $loads
