@@ -112,6 +112,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 83,237
      - 21,522
+   * - release 1.0: sized addresses, clones merged, VSS rail vias, 10 ps after the tree
+     - 251b291 (flow of 1f1aa1c, clean clone)
+     - ECO, fill, GDS
+     - +12.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 83,810
+     - 21,435
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -123,6 +133,9 @@ records below give the cause and the fix of each step.
 * `Second whole sign-off run <signoff_second.rst>`_: the link's input paths and the rtl check.
 * `Third whole sign-off run <signoff_third.rst>`_: after the ECO round.
 * `RTL freeze <rtl_freeze.rst>`_: the frozen commit and the runs that it rests on.
+* `Clones <clones.rst>`_: the placements that decided which clones stay.
+* `Fourth whole sign-off run <signoff_fourth.rst>`_: SIGNOFF PASS from a clean clone.
+* `Release 1.0 <release_1.0.rst>`_: the release run and the hand-off views.
 
-``bts_layout.png`` is the final layout of the ECO run (flow of commit fce6f3c), with the supply grid,
-M1 and M2 left out.
+``bts_layout.png`` is the final layout of release 1.0 (flow of commit 1f1aa1c on a clean clone),
+with the supply grid, M1 and M2 left out.
