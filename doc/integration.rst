@@ -628,8 +628,8 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power, which includes the 19.8 mW added on top of the view's
-  own figure, and the IR drop that follows from it
+* the SRAMs' share of the block's power (46.7 mW of the 98.2 mW in the release run), which
+  includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
