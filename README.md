@@ -58,7 +58,9 @@ constraint coverage, exceptions, power, IR drop and goals. The project's own che
 each is compared with it (`runs/release_1.0.rst`), and `doc/integration.rst` tells the chip team
 how to place the block. CI (`bash .ci/run`) runs the bench, coverage and mutation checks, the flow
 to the final layout, the checks of the routed and ECO databases, equivalence of the final netlist
-with the RTL, the early sign-off and the floorplan check.
+with the RTL, the early sign-off and the floorplan check. From a clean clone of c76d397 with an
+empty HOME it passed in 18 minutes and rebuilt the release layout with the same figures (the
+flow's own setup slack +11.1 ps after routing and +12.6 ps after the ECO round).
 
 Open or weak, and written down:
 
