@@ -300,12 +300,23 @@ Clock gates
    * - lane 1, 2
      - core reset, or any phase but IDLE when the lane holds a pipe
    * - junction unit
-     - core reset, or LOAD, FORWARD and JUNCTION. It rests in BACK, where ``y_bus`` must stay
-       still.
+     - core reset, LOAD, JUNCTION, or FORWARD while the unit is busy. It rests in BACK, where
+       ``y_bus`` must stay still, and for most of FORWARD.
 
 The enables are decoded from the phase register and the synchronized reset, which asserts with
 the pin, so the gates are open throughout a reset and the gated registers see their synchronous
 reset. The test enable of every gate is ``scan_en`` or ``test_mode``.
+
+The junction unit reports ``busy`` while its load unit clears or takes records, while a record
+write is on its way to the store, while a handshake pulse (``rec_ready``, ``clear_done``) is out,
+while the store port holds an access and while its own phase is not IDLE. After the last record
+of a step this drops within a few cycles of the start of FORWARD, and the unit then holds every
+register until ``jn_start``, which arrives in the JUNCTION phase with the gate open.
+
+Below these gates each SRAM has a gate of its own, open only in the cycles in which the bank is
+accessed (`Sweep lane <lane.rst>`_ and `Junction unit <junction.rst>`_), and synthesis puts a
+gate in front of every group of at least eight registers that share a load enable. Those gates
+take the same test enable when scan is inserted.
 
 Solve cycles
 ------------

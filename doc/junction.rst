@@ -34,6 +34,10 @@ the end of the clear until ``jn_done``.
      - in
      - 1
      - gated core clock, synchronous reset (high)
+   * - ``test_enable``
+     - in
+     - 1
+     - test enable of the store's clock gate (``scan_en`` or ``test_mode``)
    * - ``cfg_used``
      - in
      - P
@@ -58,6 +62,10 @@ the end of the clear until ``jn_done``.
      - in, out, in
      - 1, 1, 256
      - junction and G beats from ``bts_asm_in``
+   * - ``busy``
+     - out
+     - 1
+     - work left outside the junction phase (`Control <control.rst>`_, clock gates)
    * - ``jn_start``
      - in
      - 1
@@ -209,7 +217,8 @@ Store port
 
 The store has one port, used one access a cycle. Its address, data and enables come from registers,
 and its read data is registered in the cycle after the read, so a read granted in cycle t is used
-in cycle t+3. In the junction phase the engines take turns on the port. A write, or a read for a
+in cycle t+3. The store's clock passes a gate of its own, beside the macro's clock pin, that opens
+with the chip enable register, so the macro sees a clock edge only for an access. In the junction phase the engines take turns on the port. A write, or a read for a
 pipe that its lane already works on, goes before a read that fetches ahead. Among equals the lane
 with more pipes left goes first, then the lower lane. With equal priority the two lanes would read
 and compute in step and leave the port idle while both wait for their lanes.

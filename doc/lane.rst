@@ -149,8 +149,42 @@ reached the bank. For the benchmark network (128 rows a lane) that is 6,230 cycl
 ``fwd_start``.
 
 An SRAM access decoded for cycle *t* reaches the macro's pins in *t*\+1; read data is in the
-read register from *t*\+3 until three cycles after the next access of that bank, since the macro
-keeps reading its last address. A write takes the staging register as it stands in *t*\+1.
+read register from *t*\+3 until three cycles after the next access of that bank. A write takes
+the staging register as it stands in *t*\+1.
+
+Bank enables
+------------
+
+Each bank has its own chip enable register and its own clock gate (``bts_clock_gate``, placed
+beside the macro's clock pin). The enable of a bank is set for cycle *t*\+1 exactly when an
+access of that bank is decoded for cycle *t*, and its gate passes only the clock edge that ends
+*t*\+1. The accesses are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source
+     - Banks
+   * - control word (forward, back, Schur and dense programs)
+     - the bank that the word's access field names
+   * - back output read, Schur result read
+     - E1 for the back output, the named bank for a Schur read
+   * - link beat
+     - J0 and J1 for a lower half, J2 and J3 for an upper half
+   * - junction copy word
+     - the Jacobian bank that the copy names
+   * - stream write of the Schur exchange
+     - the Jacobian bank that the stream names
+
+A bank that is not accessed sees no clock edge, so its macro output keeps the word of its last
+access, read or write (a write returns the old word at that address). The read register of a bank
+loads only in the cycle after the macro's edge, from a second enable register that follows the
+first by a cycle, and otherwise keeps its word. The link's input registers load only with a beat.
+
+In the benchmark workload (run ``test=workload`` of the top-level testbench on the routed
+netlist) the banks see these shares of the core clock's edges: J0 20.8%, J1 22.5%, J2 15.1%,
+J3 11.2%, E0 13.5% and E1 17.2%. The junction store sees 5.8%.
 
 Forward row
 -----------

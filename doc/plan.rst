@@ -652,11 +652,18 @@ Clock gates
 
 The lane and the junction unit sit behind their own clock gate (``bts_clock_gate``, the ASAP7
 integrated clock gate), two gates at one lane. Lane 0 runs in every phase but IDLE, since it also
-solves the junction system. The junction unit runs in LOAD, FORWARD and JUNCTION and rests in
-BACK, where ``y_bus`` must stay still. The test enable is ``scan_en`` or ``test_mode``. Every gate
-is also forced open while the core reset is asserted, because the gated registers take their
-reset synchronously and would miss it behind a closed gate. The core reset lasts at least two
-core edges after release, so each gated register sees it.
+solves the junction system. The junction unit runs in LOAD and JUNCTION, and in FORWARD only
+until its last record is written. It rests in BACK, where ``y_bus`` must stay still. The test
+enable is ``scan_en`` or ``test_mode``. Every gate is also forced open while the core reset is
+asserted, because the gated registers take their reset synchronously and would miss it behind a
+closed gate. The core reset lasts at least two core edges after release, so each gated register
+sees it.
+
+Behind these, every SRAM has its own gate, placed beside its clock pin and opened only in the
+cycles in which the bank is read or written, and synthesis gates each group of eight or more
+registers that share a load enable. In release 1.0 every macro took a clock edge in every cycle
+of the solve, which made the SRAMs' clock pins a quarter of the workload power
+(``runs/power_baseline.rst``). The tree builder balances the gated leaves against the free ones.
 
 Scan
 ----

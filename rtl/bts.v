@@ -175,6 +175,7 @@ module bts #(
   wire             out_last;
   wire [LANES-1:0] lane_clock_enable;
   wire             junction_clock_enable;
+  wire             junction_busy;
 
   bts_step_ctrl #(.LANES(LANES)) u_step_ctrl (
     .clk                   (core_clk),
@@ -195,6 +196,7 @@ module bts #(
     .done_request          (done_request),
     .done_ack              (done_ack),
     .solve_cycles          (solve_cycles),
+    .junction_busy         (junction_busy),
     .lane_clock_enable     (lane_clock_enable),
     .junction_clock_enable (junction_clock_enable)
   );
@@ -292,6 +294,7 @@ module bts #(
   bts_junction #(.LANES(LANES)) u_junction (
     .clk              (junction_clk),
     .rst              (core_rst),
+    .test_enable      (test_enable),
     .cfg_used         (pipe_used),
     .cfg_lane         (pipe_lane),
     .cfg_local        (pipe_local),
@@ -302,6 +305,7 @@ module bts #(
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec_data         (rec_data),
+    .busy             (junction_busy),
     .jn_start         (jn_start),
     .jn_done          (jn_done),
     .schur_start      (schur_start),
@@ -342,6 +346,7 @@ module bts #(
       bts_lane #(.LANE_INDEX(g), .LANES(LANES)) u_lane (
         .clk              (lane_clk[g]),
         .rst              (core_rst),
+        .test_enable      (test_enable),
         .cfg_pipes        (lane_pipes[g*3 +: 3]),
         .cfg_cells        (lane_cells[g*32 +: 32]),
         .cfg_base         (lane_base[g*28 +: 28]),

@@ -11,6 +11,7 @@ module bts_junction #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 test_enable,
 
   input  wire [4*LANES-1:0]   cfg_used,
   input  wire [8*LANES-1:0]   cfg_lane,
@@ -23,6 +24,7 @@ module bts_junction #(
   input  wire                 rec_valid,
   output wire                 rec_ready,
   input  wire [255:0]         rec_data,
+  output wire                 busy,
 
   input  wire                 jn_start,
   output reg                  jn_done,
@@ -116,9 +118,18 @@ module bts_junction #(
   wire [63:0] sram_rdata;
   reg         read_pending;
   reg  [63:0] rdata;
+  wire        store_clk;
+
+  // The store is clocked only in the cycles in which it is read or written.
+  bts_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (sram_ce),
+    .test_enable (test_enable),
+    .gclk        (store_clk)
+  );
 
   bts_sram_256x64 u_store (
-    .clk   (clk),
+    .clk   (store_clk),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
@@ -130,6 +141,8 @@ module bts_junction #(
   wire        load_valid;
   wire [7:0]  load_addr;
   wire [63:0] load_wdata;
+
+  wire load_busy;
 
   bts_junction_load #(
     .PIPES (PIPES)
@@ -144,7 +157,8 @@ module bts_junction #(
     .rec_data    (rec_data),
     .req_valid   (load_valid),
     .req_addr    (load_addr),
-    .req_wdata   (load_wdata)
+    .req_wdata   (load_wdata),
+    .busy        (load_busy)
   );
 
   // phase
@@ -496,5 +510,8 @@ module bts_junction #(
       end
     end
   end
+
+  // work left after the load phase
+  assign busy = load_busy | sram_ce | read_pending | (phase != IDLE);
 
 endmodule

@@ -18,7 +18,8 @@ module bts_junction_load #(
   input  wire [255:0]     rec_data,
   output reg              req_valid,
   output reg  [7:0]       req_addr,
-  output reg  [63:0]      req_wdata
+  output reg  [63:0]      req_wdata,
+  output wire             busy
 );
 
   localparam IDLE    = 2'd0;
@@ -106,6 +107,10 @@ module bts_junction_load #(
       end
     end
   end
+
+  // The unit still has work while it clears or takes records, while a write is on its way to the
+  // store, and while a handshake pulse is out.
+  assign busy = (state != IDLE) | req_valid | rec_ready | clear_done;
 
   // write slots
   wire [31:0] v0 = rec_data[31:0];

@@ -10,6 +10,7 @@ module bts_lane #(
 ) (
   input  wire         clk,
   input  wire         rst,
+  input  wire         test_enable,
   input  wire [2:0]   cfg_pipes,
   input  wire [31:0]  cfg_cells,
   input  wire [27:0]  cfg_base,
@@ -96,7 +97,6 @@ module bts_lane #(
   wire [8:0]   latch_load;
   wire [83:0]  lane_ctrl;
   wire         pivot_check;
-  wire         active;
   wire         back_run_done;
   wire         back_room;
   wire         back_issued;
@@ -147,7 +147,6 @@ module bts_lane #(
     .schur_kind     (schur_kind),
     .schur_pipe     (schur_local),
     .schur_run_done (schur_run_done),
-    .active        (active),
     .back_mode     (),
     .fma_ctrl      (fma_ctrl),
     .rc_wb         (rc_wb),
@@ -281,7 +280,6 @@ module bts_lane #(
   wire         schur_read;
   wire [2:0]   schur_read_bank;
   wire [7:0]   schur_read_addr;
-  wire         schur_busy;
   wire         stream_load;
   wire [1:0]   stream_bank;
   wire         stream_half;
@@ -292,7 +290,7 @@ module bts_lane #(
   bts_lane_mem u_mem (
     .clk        (clk),
     .rst        (rst_q),
-    .active     (active | dense_active),
+    .test_enable (test_enable),
     .clear      (fwd_start | back_start),
     .bank_ctrl  (bank_ctrl),
     .e0_staging (e0_staging),
@@ -315,7 +313,6 @@ module bts_lane #(
     .read_req     (back_read | schur_read),
     .read_bank    (schur_read ? schur_read_bank : 3'd5),
     .read_addr    (schur_read ? schur_read_addr : back_read_addr),
-    .hold         (schur_busy),
     .rq           (rq)
   );
 
@@ -336,7 +333,6 @@ module bts_lane #(
     .kind             (schur_kind),
     .pipe             (schur_local),
     .run_done         (schur_run_done),
-    .busy             (schur_busy),
     .stream_load      (stream_load),
     .stream_bank      (stream_bank),
     .stream_half      (stream_half),

@@ -1,13 +1,14 @@
 // Jacobian and elimination banks of one lane: address registers, read data registers and the
 // staging registers that assemble each word before it is written.
-// The SRAMs stay enabled while the lane works and keep reading the last address, so a read
-// register keeps its word until the next access of its bank. A bank access decoded in cycle t
-// reaches the macro in t+1, and its word is in the read register from t+3.
+// Each bank is enabled, and its clock gate opened, only in the cycle in which it is read or
+// written, so its macro output and its read register keep the word of its last access. A bank
+// access decoded in cycle t reaches the macro in t+1, and its word is in the read register
+// from t+3 until the next access of that bank.
 
 module bts_lane_mem (
   input  wire         clk,
   input  wire         rst,
-  input  wire         active,
+  input  wire         test_enable,
   input  wire         clear,
   input  wire [59:0]  bank_ctrl,
   input  wire         e0_staging,
@@ -30,7 +31,6 @@ module bts_lane_mem (
   input  wire         read_req,
   input  wire [2:0]   read_bank,
   input  wire [7:0]   read_addr,
-  input  wire         hold,
   output reg  [767:0] rq
 );
 
@@ -54,9 +54,11 @@ module bts_lane_mem (
 
   always @(posedge clk) begin
     ld_valid_q <= ld_valid && !rst;
-    ld_addr_q <= ld_addr;
-    ld_upper_q <= ld_upper;
-    ld_data_q <= ld_data;
+    if (ld_valid) begin
+      ld_addr_q <= ld_addr;
+      ld_upper_q <= ld_upper;
+      ld_data_q <= ld_data;
+    end
   end
 
   // staging registers, in lane order J0, J1, J2, J3, E0, E0B, E1
@@ -104,8 +106,9 @@ module bts_lane_mem (
     end
   end
 
-  // address registers
-  reg       ce_q;
+  // address registers and bank enables
+  reg [5:0] ce_q;
+  reg [5:0] rd_valid_q;
   reg [7:0] addr_q [0:5];
   reg       we_q   [0:5];
   // E0 staging select, in two copies of four bits, one bit for each 16 bits of the write data
@@ -117,7 +120,8 @@ module bts_lane_mem (
 
   always @(posedge clk) begin
     if (rst) begin
-      ce_q <= 1'b0;
+      ce_q <= 6'd0;
+      rd_valid_q <= 6'd0;
       e0_wsel_q <= 4'd0;
       e0_wsel_c1 <= 4'd0;
       for (k = 0; k < 6; k = k + 1) begin
@@ -125,10 +129,12 @@ module bts_lane_mem (
         we_q[k] <= 1'b0;
       end
     end else begin
-      ce_q <= active | hold | ld_valid_q | jw_valid | read_req | stream_write;
+      rd_valid_q <= ce_q;
       for (k = 0; k < 6; k = k + 1) begin
+        ce_q[k] <= 1'b0;
         we_q[k] <= 1'b0;
         if (bank_ctrl[10 * k]) begin
+          ce_q[k] <= 1'b1;
           addr_q[k] <= bank_ctrl[10 * k + 2 +: 8];
           we_q[k] <= bank_ctrl[10 * k + 1];
         end
@@ -140,15 +146,18 @@ module bts_lane_mem (
       // result readers: the back output in the cycle the back template leaves free on E1,
       // and the Schur results while no program runs
       if (read_req) begin
+        ce_q[read_bank] <= 1'b1;
         addr_q[read_bank] <= read_addr;
         we_q[read_bank] <= 1'b0;
       end
       for (k = 0; k < 4; k = k + 1) begin
         if ((k < 2 && ld_low) || (k >= 2 && ld_high) || (jw_valid && jw_bank == k)) begin
+          ce_q[k] <= 1'b1;
           addr_q[k] <= ld_valid_q ? ld_addr_q : jw_addr;
           we_q[k] <= 1'b1;
         end
         if (stream_write && stream_bank == k) begin
+          ce_q[k] <= 1'b1;
           addr_q[k] <= stream_addr;
           we_q[k] <= 1'b1;
         end
@@ -156,29 +165,46 @@ module bts_lane_mem (
     end
   end
 
+  // bank clock gates
+  wire [5:0] bank_clk;
+
+  genvar n;
+  generate
+    for (n = 0; n < 6; n = n + 1) begin : g_bank_gate
+      bts_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (ce_q[n]),
+        .test_enable (test_enable),
+        .gclk        (bank_clk[n])
+      );
+    end
+  endgenerate
+
   // macros
   wire [127:0] rd [0:5];
 
-  bts_sram_256x128 u_j0 (.clk(clk), .ce(ce_q), .we(we_q[J0]), .addr(addr_q[J0]), .wdata(wd[0]), .rdata(rd[J0]));
-  bts_sram_256x128 u_j1 (.clk(clk), .ce(ce_q), .we(we_q[J1]), .addr(addr_q[J1]), .wdata(wd[1]), .rdata(rd[J1]));
-  bts_sram_256x128 u_j2 (.clk(clk), .ce(ce_q), .we(we_q[J2]), .addr(addr_q[J2]), .wdata(wd[2]), .rdata(rd[J2]));
-  bts_sram_256x128 u_j3 (.clk(clk), .ce(ce_q), .we(we_q[J3]), .addr(addr_q[J3]), .wdata(wd[3]), .rdata(rd[J3]));
+  bts_sram_256x128 u_j0 (.clk(bank_clk[J0]), .ce(ce_q[J0]), .we(we_q[J0]), .addr(addr_q[J0]), .wdata(wd[0]), .rdata(rd[J0]));
+  bts_sram_256x128 u_j1 (.clk(bank_clk[J1]), .ce(ce_q[J1]), .we(we_q[J1]), .addr(addr_q[J1]), .wdata(wd[1]), .rdata(rd[J1]));
+  bts_sram_256x128 u_j2 (.clk(bank_clk[J2]), .ce(ce_q[J2]), .we(we_q[J2]), .addr(addr_q[J2]), .wdata(wd[2]), .rdata(rd[J2]));
+  bts_sram_256x128 u_j3 (.clk(bank_clk[J3]), .ce(ce_q[J3]), .we(we_q[J3]), .addr(addr_q[J3]), .wdata(wd[3]), .rdata(rd[J3]));
   wire [127:0] e0_wdata;
   wire [7:0]   e0_wsel = {e0_wsel_c1, e0_wsel_q};
 
-  genvar n;
   generate
     for (n = 0; n < 8; n = n + 1) begin : g_e0_data
       assign e0_wdata[16 * n +: 16] = e0_wsel[n] ? wd[5][16 * n +: 16] : wd[4][16 * n +: 16];
     end
   endgenerate
 
-  bts_sram_256x128 u_e0 (.clk(clk), .ce(ce_q), .we(we_q[E0]), .addr(addr_q[E0]), .wdata(e0_wdata), .rdata(rd[E0]));
-  bts_sram_256x128 u_e1 (.clk(clk), .ce(ce_q), .we(we_q[E1]), .addr(addr_q[E1]), .wdata(wd[6]), .rdata(rd[E1]));
+  bts_sram_256x128 u_e0 (.clk(bank_clk[E0]), .ce(ce_q[E0]), .we(we_q[E0]), .addr(addr_q[E0]), .wdata(e0_wdata), .rdata(rd[E0]));
+  bts_sram_256x128 u_e1 (.clk(bank_clk[E1]), .ce(ce_q[E1]), .we(we_q[E1]), .addr(addr_q[E1]), .wdata(wd[6]), .rdata(rd[E1]));
 
   // read data registers, right at the macros
   always @(posedge clk) begin
-    rq <= {rd[E1], rd[E0], rd[J3], rd[J2], rd[J1], rd[J0]};
+    for (k = 0; k < 6; k = k + 1) begin
+      if (rd_valid_q[k])
+        rq[128 * k +: 128] <= rd[k];
+    end
   end
 
 endmodule

@@ -33,7 +33,6 @@ module bts_lane_sched #(
   input  wire [1:0]   schur_kind,
   input  wire [1:0]   schur_pipe,
   output reg          schur_run_done,
-  output wire         active,
   output reg          back_mode,
   // execute-stage control, one cycle after the fetch
   output reg  [119:0] fma_ctrl,
@@ -127,8 +126,6 @@ module bts_lane_sched #(
   wire [5:0] decide_phase = back_mode ? BACK_II - 2 : FWD_II - 2;
   wire [9:0] done_slots = schur_mode ? 10'd0 : back_mode ? BACK_DONE / BACK_II : FWD_DONE / FWD_II;
   wire [5:0] done_phase = schur_mode ? schur_done : back_mode ? BACK_DONE % BACK_II : FWD_DONE % FWD_II;
-
-  assign active = running_q | start_q;
 
   // pick of the next row; while draining the picks are empty and clear the contexts ahead
   wire decide = !schur_mode && (start_q || (running_q && phase_q == decide_phase));

@@ -19,7 +19,6 @@ module bts_lane_schur (
   output reg  [1:0]   kind,
   output reg  [1:0]   pipe,
   input  wire         run_done,
-  output wire         busy,
   output wire         stream_load,
   output wire [1:0]   stream_bank,
   output wire         stream_half,
@@ -46,8 +45,6 @@ module bts_lane_schur (
   reg [2:0] state_q;
   reg [3:0] beat_q;
   reg [1:0] settle_q;
-
-  assign busy = state_q != IDLE;
 
   // beats in and out: 15 and 11 with the block to the inlet junction, else 11 and 6
   wire [3:0] last_in = (kind == 2'd1) ? 4'd14 : 4'd10;

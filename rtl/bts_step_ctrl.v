@@ -32,6 +32,7 @@ module bts_step_ctrl #(
   input  wire             done_ack,
   output reg  [15:0]      solve_cycles,
 
+  input  wire             junction_busy,
   output wire [LANES-1:0] lane_clock_enable,
   output wire             junction_clock_enable
 );
@@ -158,6 +159,8 @@ module bts_step_ctrl #(
     end
   endgenerate
 
-  assign junction_clock_enable = rst | (phase == P_LOAD) | (phase == P_FORWARD) | (phase == P_JUNCTION);
+  // The junction unit finishes its last record early in the forward phase and then waits for
+  // jn_start, which the junction phase brings with an open gate.
+  assign junction_clock_enable = rst | (phase == P_LOAD) | (phase == P_JUNCTION) | ((phase == P_FORWARD) & junction_busy);
 
 endmodule
