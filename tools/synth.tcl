@@ -26,6 +26,10 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN) $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Registers that share an enable get a clock gate. The test enable of these
+# gates is joined to the RTL gates' test enable when scan goes in.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
 # Leaky SLVT twins count as larger, so that they are taken only for speed.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
