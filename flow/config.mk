@@ -34,9 +34,15 @@ LIBS_FF := $(call lib_files,FF) $(MACRO_LIBS)
 
 # synthesis
 # The platform bars the smallest sizes to ease congestion. Scan flops come from
-# the swap after the floorplan, and clock gates only from the RTL. DFFHQx4,
-# DFFLQx4 and the falling-edge flops have no rising-edge scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+# the swap after the floorplan. DFFHQx4, DFFLQx4 and the falling-edge flops have
+# no rising-edge scan twin. Clock gates come from the RTL and, for registers
+# that share an enable, from synthesis, always as the smallest gate, which the
+# clock tree then drives.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DFFLQN*
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+# A gate costs about as much clock power as two flops, so only groups of eight
+# bits or more get one.
+CLOCK_GATE_MIN_BITS := 8
 # Layout may resize scan flops and clock gates, but keeps the other bars.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN*
 SYNTH_EFFORT := medium

@@ -26,6 +26,7 @@ proc snap_up {value step} {
 if {$::env(SCAN)} {
     source flow/scan.tcl
     scan_swap_flops
+    scan_join_gate_enables
 }
 
 # measured area

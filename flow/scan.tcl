@@ -146,6 +146,38 @@ proc scan_swap_flops {} {
     }
 }
 
+# Clock gates from synthesis come with their test enable tied low. In shift
+# every gate must pass the clock, so they join the test enable of the RTL's
+# gates, which is the one other net on a gate's SE pin.
+proc scan_join_gate_enables {} {
+    set block [ord::get_db_block]
+    set gates {}
+    set enables {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[scan_pin $inst SE] getNet]
+        if {$net ne "NULL" && [scan_is_constant $net]} {
+            lappend gates $inst
+        } elseif {$net ne "NULL"} {
+            lappend enables $net
+        }
+    }
+    set enables [lsort -unique $enables]
+    if {[llength $enables] != 1} {
+        error "clock gates show [llength $enables] test enable nets, not one"
+    }
+    set test_enable [lindex $enables 0]
+    foreach inst $gates {
+        set pin [scan_pin $inst SE]
+        $pin disconnect
+        $pin connect $test_enable
+    }
+    scan_sweep_constants $block
+    puts "Scan: [llength $gates] clock gates joined to [$test_enable getName]"
+}
+
 # Chains of one clock follow rows of 10 um bands, west to east then back, so
 # that neighbours in a chain are neighbours on the die.
 proc scan_order {insts} {
