@@ -84,3 +84,8 @@ reason = "four-phase clear handshake between the FIFO halves, one level signal a
 scheme = "qualified"
 from = ["u_cmd_port.*.mem"]
 reason = "FIFO words, read only under the synchronized Gray write pointer"
+
+# workload power at TT, the target of release 1.1 (runs/power_baseline.rst)
+[[goal]]
+figure = "power_mw"
+max = 75
