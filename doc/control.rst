@@ -485,8 +485,12 @@ Verification
 ``tests/unit/ctrl_tb.sv`` wires the control units as ``bts`` does and plays the lanes and the
 junction unit itself. It checks every routed input beat (lane, address, half and data), the order
 and data of every output beat, every status packet bit for bit including the solve cycles, and
-the port rules around each reset. Its parameter ``LANES`` is 1, as built, and the networks and
-expected error bits follow it. Its scenarios are:
+the port rules around each reset. It follows the step phases on the start pulses and checks
+``junction_clock_enable`` against them: high throughout reset, in LOAD and in JUNCTION, equal to
+``junction_busy`` in FORWARD, and low from BACK to the next LOAD. The junction stand-in reports
+busy from the clear until 2 to 4 cycles after its last record, and while it runs its own phase,
+so the gate is seen both open and closed in FORWARD. Its parameter ``LANES`` is 1, as built, and
+the networks and expected error bits follow it. Its scenarios are:
 
 * the first steps after power-up, with gaps and back-pressure on all four streams, and a single
   pipe in the last lane (lane 0 empty at two lanes)
@@ -523,13 +527,22 @@ from another folder, and it failed on each of these broken copies at one lane:
        lane 1 (0xD201040000000002 for 0xD201060000000002)
    * - the ``asm_in_ready`` flop cleared synchronously only
      - ready high with ``core_rst_n`` low, and a beat taken in reset
+   * - the junction gate open for all of FORWARD
+     - ``junction_clock_enable`` 1 in FORWARD with ``junction_busy`` low
+   * - the junction gate closed for all of FORWARD
+     - ``junction_clock_enable`` 0 in FORWARD with ``junction_busy`` high
+   * - the junction gate closed in JUNCTION
+     - ``junction_clock_enable`` 0 in JUNCTION
+   * - the junction gate not opened by the reset
+     - ``junction_clock_enable`` 0 in reset
 
 Earlier broken copies, run on the units before the change to one lane, covered a parser that keeps
 its partial packet across a fabric reset, and a status reader that loads a new word while a clear
 is requested.
 
-Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, and clock
-gating (the bench has no gated clock). The top-level testbench covers the whole block.
+Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, the lanes'
+clock enables, and the gated clocks themselves (the bench checks the junction unit's enable, but
+its stand-ins run on the core clock). The top-level testbench covers the whole block.
 
 Timing and size
 ===============

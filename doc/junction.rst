@@ -359,12 +359,17 @@ rotations and XORs of their inputs with G, so a lost or reordered merge changes 
 the final S. The copy is compared with that copy word for word, each bank word must be written
 once and nothing else written, and y on ``y_bus`` must match what lane 0 sent. The bench also
 checks that no record beat is taken before the clear ends and that beats are at least four cycles
-apart. ``tests/unit/run_junction.sh`` runs it in the four-state simulator and in Verilator
-(``+seed=N`` draws other data and networks, ``+latency=N`` sets the stand-ins' latency).
+apart. The store's macro may be clocked only with ``ce_in`` high and must see one edge for every
+cycle in which it is, and ``busy`` must be high from the clear to the last record taken and low
+while the unit is idle, after the records and after ``jn_done``. ``tests/unit/run_junction.sh``
+runs it in the four-state simulator and in Verilator (``+seed=N`` draws other data and networks,
+``+latency=N`` sets the stand-ins' latency).
 
 Copies of the RTL with one fault each made the bench fail in both simulators: the S_jj' value for
 the kept half of an S_jk row left out, the one-pipe-per-junction rule left out, the bank numbers of
-the copy shifted by one, the record slots shifted by one, and records taken while the clear runs.
+the copy shifted by one, the record slots shifted by one, records taken while the clear runs, the
+store's gate held open, the store clocked on writes only, ``busy`` stuck high, and ``busy``
+without the load unit's term.
 
 The unit alone was synthesized with the project's synthesis settings at the SS corner and 709 ps,
 with 200 ps assumed outside each port and 100 ps on ``rst``. It has 14,293 cells, 3,549 of them

@@ -510,6 +510,14 @@ order while ``out_ready`` drops in about one cycle of three. Four made-up system
 solve alone: a clean one, one that sets only the pivot flag, one that sets only the non-finite
 flag, and one with a bad first pivot.
 
+In every run the bench also watches the six bank macros. A macro's clock may rise only with its
+``ce_in`` high, its edges must equal the cycles in which ``ce_in`` is high, ``ce_in`` must be high
+in exactly the cycle after an access of the table under Bank enables, and a read register
+(its slice of ``u_mem.rq``) may change only in the cycle after an edge of its macro. With
+``LANE_RTL`` the script takes the lane's own files from another folder, and each of these checks
+failed in both simulators on a copy with a matching fault: the bank gates' test enable tied high,
+E1 clocked on writes only, the read registers loaded a cycle late, and the enable of J2 stuck high.
+
 Open items
 ==========
 

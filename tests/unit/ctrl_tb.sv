@@ -1,8 +1,9 @@
 // Unit testbench of the control units: command port, configuration, step control and assembly link
 //
 // The bench wires the control units as the top does and plays the lanes and the junction unit
-// itself. It checks every routed input beat, the output order, every status packet, and the
-// behaviour of the ports around each reset, and prints the measured reset-to-access latencies.
+// itself. It checks every routed input beat, the output order, every status packet, the
+// junction unit's clock enable in each phase, and the behaviour of the ports around each reset,
+// and prints the measured reset-to-access latencies.
 
 `timescale 1ns/1ps
 
@@ -182,6 +183,7 @@ module ctrl_tb #(
   wire              out_last;
   wire [LANES-1:0]  lane_clock_enable;
   wire              junction_clock_enable;
+  wire              junction_busy;
 
   bts_step_ctrl #(.LANES(LANES)) u_step_ctrl (
     .clk                   (core_clk),
@@ -202,6 +204,7 @@ module ctrl_tb #(
     .done_request          (done_request),
     .done_ack              (done_ack),
     .solve_cycles          (solve_cycles),
+    .junction_busy         (junction_busy),
     .lane_clock_enable     (lane_clock_enable),
     .junction_clock_enable (junction_clock_enable)
   );
@@ -515,6 +518,12 @@ module ctrl_tb #(
   int           jn_left = 0;
   bit           backing [LANES];
   int           row_next [LANES];
+  logic         loading = 1'b0;
+  int           writes_left = 0;
+
+  // Like the real unit, the stand-in is busy from the clear until the store writes of its last
+  // record are done, a few cycles into FORWARD, and in its own phase.
+  assign junction_busy = loading | (writes_left != 0) | (jn_left != 0) | jn_done;
 
   always @(posedge core_clk) begin : junction_model
     if (core_rst) begin
@@ -522,12 +531,15 @@ module ctrl_tb #(
       clear_left <= 0;
       rec_phase <= 0;
       rec_ready <= 1'b0;
+      loading <= 1'b0;
+      writes_left <= 0;
       jn_left <= 0;
       jn_done <= 1'b0;
     end else begin
       if (clear_start) begin
         cleared <= 1'b0;
         clear_left <= 60;
+        loading <= 1'b1;
       end else if (clear_left > 0) begin
         clear_left <= clear_left - 1;
         if (clear_left == 1)
@@ -540,6 +552,12 @@ module ctrl_tb #(
           fail("record beat with none expected");
         else if (rec_data !== rec_expect.pop_front())
           fail("record beat out of order or wrong");
+        if (rec_expect.size() == 0) begin
+          loading <= 1'b0;
+          writes_left <= 2 + step_id % 3;
+        end
+      end else if (writes_left > 0) begin
+        writes_left <= writes_left - 1;
       end
       jn_done <= 1'b0;
       if (jn_start)
@@ -594,6 +612,77 @@ module ctrl_tb #(
           out_data[gl*96 +: 96] <= {32'(step_id), 32'(gl), 32'(row_next[gl])};
         end
       end
+    end
+  end
+
+  // Junction clock enable against the phase that the start pulses show. Each pulse comes in the
+  // first cycle of its phase, and BACK lasts as seen here up to the next LOAD.
+  localparam int SEEN_IDLE = 0;
+  localparam int SEEN_LOAD = 1;
+  localparam int SEEN_FORWARD = 2;
+  localparam int SEEN_JUNCTION = 3;
+  localparam int SEEN_BACK = 4;
+
+  int     seen_phase = SEEN_IDLE;
+  int     gate_errors [2] = '{0, 0};
+  longint forward_open = 0;
+  longint forward_closed = 0;
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      SEEN_LOAD: return "LOAD";
+      SEEN_FORWARD: return "FORWARD";
+      SEEN_JUNCTION: return "JUNCTION";
+      SEEN_BACK: return "BACK, DONE or IDLE after a step";
+      default: return "IDLE";
+    endcase
+  endfunction
+
+  task automatic gate_fail(input int check, input string what);
+    if (gate_errors[check] < 4)
+      $display("CTRL FAIL at %0.3f ns: %s", $realtime, what);
+    gate_errors[check]++;
+    errors++;
+  endtask
+
+  always @(posedge core_clk) begin : gate_watch
+    if (core_rst === 1'b1) begin
+      seen_phase = SEEN_IDLE;
+      if (junction_clock_enable !== 1'b1)
+        gate_fail(0, $sformatf("junction_clock_enable %b in reset", junction_clock_enable));
+    end else if (core_rst === 1'b0) begin
+      if (clear_start)
+        seen_phase = SEEN_LOAD;
+      if (fwd_start)
+        seen_phase = SEEN_FORWARD;
+      if (jn_start)
+        seen_phase = SEEN_JUNCTION;
+      if (back_start)
+        seen_phase = SEEN_BACK;
+      case (seen_phase)
+        SEEN_LOAD, SEEN_JUNCTION: begin
+          if (junction_clock_enable !== 1'b1)
+            gate_fail(0, $sformatf("junction_clock_enable %b in %s", junction_clock_enable,
+                                   phase_name(seen_phase)));
+        end
+        SEEN_FORWARD: begin
+          if (junction_busy && junction_clock_enable !== 1'b1)
+            gate_fail(0, $sformatf("junction_clock_enable %b in FORWARD with junction_busy high",
+                                   junction_clock_enable));
+          if (!junction_busy && junction_clock_enable !== 1'b0)
+            gate_fail(1, $sformatf("junction_clock_enable %b in FORWARD with junction_busy low",
+                                   junction_clock_enable));
+          if (junction_busy)
+            forward_open++;
+          else
+            forward_closed++;
+        end
+        default: begin
+          if (junction_clock_enable !== 1'b0)
+            gate_fail(1, $sformatf("junction_clock_enable %b in %s", junction_clock_enable,
+                                   phase_name(seen_phase)));
+        end
+      endcase
     end
   end
 
@@ -1242,6 +1331,7 @@ module ctrl_tb #(
              range_of(in_open_after_start));
     $display("MEASURE asm_in_ready after STEP_START, core edges from the parser's edge: %s",
              range_of(in_open_after_parser));
+    $display("info: FORWARD cycles with the junction busy %0d, with it idle %0d", forward_open, forward_closed);
 
     foreach (cmd_close_after_core[i])
       if (cmd_close_after_core[i] > 3)

@@ -4,6 +4,8 @@
 // store and answers with fixed transforms of its inputs (rotations and XORs with G), so the order
 // in which pipes into one junction are merged shows in the final S. The copy into lane 0 is
 // compared with that copy word for word, which also catches a half word lost in a merge.
+// The store's macro must be clocked exactly in the cycles in which it is enabled, and busy must be
+// high while the records are loaded and low while the unit is idle.
 
 `timescale 1ns/1ps
 
@@ -67,6 +69,8 @@ module junction_tb;
   bit pipe_used   [PIPES];
 
   // unit under test
+  logic               test_enable;
+  logic               busy;
   logic               clear_start;
   logic               clear_done;
   logic               rec_valid;
@@ -97,6 +101,7 @@ module junction_tb;
   bts_junction dut (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (test_enable),
     .cfg_used         (cfg_used),
     .cfg_lane         (cfg_lane),
     .cfg_local        (cfg_local),
@@ -107,6 +112,7 @@ module junction_tb;
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec_data         (rec_data),
+    .busy             (busy),
     .jn_start         (jn_start),
     .jn_done          (jn_done),
     .schur_start      (schur_start),
@@ -568,6 +574,62 @@ module junction_tb;
       fail("rec_ready high before the clear finished");
   end
 
+  // store clock and busy
+  int store_edges;
+  int store_enabled;
+  int gate_errors [4];
+  bit unit_idle;
+  bit load_work;
+  int load_beats;
+
+  function automatic void gate_fail(int check, string text);
+    if (gate_errors[check] < 4)
+      $display("JUNCTION FAIL cycle %0d: %s", cycle, text);
+    gate_errors[check] = gate_errors[check] + 1;
+    errors = errors + 1;
+  endfunction
+
+  // Edges in reset are left out: the gate starts from an unknown enable.
+  always @(posedge dut.u_store.u_ram.clk) begin
+    if (!rst) begin
+      store_edges = store_edges + 1;
+      if (dut.u_store.u_ram.ce_in !== 1'b1)
+        gate_fail(0, $sformatf("store clock edge with ce_in %b", dut.u_store.u_ram.ce_in));
+    end
+  end
+
+  // The bench marks the unit idle after the records and after jn_done. A start, a clear or a reset
+  // ends that, and the load's work runs from the clear to the last record taken.
+  always @(posedge clk) begin
+    if (rst) begin
+      unit_idle = 1'b1;
+      load_work = 1'b0;
+    end else begin
+      if (dut.u_store.u_ram.ce_in === 1'b1)
+        store_enabled = store_enabled + 1;
+      if (unit_idle && busy !== 1'b0)
+        gate_fail(2, $sformatf("busy %b while the unit is idle", busy));
+      if (load_work && busy !== 1'b1)
+        gate_fail(3, $sformatf("busy %b while the load unit has %0d record beats to take", busy, load_beats));
+      if (clear_start || jn_start)
+        unit_idle = 1'b0;
+      if (clear_start)
+        load_work = 1'b1;
+      if (rec_valid && rec_ready) begin
+        load_beats = load_beats - 1;
+        if (load_beats == 0)
+          load_work = 1'b0;
+      end
+    end
+  end
+
+  task automatic check_store_clock();
+    if (store_edges != store_enabled)
+      gate_fail(1, $sformatf("store macro had %0d clock edges in %0d cycles with ce_in high", store_edges,
+                             store_enabled));
+    $display("store clock: %0d edges in %0d cycles", store_edges, cycle);
+  endtask
+
   // one step through the unit
   task automatic pulse(ref logic signal);
     @(negedge clk);
@@ -596,6 +658,11 @@ module junction_tb;
     jn_dones      = 0;
     t_first_jw    = -1;
     t_last_result = -1;
+    load_beats    = 12;
+    for (int p = 0; p < PIPES; p++) begin
+      if (has_outlet(p))
+        load_beats += 2;
+    end
 
     // The first junction beat is offered right after clear_start and must wait for the clear.
     @(negedge clk);
@@ -606,6 +673,7 @@ module junction_tb;
     repeat (4 + random_below(8)) @(negedge clk);
     if (rec_ready)
       fail("rec_ready high after the last record");
+    unit_idle = 1'b1;
   endtask
 
   task automatic finish_step(string name);
@@ -644,6 +712,7 @@ module junction_tb;
     $display("step %s  exchanges %0d  clear %0d  accumulation %0d  copy %0d  y %0d",
              name, expected, t_clear_done - t_clear_start, t_first_jw - 8 - t_jn_start,
              t_dense_start - t_first_jw + 8, t_jn_done - t_dense_done);
+    unit_idle = 1'b1;
   endtask
 
   task automatic run_step(string name, bit with_gaps);
@@ -705,6 +774,12 @@ module junction_tb;
     jn_start     = 1'b0;
     t_dense_done = 0;
     t_jn_done    = 0;
+    test_enable  = 1'b0;
+    store_edges   = 0;
+    store_enabled = 0;
+    load_beats    = 0;
+    for (int c = 0; c < 4; c++)
+      gate_errors[c] = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     // cycles from a lane's last input beat to its first result beat
@@ -756,6 +831,7 @@ module junction_tb;
       run_step($sformatf("random-%0d", n), 1'b1);
     end
 
+    check_store_clock();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -4,7 +4,9 @@
 // preloaded over jw_*, every y with its cycle, the done cycle, both flags), and the back sweep with
 // y of the reference model, whose every output beat and its order are compared while out_ready
 // drops at random. The expected values come from model/lane_sim.py (plusarg +vectors=FOLDER);
-// with +dense_only the bench runs the dense solve of a vector folder alone.
+// with +dense_only the bench runs the dense solve of a vector folder alone. Throughout, each bank's
+// macro must be clocked exactly in the cycles of its accesses, and its read register may change
+// only in the cycle after such an edge.
 
 `timescale 1ns/1ps
 
@@ -14,6 +16,7 @@ module lane_tb;
   always #0.5 clk = ~clk;
 
   reg          rst = 1'b1;
+  reg          test_enable = 1'b0;
   reg  [2:0]   cfg_pipes = 3'd0;
   reg  [31:0]  cfg_cells = 32'd0;
   reg  [27:0]  cfg_base = 28'd0;
@@ -54,6 +57,7 @@ module lane_tb;
   bts_lane #(.LANE_INDEX(0), .LANES(2)) dut (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (test_enable),
     .cfg_pipes        (cfg_pipes),
     .cfg_cells        (cfg_cells),
     .cfg_base         (cfg_base),
@@ -118,6 +122,119 @@ module lane_tb;
   integer     dense_expect_pivot;
   integer     dense_expect_nonfinite;
   bit         dense_only;
+
+  // bank clocks and enables, in bank order J0 to E1
+  wire [5:0] bank_clk = {dut.u_mem.u_e1.u_ram.clk, dut.u_mem.u_e0.u_ram.clk, dut.u_mem.u_j3.u_ram.clk,
+                         dut.u_mem.u_j2.u_ram.clk, dut.u_mem.u_j1.u_ram.clk, dut.u_mem.u_j0.u_ram.clk};
+  wire [5:0] bank_ce = {dut.u_mem.u_e1.u_ram.ce_in, dut.u_mem.u_e0.u_ram.ce_in, dut.u_mem.u_j3.u_ram.ce_in,
+                        dut.u_mem.u_j2.u_ram.ce_in, dut.u_mem.u_j1.u_ram.ce_in, dut.u_mem.u_j0.u_ram.ce_in};
+  integer    clock_cycle = 0;
+  integer    bank_edges [0:5];
+  integer    bank_enabled [0:5];
+  bit        bank_edge_now [0:5];
+  bit        bank_edge_before [0:5];
+  reg [127:0] read_last [0:5];
+  integer    gate_errors [0:3];
+
+  function automatic string bank_name(input integer bank);
+    case (bank)
+      0: bank_name = "J0";
+      1: bank_name = "J1";
+      2: bank_name = "J2";
+      3: bank_name = "J3";
+      4: bank_name = "E0";
+      default: bank_name = "E1";
+    endcase
+  endfunction
+
+  // Each check prints its first four failures and counts the rest.
+  function automatic void gate_fail(input integer check, input string text);
+    if (gate_errors[check] < 4)
+      $display("LANE FAIL: %s", text);
+    gate_errors[check] = gate_errors[check] + 1;
+    errors = errors + 1;
+  endfunction
+
+  initial begin
+    for (integer k = 0; k < 6; k = k + 1) begin
+      bank_edges[k] = 0;
+      bank_enabled[k] = 0;
+      bank_edge_now[k] = 1'b0;
+      bank_edge_before[k] = 1'b0;
+    end
+    for (integer c = 0; c < 4; c = c + 1)
+      gate_errors[c] = 0;
+  end
+
+  // Edges before the end of the bench reset are left out: the gates start from an unknown enable.
+  genvar gb;
+  for (gb = 0; gb < 6; gb = gb + 1) begin : g_bank_clock
+    always @(posedge bank_clk[gb]) begin
+      if (!rst) begin
+        bank_edges[gb] = bank_edges[gb] + 1;
+        bank_edge_now[gb] = 1'b1;
+        if (bank_ce[gb] !== 1'b1)
+          gate_fail(0, $sformatf("bank %s clock edge in cycle %0d with ce_in %b", bank_name(gb), clock_cycle,
+                                 bank_ce[gb]));
+      end
+    end
+  end
+
+  // accesses seen at the bank inputs, which must set ce_in for exactly the next cycle
+  reg [5:0] access_next = 6'd0;
+  reg       link_q = 1'b0;
+  reg       link_upper_q = 1'b0;
+  bit       access_known = 1'b0;
+
+  always @(posedge clk) begin
+    clock_cycle <= clock_cycle + 1;
+    if (!rst) begin
+      for (integer k = 0; k < 6; k = k + 1) begin
+        if (bank_ce[k] === 1'b1)
+          bank_enabled[k] = bank_enabled[k] + 1;
+        if (access_known && bank_ce[k] !== access_next[k])
+          gate_fail(3, $sformatf("bank %s ce_in %b in cycle %0d, expected %b from the accesses of cycle %0d",
+                                 bank_name(k), bank_ce[k], clock_cycle, access_next[k], clock_cycle - 1));
+      end
+    end
+    for (integer k = 0; k < 6; k = k + 1) begin
+      access_next[k] = dut.u_mem.bank_ctrl[10 * k] || (dut.u_mem.read_req && dut.u_mem.read_bank == k);
+      if (k < 4)
+        access_next[k] = access_next[k] || (link_q && link_upper_q == (k >= 2)) ||
+                         (dut.u_mem.jw_valid && dut.u_mem.jw_bank == k) ||
+                         (dut.u_mem.stream_write && dut.u_mem.stream_bank == k);
+      if (dut.u_mem.rst)
+        access_next[k] = 1'b0;
+    end
+    access_known = !rst;
+    link_q <= dut.u_mem.ld_valid && !dut.u_mem.rst;
+    if (dut.u_mem.ld_valid)
+      link_upper_q <= dut.u_mem.ld_upper;
+  end
+
+  // A read register loads only in the cycle after its macro's edge, so its word must hold otherwise.
+  always @(negedge clk) begin
+    for (integer k = 0; k < 6; k = k + 1) begin
+      if (!rst && dut.u_mem.rq[128 * k +: 128] !== read_last[k] && !bank_edge_before[k])
+        gate_fail(2, $sformatf("bank %s read register changed in cycle %0d without a macro edge in cycle %0d",
+                               bank_name(k), clock_cycle - 1, clock_cycle - 2));
+      read_last[k] = dut.u_mem.rq[128 * k +: 128];
+      bank_edge_before[k] = bank_edge_now[k];
+      bank_edge_now[k] = 1'b0;
+    end
+  end
+
+  task automatic check_bank_clocks;
+    string counts;
+    counts = "";
+    for (integer k = 0; k < 6; k = k + 1) begin
+      if (bank_edges[k] != bank_enabled[k])
+        gate_fail(1, $sformatf("bank %s macro had %0d clock edges in %0d cycles with ce_in high", bank_name(k),
+                               bank_edges[k], bank_enabled[k]));
+      counts = {counts, $sformatf(" %s %0d", bank_name(k), bank_edges[k])};
+    end
+    $display("bank clocks: %0d cycles, edges%s", clock_cycle, counts);
+  endtask
 
   // S|s into lane 0's J banks, then the dense solve; y is compared with its cycle from the start
   task automatic run_dense(input integer pivot_before);
@@ -191,6 +308,7 @@ module lane_tb;
       rst = 1'b0;
       @(negedge clk);
       run_dense(0);
+      check_bank_clocks();
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -351,6 +469,7 @@ module lane_tb;
     end
     $display("back sweep: %0d cycles to the last row, %0d rows compared, %0d errors in all", back_cycles,
              outputs, errors);
+    check_bank_clocks();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -14,7 +14,8 @@ esac
 
 unit=${JUNCTION_RTL:-rtl}
 rtl="$unit/bts_junction.v $unit/bts_junction_load.v $unit/bts_junction_exchange.v
-     $unit/bts_junction_copy.v rtl/bts_sram_256x64.v tb/models/fakeram_256x64.v"
+     $unit/bts_junction_copy.v rtl/bts_sram_256x64.v tb/models/fakeram_256x64.v
+     rtl/bts_clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v"
 bench=tests/unit/junction_tb.sv
 
 for file in $rtl $bench; do

@@ -5,6 +5,7 @@
 # model writes its vectors into BUILD_DIR. small:1 has a pipe from one junction to another, so the
 # back sweep's first row reads y of both.
 # Two made-up junction systems run the dense solve alone, one of them with special values.
+# LANE_RTL=DIR takes the lane's own files from DIR in place of rtl/.
 set -e
 
 build=${1:-build/unit/lane}
@@ -15,11 +16,12 @@ case $build in
   *) build=$(pwd)/$build ;;
 esac
 
-rtl="rtl/bts_lane.v rtl/bts_lane_sched.v rtl/bts_lane_rom_fwd.v rtl/bts_lane_rom_back.v rtl/bts_lane_rom_schur0.v
-     rtl/bts_lane_rom_schur1.v rtl/bts_lane_rom_schur2.v rtl/bts_lane_regs.v rtl/bts_lane_operand.v
-     rtl/bts_lane_mem.v rtl/bts_lane_out.v rtl/bts_lane_schur.v rtl/bts_lane_dense.v rtl/bts_lane_dense_rom.v
-     rtl/bts_fma.v rtl/bts_rcp.v
-     rtl/bts_sram_256x128.v tb/models/fakeram_256x128.v"
+unit=${LANE_RTL:-rtl}
+rtl="$unit/bts_lane.v $unit/bts_lane_sched.v $unit/bts_lane_rom_fwd.v $unit/bts_lane_rom_back.v
+     $unit/bts_lane_rom_schur0.v $unit/bts_lane_rom_schur1.v $unit/bts_lane_rom_schur2.v $unit/bts_lane_regs.v
+     $unit/bts_lane_operand.v $unit/bts_lane_mem.v $unit/bts_lane_out.v $unit/bts_lane_schur.v
+     $unit/bts_lane_dense.v $unit/bts_lane_dense_rom.v rtl/bts_fma.v rtl/bts_rcp.v
+     rtl/bts_sram_256x128.v tb/models/fakeram_256x128.v rtl/bts_clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v"
 bench=tests/unit/lane_tb.sv
 
 for file in $rtl $bench model/lane_sim.py; do
@@ -38,14 +40,14 @@ if ! python3 model/lane_compiler.py --out "$build/roms" > "$build/compiler.log" 
   exit 1
 fi
 for rom in "$build"/roms/*.v; do
-  if ! cmp -s "$rom" "rtl/$(basename "$rom")"; then
-    echo "rtl/$(basename "$rom"): FAIL (differs from the compiler's output)"
+  if ! cmp -s "$rom" "$unit/$(basename "$rom")"; then
+    echo "$unit/$(basename "$rom"): FAIL (differs from the compiler's output)"
     status=1
   fi
 done
 python3 model/lane_compiler.py --parameters | while read -r name value; do
-  if ! grep -q "localparam $name = $value;" rtl/bts_lane.v rtl/bts_lane_dense.v; then
-    echo "rtl/bts_lane.v, rtl/bts_lane_dense.v: FAIL ($name is not $value)"
+  if ! grep -q "localparam $name = $value;" "$unit/bts_lane.v" "$unit/bts_lane_dense.v"; then
+    echo "$unit/bts_lane.v, $unit/bts_lane_dense.v: FAIL ($name is not $value)"
     exit 1
   fi
 done || status=1
