@@ -10,8 +10,8 @@ behaviour is specified in `Interface <interface.rst>`_, and this page covers wha
 floorplan, clock tree, supply grid, reset logic and tester must provide.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
-the flow of commit 1f1aa1c builds from the RTL of 251b291, and from these runs on that layout. This
-is the layout of release 1.0, as named in ``README.md``.
+the flow of commit 8850d36 builds from the RTL of 08a8b8c, and from these runs on that layout. This
+is the layout of release 1.1, as named in ``README.md``.
 
 .. list-table::
    :header-rows: 1
@@ -19,28 +19,29 @@ is the layout of release 1.0, as named in ``README.md``.
 
    * - Source
      - Run
-   * - fourth sign-off run
-     - the whole sign-off run on a clean clone of 1f1aa1c, recorded in ``runs/signoff_fourth.rst``
-       and ``runs/signoff.csv`` (``SIGNOFF PASS``)
+   * - fifth sign-off run
+     - the whole sign-off run on a clean clone of 8850d36, recorded in ``runs/signoff_fifth.rst``
+       and ``runs/signoff.csv``
    * - release run
-     - ``signoff run signoff/bts.toml --release`` on the same layout (``runs/release_1.0.rst``),
+     - ``signoff run signoff/bts.toml --release`` on the same layout (``runs/release_1.1.rst``),
        for the power shares, the IR-drop worst points and sign-off's clock arrivals
    * - clock report
      - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
        session a corner (``scripts/README.rst``)
-   * - LEF and DEF
-     - ``build/views/bts.lef`` (``make views``) and ``build/final/bts.def`` of that layout
+   * - LEF, DEF and netlist
+     - ``build/views/bts.lef`` (``make views``), and ``build/final/bts.def`` and
+       ``build/final/bts.v`` of that layout
    * - own checks
-     - ``scripts/run_checks.sh`` on that layout, run ahead of the fourth sign-off run
+     - ``scripts/run_checks.sh`` on that layout, run ahead of the fifth sign-off run
 
 A later layout replaces these figures, and the table above then names its commit.
 
 Outline and placement
 =====================
 
-The die is 237.816 x 148.770 um (35,380 um2), and the core lies 2.16 um inside it on every side
-(233.496 x 144.450 um). The LEF's origin is the die's south-west corner. Four instances take
-141,520 um2 of the chip without any channels.
+The die is 234.252 x 146.340 um (34,280 um2), and the core lies 2.16 um inside it on every side
+(229.932 x 142.020 um). The LEF's origin is the die's south-west corner. Four instances take
+137,122 um2 of the chip without any channels.
 
 The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
 layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
@@ -57,7 +58,7 @@ them for the pins (see Pins).
 
 Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
 rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
-pin positions along the edges (x becomes 237.816 - x). MX and R180 move the link to the north edge
+pin positions along the edges (x becomes 234.252 - x). MX and R180 move the link to the north edge
 and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
@@ -82,67 +83,68 @@ them. Positions are the pins' extent along the edge, from the origin.
      - ``asm_in_data[255:0]``
      - 256
      - south
-     - 144, 112
-     - 11.7 to 40.8
+     - 148, 108
+     - 14.6 to 56.4
    * - assembly link out, data
      - ``asm_out_data[95:0]``
      - 96
      - south
-     - 61, 35
-     - 109.6 to 147.0
+     - 65, 31
+     - 113.0 to 137.5
    * - assembly link, handshakes
      - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
      - 4
      - south
-     - 4, 0
-     - 201.7 to 210.0
+     - 2, 2
+     - 157.2 to 184.0
    * - clocks
-     - ``core_clk`` (x = 111.9), ``fab_clk`` (x = 217.6)
+     - ``core_clk`` (x = 138.1), ``fab_clk`` (x = 208.7)
      - 2
      - north
      - 2, 0
      -
    * - resets and test controls
-     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 125.2)
+     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 124.4)
      - 4
      - north
      - 2, 2
-     - 125.2 to 203.0
+     - 124.4 to 181.8
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
-     - 35, 31
-     - 212.5 to 232.9
+     - 40, 26
+     - 183.2 to 213.4
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-     - 36, 30
-     - 181.8 to 205.4
+     - 34, 32
+     - 216.6 to 229.4
    * - scan in
      - ``scan_in[19:0]``
      - 20
      - north
-     - 13, 7
-     - 0.8 to 1.9
+     - 14, 6
+     - 0.8 to 1.3 (8), 232.7 to 233.4 (12)
    * - scan out
      - ``scan_out[19:0]``
      - 20
      - north
-     - 16, 4
-     - 109.9 to 113.0
+     - 11, 9
+     - 76.7 to 81.4
    * - supply
      - ``VDD``, ``VSS``
-     - 22 straps each
+     - 21 straps each
      - whole core
      - M7
-     - 6.2 to 234.2
+     - 6.2 to 223.4
 
-That is 356 pins on the south edge, all between x = 11.7 and 210.0 um, and 178 on the north edge.
-On the north edge ``core_clk`` stands among the scan outputs, ``fab_clk`` among the command pins,
-and ``core_rst_n``, ``fab_rst_n`` and ``test_mode`` (x = 202.7 to 203.0 um) among the status pins.
-The LEF gives each pin's exact shape.
+That is 356 pins on the south edge, all between x = 14.6 and 184.0 um, and 178 on the north edge.
+On the north edge the scan inputs sit at both corners, eight at the west end and twelve east of the
+status pins. ``core_clk`` stands alone between ``scan_en`` and the resets, ``fab_clk`` stands among
+the command pins, and ``core_rst_n``, ``fab_rst_n`` and ``test_mode`` (x = 181.2 to 181.8 um) stand
+just west of the command pins. The LEF gives each pin's exact shape.
 
 Port budgets
 ============
@@ -176,9 +178,9 @@ buffers that drive it.
 The delays are input and output delays at the block's pins. They count from the mean arrival of
 the clock at the block's own registers, which is how sign-off sets them, and not from the clock
 pin. Each input was timed with a ``BUFx4_ASAP7_75t_R`` driver and each output into 10 fF. Hold
-uncertainty is 10 ps on both clocks. The fourth sign-off run met these budgets, with the block's
-worst slacks at +10.6 ps (setup, SS) and +4.9 ps (hold, FF, from ``asm_out_ready`` into
-``u_asm_out.skid_open``).
+uncertainty is 10 ps on both clocks. The fifth sign-off run met these budgets, with the block's
+worst slacks at +8.6 ps (setup, SS) and +4.0 ps (hold, FF, from ``asm_out_ready`` into
+``u_asm_out.beat_sent``).
 
 Outside the block the chip must meet:
 
@@ -202,12 +204,49 @@ relation between them. No port uses a divided clock. The block was timed with 21
 and 30 ps (``fab_clk``) of setup uncertainty and 10 ps of hold uncertainty, and the jitter of the
 chip's clocks at the block's pins must stay within these.
 
-The block builds its own trees from its clock pins. The table gives the insertion delay from each
-clock pin, taken midway between the early and late arrival of each pin as sign-off takes it, and
-counted from the input of the tree's first buffer. The delay of the ``BUFx4`` driver that the
-constraints assume at the pin is left out (28 ps at SS, 19 ps at TT and 15 ps at FF on
-``core_clk``, 5, 4 and 3 ps on ``fab_clk``). Port registers are the registers that capture the
-inputs or launch the outputs of the named ports.
+The block builds its own trees from its clock pins, and they end in clock gates as well as in
+registers. The lane and the junction unit each sit behind their own gate, as before. Each of the
+seven SRAMs now has a gate of its own, placed beside the macro's clock pin and open only in the
+cycles in which its bank is accessed. Synthesis also puts a gate in front of every group of eight
+or more registers that share a load enable. The final netlist holds 897 of these inferred gates
+(the ICG cells named ``clockgate$_*``), 833 on ``core_clk`` and 64 on ``fab_clk``, in front of
+7,053 registers. Each drives its group directly, except three that drive theirs through a tree
+buffer. The chip sees no change at the block's clock pins. Inside the block, a register behind an
+inferred gate and every SRAM now have one more ICG on their way from the pin, and the insertion
+delays below include it. The table counts the gates in front of each sink.
+
+.. list-table:: Clock gates between the clock pin and each sink, final netlist
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Clock
+     - Sinks
+     - No gate
+     - One gate
+     - Two gates
+   * - ``core_clk``
+     - registers
+     - 1,090
+     - 8,700
+     - 4,402
+   * - ``core_clk``
+     - SRAM clock pins
+     - 0
+     - 0
+     - 7
+   * - ``fab_clk``
+     - registers
+     - 118
+     - 512
+     - 0
+
+Two gates means the lane or junction gate followed by an inferred gate or an SRAM's own gate.
+
+The next table gives the insertion delay from each clock pin, taken midway between the early and
+late arrival of each pin as sign-off takes it, and counted from the input of the tree's first
+buffer. The delay of the ``BUFx4`` driver that the constraints assume at the pin is left out
+(26 ps at SS, 18 ps at TT and 14 ps at FF on ``core_clk``, 4, 3 and 2 ps on ``fab_clk``). Port
+registers are the registers that capture the inputs or launch the outputs of the named ports.
 
 .. list-table:: Insertion delay from the clock pin, clock report (ps)
    :header-rows: 1
@@ -224,196 +263,199 @@ inputs or launch the outputs of the named ports.
    * - SS
      - ``core_clk``
      - registers
-     - 14,182
-     - 303.9
-     - 310.7
-     - 321.9
-     - 18.0
+     - 14,192
+     - 304.8
+     - 311.7
+     - 320.9
+     - 16.1
    * - SS
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 313.9
-     - 318.0
-     - 321.3
-     - 7.5
-   * - SS
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 309.5
-     - 313.4
-     - 315.1
-     - 5.6
-   * - SS
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 312.3
-     - 315.2
+     - 304.3
+     - 312.8
      - 317.4
-     - 5.0
+     - 13.1
+   * - SS
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 311.2
+     - 313.3
+     - 316.0
+     - 4.8
+   * - SS
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 311.0
+     - 316.3
+     - 318.1
+     - 7.1
    * - SS
      - ``fab_clk``
      - registers
      - 630
-     - 121.6
-     - 122.8
-     - 124.2
-     - 2.7
+     - 135.4
+     - 137.4
+     - 139.7
+     - 4.4
    * - SS
      - ``fab_clk``
      - port registers, ``cmd_in_*``
      - 535
-     - 121.6
-     - 122.7
-     - 124.2
-     - 2.7
+     - 135.4
+     - 137.2
+     - 138.9
+     - 3.6
    * - SS
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 122.1
-     - 123.1
-     - 123.7
-     - 1.7
-   * - TT
-     - ``core_clk``
-     - registers
-     - 14,182
-     - 211.3
-     - 217.3
-     - 226.7
-     - 15.4
-   * - TT
-     - ``core_clk``
-     - SRAM clock pins
-     - 7
-     - 218.1
-     - 222.2
-     - 227.1
-     - 9.0
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 215.2
-     - 217.9
-     - 220.8
-     - 5.6
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 217.4
-     - 219.4
-     - 222.1
-     - 4.7
-   * - TT
-     - ``fab_clk``
-     - registers
-     - 630
-     - 85.1
-     - 86.1
-     - 87.2
-     - 2.1
-   * - TT
-     - ``fab_clk``
-     - port registers, ``cmd_in_*``
-     - 535
-     - 85.1
-     - 86.0
-     - 87.2
-     - 2.1
-   * - TT
-     - ``fab_clk``
-     - port registers, ``sts_out_*``
-     - 76
-     - 85.7
-     - 86.5
-     - 86.9
-     - 1.2
-   * - FF
-     - ``core_clk``
-     - registers
-     - 14,182
-     - 158.0
-     - 164.0
-     - 173.2
-     - 15.2
-   * - FF
-     - ``core_clk``
-     - SRAM clock pins
-     - 7
-     - 163.7
-     - 167.7
-     - 173.8
-     - 10.2
-   * - FF
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 161.9
-     - 163.7
-     - 167.9
-     - 6.0
-   * - FF
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 162.7
-     - 164.9
-     - 169.1
-     - 6.4
-   * - FF
-     - ``fab_clk``
-     - registers
-     - 630
-     - 63.9
-     - 64.9
-     - 65.8
-     - 1.9
-   * - FF
-     - ``fab_clk``
-     - port registers, ``cmd_in_*``
-     - 535
-     - 63.9
-     - 64.8
-     - 65.7
+     - 137.9
+     - 139.0
+     - 139.7
      - 1.8
+   * - TT
+     - ``core_clk``
+     - registers
+     - 14,192
+     - 213.7
+     - 219.9
+     - 226.4
+     - 12.8
+   * - TT
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 216.7
+     - 221.5
+     - 224.6
+     - 7.9
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 219.1
+     - 221.2
+     - 223.1
+     - 4.0
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 219.6
+     - 222.2
+     - 223.8
+     - 4.2
+   * - TT
+     - ``fab_clk``
+     - registers
+     - 630
+     - 96.2
+     - 97.7
+     - 98.6
+     - 2.4
+   * - TT
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 535
+     - 96.2
+     - 97.7
+     - 98.5
+     - 2.3
+   * - TT
+     - ``fab_clk``
+     - port registers, ``sts_out_*``
+     - 76
+     - 97.1
+     - 97.8
+     - 98.6
+     - 1.4
+   * - FF
+     - ``core_clk``
+     - registers
+     - 14,192
+     - 159.7
+     - 167.3
+     - 173.9
+     - 14.1
+   * - FF
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 166.4
+     - 169.3
+     - 171.8
+     - 5.3
+   * - FF
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 165.7
+     - 168.1
+     - 169.9
+     - 4.2
+   * - FF
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 166.2
+     - 167.4
+     - 169.1
+     - 2.9
+   * - FF
+     - ``fab_clk``
+     - registers
+     - 630
+     - 73.0
+     - 74.8
+     - 75.9
+     - 2.9
+   * - FF
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 535
+     - 73.6
+     - 74.9
+     - 75.9
+     - 2.3
    * - FF
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 64.7
-     - 65.3
-     - 65.8
-     - 1.1
+     - 73.2
+     - 73.9
+     - 74.7
+     - 1.5
 
 The command port's input registers are the eight words of the command FIFO, which is why
-``cmd_in_*`` has 535 of them. Every port register stands within 6.6 ps of its clock's register mean
-at SS and within 5.1 ps at TT and FF. The SRAMs hang on the register tree, and their mean arrival
-is at most 7.3 ps after the register mean. With the 5% derates, the earliest early arrival of a
-``core_clk`` register at SS is 281.0 ps and the latest late arrival 344.7 ps (same report).
+``cmd_in_*`` has 535 of them. Every port register stands within 6.4 ps of its clock's register mean
+at SS and within 3.9 ps at TT and FF. The SRAM clocks pass their own gates, so the SRAM rows are
+measured at the macros' clock pins behind those gates. Their mean arrival is 1.1 ps after the
+register mean at SS and at most 2.0 ps after it at any corner. The tree balances the gated branches
+against the free ones, and at SS the 14,192 ``core_clk`` registers lie within 16.1 ps of each
+other. With the 5% derates, the earliest early arrival of a ``core_clk`` register at SS is
+280.7 ps and the latest late arrival 342.7 ps (same report).
 
 Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
-driver included. In the release run, on its own extraction, that was 341.1 ps (SS), 238.6 ps (TT)
-and 181.0 ps (FF) on ``core_clk``, and 128.1, 89.6 and 67.7 ps on ``fab_clk``. The clock report's
-means with the driver's share added back are about 339, 237 and 179 ps on ``core_clk`` and 128, 90
-and 68 ps on ``fab_clk``, within 2 ps of them. When the chip is signed off, the block is a macro
-and its registers are not counted, so the chip's own sign-off does not see where the block's port
-registers are clocked. The chip's tree must therefore deliver the
-edge to each instance's clock pin earlier than to the engine's flops on the link, by the block's
-mean register insertion delay at that corner (310.7 ps at SS, 217.3 ps at TT and 164.0 ps at FF on
-``core_clk``). The spread of the port registers around that mean is already inside the block's
-budgets. Whatever the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at
-hold. The block's hold slack at FF is only 4.9 ps, on the input ``asm_out_ready`` into
-``u_asm_out.skid_open``, so the balance must be checked at FF as well as at SS, and for each of the
-four instances. On ``fab_clk`` the same holds with 122.8, 86.1 and 64.9 ps.
+driver included. In the release run, on its own extraction, that was 340.0 ps (SS), 239.8 ps (TT)
+and 183.1 ps (FF) on ``core_clk``, and 141.3, 100.3 and 76.9 ps on ``fab_clk``. The clock report's
+means with the driver's share added back are about 338, 238 and 181 ps on ``core_clk`` and 142,
+101 and 77 ps on ``fab_clk``, within 2.3 ps of them. When the chip is signed off, the block is a
+macro and its registers are not counted, so the chip's own sign-off does not see where the block's
+port registers are clocked. The chip's tree must therefore deliver the edge to each instance's
+clock pin earlier than to the engine's flops on the link, by the block's mean register insertion
+delay at that corner (311.7 ps at SS, 219.9 ps at TT and 167.3 ps at FF on ``core_clk``). The
+spread of the port registers around that mean is already inside the block's budgets. Whatever the
+chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The block's
+hold slack at FF is only 4.0 ps, on the input ``asm_out_ready`` into ``u_asm_out.beat_sent``, so the
+balance must be checked at FF as well as at SS, and for each of the four instances. On ``fab_clk``
+the same holds with 137.4, 97.7 and 74.8 ps.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
 in them with the layout's own timing at each corner (``build/views/check.rpt``), and on this layout
-the views were at most 3.6 ps optimistic (SS, ``asm_out_data[89]``) and 6.4 ps pessimistic. For
+the views were at most 2.3 ps optimistic (SS, ``asm_out_data[78]``) and 6.4 ps pessimistic. For
 the final check we advise timing the chip flat, with the block's netlist and SPEF read under each
 instance, at every corner, since that shows where the port registers are really clocked.
 
@@ -503,7 +545,7 @@ junction 1 only through its own A_0. What this form costs in the accuracy of the
 been studied here.
 
 The solve time limit of 8,999 cycles applies to the benchmark network (four pipes of 32 cells and
-six junctions), which took 8,964 cycles in the fourth sign-off run, counted from the last input beat
+six junctions), which took 8,964 cycles in the fifth sign-off run, counted from the last input beat
 to the last output beat. A bad pivot is not trapped, and the PIVOT flag in STEP_DONE is then the
 only sign of it.
 
@@ -511,7 +553,7 @@ Supply and IR drop
 ==================
 
 The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The M7 straps run north
-to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 22 of each.
+to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 21 of each.
 
 .. list-table::
    :header-rows: 1
@@ -543,45 +585,88 @@ itself. The analysis assumes that the chip's M8 straps run east to west across t
 alternating ``VDD`` and ``VSS`` every 10.8 um, with the first ``VDD`` strap 10.8 um above the
 block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at y = 21.6 + 21.6k um, from the LEF
 origin), and that each strap connects to every M7 pin of its own net that it crosses. The IR check
-feeds each net at exactly those crossings (154 for ``VDD``, 132 for ``VSS``), which
+feeds each net at exactly those crossings (147 for ``VDD``, 126 for ``VSS``), which
 ``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
 chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
 positions.
 
-.. list-table:: Power and IR drop, fourth sign-off run
+.. list-table:: Power and IR drop, fifth sign-off run
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - power on the workload at TT
-     - 98.2 mW, of it 46.7 mW in the SRAMs, 11.5 mW in the clock network and 1.0 mW leakage
+     - 63.3 mW, of it 24.9 mW in the SRAMs, 10.1 mW in the clock network and 1.0 mW leakage
        (release run)
    * - workload
      - the bench's ``workload`` run, three steps of the benchmark network back to back with
-       ``asm_out`` always ready, 20.6 us, so about 2,020 nJ at 98.2 mW
+       ``asm_out`` always ready, 20.6 us, so about 1,300 nJ at 63.3 mW
    * - static IR drop, ``VDD``
-     - 1.15% (8.1 mV), worst at the junction store (x = 122.8, y = 124.8 um)
+     - 0.91% (6.3 mV), worst in the reciprocal at x = 227.3, y = 66.2 um
    * - static IR drop, ``VSS``
-     - 1.60% (11.2 mV), worst at a clock buffer at x = 68.6, y = 77.8 um
+     - 1.20% (8.4 mV), worst beside a leaf buffer of the lane's clock tree at x = 96.8,
+       y = 9.2 um
 
-At 0.7 V the 98.2 mW is about 140 mA on each rail, and four instances running the workload at
-once draw about 393 mW. The activity comes from a simulation without cell delays, so glitch power
-is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for the 256x64 macro to the
-macro Liberty's own power, 19.8 mW in all. The M5 and M7 pitches were halved from 10.8 and 21.6 um
-after the first whole sign-off run, in which the drop was 3.0% on ``VDD`` and 3.5% on ``VSS``
-(``runs/signoff_first.rst``, ``runs/ir_grid.rst``). After the third run, which read 2.24% on
-``VSS``, the ``VSS`` rail below each SRAM got its vias (``runs/ir_grid.rst``).
+``scripts/power_breakdown.py`` splits the power of the release run by part, and its totals equal
+sign-off's own groups.
+
+.. list-table:: Workload power at TT by part, release run
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - mW
+     - Share
+   * - SRAMs, fixed figure of the specification
+     - 19.80
+     - 31.3%
+   * - SRAMs, clock pins
+     - 4.03
+     - 6.4%
+   * - SRAMs, other pins, outputs and leakage
+     - 1.04
+     - 1.6%
+   * - clock tree, its buffers and gates
+     - 10.13
+     - 16.0%
+   * - registers
+     - 14.91
+     - 23.6%
+   * - logic
+     - 13.38
+     - 21.1%
+   * - total
+     - 63.29
+     - 100%
+
+The SRAMs' clock pins take only 4.0 mW, because each macro now sees a clock edge only in the
+cycles of its own accesses, 5.8% of the core clock's edges for the junction store and 11.2% to
+22.5% for the lane banks. The clock network holds 906 gates and 793 buffers, 602 of them behind a
+gate. Like every SRAM figure, the SRAM rows rest on the kit's typical-only views and are estimates
+(see Estimates). Sign-off's goal for the block is at most 75 mW on this workload.
+
+At 0.7 V the 63.3 mW is about 90 mA on each rail. The chip's four instances running the workload
+at once draw four times that, about 253 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for
+the 256x64 macro to the macro Liberty's own power, 19.8 mW in all.
+
+The M5 and M7 pitches were halved from 10.8 and 21.6 um after the first whole sign-off run, in
+which the drop was 3.0% on ``VDD`` and 3.5% on ``VSS`` (``runs/signoff_first.rst``,
+``runs/ir_grid.rst``). After the third run, which read 2.24% on ``VSS``, the ``VSS`` rail below
+each SRAM got its vias (``runs/ir_grid.rst``).
 
 Test
 ====
 
 ``scan_en`` and ``test_mode`` must be held low in functional use, where the constraints hold them
-at 0. For scan shift the tester holds both high. ``test_mode`` makes each reset pin act directly on
-its domain in place of its synchronizer, so the tester holds both resets inactive (high) while
-shifting. Shift runs at 100 MHz on both clocks, with 4 ns of the 10 ns period given to the tester
-on each side of the scan ports. In functional mode the scan ports keep half a period outside
-(354 ps on the core chains, 500 ps on the fabric chain).
+at 0. For scan shift the tester holds both high. Every clock gate, those of the RTL and those that
+synthesis inferred, takes ``scan_en`` or ``test_mode`` as its test enable, so every gate is open
+while the chains shift. ``test_mode`` makes each reset pin act directly on its domain in place of
+its synchronizer, so the tester holds both resets inactive (high) while shifting. Shift runs at
+100 MHz on both clocks, with 4 ns of the 10 ns period given to the tester on each side of the scan
+ports. In functional mode the scan ports keep half a period outside (354 ps on the core chains,
+500 ps on the fabric chain).
 
 There are 20 chains of at most 1,200 flops. Chains 0 to 18 hold the core flops and chain 19 the
 fabric flops, so each chain shifts on one clock. Every scan flop inverts, because the kit's scan
@@ -599,20 +684,16 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - Clock
      - Flops each
      - Polarity, ``scan_out`` against ``scan_in``
-   * - 0 to 17
+   * - 0 to 18
      - ``core_clk``
      - 746
-     - true
-   * - 18
-     - ``core_clk``
-     - 736
      - true
    * - 19
      - ``fab_clk``
      - 616
      - true
 
-That is 14,780 scan flops. 32 flops are not scanned: the first stage of each crossing
+That is 14,790 scan flops. 32 flops are not scanned: the first stage of each crossing
 synchronizer, the reset synchronizers and the two link flops with an asynchronous clear. The check
 covers shift only. Capture with ``scan_en`` low and at-speed paths have not been simulated, and
 fault coverage is unknown, because the project has no ATPG. A new layout can change the
@@ -628,13 +709,13 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power (46.7 mW of the 98.2 mW in the release run), which
+* the SRAMs' share of the block's power (24.9 mW of the 63.3 mW in the release run), which
   includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
 The clock table is measured on the flow's own extraction, while sign-off extracts afresh. The two
-agree within 2 ps on the mean arrivals of this layout (see Clocks).
+agree within 2.3 ps on the mean arrivals of this layout (see Clocks).
 
 Hand-off views
 ==============

@@ -122,6 +122,26 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 83,810
      - 21,435
+   * - trial A: SRAM gates, register gates from synthesis
+     - 08a8b8c without the junction change (working tree)
+     - ECO, fill, GDS
+     - +13.2
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 77,078
+     - 20,963
+   * - release 1.1: trial A, the junction unit rests in FORWARD, SRAM gates beside their macros
+     - 08a8b8c (flow of 8850d36, clean clone)
+     - ECO, fill, GDS
+     - +4.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 75,473
+     - 20,823
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -136,6 +156,10 @@ records below give the cause and the fix of each step.
 * `Clones <clones.rst>`_: the placements that decided which clones stay.
 * `Fourth whole sign-off run <signoff_fourth.rst>`_: SIGNOFF PASS from a clean clone.
 * `Release 1.0 <release_1.0.rst>`_: the release run and the hand-off views.
+* `Power baseline <power_baseline.rst>`_: where release 1.0's 98.2 mW went.
+* `Power recovery for 1.1 <power_1.1.rst>`_: the clock gates and what each saved.
+* `Fifth whole sign-off run <signoff_fifth.rst>`_: SIGNOFF PASS of the 1.1 layout from a clean clone.
+* `Release 1.1 <release_1.1.rst>`_: the release run, the hand-off views and the clock report.
 
-``bts_layout.png`` is the final layout of release 1.0 (flow of commit 1f1aa1c on a clean clone),
+``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
