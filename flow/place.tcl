@@ -12,6 +12,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $pad -p
 if {$::env(SCAN)} {
     source flow/scan.tcl
     scan_stitch_chains
+    # The scan output buffers are new instances, which the grid's supply
+    # rules reach only when they are applied again.
+    global_connect
     global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -pad_left $pad -pad_right $pad
 }
 
