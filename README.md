@@ -11,70 +11,85 @@ lane of 4 pipes and 128 cells, 6 junctions and 7 SRAM macros.
 
 ![layout of bts, signal routing over the placed cells](runs/bts_layout.png)
 
-Release 1.0 is commit bbe5f32. Its layout is the one that the flow builds from a clean clone of
-1f1aa1c, whose flow inputs bbe5f32 leaves unchanged, from the RTL frozen at 251b291
-(`runs/rtl_freeze.rst`). The figures below come from the whole sign-off run on that clean clone
-(`runs/signoff_fourth.rst`, recorded in `runs/signoff.csv`), and the release run on bbe5f32
-repeated them (`runs/release_1.0.rst`).
+Release 1.1 is commit fdf9e1e. Its layout is the one that the flow of that commit builds from the
+RTL frozen at 08a8b8c (`runs/rtl_freeze.rst`). It equals, byte for byte in DEF, netlist and SPEF,
+the layout of 8850d36 that the whole sign-off run measured, since fdf9e1e only applies the supply
+rules to the scan output buffers earlier in the flow. Release 1.1 brings the workload power from
+98.2 mW to 63.3 mW: every SRAM is clocked only in the cycles in which it is read or written,
+synthesis gates groups of registers that share a load enable, and the junction unit rests through
+the forward sweep (`runs/power_baseline.rst`, `runs/power_1.1.rst`). The function and the cycle
+counts are those of 1.0. The 1.1 figures below come from the whole sign-off run on a clean clone of 8850d36
+(`runs/signoff_fifth.rst`, recorded in `runs/signoff.csv`), and the release run on fdf9e1e
+repeated them (`runs/release_1.1.rst`). Release 1.0 (commit bbe5f32, flow of 1f1aa1c, RTL 251b291)
+stays buildable from its commit, and its figures stand beside them.
 
-**The block is signed off:** `make signoff` ended in `SIGNOFF PASS bts: 27 passed`, with
-`signoff/pending` empty.
+**The block is signed off:** `make signoff` ended in `SIGNOFF PASS bts: 28 passed`, with
+`signoff/pending` empty, and `signoff run signoff/bts.toml --release` passed on fdf9e1e.
 
-| target (specification) | measured | from |
-|---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty | setup slack +10.6 ps (func, SS), +71.2 ps (TT), +101.7 ps (FF) | sign-off `slack` |
-| hold at every corner | +22.3 ps (SS), +11.3 ps (TT), +4.9 ps (FF), func | sign-off `slack` |
-| fabric clock 1,000 ps | met within the slack above | sign-off `slack` |
-| shift mode at 100 MHz | setup +5.70 ns (SS), hold as above | sign-off `slack` |
-| benchmark network solved in under 9,000 cycles | 8,964 | sign-off `goals` |
-| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | RTL |
-| about 80,000 placed cells | 83,810 standard cells in the final netlist, taps and fill aside (70,416 synthesized) | own SLVT check, sign-off `size` |
-| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | `runs/trial_synthesis.rst` |
-| SLVT at most 25% of cells | 8.4% | own check |
-| outline 1.6:1 at 62% utilization, die at most 35,500 um2 | aspect 1.599, 61.9% placed, 63.5% routed; die 237.816 x 148.770 um (35,380 um2), core 233.496 x 144.450 um; standard-cell area 12,160 um2 | floorplan check, sign-off `goals` and `placement` |
-| pin sides, macro orientation, channels of at least 14 um | pass | floorplan check |
-| signals on M1 to M7 | 0 router violations, 0 opens; sign-off `routing`, `drc`, `lvs` pass | sign-off |
-| scan chains of at most 1,200 flops | 20 chains, longest 746, 14,780 scan flops; every chain shifts in simulation | scan shift check |
-| worst slack of every FMA and reciprocal stage 0 to 140 ps | 12.8 to 74.4 ps over 24 stages | stage slack check |
-| no lane register drives more than 24 loads | at most 23 | fan-out check |
-| every clone required | 27 clones of 10 registers, each over 24 loads merged | clone check, `runs/clones.rst` |
-| static IR drop at most 3% | 1.15% VDD, 1.60% VSS | sign-off `ir` |
-| coverage of lines and branches at least 90% | 99.2% and 96.7% | sign-off `coverage` |
-| mutation bars 85% and 70% | 90% (27 of 30) and 95% (19 of 20) | sign-off `mutants` |
-| final netlist equal to the RTL | proved, 17 of 45,562 points by 64 random runs | sign-off `rtl`, `equiv` |
-| power (no limit) | 98.2 mW on the workload at TT | sign-off `power` |
+| target (specification) | release 1.1 | release 1.0 | from |
+|---|---|---|---|
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty | setup slack +8.6 ps (func, SS), +79.7 ps (TT), +109.0 ps (FF) | +10.6, +71.2, +101.7 ps | sign-off `slack` |
+| hold at every corner | +7.1 ps (SS), +5.3 ps (TT), +4.0 ps (FF), func | +22.3, +11.3, +4.9 ps | sign-off `slack` |
+| fabric clock 1,000 ps | met within the slack above | met | sign-off `slack` |
+| shift mode at 100 MHz | setup +5.71 ns (SS), hold as above | +5.70 ns | sign-off `slack` |
+| benchmark network solved in under 9,000 cycles | 8,964 | 8,964 | sign-off `goals` |
+| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | RTL |
+| about 80,000 placed cells | 75,473 standard cells in the final netlist, taps and fill aside (62,450 synthesized) | 83,810 (70,416) | own SLVT check, sign-off `size` |
+| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1`, each behind its own clock gate | 7 | `runs/trial_synthesis.rst` |
+| SLVT at most 25% of cells | 10.3% | 8.4% | own check |
+| outline 1.6:1 at 62% utilization, die at most 35,500 um2 | aspect 1.601, 62.3% placed, 63.8% routed; die 234.252 x 146.340 um (34,280 um2), core 229.932 x 142.020 um; standard-cell area 11,549 um2 | 1.599, 61.9% and 63.5%; die 237.816 x 148.770 um (35,380 um2) | floorplan check, sign-off `goals` and `placement` |
+| pin sides, macro orientation, channels of at least 14 um | pass | pass | floorplan check |
+| signals on M1 to M7 | 0 router violations, 0 opens; sign-off `routing`, `drc`, `lvs` pass | same | sign-off |
+| scan chains of at most 1,200 flops | 20 chains, longest 746, 14,790 scan flops; every chain shifts in simulation through the clock gates | 20, 746, 14,780 | scan shift check |
+| worst slack of every FMA and reciprocal stage 0 to 140 ps | 5.2 to 106.1 ps over 24 stages | 12.8 to 74.4 ps | stage slack check |
+| no lane register drives more than 24 loads | at most 21 | at most 23 | fan-out check |
+| every clone required | 27 clones of 10 registers, each over 24 loads merged | same | clone check, `doc/clones.csv` |
+| static IR drop at most 3% | 0.91% VDD, 1.20% VSS | 1.15%, 1.60% | sign-off `ir` |
+| coverage of lines and branches at least 90% | 99.2% and 96.7% | 99.2% and 96.7% | sign-off `coverage` |
+| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | 90% and 95% | sign-off `mutants` |
+| final netlist equal to the RTL | proved, 17 of 14,851 register next states by 64 random runs | proved | sign-off `rtl`, `equiv` |
+| workload power at TT at most 75 mW (goal of release 1.1) | 63.3 mW, 24.9 mW of it in the SRAMs (19.8 mW their fixed figure) | 98.2 mW, 46.7 mW in the SRAMs | sign-off `power` and `goals` |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL at `LANES = 1`
-(frozen at 251b291), the self-checking bench (ten runs, all passing in both simulators),
-constraints for both modes, and a flow that takes the block from RTL through placement, clock
-tree, routing, an ECO round, fill and GDS with no router violation, which `make` rebuilds from
-committed files. Every sign-off check with something to judge passed in the whole run: size,
-design, structure, bench, coverage, mutants, gate-level simulation, equivalence, rtl, crossings,
-placement, grid, macros, routing, DRC, LVS, parasitics, corners, slack, clocks, electrical, SDC,
-constraint coverage, exceptions, power, IR drop and goals. The project's own checks all pass
-(`scripts/README.rst`). The hand-off views (`make views`) are built from the release layout and
-each is compared with it (`runs/release_1.0.rst`), and `doc/integration.rst` tells the chip team
-how to place the block. CI (`bash .ci/run`) runs the bench, coverage and mutation checks, the flow
-to the final layout, the checks of the routed and ECO databases, equivalence of the final netlist
-with the RTL, the early sign-off and the floorplan check. From a clean clone of c76d397 with an
-empty HOME it passed in 18 minutes and rebuilt the release layout with the same figures (the
-flow's own setup slack +11.1 ps after routing and +12.6 ps after the ECO round).
+(frozen at 08a8b8c), the self-checking bench (ten runs, all passing in both simulators, locked
+since release 1.0), constraints for both modes, and a flow that takes the block from RTL through
+placement, clock tree, routing, an ECO round, fill and GDS with no router violation, which `make`
+rebuilds from committed files. Every sign-off check with something to judge passed in the whole
+run: lock, size, design, structure, bench, coverage, mutants, gate-level simulation, equivalence,
+rtl, crossings, placement, grid, macros, routing, DRC, LVS, parasitics, corners, slack, clocks,
+electrical, SDC, constraint coverage, exceptions, power, IR drop, goals (power included) and
+record. The project's own checks all pass (`scripts/README.rst`), and so do the unit benches of the
+lane, the junction unit and the control units. The hand-off views (`make views`) are built from the
+release layout and each is compared with it (`runs/release_1.1.rst`), the clock report includes
+the SRAM gates, and `doc/integration.rst` tells the chip team how to place the block. CI (`bash
+.ci/run`) runs the bench, coverage and mutation checks, the flow to the final layout, the checks of
+the routed and ECO databases, equivalence of the final netlist with the RTL, the early sign-off and
+the floorplan check. From a clean clone of fdf9e1e with an empty HOME it passed in 36 minutes,
+beside the release run on the same machine, and rebuilt the release layout with the same figures
+(the flow's own setup slack +4.1 ps after routing and after the ECO round).
 
 Open or weak, and written down:
 
 - The junction equation couples only to the outlet cells of incoming pipes (review case R2-3 in
   `doc/design_review.rst`), which the linearization engine must respect.
-- Three mutants of the main draw and one control mutant survive every bench run; `tb/README.rst`
-  says why no port-level test reaches them.
-- Hold at FF is +4.9 ps, on `asm_out_ready` into the link's skid register, which the chip's clock
-  balance must keep (`doc/integration.rst`).
+- Three mutants of the main draw and one control mutant survive every bench run, and with the
+  bank gates a fourth of the main draw: the test enable of bank J0's gate stuck at 1, which
+  changes only power. The main draw is at 26 of 30, one above its bar. `tb/README.rst` says why no
+  port-level test reaches them.
+- Setup at SS is +8.6 ps, below the ECO round's 10 ps aim, on an FMA's trailing-zero count: the
+  ECO round on this layout was undone for too little gain. The flow's own final timing read +4.1 ps.
+- Hold at FF is +4.0 ps, on `asm_out_ready` into the link's `beat_sent` register, which the chip's
+  clock balance must keep (`doc/integration.rst`).
+- Synthesis left about 2,500 enabled registers ungated (the configuration, the assembly link out,
+  the step control and part of the junction unit) without a reason that its report gives, and the
+  FMAs and the reciprocal compute on every cycle (`runs/power_1.1.rst`).
 - The flow times both corners in one session, and so picks another reference register for the port
   budgets than sign-off does. The repair after the tree and the ECO round keep 10 ps of setup
   margin for that.
 - The clones left stand on their load counts alone: with them merged, the placement buffers their
-  nets and their worst paths keep 51.7 ps or more (`runs/clones.rst`).
+  nets (`runs/clones.rst`).
 - The equivalence checker ends a real difference as "no answer" (exit 2) rather than a
   counterexample; the check fails either way (`tools/equiv/README.rst`).
 - The scan shift check covers shift only, not capture, at-speed paths or fault coverage. 32 flops
@@ -84,9 +99,9 @@ Open or weak, and written down:
   for glitches on clocks and resets (`tools/equiv/README.rst`).
 - The SRAM views of the kit are abstract, with a typical corner only, so every figure that rests on
   them (macro timing, power, IR drop) is an estimate.
-- The Liberty views differ from the layout's own timing by up to 3.6 ps (optimistic) and 6.4 ps
+- The Liberty views differ from the layout's own timing by up to 2.3 ps (optimistic) and 6.4 ps
   (pessimistic) at SS, they time the `func` mode only, so `scan_en` and `test_mode` have no arcs,
-  and their clock-to-output arcs carry no derate (`runs/release_1.0.rst`).
+  and their clock-to-output arcs carry no derate (`runs/release_1.1.rst`).
 - The benchmark's solve time leaves 35 cycles of margin.
 
 ## Building and testing
@@ -106,6 +121,8 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 | `make clone_list` | the clone list's figures, from the placement and a placement with the clones merged |
 | `make signoff` | the own checks and the whole sign-off command on the final layout (`SIGNOFF_FLAGS=--record` records its figures) |
 | `signoff run signoff/bts.toml --release` | the release bars, after `make signoff` with `signoff/pending` empty |
+| `python3 scripts/power_breakdown.py build/signoff/bts build/final/bts.v` | the workload power of a sign-off run by part and unit |
+| `tests/unit/run_lane.sh`, `tests/unit/run_junction.sh`, `tools/unit/run_ctrl.sh` | the unit benches |
 | `tb/run.sh` | every bench run in both simulators |
 | `python3 model/test_model.py` | the model's own checks |
 
