@@ -21,7 +21,8 @@ is the layout of release 1.1, as named in ``README.md``.
      - Run
    * - fifth sign-off run
      - the whole sign-off run on a clean clone of 8850d36, recorded in ``runs/signoff_fifth.rst``
-       and ``runs/signoff.csv``
+       and ``runs/signoff.csv`` (``SIGNOFF PASS``). Release 1.1, commit fdf9e1e, rebuilds the same
+       DEF, netlist and SPEF byte for byte
    * - release run
      - ``signoff run signoff/bts.toml --release`` on the same layout (``runs/release_1.1.rst``),
        for the power shares, the IR-drop worst points and sign-off's clock arrivals
