@@ -255,3 +255,79 @@ No fault was found in these areas:
   (0xD101C00000000001), and the beat count of a step agree with the stated rules. The ``asm_in_ready`` delay was
   worked as 4 x 1 + 3 = 7 core edges from the plan as it then stood; the control unit as built takes
   the first beat 4 x 1 + 5 = 9 edges after the parser takes STEP_START (``control.rst``).
+
+Release 1.2: first bad pivot
+============================
+
+The location field of STEP_DONE (`Interface <interface.rst>`_, First bad pivot) and its ECO plan
+(`Release 1.2 <eco.rst>`_) were reviewed before the RTL patch by a reviewer who had no part in
+them and had only the requirements, the interface and the plan. The plan was then changed as the
+fix column says. The runs named are those of the ECO bench in the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E-1
+     - Pipe 0 unused, pipes 1 to 3 used, and only u\ :sub:`17,17` of the junction solve bad. If
+       the junction location went through the pipe lookup, local pipe 0 would read as pipe 1 and
+       give 0x4489 for 0x4089. Stale pipe or pivot bits could also make a higher k compare
+       smaller.
+     - medium
+     - The dense capture loads pipe 0 and pivot 0, and a JUNCTION location is not translated.
+     - ``pivots`` (junction-only step with pipe 0 unused)
+   * - E-2
+     - The plan did not say which configuration turns the local pipe index into the pipe
+       number, or when. Translated from the shadow copy after a new PIPE_TABLE, pipe 1 cell 3
+       would read as pipe 2 (0x0819 for 0x0419).
+     - medium
+     - Translate at ``done_load`` from the active configuration, which no step can replace before
+       then, and snap the 4-bit pipe number.
+     - ``pivots`` (PIPE_TABLE sent during the step)
+   * - E-3
+     - The ECO goals contradicted the plan: a re-synthesis keeps no gate names, an ECO ahead of
+       fill displaces no fill, so ``cells_removed`` had to be 0 while gates of 1.1 were replaced,
+       and ``logic`` was frozen although the field changes it.
+     - medium
+     - Copy the changed registers' cones from the new netlist, leave replaced gates in place
+       without loads, run on the filled database so that displaced fill is the only removal,
+       and list the ECO's cells and touched start cells as exceptions to ``logic``.
+     - sign-off ``frozen`` and ``goals`` on the ECO configuration
+   * - E-4
+     - Bits 61 and [55:49] of every status FIFO word were always written 0 in 1.1 and could have
+       been swept, which would need storage and more cells than the estimate.
+     - medium
+     - Checked in the 1.1 synthesis record: all 512 word flops and 64 output flops are kept. The
+       plan says so.
+     - 1.1 ``registers.tsv``; ``pivots`` (fields with those bits set pass the FIFO)
+   * - E-5
+     - With more lanes, comparing local indices before translation picks the wrong pipe (pipe 2
+       in lane 1 local 0 before pipe 1 in lane 0 local 1).
+     - low
+     - Translate each lane's location, then take the smallest.
+     - not simulated: only ``LANES = 1`` is built
+   * - E-6
+     - The refused-step test could not fail on 1.1, which also sends 0. The tests missed an
+       unused lower pipe, a higher pipe met first in time, two bad pivots in one cell, a fabric
+       reset alone, and a stalled status port.
+     - low
+     - Tests added for each, and the refused step is tested on a planted fault.
+     - ``pivots``, ``pivot_resets``
+   * - E-7
+     - The plan claimed no new timing relation, but the row select through ``ctx_of`` and a
+       subtraction feed a new register, the select gains loads, and new clock sinks join leaf
+       nets.
+     - low
+     - The plan names the new paths, which sign-off times, the fan-out and clone checks run on
+       the ECO netlist, and hold is judged at FF by sign-off.
+     - sign-off ``slack``, own fan-out and clone checks on the ECO database
+
+The reviewer found no fault in the examples of the interface (0x082B, 0x0001, 0x0FFD, 0x4089,
+0x4001), the order of the rule, the field widths, bit [48] against PIVOT, the clearing at the
+forward start and at a core reset, the alignment of the location with ``pivot_check``, and the
+zero field of STEP_REFUSED and PACKET_ERROR.

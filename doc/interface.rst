@@ -327,6 +327,9 @@ Every status packet has two beats.
      - Field
    * - [63]
      - 0
+   * - [62:48]
+     - location of the first bad pivot of the step, 0 if PIVOT is clear or if not STEP_DONE
+       (from release 1.2, see below; 0 in releases 1.0 and 1.1)
    * - [47:32]
      - solve cycles of the step, saturating at 0xFFFF, 0 if not STEP_DONE
    * - [31:16]
@@ -342,6 +345,60 @@ t_out - t_in, including any cycles lost to back-pressure.
 
 For example, the first STEP_DONE after power-up for tag 1, without bad pivots or non-finite
 values, has beat 0 = 0xD101C00000000001.
+
+First bad pivot
+---------------
+
+From release 1.2, beat 1 [62:48] of a STEP_DONE tells where the step met its first bad pivot. A
+pivot is bad when it is zero, subnormal, infinite or NaN, exactly as for PIVOT. The pivots are the
+three of each cell's block factor (b'\ :sub:`00`, u\ :sub:`11` and u\ :sub:`22` of the forward
+row, numbered 0 to 1 to 2) and the 18 pivots u\ :sub:`kk` of the dense junction solve (k = 0 to
+17).
+
+.. list-table:: Location of the first bad pivot (status beat 1)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [62]
+     - JUNCTION: 1 if the pivot is one of the dense junction solve
+   * - [61:58]
+     - pipe number (0 to 11) of the cell, 0 for the junction solve
+   * - [57:51]
+     - cell index within the pipe (0 to 127), or the pivot index k (0 to 17) of the junction solve
+   * - [50:49]
+     - pivot of the cell's block factor (0, 1 or 2), 0 for the junction solve
+   * - [48]
+     - 1 if the field holds a location, which is exactly when PIVOT is set
+
+Among all bad pivots of the step, the field reports the one whose bits [62:49] form the smallest
+number. A pivot of a row factor therefore always comes before one of the junction solve, a lower
+pipe number before a higher one, and within a pipe the lowest cell and then the lowest pivot of
+that cell. Within a pipe this is the elimination order, so the first bad pivot of the lowest pipe
+that met one is reported. The order in which a lane issues its rows, or interleaves its pipes,
+plays no part, and the reference model gives the field from the step's data and configuration
+alone. The junction solve is reported only when no cell met a bad pivot, and then with its lowest
+index k.
+
+The location is cleared when a step's forward sweep starts and by a core reset. A core reset in
+mid-step aborts the step without a STEP_DONE, and the first step after it reports only its own
+pivots. STEP_REFUSED and PACKET_ERROR packets carry 0 in [62:48].
+
+Examples, with the solve cycles and counters left out (they fill [47:0] as before):
+
+* pipe 2, cell 5, u\ :sub:`11` zero, with no bad pivot in pipes 0 and 1 or earlier in pipe 2:
+  [62:48] = 0x082B,
+  beat 1 = 0x082B000000000000 + [47:0].
+* bad pivots at pipe 0 cell 0 pivot 0 and at pipe 3 cell 127 pivot 2: pipe 0 is reported,
+  [62:48] = 0x0001. Pipe 3 alone would give 0x0FFD.
+* no cell met a bad pivot, and the junction solve met u\ :sub:`17,17` = 0 and then nothing else:
+  [62:48] = 0x4089. Had u\ :sub:`00` of the junction solve been bad as well, 0x4001.
+* a step without a bad pivot after one with: [62:48] = 0 and PIVOT clear.
+
+Note that a bad pivot can spread through the arithmetic, so that later pivots of the same pipe or
+of the junction solve are bad as a result. The rule reports the earliest in the order above, which
+is where a host should look first.
 
 Assembly link input
 ===================
