@@ -108,3 +108,14 @@ Only ``LANES = 1`` is built, so the choice over lanes is not simulated.
 
 The scan shift simulation, the equivalence of the ECO netlist with the patched RTL and every
 sign-off check run on the ECO database, as for 1.1.
+
+Status
+======
+
+The specification, this plan and its review are done. The patches, the ECO run and the sign-off of
+1.2 are not, so no figure of 1.2 exists. ``eco/patch_netlist.py`` (the cone copy of step 2) has not
+finished a run yet. A trial showed that the layout tool's netlist update, given the synthesized
+netlist, rewrites 30,113 nets of the 1.1 database, since that netlist has no scan flops or repair
+buffers, while given the 1.1 database's own netlist it changes nothing. The ECO therefore patches
+the database's own netlist and lets the tool take on that.
+
