@@ -61,8 +61,20 @@ which builds a copy of the tree with the patches of `eco/` applied and its cases
 patched model. The 1.1 layout was rebuilt from its commit on a fresh machine with the same flow
 figures (setup +4.1 ps and hold +6.0 ps after routing and after the ECO round).
 
-Open for 1.2: the RTL patch, the model and bench patches with the tests of `doc/eco.rst`, the
-netlist patch and layout script on the 1.1 database (`eco/patch_netlist.py` is written but has
+The model and bench patches are in `eco/model.patch` and `eco/bench.patch`. The model gives the
+field (`model/test_model.py` checks its rule and the interface's examples), and the copy's bench has
+two more runs, `pivots` (14 steps) and `pivot_resets` (6 steps), with the tests of `doc/eco.rst`.
+In Verilator, on the copy with the 1.1 RTL, those two runs fail, and so does `special`, whose
+regenerated case differs from the locked one only in five STEP_DONE beats with PIVOT set. The other
+nine runs pass. With a draft RTL patch that has not landed, all twelve runs passed. A planted fault
+that drives the field in every packet kind fails `pivots` at its refused step. Known weaknesses:
+the bench script names its logs after the run's arguments, so the copy's `+cases=` path breaks its
+log names, and these runs were made through a wrapper that creates those folders. The subnormal
+pivots reach the reciprocal as zero, so they test no path of their own. The core reset lands at
+half the solve time, after the bad pivot has been checked in the forward sweep. Two lanes are
+not simulated.
+
+Open for 1.2: the RTL patch, the netlist patch and layout script on the 1.1 database (`eco/patch_netlist.py` is written but has
 not finished a run: its first run, on two identical netlists, was stopped after ten minutes
 without a result), the sign-off configuration `signoff/bts_eco.toml`
 with its `[frozen]` table and goals, the Liberty views with shift-mode arcs and derated
