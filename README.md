@@ -66,9 +66,13 @@ field (`model/test_model.py` checks its rule and the interface's examples), and 
 two more runs, `pivots` (14 steps) and `pivot_resets` (6 steps), with the tests of `doc/eco.rst`.
 In Verilator, on the copy with the 1.1 RTL, those two runs fail, and so does `special`, whose
 regenerated case differs from the locked one only in five STEP_DONE beats with PIVOT set. The other
-nine runs pass. With the RTL patch (`eco/rtl.patch`) all twelve runs passed, in Verilator only;
-the patch has not yet been run in the four-state simulator, linted, synthesized or taken into the
-layout. A planted fault
+nine runs pass. With the RTL patch (`eco/rtl.patch`, 39 new registers) all twelve runs passed,
+in Verilator only, and the lane's unit bench still passed. Lint of the patched copy gave the same
+180 warnings as the frozen RTL. Its synthesis gave 63,271 cells, 821 more than 1.1, with exactly
+the 39 new registers and every register under its RTL name. That count is a whole resynthesis, and
+it is already above the plan's goal of at most 800 added cells, so whether the ECO's copied cones
+stay under it is open. The patch has not been run in the four-state simulator, and the choice over
+several lanes is not simulated. A planted fault
 that drives the field in every packet kind fails `pivots` at its refused step. Known weaknesses:
 the bench script names its logs after the run's arguments, so the copy's `+cases=` path breaks its
 log names, and these runs were made through a wrapper that creates those folders. The subnormal
@@ -76,7 +80,7 @@ pivots reach the reciprocal as zero, so they test no path of their own. The core
 half the solve time, after the bad pivot has been checked in the forward sweep. Two lanes are
 not simulated.
 
-Open for 1.2: lint and synthesis of the RTL patch, the netlist patch and layout script on the 1.1 database (`eco/patch_netlist.py` is written but has
+Open for 1.2: the netlist patch and layout script on the 1.1 database (`eco/patch_netlist.py` is written but has
 not finished a run: its first run, on two identical netlists, was stopped after ten minutes
 without a result), the sign-off configuration `signoff/bts_eco.toml`
 with its `[frozen]` table and goals, the Liberty views with shift-mode arcs and derated
