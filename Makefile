@@ -158,30 +158,39 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
 
 final: $(BUILD)/final/$(DESIGN).gds
 
-# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC, and the
-# final layout's port timing at each corner that the Liberty is compared with
-$(eval $(call stamp_rule,views,$(BUILD)/final/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl $(FLOW_COMMON),LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
+# hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, and
+# the layout's port timing in each mode and corner that the Liberty is compared
+# with. VIEW_STEP names the build folder of the layout (final, or pivot_eco for
+# the ECO database) and VIEW_DIR where the views go.
+VIEW_STEP ?= final
+VIEW_DIR ?= $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+$(eval $(call stamp_rule,views_$(VIEW_STEP),$(BUILD)/$(VIEW_STEP)/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl $(FLOW_COMMON),VIEW_STEP VIEW_DIR VIEW_MODES VIEW_CORNERS LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
 
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sha256
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/views_$(VIEW_STEP).sha256
 	mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).gds $(@D)/$(DESIGN).gds
-	cp constraints/func.sdc $(@D)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(@D)/$(DESIGN)_shift.sdc
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEW_REPORT=$(@D)/timing_$$corner.rpt sta -no_init -no_splash -threads $(THREADS) \
-	        -exit scripts/check_views.tcl > $(@D)/timing_$$corner.log 2>&1 || { tail -30 $(@D)/timing_$$corner.log; exit 1; }; \
-	done
+	cp $(BUILD)/$(VIEW_STEP)/$(DESIGN).gds $(@D)/$(DESIGN).gds
+	for mode in $(VIEW_MODES); do cp constraints/$$mode.sdc $(@D)/$(DESIGN)_$$mode.sdc; done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    SDC=constraints/$$mode.sdc VIEW_STEP=$(VIEW_STEP) VIEW_DIR=$(@D) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	        $(LAYOUT) flow/views.tcl > $(@D)/views_$${mode}_$$corner.log 2>&1 || { tail -30 $(@D)/views_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^Views:' $(@D)/views_$${mode}_$$corner.log; \
+	done; done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    VIEW_STEP=$(VIEW_STEP) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_REPORT=$(@D)/timing_$${mode}_$$corner.rpt \
+	        sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl \
+	        > $(@D)/timing_$${mode}_$$corner.log 2>&1 || { tail -30 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
-# each view against the final layout (scripts/README.rst)
-views: $(BUILD)/views/$(DESIGN).lef
-	python3 scripts/check_views.py --build $(BUILD) --prove tools/equiv/same_netlist.sh | tee $(BUILD)/views/check.rpt
+# each view against the layout (scripts/README.rst)
+views: $(VIEW_DIR)/$(DESIGN).lef
+	python3 scripts/check_views.py --build $(BUILD) --views $(VIEW_DIR) --layout $(BUILD)/$(VIEW_STEP) \
+	    --prove tools/equiv/same_netlist.sh | tee $(VIEW_DIR)/check.rpt
 
 # the same comparison on damaged copies of the views
-views_test: $(BUILD)/views/$(DESIGN).lef
-	VIEWS_PROVE=tools/equiv/same_netlist.sh tests/views/run.sh $(BUILD)
+views_test: $(VIEW_DIR)/$(DESIGN).lef
+	VIEW_STEP=$(VIEW_STEP) VIEW_DIR=$(VIEW_DIR) VIEWS_PROVE=tools/equiv/same_netlist.sh tests/views/run.sh $(BUILD)
 
 # clone list: the placed paths of the clones, and what each needs with the
 # clones merged, from a placement of a copy of the RTL without them

@@ -456,7 +456,8 @@ the same holds with 137.4, 97.7 and 74.8 ps.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
 in them with the layout's own timing at each corner (``build/views/check.rpt``), and on this layout
-the views were at most 2.3 ps optimistic (SS, ``asm_out_data[78]``) and 6.4 ps pessimistic. For
+the views were at most 4.4 ps optimistic (SS, ``scan_out[3]``; 2.6 ps on the functional ports,
+``asm_out_data[78]``) and 6.4 ps pessimistic, with the clock-to-output arcs derated. For
 the final check we advise timing the chip flat, with the block's netlist and SPEF read under each
 instance, at every corner, since that shows where the port registers are really clocked.
 
@@ -722,8 +723,8 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from the final layout. Each Liberty view is written in a session
-of its own, with only that corner loaded, and from the constraints without the ``set_driving_cell``
-lines, so that no view counts the assumed driver into its arcs.
+of its own, with one mode's constraints and one corner loaded, and from the constraints without the
+``set_driving_cell`` lines, so that no view counts the assumed driver into its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +740,10 @@ lines, so that no view counts the assumed driver into its arcs.
      - outline, signal pins, M7 supply pins, and obstructions on M1 to M7 and the implant layers
        over the whole outline
    * - Liberty
-     - timing views of the block at the slow, typical and fast corners, mode ``func``
+     - timing views of the block, one for each mode and corner: ``bts_func_slow.lib``,
+       ``bts_func_typical.lib`` and ``bts_func_fast.lib`` for the functional mode, and
+       ``bts_shift_slow.lib``, ``bts_shift_typical.lib`` and ``bts_shift_fast.lib`` for scan
+       shift. Each library is named as its file and holds the one cell ``bts``.
    * - netlist
      - the routed Verilog netlist, with the scan chains stitched
    * - SPEF
@@ -749,3 +753,32 @@ lines, so that no view counts the assumed driver into its arcs.
    * - clone list
      - ``doc/clones.csv``, every cloned register with the placed path that required it, matched
        against the final netlist
+
+The chip reads the ``func`` views in its functional scenarios and the ``shift`` views in its scan
+shift scenarios, at the matching corner. We deliver a view per mode rather than one view with the
+arcs of both modes, because the chip is signed off one scenario at a time, each with one mode's
+constraints and one set of libraries, and a view per mode fits that without the timer having to
+pick a mode inside a library. The two modes differ in more than the scan ports. Shift holds
+``scan_en`` and ``test_mode`` at 1, and ``test_mode`` takes each reset pin through its
+synchronizer's bypass, so the shift views have arcs from ``fab_rst_n`` to ``cmd_in_ready`` and
+``sts_out_valid`` that the functional views lack. The scan ports have setup, hold and
+clock-to-output arcs in both modes, and on this layout those arcs are the same in both. A view
+holds no port budget, so the tester's 4 ns on either side of the scan ports must come from the
+chip's own shift constraints.
+
+Every view already carries the block's on-chip-variation derate, the 5% that the block's sign-off
+applies to every cell and wire delay. The setup and hold arcs contain it as the writer derives them
+from the block's paths, and the clock-to-output and reset-to-output tables are scaled by 1.05 for
+the late arcs and 0.95 for the early ones, which the views mark with an ``sdf_cond``. At the slow
+corner, for example, ``asm_in_ready`` rises 463.7 ps after ``core_clk`` in the view, where the
+layout gives 443.4 ps without derates and 465.5 ps with them. The chip must therefore time the
+``bts`` instances with a cell derate of 1.0, set on the instances after its design-wide derates
+(``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on each instance), or their arcs are
+derated twice. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs keep the insertion
+delay without derate. Slews are not derated.
+
+``make views`` compares every view with the layout's own timing in the same mode and corner
+(``build/views/check.rpt``, and ``scripts/README.rst`` for the method). The functional views are
+compared on every signal port, and the shift views on the scan ports. On this layout the views were
+at most 4.4 ps optimistic (``scan_out[3]`` at SS, late clock-to-output, in both modes) and 6.4 ps
+pessimistic (``cmd_in_valid`` hold at SS, ``func``).

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of the block against the final layout they were written from."""
+"""Hand-off views of the block against the layout they were written from."""
 
 import argparse
 import hashlib
@@ -12,6 +12,15 @@ import tomllib
 from collections import Counter, defaultdict
 
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+
+# Ports whose Liberty figures are compared, by mode. Shift leaves out the
+# functional ports, whose reference would need scan_en held (check_views.tcl).
+SCAN_PORTS = [r"scan_in\[\d+\]", r"scan_out\[\d+\]"]
+PORTS = {
+    "func": [r"asm_in_.*", r"asm_out_.*", r"cmd_in_.*", r"sts_out_.*"] + SCAN_PORTS,
+    "shift": SCAN_PORTS,
+}
 
 
 class ViewError(Exception):
@@ -648,11 +657,11 @@ def liberty_pins(cell):
     return pins
 
 
-def read_view_liberty(path, design, corner):
+def read_view_liberty(path, design, expected):
     library = read_liberty(path)
     name = library.arguments[0] if library.arguments else None
-    if name != f"{design}_{corner}":
-        raise ViewError(f"{path} is library {name}, not {design}_{corner}")
+    if name != expected:
+        raise ViewError(f"{path} is library {name}, not {expected}")
     units = (library.attributes.get("time_unit"), library.attributes.get("capacitive_load_unit"))
     if units[0] != "1ps" or units[1] != [["1", "fF"]]:
         raise ViewError(f"{path} is not in ps and fF ({units[0]}, {units[1]})")
@@ -668,7 +677,7 @@ def arcs_of(pin):
             for timing in pin.children("timing")]
 
 
-def check_liberty_arcs(pins, netlist, clocks, resets, constants):
+def check_liberty_arcs(pins, netlist, clocks, resets, constants, mode):
     faults = []
     kinds = Counter()
     netlist_ports = netlist["ports"]
@@ -705,11 +714,11 @@ def check_liberty_arcs(pins, netlist, clocks, resets, constants):
     text = ", ".join(f"{count} {kind}" for kind, count in kinds.most_common())
     held = sorted(name for name in constants if name in pins)
     if held:
-        text += f" ({' '.join(held)} held by set_case_analysis in the mode the views time)"
+        text += f" ({' '.join(held)} held by set_case_analysis in {mode})"
     return 0, f"{sum(kinds.values())} ports: {text}"
 
 
-def read_timing_report(path, corner):
+def read_timing_report(path, mode, corner):
     with open_text(path) as handle:
         lines = handle.read().splitlines()
     if not lines or lines[-1].split()[:1] != ["end"]:
@@ -717,13 +726,13 @@ def read_timing_report(path, corner):
     if lines[-1] != "end ok":
         raise ViewError(f"{path}: the timing run stopped ({lines[-1][4:]})")
     figures = {}
-    seen_corner = None
+    seen = {}
     for line in lines[:-1]:
         words = line.split()
         try:
-            if words[0] == "corner" and len(words) == 2:
-                seen_corner = words[1]
-            elif words[0] in ("netlist", "spef", "sdc", "clock") and len(words) >= 2:
+            if words[0] in ("mode", "corner") and len(words) == 2:
+                seen[words[0]] = words[1]
+            elif words[0] in ("netlist", "spef", "sdc", "clock", "released") and len(words) >= 2:
                 continue
             elif words[0] == "port":
                 raise ViewError(f"{path}: port {words[1]} is not timed on exactly one clock ({' '.join(words[3:])})")
@@ -739,8 +748,9 @@ def read_timing_report(path, corner):
                 raise ValueError
         except (ValueError, IndexError):
             raise ViewError(f"{path}: cannot parse the line '{line}'")
-    if seen_corner != corner:
-        raise ViewError(f"{path} is for corner {seen_corner}, not {corner}")
+    if (seen.get("mode"), seen.get("corner")) != (mode, corner):
+        raise ViewError(f"{path} is for mode {seen.get('mode')} and corner {seen.get('corner')}, "
+                        f"not {mode} and {corner}")
     if not figures:
         raise ViewError(f"{path} times no ports")
     return figures
@@ -772,8 +782,13 @@ def model_figures(pin, clock, load, templates, path):
 
 
 def check_liberty_timing(pins, templates, path, figures, netlist, groups, absolute, relative, pessimism):
-    """A model figure may be off the layout's by the tolerance either way, and pessimistic by the allowance more."""
+    """A model figure may be off the layout's by the tolerance either way, and pessimistic by the allowance more.
+
+    Both sides carry the mode's derates: the checks as the writer derates them, and
+    the clock-to-output arcs as flow/views.tcl scales them."""
     expected = sorted(name for name in netlist["ports"] if any(re.fullmatch(group, name) for group in groups))
+    if not expected:
+        raise ViewError(f"no port of the netlist matches {' '.join(groups) or 'the ports of this mode'}")
     faults = []
     extremes = {}
     counts = Counter()
@@ -800,15 +815,21 @@ def check_liberty_timing(pins, templates, path, figures, netlist, groups, absolu
             limit = absolute + relative * abs(value)
             if excess < -limit or excess > limit + pessimism:
                 faults.append(f"{name} {key} {model[key]:.1f} ps, layout {value:.1f}")
-            for side, worse in (("optimistic", excess < extremes.get("optimistic", (0,))[0]),
-                                ("pessimistic", excess > extremes.get("pessimistic", (0,))[0])):
+            kind = "checks" if entry[0] == "input" else "clock-to-output"
+            for side, worse in (("optimistic", excess < extremes.get((kind, "optimistic"), (0,))[0]),
+                                ("pessimistic", excess > extremes.get((kind, "pessimistic"), (0,))[0])):
                 if worse:
-                    extremes[side] = (excess, f"{name} {key}")
+                    extremes[kind, side] = (excess, f"{name} {key}")
     if faults:
         return len(faults), (f"{len(faults)} figures outside {absolute:g} ps + {relative * 100:g}% "
                              f"(+{pessimism:g} ps pessimistic): " + "; ".join(faults[:4]))
-    summary = ", ".join(f"{side} by up to {abs(excess):.1f} ps ({where})" for side, (excess, where) in
-                        sorted(extremes.items()))
+    summary = []
+    for kind in ("checks", "clock-to-output"):
+        sides = [f"{side} by up to {abs(extremes[kind, side][0]):.1f} ps ({extremes[kind, side][1]})"
+                 for side in ("optimistic", "pessimistic") if (kind, side) in extremes]
+        if sides:
+            summary.append(f"{kind} " + ", ".join(sides))
+    summary = "; ".join(summary)
     return 0, (f"{counts['input']} inputs and {counts['output']} outputs within {absolute:g} ps + "
                f"{relative * 100:g}% (+{pessimism:g} ps pessimistic) of the layout; {summary or 'all equal'}")
 
@@ -875,16 +896,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"), help="build folder")
     parser.add_argument("--design", default=os.environ.get("DESIGN", "bts"))
-    parser.add_argument("--views", help="folder of the views (default BUILD/views)")
-    parser.add_argument("--final", help="folder of the final layout (default BUILD/final)")
-    parser.add_argument("--timing", help="folder of the timing_CORNER.rpt reports (default the views folder)")
+    parser.add_argument("--views", default=os.environ.get("VIEW_DIR"),
+                        help="folder of the views (default VIEW_DIR, or BUILD/views)")
+    parser.add_argument("--layout", help="folder of the layout the views come from (default BUILD/VIEW_STEP, "
+                                         "with VIEW_STEP final unless set)")
+    parser.add_argument("--timing", help="folder of the timing_MODE_CORNER.rpt reports (default the views folder)")
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--config", default="signoff/bts.toml", help="sign-off configuration with the modes")
     parser.add_argument("--design-file", default="design.json", help="clocks and resets of the block")
     parser.add_argument("--layers", nargs="+", default=[f"M{level}" for level in range(1, 8)],
                         help="routing layers that the obstructions must close")
-    parser.add_argument("--ports", nargs="+", default=[r"asm_in_.*", r"asm_out_.*", r"cmd_in_.*", r"sts_out_.*"],
-                        help="regular expressions of the ports whose Liberty figures are compared")
+    parser.add_argument("--ports", nargs="+", action="append", metavar=("MODE", "REGEX"),
+                        help="regular expressions of the ports whose Liberty figures are compared in MODE, "
+                             "in place of the defaults of that mode (may be given once a mode)")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--tolerance-percent", type=float, default=1.0)
     parser.add_argument("--pessimism-ps", type=float, default=20.0,
@@ -894,14 +919,19 @@ def main():
 
     design = arguments.design
     views = arguments.views or os.path.join(arguments.build, "views")
-    final = arguments.final or os.path.join(arguments.build, "final")
+    source = arguments.layout or os.path.join(arguments.build, os.environ.get("VIEW_STEP") or "final")
     timing = arguments.timing or views
+    ports = dict(PORTS)
+    for mode, *groups in arguments.ports or []:
+        if not groups:
+            parser.error(f"--ports {mode} names no ports")
+        ports[mode] = groups
     view = lambda name: os.path.join(views, name)
     cache = {}
 
     def layout():
         if "def" not in cache:
-            cache["def"] = read_def_pins(os.path.join(final, f"{design}.def"))
+            cache["def"] = read_def_pins(os.path.join(source, f"{design}.def"))
         return cache["def"]
 
     def lef():
@@ -932,27 +962,30 @@ def main():
         return set(re.findall(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?([\w\[\]]+)\}?\]", text, re.M))
 
     checks = [
-        ("gds", lambda: check_same_file(view(f"{design}.gds"), os.path.join(final, f"{design}.gds"))),
+        ("gds", lambda: check_same_file(view(f"{design}.gds"), os.path.join(source, f"{design}.gds"))),
         ("lef_size", lambda: check_lef_size(lef(), layout()[1], layout()[0], design)),
         ("lef_pins", lambda: check_lef_pins(lef(), layout()[1], layout()[2])),
         ("lef_obstructions", lambda: check_lef_obstructions(lef(), layout()[1], arguments.layers, layout()[0])),
-        ("netlist", lambda: check_netlist(view(f"{design}.v"), os.path.join(final, f"{design}.v"),
+        ("netlist", lambda: check_netlist(view(f"{design}.v"), os.path.join(source, f"{design}.v"),
                                           arguments.prove, os.path.join(views, "equiv"))),
         ("spef", lambda: check_spef(view(f"{design}.spef"), netlist(), design)),
     ]
-    for corner in arguments.corners:
-        def liberty(corner=corner):
-            key = f"lib_{corner}"
-            if key not in cache:
-                cache[key] = read_view_liberty(view(f"{design}_{corner}.lib"), design, corner)
-            return cache[key]
-        checks.append((f"liberty_{corner}_arcs",
-                       lambda liberty=liberty: check_liberty_arcs(liberty()[0], netlist(), *block(),
-                                                                  constants(view(f"{design}_func.sdc")))))
-        checks.append((f"liberty_{corner}_timing", lambda liberty=liberty, corner=corner: check_liberty_timing(
-            liberty()[0], liberty()[1], view(f"{design}_{corner}.lib"),
-            read_timing_report(os.path.join(timing, f"timing_{corner}.rpt"), corner), netlist(), arguments.ports,
-            arguments.tolerance_ps, arguments.tolerance_percent / 100, arguments.pessimism_ps)))
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            name = f"{design}_{mode}_{corner}"
+
+            def liberty(name=name):
+                if name not in cache:
+                    cache[name] = read_view_liberty(view(f"{name}.lib"), design, name)
+                return cache[name]
+            checks.append((f"liberty_{mode}_{corner}_arcs", lambda liberty=liberty, mode=mode: check_liberty_arcs(
+                liberty()[0], netlist(), *block(), constants(view(f"{design}_{mode}.sdc")), mode)))
+            checks.append((f"liberty_{mode}_{corner}_timing",
+                           lambda liberty=liberty, name=name, mode=mode, corner=corner: check_liberty_timing(
+                               liberty()[0], liberty()[1], view(f"{name}.lib"),
+                               read_timing_report(os.path.join(timing, f"timing_{mode}_{corner}.rpt"), mode, corner),
+                               netlist(), ports.get(mode, []), arguments.tolerance_ps,
+                               arguments.tolerance_percent / 100, arguments.pessimism_ps)))
     try:
         modes = signoff_modes(arguments.config)
     except ViewError as error:

@@ -1,4 +1,4 @@
-# Port timing of the final layout at one corner, for scripts/check_views.py
+# Port timing of a layout at one mode and corner, for scripts/check_views.py
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -9,18 +9,24 @@ proc setting {name {default ""}} {
 
 set report_file [setting VIEW_REPORT]
 set corner [setting VIEW_CORNER]
+set mode [setting VIEW_MODE func]
 array set corner_libs {slow LIBS_SS typical LIBS_TT fast LIBS_FF}
-if {$report_file eq "" || ![info exists corner_libs($corner)]} {
-    puts "FAIL check_views: VIEW_REPORT and VIEW_CORNER (slow, typical or fast) must be set"
+array set mode_ports {
+    func {asm_in_* asm_out_* cmd_in_* sts_out_* scan_in* scan_out*}
+    shift {scan_in* scan_out*}
+}
+if {$report_file eq "" || ![info exists corner_libs($corner)] || ![info exists mode_ports($mode)]} {
+    puts "FAIL check_views: VIEW_REPORT, VIEW_CORNER (slow, typical or fast) and VIEW_MODE (func or shift) must be set"
     exit 1
 }
 file delete -force $report_file
 set design [setting DESIGN bts]
 set build [setting BUILD build]
-set netlist [setting VIEW_NETLIST [file join $build final $design.v]]
-set spef [setting VIEW_SPEF [file join $build final $design.spef]]
-set sdc [setting SDC constraints/func.sdc]
-set lines [list "corner $corner" "netlist $netlist" "spef $spef" "sdc $sdc"]
+set step [setting VIEW_STEP final]
+set netlist [setting VIEW_NETLIST [file join $build $step $design.v]]
+set spef [setting VIEW_SPEF [file join $build $step $design.spef]]
+set sdc [setting VIEW_SDC constraints/$mode.sdc]
+set lines [list "mode $mode" "corner $corner" "netlist $netlist" "spef $spef" "sdc $sdc"]
 
 proc figure {value} {
     if {![string is double -strict $value] || abs($value) > 1e20} {
@@ -30,7 +36,7 @@ proc figure {value} {
 }
 
 proc measure {} {
-    global corner corner_libs netlist spef sdc design lines
+    global corner corner_libs mode mode_ports netlist spef sdc design lines
 
     # One corner a session, with no neighbour drivers, as the views are written.
     set libs [setting $corner_libs($corner)]
@@ -47,7 +53,16 @@ proc measure {} {
     set ::timing_model_view 1
     read_sdc $sdc
 
-    set ports [get_ports [setting VIEW_PORTS {asm_in_* asm_out_* cmd_in_* sts_out_*}]]
+    # OpenSTA cuts the clock at every clock gate of the kit whose SE or ENA is
+    # held at 1, as shift holds them all through scan_en and test_mode. The two
+    # are released in shift, which leaves the scan ports' own paths unchanged:
+    # scan_in reaches only scan inputs and scan_out only the last flop of a chain.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        lappend lines "released scan_en test_mode"
+    }
+
+    set ports [get_ports [setting VIEW_PORTS $mode_ports($mode)]]
     if {![llength $ports]} {
         error "no ports match VIEW_PORTS"
     }
@@ -87,9 +102,7 @@ proc measure {} {
         }
     }
 
-    # The model's delay arcs carry no derate, since the chip derates the
-    # macro's arcs as it does any cell's.
-    unset_timing_derate
+    # Clock-to-output with the mode's derates, as sign-off times it
     foreach output $outputs {
         lassign $output name clock pin load
         set values {}

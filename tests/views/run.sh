@@ -5,7 +5,9 @@ cd "$(dirname "$0")/../.."
 build=${1:?usage: tests/views/run.sh BUILD}
 build=$(cd "$build" && pwd)
 design=${DESIGN:-bts}
-views=$build/views
+views=${VIEW_DIR:-$build/views}
+views=$(cd "$views" && pwd)
+layout=$build/${VIEW_STEP:-final}
 work=$views/test
 prove=${VIEWS_PROVE:-}
 rm -rf "$work"
@@ -15,11 +17,12 @@ failed=0
 
 check() {
     local folder=$1 output=$2
-    python3 scripts/check_views.py --views "$folder" --final "$build/final" --timing "$views" \
+    python3 scripts/check_views.py --views "$folder" --layout "$layout" --timing "$folder" \
         ${prove:+--prove "$prove"} > "$output" 2>&1
 }
 
-# copy NAME FILE...: a folder that links every view and holds copies of FILE...
+# copy NAME FILE...: a folder that links every view and timing report and holds
+# copies of FILE...
 copy() {
     local folder=$work/$1
     shift
@@ -57,17 +60,66 @@ judge() {
     fi
 }
 
-# shift_figure LIB TIMING_TYPE PS: the first rise constraint of that type on
-# asm_in_valid, moved by PS
+# shift_figure LIB PIN TIMING_TYPE PS: the first rise constraint of that type
+# on PIN, moved by PS
 shift_figure() {
     python3 - "$@" <<'EOF'
 import re, sys
-path, kind, shift = sys.argv[1], sys.argv[2], float(sys.argv[3])
+path, pin, kind, shift = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
 text = open(path).read()
-pin = text.index('pin("asm_in_valid")')
-arc = text.index(f"timing_type : {kind};", pin)
+start = text.index(f'pin("{pin}")')
+arc = text.index(f"timing_type : {kind};", start)
 table = re.compile(r'rise_constraint\(\w+\) \{\s*values\("(-?[\d.]+)').search(text, arc)
 open(path, "w").write(text[:table.start(1)] + f"{float(table.group(1)) + shift:.2f}" + text[table.end(1):])
+EOF
+}
+
+# remove_arc LIB PIN TIMING_TYPE: the first arc of that type on PIN taken out
+remove_arc() {
+    python3 - "$@" <<'EOF'
+import sys
+path, pin, kind = sys.argv[1:]
+text = open(path).read()
+start = text.index(f'pin("{pin}")')
+arc = text.index(f"timing_type : {kind};", start)
+begin = text.rindex("      timing() {", start, arc)
+end = text.index("\n      }\n", arc) + len("\n      }\n")
+open(path, "w").write(text[:begin] + text[end:])
+EOF
+}
+
+# scale_outputs LIB PINS LATE EARLY: the delay tables of the clock-to-output
+# arcs of every pin that matches PINS multiplied by LATE, or by EARLY for the
+# early arcs (those with an sdf_cond). A factor may be given as 1/X.
+scale_outputs() {
+    python3 - "$@" <<'EOF'
+import re, sys
+path, pins = sys.argv[1], re.compile(sys.argv[2])
+late, early = (1 / float(text[2:]) if text.startswith("1/") else float(text) for text in sys.argv[3:5])
+lines = open(path).read().split("\n")
+pin = factor = None
+scaling = False
+tables = 0
+for number, line in enumerate(lines):
+    if match := re.match(r'\s*pin\("(.+)"\)', line):
+        pin = match.group(1)
+    elif re.match(r"\s*timing\(\) \{", line):
+        factor = None
+    elif re.match(r"\s*timing_type : (rising|falling)_edge;", line) and pins.fullmatch(pin or ""):
+        factor = late
+    elif factor and line.strip().startswith("sdf_cond"):
+        factor = early
+    elif factor and re.match(r"\s*cell_(rise|fall)\(", line):
+        scaling = True
+    if scaling and (match := re.match(r'(\s*(?:values\()?)"([^"]*)"(.*)$', line)):
+        figures = ",".join(f"{float(value) * factor:.2f}" for value in match.group(2).split(","))
+        lines[number] = f'{match.group(1)}"{figures}"{match.group(3)}'
+        if ")" in match.group(3):
+            scaling = False
+            tables += 1
+if not tables:
+    sys.exit(f"no clock-to-output arc of {sys.argv[2]} in {path}")
+open(path, "w").write("\n".join(lines))
 EOF
 }
 
@@ -125,33 +177,54 @@ mv "$work/spef_net_dropped/$design.spef.new" "$work/spef_net_dropped/$design.spe
 judge spef_net_dropped spef
 
 # Liberty: a hold arc removed, figures moved either way, a view missing
-copy liberty_arc_removed "${design}_typical.lib"
-python3 - "$work/liberty_arc_removed/${design}_typical.lib" <<'EOF'
-import re, sys
-path = sys.argv[1]
-text = open(path).read()
-pin = text.index('pin("asm_in_valid")')
-start = text.index("      timing() {", pin)
-end = text.index("\n      }\n", start) + len("\n      }\n")
-if "hold_rising" not in text[start:end]:
-    sys.exit("the first arc of asm_in_valid is no hold arc")
-open(path, "w").write(text[:start] + text[end:])
-EOF
-judge liberty_arc_removed "liberty_typical_arcs liberty_typical_timing"
+copy liberty_arc_removed "${design}_func_typical.lib"
+remove_arc "$work/liberty_arc_removed/${design}_func_typical.lib" asm_in_valid hold_rising
+judge liberty_arc_removed "liberty_func_typical_arcs liberty_func_typical_timing"
 
 # An optimistic figure fails at the tolerance, a pessimistic one only past
 # the further allowance.
-copy liberty_setup_early "${design}_fast.lib"
-shift_figure "$work/liberty_setup_early/${design}_fast.lib" setup_rising -10
-judge liberty_setup_early liberty_fast_timing
+copy liberty_setup_early "${design}_func_fast.lib"
+shift_figure "$work/liberty_setup_early/${design}_func_fast.lib" asm_in_valid setup_rising -10
+judge liberty_setup_early liberty_func_fast_timing
 
-copy liberty_hold_late "${design}_slow.lib"
-shift_figure "$work/liberty_hold_late/${design}_slow.lib" hold_rising 30
-judge liberty_hold_late liberty_slow_timing
+copy liberty_hold_late "${design}_func_slow.lib"
+shift_figure "$work/liberty_hold_late/${design}_func_slow.lib" asm_in_valid hold_rising 30
+judge liberty_hold_late liberty_func_slow_timing
 
 copy liberty_missing
-rm "$work/liberty_missing/${design}_typical.lib"
-judge liberty_missing "liberty_typical_arcs liberty_typical_timing" cannot
+rm "$work/liberty_missing/${design}_func_typical.lib"
+judge liberty_missing "liberty_func_typical_arcs liberty_func_typical_timing" cannot
+
+# shift views: a scan arc removed or moved, a view missing, the report of the
+# other mode
+copy scan_arc_removed "${design}_shift_slow.lib"
+remove_arc "$work/scan_arc_removed/${design}_shift_slow.lib" "scan_in[0]" setup_rising
+judge scan_arc_removed "liberty_shift_slow_arcs liberty_shift_slow_timing"
+
+copy scan_setup_early "${design}_shift_fast.lib"
+shift_figure "$work/scan_setup_early/${design}_shift_fast.lib" "scan_in[19]" setup_rising -10
+judge scan_setup_early liberty_shift_fast_timing
+
+copy scan_out_early "${design}_shift_typical.lib"
+scale_outputs "$work/scan_out_early/${design}_shift_typical.lib" 'scan_out\[0\]' 0.95 1
+judge scan_out_early liberty_shift_typical_timing
+
+copy shift_missing
+rm "$work/shift_missing/${design}_shift_typical.lib"
+judge shift_missing "liberty_shift_typical_arcs liberty_shift_typical_timing" cannot
+
+copy shift_report_swapped timing_shift_slow.rpt
+cp "$views/timing_func_slow.rpt" "$work/shift_report_swapped/timing_shift_slow.rpt"
+judge shift_report_swapped liberty_shift_slow_timing cannot
+
+# clock-to-output arcs as the writer leaves them, without the derate
+copy func_underated "${design}_func_slow.lib"
+scale_outputs "$work/func_underated/${design}_func_slow.lib" '.*' 1/1.05 1/0.95
+judge func_underated liberty_func_slow_timing
+
+copy scan_underated "${design}_shift_fast.lib"
+scale_outputs "$work/scan_underated/${design}_shift_fast.lib" 'scan_out\[\d+\]' 1/1.05 1/0.95
+judge scan_underated liberty_shift_fast_timing
 
 # SDC: one line of the shift mode changed
 copy sdc_line "${design}_shift.sdc"

@@ -135,9 +135,12 @@ Open or weak, and written down:
   for glitches on clocks and resets (`tools/equiv/README.rst`).
 - The SRAM views of the kit are abstract, with a typical corner only, so every figure that rests on
   them (macro timing, power, IR drop) is an estimate.
-- The Liberty views differ from the layout's own timing by up to 2.3 ps (optimistic) and 6.4 ps
-  (pessimistic) at SS, they time the `func` mode only, so `scan_en` and `test_mode` have no arcs,
-  and their clock-to-output arcs carry no derate (`runs/release_1.1.rst`).
+- The Liberty views come per mode (`func` and `shift`) and corner, with the 5% derate on the
+  clock-to-output arcs, and `make views` compares both modes with the layout (1.1 layout: at most
+  4.4 ps optimistic, on `scan_out[3]`, and 6.4 ps pessimistic at SS). The timer used for that
+  comparison leaves a clock gate untimed when its enable is held at 1, so the shift reference
+  releases `scan_en` and `test_mode`, and in shift only the scan ports are compared; the
+  functional ports' shift arcs are checked for presence only (`scripts/README.rst`).
 - The benchmark's solve time leaves 35 cycles of margin.
 
 ## Building and testing
