@@ -83,8 +83,8 @@ not simulated.
 Open for 1.2: the netlist patch and layout script on the 1.1 database (`eco/patch_netlist.py` is written but has
 not finished a run: its first run, on two identical netlists, was stopped after ten minutes
 without a result), the sign-off configuration `signoff/bts_eco.toml`
-with its `[frozen]` table and goals, the Liberty views with shift-mode arcs and derated
-clock-to-output arcs, the CI stage, and the release runs. None of the 1.2 figures exist yet.
+with its `[frozen]` table and goals, views from the 1.2 database
+(the per-mode, derated views now exist for 1.1), the CI stage, and the release runs. None of the 1.2 figures exist yet.
 
 ## Status
 
