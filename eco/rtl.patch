@@ -205,7 +205,7 @@ index 5705526..d9e53c3 100644
          if (o == 4'd5 && m <= 5'd14) begin
            rc_next[2] = 1'b1;
 diff --git a/rtl/bts_lane_sched.v b/rtl/bts_lane_sched.v
-index 67abb0f..1ffe47f 100644
+index 67abb0f..8a9339a 100644
 --- a/rtl/bts_lane_sched.v
 +++ b/rtl/bts_lane_sched.v
 @@ -50,6 +50,7 @@ module bts_lane_sched #(
@@ -224,20 +224,37 @@ index 67abb0f..1ffe47f 100644
    input  wire [39:0]  dense_x,
    input  wire [59:0]  dense_bank,
    input  wire [83:0]  dense_lane
-@@ -640,6 +642,12 @@ module bts_lane_sched #(
+@@ -640,6 +642,29 @@ module bts_lane_sched #(
      d_retire_cell = ctx_cell[7 * bank_row +: 7];
    end
  
 +  // Location of the pivot under check: {junction, local pipe, cell, pivot}. The row is the one
 +  // that d_pivot looks at, and the pivot number is the reciprocal's source, since the forward
 +  // template sends b'00, u11 and u22 from F0, F1 and F2.
-+  wire [2:0] pivot_row = ctx_of(slot_q[2:0], w_rc[3:1]);
-+  wire [6:0] pivot_cell = ctx_cell[7 * pivot_row +: 7] - ctx_base[7 * pivot_row +: 7];
++  // Every row's cell index is formed ahead of the select, and the row compare
++  // (slot - stage == r, written as stage == slot - r) needs no subtraction after
++  // the late stage field, so that only a multiplexer follows it.
++  reg [55:0] row_cell;
++  reg [6:0]  pivot_cell;
++  reg [1:0]  pivot_pipe;
++  integer    r;
++
++  always @(*) begin
++    pivot_cell = 7'd0;
++    pivot_pipe = 2'd0;
++    for (r = 0; r < 8; r = r + 1) begin
++      row_cell[7 * r +: 7] = ctx_cell[7 * r +: 7] - ctx_base[7 * r +: 7];
++      if (w_rc[3:1] == slot_q[2:0] - r[2:0]) begin
++        pivot_cell = row_cell[7 * r +: 7];
++        pivot_pipe = ctx_pipe[2 * r +: 2];
++      end
++    end
++  end
 +
    // Execute-stage registers. Select and register fields load every cycle; only the enables are
    // cleared while no program runs.
    reg [83:0] lane_enables;
-@@ -682,6 +690,7 @@ module bts_lane_sched #(
+@@ -682,6 +707,7 @@ module bts_lane_sched #(
        latch_load <= 9'd0;
        lane_ctrl <= dense_lane;
        pivot_check <= dense_pivot;
@@ -245,11 +262,11 @@ index 67abb0f..1ffe47f 100644
        xw_load <= 3'd0;
        retire <= 1'b0;
      end else begin
-@@ -689,6 +698,7 @@ module bts_lane_sched #(
+@@ -689,6 +715,7 @@ module bts_lane_sched #(
        latch_load <= running_q ? w_latch : 9'd0;
        lane_ctrl <= lane_enables;
        pivot_check <= d_pivot && running_q;
-+      pivot_location <= {1'b0, ctx_pipe[2 * pivot_row +: 2], pivot_cell, w_rc[5:4]};
++      pivot_location <= {1'b0, pivot_pipe, pivot_cell, w_rc[5:4]};
        xw_load <= running_q ? d_xw : 3'd0;
        retire <= d_retire && running_q;
      end
