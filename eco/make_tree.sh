@@ -38,4 +38,24 @@ open(path, "a").write("\n")
 with open(os.path.join(out, "rtl", "files.f"), "w") as listing:
     listing.write("".join(f + "\n" for f in design["files"]))
 PY
+
+# bench script of the copy
+# The copy's design.json gives paths from the project root, so its run.sh must run from there.
+# Log names leave out +cases, whose slashes would make them paths.
+python3 - "$out" <<'PY'
+import os, sys
+out = sys.argv[1]
+path = os.path.join(out, "tb", "run.sh")
+script = open(path).read()
+root = os.path.relpath(".", os.path.join(out, "tb"))
+edits = [
+    ('cd "$(dirname "$0")/.."', 'cd "$(dirname "$0")/%s"' % root),
+    ("sed 's/^+//; s/ +/,/g'", "sed 's/ *+cases=[^ ]*//; s/^+//; s/ +/,/g; s:/:_:g'"),
+]
+for old, new in edits:
+    if script.count(old) != 1:
+        sys.exit("%s: expected one line with %s" % (path, old))
+    script = script.replace(old, new)
+open(path, "w").write(script)
+PY
 echo "eco tree: $out"
