@@ -1,25 +1,29 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed netlist from two synthesized netlists.
+"""Functional patch of the routed netlist from the synthesized netlist of the patched RTL.
 
-The registers of the new synthesis whose next state differs from the old one's, and the new
-registers, get their fan-in cones copied from the new netlist into the routed netlist. A cone
-ends where a net of the new netlist has the same structure as one of the old, which then stands
-for the routed net that the same old cell drives. Gates that the copies replace stay in place.
-New registers are scan flops, clocked from the leaf net of the nearest register of the same
-clock, and each joins the scan chain in front of the nearest scan flop.
+Resynthesis of a slightly changed RTL maps most of the logic anew, so nets are matched by
+function, not by structure: both netlists are simulated on the same random values of ports,
+register outputs and macro outputs, and a net of the new netlist whose values equal those of a
+routed net (or their complement) is taken from the layout. The registers whose next state
+differs, and the new registers, get their fan-in cones copied from the new netlist until every
+input is found in the layout. The result is checked the same way on other random values.
 """
 
 import argparse
+import gzip
 import hashlib
-import math
 import re
 import sys
 
+import numpy as np
+
+WORDS = 128
 STATEMENT_END = re.compile(r";")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*$", re.S)
+BRACE = re.compile(r"[{}]")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeram|DHL|DLL)")
 SCAN_FLOP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+FUNCTIONAL_ZERO = ("scan_en", "test_mode")
 
 
 def canonical(text):
@@ -35,10 +39,160 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-def read_outputs(lefs):
-    """output pins of every cell of the LEF files"""
+# cell functions from Liberty
+
+class Expression:
+    """Boolean function of a Liberty pin, evaluated on words of patterns"""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", text)
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise ValueError("cannot read function %r" % text)
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def parse_or(self):
+        terms = [self.parse_xor()]
+        while self.peek() in ("+", "|"):
+            self.take()
+            terms.append(self.parse_xor())
+        return ("or", terms) if len(terms) > 1 else terms[0]
+
+    def parse_xor(self):
+        terms = [self.parse_and()]
+        while self.peek() == "^":
+            self.take()
+            terms.append(self.parse_and())
+        return ("xor", terms) if len(terms) > 1 else terms[0]
+
+    def parse_and(self):
+        terms = [self.parse_not()]
+        while self.peek() in ("*", "&") or (self.peek() not in (None, "+", "|", "^", ")", "'")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            terms.append(self.parse_not())
+        return ("and", terms) if len(terms) > 1 else terms[0]
+
+    def parse_not(self):
+        if self.peek() == "!":
+            self.take()
+            node = ("not", [self.parse_not()])
+        elif self.peek() == "(":
+            self.take()
+            node = self.parse_or()
+            if self.take() != ")":
+                raise ValueError("unbalanced function")
+        else:
+            token = self.take()
+            if token is None:
+                raise ValueError("function ends early")
+            node = ("const", token) if token in ("0", "1") else ("pin", token)
+        while self.peek() == "'":
+            self.take()
+            node = ("not", [node])
+        return node
+
+    def pins(self, node=None):
+        node = self.tree if node is None else node
+        if node[0] == "pin":
+            return {node[1]}
+        if node[0] == "const":
+            return set()
+        return set().union(*(self.pins(child) for child in node[1]))
+
+    def evaluate(self, values, node=None):
+        node = self.tree if node is None else node
+        kind, argument = node
+        if kind == "pin":
+            return values[argument]
+        if kind == "const":
+            return np.full(WORDS, 0 if argument == "0" else ~np.uint64(0), dtype=np.uint64)
+        parts = [self.evaluate(values, child) for child in argument]
+        if kind == "not":
+            return ~parts[0]
+        result = parts[0].copy()
+        for part in parts[1:]:
+            if kind == "and":
+                result &= part
+            elif kind == "or":
+                result |= part
+            else:
+                result ^= part
+        return result
+
+
+def read_liberty(paths):
+    """cell -> (output pin -> Expression, input pins, kind) where kind is gate, flop, gate_clock or macro"""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", encoding="latin-1") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            # the cell's group ends where the braces balance
+            index = match.end() - 1
+            depth = 0
+            while True:
+                brace = BRACE.search(text, index)
+                if brace.group(0) == "{":
+                    depth += 1
+                else:
+                    depth -= 1
+                index = brace.end()
+                if depth == 0:
+                    break
+            body = text[match.end():index - 1]
+            kind = "gate"
+            if re.search(r"\bff\s*\(", body) or re.search(r"\blatch\s*\(", body):
+                kind = "flop"
+            if "clock_gating_integrated_cell" in body:
+                kind = "gate_clock"
+            if re.search(r"\bis_macro_cell\s*:\s*true", body):
+                kind = "macro"
+            functions = {}
+            inputs = set()
+            outputs = set()
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                start = pin.end()
+                depth = 1
+                index = start
+                while depth:
+                    brace = BRACE.search(body, index)
+                    depth += 1 if brace.group(0) == "{" else -1
+                    index = brace.end()
+                group = body[start:index - 1]
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", group)
+                direction = direction.group(1) if direction else "input"
+                # a pin's own function stands before its timing groups
+                own = re.split(r"\b(timing|internal_power)\s*\(", group, 1)[0]
+                if direction == "output":
+                    outputs.add(pin.group(1))
+                    function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", own)
+                    if function and kind == "gate":
+                        functions[pin.group(1)] = Expression(function.group(1))
+                else:
+                    inputs.add(pin.group(1))
+            for bus in re.finditer(r"\bbus\s*\(\s*\"?(\w+)\"?\s*\)", body):
+                kind = "macro"
+            if kind == "gate" and outputs and set(functions) != outputs:
+                kind = "macro"
+            cells.setdefault(name, (functions, inputs, outputs, kind))
+    return cells
+
+
+def read_lef_outputs(paths):
+    """output pins of every cell of the LEF files (macros whose Liberty has buses)"""
     outputs = {}
-    for path in lefs:
+    for path in paths:
         macro = None
         pin = None
         for line in open(path, encoding="latin-1"):
@@ -56,6 +210,8 @@ def read_outputs(lefs):
                 macro = None
     return outputs
 
+
+# netlists
 
 class Netlist:
     def __init__(self, path, outputs):
@@ -78,11 +234,10 @@ class Netlist:
                 continue
             first = stripped.split()[0]
             if first == "module":
-                stripped = stripped.split(")", 1)[-1] if ")" in stripped else ""
                 continue
             if first in ("input", "output"):
                 names = re.sub(r"^\s*(input|output)\s*(\[\d+:\d+\])?", "", stripped)
-                bus = re.search(r"\[(\d+):(\d+)\]", stripped)
+                bus = re.search(r"^\s*(?:input|output)\s*\[(\d+):(\d+)\]", stripped)
                 for name in names.split(","):
                     name = canonical(name)
                     bits = [name]
@@ -92,13 +247,13 @@ class Netlist:
                     for bit in bits:
                         self.ports[bit] = first
                 continue
-            if first in ("wire", "endmodule", "assign") or first.startswith("endmodule"):
-                if first == "assign":
-                    raise SystemExit("%s: assign statements are not handled" % path)
+            if first in ("wire", "endmodule") or first.startswith("endmodule"):
                 continue
+            if first == "assign":
+                raise SystemExit("%s: assign statements are not handled" % path)
             instance = INSTANCE.match(statement)
             if instance is None:
-                continue
+                raise SystemExit("%s: cannot read statement %r" % (path, stripped[:120]))
             cell, name, pins = instance.group(1), canonical(instance.group(2)), instance.group(3)
             connections = {}
             for pin, net in PIN.findall(pins):
@@ -118,9 +273,6 @@ class Netlist:
             if direction == "input":
                 self.driver[port] = ("<port>", port)
 
-    def cell(self, name):
-        return self.instances[name][0]
-
 
 def read_registers(path):
     """instance of the synthesis record -> source register bit"""
@@ -134,54 +286,159 @@ def read_registers(path):
     return source
 
 
-class Hasher:
-    """Structure of every net: gates by cell and inputs, registers by source name."""
+def random_words(key, seed):
+    """patterns of one source: half at one-half density, a quarter each at one-quarter and three-quarters"""
+    digest = int.from_bytes(hashlib.sha256(("%s/%s" % (seed, key)).encode()).digest()[:8], "little")
+    generator = np.random.default_rng(digest)
+    words = generator.integers(0, 2 ** 64, size=(3, WORDS), dtype=np.uint64)
+    value = words[0].copy()
+    quarter = WORDS // 4
+    value[2 * quarter:3 * quarter] &= words[1][2 * quarter:3 * quarter]
+    value[3 * quarter:] |= words[1][3 * quarter:]
+    return value
 
-    def __init__(self, netlist, sources):
+
+class Simulation:
+    """values of every net on random sources; register outputs are keyed by their source name"""
+
+    def __init__(self, netlist, library, sources, seed):
         self.netlist = netlist
+        self.library = library
         self.sources = sources
-        self.memo = {}
+        self.seed = seed
+        self.value = {}
+        self.clock_of = {}
+        zero = np.zeros(WORDS, dtype=np.uint64)
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                self.value[port] = zero if port in FUNCTIONAL_ZERO else random_words("port:" + port, seed)
+        for name, (cell, connections) in netlist.instances.items():
+            kind = self.kind(cell)
+            if kind in ("flop", "macro"):
+                key = self.sources.get(name, name)
+                for pin, net in connections.items():
+                    if pin in self.outputs(cell):
+                        self.value[net] = random_words("%s:%s:%s" % (kind, key, pin), seed)
+            elif kind == "gate_clock":
+                for pin, net in connections.items():
+                    if pin in self.outputs(cell):
+                        self.value[net] = zero
+        for net in netlist.driver:
+            self.net(net)
+
+    def kind(self, cell):
+        if cell not in self.library:
+            raise SystemExit("cell %s has no Liberty" % cell)
+        return self.library[cell][3]
+
+    def outputs(self, cell):
+        return self.library[cell][2]
 
     def net(self, net):
-        if net in self.memo:
-            return self.memo[net]
+        if net in self.value:
+            return self.value[net]
         stack = [net]
         while stack:
             top = stack[-1]
-            if top in self.memo:
+            if top in self.value:
                 stack.pop()
                 continue
-            value, pending = self.compute(top)
+            driver = self.netlist.driver.get(top)
+            if driver is None:
+                self.value[top] = np.zeros(WORDS, dtype=np.uint64)
+                stack.pop()
+                continue
+            name, pin = driver
+            cell, connections = self.netlist.instances[name]
+            functions = self.library[cell][0]
+            expression = functions[pin]
+            pending = [connections[p] for p in expression.pins() if p in connections
+                       and connections[p] not in self.value]
             if pending:
+                if len(stack) > 400000:
+                    raise SystemExit("combinational loop at %s" % top)
                 stack.extend(pending)
                 continue
-            self.memo[top] = value
+            values = {}
+            for p in expression.pins():
+                values[p] = self.value[connections[p]] if p in connections else np.zeros(WORDS, dtype=np.uint64)
+            self.value[top] = expression.evaluate(values)
             stack.pop()
-        return self.memo[net]
+        return self.value[net]
 
-    def compute(self, net):
-        if re.fullmatch(r"\d*'[bh][01xXzZ0-9a-fA-F]+", net):
-            return ("const", net), None
-        driver = self.netlist.driver.get(net)
-        if driver is None:
-            return ("undriven", net), None
-        name, pin = driver
-        if name == "<port>":
-            return ("port", pin), None
-        cell, connections = self.netlist.instances[name]
-        if cell.startswith("TIE"):
-            return ("const", cell[:5]), None
-        if SEQUENTIAL.match(cell) and not cell.startswith("ICG"):
-            if cell.startswith("fakeram"):
-                return ("macro", name, pin), None
-            return ("register", self.sources.get(name, name), pin), None
-        inputs = sorted((p, n) for p, n in connections.items() if p != pin)
-        pending = [n for p, n in inputs if n not in self.memo]
-        if pending:
-            return None, pending
-        digest = hashlib.sha1(repr((cell.rsplit("_ASAP7", 1)[0] if cell.startswith("ICG") else cell, pin,
-                                    [(p, self.memo[n]) for p, n in inputs])).encode()).hexdigest()
-        return ("gate", digest), None
+    def clock_key(self, net):
+        """the clock a net carries: its port, and the enable of each clock gate on the way"""
+        if net in self.clock_of:
+            return self.clock_of[net]
+        path = []
+        key = None
+        while key is None:
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                key = ("undriven", net)
+            elif driver[0] == "<port>":
+                key = ("port", driver[1])
+            else:
+                name, pin = driver
+                cell, connections = self.netlist.instances[name]
+                kind = self.kind(cell)
+                if kind == "gate_clock":
+                    enable = self.net(connections["ENA"]) | self.net(connections["SE"])
+                    key = ("gate", signature(enable), self.clock_key(connections["CLK"]))
+                elif kind == "gate" and len(self.library[cell][0][pin].pins()) == 1:
+                    path.append(net)
+                    net = connections[next(iter(self.library[cell][0][pin].pins()))]
+                    continue
+                else:
+                    key = ("cell", name)
+        for step in path:
+            self.clock_of[step] = key
+        self.clock_of[net] = key
+        return key
+
+    def enable(self, net):
+        """conjunction of the enables of the clock gates in front of a clock pin"""
+        enable = ~np.zeros(WORDS, dtype=np.uint64)
+        while True:
+            driver = self.netlist.driver.get(net)
+            if driver is None or driver[0] == "<port>":
+                return enable
+            name, pin = driver
+            cell, connections = self.netlist.instances[name]
+            kind = self.kind(cell)
+            if kind == "gate_clock":
+                enable = enable & (self.net(connections["ENA"]) | self.net(connections["SE"]))
+                net = connections["CLK"]
+            elif kind == "gate" and len(self.library[cell][0][pin].pins()) == 1:
+                net = connections[next(iter(self.library[cell][0][pin].pins()))]
+            else:
+                return enable
+
+
+def signature(words):
+    return hashlib.sha1(words.tobytes()).hexdigest()
+
+
+def reliable(words):
+    """a match is taken only where the values are neither nearly constant nor nearly so in a quarter"""
+    quarter = WORDS // 4
+    for part in range(4):
+        block = words[part * quarter:(part + 1) * quarter]
+        ones = int(sum(bin(int(w)).count("1") for w in block))
+        total = quarter * 64
+        if ones < total // 64 or ones > total - total // 64:
+            return False
+    return True
+
+
+def next_states(simulation, name):
+    """next value that a register's D pin stands for, with the hold of its clock gates"""
+    netlist = simulation.netlist
+    cell, connections = netlist.instances[name]
+    data = simulation.net(connections["D"])
+    enable = simulation.enable(connections["CLK"])
+    held = ~simulation.net(connections["QN"]) if "QN" in connections else simulation.net(connections["Q"])
+    return (data & enable) | (held & ~enable)
 
 
 def read_def_places(path):
@@ -201,112 +458,188 @@ def read_def_places(path):
     return places
 
 
+def compare(new, new_sim, routed, routed_sim, new_sources, routed_sources, library):
+    """registers, macro inputs and output ports of the new netlist whose function the routed one lacks"""
+    routed_by_source = {}
+    for name, (cell, _) in routed.instances.items():
+        if library[cell][3] == "flop":
+            routed_by_source[routed_sources.get(name, name)] = name
+    changed = []
+    added = []
+    for name, (cell, connections) in sorted(new.instances.items()):
+        kind = library[cell][3]
+        if kind == "flop":
+            source = new_sources.get(name, name)
+            other = routed_by_source.get(source)
+            if other is None:
+                added.append(name)
+                continue
+            if not np.array_equal(next_states(new_sim, name), next_states(routed_sim, other)):
+                changed.append((name, other))
+        elif kind == "macro":
+            other = routed.instances.get(name)
+            if other is None:
+                raise SystemExit("macro %s is not in the routed netlist" % name)
+            for pin, net in connections.items():
+                if pin in library[cell][2] or pin not in other[1]:
+                    continue
+                if pin in ("clk", "CLK", "clock"):
+                    continue
+                if not np.array_equal(new_sim.net(net), routed_sim.net(other[1][pin])):
+                    changed.append((name + "/" + pin, name))
+    ports = [p for p, d in new.ports.items() if d == "output" and p in new.driver
+             and not p.startswith("scan_out") and not np.array_equal(new_sim.net(p), routed_sim.net(p))]
+    return changed, added, ports
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--old", required=True, help="1.1 synthesized netlist")
-    parser.add_argument("--old-registers", required=True)
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--new-registers", required=True)
     parser.add_argument("--routed", required=True, help="netlist of the 1.1 database")
+    parser.add_argument("--routed-registers", required=True, help="register record of the 1.1 synthesis")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the 1.1 database")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_pivot")
+    parser.add_argument("--check", action="store_true", help="only compare --routed with --new")
     args = parser.parse_args()
 
-    outputs = read_outputs(args.lef)
-    old = Netlist(args.old, outputs)
+    library = read_liberty(args.lib)
+    lef_outputs = read_lef_outputs(args.lef)
+    outputs = {cell: entry[2] or lef_outputs.get(cell, set()) for cell, entry in library.items()}
+    for cell, pins in lef_outputs.items():
+        outputs.setdefault(cell, pins)
+        if cell not in library:
+            library[cell] = ({}, set(), pins, "fill")
     new = Netlist(args.new, outputs)
     routed = Netlist(args.routed, outputs)
-    old_sources = read_registers(args.old_registers)
     new_sources = read_registers(args.new_registers)
-    old_hash = Hasher(old, old_sources)
-    new_hash = Hasher(new, new_sources)
-    report = []
+    routed_sources = read_registers(args.routed_registers)
+    if args.check:
+        # the patched netlist holds the new registers under the new record's names
+        for name, source in new_sources.items():
+            routed_sources.setdefault(name, source)
 
-    # old structures and the routed net that stands for each
-    by_structure = {}
-    for net in old.driver:
-        by_structure.setdefault(old_hash.net(net), net)
-    old_by_source = {source: name for name, source in old_sources.items()}
+    # the same seed, so that equal sources get equal values
+    new_sim = Simulation(new, library, new_sources, "match")
+    routed_sim = Simulation(routed, library, routed_sources, "match")
+    changed, added, ports = compare(new, new_sim, routed, routed_sim, new_sources, routed_sources, library)
+    if args.check:
+        # other values than those the patch was matched on
+        new_check = Simulation(new, library, new_sources, "check")
+        routed_check = Simulation(routed, library, routed_sources, "check")
+        changed, added, ports = compare(new, new_check, routed, routed_check, new_sources, routed_sources, library)
+        with open(args.report, "w") as out:
+            out.write("# written by eco/patch_netlist.py --check\n")
+            out.write("registers_differing %d\nregisters_missing %d\nports_differing %d\n" % (
+                len(changed), len(added), len(ports)))
+            for name, other in changed:
+                out.write("differs %s\n" % name)
+            for name in added:
+                out.write("missing %s\n" % name)
+            for port in ports:
+                out.write("port %s\n" % port)
+        verdict = "PASS" if not (changed or added or ports) else "FAIL"
+        print("patch check %s: %d registers or macro pins differ, %d registers missing, %d ports differ" % (
+            verdict, len(changed), len(added), len(ports)))
+        sys.exit(0 if verdict == "PASS" else 1)
+    if ports:
+        raise SystemExit("output ports change function, which this patch does not handle: %s" % ports[:5])
+    for name, other in changed:
+        if "/" in name:
+            raise SystemExit("macro input %s changes function, which this patch does not handle" % name)
 
-    def routed_net(old_net):
-        name, pin = old.driver[old_net]
+    # routed nets by their values, the driver of logic first
+    preference = {"gate": 0, "flop": 0, "macro": 0}
+    by_value = {}
+    for net, (name, pin) in routed.driver.items():
+        if net not in routed_sim.value:
+            continue
         if name == "<port>":
-            return pin
-        if name in routed.instances and pin in routed.instances[name][1]:
-            return routed.instances[name][1][pin]
-        return None
-
-    # registers of the new netlist whose inputs differ, and new ones
-    targets = []
-    for name, (cell, connections) in sorted(new.instances.items()):
-        if not SEQUENTIAL.match(cell) or cell.startswith("fakeram") or cell.startswith("ICG"):
+            rank = 0
+        else:
+            cell = routed.instances[name][0]
+            if library[cell][3] not in preference:
+                continue
+            rank = 2 if cell.startswith(("HB", "BUF")) else 1 if cell.startswith("INV") else 0
+        words = routed_sim.value[net]
+        if not reliable(words):
             continue
-        source = new_sources.get(name, name)
-        old_name = old_by_source.get(source)
-        if old_name is None:
-            targets.append((name, None, sorted(p for p in connections if p not in outputs.get(cell, ()))))
-            continue
-        old_cell, old_connections = old.instances[old_name]
-        changed = [p for p, n in connections.items() if p not in outputs.get(cell, ())
-                   and (p not in old_connections or new_hash.net(n) != old_hash.net(old_connections[p]))]
-        if changed:
-            targets.append((name, old_name, sorted(changed)))
-
-    # output ports whose driving structure changed
-    changed_ports = [p for p, d in new.ports.items() if d == "output" and p in new.loads
-                     and new_hash.net(p) != old_hash.net(p)]
-    if changed_ports:
-        raise SystemExit("output ports change structure, which this patch does not handle: %s" % changed_ports[:5])
+        key = signature(words)
+        if key not in by_value or rank < by_value[key][0]:
+            by_value[key] = (rank, net)
 
     places = read_def_places(args.def_file)
     created = []
-    nets_made = []
     copies = {}
+    copied_cells = {}
     edits = {}
+    report = []
     counter = [0]
 
     def fresh(kind):
         counter[0] += 1
         return "%s_%s_%d" % (args.prefix, kind, counter[0])
 
+    def add_cell(cell, pins, source=None):
+        instance = fresh("cell")
+        created.append((cell, instance, pins, source))
+        return instance
+
+    tie_nets = {}
+
+    def constant(level):
+        if level not in tie_nets:
+            net = fresh("net")
+            cell, pin = ("TIEHIx1_ASAP7_75t_R", "H") if level else ("TIELOx1_ASAP7_75t_R", "L")
+            add_cell(cell, {pin: net})
+            tie_nets[level] = net
+        return tie_nets[level]
+
     def copy(net):
         """routed net with the function of a net of the new netlist, copying gates as needed"""
         if net in copies:
             return copies[net]
-        structure = new_hash.net(net)
-        if structure[0] == "const":
-            cell = "TIELOx1_ASAP7_75t_R" if ("0" in structure[1] or "LO" in structure[1]) else "TIEHIx1_ASAP7_75t_R"
-            name = fresh("tie")
-            out = fresh("net")
-            created.append((cell, name, {"L" if "LO" in cell else "H": out}, None))
-            nets_made.append(out)
-            copies[net] = out
-            return out
-        if structure in by_structure:
-            found = routed_net(by_structure[structure])
-            if found is not None:
-                copies[net] = found
-                return found
+        words = new_sim.net(net)
         driver = new.driver.get(net)
-        if driver is None or driver[0] == "<port>":
-            raise SystemExit("no routed net stands for %s" % net)
+        if driver is not None and driver[0] != "<port>" and new.instances[driver[0]][0].startswith("TIE"):
+            copies[net] = constant(new.instances[driver[0]][0].startswith("TIEHI"))
+            return copies[net]
+        if reliable(words):
+            key = signature(words)
+            if key in by_value:
+                copies[net] = by_value[key][1]
+                return copies[net]
+            inverse = signature(~words)
+            if inverse in by_value:
+                out = fresh("net")
+                add_cell("INVx1_ASAP7_75t_R", {"A": by_value[inverse][1], "Y": out})
+                copies[net] = out
+                return out
+        if driver is None:
+            raise SystemExit("net %s of the new netlist has no driver" % net)
+        if driver[0] == "<port>":
+            copies[net] = driver[1]
+            return driver[1]
         name, pin = driver
         cell, connections = new.instances[name]
-        if SEQUENTIAL.match(cell) and not cell.startswith("ICG"):
-            raise SystemExit("register %s of the new netlist is reached as a cone input" % name)
+        if library[cell][3] != "gate":
+            raise SystemExit("%s %s of the new netlist is reached as a cone input" % (cell, name))
         out = fresh("net")
         copies[net] = out
-        nets_made.append(out)
-        pins = {}
+        if name in copied_cells:
+            # another output of a cell already copied (the sum and carry of an adder)
+            copied_cells[name][pin] = out
+            return out
+        pins = {p: None for p in connections}
+        pins[pin] = out
+        copied_cells[name] = pins
+        add_cell(cell, pins, name)
         for p, n in connections.items():
-            pins[p] = out if p == pin else None
-        instance = fresh("cell")
-        created.append((cell, instance, pins, name))
-        for p, n in connections.items():
-            if p not in outputs.get(cell, ()):
+            if p not in outputs[cell]:
                 pins[p] = copy(n)
         return out
 
@@ -321,98 +654,127 @@ def main():
                 best = (distance, candidate)
         return best[1] if best else None
 
-    # leaf clock net of each routed scan flop, by the structure of its old clock
-    routed_flops = [n for n, (c, _) in routed.instances.items() if c.startswith("SDFH")]
-    old_clock = {}
-    for name in routed_flops:
-        if name in old.instances:
-            old_clock.setdefault(old_hash.net(old.instances[name][1]["CLK"]), []).append(name)
-
-    def centre(names):
-        points = [places[n] for n in names if n in places]
+    def centre(nets):
+        points = []
+        for net in nets:
+            driver = routed.driver.get(net)
+            if driver and driver[0] in places:
+                points.append(places[driver[0]])
         if not points:
-            return (0, 0)
+            return None
         return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
-    new_flops = []
-    for name, old_name, pins in targets:
-        cell, connections = new.instances[name]
-        if old_name is None:
-            base = cell.rsplit("_ASAP7", 1)[0]
-            if base not in SCAN_FLOP:
-                raise SystemExit("new register %s is a %s, which has no scan twin here" % (name, cell))
-            scan_cell = SCAN_FLOP[base] + cell[len(base):]
-            qn = connections.get("QN")
-            out = fresh("net")
-            if qn:
-                copies[qn] = out
-            nets_made.append(out)
-            new_flops.append((name, scan_cell, {"QN": out}))
-            report.append("new register %s (%s)" % (name, scan_cell))
-        else:
-            report.append("register %s: %s from the new netlist" % (old_name, ", ".join(pins)))
-    for name, scan_cell, pins in new_flops:
-        cell, connections = new.instances[name]
-        pins["D"] = copy(connections["D"])
-        created.append((scan_cell, name, pins, name))
+    def leaves(net, seen=None):
+        """routed nets that a copied cone starts from"""
+        seen = set() if seen is None else seen
+        if net in seen:
+            return set()
+        seen.add(net)
+        if net in routed.driver:
+            return {net} if routed.driver[net][0] != "<port>" else set()
+        found = set()
+        for cell, instance, pins, source in created:
+            if net in [n for p, n in pins.items() if p in outputs[cell]]:
+                for p, n in pins.items():
+                    if p not in outputs[cell] and n is not None:
+                        found |= leaves(n, seen)
+                break
+        return found
 
-    # clock, scan enable and chain of the new flops
-    taken = {}
-    for cell, instance, pins, source in created:
-        if not cell.startswith("SDFH"):
-            continue
-        neighbours = [n for c, i, p, s in created for n in routed.loads.get(p.get("QN"), []) if n[0] in places]
-        fed = [routed.driver.get(n) for n in pins.values() if n in routed.driver]
-        anchor = centre([d[0] for d in fed if d and d[0] in places] + [n for n, _ in neighbours])
-        structure = new_hash.net(new.instances[source][1]["CLK"])
-        same_clock = old_clock.get(structure)
-        if not same_clock:
-            raise SystemExit("no routed register shares the clock of %s" % source)
-        partner = nearest(anchor, same_clock)
+    # routed scan flops by the clock they take
+    routed_flops = {}
+    for name, (cell, connections) in routed.instances.items():
+        if library[cell][3] == "flop" and "CLK" in connections:
+            routed_flops.setdefault(routed_sim.clock_key(connections["CLK"]), []).append(name)
+    scan_flops = [n for n, (c, p) in routed.instances.items() if "SI" in p and n in places]
+
+    # new registers: scan flops on the clock of their nearest like register
+    new_flops = []
+    for name in added:
+        cell, connections = new.instances[name]
+        base = cell.rsplit("_ASAP7", 1)[0]
+        if base not in SCAN_FLOP:
+            raise SystemExit("new register %s is a %s, which has no scan twin here" % (name, cell))
+        out = fresh("net")
+        copies[connections["QN"]] = out
+        new_flops.append((name, SCAN_FLOP[base] + cell[len(base):], out))
+    # changed registers take the copied cones
+    for name, other in changed:
+        cell, connections = new.instances[name]
+        routed_cell, routed_connections = routed.instances[other]
+        if new_sim.clock_key(connections["CLK"]) != routed_sim.clock_key(routed_connections["CLK"]):
+            raise SystemExit("register %s changes its clock gate, which this patch does not handle" % name)
+        pins = edits.setdefault(other, dict(routed_connections))
+        pins["D"] = copy(connections["D"])
+        report.append("register %s: D from the new netlist" % other)
+
+    for name, scan_cell, out in new_flops:
+        cell, connections = new.instances[name]
+        pins = {"QN": out}
+        clock = new_sim.clock_key(connections["CLK"])
+        data = connections["D"]
+        if clock in routed_flops:
+            pins["D"] = copy(data)
+        else:
+            # a clock gate that the layout lacks: its enable goes into the data instead
+            if clock[0] != "gate" or clock[2] not in routed_flops:
+                raise SystemExit("no routed register shares the clock of %s" % name)
+            gate = new.driver[connections["CLK"]]
+            while new.instances[gate[0]][0].startswith(("BUF", "INV")):
+                gate = new.driver[new.instances[gate[0]][1]["A"]]
+            gate_pins = new.instances[gate[0]][1]
+            enable = copy(gate_pins["ENA"])
+            if (gate[0], "ENA_N") not in copies:
+                inverted = fresh("net")
+                add_cell("INVx1_ASAP7_75t_R", {"A": enable, "Y": inverted})
+                copies[(gate[0], "ENA_N")] = inverted
+            state = fresh("net")
+            add_cell("INVx1_ASAP7_75t_R", {"A": out, "Y": state})
+            held = fresh("net")
+            add_cell("AO22x1_ASAP7_75t_R", {"A1": enable, "A2": copy(data), "B1": copies[(gate[0], "ENA_N")],
+                                            "B2": state, "Y": held})
+            pins["D"] = held
+            clock = clock[2]
+            report.append("new register %s: clock gate %s taken into its data" % (name, gate[0]))
+        anchor = centre(sorted(leaves(pins["D"])))
+        if anchor is None:
+            raise SystemExit("the cone of %s reaches no placed cell" % name)
+        partner = nearest(anchor, routed_flops[clock])
         pins["CLK"] = routed.instances[partner][1]["CLK"]
-        follower = nearest(anchor, [n for n in routed_flops if "SI" in routed.instances[n][1]])
+        follower = nearest(anchor, scan_flops)
         follower_pins = edits.setdefault(follower, dict(routed.instances[follower][1]))
         pins["SI"] = follower_pins["SI"]
         pins["SE"] = follower_pins["SE"]
-        follower_pins["SI"] = pins["QN"]
-        taken[instance] = (partner, follower)
-        report.append("%s: clock of %s, scan in front of %s" % (instance, partner, follower))
-
-    # changed registers take the copied cones
-    for name, old_name, pins in targets:
-        if old_name is None:
-            continue
-        if old_name not in routed.instances:
-            raise SystemExit("register %s is not in the routed netlist" % old_name)
-        cell, connections = new.instances[name]
-        routed_pins = edits.setdefault(old_name, dict(routed.instances[old_name][1]))
-        for pin in pins:
-            if pin not in routed_pins:
-                raise SystemExit("routed register %s has no pin %s" % (old_name, pin))
-            routed_pins[pin] = copy(connections[pin])
+        follower_pins["SI"] = out
+        created.append((scan_cell, name, pins, name))
+        report.append("new register %s (%s): clock of %s, scan in front of %s" % (name, scan_cell, partner, follower))
 
     # patched netlist
+    def spelled(net):
+        return routed.spelling.get(net, verilog_name(net))
+
     pieces = []
     last = 0
     for name in sorted(edits, key=lambda n: routed.spans[n][0]):
         begin, end = routed.spans[name]
         cell = routed.instances[name][0]
-        body = ",\n    ".join(".%s(%s)" % (p, verilog_name(n) if n not in routed.spelling else routed.spelling[n])
-                               for p, n in sorted(edits[name].items()))
+        body = ",\n    ".join(".%s(%s)" % (p, spelled(n)) for p, n in sorted(edits[name].items()))
         pieces.append(routed.text[last:begin])
-        pieces.append("\n  %s %s (\n    %s)" % (cell, verilog_name(name), body))
+        pieces.append("\n %s %s (%s)" % (cell, verilog_name(name), body))
         last = end
     tail = routed.text[last:]
     position = tail.rfind("endmodule")
-    added = ["  // release 1.2 patch, written by eco/patch_netlist.py\n"]
-    for net in nets_made:
-        if net not in routed.spelling:
-            added.append("  wire %s;\n" % verilog_name(net))
+    added_text = ["  // release 1.2 patch, written by eco/patch_netlist.py\n"]
+    declared = set()
     for cell, instance, pins, source in created:
-        body = ",\n    ".join(".%s(%s)" % (p, routed.spelling.get(n, verilog_name(n)))
-                               for p, n in sorted(pins.items()) if n is not None)
-        added.append("  %s %s (\n    %s);\n" % (cell, verilog_name(instance), body))
-    pieces.append(tail[:position] + "".join(added) + tail[position:])
+        for net in pins.values():
+            if net is not None and net not in routed.spelling and net not in declared and net not in routed.ports:
+                declared.add(net)
+                added_text.append("  wire %s;\n" % verilog_name(net))
+    for cell, instance, pins, source in created:
+        body = ",\n    ".join(".%s(%s)" % (p, spelled(n)) for p, n in sorted(pins.items()) if n is not None)
+        added_text.append("  %s %s (%s);\n" % (cell, verilog_name(instance), body))
+    pieces.append(tail[:position] + "".join(added_text) + tail[position:])
     open(args.out, "w").write("".join(pieces))
 
     cells = {}
@@ -421,8 +783,8 @@ def main():
     with open(args.report, "w") as out:
         out.write("# written by eco/patch_netlist.py\n")
         out.write("cells_added %d\n" % len(created))
-        out.write("registers_changed %d\n" % sum(1 for t in targets if t[1] is not None))
-        out.write("registers_added %d\n" % sum(1 for t in targets if t[1] is None))
+        out.write("registers_changed %d\n" % len(changed))
+        out.write("registers_added %d\n" % len(added))
         out.write("start_cells_rewired %d\n" % len(edits))
         for cell in sorted(cells):
             out.write("cell %s %d\n" % (cell, cells[cell]))
@@ -431,7 +793,7 @@ def main():
         for name in sorted(edits):
             out.write("rewired %s\n" % name)
     print("patch: %d cells added, %d start cells rewired, %d registers changed, %d added" % (
-        len(created), len(edits), sum(1 for t in targets if t[1] is not None), sum(1 for t in targets if t[1] is None)))
+        len(created), len(edits), len(changed), len(added)))
 
 
 if __name__ == "__main__":
