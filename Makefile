@@ -35,7 +35,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -144,19 +144,75 @@ $(eval $(call stamp_rule,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(FLOW_
 
 # The kit's layer file finds its LEFs relative to the DEF, so the GDS merge
 # reads a copy that names them in full.
+# $(call merge_gds,FOLDER) streams FOLDER's DEF with the cells' GDS and draws its picture
+define merge_gds
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/$(DESIGN).def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(1)/$(DESIGN).gds \
+	    -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	    -rm $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail $(1)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(1)/$(DESIGN).def IMAGE=$(1)/$(DESIGN).png \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(1)/picture.log 2>&1 || { tail $(1)/picture.log; exit 1; }
+endef
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
 	mkdir -p $(@D)
 	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
-	    -rm $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(DESIGN).def IMAGE=$(@D)/$(DESIGN).png \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+	$(call merge_gds,$(@D))
 
 final: $(BUILD)/final/$(DESIGN).gds
+
+# release 1.2: the patched copy of the tree, its synthesis, the netlist patch
+# and the ECO on the final 1.1 database (doc/eco.rst)
+ECO := $(BUILD)/pivot_eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCHES := eco/model.patch eco/bench.patch eco/rtl.patch
+ECO_SOURCES := $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null)) design.json
+$(eval $(call stamp_rule,pivot_eco_tree,eco/make_tree.sh $(ECO_PATCHES) $(ECO_SOURCES),))
+
+$(ECO_TREE)/rtl/files.f: $(BUILD)/pivot_eco_tree.sha256
+	eco/make_tree.sh $(ECO_TREE)
+
+pivot_eco_tree: $(ECO_TREE)/rtl/files.f
+
+# The copy is synthesized with the script and settings of 1.1, by this
+# Makefile in a build folder of its own.
+pivot_eco_synth: $(ECO_TREE)/rtl/files.f
+	$(MAKE) BUILD=$(ECO) RTL_LIST=$(ECO_TREE)/rtl/files.f synth
+
+ECO_PATCH := $(ECO)/patch/$(DESIGN).v
+ECO_PATCH_ARGS = --new $(ECO)/synth/$(DESIGN).v --new-registers $(ECO)/synth/registers.tsv \
+    --routed-registers $(BUILD)/synth/registers.tsv --def $(BUILD)/final/$(DESIGN).def \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --lib $(LIBS_SS)
+$(eval $(call stamp_rule,pivot_eco_patch,$(ECO)/synth/$(DESIGN).v $(ECO)/synth/registers.tsv $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/registers.tsv eco/patch_netlist.py,LIBS_SS))
+
+# the patched netlist, and the same comparison on other random values
+$(ECO_PATCH): $(BUILD)/pivot_eco_patch.sha256
+	mkdir -p $(@D)
+	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/final/$(DESIGN).v \
+	    --out $@.new --report $(@D)/patch.rpt
+	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $@.new --check \
+	    --out $(@D)/unused.v --report $(@D)/check.rpt
+	mv $@.new $@
+
+ECO_SETTINGS := ECO_SETUP_MARGIN HOLD_MARGIN LIBS_FF CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,pivot_eco,$(ECO_PATCH) $(BUILD)/final/$(DESIGN).odb eco/pivot_eco.tcl $(wildcard $(LAYOUT_HOOKS)/pivot_*.tcl) $(FLOW_COMMON),$(ECO_SETTINGS)))
+
+$(ECO)/$(DESIGN).gds: $(BUILD)/pivot_eco.sha256
+	mkdir -p $(@D)
+	ECO_NETLIST=$(ECO_PATCH) ECO_PATCH_REPORT=$(ECO)/patch/patch.rpt \
+	    $(LAYOUT) eco/pivot_eco.tcl > $(@D)/pivot_eco.log 2>&1 || { tail -30 $(@D)/pivot_eco.log; exit 1; }
+	cat $(@D)/slack.txt
+	$(call merge_gds,$(@D))
+
+# Each step is its own make call, so that every stamp is taken after the step
+# before has written its files.
+pivot_eco: final
+	$(MAKE) pivot_eco_tree
+	$(MAKE) pivot_eco_synth
+	$(MAKE) $(ECO_PATCH)
+	$(MAKE) $(ECO)/$(DESIGN).gds
 
 # hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, and
 # the layout's port timing in each mode and corner that the Liberty is compared

@@ -102,7 +102,7 @@ index 267d6b9..e168c7f 100644
    // Flags and counters, cleared once a packet carrying them is sent
    //
 diff --git a/rtl/bts_lane.v b/rtl/bts_lane.v
-index 468e94b..727f3dc 100644
+index 468e94b..c554af7 100644
 --- a/rtl/bts_lane.v
 +++ b/rtl/bts_lane.v
 @@ -47,6 +47,7 @@ module bts_lane #(
@@ -117,7 +117,7 @@ index 468e94b..727f3dc 100644
    wire [8:0]   latch_load;
    wire [83:0]  lane_ctrl;
    wire         pivot_check;
-+  wire [11:0]  pivot_location;
++  wire [18:0]  pivot_location;
    wire         back_run_done;
    wire         back_room;
    wire         back_issued;
@@ -153,18 +153,34 @@ index 468e94b..727f3dc 100644
      .x_next     (dense_x),
      .bank_next  (dense_bank),
      .lane_next  (dense_lane),
-@@ -469,4 +475,14 @@ module bts_lane #(
+@@ -469,4 +475,30 @@ module bts_lane #(
      end
    end
  
-+  // first bad pivot of the step: {location, valid}, the smallest location wins
-+  wire pivot_earlier = !pivot_first[0] || (pivot_location < pivot_first[12:1]);
++  // First bad pivot of the step: {location, valid}, the smallest location wins.
++  // A bad pivot is held for one cycle before the compare, so that the compare
++  // and the load enable start from registers and not from the late reciprocal
++  // operand, and the cell index is formed there from the row's cell and base.
++  // The hold register is cleared with the flags, so that a clear in either
++  // cycle drops the pivot as it drops flag_pivot.
++  reg        pivot_hit;
++  reg [11:0] pivot_hit_location;
++
++  always @(posedge clk) begin
++    if (rst_q || fwd_start)
++      pivot_hit <= 1'b0;
++    else
++      pivot_hit <= pivot_check && bad_pivot;
++    pivot_hit_location <= {pivot_location[18:16], pivot_location[15:9] - pivot_location[8:2], pivot_location[1:0]};
++  end
++
++  wire pivot_earlier = !pivot_first[0] || (pivot_hit_location < pivot_first[12:1]);
 +
 +  always @(posedge clk) begin
 +    if (rst_q || fwd_start)
 +      pivot_first <= 13'd0;
-+    else if (pivot_check && bad_pivot && pivot_earlier)
-+      pivot_first <= {pivot_location, 1'b1};
++    else if (pivot_hit && pivot_earlier)
++      pivot_first <= {pivot_hit_location, 1'b1};
 +  end
 +
  endmodule
@@ -205,14 +221,14 @@ index 5705526..d9e53c3 100644
          if (o == 4'd5 && m <= 5'd14) begin
            rc_next[2] = 1'b1;
 diff --git a/rtl/bts_lane_sched.v b/rtl/bts_lane_sched.v
-index 67abb0f..8a9339a 100644
+index 67abb0f..ec704ed 100644
 --- a/rtl/bts_lane_sched.v
 +++ b/rtl/bts_lane_sched.v
 @@ -50,6 +50,7 @@ module bts_lane_sched #(
    output reg  [8:0]   latch_load,
    output reg  [83:0]  lane_ctrl,
    output reg          pivot_check,
-+  output reg  [11:0]  pivot_location,
++  output reg  [18:0]  pivot_location,
    // back sweep: inlet and pipe selectors, x register loads, retired rows
    output wire [2:0]   yl_next,
    output reg  [1:0]   xn_pipe,
@@ -228,24 +244,24 @@ index 67abb0f..8a9339a 100644
      d_retire_cell = ctx_cell[7 * bank_row +: 7];
    end
  
-+  // Location of the pivot under check: {junction, local pipe, cell, pivot}. The row is the one
-+  // that d_pivot looks at, and the pivot number is the reciprocal's source, since the forward
-+  // template sends b'00, u11 and u22 from F0, F1 and F2.
-+  // Every row's cell index is formed ahead of the select, and the row compare
-+  // (slot - stage == r, written as stage == slot - r) needs no subtraction after
-+  // the late stage field, so that only a multiplexer follows it.
-+  reg [55:0] row_cell;
-+  reg [6:0]  pivot_cell;
-+  reg [1:0]  pivot_pipe;
-+  integer    r;
++  // Location of the pivot under check: {junction, local pipe, cell, base, pivot}. The row is
++  // the one that d_pivot looks at, and the pivot number is the reciprocal's source, since the
++  // forward template sends b'00, u11 and u22 from F0, F1 and F2. The row's cell and base are
++  // sent apart, and the lane subtracts them a cycle later, so that only a multiplexer follows
++  // the late stage field. The row compare (slot - stage == r) is written as stage == slot - r.
++  reg [6:0] pivot_cell;
++  reg [6:0] pivot_base;
++  reg [1:0] pivot_pipe;
++  integer   r;
 +
 +  always @(*) begin
 +    pivot_cell = 7'd0;
++    pivot_base = 7'd0;
 +    pivot_pipe = 2'd0;
 +    for (r = 0; r < 8; r = r + 1) begin
-+      row_cell[7 * r +: 7] = ctx_cell[7 * r +: 7] - ctx_base[7 * r +: 7];
 +      if (w_rc[3:1] == slot_q[2:0] - r[2:0]) begin
-+        pivot_cell = row_cell[7 * r +: 7];
++        pivot_cell = ctx_cell[7 * r +: 7];
++        pivot_base = ctx_base[7 * r +: 7];
 +        pivot_pipe = ctx_pipe[2 * r +: 2];
 +      end
 +    end
@@ -258,7 +274,7 @@ index 67abb0f..8a9339a 100644
        latch_load <= 9'd0;
        lane_ctrl <= dense_lane;
        pivot_check <= dense_pivot;
-+      pivot_location <= {1'b1, 2'd0, 2'd0, dense_pivot_index, 2'd0};
++      pivot_location <= {1'b1, 2'd0, 2'd0, dense_pivot_index, 7'd0, 2'd0};
        xw_load <= 3'd0;
        retire <= 1'b0;
      end else begin
@@ -266,7 +282,7 @@ index 67abb0f..8a9339a 100644
        latch_load <= running_q ? w_latch : 9'd0;
        lane_ctrl <= lane_enables;
        pivot_check <= d_pivot && running_q;
-+      pivot_location <= {1'b0, pivot_pipe, pivot_cell, w_rc[5:4]};
++      pivot_location <= {1'b0, pivot_pipe, pivot_cell, pivot_base, w_rc[5:4]};
        xw_load <= running_q ? d_xw : 3'd0;
        retire <= d_retire && running_q;
      end

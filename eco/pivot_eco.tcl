@@ -1,0 +1,81 @@
+# Release 1.2 ECO on the final 1.1 database
+# The patched netlist (eco/patch_netlist.py) holds every cell of the database
+# and the copied cones. Start cells stay where they are: all but fill are fixed
+# while the new cells are placed, and all but the rewired ones are kept from
+# the netlist update, so that the cones they no longer feed stay in place.
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_db [file join $build final $design.odb]
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+# start cells that the patch rewires
+set rewired [dict create]
+set report [open $::env(ECO_PATCH_REPORT)]
+foreach line [split [read $report] "\n"] {
+    if {[lindex $line 0] eq "rewired"} {
+        dict set rewired [lindex $line 1] 1
+    }
+}
+close $report
+
+set start_cells {}
+set found 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lappend start_cells $inst
+    $inst setPlacementStatus FIRM
+    if {[dict exists $rewired [string map {\\ ""} [$inst getName]]]} {
+        incr found
+    } else {
+        $inst setDoNotTouch 1
+    }
+}
+if {$found != [dict size $rewired]} {
+    error "only $found of [dict size $rewired] rewired start cells are in the database"
+}
+puts "ECO: [llength $start_cells] start cells fixed, $found of them rewired"
+
+# netlist update, placement and incremental routing
+set eco_netlist $::env(ECO_NETLIST)
+run_hook pivot_netlist
+
+# Repair may size and buffer only the new cells and their nets, so every start
+# cell is under dont_touch while they are placed, repaired and routed.
+foreach inst $start_cells {
+    $inst setDoNotTouch 1
+}
+run_hook pivot_place
+
+# repair of the new cones on global-route wires, to the ECO's setup margin
+estimate_parasitics -global_routing
+puts "ECO placed: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+repair_electrical
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+estimate_parasitics -global_routing
+puts "ECO repaired: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+
+run_hook pivot_route
+foreach inst $start_cells {
+    $inst setDoNotTouch 0
+}
+
+# fill, supplies and the start cells' status as before
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+foreach inst $start_cells {
+    $inst setPlacementStatus PLACED
+}
+
+set folder [file join $build pivot_eco]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $folder $design.spef]
+read_spef [file join $folder $design.spef]
+write_verilog [file join $folder $design.v]
+report_step pivot_eco
+save_step pivot_eco
