@@ -49,7 +49,8 @@ design_field() {
 top=$(design_field 'print(design["top"])')
 clocks=$(design_field 'print(", ".join(clock["port"] for clock in design["clocks"]))')
 macros=$(design_field 'print(" ".join(design["macros"]))')
-rtl=$(cd "$root" && sed -e 's|//.*||' -e 's|#.*||' rtl/files.f | awk 'NF {print "'"$root"'/" $1}')
+rtl_list=${EQUIV_RTL_LIST:-rtl/files.f}
+rtl=$(cd "$root" && sed -e 's|//.*||' -e 's|#.*||' "$rtl_list" | awk 'NF {print "'"$root"'/" $1}')
 for file in $rtl; do
     if [ ! -f "$file" ]; then
         echo "equiv: missing RTL file $file"
