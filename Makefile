@@ -12,6 +12,7 @@ SHELL := /bin/bash
 BUILD ?= build
 RTL_LIST ?= rtl/files.f
 SIGNOFF_CONFIG := signoff/bts.toml
+ECO_SIGNOFF_CONFIG := signoff/bts_eco.toml
 
 include flow/config.mk
 include tools/tools.mk
@@ -35,7 +36,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth pivot_eco_checks pivot_eco_equiv views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -182,21 +183,28 @@ pivot_eco_synth: $(ECO_TREE)/rtl/files.f
 	$(MAKE) BUILD=$(ECO) RTL_LIST=$(ECO_TREE)/rtl/files.f synth
 
 ECO_PATCH := $(ECO)/patch/$(DESIGN).v
+# The status snap's cone is copied back to registers: matched by value, its
+# logic was proved different from the new netlist's.
+ECO_EXACT := ^u_config\.snap_location
 ECO_PATCH_ARGS = --new $(ECO)/synth/$(DESIGN).v --new-registers $(ECO)/synth/registers.tsv \
     --routed-registers $(BUILD)/synth/registers.tsv --def $(BUILD)/final/$(DESIGN).def \
     --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --lib $(LIBS_SS)
-$(eval $(call stamp_rule,pivot_eco_patch,$(ECO)/synth/$(DESIGN).v $(ECO)/synth/registers.tsv $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/registers.tsv eco/patch_netlist.py,LIBS_SS))
+$(eval $(call stamp_rule,pivot_eco_patch,$(ECO)/synth/$(DESIGN).v $(ECO)/synth/registers.tsv $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/registers.tsv eco/patch_netlist.py,LIBS_SS ECO_EXACT))
 
 # the patched netlist, and the same comparison on other random values
 $(ECO_PATCH): $(BUILD)/pivot_eco_patch.sha256
 	mkdir -p $(@D)
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/final/$(DESIGN).v \
+	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/final/$(DESIGN).v --exact '$(ECO_EXACT)' \
 	    --out $@.new --report $(@D)/patch.rpt
 	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $@.new --check \
 	    --out $(@D)/unused.v --report $(@D)/check.rpt
 	mv $@.new $@
 
-ECO_SETTINGS := ECO_SETUP_MARGIN HOLD_MARGIN LIBS_FF CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
+# Repair aims above the 10 ps that the new paths must keep at SS, since
+# detailed routing takes some of it back.
+PIVOT_SETUP_MARGIN := 25
+export PIVOT_SETUP_MARGIN
+ECO_SETTINGS := PIVOT_SETUP_MARGIN HOLD_MARGIN LIBS_FF CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
 $(eval $(call stamp_rule,pivot_eco,$(ECO_PATCH) $(BUILD)/final/$(DESIGN).odb eco/pivot_eco.tcl $(wildcard $(LAYOUT_HOOKS)/pivot_*.tcl) $(FLOW_COMMON),$(ECO_SETTINGS)))
 
 $(ECO)/$(DESIGN).gds: $(BUILD)/pivot_eco.sha256
@@ -213,6 +221,17 @@ pivot_eco: final
 	$(MAKE) pivot_eco_synth
 	$(MAKE) $(ECO_PATCH)
 	$(MAKE) $(ECO)/$(DESIGN).gds
+	python3 eco/frozen_table.py --report $(ECO)/patch/patch.rpt --registers $(BUILD)/synth/registers.tsv \
+	    --start $(BUILD)/final/$(DESIGN).def --out signoff/bts_eco_frozen.toml --check
+
+# the project's own checks on the ECO database, against the patched copy's RTL
+pivot_eco_checks: pivot_eco
+	BUILD=$(BUILD) CHECK_STEP=pivot_eco CHECK_RTL_LIST=$(ECO_TREE)/rtl/files.f scripts/run_checks.sh
+
+# equivalence of the ECO netlist with the patched copy's RTL
+pivot_eco_equiv: pivot_eco
+	EQUIV_STAGES=$(ECO)/synth/stages EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
+	    tools/equiv/run.sh $(ECO)/$(DESIGN).v $(ECO)/equiv
 
 # hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, and
 # the layout's port timing in each mode and corner that the Liberty is compared
@@ -289,7 +308,9 @@ check: place
 
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
-# the early sign-off on the placed DEF and the floorplan check
+# the early sign-off on the placed DEF and the floorplan check; then the ECO's
+# bench, the ECO with its router check, and equivalence of its netlist with the
+# patched RTL
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -297,9 +318,13 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 	$(MAKE) check
+	$(MAKE) pivot_eco_tree
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) pivot_eco_equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/merged $(BUILD)/*.sha256
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/merged $(BUILD)/pivot_eco \
+	    $(BUILD)/*.sha256
 
 FORCE:

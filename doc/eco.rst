@@ -25,17 +25,22 @@ sender beside the flag.
        k+1 for the look-ahead pivot of step k, and the row of u\ :sub:`kk` where the back
        substitution sends it to the reciprocal again.
    * - ``bts_lane_sched``
-     - A location register (JUNCTION, local pipe, cell index, pivot) is loaded in the same
-       statement and cycle as ``pivot_check``. In a forward row it takes the row of ``w_rc[3:1]``
-       through ``ctx_of``, the same row that sets ``pivot_check``: the pipe from ``ctx_pipe``, the
-       cell index as ``ctx_cell - ctx_base`` of that row, and the pivot from the reciprocal's
-       source (``w_rc[5:4]``: F0, F1 or F2 gives b'\ :sub:`00`, u\ :sub:`11` or u\ :sub:`22`, as
-       the forward template places them). While the dense solve runs it takes JUNCTION, the dense
-       index, and 0 for pipe and pivot, so that a higher k never compares smaller.
+     - A location register (JUNCTION, local pipe, the row's cell and base, pivot; 19 bits) is
+       loaded in the same statement and cycle as ``pivot_check``. In a forward row it takes the
+       row of ``w_rc[3:1]``, the same row that sets ``pivot_check``: the pipe from ``ctx_pipe``,
+       ``ctx_cell`` and ``ctx_base`` of that row, and the pivot from the reciprocal's source
+       (``w_rc[5:4]``: F0, F1 or F2 gives b'\ :sub:`00`, u\ :sub:`11` or u\ :sub:`22`, as the
+       forward template places them). The row is selected by comparing the stage field with
+       ``slot_q - r`` for each row r, which is ``ctx_of`` written without a subtraction after the
+       late field. While the dense solve runs it takes JUNCTION, the dense index as cell, base 0,
+       and 0 for pipe and pivot, so that a higher k never compares smaller.
    * - ``bts_lane``
-     - ``pivot_first`` (valid and location) is loaded when ``pivot_check`` and ``bad_pivot`` are
-       both high and it is empty or the new location is smaller. It is cleared where
-       ``flag_pivot`` is cleared (core reset and ``fwd_start``). A new output carries it.
+     - A bad pivot (``pivot_check`` and ``bad_pivot``) is held for one cycle in ``pivot_hit``,
+       with the location and the cell index formed there as cell minus base. ``pivot_first``
+       (valid and location) is loaded from that stage when it is empty or the held location is
+       smaller. Both stages are cleared where ``flag_pivot`` is cleared (core reset and
+       ``fwd_start``), so a clear in either cycle drops the pivot as it drops the flag. A new
+       output carries ``pivot_first``.
    * - ``bts``, ``bts_config``
      - At ``done_load`` the status sender turns each lane's local pipe index into the pipe number
        from the active configuration (the used pipes of that lane in increasing order, as the
@@ -45,12 +50,21 @@ sender beside the flag.
        before ``done_load`` of the running one (a STEP_START meanwhile is refused as BUSY), so
        the active configuration is still the step's own.
 
+Timing. The first ECO trials timed the location path 262 ps short at SS with the row's cell
+index subtracted after the row select, and 535 to 700 ps short with eight subtractions ahead of
+it, because the select and the subtraction shared one cycle and the ECO's cells lie spread over
+the scheduler's registers. The row's cell and base are therefore sent apart and subtracted a
+cycle later in the lane. The compare and the load of ``pivot_first`` also start from that
+stage, and not from ``bad_pivot``, which follows the reciprocal's operand late in the cycle.
+The field reaches the snap two cycles after the pivot check instead of one, and the forward
+sweep, the dense solve and the back substitution lie between the last check and ``done_load``.
+
 Alignment. ``flag_pivot`` is set from ``pivot_check`` and ``bad_pivot`` of the same cycle, and
 ``bad_pivot`` looks at ``rcp_in`` of that cycle. The location register is written in the same
 statement as ``pivot_check``, from the same row select, so both refer to the same reciprocal
-operand. The new paths (the row select through ``ctx_of`` and the 7-bit subtraction into the
-location register, and the 13-bit comparison) are single-cycle paths that sign-off times like any
-other. They add loads to the scheduler's row select, which the fan-out check (at most 24 loads on
+operand, and ``pivot_hit`` holds both for the next cycle. The new paths (the row compare and
+select into the location register, the 7-bit subtraction into the held location, and the 12-bit
+comparison) are single-cycle paths that sign-off times like any other. They add loads to the scheduler's row select, which the fan-out check (at most 24 loads on
 a lane register) covers on the ECO database, and the clone list is matched to the ECO netlist.
 
 Status path. The command port and both halves of the status FIFO have no RTL change, since they
@@ -63,34 +77,46 @@ them and no storage is added.
 Layout change
 =============
 
-The ECO runs on the final 1.1 database, fill included, as a script (``eco/pivot_eco.tcl``), and
-writes DEF, netlist, SPEF and GDS to ``build/pivot_eco/``. Fill is removed only where a new cell
-needs its sites, and those fill cells are the only start cells removed.
+``make pivot_eco`` runs the ECO on the final 1.1 database, fill included, and writes DEF,
+netlist, SPEF, GDS and a picture to ``build/pivot_eco/``. Each step is a target of its own.
 
-1. The patched RTL is synthesized with the script and settings of 1.1.
-2. The new netlist is compared with the 1.1 netlist register by register (registers, macros and
-   ports keep their names). The fan-in cones of the new registers, and of the registers whose next
-   state changes (the snapped status, the FIFO's write data of [62:48]), are copied from the new
-   netlist into the database, ending at register outputs and ports that both have. Gates of 1.1
-   that the copied cones replace stay in place without loads rather than being removed, and are
-   listed. New cells are placed beside what they connect to, and no start cell is moved. Start
-   cells whose inputs change (the cones' endpoints, the chain and clock connections) are listed
-   with their reason under the ``[frozen]`` exceptions.
-3. Each new register is a scan flop, clocked from the leaf net of the clock tree that clocks its
-   neighbours (the lane's or the configuration's gated clock, as the RTL gives), and joined to the
-   nearest scan chain between two flops of that chain. Chains stay under 1,200 flops.
-4. Incremental global route, the wires of every touched net destroyed, detailed route, timing
-   repair on new and touched nets only, fill, and the views written as for 1.1. Clock nets keep
-   their wires except the leaf nets that gain a sink, and hold is judged at FF by sign-off.
+1. ``eco/make_tree.sh`` copies ``rtl``, ``model``, ``tb``, ``tests`` and ``design.json`` to
+   ``build/pivot_eco/tree``, applies the three patches and regenerates the cases with the
+   patched model. The copy is synthesized with the script and settings of 1.1.
+2. ``eco/patch_netlist.py`` patches the netlist of the final 1.1 database. Resynthesis maps most
+   of the logic anew (by structure, 12,640 registers looked changed), so nets are matched by
+   function: both netlists are simulated on the same random values of ports, register outputs
+   and macro outputs (8,192 patterns in three densities), and a net of the new netlist whose
+   values equal a routed net's (or their complement) is taken from the layout. Nets that are
+   nearly constant in any density are never matched. The registers whose next state differs
+   (120 status FIFO bits) and the new ones (59) get their cones copied until every input is
+   found. The status snap's cone is copied back to registers without matching
+   (``ECO_EXACT``), since sign-off's equivalence check proved the matched version different
+   from the new netlist in 12 bits, where 40 further random seeds found no difference. The
+   enables of the two clock gates that synthesis inferred for ``pivot_first`` go into its
+   data, since the layout has no such gates. The patched netlist is then compared with the new
+   one on other random values (``patch.rpt`` and ``check.rpt``).
+3. New registers are scan flops, clocked from the leaf net of the nearest register with the
+   same clock (gated clocks compared by their enables' values), and joined to the chain in
+   front of a flop of that same leaf, so that the new shift path has no skew against it.
+4. ``eco/pivot_eco.tcl`` fixes every start cell and puts all but the rewired ones under
+   dont_touch, has the database take on the patched netlist, places the new cells (fill gives
+   way) and routes them globally, repairs setup on global-route wires to ``PIVOT_SETUP_MARGIN``
+   (25 ps, above the 10 ps that the new paths must keep) with the start cells still under
+   dont_touch, routes in detail, refills and extracts. The layout tool's netlist update keeps
+   the gates that the copied cones replace, since they are under dont_touch.
+5. ``eco/frozen_table.py`` writes the ``[frozen]`` table of ``signoff/bts_eco.toml``
+   (``signoff/bts_eco_frozen.toml``) from the patch's report: the start, the kept kinds, and
+   as exceptions the ECO's own cells and the 142 rewired start registers by their RTL names.
+   ``make pivot_eco`` fails if the committed table differs from the patch.
 
 The sign-off configuration ``signoff/bts_eco.toml`` includes the same locked limits, points
 ``design`` and ``files.synth`` at the patched copy and its netlist, and keeps ports, pins,
-pin_order, outline, placement and logic of the 1.1 database under ``[frozen]``, with the ECO's
-own cells, the displaced fill and the listed start cells as exceptions. Its goals, set before the
-first ECO run: ``cells_moved`` 0, ``cells_removed`` at most the displaced fill, ``cells_added``
-at most 800 (twice the estimate of 400 cells: about 50 flops, the location select and subtraction
-in the scheduler, the 13-bit comparison, the pipe lookup, the FIFO write data and buffers), and
-the workload power at most 75 mW.
+pin_order, outline, placement and logic of the 1.1 database. Its goals, set before the first ECO
+run: ``cells_moved`` 0, ``cells_removed`` 0 (sign-off does not count fill that gives way),
+``cells_added`` at most 800 (twice the estimate of 400 cells: about 50 flops, the location
+select and subtraction in the scheduler, the comparison, the pipe lookup, the FIFO write data and
+buffers), and the workload power at most 75 mW.
 
 Tests
 =====

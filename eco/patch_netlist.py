@@ -505,6 +505,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_pivot")
     parser.add_argument("--check", action="store_true", help="only compare --routed with --new")
+    parser.add_argument("--exact", default="", help="registers (a regular expression on their RTL names) "
+                        "whose cones are copied back to registers, without matching by value")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -575,7 +577,10 @@ def main():
     places = read_def_places(args.def_file)
     created = []
     copies = {}
+    matched_copies = copies
+    exact_copies = {}
     copied_cells = {}
+    exact_cells = {}
     edits = {}
     report = []
     counter = [0]
@@ -599,8 +604,23 @@ def main():
             tie_nets[level] = net
         return tie_nets[level]
 
-    def copy(net):
-        """routed net with the function of a net of the new netlist, copying gates as needed"""
+    def exact_cone(name):
+        return bool(args.exact) and re.search(args.exact, new_sources.get(name, name)) is not None
+
+    routed_outputs = {}
+    for name, (cell, connections) in routed.instances.items():
+        if library[cell][3] in ("flop", "macro"):
+            key = routed_sources.get(name, name) if library[cell][3] == "flop" else name
+            for pin, net in connections.items():
+                if pin in outputs[cell]:
+                    routed_outputs[(key, pin)] = net
+
+    def copy(net, exact=False):
+        """routed net with the function of a net of the new netlist, copying gates as needed
+
+        An exact copy takes nothing from the layout by value: it goes back to registers, macros
+        and ports, which it takes by name."""
+        copies = exact_copies if exact else matched_copies
         if net in copies:
             return copies[net]
         words = new_sim.net(net)
@@ -608,7 +628,19 @@ def main():
         if driver is not None and driver[0] != "<port>" and new.instances[driver[0]][0].startswith("TIE"):
             copies[net] = constant(new.instances[driver[0]][0].startswith("TIEHI"))
             return copies[net]
-        if reliable(words):
+        if exact and driver is not None and driver[0] != "<port>":
+            name, pin = driver
+            cell = new.instances[name][0]
+            kind = library[cell][3]
+            if kind in ("flop", "macro"):
+                key = (new_sources.get(name, name) if kind == "flop" else name, pin)
+                if net in matched_copies and key not in routed_outputs:
+                    return matched_copies[net]
+                if key not in routed_outputs:
+                    raise SystemExit("register or macro %s has no output %s in the layout" % key)
+                copies[net] = routed_outputs[key]
+                return copies[net]
+        if not exact and reliable(words):
             key = signature(words)
             if key in by_value:
                 copies[net] = by_value[key][1]
@@ -630,17 +662,18 @@ def main():
             raise SystemExit("%s %s of the new netlist is reached as a cone input" % (cell, name))
         out = fresh("net")
         copies[net] = out
-        if name in copied_cells:
+        cells_copied = exact_cells if exact else copied_cells
+        if name in cells_copied:
             # another output of a cell already copied (the sum and carry of an adder)
-            copied_cells[name][pin] = out
+            cells_copied[name][pin] = out
             return out
         pins = {p: None for p in connections}
         pins[pin] = out
-        copied_cells[name] = pins
+        cells_copied[name] = pins
         add_cell(cell, pins, name)
         for p, n in connections.items():
             if p not in outputs[cell]:
-                pins[p] = copy(n)
+                pins[p] = copy(n, exact)
         return out
 
     def nearest(point, names):
@@ -654,9 +687,12 @@ def main():
                 best = (distance, candidate)
         return best[1] if best else None
 
-    def centre(nets):
+    def centre(nets, anchors):
         points = []
         for net in nets:
+            if net in anchors:
+                points.append(anchors[net])
+                continue
             driver = routed.driver.get(net)
             if driver and driver[0] in places:
                 points.append(places[driver[0]])
@@ -664,12 +700,14 @@ def main():
             return None
         return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
-    def leaves(net, seen=None):
-        """routed nets that a copied cone starts from"""
+    def leaves(net, seen=None, new_outputs=()):
+        """routed nets and outputs of new registers that a copied cone starts from"""
         seen = set() if seen is None else seen
         if net in seen:
             return set()
         seen.add(net)
+        if net in new_outputs:
+            return {net}
         if net in routed.driver:
             return {net} if routed.driver[net][0] != "<port>" else set()
         found = set()
@@ -677,7 +715,7 @@ def main():
             if net in [n for p, n in pins.items() if p in outputs[cell]]:
                 for p, n in pins.items():
                     if p not in outputs[cell] and n is not None:
-                        found |= leaves(n, seen)
+                        found |= leaves(n, seen, new_outputs)
                 break
         return found
 
@@ -687,6 +725,7 @@ def main():
         if library[cell][3] == "flop" and "CLK" in connections:
             routed_flops.setdefault(routed_sim.clock_key(connections["CLK"]), []).append(name)
     scan_flops = [n for n, (c, p) in routed.instances.items() if "SI" in p and n in places]
+    scan_set = set(scan_flops)
 
     # new registers: scan flops on the clock of their nearest like register
     new_flops = []
@@ -705,16 +744,20 @@ def main():
         if new_sim.clock_key(connections["CLK"]) != routed_sim.clock_key(routed_connections["CLK"]):
             raise SystemExit("register %s changes its clock gate, which this patch does not handle" % name)
         pins = edits.setdefault(other, dict(routed_connections))
-        pins["D"] = copy(connections["D"])
+        pins["D"] = copy(connections["D"], exact_cone(name))
         report.append("register %s: D from the new netlist" % other)
 
+    pending = []
+    placed = []
+    new_outputs = {out for name, scan_cell, out in new_flops}
     for name, scan_cell, out in new_flops:
         cell, connections = new.instances[name]
         pins = {"QN": out}
         clock = new_sim.clock_key(connections["CLK"])
         data = connections["D"]
+        exact = exact_cone(name)
         if clock in routed_flops:
-            pins["D"] = copy(data)
+            pins["D"] = copy(data, exact)
         else:
             # a clock gate that the layout lacks: its enable goes into the data instead
             if clock[0] != "gate" or clock[2] not in routed_flops:
@@ -723,7 +766,7 @@ def main():
             while new.instances[gate[0]][0].startswith(("BUF", "INV")):
                 gate = new.driver[new.instances[gate[0]][1]["A"]]
             gate_pins = new.instances[gate[0]][1]
-            enable = copy(gate_pins["ENA"])
+            enable = copy(gate_pins["ENA"], exact)
             if (gate[0], "ENA_N") not in copies:
                 inverted = fresh("net")
                 add_cell("INVx1_ASAP7_75t_R", {"A": enable, "Y": inverted})
@@ -731,17 +774,36 @@ def main():
             state = fresh("net")
             add_cell("INVx1_ASAP7_75t_R", {"A": out, "Y": state})
             held = fresh("net")
-            add_cell("AO22x1_ASAP7_75t_R", {"A1": enable, "A2": copy(data), "B1": copies[(gate[0], "ENA_N")],
+            add_cell("AO22x1_ASAP7_75t_R", {"A1": enable, "A2": copy(data, exact), "B1": copies[(gate[0], "ENA_N")],
                                             "B2": state, "Y": held})
             pins["D"] = held
             clock = clock[2]
             report.append("new register %s: clock gate %s taken into its data" % (name, gate[0]))
-        anchor = centre(sorted(leaves(pins["D"])))
-        if anchor is None:
-            raise SystemExit("the cone of %s reaches no placed cell" % name)
+        pending.append((name, scan_cell, out, pins, clock))
+
+    # Each new register is placed by the cells its cone starts from. A cone that
+    # starts only from other new registers takes their places.
+    anchors = {}
+    while pending:
+        waiting = []
+        for name, scan_cell, out, pins, clock in pending:
+            anchor = centre(sorted(leaves(pins["D"], new_outputs=new_outputs)), anchors)
+            if anchor is None:
+                waiting.append((name, scan_cell, out, pins, clock))
+            else:
+                anchors[out] = anchor
+                placed.append((name, scan_cell, out, pins, clock, anchor))
+        if len(waiting) == len(pending):
+            raise SystemExit("the cone of %s reaches no placed cell" % waiting[0][0])
+        pending = waiting
+
+    for name, scan_cell, out, pins, clock, anchor in placed:
         partner = nearest(anchor, routed_flops[clock])
         pins["CLK"] = routed.instances[partner][1]["CLK"]
-        follower = nearest(anchor, scan_flops)
+        # The chain goes on to a flop of the same clock leaf, so that the new shift
+        # path sees no skew against it.
+        same_leaf = [n for n, _ in routed.loads.get(pins["CLK"], []) if n in scan_set]
+        follower = nearest(anchor, same_leaf) or nearest(anchor, scan_flops)
         follower_pins = edits.setdefault(follower, dict(routed.instances[follower][1]))
         pins["SI"] = follower_pins["SI"]
         pins["SE"] = follower_pins["SE"]

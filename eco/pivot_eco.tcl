@@ -51,11 +51,11 @@ foreach inst $start_cells {
 }
 run_hook pivot_place
 
-# repair of the new cones on global-route wires, to the ECO's setup margin
+# repair of the new cones on global-route wires
 estimate_parasitics -global_routing
 puts "ECO placed: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 repair_electrical
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(PIVOT_SETUP_MARGIN) -skip_pin_swap
 estimate_parasitics -global_routing
 puts "ECO repaired: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 

@@ -10,8 +10,14 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 design=${DESIGN:-bts}
+# CHECK_STEP=pivot_eco checks the ECO database against the patched copy's RTL
+step=${CHECK_STEP:-final}
+rtl_list=${CHECK_RTL_LIST:-rtl/files.f}
+final=$build/$step
 out=$build/checks
-final=$build/final
+if [ "$step" != final ]; then
+    out=$final/checks
+fi
 mkdir -p "$out"
 : > "$out/summary.txt"
 
@@ -41,11 +47,11 @@ run_check slvt python3 scripts/check_slvt.py "$final/$design.v"
 run_check fanout python3 scripts/check_fanout.py "$final/$design.v"
 run_check clones python3 scripts/check_clones.py doc/clones.csv "$final/$design.v"
 run_check stage_slack stage_slack
-run_check floorplan python3 scripts/check_floorplan.py --def "$build/route/$design.def" --config flow/config.mk \
+run_check floorplan python3 scripts/check_floorplan.py --def "$final/$design.def" --config flow/config.mk \
     --lefs $TECH_LEF $CELL_LEFS $MACRO_LEFS
 run_check schedule python3 model/junction_schedule.py
 run_check power_sources python3 scripts/power_sources.py --def "$final/$design.def" --check signoff/bts_power.toml
-run_check four_state tools/four_state/run.sh
+run_check four_state env RTL_LIST="$rtl_list" tools/four_state/run.sh
 run_check scan_shift tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
 
 if [ "$unlisted" -ne 0 ]; then
