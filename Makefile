@@ -294,9 +294,12 @@ checks: final
 # The command runs even when an own check fails, and the target fails after it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Release 1.1 first, then the release 1.2 ECO on its database.
 signoff: final
 	status=0; BUILD=$(BUILD) scripts/run_checks.sh || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) pivot_eco_checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 early: place

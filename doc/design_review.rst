@@ -331,3 +331,39 @@ The reviewer found no fault in the examples of the interface (0x082B, 0x0001, 0x
 0x4001), the order of the rule, the field widths, bit [48] against PIVOT, the clearing at the
 forward start and at a core reset, the alignment of the location with ``pivot_check``, and the
 zero field of STEP_REFUSED and PACKET_ERROR.
+
+The first ECO runs missed setup on the location path (`Release 1.2 <eco.rst>`_, Timing), so the
+RTL patch was changed: the scheduler sends the selected row's cell and base apart, and the lane
+holds a bad pivot one cycle (``pivot_hit``) and subtracts there. The changed patch was reviewed
+again by a reviewer who had no part in it, with the interface and the patch. Cases were worked
+through in a probed copy of the RTL and its bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E-8
+     - With ``LANES = 2``, a lane that holds no pipe in a step keeps its clock gate closed, never
+       sees ``fwd_start``, and keeps the previous step's ``pivot_first``, ``flag_pivot`` and
+       ``flag_nonfinite``. A step on lane 0 alone after a bad pivot in lane 1 reports 0x0011 with
+       PIVOT and NONFINITE set for 0 and both clear. The flags behave so in 1.1 already.
+     - low
+     - None in 1.2: only ``LANES = 1`` is built, where the one lane holds every pipe. A
+       multi-lane build must ignore the flags and location of a lane without pipes, or open its
+       clock gate for ``fwd_start``.
+     - not simulated in the built configuration (reproduced only in a two-lane copy of the
+       bench and model)
+
+The reviewer found no fault, and measured, in the built configuration: at least 91 cycles
+between the last pivot check of a step and ``done_load`` (2 are needed, and ``flag_pivot``
+equalled the valid bit at every ``done_load``); no pivot check in the cycle of ``fwd_start`` or
+the one before; a core reset swept over both cycles of the held pivot (every result matched the
+flag and the next step reported its own location); all 18 junction indices, 0x4001 to 0x4089, and
+junction and cell pivots together; the row compare equal to ``ctx_of`` in 7,425 checks, 292 of
+them wrapping; the base never above the cell; and 33 refused STEP_STARTs, each with beat 1 zero
+and each followed by a correct STEP_DONE.

@@ -50,9 +50,9 @@ sender beside the flag.
        before ``done_load`` of the running one (a STEP_START meanwhile is refused as BUSY), so
        the active configuration is still the step's own.
 
-Timing. The first ECO trials timed the location path 262 ps short at SS with the row's cell
+Timing. The first ECO trials timed the location path 876 ps short at SS with the row's cell
 index subtracted after the row select, and 535 to 700 ps short with eight subtractions ahead of
-it, because the select and the subtraction shared one cycle and the ECO's cells lie spread over
+it (``runs/eco_pivot.rst``), because the select and the subtraction shared one cycle and the ECO's cells lie spread over
 the scheduler's registers. The row's cell and base are therefore sent apart and subtracted a
 cycle later in the lane. The compare and the load of ``pivot_first`` also start from that
 stage, and not from ``bad_pivot``, which follows the reciprocal's operand late in the cycle.

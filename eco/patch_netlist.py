@@ -604,6 +604,15 @@ def main():
             tie_nets[level] = net
         return tie_nets[level]
 
+    def port_net(port):
+        """an input port's net as the layout gives it to logic: behind its port buffer"""
+        loads = routed.loads.get(port, [])
+        buffers = [name for name, pin in loads if routed.instances[name][0].startswith("BUF")]
+        if len(buffers) == 1 and len(loads) == 1:
+            cell, connections = routed.instances[buffers[0]]
+            return connections["Y"]
+        return port
+
     def exact_cone(name):
         return bool(args.exact) and re.search(args.exact, new_sources.get(name, name)) is not None
 
@@ -643,19 +652,21 @@ def main():
         if not exact and reliable(words):
             key = signature(words)
             if key in by_value:
-                copies[net] = by_value[key][1]
+                found = by_value[key][1]
+                copies[net] = port_net(found) if found in routed.ports else found
                 return copies[net]
             inverse = signature(~words)
             if inverse in by_value:
+                found = by_value[inverse][1]
                 out = fresh("net")
-                add_cell("INVx1_ASAP7_75t_R", {"A": by_value[inverse][1], "Y": out})
+                add_cell("INVx1_ASAP7_75t_R", {"A": port_net(found) if found in routed.ports else found, "Y": out})
                 copies[net] = out
                 return out
         if driver is None:
             raise SystemExit("net %s of the new netlist has no driver" % net)
         if driver[0] == "<port>":
-            copies[net] = driver[1]
-            return driver[1]
+            copies[net] = port_net(driver[1])
+            return copies[net]
         name, pin = driver
         cell, connections = new.instances[name]
         if library[cell][3] != "gate":

@@ -139,9 +139,8 @@ except = [
     "g_lane[0].u_lane.u_schur.ready_q[0][0]",
     "g_lane[0].u_lane.u_schur.ready_q[1][0]",
     "g_lane[0].u_lane.u_schur.ready_q[4][2]",
-    "u_asm_in.cell_index[4]",
-    "u_asm_in.in_left[4]",
+    "u_asm_in.in_left[5]",
     "u_asm_out.turn[1]",
-    "u_config.out_beats[7]",
+    "u_config.out_beats[6]",
 ]
-reason = "The ECO adds its own cells (eco_pivot_*). The status FIFO registers (120) take the first-bad-pivot field in bits 62 to 48 of their write data, and the scan flops (17) that follow a new register in its chain take that register's output on their scan input."
+reason = "The ECO adds its own cells (eco_pivot_*). The status FIFO registers (120) take the first-bad-pivot field in bits 62 to 48 of their write data, and the scan flops (16) that follow a new register in its chain take that register's output on their scan input."
