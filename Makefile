@@ -36,7 +36,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth pivot_eco_checks pivot_eco_equiv views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth pivot_eco_checks pivot_eco_equiv pivot_eco_clock_report views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -227,6 +227,11 @@ pivot_eco: final
 # the project's own checks on the ECO database, against the patched copy's RTL
 pivot_eco_checks: pivot_eco
 	BUILD=$(BUILD) CHECK_STEP=pivot_eco CHECK_RTL_LIST=$(ECO_TREE)/rtl/files.f scripts/run_checks.sh
+
+# clock report of the ECO database
+pivot_eco_clock_report: pivot_eco
+	BUILD=$(BUILD) CLOCK_NETLIST=$(ECO)/$(DESIGN).v CLOCK_SPEF=$(ECO)/$(DESIGN).spef \
+	    scripts/clock_report.sh $(ECO)/clock_report
 
 # equivalence of the ECO netlist with the patched copy's RTL
 pivot_eco_equiv: pivot_eco
