@@ -37,6 +37,31 @@ is the layout of release 1.1, as named in ``README.md``.
 
 A later layout replaces these figures, and the table above then names its commit.
 
+Release 1.2
+===========
+
+Release 1.2 is a functional ECO on the release 1.1 layout (`Release 1.2 <eco.rst>`_). STEP_DONE
+beat 1 [62:48], zero in 1.1, now carries the location of the step's first bad pivot
+(`Interface <interface.rst>`_, First bad pivot): JUNCTION, pipe, cell or dense index, pivot and a
+valid bit equal to PIVOT. Software that read the bits as zero must now mask them. Every other bit
+of every packet, every cycle count and every other port behaviour is that of 1.1.
+
+The ECO keeps the outline, the pins and their order, the place of every cell of 1.1, and its
+logic apart from the 120 status FIFO registers that store the field and 16 scan flops whose scan
+input now comes from a new register (sign-off's ``frozen`` check). It adds 692 cells, 59 of them
+registers, all scanned, so that chains 10 to 16 are 2 to 20 flops longer and the longest holds 766
+flops (746 in 1.1, at most 1,200), as the scan shift check of the ECO database reports.
+The views of 1.2 (``make pivot_eco`` then ``make views VIEW_STEP=pivot_eco
+VIEW_DIR=build/views_eco``) have the same LEF, ports and arcs as 1.1. Their clock figures move by
+at most a picosecond: ``core_clk`` reaches its 14,251 registers (59 new) with a mean insertion
+delay of 312.6 ps at SS, 220.5 ps at TT and 167.9 ps at FF, against 311.7, 219.9 and 167.3 ps in
+1.1, and the registers lie within 24.6 ps of each other at SS (16.1 ps in 1.1), since the new
+flops hang on existing leaf nets (``make pivot_eco_clock_report``). The chip's clock balance
+should use the 1.2 means. Setup at SS (+8.6 ps) and hold at FF (+4.7 ps) are on 1.1 paths, and the
+ECO's own paths keep at least 18.0 ps at SS. The workload power is 63.6 mW at TT (63.3 mW in 1.1)
+and the static drop 0.91% on VDD and 1.21% on VSS, from the whole sign-off run of the ECO
+configuration (``runs/eco_pivot.rst``). The other figures on this page are those of 1.1.
+
 Outline and placement
 =====================
 
@@ -548,8 +573,8 @@ been studied here.
 
 The solve time limit of 8,999 cycles applies to the benchmark network (four pipes of 32 cells and
 six junctions), which took 8,964 cycles in the fifth sign-off run, counted from the last input beat
-to the last output beat. A bad pivot is not trapped, and the PIVOT flag in STEP_DONE is then the
-only sign of it.
+to the last output beat. A bad pivot is not trapped. In 1.1 the PIVOT flag in STEP_DONE is then
+the only sign of it, and release 1.2 adds its location.
 
 Supply and IR drop
 ==================

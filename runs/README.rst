@@ -143,6 +143,57 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 75,473
      - 20,823
 
+   * - release 1.2 ECO, round 1: cell subtraction after the row select
+     - 49457ff patch
+     - ECO route
+     - -876
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - n/a
+   * - release 1.2 ECO, round 2: subtraction per row, new flops clocked near the die's corner
+     - 0e798d0 patch
+     - ECO route
+     - -1,142
+     - -22,845
+     - +6.0
+     - n/a
+     - 0
+     - not kept
+     - n/a
+   * - release 1.2 ECO, round 3: bad pivot held a cycle, routed repair
+     - working tree
+     - ECO route and repair
+     - -535
+     - n/a
+     - n/a
+     - n/a
+     - 3 opens
+     - not kept
+     - n/a
+   * - release 1.2 ECO, round 4: cell and base subtracted in the held stage, repair at global route
+     - 62d806c
+     - ECO, fill, GDS
+     - +4.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - release 1.2 ECO, round 5: exact snap cone, same-leaf scan, ports behind their buffers
+     - 958f2ae
+     - ECO, fill, GDS
+     - +4.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 76,165
+     - n/a
+
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
 
@@ -160,6 +211,8 @@ records below give the cause and the fix of each step.
 * `Power recovery for 1.1 <power_1.1.rst>`_: the clock gates and what each saved.
 * `Fifth whole sign-off run <signoff_fifth.rst>`_: SIGNOFF PASS of the 1.1 layout from a clean clone.
 * `Release 1.1 <release_1.1.rst>`_: the release run, the hand-off views and the clock report.
+* `Netlist update trial <eco_netlist_update.rst>`_: the layout tool's netlist update on the 1.1 database.
+* `Release 1.2 ECO <eco_pivot.rst>`_: the five ECO rounds on the 1.1 database and their sign-off.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.

@@ -53,6 +53,11 @@ the flow's own at SS, or sign-off's where a line says so.
        moved, 2,135 nets rerouted; setup +8.6 ps at SS and hold +4.7 ps at FF, both on 1.1
        paths; the ECO's own paths keep at least 18.0 ps at SS.
 
+The whole sign-off run of round 5 then passed 28 checks and failed ``electrical``: the snap's
+exact cone read ``core_rst_n`` at the pin, beside its port buffer (``port_buffers``). The patch now
+takes an input port's net behind its only buffer (958f2ae), and ``electrical``, ``frozen``,
+``slack`` and ``equiv`` passed on that layout with the same timing.
+
 Rounds 4 and 5 ran ``make pivot_eco``, and a second run of round 5's commit gave the same DEF
 byte for byte. Sign-off lines of round 5 (``--only frozen,slack,equiv``)::
 
