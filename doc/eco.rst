@@ -138,10 +138,8 @@ sign-off check run on the ECO database, as for 1.1.
 Status
 ======
 
-The specification, this plan and its review are done. The patches, the ECO run and the sign-off of
-1.2 are not, so no figure of 1.2 exists. ``eco/patch_netlist.py`` (the cone copy of step 2) has not
-finished a run yet. A trial showed that the layout tool's netlist update, given the synthesized
-netlist, rewrites 30,113 nets of the 1.1 database, since that netlist has no scan flops or repair
-buffers, while given the 1.1 database's own netlist it changes nothing. The ECO therefore patches
-the database's own netlist and lets the tool take on that.
-
+The patches, the ECO and its sign-off configuration are built (``runs/eco_pivot.rst``). On the
+ECO database sign-off's ``frozen``, ``equiv``, ``slack`` and ``electrical`` checks pass, and the
+whole run passed every other check but ``record``, which needs a recorded run. The project's own
+checks pass on it (``make pivot_eco_checks``), and the equivalence checker proves the ECO netlist
+equal to the patched RTL (``make pivot_eco_equiv``). The release runs are in ``README.md``.
