@@ -172,15 +172,17 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench, coverage and mutation checks, the flow to the final layout, the routed-database checks, equivalence, the early sign-off on the placed DEF, and the floorplan check |
+| `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench, coverage and mutation checks, the flow to the final layout, the routed-database checks, equivalence, the early sign-off on the placed DEF, and the floorplan check; then the 1.2 ECO's lock, design and bench checks, the ECO with its router check, and equivalence of the ECO netlist with the patched RTL |
 | `make place`, `make route`, `make eco`, `make final` | the flow up to a stage; each stage is redone when its inputs' content changes |
 | `make layout_checks`, `make equiv` | the routed-database checks and the equivalence of the final netlist with the RTL |
 | `make checks` | the project's own checks on the final layout (`scripts/README.rst`) |
 | `make views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), each compared with the final layout; `make views_test` shows each comparison failing on a damaged view |
 | `make clock_report` | clock insertion delay, skew and port-register arrival at each corner |
 | `make clone_list` | the clone list's figures, from the placement and a placement with the clones merged |
-| `make signoff` | the own checks and the whole sign-off command on the final layout (`SIGNOFF_FLAGS=--record` records its figures) |
-| `signoff run signoff/bts.toml --release` | the release bars, after `make signoff` with `signoff/pending` empty |
+| `make pivot_eco` | release 1.2: the patched copy (`build/pivot_eco/tree`), its synthesis, the netlist patch and the ECO on the final 1.1 database, in `build/pivot_eco` |
+| `make pivot_eco_checks`, `make pivot_eco_equiv`, `make pivot_eco_clock_report` | the own checks, the equivalence with the patched RTL and the clock report of the ECO database; `make views VIEW_STEP=pivot_eco VIEW_DIR=build/views_eco` its views |
+| `make signoff` | the own checks and the whole sign-off command on the final 1.1 layout, then on the 1.2 ECO (`signoff/bts_eco.toml`); `SIGNOFF_FLAGS=--record` records their figures |
+| `signoff run signoff/bts.toml --release`, `signoff run signoff/bts_eco.toml --release` | the release bars of 1.1 and 1.2, after `make signoff` with `signoff/pending` empty |
 | `python3 scripts/power_breakdown.py build/signoff/bts build/final/bts.v` | the workload power of a sign-off run by part and unit |
 | `tests/unit/run_lane.sh`, `tests/unit/run_junction.sh`, `tools/unit/run_ctrl.sh` | the unit benches |
 | `tb/run.sh` | every bench run in both simulators |
