@@ -198,6 +198,7 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 | `tb/`, `tests/` | the top-level bench, unit benches and the cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout scripts and their settings |
+| `eco/` | release 1.2: the RTL, model and bench patches, the copy's builder, the netlist patch, the ECO layout script and the frozen table's writer |
 | `tools/` | everything that names the tools: make include, synthesis script, hooks, versions |
 | `scripts/` | own checks for targets that sign-off doesn't measure |
 | `signoff/` | sign-off configuration, locked limits and the open items |
