@@ -58,7 +58,7 @@ delay of 312.6 ps at SS, 220.5 ps at TT and 167.9 ps at FF, against 311.7, 219.9
 1.1, and the registers lie within 24.6 ps of each other at SS (16.1 ps in 1.1), since the new
 flops hang on existing leaf nets (``make pivot_eco_clock_report``). The chip's clock balance
 should use the 1.2 means. Setup at SS (+8.6 ps) and hold at FF (+4.7 ps) are on 1.1 paths, and the
-ECO's own paths keep at least 18.0 ps at SS. The workload power is 63.6 mW at TT (63.3 mW in 1.1)
+ECO's own paths keep at least 26.4 ps at SS. The workload power is 63.6 mW at TT (63.3 mW in 1.1)
 and the static drop 0.91% on VDD and 1.21% on VSS, from the whole sign-off run of the ECO
 configuration (``runs/eco_pivot.rst``). The other figures on this page are those of 1.1.
 

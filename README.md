@@ -73,12 +73,12 @@ failed), and `--only electrical,frozen,slack,equiv` after it, all passing. The r
 |---|---|---|---|
 | setup slack at SS, TT, FF (func) | +8.6, +74.4, +103.8 ps | +8.6, +79.7, +109.0 ps | sign-off `slack` |
 | hold slack at SS, TT, FF (func) | +9.5, +5.7, +4.7 ps | +7.1, +5.3, +4.0 ps | sign-off `slack` |
-| setup slack of the ECO's own paths at SS (at least 10 ps) | +18.0 ps over 179 endpoints | n/a | own `eco_paths` check |
+| setup slack of the ECO's own paths at SS (at least 10 ps) | +26.4 ps over 179 endpoints | n/a | own `eco_paths` check |
 | cells added, removed, resized, moved | 692, 0, 0, 0 (goals 800, 0, -, 0); 2,135 nets rerouted | n/a | sign-off `frozen`, `goals` |
-| standard cells, taps and fill aside | 76,165 | 75,473 | own SLVT check |
+| standard cells, taps and fill aside | 76,077 | 75,473 | own SLVT check |
 | registers | 14,881 (59 new, all scanned) | 14,822 | sign-off `size`, scan shift check |
 | scan chains | 20, longest 766 flops | 20, longest 746 | scan shift check |
-| SLVT share | 10.8% | 10.3% | own check |
+| SLVT share | 10.7% | 10.3% | own check |
 | workload power at TT (goal 75 mW) | 63.6 mW | 63.3 mW | sign-off `power` |
 | static IR drop, VDD and VSS | 0.91%, 1.21% | 0.91%, 1.20% | sign-off `ir` |
 | benchmark solve | 8,964 cycles | 8,964 cycles | sign-off `goals` |
