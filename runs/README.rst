@@ -191,7 +191,17 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - +6.0
      - 0
      - 0
-     - 76,165
+     - 76,077
+     - n/a
+   * - release 1.2: the ECO of round 5 on a clean clone, release run
+     - cf1250d (clean clone, new machine)
+     - ECO, fill, GDS, sign-off
+     - +4.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 76,077
      - n/a
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
@@ -213,6 +223,10 @@ records below give the cause and the fix of each step.
 * `Release 1.1 <release_1.1.rst>`_: the release run, the hand-off views and the clock report.
 * `Netlist update trial <eco_netlist_update.rst>`_: the layout tool's netlist update on the 1.1 database.
 * `Release 1.2 ECO <eco_pivot.rst>`_: the five ECO rounds on the 1.1 database and their sign-off.
+* `Release 1.2 <release_1.2.rst>`_: the release run of the ECO, its figures beside 1.1's and 1.0's,
+  the views and the clock report of the ECO database.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
+``bts_layout_1.2.png`` is the ECO database of release 1.2 (``make pivot_eco`` on a clean clone of
+cf1250d, drawn by ``flow/picture.tcl`` in the same way).

@@ -57,7 +57,9 @@ The whole sign-off run of round 5 then passed 28 checks and failed ``electrical`
 exact cone read ``core_rst_n`` at the pin, beside its port buffer (``port_buffers``). The patch now
 takes an input port's net behind its only buffer (958f2ae), and ``electrical``, ``frozen``,
 ``slack`` and ``equiv`` passed on that layout with the same timing. The ECO's own paths keep at
-least 26.4 ps there (``eco_paths``).
+least 26.4 ps there (``eco_paths``). With that change the ECO adds 604 cells (88 fewer; where
+they went was not looked into) and reroutes 2,005 nets; the release run of that layout passed
+(``runs/release_1.2.rst``).
 
 Rounds 4 and 5 ran ``make pivot_eco``, and a second run of round 5's commit gave the same DEF
 byte for byte. Sign-off lines of round 5 (``--only frozen,slack,equiv``)::
