@@ -138,8 +138,9 @@ sign-off check run on the ECO database, as for 1.1.
 Status
 ======
 
-The patches, the ECO and its sign-off configuration are built (``runs/eco_pivot.rst``). On the
-ECO database sign-off's ``frozen``, ``equiv``, ``slack`` and ``electrical`` checks pass, and the
-whole run passed every other check but ``record``, which needs a recorded run. The project's own
-checks pass on it (``make pivot_eco_checks``), and the equivalence checker proves the ECO netlist
-equal to the patched RTL (``make pivot_eco_equiv``). The release runs are in ``README.md``.
+The patches, the ECO and its sign-off configuration are built (``runs/eco_pivot.rst``), and
+release 1.2 is commit cf1250d (``runs/release_1.2.rst``). On a clean clone of it ``make signoff``
+passed both configurations, the project's own checks passed on the ECO database (``make
+pivot_eco_checks``), and ``signoff run signoff/bts_eco.toml --release`` passed with ``frozen``
+passing: 604 cells added, none removed, resized or moved, 2,005 nets rerouted. The equivalence
+checker proves the ECO netlist equal to the patched RTL (``make pivot_eco_equiv``, also in CI).

@@ -48,7 +48,7 @@ of every packet, every cycle count and every other port behaviour is that of 1.1
 
 The ECO keeps the outline, the pins and their order, the place of every cell of 1.1, and its
 logic apart from the 120 status FIFO registers that store the field and 16 scan flops whose scan
-input now comes from a new register (sign-off's ``frozen`` check). It adds 692 cells, 59 of them
+input now comes from a new register (sign-off's ``frozen`` check). It adds 604 cells, 59 of them
 registers, all scanned, so that chains 10 to 16 are 2 to 20 flops longer and the longest holds 766
 flops (746 in 1.1, at most 1,200), as the scan shift check of the ECO database reports.
 The views of 1.2 (``make pivot_eco`` then ``make views VIEW_STEP=pivot_eco
@@ -57,10 +57,12 @@ at most a picosecond: ``core_clk`` reaches its 14,251 registers (59 new) with a 
 delay of 312.6 ps at SS, 220.5 ps at TT and 167.9 ps at FF, against 311.7, 219.9 and 167.3 ps in
 1.1, and the registers lie within 24.6 ps of each other at SS (16.1 ps in 1.1), since the new
 flops hang on existing leaf nets (``make pivot_eco_clock_report``). The chip's clock balance
-should use the 1.2 means. Setup at SS (+8.6 ps) and hold at FF (+4.7 ps) are on 1.1 paths, and the
-ECO's own paths keep at least 26.4 ps at SS. The workload power is 63.6 mW at TT (63.3 mW in 1.1)
-and the static drop 0.91% on VDD and 1.21% on VSS, from the whole sign-off run of the ECO
-configuration (``runs/eco_pivot.rst``). The other figures on this page are those of 1.1.
+should use the 1.2 means. Setup at SS (+8.6 ps) and hold at FF (+4.0 ps) are on 1.1 paths, and the
+ECO's own paths keep at least 26.4 ps at SS. The workload power is 63.5 mW at TT (63.3 mW in 1.1):
+24.9 mW in the SRAMs, 10.2 mW in the clock network, 15.0 mW in the registers and 13.5 mW in the
+other cells, 1.0 mW of leakage included. The static drop is 0.91% on VDD and 1.20% on VSS, at the
+places of 1.1. These figures come from the release run of 1.2 on cf1250d
+(``runs/release_1.2.rst``). The other figures on this page are those of 1.1.
 
 Outline and placement
 =====================

@@ -9,7 +9,12 @@ to the reference model in `model/`. The block is one flat ASAP7 hard macro, top 
 timed at 709 ps (1.41 GHz) at SS. Trial synthesis set the size parameter `LANES` to 1: one sweep
 lane of 4 pipes and 128 cells, 6 junctions and 7 SRAM macros.
 
-![layout of bts, signal routing over the placed cells](runs/bts_layout.png)
+![layout of bts release 1.2, signal routing over the placed cells](runs/bts_layout_1.2.png)
+
+Release 1.2 is commit cf1250d: the 1.1 layout with a functional ECO that reports where the first
+bad pivot of a step was met (section Release 1.2 below, `runs/release_1.2.rst`). Its release run
+passed with the `frozen` check passing. The picture is its ECO database; `runs/bts_layout.png` is
+that of 1.1.
 
 Release 1.1 is commit fdf9e1e. Its layout is the one that the flow of that commit builds from the
 RTL frozen at 08a8b8c (`runs/rtl_freeze.rst`). It equals, byte for byte in DEF, netlist and SPEF,
@@ -23,8 +28,10 @@ counts are those of 1.0. The 1.1 figures below come from the whole sign-off run 
 repeated them (`runs/release_1.1.rst`). Release 1.0 (commit bbe5f32, flow of 1f1aa1c, RTL 251b291)
 stays buildable from its commit, and its figures stand beside them.
 
-**The block is signed off:** `make signoff` ended in `SIGNOFF PASS bts: 28 passed`, with
-`signoff/pending` empty, and `signoff run signoff/bts.toml --release` passed on fdf9e1e.
+**The block is signed off:** on a clean clone of cf1250d, `make signoff` ended in `SIGNOFF PASS
+bts: 28 passed` (release 1.1's layout) and `SIGNOFF PASS bts-1.2-eco: 29 passed` (the ECO), with
+`signoff/pending` empty, and `signoff run signoff/bts_eco.toml --release` then passed (30 passed).
+`signoff run signoff/bts.toml --release` passed on fdf9e1e for 1.1.
 
 | target (specification) | release 1.1 | release 1.0 | from |
 |---|---|---|---|
@@ -50,7 +57,7 @@ stays buildable from its commit, and its figures stand beside them.
 | final netlist equal to the RTL | proved, 17 of 14,851 register next states by 64 random runs | proved | sign-off `rtl`, `equiv` |
 | workload power at TT at most 75 mW (goal of release 1.1) | 63.3 mW, 24.9 mW of it in the SRAMs (19.8 mW their fixed figure) | 98.2 mW, 46.7 mW in the SRAMs | sign-off `power` and `goals` |
 
-## Release 1.2 (ECO built and signed off by parts, not yet released)
+## Release 1.2 (released, commit cf1250d)
 
 Release 1.2 adds the location of the first bad pivot to STEP_DONE beat 1 [62:48]
 (`doc/interface.rst`, First bad pivot), as a functional ECO on the 1.1 layout (`doc/eco.rst`).
@@ -63,27 +70,28 @@ routes them, refills and writes DEF, netlist, SPEF and GDS. Its sign-off configu
 `signoff/bts_eco.toml`, with the same locked limits, a `[frozen]` table (written by
 `eco/frozen_table.py`) and its own goals. The ECO's rounds are in `runs/eco_pivot.rst`.
 
-The figures of 1.2 below come from commit 958f2ae: the whole sign-off run of the ECO
-configuration on the layout before the last fix (28 checks passed, `electrical` and `record`
-failed), and `--only electrical,frozen,slack,equiv` after it, all passing. The release procedure
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone, then `signoff run signoff/bts_eco.toml
---release`) is in progress; release 1.1 stays the released design until it passes.
+The figures of 1.2 below come from the release run on a clean clone of commit cf1250d
+(`runs/release_1.2.rst`): `make signoff SIGNOFF_FLAGS="--record -j 6"` there passed both
+configurations and left `runs/signoff.csv` unchanged, and `signoff run signoff/bts_eco.toml
+--release -j 6` ended in `SIGNOFF PASS bts-1.2-eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`. The 1.1 figures are those of its release run.
 
-| figure | release 1.2 (ECO) | release 1.1 | from |
-|---|---|---|---|
-| setup slack at SS, TT, FF (func) | +8.6, +74.4, +103.8 ps | +8.6, +79.7, +109.0 ps | sign-off `slack` |
-| hold slack at SS, TT, FF (func) | +9.5, +5.7, +4.7 ps | +7.1, +5.3, +4.0 ps | sign-off `slack` |
-| setup slack of the ECO's own paths at SS (at least 10 ps) | +26.4 ps over 179 endpoints | n/a | own `eco_paths` check |
-| cells added, removed, resized, moved | 692, 0, 0, 0 (goals 800, 0, -, 0); 2,135 nets rerouted | n/a | sign-off `frozen`, `goals` |
-| standard cells, taps and fill aside | 76,077 | 75,473 | own SLVT check |
-| registers | 14,881 (59 new, all scanned) | 14,822 | sign-off `size`, scan shift check |
-| scan chains | 20, longest 766 flops | 20, longest 746 | scan shift check |
-| SLVT share | 10.7% | 10.3% | own check |
-| workload power at TT (goal 75 mW) | 63.6 mW | 63.3 mW | sign-off `power` |
-| static IR drop, VDD and VSS | 0.91%, 1.21% | 0.91%, 1.20% | sign-off `ir` |
-| benchmark solve | 8,964 cycles | 8,964 cycles | sign-off `goals` |
-| coverage, mutants | 99.2% lines, 96.7% branches; 26 of 30 and 19 of 20 | same | sign-off `coverage`, `mutants` |
-| equivalence | ECO netlist proved equal to the new synthesis and to the patched RTL | n/a | sign-off `equiv`, `rtl`; the equivalence checker |
+| figure | release 1.2 (ECO) | release 1.1 | release 1.0 | from |
+|---|---|---|---|---|
+| setup slack at SS, TT, FF (func) | +8.6, +79.3, +109.6 ps | +8.6, +79.7, +109.0 ps | +10.6, +71.2, +101.7 ps | sign-off `slack` |
+| hold slack at SS, TT, FF (func) | +7.1, +4.4, +4.0 ps | +7.1, +5.3, +4.0 ps | +22.3, +11.3, +4.9 ps | sign-off `slack` |
+| setup slack of the ECO's own paths at SS (at least 10 ps) | +26.4 ps over 179 endpoints | n/a | n/a | own `eco_paths` check |
+| cells added, removed, resized, moved | 604, 0, 0, 0 (goals 800, 0, -, 0); 2,005 nets rerouted | n/a | n/a | sign-off `frozen`, `goals` |
+| standard cells, taps and fill aside | 76,077 | 75,473 | 83,810 | own SLVT check |
+| registers | 14,881 (59 new, all scanned) | 14,822 | 14,812 | sign-off `size`, scan shift check |
+| scan chains | 20, longest 766 flops | 20, longest 746 | 20, longest 746 | scan shift check |
+| SLVT share | 10.7% | 10.3% | 8.4% | own check |
+| die, utilization routed | 34,280 um2, 64.0% | 34,280 um2, 63.8% | 35,380 um2, 63.5% | sign-off `goals`, `placement` |
+| workload power at TT (goal 75 mW from 1.1) | 63.5 mW | 63.3 mW | 98.2 mW | sign-off `power` |
+| static IR drop, VDD and VSS | 0.91%, 1.20% | 0.91%, 1.20% | 1.15%, 1.60% | sign-off `ir` |
+| benchmark solve | 8,964 cycles | 8,964 cycles | 8,964 cycles | sign-off `goals` |
+| coverage, mutants | 99.2% lines, 96.7% branches; 26 of 30 and 19 of 20 | same | 99.2%, 96.7%; 27 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| equivalence | ECO netlist proved equal to the new synthesis and to the patched RTL | final netlist equal to the RTL | same | sign-off `equiv`, `rtl`; the equivalence checker |
 
 Tests: the copy's bench has two more runs, `pivots` (14 steps) and `pivot_resets` (6 steps), with
 the tests of `doc/eco.rst`. All 12 runs pass in both simulators on the patched RTL, and `pivots`,
@@ -96,7 +104,6 @@ and `views_test` 19 of 19, and `doc/integration.rst` gives what 1.2 changes for 
 
 Open or weak in 1.2:
 
-- The release runs of 1.2 are not finished at the commit of this README.
 - With `LANES = 2` a lane without pipes keeps an earlier step's flags and location (E-8); only
   `LANES = 1` is built, where this can't occur. The choice over lanes is not simulated.
 - The netlist patch matches nets by their values on random patterns. A match that is wrong on
@@ -123,9 +130,15 @@ release layout and each is compared with it (`runs/release_1.1.rst`), the clock 
 the SRAM gates, and `doc/integration.rst` tells the chip team how to place the block. CI (`bash
 .ci/run`) runs the bench, coverage and mutation checks, the flow to the final layout, the checks of
 the routed and ECO databases, equivalence of the final netlist with the RTL, the early sign-off and
-the floorplan check. From a clean clone of fdf9e1e with an empty HOME it passed in 36 minutes,
-beside the release run on the same machine, and rebuilt the release layout with the same figures
-(the flow's own setup slack +4.1 ps after routing and after the ECO round).
+the floorplan check, then the 1.2 ECO's bench, layout and equivalence steps. From a clean clone of
+cf1250d with an empty HOME it passed in 11 minutes on a new machine, beside the release clone's
+`make signoff`, and rebuilt the final 1.1 DEF, the ECO DEF and the ECO netlist byte for byte as
+that clone did (`runs/release_1.2.rst`).
+
+Closed in 1.2: the first-bad-pivot field of STEP_DONE, as patches in `eco/` and an ECO on the 1.1
+database with no start cell moved or removed; its bench, the equivalence of the ECO netlist with
+the patched RTL, the own checks and every sign-off check on the ECO database, the views, clone
+list and clock report of the ECO database, and its release run on cf1250d.
 
 Open or weak, and written down:
 
