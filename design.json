@@ -81,7 +81,9 @@
       "+test=irregular",
       "+test=errors",
       "+test=core_reset",
-      "+test=fab_reset"
+      "+test=fab_reset",
+      "+test=pivots",
+      "+test=pivot_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,6 +48,9 @@ ERROR_BUSY = 1 << 5
 
 COUNTER_MAX = 0xFFFF
 
+# first bad pivot, status beat 1 [62:48]
+LOCATION_JUNCTION = 1 << 13
+
 
 # Configuration
 
@@ -424,9 +427,36 @@ class StepResult:
         self.big_s = None
         self.small_s = None
         self.pivot = False
+        self.pivot_location = 0
         self.nonfinite = False
         self.order = []
         self.beats = []
+
+
+def pivot_key(pipe, cell, pivot):
+    """Bits [62:49] of the location: JUNCTION, pipe, cell or junction index k, pivot."""
+    return (pipe << 9) | (cell << 2) | pivot
+
+
+def location_field(key):
+    return (key << 1) | 1
+
+
+def first_bad_pivot(forward, dense_pivots):
+    """Location field of the smallest bad pivot, or 0.
+
+    Rows are searched in increasing pipe number, cell and pivot, and the dense solve only when no
+    row met a bad pivot, which is the order of the key.
+    """
+    for pipe in sorted(forward):
+        for cell, row in enumerate(forward[pipe]):
+            for pivot, value in enumerate(row.pivots):
+                if fp32.is_bad_pivot(value):
+                    return location_field(pivot_key(pipe, cell, pivot))
+    for k, value in enumerate(dense_pivots):
+        if fp32.is_bad_pivot(value):
+            return location_field(LOCATION_JUNCTION | (k << 2))
+    return 0
 
 
 def run_step(config, data, lanes=LANES):
@@ -449,6 +479,7 @@ def run_step(config, data, lanes=LANES):
     result.big_s, result.small_s = junction_system(config, data, last_rows, lanes)
     result.y, dense_pivots = dense_solve(result.big_s, result.small_s)
     result.pivot |= any(fp32.is_bad_pivot(value) for value in dense_pivots)
+    result.pivot_location = first_bad_pivot(result.forward, dense_pivots)
     result.nonfinite |= any(fp32.is_nonfinite(value) for value in result.y)
 
     # back sweep
@@ -590,12 +621,14 @@ def step_start_packet(tag):
 
 
 def status_packet(kind, tag=0, errors=0, pivot=False, nonfinite=False, core_reset=False, fabric_reset=False,
-                  dropped_partial=0, dropped_status=0, cycles=0):
+                  dropped_partial=0, dropped_status=0, cycles=0, location=0):
     first = (MARKER << 60) | (kind << 56) | (1 << 48)
     first |= (int(core_reset) << 47) | (int(fabric_reset) << 46) | ((errors & 0x3F) << 40)
     first |= (int(pivot) << 39) | (int(nonfinite) << 38) | (tag & 0xFFFF)
-    second = (min(cycles, COUNTER_MAX) << 32) | (min(dropped_status, COUNTER_MAX) << 16)
-    second |= min(dropped_partial, COUNTER_MAX)
+    if kind != STEP_DONE or not pivot:
+        location = 0
+    second = ((location & 0x7FFF) << 48) | (min(cycles, COUNTER_MAX) << 32)
+    second |= (min(dropped_status, COUNTER_MAX) << 16) | min(dropped_partial, COUNTER_MAX)
     return [first, second]
 
 
@@ -607,7 +640,7 @@ def step_io(config, data, lanes=LANES, tag=0, core_reset=False, fabric_reset=Fal
     """
     result = run_step(config, data, lanes)
     status = status_packet(STEP_DONE, tag, 0, result.pivot, result.nonfinite, core_reset, fabric_reset,
-                           dropped_partial)
+                           dropped_partial, location=result.pivot_location)
     return asm_in_beats(config, data, lanes), result.beats, status
 
 
@@ -645,9 +678,9 @@ class Block:
     def count_partial(self):
         self.dropped_partial = min(self.dropped_partial + 1, COUNTER_MAX)
 
-    def status(self, kind, tag=0, errors=0, pivot=False, nonfinite=False):
+    def status(self, kind, tag=0, errors=0, pivot=False, nonfinite=False, location=0):
         words = status_packet(kind, tag, errors, pivot, nonfinite, self.core_reset_seen, self.fabric_reset_seen,
-                              self.dropped_partial, self.dropped_status)
+                              self.dropped_partial, self.dropped_status, location=location)
         self.core_reset_seen = False
         self.fabric_reset_seen = False
         self.dropped_partial = 0
@@ -716,7 +749,7 @@ class Block:
         data = read_asm_in(self.active, beats, self.lanes)
         result = run_step(self.active, data, self.lanes)
         self.running = False
-        return result, self.status(STEP_DONE, self.tag, 0, result.pivot, result.nonfinite)
+        return result, self.status(STEP_DONE, self.tag, 0, result.pivot, result.nonfinite, result.pivot_location)
 
     def run(self, commands, link_beats):
         """Feed command beats in order, each started step taking its link beats from link_beats.
@@ -815,7 +848,7 @@ def main():
 
         flags = ""
         for result in results:
-            flags += " pivot=%d nonfinite=%d" % (result.pivot, result.nonfinite)
+            flags += " pivot=%d nonfinite=%d location=%04x" % (result.pivot, result.nonfinite, result.pivot_location)
         print("step %d: %d cmd, %d asm_in, %d asm_out, %d sts%s" % ((number,) + counts + (flags,)))
         for result in results:
             if args.trace:

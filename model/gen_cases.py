@@ -89,11 +89,12 @@ def network(cells, lanes, inlets=None, outlets=None):
 # Steps
 
 class Step:
-    def __init__(self, commands, config=None, data=None, extra=None):
+    def __init__(self, commands, config=None, data=None, extra=None, location=None):
         self.commands = commands
         self.config = config
         self.data = data
         self.extra = extra
+        self.location = location
 
     def link(self):
         if self.data is None:
@@ -101,12 +102,12 @@ class Step:
         return model.asm_in_beats(self.config, self.data, LANES, self.extra)
 
 
-def full_step(config, data, tag, extra=None):
-    return Step(model.config_packets(config) + model.step_start_packet(tag), config, data, extra)
+def full_step(config, data, tag, extra=None, location=None):
+    return Step(model.config_packets(config) + model.step_start_packet(tag), config, data, extra, location)
 
 
-def start_only(config, data, tag):
-    return Step(model.step_start_packet(tag), config, data)
+def start_only(config, data, tag, location=None):
+    return Step(model.step_start_packet(tag), config, data, location=location)
 
 
 def refused(config, tag):
@@ -345,6 +346,162 @@ def resets():
     return [full_step(config, step_data(config, 801 + k), 0x0701 + k) for k in range(3)]
 
 
+# First bad pivot
+
+POS_ZERO = 0x00000000
+SUBNORMAL = 0x00400000
+QNAN = 0x7FC00000
+ZERO = "zero"
+TINY = "subnormal"
+INFINITE = "infinite"
+NAN = "nan"
+
+
+def location(pipe, cell, pivot):
+    return model.location_field(model.pivot_key(pipe, cell, pivot))
+
+
+def junction_location(k):
+    return model.location_field(model.LOCATION_JUNCTION | (k << 2))
+
+
+def factor_cell(values, diagonal, b10=0):
+    """Cell record with A = 0, so that B' = B, and B upper triangular with the given diagonal.
+
+    The pivots are then exactly the diagonal, except that a bad pivot turns the later ones of the
+    cell to NaN through its reciprocal. With b10 set, u11 = b11 - b10 b01 / b00 instead.
+    """
+    record = values.cell()
+    record[0:9] = [0] * 9
+    b = [diagonal[0], values.uniform(-0.5, 0.5), values.uniform(-0.5, 0.5),
+         b10, diagonal[1], values.uniform(-0.5, 0.5),
+         0, 0, diagonal[2]]
+    record[9:18] = b
+    return record
+
+
+def bad_cell(values, pivots):
+    """Cell whose pivots listed in pivots (index to kind) are bad and the others are about 6."""
+    diagonal = [values.signed(5.0, 8.0) for _ in range(3)]
+    b10 = 0
+    for pivot, kind in pivots.items():
+        if kind == ZERO:
+            diagonal[pivot] = POS_ZERO
+        elif kind == INFINITE:
+            diagonal[pivot] = POS_INF if pivot != 1 else NEG_INF
+        elif kind == NAN:
+            diagonal[pivot] = QNAN
+        elif kind == TINY and pivot == 0:
+            diagonal[0] = SUBNORMAL
+        elif kind == TINY and pivot == 1:
+            # b00 = 1, b10 = 2^-100, b01 = 2^-27 and b11 = 2^-126: u11 = 2^-127 is subnormal
+            diagonal[0] = fp32.ONE
+            diagonal[1] = fp32.from_float(2.0 ** -126)
+            b10 = fp32.from_float(2.0 ** -100)
+        else:
+            raise ValueError("no %s pivot %d" % (kind, pivot))
+    record = factor_cell(values, diagonal, b10)
+    if b10:
+        record[10] = fp32.from_float(2.0 ** -27)
+    return record
+
+
+def pivot_data(config, seed, bad):
+    """Step data with bad pivots planted, bad = {(pipe, cell): {pivot: kind}}."""
+    data = step_data(config, seed)
+    values = Values(seed + 1000)
+    for (pipe, cell), pivots in sorted(bad.items()):
+        data.cells[pipe][cell] = bad_cell(values, pivots)
+    return data
+
+
+# four pipes of 8, pipe k from junction k to k+1 except pipe 0, which starts at a boundary
+PIVOT_NETWORK = network([8] * 4, [0] * 4,
+                        [B, 1, 2, 3],
+                        [1, 2, 3, 4])
+
+
+def pivots():
+    steps = []
+    tag = 0x0A01
+
+    def add(make, config, bad, expected):
+        nonlocal tag
+        steps.append(make(config, pivot_data(config, 0x0A00 + tag, bad), tag, location=expected))
+        tag += 1
+
+    # one pivot of each kind, every pivot position of the factor among them
+    add(full_step, PIVOT_NETWORK, {(2, 5): {1: ZERO}}, location(2, 5, 1))
+    add(start_only, PIVOT_NETWORK, {(0, 3): {1: TINY}}, location(0, 3, 1))
+    add(start_only, PIVOT_NETWORK, {(3, 0): {0: INFINITE}}, location(3, 0, 0))
+    add(start_only, PIVOT_NETWORK, {(0, 4): {2: NAN}}, location(0, 4, 2))
+
+    # pipe 3 is the longest and leads the lane, so its cell 0 is factored before cell 5 of pipe 0
+    longest_last = network([8, 8, 8, 20], [0] * 4, [B, 1, 2, 3], [1, 2, 3, 4])
+    add(full_step, longest_last, {(3, 0): {0: ZERO}, (0, 5): {0: NAN}}, location(0, 5, 0))
+
+    # u11 and u22 of one cell
+    add(full_step, PIVOT_NETWORK, {(1, 2): {1: ZERO, 2: INFINITE}}, location(1, 2, 1))
+
+    # no bad pivot after a step with one
+    add(start_only, PIVOT_NETWORK, {}, 0)
+
+    # pipe 0 unused and only u_17,17 of the dense solve zero: junction 5 is pipe 3's outlet, with
+    # G = 0 and K = diag(1, 1, 0), so S_55 = K
+    junction_only = network([0, 8, 8, 8], [0] * 4, [B, B, 0, 1], [B, 0, 1, 5])
+    data = pivot_data(junction_only, 0x0B01, {})
+    data.junctions[5] = ([fp32.ONE, 0, 0, 0, fp32.ONE, 0, 0, 0, 0], data.junctions[5][1])
+    data.g[3] = [0] * 9
+    steps.append(full_step(junction_only, data, tag, location=junction_location(17)))
+    tag += 1
+
+    # pipes 0 and 2 unused: pipe 3 is the lane's local pipe 1
+    add(full_step, network([0, 10, 0, 12], [0] * 4, [B, B, B, B], [B, 0, B, 0]), {(3, 1): {0: ZERO}},
+        location(3, 1, 0))
+
+    # pipe 3 alone, with 128 cells, and its last u22 bad (0x0FFD)
+    add(full_step, network([0, 0, 0, 128], [0] * 4), {(3, 127): {2: ZERO}}, location(3, 127, 2))
+
+    # all four pipes used, and the next step's pipe table (pipe 0 unused) arrives while this one
+    # runs: pipe 1 must not be read as pipe 2 of the new table
+    add(full_step, PIVOT_NETWORK, {(1, 3): {0: ZERO}}, location(1, 3, 0))
+    shifted = network([0, 8, 8, 8], [0] * 4, [B, B, 2, 3], [B, 2, 3, 4])
+    add(full_step, shifted, {(2, 6): {1: NAN}}, location(2, 6, 1))
+
+    # refused after a step with a bad pivot (its empty table arrives during that step), then a clean
+    # step on a new table
+    steps.append(refused(network([0] * 4, [0] * 4), tag))
+    tag += 1
+    add(full_step, PIVOT_NETWORK, {}, 0)
+    return steps
+
+
+# pipes 0, 1 and 3 of 16 cells, as the resets case
+RESET_NETWORK = network([16, 16, 0, 16], [0] * 4,
+                        [B, 0, B, 1],
+                        [0, 1, B, 2])
+
+
+def pivot_resets():
+    config = RESET_NETWORK
+    # step 0 is aborted by a core reset when the bench plays it again, step 1 follows the reset,
+    # step 2 must not see step 0's smaller location, step 3 runs through a fabric reset and steps 4
+    # and 5 wait behind a held status port
+    plan = [
+        (full_step, {(0, 1): {0: ZERO}}, location(0, 1, 0)),
+        (full_step, {}, 0),
+        (start_only, {(3, 5): {2: INFINITE}}, location(3, 5, 2)),
+        (start_only, {(1, 10): {1: NAN}}, location(1, 10, 1)),
+        (start_only, {(3, 15): {0: ZERO}}, location(3, 15, 0)),
+        (start_only, {(0, 0): {0: TINY}, (1, 0): {1: ZERO}}, location(0, 0, 0)),
+    ]
+    steps = []
+    for number, (make, bad, expected) in enumerate(plan):
+        tag = 0x0B01 + number
+        steps.append(make(config, pivot_data(config, 0x0B00 + tag, bad), tag, location=expected))
+    return steps
+
+
 CASES = {
     "workload": workload,
     "uneven": uneven,
@@ -354,6 +511,8 @@ CASES = {
     "irregular": irregular,
     "errors": errors,
     "resets": resets,
+    "pivots": pivots,
+    "pivot_resets": pivot_resets,
 }
 
 
@@ -378,6 +537,9 @@ def expected(steps):
             raise RuntimeError("step took %d of %d link beats" % (taken, len(link)))
         if step.config is not None and block.active != step.config:
             raise RuntimeError("the packets did not give the intended configuration")
+        if step.location is not None and [r.pivot_location for r in results] != [step.location]:
+            raise RuntimeError("first bad pivot at %s, intended %04x" % (
+                " ".join("%04x" % r.pivot_location for r in results), step.location))
         files["index"] += [len(step.commands), len(link), len(outputs), len(statuses)]
         files["cmd"] += step.commands
         files["asm_in"] += link

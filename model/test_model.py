@@ -240,6 +240,119 @@ class Packets(unittest.TestCase):
         self.assertEqual(decoded.g, data.g)
 
 
+class FirstBadPivot(unittest.TestCase):
+    class Row:
+        def __init__(self, pivots):
+            self.pivots = pivots
+
+    def rows(self, count, bad):
+        """Forward rows with good pivots, and the (cell, pivot) pairs of bad set to zero."""
+        rows = [self.Row([fp32.ONE] * 3) for _ in range(count)]
+        for cell, pivot in bad:
+            rows[cell].pivots[pivot] = 0
+        return rows
+
+    def step(self, config, bad):
+        data = gen_cases.pivot_data(config, 21, bad)
+        return model.run_step(config, data, LANES)
+
+    def test_interface_examples(self):
+        result = self.step(gen_cases.PIVOT_NETWORK, {(2, 5): {1: gen_cases.ZERO}})
+        self.assertTrue(result.pivot)
+        self.assertEqual(result.pivot_location, 0x082B)
+        forward = {0: self.rows(1, [(0, 0)]), 3: self.rows(128, [(127, 2)])}
+        good = [fp32.ONE] * model.UNKNOWNS
+        self.assertEqual(model.first_bad_pivot(forward, good), 0x0001)
+        self.assertEqual(model.first_bad_pivot({3: forward[3]}, good), 0x0FFD)
+        dense = list(good)
+        dense[17] = 0
+        self.assertEqual(model.first_bad_pivot({1: self.rows(8, [])}, dense), 0x4089)
+        dense[0] = fp32.QNAN
+        self.assertEqual(model.first_bad_pivot({1: self.rows(8, [])}, dense), 0x4001)
+        self.assertEqual(model.first_bad_pivot({1: self.rows(8, [(7, 2)])}, dense), 0x043D)
+
+    def test_status_beat_one(self):
+        block = model.Block(LANES)
+        config = gen_cases.PIVOT_NETWORK
+        for beat in model.config_packets(config):
+            block.command(beat)
+        block.command(model.step_start_packet(1)[0])
+        data = gen_cases.pivot_data(config, 22, {(2, 5): {1: gen_cases.ZERO}})
+        result, words = block.finish_step(model.asm_in_beats(config, data))
+        self.assertEqual(words[0] >> 39 & 1, 1)
+        self.assertEqual(words[1], 0x082B000000000000)
+
+        # a refused step and a malformed header after it carry 0
+        block.command(model.step_start_packet(2)[0])
+        event = block.command(model.step_start_packet(3)[0])
+        self.assertEqual(event[1][0] >> 56 & 0xF, model.STEP_REFUSED)
+        self.assertEqual(event[1][1] >> 48, 0)
+        event = block.command(model.header(0, 0))
+        self.assertEqual(event[1][0] >> 56 & 0xF, model.PACKET_ERROR)
+        self.assertEqual(event[1][1] >> 48, 0)
+
+        # the running step's own pivots, none
+        data = gen_cases.pivot_data(config, 23, {})
+        result, words = block.finish_step(model.asm_in_beats(config, data))
+        self.assertEqual((words[0] >> 39 & 1, words[1] >> 48), (0, 0))
+
+    def test_order_of_issue_plays_no_part(self):
+        config = model.Config([8, 8, 8, 20], [0] * 4, [B, 1, 2, 3], [1, 2, 3, 4])
+        slots = model.lane_slots(config, 0)
+        self.assertLess(slots.index((3, 0)), slots.index((0, 5)))
+        result = self.step(config, {(3, 0): {0: gen_cases.ZERO}, (0, 5): {0: gen_cases.NAN}})
+        self.assertEqual(result.pivot_location, 0x0029)
+
+    def test_lowest_pivot_of_a_cell(self):
+        result = self.step(gen_cases.PIVOT_NETWORK, {(1, 2): {1: gen_cases.ZERO, 2: gen_cases.INFINITE}})
+        self.assertEqual(result.pivot_location, 0x0413)
+
+    def test_pipe_number_behind_unused_pipes(self):
+        config = model.Config([0, 10, 0, 12], [0] * 4, [B] * 4, [B, 0, B, 0])
+        result = self.step(config, {(3, 1): {0: gen_cases.ZERO}})
+        self.assertEqual(result.pivot_location, 0x0C09)
+
+    def test_junction_only_with_pipe_zero_unused(self):
+        steps = [step for step in gen_cases.pivots() if step.location == 0x4089]
+        self.assertEqual(len(steps), 1)
+        result = model.run_step(steps[0].config, steps[0].data, LANES)
+        self.assertTrue(result.pivot)
+        self.assertEqual(result.pivot_location, 0x4089)
+
+    def test_each_kind_of_bad_pivot(self):
+        kinds = [gen_cases.ZERO, gen_cases.TINY, gen_cases.INFINITE, gen_cases.NAN]
+        for kind in kinds:
+            for pivot in range(3):
+                if kind == gen_cases.TINY and pivot == 2:
+                    continue
+                result = self.step(gen_cases.PIVOT_NETWORK, {(3, 6): {pivot: kind}})
+                self.assertEqual(result.pivot_location, model.location_field((3 << 9) | (6 << 2) | pivot),
+                                 "%s pivot %d" % (kind, pivot))
+
+    def test_valid_bit_is_pivot(self):
+        for step in gen_cases.pivots() + gen_cases.pivot_resets():
+            if step.data is None:
+                continue
+            result = model.run_step(step.config, step.data, LANES)
+            self.assertEqual(result.pivot_location & 1, int(result.pivot))
+            self.assertEqual(result.pivot_location, step.location)
+
+    def test_core_reset_clears_location(self):
+        block = model.Block(LANES)
+        config = gen_cases.RESET_NETWORK
+        for beat in model.config_packets(config):
+            block.command(beat)
+        block.command(model.step_start_packet(1)[0])
+        block.core_reset()
+        for beat in model.config_packets(config):
+            block.command(beat)
+        block.command(model.step_start_packet(2)[0])
+        data = gen_cases.pivot_data(config, 24, {})
+        result, words = block.finish_step(model.asm_in_beats(config, data))
+        self.assertEqual(words[0] >> 47 & 1, 1)
+        self.assertEqual(words[1] >> 48, 0)
+
+
 class Cases(unittest.TestCase):
     def names(self):
         return sorted(gen_cases.CASES)

@@ -110,6 +110,7 @@ module bts #(
   wire                 done_ack;
   wire [15:0]          solve_cycles;
   wire [LANES-1:0]     lane_pivot;
+  wire [13*LANES-1:0]  lane_pivot_first;
   wire [LANES-1:0]     lane_nonfinite;
   wire [3*LANES-1:0]   lane_pipes;
   wire [32*LANES-1:0]  lane_cells;
@@ -144,6 +145,7 @@ module bts #(
     .done_ack       (done_ack),
     .solve_cycles   (solve_cycles),
     .flag_pivot     (|lane_pivot),
+    .lane_pivot_first (lane_pivot_first),
     .flag_nonfinite (|lane_nonfinite),
     .lane_pipes     (lane_pipes),
     .lane_cells     (lane_cells),
@@ -383,6 +385,7 @@ module bts #(
         .out_ready        (out_ready[g]),
         .out_data         (out_data[g*96 +: 96]),
         .flag_pivot       (lane_pivot[g]),
+        .pivot_first      (lane_pivot_first[g*13 +: 13]),
         .flag_nonfinite   (lane_nonfinite[g])
       );
     end

@@ -31,6 +31,7 @@ module bts_config #(
   output wire                 done_ack,
   input  wire [15:0]          solve_cycles,
   input  wire                 flag_pivot,
+  input  wire [13*LANES-1:0]  lane_pivot_first,
   input  wire                 flag_nonfinite,
 
   output reg  [3*LANES-1:0]   lane_pipes,
@@ -498,7 +499,36 @@ module bts_config #(
   reg [15:0] snap_cycles;
   reg        snap_pivot;
   reg        snap_nonfinite;
+  reg [13:0] snap_location;
   reg [15:0] active_tag;
+
+  // First bad pivot over the lanes. Each lane gives {junction, local pipe, cell, pivot, valid},
+  // and its local pipe becomes the pipe number that the walk placed there. A junction location
+  // keeps pipe 0. The tables are still the step's own at done_load, since no walk runs while a
+  // step is busy.
+  reg [12:0] pivot_lane;
+  reg [3:0]  pivot_pipe;
+  reg [13:0] pivot_lowest;
+  reg        pivot_found;
+  integer    v;
+  integer    t;
+
+  always @* begin
+    pivot_lowest = 14'd0;
+    pivot_found = 1'b0;
+    for (v = 0; v < LANES; v = v + 1) begin
+      pivot_lane = lane_pivot_first[v*13 +: 13];
+      pivot_pipe = 4'd0;
+      for (t = 0; t < PIPES; t = t + 1) begin
+        if (!pivot_lane[12] & pipe_used[t] & (pipe_lane[t*2 +: 2] == v[1:0]) & (pipe_local[t*2 +: 2] == pivot_lane[11:10]))
+          pivot_pipe = t[3:0];
+      end
+      if (pivot_lane[0] & (!pivot_found | ({pivot_lane[12], pivot_pipe, pivot_lane[9:1]} < pivot_lowest))) begin
+        pivot_lowest = {pivot_lane[12], pivot_pipe, pivot_lane[9:1]};
+        pivot_found = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst)
@@ -518,6 +548,7 @@ module bts_config #(
       snap_cycles <= 16'd0;
       snap_pivot <= 1'b0;
       snap_nonfinite <= 1'b0;
+      snap_location <= 14'd0;
     end else if (done_load | parser_load) begin
       sts_valid <= 1'b1;
       snap_core <= flag_core;
@@ -528,6 +559,7 @@ module bts_config #(
       snap_cycles <= done_load ? solve_cycles : 16'd0;
       snap_pivot <= done_load & flag_pivot;
       snap_nonfinite <= done_load & flag_nonfinite;
+      snap_location <= done_load ? pivot_lowest : 14'd0;
     end else if (sts_done) begin
       sts_valid <= 1'b0;
     end
@@ -535,7 +567,7 @@ module bts_config #(
 
   assign sts_beat0 = {4'hD, 2'b00, snap_kind, 8'd1, snap_core, snap_fab, snap_errors,
                       snap_pivot, snap_nonfinite, 22'd0, snap_tag};
-  assign sts_beat1 = {16'd0, snap_cycles, dropped_status, dropped_partial};
+  assign sts_beat1 = {1'b0, snap_location, snap_pivot, snap_cycles, dropped_status, dropped_partial};
 
   // Flags and counters, cleared once a packet carrying them is sent
   //

@@ -47,6 +47,7 @@ module bts_lane #(
   input  wire         out_ready,
   output wire [95:0]  out_data,
   output reg          flag_pivot,
+  output reg  [12:0]  pivot_first,
   output reg          flag_nonfinite
 );
 
@@ -97,6 +98,7 @@ module bts_lane #(
   wire [8:0]   latch_load;
   wire [83:0]  lane_ctrl;
   wire         pivot_check;
+  wire [18:0]  pivot_location;
   wire         back_run_done;
   wire         back_room;
   wire         back_issued;
@@ -115,6 +117,7 @@ module bts_lane #(
   wire [119:0] dense_fma;
   wire [5:0]   dense_rc;
   wire         dense_pivot;
+  wire [4:0]   dense_pivot_index;
   wire [39:0]  dense_x;
   wire [59:0]  dense_bank;
   wire [83:0]  dense_lane;
@@ -163,6 +166,7 @@ module bts_lane #(
     .latch_load    (latch_load),
     .lane_ctrl     (lane_ctrl),
     .pivot_check   (pivot_check),
+    .pivot_location (pivot_location),
     .yl_next       (yl_next),
     .xn_pipe       (xn_pipe),
     .xw_load       (xw_load),
@@ -174,6 +178,7 @@ module bts_lane #(
     .dense_fma     (dense_fma),
     .dense_rc      (dense_rc),
     .dense_pivot   (dense_pivot),
+    .dense_pivot_index (dense_pivot_index),
     .dense_x       (dense_x),
     .dense_bank    (dense_bank),
     .dense_lane    (dense_lane)
@@ -441,6 +446,7 @@ module bts_lane #(
     .fma_next   (dense_fma),
     .rc_next    (dense_rc),
     .pivot_next (dense_pivot),
+    .pivot_index_next (dense_pivot_index),
     .x_next     (dense_x),
     .bank_next  (dense_bank),
     .lane_next  (dense_lane),
@@ -467,6 +473,32 @@ module bts_lane #(
       if ((out_valid && out_nonfinite) || bad_y)
         flag_nonfinite <= 1'b1;
     end
+  end
+
+  // First bad pivot of the step: {location, valid}, the smallest location wins.
+  // A bad pivot is held for one cycle before the compare, so that the compare
+  // and the load enable start from registers and not from the late reciprocal
+  // operand, and the cell index is formed there from the row's cell and base.
+  // The hold register is cleared with the flags, so that a clear in either
+  // cycle drops the pivot as it drops flag_pivot.
+  reg        pivot_hit;
+  reg [11:0] pivot_hit_location;
+
+  always @(posedge clk) begin
+    if (rst_q || fwd_start)
+      pivot_hit <= 1'b0;
+    else
+      pivot_hit <= pivot_check && bad_pivot;
+    pivot_hit_location <= {pivot_location[18:16], pivot_location[15:9] - pivot_location[8:2], pivot_location[1:0]};
+  end
+
+  wire pivot_earlier = !pivot_first[0] || (pivot_hit_location < pivot_first[12:1]);
+
+  always @(posedge clk) begin
+    if (rst_q || fwd_start)
+      pivot_first <= 13'd0;
+    else if (pivot_hit && pivot_earlier)
+      pivot_first <= {pivot_hit_location, 1'b1};
   end
 
 endmodule

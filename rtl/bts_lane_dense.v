@@ -14,6 +14,7 @@ module bts_lane_dense (
   output reg  [119:0] fma_next,
   output reg  [5:0]   rc_next,
   output reg          pivot_next,
+  output reg  [4:0]   pivot_index_next,
   output reg  [39:0]  x_next,
   output reg  [59:0]  bank_next,
   output reg  [83:0]  lane_next,
@@ -653,6 +654,7 @@ module bts_lane_dense (
     wb = 3'd0;
     rc_next = 6'd0;
     pivot_next = 1'b0;
+    pivot_index_next = 5'd0;
     x_next = 40'd0;
     bank_next = 60'd0;
     lane_next = 84'd0;
@@ -728,6 +730,7 @@ module bts_lane_dense (
     if (e_column && e_lookahead) begin
       rc_next[1:0] = column_unit(e_k);
       pivot_next = 1'b1;
+      pivot_index_next = e_k + 5'd1;
     end
     if (rc_timer_q == 4'd1) begin
       rc_next[2] = 1'b1;
@@ -855,6 +858,7 @@ module bts_lane_dense (
         if (o == 4'd7 && m >= 5'd2 && m <= 5'd15) begin
           rc_next[1:0] = pos;
           pivot_next = 1'b1;
+          pivot_index_next = m - 5'd2;
         end
         if (o == 4'd5 && m <= 5'd14) begin
           rc_next[2] = 1'b1;

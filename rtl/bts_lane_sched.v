@@ -50,6 +50,7 @@ module bts_lane_sched #(
   output reg  [8:0]   latch_load,
   output reg  [83:0]  lane_ctrl,
   output reg          pivot_check,
+  output reg  [18:0]  pivot_location,
   // back sweep: inlet and pipe selectors, x register loads, retired rows
   output wire [2:0]   yl_next,
   output reg  [1:0]   xn_pipe,
@@ -63,6 +64,7 @@ module bts_lane_sched #(
   input  wire [119:0] dense_fma,
   input  wire [5:0]   dense_rc,
   input  wire         dense_pivot,
+  input  wire [4:0]   dense_pivot_index,
   input  wire [39:0]  dense_x,
   input  wire [59:0]  dense_bank,
   input  wire [83:0]  dense_lane
@@ -640,6 +642,29 @@ module bts_lane_sched #(
     d_retire_cell = ctx_cell[7 * bank_row +: 7];
   end
 
+  // Location of the pivot under check: {junction, local pipe, cell, base, pivot}. The row is
+  // the one that d_pivot looks at, and the pivot number is the reciprocal's source, since the
+  // forward template sends b'00, u11 and u22 from F0, F1 and F2. The row's cell and base are
+  // sent apart, and the lane subtracts them a cycle later, so that only a multiplexer follows
+  // the late stage field. The row compare (slot - stage == r) is written as stage == slot - r.
+  reg [6:0] pivot_cell;
+  reg [6:0] pivot_base;
+  reg [1:0] pivot_pipe;
+  integer   r;
+
+  always @(*) begin
+    pivot_cell = 7'd0;
+    pivot_base = 7'd0;
+    pivot_pipe = 2'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (w_rc[3:1] == slot_q[2:0] - r[2:0]) begin
+        pivot_cell = ctx_cell[7 * r +: 7];
+        pivot_base = ctx_base[7 * r +: 7];
+        pivot_pipe = ctx_pipe[2 * r +: 2];
+      end
+    end
+  end
+
   // Execute-stage registers. Select and register fields load every cycle; only the enables are
   // cleared while no program runs.
   reg [83:0] lane_enables;
@@ -682,6 +707,7 @@ module bts_lane_sched #(
       latch_load <= 9'd0;
       lane_ctrl <= dense_lane;
       pivot_check <= dense_pivot;
+      pivot_location <= {1'b1, 2'd0, 2'd0, dense_pivot_index, 7'd0, 2'd0};
       xw_load <= 3'd0;
       retire <= 1'b0;
     end else begin
@@ -689,6 +715,7 @@ module bts_lane_sched #(
       latch_load <= running_q ? w_latch : 9'd0;
       lane_ctrl <= lane_enables;
       pivot_check <= d_pivot && running_q;
+      pivot_location <= {1'b0, pivot_pipe, pivot_cell, pivot_base, w_rc[5:4]};
       xw_load <= running_q ? d_xw : 3'd0;
       retire <= d_retire && running_q;
     end
