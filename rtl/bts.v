@@ -338,6 +338,9 @@ module bts #(
     for (g = 0; g < LANES; g = g + 1) begin : g_lane
       wire is_first = (g == 0);
 
+      // A lane without pipes gets the step's flag clear but starts no forward program.
+      wire lane_fwd_start = is_first ? fwd_start : fwd_start & (lane_pipes[g*3 +: 3] != 3'd0);
+
       bts_clock_gate u_gate (
         .clk         (core_clk),
         .enable      (lane_clock_enable[g]),
@@ -362,7 +365,8 @@ module bts #(
         .jw_bank          (jw_bank),
         .jw_addr          (jw_addr),
         .jw_data          (jw_data),
-        .fwd_start        (fwd_start),
+        .fwd_start        (lane_fwd_start),
+        .flags_clear      (fwd_start),
         .fwd_done         (fwd_done[g]),
         .schur_start      (schur_start[g]),
         .schur_pipe       (schur_pipe[g*2 +: 2]),

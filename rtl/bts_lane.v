@@ -25,6 +25,7 @@ module bts_lane #(
   input  wire [7:0]   jw_addr,
   input  wire [127:0] jw_data,
   input  wire         fwd_start,
+  input  wire         flags_clear,
   output wire         fwd_done,
   input  wire         schur_start,
   input  wire [1:0]   schur_pipe,
@@ -459,12 +460,13 @@ module bts_lane #(
   assign y_out_valid = y_valid;
   assign y_out_data = y_value;
 
-  // status flags, sticky from the forward start
+  // status flags, sticky from the forward start of every step, which a lane without pipes
+  // takes too
   wire bad_pivot = (rcp_in[30:23] == 8'd0) || (rcp_in[30:23] == 8'hff);
   wire bad_y = y_valid && y_value[30:23] == 8'hff;
 
   always @(posedge clk) begin
-    if (rst_q || fwd_start) begin
+    if (rst_q || flags_clear) begin
       flag_pivot <= 1'b0;
       flag_nonfinite <= 1'b0;
     end else begin
@@ -485,7 +487,7 @@ module bts_lane #(
   reg [11:0] pivot_hit_location;
 
   always @(posedge clk) begin
-    if (rst_q || fwd_start)
+    if (rst_q || flags_clear)
       pivot_hit <= 1'b0;
     else
       pivot_hit <= pivot_check && bad_pivot;
@@ -495,7 +497,7 @@ module bts_lane #(
   wire pivot_earlier = !pivot_first[0] || (pivot_hit_location < pivot_first[12:1]);
 
   always @(posedge clk) begin
-    if (rst_q || fwd_start)
+    if (rst_q || flags_clear)
       pivot_first <= 13'd0;
     else if (pivot_hit && pivot_earlier)
       pivot_first <= {pivot_hit_location, 1'b1};

@@ -149,12 +149,15 @@ module bts_step_ctrl #(
   end
 
   // Clock-gate enables, open throughout reset so that synchronous resets act
+  //
+  // A lane without pipes takes the edge of fwd_start, which clears the flags and the first bad
+  // pivot that it holds from an earlier step.
   generate
     for (g = 0; g < LANES; g = g + 1) begin : g_enable
       if (g == 0) begin : g_first
         assign lane_clock_enable[g] = rst | step_busy;
       end else begin : g_other
-        assign lane_clock_enable[g] = rst | (step_busy & !lane_idle[g]);
+        assign lane_clock_enable[g] = rst | fwd_start | (step_busy & !lane_idle[g]);
       end
     end
   endgenerate

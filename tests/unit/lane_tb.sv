@@ -72,6 +72,7 @@ module lane_tb;
     .jw_addr          (jw_addr),
     .jw_data          (jw_data),
     .fwd_start        (fwd_start),
+    .flags_clear      (fwd_start),
     .fwd_done         (fwd_done),
     .schur_start      (schur_start),
     .schur_pipe       (schur_pipe),
