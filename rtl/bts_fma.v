@@ -249,15 +249,48 @@ module bts_fma (
 
     // Trailing zeros, taken before the negation because it keeps them. The bits that normalization
     // pushes below the round bit are nonzero exactly when trailing plus leading zeros stay below 51.
-    reg [6:0] trailing_zeros;
-    always @* begin
-        trailing_zeros = 7'd76;
-        for (i = 75; i >= 0; i = i - 1) begin
-            if (s2_total[i]) begin
-                trailing_zeros = i[6:0];
-            end
+    // The count is a tree of seven levels, since a priority chain over 76 bits held the stage's
+    // slack back. Bit 76 is set, so that a zero total counts 76.
+    wire [127:0] trailing_bits = {51'd0, 1'b1, s2_total[75:0]};
+    wire [63:0] tz1_zero;
+    wire [63:0] tz1_count;
+    wire [31:0] tz2_zero;
+    wire [63:0] tz2_count;
+    wire [15:0] tz3_zero;
+    wire [47:0] tz3_count;
+    wire [7:0] tz4_zero;
+    wire [31:0] tz4_count;
+    wire [3:0] tz5_zero;
+    wire [19:0] tz5_count;
+    wire [1:0] tz6_zero;
+    wire [11:0] tz6_count;
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : trailing_level1
+            assign tz1_zero[g] = ~trailing_bits[2 * g] & ~trailing_bits[2 * g + 1];
+            assign tz1_count[g] = ~trailing_bits[2 * g];
         end
-    end
+        for (g = 0; g < 32; g = g + 1) begin : trailing_level2
+            assign tz2_zero[g] = tz1_zero[2 * g] & tz1_zero[2 * g + 1];
+            assign tz2_count[2 * g + 1:2 * g] = tz1_zero[2 * g] ? {1'b1, tz1_count[2 * g + 1]} : {1'b0, tz1_count[2 * g]};
+        end
+        for (g = 0; g < 16; g = g + 1) begin : trailing_level3
+            assign tz3_zero[g] = tz2_zero[2 * g] & tz2_zero[2 * g + 1];
+            assign tz3_count[3 * g + 2:3 * g] = tz2_zero[2 * g] ? {1'b1, tz2_count[4 * g + 3:4 * g + 2]} : {1'b0, tz2_count[4 * g + 1:4 * g]};
+        end
+        for (g = 0; g < 8; g = g + 1) begin : trailing_level4
+            assign tz4_zero[g] = tz3_zero[2 * g] & tz3_zero[2 * g + 1];
+            assign tz4_count[4 * g + 3:4 * g] = tz3_zero[2 * g] ? {1'b1, tz3_count[6 * g + 5:6 * g + 3]} : {1'b0, tz3_count[6 * g + 2:6 * g]};
+        end
+        for (g = 0; g < 4; g = g + 1) begin : trailing_level5
+            assign tz5_zero[g] = tz4_zero[2 * g] & tz4_zero[2 * g + 1];
+            assign tz5_count[5 * g + 4:5 * g] = tz4_zero[2 * g] ? {1'b1, tz4_count[8 * g + 7:8 * g + 4]} : {1'b0, tz4_count[8 * g + 3:8 * g]};
+        end
+        for (g = 0; g < 2; g = g + 1) begin : trailing_level6
+            assign tz6_zero[g] = tz5_zero[2 * g] & tz5_zero[2 * g + 1];
+            assign tz6_count[6 * g + 5:6 * g] = tz5_zero[2 * g] ? {1'b1, tz5_count[10 * g + 9:10 * g + 5]} : {1'b0, tz5_count[10 * g + 4:10 * g]};
+        end
+    endgenerate
+    wire [6:0] trailing_zeros = tz6_zero[0] ? {1'b1, tz6_count[11:6]} : {1'b0, tz6_count[5:0]};
 
     // stage 3 registers
     reg [75:0] s3_magnitude;
