@@ -1,7 +1,7 @@
-# laypnr, release 1.2 ECO: places for the cells that repair changed, detailed
+# laypnr, netlist ECO: places for the cells that repair changed, detailed
 # route of the changed nets and extraction, then the router's check: no
 # violation left, and a trace of every net for opens and shorts.
-set drc_report [file join $::build pivot_eco drc.rpt]
+set drc_report [file join $::eco_folder drc.rpt]
 set routed [follow_edits -detailed -route_args [list -output_drc $drc_report]]
 puts "ECO routed: $routed"
 if {[dict get $routed violations] != 0} {
