@@ -12,7 +12,6 @@ SHELL := /bin/bash
 BUILD ?= build
 RTL_LIST ?= rtl/files.f
 SIGNOFF_CONFIG := signoff/bts.toml
-ECO_SIGNOFF_CONFIG := signoff/bts_eco.toml
 
 include flow/config.mk
 include tools/tools.mk
@@ -36,7 +35,7 @@ export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP MACRO_M5_STRAP M6_M7_CUT_PITCH
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final pivot_eco pivot_eco_tree pivot_eco_synth pivot_eco_checks pivot_eco_equiv pivot_eco_clock_report views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
 all: route
 
 # content stamps
@@ -164,84 +163,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
 
 final: $(BUILD)/final/$(DESIGN).gds
 
-# release 1.2: the patched copy of the tree, its synthesis, the netlist patch
-# and the ECO on the final 1.1 database (doc/eco.rst)
-ECO := $(BUILD)/pivot_eco
-ECO_TREE := $(ECO)/tree
-ECO_PATCHES := eco/model.patch eco/bench.patch eco/rtl.patch
-ECO_SOURCES := $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null)) design.json
-$(eval $(call stamp_rule,pivot_eco_tree,eco/make_tree.sh $(ECO_PATCHES) $(ECO_SOURCES),))
-
-$(ECO_TREE)/rtl/files.f: $(BUILD)/pivot_eco_tree.sha256
-	eco/make_tree.sh $(ECO_TREE)
-
-pivot_eco_tree: $(ECO_TREE)/rtl/files.f
-
-# The copy is synthesized with the script and settings of 1.1, by this
-# Makefile in a build folder of its own.
-pivot_eco_synth: $(ECO_TREE)/rtl/files.f
-	$(MAKE) BUILD=$(ECO) RTL_LIST=$(ECO_TREE)/rtl/files.f synth
-
-ECO_PATCH := $(ECO)/patch/$(DESIGN).v
-# The status snap's cone is copied back to registers: matched by value, its
-# logic was proved different from the new netlist's.
-ECO_EXACT := ^u_config\.snap_location
-ECO_PATCH_ARGS = --new $(ECO)/synth/$(DESIGN).v --new-registers $(ECO)/synth/registers.tsv \
-    --routed-registers $(BUILD)/synth/registers.tsv --def $(BUILD)/final/$(DESIGN).def \
-    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --lib $(LIBS_SS)
-$(eval $(call stamp_rule,pivot_eco_patch,$(ECO)/synth/$(DESIGN).v $(ECO)/synth/registers.tsv $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/registers.tsv eco/patch_netlist.py,LIBS_SS ECO_EXACT))
-
-# the patched netlist, and the same comparison on other random values
-$(ECO_PATCH): $(BUILD)/pivot_eco_patch.sha256
-	mkdir -p $(@D)
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/final/$(DESIGN).v --exact '$(ECO_EXACT)' \
-	    --out $@.new --report $(@D)/patch.rpt
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $@.new --check \
-	    --out $(@D)/unused.v --report $(@D)/check.rpt
-	mv $@.new $@
-
-# Repair aims above the 10 ps that the new paths must keep at SS, since
-# detailed routing takes some of it back.
-PIVOT_SETUP_MARGIN := 25
-export PIVOT_SETUP_MARGIN
-ECO_SETTINGS := PIVOT_SETUP_MARGIN HOLD_MARGIN LIBS_FF CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
-$(eval $(call stamp_rule,pivot_eco,$(ECO_PATCH) $(BUILD)/final/$(DESIGN).odb eco/pivot_eco.tcl $(wildcard $(LAYOUT_HOOKS)/pivot_*.tcl) $(FLOW_COMMON),$(ECO_SETTINGS)))
-
-$(ECO)/$(DESIGN).gds: $(BUILD)/pivot_eco.sha256
-	mkdir -p $(@D)
-	ECO_NETLIST=$(ECO_PATCH) ECO_PATCH_REPORT=$(ECO)/patch/patch.rpt \
-	    $(LAYOUT) eco/pivot_eco.tcl > $(@D)/pivot_eco.log 2>&1 || { tail -30 $(@D)/pivot_eco.log; exit 1; }
-	cat $(@D)/slack.txt
-	$(call merge_gds,$(@D))
-
-# Each step is its own make call, so that every stamp is taken after the step
-# before has written its files.
-pivot_eco: final
-	$(MAKE) pivot_eco_tree
-	$(MAKE) pivot_eco_synth
-	$(MAKE) $(ECO_PATCH)
-	$(MAKE) $(ECO)/$(DESIGN).gds
-	python3 eco/frozen_table.py --report $(ECO)/patch/patch.rpt --registers $(BUILD)/synth/registers.tsv \
-	    --start $(BUILD)/final/$(DESIGN).def --out signoff/bts_eco_frozen.toml --check
-
-# the project's own checks on the ECO database, against the patched copy's RTL
-pivot_eco_checks: pivot_eco
-	BUILD=$(BUILD) CHECK_STEP=pivot_eco CHECK_RTL_LIST=$(ECO_TREE)/rtl/files.f scripts/run_checks.sh
-
-# clock report of the ECO database
-pivot_eco_clock_report: pivot_eco
-	BUILD=$(BUILD) CLOCK_NETLIST=$(ECO)/$(DESIGN).v CLOCK_SPEF=$(ECO)/$(DESIGN).spef \
-	    scripts/clock_report.sh $(ECO)/clock_report
-
-# equivalence of the ECO netlist with the patched copy's RTL
-pivot_eco_equiv: pivot_eco
-	EQUIV_STAGES=$(ECO)/synth/stages EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
-	    tools/equiv/run.sh $(ECO)/$(DESIGN).v $(ECO)/equiv
-
 # hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, and
 # the layout's port timing in each mode and corner that the Liberty is compared
-# with. VIEW_STEP names the build folder of the layout (final, or pivot_eco for
-# the ECO database) and VIEW_DIR where the views go.
+# with. VIEW_STEP names the build folder of the layout (final, or that of an
+# ECO database) and VIEW_DIR where the views go.
 VIEW_STEP ?= final
 VIEW_DIR ?= $(BUILD)/views
 VIEW_MODES := func shift
@@ -299,12 +224,9 @@ checks: final
 # The command runs even when an own check fails, and the target fails after it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# Release 1.1 first, then the release 1.2 ECO on its database.
 signoff: final
 	status=0; BUILD=$(BUILD) scripts/run_checks.sh || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) pivot_eco_checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 early: place
@@ -316,9 +238,7 @@ check: place
 
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
-# the early sign-off on the placed DEF and the floorplan check; then the ECO's
-# bench, the ECO with its router check, and equivalence of its netlist with the
-# patched RTL
+# the early sign-off on the placed DEF and the floorplan check
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -326,13 +246,10 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 	$(MAKE) check
-	$(MAKE) pivot_eco_tree
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) pivot_eco_equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/merged $(BUILD)/pivot_eco \
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/checks $(BUILD)/merged \
 	    $(BUILD)/*.sha256
 
 FORCE:

@@ -225,9 +225,18 @@ Status sender
 -------------
 
 One status packet is in flight at a time. When the sender is free it loads a snapshot of the
-packet's kind, error bits, tag, flags and solve cycles, with STEP_DONE ahead of a waiting parser
-packet. The STEP_DONE load ends the step (``done_ack``), so a STEP_START that arrives after it is
-accepted. Beat 1 carries the two counters as they are in the cycle it is written.
+packet's kind, error bits, tag, flags, solve cycles and first-bad-pivot location, with STEP_DONE
+ahead of a waiting parser packet. The STEP_DONE load ends the step (``done_ack``), so a STEP_START
+that arrives after it is accepted. Beat 1 carries the two counters as they are in the cycle it is
+written.
+
+Each lane gives its first bad pivot on ``lane_pivot_first`` (13 bits: junction, local pipe, cell,
+pivot and a valid bit). At the STEP_DONE load the sender turns each lane's local pipe into the
+pipe number from the active tables, as the pipe whose ``pipe_used``, ``pipe_lane`` and
+``pipe_local`` match, takes the smallest location over the valid ones, and snaps it into beat 1
+[62:49]. A location with the junction bit set is not translated and keeps pipe 0. The tables are
+still the step's own at that load, since no walk runs while a step is busy (a STEP_START then is
+refused with BUSY). Bit 48 is PIVOT, and a refusal or packet error snaps 0 into [62:48].
 
 A drop is counted one cycle after it happens, from a flop, to keep the parser's decode off the
 counters, and each counter adds in two bytes, the upper one on the carry of the lower. A drop in
@@ -511,8 +520,12 @@ the networks and expected error bits follow it. Its scenarios are:
 
 ``tools/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator, at
 ``LANES`` 1 and 2 (``CTRL_LANES``) for the given seeds, and prints the measured latencies. It
-passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1. With ``CTRL_RTL`` it takes the units
-from another folder, and it failed on each of these broken copies at one lane:
+passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1, on the
+RTL before the first-bad-pivot location. On the present RTL it fails in both simulators at
+``LANES`` 1, seed 1, in the step with PIVOT set (beat 1 ``0001007700000000`` where
+``0000007700000000`` is expected), since it still expects bit 48 to be 0 and leaves
+``lane_pivot_first`` open. With ``CTRL_RTL`` it takes the units from another folder, and it failed
+on each of these broken copies at one lane:
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +553,8 @@ Earlier broken copies, run on the units before the change to one lane, covered a
 its partial packet across a fabric reset, and a status reader that loads a new word while a clear
 is requested.
 
-Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, the lanes'
-clock enables, and the gated clocks themselves (the bench checks the junction unit's enable, but
+Not covered here: the lanes and the junction unit themselves, the first-bad-pivot location,
+``test_mode``, scan, the lanes' clock enables, and the gated clocks themselves (the bench checks the junction unit's enable, but
 its stand-ins run on the core clock). The top-level testbench covers the whole block.
 
 Timing and size

@@ -328,8 +328,8 @@ Every status packet has two beats.
    * - [63]
      - 0
    * - [62:48]
-     - location of the first bad pivot of the step, 0 if PIVOT is clear or if not STEP_DONE
-       (from release 1.2, see below; 0 in releases 1.0 and 1.1)
+     - location of the first bad pivot of the step (see below), 0 if PIVOT is clear or if not
+       STEP_DONE
    * - [47:32]
      - solve cycles of the step, saturating at 0xFFFF, 0 if not STEP_DONE
    * - [31:16]
@@ -349,11 +349,10 @@ values, has beat 0 = 0xD101C00000000001.
 First bad pivot
 ---------------
 
-From release 1.2, beat 1 [62:48] of a STEP_DONE tells where the step met its first bad pivot. A
-pivot is bad when it is zero, subnormal, infinite or NaN, exactly as for PIVOT. The pivots are the
-three of each cell's block factor (b'\ :sub:`00`, u\ :sub:`11` and u\ :sub:`22` of the forward
-row, numbered 0 to 1 to 2) and the 18 pivots u\ :sub:`kk` of the dense junction solve (k = 0 to
-17).
+Beat 1 [62:48] of a STEP_DONE tells where the step met its first bad pivot. A pivot is bad when
+it is zero, subnormal, infinite or NaN, exactly as for PIVOT. The pivots are the three of each
+cell's block factor (b'\ :sub:`00`, u\ :sub:`11` and u\ :sub:`22` of the forward row, numbered
+0, 1 and 2) and the 18 pivots u\ :sub:`kk` of the dense junction solve (k = 0 to 17).
 
 .. list-table:: Location of the first bad pivot (status beat 1)
    :header-rows: 1
@@ -385,7 +384,7 @@ The location is cleared when a step's forward sweep starts and by a core reset. 
 mid-step aborts the step without a STEP_DONE, and the first step after it reports only its own
 pivots. STEP_REFUSED and PACKET_ERROR packets carry 0 in [62:48].
 
-Examples, with the solve cycles and counters left out (they fill [47:0] as before):
+Examples, with the solve cycles and counters left out (they fill [47:0] as in the table above):
 
 * pipe 2, cell 5, u\ :sub:`11` zero, with no bad pivot in pipes 0 and 1 or earlier in pipe 2:
   [62:48] = 0x082B,

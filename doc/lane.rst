@@ -354,6 +354,42 @@ every u\ :sub:`kk` of the dense solve) is zero, subnormal, infinite or NaN. ``fl
 rises on a non-finite x of the back sweep or a non-finite y. Both are sticky from
 ``fwd_start``.
 
+Beside the flag the lane keeps the first bad pivot of the step in ``pivot_first``, which the
+status sender reads (`Interface <interface.rst>`_, First bad pivot). The sequencer loads a
+location (``pivot_location``, 19 bits) in the same statement and cycle as ``pivot_check``, from
+the same row select, so both refer to the same reciprocal operand.
+
+.. list-table:: Pivot location by source
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Source
+     - Location
+   * - forward row
+     - junction bit 0, then the local pipe, cell and base of the row that ``w_rc[3:1]`` names
+       (``ctx_pipe``, ``ctx_cell``, ``ctx_base``), and the pivot number from the reciprocal's
+       source ``w_rc[5:4]``: F0, F1 and F2 give b'\ :sub:`00`, u\ :sub:`11` and u\ :sub:`22`,
+       as the forward template places them
+   * - dense solve
+     - junction bit 1, the pivot index k as cell, and 0 for pipe, base and pivot. The index is 0
+       for u\ :sub:`00` of the pre-pass, k+1 for the look-ahead pivot of step k, and the row of
+       u\ :sub:`kk` where the back substitution sends it to the reciprocal again
+
+The row is selected by comparing the stage field with ``slot_q - r`` for each row r, which is
+``ctx_of`` without a subtraction after the late field. A bad pivot (``pivot_check`` and
+``bad_pivot``) is held for one cycle in ``pivot_hit``, and the 12-bit location is formed there
+with the cell index as cell minus base. ``pivot_first`` (location and valid bit) loads from that
+stage when it is empty or holds a larger location. The hold stage keeps the compare, the load
+enable and the 7-bit subtraction off the reciprocal's operand, which ``bad_pivot`` decodes late in
+the cycle, so that only a multiplexer follows the stage field in the first cycle. Both stages are
+cleared with the flags (core reset and ``fwd_start``), so a clear in either cycle drops the pivot
+as it drops the flag.
+
+Local pipes are numbered in increasing pipe number, so the smallest local location of a lane is
+also its smallest by pipe number. The location reaches the status sender two cycles after its
+check. A step's last check is in the dense solve at the latest, and the whole back sweep lies
+between it and the STEP_DONE load.
+
 Memory use
 ==========
 
@@ -508,7 +544,8 @@ pivot flag, runs the Schur exchanges with gaps on both streams, preloads S | s o
 compares every y value, its cycle and ``dense_done``, and compares every back-sweep beat and its
 order while ``out_ready`` drops in about one cycle of three. Four made-up systems run the dense
 solve alone: a clean one, one that sets only the pivot flag, one that sets only the non-finite
-flag, and one with a bad first pivot.
+flag, and one with a bad first pivot. The bench does not compare ``pivot_first``. The top-level
+runs ``pivots`` and ``pivot_resets`` check the location at the ports (``tb/README.rst``).
 
 In every run the bench also watches the six bank macros. A macro's clock may rise only with its
 ``ce_in`` high, its edges must equal the cycles in which ``ce_in`` is high, ``ce_in`` must be high

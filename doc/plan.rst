@@ -49,7 +49,8 @@ Units
      - command and status streams on ``fab_clk``, two asynchronous FIFOs of eight words with
        Gray pointers (``bts_cmd_fifo_wr``, ``bts_cmd_fifo_rd``)
    * - ``bts_config``
-     - packet parser, shadow and active configuration, checks, status packets
+     - packet parser, shadow and active configuration, checks, status packets with the first bad
+       pivot over the lanes
    * - ``bts_step_ctrl``
      - step phases IDLE, LOAD, FORWARD, JUNCTION, BACK, DONE, clock-gate enables, cycle count
    * - ``bts_asm_in``
@@ -236,7 +237,11 @@ Two flags are sticky over a step and are reported in its STEP_DONE packet.
      - any value of an output beat, or any of the 18 y values, is infinite or NaN
 
 A bad pivot is not trapped. It runs through the arithmetic as written, so an infinite pivot can
-give finite results, and PIVOT is then the only sign of it.
+give finite results, and PIVOT is then the only sign of it. The STEP_DONE packet therefore also
+tells where the step met its first bad pivot: the junction flag, pipe, cell and pivot in beat 1
+[62:49], and PIVOT again in [48] (`Interface <interface.rst>`_, First bad pivot). Each lane keeps
+the smallest location it has met, by its local pipe index, and ``bts_config`` turns that index
+into the pipe number and takes the smallest over the lanes when it loads the STEP_DONE.
 
 Memories
 ========
@@ -661,9 +666,9 @@ sees it.
 
 Behind these, every SRAM has its own gate, placed beside its clock pin and opened only in the
 cycles in which the bank is read or written, and synthesis gates each group of eight or more
-registers that share a load enable. In release 1.0 every macro took a clock edge in every cycle
-of the solve, which made the SRAMs' clock pins a quarter of the workload power
-(``runs/power_baseline.rst``). The tree builder balances the gated leaves against the free ones.
+registers that share a load enable. Without these gates every macro takes a clock edge in every
+cycle of the solve, and the SRAMs' clock pins were then measured at a quarter of the workload
+power (``runs/power_baseline.rst``). The tree builder balances the gated leaves against the free ones.
 
 Scan
 ----

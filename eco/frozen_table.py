@@ -10,18 +10,21 @@ import argparse
 import sys
 
 HEADER = """\
-# [frozen] table of the release 1.2 ECO, written by eco/frozen_table.py from
-# the netlist patch's report (make pivot_eco compares it). Do not edit.
+# [frozen] table of an ECO, written by eco/frozen_table.py from the netlist
+# patch's report (its --check compares them). Do not edit.
 """
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="report of eco/patch_netlist.py")
-    parser.add_argument("--registers", required=True, help="register record of the 1.1 synthesis")
+    parser.add_argument("--registers", required=True, help="register record of the start database's synthesis")
     parser.add_argument("--start", required=True, help="start database, from the project root")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the patch's cells (--prefix of the patch)")
+    parser.add_argument("--change", default="their new next state",
+                        help="what the changed registers take, for the reason")
+    parser.add_argument("--out", required=True, help="frozen table to write, or to compare with --check")
+    parser.add_argument("--check", action="store_true", help="compare --out with the table, and fail if they differ")
     args = parser.parse_args()
 
     source = {}
@@ -32,12 +35,12 @@ def main():
         if len(fields) >= 3 and fields[1] == "kept":
             source[fields[2]] = fields[0]
 
-    fifo = []
+    changed = []
     chain = []
     for line in open(args.report):
         words = line.split()
         if line.startswith("register "):
-            fifo.append(words[1].rstrip(":"))
+            changed.append(words[1].rstrip(":"))
         elif line.startswith("new register ") and "scan in front of" in line:
             chain.append(line.rsplit("scan in front of", 1)[1].strip())
     rewired = [line.split(None, 1)[1].strip() for line in open(args.report) if line.startswith("rewired ")]
@@ -48,7 +51,7 @@ def main():
     def names(cells):
         return sorted({source[cell] for cell in cells if cell in source})
 
-    data = names(fifo)
+    data = names(changed)
     scan = [name for name in names(chain) if name not in data]
     if len(data) + len(scan) != len(set(rewired)):
         sys.exit("the report's rewired cells are neither changed registers nor scan followers")
@@ -56,13 +59,12 @@ def main():
     lines = [HEADER, "[frozen]", 'start = "%s"' % args.start,
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]',
              "except = ["]
-    lines.append('    "eco_pivot_*",')
+    lines.append('    "%s_*",' % args.prefix)
     lines += ['    "%s",' % name for name in data + scan]
     lines.append("]")
-    lines.append('reason = "The ECO adds its own cells (eco_pivot_*). The status FIFO registers (%d) take the '
-                 'first-bad-pivot field in bits 62 to 48 of their write data, and the scan flops (%d) that '
-                 'follow a new register in its chain take that register\'s output on their scan input."'
-                 % (len(data), len(scan)))
+    lines.append('reason = "The ECO adds its own cells (%s_*). The registers whose next state changes (%d) take '
+                 '%s, and the scan flops (%d) that follow a new register in its chain take that register\'s '
+                 'output on their scan input."' % (args.prefix, len(data), args.change, len(scan)))
     text = "\n".join(lines) + "\n"
 
     if args.check:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed netlist from the synthesized netlist of the patched RTL.
+"""Functional patch of a routed netlist from the synthesized netlist of the changed RTL.
 
 Resynthesis of a slightly changed RTL maps most of the logic anew, so nets are matched by
 function, not by structure: both netlists are simulated on the same random values of ports,
@@ -494,16 +494,17 @@ def compare(new, new_sim, routed, routed_sim, new_sources, routed_sources, libra
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--new-registers", required=True)
-    parser.add_argument("--routed", required=True, help="netlist of the 1.1 database")
-    parser.add_argument("--routed-registers", required=True, help="register record of the 1.1 synthesis")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the 1.1 database")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco_pivot")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--new-registers", required=True, help="register record of that synthesis")
+    parser.add_argument("--routed", required=True, help="netlist of the start database")
+    parser.add_argument("--routed-registers", required=True,
+                        help="register record of the start database's synthesis")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start database")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty of the cells and macros")
+    parser.add_argument("--out", required=True, help="patched netlist")
+    parser.add_argument("--report", required=True, help="cells added, rewired start cells and new registers")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the cells and nets that the patch adds")
     parser.add_argument("--check", action="store_true", help="only compare --routed with --new")
     parser.add_argument("--exact", default="", help="registers (a regular expression on their RTL names) "
                         "whose cones are copied back to registers, without matching by value")
@@ -837,7 +838,7 @@ def main():
         last = end
     tail = routed.text[last:]
     position = tail.rfind("endmodule")
-    added_text = ["  // release 1.2 patch, written by eco/patch_netlist.py\n"]
+    added_text = ["  // ECO patch, written by eco/patch_netlist.py\n"]
     declared = set()
     for cell, instance, pins, source in created:
         for net in pins.values():

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 design=${DESIGN:-bts}
-# CHECK_STEP=pivot_eco checks the ECO database against the patched copy's RTL
+# CHECK_STEP=NAME checks the database of an ECO step against the RTL of CHECK_RTL_LIST
 step=${CHECK_STEP:-final}
 rtl_list=${CHECK_RTL_LIST:-rtl/files.f}
 final=$build/$step
@@ -57,8 +57,8 @@ run_check power_sources python3 scripts/power_sources.py --def "$final/$design.d
 run_check four_state env RTL_LIST="$rtl_list" tools/four_state/run.sh
 run_check scan_shift tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
 
-# the 10 ps setup margin of the paths that the ECO made
-if [ "$step" = pivot_eco ]; then
+# the 10 ps setup margin of the paths that a netlist ECO made
+if [ -f "$final/patch/patch.rpt" ]; then
     run_check eco_paths env ECO_DEF="$final/$design.def" ECO_SPEF="$final/$design.spef" \
         ECO_PATCH_REPORT="$final/patch/patch.rpt" ECO_MARGIN_PS=10 \
         openroad -no_init -no_splash -exit scripts/eco_paths.tcl

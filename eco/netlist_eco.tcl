@@ -1,12 +1,14 @@
-# Release 1.2 ECO on the final 1.1 database
-# The patched netlist (eco/patch_netlist.py) holds every cell of the database
-# and the copied cones. Start cells stay where they are: all but fill are fixed
-# while the new cells are placed, and all but the rewired ones are kept from
-# the netlist update, so that the cones they no longer feed stay in place.
+# Functional ECO of a patched netlist on a routed database (doc/eco.rst)
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_db [file join $build final $design.odb]
+
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : [file join $build final $design.odb]}]
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "netlist_eco"}]
+set eco_folder [file join $build $eco_step]
+file mkdir $eco_folder
+
+read_db $eco_start
 read_constraints
 set_layers
 set block [ord::get_db_block]
@@ -21,6 +23,9 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# Every start cell but fill is fixed, and all but the rewired ones go under
+# dont_touch for the netlist update, so that the gates the copied cones
+# replace stay in place instead of being removed.
 set start_cells {}
 set found 0
 foreach inst [$block getInsts] {
@@ -42,24 +47,24 @@ puts "ECO: [llength $start_cells] start cells fixed, $found of them rewired"
 
 # netlist update, placement and incremental routing
 set eco_netlist $::env(ECO_NETLIST)
-run_hook pivot_netlist
+run_hook eco_netlist
 
 # Repair may size and buffer only the new cells and their nets, so every start
 # cell is under dont_touch while they are placed, repaired and routed.
 foreach inst $start_cells {
     $inst setDoNotTouch 1
 }
-run_hook pivot_place
+run_hook eco_place
 
 # repair of the new cones on global-route wires
 estimate_parasitics -global_routing
 puts "ECO placed: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 repair_electrical
-repair_timing -setup -setup_margin $::env(PIVOT_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_NETLIST_SETUP_MARGIN) -skip_pin_swap
 estimate_parasitics -global_routing
 puts "ECO repaired: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 
-run_hook pivot_route
+run_hook eco_route
 foreach inst $start_cells {
     $inst setDoNotTouch 0
 }
@@ -72,10 +77,9 @@ foreach inst $start_cells {
     $inst setPlacementStatus PLACED
 }
 
-set folder [file join $build pivot_eco]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $folder $design.spef]
-read_spef [file join $folder $design.spef]
-write_verilog [file join $folder $design.v]
-report_step pivot_eco
-save_step pivot_eco
+write_spef [file join $eco_folder $design.spef]
+read_spef [file join $eco_folder $design.spef]
+write_verilog [file join $eco_folder $design.v]
+report_step $eco_step
+save_step $eco_step
