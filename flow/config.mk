@@ -107,6 +107,19 @@ SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
 PLACE_DENSITY := 0.70
 PLACE_PAD := 1
 
+# spare cells for metal-only changes (floorplan chapter of doc/plan.rst)
+# Groups of one mix stand where the registers are, each with its inputs on its
+# own tie cells. The outline counts their area with the synthesized cells.
+SPARE_PREFIX := spare_
+SPARE_GROUPS := 72
+SPARE_MIX := INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 NAND2xp5_ASAP7_75t_R:2 NOR2xp33_ASAP7_75t_R:2 \
+    AOI21xp5_ASAP7_75t_R:2 OAI21xp5_ASAP7_75t_R:1 AOI22xp5_ASAP7_75t_R:1 XOR2xp5_ASAP7_75t_R:1 \
+    XNOR2xp5_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+SPARE_TIE_FANOUT := 12
+SPARE_BIN := 5
+SPARE_MAX_DISTANCE := 32
+
 # clock tree, in ps
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare cells, which placement adds
+source flow/spares.tcl
+set spare_area [spare_area]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # Taps stand every TAP_DISTANCE in every row, about 0.3% of the core, which
 # the outline counts with the cells and macros.
 set tap_share 0.003
@@ -96,7 +101,7 @@ initialize_floorplan -die_area [list 0 0 $die_urx $die_ury] \
     -site $::env(SITE)
 source $::env(TRACKS)
 set_layers
-puts "Floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, die [format %.3f $die_urx] x [format %.3f $die_ury] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts "Floorplan: cells [format %.1f $cell_area] um2 ([format %.1f $spare_area] of spares), macros [format %.1f $macro_area] um2, die [format %.3f $die_urx] x [format %.3f $die_ury] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 # SRAM instances by query
 proc find_banks {} {

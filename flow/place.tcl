@@ -59,6 +59,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_electrical
 
+# spare cells
+source flow/spares.tcl
+spare_insert
+
 # legal placement
 # The padding keeps cells apart for pin access. Channel rows run up to the
 # SRAMs, so the macros and the end taps beside them get none.
