@@ -9,3 +9,23 @@ save_image -resolution 0.2 \
     -display_option {Layers/M1 false} -display_option {Layers/V1 false} -display_option {Layers/M2 false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)
+
+# spare cells
+# SPARE_IMAGE asks for a second picture with the spares in red over the other
+# cells in grey, without nets, fill or wires. Selection needs the GUI, which
+# gui::show opens offscreen and closes again once the picture is saved.
+if {[info exists ::env(SPARE_IMAGE)] && $::env(SPARE_IMAGE) ne ""} {
+    set spares [llength [get_cells -quiet $::env(SPARE_PREFIX)*]]
+    if {$spares == 0} {
+        error "no instance in $::env(DEF) starts with $::env(SPARE_PREFIX)"
+    }
+    gui::show {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Misc/Instances/*" visible false
+        select -type Inst -name $::env(SPARE_PREFIX)* -highlight 4
+        save_image -resolution 0.2 $::env(SPARE_IMAGE)
+    } false
+    puts "Spare picture: $spares instances highlighted"
+}

@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of bts and the flow settings to the floorplan and scan targets."""
+"""Hold a placed DEF of bts and the flow settings to the floorplan, scan and spare cell targets."""
 
 import argparse
+import bisect
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 UTILIZATION_TOLERANCE = 2.0
 STORE_OFFCENTRE = 0.05
 ASPECT_TOLERANCE = 0.01
 TOP_LAYER = 7
+SPARE_SETTINGS = ("SPARE_PREFIX", "SPARE_GROUPS", "SPARE_MIX", "SPARE_TIE_LOW", "SPARE_MAX_DISTANCE")
+REGISTERS = ("DFF", "SDF")
+CLOCK_CELLS = ("BUF", "INV", "HB", "CKINV", "ICG")
 
 
 def read_settings(path):
@@ -36,6 +40,23 @@ def read_lef_sizes(paths):
             elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
                 macro = None
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] in (pin, macro):
+                pin = None
+    return pins
 
 
 def def_statements(path):
@@ -361,13 +382,18 @@ def check_scan(layout, settings, report):
             if inst is None or inst == "PIN":
                 return pin
             master = layout.components[inst][0]
-            if master.startswith(("BUF", "INV", "HB")):
+            # Repair after the tree can put a clock inverter (CKINVDC*) on a scan path.
+            if master.startswith(("BUF", "INV", "HB", "CKINV")):
                 net = net_of.get((inst, "A"))
                 continue
             return inst if pin == "QN" and master.startswith("SDFH") else None
         return None
 
-    scan_flops = [name for name, (master, placed) in layout.components.items() if master.startswith("SDFH")]
+    # Spare flops have SI tied low and stay out of the chains.
+    prefix = settings.get("SPARE_PREFIX")
+    flops = [name for name, (master, placed) in layout.components.items() if master.startswith("SDFH")]
+    spare_flops = [name for name in flops if prefix and name.startswith(prefix)]
+    scan_flops = [name for name in flops if not (prefix and name.startswith(prefix))]
     following = {}
     heads = {}
     for flop in scan_flops:
@@ -396,7 +422,235 @@ def check_scan(layout, settings, report):
     longest = max(lengths.values())
     report.check(longest <= limit, f"{len(lengths)} chains, longest {longest} flops, limit {limit}")
     report.check(sum(lengths.values()) == len(scan_flops),
-                 f"chains hold {sum(lengths.values())} of {len(scan_flops)} scan flops")
+                 f"chains hold {sum(lengths.values())} of {len(scan_flops)} scan flops"
+                 + (f", {len(spare_flops)} spare flops apart" if spare_flops else ""))
+
+
+def spare_settings(settings):
+    missing = [key for key in SPARE_SETTINGS if not settings.get(key)]
+    if missing:
+        raise ValueError(f"{' '.join(missing)} not in the settings")
+    mix = {}
+    for pair in settings["SPARE_MIX"].split():
+        master, _, count = pair.rpartition(":")
+        if not master or not count.isdigit():
+            raise ValueError(f"SPARE_MIX entry {pair} is not MASTER:COUNT")
+        mix[master] = mix.get(master, 0) + int(count)
+    fanout = settings.get("SPARE_TIE_FANOUT")
+    return (settings["SPARE_PREFIX"], int(settings["SPARE_GROUPS"]), mix, settings["SPARE_TIE_LOW"],
+            float(settings["SPARE_MAX_DISTANCE"]), int(fanout) if fanout else None)
+
+
+def nearest(points, x, y):
+    """Manhattan distance from x, y to the nearest of points, which are sorted by x."""
+    best, found = float("inf"), None
+    start = bisect.bisect_left(points, (x,))
+    for step in (1, -1):
+        index = start if step == 1 else start - 1
+        while 0 <= index < len(points):
+            px, py, name = points[index]
+            if abs(px - x) >= best:
+                break
+            distance = abs(px - x) + abs(py - y)
+            if distance < best:
+                best, found = distance, name
+            index += step
+    return best, found
+
+
+def check_spares(layout, sizes, pins, settings, report):
+    try:
+        prefix, group_count, mix, tie_master, limit, fanout = spare_settings(settings)
+        unknown = [master for master in list(mix) + [tie_master] if master not in pins]
+        if unknown:
+            raise ValueError(f"no LEF pins for {' '.join(unknown)}")
+        tie_outputs = [pin for pin, direction in pins[tie_master].items() if direction == "OUTPUT"]
+        if len(tie_outputs) != 1:
+            raise ValueError(f"{tie_master} has {len(tie_outputs)} outputs")
+    except ValueError as error:
+        report.check(False, f"{'spares':<15} cannot run: {error}")
+        return
+    tie_output = tie_outputs[0]
+
+    def tied_pins(master):
+        return [pin for pin, direction in pins[master].items()
+                if direction == "INPUT" and not (pin == "CLK" and master.startswith(REGISTERS))]
+
+    def centre(name):
+        master, (x, y, orient) = layout.components[name]
+        if master in sizes:
+            box = box_of(layout, sizes, name)
+            return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+        return x, y
+
+    def master_of(name):
+        return layout.components[name][0]
+
+    # groups by name
+    pattern = re.compile("^" + re.escape(prefix) + r"g(\d{2,})_(\d+|tie\d*)$")
+    groups = defaultdict(lambda: {"cells": [], "ties": []})
+    misnamed = []
+    for name in layout.components:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        groups[match.group(1)]["ties" if match.group(2).startswith("tie") else "cells"].append(name)
+    report.check(len(groups) == group_count and not misnamed,
+                 f"spare_groups    {len(groups)} groups named {prefix}gNN, SPARE_GROUPS {group_count}"
+                 + (f", {len(misnamed)} spares named otherwise such as {misnamed[0]}" if misnamed else ""))
+    if not groups:
+        return
+
+    cells = [name for members in groups.values() for name in members["cells"]]
+
+    # mix of each group
+    # With SPARE_TIE_FANOUT set, a group has as many tie cells as its inputs need.
+    inputs = sum(count * len(tied_pins(master)) for master, count in mix.items())
+    ties_wanted = -(-inputs // fanout) if fanout else 1
+    held = {group: Counter(master_of(name) for name in members["cells"]) for group, members in groups.items()}
+    for master, count in mix.items():
+        wrong = [group for group in sorted(groups) if held[group][master] != count]
+        total = sum(held[group][master] for group in groups)
+        report.check(groups and not wrong,
+                     f"spare_mix       {master} {total}, {count} in each group"
+                     + (f", {len(wrong)} groups differ such as g{wrong[0]} with {held[wrong[0]][master]}"
+                        if wrong else ""))
+    wrong = [group for group in sorted(groups) if len(groups[group]["ties"]) != ties_wanted
+             or any(master_of(name) != tie_master for name in groups[group]["ties"])]
+    total = sum(len(members["ties"]) for members in groups.values())
+    report.check(groups and not wrong,
+                 f"spare_mix       {tie_master} {total}, {ties_wanted} tie cells in each group for {inputs} inputs"
+                 + (f", {len(wrong)} groups differ such as g{wrong[0]}" if wrong else ""))
+    others = [name for members in groups.values() for name in members["cells"] if master_of(name) not in mix]
+    report.check(not others, f"spare_mix       {len(others)} spares of masters outside SPARE_MIX"
+                 + (f" such as {others[0]} ({master_of(others[0])})" if others else ""))
+
+    # placement
+    spares = [name for members in groups.values() for name in members["cells"] + members["ties"]] + misnamed
+    core = layout.core(float(settings["CORE_MARGIN"]))
+    unplaced = [name for name in spares if layout.components[name][1] is None]
+    outside = [name for name in spares if name not in unplaced and not (
+        core[0] <= layout.components[name][1][0] <= core[2] and core[1] <= layout.components[name][1][1] <= core[3])]
+    report.check(spares and not unplaced and not outside,
+                 f"spare_placed    {len(spares) - len(unplaced)} of {len(spares)} spares placed, "
+                 f"{len(outside)} outside the core"
+                 + (f", such as {(unplaced + outside)[0]}" if unplaced or outside else ""))
+
+    net_of = {}
+    for net, terms in layout.nets.items():
+        for term in terms:
+            net_of[term] = net
+
+    # tie nets
+    faults = []
+    tied = 0
+    for group, members in sorted(groups.items()):
+        tie_nets = {}
+        for tie in members["ties"]:
+            net = net_of.get((tie, tie_output))
+            if net is None:
+                faults.append(f"{tie} drives no net")
+            else:
+                tie_nets[net] = tie
+        group_inputs = {(name, pin) for name in members["cells"] if master_of(name) in pins
+                        for pin in tied_pins(master_of(name))}
+        for name, pin in sorted(group_inputs):
+            net = net_of.get((name, pin))
+            if net in tie_nets:
+                tied += 1
+            else:
+                faults.append(f"{name}/{pin} on {net or 'no net'}")
+        for net, tie in tie_nets.items():
+            loads = [term for term in layout.nets[net] if term != (tie, tie_output)]
+            strangers = [f"{inst}/{pin}" for inst, pin in loads if (inst, pin) not in group_inputs]
+            if strangers:
+                faults.append(f"{net} also reaches {strangers[0]}")
+            if fanout and len(loads) > fanout:
+                faults.append(f"{net} drives {len(loads)} inputs, SPARE_TIE_FANOUT {fanout}")
+            if not loads:
+                faults.append(f"{net} drives nothing")
+    spare_inputs = sum(len(tied_pins(master_of(name))) for name in cells if master_of(name) in pins)
+    report.check(tied and not faults,
+                 f"spare_ties      {tied} of {spare_inputs} spare inputs on their group's tie nets"
+                 + (f", {len(faults)} {'fault' if len(faults) == 1 else 'faults'} such as {faults[0]}"
+                    if faults else ""))
+
+    # outputs
+    outputs = [(name, pin) for name in cells for pin, direction in pins.get(master_of(name), {}).items()
+               if direction == "OUTPUT"]
+    connected = [f"{name}/{pin} on {net_of[(name, pin)]}" for name, pin in outputs
+                 if (name, pin) in net_of and len(layout.nets[net_of[(name, pin)]]) > 1]
+    report.check(outputs and not connected,
+                 f"spare_outputs   {len(outputs) - len(connected)} of {len(outputs)} spare outputs unconnected"
+                 + (f", such as {connected[0]}" if connected else ""))
+
+    # clock of the spare flops
+    # A clock net is one that carries the clock pin of a functional register,
+    # or one upstream of it through buffers, inverters and clock gates.
+    driver = {}
+    for net, terms in layout.nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                driver.setdefault(net, (inst, pin))
+            elif pins.get(master_of(inst) if inst in layout.components else "", {}).get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+
+    def upstream(net):
+        chain = [net]
+        for _ in range(64):
+            inst, pin = driver.get(net, (None, None))
+            if inst is None or inst == "PIN" or not master_of(inst).startswith(CLOCK_CELLS):
+                break
+            net = net_of.get((inst, "CLK" if master_of(inst).startswith("ICG") else "A"))
+            if net is None:
+                break
+            chain.append(net)
+        return chain
+
+    functional = [name for name, (master, placed) in layout.components.items()
+                  if master.startswith(REGISTERS) and not name.startswith(prefix)]
+    tree = set()
+    for net in {net_of.get((name, "CLK")) for name in functional} - {None}:
+        tree.update(upstream(net))
+    flops = [name for name in cells if master_of(name).startswith(REGISTERS)]
+    roots = Counter()
+    unclocked = []
+    for name in flops:
+        net = net_of.get((name, "CLK"))
+        chain = upstream(net) if net else []
+        if tree.intersection(chain):
+            inst, pin = driver.get(chain[-1], (None, None))
+            roots[pin if inst == "PIN" else chain[-1]] += 1
+        else:
+            unclocked.append(f"{name}/CLK on {net or 'no net'}")
+    flops_wanted = any(master.startswith(REGISTERS) for master in mix)
+    report.check(not unclocked and (flops or not flops_wanted),
+                 f"spare_clock     {len(flops) - len(unclocked)} of {len(flops)} spare flops clocked"
+                 + (f" from {', '.join(f'{root} ({count})' for root, count in roots.most_common())}" if roots else "")
+                 + (f", unclocked such as {unclocked[0]}" if unclocked else ""))
+
+    # distances
+    registers = sorted((*centre(name), name) for name in functional if layout.components[name][1])
+    if not registers:
+        report.check(False, f"{'spare_distance':<15} cannot run: no placed functional registers")
+        return
+    for master in mix:
+        points = sorted((*centre(name), name) for name in cells
+                        if master_of(name) == master and layout.components[name][1])
+        if not points:
+            report.check(False, f"spare_distance  {master}: no placed spares")
+            continue
+        worst, register = max((nearest(points, x, y)[0], name) for x, y, name in registers)
+        report.check(worst <= limit, f"spare_distance  {master} within {worst:.1f} um of every register "
+                                     f"(worst {register}), limit {limit:g} um")
+    placed = [name for name in spares if layout.components[name][1]]
+    if placed:
+        worst, spare = max((nearest(registers, *centre(name))[0], name) for name in placed)
+        report.check(worst <= limit, f"spare_distance  every spare within {worst:.1f} um of a register "
+                                     f"(worst {spare}), limit {limit:g} um")
 
 
 def main():
@@ -408,6 +662,7 @@ def main():
 
     settings = read_settings(args.config)
     sizes = read_lef_sizes(args.lefs)
+    pins = read_lef_pins(args.lefs)
     layout = Layout(args.def_path)
     if layout.die is None or not layout.rows or not layout.components:
         print(f"FAIL  {args.def_path} holds no die, rows or components")
@@ -420,6 +675,7 @@ def main():
     check_macros(layout, sizes, settings, report)
     check_layers(layout, settings, report)
     check_scan(layout, settings, report)
+    check_spares(layout, sizes, pins, settings, report)
     print(f"floorplan check: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
 
