@@ -36,7 +36,7 @@ export SPARE_PREFIX SPARE_GROUPS SPARE_MIX SPARE_TIE_LOW SPARE_TIE_FANOUT SPARE_
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check check_test spare_list ci clean FORCE
 all: route
 
 # content stamps
@@ -85,14 +85,14 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place.sha256
 	mkdir -p $(@D)
 	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	cat $(@D)/slack.txt
-	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(DESIGN).def IMAGE=$(@D)/$(DESIGN).png \
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(DESIGN).def IMAGE=$(@D)/$(DESIGN).png SPARE_IMAGE=$(@D)/$(DESIGN)_spares.png \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
 
 place: $(BUILD)/place/$(DESIGN).odb
 
 # clock tree
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN LIBS_FF $(COMMON_SETTINGS)
-$(eval $(call stamp_rule,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(FLOW_COMMON),$(CTS_SETTINGS)))
+CTS_SETTINGS := SPARE_PREFIX CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN LIBS_FF $(COMMON_SETTINGS)
+$(eval $(call stamp_rule,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/spares.tcl $(FLOW_COMMON),$(CTS_SETTINGS)))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts.sha256
 	mkdir -p $(@D)
@@ -172,11 +172,12 @@ VIEW_STEP ?= final
 VIEW_DIR ?= $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-$(eval $(call stamp_rule,views_$(VIEW_STEP),$(BUILD)/$(VIEW_STEP)/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl $(FLOW_COMMON),VIEW_STEP VIEW_DIR VIEW_MODES VIEW_CORNERS LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
+$(eval $(call stamp_rule,views_$(VIEW_STEP),$(BUILD)/$(VIEW_STEP)/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl scripts/spare_list.py $(FLOW_COMMON),VIEW_STEP VIEW_DIR VIEW_MODES VIEW_CORNERS LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
 
 $(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/views_$(VIEW_STEP).sha256
 	mkdir -p $(@D)
 	cp $(BUILD)/$(VIEW_STEP)/$(DESIGN).gds $(@D)/$(DESIGN).gds
+	python3 scripts/spare_list.py --def $(BUILD)/$(VIEW_STEP)/$(DESIGN).def --out $(@D)/$(DESIGN)_spares.csv
 	for mode in $(VIEW_MODES); do cp constraints/$$mode.sdc $(@D)/$(DESIGN)_$$mode.sdc; done
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    SDC=constraints/$$mode.sdc VIEW_STEP=$(VIEW_STEP) VIEW_DIR=$(@D) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
@@ -233,13 +234,25 @@ signoff: final
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-check: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --config flow/config.mk \
+# The spare flops take their clock once the tree stands, so the floorplan
+# check reads the routed DEF.
+check: route
+	python3 scripts/check_floorplan.py --def $(BUILD)/route/$(DESIGN).def --config flow/config.mk \
 	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# the same check on damaged copies of the routed DEF (tests/floorplan/README.rst)
+check_test: route
+	tests/floorplan/run.sh $(BUILD)/route/$(DESIGN).def
+
+# spare list of the hand-off from the final DEF; doc/spares.csv is its
+# committed copy, which the own checks compare with the layout
+spare_list: final
+	python3 scripts/spare_list.py --def $(BUILD)/final/$(DESIGN).def --out $(BUILD)/final/spares.csv
 
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
-# the early sign-off on the placed DEF and the floorplan check
+# the early sign-off on the placed DEF, the floorplan check with the spares and
+# its test on damaged copies, and the two-lane bench
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -247,6 +260,8 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 	$(MAKE) check
+	$(MAKE) check_test
+	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \

@@ -55,7 +55,7 @@ CORE_UTILIZATION := 62
 # Placement repair and port buffers add to the synthesized cell area (7% on a
 # netlist that missed the clock by a quarter period), so the outline is sized
 # for the cells that placement will hold.
-REPAIR_GROWTH := 5
+REPAIR_GROWTH := 6
 # die width over die height
 DIE_ASPECT := 1.6
 # die edge to core, a multiple of both the row (0.27) and the M4 pitch (0.048)

@@ -10,6 +10,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 
+# spare flops on the leaf nets
+source flow/spares.tcl
+spare_clocks
+
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
 set ::clock_tree_built 1

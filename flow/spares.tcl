@@ -185,10 +185,8 @@ proc spare_insert {} {
     }
 
     # the groups
-    # Inputs go to the group's tie cells, outputs stay open. Flops take the
-    # core clock at the root, so that the tree balances them with the other
-    # registers, and stay out of the chains.
-    set clock [[$block findBTerm core_clk] getNet]
+    # Inputs go to the group's tie cells and outputs stay open. Flops stay
+    # out of the chains, and get their clock once the tree stands.
     set masters [spare_group_masters]
     set tie_fanout $::env(SPARE_TIE_FANOUT)
     set row_height [[$db findMaster $::env(SPARE_TIE_LOW)] getHeight]
@@ -250,9 +248,7 @@ proc spare_insert {} {
             }
             foreach term [$inst getITerms] {
                 set mterm [$term getMTerm]
-                if {[$mterm getSigType] eq "CLOCK"} {
-                    $term connect $clock
-                } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     $term connect [lindex $tie_nets [expr {$pin / $tie_fanout}]]
                     incr pin
                 }
@@ -273,4 +269,46 @@ proc spare_insert {} {
     }
     global_connect
     puts "Spares: $created cells in $group groups"
+}
+
+# Each spare flop takes the clock of the nearest leaf buffer of the tree, so
+# that a spare in a lane runs on the lane's gated clock, as the logic beside it
+# does. Hung on the root before the tree, the 144 spare flops spread the
+# ungated tree over the die and cost 532 more clock buffers.
+proc spare_clocks {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lassign [$inst getLocation] x y
+                lappend leaves [list $x $y [$term getNet]]
+            }
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "no leaf buffer of the clock tree found"
+    }
+    set hung 0
+    foreach inst [$block getInsts] {
+        if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] sx sy
+        set best 1e30
+        foreach leaf $leaves {
+            lassign $leaf x y net
+            set d [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$d < $best} {
+                set best $d
+                set nearest $net
+            }
+        }
+        [$inst findITerm CLK] connect $nearest
+        incr hung
+    }
+    puts "Spares: $hung flops on the nearest leaf of the clock tree"
 }

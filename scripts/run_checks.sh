@@ -46,6 +46,7 @@ stage_slack() {
 run_check slvt python3 scripts/check_slvt.py "$final/$design.v"
 run_check fanout python3 scripts/check_fanout.py "$final/$design.v"
 run_check clones python3 scripts/check_clones.py doc/clones.csv "$final/$design.v"
+run_check spare_list python3 scripts/spare_list.py --def "$final/$design.def" --check doc/spares.csv
 run_check stage_slack stage_slack
 # The floorplan targets hold the flow's routed design. An ECO keeps that
 # floorplan (sign-off's frozen check) and adds cells inside it, so the ECO
