@@ -280,7 +280,7 @@ Step phases
      - ``clear_start`` to the junction unit
    * - FORWARD
      - the junction unit has taken the last input beat (``in_done``)
-     - ``fwd_start`` to every lane
+     - ``fwd_start`` to every lane that holds a pipe, ``flags_clear`` to every lane
    * - JUNCTION
      - ``fwd_done`` has come from every lane that holds a pipe
      - ``jn_start``
@@ -307,7 +307,9 @@ Clock gates
      - core reset, or any phase but IDLE. Lane 0 also solves the junction system, so it runs in
        every step.
    * - lane 1, 2
-     - core reset, or any phase but IDLE when the lane holds a pipe
+     - core reset, the cycle of ``fwd_start``, or any phase but IDLE when the lane holds a pipe.
+       The ``fwd_start`` cycle lets a lane without pipes take ``flags_clear``, so that it reports
+       nothing of an earlier step.
    * - junction unit
      - core reset, LOAD, JUNCTION, or FORWARD while the unit is busy. It rests in BACK, where
        ``y_bus`` must stay still, and for most of FORWARD.

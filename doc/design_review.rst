@@ -350,14 +350,15 @@ through in a probed copy of the RTL and its bench.
    * - E-8
      - With ``LANES = 2``, a lane that holds no pipe in a step keeps its clock gate closed, never
        sees ``fwd_start``, and keeps the previous step's ``pivot_first``, ``flag_pivot`` and
-       ``flag_nonfinite``. A step on lane 0 alone after a bad pivot in lane 1 reports 0x0011 with
-       PIVOT and NONFINITE set for 0 and both clear. The flags behave so in 1.1 already.
+       ``flag_nonfinite``. A step on lane 0 alone after a bad pivot in lane 1 reports PIVOT,
+       NONFINITE and that lane's location (0x001B in the two-lane bench). The flags behave so in
+       1.1 already.
      - low
-     - None in 1.2: only ``LANES = 1`` is built, where the one lane holds every pipe. A
-       multi-lane build must ignore the flags and location of a lane without pipes, or open its
-       clock gate for ``fwd_start``.
-     - not simulated in the built configuration (reproduced only in a two-lane copy of the
-       bench and model)
+     - Fixed at the cause: the gate of a lane without pipes also opens in the cycle of
+       ``fwd_start``, the lane clears its flags on ``flags_clear``, and such a lane gets no forward
+       start, so it runs no program. At ``LANES = 1`` the built logic is unchanged.
+     - ``tests/unit/lanes2_tb.sv`` at ``LANES = 2``: fails on the RTL before the fix (step B
+       reports PIVOT, NONFINITE and 0x001B), passes after, and fails on two planted faults
 
 The reviewer found no fault, and measured, in the built configuration: at least 91 cycles
 between the last pivot check of a step and ``done_load`` (2 are needed, and ``flag_pivot``

@@ -352,7 +352,8 @@ Flags
 ``flag_pivot`` rises when an operand of the reciprocal marked as a pivot (forward rows, and
 every u\ :sub:`kk` of the dense solve) is zero, subnormal, infinite or NaN. ``flag_nonfinite``
 rises on a non-finite x of the back sweep or a non-finite y. Both are sticky from
-``fwd_start``.
+``flags_clear``, which the step controller raises with ``fwd_start`` in every lane, with or
+without pipes.
 
 Beside the flag the lane keeps the first bad pivot of the step in ``pivot_first``, which the
 status sender reads (`Interface <interface.rst>`_, First bad pivot). The sequencer loads a
@@ -382,7 +383,7 @@ with the cell index as cell minus base. ``pivot_first`` (location and valid bit)
 stage when it is empty or holds a larger location. The hold stage keeps the compare, the load
 enable and the 7-bit subtraction off the reciprocal's operand, which ``bad_pivot`` decodes late in
 the cycle, so that only a multiplexer follows the stage field in the first cycle. Both stages are
-cleared with the flags (core reset and ``fwd_start``), so a clear in either cycle drops the pivot
+cleared with the flags (core reset and ``flags_clear``), so a clear in either cycle drops the pivot
 as it drops the flag.
 
 Local pipes are numbered in increasing pipe number, so the smallest local location of a lane is
