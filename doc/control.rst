@@ -522,12 +522,11 @@ the networks and expected error bits follow it. Its scenarios are:
 
 ``tools/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator, at
 ``LANES`` 1 and 2 (``CTRL_LANES``) for the given seeds, and prints the measured latencies. It
-passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1, on the
-RTL before the first-bad-pivot location. On the present RTL it fails in both simulators at
-``LANES`` 1, seed 1, in the step with PIVOT set (beat 1 ``0001007700000000`` where
-``0000007700000000`` is expected), since it still expects bit 48 to be 0 and leaves
-``lane_pivot_first`` open. With ``CTRL_RTL`` it takes the units from another folder, and it failed
-on each of these broken copies at one lane:
+passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1. Every
+STEP_DONE is checked for the first bad pivot in beat 1 [62:48], against the smallest translated
+location over the lanes and against values worked by hand (among them 0x082B, 0x4089, 0x4001,
+0x0FFD, 0x0001 and the E-5 case 0x041D at two lanes). With ``CTRL_RTL`` it takes the units from
+another folder, and it failed on each of these broken copies at one lane:
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +554,10 @@ Earlier broken copies, run on the units before the change to one lane, covered a
 its partial packet across a fabric reset, and a status reader that loads a new word while a clear
 is requested.
 
-Not covered here: the lanes and the junction unit themselves, the first-bad-pivot location,
-``test_mode``, scan, the lanes' clock enables, and the gated clocks themselves (the bench checks the junction unit's enable, but
+A copy that orders the lanes by local pipe failed every two-lane run, as did copies that translate
+junction entries, ignore the valid bit, or snap a location into a refusal.
+
+Not covered here: the lanes and the junction unit themselves, ``test_mode``, scan, the lanes' clock enables, and the gated clocks themselves (the bench checks the junction unit's enable, but
 its stand-ins run on the core clock). The top-level testbench covers the whole block.
 
 Timing and size

@@ -120,6 +120,7 @@ module ctrl_tb #(
   wire                done_ack;
   wire [15:0]         solve_cycles;
   logic [LANES-1:0]   lane_pivot = '0;
+  logic [13*LANES-1:0] lane_pivot_first = '0;
   logic [LANES-1:0]   lane_nonfinite = '0;
   wire [3*LANES-1:0]  lane_pipes;
   wire [32*LANES-1:0] lane_cells;
@@ -154,6 +155,7 @@ module ctrl_tb #(
     .done_ack       (done_ack),
     .solve_cycles   (solve_cycles),
     .flag_pivot     (|lane_pivot),
+    .lane_pivot_first (lane_pivot_first),
     .flag_nonfinite (|lane_nonfinite),
     .lane_pipes     (lane_pipes),
     .lane_cells     (lane_cells),
@@ -410,7 +412,8 @@ module ctrl_tb #(
   endfunction
 
   task automatic expect_status(input string what, input logic [63:0] beat0, input int cycles,
-                               input int dropped_status, input int dropped_partial);
+                               input int dropped_status, input int dropped_partial,
+                               input logic [14:0] location = 15'd0);
     logic [63:0] got0;
     logic [63:0] got1;
     logic [63:0] beat1;
@@ -426,7 +429,7 @@ module ctrl_tb #(
     end
     got0 = sts_log.pop_front();
     got1 = sts_log.pop_front();
-    beat1 = {16'd0, cycles[15:0], dropped_status[15:0], dropped_partial[15:0]};
+    beat1 = {1'b0, location, cycles[15:0], dropped_status[15:0], dropped_partial[15:0]};
     if (got0 !== beat0)
       fail($sformatf("%s: status beat 0 %h, expected %h", what, got0, beat0));
     if (got1 !== beat1)
@@ -497,6 +500,74 @@ module ctrl_tb #(
     out_prev_data <= asm_out_data;
     asm_out_ready <= out_stall ? ($urandom_range(0, 3) == 0) : 1'b1;
   end
+
+  // First bad pivot that each lane stand-in meets in the next step, as the lane gives it:
+  // {junction, local pipe, cell, pivot, valid}. Lane 0 alone runs the junction solve.
+
+  logic [12:0] pivot_plan [LANES];
+
+  initial
+    for (int l = 0; l < LANES; l++)
+      pivot_plan[l] = '0;
+
+  function automatic logic [12:0] cell_pivot(input int local_pipe, input int cell_index, input int pivot);
+    return {1'b0, local_pipe[1:0], cell_index[6:0], pivot[1:0], 1'b1};
+  endfunction
+
+  function automatic logic [12:0] junction_pivot(input int k);
+    return {1'b1, 2'd0, k[6:0], 2'd0, 1'b1};
+  endfunction
+
+  // Pipe at a lane's local index, with local pipes in increasing pipe number
+  function automatic int placed_pipe(input net_t n, input int lane, input int local_pipe);
+    int seen;
+    seen = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      if (n.cells[p] != 0 && n.lane[p] == lane) begin
+        if (seen == local_pipe)
+          return p;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Expected beat 1 [62:48] of the step's STEP_DONE: the smallest translated location, then PIVOT
+  task automatic first_pivot(input string what, input net_t n, output logic [14:0] field);
+    logic [13:0] lowest;
+    logic [13:0] location;
+    bit          found;
+    found = 1'b0;
+    lowest = '0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [12:0] entry;
+      int pipe;
+      entry = pivot_plan[l];
+      if (!entry[0])
+        continue;
+      if (entry[12]) begin
+        if (l != 0 || entry[11:10] != 0 || entry[2:1] != 0 || entry[9:3] > 17)
+          fail($sformatf("%s: lane %0d cannot give junction entry %h", what, l, entry));
+        location = {1'b1, 4'd0, entry[9:1]};
+      end else begin
+        pipe = placed_pipe(n, l, entry[11:10]);
+        if (pipe < 0 || entry[9:3] >= n.cells[pipe] || entry[2:1] > 2) begin
+          fail($sformatf("%s: lane %0d has no cell for entry %h", what, l, entry));
+          pipe = 0;
+        end
+        location = {1'b0, 4'(pipe), entry[9:1]};
+      end
+      if (!found || location < lowest)
+        lowest = location;
+      found = 1'b1;
+    end
+    field = found ? {lowest, 1'b1} : 15'd0;
+  endtask
+
+  task automatic clear_plan();
+    for (int l = 0; l < LANES; l++)
+      pivot_plan[l] = '0;
+  endtask
 
   // Lane and junction stand-ins, with checks of what the control units send them
 
@@ -578,6 +649,8 @@ module ctrl_tb #(
         backing[gl] <= 1'b0;
         row_next[gl] <= 0;
         out_valid[gl] <= 1'b0;
+        lane_pivot[gl] <= 1'b0;
+        lane_pivot_first[gl*13 +: 13] <= '0;
       end else begin
         if (ld_valid[gl]) begin
           if (ld_expect[gl].size() == 0) begin
@@ -599,6 +672,17 @@ module ctrl_tb #(
           if (fwd_left[gl] == 1)
             fwd_done[gl] <= 1'b1;
         end
+
+        // The lane clears its flag and location at the forward start only if its clock runs
+        if (fwd_start && lane_clock_enable[gl]) begin
+          lane_pivot[gl] <= 1'b0;
+          lane_pivot_first[gl*13 +: 13] <= '0;
+        end else if (pivot_plan[gl][0] && !lane_pivot[gl] &&
+                     (pivot_plan[gl][12] ? jn_done : fwd_left[gl] == 1)) begin
+          lane_pivot[gl] <= 1'b1;
+          lane_pivot_first[gl*13 +: 13] <= pivot_plan[gl];
+        end
+
         if (back_start) begin
           backing[gl] <= 1'b1;
           row_next[gl] <= 0;
@@ -801,13 +885,27 @@ module ctrl_tb #(
                           input bit core_flag, input bit fab_flag, input int dropped_status,
                           input int dropped_partial);
     int this_step;
+    logic [14:0] location;
+    first_pivot(what, n, location);
     send(header(4, 0, {32'd0, tag}));
     load_step(n);
     this_step = step_id;
     wait_outputs(total_rows(), 40000);
     check_outputs(what, this_step);
-    expect_status(what, status0(1, core_flag, fab_flag, 6'd0, |lane_pivot, |lane_nonfinite, tag),
-                  int'(out_last_edge - in_last_edge), dropped_status, dropped_partial);
+    expect_status(what, status0(1, core_flag, fab_flag, 6'd0, location[0], |lane_nonfinite, tag),
+                  int'(out_last_edge - in_last_edge), dropped_status, dropped_partial, location);
+    clear_plan();
+  endtask
+
+  // A step whose lanes meet the planned pivots, against the location worked out by hand
+  task automatic pivot_step(input string what, input net_t n, input logic [15:0] tag,
+                            input logic [14:0] location);
+    logic [14:0] rule;
+    first_pivot(what, n, rule);
+    if (rule !== location)
+      fail($sformatf("%s: the bench's rule gives [62:48] = %h, worked out %h", what, rule, location));
+    send_config(n);
+    run_step(what, n, tag, 1'b0, 1'b0, 0, 0);
   endtask
 
   // Edges of clk from now up to and including the first edge at which ready is high
@@ -1044,6 +1142,8 @@ module ctrl_tb #(
   task automatic scenario_errors();
     net_t n;
     logic [5:0] bits;
+    logic [14:0] location;
+    int pivot_lane;
 
     // Pipes 0 to 4 of 32 cells in lane 0. With one lane pipe 4 is not built,
     // and its cell records would be taken as junction records.
@@ -1116,8 +1216,12 @@ module ctrl_tb #(
     end
     refused("several errors", n, bits, 16'h0026);
 
-    // Busy, and configuration during a step reaching only the shadow copy
+    // Busy, and configuration during a step reaching only the shadow copy. The bad pivot sits in
+    // the last local pipe of the last lane that net_a uses, which net_b's table places elsewhere.
+    pivot_lane = (LANES == 1) ? 0 : 1;
     send_config(net_a);
+    pivot_plan[pivot_lane] = cell_pivot((LANES == 1) ? 3 : 1, 1, 0);
+    first_pivot("step with configuration sent during it", net_a, location);
     send(header(4, 0, {32'd0, 16'h0030}));
     load_step(net_a);
     while (!step_busy)
@@ -1128,13 +1232,116 @@ module ctrl_tb #(
     wait_outputs(total_rows(), 40000);
     check_outputs("step with configuration sent during it", step_id);
     expect_status("step with configuration sent during it",
-                  status0(1, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'h0030),
-                  int'(out_last_edge - in_last_edge), 0, 0);
-    lane_pivot[LANES-1] = 1'b1;
+                  status0(1, 1'b0, 1'b0, 6'd0, location[0], 1'b0, 16'h0030),
+                  int'(out_last_edge - in_last_edge), 0, 0, location);
+    clear_plan();
+    pivot_plan[pivot_lane] = cell_pivot(1, 0, 2);
     lane_nonfinite[0] = 1'b1;
     run_step("shadow taken at the next start", net_b, 16'h0032, 1'b0, 1'b0, 0, 0);
-    lane_pivot[LANES-1] = 1'b0;
     lane_nonfinite[0] = 1'b0;
+  endtask
+
+  // First bad pivot over the lanes
+  task automatic scenario_pivots();
+    net_t n;
+
+    // Pipe 0 unused, so lane 0's local pipes 0 to 2 are pipes 1 to 3
+    n = empty_net();
+    n.cells[1] = 2;
+    n.cells[2] = 6;
+    n.cells[3] = 1;
+    pivot_plan[0] = cell_pivot(1, 5, 1);
+    pivot_step("pivot at pipe 2 cell 5 u11", n, 16'h0070, 15'h082B);
+    pivot_plan[0] = junction_pivot(17);
+    pivot_step("junction u17 with pipe 0 unused", n, 16'h0071, 15'h4089);
+    pivot_plan[0] = junction_pivot(0);
+    pivot_step("junction u00", n, 16'h0072, 15'h4001);
+
+    // Refusal and packet error while the lanes still hold a bad pivot
+    if (!lane_pivot[0] || !lane_pivot_first[0])
+      fail("lane 0 stand-in holds no bad pivot before the refusal");
+    n.outlet[2] = 6;
+    refused("refused with a bad pivot held", n, 6'b001000, 16'h0073);
+    send(header(6, 0, 48'd0));
+    expect_status("packet error with a bad pivot held",
+                  status0(3, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0);
+    n.outlet[2] = 7;
+    pivot_step("no bad pivot after one", n, 16'h0074, 15'h0000);
+
+    n = empty_net();
+    n.cells[3] = 128;
+    pivot_plan[0] = cell_pivot(0, 127, 2);
+    pivot_step("pipe 3 alone at cell 127 u22", n, 16'h0075, 15'h0FFD);
+
+    if (LANES > 1) begin
+      // Pipe 2 in lane 1 at local 0 against pipe 1 in lane 0 at local 1
+      n = empty_net();
+      n.cells[0] = 1;
+      n.cells[1] = 4;
+      n.cells[2] = 3;
+      n.lane[2] = 1;
+      pivot_plan[0] = cell_pivot(1, 3, 2);
+      pivot_plan[1] = cell_pivot(0, 0, 0);
+      pivot_step("pipe 1 in lane 0 local 1 before pipe 2 in lane 1 local 0", n, 16'h0078, 15'h041D);
+
+      n = empty_net();
+      n.cells[0] = 1;
+      n.lane[0] = 1;
+      n.cells[3] = 128;
+      pivot_plan[0] = cell_pivot(0, 127, 2);
+      pivot_plan[1] = cell_pivot(0, 0, 0);
+      pivot_step("pipe 0 cell 0 u00 in lane 1 before pipe 3 cell 127 u22", n, 16'h0079, 15'h0001);
+
+      // Lane 1 holds the lower pipe at a later cell
+      n = empty_net();
+      n.cells[0] = 2;
+      n.lane[0] = 1;
+      n.cells[1] = 2;
+      pivot_plan[0] = cell_pivot(0, 0, 0);
+      pivot_plan[1] = cell_pivot(0, 1, 1);
+      pivot_step("lower pipe in lane 1 at a later cell", n, 16'h007A, 15'h000B);
+
+      // Equal cells, so the pipe decides: first with equal entries, then against the pivot
+      n = empty_net();
+      n.cells[2] = 6;
+      n.lane[2] = 1;
+      n.cells[6] = 6;
+      pivot_plan[0] = cell_pivot(0, 5, 1);
+      pivot_plan[1] = cell_pivot(0, 5, 1);
+      pivot_step("equal entries, pipe 2 in lane 1 before pipe 6", n, 16'h007B, 15'h082B);
+      n = empty_net();
+      n.cells[1] = 3;
+      n.cells[4] = 3;
+      n.lane[4] = 1;
+      pivot_plan[0] = cell_pivot(0, 2, 2);
+      pivot_plan[1] = cell_pivot(0, 2, 0);
+      pivot_step("equal cells, pipe 1 u22 before pipe 4 u00", n, 16'h007C, 15'h0415);
+
+      // One lane without a valid entry
+      n = empty_net();
+      n.cells[0] = 2;
+      n.cells[3] = 3;
+      n.lane[3] = 1;
+      pivot_plan[1] = cell_pivot(0, 2, 2);
+      pivot_step("lane 0 not valid", n, 16'h007D, 15'h0C15);
+      pivot_plan[0] = cell_pivot(0, 1, 1);
+      pivot_step("lane 1 not valid", n, 16'h007E, 15'h000B);
+
+      // Junction solve in lane 0 against a cell in lane 1
+      n = empty_net();
+      n.cells[0] = 1;
+      n.cells[7] = 10;
+      n.lane[7] = 1;
+      pivot_plan[0] = junction_pivot(0);
+      pivot_plan[1] = cell_pivot(0, 9, 2);
+      pivot_step("pipe 7 cell 9 in lane 1 before the junction solve", n, 16'h007F, 15'h1C4D);
+
+      // Lane 1 holds no pipe in the next step, so only fwd_start clears its pivot
+      n = empty_net();
+      n.cells[0] = 2;
+      n.cells[1] = 1;
+      pivot_step("lane 1 idle after its bad pivot", n, 16'h0080, 15'h0000);
+    end
   endtask
 
   // Fabric reset alone, in mid-packet with a beat in the FIFO, held over the end of a step
@@ -1306,6 +1513,7 @@ module ctrl_tb #(
     scenario_first_steps();
     scenario_packets();
     scenario_errors();
+    scenario_pivots();
 
     for (int k = 0; k < 3; k++) begin
       scenario_fab_reset(0.1 + 0.27 * k);
