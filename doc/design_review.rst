@@ -310,7 +310,8 @@ fix column says. The runs named are those of the ECO bench in the patched copy.
        in lane 1 local 0 before pipe 1 in lane 0 local 1).
      - low
      - Translate each lane's location, then take the smallest.
-     - not simulated: only ``LANES = 1`` is built
+     - control unit bench at ``LANES = 2`` (``tests/unit/ctrl_tb.sv``, 0x041D), which fails on a
+       copy that orders the lanes by local pipe
    * - E-6
      - The refused-step test could not fail on 1.1, which also sends 0. The tests missed an
        unused lower pipe, a higher pipe met first in time, two bad pivots in one cell, a fabric
