@@ -772,6 +772,145 @@ for the 256x64 (19.8 mW at one lane) on top of the macro Liberty's own power, wh
 side. The chip budgets its own grid above the pins, and the assumed strap positions are given in
 the integration notes.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change after the base masks are made can be done in
+metal alone. The spares stand in 90 groups of one mix, spread over the core where the registers
+are. Every group holds 14 spares and 2 tie cells in about 6.2 um of two rows.
+
+Mix
+~~~
+
+The mix comes from the one functional change the block has had, the first-bad-pivot field of
+release 1.2, which was an ECO on the 1.1 layout. Its 604 new cells were 295 logic cells, 59 scan
+flops and 250 buffers of timing repair (``runs/spare_plan.rst``, from ``scripts/eco_cells.py``
+on that ECO's database). Mapped onto simple gates, a metal-only version of its logic would have
+taken 903 spares: 341 INV, 140 NAND2, 170 NOR2, 60 AOI21, 63 OAI21, 54 AOI22, 16 XOR2 and 59
+flops, about three spares for every complex cell it used (an OA332 takes seven). The repair
+buffers have no counterpart, since a metal-only change cannot resize, and a spare BUF serves a
+long new wire. The group follows those shares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Master
+     - Count
+     - Area (um2)
+     - Reason
+   * - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 0.233
+     - 38% of the example's spares; two make a buffer, and NAND2 or NOR2 with INV make AND and OR
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - 16%
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+     - 19%
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+     - 7%
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+     - 7%
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+     - 6%, and a 2:1 multiplexer with two INV, since the kit has no mux cell
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.175
+     - 2%, but hard to build from the others; XNOR2 is XOR2 and INV
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.073
+     - a long new wire
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+     - 59 flops against 844 logic spares in the example, one in fourteen
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 0.087
+     - tie the group's 28 inputs, at most 15 each (``SPARE_TIE_FANOUT``)
+
+All are R-threshold cells in sizes that the layout may use (the flow bars the ``xp`` sizes of
+NAND2 and NOR2). The figures are in ``flow/config.mk`` (``SPARE_*``).
+
+Count and cost
+~~~~~~~~~~~~~~
+
+Of the order of 1 to 2% of the standard cells is customary. We take 90 groups, 1,440 cells or
+1.8% of the final netlist. Over the whole core they hold, type by type, what the 1.2 change would
+have needed (360 INV for 341, 180 NOR2 for 170, 90 flops for 59), but near any one place they
+hold only part of it: the groups within 20 um of a register hold about 40 logic spares and 3
+flops. So a change of a dozen complex cells and a few flops in one unit can be made in metal,
+while a change of the size of 1.2 needs new base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One group
+     - 90 groups
+   * - cells
+     - 16
+     - 1,440
+   * - area
+     - 1.662 um2
+     - 149.6 um2
+   * - leakage at TT, inputs low
+     - 1.7 nW
+     - 0.15 uW
+   * - utilization (cells, taps and macros over the core)
+     -
+     - +0.45 points
+
+The floorplan counts the spares' area with the synthesized cells, so the outline grows by their
+share and the utilization stays at its target. The 90 spare flops are clocked, so their clock
+pins add to the clock power, which the sign-off power figure includes.
+
+Spread
+~~~~~~
+
+``flow/spares.tcl`` places the groups by query on the globally placed database, after scan
+stitching. Registers (masters ``DFF*`` and ``SDF*``) are counted in bins of 5 um. The first 80
+group sites are a weighted k-means of the bins (30 rounds, from a start at the heaviest bin and
+then each bin farthest from the sites so far, weighted by the square root of its count), so dense
+logic gets more groups. The means leave the sparse edges of the register area far from any group,
+so the last 10 sites go to the bins farthest from every site. A site inside a macro, its halo or a
+placement blockage moves to the nearest free edge, and the group's cells are set in two rows
+centred on it. The floorplan check holds every register to at most 22 um from a spare of each
+master (``SPARE_MAX_DISTANCE``), which keeps a spare's new wire at about 4 fF. The layout's
+figures are in the integration notes.
+
+Handling
+~~~~~~~~
+
+* Names: ``spare_gNN_K`` for the spares of group NN and ``spare_gNN_tieK`` for its tie cells, in
+  group order from the south-west.
+* Inputs go to the group's own TIELO cells and outputs are left open. Gates and tie cells, and
+  the tie nets, are dont_touch, so that repair neither removes nor buffers them.
+* Spares are added after global placement and before detailed placement, so that legalization
+  fits them into the rows and the placer's density is not spent on them.
+* A spare flop has D, SI and SE tied low and QN open. It stays out of the scan chains, since the
+  chains are stitched before the spares exist and a spare in a chain would only shift a constant.
+  After the clock tree is built, its CLK joins the nearest leaf net, so a spare in a lane runs on
+  the lane's gated clock like the registers beside it. A spare flop is not dont_touch, because the
+  clock tree builder stops on one that is. A change that uses it can splice it into the chain it
+  stands beside by metal.
+* Sign-off sees the spares as ordinary cells: they have no path that is timed (tied inputs, open
+  outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
+  any cell. The floorplan check holds them to this plan (count per master, ties, open outputs,
+  clocked flops, largest distance), and ``doc/spares.csv`` lists each with its place.
+
 Open items
 ==========
 
