@@ -431,7 +431,15 @@ def trace(netlist_path, config_path, kit_dir, own_dir):
                 )
             owner[flop] = chain["index"]
 
-    scan_flops = [index for index, (master, _, _) in enumerate(netlist.instances) if SCAN_FLOP.match(master)]
+    # Spare flops stay off the chains by design; one that a chain reaches is a fault.
+    spare_prefix = settings.get("SPARE_PREFIX", "")
+    spare_flops = [index for index, (master, name, _) in enumerate(netlist.instances)
+                   if spare_prefix and name.startswith(spare_prefix) and SCAN_FLOP.match(master)]
+    for index in spare_flops:
+        if index in owner:
+            problems.append(f"spare flop {netlist.instances[index][1]} is on chain {owner[index]}")
+    scan_flops = [index for index, (master, name, _) in enumerate(netlist.instances)
+                  if SCAN_FLOP.match(master) and index not in spare_flops]
     other_flops = [index for index, (master, _, _) in enumerate(netlist.instances) if OTHER_FLOP.match(master)]
     orphans = [index for index in scan_flops if index not in owner]
     if orphans:
@@ -440,6 +448,7 @@ def trace(netlist_path, config_path, kit_dir, own_dir):
 
     return netlist, tracer, chains, problems, {
         "scan_flops": len(scan_flops),
+        "spare_flops": len(spare_flops),
         "other_flops": len(other_flops),
         "other_flop_names": [netlist.instances[index][1] for index in other_flops],
         "sources": sources,
@@ -652,6 +661,7 @@ def command_trace(arguments):
     summary = {
         "netlist": str(arguments.netlist),
         "scan_flops": extra["scan_flops"],
+        "spare_flops": extra["spare_flops"],
         "other_flops": extra["other_flops"],
         "other_flop_names": extra["other_flop_names"],
         "limit": extra["limit"],
@@ -675,6 +685,7 @@ def command_trace(arguments):
     }
     (work / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"{len(netlist.instances)} instances, {extra['scan_flops']} scan flops, "
+          f"{extra['spare_flops']} spare flops off the chains, "
           f"{extra['other_flops']} flops without scan, {len(chains)} chains traced")
     for chain in summary["chains"]:
         state = "ok" if chain["problem"] is None else chain["problem"]
