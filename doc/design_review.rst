@@ -369,3 +369,81 @@ flag and the next step reported its own location); all 18 junction indices, 0x40
 junction and cell pivots together; the row compare equal to ``ctx_of`` in 7,425 checks, 292 of
 them wrapping; the base never above the cell; and 33 refused STEP_STARTs, each with beat 1 zero
 and each followed by a correct STEP_DONE.
+
+Spare cells of release 1.3
+==========================
+
+The spare cell plan (`Specification <plan.rst>`_, Floorplan, Spare cells) and its scripts were
+reviewed on the fourth 1.3 layout by a reviewer who had no part in them, with the requirements,
+the plan, the scripts and the layout. The reviewer worked metal-only changes through it and
+recomputed its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-1
+     - The scan shift trace counted the 90 spare flops as scan flops on no chain, so the check
+       failed on every layout with spares.
+     - high
+     - The trace counts flops named with ``SPARE_PREFIX`` apart and fails if a chain reaches one.
+     - scan shift check (20 chains shift), and a netlist with a chain flop renamed as a spare
+   * - S-2
+     - 20 of 90 spare flops hung on the wrong clock: 6 on leaves below gates that synthesis adds
+       for groups of registers, 14 on another unit's gate (a spare among lane registers on the
+       junction unit's clock).
+     - high
+     - The leaf is taken in the clock domain of the spare's nearest register, passing through
+       synthesis and SRAM gates, never below them.
+     - fifth 1.3 layout: every spare flop in its neighbour's domain, none below a synthesis gate
+   * - S-3
+     - A site moved out of one SRAM could land in the abutting one (J1 and J2, the store and E0),
+       and legalization pushed three groups 12 to 15 um into single columns against the pins.
+     - medium
+     - A site in a keep-out takes the nearest free point on rings around it.
+     - fifth 1.3 layout: no group spans more than 5 um
+   * - S-4
+     - Hanging spare flops pushed 11 clock leaves to 25 loads, over the limit of 24.
+     - medium
+     - Leaves at 24 loads take no spare.
+     - fifth 1.3 layout: no leaf over 24 loads
+   * - S-5
+     - The spares serve no function of the present logic, and no document said so.
+     - high
+     - The plan states it with their cost; the release asks for them.
+     - none (a document item)
+   * - S-6
+     - ``doc/spares.csv`` was missing, so the own check ``spare_list`` failed.
+     - medium
+     - The list is written from the final DEF and committed.
+     - own check ``spare_list``
+   * - S-7
+     - The plan overstated what the groups near one place can build: complex cells took 4.2
+       spares each, and a register has a median of 3 AOI22 within 20 um.
+     - low
+     - The capacity is restated (about three multiplexers or a dozen simple gates).
+     - none (a document item)
+   * - S-8
+     - A change cannot rewire a spare while its tie net is dont_touch, and the netlist ECO script
+       cleared dont_touch on every cell after its round.
+     - low
+     - The plan says that a change clears dont_touch on what it uses, and the ECO script keeps it
+       on the spare gates and ties.
+     - not run (no ECO in 1.3)
+   * - S-9
+     - A comment in ``flow/spares.tcl`` quoted figures of an earlier trial.
+     - low
+     - Replaced.
+     - none
+
+The reviewer found no fault in the areas, counts and leakage, the distances (every register within
+19.9 um of a spare of each master on the routed layout, the command port, the link and the
+channels covered, every ``fab_clk`` register within 18.7 um of a ``fab_clk`` spare flop), the
+determinism of placement (three reruns gave the same DEF), the structure, equivalence, fan-out,
+clone and SLVT checks, and the chain length left for a spliced spare (longest chain 750).
+

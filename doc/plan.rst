@@ -787,7 +787,7 @@ release 1.2, which was an ECO on the 1.1 layout. Its 604 new cells were 295 logi
 flops and 250 buffers of timing repair (``runs/spare_plan.rst``, from ``scripts/eco_cells.py``
 on that ECO's database). Mapped onto simple gates, a metal-only version of its logic would have
 taken 903 spares: 341 INV, 140 NAND2, 170 NOR2, 60 AOI21, 63 OAI21, 54 AOI22, 16 XOR2 and 59
-flops, about three spares for every complex cell it used (an OA332 takes seven). The repair
+flops, about four spares for every complex cell it used (an OA332 takes seven). The repair
 buffers have no counterpart, since a metal-only change cannot resize, and a spare BUF serves a
 long new wire. The group follows those shares:
 
@@ -849,9 +849,10 @@ Count and cost
 Of the order of 1 to 2% of the standard cells is customary. We take 90 groups, 1,440 cells or
 1.8% of the final netlist. Over the whole core they hold, type by type, what the 1.2 change would
 have needed (360 INV for 341, 180 NOR2 for 170, 90 flops for 59), but near any one place they
-hold only part of it: the groups within 20 um of a register hold about 40 logic spares and 3
-flops. So a change of a dozen complex cells and a few flops in one unit can be made in metal,
-while a change of the size of 1.2 needs new base layers.
+hold only part of it: within 20 um of a register there are at least one and typically three
+groups, about 36 logic spares and 3 flops, among them 3 AOI22. So a change of about three
+multiplexers or a dozen simple gates and a few flops in one unit can be made in metal, while a
+change of the size of 1.2 needs new base layers.
 
 .. list-table::
    :header-rows: 1
@@ -885,9 +886,10 @@ stitching. Registers (masters ``DFF*`` and ``SDF*``) are counted in bins of 5 um
 group sites are a weighted k-means of the bins (30 rounds, from a start at the heaviest bin and
 then each bin farthest from the sites so far, weighted by the square root of its count), so dense
 logic gets more groups. The means leave the sparse edges of the register area far from any group,
-so the last 10 sites go to the bins farthest from every site. A site inside a macro, its halo or a
-placement blockage moves to the nearest free edge, and the group's cells are set in two rows
-centred on it. The floorplan check holds every register to at most 22 um from a spare of each
+so the last 10 sites go to the bins farthest from every site. A site inside a macro (with 2 um
+around it) or a placement blockage moves to the nearest free point on rings of 0.54 um steps, since
+abutting macros such as J1 and J2 leave no free edge between them, and the group's cells are set
+in two rows centred on it. The floorplan check holds every register to at most 22 um from a spare of each
 master (``SPARE_MAX_DISTANCE``), which keeps a spare's new wire at about 4 fF. The layout's
 figures are in the integration notes.
 
@@ -902,13 +904,20 @@ Handling
   fits them into the rows and the placer's density is not spent on them.
 * A spare flop has D, SI and SE tied low and QN open. It stays out of the scan chains, since the
   chains are stitched before the spares exist and a spare in a chain would only shift a constant.
-  After the clock tree is built, its CLK joins the nearest leaf net, so a spare in a lane runs on
-  the lane's gated clock like the registers beside it. A spare flop is not dont_touch, because the
-  clock tree builder stops on one that is. A change that uses it can splice it into the chain it
-  stands beside by metal.
+  After the clock tree is built, its CLK joins the nearest leaf net in the clock domain of its
+  nearest register (the lane's or the junction unit's gate, or the ``core_clk`` or ``fab_clk``
+  root), never one below a gate that synthesis added for a group of registers, and never a leaf
+  that already drives 24 loads. So a spare in a lane runs on the lane's gated clock like the
+  registers beside it, and a spare in the command port's fabric half on ``fab_clk``. A spare flop
+  is not dont_touch, because the clock tree builder stops on one that is. A change that uses it
+  can splice it into a chain of its own clock domain beside it by metal.
+* A change clears dont_touch on the spares and tie nets that it uses. The netlist ECO script keeps
+  it on the spare gates and ties.
+* The spares are the only cells that serve no function of the present logic. They are there for
+  later changes, and their cost is stated above.
 * Sign-off sees the spares as ordinary cells: they have no path that is timed (tied inputs, open
   outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
-  any cell. The floorplan check holds them to this plan (count per master, ties, open outputs,
+  any cell. The scan shift check counts the spare flops apart and fails if a chain reaches one. The floorplan check holds them to this plan (count per master, ties, open outputs,
   clocked flops, largest distance), and ``doc/spares.csv`` lists each with its place.
 
 Open items

@@ -65,8 +65,12 @@ estimate_parasitics -global_routing
 puts "ECO repaired: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 
 run_hook eco_route
+# Spare gates and ties keep their dont_touch, so that later repair leaves
+# the unused ones alone; a spare that the patch used has left its tie net.
 foreach inst $start_cells {
-    $inst setDoNotTouch 0
+    if {![string match spare_* [$inst getName]] || [regexp {^SDF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+    }
 }
 
 # fill, supplies and the start cells' status as before

@@ -108,17 +108,19 @@ PLACE_DENSITY := 0.70
 PLACE_PAD := 1
 
 # spare cells for metal-only changes (floorplan chapter of doc/plan.rst)
-# Groups of one mix stand where the registers are, each with its inputs on its
-# own tie cells. The outline counts their area with the synthesized cells.
+# Groups of one mix stand where the registers are, the last SPARE_FAR_GROUPS
+# of them where the others leave registers farthest away. Each group ties its
+# inputs to its own tie cells, at most SPARE_TIE_FANOUT inputs each. The
+# outline counts the spares' area with the synthesized cells.
 SPARE_PREFIX := spare_
-SPARE_GROUPS := 72
-SPARE_MIX := INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 NAND2xp5_ASAP7_75t_R:2 NOR2xp33_ASAP7_75t_R:2 \
-    AOI21xp5_ASAP7_75t_R:2 OAI21xp5_ASAP7_75t_R:1 AOI22xp5_ASAP7_75t_R:1 XOR2xp5_ASAP7_75t_R:1 \
-    XNOR2xp5_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+SPARE_GROUPS := 90
+SPARE_FAR_GROUPS := 10
+SPARE_MIX := INVx2_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 \
+    OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
 SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
-SPARE_TIE_FANOUT := 12
+SPARE_TIE_FANOUT := 15
 SPARE_BIN := 5
-SPARE_MAX_DISTANCE := 32
+SPARE_MAX_DISTANCE := 22
 
 # clock tree, in ps
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R

@@ -1,7 +1,6 @@
 # Spare cells for metal-only changes
 
 # one group's cells as {master count} pairs, its tie cells last
-# A tie cell drives at most SPARE_TIE_FANOUT inputs, the lane registers' own limit.
 proc spare_group_masters {} {
     set cells {}
     set inputs 0
@@ -94,8 +93,10 @@ proc spare_insert {} {
     }
 
     # weighted k-means, a fixed number of rounds so that a rerun repeats
+    set means [expr {$groups - $::env(SPARE_FAR_GROUPS)}]
+    set sites [lrange $sites 0 [expr {$means - 1}]]
     for {set round 0} {$round < 30} {incr round} {
-        for {set k 0} {$k < $groups} {incr k} {
+        for {set k 0} {$k < $means} {incr k} {
             set sum_x($k) 0.0
             set sum_y($k) 0.0
             set sum_w($k) 0.0
@@ -118,7 +119,7 @@ proc spare_insert {} {
             set sum_w($owner) [expr {$sum_w($owner) + $pw}]
         }
         set moved {}
-        for {set k 0} {$k < $groups} {incr k} {
+        for {set k 0} {$k < $means} {incr k} {
             if {$sum_w($k) > 0} {
                 lappend moved [list [expr {$sum_x($k) / $sum_w($k)}] [expr {$sum_y($k) / $sum_w($k)}]]
             } else {
@@ -126,6 +127,29 @@ proc spare_insert {} {
             }
         }
         set sites $moved
+    }
+
+    # The means serve the dense logic, and leave the sparse edges of the
+    # register area far from any group, so the last groups go to the bins
+    # farthest from every site.
+    while {[llength $sites] < $groups} {
+        set best -1.0
+        foreach point $points {
+            lassign $point px py
+            set near 1e30
+            foreach site $sites {
+                lassign $site sx sy
+                set d [expr {abs($px - $sx) + abs($py - $sy)}]
+                if {$d < $near} {
+                    set near $d
+                }
+            }
+            if {$near > $best} {
+                set best $near
+                set pick [list $px $py]
+            }
+        }
+        lappend sites $pick
     }
 
     # Sites are ordered west to east in bands of 20 um from the south, so that
@@ -161,26 +185,41 @@ proc spare_insert {} {
         lassign $site sx sy
         set sx [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $sx))}]
         set sy [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $sy))}]
-        foreach keepout $keepouts {
-            lassign $keepout x0 y0 x1 y1
-            if {$sx > $x0 && $sx < $x1 && $sy > $y0 && $sy < $y1} {
-                set exits [list [list [expr {$x0 - $margin}] $sy] [list [expr {$x1 + $margin}] $sy] \
-                    [list $sx [expr {$y0 - $margin}]] [list $sx [expr {$y1 + $margin}]]]
-                set best 1e30
-                foreach exit $exits {
-                    lassign $exit ex ey
-                    if {$ex < [$core xMin] || $ex > [$core xMax] || $ey < [$core yMin] || $ey > [$core yMax]} {
-                        continue
-                    }
-                    set d [expr {abs($ex - $sx) + abs($ey - $sy)}]
-                    if {$d < $best} {
-                        set best $d
-                        set out $exit
+        # A site in a keep-out takes the nearest free point on rings of
+        # growing size around it, since abutting macros leave no free edge
+        # between them.
+        set step [expr {round(0.54 * $dbu)}]
+        for {set ring 0} {$ring < 400} {incr ring} {
+            set found 0
+            set d [expr {$ring * $step}]
+            foreach {dx dy} [list 0 0 $d 0 -$d 0 0 $d 0 -$d $d $d -$d $d $d -$d -$d -$d] {
+                set px [expr {$sx + $dx}]
+                set py [expr {$sy + $dy}]
+                if {$px < [$core xMin] + $margin || $px > [$core xMax] - $margin || $py < [$core yMin] + $margin || $py > [$core yMax] - $margin} {
+                    continue
+                }
+                set inside 0
+                foreach keepout $keepouts {
+                    lassign $keepout x0 y0 x1 y1
+                    if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                        set inside 1
+                        break
                     }
                 }
-                lassign $out sx sy
+                if {!$inside} {
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                break
             }
         }
+        if {!$found} {
+            error "no free place near spare site [expr {$sx / $dbu}] [expr {$sy / $dbu}]"
+        }
+        set sx $px
+        set sy $py
         lappend free [list $sx $sy]
     }
 
@@ -271,10 +310,52 @@ proc spare_insert {} {
     puts "Spares: $created cells in $group groups"
 }
 
-# Each spare flop takes the clock of the nearest leaf buffer of the tree, so
-# that a spare in a lane runs on the lane's gated clock, as the logic beside it
-# does. Hung on the root before the tree, the 144 spare flops spread the
-# ungated tree over the die and cost 532 more clock buffers.
+# Clock domain of a clock net: the unit gate or clock port above it. The
+# gates that synthesis adds for groups of registers, and the SRAM gates, are
+# passed through, since a spare flop under one would tick only with its group.
+proc spare_clock_domain {net} {
+    set block [ord::get_db_block]
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gated]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" $gated]
+        }
+        set name [string map {\\ ""} [$driver getName]]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            if {[regexp {^(g_lane\[[0-9]+\]\.u_gate|u_junction_gate)\.u_icg$} $name]} {
+                return [list $name $gated]
+            }
+            set gated 1
+            set input [$driver findITerm CLK]
+        } else {
+            set input ""
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                    set input $term
+                }
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return [list "" $gated]
+        }
+        set net [$input getNet]
+    }
+    error "clock net [$net getName] has no root within 64 levels"
+}
+
+# Each spare flop joins the nearest leaf net of the tree in the clock domain of
+# its nearest register, so that a spare in a lane runs on the lane's gated
+# clock like the logic beside it. Leaves below a synthesis gate, and leaves
+# already at MAX_FANOUT loads, are left alone.
 proc spare_clocks {} {
     set block [ord::get_db_block]
     set leaves {}
@@ -283,15 +364,37 @@ proc spare_clocks {} {
             continue
         }
         foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                lassign [$inst getLocation] x y
-                lappend leaves [list $x $y [$term getNet]]
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+                continue
             }
+            set net [$term getNet]
+            lassign [spare_clock_domain $net] domain gated
+            if {$domain eq "" || $gated} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            lappend leaves [list $x $y $net $domain]
+            set loads([$net getName]) [expr {[llength [$net getITerms]] - 1}]
         }
     }
     if {[llength $leaves] == 0} {
         error "no leaf buffer of the clock tree found"
     }
+
+    # registers with their domains
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y $net]
+    }
+
     set hung 0
     foreach inst [$block getInsts] {
         if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
@@ -299,16 +402,34 @@ proc spare_clocks {} {
         }
         lassign [$inst getLocation] sx sy
         set best 1e30
+        foreach register $registers {
+            lassign $register x y net
+            set d [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$d < $best} {
+                set best $d
+                set neighbour $net
+            }
+        }
+        set domain [lindex [spare_clock_domain $neighbour] 0]
+        set best 1e30
+        set nearest ""
         foreach leaf $leaves {
-            lassign $leaf x y net
+            lassign $leaf x y net leaf_domain
+            if {$leaf_domain ne $domain || $loads([$net getName]) >= $::env(MAX_FANOUT)} {
+                continue
+            }
             set d [expr {abs($x - $sx) + abs($y - $sy)}]
             if {$d < $best} {
                 set best $d
                 set nearest $net
             }
         }
+        if {$nearest eq ""} {
+            error "no leaf net of $domain with room for [$inst getName]"
+        }
         [$inst findITerm CLK] connect $nearest
+        incr loads([$nearest getName])
         incr hung
     }
-    puts "Spares: $hung flops on the nearest leaf of the clock tree"
+    puts "Spares: $hung flops on leaf nets of their neighbours' clock domains"
 }
