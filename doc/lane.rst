@@ -427,9 +427,6 @@ slack of the worst placed path when the copies are merged, which must then be un
    * - next fetch phase
      - ``phase_next``, ``phase_next_c1``, ``phase_next_c2``
      - forward and back ROMs; Schur ROMs 0 and 1; Schur ROM 2
-   * - export port registers
-     - ``x_regs_c0`` to ``x_regs_c3``
-     - one byte of every export port
    * - reciprocal operand select
      - ``rc_sel``, ``rc_sel_c1`` to ``rc_sel_c3``
      - one byte of the operand each
@@ -444,8 +441,8 @@ slack of the worst placed path when the copies are merged, which must then be un
      - high and low bits of the normalized magnitude
 
 The lane reset, the run flag, the sequencer slot, the program mode and Schur kind, the latch
-loads, the Schur pipe, the registered FMA results and the dense solve's running flag have no
-copies, because none of them needs one by either measure.
+loads, the Schur pipe, the registered FMA results, the dense solve's running flag and the export
+port addresses (``x_regs``) have no copies, because none of them needs one by either measure.
 
 Trial synthesis
 ===============

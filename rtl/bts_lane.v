@@ -90,10 +90,7 @@ module bts_lane #(
   wire [1:0]   rc_sel_c1;
   wire [1:0]   rc_sel_c2;
   wire [1:0]   rc_sel_c3;
-  wire [39:0]  x_regs_c0;
-  wire [39:0]  x_regs_c1;
-  wire [39:0]  x_regs_c2;
-  wire [39:0]  x_regs_c3;
+  wire [39:0]  x_regs;
   wire [59:0]  bank_ctrl;
   wire         e0_staging;
   wire [8:0]   latch_load;
@@ -158,10 +155,7 @@ module bts_lane #(
     .rc_sel_c1     (rc_sel_c1),
     .rc_sel_c2     (rc_sel_c2),
     .rc_sel_c3     (rc_sel_c3),
-    .x_regs_c0     (x_regs_c0),
-    .x_regs_c1     (x_regs_c1),
-    .x_regs_c2     (x_regs_c2),
-    .x_regs_c3     (x_regs_c3),
+    .x_regs        (x_regs),
     .bank_ctrl     (bank_ctrl),
     .e0_staging    (e0_staging),
     .latch_load    (latch_load),
@@ -202,29 +196,29 @@ module bts_lane #(
 
   bts_lane_regs #(.SIZE(F0_REGS), .ADDR_BITS(5)) u_regs_f0 (
     .clk (clk), .we (f_ctrl[0][28]), .waddr (f_ctrl[0][33:29]), .wdata (result[0]),
-    .raddr_a (f_ctrl[0][9:5]), .raddr_c (f_ctrl[0][27:23]), .raddr_x0 ({x_regs_c3[4:0], x_regs_c2[4:0], x_regs_c1[4:0], x_regs_c0[4:0]}),
-    .raddr_x1 ({x_regs_c3[9:5], x_regs_c2[9:5], x_regs_c1[9:5], x_regs_c0[9:5]}),
+    .raddr_a (f_ctrl[0][9:5]), .raddr_c (f_ctrl[0][27:23]), .raddr_x0 ({4{x_regs[4:0]}}),
+    .raddr_x1 ({4{x_regs[9:5]}}),
     .rdata_a (rf_a[0]), .rdata_c (rf_c[0]), .rdata_x0 (xp[0]), .rdata_x1 (xp[1])
   );
 
   bts_lane_regs #(.SIZE(F1_REGS), .ADDR_BITS(3)) u_regs_f1 (
     .clk (clk), .we (f_ctrl[1][28]), .waddr (f_ctrl[1][31:29]), .wdata (result[1]),
-    .raddr_a (f_ctrl[1][7:5]), .raddr_c (f_ctrl[1][25:23]), .raddr_x0 ({x_regs_c3[12:10], x_regs_c2[12:10], x_regs_c1[12:10], x_regs_c0[12:10]}),
-    .raddr_x1 ({x_regs_c3[17:15], x_regs_c2[17:15], x_regs_c1[17:15], x_regs_c0[17:15]}),
+    .raddr_a (f_ctrl[1][7:5]), .raddr_c (f_ctrl[1][25:23]), .raddr_x0 ({4{x_regs[12:10]}}),
+    .raddr_x1 ({4{x_regs[17:15]}}),
     .rdata_a (rf_a[1]), .rdata_c (rf_c[1]), .rdata_x0 (xp[2]), .rdata_x1 (xp[3])
   );
 
   bts_lane_regs #(.SIZE(F2_REGS), .ADDR_BITS(3)) u_regs_f2 (
     .clk (clk), .we (f_ctrl[2][28]), .waddr (f_ctrl[2][31:29]), .wdata (result[2]),
-    .raddr_a (f_ctrl[2][7:5]), .raddr_c (f_ctrl[2][25:23]), .raddr_x0 ({x_regs_c3[22:20], x_regs_c2[22:20], x_regs_c1[22:20], x_regs_c0[22:20]}),
-    .raddr_x1 ({x_regs_c3[27:25], x_regs_c2[27:25], x_regs_c1[27:25], x_regs_c0[27:25]}),
+    .raddr_a (f_ctrl[2][7:5]), .raddr_c (f_ctrl[2][25:23]), .raddr_x0 ({4{x_regs[22:20]}}),
+    .raddr_x1 ({4{x_regs[27:25]}}),
     .rdata_a (rf_a[2]), .rdata_c (rf_c[2]), .rdata_x0 (xp[4]), .rdata_x1 (xp[5])
   );
 
   bts_lane_regs #(.SIZE(RC_REGS), .ADDR_BITS(2)) u_regs_rc (
     .clk (clk), .we (rc_wb[0]), .waddr (rc_wb[2:1]), .wdata (result[3]),
-    .raddr_a (2'd0), .raddr_c (2'd0), .raddr_x0 ({x_regs_c3[31:30], x_regs_c2[31:30], x_regs_c1[31:30], x_regs_c0[31:30]}),
-    .raddr_x1 ({x_regs_c3[36:35], x_regs_c2[36:35], x_regs_c1[36:35], x_regs_c0[36:35]}),
+    .raddr_a (2'd0), .raddr_c (2'd0), .raddr_x0 ({4{x_regs[31:30]}}),
+    .raddr_x1 ({4{x_regs[36:35]}}),
     .rdata_a (rf_a[3]), .rdata_c (rf_c[3]), .rdata_x0 (xp[6]), .rdata_x1 (xp[7])
   );
 

@@ -41,10 +41,7 @@ module bts_lane_sched #(
   output reg  [1:0]   rc_sel_c1,
   output reg  [1:0]   rc_sel_c2,
   output reg  [1:0]   rc_sel_c3,
-  output reg  [39:0]  x_regs_c0,
-  output reg  [39:0]  x_regs_c1,
-  output reg  [39:0]  x_regs_c2,
-  output reg  [39:0]  x_regs_c3,
+  output reg  [39:0]  x_regs,
   output reg  [59:0]  bank_ctrl,
   output reg          e0_staging,
   output reg  [8:0]   latch_load,
@@ -695,10 +692,7 @@ module bts_lane_sched #(
       rc_sel_c2 <= d_rc[1:0];
       rc_sel_c3 <= d_rc[1:0];
     end
-    x_regs_c0 <= dense_active ? dense_x : d_x;
-    x_regs_c1 <= dense_active ? dense_x : d_x;
-    x_regs_c2 <= dense_active ? dense_x : d_x;
-    x_regs_c3 <= dense_active ? dense_x : d_x;
+    x_regs <= dense_active ? dense_x : d_x;
     for (n = 0; n < 6; n = n + 1)
       bank_ctrl[10 * n +: 10] <= dense_active ? dense_bank[10 * n +: 10]
                                                  : {d_bank[10 * n + 1 +: 9], d_bank[10 * n] && running_q};

@@ -52,22 +52,25 @@ def reason_of(placed_path):
 
 
 def merged_figure(clone, original, records, merged_bits, run):
-    """what requires the clone: the loads of one register, or the merged run's worst path"""
-    merged = max(record["merged_loads"] for record in records)
-    if merged > MAX_LOADS:
-        return f"required by {merged} loads merged, over {MAX_LOADS}"
+    """what requires the clone: the loads of the original with the clones merged, or the merged
+    run's worst path from it, and None with the reason where neither does"""
     indices = {record["bit"] for record in records}
-    timed = [record for record in merged_bits.get(original, [])
-             if record["slack_ps"] is not None and (record["bit"] in indices or indices == {"-"})]
+    merged_records = [record for record in merged_bits.get(original, [])
+                      if record["bit"] in indices or indices == {"-"}]
+    if not merged_records:
+        fail(f"{original} is not in the merged placement")
+    merged = max(record["loads"] for record in merged_records)
+    if merged > MAX_LOADS:
+        return f"required by {merged} loads merged, over {MAX_LOADS}", None
+    timed = [record for record in merged_records if record["slack_ps"] is not None]
     if not timed:
         fail(f"no constrained path starts at {original} in the merged placement")
     worst = min(timed, key=lambda record: record["slack_ps"])
     if worst["slack_ps"] >= MARGIN_PS:
-        fail(f"{clone} is not required: {merged} loads merged, and with the clones merged ({run}) "
-             f"the worst path from {original} keeps {worst['slack_ps']:+.1f} ps")
+        return None, f"{clone} ({merged} loads merged, worst path from {original} {worst['slack_ps']:+.1f} ps)"
     bit = "" if worst["bit"] == "-" else f" from bit {worst['bit'].strip('[]')}"
     return (f"required by timing: {merged} loads merged, and with the clones merged ({run}) the worst "
-            f"path{bit} to {worst['endpoint']} has {worst['slack_ps']:+.1f} ps, under the {MARGIN_PS:.0f} ps margin")
+            f"path{bit} to {worst['endpoint']} has {worst['slack_ps']:+.1f} ps, under the {MARGIN_PS:.0f} ps margin"), None
 
 
 def placed_path(clone, original, records, merged_bits, run, reason):
@@ -76,13 +79,15 @@ def placed_path(clone, original, records, merged_bits, run, reason):
         fail(f"no constrained path starts at {clone}")
     worst = min(timed, key=lambda record: record["slack_ps"])
     here = max(record["loads"] for record in records)
-    required = merged_figure(clone, original, records, merged_bits, run)
+    required, unneeded = merged_figure(clone, original, records, merged_bits, run)
+    if unneeded:
+        return None, unneeded
     if len(records) > 1:
         text = (f"{required}; {here} loads here, worst placed path from bit "
                 f"{worst['bit'].strip('[]')} to {worst['endpoint']}")
     else:
         text = f"{required}; {here} loads here, worst placed path to {worst['endpoint']}"
-    return f"{text}, {worst['slack_ps']:+.1f} ps ({reason})"
+    return f"{text}, {worst['slack_ps']:+.1f} ps ({reason})", None
 
 
 def main():
@@ -116,6 +121,7 @@ def main():
     output = io.StringIO()
     writer = csv.writer(output, lineterminator="\n")
     writer.writerow(HEADER)
+    not_required = []
     for number, row in enumerate(rows[1:], start=2):
         if len(row) != 3:
             fail(f"{arguments.list} row {number}: {len(row)} fields, 3 expected")
@@ -125,7 +131,13 @@ def main():
             fail(f"{arguments.list} row {number}: the placed path of {clone} ends in no reason in parentheses")
         if clone not in bits:
             fail(f"{clone} is not in {arguments.report}")
-        writer.writerow([register, clone, placed_path(clone, register, bits[clone], merged_bits, arguments.run, reason)])
+        text, unneeded = placed_path(clone, register, bits[clone], merged_bits, arguments.run, reason)
+        if unneeded:
+            not_required.append(unneeded)
+        writer.writerow([register, clone, text])
+    if not_required:
+        fail(f"{len(not_required)} clones are required neither by their loads nor by timing, with the clones "
+             f"merged ({arguments.run}, limit {MAX_LOADS} loads, margin {MARGIN_PS:.0f} ps): {'; '.join(not_required)}")
 
     with open(arguments.list, "w", encoding="utf-8") as handle:
         handle.write("\n".join([GENERATED] + comments) + "\n")

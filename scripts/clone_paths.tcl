@@ -100,36 +100,49 @@ proc register_bits {register} {
 }
 
 # Loads are the input pins and output ports on the register's own output nets,
-# as the fan-out check counts them, so a scan-in pin is a load too. Buffers that
-# placement put on a net are looked through, so that a register counts the
-# loads that it would drive alone.
-proc net_loads {net depth} {
-    set loads 0
+# as the fan-out check counts them, so a scan-in pin is a load too. Placement
+# repair splits a net with buffers or with pairs of inverters, often the
+# synthesized inverter and a new one behind it, so both are looked through to
+# count the loads that the register would drive alone. Loads behind an odd
+# number of inverters take the register's complement and count as one load,
+# the inverter that synthesis gives them.
+proc net_loads {net inverted depth} {
+    set own 0
+    set complement 0
     foreach sink [get_pins -of_objects $net] {
         if {[get_property $sink direction] ne "input"} {
             continue
         }
         set cell [get_cells -of_objects $sink]
         set master [get_property [get_property $cell liberty_cell] name]
-        if {$depth < 8 && [regexp {^BUF} $master]} {
+        if {$depth < 8 && [regexp {^(BUF|INV|HB[0-9]|CKINV|CKBUF)} $master]} {
+            set next_inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
             foreach pin [get_pins -of_objects $cell] {
                 if {[get_property $pin direction] eq "output"} {
                     set next [get_nets -quiet -of_objects $pin]
                     if {$next ne ""} {
-                        incr loads [net_loads $next [expr {$depth + 1}]]
+                        lassign [net_loads $next $next_inverted [expr {$depth + 1}]] next_own next_complement
+                        incr own $next_own
+                        incr complement $next_complement
                     }
                 }
             }
+        } elseif {$inverted} {
+            incr complement
         } else {
-            incr loads
+            incr own
         }
     }
     foreach port [get_ports -quiet -of_objects $net] {
         if {[get_property $port direction] eq "output"} {
-            incr loads
+            if {$inverted} {
+                incr complement
+            } else {
+                incr own
+            }
         }
     }
-    return $loads
+    return [list $own $complement]
 }
 
 proc load_count {cell} {
@@ -140,7 +153,8 @@ proc load_count {cell} {
         }
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} {
-            incr loads [net_loads $net 0]
+            lassign [net_loads $net 0 0] own complement
+            incr loads [expr {$own + ($complement > 0)}]
         }
     }
     return $loads
