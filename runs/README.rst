@@ -203,6 +203,66 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 76,077
      - n/a
+   * - release 1.3, run 1: folded RTL, FMA tree, 72 spare groups, spare clocks open
+     - cec8577 (working tree)
+     - ECO, fill, GDS, sign-off
+     - +7.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 80,333
+     - 21,188
+   * - release 1.3, run 2: spare flops on the root clock
+     - cec8577 (working tree)
+     - ECO, fill, GDS, sign-off
+     - +10.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 80,520
+     - 21,224
+   * - release 1.3, run 3: spare flops on leaf nets, REPAIR_GROWTH 6
+     - cec8577 (working tree)
+     - ECO, fill, GDS, sign-off
+     - +10.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 80,218
+     - 21,126
+   * - release 1.3, run 4: the plan's 90 groups
+     - cec8577 (working tree)
+     - ECO, fill, GDS, sign-off
+     - +10.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 78,843
+     - 21,062
+   * - release 1.3, run 5: the review's spare fixes
+     - cec8577 (working tree)
+     - ECO, fill, GDS, sign-off
+     - -3.5
+     - -9.1
+     - +5.6
+     - 0
+     - 0
+     - 78,044
+     - 20,960
+   * - release 1.3, run 6: x_regs unclone, link inputs held from delay cells
+     - a2d7903 (working tree)
+     - ECO, fill, GDS, sign-off
+     - +10.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 79,222
+     - 21,093
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -225,6 +285,8 @@ records below give the cause and the fix of each step.
 * `Release 1.2 ECO <eco_pivot.rst>`_: the five ECO rounds on the 1.1 database and their sign-off.
 * `Release 1.2 <release_1.2.rst>`_: the release run of the ECO, its figures beside 1.1's and 1.0's,
   the views and the clock report of the ECO database.
+* `Spare mix from the 1.2 ECO <spare_plan.rst>`_: what a metal-only version of 1.2 would have needed.
+* `Layouts of release 1.3 <layout_1.3.rst>`_: the six layouts from RTL with spare cells.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
