@@ -231,8 +231,10 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+# The early sign-off reads the DEF after the clock tree, where the spare
+# flops have their clock.
+early: cts
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/cts/$(DESIGN).def
 
 # The spare flops take their clock once the tree stands, so the floorplan
 # check reads the routed DEF.
@@ -251,14 +253,14 @@ spare_list: final
 
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
-# the early sign-off on the placed DEF, the floorplan check with the spares and
+# the early sign-off on the DEF after the clock tree, the floorplan check with the spares and
 # its test on damaged copies, and the two-lane bench
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
 	$(MAKE) layout_checks
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/cts/$(DESIGN).def
 	$(MAKE) check
 	$(MAKE) check_test
 	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
