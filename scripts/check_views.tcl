@@ -57,9 +57,24 @@ proc measure {} {
     # held at 1, as shift holds them all through scan_en and test_mode. The two
     # are released in shift, which leaves the scan ports' own paths unchanged:
     # scan_in reaches only scan inputs and scan_out only the last flop of a chain.
+    # Every register input keeps the value that shift gives it, because the
+    # kit's SI checks depend on D and SE and both timers drop the unconditional
+    # check where a condition holds. A flop with D tied low takes (!D * SE).
     if {$mode eq "shift"} {
+        set held {}
+        foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == input"] {
+            set value [sta::pin_sim_logic_value $pin]
+            if {$value eq "0" || $value eq "1"} {
+                dict lappend held $value $pin
+            }
+        }
         unset_case_analysis [get_ports {scan_en test_mode}]
-        lappend lines "released scan_en test_mode"
+        set kept 0
+        dict for {value pins} $held {
+            set_case_analysis $value $pins
+            incr kept [llength $pins]
+        }
+        lappend lines "released scan_en test_mode, $kept register inputs kept at their shift values"
     }
 
     set ports [get_ports [setting VIEW_PORTS $mode_ports($mode)]]
