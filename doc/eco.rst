@@ -255,8 +255,8 @@ can't take:
 
 The scan twins and the cells that the patch adds (``INVx1``, ``AO22x1``, ``TIEHIx1``,
 ``TIELOx1``) are ASAP7 names written in ``eco/patch_netlist.py``. The own check of the ECO's
-paths (``eco_paths``, 10 ps at SS) runs in ``scripts/run_checks.sh`` only for the folder name
-``pivot_eco`` of release 1.2.
+paths (``eco_paths``, 10 ps at SS) runs in ``scripts/run_checks.sh`` for a step folder that holds
+the patch report (``patch/patch.rpt``).
 
 History
 =======
@@ -289,13 +289,13 @@ A release is rebuilt in a clean clone at its tag:
      - Tag
      - Commands
    * - 1.0
-     - ``v1.0``
+     - ``v1.0`` (bbe5f32)
      - ``git checkout v1.0``, then ``make signoff``
    * - 1.1
-     - ``v1.1``
+     - ``v1.1`` (fdf9e1e)
      - ``git checkout v1.1``, then ``make signoff``
    * - 1.2
-     - ``v1.2``
+     - ``v1.2`` (cf1250d)
      - ``git checkout v1.2``, then ``make pivot_eco`` (the 1.1 layout, the patched copy in
        ``build/pivot_eco/tree``, its synthesis, the patch and the ECO in ``build/pivot_eco``)
        and ``signoff run signoff/bts_eco.toml``. ``make signoff`` at that tag runs both the 1.1
