@@ -44,6 +44,7 @@ UNITS = [
     ("assembly link in", r"u_asm_in\.", None, None),
     ("assembly link out", r"u_asm_out\.", None, None),
     ("reset synchronizers", r"u_\w+_reset_sync\.", "u_*_reset_sync", None),
+    ("spare cells", r"spare_g\d+_", "spare_*", None),
 ]
 PORTS = ("ports", "output ports", None)
 ENABLES = ("clock gate enables", "ICG enable pins", None)
