@@ -4,14 +4,17 @@ Integration notes
 
 ``bts`` is delivered as one flat hard macro, hardened at ``LANES = 1`` and ``SCAN_CHAINS = 20``.
 It holds one lane, the junction unit, the command port and seven SRAM macros (six
-``fakeram_256x128`` and one ``fakeram_256x64``) in one row along its north edge. The chip places
-four instances of it, each with its assembly link facing the linearization engine. Port
-behaviour is specified in `Interface <interface.rst>`_, and this page covers what the chip's
-floorplan, clock tree, supply grid, reset logic and tester must provide.
+``fakeram_256x128`` and one ``fakeram_256x64``) in one row along its north edge, and 1,440 spare
+cells for later metal-only changes (see Spare cells). The chip places four instances of it, each
+with its assembly link facing the linearization engine. Port behaviour is specified in
+`Interface <interface.rst>`_, and this page covers what the chip's floorplan, clock tree, supply
+grid, reset logic and tester must provide. Since release 1.2, STEP_DONE beat 1 [62:48] carries
+the location of the step's first bad pivot (`Interface <interface.rst>`_, First bad pivot), so
+software must not take those bits as zero.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
-the flow of commit 8850d36 builds from the RTL of 08a8b8c, and from these runs on that layout. This
-is the layout of release 1.1, as named in ``README.md``.
+the flow of commit 3cbaaf2 builds from its RTL, and from these runs on that layout. This is the
+layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -19,57 +22,41 @@ is the layout of release 1.1, as named in ``README.md``.
 
    * - Source
      - Run
-   * - fifth sign-off run
-     - the whole sign-off run on a clean clone of 8850d36, recorded in ``runs/signoff_fifth.rst``
-       and ``runs/signoff.csv`` (``SIGNOFF PASS``). Release 1.1, commit fdf9e1e, rebuilds the same
-       DEF, netlist and SPEF byte for byte
    * - release run
-     - ``signoff run signoff/bts.toml --release`` on the same layout (``runs/release_1.1.rst``),
-       for the power shares, the IR-drop worst points and sign-off's clock arrivals
+     - the whole sign-off run on 3cbaaf2 (``runs/release_1.3.rst``), for the die, core, cells and
+       utilization, the slack of each mode and corner, sign-off's clock arrivals, the power by
+       group and the workload's activity
+   * - IR check
+     - sign-off's ``ir`` check on the same layout and power, with the feed points of 3cbaaf2 in
+       ``signoff/bts_power.toml`` (154 for ``VDD``, 132 for ``VSS``)
    * - clock report
      - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
        session a corner (``scripts/README.rst``)
    * - LEF, DEF and netlist
      - ``build/views/bts.lef`` (``make views``), and ``build/final/bts.def`` and
        ``build/final/bts.v`` of that layout
+   * - views check
+     - ``build/views/check.rpt``, the comparison of every view with the layout that ``make views``
+       runs, with the shift reference of commit 0417139, and the timing reports beside it
+   * - floorplan check
+     - ``scripts/check_floorplan.py`` on ``build/final/bts.def`` with ``flow/config.mk`` and the
+       kit's technology, cell and SRAM LEFs
    * - own checks
-     - ``scripts/run_checks.sh`` on that layout, run ahead of the fifth sign-off run
+     - ``scripts/run_checks.sh`` on that layout (``build/checks/summary.txt``), for the scan shift
+       check, the four-state reset check and the clone list
+   * - spare list
+     - ``doc/spares.csv``, written by ``scripts/spare_list.py`` from the final DEF
 
 A later layout replaces these figures, and the table above then names its commit.
-
-Release 1.2
-===========
-
-Release 1.2 is a functional ECO on the release 1.1 layout (`Release 1.2 <eco.rst>`_). STEP_DONE
-beat 1 [62:48], zero in 1.1, now carries the location of the step's first bad pivot
-(`Interface <interface.rst>`_, First bad pivot): JUNCTION, pipe, cell or dense index, pivot and a
-valid bit equal to PIVOT. Software that read the bits as zero must now mask them. Every other bit
-of every packet, every cycle count and every other port behaviour is that of 1.1.
-
-The ECO keeps the outline, the pins and their order, the place of every cell of 1.1, and its
-logic apart from the 120 status FIFO registers that store the field and 16 scan flops whose scan
-input now comes from a new register (sign-off's ``frozen`` check). It adds 604 cells, 59 of them
-registers, all scanned, so that chains 10 to 16 are 2 to 20 flops longer and the longest holds 766
-flops (746 in 1.1, at most 1,200), as the scan shift check of the ECO database reports.
-The views of 1.2 (``make pivot_eco`` then ``make views VIEW_STEP=pivot_eco
-VIEW_DIR=build/views_eco``) have the same LEF, ports and arcs as 1.1. Their clock figures move by
-at most a picosecond: ``core_clk`` reaches its 14,251 registers (59 new) with a mean insertion
-delay of 312.6 ps at SS, 220.5 ps at TT and 167.9 ps at FF, against 311.7, 219.9 and 167.3 ps in
-1.1, and the registers lie within 24.6 ps of each other at SS (16.1 ps in 1.1), since the new
-flops hang on existing leaf nets (``make pivot_eco_clock_report``). The chip's clock balance
-should use the 1.2 means. Setup at SS (+8.6 ps) and hold at FF (+4.0 ps) are on 1.1 paths, and the
-ECO's own paths keep at least 26.4 ps at SS. The workload power is 63.5 mW at TT (63.3 mW in 1.1):
-24.9 mW in the SRAMs, 10.2 mW in the clock network, 15.0 mW in the registers and 13.5 mW in the
-other cells, 1.0 mW of leakage included. The static drop is 0.91% on VDD and 1.20% on VSS, at the
-places of 1.1. These figures come from the release run of 1.2 on cf1250d
-(``runs/release_1.2.rst``). The other figures on this page are those of 1.1.
 
 Outline and placement
 =====================
 
-The die is 234.252 x 146.340 um (34,280 um2), and the core lies 2.16 um inside it on every side
-(229.932 x 142.020 um). The LEF's origin is the die's south-west corner. Four instances take
-137,122 um2 of the chip without any channels.
+The die is 236.250 x 147.690 um (34,892 um2), and the core lies 2.16 um inside it on every side
+(231.930 x 143.370 um). The die has grown from 234.252 x 146.340 um in 1.2, so the chip's
+floorplan must take the new outline. The LEF's origin is the die's south-west corner. Four
+instances take 139,567 um2 of the chip without any channels. The core holds 79,222 placed cells
+(release run), and cells, taps and macros fill 63.9% of it (floorplan check).
 
 The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
 layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
@@ -86,7 +73,7 @@ them for the pins (see Pins).
 
 Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
 rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
-pin positions along the edges (x becomes 234.252 - x). MX and R180 move the link to the north edge
+pin positions along the edges (x becomes 236.25 - x). MX and R180 move the link to the north edge
 and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
@@ -95,7 +82,9 @@ Pins
 Every signal pin sits on the north or south edge, on M5 or M7 (the vertical layers), with M5 pins
 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um. Neighbouring pins of one layer are at least 0.096 um
 (M5) or 0.128 um (M7) apart, every second track. The table groups them as the LEF and the DEF give
-them. Positions are the pins' extent along the edge, from the origin.
+them. Positions are the pins' extent along the edge, from the origin. Every signal pin has moved
+since 1.2 and each supply net has 22 straps in place of 21, so the chip's routing to the block
+must be taken from the 1.3 LEF.
 
 .. list-table::
    :header-rows: 1
@@ -111,77 +100,80 @@ them. Positions are the pins' extent along the edge, from the origin.
      - ``asm_in_data[255:0]``
      - 256
      - south
-     - 148, 108
-     - 14.6 to 56.4
+     - 151, 105
+     - 19.0 to 66.5
    * - assembly link out, data
      - ``asm_out_data[95:0]``
      - 96
      - south
-     - 65, 31
-     - 113.0 to 137.5
+     - 59, 37
+     - 153.8 to 170.5
    * - assembly link, handshakes
      - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
      - 4
      - south
      - 2, 2
-     - 157.2 to 184.0
+     - 173.5 to 186.7
    * - clocks
-     - ``core_clk`` (x = 138.1), ``fab_clk`` (x = 208.7)
+     - ``core_clk`` (x = 148.9), ``fab_clk`` (x = 217.5)
      - 2
      - north
      - 2, 0
      -
    * - resets and test controls
-     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 124.4)
+     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 124.7)
      - 4
      - north
      - 2, 2
-     - 124.4 to 181.8
+     - 124.7 to 193.3
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
      - 40, 26
-     - 183.2 to 213.4
+     - 213.5 to 232.4
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-     - 34, 32
-     - 216.6 to 229.4
+     - 37, 29
+     - 196.6 to 229.7
    * - scan in
      - ``scan_in[19:0]``
      - 20
      - north
      - 14, 6
-     - 0.8 to 1.3 (8), 232.7 to 233.4 (12)
+     - 0.8 to 1.6 (13), 233.3 to 235.4 (7)
    * - scan out
      - ``scan_out[19:0]``
      - 20
      - north
-     - 11, 9
-     - 76.7 to 81.4
+     - 15, 5
+     - 73.3 to 75.4
    * - supply
      - ``VDD``, ``VSS``
-     - 21 straps each
+     - 22 straps each
      - whole core
      - M7
-     - 6.2 to 223.4
+     - 6.2 to 234.2
 
-That is 356 pins on the south edge, all between x = 14.6 and 184.0 um, and 178 on the north edge.
-On the north edge the scan inputs sit at both corners, eight at the west end and twelve east of the
-status pins. ``core_clk`` stands alone between ``scan_en`` and the resets, ``fab_clk`` stands among
-the command pins, and ``core_rst_n``, ``fab_rst_n`` and ``test_mode`` (x = 181.2 to 181.8 um) stand
-just west of the command pins. The LEF gives each pin's exact shape.
+That is 356 pins on the south edge, all between x = 19.0 and 186.7 um, and 178 on the north edge.
+On the north edge the scan inputs sit at both corners, thirteen at the west end (``scan_in[1]`` to
+``[9]`` and ``[16]`` to ``[19]``) and seven at the east end (``scan_in[0]`` and ``[10]`` to
+``[15]``), and the scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand
+alone, followed by ``core_rst_n``, ``test_mode`` and ``fab_rst_n`` (x = 181.4, 185.0 and
+193.3 um). The status pins begin at x = 196.6 um, and from x = 213.5 um on the command and status
+pins are interleaved, with ``fab_clk`` among them. The LEF gives each pin's exact shape.
 
 Port budgets
 ============
 
-Every port is registered inside the block. On the assembly link nothing but a buffer stands between
-an input pin and its first flop. The one exception is ``asm_out_ready``, which selects the hold
-multiplexer of the 96-bit output register, because the next beat must be loaded at the same edge
-that takes the current one. Its time inside the block therefore includes that multiplexer and the
-buffers that drive it.
+Every port is registered inside the block. On the assembly link only buffers stand between an
+input pin and its first flop: the input buffer and, where hold needed them, plain buffers that
+hold repair added.
+The one exception is ``asm_out_ready``, which selects the hold multiplexer of the 96-bit output
+register, because the next beat must be loaded at the same edge that takes the current one. Its
+time inside the block therefore includes that multiplexer and the buffers that drive it.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +198,45 @@ buffers that drive it.
 The delays are input and output delays at the block's pins. They count from the mean arrival of
 the clock at the block's own registers, which is how sign-off sets them, and not from the clock
 pin. Each input was timed with a ``BUFx4_ASAP7_75t_R`` driver and each output into 10 fF. Hold
-uncertainty is 10 ps on both clocks. The fifth sign-off run met these budgets, with the block's
-worst slacks at +8.6 ps (setup, SS) and +4.0 ps (hold, FF, from ``asm_out_ready`` into
-``u_asm_out.beat_sent``).
+uncertainty is 10 ps on both clocks. The release run met these budgets in both modes at every
+corner:
+
+.. list-table:: Worst slack, release run (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +11.5
+     - +11.9
+   * - ``func``
+     - TT
+     - +70.5
+     - +9.9
+   * - ``func``
+     - FF
+     - +101.3
+     - +6.0
+   * - ``shift``
+     - SS
+     - +5,666.9
+     - +11.9
+   * - ``shift``
+     - TT
+     - +5,774.0
+     - +9.9
+   * - ``shift``
+     - FF
+     - +5,821.2
+     - +6.0
+
+The worst setup path runs from ``asm_in_data[82]`` into ``u_asm_in.pin_data[82]`` at SS. Hold is
+worst from ``asm_out_ready`` into ``u_asm_out.main_data[37]`` at SS and TT, and from
+``asm_in_data[16]`` into ``u_asm_in.pin_data[16]`` at FF.
 
 Outside the block the chip must meet:
 
@@ -233,15 +261,15 @@ and 30 ps (``fab_clk``) of setup uncertainty and 10 ps of hold uncertainty, and 
 chip's clocks at the block's pins must stay within these.
 
 The block builds its own trees from its clock pins, and they end in clock gates as well as in
-registers. The lane and the junction unit each sit behind their own gate, as before. Each of the
-seven SRAMs now has a gate of its own, placed beside the macro's clock pin and open only in the
-cycles in which its bank is accessed. Synthesis also puts a gate in front of every group of eight
-or more registers that share a load enable. The final netlist holds 897 of these inferred gates
-(the ICG cells named ``clockgate$_*``), 833 on ``core_clk`` and 64 on ``fab_clk``, in front of
-7,053 registers. Each drives its group directly, except three that drive theirs through a tree
-buffer. The chip sees no change at the block's clock pins. Inside the block, a register behind an
-inferred gate and every SRAM now have one more ICG on their way from the pin, and the insertion
-delays below include it. The table counts the gates in front of each sink.
+registers. The lane and the junction unit each sit behind their own gate. Each of the seven SRAMs
+has a gate of its own, placed beside the macro's clock pin and open only in the cycles in which
+its bank is accessed. Synthesis also puts a gate in front of every group of eight or more
+registers that share a load enable. The final netlist holds 899 of these inferred gates (the ICG
+cells named ``clockgate$_*``), 835 on ``core_clk`` and 64 on ``fab_clk``, in front of 7,066
+registers. Each drives its group directly, except two that drive theirs through a tree buffer. A
+register behind an inferred gate and every SRAM have one more ICG on their way from the pin, and
+the insertion delays below include it. The 90 spare flops are clocked as well (see Spare cells).
+The table counts the gates in front of each sink.
 
 .. list-table:: Clock gates between the clock pin and each sink, final netlist
    :header-rows: 1
@@ -254,9 +282,14 @@ delays below include it. The table counts the gates in front of each sink.
      - Two gates
    * - ``core_clk``
      - registers
-     - 1,090
-     - 8,700
-     - 4,402
+     - 1,104
+     - 8,660
+     - 4,415
+   * - ``core_clk``
+     - spare flops
+     - 15
+     - 72
+     - 0
    * - ``core_clk``
      - SRAM clock pins
      - 0
@@ -267,14 +300,21 @@ delays below include it. The table counts the gates in front of each sink.
      - 118
      - 512
      - 0
+   * - ``fab_clk``
+     - spare flops
+     - 3
+     - 0
+     - 0
 
 Two gates means the lane or junction gate followed by an inferred gate or an SRAM's own gate.
 
 The next table gives the insertion delay from each clock pin, taken midway between the early and
 late arrival of each pin as sign-off takes it, and counted from the input of the tree's first
 buffer. The delay of the ``BUFx4`` driver that the constraints assume at the pin is left out
-(26 ps at SS, 18 ps at TT and 14 ps at FF on ``core_clk``, 4, 3 and 2 ps on ``fab_clk``). Port
-registers are the registers that capture the inputs or launch the outputs of the named ports.
+(25.1 ps at SS, 17.2 ps at TT and 13.3 ps at FF on ``core_clk``, 4.6, 3.1 and 2.4 ps on
+``fab_clk``). The register rows include the spare flops (87 on ``core_clk``, 3 on ``fab_clk``).
+Port registers are the registers that capture the inputs or launch the outputs of the named
+ports.
 
 .. list-table:: Insertion delay from the clock pin, clock report (ps)
    :header-rows: 1
@@ -291,202 +331,205 @@ registers are the registers that capture the inputs or launch the outputs of the
    * - SS
      - ``core_clk``
      - registers
-     - 14,192
-     - 304.8
-     - 311.7
-     - 320.9
-     - 16.1
+     - 14,266
+     - 283.8
+     - 320.0
+     - 333.5
+     - 49.7
    * - SS
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 304.3
-     - 312.8
-     - 317.4
-     - 13.1
+     - 314.0
+     - 322.8
+     - 328.4
+     - 14.5
    * - SS
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 311.2
-     - 313.3
-     - 316.0
-     - 4.8
-   * - SS
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 311.0
-     - 316.3
-     - 318.1
+     - 318.3
+     - 319.9
+     - 325.4
      - 7.1
    * - SS
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 321.3
+     - 322.7
+     - 329.2
+     - 7.8
+   * - SS
      - ``fab_clk``
      - registers
-     - 630
-     - 135.4
-     - 137.4
-     - 139.7
-     - 4.4
+     - 633
+     - 116.7
+     - 141.1
+     - 145.0
+     - 28.4
    * - SS
      - ``fab_clk``
      - port registers, ``cmd_in_*``
      - 535
-     - 135.4
-     - 137.2
-     - 138.9
-     - 3.6
+     - 139.8
+     - 140.9
+     - 145.0
+     - 5.2
    * - SS
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 137.9
-     - 139.0
-     - 139.7
-     - 1.8
-   * - TT
-     - ``core_clk``
-     - registers
-     - 14,192
-     - 213.7
-     - 219.9
-     - 226.4
-     - 12.8
-   * - TT
-     - ``core_clk``
-     - SRAM clock pins
-     - 7
-     - 216.7
-     - 221.5
-     - 224.6
-     - 7.9
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 219.1
-     - 221.2
-     - 223.1
-     - 4.0
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 219.6
-     - 222.2
-     - 223.8
-     - 4.2
-   * - TT
-     - ``fab_clk``
-     - registers
-     - 630
-     - 96.2
-     - 97.7
-     - 98.6
+     - 141.5
+     - 142.7
+     - 143.9
      - 2.4
    * - TT
+     - ``core_clk``
+     - registers
+     - 14,266
+     - 199.4
+     - 224.8
+     - 234.2
+     - 34.7
+   * - TT
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 224.6
+     - 228.6
+     - 233.4
+     - 8.8
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 224.1
+     - 226.0
+     - 228.2
+     - 4.1
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 222.5
+     - 223.6
+     - 227.8
+     - 5.4
+   * - TT
+     - ``fab_clk``
+     - registers
+     - 633
+     - 82.4
+     - 100.2
+     - 102.2
+     - 19.8
+   * - TT
      - ``fab_clk``
      - port registers, ``cmd_in_*``
      - 535
-     - 96.2
-     - 97.7
-     - 98.5
-     - 2.3
+     - 99.3
+     - 100.3
+     - 102.2
+     - 2.9
    * - TT
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 97.1
-     - 97.8
-     - 98.6
-     - 1.4
+     - 99.3
+     - 100.3
+     - 101.3
+     - 2.0
    * - FF
      - ``core_clk``
      - registers
-     - 14,192
-     - 159.7
-     - 167.3
-     - 173.9
-     - 14.1
+     - 14,266
+     - 151.2
+     - 170.4
+     - 180.1
+     - 28.9
    * - FF
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 166.4
-     - 169.3
-     - 171.8
-     - 5.3
+     - 170.4
+     - 174.8
+     - 178.8
+     - 8.3
    * - FF
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 165.7
-     - 168.1
-     - 169.9
-     - 4.2
+     - 169.7
+     - 171.8
+     - 173.7
+     - 4.1
    * - FF
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 166.2
-     - 167.4
-     - 169.1
-     - 2.9
+     - 165.4
+     - 166.4
+     - 169.6
+     - 4.2
    * - FF
      - ``fab_clk``
      - registers
-     - 630
-     - 73.0
-     - 74.8
-     - 75.9
-     - 2.9
+     - 633
+     - 62.4
+     - 76.7
+     - 78.2
+     - 15.8
    * - FF
      - ``fab_clk``
      - port registers, ``cmd_in_*``
      - 535
-     - 73.6
-     - 74.9
-     - 75.9
-     - 2.3
+     - 75.1
+     - 77.0
+     - 78.2
+     - 3.1
    * - FF
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 73.2
-     - 73.9
-     - 74.7
-     - 1.5
+     - 74.8
+     - 75.6
+     - 76.4
+     - 1.6
 
 The command port's input registers are the eight words of the command FIFO, which is why
-``cmd_in_*`` has 535 of them. Every port register stands within 6.4 ps of its clock's register mean
-at SS and within 3.9 ps at TT and FF. The SRAM clocks pass their own gates, so the SRAM rows are
-measured at the macros' clock pins behind those gates. Their mean arrival is 1.1 ps after the
-register mean at SS and at most 2.0 ps after it at any corner. The tree balances the gated branches
-against the free ones, and at SS the 14,192 ``core_clk`` registers lie within 16.1 ps of each
-other. With the 5% derates, the earliest early arrival of a ``core_clk`` register at SS is
-280.7 ps and the latest late arrival 342.7 ps (same report).
+``cmd_in_*`` has 535 of them. Every port register stands within 9.2 ps of its clock's register
+mean at SS, 3.4 ps at TT and 5.0 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
+are measured at the macros' clock pins behind those gates. Their mean arrival is 2.8 ps after the
+register mean at SS and at most 4.4 ps after it at any corner. The registers as a whole spread
+wider, 49.7 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
+``core_clk`` register at SS is 263.9 ps and the latest late arrival 355.2 ps (same report). That
+spread is timed inside the block. At the ports the chip sees only the port registers.
 
 Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
-driver included. In the release run, on its own extraction, that was 340.0 ps (SS), 239.8 ps (TT)
-and 183.1 ps (FF) on ``core_clk``, and 141.3, 100.3 and 76.9 ps on ``fab_clk``. The clock report's
-means with the driver's share added back are about 338, 238 and 181 ps on ``core_clk`` and 142,
-101 and 77 ps on ``fab_clk``, within 2.3 ps of them. When the chip is signed off, the block is a
+driver included. In the release run, on its own extraction, that was 344.5 ps (SS), 241.9 ps (TT)
+and 184.1 ps (FF) on ``core_clk``, and 145.4, 103.2 and 79.1 ps on ``fab_clk``. The clock report's
+means with the driver's share added back are about 345, 242 and 184 ps on ``core_clk`` and 146,
+103 and 79 ps on ``fab_clk``, within 0.6 ps of them. When the chip is signed off, the block is a
 macro and its registers are not counted, so the chip's own sign-off does not see where the block's
 port registers are clocked. The chip's tree must therefore deliver the edge to each instance's
 clock pin earlier than to the engine's flops on the link, by the block's mean register insertion
-delay at that corner (311.7 ps at SS, 219.9 ps at TT and 167.3 ps at FF on ``core_clk``). The
-spread of the port registers around that mean is already inside the block's budgets. Whatever the
-chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The block's
-hold slack at FF is only 4.0 ps, on the input ``asm_out_ready`` into ``u_asm_out.beat_sent``, so the
-balance must be checked at FF as well as at SS, and for each of the four instances. On ``fab_clk``
-the same holds with 137.4, 97.7 and 74.8 ps.
+delay at that corner (320.0 ps at SS, 224.8 ps at TT and 170.4 ps at FF on ``core_clk``). These
+means were 312.6, 220.5 and 167.9 ps in 1.2, so the chip's clock balance must be redone for 1.3.
+The spread of the port registers around the mean is already inside the block's budgets. Whatever
+the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The
+block's hold slack at FF is only 6.0 ps, on the input ``asm_in_data[16]`` into
+``u_asm_in.pin_data[16]``, so the balance must be checked at FF as well as at SS, and for each of
+the four instances. On ``fab_clk`` the same holds with 141.1, 100.2 and 76.7 ps.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
-in them with the layout's own timing at each corner (``build/views/check.rpt``), and on this layout
-the views were at most 4.4 ps optimistic (SS, ``scan_out[3]``; 2.6 ps on the functional ports,
-``asm_out_data[78]``) and 6.4 ps pessimistic, with the clock-to-output arcs derated. For
-the final check we advise timing the chip flat, with the block's netlist and SPEF read under each
-instance, at every corner, since that shows where the port registers are really clocked.
+in them with the layout's own timing at each corner (views check). On the functional ports the
+views were at most 1.3 ps optimistic (``sts_out_data[31]``, late clock-to-output at SS) and
+13.0 ps pessimistic (``sts_out_ready`` setup at SS), with the clock-to-output arcs derated. The
+shift views differ from the functional ones only on the setup of ``scan_in[14]`` (see Hand-off
+views). For the final check we advise timing the chip flat, with the block's netlist and SPEF
+read under each instance, at every corner, since that shows where the port registers are really
+clocked.
 
 Resets
 ======
@@ -574,15 +617,16 @@ junction 1 only through its own A_0. What this form costs in the accuracy of the
 been studied here.
 
 The solve time limit of 8,999 cycles applies to the benchmark network (four pipes of 32 cells and
-six junctions), which took 8,964 cycles in the fifth sign-off run, counted from the last input beat
-to the last output beat. A bad pivot is not trapped. In 1.1 the PIVOT flag in STEP_DONE is then
-the only sign of it, and release 1.2 adds its location.
+six junctions), which took 8,964 cycles in the release run, counted from the last input beat to
+the last output beat. A bad pivot is not trapped. The PIVOT flag in STEP_DONE and the location in
+beat 1 [62:48] are then the only signs of it.
 
 Supply and IR drop
 ==================
 
-The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps. The M7 straps run north
-to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 21 of each.
+The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps (final DEF). The M7
+straps run north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 22 of
+each.
 
 .. list-table::
    :header-rows: 1
@@ -614,31 +658,32 @@ itself. The analysis assumes that the chip's M8 straps run east to west across t
 alternating ``VDD`` and ``VSS`` every 10.8 um, with the first ``VDD`` strap 10.8 um above the
 block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at y = 21.6 + 21.6k um, from the LEF
 origin), and that each strap connects to every M7 pin of its own net that it crosses. The IR check
-feeds each net at exactly those crossings (147 for ``VDD``, 126 for ``VSS``), which
+feeds each net at exactly those crossings (154 for ``VDD``, 132 for ``VSS``), which
 ``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
 chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
 positions.
 
-.. list-table:: Power and IR drop, fifth sign-off run
+.. list-table:: Power and IR drop
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - power on the workload at TT
-     - 63.3 mW, of it 24.9 mW in the SRAMs, 10.1 mW in the clock network and 1.0 mW leakage
+     - 64.7 mW, of it 24.8 mW in the SRAMs, 11.2 mW in the clock network and 1.0 mW leakage
        (release run)
    * - workload
      - the bench's ``workload`` run, three steps of the benchmark network back to back with
-       ``asm_out`` always ready, 20.6 us, so about 1,300 nJ at 63.3 mW
+       ``asm_out`` always ready, 20.6 us, so about 1,330 nJ at 64.7 mW (release run)
    * - static IR drop, ``VDD``
-     - 0.91% (6.3 mV), worst in the reciprocal at x = 227.3, y = 66.2 um
+     - 0.91% (6.4 mV), worst beside a leaf buffer of the lane's clock tree at the east end of the
+       core, x = 233.1, y = 45.1 um (IR check)
    * - static IR drop, ``VSS``
-     - 1.20% (8.4 mV), worst beside a leaf buffer of the lane's clock tree at x = 96.8,
-       y = 9.2 um
+     - 1.24% (8.7 mV), worst in the channel just east of SRAM J2, near the north edge of the core,
+       at x = 68.7, y = 139.9 um (IR check)
 
-``scripts/power_breakdown.py`` splits the power of the release run by part, and its totals equal
-sign-off's own groups.
+The power by part below is sign-off's own grouping of the release run, with the SRAMs' fixed
+figure taken from ``signoff/bts.limits.toml``.
 
 .. list-table:: Workload power at TT by part, release run
    :header-rows: 1
@@ -649,41 +694,34 @@ sign-off's own groups.
      - Share
    * - SRAMs, fixed figure of the specification
      - 19.80
-     - 31.3%
-   * - SRAMs, clock pins
-     - 4.03
-     - 6.4%
-   * - SRAMs, other pins, outputs and leakage
-     - 1.04
-     - 1.6%
+     - 30.6%
+   * - SRAMs, pins, outputs and leakage
+     - 5.04
+     - 7.8%
    * - clock tree, its buffers and gates
-     - 10.13
-     - 16.0%
-   * - registers
-     - 14.91
-     - 23.6%
+     - 11.25
+     - 17.4%
+   * - registers, the 90 spare flops (0.13 mW) included
+     - 15.36
+     - 23.8%
    * - logic
-     - 13.38
-     - 21.1%
+     - 13.22
+     - 20.4%
    * - total
-     - 63.29
+     - 64.67
      - 100%
 
-The SRAMs' clock pins take only 4.0 mW, because each macro now sees a clock edge only in the
-cycles of its own accesses, 5.8% of the core clock's edges for the junction store and 11.2% to
-22.5% for the lane banks. The clock network holds 906 gates and 793 buffers, 602 of them behind a
-gate. Like every SRAM figure, the SRAM rows rest on the kit's typical-only views and are estimates
-(see Estimates). Sign-off's goal for the block is at most 75 mW on this workload.
+``scripts/power_breakdown.py`` splits the SRAMs' 5.04 mW of Liberty power into 4.03 mW on their
+clock pins and 1.01 mW on their other pins, outputs and leakage (release run). Each macro sees a clock edge only in the cycles of its own accesses, 5.8% of the
+core clock's edges for the junction store and 11.2% to 22.5% for the lane banks (the release
+run's activity). The clock network holds 908 gates and 1,113 buffers, 862 of them behind a gate
+(final netlist). Like every SRAM figure, the SRAM rows rest on the kit's typical-only views and
+are estimates (see Estimates). Sign-off's goal for the block is at most 75 mW on this workload.
 
-At 0.7 V the 63.3 mW is about 90 mA on each rail. The chip's four instances running the workload
-at once draw four times that, about 253 mW. The activity comes from a simulation without cell
+At 0.7 V the 64.7 mW is about 92 mA on each rail. The chip's four instances running the workload
+at once draw four times that, about 259 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for
 the 256x64 macro to the macro Liberty's own power, 19.8 mW in all.
-
-The M5 and M7 pitches were halved from 10.8 and 21.6 um after the first whole sign-off run, in
-which the drop was 3.0% on ``VDD`` and 3.5% on ``VSS`` (``runs/signoff_first.rst``,
-``runs/ir_grid.rst``). After the third run, which read 2.24% on ``VSS``, the ``VSS`` rail below
-each SRAM got its vias (``runs/ir_grid.rst``).
 
 Test
 ====
@@ -713,20 +751,177 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - Clock
      - Flops each
      - Polarity, ``scan_out`` against ``scan_in``
-   * - 0 to 18
+   * - 0 to 17
      - ``core_clk``
      - 746
      - true
+   * - 18
+     - ``core_clk``
+     - 733
+     - inverting
    * - 19
      - ``fab_clk``
      - 616
      - true
 
-That is 14,790 scan flops. 32 flops are not scanned: the first stage of each crossing
-synchronizer, the reset synchronizers and the two link flops with an asynchronous clear. The check
-covers shift only. Capture with ``scan_en`` low and at-speed paths have not been simulated, and
-fault coverage is unknown, because the project has no ATPG. A new layout can change the
-polarities, which the tester must then take from that layout's report.
+Chain 18 was true in 1.2, so the tester must take the polarities of 1.3 from this table. That is
+14,777 scan flops. 32 flops are not scanned: the first stage of each crossing synchronizer, the
+reset synchronizers and the two link flops with an asynchronous clear. The 90 spare flops stand
+outside the chains, and the check fails if a chain reaches one. The check covers shift only.
+Capture with ``scan_en`` low and at-speed paths have not been simulated, and fault coverage is
+unknown, because the project has no ATPG. A new layout can change the polarities, which the tester
+must then take from that layout's report.
+
+Spare cells
+===========
+
+The base layers carry 1,440 spare cells in 90 groups, so that a later change of the logic can be
+made in metal alone (`Specification <plan.rst>`_, Floorplan, Spare cells). They serve no function
+of the present logic, and the chip has nothing to connect to them. ``doc/spares.csv`` lists every
+spare with its master, place, orientation, group and region, and the hand-off carries the same
+list as ``bts_spares.csv``.
+
+Every group holds the same 14 spares and 2 tie cells. Legalization sets a group into three to
+seven neighbouring rows and 3.5 to 5.1 um of their length (spare list). The groups stand where the
+registers are, so every register lies close to a spare of each master. The last column gives the
+largest distance from any register to the nearest spare of that master (floorplan check, limit
+22 um, which keeps a spare's new wire at about 4 fF).
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Master
+     - In a group
+     - In the block
+     - Farthest register (um)
+   * - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 360
+     - 19.1
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 180
+     - 19.3
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 180
+     - 18.9
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 90
+     - 18.9
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 90
+     - 19.7
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 90
+     - 18.3
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 90
+     - 20.3
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 90
+     - 17.8
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 1
+     - 90
+     - 17.8
+   * - ``TIELOx1_ASAP7_75t_R`` (tie)
+     - 2
+     - 180
+     -
+
+The region of a group in ``doc/spares.csv`` is the unit that most of the 30 named cells nearest
+to it belong to. The spares follow the register density, so the lane holds most of them:
+
+.. list-table:: Spare groups by region, spare list
+   :header-rows: 1
+   :widths: 40 46 14
+
+   * - Part
+     - Regions
+     - Groups
+   * - lane memory
+     - ``g_lane[0].u_lane.u_mem``
+     - 12
+   * - register files
+     - ``g_lane[0].u_lane.u_regs_f0``, ``_f1``, ``_f2``, ``_rc``
+     - 11
+   * - FMAs
+     - ``g_lane[0].u_lane.g_fma[0]`` to ``[2]``, ``.u_fma``
+     - 10
+   * - lane schedule
+     - ``g_lane[0].u_lane.u_sched``
+     - 7
+   * - reciprocal
+     - ``g_lane[0].u_lane.u_rcp``
+     - 6
+   * - dense solve
+     - ``g_lane[0].u_lane.u_dense``
+     - 6
+   * - rest of the lane
+     - ``g_lane[0].u_lane`` itself, ``.u_out``, and ``.u_operand`` of FMAs 1 and 2
+     - 7
+   * - junction unit
+     - ``u_junction``, ``u_junction.u_copy``, ``u_junction.g_lane[0].u_exchange``
+     - 13
+   * - assembly link
+     - ``u_asm_in`` (7), ``u_asm_out`` (1)
+     - 8
+   * - command port
+     - ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
+     - 6
+   * - configuration
+     - ``u_config``
+     - 4
+   * - total
+     -
+     - 90
+
+The spares are handled as follows (`Specification <plan.rst>`_, Spare cells, Handling):
+
+* Names are ``spare_gNN_K`` for the spares of group NN and ``spare_gNN_tieK`` for its two tie
+  cells, in group order from the south-west.
+* Every input of a spare gate is tied to one of its group's own TIELO cells, at most 15 inputs a
+  tie cell, and every output is left open. The gates, the tie cells and the tie nets are
+  dont_touch, so that repair neither removes nor buffers them.
+* A spare flop has D, SI and SE tied low and QN open, and stays out of the scan chains. After the
+  clock tree is built, its CLK joins the nearest leaf net in the clock domain of its nearest
+  register, never a leaf below a gate that synthesis added and never one that already drives 24
+  loads. On this layout 56 spare flops run on the lane's gated clock, 16 on the junction unit's,
+  15 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
+  port, and 3 on ``fab_clk`` in the command port (final netlist). A spare flop is not dont_touch,
+  because the clock tree builder stops on a cell that is.
+* Sign-off sees the spares as ordinary cells. They have no timed path (tied inputs, open
+  outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
+  any other cell.
+
+The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.9%
+(floorplan check). On the workload they draw 0.13 mW, almost all of it in the clock pins of the
+90 spare flops, and 0.15 uW of that is leakage (release run).
+
+A metal-only change uses the spares in this order:
+
+#. Clear dont_touch on the spares that the change uses and on their tie nets.
+#. Cut each used input's connection to its tie net.
+#. Wire the inputs and outputs of the spares to the logic in metal.
+#. Splice a used spare flop into a scan chain of its own clock domain beside it, also in metal.
+   Its clock pin already sits on a leaf of that domain. Note that the scan shift check counts
+   every cell named ``spare_*`` apart and fails when a chain reaches one, so a spliced spare flop
+   must be renamed in the netlist or the check changed.
+#. Reroute the affected nets, sign the layout off again and write its views afresh.
+
+Near any one place the groups hold only part of the block's spares. Within 20 um of a register
+there are at least one and typically three groups, about 36 logic spares and 3 flops, among them
+3 AOI22 (`Specification <plan.rst>`_, Spare cells, Count and cost). A change of about three
+multiplexers, or a dozen simple gates and a few flops, in one unit can therefore be made in metal.
+A change the size of the 1.2 first-bad-pivot function, which would have taken 903 spares, needs
+new base layers.
 
 Estimates
 =========
@@ -738,13 +933,13 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power (24.9 mW of the 63.3 mW in the release run), which
+* the SRAMs' share of the block's power (24.8 mW of the 64.7 mW in the release run), which
   includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
 The clock table is measured on the flow's own extraction, while sign-off extracts afresh. The two
-agree within 2.3 ps on the mean arrivals of this layout (see Clocks).
+agree within 0.6 ps on the mean arrivals of this layout (see Clocks).
 
 Hand-off views
 ==============
@@ -777,9 +972,11 @@ of its own, with one mode's constraints and one corner loaded, and from the cons
      - the parasitics of the final layout, one extraction (the kit has one set of RC rules)
    * - SDC
      - the block's constraints for ``func`` and ``shift``
+   * - spare list
+     - ``bts_spares.csv``, every spare cell with its place, the same file as ``doc/spares.csv``
    * - clone list
      - ``doc/clones.csv``, every cloned register with the placed path that required it, matched
-       against the final netlist
+       against the final netlist (24 clones of 9 registers, own checks)
 
 The chip reads the ``func`` views in its functional scenarios and the ``shift`` views in its scan
 shift scenarios, at the matching corner. We deliver a view per mode rather than one view with the
@@ -789,16 +986,19 @@ pick a mode inside a library. The two modes differ in more than the scan ports. 
 ``scan_en`` and ``test_mode`` at 1, and ``test_mode`` takes each reset pin through its
 synchronizer's bypass, so the shift views have arcs from ``fab_rst_n`` to ``cmd_in_ready`` and
 ``sts_out_valid`` that the functional views lack. The scan ports have setup, hold and
-clock-to-output arcs in both modes, and on this layout those arcs are the same in both. A view
-holds no port budget, so the tester's 4 ns on either side of the scan ports must come from the
-chip's own shift constraints.
+clock-to-output arcs in both modes. On this layout they are the same in both except the setup of
+``scan_in[14]``, whose first flop (``g_lane[0].u_lane.u_sched.word[172]``) has D tied low. With SE
+high, as in shift, the kit's scan flop takes its ``(!D * SE)`` setup table, so the shift views
+give a falling ``scan_in[14]`` a setup of -103.5 ps at SS against -96.4 ps in the functional
+views. A view holds no port budget, so the tester's 4 ns on either side of the scan ports must
+come from the chip's own shift constraints.
 
 Every view already carries the block's on-chip-variation derate, the 5% that the block's sign-off
 applies to every cell and wire delay. The setup and hold arcs contain it as the writer derives them
 from the block's paths, and the clock-to-output and reset-to-output tables are scaled by 1.05 for
 the late arcs and 0.95 for the early ones, which the views mark with an ``sdf_cond``. At the slow
-corner, for example, ``asm_in_ready`` rises 463.7 ps after ``core_clk`` in the view, where the
-layout gives 443.4 ps without derates and 465.5 ps with them. The chip must therefore time the
+corner, for example, ``asm_in_ready`` rises 487.4 ps after ``core_clk`` in the view's late arc,
+where the layout gives 487.2 ps with the derates (views check). The chip must therefore time the
 ``bts`` instances with a cell derate of 1.0, set on the instances after its design-wide derates
 (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on each instance), or their arcs are
 derated twice. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs keep the insertion
@@ -806,6 +1006,12 @@ delay without derate. Slews are not derated.
 
 ``make views`` compares every view with the layout's own timing in the same mode and corner
 (``build/views/check.rpt``, and ``scripts/README.rst`` for the method). The functional views are
-compared on every signal port, and the shift views on the scan ports. On this layout the views were
-at most 4.4 ps optimistic (``scan_out[3]`` at SS, late clock-to-output, in both modes) and 6.4 ps
-pessimistic (``cmd_in_valid`` hold at SS, ``func``).
+compared on every signal port, and the shift views on the scan ports. On this layout all 20 checks
+pass. The functional views were at most 1.3 ps optimistic (``sts_out_data[31]``, late
+clock-to-output at SS) and 13.0 ps pessimistic (``sts_out_ready`` setup at SS), and the shift views
+at most 0.7 ps optimistic (``scan_out[16]``, late clock-to-output at TT) and 1.4 ps pessimistic
+(``scan_out[5]``, early clock-to-output at SS). In shift the reference holds every register input
+at the value that shift gives it, so the first flop of chain 14 is timed with its ``(!D * SE)``
+table there as in the views. A timer that takes the unconditioned table instead gives
+``scan_in[14]`` 7.1 ps more setup at SS and about 5 ps more at TT and FF. Shift setup has more
+than 5.6 ns of slack at every corner (release run), so the difference does not limit the test.
