@@ -263,6 +263,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 79,222
      - 21,093
+   * - release 1.3: run 6 on a clean clone of 3cbaaf2, release run on 54ec7b1
+     - a2d7903
+     - ECO, fill, GDS, sign-off
+     - +10.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 79,222
+     - 21,093
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -287,8 +297,13 @@ records below give the cause and the fix of each step.
   the views and the clock report of the ECO database.
 * `Spare mix from the 1.2 ECO <spare_plan.rst>`_: what a metal-only version of 1.2 would have needed.
 * `Layouts of release 1.3 <layout_1.3.rst>`_: the six layouts from RTL with spare cells.
+* `Release 1.3 <release_1.3.rst>`_: the release run on the clean clone, its figures beside 1.2's and
+  1.1's, the own checks, views and clock report.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
 ``bts_layout_1.2.png`` is the ECO database of release 1.2 (``make pivot_eco`` on a clean clone of
 cf1250d, drawn by ``flow/picture.tcl`` in the same way).
+``bts_layout_1.3.png`` is the placement of release 1.3 with the spare cells in orange
+(``flow/picture.tcl`` with ``SPARE_IMAGE``), and ``bts_layout_1.3_final.png`` its routed layout,
+both from the build of the release layout.
