@@ -14,7 +14,7 @@ software must not take those bits as zero.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
 the flow of commit 3cbaaf2 builds from its RTL, and from these runs on that layout. This is the
-layout of release 1.3.
+layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of the flow).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,8 @@ layout of release 1.3.
    * - Source
      - Run
    * - release run
-     - the whole sign-off run on 3cbaaf2 (``runs/release_1.3.rst``), for the die, core, cells and
+     - the whole sign-off run of ``make signoff`` on a clean clone of 3cbaaf2, repeated by the
+       release run on 54ec7b1 (``runs/release_1.3.rst``), for the die, core, cells and
        utilization, the slack of each mode and corner, sign-off's clock arrivals, the power by
        group and the workload's activity
    * - IR check
