@@ -508,6 +508,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="only compare --routed with --new")
     parser.add_argument("--exact", default="", help="registers (a regular expression on their RTL names) "
                         "whose cones are copied back to registers, without matching by value")
+    parser.add_argument("--undefined", default="", help="registers (a regular expression on their RTL names) "
+                        "whose RTL leaves values undefined, so that two syntheses may differ; they keep "
+                        "their cones in the layout")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -530,17 +533,29 @@ def main():
     new_sim = Simulation(new, library, new_sources, "match")
     routed_sim = Simulation(routed, library, routed_sources, "match")
     changed, added, ports = compare(new, new_sim, routed, routed_sim, new_sources, routed_sources, library)
+
+    # Where the RTL leaves a value free, the two syntheses may have chosen differently. Such
+    # registers keep the layout's cone, and only the check against the RTL decides.
+    def undefined(name):
+        return bool(args.undefined) and re.search(args.undefined, new_sources.get(name, name)) is not None
+
+    kept = [other for name, other in changed if undefined(name)]
+    changed = [(name, other) for name, other in changed if not undefined(name)]
     if args.check:
         # other values than those the patch was matched on
         new_check = Simulation(new, library, new_sources, "check")
         routed_check = Simulation(routed, library, routed_sources, "check")
         changed, added, ports = compare(new, new_check, routed, routed_check, new_sources, routed_sources, library)
+        kept = [other for name, other in changed if undefined(name)]
+        changed = [(name, other) for name, other in changed if not undefined(name)]
         with open(args.report, "w") as out:
             out.write("# written by eco/patch_netlist.py --check\n")
             out.write("registers_differing %d\nregisters_missing %d\nports_differing %d\n" % (
                 len(changed), len(added), len(ports)))
             for name, other in changed:
                 out.write("differs %s\n" % name)
+            for name in kept:
+                out.write("undefined %s\n" % name)
             for name in added:
                 out.write("missing %s\n" % name)
             for port in ports:
@@ -816,6 +831,11 @@ def main():
         # path sees no skew against it.
         same_leaf = [n for n, _ in routed.loads.get(pins["CLK"], []) if n in scan_set]
         follower = nearest(anchor, same_leaf) or nearest(anchor, scan_flops)
+        if follower is None:
+            # a netlist before scan insertion keeps the register as synthesized
+            created.append((new.instances[name][0], name, pins, name))
+            report.append("new register %s (%s): clock of %s, no scan chain" % (name, new.instances[name][0], partner))
+            continue
         follower_pins = edits.setdefault(follower, dict(routed.instances[follower][1]))
         pins["SI"] = follower_pins["SI"]
         pins["SE"] = follower_pins["SE"]
@@ -860,12 +880,15 @@ def main():
         out.write("registers_changed %d\n" % len(changed))
         out.write("registers_added %d\n" % len(added))
         out.write("start_cells_rewired %d\n" % len(edits))
+        out.write("registers_undefined %d\n" % len(kept))
         for cell in sorted(cells):
             out.write("cell %s %d\n" % (cell, cells[cell]))
         for line in report:
             out.write(line + "\n")
         for name in sorted(edits):
             out.write("rewired %s\n" % name)
+        for name in sorted(kept):
+            out.write("undefined %s: the layout's cone stays\n" % name)
     print("patch: %d cells added, %d start cells rewired, %d registers changed, %d added" % (
         len(created), len(edits), len(changed), len(added)))
 
