@@ -316,6 +316,8 @@ Every status packet has two beats.
      - PIVOT (STEP_DONE only)
    * - [38]
      - NONFINITE (STEP_DONE only)
+   * - [37]
+     - STALLED (STEP_DONE only, from release 1.4): the host held ``asm_out`` back during the step
    * - [15:0]
      - tag of the STEP_START concerned, 0 for PACKET_ERROR
 
@@ -345,6 +347,29 @@ t_out - t_in, including any cycles lost to back-pressure.
 
 For example, the first STEP_DONE after power-up for tag 1, without bad pivots or non-finite
 values, has beat 0 = 0xD101C00000000001.
+
+Back-pressure flag
+------------------
+
+From release 1.4, STALLED (beat 0 [37]) tells a host whether the solve cycles of a STEP_DONE
+include cycles that it lost itself. The flag is set when, on at least one core clock edge of the
+step, ``asm_out_valid`` was high and ``asm_out_ready`` low. It is 0 in STEP_REFUSED and
+PACKET_ERROR packets. The flag is cleared when a step starts and by a core reset, and it is not
+carried from one step to the next.
+
+For example, take the first STEP_DONE after power-up for tag 1, with no bad pivot or non-finite
+value:
+
+* with ``asm_out_ready`` high whenever ``asm_out_valid`` is high, beat 0 = 0xD101C00000000001.
+* with ``asm_out_ready`` low on one edge at which a beat is offered, and high otherwise, beat 0 =
+  0xD101C02000000001, and the solve cycles in beat 1 are one higher than in the first case.
+
+A core reset in mid-step aborts the step without a STEP_DONE, and its flag is lost. The block
+clears the flag synchronously, because its register has no reset pin. The core clock keeps
+running while ``core_rst_n`` is low, and the synchronized core reset is held for at least two
+core edges (`Control <control.rst>`_, Resets), which is enough to clear it. A STEP_START that
+is taken in the first cycle after a core reset therefore reports only the back-pressure of its
+own step.
 
 First bad pivot
 ---------------
