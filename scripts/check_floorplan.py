@@ -185,6 +185,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def note(self, what):
+        print("NOTE  " + what)
+
 
 def box_of(layout, sizes, name):
     master, placed = layout.components[name]
@@ -458,7 +461,7 @@ def nearest(points, x, y):
     return best, found
 
 
-def check_spares(layout, sizes, pins, settings, report):
+def check_spares(layout, sizes, pins, settings, report, used=()):
     try:
         prefix, group_count, mix, tie_master, limit, fanout = spare_settings(settings)
         unknown = [master for master in list(mix) + [tie_master] if master not in pins]
@@ -544,6 +547,21 @@ def check_spares(layout, sizes, pins, settings, report):
         for term in terms:
             net_of[term] = net
 
+    # Spares that an ECO uses are listed. Each must have left its tie nets,
+    # and the others are held to the plan.
+    free = [name for name in cells if name not in used]
+    if used:
+        strangers = sorted(set(used) - set(cells))
+        idle = []
+        for name in sorted(set(used) & set(cells)):
+            terms = [(pin, net_of.get((name, pin))) for pin in pins.get(master_of(name), {})]
+            if not any(net and "tie" not in net and not (pin == "CLK") for pin, net in terms):
+                idle.append(name)
+        report.check(not strangers and not idle,
+                     f"spare_used      {len(used)} spares in use as listed"
+                     + (f", {len(strangers)} listed that are no spares such as {strangers[0]}" if strangers else "")
+                     + (f", {len(idle)} listed but still tied such as {idle[0]}" if idle else ""))
+
     # tie nets
     faults = []
     tied = 0
@@ -555,8 +573,10 @@ def check_spares(layout, sizes, pins, settings, report):
                 faults.append(f"{tie} drives no net")
             else:
                 tie_nets[net] = tie
-        group_inputs = {(name, pin) for name in members["cells"] if master_of(name) in pins
+        group_inputs = {(name, pin) for name in members["cells"] if master_of(name) in pins and name not in used
                         for pin in tied_pins(master_of(name))}
+        # a used spare has left its tie net, which may then drive nothing
+        group_used = [name for name in members["cells"] if name in used]
         for name, pin in sorted(group_inputs):
             net = net_of.get((name, pin))
             if net in tie_nets:
@@ -565,21 +585,22 @@ def check_spares(layout, sizes, pins, settings, report):
                 faults.append(f"{name}/{pin} on {net or 'no net'}")
         for net, tie in tie_nets.items():
             loads = [term for term in layout.nets[net] if term != (tie, tie_output)]
-            strangers = [f"{inst}/{pin}" for inst, pin in loads if (inst, pin) not in group_inputs]
+            strangers = [f"{inst}/{pin}" for inst, pin in loads if (inst, pin) not in group_inputs
+                         and inst not in group_used]
             if strangers:
                 faults.append(f"{net} also reaches {strangers[0]}")
             if fanout and len(loads) > fanout:
                 faults.append(f"{net} drives {len(loads)} inputs, SPARE_TIE_FANOUT {fanout}")
-            if not loads:
+            if not loads and not group_used:
                 faults.append(f"{net} drives nothing")
-    spare_inputs = sum(len(tied_pins(master_of(name))) for name in cells if master_of(name) in pins)
+    spare_inputs = sum(len(tied_pins(master_of(name))) for name in free if master_of(name) in pins)
     report.check(tied and not faults,
                  f"spare_ties      {tied} of {spare_inputs} spare inputs on their group's tie nets"
                  + (f", {len(faults)} {'fault' if len(faults) == 1 else 'faults'} such as {faults[0]}"
                     if faults else ""))
 
     # outputs
-    outputs = [(name, pin) for name in cells for pin, direction in pins.get(master_of(name), {}).items()
+    outputs = [(name, pin) for name in free for pin, direction in pins.get(master_of(name), {}).items()
                if direction == "OUTPUT"]
     connected = [f"{name}/{pin} on {net_of[(name, pin)]}" for name, pin in outputs
                  if (name, pin) in net_of and len(layout.nets[net_of[(name, pin)]]) > 1]
@@ -646,6 +667,15 @@ def check_spares(layout, sizes, pins, settings, report):
         worst, register = max((nearest(points, x, y)[0], name) for x, y, name in registers)
         report.check(worst <= limit, f"spare_distance  {master} within {worst:.1f} um of every register "
                                      f"(worst {register}), limit {limit:g} um")
+    # what an ECO leaves: the nearest free spare of each type, for the record
+    if used:
+        for master in mix:
+            points = sorted((*centre(name), name) for name in free
+                            if master_of(name) == master and layout.components[name][1])
+            if points:
+                worst, register = max((nearest(points, x, y)[0], name) for x, y, name in registers)
+                report.note(f"spare_free      {master}: a free one within {worst:.1f} um of every register "
+                            f"(worst {register})")
     placed = [name for name in spares if layout.components[name][1]]
     if placed:
         worst, spare = max((nearest(registers, *centre(name))[0], name) for name in placed)
@@ -658,6 +688,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--used", help="spares that an ECO uses, a name a line")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -675,7 +706,10 @@ def main():
     check_macros(layout, sizes, settings, report)
     check_layers(layout, settings, report)
     check_scan(layout, settings, report)
-    check_spares(layout, sizes, pins, settings, report)
+    used = []
+    if args.used:
+        used = [line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")]
+    check_spares(layout, sizes, pins, settings, report, used)
     print(f"floorplan check: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
 

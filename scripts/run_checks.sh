@@ -13,6 +13,9 @@ design=${DESIGN:-bts}
 # CHECK_STEP=NAME checks the database of an ECO step against the RTL of CHECK_RTL_LIST
 step=${CHECK_STEP:-final}
 rtl_list=${CHECK_RTL_LIST:-rtl/files.f}
+# the spare list of the layout, and for a metal-only ECO the spares that it uses
+spare_list=${CHECK_SPARE_LIST:-doc/spares.csv}
+spares_used=${CHECK_SPARES_USED:-}
 final=$build/$step
 out=$build/checks
 if [ "$step" != final ]; then
@@ -46,13 +49,18 @@ stage_slack() {
 run_check slvt python3 scripts/check_slvt.py "$final/$design.v"
 run_check fanout python3 scripts/check_fanout.py "$final/$design.v"
 run_check clones python3 scripts/check_clones.py doc/clones.csv "$final/$design.v"
-run_check spare_list python3 scripts/spare_list.py --def "$final/$design.def" --check doc/spares.csv
+run_check spare_list python3 scripts/spare_list.py --def "$final/$design.def" --check "$spare_list"
 run_check stage_slack stage_slack
-# The floorplan targets hold the flow's routed design. An ECO keeps that
-# floorplan (sign-off's frozen check) and adds cells inside it, so the ECO
-# database is not held to the utilization band.
-run_check floorplan python3 scripts/check_floorplan.py --def "$build/route/$design.def" --config flow/config.mk \
-    --lefs $TECH_LEF $CELL_LEFS $MACRO_LEFS
+# The floorplan targets hold the flow's routed design. A metal-only ECO keeps
+# every cell, so its own DEF is held to them, with the spares that it uses
+# excused from the tie and output checks.
+if [ -n "$spares_used" ]; then
+    run_check floorplan python3 scripts/check_floorplan.py --def "$final/$design.def" --config flow/config.mk \
+        --lefs $TECH_LEF $CELL_LEFS $MACRO_LEFS --used "$spares_used"
+else
+    run_check floorplan python3 scripts/check_floorplan.py --def "$build/route/$design.def" --config flow/config.mk \
+        --lefs $TECH_LEF $CELL_LEFS $MACRO_LEFS
+fi
 run_check schedule python3 model/junction_schedule.py
 run_check power_sources python3 scripts/power_sources.py --def "$final/$design.def" --check signoff/bts_power.toml
 run_check four_state env RTL_LIST="$rtl_list" tools/four_state/run.sh

@@ -11,7 +11,7 @@ from collections import Counter
 
 from check_floorplan import def_statements, read_settings, unescape
 
-COLUMNS = ["name", "cell", "x_um", "y_um", "orientation", "group", "region"]
+COLUMNS = ["name", "cell", "x_um", "y_um", "orientation", "group", "region", "state"]
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 GENERATE = re.compile(r"^g_\w*\[\d+\]$")
 
@@ -33,6 +33,7 @@ def units_of(raw_name):
 def read_components(path):
     units = 1000.0
     components = []
+    nets = {}
     for section, words in def_statements(path):
         if section is None and words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             units = float(words[3])
@@ -42,10 +43,27 @@ def read_components(path):
                 if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                     placed = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
             components.append((words[1], words[2], placed))
-    return components
+        elif section == "NETS" and words and words[0] == "-":
+            # the pins of each net, up to its first option
+            terms = []
+            index = 2
+            while index + 3 < len(words) and words[index] == "(":
+                terms.append((unescape(words[index + 1]), words[index + 2]))
+                index += 4
+            for term in terms:
+                nets[term] = (unescape(words[1]), len(terms))
+    return components, nets
 
 
-def spare_rows(components, prefix, near):
+def state_of(terms):
+    """used once any pin but the clock has left the group's tie nets, or an output drives a net"""
+    for pin, (net, count) in terms:
+        if pin != "CLK" and "_tie" not in net and count > 1:
+            return "used"
+    return "free"
+
+
+def spare_rows(components, nets, prefix, near):
     pattern = re.compile("^" + re.escape(prefix) + r"g(\d{2,})_(\d+|tie\d*)$")
     spares = []
     others = []
@@ -84,7 +102,12 @@ def spare_rows(components, prefix, near):
         group, index = spare[0], spare[1]
         return (int(group), index.startswith("tie"), int(re.sub(r"\D", "", index) or 0))
 
-    return [[name, master, f"{placed[0]:.3f}", f"{placed[1]:.3f}", placed[2], f"g{group}", regions[group]]
+    terms = {}
+    for (instance, pin), entry in nets.items():
+        if instance.startswith(prefix):
+            terms.setdefault(instance, []).append((pin, entry))
+    return [[name, master, f"{placed[0]:.3f}", f"{placed[1]:.3f}", placed[2], f"g{group}", regions[group],
+             state_of(terms.get(name, [])) if index.isdigit() else "tie"]
             for group, index, name, master, placed in sorted(spares, key=order)]
 
 
@@ -109,7 +132,7 @@ def main():
         prefix = read_settings(args.config).get("SPARE_PREFIX")
         if not prefix:
             raise ValueError(f"SPARE_PREFIX is not in {args.config}")
-        rows = spare_rows(read_components(args.def_path), prefix, args.near)
+        rows = spare_rows(*read_components(args.def_path), prefix, args.near)
         committed = read_list(args.check) if args.check else None
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  spare_list cannot run: {error}")
