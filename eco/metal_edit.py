@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Applies a metal-only ECO's connections and renames to a routed DEF."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def fail(message):
+    sys.exit("metal_edit: " + message)
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def escape(name):
+    return re.sub(r"([\[\]/\\])", r"\\\1", name)
+
+
+# LEF views
+
+def read_lef_pins(paths):
+    """Pin directions of every macro, as {macro: {pin: direction}}."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    macros[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    macros[macro][pin] = "INPUT"
+                elif macro and pin and words[0] == "DIRECTION":
+                    macros[macro][pin] = words[1]
+                elif macro and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return macros
+
+
+def read_tech(path):
+    """Default widths of the routing layers in DEF units, and the layers of each via."""
+    widths = {}
+    vias = {}
+    layer = via = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and via is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "LAYER" and via is not None:
+                vias[via].append(words[1].rstrip(";"))
+            elif words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = []
+            elif words[0] == "WIDTH" and layer and layer not in widths and via is None:
+                widths[layer] = round(float(words[1]) * 1000)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == via:
+                    via = None
+                elif words[1] == layer:
+                    layer = None
+    return widths, vias
+
+
+# DEF sections
+
+class Def:
+    def __init__(self, path):
+        with open(path) as source:
+            self.lines = source.read().split("\n")
+        self.section = {}
+        for index, line in enumerate(self.lines):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS") \
+                    and len(words) == 3 and words[2] == ";":
+                self.section[words[0]] = [index, None]
+            elif words[0] == "END" and len(words) == 2 and words[1] in self.section:
+                self.section[words[1]][1] = index
+
+    def body(self, name):
+        if name not in self.section:
+            return []
+        start, end = self.section[name]
+        return self.lines[start + 1:end]
+
+    def entries(self, name):
+        """Entries of a section as lists of lines, each starting at its '- name' line."""
+        entries = []
+        for line in self.body(name):
+            if line.startswith("    - "):
+                entries.append([line])
+            elif entries:
+                entries[-1].append(line)
+        return entries
+
+    def via_layers(self, tech_vias):
+        layers = {name: list(value) for name, value in tech_vias.items()}
+        for entry in self.entries("VIAS"):
+            text = " ".join(entry)
+            name = text.split()[1]
+            found = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+            if found:
+                layers[name] = list(found.groups())
+            else:
+                layers[name] = list(dict.fromkeys(re.findall(r"\+ RECT (\S+)", text)))
+        return layers
+
+    def ndr_widths(self):
+        rules = {}
+        for entry in self.entries("NONDEFAULTRULES"):
+            text = " ".join(entry)
+            rules[text.split()[1]] = {layer: int(width) for layer, width in
+                                      re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)}
+        return rules
+
+
+class Net:
+    def __init__(self, lines):
+        routed = len(lines)
+        for index, line in enumerate(lines):
+            if re.match(r"\s*\+ (ROUTED|FIXED|COVER|NOSHIELD) ", line):
+                routed = index
+                break
+        self.header = lines[:routed]
+        self.routing = lines[routed:]
+        text = " ".join(self.header)
+        if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", text):
+            fail("net entry with wiring on its first line: %s" % text[:80])
+        self.name = text.split()[1]
+        properties = text.split(None, 2)[2] if len(text.split()) > 2 else ""
+        self.pins = [(unescape(inst), pin) for inst, pin in PAIR.findall(properties.split("+")[0])]
+        self.properties = " ".join(re.findall(r"\+ [^+;]*[^+;\s]", properties))
+        self.changed = False
+        self.new = False
+
+    def ndr(self):
+        found = re.search(r"\+ NONDEFAULTRULE (\S+)", self.properties)
+        return found.group(1) if found else None
+
+    def use(self):
+        found = re.search(r"\+ USE \S+", self.properties)
+        return found.group(0) if found else "+ USE SIGNAL"
+
+
+def pin_lines(name, pins, tail):
+    refs = ["( %s %s )" % ("PIN" if inst == "PIN" else escape(inst), pin) for inst, pin in pins]
+    lines = ["    - " + name + (" " + " ".join(refs[:7]) if refs else "")]
+    for start in range(7, len(refs), 8):
+        lines.append("      " + " ".join(refs[start:start + 8]))
+    lines[-1] += " " + tail
+    return lines
+
+
+# wiring as shapes
+
+def wiring_statements(routing):
+    """Statements of a net's regular wiring: (layer, taper, rest of the words)."""
+    text = " ".join(routing).strip()
+    text = re.sub(r"^\+ ROUTED\s+", "", text).rstrip(";").strip()
+    statements = []
+    for part in re.split(r"\s+NEW\s+", text):
+        words = part.split()
+        if not words:
+            continue
+        taper = len(words) > 1 and words[1] == "TAPER"
+        statements.append((words[0], taper, words[2 if taper else 1:]))
+    return statements
+
+
+def statement_shape(net_name, layer, words, width):
+    """One statement of regular wiring as ('rect', layer, box, layer) or ('via', name, (x, y), layer)."""
+    text = " ".join(words)
+    points = PAIR.findall(text.split("RECT")[0])
+    if not points:
+        fail("net %s: unread wiring '%s %s'" % (net_name, layer, text))
+    x, y = int(points[0][0]), int(points[0][1])
+    rest = re.sub(r"\(\s*\S+\s+\S+\s*\)", "", text, count=len(points)).split()
+    if len(points) == 2 and not rest:
+        x2 = x if points[1][0] == "*" else int(points[1][0])
+        y2 = y if points[1][1] == "*" else int(points[1][1])
+        half = width // 2
+        return ("rect", layer, (min(x, x2) - half, min(y, y2) - half, max(x, x2) + half, max(y, y2) + half), layer)
+    if len(points) == 1 and len(rest) == 1:
+        return ("via", rest[0], (x, y), layer)
+    offsets = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", text)
+    if len(points) == 1 and offsets:
+        left, bottom, right, top = (int(value) for value in offsets.groups())
+        return ("rect", layer, (x + left, y + bottom, x + right, y + top), layer)
+    fail("net %s: unread wiring '%s %s'" % (net_name, layer, text))
+
+
+def net_shapes(net, widths, ndr_widths):
+    rule = ndr_widths.get(net.ndr(), {}) if net.ndr() else {}
+    shapes = []
+    for layer, taper, words in wiring_statements(net.routing):
+        width = widths.get(layer, 0) if taper else rule.get(layer, widths.get(layer, 0))
+        shapes.append(statement_shape(net.name, layer, words, width))
+    return shapes
+
+
+def special_lines(net, shapes):
+    """A held net as a special net whose shapes are all fixed wiring."""
+    lines = pin_lines(net.name, net.pins, net.use())
+    vias = ["%s 0 ( %d %d ) %s" % (layer, x, y, name)
+            for kind, name, (x, y, *_), layer in shapes if kind == "via"]
+    for index, via in enumerate(vias):
+        lines.append("      %s %s" % ("+ ROUTED" if index == 0 else "NEW", via))
+    for kind, layer, box, _ in shapes:
+        if kind == "rect":
+            lines.append("      + RECT %s ( %d %d ) ( %d %d )" % (layer, *box))
+    lines.append("      ;")
+    return lines
+
+
+# the edit
+
+def apply_edits(design, edits, macros):
+    instances = {}
+    components = design.body("COMPONENTS")
+    for index, line in enumerate(components):
+        words = line.split()
+        if len(words) > 2 and words[0] == "-":
+            instances[unescape(words[1])] = (words[2], index)
+
+    io_direction = {}
+    for entry in design.entries("PINS"):
+        text = " ".join(entry)
+        found = re.search(r"\+ DIRECTION (\S+)", text)
+        io_direction[unescape(text.split()[1])] = found.group(1) if found else "INPUT"
+
+    nets = {}
+    order = []
+    for entry in design.entries("NETS"):
+        net = Net(entry)
+        plain = unescape(net.name)
+        nets[plain] = net
+        order.append(plain)
+    pin_net = {}
+    for plain, net in nets.items():
+        for pin in net.pins:
+            pin_net[pin] = plain
+
+    renames = {item["from"]: item["to"] for item in edits.get("rename", [])}
+    renamed_to = {new: old for old, new in renames.items()}
+    for old, new in renames.items():
+        if old not in instances:
+            fail("rename of unknown instance %s" % old)
+        if new in instances and new not in renames:
+            fail("rename target %s is an instance already" % new)
+
+    def driver(pin):
+        inst, name = pin
+        if inst == "PIN":
+            return io_direction.get(unescape(name)) == "INPUT"
+        return macros[instances[inst][0]].get(name) in ("OUTPUT", "INOUT")
+
+    moved = set()
+    for item in edits.get("connect", []):
+        inst = renamed_to.get(item["inst"], item["inst"])
+        pin, target = item["pin"], item["net"]
+        if inst not in instances:
+            fail("connect to unknown instance %s" % item["inst"])
+        master = instances[inst][0]
+        if pin not in macros.get(master, {}):
+            fail("instance %s (%s) has no pin %s" % (item["inst"], master, pin))
+        if (inst, pin) in moved:
+            fail("pin %s %s is connected twice in the edit file" % (item["inst"], pin))
+        moved.add((inst, pin))
+        old = pin_net.get((inst, pin))
+        if old == target:
+            continue
+        if old is not None:
+            nets[old].pins.remove((inst, pin))
+            nets[old].changed = True
+        if target not in nets:
+            nets[target] = Net(["    - %s + USE SIGNAL ;" % escape(target)])
+            nets[target].new = True
+            order.append(target)
+        nets[target].pins.append((inst, pin))
+        nets[target].changed = True
+        pin_net[(inst, pin)] = target
+
+    changed = [plain for plain in order if nets[plain].changed]
+    for plain in changed:
+        drivers = [pin for pin in nets[plain].pins if driver(pin)]
+        if len(drivers) > 1:
+            fail("net %s would have %d drivers: %s" % (plain, len(drivers),
+                 ", ".join("%s %s" % pin for pin in drivers)))
+        if not drivers and nets[plain].pins:
+            print("metal_edit: warning: net %s has loads but no driver" % plain, file=sys.stderr)
+
+    # renames in the components and in every pin list
+    for old, new in renames.items():
+        index = instances[old][1]
+        words = components[index].split(" ")
+        words[words.index(escape(old) if escape(old) in words else old)] = escape(new)
+        components[index] = " ".join(words)
+        instances[new] = instances.pop(old)
+    if renames:
+        for net in nets.values():
+            if any(inst in renames for inst, _ in net.pins):
+                net.pins = [(renames.get(inst, inst), pin) for inst, pin in net.pins]
+                if not net.changed:
+                    net.header = rename_refs(net.header, renames)
+    return components, nets, order, changed
+
+
+def rename_refs(header, renames):
+    def swap(match):
+        inst = unescape(match.group(1))
+        return "( %s %s )" % (escape(renames[inst]) if inst in renames else match.group(1), match.group(2))
+    return [PAIR.sub(swap, line) for line in header]
+
+
+def net_lines(net, keep_routing=True):
+    if net.changed:
+        tail = (net.properties + " ;").strip()
+        return pin_lines(net.name, net.pins, tail)
+    return net.header + (net.routing if keep_routing else [])
+
+
+def write_def(path, design, components, sections):
+    """The DEF with COMPONENTS replaced and the named sections given as (count, lines)."""
+    replace = {"COMPONENTS": (len([1 for line in components if line.startswith("    - ")]), components)}
+    replace.update(sections)
+    out = []
+    index = 0
+    starts = {design.section[name][0]: name for name in replace if name in design.section}
+    while index < len(design.lines):
+        if index in starts:
+            name = starts[index]
+            count, body = replace[name]
+            out.append("%s %d ;" % (name, count))
+            out.extend(body)
+            index = design.section[name][1]
+            continue
+        out.append(design.lines[index])
+        index += 1
+    with open(path, "w") as sink:
+        sink.write("\n".join(out))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="start", required=True, help="routed DEF to patch")
+    parser.add_argument("--edits", required=True, help="edit file (JSON with connect and rename)")
+    parser.add_argument("--out", required=True, help="patched DEF")
+    parser.add_argument("--changed", required=True, help="list of the nets whose pins changed")
+    # Held nets go into the scratch DEF as special nets, with their regular wires
+    # as rectangles and vias, because the router moves regular wires of other
+    # nets to make way even when they are FIXED.
+    parser.add_argument("--scratch", help="router's scratch DEF, with every other net special")
+    parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF"))
+    parser.add_argument("--lefs", nargs="*",
+                        default=(os.environ.get("CELL_LEFS", "") + " " + os.environ.get("MACRO_LEFS", "")).split())
+    parser.add_argument("--max-layer", default="M4", help="highest metal that the changed nets may lose or gain")
+    args = parser.parse_args()
+    if not args.tech_lef or not args.lefs:
+        fail("give --tech-lef and --lefs, or TECH_LEF, CELL_LEFS and MACRO_LEFS")
+
+    macros = read_lef_pins(args.lefs)
+    widths, tech_vias = read_tech(args.tech_lef)
+    design = Def(args.start)
+    with open(args.edits) as source:
+        edits = json.load(source)
+    components, nets, order, changed = apply_edits(design, edits, macros)
+
+    # empty nets go
+    removed = [plain for plain in changed if not nets[plain].pins]
+    kept = [plain for plain in order if nets[plain].pins]
+
+    # changed nets that had wiring above the routing range
+    layers = design.via_layers(tech_vias)
+    top = int(args.max_layer[1:])
+    ndr_widths = design.ndr_widths()
+    for plain in changed:
+        net = nets[plain]
+        if getattr(net, "new", False) or not net.routing:
+            continue
+        high = set()
+        for kind, name, _, _ in net_shapes(net, widths, ndr_widths):
+            for layer in (layers.get(name, []) if kind == "via" else [name]):
+                if re.fullmatch(r"[MV]\d+", layer) and int(layer[1:]) >= top + (layer[0] == "M"):
+                    high.add(layer)
+        if high:
+            print("metal_edit: warning: net %s loses wiring on %s" % (plain, " ".join(sorted(high))),
+                  file=sys.stderr)
+
+    body = []
+    for plain in kept:
+        body.extend(net_lines(nets[plain]))
+    write_def(args.out, design, components, {"NETS": (len(kept), body)})
+    with open(args.changed, "w") as listing:
+        listing.write("".join(plain + "\n" for plain in changed))
+    print("metal_edit: %d connections, %d renames, %d changed nets (%d removed), %s" % (
+        len(edits.get("connect", [])), len(edits.get("rename", [])), len(changed), len(removed), args.out))
+
+    if args.scratch:
+        special = design.body("SPECIALNETS")
+        count = len([1 for line in special if line.startswith("    - ")])
+        routed = []
+        for plain in kept:
+            net = nets[plain]
+            if net.changed:
+                routed.extend(net_lines(net))
+            else:
+                special.extend(special_lines(net, net_shapes(net, widths, ndr_widths)))
+                count += 1
+        routed_count = len([1 for plain in kept if nets[plain].changed])
+        write_def(args.scratch, design, components,
+                  {"SPECIALNETS": (count, special), "NETS": (routed_count, routed)})
+        print("metal_edit: scratch DEF with %d held nets special, %d to route, %s" % (
+            count, routed_count, args.scratch))
+
+
+if __name__ == "__main__":
+    main()
