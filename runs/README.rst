@@ -299,6 +299,8 @@ records below give the cause and the fix of each step.
 * `Layouts of release 1.3 <layout_1.3.rst>`_: the six layouts from RTL with spare cells.
 * `Release 1.3 <release_1.3.rst>`_: the release run on the clean clone, its figures beside 1.2's and
   1.1's, the own checks, views and clock report.
+* `Scan chains and hold buffers of 1.3 <scan_hold_1.3.rst>`_: where the chains cross clock domains
+  and how many of the hold buffers sit there.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
