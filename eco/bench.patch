@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 12:26:26.178311269 +0000
-+++ b/tb/README.rst	2026-12-23 12:34:27.109570654 +0000
+--- a/tb/README.rst	2026-12-23 12:40:33.424540656 +0000
++++ b/tb/README.rst	2026-12-23 12:40:53.552706040 +0000
 @@ -13,11 +13,19 @@
  ---------------
  
@@ -35,20 +35,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  ================================  ============  ==============================================
  plusargs                          case          what the run adds
-@@ -94,6 +102,8 @@
-                                                 beat 1 [62:48], next step's packets sent
-                                                 during each step (see below)
- ``+test=pivot_resets``            pivot_resets  see below
-+``+test=stall_flag``              resets        STALLED with and without back-pressure and
-+                                                around a core reset (see below)
- ================================  ============  ==============================================
- 
- In the workload, uneven, junctions, pivots and errors runs the next step's configuration packets
-@@ -184,6 +194,24 @@
+@@ -184,6 +192,25 @@
  
  The pivots, pivot_resets and special runs fail on an RTL that always sends 0 in [62:48].
  
-+**stall_flag** plays step 0 of the resets case with ``asm_out`` always ready, so STALLED must be
++**core_reset**, once its own steps are done (below), goes on with STALLED. It plays step 0 of the
++resets case with ``asm_out`` always ready, so STALLED must be
 +0, and step 1 with ``asm_out_ready`` low for exactly one edge while the middle beat is on offer, so
 +it must be 1. A malformed header follows while the block still holds step 1's flag, and its
 +PACKET_ERROR must carry 0. Step 2 then runs without back-pressure and must report 0 again. It is
@@ -56,7 +48,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +last, and both must report 1. The bench checks that each of these steps saw exactly the stalled
 +edges it asked for.
 +
-+The run ends with step 2 started again and its middle beat held, so that several stalled edges are
++The STALLED part ends with step 2 started again and its middle beat held, so that several stalled edges are
 +recorded, and ``core_rst_n`` falls alone while the beat waits. No beat or status packet of that
 +step may appear. A lone STEP_START is offered from the first fabric edge after the release and
 +must be taken 4 to 5 fabric edges later, as the earliest step start a host can make. The reset has
@@ -64,12 +56,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +sent whole after it has no back-pressure and must report 0.
 +
 +On the RTL of release 1.3, which leaves [37] at 0, the stalls, fab_reset (the STEP_DONE at R waits
-+for its last beat) and stall_flag runs fail.
++for its last beat) and core_reset runs fail.
 +
  Running
  -------
  
-@@ -223,6 +251,40 @@
+@@ -223,6 +250,40 @@
  The bench entry of design.json carries the plusargs above, ``tests/cases`` as its data and the
  time scale of 1 ns/1 ps.
  
@@ -88,17 +80,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +fault                      change                                              runs that fail
 +=========================  ==================================================  =====================
 +no_beat_sent               sets on ``valid_seen`` alone                        all but stalls
-+clear_on_rst_only          cleared by ``rst``, not by the step start           stall_flag
++clear_on_rst_only          cleared by ``rst``, not by the step start           core_reset
 +never_cleared              never cleared                                       all but stalls, and
-+                                                                               stall_flag alone in
++                                                                               core_reset alone in
 +                                                                               Verilator
-+snap_without_done_load     ``snap_stalled`` loads the flag for every packet    fab_reset, stall_flag
-+live_flag_in_beat          beat 0 [37] from ``flag_stalled``, not the snap     fab_reset, stall_flag
++snap_without_done_load     ``snap_stalled`` loads the flag for every packet    fab_reset, core_reset
++live_flag_in_beat          beat 0 [37] from ``flag_stalled``, not the snap     fab_reset, core_reset
 +valid_seen_with_ready      ``valid_seen <= main_valid & asm_out_ready``        stalls, fab_reset,
-+                                                                               stall_flag
++                                                                               core_reset
 +set_without_valid          sets on ``!beat_sent`` alone                        all but stalls
 +flag_in_bit_36             the snap drives [36] instead of [37]                stalls, fab_reset,
-+                                                                               stall_flag
++                                                                               core_reset
 +=========================  ==================================================  =====================
 +
 +In the four-state simulator a flag that is never cleared stays unknown from power-up, and every
@@ -111,8 +103,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  -----------------
  
 diff -ruN a/tb/bts_tb.sv b/tb/bts_tb.sv
---- a/tb/bts_tb.sv	2026-12-23 12:26:26.178326092 +0000
-+++ b/tb/bts_tb.sv	2026-12-23 12:27:55.339634139 +0000
+--- a/tb/bts_tb.sv	2026-12-23 12:40:33.424579234 +0000
++++ b/tb/bts_tb.sv	2026-12-23 12:43:33.704441378 +0000
 @@ -380,6 +380,7 @@
    logic [63:0] status_first [0:STATUS_QUEUE_DEPTH-1];
    logic [63:0] status_second [0:STATUS_QUEUE_DEPTH-1];
@@ -272,11 +264,11 @@ diff -ruN a/tb/bts_tb.sv b/tb/bts_tb.sv
      push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E01));
      wait_until(UNTIL_INPUTS, in_queued, step_limit(good), "repeated step");
      push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E02));
-@@ -1387,6 +1428,100 @@
+@@ -1387,6 +1428,106 @@
      wait_until(UNTIL_STATUS, status_queued, 4000, "steps 4 and 5 after the status port is released");
    endtask
  
-+  // STALLED on the resets case. Step 0 runs without back-pressure, step 1 with exactly one stalled
++  // STALLED on the resets case, after the core reset run. Step 0 runs without back-pressure, step 1 with exactly one stalled
 +  // edge in mid-step, and a malformed header and step 2 follow with the flag still set inside the
 +  // block. Step 2 is then repeated with one stalled edge on its first beat and on its last. A core
 +  // reset alone then hits step 2 again while a beat is held, and a lone STEP_START offered from the
@@ -289,7 +281,13 @@ diff -ruN a/tb/bts_tb.sv b/tb/bts_tb.sv
 +      abort_run("resets case needs three good steps");
 +    watchdog_edges = core_edge + 6 * case_cycles + 20000;
 +
-+    play_step(0, 1'b0);
++    // The core reset part before has sent the reset flags of power-up, so step 0 reports none.
++    push_step_inputs(0);
++    push_step_outputs(0);
++    expect_done(0, 1'b0, 1'b0, 0, 0, "step 0");
++    push_step_commands(0, 1'b0);
++    wait_until(UNTIL_STATUS, status_queued, step_limit(0), "step 0");
++    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(0), "step 0");
 +    check_stall_edges(0, "step 0 without back-pressure");
 +    out_stall_beat = out_queued + out_count[1] / 2;
 +    play_step(1, 1'b0);
@@ -373,35 +371,21 @@ diff -ruN a/tb/bts_tb.sv b/tb/bts_tb.sv
    // Sequencer
  
    initial begin : sequencer
-@@ -1401,7 +1536,7 @@
-     stalls = test_name == "stalls";
-     case (test_name)
-       "stalls": case_name = "junctions";
--      "core_reset", "fab_reset": case_name = "resets";
-+      "core_reset", "fab_reset", "stall_flag": case_name = "resets";
-       default: case_name = test_name;
-     endcase
-     $display("bts_tb: test %s, case %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, case_name, seed,
-@@ -1411,7 +1546,7 @@
-     case (test_name)
-       "workload", "uneven", "junctions", "errors": load_case();
-       "special", "small", "irregular", "stalls", "core_reset", "fab_reset": load_case();
--      "pivots", "pivot_resets": load_case();
-+      "pivots", "pivot_resets", "stall_flag": load_case();
-       default: abort_run($sformatf("unknown test %s", test_name));
+@@ -1416,7 +1557,10 @@
      endcase
      case (test_name)
-@@ -1419,6 +1554,7 @@
-       "core_reset": run_core_reset();
+       "errors": run_errors();
+-      "core_reset": run_core_reset();
++      "core_reset": begin
++        run_core_reset();
++        run_stall_flag();
++      end
        "fab_reset": run_fab_reset();
        "pivot_resets": run_pivot_resets();
-+      "stall_flag": run_stall_flag();
        "workload", "uneven", "junctions", "pivots": play_case(1'b1);
-       default: play_case(1'b0);
-     endcase
 diff -ruN a/tests/eco/stall_mutants.sh b/tests/eco/stall_mutants.sh
 --- a/tests/eco/stall_mutants.sh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/eco/stall_mutants.sh	2026-12-23 12:29:37.720999589 +0000
++++ b/tests/eco/stall_mutants.sh	2026-12-23 12:40:33.428457654 +0000
 @@ -0,0 +1,61 @@
 +#!/usr/bin/env bash
 +# Faults in the STALLED logic, each of which must fail a bench run (usage in tb/README.rst)
@@ -464,15 +448,3 @@ diff -ruN a/tests/eco/stall_mutants.sh b/tests/eco/stall_mutants.sh
 +  exit 1
 +fi
 +echo "every fault caught"
---- a/design.json	2026-12-23 12:26:26.178410558 +0000
-+++ b/design.json	2026-12-23 12:27:47.589420255 +0000
-@@ -83,7 +83,8 @@
-       "+test=core_reset",
-       "+test=fab_reset",
-       "+test=pivots",
--      "+test=pivot_resets"
-+      "+test=pivot_resets",
-+      "+test=stall_flag"
-     ]
-   },
-   "spec": "doc/plan.rst",
