@@ -50,6 +50,39 @@ def read_lef_pins(paths):
     return macros
 
 
+def read_lef_shapes(paths):
+    """Size of every macro and the rectangles of its pins, in microns."""
+    sizes = {}
+    shapes = {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    shapes[macro] = {}
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin, layer = words[1], None
+                    shapes[macro][pin] = []
+                elif macro and words[0] == "OBS":
+                    pin = None
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and layer and words[0] == "RECT":
+                    shapes[macro][pin].append((layer, *(float(value) for value in words[1:5])))
+                elif macro and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return sizes, shapes
+
+
 def read_tech(path):
     """Default widths of the routing layers in DEF units, and the layers of each via."""
     widths = {}
@@ -149,6 +182,8 @@ class Net:
         self.properties = " ".join(re.findall(r"\+ [^+;]*[^+;\s]", properties))
         self.changed = False
         self.new = False
+        self.old_pins = list(self.pins)
+        self.kept = None
 
     def ndr(self):
         found = re.search(r"\+ NONDEFAULTRULE (\S+)", self.properties)
@@ -169,6 +204,11 @@ def pin_lines(name, pins, tail):
 
 
 # wiring as shapes
+
+def statement_texts(routing):
+    return ["%s %s%s" % (layer, "TAPER " if taper else "", " ".join(words))
+            for layer, taper, words in wiring_statements(routing)]
+
 
 def wiring_statements(routing):
     """Statements of a net's regular wiring: (layer, taper, rest of the words)."""
@@ -227,6 +267,198 @@ def special_lines(net, shapes):
             lines.append("      + RECT %s ( %d %d ) ( %d %d )" % (layer, *box))
     lines.append("      ;")
     return lines
+
+
+# wiring kept on changed nets
+
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1)}
+
+
+def placements(design):
+    placed = {}
+    for line in design.body("COMPONENTS"):
+        found = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if found:
+            name, master, x, y, orient = found.groups()
+            placed[unescape(name)] = (master, int(x), int(y), orient)
+    return placed
+
+
+def pin_rects(pin, placed, sizes, shapes, scale):
+    """Rectangles of an instance pin in DEF units, or None where they are unknown."""
+    inst, name = pin
+    if inst == "PIN" or inst not in placed:
+        return None
+    master, x, y, orient = placed[inst]
+    if orient not in ORIENTATIONS or master not in sizes or name not in shapes.get(master, {}):
+        return None
+    width, height = (round(value * scale) for value in sizes[master])
+    a, b, c, d = ORIENTATIONS[orient]
+    rects = []
+    for layer, *box in shapes[master][name]:
+        left, bottom, right, top = (round(value * scale) for value in box)
+        xs = [a * px + b * py for px, py in ((left, bottom), (right, top))]
+        ys = [c * px + d * py for px, py in ((left, bottom), (right, top))]
+        shift_x = width if a + b < 0 else 0
+        shift_y = height if c + d < 0 else 0
+        rects.append((layer, x + shift_x + min(xs), y + shift_y + min(ys),
+                      x + shift_x + max(xs), y + shift_y + max(ys)))
+    return rects
+
+
+def overlaps(box, other):
+    return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
+
+
+def prune(net, removed, remaining, widths, via_layers):
+    """Statements of the old wiring that still serve the remaining pins, or None where that
+    can't be worked out. Pieces that lead only to removed pins are cut back to the last
+    branch point, and a segment through that point is shortened."""
+    pieces = []
+    patches = []
+    statements = []
+    for layer, taper, words in wiring_statements(net.routing):
+        statements.append("%s %s%s" % (layer, "TAPER " if taper else "", " ".join(words)))
+        index = len(statements) - 1
+        points = PAIR.findall(" ".join(words).split("RECT")[0])
+        rest = re.sub(r"\(\s*\S+\s+\S+\s*\)", "", " ".join(words)).split()
+        if "RECT" in words and len(points) == 1:
+            patches.append((index, layer, int(points[0][0]), int(points[0][1])))
+        elif len(points) == 2 and not rest:
+            x, y = int(points[0][0]), int(points[0][1])
+            x2 = x if points[1][0] == "*" else int(points[1][0])
+            y2 = y if points[1][1] == "*" else int(points[1][1])
+            if x != x2 and y != y2:
+                return None
+            pieces.append(["wire", index, layer, (x, y), (x2, y2), widths.get(layer, 0)])
+        elif len(points) == 1 and len(rest) == 1:
+            metals = sorted((layer for layer in via_layers.get(rest[0], []) if re.fullmatch(r"M\d+", layer)),
+                            key=lambda name: int(name[1:]))
+            if len(metals) != 2:
+                return None
+            x, y = int(points[0][0]), int(points[0][1])
+            pieces.append(["via", index, metals[0], metals[1], (x, y)])
+        else:
+            return None
+
+    # nodes, with each wire split where another piece lands on it
+    nodes = {}
+    for piece in pieces:
+        if piece[0] == "wire":
+            nodes.setdefault(piece[2], set()).update([piece[3], piece[4]])
+        else:
+            nodes.setdefault(piece[2], set()).add(piece[4])
+            nodes.setdefault(piece[3], set()).add(piece[4])
+    for _, layer, x, y in patches:
+        nodes.setdefault(layer, set()).add((x, y))
+    edges = []
+    for piece in pieces:
+        if piece[0] == "via":
+            _, index, bottom, top, (x, y) = piece
+            boxes = [(bottom, (x - 9, y - 9, x + 9, y + 9)), (top, (x - 9, y - 9, x + 9, y + 9))]
+            edges.append((index, (bottom, x, y), (top, x, y), boxes, None))
+            continue
+        _, index, layer, start, end, width = piece
+        axis = 0 if start[1] == end[1] else 1
+        low, high = sorted((start[axis], end[axis]))
+        cuts = sorted(set([low, high] + [point[axis] for point in nodes[layer]
+                                         if point[1 - axis] == start[1 - axis] and low < point[axis] < high]))
+        half = width // 2
+        for first, last in zip(cuts, cuts[1:]):
+            a = (first, start[1]) if axis == 0 else (start[0], first)
+            b = (last, start[1]) if axis == 0 else (start[0], last)
+            box = (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+            edges.append((index, (layer, *a), (layer, *b), [(layer, box)], (axis, first, last)))
+
+    def touches(edge, pins):
+        return any(layer == pin_layer and overlaps(box, pin_box)
+                   for layer, box in edge[3] for pins_rects in pins for pin_layer, *pin_box in pins_rects)
+
+    serving = [touches(edge, remaining) for edge in edges]
+    alive = [True] * len(edges)
+    degree = {}
+    for edge in edges:
+        for node in edge[1:3]:
+            degree[node] = degree.get(node, 0) + 1
+    changed = True
+    while changed:
+        changed = False
+        for number, edge in enumerate(edges):
+            if alive[number] and not serving[number] and min(degree[edge[1]], degree[edge[2]]) == 1:
+                alive[number] = False
+                degree[edge[1]] -= 1
+                degree[edge[2]] -= 1
+                changed = True
+    if any(alive[number] and touches(edge, removed) for number, edge in enumerate(edges)):
+        return None
+
+    # statements rebuilt in their first order
+    kept = []
+    live_nodes = set(node for number, edge in enumerate(edges) if alive[number] for node in edge[1:3])
+    spans = {}
+    whole = {}
+    for number, edge in enumerate(edges):
+        if edge[4] is not None:
+            spans.setdefault(edge[0], []).append((edge[4], alive[number]))
+        whole.setdefault(edge[0], []).append(alive[number])
+    patch_at = {index: (layer, x, y) for index, layer, x, y in patches}
+    for index, text in enumerate(statements):
+        if index in patch_at:
+            if patch_at[index] in live_nodes:
+                kept.append(text)
+            continue
+        if all(whole[index]):
+            kept.append(text)
+            continue
+        if index not in spans:
+            continue
+        layer = text.split()[0]
+        runs = []
+        for (axis, first, last), live in sorted(spans[index]):
+            if live and runs and runs[-1][2] == first:
+                runs[-1][2] = last
+            elif live:
+                runs.append([axis, first, last])
+        piece = next(item for item in pieces if item[1] == index)
+        for axis, first, last in runs:
+            if axis == 0:
+                kept.append("%s ( %d %d ) ( %d * )" % (layer, first, piece[3][1], last))
+            else:
+                kept.append("%s ( %d %d ) ( * %d )" % (layer, piece[3][0], first, last))
+    return kept
+
+
+def keep_wiring(nets, changed, design, lefs, widths, tech_vias):
+    """Old wiring of each changed net that still serves pins of its own, on net.kept."""
+    sizes, shapes = read_lef_shapes(lefs)
+    placed = placements(design)
+    scale = 1000
+    found = re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(design.lines[:50]))
+    if found:
+        scale = int(found.group(1))
+    layers = design.via_layers(tech_vias)
+    for plain in changed:
+        net = nets[plain]
+        if net.new or not net.routing:
+            continue
+        removed = [pin for pin in net.old_pins if pin not in net.pins]
+        remaining = [pin for pin in net.old_pins if pin in net.pins]
+        if not removed:
+            net.kept = statement_texts(net.routing)
+            continue
+        if len(remaining) < 2:
+            continue
+        rects = [pin_rects(pin, placed, sizes, shapes, scale) for pin in removed + remaining]
+        kept = None
+        if all(item is not None for item in rects) and not net.ndr() and "TAPER" not in " ".join(net.routing):
+            kept = prune(net, rects[:len(removed)], rects[len(removed):], widths, layers)
+        if kept is None:
+            print("metal_edit: warning: net %s loses all its wiring, which could not be cut back" % plain,
+                  file=sys.stderr)
+            continue
+        net.kept = kept
+        print("metal_edit: net %s keeps %d of %d wiring statements" % (
+            plain, len(kept), len(wiring_statements(net.routing))))
 
 
 # the edit
@@ -331,6 +563,14 @@ def rename_refs(header, renames):
 
 def net_lines(net, keep_routing=True):
     if net.changed:
+        if net.kept:
+            lines = pin_lines(net.name, net.pins, net.properties.strip())
+            if net.kept == statement_texts(net.routing):
+                return lines + net.routing
+            lines += ["      %s %s" % ("+ ROUTED" if index == 0 else "NEW", statement)
+                      for index, statement in enumerate(net.kept)]
+            lines[-1] += " ;"
+            return lines
         tail = (net.properties + " ;").strip()
         return pin_lines(net.name, net.pins, tail)
     return net.header + (net.routing if keep_routing else [])
@@ -371,6 +611,9 @@ def main():
     parser.add_argument("--lefs", nargs="*",
                         default=(os.environ.get("CELL_LEFS", "") + " " + os.environ.get("MACRO_LEFS", "")).split())
     parser.add_argument("--max-layer", default="M4", help="highest metal that the changed nets may lose or gain")
+    parser.add_argument("--wiring", choices=("keep", "strip"), default="keep",
+                        help="keep: a changed net keeps the old wiring that still serves its remaining pins; "
+                             "strip: every changed net is routed anew")
     args = parser.parse_args()
     if not args.tech_lef or not args.lefs:
         fail("give --tech-lef and --lefs, or TECH_LEF, CELL_LEFS and MACRO_LEFS")
@@ -385,6 +628,8 @@ def main():
     # empty nets go
     removed = [plain for plain in changed if not nets[plain].pins]
     kept = [plain for plain in order if nets[plain].pins]
+    if args.wiring == "keep":
+        keep_wiring(nets, [plain for plain in changed if nets[plain].pins], design, args.lefs, widths, tech_vias)
 
     # changed nets that had wiring above the routing range
     layers = design.via_layers(tech_vias)
@@ -395,7 +640,10 @@ def main():
         if getattr(net, "new", False) or not net.routing:
             continue
         high = set()
-        for kind, name, _, _ in net_shapes(net, widths, ndr_widths):
+        lost = Net(net.header)
+        lost.routing = ["+ ROUTED " + " NEW ".join(text for text in statement_texts(net.routing)
+                                                   if text not in (net.kept or []))]
+        for kind, name, _, _ in net_shapes(lost, widths, ndr_widths) if lost.routing[0] != "+ ROUTED " else []:
             for layer in (layers.get(name, []) if kind == "via" else [name]):
                 if re.fullmatch(r"[MV]\d+", layer) and int(layer[1:]) >= top + (layer[0] == "M"):
                     high.add(layer)

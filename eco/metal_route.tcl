@@ -23,6 +23,7 @@ foreach name [split [read $listing] "\n"] {
 }
 close $listing
 set routed {}
+set routed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -32,31 +33,100 @@ foreach net [$block getNets] {
         error "net $name is neither special nor in the changed list"
     }
     lappend routed $name
+    lappend routed_nets [$net getName]
 }
 set cells [llength [$block getInsts]]
 puts "ECO: [llength $routed] of [dict size $changed] changed nets to route, on $layers"
 
-# routing
+# nets whose kept wiring reaches above the routing layers
 lassign [split $layers -] bottom top
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top] getRoutingLevel]
+set route_top $top
+set high_nets {}
+set decoder [odb::dbWireDecoder]
+foreach name $routed_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set high 0
+    $decoder begin $wire
+    for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            set high 1
+            if {[$layer getRoutingLevel] > [[$tech findLayer $route_top] getRoutingLevel]} {
+                set route_top [$layer getName]
+            }
+        }
+    }
+    if {$high} {
+        lappend high_nets $net
+    }
+}
+
+# routing
 set_routing_layers -signal $layers -clock $layers
 global_route -critical_nets_percentage 0 -guide_file [file join $folder route.guide]
 # Antennas are cured by metal bridges alone, because the ECO may add no cell.
 set drc_report [file join $folder drc.rpt]
+set violations 0
+proc count_violations {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set report [open $report_file]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    if {$count == 0 && [file size $report_file] > 0} {
+        error "unread DRC report $report_file"
+    }
+    return $count
+}
+
+# The router routes a net anew where its wire reaches above the top routing
+# layer. Those nets wait as special nets while the others are routed on the
+# ECO layers, and are then routed alone with the top raised to their wiring.
+foreach net $high_nets {
+    $net setSpecial
+}
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing -bridge_antennas \
     -output_drc $drc_report
+set violations [count_violations $drc_report]
+
+if {[llength $high_nets] > 0} {
+    set hook [file join $::env(LAYOUT_HOOKS) metal_route.tcl]
+    if {![file exists $hook]} {
+        error "kept wiring reaches $route_top, and no hook metal_route in $::env(LAYOUT_HOOKS) holds the new wires to $layers"
+    }
+    set held_again {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            $net setSpecial
+            lappend held_again $net
+        }
+    }
+    set routed_nets {}
+    foreach net $high_nets {
+        $net clearSpecial
+        lappend routed_nets [$net getName]
+    }
+    source $hook
+    puts "ECO: [llength $high_nets] nets with kept wiring up to $route_top, new wiring held to $layers"
+    set high_report [file join $folder drc_high.rpt]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $route_top -no_timing -bridge_antennas \
+        -output_drc $high_report
+    incr violations [count_violations $high_report]
+    foreach net $held_again {
+        $net clearSpecial
+    }
+}
 
 # checks
 if {[llength [$block getInsts]] != $cells} {
     error "routing changed the cell count from $cells to [llength [$block getInsts]]"
-}
-set violations 0
-if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-    if {$violations == 0 && [file size $drc_report] > 0} {
-        error "unread DRC report $drc_report"
-    }
 }
 puts "ECO: $violations routing violations"
 if {$violations != 0} {

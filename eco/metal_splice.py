@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from metal_edit import Def, Net, net_shapes, read_tech, unescape, wiring_statements
+from metal_edit import PAIR, Def, Net, net_shapes, read_tech, statement_texts, unescape, wiring_statements
 
 
 def fail(message):
@@ -21,6 +21,57 @@ def read_names(path):
 
 def via_names(routing):
     return set(word for word in " ".join(routing).split() if re.match(r"(?i)via", word))
+
+
+def segment(text):
+    """A plain wire statement as (layer, axis, fixed coordinate, low, high), else None."""
+    words = text.split()
+    points = PAIR.findall(text)
+    if len(points) != 2 or len(words) != 9:
+        return None
+    x, y = int(points[0][0]), int(points[0][1])
+    x2 = x if points[1][0] == "*" else int(points[1][0])
+    y2 = y if points[1][1] == "*" else int(points[1][1])
+    if y == y2:
+        return (words[0], 0, y, min(x, x2), max(x, x2))
+    if x == x2:
+        return (words[0], 1, x, min(y, y2), max(y, y2))
+    return None
+
+
+def covered(wire, wires):
+    """Whether the union of the collinear wires covers a wire."""
+    reach = wire[3]
+    for other in sorted(item for item in wires if item[:3] == wire[:3]):
+        if other[3] <= reach:
+            reach = max(reach, other[4])
+    return reach >= wire[4]
+
+
+def merge_kept(plain, kept, routed):
+    """New statements of the router beside the kept ones, and the kept statements that it
+    moved. The router splits kept wires where a branch lands, so a routed wire inside a
+    kept one is the kept one."""
+    kept_wires = [wire for wire in (segment(text) for text in kept) if wire]
+    routed_wires = [wire for wire in (segment(text) for text in routed) if wire]
+    found = set(routed)
+    moved = []
+    for text in kept:
+        wire = segment(text)
+        if text in found:
+            continue
+        if wire is None or not covered(wire, routed_wires):
+            moved.append(text)
+    kept_set = set(kept)
+    added = []
+    for text in routed:
+        if text in kept_set:
+            continue
+        wire = segment(text)
+        if wire and covered(wire, kept_wires):
+            continue
+        added.append(text)
+    return added, moved
 
 
 def splice(patched, routed, changed, tech_vias, out):
@@ -43,9 +94,21 @@ def splice(patched, routed, changed, tech_vias, out):
         if plain in changed and plain in wiring:
             if sorted(wiring[plain].pins) != sorted(net.pins):
                 fail("net %s has other pins in the routed DEF" % plain)
-            if net.routing:
-                fail("net %s of the patched DEF still has wiring" % plain)
             routing = wiring[plain].routing
+            # Where the router moved kept wiring to make way, its own wiring is
+            # taken whole, and the layer comparison below tells what that changed.
+            if net.routing:
+                kept = statement_texts(net.routing)
+                added, moved = merge_kept(plain, kept, statement_texts(routing))
+                if moved:
+                    print("net %s: the router moved %d of %d kept statements, its wiring is taken: %s" % (
+                        plain, len(moved), len(kept), "; ".join(moved)))
+                else:
+                    routing = list(net.routing)
+                    routing[-1] = re.sub(r"\s*;\s*$", "", routing[-1])
+                    routing += ["      NEW " + text for text in added]
+                    routing[-1] += " ;"
+                    print("net %s: %d kept statements, %d added" % (plain, len(kept), len(added)))
             if routing:
                 header = list(net.header)
                 header[-1] = re.sub(r"\s*;\s*$", "", header[-1])
