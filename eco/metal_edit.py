@@ -2,12 +2,14 @@
 """Applies a metal-only ECO's connections and renames to a routed DEF."""
 
 import argparse
+import copy
 import json
 import os
 import re
 import sys
 
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
 
 
 def fail(message):
@@ -227,16 +229,23 @@ def wiring_statements(routing):
 def statement_shape(net_name, layer, words, width):
     """One statement of regular wiring as ('rect', layer, box, layer) or ('via', name, (x, y), layer)."""
     text = " ".join(words)
-    points = PAIR.findall(text.split("RECT")[0])
+    # a point may carry its end's extension, which is half the width when left out
+    points = POINT.findall(text.split("RECT")[0])
     if not points:
         fail("net %s: unread wiring '%s %s'" % (net_name, layer, text))
     x, y = int(points[0][0]), int(points[0][1])
-    rest = re.sub(r"\(\s*\S+\s+\S+\s*\)", "", text, count=len(points)).split()
+    rest = POINT.sub("", text, count=len(points)).split()
     if len(points) == 2 and not rest:
         x2 = x if points[1][0] == "*" else int(points[1][0])
         y2 = y if points[1][1] == "*" else int(points[1][1])
         half = width // 2
-        return ("rect", layer, (min(x, x2) - half, min(y, y2) - half, max(x, x2) + half, max(y, y2) + half), layer)
+        first = int(points[0][2]) if points[0][2] else half
+        second = int(points[1][2]) if points[1][2] else half
+        if x2 < x or y2 < y:
+            first, second = second, first
+        if y == y2:
+            return ("rect", layer, (min(x, x2) - first, y - half, max(x, x2) + second, y + half), layer)
+        return ("rect", layer, (x - half, min(y, y2) - first, x + half, max(y, y2) + second), layer)
     if len(points) == 1 and len(rest) == 1:
         return ("via", rest[0], (x, y), layer)
     offsets = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", text)
@@ -561,6 +570,25 @@ def rename_refs(header, renames):
     return [PAIR.sub(swap, line) for line in header]
 
 
+def above(statement, top, via_layers):
+    """whether a wiring statement draws above the metal top, as a wire or through a via"""
+    words = statement.split()
+    names = [words[0]] + [word for word in words[1:] if word in via_layers]
+    layers = []
+    for name in names:
+        layers.extend(via_layers.get(name, [name]))
+    return any(re.fullmatch(r"M(\d+)", layer) and int(layer[1:]) > int(top[1:]) for layer in layers)
+
+
+def hidden_statements(net, top, via_layers):
+    """Kept statements of a net with a block pin that reach above the top. The
+    scratch session leaves them and the block pin out, and the splice puts them
+    back, so that the router joins new pins on the ECO layers alone."""
+    if not net.kept or not any(inst == "PIN" for inst, _ in net.pins):
+        return []
+    return [text for text in net.kept if above(text, top, via_layers)]
+
+
 def net_lines(net, keep_routing=True):
     if net.changed:
         if net.kept:
@@ -664,16 +692,34 @@ def main():
         special = design.body("SPECIALNETS")
         count = len([1 for line in special if line.startswith("    - ")])
         routed = []
+        hidden_pins = set()
+        via_layers = design.via_layers(tech_vias)
         for plain in kept:
             net = nets[plain]
             if net.changed:
-                routed.extend(net_lines(net))
+                hidden = hidden_statements(net, args.max_layer, via_layers)
+                if hidden:
+                    shown = copy.copy(net)
+                    shown.pins = [(inst, pin) for inst, pin in net.pins if inst != "PIN"]
+                    shown.kept = [text for text in net.kept if text not in hidden]
+                    shown.routing = []
+                    hidden_pins.update(pin for inst, pin in net.pins if inst == "PIN")
+                    routed.extend(net_lines(shown))
+                    print("metal_edit: net %s leaves its block pin and %d statements above %s out of the "
+                          "scratch session" % (plain, len(hidden), args.max_layer))
+                else:
+                    routed.extend(net_lines(net))
             else:
                 special.extend(special_lines(net, net_shapes(net, widths, ndr_widths)))
                 count += 1
         routed_count = len([1 for plain in kept if nets[plain].changed])
-        write_def(args.scratch, design, components,
-                  {"SPECIALNETS": (count, special), "NETS": (routed_count, routed)})
+        sections = {"SPECIALNETS": (count, special), "NETS": (routed_count, routed)}
+        # The reader would join a hidden block pin to its net again, and the
+        # router would then reach it above the ECO layers.
+        if hidden_pins:
+            pins = [entry for entry in design.entries("PINS") if entry[0].split()[1] not in hidden_pins]
+            sections["PINS"] = (len(pins), [line for entry in pins for line in entry])
+        write_def(args.scratch, design, components, sections)
         print("metal_edit: scratch DEF with %d held nets special, %d to route, %s" % (
             count, routed_count, args.scratch))
 

@@ -42,8 +42,8 @@ puts "ECO: [llength $routed] of [dict size $changed] changed nets to route, on $
 lassign [split $layers -] bottom top
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top] getRoutingLevel]
-set route_top $top
 set high_nets {}
+set net_top [dict create]
 set decoder [odb::dbWireDecoder]
 foreach name $routed_nets {
     set net [$block findNet $name]
@@ -51,19 +51,17 @@ foreach name $routed_nets {
     if {$wire eq "NULL"} {
         continue
     }
-    set high 0
+    set reach $top
     $decoder begin $wire
     for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
         set layer [$decoder getLayer]
-        if {[$layer getRoutingLevel] > $top_level} {
-            set high 1
-            if {[$layer getRoutingLevel] > [[$tech findLayer $route_top] getRoutingLevel]} {
-                set route_top [$layer getName]
-            }
+        if {[$layer getRoutingLevel] > [[$tech findLayer $reach] getRoutingLevel]} {
+            set reach [$layer getName]
         }
     }
-    if {$high} {
+    if {$reach ne $top} {
         lappend high_nets $net
+        dict set net_top [$net getName] $reach
     }
 }
 
@@ -96,10 +94,12 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing 
     -output_drc $drc_report
 set violations [count_violations $drc_report]
 
+# Each such net is routed alone, with the top at its own highest layer, since
+# a higher top for one net let another's new wiring climb.
 if {[llength $high_nets] > 0} {
     set hook [file join $::env(LAYOUT_HOOKS) metal_route.tcl]
     if {![file exists $hook]} {
-        error "kept wiring reaches $route_top, and no hook metal_route in $::env(LAYOUT_HOOKS) holds the new wires to $layers"
+        error "kept wiring reaches above $top, and no hook metal_route in $::env(LAYOUT_HOOKS) holds the new wires to $layers"
     }
     set held_again {}
     foreach net [$block getNets] {
@@ -108,18 +108,21 @@ if {[llength $high_nets] > 0} {
             lappend held_again $net
         }
     }
-    set routed_nets {}
+    set pass 0
     foreach net $high_nets {
+        incr pass
+        set route_top [dict get $net_top [$net getName]]
         $net clearSpecial
-        lappend routed_nets [$net getName]
+        set routed_nets [list [$net getName]]
+        source $hook
+        puts "ECO: [$net getName] with kept wiring up to $route_top, new wiring held to $layers"
+        set high_report [file join $folder drc_high_$pass.rpt]
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $route_top -no_timing \
+            -output_drc $high_report
+        incr violations [count_violations $high_report]
+        $net setSpecial
     }
-    source $hook
-    puts "ECO: [llength $high_nets] nets with kept wiring up to $route_top, new wiring held to $layers"
-    set high_report [file join $folder drc_high.rpt]
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $route_top -no_timing -bridge_antennas \
-        -output_drc $high_report
-    incr violations [count_violations $high_report]
-    foreach net $held_again {
+    foreach net [concat $held_again $high_nets] {
         $net clearSpecial
     }
 }

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from metal_edit import PAIR, Def, Net, net_shapes, read_tech, statement_texts, unescape, wiring_statements
+from metal_edit import PAIR, Def, Net, above, net_shapes, read_tech, statement_texts, unescape, wiring_statements
 
 
 def fail(message):
@@ -74,7 +74,7 @@ def merge_kept(plain, kept, routed):
     return added, moved
 
 
-def splice(patched, routed, changed, tech_vias, out):
+def splice(patched, routed, changed, tech_vias, out, top="M4"):
     wiring = {}
     for entry in routed.entries("NETS"):
         net = Net(entry)
@@ -86,20 +86,36 @@ def splice(patched, routed, changed, tech_vias, out):
     definitions = {entry[0].split()[1]: entry for entry in routed.entries("VIAS")}
     added = []
 
+    via_layers = patched.via_layers(tech_vias)
     body = []
     spliced = 0
     for entry in patched.entries("NETS"):
         net = Net(entry)
         plain = unescape(net.name)
         if plain in changed and plain in wiring:
-            if sorted(wiring[plain].pins) != sorted(net.pins):
+            # A net with a block pin routed without it and without its wiring
+            # above the top (eco/metal_edit.py) gets both back here.
+            hidden = []
+            if net.routing and any(inst == "PIN" for inst, _ in net.pins):
+                hidden = [text for text in statement_texts(net.routing) if above(text, top, via_layers)]
+            # the scratch session's reader joins the block pin to the net again from PINS
+            pins = [pin for pin in net.pins if not (hidden and pin[0] == "PIN")]
+            routed_pins = [pin for pin in wiring[plain].pins if not (hidden and pin[0] == "PIN")]
+            if sorted(routed_pins) != sorted(pins):
                 fail("net %s has other pins in the routed DEF" % plain)
             routing = wiring[plain].routing
             # Where the router moved kept wiring to make way, its own wiring is
             # taken whole, and the layer comparison below tells what that changed.
             if net.routing:
-                kept = statement_texts(net.routing)
+                kept = [text for text in statement_texts(net.routing) if text not in hidden]
                 added, moved = merge_kept(plain, kept, statement_texts(routing))
+                if hidden and moved:
+                    # Without the hidden wiring a kept stub to it dangles, and the router
+                    # drops it. Every kept statement goes back, and the rule check over the
+                    # whole layout (eco/metal_final.tcl) judges the result.
+                    print("net %s: the router dropped %d kept statements that led to the hidden wiring, "
+                          "kept as they were: %s" % (plain, len(moved), "; ".join(moved)))
+                    moved = []
                 if moved:
                     print("net %s: the router moved %d of %d kept statements, its wiring is taken: %s" % (
                         plain, len(moved), len(kept), "; ".join(moved)))
@@ -300,6 +316,7 @@ def main():
     parser.add_argument("--changed", required=True, help="list of the changed nets")
     parser.add_argument("--out", required=True, help="ECO DEF to write, or to check alone with --check-only")
     parser.add_argument("--start", required=True, help="start DEF to compare with")
+    parser.add_argument("--max-layer", default="M4", help="highest metal of the ECO's routing")
     parser.add_argument("--kept", nargs="+", default=["M5", "V4"],
                         help="lowest kept metal and via; those and every layer above must not change")
     parser.add_argument("--check-only", action="store_true", help="compare an existing --out with --start")
@@ -313,7 +330,7 @@ def main():
     if not args.check_only:
         if not args.patched or not args.routed:
             fail("give --patched and --routed")
-        splice(Def(args.patched), Def(args.routed), changed, tech_vias, args.out)
+        splice(Def(args.patched), Def(args.routed), changed, tech_vias, args.out, args.max_layer)
     check(Def(args.start), Def(args.out), changed, args.kept, widths, tech_vias)
 
 
