@@ -45,6 +45,24 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
+
+# A metal-only ECO holds each new register in a spare flop, which the mapping
+# report names.
+if {[setting ECO_MAP_REPORT] ne ""} {
+    set spare_of [dict create]
+    set report [open [setting ECO_MAP_REPORT]]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^register (\S+) (\S+) } $line -> name spare]} {
+            dict set spare_of $name $spare
+        }
+    }
+    close $report
+    set mapped {}
+    foreach name $registers {
+        lappend mapped [expr {[dict exists $spare_of $name] ? [dict get $spare_of $name] : $name}]
+    }
+    set registers $mapped
+}
 if {[llength $registers] == 0} {
     fail "[setting ECO_PATCH_REPORT] names no register"
 }

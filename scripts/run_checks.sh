@@ -66,10 +66,12 @@ run_check power_sources python3 scripts/power_sources.py --def "$final/$design.d
 run_check four_state env RTL_LIST="$rtl_list" tools/four_state/run.sh
 run_check scan_shift tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
 
-# the 10 ps setup margin of the paths that a netlist ECO made
+# the 10 ps setup margin of the paths that an ECO made
 if [ -f "$final/patch/patch.rpt" ]; then
+    map_report=
+    [ -f "$final/map/map.rpt" ] && map_report=$final/map/map.rpt
     run_check eco_paths env ECO_DEF="$final/$design.def" ECO_SPEF="$final/$design.spef" \
-        ECO_PATCH_REPORT="$final/patch/patch.rpt" ECO_MARGIN_PS=10 \
+        ECO_PATCH_REPORT="$final/patch/patch.rpt" ECO_MAP_REPORT="$map_report" ECO_MARGIN_PS=10 \
         openroad -no_init -no_splash -exit scripts/eco_paths.tcl
 fi
 
