@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -432,9 +433,15 @@ def trace(netlist_path, config_path, kit_dir, own_dir):
             owner[flop] = chain["index"]
 
     # Spare flops stay off the chains by design; one that a chain reaches is a fault.
+    # A spare flop that an ECO uses (listed in SCAN_SPARES_USED) is a scan flop.
     spare_prefix = settings.get("SPARE_PREFIX", "")
+    used = set()
+    if os.environ.get("SCAN_SPARES_USED"):
+        used = {line.split()[0] for line in open(os.environ["SCAN_SPARES_USED"])
+                if line.strip() and not line.startswith("#")}
     spare_flops = [index for index, (master, name, _) in enumerate(netlist.instances)
-                   if spare_prefix and name.startswith(spare_prefix) and SCAN_FLOP.match(master)]
+                   if spare_prefix and name.startswith(spare_prefix) and SCAN_FLOP.match(master)
+                   and name not in used]
     for index in spare_flops:
         if index in owner:
             problems.append(f"spare flop {netlist.instances[index][1]} is on chain {owner[index]}")
