@@ -29,7 +29,7 @@ An ECO has five parts:
      - the checks of the ECO database against the start database and against the RTL
 
 The start database is the final layout of a release (``build/final`` of a clean clone at its
-tag), with its DEF, its own netlist and the register record of its synthesis. Release 1.2 was
+commit), with its DEF, its own netlist and the register record of its synthesis. Release 1.2 was
 made this way on the 1.1 layout (see History).
 
 Synthesis
@@ -231,16 +231,68 @@ Metal-only change
 =================
 
 A metal-only change keeps every base layer. It adds, moves and resizes no cell and builds its
-logic from the spare cells (floorplan chapter) instead. The patch would map each copied cone onto
-free spares near its anchor, and tie off the inputs of the spares that stay unused. The layout
-would then have nothing to place: the touched nets get an incremental global route, their old
-wires are removed, and they are routed in detail. In the sign-off table ``keep`` would hold
-``base_layers`` (the same cells in the same places, fill too) with ``layers`` naming the metal
-and via layers that may change, and the exceptions would name the spares used.
+logic from the spare cells (`Floorplan <plan.rst>`_, Spare cells) instead. Release 1.4 is made
+this way on the 1.3 layout (``make stall_eco``), and the steps below use it as the example.
 
-The present scripts do not do this. ``eco/patch_netlist.py`` only adds cells, and mapping cones
-onto a fixed mix of spares is a new step rather than a setting. ``eco/frozen_table.py`` writes
-the keep list of a functional ECO.
+1. The changed RTL is synthesized as above, and ``eco/patch_netlist.py`` patches the layout's
+   netlist as for a functional ECO. ``--undefined`` names registers whose RTL leaves a value
+   undefined (``bts_lane_mem`` reads lane source 3 past the end of its word). Two syntheses fill
+   such values differently, and without it the patch of 1.4 copied the cones of 15 unchanged lane
+   registers. Those registers keep the layout's cones, and the check against the RTL decides. The
+   same patch is made on the 1.3 synthesis, and that netlist is the reference of the equivalence
+   check, because the full new synthesis differs from the layout in those undefined bits.
+2. ``eco/spare_map.py`` turns the patch's added logic into an AND-inverter graph and maps it onto
+   the spare mix (INV, NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, BUF). Each new register takes a free
+   spare flop whose clock leaf has the same clock root or gate, since the clock tree is frozen.
+   Spares are assigned by wire length, and a connection longer than ``--limit`` (25 um) runs
+   through spare BUFs or INV pairs. A value that reaches an output port through logic is taken
+   from the port itself, whose buffer drives the board's load. A start net whose loads all move
+   to one new net keeps them and takes the new driver instead, so that its wiring can stay. Each
+   used flop joins the scan chain in front of a flop of its own clock leaf. The script writes the
+   router's edit list (pin moves only), the ECO netlist, which it compares with the patch on
+   8,192 random patterns, and a report of every spare used.
+3. ``eco/metal_edit.py`` applies the edit list to the start DEF. A changed net keeps the wiring
+   that still serves its pins: all of it when it only gains pins, and cut back from each removed
+   pin otherwise. It writes a scratch DEF in which every other net is special, with its shapes
+   as special wiring, because the router moves the regular wires of other nets to make way.
+   A changed net with a block pin goes into the scratch DEF without the pin and without its
+   wiring above M4.
+4. ``eco/metal_route.tcl`` routes the changed nets in that scratch session on M2 to M4. A net
+   whose kept wiring reaches M5 is routed on its own, with its new wiring held to M2 to M4 by a
+   hook. Any router violation stops it.
+5. ``eco/metal_splice.py`` puts the new wiring into the patched DEF beside the kept statements,
+   and compares the result with the start DEF. Components, special nets and every other net
+   must be unchanged, and no statement may change on the kept layers (M5 and V4 and above). It
+   lists the nets changed on each layer (``build/stall_eco/route/splice.rpt``).
+6. ``eco/metal_final.tcl`` checks the routing rules, antennas and opens over the whole layout,
+   extracts, and writes the ECO database, netlist and SPEF. The splice check runs again on its DEF
+   (``layers.rpt``), and the GDS merge draws ``changed.png``, the changed nets over the cells.
+
+For 1.4 the patch added 5 logic cells and 3 registers. They map onto 18 spares (3 flops, 4 INV,
+4 NAND2, 3 OAI21, 1 NOR2 and 3 BUF), 12 start pins are rewired, and 47 nets change, all on
+M1 to M4 and V1 to V3. The 47 include 13 tie nets that lose a load. The value of
+``asm_out_valid`` for ``valid_seen`` is tapped at the port, since a tap on the inverter in front of
+it cost that port path 33 ps. The records are
+``runs/eco_stall.rst`` and ``doc/integration.rst`` (spares left).
+
+The sign-off table of a metal-only ECO keeps ``base_layers``, ``pins``, ``pin_order``,
+``outline``, ``ports`` and ``clock_tree``, and ``layers`` lists the kept layers
+(``signoff/bts_stall_frozen.toml``). Its goals of ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` are 0. The used spares keep their instance names. A renamed
+spare flop counts in ``frozen`` as a cell removed and another added, so the spare that holds
+``u_asm_out.valid_seen`` stays ``spare_g12_13``, and ``doc/spares_1.4.csv`` and the integration
+notes say what each used spare holds.
+
+What the scripts still can't do:
+
+* repair timing on a path of the start layout that the change slows, other than by the port tap
+  above. Sizing is not possible, and spare buffers are used only for distance.
+* a new register behind a clock gate that no free spare flop shares. It would need a hold
+  multiplexer from spare gates, and the mapper stops with a message.
+* a change larger than the spares near its registers (about three multiplexers or a dozen gates
+  and three flops a register). The full patch of 1.4, before ``--undefined``, needed 92 spares.
+* a net whose block pin loses its connection, or kept wiring that the router moves. The splice
+  then takes the router's wiring for that net, and the layer check decides.
 
 Limits of the scripts
 =====================
@@ -263,7 +315,7 @@ History
 
 Releases 1.0 and 1.1 were laid out from RTL. Release 1.2 (commit cf1250d) was a functional ECO on
 the 1.1 layout. It added the location of the first bad pivot to STEP_DONE beat 1 [62:48]
-(`Interface <interface.rst>`_). At that tag the 1.1 RTL, bench and flow stayed as they were, and
+(`Interface <interface.rst>`_). At that commit the 1.1 RTL, bench and flow stayed as they were, and
 the change lived in patches that the build applied to a copy of the tree. The change has since
 been taken into ``rtl/``, ``model/`` and ``tb/`` (7c515cd), and release 1.3 is laid out again
 from RTL.
@@ -279,24 +331,39 @@ spread over the scheduler's registers, and the RTL was changed to subtract a cyc
 change for an ECO should leave its new logic a register stage to spare, because the new cells lie
 spread over the registers they tap.
 
-A release is rebuilt in a clean clone at its tag:
+Release 1.3 (commit 54ec7b1) was laid out from RTL with the spare cells, and the 1.4 change is a
+metal-only ECO on its layout (above). At the commits of 1.4 the 1.3 RTL, bench, model and flow
+stay as they were, so ``make`` still rebuilds the 1.3 database, and the change lives in
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``.
+
+A release is rebuilt in a clean clone at its commit. The repository carries no tags, so each
+release is named by its commit:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 12 14 74
 
    * - Release
-     - Tag
+     - Commit
      - Commands
    * - 1.0
-     - ``v1.0`` (bbe5f32)
-     - ``git checkout v1.0``, then ``make signoff``
+     - bbe5f32
+     - ``git checkout bbe5f32``, then ``make signoff``
    * - 1.1
-     - ``v1.1`` (fdf9e1e)
-     - ``git checkout v1.1``, then ``make signoff``
+     - fdf9e1e
+     - ``git checkout fdf9e1e``, then ``make signoff``
    * - 1.2
-     - ``v1.2`` (cf1250d)
-     - ``git checkout v1.2``, then ``make pivot_eco`` (the 1.1 layout, the patched copy in
+     - cf1250d
+     - ``git checkout cf1250d``, then ``make pivot_eco`` (the 1.1 layout, the patched copy in
        ``build/pivot_eco/tree``, its synthesis, the patch and the ECO in ``build/pivot_eco``)
-       and ``signoff run signoff/bts_eco.toml``. ``make signoff`` at that tag runs both the 1.1
-       and the 1.2 configurations.
+       and ``signoff run signoff/bts_eco.toml``. ``make signoff`` at that commit runs both the
+       1.1 and the 1.2 configurations.
+   * - 1.3
+     - 54ec7b1
+     - ``git checkout 54ec7b1``, then ``make signoff``
+   * - 1.4
+     - not released yet
+     - ``make stall_eco`` (the 1.3 layout, the patched copy, its synthesis, the patch, the
+       spare mapping and the routed ECO in ``build/stall_eco``) and
+       ``signoff run signoff/bts_stall.toml``. ``make signoff`` runs both the 1.3 and the 1.4
+       configurations.

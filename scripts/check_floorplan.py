@@ -367,7 +367,7 @@ def check_layers(layout, settings, report):
                  f"wires on {sorted(used, key=layer_number) if used else 'no layer yet'}")
 
 
-def check_scan(layout, settings, report):
+def check_scan(layout, settings, report, used=()):
     """Follow each chain from its scan_in port, through any buffers that placement added."""
     limit = int(settings["SCAN_MAX_CHAIN"])
     outputs = ("Y", "QN", "Q", "GCLK")
@@ -392,11 +392,11 @@ def check_scan(layout, settings, report):
             return inst if pin == "QN" and master.startswith("SDFH") else None
         return None
 
-    # Spare flops have SI tied low and stay out of the chains.
+    # Spare flops have SI tied low and stay out of the chains, unless an ECO uses them.
     prefix = settings.get("SPARE_PREFIX")
     flops = [name for name, (master, placed) in layout.components.items() if master.startswith("SDFH")]
-    spare_flops = [name for name in flops if prefix and name.startswith(prefix)]
-    scan_flops = [name for name in flops if not (prefix and name.startswith(prefix))]
+    spare_flops = [name for name in flops if prefix and name.startswith(prefix) and name not in used]
+    scan_flops = [name for name in flops if name not in spare_flops]
     following = {}
     heads = {}
     for flop in scan_flops:
@@ -705,10 +705,10 @@ def main():
     check_pins(layout, settings, report)
     check_macros(layout, sizes, settings, report)
     check_layers(layout, settings, report)
-    check_scan(layout, settings, report)
     used = []
     if args.used:
         used = [line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")]
+    check_scan(layout, settings, report, used)
     check_spares(layout, sizes, pins, settings, report, used)
     print(f"floorplan check: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0

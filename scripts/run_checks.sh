@@ -64,7 +64,7 @@ fi
 run_check schedule python3 model/junction_schedule.py
 run_check power_sources python3 scripts/power_sources.py --def "$final/$design.def" --check signoff/bts_power.toml
 run_check four_state env RTL_LIST="$rtl_list" tools/four_state/run.sh
-run_check scan_shift tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
+run_check scan_shift env SCAN_SPARES_USED="$spares_used" tools/scan_shift/run.sh "$final/$design.v" "$out/scan_shift"
 
 # the 10 ps setup margin of the paths that an ECO made
 if [ -f "$final/patch/patch.rpt" ]; then
