@@ -341,9 +341,12 @@ checks: final
 # The command runs even when an own check fails, and the target fails after it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Release 1.3 first, then the release 1.4 ECO on its database.
 signoff: final
 	status=0; BUILD=$(BUILD) scripts/run_checks.sh || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) stall_eco_checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The early sign-off reads the DEF after the clock tree, where the spare
@@ -369,7 +372,9 @@ spare_list: final
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
 # the early sign-off on the DEF after the clock tree, the floorplan check with the spares and
-# its test on damaged copies, and the two-lane bench
+# its test on damaged copies, and the two-lane bench; then the 1.4 ECO's
+# bench, the ECO through routing with its layer check, and its equivalence
+# with the patched RTL
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -379,6 +384,10 @@ ci:
 	$(MAKE) check
 	$(MAKE) check_test
 	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
+	$(MAKE) stall_eco_tree
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) stall_eco
+	$(MAKE) stall_eco_equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \

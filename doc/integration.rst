@@ -782,6 +782,19 @@ of the present logic, and the chip has nothing to connect to them. ``doc/spares.
 spare with its master, place, orientation, group and region, and the hand-off carries the same
 list as ``bts_spares.csv``.
 
+The 1.4 ECO (not released) uses 18 of them. ``doc/spares_1.4.csv`` is the spare list of its DEF,
+with ``used`` in the last column for each, and ``runs/eco_stall.rst`` tells what each holds. The
+three registers of the change sit in spare flops that keep their instance names:
+``spare_g12_13`` holds ``u_asm_out.valid_seen`` (by the ``asm_out_valid`` port),
+``spare_g77_13`` holds ``u_asm_out.stalled`` and ``spare_g76_13`` holds
+``u_config.snap_stalled``. Near the assembly link (groups g12 and g13 at the south edge, by the
+``asm_out`` pins) 25 of 28 spares stay free, the flop of g12 and one BUF and one INV of g13 being
+used. Near the status assembly (groups g76, g77 and g85 by ``u_config`` and the status FIFO) 32 of
+42 stay free, but not the flops of g76 and g77, no OAI21 of the three groups, and no NAND2 of g76
+or g85.
+The nearest free spare flop is then up to 31 um from a register (it was 18 um), and a free OAI21
+up to 30 um, so a second change near the status assembly would need longer wires or repeaters.
+
 Every group holds the same 14 spares and 2 tie cells. Legalization sets a group into three to
 seven neighbouring rows and 3.5 to 5.1 um of their length (spare list). The groups stand where the
 registers are, so every register lies close to a spare of each master. The last column gives the

@@ -18,7 +18,18 @@ step (review row E-8), the FMA's trailing-zero count is a tree, three clone regi
 needs are gone, and 90 groups of spare cells stand where the registers are (`doc/plan.rst`,
 Floorplan, Spare cells). The picture is the placement of 1.3 with the spares in orange
 (`runs/bts_layout_1.3_final.png` is the routed layout). Releases 1.0 (bbe5f32), 1.1 (fdf9e1e) and
-1.2 (cf1250d) stay buildable from their tags (`doc/eco.rst`, History).
+1.2 (cf1250d) stay buildable at their commits (`doc/eco.rst`, History); the repository carries no
+tags.
+
+**Release 1.4 is in progress and not released; 1.3 stays the released design.** 1.4 adds STALLED
+to STEP_DONE beat 0 [37] (`doc/interface.rst`, Back-pressure flag) as a metal-only ECO on the 1.3
+layout: 18 spare cells, 3 of them flops, and 47 nets rewired in M1 to M4, with every base layer,
+M5 to M7 and V4 to V6 unchanged (`make stall_eco`, `doc/eco.rst`, `runs/eco_stall.rst`). The
+frozen 1.3 RTL, bench and model stay as they are, and the change lives in `eco/*.patch`. The
+picture below shows the changed nets over the 1.3 cells. What stands for 1.4 is listed under
+Status; its release run on a clean clone has not been made.
+
+![changed nets of the 1.4 ECO over the 1.3 layout](runs/bts_eco_1.4_changed.png)
 
 **The block is signed off:** on a clean clone of 3cbaaf2 with an empty build folder, `make signoff
 SIGNOFF_FLAGS="--record -j 6"` ended in `SIGNOFF PASS bts: 28 passed` with the project's own checks
@@ -92,6 +103,25 @@ Closed in 1.3:
 - The clone list matches the new netlist, and the three `x_regs` clones that no rule needed are
   gone.
 
+Release 1.4 (metal-only ECO, not released):
+
+- Done: the interface text, the model, bench and RTL patches (the patched bench passes its 12 runs
+  on the patched RTL and fails on the 1.3 RTL; 8 of 8 planted faults in the new logic are caught),
+  the metal-only scripts (`eco/spare_map.py`, `eco/metal_*.py`, `eco/metal_*.tcl`), the ECO
+  database with its layer check (M5, V4 and up byte-identical to 1.3), the sign-off configuration
+  `signoff/bts_stall.toml` with its `[frozen]` table and zero-cell goals, the spare list
+  `doc/spares_1.4.csv` marking the 18 used spares, and the used spare flops in the scan chains.
+- Flow timing of the ECO database: setup +10.6 ps at SS, as 1.3, hold +5.3 ps at FF; the ECO's own
+  paths +81.2 ps at SS. A first tap on the `asm_out_valid` path had cost that port 33 ps
+  (`runs/eco_stall.rst`).
+- Open: the release run of both configurations on a clean clone, the ECO database's views, clock
+  report and clone list, the integration notes on the spares left near the link and the status
+  assembly, and CI with the ECO steps (the `ci` target now runs them; not yet seen to pass).
+- Weak: `equiv` uses as its reference the 1.3 synthesis with the change's cones patched in, not a
+  full resynthesis, because two syntheses fill the undefined lane source 3 of `bts_lane_mem`
+  differently in 15 staging-register bits. A flag cleared only by a step start and not by the
+  reset cannot be told apart at the ports, so no bench run kills that fault.
+
 Open or weak, and written down:
 
 - A change of the size of 1.2 cannot be made in metal alone: near any register the spares hold
@@ -152,8 +182,10 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 scripts/eco_cells.py` | what an ECO added, and what a metal-only version would need (`runs/spare_plan.rst`) |
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their tags: `git checkout v1.0` (or `v1.1`) and `make
-signoff`; for 1.2, `git checkout v1.2`, `make pivot_eco` and `signoff run signoff/bts_eco.toml`.
+Releases are rebuilt at their commits: `git checkout bbe5f32` (1.0), `fdf9e1e` (1.1) or `54ec7b1`
+(1.3) and `make signoff`; for 1.2, `git checkout cf1250d`, `make pivot_eco` and `signoff run
+signoff/bts_eco.toml`. The 1.4 ECO is `make stall_eco` and `signoff run signoff/bts_stall.toml`,
+and `make signoff` runs the 1.3 and 1.4 configurations.
 
 ## Layout of the repository
 
