@@ -373,8 +373,8 @@ spare_list: final
 # layout, the checks of the routed database, equivalence of the final netlist,
 # the early sign-off on the DEF after the clock tree, the floorplan check with the spares and
 # its test on damaged copies, and the two-lane bench; then the 1.4 ECO's
-# bench, the ECO through routing with its layer check, and its equivalence
-# with the patched RTL
+# bench, the ECO through routing with its layer check, and sign-off's
+# equivalence of its netlist with the reference netlist
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -385,9 +385,9 @@ ci:
 	$(MAKE) check_test
 	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
 	$(MAKE) stall_eco_tree
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
 	$(MAKE) stall_eco
-	$(MAKE) stall_eco_equiv
+	signoff run $(ECO_SIGNOFF_CONFIG) --only equiv --out $(ECO)/signoff_equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
