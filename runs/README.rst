@@ -301,6 +301,8 @@ records below give the cause and the fix of each step.
   1.1's, the own checks, views and clock report.
 * `Scan chains and hold buffers of 1.3 <scan_hold_1.3.rst>`_: where the chains cross clock domains
   and how many of the hold buffers sit there.
+* `Metal-only ECO of 1.4 <eco_stall.rst>`_: the three routing runs of the STALLED change on the 1.3
+  layout, and what was checked.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
@@ -309,3 +311,5 @@ cf1250d, drawn by ``flow/picture.tcl`` in the same way).
 ``bts_layout_1.3.png`` is the placement of release 1.3 with the spare cells in orange
 (``flow/picture.tcl`` with ``SPARE_IMAGE``), and ``bts_layout_1.3_final.png`` its routed layout,
 both from the build of the release layout.
+``bts_eco_1.4_changed.png`` shows the changed nets of the 1.4 ECO (run 3 of ``eco_stall.rst``)
+over the 1.3 cells, drawn by ``flow/picture.tcl`` with ``CHANGED_IMAGE``.

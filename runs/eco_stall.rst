@@ -77,5 +77,15 @@ Checks of run 3 so far, in the main build:
   A flag cleared only by a step start, without the reset, cannot be told apart at the ports
   (every STEP_DONE belongs to a step that started after the last reset) and is not a test.
 
+* sign-off of the ECO configuration in the main build (``signoff run signoff/bts_stall.toml -j 6``,
+  not a release run): ``frozen`` passed 12 of 12 items (no cell added, removed, moved or resized;
+  base layers, pins, outline, ports, clock tree and M5 to M7 with V4 to V6 unchanged), and
+  ``slack``, ``equiv``, ``electrical``, ``crossings`` and ``placement`` passed; the other checks'
+  results are in the README where the run finished in time.
+* the project's own equivalence run (``make stall_eco_equiv``) ended without an answer (exit 2,
+  "no relation between the registers was found"), with the stage hints of the full resynthesis
+  and the three spare flops unpaired by name. That is no pass. Sign-off's ``equiv`` against the
+  reference netlist passed, and CI runs that instead.
+
 What was not run before this record was written: the release run of both configurations on a
 clean clone, the views and clock report of the ECO database, and CI with the ECO steps.

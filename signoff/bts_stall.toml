@@ -29,6 +29,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the nets that the mapping's edit list changes (build/stall_eco/route/changed.txt): 47, of which
+# stall_open_1, the old driver's net, carries no wiring
+[[goal]]
+figure = "nets_rerouted"
+max = 47
+
 # workload power at TT, as for 1.3
 [[goal]]
 figure = "power_mw"
