@@ -87,5 +87,9 @@ Checks of run 3 so far, in the main build:
   and the three spare flops unpaired by name. That is no pass. Sign-off's ``equiv`` against the
   reference netlist passed, and CI runs that instead.
 
+``HOME= bash .ci/run`` on a clean clone of f000689 passed in about 13 minutes with the ECO steps
+(bench of the patched copy, ``make stall_eco``, sign-off's ``equiv`` on the ECO database), and
+rebuilt the final and ECO DEFs and the edit list byte for byte as the main build.
+
 What was not run before this record was written: the release run of both configurations on a
-clean clone, the views and clock report of the ECO database, and CI with the ECO steps.
+clean clone, and the views, clock report and clone list of the ECO database.

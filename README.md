@@ -114,15 +114,18 @@ Release 1.4 (metal-only ECO, not released):
 - Flow timing of the ECO database: setup +10.6 ps at SS, as 1.3, hold +5.3 ps at FF; the ECO's own
   paths +81.2 ps at SS. A first tap on the `asm_out_valid` path had cost that port 33 ps
   (`runs/eco_stall.rst`).
-- Sign-off of the ECO configuration in the main build at f000689 (`signoff run
+- Sign-off of the ECO configuration in the main build, whose ECO DEF is byte-identical to that of
+  a clean clone of f000689 (`signoff run
   signoff/bts_stall.toml -j 6`, not a release run): 29 checks passed, `frozen` among them (no cell
   added, removed, moved or resized, 46 nets rerouted, kept layers unchanged), `equiv` and `rtl`;
   only `record` failed, since `runs/signoff.csv` had no row for `bts-1.4-eco` yet. Setup +10.1 /
   +70.4 / +101.9 ps and hold +10.3 / +9.7 / +6.6 ps at SS / TT / FF, shift setup +5.67 ns, power
   64.7 mW, coverage 99.2% / 96.7%, mutants 26 of 30 and 19 of 20.
 - Open: the release run of both configurations on a clean clone, the ECO database's views, clock
-  report and clone list, the integration notes on the spares left near the link and the status
-  assembly, and CI with the ECO steps (the `ci` target now runs them; not yet seen to pass).
+  report and clone list.
+- CI with the ECO steps (its bench, the ECO through routing with the layer check, and sign-off's
+  `equiv` of the ECO netlist): `HOME= bash .ci/run` passed on a clean clone of f000689 in about
+  13 minutes, with the final and ECO DEFs byte-identical to the main build.
 - Weak: `equiv` uses as its reference the 1.3 synthesis with the change's cones patched in, not a
   full resynthesis, because two syntheses fill the undefined lane source 3 of `bts_lane_mem`
   differently in 15 staging-register bits. A flag cleared only by a step start and not by the
