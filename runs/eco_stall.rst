@@ -91,5 +91,19 @@ Checks of run 3 so far, in the main build:
 (bench of the patched copy, ``make stall_eco``, sign-off's ``equiv`` on the ECO database), and
 rebuilt the final and ECO DEFs and the edit list byte for byte as the main build.
 
+The same configuration with ``--record`` in the main build, the figures of which are in
+``signoff.csv``::
+
+   PASS  frozen       12 of 12 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS bts-1.4-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 46
+   setup +10.1 / +70.4 / +101.9 ps, hold +10.3 / +9.7 / +6.6 ps (SS / TT / FF)
+   worst setup: asm_in_data[82] to u_asm_in.pin_data[82] (1.3 path); asm_out_valid output +61.3 ps
+
 What was not run before this record was written: the release run of both configurations on a
 clean clone, and the views, clock report and clone list of the ECO database.
