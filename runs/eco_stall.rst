@@ -105,5 +105,10 @@ The same configuration with ``--record`` in the main build, the figures of which
    setup +10.1 / +70.4 / +101.9 ps, hold +10.3 / +9.7 / +6.6 ps (SS / TT / FF)
    worst setup: asm_in_data[82] to u_asm_in.pin_data[82] (1.3 path); asm_out_valid output +61.3 ps
 
+``signoff run signoff/bts_stall.toml --release -j 6`` in the main build at b4b1193, with
+``signoff/pending`` empty::
+
+   SIGNOFF PASS bts-1.4-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run before this record was written: the release run of both configurations on a
 clean clone, and the views, clock report and clone list of the ECO database.

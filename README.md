@@ -120,7 +120,9 @@ Release 1.4 (metal-only ECO, not released):
   added, removed, moved or resized, 46 nets rerouted, kept layers unchanged), `equiv` and `rtl`;
   only `record` failed, since `runs/signoff.csv` had no row for `bts-1.4-eco` yet. The run with
   `--record` then ended in `SIGNOFF PASS bts-1.4-eco: 29 passed`, and its figures are in
-  `runs/signoff.csv` (caee886). These are main-build runs, not the release run. Setup +10.1 /
+  `runs/signoff.csv` (caee886). `signoff run signoff/bts_stall.toml --release -j 6` at b4b1193
+  then ended in `SIGNOFF PASS bts-1.4-eco: 30 passed` with `signoff/pending` empty. These are
+  main-build runs; the release procedure on a clean clone has not been made. Setup +10.1 /
   +70.4 / +101.9 ps and hold +10.3 / +9.7 / +6.6 ps at SS / TT / FF, shift setup +5.67 ns, power
   64.7 mW, coverage 99.2% / 96.7%, mutants 26 of 30 and 19 of 20.
 - Open: the release run of both configurations on a clean clone, the ECO database's views, clock
