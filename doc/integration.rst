@@ -50,6 +50,42 @@ layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of th
 
 A later layout replaces these figures, and the table above then names its commit.
 
+Release 1.4
+===========
+
+Release 1.4 is the 1.3 layout with a metal-only ECO (``doc/eco.rst``, Metal-only change): STEP_DONE
+beat 0 [37] reports output back-pressure (`Interface <interface.rst>`_, Back-pressure flag). Its
+hand-off views are built from the ECO database (``make views VIEW_STEP=stall_eco
+VIEW_DIR=build/stall_eco/views``). The figures of this page are those of 1.3 and hold for 1.4
+unless this section names them. Each figure here comes from the clean clone of 3d34460 that ran
+the 1.4 release procedure (``runs/release_1.4.rst``): its sign-off runs, own checks, views and
+clock reports of both layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - What
+     - Change for the chip
+   * - outline, pins, LEF, supply pins, SDC
+     - none; the LEF has the same pins, shapes and obstructions, with the supply pins written first
+   * - masks
+     - M1 to M4 and V1 to V3 change; the base layers, M5 to M9 and V4 to V9 are those of 1.3
+   * - ``asm_out_valid``
+     - clock-to-output 3.8 ps later at SS (504.2 ps late rise in the view), 2.6 ps at TT and
+       1.9 ps at FF, early arcs 1.6 to 3.3 ps later. The view is 3.3 ps optimistic against the
+       layout on that arc at SS (views check), so the chip should keep that much margin on it. No
+       other port figure moves by more than 0.2 ps (``scripts/compare_views.py``).
+   * - clock
+     - the tree is unchanged (sign-off's ``frozen``); the clock report moves by at most 0.1 ps
+   * - scan chains
+     - chains 1, 15 and 16 each take one used spare flop: 747 flops each, and their polarity
+       becomes inverting (see Test)
+   * - spares
+     - 18 of 1,440 used (see Spare cells, ``doc/spares_1.4.csv``)
+   * - power, IR drop
+     - 64.67 mW at TT (+0.002 mW), IR drop unchanged
+
 Outline and placement
 =====================
 
@@ -766,12 +802,15 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - true
 
 Chain 18 was true in 1.2, so the tester must take the polarities of 1.3 from this table. That is
-14,777 scan flops. 32 flops are not scanned: the first stage of each crossing synchronizer, the
-reset synchronizers and the two link flops with an asynchronous clear. The 90 spare flops stand
-outside the chains, and the check fails if a chain reaches one. The check covers shift only.
-Capture with ``scan_en`` low and at-speed paths have not been simulated, and fault coverage is
-unknown, because the project has no ATPG. A new layout can change the polarities, which the tester
-must then take from that layout's report.
+14,777 scan flops. In 1.4 each of chains 1, 15 and 16 also passes one of the three spare flops that
+the ECO uses: those chains are 747 flops long and inverting, the others as above, 14,780 scan flops
+in all (scan shift check of the ECO database, release clone of 1.4). 32 flops are not scanned: the
+first stage of each crossing synchronizer, the reset synchronizers and the two link flops with an
+asynchronous clear. The 90 spare flops stand outside the chains in 1.3, and the check fails if a
+chain reaches one; in 1.4 the 87 free ones do, and the three used ones must be in a chain. The
+check covers shift only. Capture with ``scan_en`` low and at-speed paths have not been simulated,
+and fault coverage is unknown, because the project has no ATPG. A new layout can change the
+polarities, which the tester must then take from that layout's report.
 
 Spare cells
 ===========

@@ -303,6 +303,9 @@ records below give the cause and the fix of each step.
   and how many of the hold buffers sit there.
 * `Metal-only ECO of 1.4 <eco_stall.rst>`_: the three routing runs of the STALLED change on the 1.3
   layout, and what was checked.
+* `Release 1.4 <release_1.4.rst>`_: the release procedure of the ECO on a clean clone, its figures
+  beside 1.3's from the same clone, the own checks, views and clock report of the ECO database, and
+  what changes for the chip.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.

@@ -110,5 +110,5 @@ The same configuration with ``--record`` in the main build, the figures of which
 
    SIGNOFF PASS bts-1.4-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-What was not run before this record was written: the release run of both configurations on a
-clean clone, and the views, clock report and clone list of the ECO database.
+The release procedure on a clean clone, the views, the clock report and the clone list of the ECO
+database are in ``release_1.4.rst``.
