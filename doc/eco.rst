@@ -362,8 +362,8 @@ release is named by its commit:
      - 54ec7b1
      - ``git checkout 54ec7b1``, then ``make signoff``
    * - 1.4
-     - not released yet
-     - ``make stall_eco`` (the 1.3 layout, the patched copy, its synthesis, the patch, the
+     - ca35a3e
+     - ``git checkout ca35a3e``, then ``make stall_eco`` (the 1.3 layout, the patched copy, its synthesis, the patch, the
        spare mapping and the routed ECO in ``build/stall_eco``) and
        ``signoff run signoff/bts_stall.toml``. ``make signoff`` runs both the 1.3 and the 1.4
        configurations.

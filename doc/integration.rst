@@ -821,7 +821,7 @@ of the present logic, and the chip has nothing to connect to them. ``doc/spares.
 spare with its master, place, orientation, group and region, and the hand-off carries the same
 list as ``bts_spares.csv``.
 
-The 1.4 ECO (not released) uses 18 of them. ``doc/spares_1.4.csv`` is the spare list of its DEF,
+Release 1.4 (commit ca35a3e, a metal-only ECO) uses 18 of them. ``doc/spares_1.4.csv`` is the spare list of its DEF,
 with ``used`` in the last column for each, and ``runs/eco_stall.rst`` tells what each holds. The
 three registers of the change sit in spare flops that keep their instance names:
 ``spare_g12_13`` holds ``u_asm_out.valid_seen`` (by the ``asm_out_valid`` port),

@@ -273,6 +273,46 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 79,222
      - 21,093
+   * - release 1.4 ECO, run 1: changed nets stripped and routed on M2 to M4
+     - 1.3 RTL with ``eco/rtl.patch``
+     - metal-only routing
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - not recorded
+     - 79,222
+     - 21,093
+   * - release 1.4 ECO, run 2: valid wiring kept, driver swap on ``_035402_``
+     - 1.3 RTL with ``eco/rtl.patch``
+     - metal-only routing, timing
+     - -12.2
+     - not recorded
+     - +5.3
+     - n/a
+     - not recorded
+     - 79,222
+     - 21,093
+   * - release 1.4 ECO, run 3: port tap, high nets one at a time
+     - 1.3 RTL with ``eco/rtl.patch``
+     - metal-only routing, GDS, sign-off
+     - +10.6
+     - 0
+     - +5.3
+     - n/a
+     - 0
+     - 79,222
+     - 21,093
+   * - release 1.4: run 3 on a clean clone of 3d34460, release run on ca35a3e
+     - 1.3 RTL with ``eco/rtl.patch``
+     - metal-only routing, GDS, sign-off
+     - +10.6
+     - 0
+     - +5.3
+     - n/a
+     - 0
+     - 79,222
+     - 21,093
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.

@@ -2,7 +2,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the 1.3 layout with the STALLED flag of STEP_DONE beat 0 [37] (`Interface
+Release 1.4 is commit ca35a3e: the 1.3 layout with the STALLED flag of STEP_DONE beat 0 [37] (`Interface
 <../doc/interface.rst>`_, Back-pressure flag) made in metal alone: 18 spare cells, 47 nets, the
 masks of M1 to M4 and V1 to V3 (``runs/eco_stall.rst``, ``doc/eco.rst``, Metal-only change). A
 clean clone of 3d34460 beside the locked files, with an empty build folder, ran in this order:
@@ -21,8 +21,8 @@ clean clone of 3d34460 beside the locked files, with an empty build folder, ran 
 3. ``make views VIEW_STEP=stall_eco VIEW_DIR=build/stall_eco/views``, ``make views_test`` with the
    same settings, ``make stall_eco_clock_report``, and for the comparison ``make views`` and
    ``make clock_report`` of the 1.3 layout, in the same clone (10.5 minutes).
-4. The clone moved to the commit that adds this record and changes no input of a flow stage, and
-   ran ``signoff run signoff/bts_stall.toml --release -j 6`` with ``signoff/pending`` empty. Its
+4. The clone moved to ca35a3e, which adds ``scripts/compare_views.py`` and the first version of
+   this record and changes no input of a flow stage, and ran ``signoff run signoff/bts_stall.toml --release -j 6`` with ``signoff/pending`` empty. Its
    result is under Release run.
 
 Sign-off of step 1
@@ -207,8 +207,10 @@ Weak
 * ``equiv``'s reference netlist is the 1.3 synthesis with the change's cones patched in, not the
   full synthesis of the patched RTL, because two syntheses fill the undefined lane source 3 of
   ``bts_lane_mem`` differently (``doc/eco.rst``, step 1). ``rtl`` compares the ECO netlist with the
-  patched RTL directly. The project's own equivalence run on the ECO netlist ended without an
-  answer (exit 2), which is no pass.
+  patched RTL directly, but leaves 17 of 45,538 compare points (the reciprocal's ``s2_estimate``
+  bits) on 20,000 random cycles, as it leaves 17 of 45,529 on the 1.3 netlist. The project's own
+  equivalence run on the ECO netlist ended without an answer (exit 2), which is no pass, so no full
+  proof of the ECO netlist against the patched RTL exists.
 * A flag cleared only by a step start and not by the core reset cannot be told apart at the ports,
   so no bench run kills that fault.
 * The 1.4 ps of setup lost on an untouched path at SS was not traced.
@@ -216,4 +218,39 @@ Weak
 Release run
 ===========
 
-Not yet run when this record was written.
+Step 4, ``signoff run signoff/bts_stall.toml --release -j 6`` in the clone at ca35a3e::
+
+  signoff 1.6d: bts-1.4-eco (block, asap7)
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 103 s
+  PASS  frozen       12 of 12 items passed, 120 s
+  PASS  equiv        6 of 6 items passed, 142 s
+  PASS  placement    4 of 4 items passed, 151 s
+  PASS  lvs          7 of 7 items passed, 183 s
+  PASS  electrical   13 of 13 items passed, 324 s
+  PASS  slack        45 of 45 items passed, 332 s
+  PASS  bench        16 of 16 items passed, 384 s
+  PASS  coverage     3 of 3 items passed, 568 s
+  PASS  routing      5 of 5 items passed, 751 s
+  PASS  power        4 of 4 items passed, 811 s
+  PASS  gatesim      24 of 24 items passed, 858 s
+  PASS  ir           2 of 2 items passed, 921 s
+  PASS  drc          3 of 3 items passed, 928 s
+  PASS  rtl          7 of 7 items passed, 1011 s
+  PASS  mutants      2 of 2 items passed, 1115 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_solve_cycles=8964 synth_cells=63002 die_area_um2=34892 core_area_um2=33252
+           cell_area_um2=11964 wire_length_um=6.7015e+05 power_mw=64.673 period_ns=0.709
+           setup_slack_ns=0.010097 hold_slack_ns=0.006598 timed_endpoints=62987 exceptions=16
+           excepted_endpoints=6872 max_delays_ns=10.709
+  SIGNOFF PASS bts-1.4-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (each at most 0),
+         nets_rerouted 46 (at most 47), power_mw 64.673 (at most 75)
+  ir:    VDD 0.91243 %, VSS 1.2427 % (at most 3)
+
+The excerpt keeps the checks named in this record; size, structure, grid, crossings, parasitics,
+corners, macros, constrained, clocks, exceptions and sdc passed in the same run. The run took 19
+minutes with 6 jobs, and ``record`` compared the 16 figures with the ``bts-1.4-eco`` rows of
+``runs/signoff.csv``. Release 1.4 is commit ca35a3e.

@@ -21,47 +21,49 @@ Floorplan, Spare cells). The picture is the placement of 1.3 with the spares in 
 1.2 (cf1250d) stay buildable at their commits (`doc/eco.rst`, History); the repository carries no
 tags.
 
-**Release 1.4 is in progress and not released; 1.3 stays the released design.** 1.4 adds STALLED
-to STEP_DONE beat 0 [37] (`doc/interface.rst`, Back-pressure flag) as a metal-only ECO on the 1.3
-layout: 18 spare cells, 3 of them flops, and 47 nets rewired in M1 to M4, with every base layer,
-M5 to M7 and V4 to V6 unchanged (`make stall_eco`, `doc/eco.rst`, `runs/eco_stall.rst`). The
-frozen 1.3 RTL, bench and model stay as they are, and the change lives in `eco/*.patch`. The
-picture below shows the changed nets over the 1.3 cells. What stands for 1.4 is listed under
-Status; its release run on a clean clone has not been made.
+**Release 1.4 is commit ca35a3e, and is the released design.** 1.4 adds STALLED to STEP_DONE
+beat 0 [37] (`doc/interface.rst`, Back-pressure flag) as a metal-only ECO on the 1.3 layout: 18
+spare cells, 3 of them flops, and 47 nets rewired in M1 to M4, with every base layer, M5 to M9 and
+V4 to V9 unchanged, so that the change costs the masks of M1 to M4 and V1 to V3 (`make stall_eco`,
+`doc/eco.rst`, `runs/eco_stall.rst`). The frozen 1.3 RTL, bench and model stay as they are, and
+the change lives in `eco/*.patch`. The picture below shows the changed nets over the 1.3 cells.
+What 1.4 changes for the chip is in `doc/integration.rst` (Release 1.4).
 
 ![changed nets of the 1.4 ECO over the 1.3 layout](runs/bts_eco_1.4_changed.png)
 
-**The block is signed off:** on a clean clone of 3cbaaf2 with an empty build folder, `make signoff
-SIGNOFF_FLAGS="--record -j 6"` ended in `SIGNOFF PASS bts: 28 passed` with the project's own checks
-passing and `runs/signoff.csv` unchanged, and rebuilt the final DEF, netlist and SPEF byte for byte
-as the main build. The commits from there to 54ec7b1 change only the views check, the power
-breakdown script and documents, so the clone moved to 54ec7b1 without rebuilding a stage, and
-`signoff run signoff/bts.toml --release -j 6` passed there with `signoff/pending` empty
-(`runs/release_1.3.rst`). The figures below come from that release run.
+**The block is signed off:** on a clean clone of 3d34460 beside the locked files, with an empty
+build folder, `make signoff SIGNOFF_FLAGS="--record -j 6"` built the 1.3 layout and the 1.4 ECO on
+it, ran the project's own checks on both (all pass) and ended in `SIGNOFF PASS bts: 28 passed` and
+`SIGNOFF PASS bts-1.4-eco: 29 passed` with `runs/signoff.csv` unchanged; its final and ECO DEFs,
+netlists and SPEF are byte for byte those of the main build. The clone then moved to ca35a3e, which
+changes only a report script and documents, and `signoff run signoff/bts_stall.toml --release -j 6`
+passed there with `signoff/pending` empty (`runs/release_1.4.rst`). The 1.4 figures below come from
+that clone; those of 1.3 from its own release run (`runs/release_1.3.rst`, commit 54ec7b1), which
+the same clone repeated figure for figure.
 
-| target (specification) | release 1.3 | release 1.2 (ECO) | release 1.1 | release 1.0 | from |
-|---|---|---|---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +11.5 ps (SS), +70.5 (TT), +101.3 (FF) | +8.6, +79.3, +109.6 | +8.6, +79.7, +109.0 | +10.6, +71.2, +101.7 | sign-off `slack` |
-| hold at every corner | +11.9 ps (SS), +9.9 (TT), +6.0 (FF) | +7.1, +4.4, +4.0 | +7.1, +5.3, +4.0 | +22.3, +11.3, +4.9 | sign-off `slack` |
-| shift mode at 100 MHz | setup +5.67 ns (SS), hold as above | +5.71 ns | +5.71 ns | +5.70 ns | sign-off `slack` |
-| benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
-| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
-| about 80,000 placed cells | 79,222 (62,994 synthesized), spares included | 76,077 | 75,473 | 83,810 | sign-off `size`, own SLVT check |
-| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | 7 | 7 | 7 | `runs/trial_synthesis.rst` |
-| SLVT at most 25% of cells | 8.9% | 10.7% | 10.3% | 8.4% | own check |
-| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 236.250 x 147.690 um (34,892 um2), aspect 1.600; 61.6% placed, 63.9% routed, spares counted | 34,280 um2; 64.0% routed | 34,280 um2; 62.3% and 63.8% | 35,380 um2; 61.9% and 63.5% | floorplan check, sign-off `placement` |
-| pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | pass | floorplan check |
-| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | same | same | same | sign-off |
-| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,777 scan flops (90 spare flops apart) | 20, 766, 14,849 | 20, 746, 14,790 | 20, 746, 14,780 | scan shift check |
-| worst slack of every FMA and reciprocal stage 0 to 140 ps | 13.0 to 91.8 ps over 24 stages | 5.2 to 106.1 | 5.2 to 106.1 | 12.8 to 74.4 | stage slack check |
-| no lane register drives more than 24 loads | at most 20 | at most 21 | at most 21 | at most 23 | fan-out check |
-| every clone required, list matching the netlist | 24 clones of 9 registers | 27 of 10 | 27 of 10 | 27 of 10 | clone check, `doc/clones.csv` |
-| static IR drop at most 3% per rail | 0.91% VDD, 1.24% VSS | 0.91%, 1.20% | 0.91%, 1.20% | 1.15%, 1.60% | sign-off `ir` |
-| coverage of lines and branches at least 90% | 99.2% and 96.7% | same | same | same | sign-off `coverage` |
-| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | same | same | 90%, 95% | sign-off `mutants` |
-| final netlist equal to the RTL | proved | proved (ECO netlist) | proved | proved | sign-off `rtl`, `equiv`; `make equiv` |
-| workload power at TT at most 75 mW (goal from 1.1) | 64.7 mW | 63.5 mW | 63.3 mW | 98.2 mW | sign-off `power`, `goals` |
-| spare cells (release 1.3) | 1,440 in 90 groups, 149.6 um2; every register within 20.3 um of a spare of each type (limit 22) | none | none | none | floorplan check, `doc/spares.csv` |
+| target (specification) | release 1.4 (ECO on 1.3) | release 1.3 | release 1.2 (ECO) | release 1.1 | release 1.0 | from |
+|---| --- |---|---|---|---|---|
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | +10.1 ps (SS), +70.4 (TT), +101.9 (FF) | setup +11.5 ps (SS), +70.5 (TT), +101.3 (FF) | +8.6, +79.3, +109.6 | +8.6, +79.7, +109.0 | +10.6, +71.2, +101.7 | sign-off `slack` |
+| hold at every corner | +10.3 ps (SS), +9.7 (TT), +6.6 (FF) | +11.9 ps (SS), +9.9 (TT), +6.0 (FF) | +7.1, +4.4, +4.0 | +7.1, +5.3, +4.0 | +22.3, +11.3, +4.9 | sign-off `slack` |
+| shift mode at 100 MHz | +5.67 ns | setup +5.67 ns (SS), hold as above | +5.71 ns | +5.71 ns | +5.70 ns | sign-off `slack` |
+| benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
+| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
+| about 80,000 placed cells | 79,222 (63,002 synthesized), no cell added | 79,222 (62,994 synthesized), spares included | 76,077 | 75,473 | 83,810 | sign-off `size`, own SLVT check |
+| SRAM macros (13 planned at 2 lanes) | 7 | 7 at `LANES = 1` | 7 | 7 | 7 | `runs/trial_synthesis.rst` |
+| SLVT at most 25% of cells | 8.9% | 8.9% | 10.7% | 10.3% | 8.4% | own check |
+| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | as 1.3; 63.9% routed | 236.250 x 147.690 um (34,892 um2), aspect 1.600; 61.6% placed, 63.9% routed, spares counted | 34,280 um2; 64.0% routed | 34,280 um2; 62.3% and 63.8% | 35,380 um2; 61.9% and 63.5% | floorplan check, sign-off `placement` |
+| pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | pass | pass | floorplan check |
+| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs`, `frozen` pass | 0 router violations; `routing`, `drc`, `lvs` pass | same | same | same | sign-off |
+| scan chains of at most 1,200 flops, every chain shifting | 20, 747, 14,780 (3 used spare flops in chains) | 20 chains, longest 746, 14,777 scan flops (90 spare flops apart) | 20, 766, 14,849 | 20, 746, 14,790 | 20, 746, 14,780 | scan shift check |
+| worst slack of every FMA and reciprocal stage 0 to 140 ps | 13.0 to 91.8 ps | 13.0 to 91.8 ps over 24 stages | 5.2 to 106.1 | 5.2 to 106.1 | 12.8 to 74.4 | stage slack check |
+| no lane register drives more than 24 loads | at most 20 | at most 20 | at most 21 | at most 21 | at most 23 | fan-out check |
+| every clone required, list matching the netlist | 24 of 9 | 24 clones of 9 registers | 27 of 10 | 27 of 10 | 27 of 10 | clone check, `doc/clones.csv` |
+| static IR drop at most 3% per rail | 0.91% VDD, 1.24% VSS | 0.91% VDD, 1.24% VSS | 0.91%, 1.20% | 0.91%, 1.20% | 1.15%, 1.60% | sign-off `ir` |
+| coverage of lines and branches at least 90% | 99.2% and 96.7% (patched RTL) | 99.2% and 96.7% | same | same | same | sign-off `coverage` |
+| mutation bars 85% and 70% | 26 of 30 and 19 of 20 | 86.7% (26 of 30) and 95% (19 of 20) | same | same | 90%, 95% | sign-off `mutants` |
+| final netlist equal to the RTL | `equiv` proved against the 1.3 synthesis with the change patched in; `rtl` against the patched RTL with 17 of 45,538 compare points (reciprocal `s2_estimate`) on 20,000 random cycles, as for 1.3; the own run gave no answer | proved | proved (ECO netlist) | proved | proved | sign-off `rtl`, `equiv`; `make equiv` |
+| workload power at TT at most 75 mW (goal from 1.1) | 64.7 mW | 64.7 mW | 63.5 mW | 63.3 mW | 98.2 mW | sign-off `power`, `goals` |
+| spare cells (from release 1.3) | 1,422 free, 18 used (`doc/spares_1.4.csv`) | 1,440 in 90 groups, 149.6 um2; every register within 20.3 um of a spare of each type (limit 22) | none | none | none | floorplan check, `doc/spares.csv` |
 
 ## Status
 
@@ -72,15 +74,17 @@ through placement with spares, clock tree, routing, an ECO round, fill and GDS w
 violation, which `make` rebuilds from committed files. Every sign-off check with something to
 judge passed in the release run. The project's own checks all pass (`scripts/README.rst`), and so
 do the unit benches of the lane, the junction unit and the control units, and the two-lane bench
-(`tools/unit/run_lanes2.sh`). The hand-off views (`make views`) are built from the release layout
-and compared with it, the spare list is in `doc/spares.csv` and in the views, the clock report
-includes the SRAM gates, and `doc/integration.rst` tells the chip team how to place the block and
-how a metal-only change would use the spares. CI (`bash .ci/run`) runs the bench, coverage and
-mutation checks, the flow to the final layout, the checks of the routed and ECO databases,
-equivalence of the final netlist with the RTL, the early sign-off on the DEF after the clock tree,
-the floorplan check with the spares and its test on damaged copies, and the two-lane bench. From a
-clean clone of 3cbaaf2 with an empty HOME it passed in 10 minutes (583 s), beside the release
-clone's `make signoff`.
+(`tools/unit/run_lanes2.sh`). The hand-off views (`make views`, and with `VIEW_STEP=stall_eco` for 1.4)
+are built from the release layout and compared with it, the spare list is in `doc/spares.csv` (1.3)
+and `doc/spares_1.4.csv` and in the views, the clock report includes the SRAM gates, and
+`doc/integration.rst` tells the chip team how to place the block, what 1.4 changes and how a
+metal-only change uses the spares. CI (`bash .ci/run`) runs the bench, coverage and mutation
+checks, the flow to the final layout, the checks of the routed database, equivalence of the final
+netlist with the RTL, the early sign-off on the DEF after the clock tree, the floorplan check with
+the spares and its test on damaged copies, the two-lane bench, and the 1.4 ECO: its bench, `make
+stall_eco` through detailed routing with the layer check, and sign-off's `equiv` of its netlist.
+From a clean clone of ca35a3e with an empty HOME it passed in 13 minutes (767 s), with the final
+and ECO DEFs byte-identical to the release clone's.
 
 Closed in 1.3:
 
@@ -103,40 +107,47 @@ Closed in 1.3:
 - The clone list matches the new netlist, and the three `x_regs` clones that no rule needed are
   gone.
 
-Release 1.4 (metal-only ECO, not released):
+Closed in 1.4 (metal-only ECO on the 1.3 layout):
 
-- Done: the interface text, the model, bench and RTL patches (the patched bench passes its 12 runs
-  on the patched RTL and fails on the 1.3 RTL; 8 of 8 planted faults in the new logic are caught),
-  the metal-only scripts (`eco/spare_map.py`, `eco/metal_*.py`, `eco/metal_*.tcl`), the ECO
-  database with its layer check (M5, V4 and up byte-identical to 1.3), the sign-off configuration
-  `signoff/bts_stall.toml` with its `[frozen]` table and zero-cell goals, the spare list
-  `doc/spares_1.4.csv` marking the 18 used spares, and the used spare flops in the scan chains.
-- Flow timing of the ECO database: setup +10.6 ps at SS, as 1.3, hold +5.3 ps at FF; the ECO's own
-  paths +81.2 ps at SS. A first tap on the `asm_out_valid` path had cost that port 33 ps
-  (`runs/eco_stall.rst`).
-- Sign-off of the ECO configuration in the main build, whose ECO DEF is byte-identical to that of
-  a clean clone of f000689 (`signoff run
-  signoff/bts_stall.toml -j 6`, not a release run): 29 checks passed, `frozen` among them (no cell
-  added, removed, moved or resized, 46 nets rerouted, kept layers unchanged), `equiv` and `rtl`;
-  only `record` failed, since `runs/signoff.csv` had no row for `bts-1.4-eco` yet. The run with
-  `--record` then ended in `SIGNOFF PASS bts-1.4-eco: 29 passed`, and its figures are in
-  `runs/signoff.csv` (caee886). `signoff run signoff/bts_stall.toml --release -j 6` at b4b1193
-  then ended in `SIGNOFF PASS bts-1.4-eco: 30 passed` with `signoff/pending` empty. These are
-  main-build runs; the release procedure on a clean clone has not been made. Setup +10.1 /
-  +70.4 / +101.9 ps and hold +10.3 / +9.7 / +6.6 ps at SS / TT / FF, shift setup +5.67 ns, power
-  64.7 mW, coverage 99.2% / 96.7%, mutants 26 of 30 and 19 of 20.
-- Open: the release run of both configurations on a clean clone, the ECO database's views, clock
-  report and clone list.
-- CI with the ECO steps (its bench, the ECO through routing with the layer check, and sign-off's
-  `equiv` of the ECO netlist): `HOME= bash .ci/run` passed on a clean clone of f000689 in about
-  13 minutes, with the final and ECO DEFs byte-identical to the main build.
-- Weak: `equiv` uses as its reference the 1.3 synthesis with the change's cones patched in, not a
-  full resynthesis, because two syntheses fill the undefined lane source 3 of `bts_lane_mem`
-  differently in 15 staging-register bits. A flag cleared only by a step start and not by the
-  reset cannot be told apart at the ports, so no bench run kills that fault.
+- The interface text, the model, bench and RTL patches: the patched bench passes its 12 runs on
+  the patched RTL and fails on the 1.3 RTL (stalls, core_reset, fab_reset runs), and 8 of 8
+  planted faults in the new logic are caught (`tests/eco/stall_mutants.sh`).
+- The metal-only method as scripts (`eco/spare_map.py`, `eco/metal_*.py`, `eco/metal_*.tcl`,
+  `make stall_eco`): 18 spares (3 flops, 4 INV, 4 NAND2, 3 OAI21, 1 NOR2, 3 BUF), 12 start pins
+  rewired, 47 nets changed, 46 of them rerouted, in M1 to M4 only; the layer check finds M5 and up
+  and V4 and up byte-identical to 1.3. Three routing runs are in `runs/eco_stall.rst`.
+- Sign-off of `signoff/bts_stall.toml` in the release clone: `frozen` (base layers, pins, pin
+  order, outline, ports, clock tree, M5 to M7 and V4 to V6), zero-cell goals (none added, removed,
+  moved or resized), `equiv` and `rtl`, setup +10.1 / +70.4 / +101.9 ps and hold +10.3 / +9.7 /
+  +6.6 ps at SS / TT / FF, shift +5.67 ns, the ECO's own paths at least +81.2 ps at SS
+  (`eco_paths`), power 64.7 mW; the release run passed with `signoff/pending` empty.
+- Own checks on the ECO layout all pass: the floorplan check holds the free spares to the plan less
+  the 18 used ones, the used spare flops sit in chains 1, 15 and 16 (now 747 flops and inverting)
+  and all 20 chains shift, the clone list matches the ECO netlist, and the spare list
+  `doc/spares_1.4.csv` marks the used spares and equals the ECO DEF's.
+- Hand-off: views of the ECO database pass 20 of 20 checks and 19 of 19 damaged copies, the clock
+  report passes and moves by at most 0.1 ps from 1.3, and only `asm_out_valid` changes at the
+  ports (+3.8 ps clock-to-output at SS, `scripts/compare_views.py`). `doc/integration.rst` says
+  what is left of the spares near the link and the status assembly.
+- CI runs the ECO's bench, `make stall_eco` through detailed routing with the layer check, and
+  sign-off's `equiv` of the ECO netlist: `bash .ci/run` with an empty HOME passed on a clean
+  clone of ca35a3e in 767 s.
 
 Open or weak, and written down:
 
+- 1.4: `equiv`'s reference is the 1.3 synthesis with the change's cones patched in, not a full
+  synthesis of the patched RTL, because two syntheses fill the undefined lane source 3 of
+  `bts_lane_mem` differently in 15 staging-register bits. Sign-off's `rtl` proves the ECO netlist
+  against the patched RTL except 17 of 45,538 compare points, the reciprocal's `s2_estimate`
+  bits, which rest on 20,000 random cycles (for 1.3 the check leaves 17 points of the same
+  register, which the own `make equiv` proves). The project's own equivalence run on the ECO
+  netlist ends without an answer (exit 2), which is no pass, so no full proof of the ECO netlist
+  against the patched RTL exists.
+- 1.4: a STALLED flag cleared only by a step start and not by the core reset cannot be told apart
+  at the ports, so no bench run kills that fault.
+- 1.4: setup at SS lost 1.4 ps on an untouched 1.3 path (`asm_in_data[82]`), which was not traced.
+  The `asm_out_valid` view is 3.3 ps optimistic against the layout at SS, inside the views check's
+  tolerance.
 - A change of the size of 1.2 cannot be made in metal alone: near any register the spares hold
   about three multiplexers or a dozen simple gates and three flops (`doc/plan.rst`, Spare cells).
   The spares are R-threshold cells of one size, and they serve no function of the present logic.
@@ -177,7 +188,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
 platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, made by hand.
 
 | command | what it does |
-|---|---|
+|---| --- |---|
 | `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench, coverage and mutation checks, the flow to the final layout, the routed-database checks, equivalence, the early sign-off on the DEF after the clock tree, the floorplan check with its damage test, and the two-lane bench |
 | `make place`, `make route`, `make eco`, `make final` | the flow up to a stage; each stage is redone when its inputs' content changes |
 | `make layout_checks`, `make equiv` | the routed-database checks and the equivalence of the final netlist with the RTL |
@@ -197,13 +208,15 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 
 Releases are rebuilt at their commits: `git checkout bbe5f32` (1.0), `fdf9e1e` (1.1) or `54ec7b1`
 (1.3) and `make signoff`; for 1.2, `git checkout cf1250d`, `make pivot_eco` and `signoff run
-signoff/bts_eco.toml`. The 1.4 ECO is `make stall_eco` and `signoff run signoff/bts_stall.toml`,
-and `make signoff` runs the 1.3 and 1.4 configurations.
+signoff/bts_eco.toml`; for 1.4, `git checkout ca35a3e` and `make signoff`, which builds the 1.3
+layout, the ECO on it (`make stall_eco`) and runs both configurations (`signoff/bts.toml`,
+`signoff/bts_stall.toml`). Views of the 1.4 database: `make views VIEW_STEP=stall_eco
+VIEW_DIR=build/stall_eco/views`, and `make stall_eco_clock_report`.
 
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---| --- |---|
 | `doc/` | specification (`plan.rst`), interface, units, integration notes, ECO guide, design review, clone and spare lists |
 | `rtl/` | the RTL, one module a file (`files.f` gives the order) |
 | `model/` | the bit-exact model, case generator, lane schedule compiler, junction list schedule |
