@@ -621,10 +621,12 @@ def step_start_packet(tag):
 
 
 def status_packet(kind, tag=0, errors=0, pivot=False, nonfinite=False, core_reset=False, fabric_reset=False,
-                  dropped_partial=0, dropped_status=0, cycles=0, location=0):
+                  dropped_partial=0, dropped_status=0, cycles=0, location=0, stalled=False):
     first = (MARKER << 60) | (kind << 56) | (1 << 48)
     first |= (int(core_reset) << 47) | (int(fabric_reset) << 46) | ((errors & 0x3F) << 40)
     first |= (int(pivot) << 39) | (int(nonfinite) << 38) | (tag & 0xFFFF)
+    if kind == STEP_DONE:
+        first |= int(stalled) << 37
     if kind != STEP_DONE or not pivot:
         location = 0
     second = ((location & 0x7FFF) << 48) | (min(cycles, COUNTER_MAX) << 32)
@@ -632,15 +634,16 @@ def status_packet(kind, tag=0, errors=0, pivot=False, nonfinite=False, core_rese
     return [first, second]
 
 
-def step_io(config, data, lanes=LANES, tag=0, core_reset=False, fabric_reset=False, dropped_partial=0):
+def step_io(config, data, lanes=LANES, tag=0, core_reset=False, fabric_reset=False, dropped_partial=0,
+            stalled=False):
     """asm_in beats (256-bit ints), expected asm_out beats (96-bit ints) and status words of one step.
 
     The configuration must be free of errors. The status words are those of an undisturbed run, with
-    the solve cycles given as 0.
+    the solve cycles given as 0. STALLED is set when the caller says asm_out was held back in the step.
     """
     result = run_step(config, data, lanes)
     status = status_packet(STEP_DONE, tag, 0, result.pivot, result.nonfinite, core_reset, fabric_reset,
-                           dropped_partial, location=result.pivot_location)
+                           dropped_partial, location=result.pivot_location, stalled=stalled)
     return asm_in_beats(config, data, lanes), result.beats, status
 
 
@@ -648,7 +651,8 @@ class Block:
     """Command parser, shadow and active configuration and status packets of the block.
 
     Steps run to completion as soon as their link beats are given, so BUSY is only seen when the
-    caller sets running itself.
+    caller sets running itself. The model has no clock, so the caller says which steps had asm_out
+    held back (STALLED).
     """
 
     def __init__(self, lanes=LANES):
@@ -678,9 +682,9 @@ class Block:
     def count_partial(self):
         self.dropped_partial = min(self.dropped_partial + 1, COUNTER_MAX)
 
-    def status(self, kind, tag=0, errors=0, pivot=False, nonfinite=False, location=0):
+    def status(self, kind, tag=0, errors=0, pivot=False, nonfinite=False, location=0, stalled=False):
         words = status_packet(kind, tag, errors, pivot, nonfinite, self.core_reset_seen, self.fabric_reset_seen,
-                              self.dropped_partial, self.dropped_status, location=location)
+                              self.dropped_partial, self.dropped_status, location=location, stalled=stalled)
         self.core_reset_seen = False
         self.fabric_reset_seen = False
         self.dropped_partial = 0
@@ -744,16 +748,18 @@ class Block:
             return ("start", tag)
         return None
 
-    def finish_step(self, beats):
+    def finish_step(self, beats, stalled=False):
         """Run the started step on its link beats. Returns (result, status words)."""
         data = read_asm_in(self.active, beats, self.lanes)
         result = run_step(self.active, data, self.lanes)
         self.running = False
-        return result, self.status(STEP_DONE, self.tag, 0, result.pivot, result.nonfinite, result.pivot_location)
+        return result, self.status(STEP_DONE, self.tag, 0, result.pivot, result.nonfinite, result.pivot_location,
+                                   stalled)
 
-    def run(self, commands, link_beats):
+    def run(self, commands, link_beats, stalled=()):
         """Feed command beats in order, each started step taking its link beats from link_beats.
 
+        stalled holds one flag for each step started here, in order, and a missing flag is False.
         Returns (asm_out beats, status words, link beats taken, step results).
         """
         outputs = []
@@ -770,7 +776,8 @@ class Block:
             count = asm_in_count(self.active, self.lanes)
             if taken + count > len(link_beats):
                 raise ValueError("step needs %d link beats, %d left" % (count, len(link_beats) - taken))
-            result, words = self.finish_step(link_beats[taken:taken + count])
+            stall = bool(stalled[len(results)]) if len(results) < len(stalled) else False
+            result, words = self.finish_step(link_beats[taken:taken + count], stall)
             taken += count
             outputs += result.beats
             statuses += words

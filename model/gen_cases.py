@@ -526,7 +526,11 @@ def write_hex(path, words, digits):
 
 
 def expected(steps):
-    """Runs the block model over the steps of one case (from power-up) and returns the file contents."""
+    """Runs the block model over the steps of one case (from power-up) and returns the file contents.
+
+    The files are written for asm_out always ready, so STALLED is 0 in every packet. The testbench
+    sets the bit of each STEP_DONE from the back-pressure of its own run.
+    """
     block = model.Block(LANES)
     files = {"index": [], "cmd": [], "asm_in": [], "asm_out": [], "sts": []}
     summary = []
@@ -572,7 +576,7 @@ def main():
         summary = write_case(os.path.join(args.out, name), CASES[name]())
         print("%s: %d steps" % (name, len(summary)))
         for number, (commands, link, outputs, status) in enumerate(summary):
-            flags = [name for name, bit in (("pivot", 39), ("nonfinite", 38)) if status >> bit & 1]
+            flags = [name for name, bit in (("pivot", 39), ("nonfinite", 38), ("stalled", 37)) if status >> bit & 1]
             print("  step %d: %3d cmd %5d asm_in %4d asm_out  %s, errors %02x %s" % (
                 number, commands, link, outputs, kinds.get(status >> 56 & 0xF, "no status"), status >> 40 & 0x3F,
                 " ".join(flags)))

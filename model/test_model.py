@@ -296,6 +296,28 @@ class FirstBadPivot(unittest.TestCase):
         result, words = block.finish_step(model.asm_in_beats(config, data))
         self.assertEqual((words[0] >> 39 & 1, words[1] >> 48), (0, 0))
 
+    def test_stalled_flag(self):
+        first = model.status_packet(model.STEP_DONE, 1, core_reset=True, fabric_reset=True)[0]
+        self.assertEqual(first, 0xD101C00000000001)
+        first = model.status_packet(model.STEP_DONE, 1, core_reset=True, fabric_reset=True, stalled=True)[0]
+        self.assertEqual(first, 0xD101C02000000001)
+        for kind in (model.STEP_REFUSED, model.PACKET_ERROR):
+            self.assertEqual(model.status_packet(kind, stalled=True)[0] >> 37 & 1, 0)
+
+        # the flag belongs to its own step
+        block = model.Block(LANES)
+        config = gen_cases.RESET_NETWORK
+        data = gen_cases.pivot_data(config, 25, {})
+        beats = model.asm_in_beats(config, data)
+        commands = model.config_packets(config) + model.step_start_packet(1) + model.step_start_packet(2)
+        outputs, words, taken, results = block.run(commands, beats + beats, stalled=[False, True])
+        self.assertEqual([w >> 37 & 1 for w in words[0::2]], [0, 1])
+        event = block.command(model.header(0, 0))
+        self.assertEqual(event[1][0] >> 37 & 1, 0)
+        outputs, words, taken, results = block.run(model.step_start_packet(3), beats)
+        self.assertEqual(words[0] >> 37 & 1, 0)
+        self.assertEqual(model.step_io(config, data, tag=3, stalled=True)[2], [words[0] | 1 << 37, words[1]])
+
     def test_order_of_issue_plays_no_part(self):
         config = model.Config([8, 8, 8, 20], [0] * 4, [B, 1, 2, 3], [1, 2, 3, 4])
         slots = model.lane_slots(config, 0)
