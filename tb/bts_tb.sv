@@ -380,12 +380,29 @@ module bts_tb;
   logic [63:0] status_first [0:STATUS_QUEUE_DEPTH-1];
   logic [63:0] status_second [0:STATUS_QUEUE_DEPTH-1];
   string status_label [0:STATUS_QUEUE_DEPTH-1];
+  int status_group [0:STATUS_QUEUE_DEPTH-1];
   int status_queued = 0;
   int status_checked = 0;
   int status_beats = 0;
   logic [63:0] status_beat0 = '0;
   longint sts_watch_from = 0;
   longint sts_valid_edge = 0;
+
+  // Back-pressure record
+  //
+  // The asm_out beats queued for one step form a group, and the core monitor counts the stalled
+  // edges (asm_out_valid high, asm_out_ready low) of the group whose beat is on offer. Only a step's
+  // own beats are offered between the edge that takes its STEP_START and its STEP_DONE, so a
+  // STEP_DONE must carry STALLED exactly when its group has a stalled edge. out_stall_beat asks for
+  // a single stalled edge on one queued beat.
+
+  localparam int GROUP_DEPTH = 1024;
+
+  int out_group [0:OUT_QUEUE_DEPTH-1];
+  int group_stalls [0:GROUP_DEPTH-1];
+  int groups_pushed = 0;
+  int out_stall_beat = -1;
+  int out_stall_done = -1;
 
   // Stalls and gaps
   //
@@ -433,6 +450,7 @@ module bts_tb;
     int length;
     bit in_fire;
     bit out_fire;
+    bit out_stalled;
     logic [31:0] value;
     logic [95:0] expected;
 
@@ -477,6 +495,11 @@ module bts_tb;
 
     // results out
     out_fire = asm_out_valid === 1'b1 && asm_out_ready === 1'b1;
+    out_stalled = asm_out_valid === 1'b1 && asm_out_ready !== 1'b1;
+    if (out_stalled && out_taken < out_queued)
+      group_stalls[out_group[out_taken]] <= group_stalls[out_group[out_taken]] + 1;
+    if (out_stalled && out_taken == out_stall_beat)
+      out_stall_done <= out_stall_beat;
     if (out_fire) begin
       expected = case_asm_out[out_queue[out_taken]];
       if (out_taken >= out_queued)
@@ -494,6 +517,9 @@ module bts_tb;
     length = stall_length(value, 40);
     if (out_taken + (out_fire ? 1 : 0) == out_hold_beat) begin
       asm_out_ready <= now_ps() + core_step_ps >= out_release_ps;
+    end else if (out_taken + (out_fire ? 1 : 0) == out_stall_beat && out_stall_done != out_stall_beat
+                 && !(out_stalled && out_taken == out_stall_beat)) begin
+      asm_out_ready <= 1'b0;
     end else if (!stalls) begin
       asm_out_ready <= 1'b1;
     end else if (gap_out > 0) begin
@@ -535,11 +561,12 @@ module bts_tb;
       5: return "error bits";
       6: return "PIVOT";
       7: return "NONFINITE";
-      8: return "beat 0 [37:16]";
-      9: return "step tag";
-      10: return "beat 1 [63:48]";
-      11: return "solve cycles";
-      12: return "dropped status packets";
+      8: return "STALLED";
+      9: return "beat 0 [36:16]";
+      10: return "step tag";
+      11: return "beat 1 [63:48]";
+      12: return "solve cycles";
+      13: return "dropped status packets";
       default: return "dropped partial packets";
     endcase
   endfunction
@@ -557,11 +584,12 @@ module bts_tb;
       5: begin high = 45; low = 40; end
       6: begin high = 39; low = 39; end
       7: begin high = 38; low = 38; end
-      8: begin high = 37; low = 16; end
-      9: begin high = 15; low = 0; end
-      10: begin high = 127; low = 112; end
-      11: begin high = 111; low = 96; end
-      12: begin high = 95; low = 80; end
+      8: begin high = 37; low = 37; end
+      9: begin high = 36; low = 16; end
+      10: begin high = 15; low = 0; end
+      11: begin high = 127; low = 112; end
+      12: begin high = 111; low = 96; end
+      13: begin high = 95; low = 80; end
       default: begin high = 79; low = 64; end
     endcase
     return ((128'd1 << (high - low + 1)) - 128'd1) << low;
@@ -577,6 +605,7 @@ module bts_tb;
     logic [127:0] expected;
     logic [127:0] mask;
     longint solve_edges;
+    int stall_edges;
 
     fab_edge <= fab_edge + 1;
     // a pulse that ended before this edge makes it the first edge of the release
@@ -639,8 +668,13 @@ module bts_tb;
         if (expected[59:56] == KIND_STEP_DONE)
           solve_edges = out_last_edge - in_last_edge > 64'hFFFF ? 64'hFFFF : out_last_edge - in_last_edge;
         expected[111:96] = solve_edges[15:0];
+        // STALLED of a STEP_DONE from the bench's own record, zero otherwise
+        stall_edges = 0;
+        if (expected[59:56] == KIND_STEP_DONE && status_group[status_checked] >= 0)
+          stall_edges = group_stalls[status_group[status_checked]];
+        expected[37] = stall_edges > 0;
         ok = 1'b1;
-        for (int field = 0; field < 14; field++) begin
+        for (int field = 0; field < 15; field++) begin
           mask = field_mask(field);
           if ((got & mask) !== (expected & mask)) begin
             check_failed($sformatf("%s: status %s is %0h, expected %0h", status_label[status_checked],
@@ -792,17 +826,24 @@ module bts_tb;
   task automatic push_step_outputs(input int step);
     if (out_queued + out_count[step] > OUT_QUEUE_DEPTH)
       abort_run("bench asm_out queue is full");
-    for (int i = 0; i < out_count[step]; i++)
+    if (groups_pushed == GROUP_DEPTH)
+      abort_run("bench back-pressure record is full");
+    for (int i = 0; i < out_count[step]; i++) begin
       out_queue[out_queued + i] = out_first[step] + i;
+      out_group[out_queued + i] = groups_pushed;
+    end
     out_queued = out_queued + out_count[step];
+    groups_pushed = groups_pushed + 1;
   endtask
 
+  // A STEP_DONE belongs to the step whose outputs were queued last
   task automatic expect_status(input logic [63:0] first, input logic [63:0] second, input string what);
     if (status_queued == STATUS_QUEUE_DEPTH)
       abort_run("bench status queue is full");
     status_first[status_queued] = first;
     status_second[status_queued] = second;
     status_label[status_queued] = what;
+    status_group[status_queued] = first[59:56] == KIND_STEP_DONE ? groups_pushed - 1 : -1;
     status_queued = status_queued + 1;
   endtask
 
@@ -1019,10 +1060,10 @@ module bts_tb;
 
     // STEP_START alone: the configuration of the last good step must still be in place
     expect_status(status_word(KIND_STEP_REFUSED, ERROR_BUSY, 16'h0E02), 64'd0, "STEP_START during a step");
-    expect_done(good, 1'b0, 1'b0, 0, 0, "repeated step");
-    status_first[status_queued - 1][15:0] = 16'h0E01;
     push_step_inputs(good);
     push_step_outputs(good);
+    expect_done(good, 1'b0, 1'b0, 0, 0, "repeated step");
+    status_first[status_queued - 1][15:0] = 16'h0E01;
     push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E01));
     wait_until(UNTIL_INPUTS, in_queued, step_limit(good), "repeated step");
     push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0E02));
@@ -1387,6 +1428,106 @@ module bts_tb;
     wait_until(UNTIL_STATUS, status_queued, 4000, "steps 4 and 5 after the status port is released");
   endtask
 
+  // STALLED on the resets case, after the core reset run. Step 0 runs without back-pressure, step 1 with exactly one stalled
+  // edge in mid-step, and a malformed header and step 2 follow with the flag still set inside the
+  // block. Step 2 is then repeated with one stalled edge on its first beat and on its last. A core
+  // reset alone then hits step 2 again while a beat is held, and a lone STEP_START offered from the
+  // first fabric edge of the release is refused, since the reset cleared the configuration. Step 2
+  // sent whole after it has no back-pressure.
+  task automatic run_stall_flag();
+    int hold;
+    longint release_edge;
+    if (step_count < 3 || out_count[1] < 3 || out_count[2] < 3)
+      abort_run("resets case needs three good steps");
+    watchdog_edges = core_edge + 6 * case_cycles + 20000;
+
+    // The core reset part before has sent the reset flags of power-up, so step 0 reports none.
+    push_step_inputs(0);
+    push_step_outputs(0);
+    expect_done(0, 1'b0, 1'b0, 0, 0, "step 0");
+    push_step_commands(0, 1'b0);
+    wait_until(UNTIL_STATUS, status_queued, step_limit(0), "step 0");
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(0), "step 0");
+    check_stall_edges(0, "step 0 without back-pressure");
+    out_stall_beat = out_queued + out_count[1] / 2;
+    play_step(1, 1'b0);
+    check_stall_edges(1, "step 1 with one stalled edge in mid-step");
+
+    expect_status(status_word(KIND_PACKET_ERROR, 6'd0, 16'd0), 64'd0, "malformed header after a stalled step");
+    push_command(header(4'd0, 8'd0, 48'd0));
+    wait_until(UNTIL_STATUS, status_queued, 2000, "malformed header after a stalled step");
+    play_step(2, 1'b0);
+    check_stall_edges(0, "step 2 without back-pressure");
+
+    repeat_step(2, 16'h0C21, 0, "step 2 with one stalled edge on its first beat");
+    repeat_step(2, 16'h0C22, out_count[2] - 1, "step 2 with one stalled edge on its last beat");
+    out_stall_beat = -1;
+
+    // core reset while a beat is held
+    hold = out_queued + out_count[2] / 2;
+    out_hold_beat = hold;
+    out_release_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    push_step_inputs(2);
+    push_step_outputs(2);
+    push_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0C23));
+    wait_until(UNTIL_OUTPUTS, hold, step_limit(2), "step 2 up to the held beat");
+    while (asm_out_valid !== 1'b1)
+      @(posedge core_clk);
+    wait_core(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    $display("[%t] core reset asserted with beat %0d of step 2 held, %0d stalled edges", $time, out_count[2] / 2,
+             group_stalls[groups_pushed - 1]);
+    if (group_stalls[groups_pushed - 1] > 0)
+      passed = passed + 1;
+    else
+      check_failed("no stall recorded before the core reset");
+    wait_core(6);
+    out_hold_beat = -1;
+    out_queued = out_taken;
+    @(posedge fab_clk);
+    #0.21;
+    core_rst_n = 1'b1;
+    release_edge = fab_edge;
+
+    expect_status(status_word(KIND_STEP_REFUSED, ERROR_NO_PIPE, 16'h0C24) | 64'h0000_8000_0000_0000, 64'd0,
+                  "STEP_START at once after the core reset");
+    first_command(header(OP_STEP_START, 8'd0, 48'h0000_0000_0C24), release_edge, CMD_OPEN_CORE_MIN,
+                  CMD_OPEN_CORE_MAX, "cmd_in first taken after the core reset");
+    push_step_inputs(2);
+    push_step_outputs(2);
+    expect_done(2, 1'b0, 1'b0, 0, 0, "step 2 after the core reset");
+    push_step_commands(2, 1'b0);
+    wait_until(UNTIL_STATUS, status_queued, step_limit(2), "step 2 after the core reset");
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(2), "step 2 after the core reset");
+    check_stall_edges(0, "step 2 after the core reset");
+  endtask
+
+  // The step again on its kept configuration, with one stalled edge on the beat at offset
+  task automatic repeat_step(input int step, input logic [15:0] tag, input int offset, input string what);
+    out_stall_beat = out_queued + offset;
+    push_step_inputs(step);
+    push_step_outputs(step);
+    expect_done(step, 1'b0, 1'b0, 0, 0, what);
+    status_first[status_queued - 1][15:0] = tag;
+    push_command(header(OP_STEP_START, 8'd0, {32'd0, tag}));
+    wait_until(UNTIL_STATUS, status_queued, step_limit(step), what);
+    wait_until(UNTIL_OUTPUTS, out_queued, step_limit(step), what);
+    check_stall_edges(1, what);
+  endtask
+
+  // The run's own back-pressure, so that the flag is seen both ways
+  task automatic check_stall_edges(input int count, input string what);
+    int edges;
+    edges = group_stalls[groups_pushed - 1];
+    if (edges == count) begin
+      $display("[%t] %s: %0d stalled edges", $time, what, edges);
+      passed = passed + 1;
+    end else begin
+      check_failed($sformatf("%s: %0d stalled edges, expected %0d", what, edges, count));
+    end
+  endtask
+
   // Sequencer
 
   initial begin : sequencer
@@ -1416,7 +1557,10 @@ module bts_tb;
     endcase
     case (test_name)
       "errors": run_errors();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_stall_flag();
+      end
       "fab_reset": run_fab_reset();
       "pivot_resets": run_pivot_resets();
       "workload", "uneven", "junctions", "pivots": play_case(1'b1);
