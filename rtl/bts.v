@@ -147,6 +147,7 @@ module bts #(
     .flag_pivot     (|lane_pivot),
     .lane_pivot_first (lane_pivot_first),
     .flag_nonfinite (|lane_nonfinite),
+    .flag_stalled   (out_stalled),
     .lane_pipes     (lane_pipes),
     .lane_cells     (lane_cells),
     .lane_base      (lane_base),
@@ -175,6 +176,7 @@ module bts #(
   wire             jn_done;
   wire             back_start;
   wire             out_last;
+  wire             out_stalled;
   wire [LANES-1:0] lane_clock_enable;
   wire             junction_clock_enable;
   wire             junction_busy;
@@ -252,6 +254,7 @@ module bts #(
     .lane_rows     (lane_rows),
     .out_beats     (out_beats),
     .out_last      (out_last),
+    .out_stalled   (out_stalled),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data)

@@ -21,6 +21,7 @@ module bts_asm_out #(
   input  wire [8*LANES-1:0]  lane_rows,
   input  wire [9:0]          out_beats,
   output wire                out_last,
+  output wire                out_stalled,
 
   input  wire [LANES-1:0]    out_valid,
   output wire [LANES-1:0]    out_ready,
@@ -197,5 +198,27 @@ module bts_asm_out #(
   end
 
   assign out_last = beat_sent & (send_left == 10'd1);
+
+  // Back-pressure seen in the step
+  //
+  // A beat that was offered at an edge and not sent there was stalled. Both
+  // terms come from flops, valid_seen being asm_out_valid one edge late, so
+  // no new path starts at asm_out_ready. The record clears on restart, which
+  // the core reset and step_start raise.
+  reg valid_seen;
+  reg stalled;
+
+  always @(posedge clk) begin
+    valid_seen <= main_valid;
+  end
+
+  always @(posedge clk) begin
+    if (restart)
+      stalled <= 1'b0;
+    else if (valid_seen & !beat_sent)
+      stalled <= 1'b1;
+  end
+
+  assign out_stalled = stalled;
 
 endmodule

@@ -33,6 +33,7 @@ module bts_config #(
   input  wire                 flag_pivot,
   input  wire [13*LANES-1:0]  lane_pivot_first,
   input  wire                 flag_nonfinite,
+  input  wire                 flag_stalled,
 
   output reg  [3*LANES-1:0]   lane_pipes,
   output reg  [32*LANES-1:0]  lane_cells,
@@ -499,6 +500,7 @@ module bts_config #(
   reg [15:0] snap_cycles;
   reg        snap_pivot;
   reg        snap_nonfinite;
+  reg        snap_stalled;
   reg [13:0] snap_location;
   reg [15:0] active_tag;
 
@@ -548,6 +550,7 @@ module bts_config #(
       snap_cycles <= 16'd0;
       snap_pivot <= 1'b0;
       snap_nonfinite <= 1'b0;
+      snap_stalled <= 1'b0;
       snap_location <= 14'd0;
     end else if (done_load | parser_load) begin
       sts_valid <= 1'b1;
@@ -559,6 +562,7 @@ module bts_config #(
       snap_cycles <= done_load ? solve_cycles : 16'd0;
       snap_pivot <= done_load & flag_pivot;
       snap_nonfinite <= done_load & flag_nonfinite;
+      snap_stalled <= done_load & flag_stalled;
       snap_location <= done_load ? pivot_lowest : 14'd0;
     end else if (sts_done) begin
       sts_valid <= 1'b0;
@@ -566,7 +570,7 @@ module bts_config #(
   end
 
   assign sts_beat0 = {4'hD, 2'b00, snap_kind, 8'd1, snap_core, snap_fab, snap_errors,
-                      snap_pivot, snap_nonfinite, 22'd0, snap_tag};
+                      snap_pivot, snap_nonfinite, snap_stalled, 21'd0, snap_tag};
   assign sts_beat1 = {1'b0, snap_location, snap_pivot, snap_cycles, dropped_status, dropped_partial};
 
   // Flags and counters, cleared once a packet carrying them is sent
