@@ -36,7 +36,7 @@ export SPARE_PREFIX SPARE_GROUPS SPARE_FAR_GROUPS SPARE_MIX SPARE_TIE_LOW SPARE_
 export SCAN SCAN_MAX_CHAIN SCAN_CORE_CHAINS SCAN_FAB_CHAINS SCAN_OUT_BUFFER
 export ECO_SETUP_MARGIN MAX_FANOUT FILL_CELLS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_MARGIN LAYOUT_HOOKS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
 
-.PHONY: all synth floorplan place cts route eco final stall_eco stall_eco_tree stall_eco_synth stall_eco_checks stall_eco_spare_list stall_eco_clock_report stall_eco_equiv views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check check_test spare_list ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views views_test clock_report clone_list equiv layout_checks layout_checks_test checks signoff early check check_test spare_list ci clean FORCE
 all: route
 
 # content stamps
@@ -164,121 +164,6 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final.sha256
 
 final: $(BUILD)/final/$(DESIGN).gds
 
-# release 1.4: a metal-only ECO on the final 1.3 database (doc/eco.rst). The
-# patched copy of the tree, its synthesis, the netlist patch, its mapping onto
-# the spare cells, and the routing of the changed nets in M1 to M4.
-ECO := $(BUILD)/stall_eco
-ECO_TREE := $(ECO)/tree
-ECO_SIGNOFF_CONFIG := signoff/bts_stall.toml
-ECO_PATCHES := eco/model.patch eco/bench.patch eco/rtl.patch
-ECO_SOURCES := $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null)) design.json
-$(eval $(call stamp_rule,stall_eco_tree,eco/make_tree.sh $(ECO_PATCHES) $(ECO_SOURCES),))
-
-$(ECO_TREE)/rtl/files.f: $(BUILD)/stall_eco_tree.sha256
-	eco/make_tree.sh $(ECO_TREE)
-
-stall_eco_tree: $(ECO_TREE)/rtl/files.f
-
-# The copy is synthesized with the script and settings of 1.3, by this
-# Makefile in a build folder of its own.
-stall_eco_synth: $(ECO_TREE)/rtl/files.f
-	$(MAKE) BUILD=$(ECO) RTL_LIST=$(ECO_TREE)/rtl/files.f synth
-
-# bts_lane_mem leaves the lane source 3 undefined, and two syntheses fill it
-# differently in some bits of the staging registers. Those registers keep the
-# cones of the layout, and the check against the RTL decides.
-ECO_UNDEFINED := ^g_lane\[[0-9]+\]\.u_lane\.u_mem\.wd
-ECO_PATCH_ARGS = --new $(ECO)/synth/$(DESIGN).v --new-registers $(ECO)/synth/registers.tsv \
-    --routed-registers $(BUILD)/synth/registers.tsv --def $(BUILD)/final/$(DESIGN).def \
-    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --lib $(LIBS_SS) --prefix stall --undefined '$(ECO_UNDEFINED)'
-$(eval $(call stamp_rule,stall_eco_patch,$(ECO)/synth/$(DESIGN).v $(ECO)/synth/registers.tsv $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/registers.tsv eco/patch_netlist.py,LIBS_SS ECO_UNDEFINED))
-
-# The patch of the layout's netlist, and the same patch of the 1.3 synthesis,
-# which is the reference netlist of the ECO's equivalence check. Each is
-# compared with the new synthesis on other random values.
-$(ECO)/patch/$(DESIGN).v: $(BUILD)/stall_eco_patch.sha256
-	mkdir -p $(@D) $(ECO)/synth_patch
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/final/$(DESIGN).v \
-	    --out $@.new --report $(@D)/patch.rpt
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $@.new --check \
-	    --out $(@D)/unused.v --report $(@D)/check.rpt
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(BUILD)/synth/$(DESIGN).v \
-	    --out $(ECO)/synth_patch/$(DESIGN).v --report $(ECO)/synth_patch/patch.rpt
-	python3 eco/patch_netlist.py $(ECO_PATCH_ARGS) --routed $(ECO)/synth_patch/$(DESIGN).v --check \
-	    --out $(ECO)/synth_patch/unused.v --report $(ECO)/synth_patch/check.rpt
-	mv $@.new $@
-
-# the patch mapped onto the spare cells: the router's edit list, the ECO
-# netlist (compared with the patch on random values) and the mapping report
-$(eval $(call stamp_rule,stall_eco_map,$(ECO)/patch/$(DESIGN).v $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def eco/spare_map.py eco/patch_netlist.py,LIBS_SS))
-
-$(ECO)/map/edits.json: $(BUILD)/stall_eco_map.sha256
-	mkdir -p $(@D)
-	python3 eco/spare_map.py --patch $(ECO)/patch/$(DESIGN).v --patch-report $(ECO)/patch/patch.rpt \
-	    --start $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --lib $(LIBS_SS) --prefix stall --no-rename \
-	    --edits $@.new --out $(@D)/$(DESIGN).v --report $(@D)/map.rpt
-	mv $@.new $@
-
-# The changed nets are routed in M2 to M4 in a scratch session where every
-# other net is special, their wiring is spliced into the start DEF, and the
-# result is compared with the start DEF layer by layer (M5 and V4 up kept).
-ECO_KEPT := M5 V4
-ECO_LAYERS := M2-M4
-export ECO_LAYERS
-ECO_SETTINGS := ECO_KEPT ECO_LAYERS HOLD_MARGIN LIBS_FF CELL_GDS RCX_RULES FILL_CELLS $(COMMON_SETTINGS)
-$(eval $(call stamp_rule,stall_eco,$(ECO)/map/edits.json $(BUILD)/final/$(DESIGN).def eco/metal_edit.py eco/metal_route.tcl eco/metal_splice.py eco/metal_final.tcl flow/picture.tcl $(wildcard $(LAYOUT_HOOKS)/metal_eco.tcl) $(FLOW_COMMON),$(ECO_SETTINGS)))
-
-# the picture of the ECO's changed wires comes with the merge
-$(ECO)/$(DESIGN).gds: export CHANGED_IMAGE = $(ECO)/changed.png
-$(ECO)/$(DESIGN).gds: export CHANGED_NETS = $(ECO)/route/changed.txt
-$(ECO)/$(DESIGN).gds: $(BUILD)/stall_eco.sha256
-	mkdir -p $(ECO)/route
-	python3 eco/metal_edit.py --def $(BUILD)/final/$(DESIGN).def --edits $(ECO)/map/edits.json \
-	    --out $(ECO)/route/patched.def --changed $(ECO)/route/changed.txt --scratch $(ECO)/route/scratch.def \
-	    > $(ECO)/route/edit.log
-	ECO_SCRATCH_DEF=$(ECO)/route/scratch.def ECO_CHANGED=$(ECO)/route/changed.txt ECO_FOLDER=$(ECO)/route \
-	    $(LAYOUT) eco/metal_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -30 $(ECO)/route/route.log; exit 1; }
-	python3 eco/metal_splice.py --patched $(ECO)/route/patched.def --routed $(ECO)/route/routed.def \
-	    --changed $(ECO)/route/changed.txt --out $(ECO)/route/eco.def --start $(BUILD)/final/$(DESIGN).def \
-	    --kept $(ECO_KEPT) > $(ECO)/route/splice.rpt || { tail -20 $(ECO)/route/splice.rpt; exit 1; }
-	ECO_DEF=$(ECO)/route/eco.def ECO_STEP=stall_eco \
-	    $(LAYOUT) eco/metal_final.tcl > $(ECO)/metal_final.log 2>&1 || { tail -30 $(ECO)/metal_final.log; exit 1; }
-	python3 eco/metal_splice.py --check-only --changed $(ECO)/route/changed.txt --out $(ECO)/$(DESIGN).def \
-	    --start $(BUILD)/final/$(DESIGN).def --kept $(ECO_KEPT) > $(ECO)/layers.rpt || { tail -20 $(ECO)/layers.rpt; exit 1; }
-	cat $(ECO)/slack.txt
-	$(call merge_gds,$(ECO))
-
-# Each step is its own make call, so that every stamp is taken after the step
-# before has written its files.
-stall_eco: final
-	$(MAKE) stall_eco_tree
-	$(MAKE) stall_eco_synth
-	$(MAKE) $(ECO)/patch/$(DESIGN).v
-	$(MAKE) $(ECO)/map/edits.json
-	$(MAKE) $(ECO)/$(DESIGN).gds
-
-# the project's own checks on the ECO database, against the patched copy's RTL,
-# with the ECO's spare list and the spares it uses
-stall_eco_checks: stall_eco
-	awk -F, '$$8 == "used" {print $$1}' doc/spares_1.4.csv > $(ECO)/spares_used.txt
-	BUILD=$(BUILD) CHECK_STEP=stall_eco CHECK_RTL_LIST=$(ECO_TREE)/rtl/files.f \
-	    CHECK_SPARE_LIST=doc/spares_1.4.csv CHECK_SPARES_USED=$(ECO)/spares_used.txt scripts/run_checks.sh
-
-# spare list of the ECO database; doc/spares_1.4.csv is its committed copy
-stall_eco_spare_list: stall_eco
-	python3 scripts/spare_list.py --def $(ECO)/$(DESIGN).def --out $(ECO)/spares.csv
-
-# clock report of the ECO database
-stall_eco_clock_report: stall_eco
-	BUILD=$(BUILD) CLOCK_NETLIST=$(ECO)/$(DESIGN).v CLOCK_SPEF=$(ECO)/$(DESIGN).spef \
-	    scripts/clock_report.sh $(ECO)/clock_report
-
-# equivalence of the ECO netlist with the patched copy's RTL
-stall_eco_equiv: stall_eco
-	EQUIV_STAGES=$(ECO)/synth/stages EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
-	    tools/equiv/run.sh $(ECO)/$(DESIGN).v $(ECO)/equiv
-
 # hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, and
 # the layout's port timing in each mode and corner that the Liberty is compared
 # with. VIEW_STEP names the build folder of the layout (final, or that of an
@@ -341,12 +226,9 @@ checks: final
 # The command runs even when an own check fails, and the target fails after it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# Release 1.3 first, then the release 1.4 ECO on its database.
 signoff: final
 	status=0; BUILD=$(BUILD) scripts/run_checks.sh || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) stall_eco_checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The early sign-off reads the DEF after the clock tree, where the spare
@@ -372,9 +254,7 @@ spare_list: final
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
 # the early sign-off on the DEF after the clock tree, the floorplan check with the spares and
-# its test on damaged copies, and the two-lane bench; then the 1.4 ECO's
-# bench, the ECO through routing with its layer check, and sign-off's
-# equivalence of its netlist with the reference netlist
+# its test on damaged copies, the control unit bench and the two-lane bench
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -383,11 +263,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/cts/$(DESIGN).def
 	$(MAKE) check
 	$(MAKE) check_test
+	tools/unit/run_ctrl.sh $(BUILD)/unit/ctrl
 	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
-	$(MAKE) stall_eco_tree
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO)/signoff_bench
-	$(MAKE) stall_eco
-	signoff run $(ECO_SIGNOFF_CONFIG) --only equiv --out $(ECO)/signoff_equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \

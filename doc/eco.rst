@@ -231,8 +231,11 @@ Metal-only change
 =================
 
 A metal-only change keeps every base layer. It adds, moves and resizes no cell and builds its
-logic from the spare cells (`Floorplan <plan.rst>`_, Spare cells) instead. Release 1.4 is made
-this way on the 1.3 layout (``make stall_eco``), and the steps below use it as the example.
+logic from the spare cells (`Floorplan <plan.rst>`_, Spare cells) instead. Release 1.4 was made
+this way on the 1.3 layout (``make stall_eco`` at commit ca35a3e), and the steps below use it as
+the example. The scripts, patches and sign-off configuration of that ECO stay in ``eco/``, but
+the build and CI no longer run them, since the change is now part of the RTL. They run at
+ca35a3e, where the sign-off configuration lay in ``signoff/``.
 
 1. The changed RTL is synthesized as above, and ``eco/patch_netlist.py`` patches the layout's
    netlist as for a functional ECO. ``--undefined`` names registers whose RTL leaves a value
@@ -277,7 +280,7 @@ it cost that port path 33 ps. The records are
 
 The sign-off table of a metal-only ECO keeps ``base_layers``, ``pins``, ``pin_order``,
 ``outline``, ``ports`` and ``clock_tree``, and ``layers`` lists the kept layers
-(``signoff/bts_stall_frozen.toml``). Its goals of ``cells_added``, ``cells_removed``,
+(``eco/bts_stall_frozen.toml``). Its goals of ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` are 0. The used spares keep their instance names. A renamed
 spare flop counts in ``frozen`` as a cell removed and another added, so the spare that holds
 ``u_asm_out.valid_seen`` stays ``spare_g12_13``, and ``doc/spares_1.4.csv`` and the integration
@@ -334,7 +337,9 @@ spread over the registers they tap.
 Release 1.3 (commit 54ec7b1) was laid out from RTL with the spare cells, and the 1.4 change is a
 metal-only ECO on its layout (above). At the commits of 1.4 the 1.3 RTL, bench, model and flow
 stay as they were, so ``make`` still rebuilds the 1.3 database, and the change lives in
-``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``.
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``. The three patches have since been
+taken into ``rtl/``, ``model/`` and ``tb/`` (ef71420 to 0fd76fc), and the block is laid out again
+from RTL.
 
 A release is rebuilt in a clean clone at its commit. The repository carries no tags, so each
 release is named by its commit:
@@ -363,7 +368,7 @@ release is named by its commit:
      - ``git checkout 54ec7b1``, then ``make signoff``
    * - 1.4
      - ca35a3e
-     - ``git checkout ca35a3e``, then ``make stall_eco`` (the 1.3 layout, the patched copy, its synthesis, the patch, the
-       spare mapping and the routed ECO in ``build/stall_eco``) and
-       ``signoff run signoff/bts_stall.toml``. ``make signoff`` runs both the 1.3 and the 1.4
-       configurations.
+     - ``git checkout ca35a3e``, then ``make stall_eco`` (the 1.3 layout, the patched copy, its
+       synthesis, the patch, the spare mapping and the routed ECO in ``build/stall_eco``) and
+       ``signoff run signoff/bts_stall.toml``. ``make signoff`` at that commit runs both the 1.3
+       and the 1.4 configurations.
