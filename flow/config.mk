@@ -127,6 +127,10 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Registers on port paths must stand within 30 ps of the mean arrival.
 CTS_MAX_SKEW := 30
+# Leaves filled up to the fan-out limit (24) made the tree two levels deeper
+# and 70 ps later, which left the link's port registers, on a short branch
+# of the root, 80 ps before the mean arrival at SS.
+CTS_CLUSTER_SIZE := 16
 
 # fill, in every threshold flavour so that each implant gap closes
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

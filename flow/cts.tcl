@@ -7,7 +7,7 @@ open_step place
 # The skew bound keeps the registers on port paths within the 30 ps that the
 # sign-off allows around the mean arrival.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 set_propagated_clock [all_clocks]
 
 # spare flops on the leaf nets
