@@ -121,6 +121,10 @@ module bts_config #(
   wire well_formed = marker_ok & known_op & (beat_count == expected_count);
   wire is_start = (opcode == 4'd4);
 
+  // step_busy rises at the edge after step_start, so a STEP_START taken in
+  // the step_start cycle must already be refused.
+  wire step_running = step_busy | step_start;
+
   assign cmd_ready = (state == S_IDLE) | (state == S_PAYLOAD) | (state == S_SKIP);
 
   wire take = cmd_valid & cmd_ready;
@@ -263,7 +267,7 @@ module bts_config #(
           request_kind <= KIND_ERROR;
           request_errors <= 6'd0;
           request_tag <= 16'd0;
-        end else if (is_start & step_busy) begin
+        end else if (is_start & step_running) begin
           state <= S_STATUS;
           request_kind <= KIND_REFUSED;
           request_errors <= 6'b100000;
@@ -397,7 +401,7 @@ module bts_config #(
   reg walk_begin;
 
   always @(posedge clk) begin
-    walk_begin <= take_header & well_formed & is_start & !step_busy;
+    walk_begin <= take_header & well_formed & is_start & !step_running;
   end
 
   always @(posedge clk) begin
