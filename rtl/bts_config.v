@@ -587,6 +587,16 @@ module bts_config #(
                     | (fab_edge & (state == S_PAYLOAD));
   wire status_drop = sts_done & sts_dropped;
 
+  // The fabric reset flag has no reset, because a fabric reset that has
+  // already ended must still be reported after a core reset. A fabric reset
+  // seen during a core reset sets it, which also sets it at power-up.
+  always @(posedge clk) begin
+    if (fab_edge)
+      flag_fab <= 1'b1;
+    else if (sent & snap_fab)
+      flag_fab <= 1'b0;
+  end
+
   // Drops are counted a cycle late, to keep the parser's decode off the
   // counters. A drop seen as a packet is sent counts into the next packet.
   reg partial_drop_seen;
@@ -605,7 +615,6 @@ module bts_config #(
   always @(posedge clk) begin
     if (rst) begin
       flag_core <= 1'b1;
-      flag_fab <= 1'b0;
       fab_seen_before <= 1'b0;
       dropped_partial <= 16'd0;
       dropped_status <= 16'd0;
@@ -616,11 +625,6 @@ module bts_config #(
 
       if (sent & snap_core)
         flag_core <= 1'b0;
-
-      if (fab_edge)
-        flag_fab <= 1'b1;
-      else if (sent & snap_fab)
-        flag_fab <= 1'b0;
 
       if (sent) begin
         dropped_partial <= {15'd0, partial_drop_seen};
