@@ -65,8 +65,20 @@ module bts #(
     .rst_n_out (link_rst_n_sync)
   );
 
+  // The command writer closes as the core reset pin asserts, ahead of the
+  // FIFO clear, so that cmd_in takes no beat that the parser would lose.
+  wire cmd_rst_n_sync;
+
+  bts_reset_sync u_cmd_reset_sync (
+    .clk       (fab_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cmd_rst_n_sync)
+  );
+
   wire core_rst = !core_rst_n_sync;
   wire fab_rst = !fab_rst_n_sync;
+  wire core_rst_fab = !cmd_rst_n_sync;
 
   // Command and status port
 
@@ -85,6 +97,7 @@ module bts #(
     .fab_rst        (fab_rst),
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .core_rst_fab   (core_rst_fab),
     .cmd_in_valid   (cmd_in_valid),
     .cmd_in_ready   (cmd_in_ready),
     .cmd_in_data    (cmd_in_data),

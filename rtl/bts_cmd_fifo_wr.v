@@ -6,12 +6,15 @@
 // raises clear_request, the reader answers with clearing, and we zero the
 // write pointer while we see it. clear_request drops once the reader shows
 // clearing_ready, which it raises only when it is out of its own reset.
+// reader_reset is the reader's reset brought into our clock domain, which
+// asserts with its pin and closes us at once.
 
 module bts_cmd_fifo_wr #(
   parameter WIDTH = 64
 ) (
   input  wire             clk,
   input  wire             rst,
+  input  wire             reader_reset,
 
   input  wire             in_valid,
   output wire             in_ready,
@@ -70,7 +73,18 @@ module bts_cmd_fifo_wr #(
   assign used = wr_bin - rd_bin;
   assign full = (wr_gray == {~rd_gray[3:2], rd_gray[1:0]});
 
-  assign closed = rst | clear_request | clearing_seen;
+  // A short reader reset can end before we see the reader clearing, so we
+  // stay closed until then, and clearing_seen holds us for the rest.
+  reg clear_wait;
+
+  always @(posedge clk) begin
+    if (rst | reader_reset)
+      clear_wait <= 1'b1;
+    else if (clearing_seen)
+      clear_wait <= 1'b0;
+  end
+
+  assign closed = rst | reader_reset | clear_wait | clear_request | clearing_seen;
   assign in_ready = !closed & !full;
   assign clear_ack = clearing_seen;
 

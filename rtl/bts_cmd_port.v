@@ -9,6 +9,7 @@ module bts_cmd_port (
   input  wire        fab_rst,
   input  wire        core_clk,
   input  wire        core_rst,
+  input  wire        core_rst_fab,
 
   input  wire        cmd_in_valid,
   output wire        cmd_in_ready,
@@ -44,6 +45,7 @@ module bts_cmd_port (
   bts_cmd_fifo_wr #(.WIDTH(64)) u_cmd_wr (
     .clk                  (fab_clk),
     .rst                  (fab_rst),
+    .reader_reset         (core_rst_fab),
     .in_valid             (cmd_in_valid),
     .in_ready             (cmd_in_ready),
     .in_data              (cmd_in_data),
@@ -94,6 +96,9 @@ module bts_cmd_port (
   bts_cmd_fifo_wr #(.WIDTH(64)) u_sts_wr (
     .clk                  (core_clk),
     .rst                  (core_rst),
+    // A fabric reset closes this writer through the clear alone, at the
+    // edges that decide which status packets are dropped.
+    .reader_reset         (1'b0),
     .in_valid             (sts_write),
     .in_ready             (sts_fifo_ready),
     .in_data              (sts_write_data),
