@@ -82,6 +82,16 @@ module ctrl_tb #(
     .rst_n_out (fab_rst_n_sync)
   );
 
+  wire cmd_rst_n_sync;
+  wire core_rst_fab = !cmd_rst_n_sync;
+
+  bts_reset_sync u_cmd_reset_sync (
+    .clk       (fab_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (cmd_rst_n_sync)
+  );
+
   wire        cmd_valid;
   wire        cmd_ready;
   wire [63:0] cmd_data;
@@ -97,6 +107,7 @@ module ctrl_tb #(
     .fab_rst        (fab_rst),
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .core_rst_fab   (core_rst_fab),
     .cmd_in_valid   (cmd_in_valid),
     .cmd_in_ready   (cmd_in_ready),
     .cmd_in_data    (cmd_in_data),
@@ -119,6 +130,7 @@ module ctrl_tb #(
   wire                done_request;
   wire                done_ack;
   wire [15:0]         solve_cycles;
+  wire                out_stalled;
   logic [LANES-1:0]   lane_pivot = '0;
   logic [13*LANES-1:0] lane_pivot_first = '0;
   logic [LANES-1:0]   lane_nonfinite = '0;
@@ -157,6 +169,7 @@ module ctrl_tb #(
     .flag_pivot     (|lane_pivot),
     .lane_pivot_first (lane_pivot_first),
     .flag_nonfinite (|lane_nonfinite),
+    .flag_stalled   (out_stalled),
     .lane_pipes     (lane_pipes),
     .lane_cells     (lane_cells),
     .lane_base      (lane_base),
@@ -258,6 +271,7 @@ module ctrl_tb #(
     .lane_rows     (lane_rows),
     .out_beats     (out_beats),
     .out_last      (out_last),
+    .out_stalled   (out_stalled),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data)
@@ -328,6 +342,21 @@ module ctrl_tb #(
       end else begin
         cmd_in_valid <= 1'b0;
       end
+    end
+  end
+
+  // The parser is in reset from the fall of core_rst_n until the core synchronizer lets go, and
+  // cmd_in must take nothing in that time, or the FIFO clear loses the beat uncounted. Only the
+  // first few are printed, because a streaming host gives one at every core reset.
+  int cmd_taken_in_reset = 0;
+
+  always @(posedge fab_clk) begin : cmd_core_reset_watch
+    if (cmd_in_valid && cmd_in_ready && (!core_rst_n || core_rst)) begin
+      if (cmd_taken_in_reset < 4)
+        $display("ERROR %0t ns: cmd_in took beat %h with the parser in core reset (core_rst_n %b): no port may accept a transfer while the logic behind it is in reset",
+                 $realtime, cmd_in_data, core_rst_n);
+      cmd_taken_in_reset++;
+      errors++;
     end
   end
 
@@ -407,19 +436,21 @@ module ctrl_tb #(
 
   function automatic logic [63:0] status0(input int kind, input bit core_flag, input bit fab_flag,
                                           input logic [5:0] error_bits, input bit pivot,
-                                          input bit nonfinite, input logic [15:0] tag);
-    return {4'hD, kind[3:0], 8'd1, core_flag, fab_flag, error_bits, pivot, nonfinite, 22'd0, tag};
+                                          input bit nonfinite, input logic [15:0] tag,
+                                          input bit stalled = 1'b0);
+    return {4'hD, kind[3:0], 8'd1, core_flag, fab_flag, error_bits, pivot, nonfinite, stalled, 21'd0,
+            tag};
   endfunction
 
   task automatic expect_status(input string what, input logic [63:0] beat0, input int cycles,
                                input int dropped_status, input int dropped_partial,
-                               input logic [14:0] location = 15'd0);
+                               input logic [14:0] location = 15'd0, input int limit = 20000);
     logic [63:0] got0;
     logic [63:0] got1;
     logic [63:0] beat1;
     int waited;
     waited = 0;
-    while (sts_log.size() < 2 && waited < 20000) begin
+    while (sts_log.size() < 2 && waited < limit) begin
       @(posedge fab_clk);
       waited++;
     end
@@ -485,8 +516,11 @@ module ctrl_tb #(
   logic        out_prev_valid = 1'b0;
   logic        out_prev_ready = 1'b0;
   logic [95:0] out_prev_data = '0;
+  bit          out_held = 1'b0;
 
   always @(posedge core_clk) begin : host_out
+    if (asm_out_valid && !asm_out_ready)
+      out_held = 1'b1;
     if (asm_out_valid && asm_out_ready) begin
       out_log.push_back(asm_out_data);
       out_last_edge = core_edge;
@@ -782,6 +816,7 @@ module ctrl_tb #(
       ld_expect[l].delete();
     end
     rec_expect.delete();
+    out_held = 1'b0;
     step_id++;
     for (int p = 0; p < PIPES; p++) begin
       if (n.cells[p] != 0) begin
@@ -892,7 +927,7 @@ module ctrl_tb #(
     this_step = step_id;
     wait_outputs(total_rows(), 40000);
     check_outputs(what, this_step);
-    expect_status(what, status0(1, core_flag, fab_flag, 6'd0, location[0], |lane_nonfinite, tag),
+    expect_status(what, status0(1, core_flag, fab_flag, 6'd0, location[0], |lane_nonfinite, tag, out_held),
                   int'(out_last_edge - in_last_edge), dropped_status, dropped_partial, location);
     clear_plan();
   endtask
@@ -929,7 +964,12 @@ module ctrl_tb #(
   int cmd_open_after_both [$];
   int cmd_open_after_fab [$];
   int cmd_open_after_core [$];
-  int cmd_close_after_core [$];
+  int cmd_open_after_short_core [$];
+  int cmd_low_after_core [$];
+  int cmd_open_after_core_first [$];
+  int cmd_open_after_fab_first [$];
+  int sts_after_core_first [$];
+  int sts_after_fab_first [$];
   int sts_round_trip [$];
   int sts_after_both [$];
   int sts_after_fab [$];
@@ -976,6 +1016,12 @@ module ctrl_tb #(
     return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
   endfunction
 
+  function automatic string reset_range(input int values [$]);
+    if (values.size() == 0)
+      return "none measured";
+    return $sformatf("%s over %0d resets", range_of(values), values.size());
+  endfunction
+
   // A malformed header, queued beforehand, then the edges until its status is offered
   task automatic status_round_trip(input string what, input int index, input bit core_flag,
                                    input bit fab_flag, input int dropped_status,
@@ -1012,7 +1058,7 @@ module ctrl_tb #(
     in_open_after_parser.push_back(int'(start_ready_edge - start_parsed_edge));
     wait_outputs(total_rows(), 40000);
     check_outputs("step after reset", step_id);
-    expect_status("step after reset", status0(1, core_flag, fab_flag, 6'd0, 1'b0, 1'b0, tag),
+    expect_status("step after reset", status0(1, core_flag, fab_flag, 6'd0, 1'b0, 1'b0, tag, out_held),
                   int'(out_last_edge - in_last_edge), 0, 0);
   endtask
 
@@ -1395,16 +1441,14 @@ module ctrl_tb #(
   longint core_release_edge;
 
   task automatic watch_core_reset();
-    int closing;
     int edges;
-    closing = 0;
     wait (!core_rst_n);
-    while (cmd_in_ready) begin
+    edges = 0;
+    do begin
       @(posedge fab_clk);
-      if (cmd_in_ready)
-        closing++;
-    end
-    cmd_close_after_core.push_back(closing);
+      edges++;
+    end while (cmd_in_ready && edges < 20);
+    cmd_low_after_core.push_back(edges);
     wait (core_rst_n);
     edges_to_ready(1'b0, edges);
     reopen_edge = int'(fab_edge);
@@ -1489,6 +1533,294 @@ module ctrl_tb #(
     start_latency(net_a, 16'h0051, 1'b0, 1'b0);
   endtask
 
+  // STEP_START behind a running one
+
+  net_t net_pair;
+
+  initial begin
+    net_pair = empty_net();
+    for (int p = 0; p < 4; p++) begin
+      net_pair.cells[p] = 10 - 2 * p;
+      net_pair.inlet[p] = p;
+      net_pair.outlet[p] = p + 1;
+    end
+  end
+
+  // Both resets with every queue emptied, to go on after a scenario that left the block stuck
+  task automatic recover(input string what);
+    int probe;
+    $display("info: %s: both resets to go on", what);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    host_fab_reset = 1'b1;
+    host_core_reset = 1'b1;
+    cmd_queue.delete();
+    in_queue.delete();
+    repeat (4) @(posedge fab_clk);
+    for (int l = 0; l < LANES; l++)
+      ld_expect[l].delete();
+    rec_expect.delete();
+    out_log.delete();
+    sts_log.delete();
+    clear_plan();
+    queue_probe(probe);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    host_fab_reset = 1'b0;
+    host_core_reset = 1'b0;
+    while (sts_log.size() < 2)
+      @(posedge fab_clk);
+    sts_log.delete();
+  endtask
+
+  // The second STEP_START comes while the first step runs, however close behind it, so it is
+  // refused with BUSY, and the first step takes exactly its own records and reports its own tag.
+  // The host offers the first step's records one a cycle from the start, then spare beats that
+  // must stay on offer until the host withdraws them after the STEP_DONE.
+  task automatic start_pair(input int spacing, input int spare);
+    logic [15:0] tag_first;
+    logic [15:0] tag_second;
+    string       what;
+    int          index;
+    int          taken;
+    int          this_step;
+    int          errors_before;
+    tag_first = 16'h0100 + 16'(4 * spacing + (spare == 0 ? 0 : 2));
+    tag_second = tag_first + 16'd1;
+    what = $sformatf("STEP_START %0d fabric edges behind a running one, %0d spare asm_in beats",
+                     spacing, spare);
+    errors_before = errors;
+    send_config(net_pair);
+    wait_cmd_sent();
+    index = cmd_log.size();
+    taken = in_taken;
+
+    // A header queued between two edges is taken at the second edge after, so the second one goes
+    // in with the first for a spacing of 1, and otherwise spacing - 2 edges after the first is taken
+    send(header(4, 0, {32'd0, tag_first}));
+    if (spacing == 1)
+      send(header(4, 0, {32'd0, tag_second}));
+    load_step(net_pair);
+    this_step = step_id;
+    for (int i = 0; i < spare; i++)
+      in_queue.push_back({8{32'h5EA5_0000 + i}});
+    if (spacing > 1) begin
+      while (cmd_log.size() <= index) begin
+        @(posedge fab_clk);
+        #0.05;
+      end
+      repeat (spacing - 2) begin
+        @(posedge fab_clk);
+        #0.05;
+      end
+      send(header(4, 0, {32'd0, tag_second}));
+    end
+    wait_cmd_sent();
+    if (cmd_log_edge[index + 1] - cmd_log_edge[index] != spacing)
+      fail($sformatf("%s: the bench placed the two headers %0d fabric edges apart", what,
+                     cmd_log_edge[index + 1] - cmd_log_edge[index]));
+
+    expect_status($sformatf("%s: STEP_START during a step must be refused with BUSY and the new tag", what),
+                  status0(2, 1'b0, 1'b0, 6'b100000, 1'b0, 1'b0, tag_second), 0, 0, 0, 15'd0, 3000);
+    wait_outputs(total_rows(), 4000);
+    if (in_taken - taken != count_beats(net_pair) || in_queue.size() != spare)
+      fail($sformatf("%s: the running step took %0d asm_in beats for its %0d, and must be unaffected",
+                     what, in_taken - taken, count_beats(net_pair)));
+    if (out_log.size() != total_rows())
+      fail($sformatf("%s: the running step sent %0d of its %0d asm_out beats, and must be unaffected",
+                     what, out_log.size(), total_rows()));
+    check_outputs(what, this_step);
+    expect_status($sformatf("%s: the running step must end with its own STEP_DONE", what),
+                  status0(1, 1'b0, 1'b0, 6'd0, 1'b0, 1'b0, tag_first, out_held),
+                  int'(out_last_edge - in_last_edge), 0, 0, 15'd0, 3000);
+    if (spare != 0) begin
+      host_core_reset = 1'b1;
+      in_queue.delete();
+      @(posedge core_clk);
+      #0.05;
+      host_core_reset = 1'b0;
+    end
+    if (errors != errors_before)
+      recover(what);
+  endtask
+
+  function automatic real random_phase(input int period_ps);
+    return real'($urandom_range(1, period_ps - 1)) / 1000.0;
+  endfunction
+
+  // A malformed header whose packet takes the flags and counters, so that nothing is pending
+  task automatic flush_status(input string what);
+    int probe;
+    int edges;
+    queue_probe(probe);
+    edges = 0;
+    while (sts_log.size() < 2 && edges < 2000) begin
+      @(posedge fab_clk);
+      edges++;
+    end
+    if (sts_log.size() < 2)
+      fail($sformatf("%s: no status packet for a malformed header", what));
+    sts_log.delete();
+  endtask
+
+  // A fabric reset that has ended, then a core reset before any status packet. The core reset
+  // does not clear [46], so the next packet carries both flags.
+  task automatic fab_flag_over_core_reset(input int fab_cycles, input int gap, input int core_cycles);
+    string what;
+    int    probe;
+    int    edges;
+    what = $sformatf("fabric reset of %0d cycles, %0d idle, core reset of %0d cycles",
+                     fab_cycles, gap, core_cycles);
+    flush_status(what);
+    repeat (5) @(posedge fab_clk);
+
+    #(random_phase(1000));
+    fab_rst_n = 1'b0;
+    host_fab_reset = 1'b1;
+    repeat (fab_cycles) @(posedge fab_clk);
+    #(random_phase(1000));
+    fab_rst_n = 1'b1;
+    host_fab_reset = 1'b0;
+    repeat (gap) @(posedge fab_clk);
+    if (sts_log.size() != 0)
+      fail($sformatf("%s: status beat %h with no request", what, sts_log[0]));
+
+    #(random_phase(1000));
+    core_rst_n = 1'b0;
+    repeat (core_cycles) @(posedge core_clk);
+    #(random_phase(709));
+    core_rst_n = 1'b1;
+    edges_to_ready(1'b0, edges);
+    queue_probe(probe);
+    expect_status($sformatf("%s: [46] must report the fabric reset that no packet has carried", what),
+                  status0(3, 1'b1, 1'b1, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0, 15'd0, 2000);
+  endtask
+
+  // Reset figures at random phases of the two clocks
+
+  localparam int RESETS = 300;
+
+  task automatic stream_config();
+    while (cmd_queue.size() < 16) begin
+      send(header(2, 1, 48'd0));
+      send(64'h0000_0000_0000_5500);
+    end
+  endtask
+
+  // Core reset alone, with LANE_MAP packets streaming on cmd_in. A short pulse ends before the
+  // FIFO clear has gone round, which is what then decides when cmd_in opens.
+  task automatic measure_core_reset(input bit short_pulse);
+    int edges;
+    for (int i = 0; i < RESETS; i++) begin
+      stream_config();
+      @(posedge fab_clk);
+      #(random_phase(1000));
+      if (!cmd_in_valid)
+        fail("core reset figures: the host is not streaming as core_rst_n falls");
+      core_rst_n = 1'b0;
+      edges = 0;
+      do begin
+        @(posedge fab_clk);
+        edges++;
+      end while (cmd_in_ready && edges < 20);
+      cmd_low_after_core.push_back(edges);
+      repeat (short_pulse ? $urandom_range(0, 3) : $urandom_range(16, 28)) @(posedge core_clk);
+      #(random_phase(709));
+      core_rst_n = 1'b1;
+      edges_to_ready(1'b0, edges);
+      if (short_pulse)
+        cmd_open_after_short_core.push_back(edges);
+      else
+        cmd_open_after_core.push_back(edges);
+      repeat ($urandom_range(4, 12)) @(posedge fab_clk);
+    end
+    wait_cmd_sent();
+  endtask
+
+  // Fabric reset alone, with a malformed header on offer from the release
+  task automatic measure_fab_reset();
+    int probe;
+    int edges;
+    flush_status("fabric reset figures");
+    for (int i = 0; i < RESETS; i++) begin
+      @(posedge fab_clk);
+      #(random_phase(1000));
+      fab_rst_n = 1'b0;
+      host_fab_reset = 1'b1;
+      repeat ($urandom_range(10, 20)) @(posedge fab_clk);
+      queue_probe(probe);
+      #(random_phase(1000));
+      fab_rst_n = 1'b1;
+      host_fab_reset = 1'b0;
+      release_edge = fab_edge;
+      edges_to_ready(1'b0, edges);
+      cmd_open_after_fab.push_back(edges);
+      while (sts_first_valid_edge < 0 && fab_edge < release_edge + 200)
+        @(posedge fab_clk);
+      sts_after_fab.push_back(int'(sts_first_valid_edge - release_edge) + 1);
+      expect_status("packet error after a fabric reset", status0(3, 1'b0, 1'b1, 6'd0, 1'b0, 1'b0, 16'd0),
+                    0, 0, 0, 15'd0, 200);
+    end
+  endtask
+
+  // Both resets, the pins rising together (apart 0) or apart fabric edges from each other.
+  // Edges are counted from the later pin.
+  task automatic both_resets(input int apart, input bit core_first, output int open_edges,
+                             output int status_edges);
+    int probe;
+    @(posedge fab_clk);
+    #(random_phase(1000));
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    host_fab_reset = 1'b1;
+    cmd_queue.delete();
+    repeat ($urandom_range(10, 20)) @(posedge fab_clk);
+    queue_probe(probe);
+    #(random_phase(1000));
+    if (apart == 0 || core_first)
+      core_rst_n = 1'b1;
+    if (apart == 0 || !core_first) begin
+      fab_rst_n = 1'b1;
+      host_fab_reset = 1'b0;
+    end
+    if (apart != 0) begin
+      repeat (apart) @(posedge fab_clk);
+      #(random_phase(1000));
+      core_rst_n = 1'b1;
+      fab_rst_n = 1'b1;
+      host_fab_reset = 1'b0;
+    end
+    release_edge = fab_edge;
+    edges_to_ready(1'b0, open_edges);
+    while (sts_first_valid_edge < 0 && fab_edge < release_edge + 200)
+      @(posedge fab_clk);
+    status_edges = int'(sts_first_valid_edge - release_edge) + 1;
+    expect_status($sformatf("packet error after both resets, %0d fabric edges apart", apart),
+                  status0(3, 1'b1, 1'b1, 6'd0, 1'b0, 1'b0, 16'd0), 0, 0, 0, 15'd0, 200);
+  endtask
+
+  task automatic measure_both_resets();
+    int  open_edges;
+    int  status_edges;
+    bit  core_first;
+    for (int i = 0; i < RESETS; i++) begin
+      both_resets(0, 1'b0, open_edges, status_edges);
+      cmd_open_after_both.push_back(open_edges);
+      sts_after_both.push_back(status_edges);
+    end
+    for (int i = 0; i < 2 * RESETS; i++) begin
+      core_first = i % 2;
+      both_resets($urandom_range(1, 6), core_first, open_edges, status_edges);
+      if (core_first) begin
+        cmd_open_after_core_first.push_back(open_edges);
+        sts_after_core_first.push_back(status_edges);
+      end else begin
+        cmd_open_after_fab_first.push_back(open_edges);
+        sts_after_fab_first.push_back(status_edges);
+      end
+    end
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1528,22 +1860,48 @@ module ctrl_tb #(
       start_latency(net_c, 16'h0060 + k, 1'b0, 1'b0);
     end
 
-    $display("MEASURE cmd_in_ready after both resets, fab edges from release: %s", range_of(cmd_open_after_both));
-    $display("MEASURE cmd_in_ready after fab reset, fab edges from release: %s", range_of(cmd_open_after_fab));
-    $display("MEASURE cmd_in_ready after core reset, fab edges from release: %s", range_of(cmd_open_after_core));
-    $display("MEASURE cmd_in_ready still high into a core reset, fab edges: %s", range_of(cmd_close_after_core));
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      start_pair(spacing, 0);
+      start_pair(spacing, 8);
+    end
+    for (int fab_cycles = 3; fab_cycles <= 12; fab_cycles++)
+      fab_flag_over_core_reset(fab_cycles, $urandom_range(20, 60), $urandom_range(3, 20));
+
+    measure_core_reset(1'b0);
+    measure_core_reset(1'b1);
+    measure_fab_reset();
+    measure_both_resets();
+
+    $display("MEASURE cmd_in_ready low after core_rst_n falls, first fab edge: %s", reset_range(cmd_low_after_core));
+    $display("MEASURE cmd_in_ready after core reset, fab edges from release: %s", reset_range(cmd_open_after_core));
+    $display("MEASURE cmd_in_ready after a core reset of under 4 core cycles, fab edges from release: %s",
+             reset_range(cmd_open_after_short_core));
+    $display("MEASURE cmd_in_ready after both resets, fab edges from release: %s", reset_range(cmd_open_after_both));
+    $display("MEASURE cmd_in_ready after both resets, core_rst_n 1 to 6 fab edges first, fab edges from fab_rst_n: %s",
+             reset_range(cmd_open_after_core_first));
+    $display("MEASURE cmd_in_ready after both resets, fab_rst_n 1 to 6 fab edges first, fab edges from core_rst_n: %s",
+             reset_range(cmd_open_after_fab_first));
+    $display("MEASURE cmd_in_ready after fab reset, fab edges from release: %s", reset_range(cmd_open_after_fab));
     $display("MEASURE sts_out_valid after a command beat, fab edges: %s", range_of(sts_round_trip));
-    $display("MEASURE sts_out_valid after both resets with a first-cycle command, fab edges: %s", range_of(sts_after_both));
-    $display("MEASURE sts_out_valid after fab reset with a first-cycle command, fab edges: %s", range_of(sts_after_fab));
+    $display("MEASURE sts_out_valid after both resets with a first-cycle command, fab edges: %s", reset_range(sts_after_both));
+    $display("MEASURE sts_out_valid after both resets, core_rst_n first, fab edges from fab_rst_n: %s",
+             reset_range(sts_after_core_first));
+    $display("MEASURE sts_out_valid after both resets, fab_rst_n first, fab edges from core_rst_n: %s",
+             reset_range(sts_after_fab_first));
+    $display("MEASURE sts_out_valid after fab reset with a first-cycle command, fab edges: %s", reset_range(sts_after_fab));
     $display("MEASURE asm_in_ready after STEP_START, core edges from the fabric edge that takes it: %s",
              range_of(in_open_after_start));
     $display("MEASURE asm_in_ready after STEP_START, core edges from the parser's edge: %s",
              range_of(in_open_after_parser));
     $display("info: FORWARD cycles with the junction busy %0d, with it idle %0d", forward_open, forward_closed);
 
-    foreach (cmd_close_after_core[i])
-      if (cmd_close_after_core[i] > 3)
-        fail("cmd_in_ready stayed high more than 3 fabric edges into a core reset");
+    if (cmd_low_after_core.size() < 2 * RESETS || cmd_open_after_short_core.size() < RESETS ||
+        cmd_open_after_both.size() < RESETS ||
+        cmd_open_after_core_first.size() == 0 || cmd_open_after_fab_first.size() == 0 ||
+        cmd_open_after_fab.size() < RESETS)
+      fail("reset figures: too few resets measured");
+    if (cmd_taken_in_reset != 0)
+      fail($sformatf("cmd_in took %0d beats in all with the parser in core reset", cmd_taken_in_reset));
     foreach (cmd_open_after_fab[i])
       if (cmd_open_after_fab[i] < 3 || cmd_open_after_fab[i] > 12)
         fail("cmd_in_ready reopened outside 3 to 12 fabric edges after a fabric reset");
