@@ -181,8 +181,9 @@ when no pipe at all is used, and joins them to the bits found in the walk (0, 2 
 
 At one lane a beat is first taken at core edge 9 after the parser's edge. Seen from the host, a
 beat is first taken at core edge 13, counting from the fabric edge that takes the STEP_START beat,
-whose first following core edge is edge 1. The 4 edges between are the command FIFO crossing: the
-two synchronizer flops of the write pointer, the reader's output register and the parser's edge.
+whose first following core edge is edge 1, or at edge 14 when the first synchronizer flop misses
+the new write pointer. The 4 edges between are the command FIFO crossing: the two synchronizer
+flops of the write pointer, the reader's output register and the parser's edge.
 In general the figure is ``4*LANES+9`` (17 at two lanes).
 
 If any error bit is set at the check, the step is refused with every failing bit. The active
@@ -434,11 +435,12 @@ own clock after the pin rises. A unit stays in reset for at least those two edge
 ``test_mode`` the raw pin replaces the synchronizer output.
 
 The figures below were measured at one lane in the unit testbench with both clocks at their
-periods, a host that offers its next beat from the first edge after a release, and releases at
-several phases of the two clocks. Edges are rising edges of the named clock, counted from the pin's rising edge
-(the first edge after it is edge 1). "Ready at edge N" means that a beat offered at edge N is
-taken there. Figures that cross from one domain to the other move by one edge with the phase of
-the clocks, so they are given as ranges.
+rated periods, a host that offers its next beat from the first edge after a release, and releases
+at several phases of the two clocks. Edges are rising edges of the named clock, counted from the
+pin's rising edge (the first edge after it is edge 1). "Ready at edge N" means that a beat offered
+at edge N is taken there, and valid at edge N means that the beat can be taken at edge N. Figures
+that cross from one domain to the other move by one edge with the phase of the clocks, so they are
+given as ranges.
 
 .. list-table::
    :header-rows: 1
@@ -450,28 +452,35 @@ the clocks, so they are given as ranges.
      - Fabric reset alone
    * - ``cmd_in_ready`` after the pin falls
      - low at once
-     - still high at the next 2 to 3 fabric edges
+     - low at once
      - low at once
    * - ``cmd_in_ready`` rises after the pin rises
-     - fabric edge 8 to 10
-     - fabric edge 4 to 5 (after ``core_rst_n``)
+     - fabric edge 8 to 11
+     - fabric edge 4 to 6 (after ``core_rst_n``)
      - fabric edge 7 to 8
    * - ``sts_out_valid`` after a command that makes a status packet
      - 7 to 8 fabric edges after the beat is taken
      - the same
      - the same
    * - first ``sts_out_valid``, with a malformed header offered from edge 1
-     - fabric edge 16 to 18
+     - fabric edge 15 to 19
      -
      - fabric edge 14 to 16
    * - ``asm_in_ready`` after STEP_START
-     - ready at core edge 13 after the fabric edge that takes STEP_START
+     - ready at core edge 13 after the fabric edge that takes STEP_START, or 14 when the first
+       synchronizer flop misses the new write pointer
      - the same
      - no effect
    * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls
      - low at once
      - low at once
      - no effect
+
+The both-resets column holds for pins that rise together. When they rise apart, edges count from
+the later pin, with ``cmd_in_ready`` high again at fabric edge 7 to 11 and the first
+``sts_out_valid`` at fabric edge 14 to 19 (measured for either pin first, up to six edges apart).
+A core reset alone of under 4 core cycles ends before the command FIFO clear has gone round, and
+``cmd_in_ready`` is then high again at fabric edge 4 to 8.
 
 The fabric reset alone shows where the time goes. The fabric synchronizer releases at edge 2.
 At edge 3 the command writer drops ``clear_request``, because the core reader, not in reset, has
@@ -481,14 +490,15 @@ later and opens, at edge 7 or 8.
 
 ``asm_in_ready`` only rises in a step's load window, so after a reset it needs a STEP_START and,
 after a core reset, the configuration packets that the reset cleared. The 13 core edges split
-into 4 for the command FIFO crossing and 9 (``4*LANES+5``) from the parser's edge, as Step start
-and the active tables shows.
+into 4 for the command FIFO crossing (5 when the first synchronizer flop misses the write pointer)
+and 9 (``4*LANES+5``) from the parser's edge, as Step start and the active tables shows.
 
-A core reset during a step loses the step, in whichever phase it lands. The status reader
-finishes the beat it offers, so a status packet can end after beat 0, and the status words still
-in the FIFO are lost. A fabric reset during a step lets the step finish. Its STEP_DONE is dropped
-and counted if it is produced while the status FIFO is closed, which `Interface <interface.rst>`_
-defines to the edge.
+A core reset during a step loses the step, in whichever phase it lands. The status reader goes on
+offering beats until the clear reaches the fabric side, 2 to 3 fabric cycles after the pin. It
+then finishes the beat it offers, so a status packet can end after beat 0, and the status words
+still in the FIFO are lost. A fabric reset during a step lets the step finish. Its STEP_DONE is
+dropped and counted if it is produced while the status FIFO is closed, which
+`Interface <interface.rst>`_ defines to the edge.
 
 Verification
 ============
@@ -519,10 +529,20 @@ the networks and expected error bits follow it. Its scenarios are:
   then ``asm_in`` beats offered from the first cycle after the release, which must wait for a new
   step
 * both resets together, three times at different clock phases
+* a second STEP_START 1 to 12 fabric edges behind a running one, with the host offering exactly
+  the step's 132 records or 8 beats more. The second must be refused with BUSY and its own tag,
+  and the running step must take exactly its beats and end with its own STEP_DONE.
+* a fabric reset of 3 to 12 cycles that has ended, then a core reset before any status packet.
+  The next PACKET_ERROR must carry [46] and [47].
+* 300 resets of each kind at random clock phases for the reset figures (core reset alone, with a
+  streaming host, held for 16 to 28 core cycles or under 4; fabric reset alone; both resets with
+  the pins rising together or up to six fabric edges apart). At every fabric edge of the run,
+  ``cmd_in`` must take no beat from the fall of ``core_rst_n`` until the parser is out of reset.
 
 ``tools/unit/run_ctrl.sh`` runs the bench in the four-state simulator and in Verilator, at
 ``LANES`` 1 and 2 (``CTRL_LANES``) for the given seeds, and prints the measured latencies. It
-passed at both sizes with seeds 1 and 2 in both simulators, and at ``LANES`` 3 with seed 1. Every
+passes at both sizes with seeds 1 and 2 in both simulators (CI runs it), and passed at ``LANES`` 3
+with seed 1 before the last three scenarios were added. Every
 STEP_DONE is checked for the first bad pivot in beat 1 [62:48], against the smallest translated
 location over the lanes and against values worked by hand (among them 0x082B, 0x4089, 0x4001,
 0x0FFD, 0x0001 and the E-5 case 0x041D at two lanes). With ``CTRL_RTL`` it takes the units from
@@ -549,6 +569,13 @@ another folder, and it failed on each of these broken copies at one lane:
      - ``junction_clock_enable`` 0 in JUNCTION
    * - the junction gate not opened by the reset
      - ``junction_clock_enable`` 0 in reset
+   * - BUSY on ``step_busy`` alone, not in the ``step_start`` cycle
+     - a second STEP_START 1 to 5 fabric edges behind (1 to 8 at two lanes) is walked as a step:
+       137 beats taken for 132, or no status packet
+   * - ``flag_fab`` cleared by the core reset
+     - PACKET_ERROR 0xD301800000000000 for 0xD301C00000000000 after a fabric reset that had ended
+   * - the command writer closed by the FIFO clear alone
+     - ``cmd_in`` takes beats at the 2 to 3 fabric edges after ``core_rst_n`` falls
 
 Earlier broken copies, run on the units before the change to one lane, covered a parser that keeps
 its partial packet across a fabric reset, and a status reader that loads a new word while a clear

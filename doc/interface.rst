@@ -125,6 +125,10 @@ Ports
 The parameters are ``LANES`` (1, accepted 1 to 3) and ``SCAN_CHAINS`` (20). With ``LANES`` lanes
 the block has ``4*LANES`` pipes, so the block as built has pipes 0 to 3 in lane 0.
 
+Either clock may run slower than its rated period (709 ps for ``core_clk``, 1,000 ps for
+``fab_clk``), at any ratio, for example on a tester. The cycle figures of the reset tables are
+those at the rated periods.
+
 Handshake
 =========
 
@@ -362,7 +366,8 @@ value:
 
 * with ``asm_out_ready`` high whenever ``asm_out_valid`` is high, beat 0 = 0xD101C00000000001.
 * with ``asm_out_ready`` low on one edge at which a beat is offered, and high otherwise, beat 0 =
-  0xD101C02000000001, and the solve cycles in beat 1 are one higher than in the first case.
+  0xD101C02000000001, and the solve cycles in beat 1 are at most one higher than in the first
+  case, and exactly one higher when the held beat is the step's last.
 
 A core reset in mid-step aborts the step without a STEP_DONE, and its flag is lost. The block
 clears the flag synchronously, because its register has no reset pin. The core clock keeps
@@ -445,8 +450,10 @@ records, in this order:
 A step therefore takes ``4 x (sum of n) + 12 + 2 x (pipes with an outlet junction)`` beats. Cell
 beats are taken at up to one a cycle. Junction and G beats are taken at most one in four cycles,
 and the first junction beat waits until the junction store has been cleared, so on a small
-network ready stays low for a while after the last cell beat. ``asm_in_ready`` is low outside
-this window, so the host may offer the next step's beats early and they wait.
+network ready stays low for a while after the last cell beat. The link's input buffers take up to
+four junction or G beats ahead of that pace, so the first four junction beats can follow the last
+cell beat at one a cycle. ``asm_in_ready`` is low outside this window, so the host may offer the
+next step's beats early and they wait.
 
 Assembly link output
 ====================
@@ -470,10 +477,11 @@ Resets
 
 Each reset pin asserts its domain reset at once and is released through two flops of its own
 domain. Each port's handshake output is gated by the synchronized reset of its own domain, so no
-port takes a transfer while its domain is in reset. A reset of the other domain reaches ``cmd_in``
-and ``sts_out`` through the FIFO clear, 2 to 3 of the port's own cycles later. The first table
-below gives the conditions that decide when each port takes a transfer again, and the second the
-measured cycles.
+port takes a transfer while its domain is in reset. A core reset also closes ``cmd_in`` at once,
+through a copy of the core reset synchronized to ``fab_clk``, so no command beat is taken while
+the parser is in reset. A core reset reaches ``sts_out`` through the status FIFO clear, 2 to 3
+fabric cycles after the pin. The first table below gives the conditions that decide when each port
+takes a transfer again, and the second the measured cycles.
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +491,14 @@ measured cycles.
      - Core reset alone
      - Fabric reset alone
    * - ``cmd_in``
-     - ready falls 2 to 3 fabric cycles after the pin, and beats taken in between are discarded.
-       Ready rises when the command FIFO clear has completed.
+     - ready falls at once. It rises when the parser is out of reset and the command FIFO clear
+       has completed.
      - ready is low while the fabric reset lasts and rises when the command FIFO clear has
        completed.
    * - ``sts_out``
-     - a beat being offered is completed, then valid stays low until the status FIFO clear has
-       completed. A packet can be cut after beat 0.
+     - for 2 to 3 fabric cycles after the pin, beats are offered as before. Then a beat being
+       offered is completed, and valid stays low until the status FIFO clear has completed. A
+       packet can be cut after beat 0.
      - valid falls at once and stays low until the status FIFO clear has completed.
    * - ``asm_in``
      - ready falls at once. After the reset it rises only when a new step's load window opens.
@@ -500,9 +509,10 @@ measured cycles.
 
 Edges in the next table are rising edges of the named clock, counted from the rising edge of the
 reset pin, whose first following edge is edge 1. "Ready at edge N" means that a beat offered at
-edge N is taken there. A figure that crosses from one domain to the other moves by one edge with
-the phase of the two clocks, so it is given as a range. The figures were measured in the control
-units' testbench with a host that offers its next beat from the first edge after a release.
+edge N is taken there, and valid at edge N means that the beat can be taken at edge N. A figure
+that crosses from one domain to the other moves by one edge with the phase of the two clocks, so
+it is given as a range. The figures were measured in the control units' testbench with a host
+that offers its next beat from the first edge after a release.
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +524,14 @@ units' testbench with a host that offers its next beat from the first edge after
      - Fabric reset alone
    * - ``cmd_in_ready`` after the pin falls
      - low at once
-     - still high at the next 2 to 3 fabric edges
+     - low at once
      - low at once
    * - ``cmd_in_ready`` high again after the pin rises
-     - fabric edge 8 to 10
-     - fabric edge 4 to 5
+     - fabric edge 8 to 11
+     - fabric edge 4 to 6
      - fabric edge 7 to 8
    * - first ``sts_out_valid``, with a malformed header offered from edge 1
-     - fabric edge 16 to 18
+     - fabric edge 15 to 19
      -
      - fabric edge 14 to 16
    * - ``asm_in_ready`` and ``asm_out_valid`` after the pin falls
@@ -529,17 +539,23 @@ units' testbench with a host that offers its next beat from the first edge after
      - low at once
      - no effect
 
+The both-resets column holds for pins that rise together. When they rise apart, edges count from
+the later pin, with ``cmd_in_ready`` high again at fabric edge 7 to 11 and the first
+``sts_out_valid`` at fabric edge 14 to 19 (measured for either pin first, up to six edges apart).
+A core reset alone of under 4 core cycles ends before the command FIFO clear has gone round, and
+``cmd_in_ready`` is then high again at fabric edge 4 to 8.
+
 Outside resets, ``sts_out_valid`` rises 7 to 8 fabric edges after the command beat that causes the
 status packet is taken. A beat offered on ``asm_in`` is first taken ``4*LANES + 5`` core edges
 after the parser's edge that takes STEP_START (the configuration walk, its sum and check stages,
 the step start and the ready flop, as ``control.rst`` counts them). Measured from the fabric edge
 that takes STEP_START's last beat, with the command FIFO crossing, that is ``4*LANES + 9`` core
-edges: 13 at one lane.
+edges: 13 at one lane, or 14 when the first synchronizer flop misses the new write pointer.
 
 A core reset alone aborts the running step (no STEP_DONE is sent for it), clears the shadow and
 active configurations (every pipe unused, in lane 0, with boundaries at both ends) and both
-counters, and empties both FIFOs. Packets waiting in the status
-FIFO are lost without being counted. The next status packet has [47] set.
+counters, and empties both FIFOs. Packets still in the status FIFO when the clear reaches the
+fabric side are lost without being counted. The next status packet has [47] set.
 
 The core reset may land in any phase of the step, for example while the lanes' Schur results are
 being written back into the junction store. Nothing of the aborted step is kept. A step sent after
@@ -615,8 +631,8 @@ Where requests meet
      - the core waits, and no packet is dropped for lack of room. This can hold the parser and so
        keep ``cmd_in_ready`` low. Packets are dropped only while the FIFO is closed by a reset.
    * - junction records and the store clear
-     - the first junction beat waits until the clear of words 0 to 173 has finished. G records go
-       to words 184 and above, which the clear never touches.
+     - the first junction record is written to the store only after the clear of words 0 to 173
+       has finished. G records go to words 184 and above, which the clear never touches.
    * - junction-store updates on one word
      - at most one read-modify-write of an address is in flight. Pipes are accumulated in
        increasing pipe number, so the result is exactly the chains of the specification.

@@ -429,9 +429,10 @@ number, so the result is exactly the chains given above. The unit then copies S 
 3 to 7 of lane 0's slots 0 to 17, starts the dense solve and writes the 18 y values back to its
 store. The lane reads y from ``y_in`` during the back sweep.
 
-The dense solve of lane 0 is being built. Until it is in the RTL, its length in the budget below
-is the list schedule of the model's chains, and the RTL can only be slower, because the list
-schedule ignores register-file and bank ports.
+The dense solve runs in lane 0 (`Lane <lane.rst>`_, Dense solve). It takes 1,111 cycles from
+``dense_start`` to ``dense_done`` in the lane's unit testbench (``tests/unit/run_lane.sh``), against
+945 for a list schedule of the model's chains, which ignores register-file and bank ports. Its y
+values are bit-exact with the model.
 
 Cycle budget
 ============
@@ -463,9 +464,9 @@ carries S_jk as well:
      - copy start to ``dense_start``, 174 store reads and 90 bank writes
      - 179
    * - dense solve
-     - list schedule of the chains on 3 FMAs and one reciprocal (issue bound 754, critical path
-       594), RTL not yet built
-     - 945
+     - ``dense_start`` to ``dense_done``, measured in the lane's unit testbench (a list schedule
+       of the chains on 3 FMAs and one reciprocal gives 945)
+     - 1,111
    * - y
      - ``dense_done`` to ``jn_done``
      - 11
@@ -481,13 +482,12 @@ carries S_jk as well:
      - about 50 (estimate)
    * - total
      -
-     - about 8,800 against 8,999
+     - about 8,970 against 8,999
 
-The margin is about 200 cycles (2%), so the dense solve in the RTL may take at most about 1,140
-cycles. It is the figure to watch, since the rest of the budget comes from templates and units
-that are built. ``model/junction_schedule.py`` list-schedules the model's own chains and prints the
-dense-solve row. With the lowest index innermost the same schedule takes 1,761 cycles, which is
-why every chain puts the newest unknown last.
+The workload bench run measures 8,964 cycles (``FIGURE solve_cycles``), a margin of 35 cycles.
+``model/junction_schedule.py`` list-schedules the model's own chains and prints the list-schedule
+figure of the dense-solve row. With the lowest index innermost the same schedule takes 1,761
+cycles, which is why every chain puts the newest unknown last.
 
 The accumulation was measured on the junction unit alone, with stand-ins in place of the lane. A
 copy of the unit's testbench set to one lane, with stand-ins that answer 48 cycles after a pipe's
@@ -619,8 +619,10 @@ and releases at the second edge of its own clock after the pin rises. Every othe
 the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
 The assembly link ports have a second core synchronizer of their own, placed by the south pins,
 which gates ``asm_in_ready`` and ``asm_out_valid``. It releases within one cycle of the main one,
-and the registers behind the ports are held by the main one, so either order is safe. In
-``test_mode`` every synchronizer output is replaced by its raw reset pin.
+and the registers behind the ports are held by the main one, so either order is safe. A third copy
+of the core reset is synchronized to ``fab_clk`` and closes the command FIFO's writer, so that
+``cmd_in`` takes no beat from the moment the core reset pin falls. In ``test_mode`` every
+synchronizer output is replaced by its raw reset pin.
 
 Each asynchronous FIFO has a writer half and a reader half in different domains (command: fabric
 writes, core reads; status: core writes, fabric reads). A reset of either domain empties both
@@ -629,7 +631,8 @@ synchronizer, so no reset reaches the other domain's logic:
 
 1. The writer sets ``clear_request`` at its own reset. It takes no writes while its own reset,
    ``clear_request`` or ``clear_ack`` is high, where ``clear_ack`` is its synchronized view of the
-   reader's ``clearing``.
+   reader's ``clearing``. The command writer also takes none while its copy of the core reset is
+   high, and from then until it sees ``clear_ack``.
 2. The reader sets ``clearing`` at its own reset or when it sees ``clear_request``. While
    ``clearing`` is high its read pointer is zero and it offers nothing. ``clearing_ready`` is
    ``clearing`` while the reader is out of its own reset.
@@ -647,9 +650,10 @@ that was already zero would otherwise let it finish before the writer has cleare
 reset is still reported in status bit [46].
 
 The fabric reader of the status FIFO completes a beat it is already offering before it starts
-clearing. A reset in one domain closes the other side's port 2 to 3 of that side's cycles later,
-and command beats accepted in that window are discarded. What each reset does at the ports, and
-the measured cycle on which each port first takes a transfer again, are specified in
+clearing. A core reset closes ``sts_out`` 2 to 3 fabric cycles after the pin, when the clear
+reaches the fabric side, and closes ``cmd_in`` at once through the writer's copy of the core
+reset, so no command beat is taken that the clear would discard. What each reset does at the
+ports, and the measured cycle on which each port first takes a transfer again, are specified in
 `Interface <interface.rst>`_.
 
 Clock gates
@@ -923,8 +927,6 @@ Handling
 Open items
 ==========
 
-* The dense solve is not yet in the lane, and its ports are tied low. Its RTL must stay within
-  about 1,140 cycles to keep the benchmark network under 8,999.
 * The junction equation cannot couple to the first cell of an outgoing pipe. Carrying the inlet
   cell's response would cost about 63 more operations a row (197 against 144 issue slots), which
   the 48-cycle row cannot hold. The block solves the system as defined above, and the
