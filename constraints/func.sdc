@@ -78,7 +78,7 @@ set_output_delay {*}$fab_edge -max 500 [get_ports {scan_out[19]}]
 set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[19]}]
 
 # raw resets
-# Each reset pin is asynchronous and reaches only its reset synchronizer. The
+# Each reset pin is asynchronous and reaches only its reset synchronizers. The
 # bound of one core period keeps the assertion edge within a cycle of every flop
 # that it clears, and hold does not apply to an asynchronous input.
 set_max_delay -ignore_clock_latency 709 -from [get_ports {core_rst_n fab_rst_n}]
