@@ -172,13 +172,54 @@ VIEW_STEP ?= final
 VIEW_DIR ?= $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-$(eval $(call stamp_rule,views_$(VIEW_STEP),$(BUILD)/$(VIEW_STEP)/$(DESIGN).gds flow/views.tcl constraints/shift.sdc scripts/check_views.tcl scripts/spare_list.py $(FLOW_COMMON),VIEW_STEP VIEW_DIR VIEW_MODES VIEW_CORNERS LIBS_TT LIBS_FF $(COMMON_SETTINGS)))
+$(eval $(call stamp_rule,views_$(VIEW_STEP),$(BUILD)/$(VIEW_STEP)/$(DESIGN).gds flow/views.tcl flow/handoff_sdc.tcl constraints/shift.sdc scripts/check_views.tcl scripts/check_sdc.tcl scripts/spare_list.py $(LAYER_RC) $(FLOW_COMMON),VIEW_STEP VIEW_DIR VIEW_MODES VIEW_CORNERS VIEW_SDC_THREADS LIBS_TT LIBS_FF RCX_RULES $(COMMON_SETTINGS)))
+
+# delivered SDC
+# Each mode and corner gets its own file, because the reference pin of the port
+# budgets is the register nearest the mean arrival at that corner. The corners
+# of a mode run side by side, at 2 threads each, to stay within THREADS.
+# The clock gates of the kit's sequential Liberty are mended as sign-off mends
+# them, because OpenSTA passes no rising edge through a gate whose ENA or SE is
+# held at 1, as shift holds them. The plain reads take each delivered SDC once
+# as the chip team reads it, in a bare environment without the flow's variables
+# or the sign-off installation.
+VIEW_SDC_THREADS := 2
+view_libs = $(foreach lib,$(1),$(if $(filter %.lib,$(lib)),$(VIEW_DIR)/liberty/$(notdir $(lib)),$(lib)))
+VIEW_LIBS_slow = $(call view_libs,$(LIBS_SS))
+VIEW_LIBS_typical = $(call view_libs,$(LIBS_TT))
+VIEW_LIBS_fast = $(call view_libs,$(LIBS_FF))
+export VIEW_LIBS_slow VIEW_LIBS_typical VIEW_LIBS_fast
+
+# $(call side_by_side,LOG...): waits for the background jobs in $$pids, started
+# in the order of their logs, and fails once all have ended if any failed
+side_by_side = status=0; logs=($(1)); index=0; \
+    for pid in $$pids; do \
+        wait $$pid || { status=1; echo "failed: $${logs[$$index]}"; tail -30 $${logs[$$index]}; }; \
+        index=$$((index + 1)); \
+    done; \
+    [ $$status -eq 0 ]
 
 $(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/views_$(VIEW_STEP).sha256
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(@D)/liberty
+	rm -f $(@D)/$(DESIGN)_*.sdc $(@D)/sdc_*
 	cp $(BUILD)/$(VIEW_STEP)/$(DESIGN).gds $(@D)/$(DESIGN).gds
 	python3 scripts/spare_list.py --def $(BUILD)/$(VIEW_STEP)/$(DESIGN).def --out $(@D)/$(DESIGN)_spares.csv
-	for mode in $(VIEW_MODES); do cp constraints/$$mode.sdc $(@D)/$(DESIGN)_$$mode.sdc; done
+	for lib in $(sort $(filter %.lib,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))); do \
+	    perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $$lib > $(@D)/liberty/$$(basename $$lib); \
+	done
+	for mode in $(VIEW_MODES); do \
+	    pids=; \
+	    for corner in $(VIEW_CORNERS); do \
+	        libs=VIEW_LIBS_$$corner; \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$${!libs}" VIEW_LAYOUT=$(BUILD)/$(VIEW_STEP) \
+	        VIEW_SDC=$(@D)/$(DESIGN)_$${mode}_$$corner.sdc VIEW_SDC_REFERENCE=$(@D)/sdc_$${mode}_$${corner}_signoff \
+	            openroad -no_init -no_splash -threads $(VIEW_SDC_THREADS) -exit flow/handoff_sdc.tcl \
+	            > $(@D)/sdc_$${mode}_$${corner}_signoff.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    $(call side_by_side,$(foreach corner,$(VIEW_CORNERS),$(@D)/sdc_$${mode}_$(corner)_signoff.log)); \
+	    grep -h '^Views:' $(foreach corner,$(VIEW_CORNERS),$(@D)/sdc_$${mode}_$(corner)_signoff.log); \
+	done
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    SDC=constraints/$$mode.sdc VIEW_STEP=$(VIEW_STEP) VIEW_DIR=$(@D) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	        $(LAYOUT) flow/views.tcl > $(@D)/views_$${mode}_$$corner.log 2>&1 || { tail -30 $(@D)/views_$${mode}_$$corner.log; exit 1; }; \
@@ -189,6 +230,18 @@ $(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/views_$(VIEW_STEP).sha256
 	        sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl \
 	        > $(@D)/timing_$${mode}_$$corner.log 2>&1 || { tail -30 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	for mode in $(VIEW_MODES); do \
+	    pids=; \
+	    for corner in $(VIEW_CORNERS); do \
+	        libs=VIEW_LIBS_$$corner; \
+	        env -i PATH="$$PATH" HOME="$$HOME" VIEW_LIBS="$${!libs}" VIEW_SDC=$(@D)/$(DESIGN)_$${mode}_$$corner.sdc \
+	        VIEW_SDC_REPORT=$(@D)/sdc_$${mode}_$${corner}_plain.rpt VIEW_NETLIST=$(@D)/$(DESIGN).v VIEW_SPEF=$(@D)/$(DESIGN).spef \
+	            sta -no_init -no_splash -threads $(VIEW_SDC_THREADS) -exit scripts/check_sdc.tcl \
+	            > $(@D)/sdc_$${mode}_$${corner}_plain.rpt.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    $(call side_by_side,$(foreach corner,$(VIEW_CORNERS),$(@D)/sdc_$${mode}_$(corner)_plain.rpt.log)); \
+	done
 
 # each view against the layout (scripts/README.rst)
 views: $(VIEW_DIR)/$(DESIGN).lef

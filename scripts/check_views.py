@@ -860,20 +860,224 @@ def signoff_modes(config):
     return modes
 
 
-def check_sdc(view, source):
+# Commands a delivered SDC may hold, and the queries inside them
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
+    "set_propagated_clock", "set_case_analysis", "set_logic_zero", "set_logic_one", "set_disable_timing",
+    "set_operating_conditions", "set_timing_derate", "set_driving_cell", "set_input_transition", "set_load",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_clock_groups", "set_max_fanout", "set_max_transition", "set_max_capacitance",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
+               "all_inputs", "all_outputs", "all_clocks"}
+EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
+SLACK_TOLERANCE_PS = 0.5
+
+
+def sdc_commands(text):
+    """the commands of an SDC text, continuation lines joined and comments left out"""
+    commands = []
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            commands.append(" ".join(line.split()))
+    return commands
+
+
+def outside_braces(command):
+    depth = 0
+    kept = []
+    for character in command:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        elif not depth:
+            kept.append(character)
+    return "".join(kept)
+
+
+def plain_sdc_faults(text):
+    """lines that a plain timer cannot read alone: other commands, sourced files, variables"""
+    faults = []
+    for number, line in enumerate(text.splitlines(), 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        words = stripped.split()
+        bare = outside_braces(stripped)
+        if words[0] not in SDC_COMMANDS:
+            faults.append(f"line {number}: '{words[0]}' is no constraint")
+        elif "$" in bare:
+            faults.append(f"line {number}: a Tcl variable")
+        else:
+            faults += [f"line {number}: '[{query}'" for query in re.findall(r"\[\s*(\S+)", bare)
+                       if query not in SDC_QUERIES]
+    return faults
+
+
+def exception_key(command):
+    """(command, flags, values, {option: (kind, names)}) of one path exception"""
+    objects = defaultdict(set)
+    kinds = defaultdict(set)
+    option = None
+    position = 0
+    rest = []
+    for match in re.finditer(r"\[get_(\w+) \{?([^\]}]*)\}?\]|(-\w+)", command):
+        rest.append(command[position:match.start()])
+        position = match.end()
+        if match.group(3):
+            if match.group(3) in ("-from", "-to", "-through"):
+                option = match.group(3)
+            else:
+                rest.append(" " + match.group(3) + " ")
+        elif option:
+            kinds[option].add(match.group(1))
+            objects[option].update(match.group(2).split())
+    rest.append(command[position:])
+    words = " ".join(rest).replace("[list", " ").replace("]", " ").split()
+    flags = sorted(word for word in words[1:] if word.startswith("-"))
+    values = tuple(round(float(word), 4) for word in words[1:] if re.fullmatch(r"-?[\d.]+(e-?\d+)?", word))
+    return (words[0], tuple(flags), values,
+            tuple(sorted((key, tuple(sorted(kinds[key])), tuple(sorted(names))) for key, names in objects.items())))
+
+
+def read_plain_report(path):
+    with open_text(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[-1].split()[:1] != ["end"]:
+        raise ViewError(f"{path} has no end line; the plain reading did not finish")
+    found = {"sha256": None, "end": lines[-1][4:], "messages": [], "ports": {}, "missing": defaultdict(list)}
+    for line in lines[:-1]:
+        words = line.split()
+        if words[0] == "sha256" and len(words) == 2:
+            found["sha256"] = words[1]
+        elif words[0] == "message":
+            found["messages"].append(line[8:])
+        elif words[0] in ("no_input_delay", "no_output_delay", "unconstrained") and len(words) == 2:
+            found["missing"][words[0]].append(words[1])
+        elif words[0] == "port" and len(words) == 7:
+            found["ports"][words[1]] = {"direction": words[2], "clocks": words[3], "constant": words[4],
+                                       "setup": words[5], "hold": words[6]}
+        elif words[0] == "port" and len(words) == 5:
+            found["ports"][words[1]] = {"direction": words[2], "setup": words[3], "hold": words[4]}
+        elif words[0] == "corner" and len(words) == 2:
+            found["corner"] = words[1]
+        elif words[0] not in ("sdc", "setup", "mode", "reference"):
+            raise ViewError(f"{path}: cannot parse the line '{line}'")
+    return found
+
+
+def sha256_of(path):
+    digest = hashlib.sha256()
     try:
-        with open(view, "rb") as handle:
-            view_bytes = handle.read()
-        with open(source, "rb") as handle:
-            source_bytes = handle.read()
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
     except OSError as error:
-        raise ViewError(f"cannot read {error.filename}: {error.strerror}")
-    if view_bytes == source_bytes:
-        return 0, f"byte for byte {source}"
-    view_lines, source_lines = view_bytes.splitlines(), source_bytes.splitlines()
-    line = next((number for number, (left, right) in enumerate(zip(view_lines, source_lines), 1) if left != right),
-                min(len(view_lines), len(source_lines)) + 1)
-    return 1, f"differs from {source} from line {line}"
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def plain_reading(view, report, netlist, spef, corner):
+    """the report of the plain timer's reading of this very SDC, timed again if the one at hand is of another file"""
+    if os.path.exists(report):
+        with open_text(report) as handle:
+            if f"sha256 {sha256_of(view)}\n" in handle.read():
+                return read_plain_report(report)
+    libraries = os.environ.get(f"VIEW_LIBS_{corner}")
+    if not libraries:
+        raise ViewError(f"{report} is not of {view}, and VIEW_LIBS_{corner} is not set to read it again")
+    for path in (report, report + ".sdc", report + ".log"):
+        if os.path.islink(path):
+            os.remove(path)
+    environment = {"PATH": os.environ.get("PATH", ""), "HOME": os.environ.get("HOME", "/"),
+                   "VIEW_LIBS": libraries, "VIEW_SDC": view, "VIEW_SDC_REPORT": report,
+                   "VIEW_NETLIST": netlist, "VIEW_SPEF": spef}
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_sdc.tcl")
+    try:
+        with open(report + ".log", "w") as handle:
+            subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
+                           stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    except OSError as error:
+        raise ViewError(f"cannot run sta: {error.strerror}")
+    if not os.path.exists(report):
+        raise ViewError(f"the plain reading wrote no report; see {report}.log")
+    return read_plain_report(report)
+
+
+def check_sdc(view, source, corner, plain, signoff, clocks, resets):
+    """The delivered SDC, read alone by a plain timer, gives the constraints and port slack of sign-off's reading."""
+    text = read_text(view)
+    faults = plain_sdc_faults(text)
+    if faults:
+        return len(faults), f"{len(faults)} lines a plain timer cannot read alone: " + "; ".join(faults[:4])
+    report = plain()
+    if report["end"] != "ok":
+        return 1, f"the plain reading stopped: {report['end']}"
+    if report["messages"]:
+        return len(report["messages"]), "the plain reading warned: " + "; ".join(report["messages"][:3])
+
+    # budgets
+    faults = []
+    excluded = Counter()
+    for name, port in sorted(report["ports"].items()):
+        if name in clocks:
+            excluded["clocks"] += 1
+        elif port["constant"] != "-":
+            excluded["held by case analysis"] += 1
+        elif name in resets:
+            excluded["asynchronous resets, bounded by their exception"] += 1
+        elif port["clocks"] == "-" or "none" in (port["setup"], port["hold"]) \
+                or name in report["missing"]["no_input_delay"] + report["missing"]["no_output_delay"]:
+            faults.append(f"{name} has no {'input' if port['direction'] == 'input' else 'output'} budget "
+                          f"(setup {port['setup']}, hold {port['hold']})")
+    # An endpoint that sign-off's reading leaves unconstrained too is a matter of the constraints.
+    signoff_report = read_plain_report(signoff + ".rpt")
+    if signoff_report.get("corner") != corner:
+        raise ViewError(f"{signoff}.rpt is of the corner {signoff_report.get('corner')}, not {corner}")
+    known = signoff_report["missing"]["unconstrained"]
+    unconstrained = [name for name in report["missing"]["unconstrained"] if name not in known]
+    if unconstrained:
+        faults.append(f"{len(unconstrained)} unconstrained endpoints ({short_list(unconstrained)})")
+
+    # exceptions of the sign-off constraints, as the plain timer read them
+    signoff_sdc, plain_sdc = read_text(signoff + ".sdc"), read_text(plain.path + ".sdc")
+    read = {exception_key(command) for command in sdc_commands(plain_sdc) if command.startswith(EXCEPTIONS)}
+    wanted = [command for command in sdc_commands(read_text(source)) if command.startswith(EXCEPTIONS)]
+    faults += [f"no '{command}'" for command in wanted if exception_key(command) not in read]
+
+    # the whole reading against sign-off's
+    ours, theirs = Counter(sdc_commands(plain_sdc)), Counter(sdc_commands(signoff_sdc))
+    extra, lacking = list((ours - theirs).elements()), list((theirs - ours).elements())
+    if extra or lacking:
+        faults.append(f"{len(lacking)} commands of sign-off's reading missing and {len(extra)} others "
+                      f"({short_list([command[:90] for command in lacking + extra], 2)})")
+
+    # port slack at this corner
+    reference = signoff_report["ports"]
+    largest = (0.0, "")
+    compared = 0
+    for name, figures in sorted(reference.items()):
+        port = report["ports"].get(name)
+        for side in ("setup", "hold"):
+            if figures[side] == "none" and (port is None or port[side] == "none"):
+                continue
+            if port is None or port[side] == "none" or figures[side] == "none":
+                faults.append(f"{name} {side} slack {port[side] if port else 'missing'}, sign-off {figures[side]}")
+                continue
+            difference = abs(float(port[side]) - float(figures[side]))
+            compared += 1
+            if difference > SLACK_TOLERANCE_PS:
+                faults.append(f"{name} {side} slack {port[side]} ps, sign-off {figures[side]}")
+            largest = max(largest, (difference, f"{name} {side}"))
+    if faults:
+        return len(faults), "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+    kept = ", ".join(f"{count} {reason}" for reason, count in sorted(excluded.items()))
+    shared = report["missing"]["unconstrained"]
+    shared = f", {len(shared)} unconstrained as in sign-off's reading ({short_list(shared)})" if shared else ""
+    return 0, (f"read alone: {len(ours)} commands as sign-off reads {source}, {len(wanted)} exceptions, "
+               f"every port budgeted but {kept}{shared}; {compared} port slacks at the {corner} corner within "
+               f"{largest[0]:.3f} ps ({largest[1]}) of sign-off's")
 
 
 def check_same_file(view, source):
@@ -979,7 +1183,7 @@ def main():
                     cache[name] = read_view_liberty(view(f"{name}.lib"), design, name)
                 return cache[name]
             checks.append((f"liberty_{mode}_{corner}_arcs", lambda liberty=liberty, mode=mode: check_liberty_arcs(
-                liberty()[0], netlist(), *block(), constants(view(f"{design}_{mode}.sdc")), mode)))
+                liberty()[0], netlist(), *block(), constants(view(f"{name}.sdc")), mode)))
             checks.append((f"liberty_{mode}_{corner}_timing",
                            lambda liberty=liberty, name=name, mode=mode, corner=corner: check_liberty_timing(
                                liberty()[0], liberty()[1], view(f"{name}.lib"),
@@ -999,11 +1203,20 @@ def main():
         if isinstance(sources, str):
             sources = [sources]
 
-        def sdc(mode=mode, sources=sources):
-            if len(sources) != 1:
-                raise ViewError(f"mode {mode.get('name')} has {len(sources)} SDC files, the views one")
-            return check_sdc(view(f"{design}_{mode.get('name')}.sdc"), sources[0])
-        checks.append((f"sdc_{mode.get('name')}", sdc))
+        for corner in arguments.corners:
+            def sdc(mode=mode, sources=sources, corner=corner):
+                name = mode.get("name")
+                if len(sources) != 1:
+                    raise ViewError(f"mode {name} has {len(sources)} SDC files, the views one")
+                delivered = view(f"{design}_{name}_{corner}.sdc")
+                report = os.path.join(timing, f"sdc_{name}_{corner}_plain.rpt")
+
+                def plain():
+                    return plain_reading(delivered, report, view(f"{design}.v"), view(f"{design}.spef"), corner)
+                plain.path = report
+                return check_sdc(delivered, sources[0], corner, plain,
+                                 os.path.join(timing, f"sdc_{name}_{corner}_signoff"), *block())
+            checks.append((f"sdc_{mode.get('name')}_{corner}", sdc))
 
     failed = []
     for key, check in checks:

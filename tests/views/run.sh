@@ -226,10 +226,32 @@ copy scan_underated "${design}_shift_fast.lib"
 scale_outputs "$work/scan_underated/${design}_shift_fast.lib" 'scan_out\[\d+\]' 1/1.05 1/0.95
 judge scan_underated liberty_shift_fast_timing
 
-# SDC: one line of the shift mode changed
-copy sdc_line "${design}_shift.sdc"
-sed -i 's/-period 10000 \[get_ports core_clk\]/-period 9000 [get_ports core_clk]/' "$work/sdc_line/${design}_shift.sdc"
-judge sdc_line sdc_shift
+# SDC: one line of the shift mode changed, at the typical corner
+copy sdc_line "${design}_shift_typical.sdc"
+sed -i 's/-period 10000 \[get_ports {core_clk}\]/-period 9000 [get_ports {core_clk}]/' \
+    "$work/sdc_line/${design}_shift_typical.sdc"
+judge sdc_line sdc_shift_typical
+
+# SDC: the sign-off helper sourced again (fast), the setup budget of the command
+# and status inputs dropped (typical), the hold exception from core_clk to
+# fab_clk dropped (slow)
+copy sdc_source "${design}_func_fast.sdc"
+sed -i '0,/^create_clock/s//source \/opt\/signoff\/sdc.tcl\n&/' "$work/sdc_source/${design}_func_fast.sdc"
+judge sdc_source sdc_func_fast
+
+copy sdc_budget "${design}_func_typical.sdc"
+sed -i '/^set_input_delay -clock fab_clk .* -max 400 /d' "$work/sdc_budget/${design}_func_typical.sdc"
+judge sdc_budget sdc_func_typical
+
+copy sdc_exception "${design}_shift_slow.sdc"
+sed -i '/^set_false_path -hold -from \[get_clocks {core_clk}\] -to \[get_clocks {fab_clk}\]$/d' \
+    "$work/sdc_exception/${design}_shift_slow.sdc"
+judge sdc_exception sdc_shift_slow
+
+# SDC: sign-off's report of the typical corner in place of the fast one
+copy sdc_report_swapped sdc_func_fast_signoff.rpt
+cp "$views/sdc_func_typical_signoff.rpt" "$work/sdc_report_swapped/sdc_func_fast_signoff.rpt"
+judge sdc_report_swapped sdc_func_fast cannot
 
 echo "views_test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
