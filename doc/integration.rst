@@ -13,8 +13,9 @@ the location of the step's first bad pivot (`Interface <interface.rst>`_, First 
 software must not take those bits as zero.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
-the flow of commit 3cbaaf2 builds from its RTL, and from these runs on that layout. This is the
-layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of the flow).
+the flow of commit d1450b1 builds from its RTL, and from these runs on that layout in the main
+build. This is the layout of release 1.5, and later commits change no stage of the flow. The
+release run on a clean clone repeats these runs, and its record is ``runs/release_1.5.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +23,14 @@ layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of th
 
    * - Source
      - Run
-   * - release run
-     - the whole sign-off run of ``make signoff`` on a clean clone of 3cbaaf2, repeated by the
-       release run on 54ec7b1 (``runs/release_1.3.rst``), for the die, core, cells and
-       utilization, the slack of each mode and corner, sign-off's clock arrivals, the power by
-       group and the workload's activity
+   * - sign-off run
+     - the whole sign-off run of ``make signoff`` on that layout
+       (``build/signoff/bts/report.json``), for the die, core, cells and utilization, the slack of
+       each mode and corner, sign-off's clock arrivals, the power by group and the workload's
+       activity
    * - IR check
-     - sign-off's ``ir`` check on the same layout and power, with the feed points of 3cbaaf2 in
-       ``signoff/bts_power.toml`` (154 for ``VDD``, 132 for ``VSS``)
+     - sign-off's ``ir`` check in the same run, with the feed points of d1450b1 in
+       ``signoff/bts_power.toml`` (147 for ``VDD``, 132 for ``VSS``)
    * - clock report
      - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
        session a corner (``scripts/README.rst``)
@@ -38,7 +39,7 @@ layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of th
        ``build/final/bts.v`` of that layout
    * - views check
      - ``build/views/check.rpt``, the comparison of every view with the layout that ``make views``
-       runs, with the shift reference of commit 0417139, and the timing reports beside it
+       of commit 75af5ae runs, and the timing reports beside it
    * - floorplan check
      - ``scripts/check_floorplan.py`` on ``build/final/bts.def`` with ``flow/config.mk`` and the
        kit's technology, cell and SRAM LEFs
@@ -50,16 +51,13 @@ layout of release 1.3 (commit 54ec7b1, whose later commits change no stage of th
 
 A later layout replaces these figures, and the table above then names its commit.
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 is the 1.3 layout with a metal-only ECO (``doc/eco.rst``, Metal-only change): STEP_DONE
-beat 0 [37] reports output back-pressure (`Interface <interface.rst>`_, Back-pressure flag). Its
-hand-off views are built from the ECO database (``make views VIEW_STEP=stall_eco
-VIEW_DIR=build/stall_eco/views``). The figures of this page are those of 1.3 and hold for 1.4
-unless this section names them. Each figure here comes from the clean clone of 3d34460 that ran
-the 1.4 release procedure (``runs/release_1.4.rst``): its sign-off runs, own checks, views and
-clock reports of both layouts.
+Release 1.5 is a new layout, built again from the RTL. Release 1.4 was the 1.3 layout with a
+metal-only ECO (commit ca35a3e) that added the STALLED flag, STEP_DONE beat 0 [37]
+(`Interface <interface.rst>`_, Back-pressure flag). In 1.5 that flag is part of the RTL, so no
+spare cell is used. The table gives what the chip must take over from 1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -67,33 +65,60 @@ clock reports of both layouts.
 
    * - What
      - Change for the chip
-   * - outline, pins, LEF, supply pins, SDC
-     - none; the LEF has the same pins, shapes and obstructions, with the supply pins written first
-   * - masks
-     - M1 to M4 and V1 to V3 change; the base layers, M5 to M9 and V4 to V9 are those of 1.3
-   * - ``asm_out_valid``
-     - clock-to-output 3.8 ps later at SS (504.2 ps late rise in the view), 2.6 ps at TT and
-       1.9 ps at FF, early arcs 1.6 to 3.3 ps later. The view is 3.3 ps optimistic against the
-       layout on that arc at SS (views check), so the chip should keep that much margin on it. No
-       other port figure moves by more than 0.2 ps (``scripts/compare_views.py``).
-   * - clock
-     - the tree is unchanged (sign-off's ``frozen``); the clock report moves by at most 0.1 ps
+   * - outline, masks
+     - every mask changes (new placement and routing). The die is 235.980 x 147.420 um, against
+       236.250 x 147.690 um in 1.3 and 1.4 (see Outline and placement).
+   * - pins
+     - every group of pins spans another range of its edge, so the chip's routing to the block must
+       be taken from the 1.5 LEF (see Pins). The south pins span x = 18.8 to 189.3 um (19.0 to
+       186.7 um before), with the link handshakes at 185.5 to 189.3 um (173.5 to 186.7 um).
+       ``core_clk`` moved from x = 148.9 to 149.1 um, and ``fab_clk`` from 217.5 to 217.7 um and
+       from M5 to M7. ``core_rst_n``, ``fab_rst_n`` and ``test_mode`` moved from x = 181.4, 193.3
+       and 185.0 um to 201.7, 201.8 and 202.0 um, and ``scan_en`` stays at 124.7 um. Eight scan
+       inputs sit at the west corner and twelve at the east corner (13 and 7 before). ``VDD`` has
+       21 straps where it had 22.
+   * - clocks and port timing
+     - the budgets (461 ps on the link, 400 ps on the command and status streams) are unchanged,
+       but the trees are not. The mean register insertion delay on ``core_clk`` is 358.5, 251.7
+       and 191.0 ps at SS, TT and FF (320.0, 224.8 and 170.4 ps before), and on ``fab_clk``
+       126.2, 89.6 and 68.7 ps (141.1, 100.2 and 76.7 ps), so the chip's clock balance must be
+       redone (see Clocks). The clock-to-output arcs move with the tree, for example ``asm_in_ready``
+       late at SS from 487.4 to 528.2 ps. Hold at FF is 5.3 ps (6.0 ps before), and the input
+       ``asm_in_valid`` has as little.
+   * - SDC
+     - one file for each mode and corner, ``bts_<mode>_<corner>.sdc``, in place of one for each
+       mode. Each is plain SDC that a timer reads alone (checked in OpenSTA), with propagated
+       clocks, and its port budgets count from a named register clock pin (see Hand-off views).
+   * - ``cmd_in`` under a core reset
+     - ``cmd_in_ready`` falls as ``core_rst_n`` falls and rises when the parser is out of reset
+       and the command FIFO clear has completed (`Interface <interface.rst>`_, Resets). In 1.3 and
+       1.4 it stayed high for 2 to 3 fabric edges and the beats taken then were lost.
+   * - fabric-reset flag [46]
+     - a core reset no longer clears a pending [46]. After a fabric reset that ends before a core
+       reset, with no status packet between them, the next packet carries [46] as well as [47]
+       (`Interface <interface.rst>`_, Status packets).
+   * - STEP_START
+     - a STEP_START taken in the cycle in which another one starts its step is refused with BUSY
+       (`Interface <interface.rst>`_, Step start).
    * - scan chains
-     - chains 1, 15 and 16 each take one used spare flop: 747 flops each, and their polarity
-       becomes inverting (see Test)
+     - chains 0 to 17 hold 746 flops and are true, chain 18 holds 737 and chain 19 617, both
+       inverting (see Test). Chain 18 held 733 flops and chain 19 held 616 and was true in 1.3,
+       and 1.4 added a flop to each of chains 1, 15 and 16 and made them inverting. The tester's
+       patterns must be made again for 1.5.
    * - spares
-     - 18 of 1,440 used (see Spare cells, ``doc/spares_1.4.csv``)
+     - all 1,440 are free, listed in ``doc/spares.csv`` (see Spare cells)
    * - power, IR drop
-     - 64.67 mW at TT (+0.002 mW), IR drop unchanged
+     - 63.29 mW at TT on the workload (64.67 mW in 1.3 and 1.4), IR drop 0.90% on ``VDD`` and
+       1.30% on ``VSS`` (0.91% and 1.24%)
 
 Outline and placement
 =====================
 
-The die is 236.250 x 147.690 um (34,892 um2), and the core lies 2.16 um inside it on every side
-(231.930 x 143.370 um). The die has grown from 234.252 x 146.340 um in 1.2, so the chip's
-floorplan must take the new outline. The LEF's origin is the die's south-west corner. Four
-instances take 139,567 um2 of the chip without any channels. The core holds 79,222 placed cells
-(release run), and cells, taps and macros fill 63.9% of it (floorplan check).
+The die is 235.980 x 147.420 um (34,788 um2), and the core lies 2.16 um inside it on every side
+(231.660 x 143.100 um). The die was 236.250 x 147.690 um in 1.3 and 1.4, so the chip's floorplan
+must take the new outline. The LEF's origin is the die's south-west corner. Four instances take
+139,153 um2 of the chip without any channels. The core holds 76,845 placed cells (sign-off run),
+and cells, taps and macros fill 63.5% of it (floorplan check).
 
 The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
 layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
@@ -110,7 +135,7 @@ them for the pins (see Pins).
 
 Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
 rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
-pin positions along the edges (x becomes 236.25 - x). MX and R180 move the link to the north edge
+pin positions along the edges (x becomes 235.98 - x). MX and R180 move the link to the north edge
 and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
@@ -119,9 +144,8 @@ Pins
 Every signal pin sits on the north or south edge, on M5 or M7 (the vertical layers), with M5 pins
 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um. Neighbouring pins of one layer are at least 0.096 um
 (M5) or 0.128 um (M7) apart, every second track. The table groups them as the LEF and the DEF give
-them. Positions are the pins' extent along the edge, from the origin. Every signal pin has moved
-since 1.2 and each supply net has 22 straps in place of 21, so the chip's routing to the block
-must be taken from the 1.3 LEF.
+them. Positions are the pins' extent along the edge, from the origin. The pins have moved since
+1.3 and 1.4 (see Release 1.5), so the chip's routing to the block must be taken from the 1.5 LEF.
 
 .. list-table::
    :header-rows: 1
@@ -138,69 +162,69 @@ must be taken from the 1.3 LEF.
      - 256
      - south
      - 151, 105
-     - 19.0 to 66.5
+     - 18.8 to 64.0
    * - assembly link out, data
      - ``asm_out_data[95:0]``
      - 96
      - south
-     - 59, 37
-     - 153.8 to 170.5
+     - 57, 39
+     - 154.5 to 172.2
    * - assembly link, handshakes
      - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
      - 4
      - south
      - 2, 2
-     - 173.5 to 186.7
+     - 185.5 to 189.3
    * - clocks
-     - ``core_clk`` (x = 148.9), ``fab_clk`` (x = 217.5)
+     - ``core_clk`` (x = 149.1), ``fab_clk`` (x = 217.7)
      - 2
      - north
-     - 2, 0
+     - 1, 1
      -
    * - resets and test controls
      - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 124.7)
      - 4
      - north
      - 2, 2
-     - 124.7 to 193.3
+     - 124.7 to 202.0
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
      - 40, 26
-     - 213.5 to 232.4
+     - 204.8 to 231.7
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-     - 37, 29
-     - 196.6 to 229.7
+     - 42, 24
+     - 202.3 to 232.2
    * - scan in
      - ``scan_in[19:0]``
      - 20
      - north
      - 14, 6
-     - 0.8 to 1.6 (13), 233.3 to 235.4 (7)
+     - 0.8 to 1.3 (8), 234.4 to 235.1 (12)
    * - scan out
      - ``scan_out[19:0]``
      - 20
      - north
-     - 15, 5
-     - 73.3 to 75.4
+     - 13, 7
+     - 74.6 to 77.0
    * - supply
      - ``VDD``, ``VSS``
-     - 22 straps each
+     - 21 straps (``VDD``), 22 (``VSS``)
      - whole core
      - M7
-     - 6.2 to 234.2
+     - 5.9 to 233.6
 
-That is 356 pins on the south edge, all between x = 19.0 and 186.7 um, and 178 on the north edge.
-On the north edge the scan inputs sit at both corners, thirteen at the west end (``scan_in[1]`` to
-``[9]`` and ``[16]`` to ``[19]``) and seven at the east end (``scan_in[0]`` and ``[10]`` to
-``[15]``), and the scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand
-alone, followed by ``core_rst_n``, ``test_mode`` and ``fab_rst_n`` (x = 181.4, 185.0 and
-193.3 um). The status pins begin at x = 196.6 um, and from x = 213.5 um on the command and status
-pins are interleaved, with ``fab_clk`` among them. The LEF gives each pin's exact shape.
+That is 356 pins on the south edge, all between x = 18.8 and 189.3 um, and 178 on the north edge.
+On the north edge the scan inputs sit at both corners, eight at the west end (``scan_in[2]`` to
+``[9]``) and twelve at the east end (``scan_in[0]``, ``[1]`` and ``[10]`` to ``[19]``), and the
+scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand alone, followed by
+``core_rst_n``, ``fab_rst_n`` and ``test_mode`` (x = 201.7, 201.8 and 202.0 um). The status pins
+begin at x = 202.3 um, and from x = 204.8 um on the command and status pins are interleaved, with
+``fab_clk`` among them. The LEF gives each pin's exact shape.
 
 Port budgets
 ============
@@ -235,10 +259,10 @@ time inside the block therefore includes that multiplexer and the buffers that d
 The delays are input and output delays at the block's pins. They count from the mean arrival of
 the clock at the block's own registers, which is how sign-off sets them, and not from the clock
 pin. Each input was timed with a ``BUFx4_ASAP7_75t_R`` driver and each output into 10 fF. Hold
-uncertainty is 10 ps on both clocks. The release run met these budgets in both modes at every
+uncertainty is 10 ps on both clocks. The sign-off run met these budgets in both modes at every
 corner:
 
-.. list-table:: Worst slack, release run (ps)
+.. list-table:: Worst slack, sign-off run (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -248,32 +272,34 @@ corner:
      - Hold
    * - ``func``
      - SS
-     - +11.5
-     - +11.9
+     - +11.4
+     - +14.2
    * - ``func``
      - TT
-     - +70.5
-     - +9.9
+     - +73.0
+     - +9.4
    * - ``func``
      - FF
-     - +101.3
-     - +6.0
+     - +103.8
+     - +5.3
    * - ``shift``
      - SS
-     - +5,666.9
-     - +11.9
+     - +5,695.1
+     - +14.2
    * - ``shift``
      - TT
-     - +5,774.0
-     - +9.9
+     - +5,781.8
+     - +9.4
    * - ``shift``
      - FF
-     - +5,821.2
-     - +6.0
+     - +5,824.6
+     - +5.3
 
-The worst setup path runs from ``asm_in_data[82]`` into ``u_asm_in.pin_data[82]`` at SS. Hold is
-worst from ``asm_out_ready`` into ``u_asm_out.main_data[37]`` at SS and TT, and from
-``asm_in_data[16]`` into ``u_asm_in.pin_data[16]`` at FF.
+The worst setup path runs from ``asm_out_ready`` into ``u_asm_out.beat_sent`` at SS, and into
+``u_asm_out.main_data[93]`` at TT and FF. Hold is worst from ``asm_out_ready`` into
+``u_asm_out.skid_open`` at SS and TT. At FF the worst hold, 5.3 ps, is on the shift link from
+``g_lane[0].u_lane.g_fma[2].u_fma.b_q[18]`` into ``b_q[19]``, and the input path from
+``asm_in_valid`` into ``u_asm_in.pin_valid`` has 5.3 ps as well (sign-off's FF hold report).
 
 Outside the block the chip must meet:
 
@@ -303,10 +329,11 @@ has a gate of its own, placed beside the macro's clock pin and open only in the 
 its bank is accessed. Synthesis also puts a gate in front of every group of eight or more
 registers that share a load enable. The final netlist holds 899 of these inferred gates (the ICG
 cells named ``clockgate$_*``), 835 on ``core_clk`` and 64 on ``fab_clk``, in front of 7,066
-registers. Each drives its group directly, except two that drive theirs through a tree buffer. A
-register behind an inferred gate and every SRAM have one more ICG on their way from the pin, and
-the insertion delays below include it. The 90 spare flops are clocked as well (see Spare cells).
-The table counts the gates in front of each sink.
+registers. Each drives its group directly, except four that drive theirs through tree buffers. The
+tree builder bounds each leaf cluster at 16 sinks (``CTS_CLUSTER_SIZE`` in ``flow/config.mk``). A
+register behind an inferred gate and every SRAM have one more ICG on their way from the pin, and the
+insertion delays below include it. The 90 spare flops are clocked as well (see Spare cells). The
+table counts the gates in front of each sink.
 
 .. list-table:: Clock gates between the clock pin and each sink, final netlist
    :header-rows: 1
@@ -319,13 +346,13 @@ The table counts the gates in front of each sink.
      - Two gates
    * - ``core_clk``
      - registers
-     - 1,104
+     - 1,108
      - 8,660
      - 4,415
    * - ``core_clk``
      - spare flops
-     - 15
-     - 72
+     - 20
+     - 67
      - 0
    * - ``core_clk``
      - SRAM clock pins
@@ -334,7 +361,7 @@ The table counts the gates in front of each sink.
      - 7
    * - ``fab_clk``
      - registers
-     - 118
+     - 121
      - 512
      - 0
    * - ``fab_clk``
@@ -348,7 +375,7 @@ Two gates means the lane or junction gate followed by an inferred gate or an SRA
 The next table gives the insertion delay from each clock pin, taken midway between the early and
 late arrival of each pin as sign-off takes it, and counted from the input of the tree's first
 buffer. The delay of the ``BUFx4`` driver that the constraints assume at the pin is left out
-(25.1 ps at SS, 17.2 ps at TT and 13.3 ps at FF on ``core_clk``, 4.6, 3.1 and 2.4 ps on
+(32.1 ps at SS, 22.1 ps at TT and 17.3 ps at FF on ``core_clk``, 5.5, 3.7 and 2.9 ps on
 ``fab_clk``). The register rows include the spare flops (87 on ``core_clk``, 3 on ``fab_clk``).
 Port registers are the registers that capture the inputs or launch the outputs of the named
 ports.
@@ -368,205 +395,205 @@ ports.
    * - SS
      - ``core_clk``
      - registers
-     - 14,266
-     - 283.8
-     - 320.0
-     - 333.5
-     - 49.7
+     - 14,270
+     - 291.2
+     - 358.5
+     - 369.0
+     - 77.9
    * - SS
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 314.0
-     - 322.8
-     - 328.4
-     - 14.5
+     - 357.2
+     - 362.4
+     - 367.4
+     - 10.1
    * - SS
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 318.3
-     - 319.9
-     - 325.4
-     - 7.1
+     - 356.2
+     - 362.1
+     - 366.7
+     - 10.5
    * - SS
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 321.3
-     - 322.7
-     - 329.2
-     - 7.8
+     - 356.6
+     - 358.6
+     - 359.4
+     - 2.8
    * - SS
      - ``fab_clk``
      - registers
-     - 633
-     - 116.7
-     - 141.1
-     - 145.0
-     - 28.4
+     - 636
+     - 99.8
+     - 126.2
+     - 136.9
+     - 37.0
    * - SS
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 535
-     - 139.8
-     - 140.9
-     - 145.0
-     - 5.2
+     - 537
+     - 124.4
+     - 126.1
+     - 136.8
+     - 12.4
    * - SS
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 141.5
-     - 142.7
-     - 143.9
-     - 2.4
+     - 126.7
+     - 127.3
+     - 127.9
+     - 1.1
    * - TT
      - ``core_clk``
      - registers
-     - 14,266
-     - 199.4
-     - 224.8
-     - 234.2
-     - 34.7
+     - 14,270
+     - 204.2
+     - 251.7
+     - 260.5
+     - 56.4
    * - TT
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 224.6
-     - 228.6
-     - 233.4
-     - 8.8
+     - 250.2
+     - 254.0
+     - 258.4
+     - 8.2
    * - TT
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 224.1
-     - 226.0
-     - 228.2
-     - 4.1
+     - 249.7
+     - 251.7
+     - 254.5
+     - 4.8
    * - TT
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 222.5
-     - 223.6
-     - 227.8
-     - 5.4
+     - 247.8
+     - 249.4
+     - 253.8
+     - 6.0
    * - TT
      - ``fab_clk``
      - registers
-     - 633
-     - 82.4
-     - 100.2
-     - 102.2
-     - 19.8
+     - 636
+     - 70.6
+     - 89.6
+     - 95.9
+     - 25.4
    * - TT
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 535
-     - 99.3
-     - 100.3
-     - 102.2
-     - 2.9
+     - 537
+     - 88.1
+     - 89.8
+     - 95.9
+     - 7.7
    * - TT
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 99.3
-     - 100.3
-     - 101.3
-     - 2.0
+     - 88.0
+     - 88.5
+     - 88.9
+     - 0.9
    * - FF
      - ``core_clk``
      - registers
-     - 14,266
-     - 151.2
-     - 170.4
-     - 180.1
-     - 28.9
+     - 14,270
+     - 155.0
+     - 191.0
+     - 199.6
+     - 44.7
    * - FF
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 170.4
-     - 174.8
-     - 178.8
-     - 8.3
+     - 189.5
+     - 192.5
+     - 196.7
+     - 7.2
    * - FF
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 169.7
-     - 171.8
-     - 173.7
-     - 4.1
+     - 187.1
+     - 188.8
+     - 192.2
+     - 5.1
    * - FF
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 165.4
-     - 166.4
-     - 169.6
-     - 4.2
+     - 185.6
+     - 187.1
+     - 193.2
+     - 7.6
    * - FF
      - ``fab_clk``
      - registers
-     - 633
-     - 62.4
-     - 76.7
-     - 78.2
-     - 15.8
+     - 636
+     - 53.8
+     - 68.7
+     - 72.5
+     - 18.7
    * - FF
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 535
-     - 75.1
-     - 77.0
-     - 78.2
-     - 3.1
+     - 537
+     - 65.9
+     - 69.1
+     - 72.4
+     - 6.5
    * - FF
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 74.8
-     - 75.6
-     - 76.4
-     - 1.6
+     - 65.6
+     - 66.1
+     - 66.5
+     - 0.9
 
 The command port's input registers are the eight words of the command FIFO, which is why
-``cmd_in_*`` has 535 of them. Every port register stands within 9.2 ps of its clock's register
-mean at SS, 3.4 ps at TT and 5.0 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
-are measured at the macros' clock pins behind those gates. Their mean arrival is 2.8 ps after the
-register mean at SS and at most 4.4 ps after it at any corner. The registers as a whole spread
-wider, 49.7 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
-``core_clk`` register at SS is 263.9 ps and the latest late arrival 355.2 ps (same report). That
+``cmd_in_*`` has 537 of them. Every port register stands within 10.5 ps of its clock's register
+mean at SS, 6.3 ps at TT and 5.4 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
+are measured at the macros' clock pins behind those gates. Their mean arrival is 3.9 ps after the
+register mean at SS, 2.3 ps at TT and 1.5 ps at FF. The registers as a whole spread wider,
+77.9 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
+``core_clk`` register at SS is 272.4 ps and the latest late arrival 393.7 ps (same report). That
 spread is timed inside the block. At the ports the chip sees only the port registers.
 
 Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
-driver included. In the release run, on its own extraction, that was 344.5 ps (SS), 241.9 ps (TT)
-and 184.1 ps (FF) on ``core_clk``, and 145.4, 103.2 and 79.1 ps on ``fab_clk``. The clock report's
-means with the driver's share added back are about 345, 242 and 184 ps on ``core_clk`` and 146,
-103 and 79 ps on ``fab_clk``, within 0.6 ps of them. When the chip is signed off, the block is a
+driver included. In the sign-off run, on its own extraction, that was 392.7 ps (SS), 275.7 ps (TT)
+and 210.2 ps (FF) on ``core_clk``, and 132.9, 93.9 and 72.0 ps on ``fab_clk``. The clock report's
+means with the driver's share added back are about 391, 274 and 208 ps on ``core_clk`` and 132,
+93 and 72 ps on ``fab_clk``, within 2.1 ps of them. When the chip is signed off, the block is a
 macro and its registers are not counted, so the chip's own sign-off does not see where the block's
 port registers are clocked. The chip's tree must therefore deliver the edge to each instance's
 clock pin earlier than to the engine's flops on the link, by the block's mean register insertion
-delay at that corner (320.0 ps at SS, 224.8 ps at TT and 170.4 ps at FF on ``core_clk``). These
-means were 312.6, 220.5 and 167.9 ps in 1.2, so the chip's clock balance must be redone for 1.3.
-The spread of the port registers around the mean is already inside the block's budgets. Whatever
-the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The
-block's hold slack at FF is only 6.0 ps, on the input ``asm_in_data[16]`` into
-``u_asm_in.pin_data[16]``, so the balance must be checked at FF as well as at SS, and for each of
-the four instances. On ``fab_clk`` the same holds with 141.1, 100.2 and 76.7 ps.
+delay at that corner (358.5 ps at SS, 251.7 ps at TT and 191.0 ps at FF on ``core_clk``). These
+means were 320.0, 224.8 and 170.4 ps in 1.3 and 1.4, so the chip's clock balance must be redone
+for 1.5. The spread of the port registers around the mean is already inside the block's budgets.
+Whatever the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold.
+The block's hold slack at FF is only 5.3 ps, and the input ``asm_in_valid`` into
+``u_asm_in.pin_valid`` has as little, so the balance must be checked at FF as well as at SS, and
+for each of the four instances. On ``fab_clk`` the same holds with 126.2, 89.6 and 68.7 ps, which
+were 141.1, 100.2 and 76.7 ps in 1.3 and 1.4.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
 in them with the layout's own timing at each corner (views check). On the functional ports the
 views were at most 1.3 ps optimistic (``sts_out_data[31]``, late clock-to-output at SS) and
-13.0 ps pessimistic (``sts_out_ready`` setup at SS), with the clock-to-output arcs derated. The
-shift views differ from the functional ones only on the setup of ``scan_in[14]`` (see Hand-off
-views). For the final check we advise timing the chip flat, with the block's netlist and SPEF
-read under each instance, at every corner, since that shows where the port registers are really
-clocked.
+5.0 ps pessimistic (``cmd_in_valid`` setup at TT), with the clock-to-output arcs derated. The
+shift views give the scan ports the same arcs as the functional ones (see Hand-off views). For the
+final check we advise timing the chip flat, with the block's netlist and SPEF read under each
+instance, at every corner, since that shows where the port registers are really clocked.
 
 Resets
 ======
@@ -592,6 +619,11 @@ synchronizers, within 709 ps.
        ``asm_in_ready`` and ``asm_out_valid`` as the pin falls
      - at the second ``core_clk`` edge after the pin rises. The two release within one cycle of
        each other, and either order is safe.
+   * - core, at the command port
+     - ``core_rst_n``
+     - ``u_cmd_reset_sync``, on ``fab_clk``, which closes ``cmd_in`` as the pin falls
+     - at the second ``fab_clk`` edge after the pin rises. ``cmd_in`` stays closed until the
+       parser is out of reset and the command FIFO clear has completed.
    * - fabric
      - ``fab_rst_n``
      - one fabric synchronizer
@@ -603,11 +635,13 @@ core edges, releases the core reset and then the fabric reset one fabric edge la
 core alone for four core edges in the middle of a step. A chip that holds its resets at least this
 long stays within what was checked. After reset the host sends the configuration packets and a
 STEP_START on ``cmd_in``. A beat offered on ``asm_in`` is first taken at the 13th core edge after
-the fabric edge that takes the STEP_START beat.
+the fabric edge that takes the STEP_START beat, or at the 14th when the first synchronizer flop
+misses the new write pointer.
 
 Either domain can be reset alone while the other runs. A core reset aborts a running step, and a
-fabric reset lets it finish. The block clears both FIFOs through a handshake, so no reset reaches
-the other domain's logic. `Interface <interface.rst>`_ (Resets) gives what each port does and the
+fabric reset lets it finish. The block clears both FIFOs through a handshake. Apart from the
+command port's copy of the core reset, which only closes ``cmd_in``, no reset reaches the other
+domain's logic. `Interface <interface.rst>`_ (Resets) gives what each port does and the
 measured cycles until it takes a transfer again.
 
 Linearization engine
@@ -654,7 +688,7 @@ junction 1 only through its own A_0. What this form costs in the accuracy of the
 been studied here.
 
 The solve time limit of 8,999 cycles applies to the benchmark network (four pipes of 32 cells and
-six junctions), which took 8,964 cycles in the release run, counted from the last input beat to
+six junctions), which took 8,964 cycles in the sign-off run, counted from the last input beat to
 the last output beat. A bad pivot is not trapped. The PIVOT flag in STEP_DONE and the location in
 beat 1 [62:48] are then the only signs of it.
 
@@ -662,8 +696,8 @@ Supply and IR drop
 ==================
 
 The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps (final DEF). The M7
-straps run north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 22 of
-each.
+straps run north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 21 of
+``VDD`` and 22 of ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +729,7 @@ itself. The analysis assumes that the chip's M8 straps run east to west across t
 alternating ``VDD`` and ``VSS`` every 10.8 um, with the first ``VDD`` strap 10.8 um above the
 block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at y = 21.6 + 21.6k um, from the LEF
 origin), and that each strap connects to every M7 pin of its own net that it crosses. The IR check
-feeds each net at exactly those crossings (154 for ``VDD``, 132 for ``VSS``), which
+feeds each net at exactly those crossings (147 for ``VDD``, 132 for ``VSS``), which
 ``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
 chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
 positions.
@@ -707,22 +741,22 @@ positions.
    * - Figure
      - Value
    * - power on the workload at TT
-     - 64.7 mW, of it 24.8 mW in the SRAMs, 11.2 mW in the clock network and 1.0 mW leakage
-       (release run)
+     - 63.3 mW, of it 24.9 mW in the SRAMs, 10.5 mW in the clock network and 1.0 mW leakage
+       (sign-off run)
    * - workload
      - the bench's ``workload`` run, three steps of the benchmark network back to back with
-       ``asm_out`` always ready, 20.6 us, so about 1,330 nJ at 64.7 mW (release run)
+       ``asm_out`` always ready, 20.6 us, so about 1,300 nJ at 63.3 mW (sign-off run)
    * - static IR drop, ``VDD``
-     - 0.91% (6.4 mV), worst beside a leaf buffer of the lane's clock tree at the east end of the
-       core, x = 233.1, y = 45.1 um (IR check)
+     - 0.90% (6.3 mV), worst beside a leaf buffer of the lane's clock tree east of the SRAM row,
+       x = 216.8, y = 62.9 um (IR check)
    * - static IR drop, ``VSS``
-     - 1.24% (8.7 mV), worst in the channel just east of SRAM J2, near the north edge of the core,
-       at x = 68.7, y = 139.9 um (IR check)
+     - 1.30% (9.1 mV), worst beside a leaf buffer of the ``core_clk`` root tree in the channel
+       just east of SRAM J2, at x = 68.6, y = 93.4 um (IR check)
 
-The power by part below is sign-off's own grouping of the release run, with the SRAMs' fixed
+The power by part below is sign-off's own grouping of the sign-off run, with the SRAMs' fixed
 figure taken from ``signoff/bts.limits.toml``.
 
-.. list-table:: Workload power at TT by part, release run
+.. list-table:: Workload power at TT by part, sign-off run
    :header-rows: 1
    :widths: 60 20 20
 
@@ -731,32 +765,33 @@ figure taken from ``signoff/bts.limits.toml``.
      - Share
    * - SRAMs, fixed figure of the specification
      - 19.80
-     - 30.6%
+     - 31.3%
    * - SRAMs, pins, outputs and leakage
-     - 5.04
-     - 7.8%
+     - 5.05
+     - 8.0%
    * - clock tree, its buffers and gates
-     - 11.25
-     - 17.4%
-   * - registers, the 90 spare flops (0.13 mW) included
-     - 15.36
-     - 23.8%
+     - 10.45
+     - 16.5%
+   * - registers, the 90 spare flops (0.14 mW) included
+     - 14.85
+     - 23.5%
    * - logic
-     - 13.22
-     - 20.4%
+     - 13.13
+     - 20.7%
    * - total
-     - 64.67
+     - 63.29
      - 100%
 
-``scripts/power_breakdown.py`` splits the SRAMs' 5.04 mW of Liberty power into 4.03 mW on their
-clock pins and 1.01 mW on their other pins, outputs and leakage (release run). Each macro sees a clock edge only in the cycles of its own accesses, 5.8% of the
-core clock's edges for the junction store and 11.2% to 22.5% for the lane banks (the release
-run's activity). The clock network holds 908 gates and 1,113 buffers, 862 of them behind a gate
-(final netlist). Like every SRAM figure, the SRAM rows rest on the kit's typical-only views and
-are estimates (see Estimates). Sign-off's goal for the block is at most 75 mW on this workload.
+``scripts/power_breakdown.py`` splits the SRAMs' 5.05 mW of Liberty power into 4.03 mW on their
+clock pins and 1.02 mW on their other pins, outputs and leakage (sign-off run). Each macro sees a
+clock edge only in the cycles of its own accesses, 5.8% of the core clock's edges for the junction
+store and 11.2% to 22.5% for the lane banks (the sign-off run's activity). The clock network holds
+908 gates and 850 buffers, 683 of them behind a gate (final netlist). Like every SRAM figure, the
+SRAM rows rest on the kit's typical-only views and are estimates (see Estimates). Sign-off's goal
+for the block is at most 75 mW on this workload.
 
-At 0.7 V the 64.7 mW is about 92 mA on each rail. The chip's four instances running the workload
-at once draw four times that, about 259 mW. The activity comes from a simulation without cell
+At 0.7 V the 63.3 mW is about 90 mA on each rail. The chip's four instances running the workload
+at once draw four times that, about 253 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for
 the 256x64 macro to the macro Liberty's own power, 19.8 mW in all.
 
@@ -794,48 +829,34 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - true
    * - 18
      - ``core_clk``
-     - 733
+     - 737
      - inverting
    * - 19
      - ``fab_clk``
-     - 616
-     - true
+     - 617
+     - inverting
 
-Chain 18 was true in 1.2, so the tester must take the polarities of 1.3 from this table. That is
-14,777 scan flops. In 1.4 each of chains 1, 15 and 16 also passes one of the three spare flops that
-the ECO uses: those chains are 747 flops long and inverting, the others as above, 14,780 scan flops
-in all (scan shift check of the ECO database, release clone of 1.4). 32 flops are not scanned: the
+That is 14,782 scan flops. Chain 19 was true in 1.3 and 1.4, and chains 1, 15 and 16 were inverting
+in 1.4, so the tester must take the polarities of 1.5 from this table. 34 flops are not scanned: the
 first stage of each crossing synchronizer, the reset synchronizers and the two link flops with an
-asynchronous clear. The 90 spare flops stand outside the chains in 1.3, and the check fails if a
-chain reaches one; in 1.4 the 87 free ones do, and the three used ones must be in a chain. The
-check covers shift only. Capture with ``scan_en`` low and at-speed paths have not been simulated,
-and fault coverage is unknown, because the project has no ATPG. A new layout can change the
-polarities, which the tester must then take from that layout's report.
+asynchronous clear. The 90 spare flops stand outside the chains, and the check fails if a chain
+reaches one. The check covers shift only. Capture with ``scan_en`` low and at-speed paths have not
+been simulated, and fault coverage is unknown, because the project has no ATPG. A new layout can
+change the polarities, which the tester must then take from that layout's report.
 
 Spare cells
 ===========
 
 The base layers carry 1,440 spare cells in 90 groups, so that a later change of the logic can be
 made in metal alone (`Specification <plan.rst>`_, Floorplan, Spare cells). They serve no function
-of the present logic, and the chip has nothing to connect to them. ``doc/spares.csv`` lists every
-spare with its master, place, orientation, group and region, and the hand-off carries the same
-list as ``bts_spares.csv``.
-
-Release 1.4 (commit ca35a3e, a metal-only ECO) uses 18 of them. ``doc/spares_1.4.csv`` is the spare list of its DEF,
-with ``used`` in the last column for each, and ``runs/eco_stall.rst`` tells what each holds. The
-three registers of the change sit in spare flops that keep their instance names:
-``spare_g12_13`` holds ``u_asm_out.valid_seen`` (by the ``asm_out_valid`` port),
-``spare_g77_13`` holds ``u_asm_out.stalled`` and ``spare_g76_13`` holds
-``u_config.snap_stalled``. Near the assembly link (groups g12 and g13 at the south edge, by the
-``asm_out`` pins) 25 of 28 spares stay free, the flop of g12 and one BUF and one INV of g13 being
-used. Near the status assembly (groups g76, g77 and g85 by ``u_config`` and the status FIFO) 32 of
-42 stay free, but not the flops of g76 and g77, no OAI21 of the three groups, and no NAND2 of g76
-or g85.
-The nearest free spare flop is then up to 31 um from a register (it was 18 um), and a free OAI21
-up to 30 um, so a second change near the status assembly would need longer wires or repeaters.
+of the present logic, and the chip has nothing to connect to them. No spare is used in 1.5. The
+logic that the 1.4 ECO put into 18 of them is part of the RTL now, and ``doc/spares_1.4.csv``
+stays only as the record of 1.4. ``doc/spares.csv`` lists every spare with its master, place,
+orientation, group, region and state (``free``, or ``tie`` for the tie cells), and the hand-off
+carries the same list as ``bts_spares.csv``.
 
 Every group holds the same 14 spares and 2 tie cells. Legalization sets a group into three to
-seven neighbouring rows and 3.5 to 5.1 um of their length (spare list). The groups stand where the
+six neighbouring rows and 3.4 to 5.0 um of their length (spare list). The groups stand where the
 registers are, so every register lies close to a spare of each master. The last column gives the
 largest distance from any register to the nearest spare of that master (floorplan check, limit
 22 um, which keeps a spare's new wire at about 4 fF).
@@ -851,19 +872,19 @@ largest distance from any register to the nearest spare of that master (floorpla
    * - ``INVx2_ASAP7_75t_R``
      - 4
      - 360
-     - 19.1
+     - 20.9
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 19.3
+     - 20.3
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 18.9
+     - 19.8
    * - ``AOI21x1_ASAP7_75t_R``
      - 1
      - 90
-     - 18.9
+     - 19.4
    * - ``OAI21x1_ASAP7_75t_R``
      - 1
      - 90
@@ -871,19 +892,19 @@ largest distance from any register to the nearest spare of that master (floorpla
    * - ``AOI22x1_ASAP7_75t_R``
      - 1
      - 90
-     - 18.3
+     - 19.8
    * - ``XOR2x1_ASAP7_75t_R``
      - 1
      - 90
-     - 20.3
+     - 19.1
    * - ``BUFx2_ASAP7_75t_R``
      - 1
      - 90
-     - 17.8
+     - 20.3
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
      - 1
      - 90
-     - 17.8
+     - 19.8
    * - ``TIELOx1_ASAP7_75t_R`` (tie)
      - 2
      - 180
@@ -901,7 +922,7 @@ to it belong to. The spares follow the register density, so the lane holds most 
      - Groups
    * - lane memory
      - ``g_lane[0].u_lane.u_mem``
-     - 12
+     - 11
    * - register files
      - ``g_lane[0].u_lane.u_regs_f0``, ``_f1``, ``_f2``, ``_rc``
      - 11
@@ -910,28 +931,28 @@ to it belong to. The spares follow the register density, so the lane holds most 
      - 10
    * - lane schedule
      - ``g_lane[0].u_lane.u_sched``
-     - 7
+     - 13
    * - reciprocal
      - ``g_lane[0].u_lane.u_rcp``
-     - 6
+     - 5
    * - dense solve
      - ``g_lane[0].u_lane.u_dense``
-     - 6
+     - 4
    * - rest of the lane
-     - ``g_lane[0].u_lane`` itself, ``.u_out``, and ``.u_operand`` of FMAs 1 and 2
-     - 7
+     - ``g_lane[0].u_lane`` itself, ``.u_out``, and ``.u_operand`` of FMA 2
+     - 5
    * - junction unit
      - ``u_junction``, ``u_junction.u_copy``, ``u_junction.g_lane[0].u_exchange``
-     - 13
+     - 10
    * - assembly link
-     - ``u_asm_in`` (7), ``u_asm_out`` (1)
-     - 8
+     - ``u_asm_in`` (10), ``u_asm_out`` (2)
+     - 12
    * - command port
-     - ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
-     - 6
+     - ``u_cmd_port.u_cmd_rd``, ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
+     - 7
    * - configuration
      - ``u_config``
-     - 4
+     - 2
    * - total
      -
      - 90
@@ -946,17 +967,17 @@ The spares are handled as follows (`Specification <plan.rst>`_, Spare cells, Han
 * A spare flop has D, SI and SE tied low and QN open, and stays out of the scan chains. After the
   clock tree is built, its CLK joins the nearest leaf net in the clock domain of its nearest
   register, never a leaf below a gate that synthesis added and never one that already drives 24
-  loads. On this layout 56 spare flops run on the lane's gated clock, 16 on the junction unit's,
-  15 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
+  loads. On this layout 57 spare flops run on the lane's gated clock, 10 on the junction unit's,
+  20 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
   port, and 3 on ``fab_clk`` in the command port (final netlist). A spare flop is not dont_touch,
   because the clock tree builder stops on a cell that is.
 * Sign-off sees the spares as ordinary cells. They have no timed path (tied inputs, open
   outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
   any other cell.
 
-The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.9%
-(floorplan check). On the workload they draw 0.13 mW, almost all of it in the clock pins of the
-90 spare flops, and 0.15 uW of that is leakage (release run).
+The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.5%
+(spare list, floorplan check). On the workload they draw 0.14 mW, almost all of it in the clock
+pins of the 90 spare flops, and 0.15 uW of that is leakage (sign-off run).
 
 A metal-only change uses the spares in this order:
 
@@ -964,9 +985,9 @@ A metal-only change uses the spares in this order:
 #. Cut each used input's connection to its tie net.
 #. Wire the inputs and outputs of the spares to the logic in metal.
 #. Splice a used spare flop into a scan chain of its own clock domain beside it, also in metal.
-   Its clock pin already sits on a leaf of that domain. Note that the scan shift check counts
-   every cell named ``spare_*`` apart and fails when a chain reaches one, so a spliced spare flop
-   must be renamed in the netlist or the check changed.
+   Its clock pin already sits on a leaf of that domain. Note that the scan shift check fails
+   when a chain reaches a spare flop, so a spliced spare flop must be listed in the file of used
+   spares that ``CHECK_SPARES_USED`` names for ``scripts/run_checks.sh``.
 #. Reroute the affected nets, sign the layout off again and write its views afresh.
 
 Near any one place the groups hold only part of the block's spares. Within 20 um of a register
@@ -986,13 +1007,13 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power (24.8 mW of the 64.7 mW in the release run), which
+* the SRAMs' share of the block's power (24.9 mW of the 63.3 mW in the sign-off run), which
   includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
 The clock table is measured on the flow's own extraction, while sign-off extracts afresh. The two
-agree within 0.6 ps on the mean arrivals of this layout (see Clocks).
+agree within 2.1 ps on the mean arrivals of this layout (see Clocks).
 
 Hand-off views
 ==============
@@ -1024,7 +1045,12 @@ of its own, with one mode's constraints and one corner loaded, and from the cons
    * - SPEF
      - the parasitics of the final layout, one extraction (the kit has one set of RC rules)
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints, one file for each mode and corner, named as the Liberty views
+       (``bts_func_slow.sdc`` to ``bts_shift_fast.sdc``, six files). Each is plain SDC that a timer
+       reads alone. The clocks are propagated, and every port budget counts from a named register
+       clock pin (``-reference_pin``), the one whose arrival is nearest the mean of the block's
+       registers at that corner. The pins differ from corner to corner (``scripts/README.rst``,
+       Delivered SDC).
    * - spare list
      - ``bts_spares.csv``, every spare cell with its place, the same file as ``doc/spares.csv``
    * - clone list
@@ -1034,24 +1060,28 @@ of its own, with one mode's constraints and one corner loaded, and from the cons
 The chip reads the ``func`` views in its functional scenarios and the ``shift`` views in its scan
 shift scenarios, at the matching corner. We deliver a view per mode rather than one view with the
 arcs of both modes, because the chip is signed off one scenario at a time, each with one mode's
-constraints and one set of libraries, and a view per mode fits that without the timer having to
-pick a mode inside a library. The two modes differ in more than the scan ports. Shift holds
-``scan_en`` and ``test_mode`` at 1, and ``test_mode`` takes each reset pin through its
-synchronizer's bypass, so the shift views have arcs from ``fab_rst_n`` to ``cmd_in_ready`` and
-``sts_out_valid`` that the functional views lack. The scan ports have setup, hold and
-clock-to-output arcs in both modes. On this layout they are the same in both except the setup of
-``scan_in[14]``, whose first flop (``g_lane[0].u_lane.u_sched.word[172]``) has D tied low. With SE
-high, as in shift, the kit's scan flop takes its ``(!D * SE)`` setup table, so the shift views
-give a falling ``scan_in[14]`` a setup of -103.5 ps at SS against -96.4 ps in the functional
-views. A view holds no port budget, so the tester's 4 ns on either side of the scan ports must
-come from the chip's own shift constraints.
+constraints and one set of libraries, and a view per mode fits that without the timer having to pick
+a mode inside a library. The two modes differ in more than the scan ports. Shift holds ``scan_en``
+and ``test_mode`` at 1, and ``test_mode`` takes each reset pin through its synchronizer's bypass, so
+the shift views have arcs from ``fab_rst_n`` to ``cmd_in_ready`` and ``sts_out_valid``, and from
+``core_rst_n`` to ``cmd_in_ready``, that the functional views lack. The scan ports have setup, hold
+and clock-to-output arcs in both modes, and on this layout they are the same in both at every
+corner. The Liberty views hold no port budget. The shift SDC files carry the tester's 4 ns on either
+side of the scan ports, counted from the block's mean register arrival.
+
+A scenario must read the SDC of the corner that it times, beside the Liberty view of the same name,
+because the reference pin of another corner is off that corner's mean by the pin's spread. To clock
+the scan chains behind the clock gates, which shift holds open, OpenSTA needs the kit's sequential
+Liberty with the ``when`` condition removed from the clock gates' falling arc, as sign-off and
+``make views`` do. Otherwise OpenSTA passes no clock through a gate that is held open, and the
+chains behind the gates have no clock in ``shift``.
 
 Every view already carries the block's on-chip-variation derate, the 5% that the block's sign-off
 applies to every cell and wire delay. The setup and hold arcs contain it as the writer derives them
 from the block's paths, and the clock-to-output and reset-to-output tables are scaled by 1.05 for
 the late arcs and 0.95 for the early ones, which the views mark with an ``sdf_cond``. At the slow
-corner, for example, ``asm_in_ready`` rises 487.4 ps after ``core_clk`` in the view's late arc,
-where the layout gives 487.2 ps with the derates (views check). The chip must therefore time the
+corner, for example, ``asm_in_ready`` rises 528.2 ps after ``core_clk`` in the view's late arc,
+where the layout gives 527.7 ps with the derates (views check). The chip must therefore time the
 ``bts`` instances with a cell derate of 1.0, set on the instances after its design-wide derates
 (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on each instance), or their arcs are
 derated twice. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs keep the insertion
@@ -1059,12 +1089,10 @@ delay without derate. Slews are not derated.
 
 ``make views`` compares every view with the layout's own timing in the same mode and corner
 (``build/views/check.rpt``, and ``scripts/README.rst`` for the method). The functional views are
-compared on every signal port, and the shift views on the scan ports. On this layout all 20 checks
-pass. The functional views were at most 1.3 ps optimistic (``sts_out_data[31]``, late
-clock-to-output at SS) and 13.0 ps pessimistic (``sts_out_ready`` setup at SS), and the shift views
-at most 0.7 ps optimistic (``scan_out[16]``, late clock-to-output at TT) and 1.4 ps pessimistic
-(``scan_out[5]``, early clock-to-output at SS). In shift the reference holds every register input
-at the value that shift gives it, so the first flop of chain 14 is timed with its ``(!D * SE)``
-table there as in the views. A timer that takes the unconditioned table instead gives
-``scan_in[14]`` 7.1 ps more setup at SS and about 5 ps more at TT and FF. Shift setup has more
-than 5.6 ns of slack at every corner (release run), so the difference does not limit the test.
+compared on every signal port, and the shift views on the scan ports. Each delivered SDC is read
+alone by OpenSTA and must give the constraints and port slacks of sign-off's own reading at that
+corner. On this layout all 24 checks pass. The functional views were at most 1.3 ps optimistic
+(``sts_out_data[31]``, late clock-to-output at SS) and 5.0 ps pessimistic (``cmd_in_valid`` setup
+at TT), and the shift views at most 0.5 ps optimistic (``scan_out[5]``, late clock-to-output at TT)
+and 1.3 ps pessimistic (``scan_out[5]``, early clock-to-output at SS). The 1,066 port slacks of each
+delivered SDC were within 0.009 ps of sign-off's reading.
