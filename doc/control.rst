@@ -480,7 +480,8 @@ The both-resets column holds for pins that rise together. When they rise apart, 
 the later pin, with ``cmd_in_ready`` high again at fabric edge 7 to 11 and the first
 ``sts_out_valid`` at fabric edge 14 to 19 (measured for either pin first, up to six edges apart).
 A core reset alone of under 4 core cycles ends before the command FIFO clear has gone round, and
-``cmd_in_ready`` is then high again at fabric edge 4 to 8.
+``cmd_in_ready`` is then high again at fabric edge 4 to 9, edge 9 only after a pulse that falls and
+rises between two fabric edges.
 
 The fabric reset alone shows where the time goes. The fabric synchronizer releases at edge 2.
 At edge 3 the command writer drops ``clear_request``, because the core reader, not in reset, has

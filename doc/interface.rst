@@ -543,7 +543,8 @@ The both-resets column holds for pins that rise together. When they rise apart, 
 the later pin, with ``cmd_in_ready`` high again at fabric edge 7 to 11 and the first
 ``sts_out_valid`` at fabric edge 14 to 19 (measured for either pin first, up to six edges apart).
 A core reset alone of under 4 core cycles ends before the command FIFO clear has gone round, and
-``cmd_in_ready`` is then high again at fabric edge 4 to 8.
+``cmd_in_ready`` is then high again at fabric edge 4 to 9, edge 9 only after a pulse that falls and
+rises between two fabric edges.
 
 Outside resets, ``sts_out_valid`` rises 7 to 8 fabric edges after the command beat that causes the
 status packet is taken. A beat offered on ``asm_in`` is first taken ``4*LANES + 5`` core edges

@@ -1,0 +1,809 @@
+// Port-level testbench of bts: short core resets, close STEP_STARTs, the fabric reset flag
+
+`timescale 1ns/1ps
+
+module bts_ports_tb;
+
+  localparam int SCAN_CHAINS = 20;
+  localparam real FAB_PERIOD_NS = 1.0;
+  localparam longint FAB_STEP_PS = 1000;
+
+  // cmd_in after a core reset alone, in fabric edges from the rise of the pin. The specification
+  // gives 4 to 6, and 4 to 8 for a pulse of under 4 core cycles. A pulse that falls and rises
+  // between two fabric edges can take until edge 9, because the FIFO clear runs from the fall
+  // (up to 8.8 ns at the rated clocks) and the count from the rise, so we allow 9 there.
+  localparam int CMD_OPEN_MIN = 4;
+  localparam int CMD_OPEN_MAX = 6;
+  localparam int CMD_OPEN_SHORT_MAX = 8;
+  localparam int CMD_OPEN_PULSE_MAX = 9;
+  localparam int SHORT_CORE_CYCLES = 4;
+
+  localparam int STS_AFTER_CMD_MIN = 7;
+  localparam int STS_AFTER_CMD_MAX = 8;
+  localparam int LOAD_AFTER_START_MIN = 13;
+  localparam int LOAD_AFTER_START_MAX = 14;
+
+  // The network of start_spacing: pipes of 10, 8, 6 and 4 cells in lane 0, pipe k from junction k
+  // to junction k+1, so every pipe has an outlet junction.
+  localparam logic [63:0] PIPE_CELLS = 64'h0000_0000_0406_080A;
+  localparam logic [63:0] PIPE_ENDS = 64'h0000_0000_008D_A448;
+  localparam int CELLS = 28;
+  localparam int CELL_BEATS = 4 * CELLS;
+  localparam int JUNCTION_BEATS = 12;
+  localparam int STEP_BEATS = CELL_BEATS + JUNCTION_BEATS + 2 * 4;
+
+  localparam logic [63:0] HEADER_PIPE_TABLE = 64'hD102_0000_0000_0000;
+  localparam logic [63:0] HEADER_LANE_MAP = 64'hD201_0000_0000_0000;
+  localparam logic [63:0] HEADER_JUNCTION_MAP = 64'hD302_0000_0000_0000;
+  localparam logic [63:0] HEADER_STEP_START = 64'hD400_0000_0000_0000;
+
+  localparam logic [63:0] ERROR_BOTH_FLAGS = 64'hD301_C000_0000_0000;
+  localparam logic [63:0] ERROR_CORE_FLAG = 64'hD301_8000_0000_0000;
+  localparam logic [63:0] REFUSED_BUSY = 64'hD201_2000_0000_0000;
+  localparam logic [63:0] STEP_DONE = 64'hD101_0000_0000_0000;
+
+  localparam logic [31:0] ONE = 32'h3F80_0000;
+  localparam logic [31:0] MINUS_ONE = 32'hBF80_0000;
+  localparam logic [31:0] FOUR = 32'h4080_0000;
+  localparam logic [31:0] MINUS_HALF = 32'hBF00_0000;
+
+  // DUT
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
+
+  logic cmd_in_valid = 1'b0;
+  wire cmd_in_ready;
+  logic [63:0] cmd_in_data = '0;
+  wire sts_out_valid;
+  logic sts_out_ready = 1'b1;
+  wire [63:0] sts_out_data;
+
+  logic asm_in_valid = 1'b0;
+  wire asm_in_ready;
+  logic [255:0] asm_in_data = '0;
+  wire asm_out_valid;
+  logic asm_out_ready = 1'b1;
+  wire [95:0] asm_out_data;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  bts dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .cmd_in_valid  (cmd_in_valid),
+    .cmd_in_ready  (cmd_in_ready),
+    .cmd_in_data   (cmd_in_data),
+    .sts_out_valid (sts_out_valid),
+    .sts_out_ready (sts_out_ready),
+    .sts_out_data  (sts_out_data),
+    .asm_in_valid  (asm_in_valid),
+    .asm_in_ready  (asm_in_ready),
+    .asm_in_data   (asm_in_data),
+    .asm_out_valid (asm_out_valid),
+    .asm_out_ready (asm_out_ready),
+    .asm_out_data  (asm_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Verdict
+
+  string test_name = "";
+  int passed = 0;
+  int failed = 0;
+  bit finished = 1'b0;
+
+  task automatic check_failed(input string text);
+    if (!finished) begin
+      failed = failed + 1;
+      if (failed <= 40)
+        $display("[%t] ERROR %s", $time, text);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      if (failed > 40)
+        $display("(%0d further errors not printed)", failed - 40);
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed == 0 && passed > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      finished = 1'b1;
+      $finish;
+    end
+  endtask
+
+  task automatic check_range(input string what, input longint value, input int low, input int high);
+    if (value < longint'(low) || value > longint'(high))
+      check_failed($sformatf("%s at edge %0d, expected %0d to %0d", what, value, low, high));
+    else
+      passed = passed + 1;
+  endtask
+
+  // Clocks
+  //
+  // The latest rising edge of each clock is kept in picoseconds, so that a reset pin can be moved
+  // to a chosen phase and kept clear of both clocks' edges.
+
+  real core_period_ns = 0.709;
+  real core_high_ns = 0.354;
+  longint core_rise_ps = 0;
+  longint core_step_ps = 709;
+  longint fab_rise_ps = 0;
+
+  // $realtime goes through a variable, because Verilator multiplies it as a whole number
+  function automatic longint now_ps();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      if (core_period_ns < 0.1)
+        core_period_ns = 0.709;
+    end
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    core_step_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    forever begin
+      #(core_period_ns - core_high_ns);
+      core_clk = 1'b1;
+      core_rise_ps = now_ps();
+      #(core_high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts 0.3 ns late so that its edges do not line up with core_clk
+  initial begin
+    #0.3;
+    forever begin
+      fab_clk = 1'b1;
+      fab_rise_ps = now_ps();
+      #(FAB_PERIOD_NS / 2.0);
+      fab_clk = 1'b0;
+      #(FAB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // distance from a time to the nearest rising edge of either clock
+  function automatic longint edge_distance(input longint time_ps);
+    longint fab_phase;
+    longint core_phase;
+    longint nearest;
+    fab_phase = (time_ps - fab_rise_ps) % FAB_STEP_PS;
+    core_phase = (time_ps - core_rise_ps) % core_step_ps;
+    nearest = fab_phase < FAB_STEP_PS - fab_phase ? fab_phase : FAB_STEP_PS - fab_phase;
+    if (core_phase < nearest)
+      nearest = core_phase;
+    if (core_step_ps - core_phase < nearest)
+      nearest = core_step_ps - core_phase;
+    return nearest;
+  endfunction
+
+  // Seeded generator, the same in every simulator
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic int draw(input int low, input int high);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return low + int'(random_state % (high - low + 1));
+  endfunction
+
+  // Command words
+  //
+  // The sequencer queues words, each with the number of idle fabric edges that must pass after
+  // the previous word is taken before it is offered. With stream_on the host instead sends the
+  // configuration packets of the network back to back, and it finishes the packet it is in when
+  // stream_on falls.
+
+  localparam int CMD_DEPTH = 256;
+
+  logic [63:0] cmd_queue [0:CMD_DEPTH-1];
+  int cmd_gap [0:CMD_DEPTH-1];
+  longint cmd_taken_edge [0:CMD_DEPTH-1];
+  longint cmd_taken_core [0:CMD_DEPTH-1];
+  int cmd_queued = 0;
+  int cmd_sent = 0;
+  int cmd_idle = 0;
+  bit offer_from_stream = 1'b0;
+  bit stream_on = 1'b0;
+  int stream_position = 0;
+
+  function automatic logic [63:0] stream_word(input int position);
+    case (position % 8)
+      0: return HEADER_PIPE_TABLE;
+      1: return PIPE_CELLS;
+      2: return 64'd0;
+      3: return HEADER_LANE_MAP;
+      4: return 64'd0;
+      5: return HEADER_JUNCTION_MAP;
+      6: return PIPE_ENDS;
+      default: return 64'd0;
+    endcase
+  endfunction
+
+  task automatic push_command(input logic [63:0] word, input int gap);
+    if (cmd_queued == CMD_DEPTH) begin
+      check_failed("bench command queue is full");
+      finish_run();
+    end
+    cmd_queue[cmd_queued] = word;
+    cmd_gap[cmd_queued] = gap;
+    cmd_queued = cmd_queued + 1;
+  endtask
+
+  // Status packets, as they leave sts_out
+
+  localparam int STS_DEPTH = 256;
+
+  logic [63:0] sts_beat0 [0:STS_DEPTH-1];
+  logic [63:0] sts_beat1 [0:STS_DEPTH-1];
+  longint sts_edge [0:STS_DEPTH-1];
+  int sts_beats = 0;
+  int sts_packets = 0;
+
+  // Core reset windows, seen from cmd_in
+  //
+  // A window opens when core_rst_n falls and closes at the first transfer after the pin rises.
+  // Edges are counted from the rise, the first fabric edge after it being edge 1. While the window
+  // is open the host must keep a beat on offer, so that the first transfer is the edge at which
+  // cmd_in_ready came back.
+
+  bit window_checks = 1'b0;
+  int window_limit = CMD_OPEN_SHORT_MAX;
+  int core_falls = 0;
+  int core_falls_seen = 0;
+  bit window_open = 1'b0;
+  int window_edges = 0;
+  int window_last = 0;
+  bit seeking_header = 1'b0;
+  int stray_payload = 0;
+  int windows_closed = 0;
+
+  always @(negedge core_rst_n)
+    core_falls = core_falls + 1;
+
+  // Fabric domain
+
+  longint fab_edge = 0;
+  longint core_edge = 0;
+
+  always @(posedge fab_clk) begin : fab_side
+    bit fire;
+    bit stream_next;
+    int position;
+    longint edge_number;
+
+    edge_number = fab_edge + 1;
+    fab_edge <= edge_number;
+
+    fire = cmd_in_valid === 1'b1 && cmd_in_ready === 1'b1;
+
+    // reset windows
+    if (core_falls != core_falls_seen) begin
+      core_falls_seen = core_falls;
+      window_open = window_checks;
+      window_edges = 0;
+      seeking_header = 1'b1;
+      stray_payload = 0;
+    end
+    if (window_open) begin
+      if (!core_rst_n) begin
+        if (fire)
+          check_failed($sformatf("cmd_in took %h while core_rst_n is low", cmd_in_data));
+        else
+          passed = passed + 1;
+      end else begin
+        window_edges = window_edges + 1;
+        if (cmd_in_valid !== 1'b1)
+          check_failed($sformatf("host offers no command word at edge %0d after core_rst_n rose", window_edges));
+        if (fire) begin
+          check_range("cmd_in first taken after core_rst_n rose", window_edges, CMD_OPEN_MIN, window_limit);
+          window_open = 1'b0;
+          window_last = window_edges;
+          windows_closed = windows_closed + 1;
+        end else if (window_edges >= window_limit) begin
+          check_failed($sformatf("cmd_in_ready still low at edge %0d after core_rst_n rose", window_edges));
+          window_open = 1'b0;
+          window_last = window_edges;
+          windows_closed = windows_closed + 1;
+        end
+      end
+    end
+    if (fire && seeking_header) begin
+      if (cmd_in_data[63])
+        seeking_header = 1'b0;
+      else
+        stray_payload = stray_payload + 1;
+    end
+
+    // command driver
+    position = cmd_sent;
+    stream_next = stream_on || (stream_position % 8 != 0);
+    if (fire) begin
+      cmd_idle = 0;
+      if (offer_from_stream) begin
+        stream_position = stream_position + 1;
+        stream_next = stream_on || (stream_position % 8 != 0);
+      end else begin
+        cmd_taken_edge[cmd_sent] <= edge_number;
+        cmd_taken_core[cmd_sent] <= core_edge;
+        position = cmd_sent + 1;
+      end
+    end
+    cmd_sent <= position;
+    if (cmd_in_valid === 1'b1 && !fire) begin
+      cmd_in_valid <= 1'b1;
+    end else if (stream_next) begin
+      cmd_in_valid <= 1'b1;
+      cmd_in_data <= stream_word(stream_position);
+      offer_from_stream = 1'b1;
+    end else if (position < cmd_queued && cmd_idle >= cmd_gap[position]) begin
+      cmd_in_valid <= 1'b1;
+      cmd_in_data <= cmd_queue[position];
+      offer_from_stream = 1'b0;
+    end else begin
+      if (position < cmd_queued)
+        cmd_idle = cmd_idle + 1;
+      cmd_in_valid <= 1'b0;
+    end
+
+    // status packets
+    if (sts_out_valid === 1'b1 && sts_out_ready === 1'b1) begin
+      if (sts_packets == STS_DEPTH) begin
+        check_failed("bench status record is full");
+      end else if (sts_beats % 2 == 0) begin
+        sts_beat0[sts_packets] <= sts_out_data;
+        sts_edge[sts_packets] <= edge_number;
+      end else begin
+        sts_beat1[sts_packets] <= sts_out_data;
+        sts_packets <= sts_packets + 1;
+      end
+      if ($isunknown(sts_out_data))
+        check_failed($sformatf("sts_out_data %h has unknown bits", sts_out_data));
+      sts_beats <= sts_beats + 1;
+    end
+  end
+
+  // Core domain: records in, results out
+
+  int in_offered = 0;
+  int in_taken = 0;
+  int in_step_base = 0;
+  longint in_first_edge = 0;
+  longint in_last_edge = 0;
+  int out_taken = 0;
+  longint out_last_edge = 0;
+
+  // Finite records with a dominant diagonal: A = C = -I and B = 4I in every cell, d = 1, K = 4I
+  // and r = 1 at every junction, G = -I/2. Only the shape of the step is checked here.
+  function automatic logic [255:0] record_beat(input int beat);
+    logic [31:0] values [0:7];
+    logic [255:0] word;
+    int value;
+    for (int k = 0; k < 8; k++)
+      values[k] = 32'd0;
+    if (beat < CELL_BEATS) begin
+      for (int k = 0; k < 8; k++) begin
+        value = 8 * (beat % 4) + k;
+        if (value == 0 || value == 4 || value == 8 || value == 18 || value == 22 || value == 26)
+          values[k] = MINUS_ONE;
+        else if (value == 9 || value == 13 || value == 17)
+          values[k] = FOUR;
+        else if (value >= 27 && value <= 29)
+          values[k] = ONE;
+      end
+    end else if (beat < CELL_BEATS + JUNCTION_BEATS) begin
+      values[0] = FOUR;
+      if ((beat - CELL_BEATS) % 2 == 0) begin
+        values[4] = FOUR;
+      end else begin
+        values[1] = ONE;
+        values[2] = ONE;
+        values[3] = ONE;
+      end
+    end else begin
+      values[0] = MINUS_HALF;
+      if ((beat - CELL_BEATS - JUNCTION_BEATS) % 2 == 0)
+        values[4] = MINUS_HALF;
+    end
+    for (int k = 0; k < 8; k++)
+      word[32*k +: 32] = values[k];
+    return word;
+  endfunction
+
+  always @(posedge core_clk) begin : core_side
+    bit in_fire;
+    int position;
+    longint edge_number;
+
+    edge_number = core_edge + 1;
+    core_edge <= edge_number;
+
+    in_fire = asm_in_valid === 1'b1 && asm_in_ready === 1'b1;
+    position = in_taken;
+    if (in_fire) begin
+      if (in_taken == in_step_base)
+        in_first_edge <= edge_number;
+      in_last_edge <= edge_number;
+      position = in_taken + 1;
+    end
+    in_taken <= position;
+    // beats withdrawn by the recovery are dropped only during its reset
+    if (asm_in_valid === 1'b1 && !in_fire && core_rst_n) begin
+      asm_in_valid <= 1'b1;
+    end else if (position < in_offered) begin
+      asm_in_valid <= 1'b1;
+      asm_in_data <= record_beat((position - in_step_base) % STEP_BEATS);
+    end else begin
+      asm_in_valid <= 1'b0;
+    end
+
+    if (asm_out_valid === 1'b1 && asm_out_ready === 1'b1) begin
+      if ($isunknown(asm_out_data))
+        check_failed($sformatf("asm_out_data %h has unknown bits", asm_out_data));
+      out_taken <= out_taken + 1;
+      out_last_edge <= edge_number;
+    end
+  end
+
+  // Watchdog
+
+  longint watchdog_ns = 20000;
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < real'(watchdog_ns))
+      #100;
+    check_failed($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
+    finish_run();
+  end
+
+  // Waits
+
+  task automatic wait_fab(input int edges);
+    repeat (edges) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_commands(input string what);
+    longint deadline;
+    deadline = fab_edge + 2000;
+    while ((cmd_sent < cmd_queued || cmd_in_valid === 1'b1) && fab_edge < deadline)
+      @(posedge fab_clk);
+    if (cmd_sent < cmd_queued || cmd_in_valid === 1'b1) begin
+      check_failed($sformatf("%s: cmd_in took %0d of %0d words", what, cmd_sent, cmd_queued));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_packets(input int first, input int count, input longint limit, input string what,
+                              output bit arrived);
+    longint deadline;
+    deadline = fab_edge + limit;
+    while (sts_packets < first + count && fab_edge < deadline)
+      @(posedge fab_clk);
+    arrived = sts_packets >= first + count;
+    if (!arrived) begin
+      check_failed($sformatf("%s: %0d of %0d status packets after %0d fabric edges", what, sts_packets - first,
+                             count, limit));
+      for (int i = first; i < sts_packets; i++)
+        $display("[%t] %s: status %h %h", $time, what, sts_beat0[i], sts_beat1[i]);
+    end
+  endtask
+
+  int packets_checked = 0;
+
+  task automatic check_packet(input int index, input logic [63:0] beat0, input logic [63:0] beat1,
+                              input string what);
+    packets_checked = packets_checked + 1;
+    if (sts_beat0[index] !== beat0 || sts_beat1[index] !== beat1)
+      check_failed($sformatf("%s: status %h %h, expected %h %h", what, sts_beat0[index], sts_beat1[index], beat0,
+                             beat1));
+    else
+      passed = passed + 1;
+    $display("[%t] %s: status %h %h", $time, what, sts_beat0[index], sts_beat1[index]);
+  endtask
+
+  // A malformed header and its PACKET_ERROR. With timed set, the host is idle and the status FIFO
+  // open, so sts_out_valid must follow the take within the specification's edges.
+  task automatic malformed_header(input logic [63:0] word, input logic [63:0] beat0, input logic [63:0] beat1,
+                                  input bit timed, input string what);
+    int index;
+    int packet;
+    bit arrived;
+    index = cmd_queued;
+    packet = sts_packets;
+    push_command(word, 0);
+    wait_commands(what);
+    wait_packets(packet, 1, 200, what, arrived);
+    if (!arrived)
+      finish_run();
+    check_packet(packet, beat0, beat1, what);
+    if (timed)
+      check_range({what, ": sts_out_valid after the header is taken"}, sts_edge[packet] - cmd_taken_edge[index],
+                  STS_AFTER_CMD_MIN, STS_AFTER_CMD_MAX);
+  endtask
+
+  // Both resets, with any asm_in beats on offer withdrawn while the core is in reset
+  task automatic both_resets();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    in_offered = in_taken;
+    @(posedge fab_clk);
+    #0.37;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    wait_fab(40);
+  endtask
+
+  // After a failed case, so that the next one starts clean. The malformed header takes the reset
+  // flags, and every packet so far counts as seen.
+  task automatic recover(input string what);
+    int packet;
+    bit arrived;
+    $display("[%t] %s: both resets before the next case", $time, what);
+    @(posedge fab_clk);
+    #0.37;
+    both_resets();
+    packet = sts_packets;
+    push_command(64'hD500_0000_0000_0000, 0);
+    wait_commands(what);
+    wait_packets(packet, 1, 200, what, arrived);
+    if (!arrived)
+      finish_run();
+    packets_checked = sts_packets;
+  endtask
+
+  task automatic power_up();
+    #0.1;
+    both_resets();
+    if (cmd_in_ready !== 1'b1 || sts_out_valid !== 1'b0 || asm_in_ready !== 1'b0 || asm_out_valid !== 1'b0)
+      check_failed($sformatf("after power-up: cmd_in_ready %b sts_out_valid %b asm_in_ready %b asm_out_valid %b",
+                             cmd_in_ready, sts_out_valid, asm_in_ready, asm_out_valid));
+    malformed_header(64'hD500_0000_0000_0000, ERROR_BOTH_FLAGS, 64'd0, 1'b0, "unknown opcode after power-up");
+  endtask
+
+  // A core reset pulse, falling fall_ps after a fabric edge and low for length_ps, with both
+  // moved off the clock edges. cmd_in_ready must fall with the pin.
+  task automatic core_pulse(input int fall_ps, input int length_ps);
+    longint edge_at;
+    longint fall_at;
+    longint rise_at;
+    @(posedge fab_clk);
+    edge_at = now_ps();
+    fall_at = edge_at + fall_ps;
+    while (edge_distance(fall_at) < 5)
+      fall_at = fall_at + 7;
+    rise_at = fall_at + length_ps;
+    while (edge_distance(rise_at) < 5)
+      rise_at = rise_at + 7;
+    if ((fall_at - edge_at) / FAB_STEP_PS == (rise_at - edge_at) / FAB_STEP_PS)
+      window_limit = CMD_OPEN_PULSE_MAX;
+    else if (rise_at - fall_at < SHORT_CORE_CYCLES * core_step_ps)
+      window_limit = CMD_OPEN_SHORT_MAX;
+    else
+      window_limit = CMD_OPEN_MAX;
+    #(real'(fall_at - now_ps()) / 1000.0);
+    core_rst_n = 1'b0;
+    #0.002;
+    if (cmd_in_ready !== 1'b0)
+      check_failed("cmd_in_ready still high 2 ps after core_rst_n fell");
+    #(real'(rise_at - now_ps()) / 1000.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Runs
+
+  // Core reset pulses while the host streams configuration packets: first pulses that fall and
+  // rise between two fabric edges, then pulses of up to six core cycles. Every pulse starts once
+  // cmd_in has opened again and a few more words have gone through.
+  localparam int SHORT_PULSES = 48;
+  localparam int LONG_PULSES = 40;
+
+  task automatic run_short_core_resets();
+    int fall_ps;
+    int length_ps;
+    int closed;
+    int short_fewest = 99;
+    int short_most = 0;
+    int long_fewest = 99;
+    int long_most = 0;
+    int expected_stray;
+
+    stream_on = 1'b1;
+    wait_fab(20);
+    window_checks = 1'b1;
+    for (int i = 0; i < SHORT_PULSES + LONG_PULSES; i++) begin
+      closed = windows_closed;
+      if (i < SHORT_PULSES) begin
+        fall_ps = 15 + (i * 211) % 900;
+        length_ps = 20 + draw(0, 960 - fall_ps);
+      end else begin
+        fall_ps = draw(10, 990);
+        length_ps = 900 + ((i - SHORT_PULSES) * 89) % int'(6 * core_step_ps - 900);
+      end
+      core_pulse(fall_ps, length_ps);
+      while (windows_closed == closed)
+        @(posedge fab_clk);
+      if (i < SHORT_PULSES) begin
+        short_fewest = window_last < short_fewest ? window_last : short_fewest;
+        short_most = window_last > short_most ? window_last : short_most;
+      end else begin
+        long_fewest = window_last < long_fewest ? window_last : long_fewest;
+        long_most = window_last > long_most ? window_last : long_most;
+      end
+      wait_fab(draw(3, 12));
+    end
+    window_checks = 1'b0;
+    $display("cmd_in open again at fabric edge %0d to %0d after %0d pulses under one fabric cycle,",
+             short_fewest, short_most, SHORT_PULSES);
+    $display("and at edge %0d to %0d after %0d pulses of 0.9 ns to six core cycles", long_fewest, long_most,
+             LONG_PULSES);
+
+    // the rest of a packet cut by the last reset counts as stray payload beats
+    expected_stray = stray_payload;
+    stream_on = 1'b0;
+    wait_fab(8);
+    if (cmd_in_valid === 1'b1 || stream_position % 8 != 0)
+      check_failed("host still streaming");
+    wait_fab(20);
+    if (sts_packets != 1)
+      check_failed($sformatf("%0d status packets during the resets, none expected", sts_packets - 1));
+    malformed_header(64'hE100_0000_0000_0000, ERROR_CORE_FLAG, 64'(expected_stray), 1'b1,
+                     "marker E after the resets");
+
+    // the block takes its configuration and runs a step after the resets
+    play_pair(0);
+  endtask
+
+  // STEP_START A and STEP_START B, B taken spacing fabric edges after A, with A's records on
+  // offer from the start. With spacing 0, A runs alone.
+  task automatic play_pair(input int spacing);
+    int first_command;
+    int packet;
+    int expected;
+    int taken_before;
+    int out_before;
+    bit arrived;
+    string what;
+
+    what = spacing == 0 ? "step A alone" : $sformatf("STEP_START B %0d fabric edges after A", spacing);
+    packet = sts_packets;
+    expected = spacing > 0 ? 2 : 1;
+    taken_before = in_taken;
+    out_before = out_taken;
+    if (in_taken != in_offered)
+      check_failed($sformatf("%s: %0d asm_in beats still on offer before the step", what, in_offered - in_taken));
+    for (int i = 0; i < 8; i++)
+      push_command(stream_word(i), 0);
+    first_command = cmd_queued;
+    push_command(HEADER_STEP_START | 64'd1, 0);
+    if (spacing > 0)
+      push_command(HEADER_STEP_START | 64'd2, spacing - 1);
+    in_step_base = in_taken;
+    in_offered = in_taken + STEP_BEATS;
+    wait_commands(what);
+    if (spacing > 0 && cmd_taken_edge[first_command + 1] - cmd_taken_edge[first_command] != longint'(spacing))
+      check_failed($sformatf("%s: the bench placed B %0d edges after A", what,
+                             cmd_taken_edge[first_command + 1] - cmd_taken_edge[first_command]));
+
+    wait_packets(packet, expected, 4000, what, arrived);
+    if (!arrived) begin
+      $display("[%t] %s: A took %0d asm_in beats and sent %0d asm_out beats", $time, what, in_taken - taken_before,
+               out_taken - out_before);
+      recover(what);
+      return;
+    end
+    wait_fab(30);
+    if (sts_packets != packet + expected)
+      check_failed($sformatf("%s: %0d status packets, expected %0d", what, sts_packets - packet, expected));
+    if (spacing > 0) begin
+      check_packet(packet, REFUSED_BUSY | 64'd2, 64'd0, {what, ": B refused"});
+      packet = packet + 1;
+    end
+    if (in_taken - taken_before != STEP_BEATS)
+      check_failed($sformatf("%s: A took %0d asm_in beats, expected %0d", what, in_taken - taken_before, STEP_BEATS));
+    else
+      passed = passed + 1;
+    if (out_taken - out_before != CELLS)
+      check_failed($sformatf("%s: A sent %0d asm_out beats, expected %0d", what, out_taken - out_before, CELLS));
+    else
+      passed = passed + 1;
+    if (asm_in_ready !== 1'b0 || asm_out_valid !== 1'b0)
+      check_failed($sformatf("%s: after STEP_DONE asm_in_ready is %b and asm_out_valid %b", what, asm_in_ready,
+                             asm_out_valid));
+    check_range({what, ": first asm_in beat, core edges after A is taken"},
+                in_first_edge - cmd_taken_core[first_command], LOAD_AFTER_START_MIN, LOAD_AFTER_START_MAX);
+    check_packet(packet, STEP_DONE | 64'd1, {16'd0, 16'(out_last_edge - in_last_edge), 32'd0}, {what, ": A done"});
+  endtask
+
+  task automatic run_start_spacing();
+    for (int spacing = 1; spacing <= 12; spacing++)
+      play_pair(spacing);
+  endtask
+
+  // A fabric reset that has ended, then a core reset before any status packet: the next
+  // PACKET_ERROR must carry both flags.
+  task automatic fab_then_core(input int fab_cycles, input int idle, input int core_cycles, input int phase_ps);
+    string what;
+    int packet;
+    longint deadline;
+    what = $sformatf("fabric reset of %0d cycles, %0d idle, core reset of %0d cycles", fab_cycles, idle, core_cycles);
+    packet = sts_packets;
+    @(posedge fab_clk);
+    #(real'(phase_ps) / 1000.0);
+    fab_rst_n = 1'b0;
+    wait_fab(fab_cycles);
+    #(real'(phase_ps) / 1000.0);
+    fab_rst_n = 1'b1;
+    wait_fab(idle);
+    if (sts_packets != packet)
+      check_failed($sformatf("%s: a status packet with no command", what));
+    @(posedge core_clk);
+    #(real'(phase_ps % int'(core_step_ps)) / 1000.0);
+    core_rst_n = 1'b0;
+    repeat (core_cycles) @(posedge core_clk);
+    #(real'((phase_ps * 3) % int'(core_step_ps)) / 1000.0);
+    core_rst_n = 1'b1;
+    deadline = fab_edge + 100;
+    @(posedge fab_clk);
+    while (cmd_in_ready !== 1'b1 && fab_edge < deadline)
+      @(posedge fab_clk);
+    if (cmd_in_ready !== 1'b1)
+      check_failed($sformatf("%s: cmd_in_ready never rose", what));
+    malformed_header(64'hD105_0000_0000_0000, ERROR_BOTH_FLAGS, 64'd0, 1'b0, what);
+  endtask
+
+  task automatic run_fab_flag();
+    fab_then_core(3, 20, 3, 113);
+    fab_then_core(12, 60, 20, 587);
+    fab_then_core(5, 33, 7, 901);
+    fab_then_core(8, 47, 12, 29);
+    fab_then_core(4, 26, 4, 455);
+    fab_then_core(10, 52, 16, 733);
+  endtask
+
+  initial begin : sequencer
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    $display("bts_ports_tb: test %s, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, core_period_ns,
+             FAB_PERIOD_NS);
+    case (test_name)
+      "short_core_resets": watchdog_ns = 20000;
+      "start_spacing": watchdog_ns = 80000;
+      "fab_flag": watchdog_ns = 5000;
+      default: begin
+        check_failed($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+    power_up();
+    case (test_name)
+      "short_core_resets": run_short_core_resets();
+      "start_spacing": run_start_spacing();
+      default: run_fab_flag();
+    endcase
+
+    // nothing may follow
+    wait_fab(100);
+    if (sts_beats != 2 * sts_packets || sts_packets != packets_checked)
+      check_failed($sformatf("%0d status beats seen, %0d packets expected", sts_beats, packets_checked));
+    finish_run();
+  end
+
+endmodule
