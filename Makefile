@@ -307,7 +307,8 @@ spare_list: final
 # CI: sources, bench, coverage and mutants, the flow at full size to the final
 # layout, the checks of the routed database, equivalence of the final netlist,
 # the early sign-off on the DEF after the clock tree, the floorplan check with the spares and
-# its test on damaged copies, the control unit bench and the two-lane bench
+# its test on damaged copies, the control unit bench, the port-level bench in
+# both simulators and the two-lane bench
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) final
@@ -317,6 +318,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) check_test
 	tools/unit/run_ctrl.sh $(BUILD)/unit/ctrl
+	PORTS_BUILD=$(BUILD)/ports tests/top/run.sh
 	tools/unit/run_lanes2.sh $(BUILD)/unit/lanes2
 
 clean:
