@@ -313,6 +313,66 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 79,222
      - 21,093
+   * - release 1.5, run 0: the 1.3 RTL rebuilt on this machine
+     - a87844a
+     - ECO, fill, GDS
+     - +10.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - not recorded
+     - 21,238
+   * - release 1.5, run 1: STALLED folded, the tree builder's own leaves
+     - 0fd76fc
+     - ECO, fill, GDS
+     - +1.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - release 1.5, run 1a: run 1's placement, leaves of at most 16
+     - 0fd76fc
+     - detailed routing
+     - +13.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not recorded
+     - 20,984
+   * - release 1.5, run 1b: run 1's placement, leaves of at most 12
+     - 0fd76fc
+     - detailed routing
+     - +11.0
+     - 0
+     - +4.7
+     - 0
+     - not recorded
+     - not recorded
+     - 21,103
+   * - release 1.5, run 2: the three port mends, leaves of at most 16
+     - 0fa4ec0
+     - ECO, fill, GDS, sign-off
+     - +10.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 76,845
+     - 21,044
+   * - release 1.5: run 2 on a clean clone of 52d68ea
+     - 0fa4ec0
+     - ECO, fill, GDS, sign-off
+     - +10.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 76,845
+     - 21,044
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -346,6 +406,10 @@ records below give the cause and the fix of each step.
 * `Release 1.4 <release_1.4.rst>`_: the release procedure of the ECO on a clean clone, its figures
   beside 1.3's from the same clone, the own checks, views and clock report of the ECO database, and
   what changes for the chip.
+* `Layouts of release 1.5 <layout_1.5.rst>`_: the STALLED fold, the clock tree's leaf clusters and
+  the layout with the three port mends.
+* `Release 1.5 <release_1.5.rst>`_: the release procedure on a clean clone, the sign-off verdicts,
+  the own checks, views and clock report, and CI.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
@@ -356,3 +420,6 @@ cf1250d, drawn by ``flow/picture.tcl`` in the same way).
 both from the build of the release layout.
 ``bts_eco_1.4_changed.png`` shows the changed nets of the 1.4 ECO (run 3 of ``eco_stall.rst``)
 over the 1.3 cells, drawn by ``flow/picture.tcl`` with ``CHANGED_IMAGE``.
+``bts_layout_1.5.png`` is the placement of release 1.5 with the spare cells in orange, and
+``bts_layout_1.5_final.png`` its routed layout, both from the build of the release layout in the
+main build, whose DEF the clean clone repeated byte for byte.

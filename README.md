@@ -10,166 +10,150 @@ block is one flat ASAP7 hard macro, top module `bts`, timed at 709 ps (1.41 GHz)
 synthesis set the size parameter `LANES` to 1: one sweep lane of 4 pipes and 128 cells, 6
 junctions and 7 SRAM macros. Its base layers carry 1,440 spare cells for changes in metal only.
 
-![placement of bts release 1.3, spare cell groups in orange](runs/bts_layout_1.3.png)
+![placement of bts release 1.5, spare cell groups in orange](runs/bts_layout_1.5.png)
 
-Release 1.3 is commit 54ec7b1. It is laid out again from RTL: the first-bad-pivot field of
-release 1.2 is part of the RTL, model and bench, a lane without pipes now clears its flags at each
-step (review row E-8), the FMA's trailing-zero count is a tree, three clone registers that no path
-needs are gone, and 90 groups of spare cells stand where the registers are (`doc/plan.rst`,
-Floorplan, Spare cells). The picture is the placement of 1.3 with the spares in orange
-(`runs/bts_layout_1.3_final.png` is the routed layout). Releases 1.0 (bbe5f32), 1.1 (fdf9e1e) and
-1.2 (cf1250d) stay buildable at their commits (`doc/eco.rst`, History); the repository carries no
-tags.
+Release 1.5 is laid out again from RTL (`runs/layout_1.5.rst`). It holds the STALLED flag of
+release 1.4 (`doc/interface.rst`, Back-pressure flag), now part of the RTL, model and bench, and
+three mends at the ports:
 
-**Release 1.4 is commit ca35a3e, and is the released design.** 1.4 adds STALLED to STEP_DONE
-beat 0 [37] (`doc/interface.rst`, Back-pressure flag) as a metal-only ECO on the 1.3 layout: 18
-spare cells, 3 of them flops, and 47 nets rewired in M1 to M4, with every base layer, M5 to M9 and
-V4 to V9 unchanged, so that the change costs the masks of M1 to M4 and V1 to V3 (`make stall_eco`,
-`doc/eco.rst`, `runs/eco_stall.rst`). The frozen 1.3 RTL, bench and model stay as they are, and
-the change lives in `eco/*.patch`. The picture below shows the changed nets over the 1.3 cells.
-What 1.4 changes for the chip is in `doc/integration.rst` (Release 1.4).
+- a STEP_START taken in the cycle in which another one starts its step is refused with BUSY, where
+  it used to be walked as a second step and corrupt the running one (wrong results or a hang);
+- a core reset no longer clears the pending fabric-reset flag [46];
+- `cmd_in` closes as `core_rst_n` falls, through a copy of the core reset on `fab_clk`, instead of
+  taking beats for 2 to 3 fabric cycles that the FIFO clear then dropped.
 
-![changed nets of the 1.4 ECO over the 1.3 layout](runs/bts_eco_1.4_changed.png)
+The hand-off SDC is now one file per mode and corner that any timer reads alone. The picture is
+the placement with the spares in orange (`runs/bts_layout_1.5_final.png` is the routed layout).
+Every mask changes against 1.4, and `doc/integration.rst` (Release 1.5) says what that means for
+the chip. Releases 1.0 (bbe5f32), 1.1 (fdf9e1e), 1.2 (cf1250d), 1.3 (54ec7b1) and 1.4 (ca35a3e, a
+metal-only ECO on 1.3) stay buildable at their commits (`doc/eco.rst`, History). The scripts and
+patches of the 1.4 ECO stay in `eco/` but outside the build and CI, and run at ca35a3e.
 
-**The block is signed off:** on a clean clone of 3d34460 beside the locked files, with an empty
-build folder, `make signoff SIGNOFF_FLAGS="--record -j 6"` built the 1.3 layout and the 1.4 ECO on
-it, ran the project's own checks on both (all pass) and ended in `SIGNOFF PASS bts: 28 passed` and
-`SIGNOFF PASS bts-1.4-eco: 29 passed` with `runs/signoff.csv` unchanged; its final and ECO DEFs,
-netlists and SPEF are byte for byte those of the main build. The clone then moved to ca35a3e, which
-changes only a report script and documents, and `signoff run signoff/bts_stall.toml --release -j 6`
-passed there with `signoff/pending` empty (`runs/release_1.4.rst`). The 1.4 figures below come from
-that clone; those of 1.3 from its own release run (`runs/release_1.3.rst`, commit 54ec7b1), which
-the same clone repeated figure for figure.
+**Release 1.5 is commit 8ff0ff6. It is signed off by `make signoff`, and misses one bar of the
+release run.** On a clean clone of 52d68ea beside the locked files, with an empty build folder,
+`make signoff SIGNOFF_FLAGS="--record -j 6"` built the layout, ran the project's own checks (all
+pass) and ended in `SIGNOFF PASS bts: 28 passed`; its final DEF, netlist and SPEF are byte for byte
+those of the main build. The clone then took the recorded figures (8ff0ff6) and `signoff run
+signoff/bts.toml --release -j 6` ended in `SIGNOFF FAIL bts: 28 passed; failed: mutants`. Every
+check but that one passed there, `record` included (16 of 16 figures as recorded). The release
+bars count mutants on the main bench alone, the locked bench of release 1.4, which catches 25 of
+30 against the bar of 26: the new synchronizer's bypass mutant needs a core reset shorter than a
+fabric cycle, which only the port-level bench applies (`runs/release_1.5.rst`). Release 1.4
+(ca35a3e) passed its release bars and stays the last release that did. The figures below come
+from the clean clone's runs.
 
-| target (specification) | release 1.4 (ECO on 1.3) | release 1.3 | release 1.2 (ECO) | release 1.1 | release 1.0 | from |
-|---| --- |---|---|---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | +10.1 ps (SS), +70.4 (TT), +101.9 (FF) | setup +11.5 ps (SS), +70.5 (TT), +101.3 (FF) | +8.6, +79.3, +109.6 | +8.6, +79.7, +109.0 | +10.6, +71.2, +101.7 | sign-off `slack` |
-| hold at every corner | +10.3 ps (SS), +9.7 (TT), +6.6 (FF) | +11.9 ps (SS), +9.9 (TT), +6.0 (FF) | +7.1, +4.4, +4.0 | +7.1, +5.3, +4.0 | +22.3, +11.3, +4.9 | sign-off `slack` |
-| shift mode at 100 MHz | +5.67 ns | setup +5.67 ns (SS), hold as above | +5.71 ns | +5.71 ns | +5.70 ns | sign-off `slack` |
-| benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
-| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
-| about 80,000 placed cells | 79,222 (63,002 synthesized), no cell added | 79,222 (62,994 synthesized), spares included | 76,077 | 75,473 | 83,810 | sign-off `size`, own SLVT check |
-| SRAM macros (13 planned at 2 lanes) | 7 | 7 at `LANES = 1` | 7 | 7 | 7 | `runs/trial_synthesis.rst` |
-| SLVT at most 25% of cells | 8.9% | 8.9% | 10.7% | 10.3% | 8.4% | own check |
-| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | as 1.3; 63.9% routed | 236.250 x 147.690 um (34,892 um2), aspect 1.600; 61.6% placed, 63.9% routed, spares counted | 34,280 um2; 64.0% routed | 34,280 um2; 62.3% and 63.8% | 35,380 um2; 61.9% and 63.5% | floorplan check, sign-off `placement` |
-| pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | pass | pass | floorplan check |
-| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs`, `frozen` pass | 0 router violations; `routing`, `drc`, `lvs` pass | same | same | same | sign-off |
-| scan chains of at most 1,200 flops, every chain shifting | 20, 747, 14,780 (3 used spare flops in chains) | 20 chains, longest 746, 14,777 scan flops (90 spare flops apart) | 20, 766, 14,849 | 20, 746, 14,790 | 20, 746, 14,780 | scan shift check |
-| worst slack of every FMA and reciprocal stage 0 to 140 ps | 13.0 to 91.8 ps | 13.0 to 91.8 ps over 24 stages | 5.2 to 106.1 | 5.2 to 106.1 | 12.8 to 74.4 | stage slack check |
-| no lane register drives more than 24 loads | at most 20 | at most 20 | at most 21 | at most 21 | at most 23 | fan-out check |
-| every clone required, list matching the netlist | 24 of 9 | 24 clones of 9 registers | 27 of 10 | 27 of 10 | 27 of 10 | clone check, `doc/clones.csv` |
-| static IR drop at most 3% per rail | 0.91% VDD, 1.24% VSS | 0.91% VDD, 1.24% VSS | 0.91%, 1.20% | 0.91%, 1.20% | 1.15%, 1.60% | sign-off `ir` |
-| coverage of lines and branches at least 90% | 99.2% and 96.7% (patched RTL) | 99.2% and 96.7% | same | same | same | sign-off `coverage` |
-| mutation bars 85% and 70% | 26 of 30 and 19 of 20 | 86.7% (26 of 30) and 95% (19 of 20) | same | same | 90%, 95% | sign-off `mutants` |
-| final netlist equal to the RTL | `equiv` proved against the 1.3 synthesis with the change patched in; `rtl` against the patched RTL with 17 of 45,538 compare points (reciprocal `s2_estimate`) on 20,000 random cycles, as for 1.3; the own run gave no answer | proved | proved (ECO netlist) | proved | proved | sign-off `rtl`, `equiv`; `make equiv` |
-| workload power at TT at most 75 mW (goal from 1.1) | 64.7 mW | 64.7 mW | 63.5 mW | 63.3 mW | 98.2 mW | sign-off `power`, `goals` |
-| spare cells (from release 1.3) | 1,422 free, 18 used (`doc/spares_1.4.csv`) | 1,440 in 90 groups, 149.6 um2; every register within 20.3 um of a spare of each type (limit 22) | none | none | none | floorplan check, `doc/spares.csv` |
+| target (specification) | release 1.5 | release 1.4 (ECO on 1.3) | release 1.3 | from |
+|---|---|---|---|---|
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +11.4 ps (SS), +73.0 (TT), +103.8 (FF) | +10.1, +70.4, +101.9 | +11.5, +70.5, +101.3 | sign-off `slack` |
+| hold at every corner | +14.2 ps (SS), +9.4 (TT), +5.3 (FF) | +10.3, +9.7, +6.6 | +11.9, +9.9, +6.0 | sign-off `slack` |
+| shift mode at 100 MHz | +5.70 ns | +5.67 ns | +5.67 ns | sign-off `slack` |
+| benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
+| FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
+| about 80,000 placed cells | 76,845 (62,724 synthesized), spares included | 79,222 (63,002 synthesized) | 79,222 (62,994) | sign-off `size`, own SLVT check |
+| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | 7 | 7 | `runs/trial_synthesis.rst` |
+| SLVT at most 25% of cells | 7.9% | 8.9% | 8.9% | own check |
+| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 235.980 x 147.420 um (34,788 um2), aspect 1.601; 63.5% routed, spares counted | as 1.3 | 236.250 x 147.690 um (34,892 um2); 61.6% placed, 63.9% routed | floorplan check, sign-off `placement` |
+| pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | floorplan check |
+| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | same, and `frozen` | same | sign-off |
+| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,782 scan flops (90 spare flops apart) | 20, 747, 14,780 | 20, 746, 14,777 | scan shift check |
+| worst slack of every FMA and reciprocal stage 0 to 140 ps | 11.3 to 118.0 ps over 24 stages | 13.0 to 91.8 | 13.0 to 91.8 | stage slack check |
+| no lane register drives more than 24 loads | at most 22 | at most 20 | at most 20 | fan-out check |
+| every clone required, list matching the netlist | 24 clones of 9 registers | 24 of 9 | 24 of 9 | clone check, `doc/clones.csv` |
+| static IR drop at most 3% per rail | 0.90% VDD, 1.30% VSS | 0.91%, 1.24% | 0.91%, 1.24% | sign-off `ir` |
+| coverage of lines and branches at least 90% | 99.2% and 96.7% | 99.2%, 96.7% | 99.2%, 96.7% | sign-off `coverage` |
+| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) with the port-level bench; 25 of 30 by the main bench alone | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| final netlist equal to the RTL | `equiv` and `rtl` pass (`rtl` leaves 17 of 45,550 compare points, the reciprocal's `s2_estimate`, on 20,000 random cycles); own `make equiv` proves it | see 1.4 in the weaknesses below | proved | sign-off `rtl`, `equiv`; `make equiv` |
+| workload power at TT at most 75 mW (goal from 1.1) | 63.3 mW | 64.7 mW | 64.7 mW | sign-off `power`, `goals` |
+| spare cells (from release 1.3) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,422 free, 18 used | 1,440 | floorplan check, `doc/spares.csv` |
+
+Figures of 1.2, 1.1 and 1.0 are in `runs/release_1.2.rst`, `runs/release_1.1.rst` and
+`runs/release_1.0.rst`.
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL at `LANES = 1`
-with the first-bad-pivot field, the self-checking bench (twelve runs, all passing in both
-simulators, as locked), constraints for both modes, and a flow that takes the block from RTL
-through placement with spares, clock tree, routing, an ECO round, fill and GDS with no router
-violation, which `make` rebuilds from committed files. Every sign-off check with something to
-judge passed in the release run. The project's own checks all pass (`scripts/README.rst`), and so
-do the unit benches of the lane, the junction unit and the control units, and the two-lane bench
-(`tools/unit/run_lanes2.sh`). The hand-off views (`make views`, and with `VIEW_STEP=stall_eco` for 1.4)
-are built from the release layout and compared with it, the spare list is in `doc/spares.csv` (1.3)
-and `doc/spares_1.4.csv` and in the views, the clock report includes the SRAM gates, and
-`doc/integration.rst` tells the chip team how to place the block, what 1.4 changes and how a
-metal-only change uses the spares. CI (`bash .ci/run`) runs the bench, coverage and mutation
+with the first-bad-pivot field and the STALLED flag, the self-checking main bench (the locked
+release 1.4 bench, twelve runs, all passing in both simulators), a port-level bench of three runs
+for what the main bench does not reach (`tests/top/`), constraints for both modes, and a flow that
+takes the block from RTL through placement with spares, clock tree, routing, an ECO round, fill
+and GDS with no router violation, which `make` rebuilds from committed files. The project's own
+checks all pass (`scripts/README.rst`), and so do the unit benches of the lane, the junction unit
+and the control units, and the two-lane bench (`tools/unit/run_lanes2.sh`). The hand-off views
+(`make views`) are built from the release layout and compared with it, the spare list is in
+`doc/spares.csv` and in the views, the clock report includes the SRAM gates, and
+`doc/integration.rst` tells the chip team how to place and time the block, what 1.5 changes and
+how a metal-only change uses the spares. CI (`bash .ci/run`) runs the bench, coverage and mutation
 checks, the flow to the final layout, the checks of the routed database, equivalence of the final
 netlist with the RTL, the early sign-off on the DEF after the clock tree, the floorplan check with
-the spares and its test on damaged copies, the two-lane bench, and the 1.4 ECO: its bench, `make
-stall_eco` through detailed routing with the layer check, and sign-off's `equiv` of its netlist.
-From a clean clone of ca35a3e with an empty HOME it passed in 13 minutes (767 s), with the final
-and ECO DEFs byte-identical to the release clone's.
+the spares and its test on damaged copies, the control unit bench, the port-level bench in both
+simulators, and the two-lane bench. From a clean clone of 52d68ea with an empty HOME it passed
+in 21 minutes (1,238 s), with the final DEF byte-identical to the release clone's.
 
-Closed in 1.3:
+Closed in 1.5:
 
-- The 1.2 function is in the RTL, model and bench as ordinary commits. The locked bench and cases
-  are unchanged, and the model writes exactly the locked cases.
-- E-8: a lane without pipes takes the forward start's clock edge and clears its flags. The
-  two-lane bench fails on the RTL before the fix and passes after. The control unit bench checks
-  the choice of the first bad pivot over two lanes (E-5).
-- Setup at SS is +11.5 ps, above the flow's 10 ps aim: the trailing-zero tree took the FMA off the
-  worst path, and the link's inputs are repaired for hold without delay cells
-  (`runs/layout_1.3.rst`).
-- Utilization is back within 62 +/- 2% (63.9% routed, spares counted).
-- The views check compares the shift views with a reference that keeps the register inputs at
-  their shift values: the first flop of chain 14 has D tied low, so its SI check is the
-  conditional one, 7.1 ps shorter at SS, which the views already used. `make views` passes 20 of
-  20 and `make views_test` 19 of 19 on the release layout.
-- Spare cells to a written plan (mix from the 1.2 change, count, spread, handling), held by the
-  floorplan check, which fails on a DEF with a group removed (`tests/floorplan/run.sh`). The plan
-  was reviewed, and rows S-1 to S-9 of `doc/design_review.rst` give what that changed.
-- The clone list matches the new netlist, and the three `x_regs` clones that no rule needed are
-  gone.
-
-Closed in 1.4 (metal-only ECO on the 1.3 layout):
-
-- The interface text, the model, bench and RTL patches: the patched bench passes its 12 runs on
-  the patched RTL and fails on the 1.3 RTL (stalls, core_reset, fab_reset runs), and 8 of 8
-  planted faults in the new logic are caught (`tests/eco/stall_mutants.sh`).
-- The metal-only method as scripts (`eco/spare_map.py`, `eco/metal_*.py`, `eco/metal_*.tcl`,
-  `make stall_eco`): 18 spares (3 flops, 4 INV, 4 NAND2, 3 OAI21, 1 NOR2, 3 BUF), 12 start pins
-  rewired, 47 nets changed, 46 of them rerouted, in M1 to M4 only; the layer check finds M5 and up
-  and V4 and up byte-identical to 1.3. Three routing runs are in `runs/eco_stall.rst`.
-- Sign-off of `signoff/bts_stall.toml` in the release clone: `frozen` (base layers, pins, pin
-  order, outline, ports, clock tree, M5 to M7 and V4 to V6), zero-cell goals (none added, removed,
-  moved or resized), `equiv` and `rtl`, setup +10.1 / +70.4 / +101.9 ps and hold +10.3 / +9.7 /
-  +6.6 ps at SS / TT / FF, shift +5.67 ns, the ECO's own paths at least +81.2 ps at SS
-  (`eco_paths`), power 64.7 mW; the release run passed with `signoff/pending` empty.
-- Own checks on the ECO layout all pass: the floorplan check holds the free spares to the plan less
-  the 18 used ones, the used spare flops sit in chains 1, 15 and 16 (now 747 flops and inverting)
-  and all 20 chains shift, the clone list matches the ECO netlist, and the spare list
-  `doc/spares_1.4.csv` marks the used spares and equals the ECO DEF's.
-- Hand-off: views of the ECO database pass 20 of 20 checks and 19 of 19 damaged copies, the clock
-  report passes and moves by at most 0.1 ps from 1.3, and only `asm_out_valid` changes at the
-  ports (+3.8 ps clock-to-output at SS, `scripts/compare_views.py`). `doc/integration.rst` says
-  what is left of the spares near the link and the status assembly.
-- CI runs the ECO's bench, `make stall_eco` through detailed routing with the layer check, and
-  sign-off's `equiv` of the ECO netlist: `bash .ci/run` with an empty HOME passed on a clean
-  clone of ca35a3e in 767 s.
+- STEP_START in the `step_start` cycle: the parser counts the step as running from that cycle, in
+  both the BUSY refusal and the start of a walk (7acf933). The control unit bench (a second
+  STEP_START 1 to 12 fabric edges behind, at `LANES` 1 and 2) and the port-level bench fail on the
+  RTL before the mend and pass after.
+- [46] across a core reset: `flag_fab` has no reset, is set by every fabric reset and cleared only
+  by a packet that carried it (d63a38b). Both benches check a fabric reset that has ended before a
+  core reset.
+- `cmd_in` under a core reset: `u_cmd_reset_sync` on `fab_clk` closes the command FIFO writer as
+  the pin falls, and a flop keeps it closed until the writer sees the clear (0fa4ec0). No beat is
+  taken from the fall until the parser is out of reset, checked at every fabric edge in both
+  benches; the reset figures in `doc/interface.rst` and `doc/control.rst` are the control unit
+  bench's over 300 resets a case at random phases.
+- Hand-off SDC: `bts_<mode>_<corner>.sdc`, written from the final layout at each corner with every
+  budget's literal `-reference_pin` (the register that sign-off's own reading picks at that corner,
+  equal at all six), propagated clocks and the exceptions. `make views` reads each file alone in a
+  bare `sta` session and fails on an error, a port without its budget, a missing exception or a
+  port slack off sign-off's by more than 0.5 ps (24 of 24 checks; `make views_test` 23 of 23).
+- The specification's points on reset figures, `sts_out` under a core reset, junction beats at the
+  port, the STALLED example, clock periods and the dense solve (1,111 cycles, built) are stated as
+  the block behaves.
+- Leaf clusters of the clock tree are bounded at 16 sinks: with the tree builder's own choice the
+  folded RTL closed at +1.0 ps, because the link's port registers stood 82 ps before the mean
+  clock arrival (`runs/layout_1.5.rst`).
 
 Open or weak, and written down:
 
-- 1.4: `equiv`'s reference is the 1.3 synthesis with the change's cones patched in, not a full
-  synthesis of the patched RTL, because two syntheses fill the undefined lane source 3 of
-  `bts_lane_mem` differently in 15 staging-register bits. Sign-off's `rtl` proves the ECO netlist
-  against the patched RTL except 17 of 45,538 compare points, the reciprocal's `s2_estimate`
-  bits, which rest on 20,000 random cycles (for 1.3 the check leaves 17 points of the same
-  register, which the own `make equiv` proves). The project's own equivalence run on the ECO
-  netlist ends without an answer (exit 2), which is no pass, so no full proof of the ECO netlist
-  against the patched RTL exists.
-- 1.4: a STALLED flag cleared only by a step start and not by the core reset cannot be told apart
-  at the ports, so no bench run kills that fault.
-- 1.4: setup at SS lost 1.4 ps on an untouched 1.3 path (`asm_in_data[82]`), which was not traced.
-  The `asm_out_valid` view is 3.3 ps optimistic against the layout at SS, inside the views check's
-  tolerance.
+- The release bars: `signoff run --release` fails `mutants` at 25 of 30 (83.3%, bar 85%) on the
+  locked main bench alone, because survivor 12 (`test_mode` inverted at `u_cmd_reset_sync`'s
+  bypass) needs a core reset pulse between two fabric edges with a streaming host. The port-level
+  bench catches it (26 of 30 with it, and `make signoff` passes), but the release bars do not
+  count an extra bench, and the main bench is locked. The design was not changed to remove it.
+- After a core reset pulse that falls and rises between two fabric edges, `cmd_in_ready` can come
+  back at fabric edge 9 after the rise, since the FIFO clear runs from the fall; the interface
+  gives 4 to 9 for a core reset of under 4 core cycles.
+- Under a core reset alone, `sts_out` goes on offering beats already in the status FIFO for 2 to 3
+  fabric cycles, as the interface states. A packet can be cut after beat 0.
+- The delivered SDC names one reference register per corner; a file read at another corner than
+  its own counts the budgets off that corner's mean. The views step reads the constraints through
+  the sign-off installation to make the files, which themselves need nothing. In shift, the
+  reading leaves `g_lane[0].u_lane.rst_q` unconstrained, as sign-off's own reading does. The
+  extraction for the reference pick sets the kit's via resistances, which stop at V8, so a layout
+  routed on M8 or M9 would extract differently from sign-off.
+- The flow's final stage times SS alone and so picks another reference register than the ECO
+  stage: it reads the worst setup path 8.6 ps lower (+2.2 ps) than the router's figure and
+  sign-off's (+11.4 ps). The repair keeps 10 ps of setup margin for that.
 - A change of the size of 1.2 cannot be made in metal alone: near any register the spares hold
   about three multiplexers or a dozen simple gates and three flops (`doc/plan.rst`, Spare cells).
   The spares are R-threshold cells of one size, and they serve no function of the present logic.
 - The worst setup and hold paths are the assembly link's ports: their registers hang on the
   ungated root tree, whose delay scales differently between corners than the lane's gated tree,
-  so the window for their input paths is narrow (`runs/layout_1.3.rst`).
-- The repair after routing adds 1,300 to 1,600 hold buffers in one round when the worst hold is
-  just under the flow's 5 ps margin, most of them on scan inputs (6,970 hold buffers in all).
-- Three mutants of the main draw and one control mutant survive every bench run, and with the
-  bank gates a fourth of the main draw: the main draw is at 26 of 30, one above its bar.
-  `tb/README.rst` says why no port-level test reaches them.
+  so the window for their input paths is narrow (`runs/layout_1.3.rst`, `runs/layout_1.5.rst`).
+- The repair after routing adds about 1,700 hold buffers in one round when the worst hold is just
+  under the flow's 5 ps margin, most of them on scan inputs.
+- Four mutants of the main draw and one control mutant survive every bench run. `tb/README.rst`
+  says why no port-level test reaches them.
 - The junction equation couples only to the outlet cells of incoming pipes (review case R2-3),
   which the linearization engine must respect.
 - Synthesis left about 2,500 enabled registers ungated, and the FMAs and the reciprocal compute on
   every cycle (`runs/power_1.1.rst`).
-- The flow times both corners in one session, and so picks another reference register for the port
-  budgets than sign-off does. The repair after the tree and the ECO round keep 10 ps of setup
-  margin for that.
 - The subnormal pivots reach the reciprocal as zero, so they test no path of their own.
 - The equivalence checker ends a real difference as "no answer" (exit 2) rather than a
   counterexample; the check fails either way (`tools/equiv/README.rst`).
-- The scan shift check covers shift only, not capture, at-speed paths or fault coverage. 32 flops
+- The scan shift check covers shift only, not capture, at-speed paths or fault coverage. 34 flops
   are not scanned (crossing synchronizers' first stages, reset synchronizers, two port flops with an
   asynchronous clear), nor are the 90 spare flops.
 - Equivalence is proved with `scan_en` and `test_mode` at 0, scan outputs aside.
@@ -177,6 +161,9 @@ Open or weak, and written down:
   them (macro timing, power, IR drop) is an estimate.
 - Only `LANES = 1` is built; the two-lane bench runs the RTL at `LANES = 2` in simulation only.
 - The benchmark's solve time leaves 35 cycles of margin.
+- 1.4 (ca35a3e) remains as released: its `equiv` reference was the 1.3 synthesis with the
+  change's cones patched in, and the own equivalence run on its ECO netlist gave no answer
+  (`runs/release_1.4.rst`).
 
 No limit of `signoff/bts.limits.toml` (the specification's, locked) was found to misstate the
 requirements, and `signoff/pending` is empty.
@@ -189,12 +176,12 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 
 | command | what it does |
 |---| --- |---|
-| `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench, coverage and mutation checks, the flow to the final layout, the routed-database checks, equivalence, the early sign-off on the DEF after the clock tree, the floorplan check with its damage test, and the two-lane bench |
+| `bash .ci/run` | the test command (`make ci`): sign-off's lock, design, bench, coverage and mutation checks, the flow to the final layout, the routed-database checks, equivalence, the early sign-off on the DEF after the clock tree, the floorplan check with its damage test, the control unit bench, the port-level bench and the two-lane bench |
 | `make place`, `make route`, `make eco`, `make final` | the flow up to a stage; each stage is redone when its inputs' content changes |
 | `make layout_checks`, `make equiv` | the routed-database checks and the equivalence of the final netlist with the RTL |
 | `make check`, `make check_test` | the floorplan check (spares included) on the routed DEF, and the same on damaged copies |
 | `make checks` | the project's own checks on the final layout (`scripts/README.rst`) |
-| `make views` | hand-off views (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC, spare list), each compared with the final layout; `make views_test` shows each comparison failing on a damaged view |
+| `make views` | hand-off views (GDS, LEF, Liberty and SDC by mode and corner, netlist, SPEF, spare list), each compared with the final layout, and each SDC read alone in a bare timer session; `make views_test` shows each comparison failing on a damaged view |
 | `make spare_list` | the spare list from the final DEF (`doc/spares.csv` is its committed copy) |
 | `make clock_report` | clock insertion delay, skew and port-register arrival at each corner |
 | `make clone_list` | the clone list's figures, from the placement and a placement with the clones merged |
@@ -202,16 +189,16 @@ platform of the OpenROAD flow scripts. `build/` is a link to a scratch disk, mad
 | `signoff run signoff/bts.toml --release` | the release bars, after `make signoff` with `signoff/pending` empty |
 | `python3 scripts/power_breakdown.py build/signoff/bts build/final/bts.v` | the workload power of a sign-off run by part and unit |
 | `tests/unit/run_lane.sh`, `tests/unit/run_junction.sh`, `tools/unit/run_ctrl.sh`, `tools/unit/run_lanes2.sh` | the unit benches and the two-lane bench |
-| `tb/run.sh` | every bench run in both simulators |
+| `tb/run.sh`, `tests/top/run.sh` | every run of the main bench, and of the port-level bench, in both simulators |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 scripts/eco_cells.py` | what an ECO added, and what a metal-only version would need (`runs/spare_plan.rst`) |
 
-Releases are rebuilt at their commits: `git checkout bbe5f32` (1.0), `fdf9e1e` (1.1) or `54ec7b1`
-(1.3) and `make signoff`; for 1.2, `git checkout cf1250d`, `make pivot_eco` and `signoff run
-signoff/bts_eco.toml`; for 1.4, `git checkout ca35a3e` and `make signoff`, which builds the 1.3
-layout, the ECO on it (`make stall_eco`) and runs both configurations (`signoff/bts.toml`,
-`signoff/bts_stall.toml`). Views of the 1.4 database: `make views VIEW_STEP=stall_eco
-VIEW_DIR=build/stall_eco/views`, and `make stall_eco_clock_report`.
+Earlier releases are rebuilt at their commits: `git checkout bbe5f32` (1.0), `fdf9e1e` (1.1) or
+`54ec7b1` (1.3) and `make signoff`; for 1.2, `git checkout cf1250d`, `make pivot_eco` and
+`signoff run signoff/bts_eco.toml`; for 1.4, `git checkout ca35a3e` and `make signoff`, which
+builds the 1.3 layout, the ECO on it (`make stall_eco`) and runs both configurations
+(`signoff/bts.toml`, `signoff/bts_stall.toml`). Views of the 1.4 database at that commit: `make
+views VIEW_STEP=stall_eco VIEW_DIR=build/stall_eco/views`, and `make stall_eco_clock_report`.
 
 ## Layout of the repository
 
@@ -220,10 +207,10 @@ VIEW_DIR=build/stall_eco/views`, and `make stall_eco_clock_report`.
 | `doc/` | specification (`plan.rst`), interface, units, integration notes, ECO guide, design review, clone and spare lists |
 | `rtl/` | the RTL, one module a file (`files.f` gives the order) |
 | `model/` | the bit-exact model, case generator, lane schedule compiler, junction list schedule |
-| `tb/`, `tests/` | the top-level bench, unit benches, the two-lane bench and the cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `tb/`, `tests/` | the main top-level bench, the port-level bench (`tests/top/`), unit benches, the two-lane bench and the cases |
+| `constraints/` | SDC for the `func` and `shift` modes, as sign-off reads them (the views carry SDC written from them) |
 | `flow/` | the layout scripts and their settings, the spare cells among them |
-| `eco/` | what a later ECO uses: the netlist patch by function, the ECO layout script, the frozen table's writer |
+| `eco/` | what a later ECO uses: the netlist patch by function, the ECO layout script, the frozen table's writer, and the scripts, patches and sign-off files of the 1.4 metal-only ECO, which run at ca35a3e |
 | `tools/` | everything that names the tools: make include, synthesis script, hooks, versions |
 | `scripts/` | own checks for targets that sign-off doesn't measure |
 | `signoff/` | sign-off configuration, locked limits and the open items |
