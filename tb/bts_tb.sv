@@ -28,9 +28,11 @@ module bts_tb;
   localparam int RESET_HOLD_EDGES = 2;
   localparam int CLOSE_MAX_EDGES = 3;
   localparam int CMD_OPEN_BOTH_MIN = 8;
-  localparam int CMD_OPEN_BOTH_MAX = 10;
+  localparam int CMD_OPEN_BOTH_MAX = 11;
   localparam int CMD_OPEN_CORE_MIN = 4;
-  localparam int CMD_OPEN_CORE_MAX = 5;
+  localparam int CMD_OPEN_CORE_MAX = 6;
+  // a core reset alone of under 4 core cycles, up to edge 9 for a pulse between two fabric edges
+  localparam int CMD_OPEN_PULSE_MAX = 9;
   localparam int CMD_OPEN_FAB_MIN = 7;
   localparam int CMD_OPEN_FAB_MAX = 8;
   localparam int STS_AFTER_FAB_MIN = 14;
@@ -551,6 +553,13 @@ module bts_tb;
   always @(negedge fab_rst_n)
     fab_falls <= fab_falls + 1;
 
+  // core_rst_n falls counted the same way, so that a pulse between two fabric edges is seen
+  int core_falls = 0;
+  int core_falls_seen = 0;
+
+  always @(negedge core_rst_n)
+    core_falls <= core_falls + 1;
+
   function automatic string field_name(input int field);
     case (field)
       0: return "marker";
@@ -616,6 +625,7 @@ module bts_tb;
     else if (fab_release_edges < 1000)
       fab_release_edges <= fab_release_edges + 1;
     fab_falls_seen <= fab_falls;
+    core_falls_seen <= core_falls;
     if (core_rst_n)
       core_low_fab_edges <= 0;
     else if (core_low_fab_edges < 1000)
@@ -717,7 +727,9 @@ module bts_tb;
   // Output protocol
   //
   // A port is in reset while its pin is low and for RESET_HOLD_EDGES edges after it rises, the
-  // synchronizer's release. A core reset closes cmd_in CLOSE_MAX_EDGES fabric edges after the pin
+  // synchronizer's release. A core reset closes cmd_in at once, so no word is taken at a fabric
+  // edge while core_rst_n is low or at the first edge after it fell, however short the pulse. It
+  // closes sts_out through the status FIFO clear, CLOSE_MAX_EDGES fabric edges after the pin
   // at the latest, and sts_out one edge later, since a status beat on offer is completed first.
 
   wire core_in_reset = !core_rst_n || core_release_edges < RESET_HOLD_EDGES;
@@ -740,7 +752,7 @@ module bts_tb;
     else check_failed("sts_out_valid or cmd_in_ready high during fabric reset");
 
   cmd_closed_in_core_reset: assert property (@(posedge fab_clk)
-      checks_armed && core_low_fab_edges >= CLOSE_MAX_EDGES |-> cmd_in_ready === 1'b0)
+      checks_armed && (core_rst_n !== 1'b1 || core_falls != core_falls_seen) |-> cmd_in_ready === 1'b0)
     else check_failed("cmd_in_ready still high while the core is in reset");
 
   sts_closed_in_core_reset: assert property (@(posedge fab_clk)
@@ -1166,6 +1178,39 @@ module bts_tb;
 
     play_step(2, 1'b0);
     junction_core_reset(2);
+    core_pulse_stream();
+  endtask
+
+  // A core reset pulse of 400 ps, between two fabric edges, while the host offers STEP_STARTs one
+  // an edge. The pulse clears the configuration, so every STEP_START must be refused with its own
+  // tag, the first carrying [47]. No word may be taken from the pulse until the parser is out of
+  // reset and the command FIFO clear has completed, and none that is taken may be lost.
+  localparam int PULSE_WORDS = 12;
+
+  task automatic core_pulse_stream();
+    longint release_edge;
+    logic [15:0] tag;
+    wait_fab(10);
+    @(posedge fab_clk);
+    #0.1;
+    cmd_watch = cmd_queued;
+    for (int i = 0; i < PULSE_WORDS; i++) begin
+      tag = 16'h0D00 + 16'(i);
+      expect_status(status_word(KIND_STEP_REFUSED, ERROR_NO_PIPE, tag) | (i == 0 ? 64'h0000_8000_0000_0000 : 64'd0), 64'd0,
+                    $sformatf("STEP_START %h streamed through a short core reset", tag));
+      push_command(header(OP_STEP_START, 8'd0, {32'd0, tag}));
+    end
+    // the first word is on offer from the next edge and can be taken at the one after
+    @(posedge fab_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    #0.4;
+    core_rst_n = 1'b1;
+    release_edge = fab_edge;
+    $display("[%t] core reset pulse of 0.4 ns between two fabric edges", $time);
+    wait_until(UNTIL_STATUS, status_queued, 4000, "STEP_STARTs streamed through a short core reset");
+    check_range("cmd_in first taken after a core reset pulse between two fabric edges", cmd_watch_edge - release_edge,
+                CMD_OPEN_CORE_MIN, CMD_OPEN_PULSE_MAX);
   endtask
 
   // The step again on its kept configuration, with core_rst_n alone while the lane's Schur results
