@@ -65,13 +65,15 @@ module bts #(
     .rst_n_out (link_rst_n_sync)
   );
 
-  // The command writer closes as the core reset pin asserts, ahead of the
-  // FIFO clear, so that cmd_in takes no beat that the parser would lose.
+  // The command writer closes as the core reset asserts, ahead of the FIFO
+  // clear, so that cmd_in takes no beat that the parser would lose. It takes
+  // the core's synchronized reset rather than the pin, so that it stays
+  // closed until the core's clear reaches it, whichever clock is faster.
   wire cmd_rst_n_sync;
 
   bts_reset_sync u_cmd_reset_sync (
     .clk       (fab_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n_sync),
     .test_mode (test_mode),
     .rst_n_out (cmd_rst_n_sync)
   );

@@ -6,8 +6,10 @@
 // raises clear_request, the reader answers with clearing, and we zero the
 // write pointer while we see it. clear_request drops once the reader shows
 // clearing_ready, which it raises only when it is out of its own reset.
-// reader_reset is the reader's reset brought into our clock domain, which
-// asserts with its pin and closes us at once.
+// reader_reset is the reader's own synchronized reset brought into our clock
+// domain. It asserts with the reader's reset and releases only after the
+// reader is out of reset, when its clearing already reaches us, so the two
+// keep us closed without a gap at any ratio of the clocks.
 
 module bts_cmd_fifo_wr #(
   parameter WIDTH = 64
@@ -73,12 +75,12 @@ module bts_cmd_fifo_wr #(
   assign used = wr_bin - rd_bin;
   assign full = (wr_gray == {~rd_gray[3:2], rd_gray[1:0]});
 
-  // A short reader reset can end before we see the reader clearing, so we
-  // stay closed until then, and clearing_seen holds us for the rest.
+  // After our own reset, clearing_ready and clearing can reach us one edge
+  // apart, so we stay closed until we have seen clearing after the reset.
   reg clear_wait;
 
   always @(posedge clk) begin
-    if (rst | reader_reset)
+    if (rst)
       clear_wait <= 1'b1;
     else if (clearing_seen)
       clear_wait <= 1'b0;

@@ -87,7 +87,7 @@ module ctrl_tb #(
 
   bts_reset_sync u_cmd_reset_sync (
     .clk       (fab_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n_sync),
     .test_mode (1'b0),
     .rst_n_out (cmd_rst_n_sync)
   );
