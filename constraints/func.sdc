@@ -85,11 +85,12 @@ set_max_delay -ignore_clock_latency 709 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # clock domain crossings
-# The only paths between the clocks are the Gray pointers of the command and
-# status FIFOs into their synchronizers, and the FIFO words read under those
-# pointers. Each is bounded by the shorter period (core_clk), so a pointer is
-# settled before the next edge of either clock. Hold between unrelated clocks
-# has no meaning.
+# The only paths between the clocks are the Gray pointers and clear handshakes
+# of the command and status FIFOs into their synchronizers, the FIFO words read
+# under those pointers, and the core's synchronized reset into the clear pins
+# of u_cmd_reset_sync. Each is bounded by the shorter period (core_clk), so a
+# pointer is settled before the next edge of either clock. Hold between
+# unrelated clocks has no meaning.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay -ignore_clock_latency 709 -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

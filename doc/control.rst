@@ -82,10 +82,12 @@ whose four signals all pass through two-flop synchronizers.
      - the writer's synchronized view of ``clearing``. While it is high the writer is closed and
        holds its write pointer at zero.
 
-The writer is closed while its own reset, ``clear_request`` or ``clear_ack`` is high. The reader
-ends ``clearing`` only when its own reset is off, ``clear_request`` is seen low, ``clear_ack`` is
-seen high and the synchronized write pointer reads zero. The writer reopens when it sees
-``clearing`` fall.
+The writer is closed while its own reset, ``clear_request`` or ``clear_ack`` is high, and after
+its own reset until it has seen ``clear_ack``, because ``clearing_ready`` can reach it one edge
+ahead of ``clearing``. The command writer is also closed while ``u_cmd_reset_sync``, which brings
+the core's synchronized reset to ``fab_clk``, holds it. The reader ends ``clearing`` only when its
+own reset is off, ``clear_request`` is seen low, ``clear_ack`` is seen high and the synchronized
+write pointer reads zero. The writer reopens when it sees ``clearing`` fall.
 
 Two points go beyond a plain request and acknowledge. The writer never zeroes its pointer at its
 own reset, only while it sees the reader clearing, because a reader that is not in reset would
@@ -488,6 +490,16 @@ At edge 3 the command writer drops ``clear_request``, because the core reader, n
 been showing ``clearing_ready`` all along. The core sees the request fall two core edges later
 and ends ``clearing`` one edge after that. The writer sees ``clearing`` fall two fabric edges
 later and opens, at edge 7 or 8.
+
+A core reset alone is shorter. The core synchronizer releases at the second core edge after the
+pin rises, and the reader, which has seen ``clear_ack`` and a zero write pointer since early in the
+reset, ends ``clearing`` one core edge later. The writer sees that two fabric edges later and opens
+at edge 4 to 6. ``u_cmd_reset_sync`` follows the core synchronizer's output, so it asserts as the
+pin falls and releases two fabric edges after the core does. The reader has been clearing since
+its first edge in reset and goes on for at least one edge after its release, so the writer sees
+``clear_ack`` rise no later than the edge at which ``u_cmd_reset_sync`` releases, and fall no
+earlier. The two keep ``cmd_in`` closed without a gap at any ratio of the clocks, and the
+synchronizer never sets the figure.
 
 ``asm_in_ready`` only rises in a step's load window, so after a reset it needs a STEP_START and,
 after a core reset, the configuration packets that the reset cleared. The 13 core edges split

@@ -620,10 +620,10 @@ synchronizers, within 709 ps.
      - at the second ``core_clk`` edge after the pin rises. The two release within one cycle of
        each other, and either order is safe.
    * - core, at the command port
-     - ``core_rst_n``
+     - ``core_rst_n``, through the main core synchronizer
      - ``u_cmd_reset_sync``, on ``fab_clk``, which closes ``cmd_in`` as the pin falls
-     - at the second ``fab_clk`` edge after the pin rises. ``cmd_in`` stays closed until the
-       parser is out of reset and the command FIFO clear has completed.
+     - at the second ``fab_clk`` edge after the main core synchronizer releases. ``cmd_in`` stays
+       closed until the parser is out of reset and the command FIFO clear has completed.
    * - fabric
      - ``fab_rst_n``
      - one fabric synchronizer

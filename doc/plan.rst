@@ -619,10 +619,11 @@ and releases at the second edge of its own clock after the pin rises. Every othe
 the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
 The assembly link ports have a second core synchronizer of their own, placed by the south pins,
 which gates ``asm_in_ready`` and ``asm_out_valid``. It releases within one cycle of the main one,
-and the registers behind the ports are held by the main one, so either order is safe. A third copy
-of the core reset is synchronized to ``fab_clk`` and closes the command FIFO's writer, so that
-``cmd_in`` takes no beat from the moment the core reset pin falls. In ``test_mode`` every
-synchronizer output is replaced by its raw reset pin.
+and the registers behind the ports are held by the main one, so either order is safe. The main
+core synchronizer's output is synchronized again to ``fab_clk`` and closes the command FIFO's
+writer. It asserts as the pin falls, so ``cmd_in`` takes no beat from that moment, and it releases
+two fabric edges after the core is out of reset. In ``test_mode`` every synchronizer output is
+replaced by its input, which is then the raw reset pin.
 
 Each asynchronous FIFO has a writer half and a reader half in different domains (command: fabric
 writes, core reads; status: core writes, fabric reads). A reset of either domain empties both
@@ -631,8 +632,8 @@ synchronizer, so no reset reaches the other domain's logic:
 
 1. The writer sets ``clear_request`` at its own reset. It takes no writes while its own reset,
    ``clear_request`` or ``clear_ack`` is high, where ``clear_ack`` is its synchronized view of the
-   reader's ``clearing``. The command writer also takes none while its copy of the core reset is
-   high, and from then until it sees ``clear_ack``.
+   reader's ``clearing``, nor after its own reset until it has seen ``clear_ack``. The command
+   writer also takes none while its copy of the core reset is high.
 2. The reader sets ``clearing`` at its own reset or when it sees ``clear_request``. While
    ``clearing`` is high its read pointer is zero and it offers nothing. ``clearing_ready`` is
    ``clearing`` while the reader is out of its own reset.
@@ -648,6 +649,16 @@ stale words. The reader waits for ``clear_ack`` as well as a zero pointer, becau
 that was already zero would otherwise let it finish before the writer has cleared. Holding
 ``clear_request`` until the reader is out of reset means that a fabric reset inside a longer core
 reset is still reported in status bit [46].
+
+Neither rule may depend on which clock is faster, since either may run slower than rated. The
+command writer's copy of the core reset therefore follows the core's synchronized reset, not the
+pin. The core reader clears from its first edge in reset until at least one edge after its
+release, and the copy releases two fabric edges after that release, so the writer sees
+``clear_ack`` no later than the edge at which the copy falls. The two keep it closed without a gap,
+and it opens when ``clear_ack`` falls. A copy that followed the pin could release after the whole
+clear had ended on the core side, with a slow ``fab_clk``, and the writer would then have no
+``clear_ack`` to wait for. After its own reset a writer waits for ``clear_ack`` as well, because
+``clearing_ready`` can reach it one edge ahead of ``clearing``.
 
 The fabric reader of the status FIFO completes a beat it is already offering before it starts
 clearing. A core reset closes ``sts_out`` 2 to 3 fabric cycles after the pin, when the clear
