@@ -5,8 +5,7 @@
 module bts_ports_tb;
 
   localparam int SCAN_CHAINS = 20;
-  localparam real FAB_PERIOD_NS = 1.0;
-  localparam longint FAB_STEP_PS = 1000;
+  localparam longint FAB_RATED_PS = 1000;
 
   // cmd_in after a core reset alone, in fabric edges from the rise of the pin. The specification
   // gives 4 to 6, and 4 to 8 for a pulse of under 4 core cycles. A pulse that falls and rises
@@ -135,13 +134,17 @@ module bts_ports_tb;
   // Clocks
   //
   // The latest rising edge of each clock is kept in picoseconds, so that a reset pin can be moved
-  // to a chosen phase and kept clear of both clocks' edges.
+  // to a chosen phase and kept clear of both clocks' edges. A new period is written to the next_ps
+  // variable and taken up at the clock's next rising edge, so a change never makes a short pulse.
 
   real core_period_ns = 0.709;
-  real core_high_ns = 0.354;
+  longint core_rated_ps = 709;
   longint core_rise_ps = 0;
   longint core_step_ps = 709;
+  longint core_next_ps = 709;
   longint fab_rise_ps = 0;
+  longint fab_step_ps = FAB_RATED_PS;
+  longint fab_next_ps = FAB_RATED_PS;
 
   // $realtime goes through a variable, because Verilator multiplies it as a whole number
   function automatic longint now_ps();
@@ -155,13 +158,15 @@ module bts_ports_tb;
       if (core_period_ns < 0.1)
         core_period_ns = 0.709;
     end
-    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
-    core_step_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    core_rated_ps = longint'(core_period_ns * 1000.0);
+    core_step_ps = core_rated_ps;
+    core_next_ps = core_rated_ps;
     forever begin
-      #(core_period_ns - core_high_ns);
+      #(real'(core_step_ps - core_step_ps / 2) / 1000.0);
       core_clk = 1'b1;
       core_rise_ps = now_ps();
-      #(core_high_ns);
+      core_step_ps = core_next_ps;
+      #(real'(core_step_ps / 2) / 1000.0);
       core_clk = 1'b0;
     end
   end
@@ -172,9 +177,10 @@ module bts_ports_tb;
     forever begin
       fab_clk = 1'b1;
       fab_rise_ps = now_ps();
-      #(FAB_PERIOD_NS / 2.0);
+      fab_step_ps = fab_next_ps;
+      #(real'(fab_step_ps / 2) / 1000.0);
       fab_clk = 1'b0;
-      #(FAB_PERIOD_NS / 2.0);
+      #(real'(fab_step_ps - fab_step_ps / 2) / 1000.0);
     end
   end
 
@@ -183,9 +189,9 @@ module bts_ports_tb;
     longint fab_phase;
     longint core_phase;
     longint nearest;
-    fab_phase = (time_ps - fab_rise_ps) % FAB_STEP_PS;
+    fab_phase = (time_ps - fab_rise_ps) % fab_step_ps;
     core_phase = (time_ps - core_rise_ps) % core_step_ps;
-    nearest = fab_phase < FAB_STEP_PS - fab_phase ? fab_phase : FAB_STEP_PS - fab_phase;
+    nearest = fab_phase < fab_step_ps - fab_phase ? fab_phase : fab_step_ps - fab_phase;
     if (core_phase < nearest)
       nearest = core_phase;
     if (core_step_ps - core_phase < nearest)
@@ -247,14 +253,21 @@ module bts_ports_tb;
   endtask
 
   // Status packets, as they leave sts_out
+  //
+  // Beats are paired by bit 63, which is set in beat 0 alone. A core reset can cut a packet after
+  // beat 0, and such a packet is kept with sts_cut_at set, since Verilator has no unknown value.
 
   localparam int STS_DEPTH = 256;
 
   logic [63:0] sts_beat0 [0:STS_DEPTH-1];
   logic [63:0] sts_beat1 [0:STS_DEPTH-1];
   longint sts_edge [0:STS_DEPTH-1];
+  bit sts_cut_at [0:STS_DEPTH-1];
   int sts_beats = 0;
   int sts_packets = 0;
+  int sts_fill = 0;
+  bit sts_pending = 1'b0;
+  int sts_cut = 0;
 
   // Core reset windows, seen from cmd_in
   //
@@ -364,17 +377,32 @@ module bts_ports_tb;
 
     // status packets
     if (sts_out_valid === 1'b1 && sts_out_ready === 1'b1) begin
-      if (sts_packets == STS_DEPTH) begin
-        check_failed("bench status record is full");
-      end else if (sts_beats % 2 == 0) begin
-        sts_beat0[sts_packets] <= sts_out_data;
-        sts_edge[sts_packets] <= edge_number;
-      end else begin
-        sts_beat1[sts_packets] <= sts_out_data;
-        sts_packets <= sts_packets + 1;
-      end
       if ($isunknown(sts_out_data))
         check_failed($sformatf("sts_out_data %h has unknown bits", sts_out_data));
+      if (sts_out_data[63] === 1'b1) begin
+        if (sts_pending) begin
+          sts_beat1[sts_fill] <= 'x;
+          sts_cut_at[sts_fill] <= 1'b1;
+          sts_fill = sts_fill + 1;
+          sts_cut <= sts_cut + 1;
+        end
+        if (sts_fill == STS_DEPTH) begin
+          check_failed("bench status record is full");
+          sts_pending = 1'b0;
+        end else begin
+          sts_beat0[sts_fill] <= sts_out_data;
+          sts_edge[sts_fill] <= edge_number;
+          sts_cut_at[sts_fill] <= 1'b0;
+          sts_pending = 1'b1;
+        end
+      end else if (sts_pending) begin
+        sts_beat1[sts_fill] <= sts_out_data;
+        sts_fill = sts_fill + 1;
+        sts_pending = 1'b0;
+      end else begin
+        check_failed($sformatf("status beat %h without a beat 0", sts_out_data));
+      end
+      sts_packets <= sts_fill;
       sts_beats <= sts_beats + 1;
     end
   end
@@ -592,7 +620,7 @@ module bts_ports_tb;
     rise_at = fall_at + length_ps;
     while (edge_distance(rise_at) < 5)
       rise_at = rise_at + 7;
-    if ((fall_at - edge_at) / FAB_STEP_PS == (rise_at - edge_at) / FAB_STEP_PS)
+    if ((fall_at - edge_at) / fab_step_ps == (rise_at - edge_at) / fab_step_ps)
       window_limit = CMD_OPEN_PULSE_MAX;
     else if (rise_at - fall_at < SHORT_CORE_CYCLES * core_step_ps)
       window_limit = CMD_OPEN_SHORT_MAX;
@@ -782,7 +810,7 @@ module bts_ports_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     $display("bts_ports_tb: test %s, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, core_period_ns,
-             FAB_PERIOD_NS);
+             real'(fab_step_ps) / 1000.0);
     case (test_name)
       "short_core_resets": watchdog_ns = 20000;
       "start_spacing": watchdog_ns = 80000;
@@ -801,7 +829,7 @@ module bts_ports_tb;
 
     // nothing may follow
     wait_fab(100);
-    if (sts_beats != 2 * sts_packets || sts_packets != packets_checked)
+    if (sts_beats != 2 * sts_packets - sts_cut || sts_pending || sts_packets != packets_checked)
       check_failed($sformatf("%0d status beats seen, %0d packets expected", sts_beats, packets_checked));
     finish_run();
   end
