@@ -1,4 +1,4 @@
-// Port-level testbench of bts: short core resets, close STEP_STARTs, the fabric reset flag
+// Port-level testbench of bts: short core resets, close STEP_STARTs, the fabric reset flag, clock ratios
 
 `timescale 1ns/1ps
 
@@ -199,6 +199,14 @@ module bts_ports_tb;
     return nearest;
   endfunction
 
+  function automatic longint clear_of_edges(input longint time_ps);
+    longint moved;
+    moved = time_ps;
+    while (edge_distance(moved) < 5)
+      moved = moved + 7;
+    return moved;
+  endfunction
+
   // Seeded generator, the same in every simulator
   logic [31:0] random_state = 32'h2545_F491;
 
@@ -216,7 +224,7 @@ module bts_ports_tb;
   // configuration packets of the network back to back, and it finishes the packet it is in when
   // stream_on falls.
 
-  localparam int CMD_DEPTH = 256;
+  localparam int CMD_DEPTH = 4096;
 
   logic [63:0] cmd_queue [0:CMD_DEPTH-1];
   int cmd_gap [0:CMD_DEPTH-1];
@@ -228,6 +236,17 @@ module bts_ports_tb;
   bit offer_from_stream = 1'b0;
   bit stream_on = 1'b0;
   int stream_position = 0;
+
+  // STEP_STARTs one an edge, each with the next tag, while tag_words_left is above zero. Every
+  // one taken is logged with its tag and time in a ring of TAG_LOG entries.
+  localparam int TAG_LOG = 4096;
+
+  bit offer_from_tags = 1'b0;
+  int tag_words_left = 0;
+  logic [15:0] tag_next = 16'd1;
+  int tags_taken = 0;
+  logic [15:0] tag_taken [0:TAG_LOG-1];
+  longint tag_taken_ps [0:TAG_LOG-1];
 
   function automatic logic [63:0] stream_word(input int position);
     case (position % 8)
@@ -257,7 +276,7 @@ module bts_ports_tb;
   // Beats are paired by bit 63, which is set in beat 0 alone. A core reset can cut a packet after
   // beat 0, and such a packet is kept with sts_cut_at set, since Verilator has no unknown value.
 
-  localparam int STS_DEPTH = 256;
+  localparam int STS_DEPTH = 32768;
 
   logic [63:0] sts_beat0 [0:STS_DEPTH-1];
   logic [63:0] sts_beat1 [0:STS_DEPTH-1];
@@ -352,6 +371,11 @@ module bts_ports_tb;
       if (offer_from_stream) begin
         stream_position = stream_position + 1;
         stream_next = stream_on || (stream_position % 8 != 0);
+      end else if (offer_from_tags) begin
+        tag_taken[tags_taken % TAG_LOG] = cmd_in_data[15:0];
+        tag_taken_ps[tags_taken % TAG_LOG] = now_ps();
+        tags_taken = tags_taken + 1;
+        tag_words_left = tag_words_left - 1;
       end else begin
         cmd_taken_edge[cmd_sent] <= edge_number;
         cmd_taken_core[cmd_sent] <= core_edge;
@@ -365,10 +389,18 @@ module bts_ports_tb;
       cmd_in_valid <= 1'b1;
       cmd_in_data <= stream_word(stream_position);
       offer_from_stream = 1'b1;
+      offer_from_tags = 1'b0;
+    end else if (tag_words_left > 0) begin
+      cmd_in_valid <= 1'b1;
+      cmd_in_data <= HEADER_STEP_START | 64'(tag_next);
+      tag_next = tag_next == 16'hFFFF ? 16'd1 : tag_next + 16'd1;
+      offer_from_stream = 1'b0;
+      offer_from_tags = 1'b1;
     end else if (position < cmd_queued && cmd_idle >= cmd_gap[position]) begin
       cmd_in_valid <= 1'b1;
       cmd_in_data <= cmd_queue[position];
       offer_from_stream = 1'b0;
+      offer_from_tags = 1'b0;
     end else begin
       if (position < cmd_queued)
         cmd_idle = cmd_idle + 1;
@@ -404,6 +436,85 @@ module bts_ports_tb;
       end
       sts_packets <= sts_fill;
       sts_beats <= sts_beats + 1;
+    end
+  end
+
+  // Reset watch of clock_ratios
+  //
+  // At every fabric edge cmd_in_ready must be low while either reset pin is low and at the first
+  // edge after core_rst_n falls. After the later pin rises it must stay low until the parser has
+  // left reset, which is the second core edge after core_rst_n rises, and must be high again
+  // within open_bound_ps. The watch ends at the first edge where it is high.
+
+  bit ratio_checks = 1'b0;
+  longint open_bound_ps = 0;
+  longint core_pin_fall_ps = 0;
+  longint core_pin_rise_ps = 0;
+  longint fab_pin_rise_ps = 0;
+  longint parser_release_ps = 0;
+  bit after_fall = 1'b0;
+  bit open_wait = 1'b0;
+  bit open_late = 1'b0;
+  int open_edges = 0;
+  longint open_ps = 0;
+  int open_last_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    core_pin_fall_ps = now_ps();
+    after_fall = 1'b1;
+  end
+
+  always @(posedge core_rst_n) begin
+    longint first_edge;
+    core_pin_rise_ps = now_ps();
+    first_edge = core_rise_ps + core_step_ps * ((core_pin_rise_ps - core_rise_ps) / core_step_ps + 1);
+    parser_release_ps = first_edge + core_step_ps;
+    open_wait = 1'b1;
+    open_late = 1'b0;
+    open_edges = 0;
+  end
+
+  always @(posedge fab_rst_n) begin
+    fab_pin_rise_ps = now_ps();
+    open_wait = 1'b1;
+    open_late = 1'b0;
+    open_edges = 0;
+  end
+
+  always @(posedge fab_clk) begin : reset_watch
+    longint time_ps;
+    longint reference;
+    if (!ratio_checks) begin
+      after_fall = 1'b0;
+      open_wait = 1'b0;
+    end else begin
+      time_ps = now_ps();
+      if (core_rst_n !== 1'b1 || fab_rst_n !== 1'b1 || after_fall) begin
+        if (cmd_in_ready !== 1'b0)
+          check_failed($sformatf("cmd_in_ready %b with core_rst_n %b, fab_rst_n %b, %0d ps after core_rst_n fell",
+                                 cmd_in_ready, core_rst_n, fab_rst_n, time_ps - core_pin_fall_ps));
+        else
+          passed = passed + 1;
+      end
+      after_fall = 1'b0;
+      if (open_wait && core_rst_n === 1'b1 && fab_rst_n === 1'b1) begin
+        reference = core_pin_rise_ps > fab_pin_rise_ps ? core_pin_rise_ps : fab_pin_rise_ps;
+        open_edges = open_edges + 1;
+        if (cmd_in_ready === 1'b1) begin
+          if (time_ps <= parser_release_ps)
+            check_failed($sformatf("cmd_in_ready high %0d ps after core_rst_n rose, before core edge 2 at %0d ps",
+                                   time_ps - core_pin_rise_ps, parser_release_ps - core_pin_rise_ps));
+          else if (!open_late)
+            passed = passed + 1;
+          open_wait = 1'b0;
+          open_ps = time_ps - reference;
+          open_last_edges = open_edges;
+        end else if (time_ps - reference > open_bound_ps && !open_late) begin
+          check_failed($sformatf("cmd_in_ready still low %0d ps after the reset pin rose, bound %0d ps",
+                                 time_ps - reference, open_bound_ps));
+          open_late = 1'b1;
+        end
+      end
     end
   end
 
@@ -806,6 +917,461 @@ module bts_ports_tb;
     fab_then_core(10, 52, 16, 733);
   endtask
 
+  // Clock ratios
+  //
+  // Pairs 0 to 4 keep core_clk at its rated period and slow fab_clk down, pairs 5 and 6 slow
+  // core_clk down under a rated fab_clk. The configuration is never sent, so every STEP_START is
+  // refused with bit 4 (no used pipe) and its own tag.
+  localparam int RATIO_PAIRS = 7;
+  localparam int RATIO_RESETS = 32;
+  localparam int RATIO_PULSES = 12;
+  localparam int RATIO_PULSE_WORDS = 12;
+  localparam longint SWEEP_STEP_PS = 50;
+  localparam longint SWEEP_END_PS = 15000;
+  localparam int SWEEP_FAB_CYCLES = 4;
+  localparam int SWEEP_WORDS_AFTER = 4;
+  localparam int HANG_CYCLES = 40;
+
+  localparam logic [63:0] REFUSED_NO_PIPE = 64'hD201_1000_0000_0000;
+  localparam logic [63:0] CORE_FLAG = 64'h0000_8000_0000_0000;
+  localparam logic [63:0] FAB_FLAG = 64'h0000_4000_0000_0000;
+
+  function automatic longint pair_core_ps(input int pair);
+    case (pair)
+      5: return 2000;
+      6: return 5003;
+      default: return core_rated_ps;
+    endcase
+  endfunction
+
+  function automatic longint pair_fab_ps(input int pair);
+    case (pair)
+      1: return 1600;
+      2: return 2000;
+      3: return 3000;
+      4: return 5003;
+      default: return FAB_RATED_PS;
+    endcase
+  endfunction
+
+  string pair_name = "";
+  int ratio_hangs [0:RATIO_PAIRS-1];
+  int ratio_late [0:RATIO_PAIRS-1];
+  int ratio_pulse_failures [0:RATIO_PAIRS-1];
+  int ratio_sweep_failures [0:RATIO_PAIRS-1];
+  int ratio_sweep_hangs [0:RATIO_PAIRS-1];
+  longint open_fewest_ps = 0;
+  longint open_most_ps = 0;
+  int open_fewest_edges = 0;
+  int open_most_edges = 0;
+
+  task automatic wait_until_ps(input longint time_ps);
+    if (time_ps > now_ps())
+      #(real'(time_ps - now_ps()) / 1000.0);
+  endtask
+
+  // 1 ps after a fabric edge, so that what the bench records at the edge can be read
+  task automatic next_fab();
+    @(posedge fab_clk);
+    #0.001;
+  endtask
+
+  task automatic settle();
+    repeat (12) @(posedge fab_clk);
+    repeat (12) @(posedge core_clk);
+    next_fab();
+  endtask
+
+  task automatic set_clocks(input longint core_ps, input longint fab_ps);
+    core_next_ps = core_ps;
+    fab_next_ps = fab_ps;
+    while (core_step_ps != core_ps)
+      @(posedge core_clk);
+    while (fab_step_ps != fab_ps)
+      @(posedge fab_clk);
+    repeat (4) @(posedge core_clk);
+    settle();
+  endtask
+
+  function automatic bit same_packet(input int index, input logic [63:0] beat0, input logic [63:0] beat1);
+    return sts_beat0[index] === beat0 && sts_beat1[index] === beat1;
+  endfunction
+
+  // After a failed case: both resets, and one malformed header so that the last packet is whole.
+  // Whatever was on offer goes through, and every packet so far is set aside.
+  task automatic ratio_recover(input string what);
+    longint deadline;
+    int index;
+    $display("[%t] %s: both resets before the next case", $time, what);
+    ratio_checks = 1'b0;
+    tag_words_left = 0;
+    next_fab();
+    wait_until_ps(clear_of_edges(now_ps() + fab_step_ps / 3));
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    repeat (3) @(posedge fab_clk);
+    wait_until_ps(clear_of_edges(now_ps() + fab_step_ps / 3));
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    index = cmd_queued;
+    push_command(64'hD500_0000_0000_0000, 0);
+    deadline = now_ps() + 10 * HANG_CYCLES * (core_step_ps + fab_step_ps);
+    while (cmd_sent <= index && now_ps() < deadline)
+      next_fab();
+    if (cmd_sent <= index) begin
+      check_failed($sformatf("%s: cmd_in still closed after both resets", what));
+      finish_run();
+    end
+    repeat (4) settle();
+    packets_checked = sts_packets;
+    ratio_checks = 1'b1;
+  endtask
+
+  // Core resets alone of 6 to 20 core cycles, with a malformed header on offer from the
+  // fall. The header is taken where cmd_in_ready comes back and must give PACKET_ERROR with [47].
+  task automatic ratio_core_resets(input int pair);
+    int cycles;
+    int index;
+    int packet;
+    bit arrived;
+    longint fall_at;
+    longint rise_at;
+    longint deadline;
+    longint core_after;
+    longint fab_after;
+    string what;
+
+    open_fewest_ps = 0;
+    open_most_ps = 0;
+    for (int i = 0; i < RATIO_RESETS; i++) begin
+      cycles = draw(6, 20);
+      next_fab();
+      fall_at = clear_of_edges(now_ps() + draw(5, int'(fab_step_ps + core_step_ps)));
+      rise_at = clear_of_edges(fall_at + cycles * core_step_ps + draw(0, int'(core_step_ps) - 1));
+      what = $sformatf("%s, core reset %0d of %0d cycles, %0d to %0d ps", pair_name, i, cycles, fall_at, rise_at);
+      wait_until_ps(fall_at);
+      core_rst_n = 1'b0;
+      index = cmd_queued;
+      packet = sts_packets;
+      push_command(64'hD500_0000_0000_0000, 0);
+      wait_until_ps(rise_at);
+      core_rst_n = 1'b1;
+      core_after = core_step_ps - (rise_at - core_rise_ps) % core_step_ps;
+      fab_after = fab_step_ps - (rise_at - fab_rise_ps) % fab_step_ps;
+
+      deadline = rise_at + HANG_CYCLES * (core_step_ps + fab_step_ps);
+      while (cmd_sent <= index && now_ps() < deadline)
+        next_fab();
+      if (cmd_sent <= index) begin
+        ratio_hangs[pair] = ratio_hangs[pair] + 1;
+        $display("[%t] %s: header not taken in %0d ns, first core edge %0d ps and first fabric edge %0d ps after",
+                 $time, what, (deadline - rise_at) / 1000, core_after, fab_after);
+        ratio_recover(what);
+        continue;
+      end
+      if (open_late) begin
+        ratio_late[pair] = ratio_late[pair] + 1;
+        $display("[%t] %s: cmd_in open again %0d ps after the rise", $time, what, open_ps);
+      end else begin
+        if (open_fewest_ps == 0 || open_ps < open_fewest_ps) begin
+          open_fewest_ps = open_ps;
+          open_fewest_edges = open_last_edges;
+        end
+        if (open_ps > open_most_ps) begin
+          open_most_ps = open_ps;
+          open_most_edges = open_last_edges;
+        end
+      end
+
+      wait_packets(packet, 1, 200, what, arrived);
+      if (!arrived) begin
+        ratio_recover(what);
+        continue;
+      end
+      settle();
+      packets_checked = packets_checked + 1;
+      if (sts_packets != packet + 1)
+        check_failed($sformatf("%s: %0d status packets, expected 1", what, sts_packets - packet));
+      else if (!same_packet(packet, ERROR_CORE_FLAG, 64'd0))
+        check_failed($sformatf("%s: status %h %h, expected %h %h", what, sts_beat0[packet], sts_beat1[packet],
+                               ERROR_CORE_FLAG, 64'd0));
+      else
+        passed = passed + 1;
+      packets_checked = sts_packets;
+    end
+  endtask
+
+  // Core reset pulses shorter than a fabric cycle while the host streams STEP_STARTs. The
+  // pulse falls before the fabric edge that could take the first word, so every word is taken
+  // after the reset and must be refused in order with its own tag, the first with [47]. Even
+  // pulses fall and rise between two fabric edges, odd ones span the edge.
+  task automatic ratio_short_pulses(input int pair);
+    int first;
+    int packet;
+    int errors;
+    longint edge_at;
+    longint fall_at;
+    longint rise_at;
+    longint deadline;
+    logic [63:0] expected;
+    string what;
+
+    for (int i = 0; i < RATIO_PULSES; i++) begin
+      first = tags_taken;
+      packet = sts_packets;
+      next_fab();
+      tag_words_left = RATIO_PULSE_WORDS;
+      @(posedge fab_clk);
+      edge_at = now_ps();
+      if (i % 2 == 0) begin
+        fall_at = clear_of_edges(edge_at + draw(5, int'(fab_step_ps / 2)));
+        rise_at = clear_of_edges(fall_at + draw(20, int'(fab_step_ps / 2) - 60));
+      end else begin
+        fall_at = clear_of_edges(edge_at + draw(int'(fab_step_ps / 2), int'(fab_step_ps) - 60));
+        rise_at = clear_of_edges(edge_at + fab_step_ps + draw(20, int'(fall_at - edge_at) - 40));
+      end
+      what = $sformatf("%s, pulse %0d from %0d to %0d ps, %0d ps after a fabric edge", pair_name, i, fall_at,
+                       rise_at, fall_at - edge_at);
+      wait_until_ps(fall_at);
+      core_rst_n = 1'b0;
+      wait_until_ps(rise_at);
+      core_rst_n = 1'b1;
+
+      deadline = rise_at + HANG_CYCLES * RATIO_PULSE_WORDS * (core_step_ps + fab_step_ps);
+      while ((tags_taken < first + RATIO_PULSE_WORDS || sts_packets < packet + RATIO_PULSE_WORDS) &&
+             now_ps() < deadline)
+        next_fab();
+      settle();
+      errors = 0;
+      if (tags_taken != first + RATIO_PULSE_WORDS || sts_packets != packet + RATIO_PULSE_WORDS) begin
+        check_failed($sformatf("%s: %0d words taken and %0d status packets, expected %0d of each", what,
+                               tags_taken - first, sts_packets - packet, RATIO_PULSE_WORDS));
+        errors = 1;
+      end else begin
+        for (int j = 0; j < RATIO_PULSE_WORDS; j++) begin
+          expected = REFUSED_NO_PIPE | 64'(tag_taken[(first + j) % TAG_LOG]) | (j == 0 ? CORE_FLAG : 64'd0);
+          if (!same_packet(packet + j, expected, 64'd0)) begin
+            check_failed($sformatf("%s: status %h %h, expected %h 0", what, sts_beat0[packet + j],
+                                   sts_beat1[packet + j], expected));
+            errors = errors + 1;
+          end else begin
+            passed = passed + 1;
+          end
+        end
+      end
+      if (errors > 0) begin
+        ratio_pulse_failures[pair] = ratio_pulse_failures[pair] + 1;
+        ratio_recover(what);
+      end else begin
+        packets_checked = sts_packets;
+      end
+    end
+  endtask
+
+  // A fabric reset of SWEEP_FAB_CYCLES, then a core reset pulse whose fall is swept from 0 to
+  // SWEEP_END_PS after fab_rst_n rises, while the host streams STEP_STARTs from the rise of
+  // fab_rst_n until four words are taken after the pulse. A word taken before the pulse falls may
+  // be lost with the FIFOs, and its packet may be cut after beat 0. Every word taken after the
+  // pulse must be refused in order, with [47] on the first of those packets.
+  //
+  // Two exceptions are allowed, since the specification does not settle them. At slow fabric
+  // clocks the status FIFO can still be closed when the first packets after the pulse are
+  // produced, so leading packets may be dropped if the first packet sent counts exactly those in
+  // beat 1 [31:16]. [46] must be on the first packet of the case when no word was taken before the
+  // pulse, and otherwise may be on any packet up to the first whole one, because a packet cut after
+  // beat 0 may or may not have reported it.
+  task automatic ratio_sweep(input int pair);
+    int first;
+    int packet;
+    int early;
+    int index;
+    int lost;
+    int dropped;
+    int errors;
+    int cases;
+    int cases_early;
+    int lost_total;
+    int cases_dropped;
+    bit safe;
+    bit safe_seen;
+    bit fab_flag_open;
+    logic [15:0] tag;
+    logic [15:0] last_tag;
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+    logic [63:0] expected0;
+    logic [63:0] expected1;
+    longint fab_fall;
+    longint fab_rise;
+    longint fall_at;
+    longint rise_at;
+    longint deadline;
+    longint length;
+    string what;
+    string fault;
+
+    cases = 0;
+    cases_early = 0;
+    lost_total = 0;
+    cases_dropped = 0;
+    for (longint offset = 0; offset <= SWEEP_END_PS; offset = offset + SWEEP_STEP_PS) begin
+      case ((offset / SWEEP_STEP_PS) % 3)
+        0: length = 150;
+        1: length = 400;
+        default: length = 900;
+      endcase
+      first = tags_taken;
+      packet = sts_packets;
+      @(posedge fab_clk);
+      fab_fall = clear_of_edges(now_ps() + fab_step_ps * 3 / 10);
+      wait_until_ps(fab_fall);
+      fab_rst_n = 1'b0;
+      fab_rise = clear_of_edges(fab_fall + SWEEP_FAB_CYCLES * fab_step_ps);
+      wait_until_ps(fab_rise);
+      fab_rst_n = 1'b1;
+      tag_words_left = 1000;
+      fall_at = clear_of_edges(fab_rise + offset);
+      rise_at = clear_of_edges(fall_at + length);
+      what = $sformatf("%s, fab_rst_n rises at %0d ps, core_rst_n low from %0d to %0d ps", pair_name, fab_rise,
+                       fall_at, rise_at);
+      wait_until_ps(fall_at);
+      core_rst_n = 1'b0;
+      early = tags_taken - first;
+      wait_until_ps(rise_at);
+      core_rst_n = 1'b1;
+
+      deadline = rise_at + HANG_CYCLES * (core_step_ps + fab_step_ps);
+      while (tags_taken < first + early + SWEEP_WORDS_AFTER && now_ps() < deadline)
+        next_fab();
+      tag_words_left = 0;
+      while (cmd_in_valid === 1'b1 && now_ps() < deadline)
+        next_fab();
+      if (cmd_in_valid === 1'b1 || tags_taken < first + early + SWEEP_WORDS_AFTER) begin
+        check_failed($sformatf("%s: %0d words taken after the pulse", what, tags_taken - first - early));
+        ratio_sweep_hangs[pair] = ratio_sweep_hangs[pair] + 1;
+        ratio_recover(what);
+        continue;
+      end
+      last_tag = tag_taken[(tags_taken - 1) % TAG_LOG];
+      deadline = now_ps() + HANG_CYCLES * (core_step_ps + fab_step_ps);
+      while (!(sts_packets > packet && sts_beat0[sts_packets - 1][15:0] == last_tag) && now_ps() < deadline)
+        next_fab();
+      settle();
+
+      // answers against the words taken, in order
+      errors = 0;
+      lost = 0;
+      dropped = 0;
+      fault = "";
+      index = packet;
+      safe_seen = 1'b0;
+      fab_flag_open = 1'b1;
+      for (int word = first; word < tags_taken; word++) begin
+        tag = tag_taken[word % TAG_LOG];
+        safe = tag_taken_ps[word % TAG_LOG] > fall_at;
+        if (index == sts_packets || sts_beat0[index][15:0] !== tag) begin
+          if (!safe) begin
+            lost = lost + 1;
+          end else if (!safe_seen) begin
+            dropped = dropped + 1;
+          end else begin
+            if (errors == 0)
+              fault = $sformatf("word %h taken at %0d ps has no status", tag, tag_taken_ps[word % TAG_LOG]);
+            errors = errors + 1;
+          end
+          continue;
+        end
+        beat0 = sts_beat0[index];
+        beat1 = sts_beat1[index];
+        expected0 = REFUSED_NO_PIPE | 64'(tag) | (safe && !safe_seen ? CORE_FLAG : 64'd0);
+        if ((index == packet && early == 0) || (fab_flag_open && beat0[46]))
+          expected0 = expected0 | FAB_FLAG;
+        expected1 = safe && !safe_seen ? {32'd0, 16'(dropped), 16'd0} : 64'd0;
+        if (safe && !safe_seen && dropped > 0 && beat1 !== expected1) begin
+          if (errors == 0)
+            fault = $sformatf("%0d words taken after the pulse before %h have no status, and %h %h counts %0d",
+                              dropped, tag, beat0, beat1, beat1[31:16]);
+          errors = errors + 1;
+        end else if (beat0 !== expected0 || (safe && (sts_cut_at[index] || beat1 !== expected1)) ||
+            (!safe && !sts_cut_at[index] && (beat1[63:32] !== 32'd0 || beat1[15:0] !== 16'd0))) begin
+          if (errors == 0)
+            fault = $sformatf("status %h %h for word %h taken at %0d ps, expected %h %h", beat0, beat1, tag,
+                              tag_taken_ps[word % TAG_LOG], expected0, safe ? expected1 : 64'd0);
+          errors = errors + 1;
+        end
+        if (!sts_cut_at[index])
+          fab_flag_open = 1'b0;
+        safe_seen = safe_seen | safe;
+        index = index + 1;
+      end
+      if (index != sts_packets) begin
+        if (errors == 0)
+          fault = $sformatf("status %h %h is for no word taken", sts_beat0[index], sts_beat1[index]);
+        errors = errors + 1;
+      end
+      if (!safe_seen) begin
+        if (errors == 0)
+          fault = "no status for the words taken after the pulse";
+        errors = errors + 1;
+      end
+
+      cases = cases + 1;
+      if (early > 0)
+        cases_early = cases_early + 1;
+      lost_total = lost_total + lost;
+      if (errors > 0) begin
+        check_failed($sformatf("%s: %s", what, fault));
+        for (int k = first; k < tags_taken; k++)
+          $display("  word %h taken at %0d ps", tag_taken[k % TAG_LOG], tag_taken_ps[k % TAG_LOG]);
+        for (int k = packet; k < sts_packets; k++)
+          $display("  status %h %h at fabric edge %0d", sts_beat0[k], sts_beat1[k], sts_edge[k]);
+        ratio_sweep_failures[pair] = ratio_sweep_failures[pair] + 1;
+        ratio_recover(what);
+      end else begin
+        passed = passed + 1;
+        packets_checked = sts_packets;
+        if (dropped > 0)
+          cases_dropped = cases_dropped + 1;
+      end
+    end
+    $display("%s: %0d sweep cases, %0d with words taken before the pulse (%0d of them lost),", pair_name, cases,
+             cases_early, lost_total);
+    $display("%s: %0d with packets dropped after the pulse, %0d hung, %0d failed otherwise", pair_name, cases_dropped,
+             ratio_sweep_hangs[pair], ratio_sweep_failures[pair]);
+  endtask
+
+  task automatic run_clock_ratios();
+    for (int pair = 0; pair < RATIO_PAIRS; pair++) begin
+      ratio_hangs[pair] = 0;
+      ratio_late[pair] = 0;
+      ratio_pulse_failures[pair] = 0;
+      ratio_sweep_failures[pair] = 0;
+      ratio_sweep_hangs[pair] = 0;
+    end
+    for (int pair = 0; pair < RATIO_PAIRS; pair++) begin
+      set_clocks(pair_core_ps(pair), pair_fab_ps(pair));
+      pair_name = $sformatf("core_clk %0d ps, fab_clk %0d ps", core_step_ps, fab_step_ps);
+      ratio_checks = 1'b1;
+
+      open_bound_ps = 6 * (core_step_ps + fab_step_ps);
+      ratio_core_resets(pair);
+      $display("%s: %0d core resets, cmd_in open after %0d to %0d ps (fabric edge %0d to %0d), %0d late, %0d hung",
+               pair_name, RATIO_RESETS, open_fewest_ps, open_most_ps, open_fewest_edges, open_most_edges,
+               ratio_late[pair], ratio_hangs[pair]);
+      ratio_short_pulses(pair);
+      $display("%s: %0d short pulses, %0d failed", pair_name, RATIO_PULSES, ratio_pulse_failures[pair]);
+
+      open_bound_ps = 9 * (core_step_ps + fab_step_ps);
+      ratio_sweep(pair);
+      ratio_checks = 1'b0;
+    end
+    $display("core_clk ps  fab_clk ps  resets hung  resets late  pulses failed  sweep hung  sweep failed");
+    for (int pair = 0; pair < RATIO_PAIRS; pair++)
+      $display("%11d  %10d  %11d  %11d  %13d  %10d  %12d", pair_core_ps(pair), pair_fab_ps(pair), ratio_hangs[pair],
+               ratio_late[pair], ratio_pulse_failures[pair], ratio_sweep_hangs[pair], ratio_sweep_failures[pair]);
+  endtask
+
   initial begin : sequencer
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -815,6 +1381,7 @@ module bts_ports_tb;
       "short_core_resets": watchdog_ns = 20000;
       "start_spacing": watchdog_ns = 80000;
       "fab_flag": watchdog_ns = 5000;
+      "clock_ratios": watchdog_ns = 2000000;
       default: begin
         check_failed($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -824,6 +1391,7 @@ module bts_ports_tb;
     case (test_name)
       "short_core_resets": run_short_core_resets();
       "start_spacing": run_start_spacing();
+      "clock_ratios": run_clock_ratios();
       default: run_fab_flag();
     endcase
 
