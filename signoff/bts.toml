@@ -12,9 +12,9 @@ gds = "build/final/bts.gds"
 figure = "power_mw"
 max = 75
 
-# port-level bench: short core resets, close STEP_STARTs, the fabric reset flag
+# port-level bench: short core resets, close STEP_STARTs, the fabric reset flag, clock ratios
 [[extra_bench]]
 top = "bts_ports_tb"
 files = ["tests/top/ports_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_core_resets", "+test=start_spacing", "+test=fab_flag"]
+plusargs = ["+test=short_core_resets", "+test=start_spacing", "+test=fab_flag", "+test=clock_ratios"]
