@@ -62,6 +62,13 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "test_mode replaces each reset synchronizer's output by its raw pin, which the tester holds inactive through shift"
 
+# core reset into the command writer's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync"]
+modes = ["func"]
+reason = "the core's synchronized reset clears u_cmd_reset_sync on fab_clk as it asserts, and those two flops release it on fab_clk"
+
 # command and status FIFOs
 [[crossing]]
 scheme = "synchroniser"
