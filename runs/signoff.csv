@@ -1,18 +1,18 @@
 name,figure,value
 bts,bench_solve_cycles,8964
-bts,cell_area_um2,11769.9
-bts,core_area_um2,33150.5
-bts,die_area_um2,34788.2
-bts,excepted_endpoints,6886
+bts,cell_area_um2,11815.6
+bts,core_area_um2,33127.4
+bts,die_area_um2,34764.3
+bts,excepted_endpoints,6884
 bts,exceptions,16
-bts,hold_slack_ns,0.005302
+bts,hold_slack_ns,0.000215
 bts,max_delays_ns,10.709
 bts,period_ns,0.709
-bts,power_mw,63.2872
-bts,setup_slack_ns,0.011411
-bts,synth_cells,62724
-bts,timed_endpoints,63002
-bts,wire_length_um,671502
+bts,power_mw,63.8123
+bts,setup_slack_ns,0.015602
+bts,synth_cells,61433
+bts,timed_endpoints,63001
+bts,wire_length_um,698190
 bts-1.4-eco,bench_solve_cycles,8964
 bts-1.4-eco,cell_area_um2,11963.9
 bts-1.4-eco,core_area_um2,33251.8
