@@ -373,6 +373,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 76,845
      - 21,044
+   * - release 1.6, run 3: command writer's reset copy from the core synchronizer
+     - 4bc4984
+     - ECO, fill, GDS, sign-off
+     - +7.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 76,878
+     - 21,089
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -410,6 +420,8 @@ records below give the cause and the fix of each step.
   the layout with the three port mends.
 * `Release 1.5 <release_1.5.rst>`_: the release procedure on a clean clone, the sign-off verdicts,
   the own checks, views and clock report, and CI.
+* `Layout of release 1.6 <layout_1.6.rst>`_: the command writer's reset copy, the new crossing and
+  the thin hold margin at FF.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
@@ -423,3 +435,5 @@ over the 1.3 cells, drawn by ``flow/picture.tcl`` with ``CHANGED_IMAGE``.
 ``bts_layout_1.5.png`` is the placement of release 1.5 with the spare cells in orange, and
 ``bts_layout_1.5_final.png`` its routed layout, both from the build of the release layout in the
 main build, whose DEF the clean clone repeated byte for byte.
+``bts_layout_1.6.png`` and ``bts_layout_1.6_final.png`` are the same two pictures of release 1.6,
+from the main build of 2e4e99c.
