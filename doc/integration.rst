@@ -2,20 +2,21 @@
 Integration notes
 =================
 
-``bts`` is delivered as one flat hard macro, hardened at ``LANES = 1`` and ``SCAN_CHAINS = 20``.
-It holds one lane, the junction unit, the command port and seven SRAM macros (six
-``fakeram_256x128`` and one ``fakeram_256x64``) in one row along its north edge, and 1,440 spare
-cells for later metal-only changes (see Spare cells). The chip places four instances of it, each
-with its assembly link facing the linearization engine. Port behaviour is specified in
-`Interface <interface.rst>`_, and this page covers what the chip's floorplan, clock tree, supply
-grid, reset logic and tester must provide. Since release 1.2, STEP_DONE beat 1 [62:48] carries
-the location of the step's first bad pivot (`Interface <interface.rst>`_, First bad pivot), so
-software must not take those bits as zero.
+``bts`` is delivered as one flat hard macro, hardened at ``LANES = 1`` and ``SCAN_CHAINS = 20``. It
+holds one lane, the junction unit, the command port and seven SRAM macros (six ``fakeram_256x128``
+and one ``fakeram_256x64``) in one row along its north edge, and 1,440 spare cells for later
+metal-only changes (see Spare cells). The chip places four instances of it, each with its assembly
+link facing the linearization engine. Port behaviour is specified in `Interface <interface.rst>`_,
+and this page covers what the chip's floorplan, clock tree, supply grid, reset logic and tester must
+provide. Its figures are those of release 1.6, and the release sections below keep what changed at
+each release. Since release 1.2, STEP_DONE beat 1 [62:48] carries the location of the step's first
+bad pivot (`Interface <interface.rst>`_, First bad pivot), so software must not take those bits as
+zero.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
-the flow of commit d1450b1 builds from its RTL, and from these runs on that layout in the main
-build. This is the layout of release 1.5, and later commits change no stage of the flow. The
-release run on a clean clone repeats these runs, and its record is ``runs/release_1.5.rst``.
+the flow of commit a7ff66c builds from its RTL, and from these runs on that layout in the main
+build. This is the layout of release 1.6. Its flow stages have the inputs of 2e4e99c, which no
+later commit changes, and its run record is ``runs/layout_1.6.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +25,16 @@ release run on a clean clone repeats these runs, and its record is ``runs/releas
    * - Source
      - Run
    * - sign-off run
-     - the whole sign-off run of ``make signoff`` on that layout
+     - the whole sign-off run (``signoff run signoff/bts.toml --record``) on that layout
        (``build/signoff/bts/report.json``), for the die, core, cells and utilization, the slack of
-       each mode and corner, sign-off's clock arrivals, the power by group and the workload's
-       activity
+       each mode and corner with the timing reports beside it
+       (``build/signoff/bts/timing/<mode>/<corner>/``), sign-off's clock arrivals, the power by
+       group and the workload's activity. Its one failure was ``crossings``, on the new reset
+       crossing into ``u_cmd_reset_sync``, which commit fcc98b1 lists (``runs/layout_1.6.rst``).
    * - IR check
-     - sign-off's ``ir`` check in the same run, with the feed points of d1450b1 in
-       ``signoff/bts_power.toml`` (147 for ``VDD``, 132 for ``VSS``)
+     - sign-off's ``ir`` check in the same run, with the feed points of ``signoff/bts_power.toml``
+       (147 for ``VDD``, 132 for ``VSS``), which the own checks' ``power_sources`` finds to be those
+       of this layout
    * - clock report
      - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
        session a corner (``scripts/README.rst``)
@@ -39,7 +43,7 @@ release run on a clean clone repeats these runs, and its record is ``runs/releas
        ``build/final/bts.v`` of that layout
    * - views check
      - ``build/views/check.rpt``, the comparison of every view with the layout that ``make views``
-       of commit 75af5ae runs, and the timing reports beside it
+       runs, and the layout's port timing beside it (``build/views/timing_<mode>_<corner>.rpt``)
    * - floorplan check
      - ``scripts/check_floorplan.py`` on ``build/final/bts.def`` with ``flow/config.mk`` and the
        kit's technology, cell and SRAM LEFs
@@ -50,6 +54,168 @@ release run on a clean clone repeats these runs, and its record is ``runs/releas
      - ``doc/spares.csv``, written by ``scripts/spare_list.py`` from the final DEF
 
 A later layout replaces these figures, and the table above then names its commit.
+
+Release 1.6
+===========
+
+Release 1.6 is a new layout, built again from the RTL. The RTL changes only at the command port,
+where ``u_cmd_reset_sync``, the command writer's copy of the core reset on ``fab_clk``, now takes
+the core's synchronized reset (the output of ``u_core_reset_sync``) in place of the ``core_rst_n``
+pin. Synthesis came out 1,291 cells smaller than in 1.5 (61,433 cells against 62,724, sign-off
+run), so the floorplan, the placement, the pins and the clock trees all differ. The table gives what
+the chip must take over from 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - What
+     - Change for the chip
+   * - outline, masks
+     - every mask changes (new synthesis, placement and routing). The die is 235.818 x 147.420 um,
+       0.162 um narrower than the 235.980 x 147.420 um of 1.5.
+   * - pins
+     - every signal pin but ten (``asm_in_data[39]``, ``cmd_in_data[42]`` and ``scan_in[2]`` to
+       ``[9]``) has moved, and 245 have changed layer, so the chip's routing to the block must be
+       taken from the 1.6 LEF. The last table below gives the ranges. The supply straps keep their
+       places.
+   * - clocks and port timing
+     - the budgets are unchanged, but the trees are not. The mean register insertion delay on
+       ``core_clk`` is 319.3, 223.4 and 168.8 ps at SS, TT and FF (358.5, 251.7 and 191.0 ps in
+       1.5), and on ``fab_clk`` 125.6, 88.8 and 68.1 ps (126.2, 89.6 and 68.7 ps), so the chip's
+       clock balance must be redone (see Clocks). The clock-to-output arcs move with the trees.
+       At SS the link's outputs leave 21 to 54 ps earlier than in 1.5, and the latest arrival of
+       ``cmd_in_ready`` and ``sts_out_valid`` is 31 ps later (first table below).
+   * - SDC
+     - the files keep the form of 1.5, but every one counts its budgets from another register
+       clock pin, the one nearest the new mean at its corner, so the chip must read the 1.6 SDC
+       beside the 1.6 Liberty views (see Hand-off views).
+   * - hold at FF
+     - sign-off's hold slack at FF is +0.2 ps, on ``asm_in_data[244]`` into
+       ``u_asm_in.pin_data[244]``, against +5.3 ps in 1.5 (on a scan link inside the lane). The
+       link's data inputs are now the thinnest paths, 42 of them under 5.3 ps (see Clocks).
+   * - scan chains
+     - the chains have the lengths and polarities of 1.5. Chains 0 to 17 hold 746 flops and are
+       true, chain 18 holds 737 and chain 19 617, both inverting. The chains were stitched again
+       in the new placement, however, and every chain now starts at another flop, so the tester's
+       patterns must be made again for 1.6.
+   * - spares
+     - all 1,440 are free, in 90 groups at new places (see Spare cells)
+   * - power, IR drop
+     - 63.81 mW at TT on the workload (63.29 mW in 1.5), IR drop 1.09% on ``VDD`` and 1.31% on
+       ``VSS`` (0.90% and 1.30%)
+   * - ``cmd_in`` under a core reset
+     - ``u_cmd_reset_sync`` still asserts as ``core_rst_n`` falls, but it releases two
+       ``fab_clk`` edges after the core synchronizer releases, and ``cmd_in`` reopens after a core
+       reset at any ratio of the clocks. In 1.5, with ``fab_clk`` slower than about twice
+       ``core_clk``, a core reset alone could leave ``cmd_in_ready`` low until a fabric reset. At
+       the rated clocks the reset figures are unchanged (`Interface <interface.rst>`_, Resets).
+
+.. list-table:: Clock-to-output at SS with the derates, layout timing of the views check (ps)
+   :header-rows: 1
+   :widths: 28 14 14 14 15 15
+
+   * - Outputs
+     - Clock
+     - Latest, 1.5
+     - Latest, 1.6
+     - Earliest, 1.5
+     - Earliest, 1.6
+   * - ``asm_in_ready``
+     - ``core_clk``
+     - 527.7
+     - 506.5
+     - 454.9
+     - 432.6
+   * - ``asm_out_valid``
+     - ``core_clk``
+     - 534.1
+     - 479.9
+     - 458.1
+     - 411.7
+   * - ``asm_out_data[95:0]``
+     - ``core_clk``
+     - 532.3
+     - 495.1
+     - 432.4
+     - 395.5
+   * - ``scan_out[18:0]``
+     - ``core_clk``
+     - 625.7
+     - 587.6
+     - 488.8
+     - 462.3
+   * - ``cmd_in_ready``
+     - ``fab_clk``
+     - 444.3
+     - 475.5
+     - 288.9
+     - 278.1
+   * - ``sts_out_valid``
+     - ``fab_clk``
+     - 379.2
+     - 410.5
+     - 288.9
+     - 280.1
+   * - ``sts_out_data[63:0]``
+     - ``fab_clk``
+     - 330.5
+     - 334.7
+     - 257.2
+     - 221.5
+
+.. list-table:: Pin positions along the edge, 1.5 and 1.6 (x in um)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Pins
+     - Edge
+     - 1.5
+     - 1.6
+   * - ``asm_in_data[255:0]``
+     - south
+     - 18.8 to 64.0
+     - 16.1 to 43.9
+   * - ``asm_out_data[95:0]``
+     - south
+     - 154.5 to 172.2
+     - 123.9 to 146.6
+   * - link handshakes
+     - south
+     - 185.5 to 189.3
+     - 185.2 to 189.0
+   * - ``scan_in[19:0]``
+     - north
+     - 0.8 to 1.3 (8), 234.4 to 235.1 (12)
+     - 0.8 to 1.5 (12), 234.5 to 235.0 (8)
+   * - ``scan_out[19:0]``
+     - north
+     - 74.6 to 77.0
+     - 100.6 to 103.1
+   * - ``scan_en``
+     - north
+     - 124.7
+     - 125.5
+   * - ``core_clk``
+     - north
+     - 149.1
+     - 142.2
+   * - ``core_rst_n``, ``fab_rst_n``, ``test_mode``
+     - north
+     - 201.7, 201.8, 202.0 (M7, M5, M7)
+     - 187.4, 187.9, 187.7 (M7, M5, M5)
+   * - ``cmd_in_*``
+     - north
+     - 204.8 to 231.7
+     - 190.0 to 229.3
+   * - ``fab_clk``
+     - north
+     - 217.7 (M7)
+     - 210.5 (M5)
+   * - ``sts_out_*``
+     - north
+     - 202.3 to 232.2
+     - 211.5 to 232.0
 
 Release 1.5
 ===========
@@ -67,11 +233,11 @@ spare cell is used. The table gives what the chip must take over from 1.3 and 1.
      - Change for the chip
    * - outline, masks
      - every mask changes (new placement and routing). The die is 235.980 x 147.420 um, against
-       236.250 x 147.690 um in 1.3 and 1.4 (see Outline and placement).
+       236.250 x 147.690 um in 1.3 and 1.4.
    * - pins
      - every group of pins spans another range of its edge, so the chip's routing to the block must
-       be taken from the 1.5 LEF (see Pins). The south pins span x = 18.8 to 189.3 um (19.0 to
-       186.7 um before), with the link handshakes at 185.5 to 189.3 um (173.5 to 186.7 um).
+       be taken from the 1.5 LEF. The south pins span x = 18.8 to 189.3 um (19.0 to 186.7 um
+       before), with the link handshakes at 185.5 to 189.3 um (173.5 to 186.7 um).
        ``core_clk`` moved from x = 148.9 to 149.1 um, and ``fab_clk`` from 217.5 to 217.7 um and
        from M5 to M7. ``core_rst_n``, ``fab_rst_n`` and ``test_mode`` moved from x = 181.4, 193.3
        and 185.0 um to 201.7, 201.8 and 202.0 um, and ``scan_en`` stays at 124.7 um. Eight scan
@@ -102,11 +268,11 @@ spare cell is used. The table gives what the chip must take over from 1.3 and 1.
        (`Interface <interface.rst>`_, Step start).
    * - scan chains
      - chains 0 to 17 hold 746 flops and are true, chain 18 holds 737 and chain 19 617, both
-       inverting (see Test). Chain 18 held 733 flops and chain 19 held 616 and was true in 1.3,
+       inverting. Chain 18 held 733 flops and chain 19 held 616 and was true in 1.3,
        and 1.4 added a flop to each of chains 1, 15 and 16 and made them inverting. The tester's
        patterns must be made again for 1.5.
    * - spares
-     - all 1,440 are free, listed in ``doc/spares.csv`` (see Spare cells)
+     - all 1,440 are free, at the places that ``doc/spares.csv`` of 1.5 lists
    * - power, IR drop
      - 63.29 mW at TT on the workload (64.67 mW in 1.3 and 1.4), IR drop 0.90% on ``VDD`` and
        1.30% on ``VSS`` (0.91% and 1.24%)
@@ -114,11 +280,11 @@ spare cell is used. The table gives what the chip must take over from 1.3 and 1.
 Outline and placement
 =====================
 
-The die is 235.980 x 147.420 um (34,788 um2), and the core lies 2.16 um inside it on every side
-(231.660 x 143.100 um). The die was 236.250 x 147.690 um in 1.3 and 1.4, so the chip's floorplan
-must take the new outline. The LEF's origin is the die's south-west corner. Four instances take
-139,153 um2 of the chip without any channels. The core holds 76,845 placed cells (sign-off run),
-and cells, taps and macros fill 63.5% of it (floorplan check).
+The die is 235.818 x 147.420 um (34,764 um2), and the core lies 2.16 um inside it on every side
+(231.498 x 143.100 um). The die was 235.980 x 147.420 um in 1.5, so the chip's floorplan must take
+the new outline. The LEF's origin is the die's south-west corner. Four instances take 139,057 um2
+of the chip without any channels. The core holds 76,878 placed cells (sign-off run), and cells,
+taps and macros fill 63.7% of it (floorplan check).
 
 The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
 layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
@@ -135,7 +301,7 @@ them for the pins (see Pins).
 
 Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
 rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
-pin positions along the edges (x becomes 235.98 - x). MX and R180 move the link to the north edge
+pin positions along the edges (x becomes 235.818 - x). MX and R180 move the link to the north edge
 and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
@@ -145,7 +311,7 @@ Every signal pin sits on the north or south edge, on M5 or M7 (the vertical laye
 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um. Neighbouring pins of one layer are at least 0.096 um
 (M5) or 0.128 um (M7) apart, every second track. The table groups them as the LEF and the DEF give
 them. Positions are the pins' extent along the edge, from the origin. The pins have moved since
-1.3 and 1.4 (see Release 1.5), so the chip's routing to the block must be taken from the 1.5 LEF.
+1.5 (see Release 1.6), so the chip's routing to the block must be taken from the 1.6 LEF.
 
 .. list-table::
    :header-rows: 1
@@ -161,70 +327,71 @@ them. Positions are the pins' extent along the edge, from the origin. The pins h
      - ``asm_in_data[255:0]``
      - 256
      - south
-     - 151, 105
-     - 18.8 to 64.0
+     - 145, 111
+     - 16.1 to 43.9
    * - assembly link out, data
      - ``asm_out_data[95:0]``
      - 96
      - south
-     - 57, 39
-     - 154.5 to 172.2
+     - 55, 41
+     - 123.9 to 146.6
    * - assembly link, handshakes
      - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
      - 4
      - south
      - 2, 2
-     - 185.5 to 189.3
+     - 185.2 to 189.0
    * - clocks
-     - ``core_clk`` (x = 149.1), ``fab_clk`` (x = 217.7)
+     - ``core_clk`` (x = 142.2), ``fab_clk`` (x = 210.5)
      - 2
      - north
-     - 1, 1
+     - 2, 0
      -
    * - resets and test controls
-     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 124.7)
+     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 125.5)
      - 4
      - north
-     - 2, 2
-     - 124.7 to 202.0
+     - 3, 1
+     - 125.5 to 187.9
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
-     - 40, 26
-     - 204.8 to 231.7
+     - 41, 25
+     - 190.0 to 229.3
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-     - 42, 24
-     - 202.3 to 232.2
+     - 36, 30
+     - 211.5 to 232.0
    * - scan in
      - ``scan_in[19:0]``
      - 20
      - north
      - 14, 6
-     - 0.8 to 1.3 (8), 234.4 to 235.1 (12)
+     - 0.8 to 1.5 (12), 234.5 to 235.0 (8)
    * - scan out
      - ``scan_out[19:0]``
      - 20
      - north
      - 13, 7
-     - 74.6 to 77.0
+     - 100.6 to 103.1
    * - supply
      - ``VDD``, ``VSS``
      - 21 straps (``VDD``), 22 (``VSS``)
      - whole core
      - M7
-     - 5.9 to 233.6
+     - 6.2 to 233.6
 
-That is 356 pins on the south edge, all between x = 18.8 and 189.3 um, and 178 on the north edge.
-On the north edge the scan inputs sit at both corners, eight at the west end (``scan_in[2]`` to
-``[9]``) and twelve at the east end (``scan_in[0]``, ``[1]`` and ``[10]`` to ``[19]``), and the
-scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand alone, followed by
-``core_rst_n``, ``fab_rst_n`` and ``test_mode`` (x = 201.7, 201.8 and 202.0 um). The status pins
-begin at x = 202.3 um, and from x = 204.8 um on the command and status pins are interleaved, with
-``fab_clk`` among them. The LEF gives each pin's exact shape.
+That is 356 pins on the south edge, all between x = 16.1 and 189.0 um, and 178 on the north edge.
+On the north edge the scan inputs sit at both corners, twelve at the west end (``scan_in[1]`` to
+``[9]`` and ``[17]`` to ``[19]``) and eight at the east end (``scan_in[0]`` and ``[10]`` to
+``[16]``), and the scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand
+alone, followed by ``core_rst_n``, ``test_mode`` and ``fab_rst_n`` (x = 187.4, 187.7 and
+187.9 um). The command pins follow from x = 190.0 um, ``fab_clk`` stands among them at
+x = 210.5 um, and from x = 211.5 um on the command and status pins are interleaved. The LEF gives
+each pin's exact shape.
 
 Port budgets
 ============
@@ -272,34 +439,35 @@ corner:
      - Hold
    * - ``func``
      - SS
-     - +11.4
-     - +14.2
+     - +15.6
+     - +5.0
    * - ``func``
      - TT
-     - +73.0
-     - +9.4
+     - +80.2
+     - +2.6
    * - ``func``
      - FF
-     - +103.8
-     - +5.3
+     - +111.1
+     - +0.2
    * - ``shift``
      - SS
-     - +5,695.1
-     - +14.2
+     - +5,683.7
+     - +5.0
    * - ``shift``
      - TT
-     - +5,781.8
-     - +9.4
+     - +5,776.3
+     - +2.6
    * - ``shift``
      - FF
-     - +5,824.6
-     - +5.3
+     - +5,811.3
+     - +0.2
 
-The worst setup path runs from ``asm_out_ready`` into ``u_asm_out.beat_sent`` at SS, and into
-``u_asm_out.main_data[93]`` at TT and FF. Hold is worst from ``asm_out_ready`` into
-``u_asm_out.skid_open`` at SS and TT. At FF the worst hold, 5.3 ps, is on the shift link from
-``g_lane[0].u_lane.g_fma[2].u_fma.b_q[18]`` into ``b_q[19]``, and the input path from
-``asm_in_valid`` into ``u_asm_in.pin_valid`` has 5.3 ps as well (sign-off's FF hold report).
+The worst setup path runs from ``asm_in_data[75]`` into ``u_asm_in.pin_data[75]`` at SS, and from
+``asm_out_ready`` into ``u_asm_out.main_data[6]`` at TT and FF. Hold is worst from
+``asm_out_ready`` into ``u_asm_out.beat_sent`` at SS, and on the link's data inputs at TT and FF,
+from ``asm_in_data[247]`` into ``u_asm_in.pin_data[247]`` at TT and from ``asm_in_data[244]`` into
+``u_asm_in.pin_data[244]`` at FF. At FF 42 of the 256 data inputs have less hold slack than the
+5.3 ps that was the worst of 1.5 (sign-off's FF hold report and its timing table).
 
 Outside the block the chip must meet:
 
@@ -329,7 +497,7 @@ has a gate of its own, placed beside the macro's clock pin and open only in the 
 its bank is accessed. Synthesis also puts a gate in front of every group of eight or more
 registers that share a load enable. The final netlist holds 899 of these inferred gates (the ICG
 cells named ``clockgate$_*``), 835 on ``core_clk`` and 64 on ``fab_clk``, in front of 7,066
-registers. Each drives its group directly, except four that drive theirs through tree buffers. The
+registers. Each drives its group directly, except two that drive theirs through tree buffers. The
 tree builder bounds each leaf cluster at 16 sinks (``CTS_CLUSTER_SIZE`` in ``flow/config.mk``). A
 register behind an inferred gate and every SRAM have one more ICG on their way from the pin, and the
 insertion delays below include it. The 90 spare flops are clocked as well (see Spare cells). The
@@ -351,8 +519,8 @@ table counts the gates in front of each sink.
      - 4,415
    * - ``core_clk``
      - spare flops
-     - 20
-     - 67
+     - 19
+     - 68
      - 0
    * - ``core_clk``
      - SRAM clock pins
@@ -375,7 +543,7 @@ Two gates means the lane or junction gate followed by an inferred gate or an SRA
 The next table gives the insertion delay from each clock pin, taken midway between the early and
 late arrival of each pin as sign-off takes it, and counted from the input of the tree's first
 buffer. The delay of the ``BUFx4`` driver that the constraints assume at the pin is left out
-(32.1 ps at SS, 22.1 ps at TT and 17.3 ps at FF on ``core_clk``, 5.5, 3.7 and 2.9 ps on
+(25.6 ps at SS, 17.6 ps at TT and 13.6 ps at FF on ``core_clk``, 5.5, 3.7 and 2.9 ps on
 ``fab_clk``). The register rows include the spare flops (87 on ``core_clk``, 3 on ``fab_clk``).
 Port registers are the registers that capture the inputs or launch the outputs of the named
 ports.
@@ -396,201 +564,201 @@ ports.
      - ``core_clk``
      - registers
      - 14,270
-     - 291.2
-     - 358.5
-     - 369.0
-     - 77.9
+     - 286.6
+     - 319.3
+     - 333.7
+     - 47.0
    * - SS
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 357.2
-     - 362.4
-     - 367.4
-     - 10.1
+     - 310.2
+     - 325.2
+     - 334.2
+     - 24.0
    * - SS
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 356.2
-     - 362.1
-     - 366.7
-     - 10.5
-   * - SS
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 356.6
-     - 358.6
-     - 359.4
-     - 2.8
-   * - SS
-     - ``fab_clk``
-     - registers
-     - 636
-     - 99.8
-     - 126.2
-     - 136.9
-     - 37.0
-   * - SS
-     - ``fab_clk``
-     - port registers, ``cmd_in_*``
-     - 537
-     - 124.4
-     - 126.1
-     - 136.8
-     - 12.4
-   * - SS
-     - ``fab_clk``
-     - port registers, ``sts_out_*``
-     - 76
-     - 126.7
-     - 127.3
-     - 127.9
-     - 1.1
-   * - TT
-     - ``core_clk``
-     - registers
-     - 14,270
-     - 204.2
-     - 251.7
-     - 260.5
-     - 56.4
-   * - TT
-     - ``core_clk``
-     - SRAM clock pins
-     - 7
-     - 250.2
-     - 254.0
-     - 258.4
-     - 8.2
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 249.7
-     - 251.7
-     - 254.5
-     - 4.8
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 247.8
-     - 249.4
-     - 253.8
-     - 6.0
-   * - TT
-     - ``fab_clk``
-     - registers
-     - 636
-     - 70.6
-     - 89.6
-     - 95.9
-     - 25.4
-   * - TT
-     - ``fab_clk``
-     - port registers, ``cmd_in_*``
-     - 537
-     - 88.1
-     - 89.8
-     - 95.9
+     - 315.9
+     - 319.2
+     - 323.6
      - 7.7
+   * - SS
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 316.5
+     - 317.4
+     - 318.3
+     - 1.9
+   * - SS
+     - ``fab_clk``
+     - registers
+     - 636
+     - 98.0
+     - 125.6
+     - 130.2
+     - 32.3
+   * - SS
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 537
+     - 123.2
+     - 125.3
+     - 130.2
+     - 7.0
+   * - SS
+     - ``fab_clk``
+     - port registers, ``sts_out_*``
+     - 76
+     - 127.0
+     - 127.9
+     - 130.1
+     - 3.1
+   * - TT
+     - ``core_clk``
+     - registers
+     - 14,270
+     - 197.3
+     - 223.4
+     - 238.4
+     - 41.1
+   * - TT
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 219.3
+     - 229.8
+     - 238.7
+     - 19.4
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 218.7
+     - 222.1
+     - 225.3
+     - 6.5
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 220.6
+     - 222.2
+     - 223.0
+     - 2.4
+   * - TT
+     - ``fab_clk``
+     - registers
+     - 636
+     - 68.7
+     - 88.8
+     - 90.7
+     - 22.0
+   * - TT
+     - ``fab_clk``
+     - port registers, ``cmd_in_*``
+     - 537
+     - 86.5
+     - 88.9
+     - 90.7
+     - 4.2
    * - TT
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 88.0
-     - 88.5
+     - 88.1
      - 88.9
-     - 0.9
+     - 90.6
+     - 2.4
    * - FF
      - ``core_clk``
      - registers
      - 14,270
-     - 155.0
-     - 191.0
-     - 199.6
-     - 44.7
+     - 146.9
+     - 168.8
+     - 183.8
+     - 37.0
    * - FF
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 189.5
-     - 192.5
-     - 196.7
-     - 7.2
+     - 167.4
+     - 175.4
+     - 184.0
+     - 16.7
    * - FF
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 187.1
-     - 188.8
-     - 192.2
-     - 5.1
+     - 163.1
+     - 166.1
+     - 168.8
+     - 5.7
    * - FF
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 185.6
-     - 187.1
-     - 193.2
-     - 7.6
+     - 165.6
+     - 167.8
+     - 168.5
+     - 2.9
    * - FF
      - ``fab_clk``
      - registers
      - 636
-     - 53.8
-     - 68.7
-     - 72.5
-     - 18.7
+     - 52.2
+     - 68.1
+     - 69.7
+     - 17.5
    * - FF
      - ``fab_clk``
      - port registers, ``cmd_in_*``
      - 537
-     - 65.9
-     - 69.1
-     - 72.4
-     - 6.5
+     - 65.5
+     - 68.4
+     - 69.7
+     - 4.2
    * - FF
      - ``fab_clk``
      - port registers, ``sts_out_*``
      - 76
-     - 65.6
-     - 66.1
+     - 65.8
      - 66.5
-     - 0.9
+     - 67.9
+     - 2.1
 
 The command port's input registers are the eight words of the command FIFO, which is why
-``cmd_in_*`` has 537 of them. Every port register stands within 10.5 ps of its clock's register
-mean at SS, 6.3 ps at TT and 5.4 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
-are measured at the macros' clock pins behind those gates. Their mean arrival is 3.9 ps after the
-register mean at SS, 2.3 ps at TT and 1.5 ps at FF. The registers as a whole spread wider,
-77.9 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
-``core_clk`` register at SS is 272.4 ps and the latest late arrival 393.7 ps (same report). That
+``cmd_in_*`` has 537 of them. Every port register stands within 4.6 ps of its clock's register
+mean at SS, 4.7 ps at TT and 5.7 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
+are measured at the macros' clock pins behind those gates. Their mean arrival is 5.9 ps after the
+register mean at SS, 6.4 ps at TT and 6.6 ps at FF. The registers as a whole spread wider,
+47.0 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
+``core_clk`` register at SS is 267.1 ps and the latest late arrival 357.0 ps (same report). That
 spread is timed inside the block. At the ports the chip sees only the port registers.
 
 Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
-driver included. In the sign-off run, on its own extraction, that was 392.7 ps (SS), 275.7 ps (TT)
-and 210.2 ps (FF) on ``core_clk``, and 132.9, 93.9 and 72.0 ps on ``fab_clk``. The clock report's
-means with the driver's share added back are about 391, 274 and 208 ps on ``core_clk`` and 132,
-93 and 72 ps on ``fab_clk``, within 2.1 ps of them. When the chip is signed off, the block is a
+driver included. In the sign-off run, on its own extraction, that was 345.1 ps (SS), 241.5 ps (TT)
+and 183.1 ps (FF) on ``core_clk``, and 130.4, 92.1 and 70.7 ps on ``fab_clk``. The clock report's
+means with the driver's share added back are 344.9, 241.0 and 182.4 ps on ``core_clk`` and 131.1,
+92.5 and 71.0 ps on ``fab_clk``, within 1 ps of them. When the chip is signed off, the block is a
 macro and its registers are not counted, so the chip's own sign-off does not see where the block's
 port registers are clocked. The chip's tree must therefore deliver the edge to each instance's
 clock pin earlier than to the engine's flops on the link, by the block's mean register insertion
-delay at that corner (358.5 ps at SS, 251.7 ps at TT and 191.0 ps at FF on ``core_clk``). These
-means were 320.0, 224.8 and 170.4 ps in 1.3 and 1.4, so the chip's clock balance must be redone
-for 1.5. The spread of the port registers around the mean is already inside the block's budgets.
-Whatever the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold.
-The block's hold slack at FF is only 5.3 ps, and the input ``asm_in_valid`` into
-``u_asm_in.pin_valid`` has as little, so the balance must be checked at FF as well as at SS, and
-for each of the four instances. On ``fab_clk`` the same holds with 126.2, 89.6 and 68.7 ps, which
-were 141.1, 100.2 and 76.7 ps in 1.3 and 1.4.
+delay at that corner (319.3 ps at SS, 223.4 ps at TT and 168.8 ps at FF on ``core_clk``). These
+means were 358.5, 251.7 and 191.0 ps in 1.5, so the chip's clock balance must be redone for 1.6.
+The spread of the port registers around the mean is already inside the block's budgets. Whatever
+the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The
+block's hold slack at FF is only 0.2 ps, on the input ``asm_in_data[244]`` into
+``u_asm_in.pin_data[244]``, and 42 of the link's data inputs have less than 5.3 ps, so the balance
+must be checked at FF as well as at SS, and for each of the four instances. On ``fab_clk`` the
+same holds with 125.6, 88.8 and 68.1 ps, which were 126.2, 89.6 and 68.7 ps in 1.5.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
 in them with the layout's own timing at each corner (views check). On the functional ports the
-views were at most 1.3 ps optimistic (``sts_out_data[31]``, late clock-to-output at SS) and
-5.0 ps pessimistic (``cmd_in_valid`` setup at TT), with the clock-to-output arcs derated. The
+views were at most 3.3 ps optimistic (``asm_out_data[22]``, late clock-to-output at SS) and
+5.9 ps pessimistic (``cmd_in_valid`` setup at SS), with the clock-to-output arcs derated. The
 shift views give the scan ports the same arcs as the functional ones (see Hand-off views). For the
 final check we advise timing the chip flat, with the block's netlist and SPEF read under each
 instance, at every corner, since that shows where the port registers are really clocked.
@@ -741,17 +909,18 @@ positions.
    * - Figure
      - Value
    * - power on the workload at TT
-     - 63.3 mW, of it 24.9 mW in the SRAMs, 10.5 mW in the clock network and 1.0 mW leakage
+     - 63.8 mW, of it 24.9 mW in the SRAMs, 10.7 mW in the clock network and 1.0 mW leakage
        (sign-off run)
    * - workload
      - the bench's ``workload`` run, three steps of the benchmark network back to back with
-       ``asm_out`` always ready, 20.6 us, so about 1,300 nJ at 63.3 mW (sign-off run)
+       ``asm_out`` always ready, 20.6 us, so about 1,310 nJ at 63.8 mW (sign-off run)
    * - static IR drop, ``VDD``
-     - 0.90% (6.3 mV), worst beside a leaf buffer of the lane's clock tree east of the SRAM row,
-       x = 216.8, y = 62.9 um (IR check)
+     - 1.09% (7.6 mV), worst beside ``rebuffer2785``, a buffer that timing repair put on a
+       register output of the reciprocal, at the east edge of the core beyond the last ``VDD``
+       pin strap (x = 222.9 to 223.4 um), at x = 233.0, y = 74.3 um (IR check)
    * - static IR drop, ``VSS``
-     - 1.30% (9.1 mV), worst beside a leaf buffer of the ``core_clk`` root tree in the channel
-       just east of SRAM J2, at x = 68.6, y = 93.4 um (IR check)
+     - 1.31% (9.2 mV), worst beside ``rebuffer1408``, an inverter that timing repair added, in the
+       channel just east of SRAM J2, at x = 68.6, y = 65.3 um (IR check)
 
 The power by part below is sign-off's own grouping of the sign-off run, with the SRAMs' fixed
 figure taken from ``signoff/bts.limits.toml``.
@@ -765,33 +934,33 @@ figure taken from ``signoff/bts.limits.toml``.
      - Share
    * - SRAMs, fixed figure of the specification
      - 19.80
-     - 31.3%
+     - 31.0%
    * - SRAMs, pins, outputs and leakage
-     - 5.05
+     - 5.08
      - 8.0%
    * - clock tree, its buffers and gates
-     - 10.45
-     - 16.5%
-   * - registers, the 90 spare flops (0.14 mW) included
-     - 14.85
-     - 23.5%
+     - 10.69
+     - 16.8%
+   * - registers, the 90 spare flops (0.13 mW) included
+     - 14.86
+     - 23.3%
    * - logic
-     - 13.13
-     - 20.7%
+     - 13.39
+     - 21.0%
    * - total
-     - 63.29
+     - 63.81
      - 100%
 
-``scripts/power_breakdown.py`` splits the SRAMs' 5.05 mW of Liberty power into 4.03 mW on their
-clock pins and 1.02 mW on their other pins, outputs and leakage (sign-off run). Each macro sees a
+``scripts/power_breakdown.py`` splits the SRAMs' 5.08 mW of Liberty power into 4.03 mW on their
+clock pins and 1.05 mW on their other pins, outputs and leakage (sign-off run). Each macro sees a
 clock edge only in the cycles of its own accesses, 5.8% of the core clock's edges for the junction
 store and 11.2% to 22.5% for the lane banks (the sign-off run's activity). The clock network holds
-908 gates and 850 buffers, 683 of them behind a gate (final netlist). Like every SRAM figure, the
+908 gates and 1,024 buffers, 835 of them behind a gate (final netlist). Like every SRAM figure, the
 SRAM rows rest on the kit's typical-only views and are estimates (see Estimates). Sign-off's goal
 for the block is at most 75 mW on this workload.
 
-At 0.7 V the 63.3 mW is about 90 mA on each rail. The chip's four instances running the workload
-at once draw four times that, about 253 mW. The activity comes from a simulation without cell
+At 0.7 V the 63.8 mW is about 91 mA on each rail. The chip's four instances running the workload
+at once draw four times that, about 255 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for
 the 256x64 macro to the macro Liberty's own power, 19.8 mW in all.
 
@@ -836,8 +1005,10 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - 617
      - inverting
 
-That is 14,782 scan flops. Chain 19 was true in 1.3 and 1.4, and chains 1, 15 and 16 were inverting
-in 1.4, so the tester must take the polarities of 1.5 from this table. 34 flops are not scanned: the
+That is 14,782 scan flops. The lengths and polarities are those of 1.5, but the chains were
+stitched again in the 1.6 placement and every chain starts at another flop than in 1.5 (scan shift
+check of both layouts), so the tester's patterns must be made again from this layout's netlist.
+34 flops are not scanned: the
 first stage of each crossing synchronizer, the reset synchronizers and the two link flops with an
 asynchronous clear. The 90 spare flops stand outside the chains, and the check fails if a chain
 reaches one. The check covers shift only. Capture with ``scan_en`` low and at-speed paths have not
@@ -848,15 +1019,15 @@ Spare cells
 ===========
 
 The base layers carry 1,440 spare cells in 90 groups, so that a later change of the logic can be
-made in metal alone (`Specification <plan.rst>`_, Floorplan, Spare cells). They serve no function
-of the present logic, and the chip has nothing to connect to them. No spare is used in 1.5. The
-logic that the 1.4 ECO put into 18 of them is part of the RTL now, and ``doc/spares_1.4.csv``
+made in metal alone (`Specification <plan.rst>`_, Floorplan, Spare cells). They serve no function of
+the present logic, and the chip has nothing to connect to them. No spare is used in 1.6. The logic
+that the 1.4 ECO put into 18 of them has been part of the RTL since 1.5, and ``doc/spares_1.4.csv``
 stays only as the record of 1.4. ``doc/spares.csv`` lists every spare with its master, place,
 orientation, group, region and state (``free``, or ``tie`` for the tie cells), and the hand-off
 carries the same list as ``bts_spares.csv``.
 
 Every group holds the same 14 spares and 2 tie cells. Legalization sets a group into three to
-six neighbouring rows and 3.4 to 5.0 um of their length (spare list). The groups stand where the
+seven neighbouring rows and 3.2 to 6.8 um of their length (spare list). The groups stand where the
 registers are, so every register lies close to a spare of each master. The last column gives the
 largest distance from any register to the nearest spare of that master (floorplan check, limit
 22 um, which keeps a spare's new wire at about 4 fF).
@@ -872,39 +1043,39 @@ largest distance from any register to the nearest spare of that master (floorpla
    * - ``INVx2_ASAP7_75t_R``
      - 4
      - 360
-     - 20.9
+     - 20.1
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 20.3
+     - 19.9
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 19.8
+     - 19.4
    * - ``AOI21x1_ASAP7_75t_R``
      - 1
      - 90
-     - 19.4
+     - 18.9
    * - ``OAI21x1_ASAP7_75t_R``
      - 1
      - 90
-     - 19.7
+     - 19.3
    * - ``AOI22x1_ASAP7_75t_R``
      - 1
      - 90
-     - 19.8
+     - 18.6
    * - ``XOR2x1_ASAP7_75t_R``
      - 1
      - 90
-     - 19.1
+     - 18.6
    * - ``BUFx2_ASAP7_75t_R``
      - 1
      - 90
-     - 20.3
+     - 19.3
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
      - 1
      - 90
-     - 19.8
+     - 18.8
    * - ``TIELOx1_ASAP7_75t_R`` (tie)
      - 2
      - 180
@@ -922,37 +1093,37 @@ to it belong to. The spares follow the register density, so the lane holds most 
      - Groups
    * - lane memory
      - ``g_lane[0].u_lane.u_mem``
-     - 11
+     - 14
    * - register files
      - ``g_lane[0].u_lane.u_regs_f0``, ``_f1``, ``_f2``, ``_rc``
-     - 11
+     - 8
    * - FMAs
      - ``g_lane[0].u_lane.g_fma[0]`` to ``[2]``, ``.u_fma``
-     - 10
+     - 12
    * - lane schedule
      - ``g_lane[0].u_lane.u_sched``
-     - 13
+     - 8
    * - reciprocal
      - ``g_lane[0].u_lane.u_rcp``
      - 5
    * - dense solve
      - ``g_lane[0].u_lane.u_dense``
-     - 4
+     - 2
    * - rest of the lane
-     - ``g_lane[0].u_lane`` itself, ``.u_out``, and ``.u_operand`` of FMA 2
-     - 5
+     - ``g_lane[0].u_lane`` itself, and ``.u_operand`` of FMAs 0 and 2
+     - 6
    * - junction unit
      - ``u_junction``, ``u_junction.u_copy``, ``u_junction.g_lane[0].u_exchange``
-     - 10
+     - 14
    * - assembly link
-     - ``u_asm_in`` (10), ``u_asm_out`` (2)
-     - 12
+     - ``u_asm_in`` (10), ``u_asm_out`` (1)
+     - 11
    * - command port
-     - ``u_cmd_port.u_cmd_rd``, ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
+     - ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
      - 7
    * - configuration
      - ``u_config``
-     - 2
+     - 3
    * - total
      -
      - 90
@@ -967,16 +1138,16 @@ The spares are handled as follows (`Specification <plan.rst>`_, Spare cells, Han
 * A spare flop has D, SI and SE tied low and QN open, and stays out of the scan chains. After the
   clock tree is built, its CLK joins the nearest leaf net in the clock domain of its nearest
   register, never a leaf below a gate that synthesis added and never one that already drives 24
-  loads. On this layout 57 spare flops run on the lane's gated clock, 10 on the junction unit's,
-  20 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
+  loads. On this layout 53 spare flops run on the lane's gated clock, 15 on the junction unit's,
+  19 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
   port, and 3 on ``fab_clk`` in the command port (final netlist). A spare flop is not dont_touch,
   because the clock tree builder stops on a cell that is.
 * Sign-off sees the spares as ordinary cells. They have no timed path (tied inputs, open
   outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
   any other cell.
 
-The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.5%
-(spare list, floorplan check). On the workload they draw 0.14 mW, almost all of it in the clock
+The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.7%
+(spare list, floorplan check). On the workload they draw 0.13 mW, almost all of it in the clock
 pins of the 90 spare flops, and 0.15 uW of that is leakage (sign-off run).
 
 A metal-only change uses the spares in this order:
@@ -1007,13 +1178,13 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power (24.9 mW of the 63.3 mW in the sign-off run), which
+* the SRAMs' share of the block's power (24.9 mW of the 63.8 mW in the sign-off run), which
   includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
 The clock table is measured on the flow's own extraction, while sign-off extracts afresh. The two
-agree within 2.1 ps on the mean arrivals of this layout (see Clocks).
+agree within 1 ps on the mean arrivals of this layout (see Clocks).
 
 Hand-off views
 ==============
@@ -1080,8 +1251,8 @@ Every view already carries the block's on-chip-variation derate, the 5% that the
 applies to every cell and wire delay. The setup and hold arcs contain it as the writer derives them
 from the block's paths, and the clock-to-output and reset-to-output tables are scaled by 1.05 for
 the late arcs and 0.95 for the early ones, which the views mark with an ``sdf_cond``. At the slow
-corner, for example, ``asm_in_ready`` rises 528.2 ps after ``core_clk`` in the view's late arc,
-where the layout gives 527.7 ps with the derates (views check). The chip must therefore time the
+corner, for example, ``asm_in_ready`` rises 506.5 ps after ``core_clk`` in the view's late arc,
+and the layout gives the same with the derates (views check). The chip must therefore time the
 ``bts`` instances with a cell derate of 1.0, set on the instances after its design-wide derates
 (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on each instance), or their arcs are
 derated twice. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs keep the insertion
@@ -1091,8 +1262,8 @@ delay without derate. Slews are not derated.
 (``build/views/check.rpt``, and ``scripts/README.rst`` for the method). The functional views are
 compared on every signal port, and the shift views on the scan ports. Each delivered SDC is read
 alone by OpenSTA and must give the constraints and port slacks of sign-off's own reading at that
-corner. On this layout all 24 checks pass. The functional views were at most 1.3 ps optimistic
-(``sts_out_data[31]``, late clock-to-output at SS) and 5.0 ps pessimistic (``cmd_in_valid`` setup
-at TT), and the shift views at most 0.5 ps optimistic (``scan_out[5]``, late clock-to-output at TT)
-and 1.3 ps pessimistic (``scan_out[5]``, early clock-to-output at SS). The 1,066 port slacks of each
-delivered SDC were within 0.009 ps of sign-off's reading.
+corner. On this layout all 24 checks pass. The functional views were at most 3.3 ps optimistic
+(``asm_out_data[22]``, late clock-to-output at SS) and 5.9 ps pessimistic (``cmd_in_valid`` setup
+at SS), and the shift views at most 3.1 ps optimistic (``scan_out[1]``, late clock-to-output at SS)
+and 3.6 ps pessimistic (``scan_out[1]``, early clock-to-output at SS). The 1,066 port slacks of
+each delivered SDC were within 0.010 ps of sign-off's reading.
