@@ -52,8 +52,8 @@ fabric copy::
          to u_cmd_reset_sync.sync (fab_clk)
 
 It is a reset crossing by design (asserted at once, released by two flops on ``fab_clk``), and
-``signoff/bts_common.toml`` now lists it with that reason (fcc98b1). ``crossings`` then passed, 7
-of 7. The other checks passed in that run: setup +15.6, +80.2 and +111.1 ps (SS, TT, FF), hold
+``signoff/bts_common.toml`` now lists it with that reason (fcc98b1). ``crossings`` then passed, 8
+of 8. The other checks passed in that run: setup +15.6, +80.2 and +111.1 ps (SS, TT, FF), hold
 +5.0, +2.6 and +0.2 ps, shift +5.68 ns, 76,878 placed cells, die 235.818 x 147.420 um, 63.8 mW,
 IR drop 1.09% on ``VDD`` and 1.31% on ``VSS``, mutants 26 of 30 by the main bench alone.
 
