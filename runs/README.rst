@@ -383,6 +383,16 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 76,878
      - 21,089
+   * - release 1.6: run 3 on a clean clone of a7ff66c, release run there
+     - 4bc4984
+     - ECO, fill, GDS, sign-off
+     - +7.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 76,878
+     - 21,089
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -422,6 +432,8 @@ records below give the cause and the fix of each step.
   the own checks, views and clock report, and CI.
 * `Layout of release 1.6 <layout_1.6.rst>`_: the command writer's reset copy, the new crossing and
   the thin hold margin at FF.
+* `Release 1.6 <release_1.6.rst>`_: the release procedure on a clean clone, the release run's
+  SIGNOFF PASS, the own checks, views and clock report, and CI.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.

@@ -10,84 +10,100 @@ block is one flat ASAP7 hard macro, top module `bts`, timed at 709 ps (1.41 GHz)
 synthesis set the size parameter `LANES` to 1: one sweep lane of 4 pipes and 128 cells, 6
 junctions and 7 SRAM macros. Its base layers carry 1,440 spare cells for changes in metal only.
 
-![placement of bts release 1.5, spare cell groups in orange](runs/bts_layout_1.5.png)
+![placement of bts release 1.6, spare cell groups in orange](runs/bts_layout_1.6.png)
 
-Release 1.5 is laid out again from RTL (`runs/layout_1.5.rst`). It holds the STALLED flag of
-release 1.4 (`doc/interface.rst`, Back-pressure flag), now part of the RTL, model and bench, and
-three mends at the ports:
+Release 1.6 is laid out again from RTL (`runs/layout_1.6.rst`) with one mend at the command port:
+`cmd_in` now reopens after a core reset at any ratio of the two clocks. In 1.5, with `fab_clk`
+slower than about twice `core_clk`, a core reset alone could leave `cmd_in_ready` low until a
+fabric reset, because the command writer's copy of the core reset (`u_cmd_reset_sync`) followed
+the pin and could release after the whole FIFO clear had ended on the core side. The copy now
+follows the core's synchronized reset, so it asserts with the pin and releases two fabric edges
+after the core does (`doc/plan.rst`, Resets). The main bench is the locked bench of this release,
+which holds `cmd_in_ready` low at every fabric edge of a core reset and plays a core reset pulse
+between two fabric edges with a streaming host. The picture is the placement with the spares in
+orange (`runs/bts_layout_1.6_final.png` is the routed layout). Every mask changes against 1.5, and
+`doc/integration.rst` (Release 1.6) says what that means for the chip. Releases 1.0 (bbe5f32), 1.1
+(fdf9e1e), 1.2 (cf1250d), 1.3 (54ec7b1), 1.4 (ca35a3e, a metal-only ECO on 1.3) and 1.5 (8ff0ff6)
+stay buildable at their commits (`doc/eco.rst`, History). The scripts and patches of the 1.4 ECO
+stay in `eco/` but outside the build and CI, and run at ca35a3e.
 
-- a STEP_START taken in the cycle in which another one starts its step is refused with BUSY, where
-  it used to be walked as a second step and corrupt the running one (wrong results or a hang);
-- a core reset no longer clears the pending fabric-reset flag [46];
-- `cmd_in` closes as `core_rst_n` falls, through a copy of the core reset on `fab_clk`, instead of
-  taking beats for 2 to 3 fabric cycles that the FIFO clear then dropped.
+**Release 1.6 is commit a7ff66c. It is signed off: `make signoff` and the release run both
+pass.** On a clean clone of a7ff66c beside the locked files, with an empty build folder, `make
+signoff SIGNOFF_FLAGS="--record -j 6"` built the layout, ran the project's own checks (all pass)
+and ended in `SIGNOFF PASS bts: 28 passed`, leaving `runs/signoff.csv` as committed; its final DEF,
+netlist and SPEF are byte for byte those of the main build. In the same clone `signoff run
+signoff/bts.toml --release -j 6` then ended in `SIGNOFF PASS bts: 29 passed`, with `record` 16 of
+16 and `mutants` 26 of 30 on the main bench alone (`runs/release_1.6.rst`). Later commits change
+documents and records only. The figures below come from the clean clone's runs.
 
-The hand-off SDC is now one file per mode and corner that any timer reads alone. The picture is
-the placement with the spares in orange (`runs/bts_layout_1.5_final.png` is the routed layout).
-Every mask changes against 1.4, and `doc/integration.rst` (Release 1.5) says what that means for
-the chip. Releases 1.0 (bbe5f32), 1.1 (fdf9e1e), 1.2 (cf1250d), 1.3 (54ec7b1) and 1.4 (ca35a3e, a
-metal-only ECO on 1.3) stay buildable at their commits (`doc/eco.rst`, History). The scripts and
-patches of the 1.4 ECO stay in `eco/` but outside the build and CI, and run at ca35a3e.
-
-**Release 1.5 is commit 8ff0ff6. It is signed off by `make signoff`, and misses one bar of the
-release run.** On a clean clone of 52d68ea beside the locked files, with an empty build folder,
-`make signoff SIGNOFF_FLAGS="--record -j 6"` built the layout, ran the project's own checks (all
-pass) and ended in `SIGNOFF PASS bts: 28 passed`; its final DEF, netlist and SPEF are byte for byte
-those of the main build. The clone then took the recorded figures (8ff0ff6) and `signoff run
-signoff/bts.toml --release -j 6` ended in `SIGNOFF FAIL bts: 28 passed; failed: mutants`. Every
-check but that one passed there, `record` included (16 of 16 figures as recorded). The release
-bars count mutants on the main bench alone, the locked bench of release 1.4, which catches 25 of
-30 against the bar of 26: the new synchronizer's bypass mutant needs a core reset shorter than a
-fabric cycle, which only the port-level bench applies (`runs/release_1.5.rst`). Release 1.4
-(ca35a3e) passed its release bars and stays the last release that did. The figures below come
-from the clean clone's runs.
-
-| target (specification) | release 1.5 | release 1.4 (ECO on 1.3) | release 1.3 | from |
+| target (specification) | release 1.6 | release 1.5 | release 1.4 (ECO on 1.3) | from |
 |---|---|---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +11.4 ps (SS), +73.0 (TT), +103.8 (FF) | +10.1, +70.4, +101.9 | +11.5, +70.5, +101.3 | sign-off `slack` |
-| hold at every corner | +14.2 ps (SS), +9.4 (TT), +5.3 (FF) | +10.3, +9.7, +6.6 | +11.9, +9.9, +6.0 | sign-off `slack` |
-| shift mode at 100 MHz | +5.70 ns | +5.67 ns | +5.67 ns | sign-off `slack` |
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +15.6 ps (SS), +80.2 (TT), +111.1 (FF) | +11.4, +73.0, +103.8 | +10.1, +70.4, +101.9 | sign-off `slack` |
+| hold at every corner | +5.0 ps (SS), +2.6 (TT), +0.2 (FF) | +14.2, +9.4, +5.3 | +10.3, +9.7, +6.6 | sign-off `slack` |
+| shift mode at 100 MHz | +5.68 ns | +5.70 ns | +5.67 ns | sign-off `slack` |
 | benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
 | FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
-| about 80,000 placed cells | 76,845 (62,724 synthesized), spares included | 79,222 (63,002 synthesized) | 79,222 (62,994) | sign-off `size`, own SLVT check |
+| about 80,000 placed cells | 76,878 (61,433 synthesized), spares included | 76,845 (62,724 synthesized) | 79,222 (63,002 synthesized) | sign-off `size`, own SLVT check |
 | SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | 7 | 7 | `runs/trial_synthesis.rst` |
-| SLVT at most 25% of cells | 7.9% | 8.9% | 8.9% | own check |
-| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 235.980 x 147.420 um (34,788 um2), aspect 1.601; 63.5% routed, spares counted | as 1.3 | 236.250 x 147.690 um (34,892 um2); 61.6% placed, 63.9% routed | floorplan check, sign-off `placement` |
+| SLVT at most 25% of cells | 9.7% | 7.9% | 8.9% | own check |
+| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 235.818 x 147.420 um (34,764 um2), aspect 1.600; 63.7% routed, spares counted | 235.980 x 147.420 um (34,788 um2), 63.5% | 236.250 x 147.690 um (34,892 um2), 63.9% | floorplan check, sign-off `placement` |
 | pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | floorplan check |
-| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | same, and `frozen` | same | sign-off |
-| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,782 scan flops (90 spare flops apart) | 20, 747, 14,780 | 20, 746, 14,777 | scan shift check |
-| worst slack of every FMA and reciprocal stage 0 to 140 ps | 11.3 to 118.0 ps over 24 stages | 13.0 to 91.8 | 13.0 to 91.8 | stage slack check |
-| no lane register drives more than 24 loads | at most 22 | at most 20 | at most 20 | fan-out check |
+| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | same | same, and `frozen` | sign-off |
+| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,782 scan flops (90 spare flops apart) | 20, 746, 14,782 | 20, 747, 14,780 | scan shift check |
+| worst slack of every FMA and reciprocal stage 0 to 140 ps | 10.6 to 88.7 ps over 24 stages | 11.3 to 118.0 | 13.0 to 91.8 | stage slack check |
+| no lane register drives more than 24 loads | at most 23 | at most 22 | at most 20 | fan-out check |
 | every clone required, list matching the netlist | 24 clones of 9 registers | 24 of 9 | 24 of 9 | clone check, `doc/clones.csv` |
-| static IR drop at most 3% per rail | 0.90% VDD, 1.30% VSS | 0.91%, 1.24% | 0.91%, 1.24% | sign-off `ir` |
+| static IR drop at most 3% per rail | 1.09% VDD, 1.31% VSS | 0.90%, 1.30% | 0.91%, 1.24% | sign-off `ir` |
 | coverage of lines and branches at least 90% | 99.2% and 96.7% | 99.2%, 96.7% | 99.2%, 96.7% | sign-off `coverage` |
-| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) with the port-level bench; 25 of 30 by the main bench alone | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
-| final netlist equal to the RTL | `equiv` and `rtl` pass (`rtl` leaves 17 of 45,550 compare points, the reciprocal's `s2_estimate`, on 20,000 random cycles); own `make equiv` proves it | see 1.4 in the weaknesses below | proved | sign-off `rtl`, `equiv`; `make equiv` |
-| workload power at TT at most 75 mW (goal from 1.1) | 63.3 mW | 64.7 mW | 64.7 mW | sign-off `power`, `goals` |
-| spare cells (from release 1.3) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,422 free, 18 used | 1,440 | floorplan check, `doc/spares.csv` |
+| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone | 25 of 30 by the main bench alone, 26 with the port-level bench; 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| final netlist equal to the RTL | `equiv` and `rtl` pass (`rtl` leaves 17 of 45,550 compare points, the reciprocal's `s2_estimate`, on 20,000 random cycles); own `make equiv` proves it | the same | see 1.4 in the weaknesses below | sign-off `rtl`, `equiv`; `make equiv` |
+| workload power at TT at most 75 mW (goal from 1.1) | 63.8 mW | 63.3 mW | 64.7 mW | sign-off `power`, `goals` |
+| spare cells (from release 1.3) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,440, all free | 1,422 free, 18 used | floorplan check, `doc/spares.csv` |
 
-Figures of 1.2, 1.1 and 1.0 are in `runs/release_1.2.rst`, `runs/release_1.1.rst` and
-`runs/release_1.0.rst`.
+Figures of 1.3, 1.2, 1.1 and 1.0 are in `runs/release_1.3.rst`, `runs/release_1.2.rst`,
+`runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL at `LANES = 1`
 with the first-bad-pivot field and the STALLED flag, the self-checking main bench (the locked
-release 1.4 bench, twelve runs, all passing in both simulators), a port-level bench of three runs
-for what the main bench does not reach (`tests/top/`), constraints for both modes, and a flow that
+bench of this release, twelve runs, all passing in both simulators), a port-level bench of four
+runs for what the main bench does not reach (`tests/top/`), constraints for both modes, and a flow that
 takes the block from RTL through placement with spares, clock tree, routing, an ECO round, fill
 and GDS with no router violation, which `make` rebuilds from committed files. The project's own
 checks all pass (`scripts/README.rst`), and so do the unit benches of the lane, the junction unit
 and the control units, and the two-lane bench (`tools/unit/run_lanes2.sh`). The hand-off views
 (`make views`) are built from the release layout and compared with it, the spare list is in
 `doc/spares.csv` and in the views, the clock report includes the SRAM gates, and
-`doc/integration.rst` tells the chip team how to place and time the block, what 1.5 changes and
+`doc/integration.rst` tells the chip team how to place and time the block, what 1.6 changes and
 how a metal-only change uses the spares. CI (`bash .ci/run`) runs the bench, coverage and mutation
 checks, the flow to the final layout, the checks of the routed database, equivalence of the final
 netlist with the RTL, the early sign-off on the DEF after the clock tree, the floorplan check with
 the spares and its test on damaged copies, the control unit bench, the port-level bench in both
-simulators, and the two-lane bench. From a clean clone of 52d68ea with an empty HOME it passed
-in 21 minutes (1,238 s), with the final DEF byte-identical to the release clone's.
+simulators, and the two-lane bench. From a clean clone of fbf3b17 with an empty HOME it passed in 18 minutes (1,077 s),
+with the final DEF byte-identical to the release clone's.
+
+Closed in 1.6:
+
+- `cmd_in` after a core reset at any clock ratio: `u_cmd_reset_sync` takes the core
+  synchronizer's output, and `clear_wait` is set by the writer's own reset alone (4bc4984). The
+  reader clears from its first edge in reset until at least one edge after its release, so the
+  writer sees the clear no later than the edge at which its copy releases. The port-level bench's
+  new run, clock_ratios, plays core resets alone, short pulses with a streaming host and a fabric
+  reset followed by a swept core pulse at seven clock pairs (`core_clk` 709 ps with `fab_clk` 1,000
+  to 5,003 ps, and `fab_clk` 1,000 ps with `core_clk` 2,000 and 5,003 ps). On the RTL before the
+  mend (eef8f90) it fails in both simulators, with `cmd_in_ready` low for good after 16 of 224 core
+  resets alone and 106 of 2,107 sweep cases at `fab_clk` 2,000 to 5,003 ps; it passes after. The
+  reset figures at the rated clocks are unchanged (control unit bench, LANES 1 and 2).
+- The status writer's wait after its own reset, the clear request and the acknowledge were checked
+  for the same assumption: each ends at any ratio, because the reader holds `clearing` until it
+  sees the request fall, which the writer drops only after its own release (`doc/plan.rst`,
+  Resets).
+- The main bench is the locked bench of release 1.6 (eef8f90). It passes all twelve runs, and
+  with it alone the release run counts 26 of 30 mutants, the bypass mutant of `u_cmd_reset_sync`
+  among those caught.
+- The new reset crossing (`u_core_reset_sync` into `u_cmd_reset_sync`) is listed in
+  `signoff/bts_common.toml`, and the crossing comment in `constraints/func.sdc` names it.
 
 Closed in 1.5:
 
@@ -117,11 +133,26 @@ Closed in 1.5:
 
 Open or weak, and written down:
 
-- The release bars: `signoff run --release` fails `mutants` at 25 of 30 (83.3%, bar 85%) on the
-  locked main bench alone, because survivor 12 (`test_mode` inverted at `u_cmd_reset_sync`'s
-  bypass) needs a core reset pulse between two fabric edges with a streaming host. The port-level
-  bench catches it (26 of 30 with it, and `make signoff` passes), but the release bars do not
-  count an extra bench, and the main bench is locked. The design was not changed to remove it.
+- Hold at FF is +0.2 ps, on the link input `asm_in_data[244]` into `u_asm_in.pin_data[244]`
+  (+5.3 ps in 1.5). The flow's two-corner session counts the link budgets from another reference
+  register and reads +6.4 ps there, and its ECO round keeps a margin for setup but none for hold,
+  so the repair stopped short of sign-off's reading (`runs/layout_1.6.rst`). It meets the bar of
+  zero, on top of the constraints' 10 ps hold uncertainty, and was not repaired further.
+- At `fab_clk` of 2,000 ps and slower, a STEP_START taken soon after a fabric reset that is
+  followed within a few nanoseconds by a short core reset pulse can have its answer dropped,
+  because the status FIFO's clear takes two fabric round trips after the pulse while `cmd_in`
+  reopens after about two fabric edges. The drop is counted in the next packet, as the interface
+  allows for a FIFO closed by a reset (4, 42 and 138 of 301 sweep cases at 2,000, 3,000 and
+  5,003 ps). At the rated clocks no answer was dropped.
+- clock_ratios finds no hang of the 1.5 RTL at `fab_clk` 1,600 ps, where the window is narrow
+  and its seeded resets miss it, its fabric reset always starts at the same phase in the sweep,
+  and outside the rated clocks it bounds the reopening of `cmd_in` rather than comparing it with
+  edge figures (`tests/top/README.rst`).
+- The control unit bench copies the top level's reset synchronizers and their wiring, so a change
+  to that wiring must be made there as well. It was, for 4bc4984.
+- By reasoning only, with no test: a second reset that comes within the synchronizer latency of
+  the end of a clear can end on the previous clear's acknowledge. No word is written in between,
+  since the writer stays closed, so both pointers are already zero.
 - After a core reset pulse that falls and rises between two fabric edges, `cmd_in_ready` can come
   back at fabric edge 9 after the rise, since the FIFO clear runs from the fall; the interface
   gives 4 to 9 for a core reset of under 4 core cycles.
@@ -133,9 +164,9 @@ Open or weak, and written down:
   reading leaves `g_lane[0].u_lane.rst_q` unconstrained, as sign-off's own reading does. The
   extraction for the reference pick sets the kit's via resistances, which stop at V8, so a layout
   routed on M8 or M9 would extract differently from sign-off.
-- The flow's final stage times SS alone and so picks another reference register than the ECO
-  stage: it reads the worst setup path 8.6 ps lower (+2.2 ps) than the router's figure and
-  sign-off's (+11.4 ps). The repair keeps 10 ps of setup margin for that.
+- The flow's stages count the port budgets from other reference registers than sign-off: the
+  router's session reads +7.9 ps of setup at SS, the final stage +10.0 ps and sign-off +15.6 ps.
+  The repair keeps 10 ps of setup margin for that.
 - A change of the size of 1.2 cannot be made in metal alone: near any register the spares hold
   about three multiplexers or a dozen simple gates and three flops (`doc/plan.rst`, Spare cells).
   The spares are R-threshold cells of one size, and they serve no function of the present logic.
