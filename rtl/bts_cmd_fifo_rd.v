@@ -3,7 +3,8 @@
 // A word is taken once the synchronized Gray write pointer shows it, into an
 // output register. clearing is raised by our own reset or by the writer's
 // clear_request, zeroes the read pointer, and ends only when both are gone,
-// the writer has acknowledged and its pointer is seen at zero. With
+// the writer has acknowledged and its pointer is seen at zero. clear_hold
+// keeps the writer closed from our reset until the clear has ended. With
 // HOLD_OFFERED set, a word already offered is kept until it is taken before
 // a clear requested by the writer starts; otherwise it is dropped at once.
 
@@ -25,7 +26,8 @@ module bts_cmd_fifo_rd #(
   input  wire             clear_ack_async,
   input  wire [3:0]       wr_gray_async,
   output reg              clearing,
-  output reg              clearing_ready
+  output reg              clearing_ready,
+  output reg              clear_hold
 );
 
   reg  [3:0] rd_bin;
@@ -60,23 +62,37 @@ module bts_cmd_fifo_rd #(
   assign writer_reset = request_seen;
 
   // Clear handshake
+  //
+  // The writer's acknowledge of a clear is still seen here for a few edges
+  // after the clear ends. A clear started by our own reset in that time waits
+  // until it is gone, so that it cannot end on the old acknowledge, and
+  // clear_pending keeps the reset meanwhile. A clear that the writer requests
+  // needs no wait, because the writer holds its request until it sees this
+  // clear answered. clearing_ready answers the request alone, so the writer
+  // never takes it for the answer to a later request.
+
+  reg  clear_pending;
 
   wire drop_offered = request_seen & (HOLD_OFFERED == 0);
   wire offered_done = !valid_q | out_ready | drop_offered;
-  wire start_clear = rst | (request_seen & offered_done);
-  wire end_clear = ack_seen & (wr_gray == 4'd0);
-  wire clearing_next = start_clear | (clearing & !end_clear);
+  wire clear_cause = rst | clear_pending | (request_seen & offered_done);
+  wire may_start = clearing | !ack_seen | request_seen;
+  wire end_clear = !rst & !request_seen & ack_seen & (wr_gray == 4'd0);
+  wire clearing_next = (clear_cause & may_start) | (clearing & !end_clear);
+  wire pending_next = (rst | clear_pending) & !clearing_next;
 
   always @(posedge clk) begin
     clearing <= clearing_next;
-    clearing_ready <= clearing_next & !rst;
+    clearing_ready <= clearing_next & request_seen & !rst;
+    clear_pending <= pending_next;
+    clear_hold <= clearing_next | pending_next;
   end
 
   // Output register
 
   wire [3:0] rd_bin_next = rd_bin + 4'd1;
   wire       empty = (rd_gray == wr_gray);
-  wire       load = !rst & !clearing & !request_seen & !empty & (!valid_q | out_ready);
+  wire       load = !rst & !clearing & !clear_pending & !request_seen & !empty & (!valid_q | out_ready);
 
   assign out_valid = valid_q & !drop_offered;
 

@@ -3,12 +3,12 @@
 // Words are held here and read by the other domain behind the synchronized
 // Gray write pointer. A reset of either domain empties the FIFO through a
 // four-phase handshake, so no reset crosses asynchronously. Our own reset
-// raises clear_request, the reader answers with clearing, and we zero the
-// write pointer while we see it. clear_request drops once the reader shows
-// clearing_ready, which it raises only when it is out of its own reset.
+// raises clear_request, the reader answers with clearing_ready and clearing,
+// and we zero the write pointer while we see clearing. The reader's
+// clear_hold closes us from its own reset until its clear has ended.
 // reader_reset is the reader's own synchronized reset brought into our clock
 // domain. It asserts with the reader's reset and releases only after the
-// reader is out of reset, when its clearing already reaches us, so the two
+// reader is out of reset, when its clear_hold already reaches us, so the two
 // keep us closed without a gap at any ratio of the clocks.
 
 module bts_cmd_fifo_wr #(
@@ -30,7 +30,8 @@ module bts_cmd_fifo_wr #(
   output wire             clear_ack,
   input  wire [3:0]       rd_gray_async,
   input  wire             clearing_async,
-  input  wire             clearing_ready_async
+  input  wire             clearing_ready_async,
+  input  wire             clear_hold_async
 );
 
   reg  [3:0]       wr_bin;
@@ -38,6 +39,7 @@ module bts_cmd_fifo_wr #(
   wire [3:0]       rd_gray;
   wire             clearing_seen;
   wire             clearing_ready_seen;
+  wire             hold_seen;
 
   // Crossings from the read side
 
@@ -62,6 +64,13 @@ module bts_cmd_fifo_wr #(
     .q   (clearing_ready_seen)
   );
 
+  bts_sync #(.WIDTH(1)) u_sync_clear_hold (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (clear_hold_async),
+    .q   (hold_seen)
+  );
+
   // Fill level
 
   wire [3:0] rd_bin;
@@ -75,18 +84,9 @@ module bts_cmd_fifo_wr #(
   assign used = wr_bin - rd_bin;
   assign full = (wr_gray == {~rd_gray[3:2], rd_gray[1:0]});
 
-  // After our own reset, clearing_ready and clearing can reach us one edge
-  // apart, so we stay closed until we have seen clearing after the reset.
-  reg clear_wait;
+  reg clear_pending;
 
-  always @(posedge clk) begin
-    if (rst)
-      clear_wait <= 1'b1;
-    else if (clearing_seen)
-      clear_wait <= 1'b0;
-  end
-
-  assign closed = rst | reader_reset | clear_wait | clear_request | clearing_seen;
+  assign closed = rst | reader_reset | clear_pending | clear_request | clearing_seen | hold_seen;
   assign in_ready = !closed & !full;
   assign clear_ack = clearing_seen;
 
@@ -105,12 +105,19 @@ module bts_cmd_fifo_wr #(
   assign room_two = room_two_q;
 
   // Clear handshake
+  //
+  // A request is raised only once the reader's answer to the previous one is
+  // seen gone, and a reset that comes before that is kept in clear_pending.
+  // The request drops when the answer and clearing are both seen, because
+  // clearing_ready can reach us one edge ahead of clearing.
+
+  wire clear_want = rst | clear_pending;
+  wire request_next = (clear_want & !clearing_ready_seen) |
+                      (clear_request & (rst | !(clearing_ready_seen & clearing_seen)));
 
   always @(posedge clk) begin
-    if (rst)
-      clear_request <= 1'b1;
-    else if (clearing_ready_seen)
-      clear_request <= 1'b0;
+    clear_request <= request_next;
+    clear_pending <= clear_want & !request_next;
   end
 
   // Pointers are not reset here: the reader may still be comparing against

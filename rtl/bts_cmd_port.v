@@ -2,7 +2,9 @@
 //
 // Command beats go from cmd_in through an asynchronous FIFO to the parser.
 // Status packets go the other way, two beats each, and a packet is either
-// written whole or dropped when the status FIFO is closed for a reset.
+// written whole or dropped when the status FIFO is closed for a reset. The
+// parser takes no beat while the status FIFO is closed, so that every
+// command taken after a reset has somewhere to put its answer.
 
 module bts_cmd_port (
   input  wire        fab_clk,
@@ -39,8 +41,11 @@ module bts_cmd_port (
   wire         cmd_clear_ack;
   wire         cmd_clearing;
   wire         cmd_clearing_ready;
+  wire         cmd_clear_hold;
   wire         cmd_room_two;
   wire         cmd_closed;
+  wire         cmd_fifo_valid;
+  wire         sts_closed;
 
   bts_cmd_fifo_wr #(.WIDTH(64)) u_cmd_wr (
     .clk                  (fab_clk),
@@ -57,14 +62,15 @@ module bts_cmd_port (
     .clear_ack            (cmd_clear_ack),
     .rd_gray_async        (cmd_rd_gray),
     .clearing_async       (cmd_clearing),
-    .clearing_ready_async (cmd_clearing_ready)
+    .clearing_ready_async (cmd_clearing_ready),
+    .clear_hold_async     (cmd_clear_hold)
   );
 
   bts_cmd_fifo_rd #(.WIDTH(64), .HOLD_OFFERED(0)) u_cmd_rd (
     .clk                 (core_clk),
     .rst                 (core_rst),
-    .out_valid           (cmd_valid),
-    .out_ready           (cmd_ready),
+    .out_valid           (cmd_fifo_valid),
+    .out_ready           (cmd_ready & !sts_closed),
     .out_data            (cmd_data),
     .writer_reset        (fab_reset_seen),
     .rd_gray             (cmd_rd_gray),
@@ -73,8 +79,11 @@ module bts_cmd_port (
     .clear_ack_async     (cmd_clear_ack),
     .wr_gray_async       (cmd_wr_gray),
     .clearing            (cmd_clearing),
-    .clearing_ready      (cmd_clearing_ready)
+    .clearing_ready      (cmd_clearing_ready),
+    .clear_hold          (cmd_clear_hold)
   );
+
+  assign cmd_valid = cmd_fifo_valid & !sts_closed;
 
   // Status FIFO
 
@@ -85,9 +94,9 @@ module bts_cmd_port (
   wire         sts_clear_ack;
   wire         sts_clearing;
   wire         sts_clearing_ready;
+  wire         sts_clear_hold;
   wire         sts_fifo_ready;
   wire         sts_room_two;
-  wire         sts_closed;
   wire         sts_fifo_valid;
   wire         sts_core_reset;
   wire         sts_write;
@@ -110,7 +119,8 @@ module bts_cmd_port (
     .clear_ack            (sts_clear_ack),
     .rd_gray_async        (sts_rd_gray),
     .clearing_async       (sts_clearing),
-    .clearing_ready_async (sts_clearing_ready)
+    .clearing_ready_async (sts_clearing_ready),
+    .clear_hold_async     (sts_clear_hold)
   );
 
   bts_cmd_fifo_rd #(.WIDTH(64), .HOLD_OFFERED(1)) u_sts_rd (
@@ -126,7 +136,8 @@ module bts_cmd_port (
     .clear_ack_async     (sts_clear_ack),
     .wr_gray_async       (sts_wr_gray),
     .clearing            (sts_clearing),
-    .clearing_ready      (sts_clearing_ready)
+    .clearing_ready      (sts_clearing_ready),
+    .clear_hold          (sts_clear_hold)
   );
 
   // The output register clears on the next fab edge, so gate valid with the

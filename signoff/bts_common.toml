@@ -77,7 +77,7 @@ reason = "Gray-coded FIFO pointers into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_port.*.clear_request", "u_cmd_port.*.clearing", "u_cmd_port.*.clearing_ready", "u_cmd_port.*.u_sync_clearing.sync"]
+from = ["u_cmd_port.*.clear_request", "u_cmd_port.*.clearing", "u_cmd_port.*.clearing_ready", "u_cmd_port.*.clear_hold", "u_cmd_port.*.u_sync_clearing.sync"]
 reason = "four-phase clear handshake between the FIFO halves, one level signal a synchronizer"
 
 [[crossing]]
