@@ -1,4 +1,5 @@
-// Port-level testbench of bts: short core resets, close STEP_STARTs, the fabric reset flag, clock ratios
+// Port-level testbench of bts: short core resets, close STEP_STARTs, the fabric reset flag, clock ratios,
+// reset pairs
 
 `timescale 1ns/1ps
 
@@ -224,12 +225,13 @@ module bts_ports_tb;
   // configuration packets of the network back to back, and it finishes the packet it is in when
   // stream_on falls.
 
-  localparam int CMD_DEPTH = 4096;
+  localparam int CMD_DEPTH = 16384;
 
   logic [63:0] cmd_queue [0:CMD_DEPTH-1];
   int cmd_gap [0:CMD_DEPTH-1];
   longint cmd_taken_edge [0:CMD_DEPTH-1];
   longint cmd_taken_core [0:CMD_DEPTH-1];
+  longint cmd_taken_ps [0:CMD_DEPTH-1];
   int cmd_queued = 0;
   int cmd_sent = 0;
   int cmd_idle = 0;
@@ -281,6 +283,7 @@ module bts_ports_tb;
   logic [63:0] sts_beat0 [0:STS_DEPTH-1];
   logic [63:0] sts_beat1 [0:STS_DEPTH-1];
   longint sts_edge [0:STS_DEPTH-1];
+  longint sts_ps [0:STS_DEPTH-1];
   bit sts_cut_at [0:STS_DEPTH-1];
   int sts_beats = 0;
   int sts_packets = 0;
@@ -379,6 +382,7 @@ module bts_ports_tb;
       end else begin
         cmd_taken_edge[cmd_sent] <= edge_number;
         cmd_taken_core[cmd_sent] <= core_edge;
+        cmd_taken_ps[cmd_sent] <= now_ps();
         position = cmd_sent + 1;
       end
     end
@@ -424,6 +428,7 @@ module bts_ports_tb;
         end else begin
           sts_beat0[sts_fill] <= sts_out_data;
           sts_edge[sts_fill] <= edge_number;
+          sts_ps[sts_fill] <= now_ps();
           sts_cut_at[sts_fill] <= 1'b0;
           sts_pending = 1'b1;
         end
@@ -439,7 +444,7 @@ module bts_ports_tb;
     end
   end
 
-  // Reset watch of clock_ratios
+  // Reset watch of clock_ratios and reset_pairs
   //
   // At every fabric edge cmd_in_ready must be low while either reset pin is low and at the first
   // edge after core_rst_n falls. After the later pin rises it must stay low until the parser has
@@ -1173,26 +1178,25 @@ module bts_ports_tb;
   // SWEEP_END_PS after fab_rst_n rises, while the host streams STEP_STARTs from the rise of
   // fab_rst_n until four words are taken after the pulse. A word taken before the pulse falls may
   // be lost with the FIFOs, and its packet may be cut after beat 0. Every word taken after the
-  // pulse must be refused in order, with [47] on the first of those packets.
+  // pulse must be refused in order, with [47] on the first of those packets and beat 1 zero, so no
+  // packet may be dropped after the pulse.
   //
-  // Two exceptions are allowed, since the specification does not settle them. At slow fabric
-  // clocks the status FIFO can still be closed when the first packets after the pulse are
-  // produced, so leading packets may be dropped if the first packet sent counts exactly those in
-  // beat 1 [31:16]. [46] must be on the first packet of the case when no word was taken before the
-  // pulse, and otherwise may be on any packet up to the first whole one, because a packet cut after
-  // beat 0 may or may not have reported it.
+  // [46] is left open in one case, since the specification does not settle it. It must be on the
+  // first packet of the case when no word was taken before the pulse, and otherwise may be on any
+  // packet up to the first whole one, because a packet cut after beat 0 may or may not have
+  // reported it.
   task automatic ratio_sweep(input int pair);
     int first;
     int packet;
     int early;
     int index;
     int lost;
-    int dropped;
+    int unanswered;
     int errors;
     int cases;
     int cases_early;
     int lost_total;
-    int cases_dropped;
+    int cases_unanswered;
     bit safe;
     bit safe_seen;
     bit fab_flag_open;
@@ -1201,7 +1205,6 @@ module bts_ports_tb;
     logic [63:0] beat0;
     logic [63:0] beat1;
     logic [63:0] expected0;
-    logic [63:0] expected1;
     longint fab_fall;
     longint fab_rise;
     longint fall_at;
@@ -1214,7 +1217,7 @@ module bts_ports_tb;
     cases = 0;
     cases_early = 0;
     lost_total = 0;
-    cases_dropped = 0;
+    cases_unanswered = 0;
     for (longint offset = 0; offset <= SWEEP_END_PS; offset = offset + SWEEP_STEP_PS) begin
       case ((offset / SWEEP_STEP_PS) % 3)
         0: length = 150;
@@ -1262,7 +1265,7 @@ module bts_ports_tb;
       // answers against the words taken, in order
       errors = 0;
       lost = 0;
-      dropped = 0;
+      unanswered = 0;
       fault = "";
       index = packet;
       safe_seen = 1'b0;
@@ -1273,12 +1276,11 @@ module bts_ports_tb;
         if (index == sts_packets || sts_beat0[index][15:0] !== tag) begin
           if (!safe) begin
             lost = lost + 1;
-          end else if (!safe_seen) begin
-            dropped = dropped + 1;
           end else begin
             if (errors == 0)
               fault = $sformatf("word %h taken at %0d ps has no status", tag, tag_taken_ps[word % TAG_LOG]);
             errors = errors + 1;
+            unanswered = unanswered + 1;
           end
           continue;
         end
@@ -1287,17 +1289,11 @@ module bts_ports_tb;
         expected0 = REFUSED_NO_PIPE | 64'(tag) | (safe && !safe_seen ? CORE_FLAG : 64'd0);
         if ((index == packet && early == 0) || (fab_flag_open && beat0[46]))
           expected0 = expected0 | FAB_FLAG;
-        expected1 = safe && !safe_seen ? {32'd0, 16'(dropped), 16'd0} : 64'd0;
-        if (safe && !safe_seen && dropped > 0 && beat1 !== expected1) begin
-          if (errors == 0)
-            fault = $sformatf("%0d words taken after the pulse before %h have no status, and %h %h counts %0d",
-                              dropped, tag, beat0, beat1, beat1[31:16]);
-          errors = errors + 1;
-        end else if (beat0 !== expected0 || (safe && (sts_cut_at[index] || beat1 !== expected1)) ||
+        if (beat0 !== expected0 || (safe && (sts_cut_at[index] || beat1 !== 64'd0)) ||
             (!safe && !sts_cut_at[index] && (beat1[63:32] !== 32'd0 || beat1[15:0] !== 16'd0))) begin
           if (errors == 0)
             fault = $sformatf("status %h %h for word %h taken at %0d ps, expected %h %h", beat0, beat1, tag,
-                              tag_taken_ps[word % TAG_LOG], expected0, safe ? expected1 : 64'd0);
+                              tag_taken_ps[word % TAG_LOG], expected0, 64'd0);
           errors = errors + 1;
         end
         if (!sts_cut_at[index])
@@ -1320,6 +1316,8 @@ module bts_ports_tb;
       if (early > 0)
         cases_early = cases_early + 1;
       lost_total = lost_total + lost;
+      if (unanswered > 0)
+        cases_unanswered = cases_unanswered + 1;
       if (errors > 0) begin
         check_failed($sformatf("%s: %s", what, fault));
         for (int k = first; k < tags_taken; k++)
@@ -1331,14 +1329,12 @@ module bts_ports_tb;
       end else begin
         passed = passed + 1;
         packets_checked = sts_packets;
-        if (dropped > 0)
-          cases_dropped = cases_dropped + 1;
       end
     end
     $display("%s: %0d sweep cases, %0d with words taken before the pulse (%0d of them lost),", pair_name, cases,
              cases_early, lost_total);
-    $display("%s: %0d with packets dropped after the pulse, %0d hung, %0d failed otherwise", pair_name, cases_dropped,
-             ratio_sweep_hangs[pair], ratio_sweep_failures[pair]);
+    $display("%s: %0d failed, %0d of them with a word taken after the pulse unanswered, %0d hung", pair_name,
+             ratio_sweep_failures[pair], cases_unanswered, ratio_sweep_hangs[pair]);
   endtask
 
   task automatic run_clock_ratios();
@@ -1372,6 +1368,208 @@ module bts_ports_tb;
                ratio_late[pair], ratio_pulse_failures[pair], ratio_sweep_hangs[pair], ratio_sweep_failures[pair]);
   endtask
 
+  // Reset pairs
+  //
+  // A fabric reset and then a core reset a few nanoseconds apart, or the other way round, at the
+  // pairs of clock_ratios with the block idle. From the first fabric edge after the later pin
+  // rises the host offers a malformed header, and its PACKET_ERROR must carry both flags, beat 1
+  // zero, and be the only status packet of the case.
+  localparam int PAIR_CASES = 200;
+  localparam int PAIR_FAB_CYCLES = 3;
+  localparam int PAIR_CORE_CYCLES = 12;
+  localparam int PAIR_SHORT_CORE_CYCLES = 3;
+  localparam int PAIR_PULSE_MIN_PS = 400;
+  localparam int PAIR_GAP_PS = 8000;
+
+  // cmd_in must open within 9 T_core + 9 T_fab of the later pin, as in the sweep. The packet
+  // then takes at most 8 T_core to be written (sixth core edge after the take, and two beats) and
+  // 4 T_fab to reach sts_out, which we round up to a second 9 T_core + 9 T_fab.
+  localparam int PAIR_ANSWER_CYCLES = 18;
+
+  int pair_failures [0:2*RATIO_PAIRS-1];
+  int pair_unanswered [0:2*RATIO_PAIRS-1];
+  int pair_not_taken [0:2*RATIO_PAIRS-1];
+  int pair_wrong [0:2*RATIO_PAIRS-1];
+  longint pair_taken_fewest [0:2*RATIO_PAIRS-1];
+  longint pair_taken_most [0:2*RATIO_PAIRS-1];
+  longint pair_answer_fewest [0:2*RATIO_PAIRS-1];
+  longint pair_answer_most [0:2*RATIO_PAIRS-1];
+  longint pair_answer_most_ps [0:2*RATIO_PAIRS-1];
+
+  function automatic string order_name(input int order);
+    return order == 0 ? "fabric first" : "core first";
+  endfunction
+
+  task automatic set_pin(input bit fabric, input logic level);
+    if (fabric)
+      fab_rst_n = level;
+    else
+      core_rst_n = level;
+  endtask
+
+  task automatic reset_pair_case(input int pair, input int order, input int number);
+    bit fabric_first;
+    int slot;
+    int errors_before;
+    int index;
+    int packet;
+    int marker;
+    longint fab_length;
+    longint core_length;
+    longint first_fall;
+    longint first_rise;
+    longint second_fall;
+    longint second_rise;
+    longint rise_edge;
+    longint deadline;
+    logic [63:0] header;
+    string what;
+    string fault;
+
+    fabric_first = order == 0;
+    slot = 2 * pair + order;
+    errors_before = failed;
+    packet = sts_packets;
+
+    // Every other case keeps the core pulse to 3 core cycles or less, because the crossings are most
+    // at risk when the other reset lands while the core's FIFO clears are still going round.
+    fab_length = draw(PAIR_PULSE_MIN_PS, PAIR_FAB_CYCLES * int'(fab_step_ps));
+    core_length = draw(PAIR_PULSE_MIN_PS, (number % 2 == 0 ? PAIR_CORE_CYCLES : PAIR_SHORT_CORE_CYCLES) *
+                       int'(core_step_ps));
+    next_fab();
+    first_fall = clear_of_edges(now_ps() + draw(5, int'(fab_step_ps + core_step_ps)));
+    if (fabric_first) begin
+      first_rise = clear_of_edges(first_fall + fab_length);
+      second_fall = clear_of_edges(first_rise + draw(0, PAIR_GAP_PS));
+      second_rise = clear_of_edges(second_fall + core_length);
+      what = $sformatf("%s, fabric first, case %0d: fab_rst_n low from %0d to %0d ps, core_rst_n from %0d to %0d ps",
+                       pair_name, number, first_fall, first_rise, second_fall, second_rise);
+    end else begin
+      first_rise = clear_of_edges(first_fall + core_length);
+      second_fall = clear_of_edges(first_rise + draw(0, PAIR_GAP_PS));
+      second_rise = clear_of_edges(second_fall + fab_length);
+      what = $sformatf("%s, core first, case %0d: core_rst_n low from %0d to %0d ps, fab_rst_n from %0d to %0d ps",
+                       pair_name, number, first_fall, first_rise, second_fall, second_rise);
+    end
+    marker = draw(8, 14);
+    if (marker >= 13)
+      marker = marker + 1;
+    header = {4'(marker), 4'h1, 56'd0};
+
+    wait_until_ps(first_fall);
+    set_pin(fabric_first, 1'b0);
+    wait_until_ps(first_rise);
+    set_pin(fabric_first, 1'b1);
+    wait_until_ps(second_fall);
+    set_pin(!fabric_first, 1'b0);
+    wait_until_ps(second_rise);
+    set_pin(!fabric_first, 1'b1);
+    rise_edge = fab_edge;
+    index = cmd_queued;
+    push_command(header, 0);
+
+    deadline = second_rise + PAIR_ANSWER_CYCLES * (core_step_ps + fab_step_ps);
+    while (sts_packets == packet && now_ps() < deadline)
+      next_fab();
+    fault = "";
+    if (cmd_sent <= index) begin
+      fault = $sformatf("header %h not taken in %0d ps", header, deadline - second_rise);
+      pair_not_taken[slot] = pair_not_taken[slot] + 1;
+    end else if (sts_packets == packet) begin
+      fault = $sformatf("header %h taken at %0d ps, no status in %0d ps", header, cmd_taken_ps[index],
+                        deadline - second_rise);
+      pair_unanswered[slot] = pair_unanswered[slot] + 1;
+
+      // a second header shows whether the first packet was counted as dropped
+      push_command(64'hD500_0000_0000_0000, 0);
+      deadline = now_ps() + PAIR_ANSWER_CYCLES * (core_step_ps + fab_step_ps);
+      while (sts_packets == packet && now_ps() < deadline)
+        next_fab();
+    end
+    settle();
+    if (fault == "") begin
+      if (sts_packets != packet + 1 || sts_cut_at[packet] || !same_packet(packet, ERROR_BOTH_FLAGS, 64'd0)) begin
+        fault = $sformatf("header %h taken at %0d ps, %0d status packets, expected one of %h %h", header,
+                          cmd_taken_ps[index], sts_packets - packet, ERROR_BOTH_FLAGS, 64'd0);
+        pair_wrong[slot] = pair_wrong[slot] + 1;
+      end else begin
+        passed = passed + 1;
+        if (pair_taken_fewest[slot] == 0 || cmd_taken_edge[index] - rise_edge < pair_taken_fewest[slot])
+          pair_taken_fewest[slot] = cmd_taken_edge[index] - rise_edge;
+        if (cmd_taken_edge[index] - rise_edge > pair_taken_most[slot])
+          pair_taken_most[slot] = cmd_taken_edge[index] - rise_edge;
+        if (pair_answer_fewest[slot] == 0 || sts_edge[packet] - rise_edge < pair_answer_fewest[slot])
+          pair_answer_fewest[slot] = sts_edge[packet] - rise_edge;
+        if (sts_edge[packet] - rise_edge > pair_answer_most[slot])
+          pair_answer_most[slot] = sts_edge[packet] - rise_edge;
+        if (sts_ps[packet] - second_rise > pair_answer_most_ps[slot])
+          pair_answer_most_ps[slot] = sts_ps[packet] - second_rise;
+      end
+    end
+    if (fault != "")
+      check_failed($sformatf("%s: %s", what, fault));
+
+    if (failed == errors_before) begin
+      packets_checked = sts_packets;
+      return;
+    end
+    pair_failures[slot] = pair_failures[slot] + 1;
+
+    // the first failures of each pair and order in full, past the error limit too
+    if (pair_failures[slot] <= 3) begin
+      if (failed > 40 && fault != "")
+        $display("[%t] %s: %s", $time, what, fault);
+      for (int k = packet; k < sts_packets; k++)
+        if (sts_cut_at[k])
+          $display("  status %h, cut after beat 0, at %0d ps", sts_beat0[k], sts_ps[k]);
+        else
+          $display("  status %h %h at %0d ps", sts_beat0[k], sts_beat1[k], sts_ps[k]);
+    end
+    ratio_recover(what);
+  endtask
+
+  task automatic run_reset_pairs();
+    int slot;
+    for (int slot_index = 0; slot_index < 2 * RATIO_PAIRS; slot_index++) begin
+      pair_failures[slot_index] = 0;
+      pair_unanswered[slot_index] = 0;
+      pair_not_taken[slot_index] = 0;
+      pair_wrong[slot_index] = 0;
+      pair_taken_fewest[slot_index] = 0;
+      pair_taken_most[slot_index] = 0;
+      pair_answer_fewest[slot_index] = 0;
+      pair_answer_most[slot_index] = 0;
+      pair_answer_most_ps[slot_index] = 0;
+    end
+    for (int pair = 0; pair < RATIO_PAIRS; pair++) begin
+      set_clocks(pair_core_ps(pair), pair_fab_ps(pair));
+      pair_name = $sformatf("core_clk %0d ps, fab_clk %0d ps", core_step_ps, fab_step_ps);
+      open_bound_ps = 9 * (core_step_ps + fab_step_ps);
+      ratio_checks = 1'b1;
+      for (int number = 0; number < 2 * PAIR_CASES; number++)
+        reset_pair_case(pair, number % 2, number / 2);
+      ratio_checks = 1'b0;
+      for (int order = 0; order < 2; order++) begin
+        slot = 2 * pair + order;
+        $display("%s, %s: %0d cases, %0d failed (%0d unanswered, %0d not taken, %0d wrong, %0d cmd_in_ready alone)",
+                 pair_name, order_name(order), PAIR_CASES, pair_failures[slot], pair_unanswered[slot],
+                 pair_not_taken[slot], pair_wrong[slot],
+                 pair_failures[slot] - pair_unanswered[slot] - pair_not_taken[slot] - pair_wrong[slot]);
+        $display("%s, %s: header taken at fabric edge %0d to %0d, status at edge %0d to %0d (%0d ps at most)",
+                 pair_name, order_name(order), pair_taken_fewest[slot], pair_taken_most[slot],
+                 pair_answer_fewest[slot], pair_answer_most[slot], pair_answer_most_ps[slot]);
+      end
+    end
+    $display("core_clk ps  fab_clk ps  first   cases  failed  unanswered  not taken  wrong");
+    for (int pair = 0; pair < RATIO_PAIRS; pair++)
+      for (int order = 0; order < 2; order++) begin
+        slot = 2 * pair + order;
+        $display("%11d  %10d  %6s  %5d  %6d  %10d  %9d  %5d", pair_core_ps(pair), pair_fab_ps(pair),
+                 order == 0 ? "fabric" : "core", PAIR_CASES, pair_failures[slot], pair_unanswered[slot],
+                 pair_not_taken[slot], pair_wrong[slot]);
+      end
+  endtask
+
   initial begin : sequencer
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -1382,6 +1580,7 @@ module bts_ports_tb;
       "start_spacing": watchdog_ns = 80000;
       "fab_flag": watchdog_ns = 5000;
       "clock_ratios": watchdog_ns = 2000000;
+      "reset_pairs": watchdog_ns = 2000000;
       default: begin
         check_failed($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -1392,6 +1591,7 @@ module bts_ports_tb;
       "short_core_resets": run_short_core_resets();
       "start_spacing": run_start_spacing();
       "clock_ratios": run_clock_ratios();
+      "reset_pairs": run_reset_pairs();
       default: run_fab_flag();
     endcase
 
