@@ -17,4 +17,4 @@ max = 75
 top = "bts_ports_tb"
 files = ["tests/top/ports_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_core_resets", "+test=start_spacing", "+test=fab_flag", "+test=clock_ratios"]
+plusargs = ["+test=short_core_resets", "+test=start_spacing", "+test=fab_flag", "+test=clock_ratios", "+test=reset_pairs"]
