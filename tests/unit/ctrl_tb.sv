@@ -1763,6 +1763,146 @@ module ctrl_tb #(
     end
   endtask
 
+  // Status FIFO edges of a fabric reset soon after an earlier clear
+  //
+  // The status FIFO reopens after a fabric reset or a core reset, and 0 to 6 ns later a fabric
+  // reset of 0.3 to 2.5 ns follows, with no status word written since. The status writer must close
+  // at C, the reader start clearing at F' and end at E, and the writer reopen at R, as the
+  // interface chapter defines them (Status packets across a fabric reset). The clocks run from
+  // fixed first edges, so every edge is computed from the time.
+
+  localparam longint CORE_FIRST_PS = 354;
+  localparam longint CORE_PERIOD_PS = 709;
+  localparam longint FAB_FIRST_PS = 130;
+  localparam longint FAB_PERIOD_PS = 1000;
+
+  function automatic longint edge_after(input longint time_ps, input int n, input bit core_side);
+    longint first;
+    longint period;
+    longint index;
+    first = core_side ? CORE_FIRST_PS : FAB_FIRST_PS;
+    period = core_side ? CORE_PERIOD_PS : FAB_PERIOD_PS;
+    index = time_ps < first ? 0 : (time_ps - first) / period + 1;
+    return first + (index + n - 1) * period;
+  endfunction
+
+  function automatic longint now_ps();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // Waits delay_ps, moved on so that the end is at least 5 ps from an edge of either clock
+  task automatic wait_clear_of_edges(input longint delay_ps);
+    longint at;
+    at = now_ps() + delay_ps;
+    while (edge_after(at - 5, 1, 1'b0) <= at + 5 || edge_after(at - 5, 1, 1'b1) <= at + 5)
+      at = at + 7;
+    #(real'(at - now_ps()) / 1000.0);
+  endtask
+
+  longint sts_close_ps = 0;
+  longint sts_open_ps = 0;
+  longint sts_clear_start_ps = 0;
+  longint sts_clear_end_ps = 0;
+  logic   sts_closed_was = 1'b1;
+  logic   sts_clearing_was = 1'b1;
+
+  always @(posedge core_clk) begin : watch_sts_writer
+    longint at;
+    at = now_ps();
+    #0.001;
+    if (u_cmd_port.u_sts_wr.closed !== sts_closed_was) begin
+      if (u_cmd_port.u_sts_wr.closed)
+        sts_close_ps = at;
+      else
+        sts_open_ps = at;
+      sts_closed_was = u_cmd_port.u_sts_wr.closed;
+    end
+  end
+
+  always @(posedge fab_clk) begin : watch_sts_reader
+    longint at;
+    at = now_ps();
+    #0.001;
+    if (u_cmd_port.u_sts_rd.clearing !== sts_clearing_was) begin
+      if (u_cmd_port.u_sts_rd.clearing)
+        sts_clear_start_ps = at;
+      else
+        sts_clear_end_ps = at;
+      sts_clearing_was = u_cmd_port.u_sts_rd.clearing;
+    end
+  end
+
+  int clear_pairs_late = 0;
+
+  task automatic status_clear_after_clear();
+    longint reopen;
+    longint fall;
+    longint rise;
+    longint f_edge;
+    longint f_late;
+    longint c_edge;
+    longint c_late;
+    longint e_edge;
+    longint r_edge;
+    string  what;
+    flush_status("status clears in a row");
+    for (int i = 0; i < 200; i++) begin
+      @(posedge fab_clk);
+      #(random_phase(1000));
+      if (i % 2 == 0) begin
+        fab_rst_n = 1'b0;
+        host_fab_reset = 1'b1;
+        #(real'($urandom_range(300, 2500)) / 1000.0);
+        fab_rst_n = 1'b1;
+        host_fab_reset = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+        #(real'($urandom_range(300, 6000)) / 1000.0);
+        core_rst_n = 1'b1;
+      end
+      wait (sts_closed_was === 1'b1);
+      wait (sts_closed_was === 1'b0);
+      reopen = sts_open_ps;
+      wait_clear_of_edges($urandom_range(2, 6000));
+      fall = now_ps();
+      fab_rst_n = 1'b0;
+      host_fab_reset = 1'b1;
+      wait_clear_of_edges($urandom_range(300, 2500));
+      rise = now_ps();
+      fab_rst_n = 1'b1;
+      host_fab_reset = 1'b0;
+      wait (sts_closed_was === 1'b1);
+      wait (sts_closed_was === 1'b0);
+      #0.01;
+
+      f_edge = edge_after(fall, 1, 1'b0);
+      f_late = edge_after(reopen, 3, 1'b0);
+      if (f_late < f_edge)
+        f_late = f_edge;
+      else if (f_late > f_edge)
+        clear_pairs_late++;
+      c_edge = edge_after(f_edge, 2, 1'b1);
+      c_late = edge_after(f_late, 2, 1'b1);
+      e_edge = edge_after(c_late, 3, 1'b0);
+      if (edge_after(rise, 3, 1'b0) > e_edge)
+        e_edge = edge_after(rise, 3, 1'b0);
+      r_edge = edge_after(e_edge, 2, 1'b1);
+      what = $sformatf("fabric reset %0d to %0d ps, %0d ps after the status FIFO reopened from a %s reset",
+                       fall, rise, fall - reopen, i % 2 == 0 ? "fabric" : "core");
+      if (sts_close_ps != c_edge || sts_clear_start_ps != f_late || sts_clear_end_ps != e_edge ||
+          sts_open_ps != r_edge)
+        fail($sformatf("%s: closed at %0d, clearing from %0d to %0d, open at %0d ps, expected C %0d, F' %0d, E %0d, R %0d",
+                       what, sts_close_ps, sts_clear_start_ps, sts_clear_end_ps, sts_open_ps, c_edge, f_late,
+                       e_edge, r_edge));
+      repeat (8) @(posedge fab_clk);
+    end
+    if (clear_pairs_late == 0)
+      fail("status clears in a row: no case with F' after F");
+    flush_status("status clears in a row, last");
+  endtask
+
   // Both resets, the pins rising together (apart 0) or apart fabric edges from each other.
   // Edges are counted from the later pin.
   task automatic both_resets(input int apart, input bit core_first, output int open_edges,
@@ -1871,6 +2011,8 @@ module ctrl_tb #(
     measure_core_reset(1'b1);
     measure_fab_reset();
     measure_both_resets();
+    status_clear_after_clear();
+    $display("info: status clears in a row, 200 cases, %0d with F' after F", clear_pairs_late);
 
     $display("MEASURE cmd_in_ready low after core_rst_n falls, first fab edge: %s", reset_range(cmd_low_after_core));
     $display("MEASURE cmd_in_ready after core reset, fab edges from release: %s", reset_range(cmd_open_after_core));
