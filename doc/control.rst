@@ -58,7 +58,7 @@ Clearing after a reset
 
 A reset of one domain must empty both FIFOs without any reset wire crossing to the other domain.
 Each half keeps its own pointer, and the two halves agree on zero through a four-phase handshake
-whose four signals all pass through two-flop synchronizers.
+whose signals all pass through two-flop synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -69,31 +69,47 @@ whose four signals all pass through two-flop synchronizers.
      - Meaning
    * - ``clear_request``
      - writer
-     - set by the writer's own reset, cleared once it sees ``clearing_ready``
+     - raised by the writer's own reset once ``clearing_ready`` is seen low, cleared once
+       ``clearing_ready`` and ``clearing`` are both seen
    * - ``clearing``
      - reader
      - set by the reader's own reset or by a seen ``clear_request``. While it is high the read
        pointer is zero and nothing is offered.
    * - ``clearing_ready``
      - reader
-     - ``clearing`` while the reader is out of its own reset
+     - ``clearing`` while the reader is out of its own reset and sees ``clear_request``
+   * - ``clear_hold``
+     - reader
+     - ``clearing``, or a reset of the reader whose clear has not started yet
    * - ``clear_ack``
      - writer
-     - the writer's synchronized view of ``clearing``. While it is high the writer is closed and
-       holds its write pointer at zero.
+     - the writer's synchronized view of ``clearing``. While it is high the writer holds its write
+       pointer at zero.
 
-The writer is closed while its own reset, ``clear_request`` or ``clear_ack`` is high, and after
-its own reset until it has seen ``clear_ack``, because ``clearing_ready`` can reach it one edge
-ahead of ``clearing``. The command writer is also closed while ``u_cmd_reset_sync``, which brings
-the core's synchronized reset to ``fab_clk``, holds it. The reader ends ``clearing`` only when its
-own reset is off, ``clear_request`` is seen low, ``clear_ack`` is seen high and the synchronized
-write pointer reads zero. The writer reopens when it sees ``clearing`` fall.
+The writer is closed while its own reset, ``clear_request``, ``clear_ack`` or its view of
+``clear_hold`` is high, and while a reset of its own waits to raise ``clear_request``. The command
+writer is also closed while ``u_cmd_reset_sync``, which brings the core's synchronized reset to
+``fab_clk``, holds it. The reader ends ``clearing`` only when its own reset is off,
+``clear_request`` is seen low, ``clear_ack`` is seen high and the synchronized write pointer reads
+zero. The writer reopens when it sees ``clearing`` and ``clear_hold`` fall.
 
-Two points go beyond a plain request and acknowledge. The writer never zeroes its pointer at its
+Three points go beyond a plain request and acknowledge. The writer never zeroes its pointer at its
 own reset, only while it sees the reader clearing, because a reader that is not in reset would
 otherwise compare its pointer with a write pointer that jumped back and take stale words. The
 reader also waits for ``clear_ack`` as well as a zero pointer, because a write pointer that was
 already zero (or had wrapped to zero) would let it end early while the writer still had to clear.
+
+Last, every acknowledge that ends a step of the handshake must belong to the clear under way, not
+to the one before it, which is still seen for two edges of each clock after that clear ends. The
+writer raises ``clear_request`` only once it sees ``clearing_ready`` low, and ``clearing_ready``
+answers a request alone. A reset of the reader that comes while ``clear_ack`` of the previous
+clear is still seen waits for it to go, and only then raises ``clearing``. ``clear_hold`` closes
+the writer from the reset on, so the wait costs no words. A reader clear that the writer requests
+needs no wait, because the writer holds the request until it sees this clear answered. Without
+these rules two resets a few nanoseconds apart could end a clear on the other reset's acknowledge,
+so that the two FIFOs reopened at different times, or a late request closed the status writer
+again just after it had reopened.
+
 The status writer can also close between the two beats of the first packet after a clear. Its
 pointer then reads 1 for one core cycle before it is zeroed, and a reader that samples the 1
 together with ``clear_ack`` waits one more fabric edge for the zero. The FIFO therefore reopens at
@@ -103,6 +119,11 @@ the same edge as after any other write (see Status packets across a fabric reset
 inside a longer core reset is still seen by the core after its reset ends, and the status flag
 [46] is not lost. The core uses the command reader's synchronized ``clear_request`` as its
 "fabric reset seen" signal.
+
+The parser takes no command beat while the status writer is closed. A command taken after a
+reset is therefore answered, whichever FIFO finishes its clear first. Without this rule a core
+reset soon after a fabric reset could end the command FIFO's clear at once, and the answer to the
+first command would be dropped while the status FIFO was still clearing.
 
 Configuration
 =============
@@ -495,11 +516,16 @@ A core reset alone is shorter. The core synchronizer releases at the second core
 pin rises, and the reader, which has seen ``clear_ack`` and a zero write pointer since early in the
 reset, ends ``clearing`` one core edge later. The writer sees that two fabric edges later and opens
 at edge 4 to 6. ``u_cmd_reset_sync`` follows the core synchronizer's output, so it asserts as the
-pin falls and releases two fabric edges after the core does. The reader has been clearing since
-its first edge in reset and goes on for at least one edge after its release, so the writer sees
-``clear_ack`` rise no later than the edge at which ``u_cmd_reset_sync`` releases, and fall no
-earlier. The two keep ``cmd_in`` closed without a gap at any ratio of the clocks, and the
+pin falls and releases two fabric edges after the core does. The reader raises ``clear_hold`` at
+its first edge in reset and keeps it until its clear has ended, at least one edge after its
+release, so the writer sees ``clear_hold`` no later than the edge at which ``u_cmd_reset_sync``
+releases. The two keep ``cmd_in`` closed without a gap at any ratio of the clocks, and the
 synchronizer never sets the figure.
+
+The parser takes the first command only once the status writer is open. After a core reset alone
+the status FIFO's clear is a full round trip, request to the fabric side and back and the end of
+``clearing`` back again, so a command taken at edge 4 to 6 can wait a few core cycles in the
+command FIFO before the parser takes it.
 
 ``asm_in_ready`` only rises in a step's load window, so after a reset it needs a STEP_START and,
 after a core reset, the configuration packets that the reset cleared. The 13 core edges split

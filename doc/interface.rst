@@ -553,6 +553,11 @@ the step start and the ready flop, as ``control.rst`` counts them). Measured fro
 that takes STEP_START's last beat, with the command FIFO crossing, that is ``4*LANES + 9`` core
 edges: 13 at one lane, or 14 when the first synchronizer flop misses the new write pointer.
 
+The parser takes a command beat only while the status FIFO is open, so every command that
+``cmd_in`` takes after a reset has ended is answered, for either reset at any time and at any
+ratio of the clocks. After a core reset the first command can wait in the command FIFO until the
+status FIFO's clear has completed.
+
 A core reset alone aborts the running step (no STEP_DONE is sent for it), clears the shadow and
 active configurations (every pipe unused, in lane 0, with boundaries at both ends) and both
 counters, and empties both FIFOs. Packets still in the status FIFO when the clear reaches the
@@ -589,17 +594,25 @@ falls.
    * - C
      - The status FIFO closes at the second ``core_clk`` edge after F.
    * - E
-     - The later of the third ``fab_clk`` edge after C+1 and the third ``fab_clk`` edge after
-       ``fab_rst_n`` rises. C+1 is the core edge after C. It is replaced by C when the number of
-       status words written since the FIFO was last cleared, counting one written at C, is a
-       multiple of 16 (zero included), because the write pointer is then already zero.
+     - The later of the third ``fab_clk`` edge after C'+1 and the third ``fab_clk`` edge after
+       ``fab_rst_n`` rises. C' is the second ``core_clk`` edge after F', and C'+1 the core edge
+       after C'. C'+1 is replaced by C' when the number of status words written since the FIFO
+       was last cleared, counting one written at C, is a multiple of 16 (zero included), because
+       the write pointer is then already zero. F' is F, or the third ``fab_clk`` edge after the
+       status FIFO last reopened (at R of an earlier fabric reset, or at the end of a core reset's
+       clear) when that edge comes later.
    * - R
      - The status FIFO reopens at the second ``core_clk`` edge after E.
 
+F' differs from F only for a fabric reset that falls within two or three fabric cycles of the
+FIFO reopening. The status reader then waits until it no longer sees the earlier clear's
+acknowledge before it starts clearing, so that the clear cannot end on that acknowledge. The
+FIFO still closes at C, and E and R come later by the same wait.
+
 The core produces a packet at a core edge P and writes its two beats at P+1 and P+2. When the
-parser and the status writer are idle, a PACKET_ERROR or a BUSY refusal is produced at the fifth
-core edge after the ``fab_clk`` edge at which ``cmd_in`` takes its header (the sixth when the first
-synchronizer flop misses the new write pointer). A STEP_DONE is produced at the second core edge
+parser and the status writer are idle and the status FIFO is open, a PACKET_ERROR or a BUSY
+refusal is produced at the fifth core edge after the ``fab_clk`` edge at which ``cmd_in`` takes its
+header (the sixth when the first synchronizer flop misses the new write pointer). A STEP_DONE is produced at the second core edge
 after the last ``asm_out`` transfer of its step. When the FIFO has room, a packet is sent if P+2 is
 at or before C, or if P is at or after R. Any other packet is dropped and counted.
 
@@ -631,6 +644,10 @@ Where requests meet
    * - status FIFO full
      - the core waits, and no packet is dropped for lack of room. This can hold the parser and so
        keep ``cmd_in_ready`` low. Packets are dropped only while the FIFO is closed by a reset.
+   * - status FIFO closed by a reset
+     - the parser takes no command beat until the FIFO is open again, which can keep
+       ``cmd_in_ready`` low once the command FIFO is full. A STEP_DONE produced meanwhile is
+       dropped and counted as above.
    * - junction records and the store clear
      - the first junction record is written to the store only after the clear of words 0 to 173
        has finished. G records go to words 184 and above, which the clear never touches.

@@ -630,18 +630,21 @@ writes, core reads; status: core writes, fabric reads). A reset of either domain
 halves through a four-phase handshake, and every signal of it crosses through a two-flop
 synchronizer, so no reset reaches the other domain's logic:
 
-1. The writer sets ``clear_request`` at its own reset. It takes no writes while its own reset,
-   ``clear_request`` or ``clear_ack`` is high, where ``clear_ack`` is its synchronized view of the
-   reader's ``clearing``, nor after its own reset until it has seen ``clear_ack``. The command
-   writer also takes none while its copy of the core reset is high.
+1. The writer raises ``clear_request`` at its own reset, once it sees ``clearing_ready`` low, and
+   keeps the reset in mind until then. It takes no writes while its own reset, a reset waiting
+   for its request, ``clear_request``, ``clear_ack`` or ``clear_hold`` is high, where
+   ``clear_ack`` and ``clear_hold`` are its synchronized views of the reader's ``clearing`` and
+   ``clear_hold``. The command writer also takes none while its copy of the core reset is high.
 2. The reader sets ``clearing`` at its own reset or when it sees ``clear_request``. While
    ``clearing`` is high its read pointer is zero and it offers nothing. ``clearing_ready`` is
-   ``clearing`` while the reader is out of its own reset.
-3. The writer drops ``clear_request`` when it sees ``clearing_ready``, and holds its write pointer
-   at zero while ``clear_ack`` is high.
+   ``clearing`` while the reader is out of its own reset and sees ``clear_request``. A reset of the
+   reader that finds the previous clear's ``clear_ack`` still high raises ``clearing`` only once
+   it is seen low, and ``clear_hold`` is high from the reset until ``clearing`` ends.
+3. The writer drops ``clear_request`` when it sees ``clearing_ready`` and ``clear_ack``, and holds
+   its write pointer at zero while ``clear_ack`` is high.
 4. The reader ends ``clearing`` when its own reset is off, ``clear_request`` is seen low,
    ``clear_ack`` is seen high and the synchronized write pointer reads zero. The writer opens again
-   when ``clear_ack`` falls.
+   when ``clear_ack`` and ``clear_hold`` fall.
 
 The writer zeroes its pointer only while it sees the reader clearing, never at its own reset,
 because a reader that is not in reset would otherwise see the write pointer jump back and take
@@ -650,15 +653,26 @@ that was already zero would otherwise let it finish before the writer has cleare
 ``clear_request`` until the reader is out of reset means that a fabric reset inside a longer core
 reset is still reported in status bit [46].
 
+Each acknowledge must belong to the clear under way. After a clear ends, its ``clearing_ready``
+and ``clear_ack`` are still seen across the crossing for two edges of each clock, and a second
+reset in that time must not end its own clear on them. Hence the writer's wait for
+``clearing_ready`` to fall before a new request, and the reader's wait for ``clear_ack`` to fall
+before a clear of its own reset. The writer's request needs no such wait on the reader's side,
+since the writer holds it until it sees this clear answered.
+
+The parser takes no command beat while the status writer is closed, so every command taken after
+a reset has room for its answer, whichever of the two clears ends first. The command FIFO's clear
+can end within a core cycle of the core's release when a fabric reset's clear has just gone
+round, while the status FIFO's clear still has to go round once.
+
 Neither rule may depend on which clock is faster, since either may run slower than rated. The
 command writer's copy of the core reset therefore follows the core's synchronized reset, not the
-pin. The core reader clears from its first edge in reset until at least one edge after its
-release, and the copy releases two fabric edges after that release, so the writer sees
-``clear_ack`` no later than the edge at which the copy falls. The two keep it closed without a gap,
-and it opens when ``clear_ack`` falls. A copy that followed the pin could release after the whole
-clear had ended on the core side, with a slow ``fab_clk``, and the writer would then have no
-``clear_ack`` to wait for. After its own reset a writer waits for ``clear_ack`` as well, because
-``clearing_ready`` can reach it one edge ahead of ``clearing``.
+pin. The core reader raises ``clear_hold`` from its first edge in reset and keeps it until its
+clear has ended, at least one edge after its release, and the copy releases two fabric edges after
+that release, so the writer sees ``clear_hold`` no later than the edge at which the copy falls.
+The two keep it closed without a gap, and it opens when ``clear_hold`` falls. A copy that followed
+the pin could release after the whole clear had ended on the core side, with a slow ``fab_clk``,
+and the writer would then have nothing to wait for.
 
 The fabric reader of the status FIFO completes a beat it is already offering before it starts
 clearing. A core reset closes ``sts_out`` 2 to 3 fabric cycles after the pin, when the clear
