@@ -772,7 +772,10 @@ core is at least 173 um wide, which holds from about 2,500 um2 of cells up, so u
 plan it does not hinge on the cell area.
 
 The logic fills the strip of about 55 um under the row, the strip of about 49 um east of E1, and
-the space under the store. The lane's FMAs, reciprocal and register files sit under its banks,
+the space under the store. The banks stand on the 2.16 um grid of macro corners, so up to 2.16 um
+of rows can be left between them and the core's upper edge. Those rows are cut back to their part
+east of E1, because cells placed over the banks would lie far from the rest of the logic and from
+every spare group. The lane's FMAs, reciprocal and register files sit under its banks,
 the junction unit under the store, and the command port and configuration near the north pins.
 
 Pins

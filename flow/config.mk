@@ -52,10 +52,11 @@ SYNTH_LEAK_PRICE := 0.04
 
 # floorplan
 CORE_UTILIZATION := 62
-# Placement repair and port buffers add to the synthesized cell area (7% on a
-# netlist that missed the clock by a quarter period), so the outline is sized
-# for the cells that placement will hold.
-REPAIR_GROWTH := 6
+# Placement repair, port buffers and the hold repair add 11 to 13% to the
+# synthesized cell area, so the outline is sized for the cells that the routed
+# layout will hold. 9% keeps the routed utilization under 64% and the die
+# under its 35,500 um2.
+REPAIR_GROWTH := 9
 # die width over die height
 DIE_ASPECT := 1.6
 # die edge to core, a multiple of both the row (0.27) and the M4 pitch (0.048)

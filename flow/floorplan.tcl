@@ -162,6 +162,34 @@ set x [put_macro [dict get $banks store] [expr {$x + $channel}] $store_y R0]
 set x [put_macro [dict get $banks e0] $x $north_y MY 1]
 set x [put_macro [dict get $banks e1] [expr {$x + $channel}] $north_y R0]
 
+# rows over the SRAM row
+# The north banks sit up to one step below the core's upper edge. Rows left
+# over them are cut back to their part east of E1, since cells placed there
+# would lie far from the logic under the row and from every spare group,
+# beyond the 22 um that the floorplan check allows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_top [expr {round(($north_y + $bank_height) * $dbu)}]
+set row_east [expr {round(($x + $::env(ROW_HALO_X)) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bank_top} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set origin_x [lindex [$row getOrigin] 0]
+    set skip [expr {($row_east - $origin_x + $spacing - 1) / $spacing}]
+    set count [expr {[$row getSiteCount] - $skip}]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+        odb::dbRow_create $block $name $site [expr {$origin_x + $skip * $spacing}] [$box yMin] $orient HORIZONTAL \
+            $count $spacing
+    }
+}
+
 # rows and taps
 # Rows stop 0.54 um short of a macro's side, or their rails run into its
 # obstruction and the router finds shorts there. The SRAM grid's halo is a row
