@@ -1,18 +1,18 @@
 name,figure,value
 bts,bench_solve_cycles,8964
-bts,cell_area_um2,11815.6
-bts,core_area_um2,33127.4
-bts,die_area_um2,34764.3
-bts,excepted_endpoints,6884
+bts,cell_area_um2,11915
+bts,core_area_um2,33736.3
+bts,die_area_um2,35387.9
+bts,excepted_endpoints,6902
 bts,exceptions,16
-bts,hold_slack_ns,0.000215
+bts,hold_slack_ns,0.005137
 bts,max_delays_ns,10.709
 bts,period_ns,0.709
-bts,power_mw,63.8123
-bts,setup_slack_ns,0.015602
-bts,synth_cells,61433
-bts,timed_endpoints,63001
-bts,wire_length_um,698190
+bts,power_mw,64.4663
+bts,setup_slack_ns,0.00252
+bts,synth_cells,62028
+bts,timed_endpoints,63029
+bts,wire_length_um,679314
 bts-1.4-eco,bench_solve_cycles,8964
 bts-1.4-eco,cell_area_um2,11963.9
 bts-1.4-eco,core_area_um2,33251.8
