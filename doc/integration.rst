@@ -8,15 +8,16 @@ and one ``fakeram_256x64``) in one row along its north edge, and 1,440 spare cel
 metal-only changes (see Spare cells). The chip places four instances of it, each with its assembly
 link facing the linearization engine. Port behaviour is specified in `Interface <interface.rst>`_,
 and this page covers what the chip's floorplan, clock tree, supply grid, reset logic and tester must
-provide. Its figures are those of release 1.6, and the release sections below keep what changed at
+provide. Its figures are those of release 1.7, and the release sections below keep what changed at
 each release. Since release 1.2, STEP_DONE beat 1 [62:48] carries the location of the step's first
 bad pivot (`Interface <interface.rst>`_, First bad pivot), so software must not take those bits as
 zero.
 
 Every figure below names its source. Unless a figure says otherwise, it comes from the layout that
-the flow of commit a7ff66c builds from its RTL, and from these runs on that layout in the main
-build. This is the layout of release 1.6. Its flow stages have the inputs of 2e4e99c, which no
-later commit changes, and its run record is ``runs/layout_1.6.rst``.
+the flow of commit 51decfa builds from its RTL, and from these runs on that layout. This is the
+layout of release 1.7. A clean clone of 51decfa built it again, and its final DEF, netlist and
+SPEF are byte for byte those of the main build. The sign-off run is that of the clean clone, and
+the other runs were made in the main build. The run record is ``runs/layout_1.7.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +26,18 @@ later commit changes, and its run record is ``runs/layout_1.6.rst``.
    * - Source
      - Run
    * - sign-off run
-     - the whole sign-off run (``signoff run signoff/bts.toml --record``) on that layout
-       (``build/signoff/bts/report.json``), for the die, core, cells and utilization, the slack of
-       each mode and corner with the timing reports beside it
-       (``build/signoff/bts/timing/<mode>/<corner>/``), sign-off's clock arrivals, the power by
-       group and the workload's activity. Its one failure was ``crossings``, on the new reset
-       crossing into ``u_cmd_reset_sync``, which commit fcc98b1 lists (``runs/layout_1.6.rst``).
+     - the whole sign-off run on that layout in the clean clone, in its release form
+       (``signoff run signoff/bts.toml --release``, ``build/signoff/bts/report.json``), for the
+       die, core, cells and utilization, the slack of each mode and corner with the timing reports
+       beside it (``build/signoff/bts/timing/<mode>/<corner>/``), sign-off's clock arrivals, the
+       power by group and the workload's activity. The recording run before it
+       (``--record``) gave the same recorded figures and passed every check. The release run failed
+       only ``mutants``, where the design's own bench caught 25 of 30 mutants (83.3%, at least 85%
+       at a release). The new survivor holds ``u_cmd_port.sts_closed`` at 0 in the parser's wait
+       for the status FIFO.
    * - IR check
      - sign-off's ``ir`` check in the same run, with the feed points of ``signoff/bts_power.toml``
-       (147 for ``VDD``, 132 for ``VSS``), which the own checks' ``power_sources`` finds to be those
+       (154 for ``VDD``, 132 for ``VSS``), which the own checks' ``power_sources`` finds to be those
        of this layout
    * - clock report
      - ``scripts/clock_report.sh`` on the final netlist and SPEF of that layout, one timing
@@ -54,6 +58,190 @@ later commit changes, and its run record is ``runs/layout_1.6.rst``.
      - ``doc/spares.csv``, written by ``scripts/spare_list.py`` from the final DEF
 
 A later layout replaces these figures, and the table above then names its commit.
+
+Release 1.7
+===========
+
+Release 1.7 is a new layout, built again from the RTL. The RTL changes only at the command port
+(`Control <control.rst>`_, Clearing after a reset). Each FIFO clear now ends only on its own
+acknowledge. A new register in each FIFO reader, ``clear_hold``, keeps the writer closed from a
+reset of the reader on, also while that reset waits for the previous clear's acknowledge to fall.
+The parser takes no command beat while the status FIFO is closed. Synthesis came out 595 cells
+larger than in 1.6 (62,028 cells against 61,433, sign-off run). The repair added more to the
+synthesized area than in 1.6, most of it hold buffers, so the outline is now sized for 9% of growth
+over the synthesized area in place of 6% (``REPAIR_GROWTH`` in ``flow/config.mk``,
+``runs/layout_1.7.rst``). The outline, the placement, the pins and the clock trees all differ.
+The table gives what the chip must take over from 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - What
+     - Change for the chip
+   * - outline, masks
+     - every mask changes (new synthesis, placement and routing). The die is 237.870 x 148.770 um,
+       2.052 um wider and 1.350 um taller than the 235.818 x 147.420 um of 1.6.
+   * - pins
+     - every signal pin but twelve (``scan_in[1]`` to ``[9]`` and ``[17]`` to ``[19]``) has moved
+       along its edge, and 264 have changed layer, so the chip's routing to the block must be
+       taken from the 1.7 LEF. The north pins also stand 1.350 um higher, with the north edge.
+       The status pins now start west of the command pins, and ``scan_in[11]`` to ``[16]`` have
+       moved from the east corner to the west corner. The last table below gives the ranges. The
+       supply straps keep their places, and ``VDD`` has a 22nd strap at the east end of the core
+       (x = 233.7 to 234.2 um).
+   * - clocks and port timing
+     - the budgets are unchanged, but the trees are not. The mean register insertion delay on
+       ``core_clk`` is 340.0, 237.5 and 179.0 ps at SS, TT and FF (319.3, 223.4 and 168.8 ps in
+       1.6), and on ``fab_clk`` 156.7, 110.7 and 84.5 ps (125.6, 88.8 and 68.1 ps), so the chip's
+       clock balance must be redone (see Clocks). The clock-to-output arcs move with the trees.
+       At SS ``asm_out_valid`` and ``asm_out_data`` leave 16 to 21 ps later than in 1.6 and
+       ``asm_in_ready`` up to 18 ps earlier, and the earliest status outputs leave 40 ps
+       (``sts_out_valid``) and 66 ps (``sts_out_data``) later (first table below).
+   * - SDC
+     - the files keep the form of 1.6, but every one counts its budgets from another register
+       clock pin, the one nearest the new mean at its corner, so the chip must read the 1.7 SDC
+       beside the 1.7 Liberty views (see Hand-off views). The ``core_clk`` budgets count from
+       ``u_junction.y_bus[114]`` at the slow corner, ``g_lane[0].u_lane.u_mem.rq[755]`` at the
+       typical and ``g_lane[0].u_lane.u_sched.ctx_cell[34]`` at the fast corner, and the
+       ``fab_clk`` budgets from ``u_cmd_port.u_cmd_wr.mem[0][45]``, ``mem[1][34]`` and
+       ``mem[2][5]``. The ``func`` and ``shift`` files of a corner name the same pins.
+   * - setup at SS, hold at FF
+     - setup at SS is now the thinnest figure, +2.5 ps on ``asm_in_data[205]`` into
+       ``u_asm_in.pin_data[205]``, against +15.6 ps in 1.6, and 25 of the 256 link data inputs
+       have less than 5 ps. Hold at FF is +5.1 ps, on ``asm_out_ready`` into
+       ``u_asm_out.main_valid``, against +0.2 ps in 1.6 on ``asm_in_data[244]``. The link's data
+       inputs keep at least +7.0 ps of hold at FF (sign-off run, see Port budgets).
+   * - scan chains
+     - chains 0 to 17 keep 746 flops each and are true. Chain 18 now holds 740 flops and chain 19
+       620, and both are true, where they held 737 and 617 and were inverting in 1.6. That is
+       14,788 scan flops, 6 more than in 1.6. The first stages of the two new ``clear_hold``
+       synchronizers are not scanned. Every chain starts at another flop than in 1.6, so the
+       tester's patterns must be made again for 1.7.
+   * - spares
+     - all 1,440 are free, in 90 groups at new places (see Spare cells)
+   * - power, IR drop
+     - 64.47 mW at TT on the workload (63.81 mW in 1.6), IR drop 0.94% on ``VDD`` and 1.11% on
+       ``VSS`` (1.09% and 1.31%)
+   * - commands after a reset
+     - the parser takes a command beat only while the status FIFO is open, so every command that
+       ``cmd_in`` takes after a reset has ended is answered, for either reset and at any ratio of
+       the clocks. In 1.6, after a fabric reset and a core reset a few nanoseconds apart, the
+       answer to the first command could be dropped and counted as a dropped status packet, at
+       the rated clocks too. After a core reset the first command can now wait in the command FIFO
+       until the status FIFO's clear has completed. The figures of the reset tables are unchanged
+       (`Interface <interface.rst>`_, Resets).
+   * - status FIFO across a fabric reset
+     - a fabric reset that falls within two or three fabric cycles after the status FIFO last
+       reopened now starts its clear later, at F' in place of F. The FIFO still closes at the
+       same edge C, and it reopens later by the same wait (`Interface <interface.rst>`_, Status
+       packets across a fabric reset).
+
+.. list-table:: Clock-to-output at SS with the derates, layout timing of the views check (ps)
+   :header-rows: 1
+   :widths: 28 14 14 14 15 15
+
+   * - Outputs
+     - Clock
+     - Latest, 1.6
+     - Latest, 1.7
+     - Earliest, 1.6
+     - Earliest, 1.7
+   * - ``asm_in_ready``
+     - ``core_clk``
+     - 506.5
+     - 488.9
+     - 432.6
+     - 427.8
+   * - ``asm_out_valid``
+     - ``core_clk``
+     - 479.9
+     - 500.8
+     - 411.7
+     - 428.1
+   * - ``asm_out_data[95:0]``
+     - ``core_clk``
+     - 495.1
+     - 514.7
+     - 395.5
+     - 412.0
+   * - ``scan_out[18:0]``
+     - ``core_clk``
+     - 587.6
+     - 610.0
+     - 462.3
+     - 458.3
+   * - ``cmd_in_ready``
+     - ``fab_clk``
+     - 475.5
+     - 468.9
+     - 278.1
+     - 289.0
+   * - ``sts_out_valid``
+     - ``fab_clk``
+     - 410.5
+     - 413.7
+     - 280.1
+     - 320.5
+   * - ``sts_out_data[63:0]``
+     - ``fab_clk``
+     - 334.7
+     - 359.5
+     - 221.5
+     - 287.3
+
+.. list-table:: Pin positions along the edge, 1.6 and 1.7 (x in um)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Pins
+     - Edge
+     - 1.6
+     - 1.7
+   * - ``asm_in_data[255:0]``
+     - south
+     - 16.1 to 43.9
+     - 26.9 to 70.4
+   * - ``asm_out_data[95:0]``
+     - south
+     - 123.9 to 146.6
+     - 154.0 to 174.5
+   * - link handshakes
+     - south
+     - 185.2 to 189.0
+     - 181.5 to 183.8
+   * - ``scan_in[19:0]``
+     - north
+     - 0.8 to 1.5 (12), 234.5 to 235.0 (8)
+     - 0.8 to 1.8 (18), 236.9 to 237.0 (2)
+   * - ``scan_out[19:0]``
+     - north
+     - 100.6 to 103.1
+     - 73.6 to 76.2
+   * - ``scan_en``
+     - north
+     - 125.5
+     - 126.2
+   * - ``core_clk``
+     - north
+     - 142.2 (M5)
+     - 147.3 (M7)
+   * - ``core_rst_n``, ``fab_rst_n``, ``test_mode``
+     - north
+     - 187.4, 187.9, 187.7 (M7, M5, M5)
+     - 187.3, 187.4, 187.4 (M7, M7, M5)
+   * - ``sts_out_*``
+     - north
+     - 211.5 to 232.0
+     - 191.4 to 222.4
+   * - ``fab_clk``
+     - north
+     - 210.5 (M5)
+     - 215.1 (M7)
+   * - ``cmd_in_*``
+     - north
+     - 190.0 to 229.3
+     - 211.8 to 233.9
 
 Release 1.6
 ===========
@@ -93,14 +281,14 @@ the chip must take over from 1.5.
    * - hold at FF
      - sign-off's hold slack at FF is +0.2 ps, on ``asm_in_data[244]`` into
        ``u_asm_in.pin_data[244]``, against +5.3 ps in 1.5 (on a scan link inside the lane). The
-       link's data inputs are now the thinnest paths, 42 of them under 5.3 ps (see Clocks).
+       link's data inputs were the thinnest paths of 1.6, 42 of them under 5.3 ps.
    * - scan chains
      - the chains have the lengths and polarities of 1.5. Chains 0 to 17 hold 746 flops and are
        true, chain 18 holds 737 and chain 19 617, both inverting. The chains were stitched again
        in the new placement, however, and every chain now starts at another flop, so the tester's
        patterns must be made again for 1.6.
    * - spares
-     - all 1,440 are free, in 90 groups at new places (see Spare cells)
+     - all 1,440 are free, in 90 groups at the places that ``doc/spares.csv`` of 1.6 lists
    * - power, IR drop
      - 63.81 mW at TT on the workload (63.29 mW in 1.5), IR drop 1.09% on ``VDD`` and 1.31% on
        ``VSS`` (0.90% and 1.30%)
@@ -280,11 +468,11 @@ spare cell is used. The table gives what the chip must take over from 1.3 and 1.
 Outline and placement
 =====================
 
-The die is 235.818 x 147.420 um (34,764 um2), and the core lies 2.16 um inside it on every side
-(231.498 x 143.100 um). The die was 235.980 x 147.420 um in 1.5, so the chip's floorplan must take
-the new outline. The LEF's origin is the die's south-west corner. Four instances take 139,057 um2
-of the chip without any channels. The core holds 76,878 placed cells (sign-off run), and cells,
-taps and macros fill 63.7% of it (floorplan check).
+The die is 237.870 x 148.770 um (35,388 um2), and the core lies 2.16 um inside it on every side
+(233.550 x 144.450 um). The die was 235.818 x 147.420 um in 1.6, so the chip's floorplan must take
+the new outline. The LEF's origin is the die's south-west corner. Four instances take 141,552 um2
+of the chip without any channels. The core holds 77,676 placed cells (sign-off run), and cells,
+taps and macros fill 62.8% of it (floorplan check).
 
 The LEF obstructs M1 to M7 over the whole outline, together with the threshold-voltage implant
 layers. The chip's signals must therefore stay off M1 to M7 over the block and reach every pin from
@@ -301,7 +489,7 @@ them for the pins (see Pins).
 
 Each instance should be placed R0 or MY. Both keep the assembly link on the south edge and the
 rows of the chip's M8 straps assumed in the IR analysis (see Supply and IR drop). MY mirrors the
-pin positions along the edges (x becomes 235.818 - x). MX and R180 move the link to the north edge
+pin positions along the edges (x becomes 237.870 - x). MX and R180 move the link to the north edge
 and the straps to other offsets, and the IR analysis must then be rerun.
 
 Pins
@@ -311,7 +499,7 @@ Every signal pin sits on the north or south edge, on M5 or M7 (the vertical laye
 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um. Neighbouring pins of one layer are at least 0.096 um
 (M5) or 0.128 um (M7) apart, every second track. The table groups them as the LEF and the DEF give
 them. Positions are the pins' extent along the edge, from the origin. The pins have moved since
-1.5 (see Release 1.6), so the chip's routing to the block must be taken from the 1.6 LEF.
+1.6 (see Release 1.7), so the chip's routing to the block must be taken from the 1.7 LEF.
 
 .. list-table::
    :header-rows: 1
@@ -327,71 +515,71 @@ them. Positions are the pins' extent along the edge, from the origin. The pins h
      - ``asm_in_data[255:0]``
      - 256
      - south
-     - 145, 111
-     - 16.1 to 43.9
+     - 155, 101
+     - 26.9 to 70.4
    * - assembly link out, data
      - ``asm_out_data[95:0]``
      - 96
      - south
-     - 55, 41
-     - 123.9 to 146.6
+     - 57, 39
+     - 154.0 to 174.5
    * - assembly link, handshakes
      - ``asm_in_valid``, ``asm_in_ready``, ``asm_out_valid``, ``asm_out_ready``
      - 4
      - south
-     - 2, 2
-     - 185.2 to 189.0
+     - 3, 1
+     - 181.5 to 183.8
    * - clocks
-     - ``core_clk`` (x = 142.2), ``fab_clk`` (x = 210.5)
+     - ``core_clk`` (x = 147.3), ``fab_clk`` (x = 215.1)
      - 2
      - north
-     - 2, 0
+     - 0, 2
      -
    * - resets and test controls
-     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 125.5)
+     - ``core_rst_n``, ``fab_rst_n``, ``test_mode``, ``scan_en`` (x = 126.2)
      - 4
      - north
-     - 3, 1
-     - 125.5 to 187.9
+     - 2, 2
+     - 126.1 to 187.4
    * - command in
      - ``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[63:0]``
      - 66
      - north
-     - 41, 25
-     - 190.0 to 229.3
+     - 40, 26
+     - 211.8 to 233.9
    * - status out
      - ``sts_out_valid``, ``sts_out_ready``, ``sts_out_data[63:0]``
      - 66
      - north
-     - 36, 30
-     - 211.5 to 232.0
+     - 45, 21
+     - 191.4 to 222.4
    * - scan in
      - ``scan_in[19:0]``
      - 20
      - north
-     - 14, 6
-     - 0.8 to 1.5 (12), 234.5 to 235.0 (8)
+     - 13, 7
+     - 0.8 to 1.8 (18), 236.9 to 237.0 (2)
    * - scan out
      - ``scan_out[19:0]``
      - 20
      - north
-     - 13, 7
-     - 100.6 to 103.1
+     - 10, 10
+     - 73.6 to 76.2
    * - supply
      - ``VDD``, ``VSS``
-     - 21 straps (``VDD``), 22 (``VSS``)
+     - 22 straps each
      - whole core
      - M7
-     - 6.2 to 233.6
+     - 6.2 to 234.2
 
-That is 356 pins on the south edge, all between x = 16.1 and 189.0 um, and 178 on the north edge.
-On the north edge the scan inputs sit at both corners, twelve at the west end (``scan_in[1]`` to
-``[9]`` and ``[17]`` to ``[19]``) and eight at the east end (``scan_in[0]`` and ``[10]`` to
-``[16]``), and the scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand
-alone, followed by ``core_rst_n``, ``test_mode`` and ``fab_rst_n`` (x = 187.4, 187.7 and
-187.9 um). The command pins follow from x = 190.0 um, ``fab_clk`` stands among them at
-x = 210.5 um, and from x = 211.5 um on the command and status pins are interleaved. The LEF gives
-each pin's exact shape.
+That is 356 pins on the south edge, all between x = 26.9 and 183.8 um, and 178 on the north edge.
+On the north edge the scan inputs sit at both corners, eighteen at the west end (``scan_in[1]`` to
+``[9]`` and ``[11]`` to ``[19]``) and two at the east end (``scan_in[0]`` and ``[10]``), and the
+scan outputs stand together between them. ``scan_en`` and ``core_clk`` stand alone, followed by
+``core_rst_n`` (x = 187.3 um) and by ``fab_rst_n`` and ``test_mode``, which share x = 187.4 um on
+M7 and M5. The status pins follow from x = 191.4 um, from x = 211.8 um on the command and status
+pins are interleaved, with ``fab_clk`` among them at x = 215.1 um, and from x = 222.4 um to
+233.9 um only command pins remain. The LEF gives each pin's exact shape.
 
 Port budgets
 ============
@@ -439,35 +627,35 @@ corner:
      - Hold
    * - ``func``
      - SS
-     - +15.6
-     - +5.0
+     - +2.5
+     - +14.4
    * - ``func``
      - TT
-     - +80.2
-     - +2.6
+     - +76.5
+     - +9.1
    * - ``func``
      - FF
-     - +111.1
-     - +0.2
+     - +108.3
+     - +5.1
    * - ``shift``
      - SS
-     - +5,683.7
-     - +5.0
+     - +5,687.9
+     - +14.4
    * - ``shift``
      - TT
-     - +5,776.3
-     - +2.6
+     - +5,769.8
+     - +9.1
    * - ``shift``
      - FF
-     - +5,811.3
-     - +0.2
+     - +5,816.2
+     - +5.1
 
-The worst setup path runs from ``asm_in_data[75]`` into ``u_asm_in.pin_data[75]`` at SS, and from
-``asm_out_ready`` into ``u_asm_out.main_data[6]`` at TT and FF. Hold is worst from
-``asm_out_ready`` into ``u_asm_out.beat_sent`` at SS, and on the link's data inputs at TT and FF,
-from ``asm_in_data[247]`` into ``u_asm_in.pin_data[247]`` at TT and from ``asm_in_data[244]`` into
-``u_asm_in.pin_data[244]`` at FF. At FF 42 of the 256 data inputs have less hold slack than the
-5.3 ps that was the worst of 1.5 (sign-off's FF hold report and its timing table).
+The worst setup path runs from ``asm_in_data[205]`` into ``u_asm_in.pin_data[205]`` at SS, and
+from ``asm_out_ready`` into ``u_asm_out.main_data[13]`` at TT and FF. At SS 25 of the 256 link data
+inputs have less than 5 ps of setup slack. Hold is worst from ``asm_out_ready`` into
+``u_asm_out.main_valid`` at every corner. The link's data inputs have at least +44.7 ps of hold at
+SS, +18.3 ps at TT and +7.0 ps at FF (``asm_in_data[89]``), and at FF 43 of them have less than
+10 ps (sign-off's timing reports and tables).
 
 Outside the block the chip must meet:
 
@@ -497,7 +685,7 @@ has a gate of its own, placed beside the macro's clock pin and open only in the 
 its bank is accessed. Synthesis also puts a gate in front of every group of eight or more
 registers that share a load enable. The final netlist holds 899 of these inferred gates (the ICG
 cells named ``clockgate$_*``), 835 on ``core_clk`` and 64 on ``fab_clk``, in front of 7,066
-registers. Each drives its group directly, except two that drive theirs through tree buffers. The
+registers. Each drives its group directly, except four that drive theirs through tree buffers. The
 tree builder bounds each leaf cluster at 16 sinks (``CTS_CLUSTER_SIZE`` in ``flow/config.mk``). A
 register behind an inferred gate and every SRAM have one more ICG on their way from the pin, and the
 insertion delays below include it. The 90 spare flops are clocked as well (see Spare cells). The
@@ -514,13 +702,13 @@ table counts the gates in front of each sink.
      - Two gates
    * - ``core_clk``
      - registers
-     - 1,108
+     - 1,112
      - 8,660
      - 4,415
    * - ``core_clk``
      - spare flops
      - 19
-     - 68
+     - 69
      - 0
    * - ``core_clk``
      - SRAM clock pins
@@ -529,12 +717,12 @@ table counts the gates in front of each sink.
      - 7
    * - ``fab_clk``
      - registers
-     - 121
+     - 125
      - 512
      - 0
    * - ``fab_clk``
      - spare flops
-     - 3
+     - 2
      - 0
      - 0
 
@@ -543,8 +731,8 @@ Two gates means the lane or junction gate followed by an inferred gate or an SRA
 The next table gives the insertion delay from each clock pin, taken midway between the early and
 late arrival of each pin as sign-off takes it, and counted from the input of the tree's first
 buffer. The delay of the ``BUFx4`` driver that the constraints assume at the pin is left out
-(25.6 ps at SS, 17.6 ps at TT and 13.6 ps at FF on ``core_clk``, 5.5, 3.7 and 2.9 ps on
-``fab_clk``). The register rows include the spare flops (87 on ``core_clk``, 3 on ``fab_clk``).
+(28.1 ps at SS, 19.2 ps at TT and 14.7 ps at FF on ``core_clk``, 9.4, 6.3 and 4.8 ps on
+``fab_clk``). The register rows include the spare flops (88 on ``core_clk``, 2 on ``fab_clk``).
 Port registers are the registers that capture the inputs or launch the outputs of the named
 ports.
 
@@ -563,202 +751,205 @@ ports.
    * - SS
      - ``core_clk``
      - registers
-     - 14,270
-     - 286.6
-     - 319.3
-     - 333.7
-     - 47.0
+     - 14,275
+     - 311.4
+     - 340.0
+     - 356.1
+     - 44.7
    * - SS
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 310.2
-     - 325.2
-     - 334.2
-     - 24.0
+     - 340.2
+     - 345.6
+     - 348.7
+     - 8.5
    * - SS
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 315.9
-     - 319.2
-     - 323.6
-     - 7.7
+     - 342.5
+     - 346.6
+     - 348.8
+     - 6.3
    * - SS
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 316.5
-     - 317.4
-     - 318.3
-     - 1.9
+     - 341.0
+     - 342.1
+     - 346.5
+     - 5.5
    * - SS
      - ``fab_clk``
      - registers
-     - 636
-     - 98.0
-     - 125.6
-     - 130.2
-     - 32.3
+     - 639
+     - 132.2
+     - 156.7
+     - 159.2
+     - 27.1
    * - SS
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 537
-     - 123.2
-     - 125.3
-     - 130.2
-     - 7.0
+     - 538
+     - 154.4
+     - 156.5
+     - 158.4
+     - 4.0
    * - SS
      - ``fab_clk``
      - port registers, ``sts_out_*``
-     - 76
-     - 127.0
-     - 127.9
-     - 130.1
+     - 78
+     - 157.2
+     - 157.8
+     - 158.4
+     - 1.3
+   * - TT
+     - ``core_clk``
+     - registers
+     - 14,275
+     - 215.3
+     - 237.5
+     - 251.4
+     - 36.1
+   * - TT
+     - ``core_clk``
+     - SRAM clock pins
+     - 7
+     - 239.5
+     - 241.5
+     - 245.0
+     - 5.5
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_in_*``
+     - 258
+     - 240.0
+     - 245.2
+     - 247.1
+     - 7.2
+   * - TT
+     - ``core_clk``
+     - port registers, ``asm_out_*``
+     - 100
+     - 239.4
+     - 240.1
+     - 242.5
      - 3.1
    * - TT
-     - ``core_clk``
-     - registers
-     - 14,270
-     - 197.3
-     - 223.4
-     - 238.4
-     - 41.1
-   * - TT
-     - ``core_clk``
-     - SRAM clock pins
-     - 7
-     - 219.3
-     - 229.8
-     - 238.7
-     - 19.4
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_in_*``
-     - 258
-     - 218.7
-     - 222.1
-     - 225.3
-     - 6.5
-   * - TT
-     - ``core_clk``
-     - port registers, ``asm_out_*``
-     - 100
-     - 220.6
-     - 222.2
-     - 223.0
-     - 2.4
-   * - TT
      - ``fab_clk``
      - registers
-     - 636
-     - 68.7
-     - 88.8
-     - 90.7
-     - 22.0
+     - 639
+     - 92.9
+     - 110.7
+     - 112.1
+     - 19.2
    * - TT
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 537
-     - 86.5
-     - 88.9
-     - 90.7
-     - 4.2
+     - 538
+     - 109.2
+     - 110.7
+     - 111.9
+     - 2.7
    * - TT
      - ``fab_clk``
      - port registers, ``sts_out_*``
-     - 76
-     - 88.1
-     - 88.9
-     - 90.6
-     - 2.4
+     - 78
+     - 109.6
+     - 110.4
+     - 111.1
+     - 1.5
    * - FF
      - ``core_clk``
      - registers
-     - 14,270
-     - 146.9
-     - 168.8
-     - 183.8
-     - 37.0
+     - 14,275
+     - 160.4
+     - 179.0
+     - 191.5
+     - 31.2
    * - FF
      - ``core_clk``
      - SRAM clock pins
      - 7
-     - 167.4
-     - 175.4
-     - 184.0
-     - 16.7
+     - 179.1
+     - 182.2
+     - 191.2
+     - 12.1
    * - FF
      - ``core_clk``
      - port registers, ``asm_in_*``
      - 258
-     - 163.1
-     - 166.1
-     - 168.8
-     - 5.7
+     - 180.6
+     - 186.4
+     - 188.2
+     - 7.6
    * - FF
      - ``core_clk``
      - port registers, ``asm_out_*``
      - 100
-     - 165.6
-     - 167.8
-     - 168.5
-     - 2.9
+     - 180.6
+     - 181.2
+     - 182.4
+     - 1.8
    * - FF
      - ``fab_clk``
      - registers
-     - 636
-     - 52.2
-     - 68.1
-     - 69.7
-     - 17.5
+     - 639
+     - 70.5
+     - 84.5
+     - 85.8
+     - 15.3
    * - FF
      - ``fab_clk``
      - port registers, ``cmd_in_*``
-     - 537
-     - 65.5
-     - 68.4
-     - 69.7
-     - 4.2
+     - 538
+     - 82.7
+     - 84.8
+     - 85.8
+     - 3.1
    * - FF
      - ``fab_clk``
      - port registers, ``sts_out_*``
-     - 76
-     - 65.8
-     - 66.5
-     - 67.9
-     - 2.1
+     - 78
+     - 82.4
+     - 83.3
+     - 83.9
+     - 1.6
 
 The command port's input registers are the eight words of the command FIFO, which is why
-``cmd_in_*`` has 537 of them. Every port register stands within 4.6 ps of its clock's register
-mean at SS, 4.7 ps at TT and 5.7 ps at FF. The SRAM clocks pass their own gates, so the SRAM rows
-are measured at the macros' clock pins behind those gates. Their mean arrival is 5.9 ps after the
-register mean at SS, 6.4 ps at TT and 6.6 ps at FF. The registers as a whole spread wider,
-47.0 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
-``core_clk`` register at SS is 267.1 ps and the latest late arrival 357.0 ps (same report). That
+``cmd_in_*`` has 538 of them. Every port register stands within 8.8 ps of its clock's register
+mean at SS, 9.6 ps at TT and 9.2 ps at FF, the farthest of them on ``asm_in_*``, whose registers
+sit 6.6, 7.7 and 7.4 ps after the mean on average. The SRAM clocks pass their own gates, so the
+SRAM rows are measured at the macros' clock pins behind those gates. Their mean arrival is 5.6 ps
+after the register mean at SS, 4.0 ps at TT and 3.2 ps at FF. The registers as a whole spread
+wider, 44.7 ps on ``core_clk`` at SS, and with the 5% derates the earliest early arrival of a
+``core_clk`` register at SS is 290.4 ps and the latest late arrival 380.9 ps (same report). That
 spread is timed inside the block. At the ports the chip sees only the port registers.
 
 Sign-off counts the port budgets from the clock's mean arrival at this level's registers, with the
-driver included. In the sign-off run, on its own extraction, that was 345.1 ps (SS), 241.5 ps (TT)
-and 183.1 ps (FF) on ``core_clk``, and 130.4, 92.1 and 70.7 ps on ``fab_clk``. The clock report's
-means with the driver's share added back are 344.9, 241.0 and 182.4 ps on ``core_clk`` and 131.1,
-92.5 and 71.0 ps on ``fab_clk``, within 1 ps of them. When the chip is signed off, the block is a
+driver included. In the sign-off run, on its own extraction, that was 370.2 ps (SS), 258.5 ps (TT)
+and 195.3 ps (FF) on ``core_clk``, and 166.8, 117.4 and 89.7 ps on ``fab_clk``. The clock report's
+means with the driver's share added back are 368.1, 256.7 and 193.7 ps on ``core_clk`` and 166.1,
+117.0 and 89.3 ps on ``fab_clk``, so sign-off's means are 1.6 to 2.1 ps later on ``core_clk`` and
+0.4 to 0.7 ps later on ``fab_clk``. When the chip is signed off, the block is a
 macro and its registers are not counted, so the chip's own sign-off does not see where the block's
 port registers are clocked. The chip's tree must therefore deliver the edge to each instance's
 clock pin earlier than to the engine's flops on the link, by the block's mean register insertion
-delay at that corner (319.3 ps at SS, 223.4 ps at TT and 168.8 ps at FF on ``core_clk``). These
-means were 358.5, 251.7 and 191.0 ps in 1.5, so the chip's clock balance must be redone for 1.6.
+delay at that corner (340.0 ps at SS, 237.5 ps at TT and 179.0 ps at FF on ``core_clk``). These
+means were 319.3, 223.4 and 168.8 ps in 1.6, so the chip's clock balance must be redone for 1.7.
 The spread of the port registers around the mean is already inside the block's budgets. Whatever
 the chip misses the mean by comes out of the 461 ps at setup or out of the 0 ps at hold. The
-block's hold slack at FF is only 0.2 ps, on the input ``asm_in_data[244]`` into
-``u_asm_in.pin_data[244]``, and 42 of the link's data inputs have less than 5.3 ps, so the balance
-must be checked at FF as well as at SS, and for each of the four instances. On ``fab_clk`` the
-same holds with 125.6, 88.8 and 68.1 ps, which were 126.2, 89.6 and 68.7 ps in 1.5.
+block's setup slack at SS is only 2.5 ps, on the input ``asm_in_data[205]`` into
+``u_asm_in.pin_data[205]``, and its hold slack at FF 5.1 ps, on ``asm_out_ready`` into
+``u_asm_out.main_valid``, so the balance must be checked at SS as well as at FF, and for each of
+the four instances. On ``fab_clk`` the same holds with 156.7, 110.7 and 84.5 ps, which were 125.6,
+88.8 and 68.1 ps in 1.6.
 
 The hand-off Liberty views are models of this layout. ``make views`` compares every port's figures
 in them with the layout's own timing at each corner (views check). On the functional ports the
-views were at most 3.3 ps optimistic (``asm_out_data[22]``, late clock-to-output at SS) and
-5.9 ps pessimistic (``cmd_in_valid`` setup at SS), with the clock-to-output arcs derated. The
+views were at most 1.6 ps optimistic (``sts_out_data[51]``, late clock-to-output at SS) and
+5.2 ps pessimistic (``cmd_in_valid`` setup at SS), with the clock-to-output arcs derated. The
 shift views give the scan ports the same arcs as the functional ones (see Hand-off views). For the
 final check we advise timing the chip flat, with the block's netlist and SPEF read under each
 instance, at every corner, since that shows where the port registers are really clocked.
@@ -807,10 +998,11 @@ the fabric edge that takes the STEP_START beat, or at the 14th when the first sy
 misses the new write pointer.
 
 Either domain can be reset alone while the other runs. A core reset aborts a running step, and a
-fabric reset lets it finish. The block clears both FIFOs through a handshake. Apart from the
-command port's copy of the core reset, which only closes ``cmd_in``, no reset reaches the other
-domain's logic. `Interface <interface.rst>`_ (Resets) gives what each port does and the
-measured cycles until it takes a transfer again.
+fabric reset lets it finish. The block clears both FIFOs through a handshake, and the parser takes
+command beats only while the status FIFO is open, so every command that ``cmd_in`` takes after a
+reset has ended is answered. Apart from the command port's copy of the core reset, which only
+closes ``cmd_in``, no reset reaches the other domain's logic. `Interface <interface.rst>`_ (Resets)
+gives what each port does and the measured cycles until it takes a transfer again.
 
 Linearization engine
 ====================
@@ -864,8 +1056,8 @@ Supply and IR drop
 ==================
 
 The block's grid uses M1 and M2 follow-pin rails and M5, M6 and M7 straps (final DEF). The M7
-straps run north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 21 of
-``VDD`` and 22 of ``VSS``.
+straps run north to south over the whole core and are the block's ``VDD`` and ``VSS`` pins, 22 of
+each.
 
 .. list-table::
    :header-rows: 1
@@ -897,7 +1089,7 @@ itself. The analysis assumes that the chip's M8 straps run east to west across t
 alternating ``VDD`` and ``VSS`` every 10.8 um, with the first ``VDD`` strap 10.8 um above the
 block's south edge (``VDD`` at y = 10.8 + 21.6k um, ``VSS`` at y = 21.6 + 21.6k um, from the LEF
 origin), and that each strap connects to every M7 pin of its own net that it crosses. The IR check
-feeds each net at exactly those crossings (147 for ``VDD``, 132 for ``VSS``), which
+feeds each net at exactly those crossings (154 for ``VDD``, 132 for ``VSS``), which
 ``scripts/power_sources.py`` reads from the routed DEF into ``signoff/bts_power.toml``. If the
 chip's straps land elsewhere or with fewer vias, the analysis must be rerun with the chip's
 positions.
@@ -909,18 +1101,17 @@ positions.
    * - Figure
      - Value
    * - power on the workload at TT
-     - 63.8 mW, of it 24.9 mW in the SRAMs, 10.7 mW in the clock network and 1.0 mW leakage
+     - 64.5 mW, of it 24.9 mW in the SRAMs, 11.2 mW in the clock network and 1.0 mW leakage
        (sign-off run)
    * - workload
      - the bench's ``workload`` run, three steps of the benchmark network back to back with
-       ``asm_out`` always ready, 20.6 us, so about 1,310 nJ at 63.8 mW (sign-off run)
+       ``asm_out`` always ready, 20.6 us, so about 1,326 nJ at 64.5 mW (sign-off run)
    * - static IR drop, ``VDD``
-     - 1.09% (7.6 mV), worst beside ``rebuffer2785``, a buffer that timing repair put on a
-       register output of the reciprocal, at the east edge of the core beyond the last ``VDD``
-       pin strap (x = 222.9 to 223.4 um), at x = 233.0, y = 74.3 um (IR check)
+     - 0.94% (6.6 mV), worst beside ``clkbuf_4_13_0__015657_``, a buffer of the lane's gated
+       clock tree in the strip east of SRAM E1, at x = 194.7, y = 74.8 um (IR check)
    * - static IR drop, ``VSS``
-     - 1.31% (9.2 mV), worst beside ``rebuffer1408``, an inverter that timing repair added, in the
-       channel just east of SRAM J2, at x = 68.6, y = 65.3 um (IR check)
+     - 1.11% (7.8 mV), worst beside ``_094291_``, an ``AO32`` gate in the first stage of FMA 1,
+       near the south edge at x = 139.9, y = 9.2 um (IR check)
 
 The power by part below is sign-off's own grouping of the sign-off run, with the SRAMs' fixed
 figure taken from ``signoff/bts.limits.toml``.
@@ -934,33 +1125,33 @@ figure taken from ``signoff/bts.limits.toml``.
      - Share
    * - SRAMs, fixed figure of the specification
      - 19.80
-     - 31.0%
+     - 30.7%
    * - SRAMs, pins, outputs and leakage
      - 5.08
-     - 8.0%
+     - 7.9%
    * - clock tree, its buffers and gates
-     - 10.69
-     - 16.8%
-   * - registers, the 90 spare flops (0.13 mW) included
-     - 14.86
-     - 23.3%
+     - 11.16
+     - 17.3%
+   * - registers, the 90 spare flops (0.14 mW) included
+     - 15.22
+     - 23.6%
    * - logic
-     - 13.39
-     - 21.0%
+     - 13.21
+     - 20.5%
    * - total
-     - 63.81
+     - 64.47
      - 100%
 
 ``scripts/power_breakdown.py`` splits the SRAMs' 5.08 mW of Liberty power into 4.03 mW on their
 clock pins and 1.05 mW on their other pins, outputs and leakage (sign-off run). Each macro sees a
 clock edge only in the cycles of its own accesses, 5.8% of the core clock's edges for the junction
 store and 11.2% to 22.5% for the lane banks (the sign-off run's activity). The clock network holds
-908 gates and 1,024 buffers, 835 of them behind a gate (final netlist). Like every SRAM figure, the
+908 gates and 1,076 buffers, 822 of them behind a gate (final netlist). Like every SRAM figure, the
 SRAM rows rest on the kit's typical-only views and are estimates (see Estimates). Sign-off's goal
 for the block is at most 75 mW on this workload.
 
-At 0.7 V the 63.8 mW is about 91 mA on each rail. The chip's four instances running the workload
-at once draw four times that, about 255 mW. The activity comes from a simulation without cell
+At 0.7 V the 64.5 mW is about 92 mA on each rail. The chip's four instances running the workload
+at once draw four times that, about 258 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out. The analysis adds 3.0 mW for each 256x128 macro and 1.8 mW for
 the 256x64 macro to the macro Liberty's own power, 19.8 mW in all.
 
@@ -998,36 +1189,37 @@ length, clock and polarity, and shifts patterns through every chain in simulatio
      - true
    * - 18
      - ``core_clk``
-     - 737
-     - inverting
+     - 740
+     - true
    * - 19
      - ``fab_clk``
-     - 617
-     - inverting
+     - 620
+     - true
 
-That is 14,782 scan flops. The lengths and polarities are those of 1.5, but the chains were
-stitched again in the 1.6 placement and every chain starts at another flop than in 1.5 (scan shift
-check of both layouts), so the tester's patterns must be made again from this layout's netlist.
-34 flops are not scanned: the
-first stage of each crossing synchronizer, the reset synchronizers and the two link flops with an
-asynchronous clear. The 90 spare flops stand outside the chains, and the check fails if a chain
-reaches one. The check covers shift only. Capture with ``scan_en`` low and at-speed paths have not
-been simulated, and fault coverage is unknown, because the project has no ATPG. A new layout can
-change the polarities, which the tester must then take from that layout's report.
+That is 14,788 scan flops. Chains 18 and 19 hold three flops more each than in 1.6 and are now
+true, where both were inverting in 1.6. The chains were stitched again in the 1.7 placement, and
+every chain starts at another flop than in 1.6 (scan shift check of both layouts), so the tester's
+patterns must be made again from this layout's netlist. 36 flops are not scanned: the first stage
+of each crossing synchronizer, the two of ``clear_hold`` included, the reset synchronizers and the
+two link flops with an asynchronous clear. The 90 spare flops stand outside the chains, and the
+check fails if a chain reaches one. The check covers shift only. Capture with ``scan_en`` low and
+at-speed paths have not been simulated, and fault coverage is unknown, because the project has no
+ATPG. A new layout can change the polarities, which the tester must then take from that layout's
+report.
 
 Spare cells
 ===========
 
 The base layers carry 1,440 spare cells in 90 groups, so that a later change of the logic can be
 made in metal alone (`Specification <plan.rst>`_, Floorplan, Spare cells). They serve no function of
-the present logic, and the chip has nothing to connect to them. No spare is used in 1.6. The logic
+the present logic, and the chip has nothing to connect to them. No spare is used in 1.7. The logic
 that the 1.4 ECO put into 18 of them has been part of the RTL since 1.5, and ``doc/spares_1.4.csv``
 stays only as the record of 1.4. ``doc/spares.csv`` lists every spare with its master, place,
 orientation, group, region and state (``free``, or ``tie`` for the tie cells), and the hand-off
 carries the same list as ``bts_spares.csv``.
 
 Every group holds the same 14 spares and 2 tie cells. Legalization sets a group into three to
-seven neighbouring rows and 3.2 to 6.8 um of their length (spare list). The groups stand where the
+seven rows and 3.5 to 7.4 um of their length (spare list). The groups stand where the
 registers are, so every register lies close to a spare of each master. The last column gives the
 largest distance from any register to the nearest spare of that master (floorplan check, limit
 22 um, which keeps a spare's new wire at about 4 fF).
@@ -1043,19 +1235,19 @@ largest distance from any register to the nearest spare of that master (floorpla
    * - ``INVx2_ASAP7_75t_R``
      - 4
      - 360
-     - 20.1
+     - 19.4
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 19.9
+     - 19.1
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 180
-     - 19.4
+     - 19.0
    * - ``AOI21x1_ASAP7_75t_R``
      - 1
      - 90
-     - 18.9
+     - 20.0
    * - ``OAI21x1_ASAP7_75t_R``
      - 1
      - 90
@@ -1063,19 +1255,19 @@ largest distance from any register to the nearest spare of that master (floorpla
    * - ``AOI22x1_ASAP7_75t_R``
      - 1
      - 90
-     - 18.6
+     - 19.5
    * - ``XOR2x1_ASAP7_75t_R``
      - 1
      - 90
-     - 18.6
+     - 19.1
    * - ``BUFx2_ASAP7_75t_R``
      - 1
      - 90
-     - 19.3
+     - 19.1
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
      - 1
      - 90
-     - 18.8
+     - 19.0
    * - ``TIELOx1_ASAP7_75t_R`` (tie)
      - 2
      - 180
@@ -1096,34 +1288,34 @@ to it belong to. The spares follow the register density, so the lane holds most 
      - 14
    * - register files
      - ``g_lane[0].u_lane.u_regs_f0``, ``_f1``, ``_f2``, ``_rc``
-     - 8
+     - 11
    * - FMAs
      - ``g_lane[0].u_lane.g_fma[0]`` to ``[2]``, ``.u_fma``
-     - 12
+     - 9
    * - lane schedule
      - ``g_lane[0].u_lane.u_sched``
-     - 8
+     - 11
    * - reciprocal
      - ``g_lane[0].u_lane.u_rcp``
      - 5
    * - dense solve
      - ``g_lane[0].u_lane.u_dense``
-     - 2
+     - 3
    * - rest of the lane
-     - ``g_lane[0].u_lane`` itself, and ``.u_operand`` of FMAs 0 and 2
-     - 6
+     - ``g_lane[0].u_lane`` itself, ``.u_out``, and ``.u_operand`` of FMAs 0 and 2
+     - 5
    * - junction unit
      - ``u_junction``, ``u_junction.u_copy``, ``u_junction.g_lane[0].u_exchange``
-     - 14
+     - 11
    * - assembly link
-     - ``u_asm_in`` (10), ``u_asm_out`` (1)
+     - ``u_asm_in`` (8), ``u_asm_out`` (3)
      - 11
    * - command port
      - ``u_cmd_port.u_cmd_wr``, ``u_cmd_port.u_sts_wr``
-     - 7
+     - 5
    * - configuration
      - ``u_config``
-     - 3
+     - 5
    * - total
      -
      - 90
@@ -1138,16 +1330,16 @@ The spares are handled as follows (`Specification <plan.rst>`_, Spare cells, Han
 * A spare flop has D, SI and SE tied low and QN open, and stays out of the scan chains. After the
   clock tree is built, its CLK joins the nearest leaf net in the clock domain of its nearest
   register, never a leaf below a gate that synthesis added and never one that already drives 24
-  loads. On this layout 53 spare flops run on the lane's gated clock, 15 on the junction unit's,
+  loads. On this layout 60 spare flops run on the lane's gated clock, 9 on the junction unit's,
   19 on the ``core_clk`` root tree, most of them by the link, the configuration and the command
-  port, and 3 on ``fab_clk`` in the command port (final netlist). A spare flop is not dont_touch,
+  port, and 2 on ``fab_clk`` in the command port (final netlist). A spare flop is not dont_touch,
   because the clock tree builder stops on a cell that is.
 * Sign-off sees the spares as ordinary cells. They have no timed path (tied inputs, open
   outputs), the equivalence checks find no output that they drive, and LVS and DRC treat them as
   any other cell.
 
-The spares take 149.6 um2 by their masters' LEF sizes, 0.45 points of the core's 63.7%
-(spare list, floorplan check). On the workload they draw 0.13 mW, almost all of it in the clock
+The spares take 149.6 um2 by their masters' LEF sizes, 0.44 points of the core's 62.8%
+(spare list, floorplan check). On the workload they draw 0.14 mW, almost all of it in the clock
 pins of the 90 spare flops, and 0.15 uW of that is leakage (sign-off run).
 
 A metal-only change uses the spares in this order:
@@ -1178,13 +1370,14 @@ rests on it is an estimate:
 * the timing of every path into and out of the SRAMs at every corner, and with it the block's
   setup and hold slack where those paths are the worst
 * the SRAM rows of the clock table, whose tree delay depends on the view's clock-pin load
-* the SRAMs' share of the block's power (24.9 mW of the 63.8 mW in the sign-off run), which
+* the SRAMs' share of the block's power (24.9 mW of the 64.5 mW in the sign-off run), which
   includes the 19.8 mW added on top of the view's own figure, and the IR drop that follows from it
 * the layout of the SRAMs themselves, which the GDS doesn't hold (see Hand-off views), so the
   block's DRC and LVS cover nothing inside the macros
 
-The clock table is measured on the flow's own extraction, while sign-off extracts afresh. The two
-agree within 1 ps on the mean arrivals of this layout (see Clocks).
+The clock table is measured on the flow's own extraction, while sign-off extracts afresh. On this
+layout sign-off's mean arrivals are 1.6 to 2.1 ps later on ``core_clk`` and 0.4 to 0.7 ps later
+on ``fab_clk`` (see Clocks).
 
 Hand-off views
 ==============
@@ -1251,8 +1444,8 @@ Every view already carries the block's on-chip-variation derate, the 5% that the
 applies to every cell and wire delay. The setup and hold arcs contain it as the writer derives them
 from the block's paths, and the clock-to-output and reset-to-output tables are scaled by 1.05 for
 the late arcs and 0.95 for the early ones, which the views mark with an ``sdf_cond``. At the slow
-corner, for example, ``asm_in_ready`` rises 506.5 ps after ``core_clk`` in the view's late arc,
-and the layout gives the same with the derates (views check). The chip must therefore time the
+corner, for example, ``asm_in_ready`` rises 489.3 ps after ``core_clk`` in the view's late arc,
+and the layout gives 488.9 ps with the derates (views check). The chip must therefore time the
 ``bts`` instances with a cell derate of 1.0, set on the instances after its design-wide derates
 (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on each instance), or their arcs are
 derated twice. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs keep the insertion
@@ -1262,8 +1455,8 @@ delay without derate. Slews are not derated.
 (``build/views/check.rpt``, and ``scripts/README.rst`` for the method). The functional views are
 compared on every signal port, and the shift views on the scan ports. Each delivered SDC is read
 alone by OpenSTA and must give the constraints and port slacks of sign-off's own reading at that
-corner. On this layout all 24 checks pass. The functional views were at most 3.3 ps optimistic
-(``asm_out_data[22]``, late clock-to-output at SS) and 5.9 ps pessimistic (``cmd_in_valid`` setup
-at SS), and the shift views at most 3.1 ps optimistic (``scan_out[1]``, late clock-to-output at SS)
-and 3.6 ps pessimistic (``scan_out[1]``, early clock-to-output at SS). The 1,066 port slacks of
-each delivered SDC were within 0.010 ps of sign-off's reading.
+corner. On this layout all 24 checks pass. The functional views were at most 1.6 ps optimistic
+(``sts_out_data[51]``, late clock-to-output at SS) and 5.2 ps pessimistic (``cmd_in_valid`` setup
+at SS), and the shift views at most 0.7 ps optimistic (``scan_out[14]``, late clock-to-output at
+TT) and 1.5 ps pessimistic (``scan_out[12]``, early clock-to-output at SS). The 1,066 port slacks of
+each delivered SDC were within 0.009 ps of sign-off's reading.
