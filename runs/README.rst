@@ -393,6 +393,56 @@ estimate. Nothing here is a sign-off figure unless it says so.
      - 0
      - 76,878
      - 21,089
+   * - release 1.7, run 4: clears end on their own acknowledge, parser held while the status FIFO is closed
+     - 9c06442
+     - ECO, fill, GDS, sign-off
+     - +4.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 79,711
+     - 21,303
+   * - release 1.7, run 5: ``REPAIR_GROWTH`` 9
+     - 9c06442
+     - ECO, fill, GDS, own checks
+     - +3.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 77,064
+     - not kept
+   * - release 1.7, run 5a: run 5 with a soft blockage over the banks
+     - 9c06442
+     - ECO, fill, GDS, sign-off slack
+     - +1.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 79,327
+     - not kept
+   * - release 1.7, run 6: rows over the banks cut back
+     - 9c06442
+     - ECO, fill, GDS, sign-off
+     - +2.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 77,676
+     - 21,179
+   * - release 1.7: run 6 on a clean clone of 51decfa, release run there
+     - 9c06442
+     - ECO, fill, GDS, sign-off
+     - +2.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 77,676
+     - 21,179
 
 The area column is the flow's design area, macros included (9,129 um2 of SRAM footprint). The
 records below give the cause and the fix of each step.
@@ -434,6 +484,10 @@ records below give the cause and the fix of each step.
   the thin hold margin at FF.
 * `Release 1.6 <release_1.6.rst>`_: the release procedure on a clean clone, the release run's
   SIGNOFF PASS, the own checks, views and clock report, and CI.
+* `Layout of release 1.7 <layout_1.7.rst>`_: the command port's clears, the outline's repair
+  growth, and the rows over the SRAM banks.
+* `Release 1.7 <release_1.7.rst>`_: the release procedure on a clean clone, the release run, the
+  own checks, views and clock report, and CI.
 
 ``bts_layout.png`` is the final layout of release 1.1 (flow of commit 8850d36 on a clean clone),
 with the supply grid, M1 and M2 left out.
@@ -449,3 +503,5 @@ over the 1.3 cells, drawn by ``flow/picture.tcl`` with ``CHANGED_IMAGE``.
 main build, whose DEF the clean clone repeated byte for byte.
 ``bts_layout_1.6.png`` and ``bts_layout_1.6_final.png`` are the same two pictures of release 1.6,
 from the main build of 2e4e99c.
+``bts_layout_1.7.png`` and ``bts_layout_1.7_final.png`` are the same two pictures of release 1.7,
+from the main build of 51decfa, whose DEF the clean clone repeated byte for byte.
