@@ -338,8 +338,8 @@ Release 1.3 (commit 54ec7b1) was laid out from RTL with the spare cells, and the
 metal-only ECO on its layout (above). At the commits of 1.4 the 1.3 RTL, bench, model and flow
 stay as they were, so ``make`` still rebuilds the 1.3 database, and the change lives in
 ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``. The three patches have since been
-taken into ``rtl/``, ``model/`` and ``tb/`` (ef71420 to 0fd76fc), and releases 1.5 and 1.6 were
-laid out again from RTL.
+taken into ``rtl/``, ``model/`` and ``tb/`` (ef71420 to 0fd76fc), and releases 1.5, 1.6 and 1.7
+were laid out again from RTL.
 
 A release is rebuilt in a clean clone at its commit. The repository carries no tags, so each
 release is named by its commit:
@@ -378,3 +378,6 @@ release is named by its commit:
    * - 1.6
      - a7ff66c
      - ``git checkout a7ff66c``, then ``make signoff``
+   * - 1.7
+     - 3c26420
+     - ``git checkout 3c26420``, then ``make signoff``
