@@ -10,64 +10,68 @@ block is one flat ASAP7 hard macro, top module `bts`, timed at 709 ps (1.41 GHz)
 synthesis set the size parameter `LANES` to 1: one sweep lane of 4 pipes and 128 cells, 6
 junctions and 7 SRAM macros. Its base layers carry 1,440 spare cells for changes in metal only.
 
-![placement of bts release 1.6, spare cell groups in orange](runs/bts_layout_1.6.png)
+![placement of bts release 1.7, spare cell groups in orange](runs/bts_layout_1.7.png)
 
-Release 1.6 is laid out again from RTL (`runs/layout_1.6.rst`) with one mend at the command port:
-`cmd_in` now reopens after a core reset at any ratio of the two clocks. In 1.5, with `fab_clk`
-slower than about twice `core_clk`, a core reset alone could leave `cmd_in_ready` low until a
-fabric reset, because the command writer's copy of the core reset (`u_cmd_reset_sync`) followed
-the pin and could release after the whole FIFO clear had ended on the core side. The copy now
-follows the core's synchronized reset, so it asserts with the pin and releases two fabric edges
-after the core does (`doc/plan.rst`, Resets). The main bench is the locked bench of this release,
-which holds `cmd_in_ready` low at every fabric edge of a core reset and plays a core reset pulse
-between two fabric edges with a streaming host. The picture is the placement with the spares in
-orange (`runs/bts_layout_1.6_final.png` is the routed layout). Every mask changes against 1.5, and
-`doc/integration.rst` (Release 1.6) says what that means for the chip. Releases 1.0 (bbe5f32), 1.1
-(fdf9e1e), 1.2 (cf1250d), 1.3 (54ec7b1), 1.4 (ca35a3e, a metal-only ECO on 1.3) and 1.5 (8ff0ff6)
-stay buildable at their commits (`doc/eco.rst`, History). The scripts and patches of the 1.4 ECO
-stay in `eco/` but outside the build and CI, and run at ca35a3e.
+Release 1.7 is laid out again from RTL (`runs/layout_1.7.rst`) with one mend at the command port:
+every command that `cmd_in` takes after a reset has ended is answered. In 1.6, after a fabric reset
+and a core reset a few nanoseconds apart, the first command's answer could be dropped and counted,
+at the rated clocks too, because the command FIFO's clear could end on the acknowledge of the
+other reset's clear while the status FIFO was still clearing. Each FIFO clear now ends only on its
+own acknowledge, and the parser takes no command beat while the status writer is closed
+(`doc/control.rst`, Clearing after a reset). The outline is sized for more repair growth and the
+rows left over the SRAM banks are cut back, so the die is 237.870 x 148.770 um. The picture is the
+placement with the spares in orange (`runs/bts_layout_1.7_final.png` is the routed layout). Every
+mask changes against 1.6, and `doc/integration.rst` (Release 1.7) says what that means for the
+chip. Releases 1.0 (bbe5f32), 1.1 (fdf9e1e), 1.2 (cf1250d), 1.3 (54ec7b1), 1.4 (ca35a3e, a
+metal-only ECO on 1.3), 1.5 (8ff0ff6) and 1.6 (a7ff66c) stay buildable at their commits
+(`doc/eco.rst`, History). The scripts and patches of the 1.4 ECO stay in `eco/` but outside the
+build and CI, and run at ca35a3e.
 
-**Release 1.6 is commit a7ff66c. It is signed off: `make signoff` and the release run both
-pass.** On a clean clone of a7ff66c beside the locked files, with an empty build folder, `make
-signoff SIGNOFF_FLAGS="--record -j 6"` built the layout, ran the project's own checks (all pass)
-and ended in `SIGNOFF PASS bts: 28 passed`, leaving `runs/signoff.csv` as committed; its final DEF,
-netlist and SPEF are byte for byte those of the main build. In the same clone `signoff run
-signoff/bts.toml --release -j 6` then ended in `SIGNOFF PASS bts: 29 passed`, with `record` 16 of
-16 and `mutants` 26 of 30 on the main bench alone (`runs/release_1.6.rst`). Later commits change
-documents and records only. The figures below come from the clean clone's runs.
+**Release 1.7 is commit 3c26420. `make signoff` passes, but the release run fails one bar, so 1.7
+is not signed off at the release bars.** On a clean clone of 51decfa beside the locked files,
+with an empty build folder, `make signoff SIGNOFF_FLAGS="--record -j 6"` built the layout, ran the
+project's own checks (all pass) and ended in `SIGNOFF PASS bts: 28 passed`, writing the figures
+that 3c26420 commits; its final DEF, netlist and SPEF are byte for byte those of the main build.
+In the same clone at 3c26420, `signoff run signoff/bts.toml --release -j 6` ended in `SIGNOFF FAIL
+bts (not signed off): 28 passed; failed: mutants`: the locked main bench alone, which is what
+counts at a release, catches 25 of 30 mutants (83.3%, the bar is 85%). The new survivor takes away
+the parser's wait for the status writer; the port-level bench catches it, but the main bench's
+runs never reach the case, and the locked bench cannot be changed here (`runs/release_1.7.rst`).
+Later commits change documents and records only. The figures below come from the clean clone's
+runs.
 
-| target (specification) | release 1.6 | release 1.5 | release 1.4 (ECO on 1.3) | from |
+| target (specification) | release 1.7 | release 1.6 | release 1.5 | from |
 |---|---|---|---|---|
-| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +15.6 ps (SS), +80.2 (TT), +111.1 (FF) | +11.4, +73.0, +103.8 | +10.1, +70.4, +101.9 | sign-off `slack` |
-| hold at every corner | +5.0 ps (SS), +2.6 (TT), +0.2 (FF) | +14.2, +9.4, +5.3 | +10.3, +9.7, +6.6 | sign-off `slack` |
-| shift mode at 100 MHz | +5.68 ns | +5.70 ns | +5.67 ns | sign-off `slack` |
+| core clock 709 ps at SS, 5% OCV, 21 ps uncertainty (flow aim +10 ps) | setup +2.5 ps (SS), +76.5 (TT), +108.3 (FF) | setup +15.6 ps (SS), +80.2 (TT), +111.1 (FF) | +11.4, +73.0, +103.8 | sign-off `slack` |
+| hold at every corner | +14.4 ps (SS), +9.1 (TT), +5.1 (FF) | +5.0 ps (SS), +2.6 (TT), +0.2 (FF) | +14.2, +9.4, +5.3 | sign-off `slack` |
+| shift mode at 100 MHz | +5.69 ns | +5.68 ns | +5.70 ns | sign-off `slack` |
 | benchmark network in under 9,000 cycles, bit-exact | 8,964 | 8,964 | 8,964 | sign-off `bench`, `goals` |
 | FMA issue to result at most 6, reciprocal at most 10 | 6 and 10 | 6 and 10 | 6 and 10 | RTL |
-| about 80,000 placed cells | 76,878 (61,433 synthesized), spares included | 76,845 (62,724 synthesized) | 79,222 (63,002 synthesized) | sign-off `size`, own SLVT check |
-| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | 7 | 7 | `runs/trial_synthesis.rst` |
-| SLVT at most 25% of cells | 9.7% | 7.9% | 8.9% | own check |
-| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 235.818 x 147.420 um (34,764 um2), aspect 1.600; 63.7% routed, spares counted | 235.980 x 147.420 um (34,788 um2), 63.5% | 236.250 x 147.690 um (34,892 um2), 63.9% | floorplan check, sign-off `placement` |
+| about 80,000 placed cells | 77,676 (62,028 synthesized), spares included | 76,878 (61,433 synthesized), spares included | 76,845 (62,724 synthesized) | sign-off `size`, own SLVT check |
+| SRAM macros (13 planned at 2 lanes) | 7 at `LANES = 1` | 7 at `LANES = 1` | 7 | `runs/trial_synthesis.rst` |
+| SLVT at most 25% of cells | 8.1% | 9.7% | 7.9% | own check |
+| die at most 35,500 um2 at 1.6:1, 62 +/- 2% utilization | 237.870 x 148.770 um (35,388 um2), aspect 1.599; 62.8% routed, spares counted | 235.818 x 147.420 um (34,764 um2), aspect 1.600; 63.7% routed, spares counted | 235.980 x 147.420 um (34,788 um2), 63.5% | floorplan check, sign-off `placement` |
 | pin sides, macro orientation, channels of at least 14 um | pass | pass | pass | floorplan check |
-| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | same | same, and `frozen` | sign-off |
-| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,782 scan flops (90 spare flops apart) | 20, 746, 14,782 | 20, 747, 14,780 | scan shift check |
-| worst slack of every FMA and reciprocal stage 0 to 140 ps | 10.6 to 88.7 ps over 24 stages | 11.3 to 118.0 | 13.0 to 91.8 | stage slack check |
-| no lane register drives more than 24 loads | at most 23 | at most 22 | at most 20 | fan-out check |
-| every clone required, list matching the netlist | 24 clones of 9 registers | 24 of 9 | 24 of 9 | clone check, `doc/clones.csv` |
-| static IR drop at most 3% per rail | 1.09% VDD, 1.31% VSS | 0.90%, 1.30% | 0.91%, 1.24% | sign-off `ir` |
-| coverage of lines and branches at least 90% | 99.2% and 96.7% | 99.2%, 96.7% | 99.2%, 96.7% | sign-off `coverage` |
-| mutation bars 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone | 25 of 30 by the main bench alone, 26 with the port-level bench; 19 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
-| final netlist equal to the RTL | `equiv` and `rtl` pass (`rtl` leaves 17 of 45,550 compare points, the reciprocal's `s2_estimate`, on 20,000 random cycles); own `make equiv` proves it | the same | see 1.4 in the weaknesses below | sign-off `rtl`, `equiv`; `make equiv` |
-| workload power at TT at most 75 mW (goal from 1.1) | 63.8 mW | 63.3 mW | 64.7 mW | sign-off `power`, `goals` |
-| spare cells (from release 1.3) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,440, all free | 1,422 free, 18 used | floorplan check, `doc/spares.csv` |
+| signals on M1 to M7 | 0 router violations; `routing`, `drc`, `lvs` pass | 0 router violations; `routing`, `drc`, `lvs` pass | same | sign-off |
+| scan chains of at most 1,200 flops, every chain shifting | 20 chains, longest 746, 14,788 scan flops (90 spare flops apart) | 20 chains, longest 746, 14,782 scan flops (90 spare flops apart) | 20, 746, 14,782 | scan shift check |
+| worst slack of every FMA and reciprocal stage 0 to 140 ps | 13.3 to 110.9 ps over 24 stages | 10.6 to 88.7 ps over 24 stages | 11.3 to 118.0 | stage slack check |
+| no lane register drives more than 24 loads | at most 22 | at most 23 | at most 22 | fan-out check |
+| every clone required, list matching the netlist | 24 clones of 9 registers | 24 clones of 9 registers | 24 of 9 | clone check, `doc/clones.csv` |
+| static IR drop at most 3% per rail | 0.94% VDD, 1.11% VSS | 1.09% VDD, 1.31% VSS | 0.90%, 1.30% | sign-off `ir` |
+| coverage of lines and branches at least 90% | 99.2% and 96.7% | 99.2% and 96.7% | 99.2%, 96.7% | sign-off `coverage` |
+| mutation bars 85% and 70% | **83.3% (25 of 30), bar missed at the release**, and 95% (19 of 20) by the main bench alone; 26 of 30 with the port-level bench, which `make signoff` counts | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone | 25 of 30 by the main bench alone, 26 with the port-level bench; 19 of 20 | sign-off `mutants` |
+| final netlist equal to the RTL | `equiv` and `rtl` pass (`rtl` leaves 17 of 14,853 registers' next states to its 64 random runs of 20,000 cycles, which find no difference); own `make equiv` proves it | `equiv` and `rtl` pass (`rtl` leaves 17 of 45,550 compare points, the reciprocal's `s2_estimate`, on 20,000 random cycles); own `make equiv` proves it | the same | sign-off `rtl`, `equiv`; `make equiv` |
+| workload power at TT at most 75 mW (goal from 1.1) | 64.5 mW | 63.8 mW | 63.3 mW | sign-off `power`, `goals` |
+| spare cells (from release 1.3) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,440 in 90 groups, all free (`doc/spares.csv`) | 1,440, all free | floorplan check, `doc/spares.csv` |
 
-Figures of 1.3, 1.2, 1.1 and 1.0 are in `runs/release_1.3.rst`, `runs/release_1.2.rst`,
-`runs/release_1.1.rst` and `runs/release_1.0.rst`.
+Figures of 1.4, 1.3, 1.2, 1.1 and 1.0 are in `runs/release_1.4.rst`, `runs/release_1.3.rst`,
+`runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL at `LANES = 1`
 with the first-bad-pivot field and the STALLED flag, the self-checking main bench (the locked
-bench of this release, twelve runs, all passing in both simulators), a port-level bench of four
+bench of release 1.6, twelve runs, all passing in both simulators), a port-level bench of five
 runs for what the main bench does not reach (`tests/top/`), constraints for both modes, and a flow that
 takes the block from RTL through placement with spares, clock tree, routing, an ECO round, fill
 and GDS with no router violation, which `make` rebuilds from committed files. The project's own
@@ -75,13 +79,36 @@ checks all pass (`scripts/README.rst`), and so do the unit benches of the lane, 
 and the control units, and the two-lane bench (`tools/unit/run_lanes2.sh`). The hand-off views
 (`make views`) are built from the release layout and compared with it, the spare list is in
 `doc/spares.csv` and in the views, the clock report includes the SRAM gates, and
-`doc/integration.rst` tells the chip team how to place and time the block, what 1.6 changes and
+`doc/integration.rst` tells the chip team how to place and time the block, what 1.7 changes and
 how a metal-only change uses the spares. CI (`bash .ci/run`) runs the bench, coverage and mutation
 checks, the flow to the final layout, the checks of the routed database, equivalence of the final
 netlist with the RTL, the early sign-off on the DEF after the clock tree, the floorplan check with
 the spares and its test on damaged copies, the control unit bench, the port-level bench in both
-simulators, and the two-lane bench. From a clean clone of fbf3b17 with an empty HOME it passed in 18 minutes (1,077 s),
+simulators, and the two-lane bench. From a clean clone of 3c26420 with an empty HOME it passed in 23 minutes (1,350 s),
 with the final DEF byte-identical to the release clone's.
+
+Closed in 1.7:
+
+- The answer to a command taken after a fabric reset and a core reset a few nanoseconds apart
+  (9c06442). A clear of either FIFO now ends only on its own acknowledge: `clearing_ready` answers
+  a request alone, the writer raises a request only once it sees `clearing_ready` low, a reset of
+  the reader that still sees the previous `clear_ack` waits for it to fall, and `clear_hold`
+  closes the writer from that reset on. The parser takes no command beat while the status writer
+  is closed. The port-level bench's new run, reset_pairs, plays 200 pairs of resets in each order
+  at the seven clock pairs of clock_ratios, with a malformed header from the first fabric edge
+  after the later pin, and requires its PACKET_ERROR with [47] and [46] and nothing dropped. On
+  the RTL of 7c4dc9c it fails in both simulators (13 of 200 fabric-first cases at the rated
+  clocks, 55 to 131 at slower fabric clocks, and 19 and 9 core-first cases at `core_clk` 2,000 and
+  5,003 ps, where headers were lost or stale words replayed); on the mended RTL all 2,800 cases
+  pass. The clock_ratios sweep no longer accepts dropped packets after the pulse (it fails 3, 40
+  and 141 of 301 cases on 7c4dc9c and none now).
+- The reset tables keep their figures (control unit bench, LANES 1 and 2, both simulators). A
+  fabric reset that falls within about three fabric cycles after the status FIFO reopened starts
+  its clear later; `doc/interface.rst` gives the edges (F'), and the control unit bench checks them
+  in 200 cases a run (it fails 61 of 200 on the control units of 7c4dc9c).
+- The outline is sized for 9% of repair growth (routed utilization was 64.2% with 6%), and the rows
+  left over the SRAM banks are cut back, so no register is placed out of reach of the spares
+  (`runs/layout_1.7.rst`).
 
 Closed in 1.6:
 
@@ -133,26 +160,30 @@ Closed in 1.5:
 
 Open or weak, and written down:
 
-- Hold at FF is +0.2 ps, on the link input `asm_in_data[244]` into `u_asm_in.pin_data[244]`
-  (+5.3 ps in 1.5). The flow's two-corner session counts the link budgets from another reference
-  register and reads +6.4 ps there, and its ECO round keeps a margin for setup but none for hold,
-  so the repair stopped short of sign-off's reading (`runs/layout_1.6.rst`). It meets the bar of
-  zero, on top of the constraints' 10 ps hold uncertainty, and was not repaired further.
-- At `fab_clk` of 2,000 ps and slower, a STEP_START taken soon after a fabric reset that is
-  followed within a few nanoseconds by a short core reset pulse can have its answer dropped,
-  because the status FIFO's clear takes two fabric round trips after the pulse while `cmd_in`
-  reopens after about two fabric edges. The drop is counted in the next packet, as the interface
-  allows for a FIFO closed by a reset (4, 42 and 138 of 301 sweep cases at 2,000, 3,000 and
-  5,003 ps). At the rated clocks no answer was dropped.
+- The release run fails `mutants`: the locked main bench alone catches 25 of 30 mutants (83.3%,
+  the bar is 85%). The new survivor (number 23) holds `sts_closed` at 0 in the parser's wait for
+  the status writer. reset_pairs catches it, and `make signoff`, which counts the port-level bench,
+  passes, but a release counts the design's own bench alone, which here is the locked bench. In
+  its runs the case never arises after the parser leaves reset. An assertion of the rule bound in
+  from a second bench file is refused by sign-off's `design` check (the bench may not reach inside
+  the design), an assertion in the RTL would not be in the netlist that the mutant runs simulate,
+  and the locked bench fails at other clock periods and some stall seeds without any mutant
+  (`runs/release_1.7.rst`). 1.7 is therefore not signed off at the release bars.
+- Setup at SS is +2.5 ps, on the link input `asm_in_data[205]` into `u_asm_in.pin_data[205]`
+  (+15.6 ps in 1.6). It meets the bar of zero on top of the 21 ps setup uncertainty and was not
+  repaired further; the flow's final stage read -5.8 ps on an earlier layout of the same RTL, from
+  another reference register (`runs/layout_1.7.rst`).
+- `REPAIR_GROWTH` of 9% rests on two layouts (10.7% and 12.5% of growth). A layout that needs much
+  more repair than these would again exceed 64% routed utilization.
+- The edges F', C, E and R of a fabric reset soon after an earlier clear are checked at the rated
+  clocks in the control unit bench only. reset_pairs checks at the ports, at seven clock pairs,
+  that the answer after such pairs of resets comes, not the edges.
 - clock_ratios finds no hang of the 1.5 RTL at `fab_clk` 1,600 ps, where the window is narrow
-  and its seeded resets miss it, its fabric reset always starts at the same phase in the sweep,
-  and outside the rated clocks it bounds the reopening of `cmd_in` rather than comparing it with
-  edge figures (`tests/top/README.rst`).
+  and its seeded resets miss it, its fabric reset always starts at the same phase in the sweep
+  (reset_pairs plays random phases), and outside the rated clocks it bounds the reopening of
+  `cmd_in` rather than comparing it with edge figures (`tests/top/README.rst`).
 - The control unit bench copies the top level's reset synchronizers and their wiring, so a change
-  to that wiring must be made there as well. It was, for 4bc4984.
-- By reasoning only, with no test: a second reset that comes within the synchronizer latency of
-  the end of a clear can end on the previous clear's acknowledge. No word is written in between,
-  since the writer stays closed, so both pointers are already zero.
+  to that wiring must be made there as well.
 - After a core reset pulse that falls and rises between two fabric edges, `cmd_in_ready` can come
   back at fabric edge 9 after the rise, since the FIFO clear runs from the fall; the interface
   gives 4 to 9 for a core reset of under 4 core cycles.
@@ -164,17 +195,19 @@ Open or weak, and written down:
   reading leaves `g_lane[0].u_lane.rst_q` unconstrained, as sign-off's own reading does. The
   extraction for the reference pick sets the kit's via resistances, which stop at V8, so a layout
   routed on M8 or M9 would extract differently from sign-off.
-- The flow's stages count the port budgets from other reference registers than sign-off: the
-  router's session reads +7.9 ps of setup at SS, the final stage +10.0 ps and sign-off +15.6 ps.
-  The repair keeps 10 ps of setup margin for that.
+- The flow's stages count the port budgets from other reference registers than sign-off: on the
+  1.7 layout the router's session reads +2.6 ps of setup at SS, the final stage +2.7 ps and
+  sign-off +2.5 ps. The repair keeps 10 ps of setup margin for that, but its ECO round found no
+  step that gained enough on the link's input paths.
 - A change of the size of 1.2 cannot be made in metal alone: near any register the spares hold
   about three multiplexers or a dozen simple gates and three flops (`doc/plan.rst`, Spare cells).
   The spares are R-threshold cells of one size, and they serve no function of the present logic.
 - The worst setup and hold paths are the assembly link's ports: their registers hang on the
   ungated root tree, whose delay scales differently between corners than the lane's gated tree,
   so the window for their input paths is narrow (`runs/layout_1.3.rst`, `runs/layout_1.5.rst`).
-- The repair after routing adds about 1,700 hold buffers in one round when the worst hold is just
-  under the flow's 5 ps margin, most of them on scan inputs.
+- The repair after routing adds about 1,700 hold buffers in a round when the worst hold is just
+  under the flow's 5 ps margin, most of them on scan inputs, and the first layout of 1.7 took two
+  rounds (1,725 and 1,315).
 - Four mutants of the main draw and one control mutant survive every bench run. `tb/README.rst`
   says why no port-level test reaches them.
 - The junction equation couples only to the outlet cells of incoming pipes (review case R2-3),
@@ -184,7 +217,7 @@ Open or weak, and written down:
 - The subnormal pivots reach the reciprocal as zero, so they test no path of their own.
 - The equivalence checker ends a real difference as "no answer" (exit 2) rather than a
   counterexample; the check fails either way (`tools/equiv/README.rst`).
-- The scan shift check covers shift only, not capture, at-speed paths or fault coverage. 34 flops
+- The scan shift check covers shift only, not capture, at-speed paths or fault coverage. 36 flops
   are not scanned (crossing synchronizers' first stages, reset synchronizers, two port flops with an
   asynchronous clear), nor are the 90 spare flops.
 - Equivalence is proved with `scan_en` and `test_mode` at 0, scan outputs aside.
